@@ -1,0 +1,208 @@
+=====================================
+Coruh-CORR interface specification
+=====================================
+
+This page gives what is seen at the ports and registers of ``coruh_corr`` and of its partition
+``corr_channel``, in enough detail to verify the design from. The operation behind it is in the
+Coruh-CORR specification.
+
+Top-level ports
+===============
+
+======================================= ==== ====== =====================================================
+port                                    dir  edge   function
+======================================= ==== ====== =====================================================
+``clk``                                 in   west   core clock, 7.5 ns
+``rst_n``                               in   west   core reset, low active, asynchronous assert
+``spad_hit[3:0]``                       in   west   SPAD hit lines, straight to the TDC (analog)
+``strobe_window_close``                 in   west   one-cycle strobe, closes the open window
+``strobe_code_start``                   in   west   one-cycle strobe, marks chip 0 of the code
+``echo_valid``                          out  east   an echo record is on ``echo_data``
+``echo_data[63:0]``                     out  east   echo record
+``echo_ready``                          in   east   the point-cloud processor takes the record
+``reg_clk``                             in   north  register-port clock, 20 ns, asynchronous to clk
+``reg_rst_n``                           in   north  register-port reset, low active
+``reg_req``                             in   north  four-phase request
+``reg_write``                           in   north  1 for a write, 0 for a read
+``reg_addr[15:0]``                      in   north  register address (one address a 32-bit register)
+``reg_wdata[31:0]``                     in   north  write data
+``reg_ack``                             out  north  four-phase acknowledge
+``reg_rdata[31:0]``                     out  north  read data, valid while ``reg_ack`` is high
+``scan_en``                             in   south  scan shift enable (0 in functional mode)
+``scan_in[7:0]``, ``scan_out[7:0]``     in,  south  eight scan chains
+                                        out
+``VDD``, ``VSS``, ``VDD_TDC``           pwr         core supply, ground, TDC supply
+======================================= ==== ====== =====================================================
+
+All strobes and ``echo_*`` are synchronous to ``clk`` and sampled or launched on its rising edge. The
+strobes have 3.4 ns of input delay, ``echo_ready`` 3.75 ns and the ``echo_*`` outputs 3.0 ns of
+output delay. A strobe is one cycle long. Two strobes of the same kind may come in consecutive
+cycles.
+
+Echo port
+---------
+
+A record moves at a rising ``clk`` edge at which ``echo_valid`` and ``echo_ready`` are both high.
+While ``echo_valid`` is high and ``echo_ready`` low, ``echo_data`` holds. ``echo_ready`` may be held
+low for any time; whole windows are then dropped (see Conflicts and order).
+
+=========== ============ =========================================================================
+bits        field        meaning
+=========== ============ =========================================================================
+63          last         1 on the eighth record of a window
+62          found        a peak was found for this rank
+61          saturated    the peak is a run of saturated values, reported at its middle, no fit
+60          rank         0 for the larger peak, 1 for the second
+59:58       channel      0 to 3
+57:42       window       window number, 16 bits
+41:26       amplitude    signed accumulator value at the peak, 0 when not found
+25:0        range        signed range in mm, ``floor(fine_lag * 1125 / 256) + RANGE_OFFSET``
+                         modulo 2^26, 0 when not found
+=========== ============ =========================================================================
+
+Every window gives eight records in the order channel 0 rank 0, channel 0 rank 1, channel 1 rank 0,
+up to channel 3 rank 1, and windows leave in the order of their numbers.
+
+Register port
+-------------
+
+The port runs on ``reg_clk`` and uses a four-phase handshake. All inputs are sampled on the rising
+edge of ``reg_clk``.
+
+1. The master sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, in the same
+   cycle or later, and holds all of them until it sees ``reg_ack`` high.
+2. The port performs the access in the core and raises ``reg_ack``. For a read, ``reg_rdata`` is
+   valid from the cycle in which ``reg_ack`` rises until ``reg_ack`` falls.
+3. The master lowers ``reg_req``.
+4. The port lowers ``reg_ack``. The master may raise ``reg_req`` again once it sees ``reg_ack``
+   low.
+
+An access takes about 12 ``reg_clk`` cycles. The master must not change the address, data or
+direction while ``reg_req`` is high. ``reg_ack`` stays low while either clock domain is in reset;
+a request that is pending when the core leaves reset is performed then.
+
+Registers
+=========
+
+Addresses count 32-bit registers. Unlisted addresses read as 0 and ignore writes, and so do the
+unused bits of listed registers. Counters are 16 bits and stop at 65,535, unless noted, and are
+cleared only by ``rst_n``. RW registers read back what was written, as limited by their fields.
+
+============= ======================= ====== ============ ================================================
+address       name                    access reset        function
+============= ======================= ====== ============ ================================================
+0x0000        ``ID``                  R      0x434F5252   identifies the design
+0x0001        ``CONTROL``             RW     0            bit 0 ``RUN``: 1 runs the sweeps
+0x0002        ``STATUS``              R/W1C  0            bit 0 ``RUNNING`` (read only); bit 1
+                                                          ``ACCESS_ERROR``, set by a code or correlogram
+                                                          access or a ``CODE_LENGTH`` write while
+                                                          running, cleared by writing 1
+0x0003        ``CODE_LENGTH``         RW     1023         bits 14:0, code length L; a value below 260
+                                                          is stored as 260. Written only while stopped
+0x0004        ``NEAR_GATE``           RW     0            bits 14:0, photons with a chip count below it
+                                                          are dropped; peaks below lag
+                                                          ``min(4 * NEAR_GATE, 1023)`` are ignored
+0x0005        ``RANGE_OFFSET``        RW     0            bits 25:0, signed offset in mm added to every
+                                                          range; reads back sign-extended to 32 bits
+0x0006        ``WINDOW``              R      0            bits 15:0, open window number W
+0x0007        ``CODE_RESTARTS``       R      0            code-start strobes that came off the wrap
+0x0008        ``WINDOWS_DROPPED``     R      0            windows dropped for lack of room in echo_out
+0x0009        ``CLOSES_IGNORED``      R      0            closes beyond the second in one sweep
+0x0010 + ch   ``PEAK_THRESHOLD[ch]``  RW     0            bits 15:0, signed peak threshold of channel ch;
+                                                          reads back sign-extended to 32 bits
+0x0014 + ch   ``NEAR_DROPS[ch]``      R      0            photons dropped by the near-range gate
+0x0018 + ch   ``QUEUE_DROPS[ch]``     R      0            photons dropped at a full queue
+0x001C + ch   ``STALE_DROPS[ch]``     R      0            photons dropped because their window had no
+                                                          sweep left
+0x0020 + ch   ``PHOTONS_LOADED[ch]``  R      0            32 bits, photons loaded into a batch slot,
+                                                          wraps
+0x1000-0x13FF ``CODE``                RW     (none)       code word ``w`` half ``h`` at
+                                                          ``0x1000 + 2w + h``; bit b is chip
+                                                          ``64w + 32h + b``
+0x4000-0x5FFF ``CORRELOGRAM``         R      (none)       channel ch, bank b, lag j at
+                                                          ``0x4000 + 0x800 ch + 0x400 b + j``; the
+                                                          signed accumulator, sign-extended
+============= ======================= ====== ============ ================================================
+
+The ``CODE`` registers write the code RAMs and the server's copy of chips 0 to 259, and read the RAMs.
+The RAM contents are undefined until written; the whole code is written after power-up. The
+correlogram of window W is in bank ``W mod 2``, and it is complete once the window's records have
+left.
+
+Conflicts and order
+===================
+
+==================================================== ==========================================================
+case                                                 outcome
+==================================================== ==========================================================
+``CODE`` or ``CORRELOGRAM`` access while running     completes; a read returns 0, a write is ignored, and
+                                                     ``STATUS.ACCESS_ERROR`` is set
+``CODE_LENGTH`` write while running                  ignored, and ``STATUS.ACCESS_ERROR`` is set
+``PEAK_THRESHOLD`` or ``NEAR_GATE`` write while a    the partitions sample threshold and minimum lag at the
+sweep runs                                           start of each sweep: the new value holds from the first
+                                                     sweep that starts after the write; the photon gate uses
+                                                     the new ``NEAR_GATE`` from the write on
+``RANGE_OFFSET`` write while records are refined     records refined after the write use the new value; a
+                                                     window in refinement at the write may use either
+``CONTROL.RUN`` cleared                              sweeps stop at the end of the next sweep that is not
+                                                     followed by a pending last sweep; later closes are
+                                                     ignored (not counted); the open window sends no records
+``CONTROL.RUN`` set while stopping                   the pending stop is cancelled and the sweeps go on
+two closes in one sweep                              the second window has no sweep and sends eight records
+                                                     with found = 0 right after the first window's records
+a third or later close in one sweep                  ignored and counted in ``CLOSES_IGNORED``
+photon captured at the edge that samples a close     belongs to the new window
+photon of a window that has no sweep left            dropped and counted in ``STALE_DROPS``
+code-start strobe when the count is not ``L - 1``    the count restarts at 0 in the next cycle but one (see the
+                                                     specification) and ``CODE_RESTARTS`` counts it
+``echo_ready`` low with records waiting              records wait in echo_out (16 records); a window that
+                                                     finds fewer than eight free places is dropped whole and
+                                                     counted in ``WINDOWS_DROPPED``; windows never mix
+photon at a full queue                               dropped and counted in ``QUEUE_DROPS``; the queue keeps
+                                                     its older photons
+photon with ``c < NEAR_GATE``                        dropped and counted in ``NEAR_DROPS``
+photon while stopped or in reset                     discarded, not counted
+``rst_n`` during a register-port transfer            the transfer completes after the core leaves reset
+``reg_rst_n`` during a transfer                      the transfer is abandoned and may or may not have been
+                                                     performed; ``reg_ack`` is low
+==================================================== ==========================================================
+
+Partition ports
+===============
+
+Every input is registered at the partition's doorway, and every output comes from a register
+there. Each side of a path between the top and a partition has half the period, 3.75 ns.
+
+======================================================== ==== ==============================================
+port                                                     dir  function
+======================================================== ==== ==============================================
+``clk``, ``rst_n``                                       in   clock; reset, synchronized at the top
+``code_valid``                                           in   a beat for this channel is on the bus
+``code_slot[3:0]``                                       in   slot of the loading bank, 0 to P - 1
+``code_half``                                            in   0: segment chips 0 to 129, 1: 130 to 259
+``code_fraction[4:0]``                                   in   the photon's fraction f
+``code_chips[129:0]``                                    in   ``code_chips[m] = seg[130 * code_half + m]``
+``sweep_start``                                          in   one cycle, the first cycle of a sweep
+``sweep_first``, ``sweep_last``, ``sweep_bank``          in   with ``sweep_start``: the sweep clears its
+                                                              bank, is the window's last, uses this bank
+``peak_threshold[15:0]``, ``peak_min_lag[9:0]``          in   signed threshold and minimum lag, sampled at
+                                                              ``sweep_start``
+``readback_enable``, ``readback_addr[9:0]``              in   correlogram readback while stopped;
+                                                              ``readback_addr = {bank, ram[1:0], word[6:0]}``
+``peak_valid``                                           out  a peak record is on the peak port
+``peak_rank``, ``peak_found``, ``peak_saturated``        out  rank, found and saturated flags
+``peak_lag[9:0]``                                        out  reported lag
+``peak_center[15:0]``, ``peak_left[15:0]``,              out  centre and neighbour values; with
+``peak_right[15:0]``                                          ``readback_enable``, ``peak_center`` carries
+                                                              bits 15:0 and ``peak_left`` bits 31:16 of the
+                                                              addressed RAM word, 4 cycles after the address
+``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``         in,  four scan chains
+                                                         out
+======================================================== ==== ==============================================
+
+A beat with ``code_half = 0`` writes segment chips 0 to 129 and the fraction of the slot, and marks
+it valid. The sweep-control inputs and the code bus reach all four partitions through the same
+number of register stages, so a beat is always written into the bank that is loading at the
+partition. Two peak records, rank 0 and then rank 1, leave in consecutive cycles within 12 cycles
+of the end of a last sweep, and ``peak_valid`` is low otherwise. ``readback_enable`` is only set
+while the sweeps are stopped, and peak records are not sent while it is set.

@@ -1,0 +1,397 @@
+=====================================
+Coruh-CORR correlator: specification
+=====================================
+
+Coruh-CORR is the correlator of a four-channel SPAD lidar receiver in IHP SG13G2. The laser is keyed
+on and off by a binary code that repeats without gaps, one chip per core cycle (7.5 ns, 1.125 m of
+range). The TDC tags each photon with a 5-bit fraction of a chip. The top level adds the coarse chip
+count, drops photons inside the near-range gate and queues them per channel. Each of four identical
+partitions (corr_channel) correlates its photons against the code at 1,024 quarter-chip lags and keeps
+the two strongest peaks of every integration window. A shared unit at the top refines each peak to
+1/64 lag and sends it out as a 64-bit echo record.
+
+This document is the specification. Ports, registers and protocols are in the interface
+specification (Coruh-CORR interface specification). Where the two differ, the interface
+specification holds for what is seen at the pins.
+
+Time base
+=========
+
+The chip count ``C`` runs from 0 to ``L - 1`` and wraps, where ``L`` is ``CODE_LENGTH``
+(260 to 32,767). Cycle *k* is the clock period that starts at rising edge *k*, and a signal
+"sampled at edge *k*" is the value captured by the input register at that edge.
+
+* ``C(k+1) = 0`` if ``strobe_code_start`` was sampled high at edge *k*, else
+  ``C(k+1) = 0`` if ``C(k) >= L - 1``, else ``C(k+1) = C(k) + 1``.
+* A code-start strobe sampled at edge *k* with ``C(k) != L - 1`` restarts the count off the wrap and
+  adds one to ``CODE_RESTARTS``.
+
+The count runs whether or not the correlator is running. Because the comparison is ``>=``, a code
+length written below the current count wraps at the next cycle.
+
+The TDC presents a photon on ``valid[ch]`` and ``fractionN`` during the cycle after the hit, 0.5 to
+2.4 ns after its clock pin. ``tdc_capture`` registers these outputs at the next edge together with
+the chip count of that same cycle. A photon is therefore the pair (``c``, ``f``) with ``c = C(m+1)``
+when the hit falls in cycle *m*, and its time is ``T = 32c + f`` in 1/32 chip. The constant offset
+of one chip is absorbed by ``RANGE_OFFSET``.
+
+Correlation
+===========
+
+The code bit ``s[k]`` of chip *k* is +1 for an on chip (bit 1) and -1 for an off chip (bit 0). Chip
+indices are taken modulo ``L``, so the correlation is cyclic. For lag *j* (0 to 1023, a quarter chip
+each) the photon was emitted at ``E = T - 8j - 16``, in chip ``k = E >> 5`` with phase ``p = E & 31``
+(arithmetic shift, two's complement). The photon adds
+
+    w = (32 - p) * s[k] + p * s[k+1]            (-32 to 32)
+
+to accumulator *j*. This interpolates the code between chip centres, so that a point target gives a
+symmetric peak on its true lag and background photons average to zero.
+
+We sweep eight lags a cycle. In sweep cycle *i* (0 to 127), lane *l* (0 to 7) handles
+``j = 8i + l``. Writing ``g = f - 8l - 16`` (-72 to 15) gives ``E = 32(c - 2i) + g``, so the lane
+needs chips ``c - 2i + floor(g/32)`` and the next one, with ``floor(g/32)`` from -3 to 0. Over the
+eight lanes a photon with ``f < 16`` needs chips ``c - 2i - 3`` to ``c - 2i``, and one with
+``f >= 16`` chips ``c - 2i - 2`` to ``c - 2i + 1``: a 4-chip window that moves down two chips a
+cycle. Over the 128 cycles one photon needs the 258 chips from ``B = c - 257 + f[4]`` upwards.
+
+Code segment
+------------
+
+For each photon the code server delivers the 260-chip segment ``seg[n] = s[(B + n) mod L]``,
+``n = 0 .. 259``, with ``B = (c - 257 + f[4]) mod L``. The partition keeps it in a slot register and
+in sweep cycle *i* reads the window ``seg[254 - 2i + q]``, ``q = 0 .. 3``, which is chip
+``c - 3 + f[4] - 2i + q``. Lane *l* then takes window bits ``idx`` and ``idx + 1`` with
+
+    idx = floor(g/32) + 3 - f[4]          (0 to 2),    p = g & 31
+
+so that ``w = (32 - p) * s(bit idx) + p * s(bit idx + 1)``. Chips ``seg[258]`` and ``seg[259]`` are
+delivered but never used. Both ``idx`` and ``p`` depend only on ``f`` and the lane, so they are
+fixed for the whole sweep.
+
+Photon path
+===========
+
+Gate and tags
+-------------
+
+``photon_gate`` handles the captured photons of the four channels in parallel:
+
+1. While the correlator is stopped (``STATUS.RUNNING = 0``) photons are discarded and not counted.
+2. A photon with ``c < NEAR_GATE`` is dropped and counted in ``NEAR_DROPS[ch]``.
+3. Otherwise it is tagged with the low three bits of the open window number and written to its
+   channel's queue. A photon that finds the queue full is dropped and counted in
+   ``QUEUE_DROPS[ch]``.
+
+A photon captured at the same edge that samples a window-close strobe belongs to the new window.
+
+The tag has three bits, not two. With at most two closes a sweep, a queued photon is at most two
+windows ahead of the window being loaded, and a stale one at most two behind; two bits could not
+tell these apart.
+
+Queues
+------
+
+``photon_queue`` holds 16 photons of one channel (chip count, fraction, tag). Let ``F`` be the
+window whose batch is being loaded (see Windows) and ``d = (tag - F) mod 8``. The head is
+
+* loaded when ``d = 0`` and the code server takes it,
+* held while ``d`` is 1 to 3 (a later window; it waits for its window),
+* dropped and counted in ``STALE_DROPS[ch]`` when ``d`` is 4 to 7, at one photon a cycle.
+
+Stale heads are dropped by the queue itself, so a queue clears its stale photons within 16 cycles
+of the start of a sweep, long before ``F`` can move again. While stopped, the queues are emptied.
+
+Code server
+-----------
+
+The code sits in two single-port 256x64 RAMs, even 64-bit words (chips ``64w`` to ``64w + 63``)
+in ``code_ram0`` at address ``w/2`` and odd words in ``code_ram1``. Bit *b* of word *w* is chip
+``64w + b``.
+
+The server takes photons from the four queues in round-robin order. A channel is eligible when its
+head has ``d = 0`` and its next batch has a free slot (fewer than P photons), and a photon is only
+started in sweep cycles 0 to ``127 - D`` (``D`` below). Each photon takes three cycles, reading one
+word from each RAM a cycle: the six words from ``B >> 6`` upwards, which always hold the 260 chips.
+The words are aligned by ``B & 63``.
+
+A segment wraps when ``B + 259 >= L``. Its tail, chips ``B`` to ``L - 1``, comes from the RAMs as
+above, and its head, chips 0 to ``B + 259 - L``, from a register copy of chips 0 to 259 that the
+server keeps beside the RAMs. The copy is written together with the RAM whenever a register-port
+write touches words 0 to 4, and it has no reset, like the RAM. With the copy every photon takes
+three cycles, also for the shortest code.
+
+The server then sends two beats on the code bus, ``code_half = 0`` with ``seg[0..129]`` and
+``code_half = 1`` with ``seg[130..259]`` (``code_chips[m] = seg[130 * code_half + m]``), each with
+``code_slot``, ``code_fraction`` and the channel's ``code_valid``.
+
+``D`` is the number of cycles from a photon's first read to the cycle in which its second beat
+leaves the server, plus one. Because the bus and the sweep control pass through the same register
+stages on their way to the partitions, a photon started no later than cycle ``127 - D`` lands both
+beats in the loading bank before the banks swap. The RTL sets ``D = 7`` (``LAST_START = 120``).
+
+Code-server budget and the size parameter
+-----------------------------------------
+
+Four channels at P photons of three cycles start their last photon at cycle ``3(4P - 1)`` at the
+earliest, and it must start by cycle ``127 - D``, so ``12P <= 130 - D``: with ``D = 7``, P is at
+most 10 (the last start at cycle 117). P = 11 and 12, which the
+requirements accept after trial synthesis, cannot be loaded, so an elaboration assertion holds
+``PHOTONS_PER_SWEEP`` to 4 to 10 on both levels. At P = 8 the load takes 96 cycles of 128.
+
+The sustained rate is P photons per channel per sweep of 128 cycles, ``P / (128 * 7.5 ns)``:
+8.33 Mcounts/s per channel at P = 8, for every code length, since wrapped segments cost no extra
+cycles.
+
+Sweep and accumulation
+======================
+
+The sweep timer runs from reset, whether or not the correlator is running. Its sweep cycle is 0 in
+the cycle that starts at the second rising edge of ``clk`` after ``rst_n`` goes high, and it counts
+to 127 and wraps, so a testbench knows the sweep phase from the reset alone. A window-close strobe
+sampled at edge *k* falls in the sweep that contains cycle *k*.
+
+While running, ``sweep_control`` starts a sweep every 128 cycles and sends ``sweep_start`` with
+``sweep_first``, ``sweep_last`` and ``sweep_bank`` to all four partitions, which sweep in
+lockstep. A sweep with an empty batch still runs, so the timing never depends on traffic.
+
+Batch slots
+-----------
+
+``batch_slots`` holds two banks of P slots. Each slot has 260 code bits, the fraction and a valid
+bit. The code bus writes the loading bank. At ``sweep_start`` the loading bank becomes current and
+the other bank is emptied and becomes the loading bank. The current bank shifts its code bits up by
+two each cycle, so the window always stands at bits 254 to 257. Each half of a slot sits behind its
+own clock gate, opened for a write to that half or while its bank shifts.
+
+Lane weights and sums
+---------------------
+
+``lane_weights`` forms the weight of every valid slot for each of the eight lanes, and
+``lane_sum`` adds them. The sum of P weights lies within ``+-32P`` (``+-256`` at P = 8, 10 bits).
+
+Read-modify-write
+-----------------
+
+Accumulator RAM *s* (0 to 3) holds lane ``2s`` in bits 15:0 and lane ``2s+1`` in bits 31:16, at
+address ``{bank, i}``. Port B reads and port A writes. The read data comes 5.4 ns after the clock at
+the slow corner, so it is registered at the RAM pins with no logic in front of the flop. The add
+and saturation take the next cycle, and the write data is registered again in front of port A, so
+a word is written four cycles after it is read, well inside the 128 cycles before the next sweep
+reads it. Accumulators are signed 16-bit values that saturate at -32,768 and 32,767. On the first
+sweep of a window the read value is taken as zero, which clears the bank.
+
+Windows
+=======
+
+Let ``W`` be the open window number (16 bits, 0 after reset). Each accepted window-close strobe
+closes window ``W`` and opens ``W + 1``. Closes are accepted only while running, and at most two in
+one sweep; further closes in that sweep are ignored and counted in ``CLOSES_IGNORED``.
+
+Let ``F(n)`` be ``W`` at the start of sweep *n*. The batch loaded during sweep *n* belongs to window
+``F(n)``, and sweep *n + 1* belongs to that window. So a close during sweep *n* makes sweep *n + 1*
+the last sweep of the window it closed, and photons of the next window, which are already tagged,
+wait in the queues until sweep *n + 1* starts. Then ``F`` moves on, the closed window's photons
+still queued turn stale and are dropped, and the next window's photons are loaded.
+
+A sweep is the first of its window when the sweep before it was a last sweep (or when the
+correlator has just started), and it then clears its bank. Banks alternate per window:
+``sweep_bank`` is bit 0 of the sweep's window number, so the closed correlogram stays in its bank
+while the next window fills the other one.
+
+Two closes in one sweep *n* close window ``X = F(n)`` and also ``X + 1``, which has no sweep of its
+own. Window ``X + 1`` sends eight empty records with its own number right after the records of
+``X``. Its photons are stale once ``F`` reaches ``X + 2`` and are dropped and counted.
+
+A single-sweep window (a close in each of two consecutive sweeps) is both first and last.
+
+Run control
+-----------
+
+Setting ``CONTROL.RUN`` starts the sweeps at the next sweep boundary. The first sweep belongs to window ``W``,
+has an empty batch and clears its bank. Clearing ``RUN`` stops the sweeps at the end of the next
+sweep that is not followed by a pending last sweep: a window whose close was already accepted
+completes its last sweep and sends its records. Closes are not accepted once ``RUN`` is clear. The
+open window is abandoned without records, and starting again restarts it from its first sweep.
+``STATUS.RUNNING`` is 1 from the start of the first sweep to the end of the last one.
+
+Peak picking
+============
+
+``peak_pick`` works on the values ``v[0..1023]`` written during a last sweep, as they are written.
+The neighbours of lag *j* are ``left(j) = v[j-1]`` and ``right(j) = v[j+1]``. Lag 0 takes
+``left(0) = v[1]`` and lag 1023 takes ``right(1023) = v[1022]``, so both ends can still be local
+maxima and their fit gives an offset of exactly zero.
+
+The threshold ``T`` is the channel's signed ``PEAK_THRESHOLD`` and the minimum lag ``M`` is
+``min(4 * NEAR_GATE, 1023)``. Both are sampled by the partition at the start of every sweep.
+``M`` keeps returns from inside the near-range gate out of the ranks: the photon gate only tests
+the code phase, which says nothing about range, since the code repeats without gaps.
+
+There are two kinds of candidate, each with a position *q* that the rank rule uses.
+
+* A local maximum at lag *j*: ``v[j] < 32767``, ``v[j] >= left(j)``, ``v[j] > right(j)``,
+  ``v[j] > T`` and ``j >= M``. Its position and lag are *j*, and it reports ``left(j)``, ``v[j]`` and
+  ``right(j)``.
+* A saturated run, a maximal run ``a .. b`` of values equal to 32767, with ``32767 > T`` and
+  ``m >= M``, where ``m = floor((a + b) / 2)``. Its position is *b*, its lag *m*, its centre 32767,
+  and it reports ``v[a-1]`` as left and ``v[b+1]`` as right. A missing one (``a = 0`` or
+  ``b = 1023``) takes the other's value, and 32767 if both are missing. The record has the saturated
+  flag set.
+
+Candidates are ranked by value, larger first, and among equal values by position, lower first.
+Rank 0 is the first candidate. Rank 1 is the first candidate whose position lies more than six lags
+from that of rank 0. So a second maximum on the flank of the same target never takes rank 1, and
+a separate target seven or more lags away does.
+
+Example: a target between lags 300 and 301 gives 180 at 300 and 170 at 301, and a side lobe
+gives a local maximum of 120 at 304. A second target gives 150 at 700. Rank 0 is lag 300, the lag 304
+maximum lies four lags away and is skipped, and rank 1 is lag 700.
+
+After the last sweep each partition sends exactly two peak records, rank 0 first, each flagged
+found or empty. An empty record has lag 0 and zero values.
+
+Refinement and range
+====================
+
+``peak_refine`` collects the eight peak records of a window (four channels, two ranks). For a found
+record that is not saturated, with ``a = C - L`` and ``b = C - R`` (``a >= 0``, ``b > 0``), the
+parabola through the three values has its vertex at
+``d = (L - R) / (2 (L - 2C + R)) = (a - b) / (2 (a + b))``. We compute it to 6 fractional bits,
+rounded towards zero:
+
+    d64 = sign(a - b) * floor(32 * |a - b| / (a + b)),        clamped to -32 .. 32
+
+and the signed fine lag ``64j + d64``. A saturated record gets ``64m`` with no fit. The range is
+
+    range_mm = floor(fine_lag * 1125 / 256) + RANGE_OFFSET
+
+in 26-bit two's complement, since one fine-lag step is 1.125 m / 256 = 1125/256 mm. For example,
+``(L, C, R) = (100, 200, 150)`` at lag 40 gives ``a = 100``, ``b = 50``, ``d64 = floor(1600/150) =
+10``, a fine lag of 2,570 and 11,293 mm before the offset.
+
+Echo records
+============
+
+Each closed window gives exactly eight records, channel 0 rank 0 first, then channel 0 rank 1,
+channel 1 rank 0 and so on. The format is in the interface specification. ``peak_refine`` takes a
+window only when ``echo_out`` (16 records) has room for all eight, counting records of windows
+already taken. Otherwise the whole window is dropped and counted in ``WINDOWS_DROPPED``, so a
+stalled ``echo_ready`` never mixes or splits windows. An empty window that follows is judged the
+same way, on its own.
+
+Latency
+=======
+
+From the window-close strobe on the west edge to the window's last record on the east edge, with no
+photons queued and no backpressure, the worst case is a close sampled in the first cycle of a
+sweep:
+
+============================================== ========
+step                                           cycles
+============================================== ========
+strobe input register and sweep control        2
+rest of the sweep in which the close falls     127
+last sweep                                     128
+accumulator and peak_pick pipeline             about 8
+peak records to the top                        about 4
+refinement of eight records                    about 40
+eight records through echo_out                 about 10
+total                                          about 319 of 384
+============================================== ========
+
+The latency run of the testbench measures it and prints ``FIGURE window_latency_cycles``.
+
+Clocks, resets and modes
+========================
+
+========== ======== ============== ==============================================
+clock      port     period         domain
+========== ======== ============== ==============================================
+clk        clk      7.5 ns         everything but the register port front end,
+                                   TDC clock pin included
+reg_clk    reg_clk  20 ns, async   reg_port
+========== ======== ============== ==============================================
+
+In scan shift both clocks run at 40 ns. The two modes are func and shift. In shift ``scan_en`` is
+1, every clock gate is forced open by it, and the synchronized resets are held inactive by it.
+
+``rst_n`` resets the clk domain and ``reg_rst_n`` the reg_clk domain. Both assert asynchronously and
+are released through ``reset_sync`` (two stages).
+
+* ``rst_n`` must be held low for at least 4 clk cycles. It clears every clk-domain register:
+  ``CONTROL.RUN = 0``, counters and window number 0, queues and ``echo_out`` empty, ``echo_valid``
+  low, registers at their reset values. The accumulator and code RAMs and the server's copy of
+  chips 0 to 259 keep their contents. A register-port transfer in flight is held by the reg_clk
+  side and performed after the core leaves reset, so a write may be performed twice, which is
+  harmless because no register has a side effect on write beyond its value.
+* ``reg_rst_n`` must be held low for at least 4 reg_clk cycles, long enough for the core to see the
+  request fall and drop its acknowledge. It clears the reg_clk side: ``reg_ack`` and ``reg_rdata``
+  low. The core keeps running and keeps its registers. A transfer cut off by it may or may not have
+  been performed.
+* No port accepts a transfer while the logic behind it is in reset: ``reg_ack`` stays low while
+  either domain is in reset, photons are not captured and ``echo_valid`` stays low while the core is.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop. The partition has four chains and the top eight, each made of
+a top segment and two partition chains (top chain *k* runs through chains ``2(k mod 2)`` and
+``2(k mod 2) + 1`` of partition ``k / 2``). No chain ends on a synchronizer's first stage. Clock
+gates are the kit's gate with a test enable (``sg13g2_slgcp_1``) behind the ``clock_gate``
+wrapper, with the test enable on ``scan_en``.
+
+Hierarchy and port budgets
+==========================
+
+The partition is hardened once and placed four times as ``u_channel0`` to ``u_channel3``. Every
+partition port is registered inside the partition at its doorway, and at the top the bus and the
+sweep control pass one repeater register stage on their way west or east. We give each side of a
+top-to-partition path half the period: 3.75 ns of input delay and 3.75 ns of output delay on every
+partition port, counted from the mean clock arrival at the port registers.
+
+The TDC capture path starts at the TDC clock pin. It has ``7.5 - 2.4 - 0.225`` = 4.875 ns for the
+wire and the flop setup, and for hold ``0.5 - 0.05`` = 0.45 ns against clock skew. The TDC clock pin
+and ``tdc_capture`` hang on one small subtree of their own, and their skew is held to 0.15 ns.
+
+The register-port crossing uses ``sync_2ff`` on the request and the acknowledge. Address, write
+data and read data are held by the four-phase protocol and bounded by a maximum delay of 7.5 ns,
+so their skew stays within one core period.
+
+Floorplan
+=========
+
+The floorplan follows the data flow. The figures below are the first estimates, and they are
+replaced from the first synthesis in the run records.
+
+A partition keeps two accumulator RAMs in its north corners, pins down, and two in its south
+corners, mirrored with pins up. The lane logic of each RAM runs along its pin edge, and the slot
+banks, lane adders and ``peak_pick`` fill the band between. The south pair leaves a doorway of
+about 230 um in the middle of the south edge for the code bus, sweep control, peak port, clock,
+reset and scan, about 250 nets on Metal2 and Metal4 (480 tracks a layer at a 0.48 um pitch). Nothing
+crosses a RAM strip north to south inside a partition, since only Metal5 runs over the RAMs.
+
+Utilization is our own figure, measured by a project script: standard-cell area, tree and repair
+buffers included and fill excluded, over the core area less the macro footprints and their 10 um
+halos. It is not the sign-off ``utilisation_pct``, which counts the macros as used area. The
+partition target is 52%.
+
+The chip is about 3,360 x 2,200 um (1.5:1). Two partitions sit north of a horizontal spine, placed
+R0 with their doorways facing south, and two sit south of it, placed MX with their doorways facing
+north. The channels between partitions are 40 um wide at most. The spine, about 360 um tall, holds
+the top logic in the order of the data flow: the TDC with its 10 um ring at the west end against the
+west edge, ``tdc_capture`` just east of the ring, the queues, the code server between ``code_ram0``
+(pins down) and ``code_ram1`` (mirrored, pins up), and ``peak_refine`` and ``echo_out`` at the east
+end. The register-port pins are at the north end of the central channel and the scan pins at its
+south end. Their nets cross the code RAMs on reserved TopMetal1 columns.
+
+Power
+-----
+
+The partitions route signals on Metal1 to Metal5. Their grid is Metal1 rails, Metal5 straps (also
+over the RAMs, which brings their Metal4 supply pins up) and TopMetal1 straps, with the supply pins
+on TopMetal1. The top routes signals on Metal1 to TopMetal1, and its TopMetal2 straps carry VDD and
+VSS across the die, fed at the west and east edges. ``VDD_TDC`` comes from its own TopMetal2 pin on
+the west edge and is strapped over the TDC only, interleaved with VSS straps that continue east into
+the digital VSS. The static drop limit of 3% on the core rail is shared as 2% at the top and 1% in
+the partition, and the TDC supply has 2%.
