@@ -158,8 +158,8 @@ code-start strobe when the count is not ``L - 1``    the count restarts at 0 in 
 ``echo_ready`` low with records waiting              records wait in echo_out (16 records); a window that
                                                      finds fewer than eight free places is dropped whole and
                                                      counted in ``WINDOWS_DROPPED``; windows never mix
-photon at a full queue                               dropped and counted in ``QUEUE_DROPS``; the queue keeps
-                                                     its older photons
+photon at a full queue                               dropped and counted in ``QUEUE_DROPS``, also in a cycle in
+                                                     which the head leaves; the queue keeps its older photons
 photon with ``c < NEAR_GATE``                        dropped and counted in ``NEAR_DROPS``
 photon while stopped or in reset                     discarded, not counted
 ``rst_n`` during a register-port transfer            the transfer completes after the core leaves reset
@@ -195,7 +195,8 @@ port                                                     dir  function
 ``peak_center[15:0]``, ``peak_left[15:0]``,              out  centre and neighbour values; with
 ``peak_right[15:0]``                                          ``readback_enable``, ``peak_center`` carries
                                                               bits 15:0 and ``peak_left`` bits 31:16 of the
-                                                              addressed RAM word, 4 cycles after the address
+                                                              addressed RAM word, 5 cycles after the address
+                                                              is on the port
 ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``         in,  four scan chains
                                                          out
 ======================================================== ==== ==============================================

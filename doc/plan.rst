@@ -161,7 +161,9 @@ Batch slots
 ``batch_slots`` holds two banks of P slots. Each slot has 260 code bits, the fraction and a valid
 bit. The code bus writes the loading bank. At ``sweep_start`` the loading bank becomes current and
 the other bank is emptied and becomes the loading bank. The current bank shifts its code bits up by
-two each cycle, so the window always stands at bits 254 to 257. Each half of a slot sits behind its
+two each cycle, so the window always stands at bits 254 to 257. While no sweep runs, the loading
+bank is kept empty, so the first sweep after a start has an empty batch even if a batch was loaded
+during the last sweep before the stop. Each half of a slot sits behind its
 own clock gate, opened for a write to that half or while its bank shifts.
 
 Lane weights and sums
@@ -321,8 +323,9 @@ are released through ``reset_sync`` (two stages).
 
 * ``rst_n`` must be held low for at least 4 clk cycles. It clears every clk-domain register:
   ``CONTROL.RUN = 0``, counters and window number 0, queues and ``echo_out`` empty, ``echo_valid``
-  low, registers at their reset values. The accumulator and code RAMs and the server's copy of
-  chips 0 to 259 keep their contents. A register-port transfer in flight is held by the reg_clk
+  low, registers at their reset values. The accumulator and code RAMs, the server's copy of
+  chips 0 to 259 and the code bits of the batch slots keep their contents (the slots' valid bits
+  are cleared, so their old bits are never used). A register-port transfer in flight is held by the reg_clk
   side and performed after the core leaves reset, so a write may be performed twice, which is
   harmless because no register has a side effect on write beyond its value.
 * ``reg_rst_n`` must be held low for at least 4 reg_clk cycles, long enough for the core to see the
