@@ -1,0 +1,75 @@
+# IHP SG13G2 kit: views, tracks and wire RC for the layout stages
+
+set kit_platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/ihp-sg13g2"}]
+set kit_sram "$::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram"
+set kit_memories {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set kit_corners {
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+    typ  {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+# Extra views (TDC, partition abstract) come as space-separated lists in EXTRA_LEFS and EXTRA_LIBS.
+proc kit_read_lefs {} {
+    global kit_platform kit_sram kit_memories
+    read_lef $kit_platform/lef/sg13g2_tech.lef
+    read_lef $kit_platform/lef/sg13g2_stdcell.lef
+    foreach memory $kit_memories {
+        read_lef $kit_sram/lef/$memory.lef
+    }
+    if {[info exists ::env(EXTRA_LEFS)]} {
+        foreach lef $::env(EXTRA_LEFS) {
+            read_lef $lef
+        }
+    }
+}
+
+proc kit_read_libs {{corner slow}} {
+    global kit_platform kit_sram kit_memories kit_corners
+    lassign [dict get $kit_corners $corner] cells suffix
+    read_liberty $kit_platform/lib/$cells.lib
+    foreach memory $kit_memories {
+        read_liberty $kit_sram/lib/${memory}_$suffix.lib
+    }
+    if {[info exists ::env(EXTRA_LIBS)]} {
+        foreach lib $::env(EXTRA_LIBS) {
+            read_liberty [string map [list CORNER $corner] $lib]
+        }
+    }
+}
+
+# Routing tracks on the cells' own grid: 0.48 um across and 0.42 um along the rows on Metal1 to
+# Metal5, counted from the core origin. The kit's stock tracks miss the pins and slow the router.
+proc kit_tracks {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    set x_offset [expr {(([$core xMin] - [$die xMin]) % 480) / 1000.0}]
+    set y_offset [expr {(([$core yMin] - [$die yMin]) % 420) / 1000.0}]
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        make_tracks $layer -x_offset $x_offset -x_pitch 0.48 -y_offset $y_offset -y_pitch 0.42
+    }
+    make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+    make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+# Width and height of the core site in microns
+proc kit_site {} {
+    foreach lib [[ord::get_db] getLibs] {
+        set site [$lib findSite CoreSite]
+        if {$site ne "NULL"} {
+            return [list [expr {[$site getWidth] / 1000.0}] [expr {[$site getHeight] / 1000.0}]]
+        }
+    }
+    error "no CoreSite in the libraries"
+}
+
+proc kit_rc {} {
+    global kit_platform
+    source $kit_platform/setRC.tcl
+}
+
+# Snap a coordinate in microns down onto a pitch counted from an origin
+proc snap {value origin pitch} {
+    return [expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}]
+}

@@ -1,0 +1,107 @@
+# corr_channel floorplan: accumulator RAMs in the corners, doorway in the middle of the south edge
+
+source [file join [file dirname [info script]] .. common kit.tcl]
+source [file join [file dirname [info script]] .. common pins.tcl]
+source [file join [file dirname [info script]] .. common utilization.tcl]
+
+set build_dir $::env(BUILD_DIR)
+file mkdir $build_dir
+
+kit_read_lefs
+kit_read_libs slow
+read_verilog $::env(NETLIST)
+link_design corr_channel
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# Accumulator RAMs
+set rams {}
+foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_2P_* [[$inst getMaster] getName]]} {
+        lappend rams $inst
+    }
+}
+set rams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $rams]
+if {[llength $rams] != 4} {
+    error "expected four accumulator RAMs, found [llength $rams]"
+}
+set ram_master [[lindex $rams 0] getMaster]
+set ram_width [expr {[$ram_master getWidth] / double($units)}]
+set ram_height [expr {[$ram_master getHeight] / double($units)}]
+set halo 10.0
+
+# Outline from the netlist
+# The core is two RAMs and the doorway wide. Its height gives 52% utilization once the flops have
+# their scan twins and the tree and repair have added their usual share.
+set cell_area [scan_cell_area]
+set doorway [expr {[info exists ::env(CHANNEL_DOORWAY)] ? $::env(CHANNEL_DOORWAY) : 230.0}]
+set utilization [expr {[info exists ::env(CHANNEL_UTILIZATION)] ? $::env(CHANNEL_UTILIZATION) : 0.52}]
+set growth [expr {[info exists ::env(CHANNEL_GROWTH)] ? $::env(CHANNEL_GROWTH) : 1.15}]
+set core_width [expr {2 * $ram_width + $doorway}]
+set ram_area [expr {4 * ($ram_width + $halo) * ($ram_height + $halo)}]
+set core_height [expr {($cell_area * $growth / $utilization + $ram_area) / $core_width}]
+if {[info exists ::env(CHANNEL_CORE_HEIGHT)]} {
+    set core_height $::env(CHANNEL_CORE_HEIGHT)
+}
+puts [format "floorplan: cell area %.0f um2 with scan, core %.1f x %.1f um" $cell_area $core_width $core_height]
+
+# Rows
+# The core margins are whole sites and rows, so the die origin, the rows and the tracks share one
+# grid.
+lassign [kit_site] site_width row_height
+set rows [expr {int(ceil($core_height / $row_height))}]
+set sites [expr {int(ceil($core_width / $site_width))}]
+set margin_x [expr {4 * $site_width}]
+set margin_y $row_height
+set core_urx [expr {$margin_x + $sites * $site_width}]
+set core_ury [expr {$margin_y + $rows * $row_height}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 [expr {$core_urx + $margin_x}] [expr {$core_ury + $margin_y}]] \
+    -core_area [list $margin_x $margin_y $core_urx $core_ury]
+kit_tracks
+
+set core [$block getCoreArea]
+set core_llx [expr {[$core xMin] / double($units)}]
+set core_lly [expr {[$core yMin] / double($units)}]
+set core_urx [expr {[$core xMax] / double($units)}]
+set core_ury [expr {[$core yMax] / double($units)}]
+
+# RAM corners
+# North RAMs are R0 with their pins facing down, south RAMs MX with their pins facing up. Origins
+# sit on the site and row grid, so the rows that cut_rows leaves line up with the macro edges.
+set west_x $core_llx
+set east_x [snap [expr {$core_urx - $ram_width}] $core_llx $site_width]
+set south_y $core_lly
+set north_y [snap [expr {$core_ury - $ram_height}] $core_lly $row_height]
+set corners [list \
+    [list $west_x $north_y R0] [list $east_x $north_y R0] \
+    [list $west_x $south_y MX] [list $east_x $south_y MX]]
+foreach inst $rams corner $corners {
+    lassign $corner x y orient
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+}
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Doorway pins, west to east in the order of the data flow
+set pins [ports_matching {
+    code_valid code_slot* code_half code_fraction* code_chips*
+    sweep_*
+    peak_threshold* peak_min_lag* readback_*
+    peak_valid peak_rank peak_found peak_saturated peak_lag* peak_center* peak_left* peak_right*
+    clk rst_n scan_en scan_in* scan_out*
+}]
+set all_ports [llength [$block getBTerms]]
+if {[llength $pins] != $all_ports} {
+    error "doorway order covers [llength $pins] of $all_ports ports"
+}
+
+set door_west [expr {$west_x + $ram_width + $halo + 2.0}]
+set door_east [expr {$east_x - $halo - 2.0}]
+place_pin_row $pins south $door_west $door_east {Metal2 Metal4}
+puts [format "floorplan: %d pins from x %.1f to %.1f um" [llength $pins] $door_west $door_east]
+
+write_db $build_dir/1_floorplan.odb
+write_def $build_dir/1_floorplan.def

@@ -1,0 +1,65 @@
+# corr_channel placement, scan stitching and repair
+
+source [file join [file dirname [info script]] .. common kit.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
+source [file join [file dirname [info script]] .. common utilization.tcl]
+
+set build_dir $::env(BUILD_DIR)
+set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.55}]
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+read_db $build_dir/3_pdn.odb
+kit_read_libs slow
+read_sdc $::env(SDC)
+kit_rc
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# First placement
+global_placement -timing_driven -density $density
+
+# Scan chains
+# Four strips west to east, each a U from the doorway and back, with scan_in and scan_out at
+# its ends. Synchronizer stages stay in pairs.
+set chains {}
+foreach strip [scan_strips [scan_flops] 4] {
+    lappend chains [scan_order_u $strip]
+}
+set chains [scan_keep_synchronizers $chains {*sync*}]
+set block [ord::get_db_block]
+for {set k 0} {$k < 4} {incr k} {
+    set head [[$block findBTerm "scan_in\[$k\]"] getNet]
+    set tail [$block findBTerm "scan_out\[$k\]"]
+    scan_connect $head [lmap flop [lindex $chains $k] {list flop $flop}] $tail
+    puts "place: chain $k has [llength [lindex $chains $k]] flops"
+}
+
+# Second placement with the chains
+global_placement -incremental -density $density
+
+# Repair and legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+
+write_db $build_dir/4_place.odb
+write_def $build_dir/4_place.def
+write_verilog $build_dir/placed.v
+
+# Report
+estimate_parasitics -placement
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
+report_worst_slack -max -digits 3
+report_tns -digits 3
+lassign [plan_utilization] ratio cells free
+puts [format "place: utilization %.1f%% (%.0f um2 of cells over %.0f um2 free)" [expr {100 * $ratio}] $cells $free]
+
+# Congestion estimate
+if {![info exists ::env(PLACE_ROUTE_ESTIMATE)] || $::env(PLACE_ROUTE_ESTIMATE)} {
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4-Metal5 0.15
+    global_route -verbose -allow_congestion -congestion_report_file $build_dir/4_place_congestion.rpt
+}
