@@ -43,7 +43,8 @@ Echo port
 ---------
 
 A record moves at a rising ``clk`` edge at which ``echo_valid`` and ``echo_ready`` are both high.
-While ``echo_valid`` is high and ``echo_ready`` low, ``echo_data`` holds. ``echo_ready`` may be held
+While ``echo_valid`` is high and ``echo_ready`` low, ``echo_valid`` stays high and ``echo_data``
+holds; only ``rst_n`` takes a record back. ``echo_ready`` may be held
 low for any time; whole windows are then dropped (see Conflicts and order).
 
 =========== ============ =========================================================================
@@ -96,18 +97,21 @@ address       name                    access reset        function
 0x0002        ``STATUS``              R/W1C  0            bit 0 ``RUNNING`` (read only); bit 1
                                                           ``ACCESS_ERROR``, set by a code or correlogram
                                                           access or a ``CODE_LENGTH`` write while
-                                                          running, cleared by writing 1
+                                                          running, cleared by writing 1; bit 2
+                                                          ``LAST_BANK`` (read only), the bank of the
+                                                          last closed window that had a sweep
 0x0003        ``CODE_LENGTH``         RW     1023         bits 14:0, code length L; a value below 260
                                                           is stored as 260. Written only while stopped
 0x0004        ``NEAR_GATE``           RW     0            bits 14:0, photons with a chip count below it
-                                                          are dropped; peaks below lag
-                                                          ``min(4 * NEAR_GATE, 1023)`` are ignored
+                                                          are dropped (leave at 0 for gapless codes)
 0x0005        ``RANGE_OFFSET``        RW     0            bits 25:0, signed offset in mm added to every
                                                           range; reads back sign-extended to 32 bits
 0x0006        ``WINDOW``              R      0            bits 15:0, open window number W
 0x0007        ``CODE_RESTARTS``       R      0            code-start strobes that came off the wrap
 0x0008        ``WINDOWS_DROPPED``     R      0            windows dropped for lack of room in echo_out
 0x0009        ``CLOSES_IGNORED``      R      0            closes beyond the second in one sweep
+0x000A        ``PEAK_MIN_LAG``        RW     0            bits 10:0, lags below it take no rank; a value
+                                                          above 1024 is stored as 1024
 0x0010 + ch   ``PEAK_THRESHOLD[ch]``  RW     0            bits 15:0, signed peak threshold of channel ch;
                                                           reads back sign-extended to 32 bits
 0x0014 + ch   ``NEAR_DROPS[ch]``      R      0            photons dropped by the near-range gate
@@ -125,9 +129,10 @@ address       name                    access reset        function
 ============= ======================= ====== ============ ================================================
 
 The ``CODE`` registers write the code RAMs and the server's copy of chips 0 to 259, and read the RAMs.
-The RAM contents are undefined until written; the whole code is written after power-up. The
-correlogram of window W is in bank ``W mod 2``, and it is complete once the window's records have
-left.
+The RAM contents are undefined until written; the whole code is written after power-up. After a
+stop, the correlogram of the last closed window that had a sweep is in bank ``STATUS.LAST_BANK``.
+"Running" below means that ``CONTROL.RUN`` or ``STATUS.RUNNING`` is 1. A write to ``CORRELOGRAM``
+while stopped is ignored without an error.
 
 Conflicts and order
 ===================
@@ -138,15 +143,17 @@ case                                                 outcome
 ``CODE`` or ``CORRELOGRAM`` access while running     completes; a read returns 0, a write is ignored, and
                                                      ``STATUS.ACCESS_ERROR`` is set
 ``CODE_LENGTH`` write while running                  ignored, and ``STATUS.ACCESS_ERROR`` is set
-``PEAK_THRESHOLD`` or ``NEAR_GATE`` write while a    the partitions sample threshold and minimum lag at the
-sweep runs                                           start of each sweep: the new value holds from the first
-                                                     sweep that starts after the write; the photon gate uses
-                                                     the new ``NEAR_GATE`` from the write on
+``PEAK_THRESHOLD`` or ``PEAK_MIN_LAG`` write while  the partitions sample both at the start of each sweep: a
+a sweep runs                                         write more than 16 cycles before a sweep start holds from
+                                                     that sweep, a later one from that sweep or the next
+``NEAR_GATE`` write while running                    the photon gate uses the new value from the write on
 ``RANGE_OFFSET`` write while records are refined     records refined after the write use the new value; a
                                                      window in refinement at the write may use either
-``CONTROL.RUN`` cleared                              sweeps stop at the end of the next sweep that is not
-                                                     followed by a pending last sweep; later closes are
-                                                     ignored (not counted); the open window sends no records
+``CONTROL.RUN`` cleared                              sweeps stop at the end of the sweep in progress, or of
+                                                     the pending last sweep if a close was accepted; later
+                                                     closes are ignored (not counted); the open window sends
+                                                     no records; a close sampled in the cycle of the write may
+                                                     or may not be accepted
 ``CONTROL.RUN`` set while stopping                   the pending stop is cancelled and the sweeps go on
 two closes in one sweep                              the second window has no sweep and sends eight records
                                                      with found = 0 right after the first window's records
@@ -164,7 +171,8 @@ photon with ``c < NEAR_GATE``                        dropped and counted in ``NE
 photon while stopped or in reset                     discarded, not counted
 ``rst_n`` during a register-port transfer            the transfer completes after the core leaves reset
 ``reg_rst_n`` during a transfer                      the transfer is abandoned and may or may not have been
-                                                     performed; ``reg_ack`` is low
+                                                     performed; ``reg_ack`` is low; a request still high when
+                                                     the reset ends is performed as a new one
 ==================================================== ==========================================================
 
 Partition ports
@@ -185,7 +193,7 @@ port                                                     dir  function
 ``sweep_start``                                          in   one cycle, the first cycle of a sweep
 ``sweep_first``, ``sweep_last``, ``sweep_bank``          in   with ``sweep_start``: the sweep clears its
                                                               bank, is the window's last, uses this bank
-``peak_threshold[15:0]``, ``peak_min_lag[9:0]``          in   signed threshold and minimum lag, sampled at
+``peak_threshold[15:0]``, ``peak_min_lag[10:0]``         in   signed threshold and minimum lag, sampled at
                                                               ``sweep_start``
 ``readback_enable``, ``readback_addr[9:0]``              in   correlogram readback while stopped;
                                                               ``readback_addr = {bank, ram[1:0], word[6:0]}``
@@ -204,6 +212,6 @@ port                                                     dir  function
 A beat with ``code_half = 0`` writes segment chips 0 to 129 and the fraction of the slot, and marks
 it valid. The sweep-control inputs and the code bus reach all four partitions through the same
 number of register stages, so a beat is always written into the bank that is loading at the
-partition. Two peak records, rank 0 and then rank 1, leave in consecutive cycles within 12 cycles
+partition, and no beat comes in the cycle of ``sweep_start``. Two peak records, rank 0 and then rank 1, leave in consecutive cycles within 12 cycles
 of the end of a last sweep, and ``peak_valid`` is low otherwise. ``readback_enable`` is only set
 while the sweeps are stopped, and peak records are not sent while it is set.

@@ -26,7 +26,8 @@ The chip count ``C`` runs from 0 to ``L - 1`` and wraps, where ``L`` is ``CODE_L
 * A code-start strobe sampled at edge *k* with ``C(k) != L - 1`` restarts the count off the wrap and
   adds one to ``CODE_RESTARTS``.
 
-The count runs whether or not the correlator is running. Because the comparison is ``>=``, a code
+The count runs whether or not the correlator is running. The laser emits chip ``C`` of the code in
+the cycle in which the count is ``C``. Because the comparison is ``>=``, a code
 length written below the current count wraps at the next cycle.
 
 The TDC presents a photon on ``valid[ch]`` and ``fractionN`` during the cycle after the hit, 0.5 to
@@ -141,7 +142,10 @@ requirements accept after trial synthesis, cannot be loaded, so an elaboration a
 
 The sustained rate is P photons per channel per sweep of 128 cycles, ``P / (128 * 7.5 ns)``:
 8.33 Mcounts/s per channel at P = 8, for every code length, since wrapped segments cost no extra
-cycles.
+cycles. The queues drop stale heads at one a cycle, in parallel, so in the first sweep of a window
+the first start can wait up to 16 cycles. At P = 8 the last start is then at cycle 16 + 93 = 109,
+inside the limit of 120. At P = 10 it would not be (the limit allows 3 stale heads), so the rate
+of P = 10 holds only where a window change finds few stale photons.
 
 Sweep and accumulation
 ======================
@@ -198,8 +202,9 @@ still queued turn stale and are dropped, and the next window's photons are loade
 
 A sweep is the first of its window when the sweep before it was a last sweep (or when the
 correlator has just started), and it then clears its bank. Banks alternate per window:
-``sweep_bank`` is bit 0 of the sweep's window number, so the closed correlogram stays in its bank
-while the next window fills the other one.
+the bank changes once for every window that has a sweep, so the closed correlogram stays in its
+bank while the next window fills the other one, also when an empty window lies between them.
+``STATUS.LAST_BANK`` gives the bank of the last closed window that had a sweep.
 
 Two closes in one sweep *n* close window ``X = F(n)`` and also ``X + 1``, which has no sweep of its
 own. Window ``X + 1`` sends eight empty records with its own number right after the records of
@@ -215,7 +220,11 @@ has an empty batch and clears its bank. Clearing ``RUN`` stops the sweeps at the
 sweep that is not followed by a pending last sweep: a window whose close was already accepted
 completes its last sweep and sends its records. Closes are not accepted once ``RUN`` is clear. The
 open window is abandoned without records, and starting again restarts it from its first sweep.
-``STATUS.RUNNING`` is 1 from the start of the first sweep to the end of the last one.
+``STATUS.RUNNING`` is 1 from the start of the first sweep until 24 cycles after the end of the last
+one, by which time the partitions, which run a few register stages behind the top, have finished
+that sweep and sent its peak records. "Running" in the interface specification means that
+``CONTROL.RUN`` or ``STATUS.RUNNING`` is 1. Closes are accepted only while sweeps run. If ``RUN`` is
+cleared with no last sweep pending, the sweep in progress is the last one.
 
 Peak picking
 ============
@@ -226,9 +235,14 @@ The neighbours of lag *j* are ``left(j) = v[j-1]`` and ``right(j) = v[j+1]``. La
 maxima and their fit gives an offset of exactly zero.
 
 The threshold ``T`` is the channel's signed ``PEAK_THRESHOLD`` and the minimum lag ``M`` is
-``min(4 * NEAR_GATE, 1023)``. Both are sampled by the partition at the start of every sweep.
-``M`` keeps returns from inside the near-range gate out of the ranks: the photon gate only tests
-the code phase, which says nothing about range, since the code repeats without gaps.
+``PEAK_MIN_LAG`` (0 to 1024, where 1024 keeps every lag out). Both are sampled by the partition at
+the start of every sweep. ``M`` keeps near returns out of the ranks. The photon gate cannot do that
+job: it tests the code phase, which says nothing about range, since the code repeats without gaps,
+so a near reflector still builds its full peak. Note that dropping photons by code phase also
+leaves a lag-dependent bias on the background, because the dropped chips are not balanced at
+every lag (about 0.35 per background photon at one sigma for L = 1023 and ``NEAR_GATE`` = 100).
+With a code that repeats without gaps, ``NEAR_GATE`` should be left at 0 and ``PEAK_MIN_LAG`` set
+instead, four lags per chip of range to be ignored.
 
 There are two kinds of candidate, each with a position *q* that the rank rule uses.
 
@@ -244,7 +258,10 @@ There are two kinds of candidate, each with a position *q* that the rank rule us
 Candidates are ranked by value, larger first, and among equal values by position, lower first.
 Rank 0 is the first candidate. Rank 1 is the first candidate whose position lies more than six lags
 from that of rank 0. So a second maximum on the flank of the same target never takes rank 1, and
-a separate target seven or more lags away does.
+a separate target seven or more lags away does. Because a saturated run counts from its end, a
+maximum on the rising flank more than six lags before the end of a long saturated run can still
+take rank 1; its record then follows a saturated rank 0 of the same channel. As a further example,
+candidates of 50 at lag 100, 60 at 105 and 70 at 110 give rank 0 at lag 110 and rank 1 at lag 100.
 
 Example: a target between lags 300 and 301 gives 180 at 300 and 170 at 301, and a side lobe
 gives a local maximum of 120 at 304. A second target gives 150 at 700. Rank 0 is lag 300, the lag 304
@@ -328,6 +345,9 @@ are released through ``reset_sync`` (two stages).
   are cleared, so their old bits are never used). A register-port transfer in flight is held by the reg_clk
   side and performed after the core leaves reset, so a write may be performed twice, which is
   harmless because no register has a side effect on write beyond its value.
+* ``rst_n`` also resets, through a reset synchronizer of its own in the reg_clk domain, the
+  reg_clk side's acknowledge, so that ``reg_ack`` falls as soon as the core reset asserts and
+  read data of a core in reset is never delivered.
 * ``reg_rst_n`` must be held low for at least 4 reg_clk cycles, long enough for the core to see the
   request fall and drop its acknowledge. It clears the reg_clk side: ``reg_ack`` and ``reg_rdata``
   low. The core keeps running and keeps its registers. A transfer cut off by it may or may not have
