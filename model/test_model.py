@@ -1,0 +1,230 @@
+"""Self-test of the reference model against worked examples of the specification."""
+
+import numpy as np
+import pytest
+
+import coruh_model as model
+import gen_cases
+
+
+def flat(value=0):
+    return np.full(model.LAGS, value, dtype=np.int64)
+
+
+# Refinement and range
+
+def test_fit_example_of_the_specification():
+    peak = model.Peak(200, 40, 40, 100, 200, 150, False)
+    assert model.fit_offset(100, 200, 150) == 10
+    assert model.fine_lag(peak) == 2570
+    assert model.range_field(model.fine_lag(peak), 0) == 11293
+
+
+def test_fit_rounds_towards_zero_and_keeps_its_sign():
+    assert model.fit_offset(150, 200, 100) == -10
+    assert model.fit_offset(120, 200, 120) == 0
+    assert model.fit_offset(200, 200, 0) == -32
+    assert model.fit_offset(0, 200, 200) == 32
+
+
+def test_range_wraps_to_26_bits_with_a_negative_offset():
+    assert model.range_field(0, -4500) == (1 << 26) - 4500
+    assert model.range_field(64 * 1023, 0) == 64 * 1023 * 1125 // 256
+    saturated = model.Peak(model.ACC_MAX, 13, 11, 5, model.ACC_MAX, 7, True)
+    assert model.fine_lag(saturated) == 64 * 11
+
+
+# Peak picking
+
+def test_peak_example_of_the_specification():
+    values = flat()
+    values[300], values[301], values[304], values[700] = 180, 170, 120, 150
+    rank_0, rank_1 = model.pick_peaks(values, 0, 0)
+    assert (rank_0.lag, rank_0.left, rank_0.right) == (300, 0, 170)
+    assert rank_1.lag == 700
+
+
+def test_second_maximum_within_six_lags_is_skipped():
+    values = flat()
+    values[300], values[301], values[700] = 180, 170, 150
+    values[304] = 160
+    assert [peak.lag for peak in model.pick_peaks(values, 0, 0)] == [300, 700]
+    values[304] = 0
+    values[306] = 160
+    assert [peak.lag for peak in model.pick_peaks(values, 0, 0)] == [300, 700]
+    values[306] = 0
+    values[307] = 160
+    assert [peak.lag for peak in model.pick_peaks(values, 0, 0)] == [300, 307]
+
+
+def test_ties_go_to_the_lower_position():
+    values = flat()
+    values[100] = values[500] = values[900] = 50
+    assert [peak.lag for peak in model.pick_peaks(values, 0, 0)] == [100, 500]
+
+
+def test_end_lags_mirror_their_neighbour():
+    values = flat()
+    values[0], values[1] = 40, 30
+    values[1023], values[1022] = 60, 10
+    rank_0, rank_1 = model.pick_peaks(values, 0, 0)
+    assert (rank_0.lag, rank_0.left, rank_0.right) == (1023, 10, 10)
+    assert (rank_1.lag, rank_1.left, rank_1.right) == (0, 30, 30)
+    assert model.fit_offset(rank_0.left, rank_0.center, rank_0.right) == 0
+
+
+def test_threshold_and_minimum_lag():
+    values = flat(-100)
+    values[50], values[600] = -20, -60
+    rank_0, rank_1 = model.pick_peaks(values, -50, 0)
+    assert rank_0.lag == 50 and rank_1 is None
+    rank_0, rank_1 = model.pick_peaks(values, -50, model.min_lag_of(13))
+    assert rank_0 is None and rank_1 is None
+    assert model.min_lag_of(13) == 52 and model.min_lag_of(400) == 1023
+    assert model.pick_peaks(values, -20, 0) == [None, None]
+
+
+def test_saturated_runs():
+    values = flat()
+    values[10:14] = model.ACC_MAX
+    values[9], values[14] = 500, 700
+    (run, _) = model.pick_peaks(values, 0, 0)
+    assert run == model.Peak(model.ACC_MAX, 13, 11, 500, model.ACC_MAX, 700, True)
+    assert model.pick_peaks(values, 0, 12) == [None, None]
+    assert model.pick_peaks(values, model.ACC_MAX, 0) == [None, None]
+
+    values = flat()
+    values[0:3] = model.ACC_MAX
+    values[3] = 9
+    run = model.pick_peaks(values, 0, 0)[0]
+    assert (run.position, run.lag, run.left, run.right) == (2, 1, 9, 9)
+    run = model.pick_peaks(flat(model.ACC_MAX), 0, 0)[0]
+    assert (run.position, run.lag, run.left, run.right) == (1023, 511, model.ACC_MAX, model.ACC_MAX)
+
+
+# Correlation
+
+def test_one_photon_worked_by_hand():
+    bits = np.zeros(260, dtype=np.int64)
+    bits[4] = 1
+    bits[257] = 1
+    signs = model.code_signs(bits)
+
+    # c = 5, f = 20, lag 3: T = 180, E = 180 - 24 - 16 = 140, chip 4 and phase 12,
+    # so w = 20 * s[4] + 12 * s[5] = 20 - 12 = 8
+    assert model.chip_weight(5, 20, 3, signs) == 8
+    assert model.photon_weights(5, 20, signs)[3] == 8
+
+    # c = 0, f = 3, lag 10: E = 3 - 80 - 16 = -93, chip -3 (257) and phase 3,
+    # so w = 29 * s[257] + 3 * s[258] = 29 - 3 = 26
+    assert model.chip_weight(0, 3, 10, signs) == 26
+    assert model.photon_weights(0, 3, signs)[10] == 26
+
+
+@pytest.mark.parametrize("length", [260, 261, 1023, 32767])
+def test_segment_method_gives_the_same_weights(length):
+    rng = np.random.default_rng(length)
+    signs = model.code_signs(rng.integers(0, 2, length))
+    photons = [(257, 3), (256, 20), (0, 0), (length - 1, 31)]
+    photons += [(int(rng.integers(0, length)), int(rng.integers(0, 32))) for _ in range(8)]
+    for chip, fraction in photons:
+        assert np.array_equal(model.segment_weights(chip, fraction, signs),
+                              model.photon_weights(chip, fraction, signs))
+
+
+def test_accumulation_saturates_per_batch():
+    batches = [flat(30000), flat(5000), flat(-4000)]
+    assert model.accumulate(batches)[0] == 32767 - 4000
+    assert model.accumulate([flat(-30000), flat(-5000)])[0] == -32768
+    assert model.order_free([flat(32), flat(-32)])
+    assert not model.order_free([flat(32000), flat(1000), flat(-1000)])
+
+
+# Records and registers
+
+def test_record_fields():
+    peak = model.Peak(-7, 12, 12, -20, -7, -9, False)
+    empty = [None, None]
+    records = model.window_records(0x1234, [empty, [None, peak], empty, empty], -100)
+    assert len(records) == 8 and records[-1] >> 63 == 1
+    fields = model.decode_record(records[3])
+    assert fields == dict(last=0, found=1, saturated=0, rank=1, channel=1, window=0x1234,
+                          amplitude=-7, range=(64 * 12 + model.fit_offset(-20, -7, -9)) * 1125 // 256 - 100)
+    assert records[0] == (0x1234 << 42)
+
+
+def test_register_fields():
+    assert model.rw_readback(model.REG_CODE_LENGTH, 100) == 260
+    assert model.rw_readback(model.REG_CODE_LENGTH, 0x8005) == 260
+    assert model.rw_readback(model.REG_CODE_LENGTH, 0xFFFFFFFF) == 0x7FFF
+    assert model.rw_readback(model.REG_RANGE_OFFSET, 0x02000000) == 0xFE000000
+    assert model.rw_readback(model.REG_PEAK_THRESHOLD + 2, 0x00018000) == 0xFFFF8000
+    assert model.rw_readback(model.REG_CONTROL, 0xFFFFFFFE) == 0
+    assert model.rw_readback(model.REG_WINDOW, 5) is None
+
+
+# Timeline
+
+def small_run(hits, closes):
+    """A 260-chip code, one code start, RUN, then the given hits and closes after the first sweep."""
+    bits = np.random.default_rng(7).integers(0, 2, 260)
+    prog = gen_cases.Program("test")
+    prog.write(model.REG_CODE_LENGTH, 260)
+    prog.code(gen_cases.code_image(bits))
+    prog.at(prog.hi + 4)
+    prog.start()
+    start = prog.lo
+    first = gen_cases.run_correlator(prog)
+    schedule = gen_cases.Schedule()
+    base = gen_cases.sweep_start(first + 2)
+    for offset, channel, fraction in hits:
+        schedule.add(base + offset, "hit", channel, fraction)
+    for offset in closes:
+        schedule.add(base + offset, "close")
+    schedule.run(prog)
+    prog.end(drain=1000)
+    return model.simulate_all(prog.timeline), model.code_signs(bits), start, base
+
+
+def test_one_photon_window():
+    result, signs, start, base = small_run([(10, 2, 13)], [700])
+    window = result["windows"][0]
+    chip = (base + 10 - start - 1) % 260
+    assert np.array_equal(window["values"][2], model.photon_weights(chip, 13, signs))
+    assert not window["values"][0].any()
+    assert len(result["records"]) == 8
+
+
+def test_double_close_and_stale_photon():
+    # The photon hit in the cycle of the first close falls in window 1, which has no sweep; one
+    # hit in the next cycle belongs to window 2. The third close is ignored.
+    result, _, _, _ = small_run([(10, 0, 1), (700, 1, 5), (701, 2, 6)], [700, 702, 704])
+    numbers = [record >> 42 & 0xFFFF for record in result["records"]]
+    assert numbers == [0] * 8 + [1] * 8
+    assert all(record >> 62 & 1 == 0 for record in result["records"][8:])
+    fates = [result["fates"][index] for index in range(3)]
+    assert [fate[0] for fate in fates] == ["swept", "stale", "swept"]
+    assert fates[0][1] == 0 and fates[2][1] == 2
+    assert len(result["events"]["closes_ignored"]) == 1
+
+
+def test_windows_dropped_whole_while_echo_ready_is_low():
+    bits = np.random.default_rng(9).integers(0, 2, 260)
+    prog = gen_cases.Program("test")
+    prog.ready(0)
+    prog.write(model.REG_CODE_LENGTH, 260)
+    prog.code(gen_cases.code_image(bits))
+    prog.at(prog.hi + 4)
+    prog.start()
+    first = gen_cases.run_correlator(prog)
+    schedule = gen_cases.Schedule()
+    for step in range(4):
+        schedule.add(gen_cases.sweep_start(first + 2 + 2 * step) + 5, "close")
+    schedule.add(gen_cases.sweep_start(first + 14), "ready", 1)
+    schedule.add(gen_cases.sweep_start(first + 16) + 5, "close")
+    schedule.run(prog)
+    prog.end(drain=1000)
+    result = model.simulate_all(prog.timeline)
+    assert [window["kept"] for window in result["windows"]] == [True, True, False, False, True]
+    numbers = [record >> 42 & 0xFFFF for record in result["records"]]
+    assert numbers == [0] * 8 + [1] * 8 + [4] * 8
