@@ -1,0 +1,66 @@
+====
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup at the slow corner (ns), hold
+is the worst hold slack (ns), overflow is global-route overflow in gcell edges, area is the
+standard-cell area in um2 (macros excluded). A dash means the run did not reach that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - trial synthesis, P = 4 to 10
+     - db982f6
+     - corr_channel
+     - synthesis
+     - +0.04 (estimate)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 483,490
+     - `Trial synthesis <trial_synthesis.rst>`_
+   * - trial synthesis
+     - db982f6
+     - coruh_corr
+     - synthesis
+     - +0.02 (estimate)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 740,050
+     - `Trial synthesis <trial_synthesis.rst>`_
+   * - first placement
+     - e186d33
+     - corr_channel
+     - placement
+     - +0.81 (ideal clock)
+     - 0
+     - \-
+     - 2 edges
+     - \-
+     - 579,806 with scan
+     - `First placement <first_placement.rst>`_
+   * - first placement
+     - e186d33
+     - coruh_corr
+     - placement
+     - -3.04 (scan ports), +0.11 without
+     - \-
+     - \-
+     - 0.0% over 100%
+     - \-
+     - \-
+     - `First placement <first_placement.rst>`_
