@@ -100,8 +100,8 @@ address       name                    access reset        function
                                                           running, cleared by writing 1; bit 2
                                                           ``LAST_BANK`` (read only), the bank of the
                                                           last closed window that had a sweep
-0x0003        ``CODE_LENGTH``         RW     1023         bits 14:0, code length L; a value below 260
-                                                          is stored as 260. Written only while stopped
+0x0003        ``CODE_LENGTH``         RW     1023         bits 14:0, code length L; a field value below
+                                                          260 is stored as 260. Written only while stopped
 0x0004        ``NEAR_GATE``           RW     0            bits 14:0, photons with a chip count below it
                                                           are dropped (leave at 0 for gapless codes)
 0x0005        ``RANGE_OFFSET``        RW     0            bits 25:0, signed offset in mm added to every
@@ -110,8 +110,8 @@ address       name                    access reset        function
 0x0007        ``CODE_RESTARTS``       R      0            code-start strobes that came off the wrap
 0x0008        ``WINDOWS_DROPPED``     R      0            windows dropped for lack of room in echo_out
 0x0009        ``CLOSES_IGNORED``      R      0            closes beyond the second in one sweep
-0x000A        ``PEAK_MIN_LAG``        RW     0            bits 10:0, lags below it take no rank; a value
-                                                          above 1024 is stored as 1024
+0x000A        ``PEAK_MIN_LAG``        RW     0            bits 10:0, lags below it take no rank; a field
+                                                          value above 1024 is stored as 1024
 0x0010 + ch   ``PEAK_THRESHOLD[ch]``  RW     0            bits 15:0, signed peak threshold of channel ch;
                                                           reads back sign-extended to 32 bits
 0x0014 + ch   ``NEAR_DROPS[ch]``      R      0            photons dropped by the near-range gate

@@ -78,7 +78,9 @@ Gate and tags
 
 ``photon_gate`` handles the captured photons of the four channels in parallel:
 
-1. While the correlator is stopped (``STATUS.RUNNING = 0``) photons are discarded and not counted.
+1. While no sweeps run, photons are discarded and not counted. This includes the 24 cycles after
+   the last sweep in which ``STATUS.RUNNING`` still reads 1, so that a restart never loads photons
+   of the abandoned window.
 2. A photon with ``c < NEAR_GATE`` is dropped and counted in ``NEAR_DROPS[ch]``.
 3. Otherwise it is tagged with the low three bits of the open window number and written to its
    channel's queue. A photon that finds the queue full is dropped and counted in

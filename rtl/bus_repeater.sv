@@ -21,7 +21,7 @@ module bus_repeater #(
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]  peak_threshold,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [9:0]   peak_min_lag,
+  input  logic [10:0]  peak_min_lag,
   input  logic         readback_enable,
   input  logic [9:0]   readback_addr,
   input  logic [1:0]   readback_channel,
@@ -39,7 +39,7 @@ module bus_repeater #(
   output logic         out_sweep_first,
   output logic         out_sweep_last,
   output logic         out_sweep_bank,
-  output logic [9:0]   out_peak_min_lag,
+  output logic [10:0]  out_peak_min_lag,
   output logic [9:0]   out_readback_addr
 );
 

@@ -11,7 +11,7 @@ module channel_ctrl (
   input  logic             sweep_last,
   input  logic             sweep_bank,
   input  logic [15:0]      peak_threshold,
-  input  logic [9:0]       peak_min_lag,
+  input  logic [10:0]      peak_min_lag,
   input  logic             readback_enable,
   input  logic [9:0]       readback_addr,
   output logic             sweep_running,
@@ -24,7 +24,7 @@ module channel_ctrl (
   output logic             block_valid,
   output logic [6:0]       block_index,
   output logic [15:0]      pick_threshold,
-  output logic [9:0]       pick_min_lag,
+  output logic [10:0]      pick_min_lag,
   input  logic             result_valid,
   input  logic             rank0_found,
   input  logic             rank0_saturated,
@@ -54,7 +54,7 @@ module channel_ctrl (
   logic        held_last;
   logic        held_bank;
   logic [15:0] sweep_threshold;
-  logic [9:0]  sweep_min_lag;
+  logic [10:0] sweep_min_lag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -64,7 +64,7 @@ module channel_ctrl (
       held_last <= 1'b0;
       held_bank <= 1'b0;
       sweep_threshold <= 16'd0;
-      sweep_min_lag <= 10'd0;
+      sweep_min_lag <= 11'd0;
     end else if (sweep_start) begin
       sweep_running <= 1'b1;
       sweep_cycle <= 7'd1;
@@ -135,7 +135,7 @@ module channel_ctrl (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pick_threshold <= 16'd0;
-      pick_min_lag <= 10'd0;
+      pick_min_lag <= 11'd0;
     end else if (accumulate_pipe[2] && (address_pipe[2][6:0] == 7'd0)) begin
       pick_threshold <= sweep_threshold;
       pick_min_lag <= sweep_min_lag;

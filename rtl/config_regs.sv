@@ -20,12 +20,13 @@ module config_regs (
 
   output logic        run,
   input  logic        running,
+  input  logic        last_bank,
   input  logic [15:0] window_open,
   output logic [14:0] code_length,
   output logic [14:0] near_gate,
   output logic [25:0] range_offset,
   output logic [63:0] peak_threshold,
-  output logic [9:0]  peak_min_lag,
+  output logic [10:0] peak_min_lag,
 
   output logic        readback_enable,
   output logic [9:0]  readback_addr,
@@ -148,10 +149,12 @@ module config_regs (
           end
           16'h0004: begin
             near_gate <= acc_wdata[14:0];
-            peak_min_lag <= (acc_wdata[14:8] != 7'd0) ? 10'd1023 : {acc_wdata[7:0], 2'b00};
           end
           16'h0005: begin
             range_offset <= acc_wdata[25:0];
+          end
+          16'h000A: begin
+            peak_min_lag <= (acc_wdata[10:0] > 11'd1024) ? 11'd1024 : acc_wdata[10:0];
           end
           16'h0010, 16'h0011, 16'h0012, 16'h0013: begin
             peak_threshold[16 * acc_addr[1:0] +: 16] <= acc_wdata[15:0];
@@ -173,7 +176,7 @@ module config_regs (
         case (acc_addr[1:0])
           2'd0: register_value = ID_VALUE;
           2'd1: register_value = {31'd0, run};
-          2'd2: register_value = {30'd0, access_error, running};
+          2'd2: register_value = {29'd0, last_bank, access_error, running};
           default: register_value = {17'd0, code_length};
         endcase
       end
@@ -189,6 +192,7 @@ module config_regs (
         case (acc_addr[1:0])
           2'd0: register_value = {16'd0, windows_dropped};
           2'd1: register_value = {16'd0, closes_ignored};
+          2'd2: register_value = {21'd0, peak_min_lag};
           default: register_value = '0;
         endcase
       end

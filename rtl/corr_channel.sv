@@ -15,7 +15,7 @@ module corr_channel #(
   input  logic         sweep_last,
   input  logic         sweep_bank,
   input  logic [15:0]  peak_threshold,
-  input  logic [9:0]   peak_min_lag,
+  input  logic [10:0]  peak_min_lag,
   input  logic         readback_enable,
   input  logic [9:0]   readback_addr,
   output logic         peak_valid,
@@ -51,7 +51,7 @@ module corr_channel #(
   logic         sweep_last_q;
   logic         sweep_bank_q;
   logic [15:0]  peak_threshold_q;
-  logic [9:0]   peak_min_lag_q;
+  logic [10:0]  peak_min_lag_q;
   logic         readback_enable_q;
   logic [9:0]   readback_addr_q;
 
@@ -67,7 +67,7 @@ module corr_channel #(
       sweep_last_q <= 1'b0;
       sweep_bank_q <= 1'b0;
       peak_threshold_q <= 16'd0;
-      peak_min_lag_q <= 10'd0;
+      peak_min_lag_q <= 11'd0;
       readback_enable_q <= 1'b0;
       readback_addr_q <= 10'd0;
     end else begin
@@ -144,7 +144,7 @@ module corr_channel #(
   logic               block_valid;
   logic [6:0]         block_index;
   logic [15:0]        pick_threshold;
-  logic [9:0]         pick_min_lag;
+  logic [10:0]        pick_min_lag;
   logic               result_valid;
   logic               rank0_found;
   logic               rank0_saturated;

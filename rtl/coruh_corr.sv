@@ -89,6 +89,7 @@ module coruh_corr #(
   logic        code_restart;
   logic        run;
   logic        running;
+  logic        status_running;
   logic [2:0]  photon_tag;
   logic [15:0] window_open;
   logic [2:0]  fill_tag;
@@ -97,6 +98,7 @@ module coruh_corr #(
   logic        sweep_first;
   logic        sweep_last;
   logic        sweep_bank;
+  logic        last_bank;
   logic        close_ignored;
   logic        window_done;
   logic [15:0] done_window;
@@ -119,6 +121,7 @@ module coruh_corr #(
     .close_sample       (close_sample),
     .run                (run),
     .running            (running),
+    .status_running     (status_running),
     .photon_tag         (photon_tag),
     .window_open        (window_open),
     .fill_tag           (fill_tag),
@@ -127,6 +130,7 @@ module coruh_corr #(
     .sweep_first        (sweep_first),
     .sweep_last         (sweep_last),
     .sweep_bank         (sweep_bank),
+    .last_bank          (last_bank),
     .close_ignored      (close_ignored),
     .window_done        (window_done),
     .done_window        (done_window),
@@ -148,6 +152,9 @@ module coruh_corr #(
   logic [19:0] head_fraction;
   logic [3:0]  stale_drop;
 
+  // The gate and the queues follow the sweeps, not the later fall of
+  // STATUS.RUNNING, so a stop empties the queues at once and a restart in
+  // the status tail never loads photons of the abandoned window.
   photon_gate u_photon_gate (
     .clk           (clk),
     .rst_n         (rst_sync_n),
@@ -348,7 +355,7 @@ module coruh_corr #(
 
   // Bus repeaters, west for channels 0 and 2, east for 1 and 3
   logic [63:0] peak_threshold;
-  logic [9:0]  peak_min_lag;
+  logic [10:0] peak_min_lag;
   logic        readback_enable;
   logic [9:0]  readback_addr;
   logic [1:0]  readback_channel;
@@ -364,7 +371,7 @@ module coruh_corr #(
   logic         west_sweep_first;
   logic         west_sweep_last;
   logic         west_sweep_bank;
-  logic [9:0]   west_peak_min_lag;
+  logic [10:0]  west_peak_min_lag;
   logic [9:0]   west_readback_addr;
   logic [3:0]   east_code_slot;
   logic         east_code_half;
@@ -374,7 +381,7 @@ module coruh_corr #(
   logic         east_sweep_first;
   logic         east_sweep_last;
   logic         east_sweep_bank;
-  logic [9:0]   east_peak_min_lag;
+  logic [10:0]  east_peak_min_lag;
   logic [9:0]   east_readback_addr;
 
   bus_repeater #(
@@ -688,7 +695,8 @@ module coruh_corr #(
     .acc_done         (acc_done),
     .acc_rdata        (acc_rdata),
     .run              (run),
-    .running          (running),
+    .running          (status_running),
+    .last_bank        (last_bank),
     .window_open      (window_open),
     .code_length      (code_length),
     .near_gate        (near_gate),

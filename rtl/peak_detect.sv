@@ -10,7 +10,7 @@ module peak_detect (
   input  logic [6:0]        block_index,
   input  logic [127:0]      block_values,
   input  logic [15:0]       threshold,
-  input  logic [9:0]        min_lag,
+  input  logic [10:0]       min_lag,
   output logic              pair_block_valid,
   output logic [6:0]        pair_block_index,
   output logic [3:0]        pair_valid,
@@ -36,7 +36,7 @@ module peak_detect (
   logic [6:0]   held_index;
   logic [127:0] held_values;
   logic [15:0]  held_threshold;
-  logic [9:0]   held_min_lag;
+  logic [10:0]  held_min_lag;
   logic [15:0]  before_value;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -83,13 +83,14 @@ module peak_detect (
   assign first_block = held_index == 7'd0;
   assign last_block  = held_index == 7'd127;
 
-  // Minimum lag test for lag 8k + h
+  // Minimum lag test for lag 8k + h. A floor of 1024 lies above block 127,
+  // so it admits no lag.
   logic [7:0] lag_ok;
   logic       block_above_min;
   logic       block_at_min;
 
-  assign block_above_min = held_index > held_min_lag[9:3];
-  assign block_at_min    = held_index == held_min_lag[9:3];
+  assign block_above_min = {1'b0, held_index} > held_min_lag[10:3];
+  assign block_at_min    = {1'b0, held_index} == held_min_lag[10:3];
 
   always_comb begin
     for (int h = 0; h < 8; h++) begin
@@ -154,13 +155,13 @@ module peak_detect (
   // minimum lag when a + b >= 2M, so the carry keeps a + 8k and a + 8k - 2M for
   // the held block k and each lane needs only a small add or compare.
   logic [10:0]        carry_sum;
-  logic signed [11:0] carry_excess;
+  logic signed [12:0] carry_excess;
   logic [15:0]        carry_left;
   logic               carry_left_missing;
   logic [2:0]         block_last_start;
   logic [15:0]        block_start_left;
-  logic signed [10:0] start_excess_by_lane [4];
-  logic signed [10:0] start_excess;
+  logic signed [11:0] start_excess_by_lane [4];
+  logic signed [11:0] start_excess;
 
   // Selects below are AND-OR on the one-hot latest start
   always_comb begin
@@ -178,7 +179,7 @@ module peak_detect (
   // the four differences are formed beforehand and selected by it.
   always_comb begin
     for (int x = 0; x < 4; x++) begin
-      start_excess_by_lane[x] = $signed({1'b0, held_index, 1'b1, 2'(x)})
+      start_excess_by_lane[x] = $signed({2'b0, held_index, 1'b1, 2'(x)})
                               - $signed({1'b0, held_min_lag});
     end
   end
@@ -199,7 +200,7 @@ module peak_detect (
         carry_left_missing <= first_block && latest_start[7][0];
       end else begin
         carry_sum          <= carry_sum + 11'd8;
-        carry_excess       <= carry_excess + 12'sd8;
+        carry_excess       <= carry_excess + 13'sd8;
       end
     end
   end
@@ -213,7 +214,7 @@ module peak_detect (
   logic [2:0]         inner_offset;
   logic [15:0]        inner_left;
   logic               inner_left_missing;
-  logic signed [11:0] lane_floor;
+  logic signed [12:0] lane_floor;
   logic               threshold_below_max;
 
   assign threshold_below_max = held_threshold != SATURATED;
@@ -230,7 +231,7 @@ module peak_detect (
         inner_left = inner_left | ({16{latest_start[l][s]}} & window[s]);
       end
       inner_left_missing = first_block & latest_start[l][0];
-      lane_floor = 12'sd0 - 12'(l);
+      lane_floor = 13'sd0 - 13'(l);
 
       if (has_start[l]) begin
         run_ok[l] = inner_lag_ok;

@@ -11,7 +11,7 @@ module peak_pick (
   input  logic [6:0]   block_index,
   input  logic [127:0] block_values,
   input  logic [15:0]  threshold,
-  input  logic [9:0]   min_lag,
+  input  logic [10:0]  min_lag,
   output logic         result_valid,
   output logic         rank0_found,
   output logic         rank0_saturated,

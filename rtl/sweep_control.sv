@@ -3,13 +3,15 @@
 // every sweep boundary decides whether the next sweep runs, which window it
 // belongs to and whether it is a first or last sweep. Closes are counted per
 // sweep, at most two are accepted, and the fill window F moves to W at each
-// boundary.
+// boundary. The bank follows F and changes only when F moves on after a
+// window that had a sweep.
 module sweep_control (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        close_sample,
   input  logic        run,
   output logic        running,
+  output logic        status_running,
   output logic [2:0]  photon_tag,
   output logic [15:0] window_open,
   output logic [2:0]  fill_tag,
@@ -18,6 +20,7 @@ module sweep_control (
   output logic        sweep_first,
   output logic        sweep_last,
   output logic        sweep_bank,
+  output logic        last_bank,
   output logic        close_ignored,
   output logic        window_done,
   output logic [15:0] done_window,
@@ -34,6 +37,10 @@ module sweep_control (
   logic [15:0] window_next;
   logic        boundary;
   logic        running_next;
+  logic        fill_bank;
+  logic        running_after;
+  logic [4:0]  tail_count;
+  logic [4:0]  tail_after;
 
   // CONTROL.RUN is registered here because it comes from across the spine.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -100,8 +107,52 @@ module sweep_control (
     end
   end
 
-  assign sweep_bank = sweep_window[0];
   assign done_window = sweep_window;
+
+  // Banks
+  // fill_bank is the bank of window F. A restarted window keeps its bank,
+  // and an empty window between two others takes none.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_bank <= 1'b0;
+      sweep_bank <= 1'b0;
+    end else if (boundary) begin
+      if (close_total != 2'd0) begin
+        fill_bank <= !fill_bank;
+      end
+      if (running_next) begin
+        sweep_bank <= fill_bank;
+      end
+    end
+  end
+
+  // The first close of a sweep closes F, which always gets its last sweep;
+  // the second closes an empty window.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_bank <= 1'b0;
+    end else if (accepted && (close_count == 2'd0)) begin
+      last_bank <= fill_bank;
+    end
+  end
+
+  // STATUS.RUNNING holds 24 cycles past the last sweep, so the register file
+  // refuses readback until the partitions, which run behind the top, have
+  // finished that sweep and sent its records.
+  assign running_after = boundary ? running_next : running;
+  assign tail_after = (boundary && running && !running_next) ? 5'd24
+                    : (tail_count != 5'd0) ? tail_count - 5'd1
+                    : 5'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_count <= '0;
+      status_running <= 1'b0;
+    end else begin
+      tail_count <= tail_after;
+      status_running <= running_after || (tail_after != 5'd0);
+    end
+  end
 
   // Sweep start and window end pulses
   always_ff @(posedge clk or negedge rst_n) begin

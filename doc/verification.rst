@@ -1,0 +1,141 @@
+==============================
+Coruh-CORR verification plan
+==============================
+
+The design is verified at its pins by one self-checking testbench, ``tb_coruh_corr``, which holds
+``coruh_corr`` as ``dut`` with its default parameters and the TDC simulation model in place of the
+macro. It runs in Verilator (``--binary --timing``) from the project root, one run for each
+``+test=NAME``. Every run resets the design, drives it, checks what comes out, and ends with
+``BENCH PASS`` or ``BENCH FAIL``. Each mismatch is reported with ``$error``, and every run has a
+watchdog. Verilator stops a run at its first ``$error``, so a failing run shows its first mismatch.
+The bench reaches nothing inside the design, uses no DPI and writes no files.
+
+How the bench drives the design
+===============================
+
+The core clock has the period given by ``+period_ns`` (7.5 ns by default) and ``reg_clk`` runs at
+20 ns with a phase that ``+seed`` moves. Bench cycle 0 is the clock cycle that starts at the second
+rising edge after ``rst_n`` rises, which is sweep cycle 0 of the first sweep, so the bench knows the
+sweep phase of every cycle from the reset alone.
+
+Everything asked for in a cycle goes onto the pins 0.5 ns after the edge that starts it and is
+sampled at the next edge. A hit with fraction ``f`` raises ``spad_hit`` at ``(f + 0.5) / 32`` of the
+period after the edge, so the TDC model reports exactly ``f``. With the last code start in cycle
+``s``, a hit in cycle ``m`` becomes the photon ``c = (m - s - 1) mod L``.
+
+The register master follows the four-phase handshake of the interface specification. It changes
+its outputs 1 ns after a ``reg_clk`` edge and holds address, data and direction until it has seen
+``reg_ack`` fall.
+
+Program runs
+------------
+
+Six runs take their stimulus from ``tests/cases/NAME.prog`` and their expected echo records from
+``tests/cases/NAME.rec``, both written by the reference model. The program is a list of 64-bit
+words, one operation each: waits to a relative or absolute cycle, register reads, writes, masked
+reads and polls, code loads, hits, strobes and ``echo_ready`` levels, and waits for a number of
+records. At its end the bench waits for the records to drain, then for 400 quiet cycles, and checks
+that every expected record came and no other.
+
+Native runs
+-----------
+
+Three runs need no case file. They compute what they expect in the bench, with a small reference
+of the correlation, peak picking, fit and record format (``corr_ref_pkg``).
+
+Checks in every run
+-------------------
+
+Every record taken (``echo_valid`` and ``echo_ready`` high at a rising edge) is checked for its
+place in a window: eight records in channel and rank order, the last flag on the eighth only, one
+window number for all eight, and window numbers rising from window to window. An empty record must
+carry no values. Where an expected list exists, each record must equal its entry.
+
+Concurrent assertions hold ``echo_valid`` and ``echo_data`` while ``echo_valid`` is high and
+``echo_ready`` low, hold ``reg_rdata`` while ``reg_ack`` stays high, and keep the handshake in order
+(no ``reg_ack`` without ``reg_req``, and none dropped while ``reg_req`` is still high). Monitors
+check that ``echo_valid`` is low while ``rst_n`` is low and that ``reg_ack`` is low while either
+reset is asserted.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 14 16
+
+   * - run
+     - what it checks
+     - review case
+     - figure
+   * - workload
+     - L = 32,767, two targets and background on every channel at P photons a sweep, several
+       windows, exact records. Then every channel is offered 12 photons a sweep. The photons loaded
+       between two ``PHOTONS_LOADED`` reads 32 sweeps apart give the sustained rate, which must be
+       at least 8.3 photons per microsecond, and every photon offered must be loaded or counted as
+       dropped
+     - R1, R4, R6
+     - ``photon_rate_mcps``
+   * - short_code
+     - L = 260, so almost every segment wraps, at the full rate of P photons a sweep, exact records
+     - R6, C1
+     -
+   * - windows
+     - two closes in one sweep (the second window empty, its photon stale), a third close ignored
+       and counted, single-sweep windows, photons just after a close
+     - R3, R5, C2, S1
+     -
+   * - peaks
+     - peaks at lags 0 and 1023, maxima 4 and 7 lags apart, a saturated run, a negative threshold,
+       a threshold above every value, the near gate's minimum lag, a negative range offset
+     - R1, R2, R13, R14, C3, S2, S4
+     -
+   * - backpressure
+     - ``echo_ready`` held low until windows are dropped whole, ``WINDOWS_DROPPED``
+     - R12
+     -
+   * - registers
+     - reset values, field widths and sign extension, code write and read-back, accesses while
+       running and ``ACCESS_ERROR``, code restarts, near drops, correlogram readback, ``WINDOW``
+     -
+     -
+   * - latency
+     - closes sampled at sweep cycles 0, 1, 2, 64, 126 and 127, with no photons and ``echo_ready``
+       high. The latency is counted from the cycle in which the strobe is on the pin to the rising edge
+       that takes the window's last record, and must be at most 384 cycles. Only this run prints
+       the figure
+     - S3
+     - ``window_latency_cycles``
+   * - resets
+     - starts from a random state with no reset. Each reset is applied alone at its minimum length
+       (4 cycles of its clock) and longer, and both together with either released first. The
+       registers must be at their reset values after ``rst_n`` and keep their values after
+       ``reg_rst_n``, and an access starts in the first ``reg_clk`` cycle after every reset.
+       ``rst_n`` comes in traffic with a read and then a write in flight, both performed after the
+       reset. ``reg_rst_n`` in traffic leaves the records whole, and ``reg_rst_n`` at every
+       ``reg_clk`` cycle of a read and of a write is followed by clean accesses
+     -
+     -
+   * - runstop
+     - ``RUN`` is cleared while a last sweep is pending. That window's records come, the open
+       window gives none, and later closes are ignored and not counted. The closed correlogram is
+       read back and compared with the bench's own sums for the photons offered. ``RUN`` set again
+       restarts the open window, a correlogram read while running returns 0 and sets
+       ``ACCESS_ERROR``, and a stop cancelled within its sweep keeps the window's photons
+     - S5
+     -
+
+The resets run is given ``+verilator+rand+reset+2``, so the design starts from random values.
+
+The rate figure measures what the code server sustains, not what the program offers. Under the
+overload a channel loads exactly P photons a sweep, so at P = 8 and 7.5 ns the figure is
+8 / 0.96 us = 8.33. The programs themselves offer at most P a sweep on average, with gaps before
+every close, and their exact records show that nothing offered at that rate was lost. The
+workload's activity, used for power, covers both parts of the run.
+
+What the bench does not check
+=============================
+
+Scan is held off (``scan_en`` low), and the scan chains are not exercised. The register port is
+driven with one phase of ``reg_clk`` to ``clk`` per seed. The records of the traffic in the resets
+run are checked for their order and form only, since the reset cuts them at an arbitrary point.
