@@ -206,7 +206,9 @@ A sweep is the first of its window when the sweep before it was a last sweep (or
 correlator has just started), and it then clears its bank. Banks alternate per window:
 the bank changes once for every window that has a sweep, so the closed correlogram stays in its
 bank while the next window fills the other one, also when an empty window lies between them.
-``STATUS.LAST_BANK`` gives the bank of the last closed window that had a sweep.
+The first window with a sweep after reset uses bank 0, and a window that is abandoned and started
+again keeps its bank. ``STATUS.LAST_BANK`` gives the bank of the last closed window that had a
+sweep; it changes at the first accepted close of a sweep, together with ``WINDOW``.
 
 Two closes in one sweep *n* close window ``X = F(n)`` and also ``X + 1``, which has no sweep of its
 own. Window ``X + 1`` sends eight empty records with its own number right after the records of

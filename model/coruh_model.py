@@ -20,6 +20,7 @@ COUNTER_MAX = 0xFFFF
 RANGE_BITS = 26
 CODE_LENGTH_MIN = 260
 CODE_LENGTH_RESET = 1023
+PEAK_MIN_LAG_MAX = 1024
 ID_VALUE = 0x434F5252
 
 # Register map
@@ -33,6 +34,7 @@ REG_WINDOW = 0x0006
 REG_CODE_RESTARTS = 0x0007
 REG_WINDOWS_DROPPED = 0x0008
 REG_CLOSES_IGNORED = 0x0009
+REG_PEAK_MIN_LAG = 0x000A
 REG_PEAK_THRESHOLD = 0x0010
 REG_NEAR_DROPS = 0x0014
 REG_QUEUE_DROPS = 0x0018
@@ -45,12 +47,20 @@ REG_CORRELOGRAM_WORDS = 0x2000
 
 STATUS_RUNNING = 0x1
 STATUS_ACCESS_ERROR = 0x2
+STATUS_LAST_BANK = 0x4
 
 # The specification fixes the order of events but not every pipeline delay behind them. Counter
 # increments, the window number and the running flag are allowed this many cycles of skew (before,
 # after) against the model's own event times, and a read must see no change inside that band.
 COUNTER_SKEW = (2, 12)
 STATE_SKEW = (2, 4)
+
+# STATUS.RUNNING stays high this long after the last sweep ends.
+RUNNING_TAIL = 24
+
+# Threshold and minimum lag reach the partitions at a sweep start from a write landing anywhere in
+# this band around it (a write more than 16 cycles ahead is certain to hold).
+SAMPLE_BAND = (16, 16)
 
 # Records timing, from the latency table of the specification (the last record about 62 cycles
 # after the last sweep ends) with margin: a window is taken or dropped by peak_refine within
@@ -76,6 +86,8 @@ def rw_readback(address, data):
         return max(data & 0x7FFF, CODE_LENGTH_MIN)
     if address == REG_NEAR_GATE:
         return data & 0x7FFF
+    if address == REG_PEAK_MIN_LAG:
+        return min(data & 0x7FF, PEAK_MIN_LAG_MAX)
     if address == REG_RANGE_OFFSET:
         return signed(data, RANGE_BITS) & 0xFFFFFFFF
     if REG_PEAK_THRESHOLD <= address < REG_PEAK_THRESHOLD + 4:
@@ -205,10 +217,6 @@ def pick_peaks(values, threshold, min_lag):
     return rank_peaks(peak_candidates(values, threshold, min_lag))
 
 
-def min_lag_of(near_gate):
-    return min(4 * near_gate, LAGS - 1)
-
-
 # Refinement and records
 
 def fit_offset(left, center, right):
@@ -280,18 +288,24 @@ class Track:
     def at(self, cycle):
         return self.over(cycle, cycle)
 
-    def over(self, lo, hi, sequence=None):
-        value = self.initial
+    def values(self, lo, hi, sequence=None):
+        """Every value that a use somewhere in cycles lo..hi can see."""
+        possible = {self.initial}
         for change_lo, change_hi, new, change_sequence in self.changes:
             if sequence is not None and change_sequence is not None:
                 if change_sequence < sequence:
-                    value = new
+                    possible = {new}
             elif change_hi < lo:
-                value = new
-            elif change_lo <= hi and new != value:
-                raise AmbiguousTiming(f"{self.name} used in cycles {lo}..{hi} while a write lands "
-                                      f"in {change_lo}..{change_hi}")
-        return value
+                possible = {new}
+            elif change_lo <= hi:
+                possible = possible | {new}
+        return possible
+
+    def over(self, lo, hi, sequence=None):
+        possible = self.values(lo, hi, sequence)
+        if len(possible) > 1:
+            raise AmbiguousTiming(f"{self.name} used in cycles {lo}..{hi} while a change to it lands")
+        return possible.pop()
 
 
 def count_events(events, lo, hi, skew, name):
@@ -331,8 +345,10 @@ def simulate(timeline, timing=TIMINGS[0]):
     near_gate = Track("NEAR_GATE", 0)
     range_offset = Track("RANGE_OFFSET", 0)
     thresholds = [Track(f"PEAK_THRESHOLD[{channel}]", 0) for channel in range(4)]
+    min_lag = Track("PEAK_MIN_LAG", 0)
     code_length = Track("CODE_LENGTH", CODE_LENGTH_RESET)
     access_error = Track("ACCESS_ERROR", 0)
+    last_bank = Track("LAST_BANK", 0)
     for lo, hi, address, data, sequence in timeline["writes"]:
         if address == REG_CONTROL:
             control.set(lo, hi, rw_readback(address, data), sequence)
@@ -342,6 +358,11 @@ def simulate(timeline, timing=TIMINGS[0]):
             range_offset.set(lo, hi, signed(data, RANGE_BITS), sequence)
         elif REG_PEAK_THRESHOLD <= address < REG_PEAK_THRESHOLD + 4:
             thresholds[address - REG_PEAK_THRESHOLD].set(lo, hi, signed(data, 16), sequence)
+        elif address == REG_PEAK_MIN_LAG:
+            min_lag.set(lo, hi, rw_readback(address, data), sequence)
+
+    def sampled(track, cycle):
+        return track.over(cycle - SAMPLE_BAND[0], cycle + SAMPLE_BAND[1])
 
     # events by cycle
     captures = {}
@@ -406,6 +427,11 @@ def simulate(timeline, timing=TIMINGS[0]):
     window_changes = []
     loading_window = None
     previous_last = False
+    # A window takes the bank that the last closed window with a sweep did not use (bank 0 before
+    # any), so a window abandoned by a stop and its restart share a bank and the closed
+    # correlogram stays in bank LAST_BANK.
+    window_bank = {}
+    closed_bank = None
     closes_in_sweep = {}
     windows = {}
     sweeps = []
@@ -427,15 +453,34 @@ def simulate(timeline, timing=TIMINGS[0]):
     events["restarts_unknown"] = []
     read_values = {}
 
+    def status_running(lo, hi, intervals):
+        """STATUS.RUNNING over cycles lo..hi, or None where it may change inside them."""
+        before, after = STATE_SKEW
+        state = 0
+        for start, stop in intervals:
+            fall = stop + RUNNING_TAIL
+            for edge in (start, fall):
+                if edge - before <= hi and lo <= edge + after:
+                    return None
+            if start + after < lo and hi < fall - before:
+                state = 1
+        return state
+
+    # An access counts as running while RUN or STATUS.RUNNING is 1. A run start may still lie
+    # ahead when the access is taken, so every decision is checked again at the end.
+    access_checks = []
+
     def running_over(lo, hi, sequence):
         intervals = run_intervals + ([(run_started, end + 1)] if running else [])
-        for start, stop in intervals:
-            if lo <= start <= hi or lo <= stop <= hi:
-                raise AmbiguousTiming(f"an access in cycles {lo}..{hi} meets a run start or stop")
-        state = any(start <= lo < stop for start, stop in intervals)
-        if control.over(lo, hi, sequence) != int(state):
-            raise AmbiguousTiming(f"an access in cycles {lo}..{hi} while RUN and RUNNING differ")
-        return state
+        state = status_running(lo, hi, intervals)
+        if state is None:
+            raise AmbiguousTiming(f"an access in cycles {lo}..{hi} meets a change of STATUS.RUNNING")
+        outcome = {run | state for run in control.values(lo, hi, sequence)}
+        if len(outcome) > 1:
+            raise AmbiguousTiming(f"an access in cycles {lo}..{hi} meets a change of CONTROL.RUN")
+        state = min(outcome)
+        access_checks.append((lo, hi, sequence, state))
+        return state == 1
 
     def weights_of(photon, cycle):
         if photon.index not in weight_cache:
@@ -454,9 +499,6 @@ def simulate(timeline, timing=TIMINGS[0]):
             if running:
                 pending_last = closes_in_sweep.get(sweep - 1, 0) > 0
                 if not run_bit and not pending_last:
-                    if control.at(cycle - SWEEP_CYCLES):
-                        raise AmbiguousTiming(f"RUN cleared in sweep {sweep - 1} with no close "
-                                              "accepted before it")
                     running = False
                     run_intervals.append((run_started, cycle))
                     for channel in range(4):
@@ -470,7 +512,9 @@ def simulate(timeline, timing=TIMINGS[0]):
                 else:
                     owner = loading_window
                     first = previous_last
-                    bank = owner % 2
+                    if first:
+                        window_bank[owner] = 0 if closed_bank is None else 1 - closed_bank
+                    bank = window_bank[owner]
                     for channel in range(4):
                         batch = [photon for photon in loading if photon.channel == channel]
                         total = np.zeros(LAGS, dtype=np.int64)
@@ -485,8 +529,12 @@ def simulate(timeline, timing=TIMINGS[0]):
                                        photons=[photon.index for photon in loading]))
                     if pending_last:
                         windows[owner]["values"] = [banks[channel][bank].copy() for channel in range(4)]
-                        windows[owner]["thresholds"] = [track.at(cycle) for track in thresholds]
-                        windows[owner]["min_lag"] = min_lag_of(near_gate.at(cycle))
+                        windows[owner]["thresholds"] = [sampled(track, cycle) for track in thresholds]
+                        windows[owner]["min_lag"] = sampled(min_lag, cycle)
+                        windows[owner]["bank"] = bank
+                        closed_bank = bank
+                        last_bank.set(windows[owner]["close_cycle"],
+                                      cycle + SWEEP_CYCLES + RUNNING_TAIL + STATE_SKEW[1], bank)
                     previous_last = pending_last
                     loading = []
                     loading_count = [0] * 4
@@ -494,7 +542,8 @@ def simulate(timeline, timing=TIMINGS[0]):
             elif run_bit:
                 running = True
                 run_started = cycle
-                bank = window_number % 2
+                bank = 0 if closed_bank is None else 1 - closed_bank
+                window_bank[window_number] = bank
                 for channel in range(4):
                     banks[channel][bank] = np.zeros(LAGS, dtype=np.int64)
                 sweeps.append(dict(sweep=sweep, window=window_number, first=True, last=False, photons=[]))
@@ -522,7 +571,7 @@ def simulate(timeline, timing=TIMINGS[0]):
                 accepted = closes_in_sweep.get(sweep, 0)
                 if accepted < 2:
                     windows[window_number] = dict(number=window_number, close_sweep=sweep,
-                                                  second=accepted == 1)
+                                                  close_cycle=cycle, second=accepted == 1)
                     window_number += 1
                     window_changes.append((cycle, cycle))
                     closes_in_sweep[sweep] = accepted + 1
@@ -531,6 +580,9 @@ def simulate(timeline, timing=TIMINGS[0]):
 
         # photon capture and gate
         for photon in captures.get(cycle, []):
+            intervals = run_intervals + ([(run_started, end + 1)] if running else [])
+            if status_running(cycle, cycle, intervals) != int(running):
+                raise AmbiguousTiming(f"photon captured in cycle {cycle} as STATUS.RUNNING changes")
             if not running:
                 fates[photon.index] = ("discarded", cycle)
                 continue
@@ -619,6 +671,10 @@ def simulate(timeline, timing=TIMINGS[0]):
 
     if running:
         run_intervals.append((run_started, end + 1))
+    for lo, hi, sequence, decided in access_checks:
+        state = status_running(lo, hi, run_intervals)
+        if state is None or {run | state for run in control.values(lo, hi, sequence)} != {decided}:
+            raise AmbiguousTiming(f"an access in cycles {lo}..{hi} meets a run start")
     for channel in range(4):
         for photon in queues[channel]:
             fates[photon.index] = ("queued", end)
@@ -695,19 +751,29 @@ def simulate(timeline, timing=TIMINGS[0]):
             dropped_events.append(window["decision"])
 
     # register reads
-    def register_value(address, lo, hi, sequence):
+    def register_value(address, lo, hi, sequence, mask):
         if address == REG_ID:
             return ID_VALUE
         if address == REG_CONTROL:
             return control.over(lo, hi, sequence)
         if address == REG_STATUS:
-            toggles = [(edge, edge) for interval in run_intervals for edge in interval if edge <= end]
-            run = count_events(toggles, lo, hi, STATE_SKEW, "STATUS.RUNNING") % 2
-            return run | access_error.over(lo, hi, sequence) << 1
+            value = 0
+            if mask & STATUS_RUNNING:
+                run = status_running(lo, hi, run_intervals)
+                if run is None:
+                    raise AmbiguousTiming(f"STATUS.RUNNING changes near cycles {lo}..{hi}")
+                value |= run
+            if mask & STATUS_ACCESS_ERROR:
+                value |= access_error.over(lo, hi, sequence) << 1
+            if mask & STATUS_LAST_BANK:
+                value |= last_bank.over(lo, hi) << 2
+            return value
         if address == REG_CODE_LENGTH:
             return code_length.over(lo, hi, sequence)
         if address == REG_NEAR_GATE:
             return near_gate.over(lo, hi, sequence)
+        if address == REG_PEAK_MIN_LAG:
+            return min_lag.over(lo, hi, sequence)
         if address == REG_RANGE_OFFSET:
             return range_offset.over(lo, hi, sequence) & 0xFFFFFFFF
         if address == REG_WINDOW:
@@ -736,7 +802,7 @@ def simulate(timeline, timing=TIMINGS[0]):
         if number in read_values:
             value = read_values[number]
         else:
-            value = register_value(address, lo, hi, sequence)
+            value = register_value(address, lo, hi, sequence, mask)
         reads.append(value & mask)
 
     return dict(records=expected, reads=reads, windows=closed, sweeps=sweeps, fates=fates,

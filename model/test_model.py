@@ -78,10 +78,24 @@ def test_threshold_and_minimum_lag():
     values[50], values[600] = -20, -60
     rank_0, rank_1 = model.pick_peaks(values, -50, 0)
     assert rank_0.lag == 50 and rank_1 is None
-    rank_0, rank_1 = model.pick_peaks(values, -50, model.min_lag_of(13))
-    assert rank_0 is None and rank_1 is None
-    assert model.min_lag_of(13) == 52 and model.min_lag_of(400) == 1023
+    assert model.pick_peaks(values, -50, 51) == [None, None]
+    assert model.pick_peaks(values, -50, 50)[0].lag == 50
     assert model.pick_peaks(values, -20, 0) == [None, None]
+
+
+def test_minimum_lag_of_1024_keeps_every_lag_out():
+    values = flat()
+    values[1023], values[1022], values[10:14] = 60, 10, model.ACC_MAX
+    assert model.pick_peaks(values, 0, model.PEAK_MIN_LAG_MAX) == [None, None]
+    rank_0, rank_1 = model.pick_peaks(values, 0, model.LAGS - 1)
+    assert rank_0.lag == 1023 and rank_1 is None
+
+
+def test_rank_1_skips_a_larger_maximum_near_rank_0():
+    values = flat()
+    values[100], values[105], values[110] = 50, 60, 70
+    rank_0, rank_1 = model.pick_peaks(values, 0, 0)
+    assert (rank_0.lag, rank_1.lag) == (110, 100)
 
 
 def test_saturated_runs():
@@ -161,6 +175,10 @@ def test_register_fields():
     assert model.rw_readback(model.REG_PEAK_THRESHOLD + 2, 0x00018000) == 0xFFFF8000
     assert model.rw_readback(model.REG_CONTROL, 0xFFFFFFFE) == 0
     assert model.rw_readback(model.REG_WINDOW, 5) is None
+    assert model.rw_readback(model.REG_PEAK_MIN_LAG, 0xFFFFFFFF) == 1024
+    assert model.rw_readback(model.REG_PEAK_MIN_LAG, 0x401) == 1024
+    assert model.rw_readback(model.REG_PEAK_MIN_LAG, 0x3FF) == 1023
+    assert model.rw_readback(model.REG_PEAK_MIN_LAG, 0x800) == 0
 
 
 # Timeline
@@ -228,3 +246,113 @@ def test_windows_dropped_whole_while_echo_ready_is_low():
     assert [window["kept"] for window in result["windows"]] == [True, True, False, False, True]
     numbers = [record >> 42 & 0xFFFF for record in result["records"]]
     assert numbers == [0] * 8 + [1] * 8 + [4] * 8
+
+
+# Banks, stops and the running flag
+
+def stop_run(actions):
+    """A 260-chip code and a run whose program continues with actions(prog, schedule, first)."""
+    bits = np.random.default_rng(11).integers(0, 2, 260)
+    prog = gen_cases.Program("test")
+    prog.write(model.REG_CODE_LENGTH, 260)
+    prog.code(gen_cases.code_image(bits))
+    prog.at(prog.hi + 4)
+    prog.start()
+    clock = gen_cases.Clock(prog.lo, 260)
+    first = gen_cases.run_correlator(prog)
+    schedule = gen_cases.Schedule()
+    actions(prog, schedule, first, clock)
+    prog.end(drain=400)
+    result = model.simulate_all(prog.timeline)
+    return prog, result
+
+
+def reads_of(prog, result, address):
+    return [result["reads"][number] for _, number, op, read_address, _ in prog.read_slots
+            if read_address == address and op != gen_cases.OP_POLL]
+
+
+def test_bank_skips_a_window_without_sweep():
+    # windows 0 (bank 0) and 1 (bank 1) with the empty window 2 between the closes of one sweep,
+    # a stop, then window 3 after a restart in bank 0
+    def actions(prog, schedule, first, clock):
+        schedule.add(gen_cases.sweep_start(first + 3) + 5, "close")
+        schedule.add(gen_cases.sweep_start(first + 6) + 5, "close")
+        schedule.add(gen_cases.sweep_start(first + 6) + 7, "close")
+        schedule.call(gen_cases.sweep_start(first + 6) + 20, lambda: prog.write(model.REG_CONTROL, 0))
+        schedule.run(prog)
+        stop = gen_cases.sweep_start(first + 8)
+        prog.at(stop + 60)
+        prog.read(model.REG_STATUS)
+        first = gen_cases.run_correlator(prog)
+        schedule.add(gen_cases.sweep_start(first + 2) + 5, "close")
+        schedule.call(gen_cases.sweep_start(first + 2) + 20, lambda: prog.write(model.REG_CONTROL, 0))
+        schedule.run(prog)
+        prog.at(gen_cases.sweep_start(first + 4) + 60)
+        prog.read(model.REG_STATUS)
+
+    prog, result = stop_run(actions)
+    assert [window.get("bank") for window in result["windows"]] == [0, 1, None, 0]
+    assert reads_of(prog, result, model.REG_STATUS) == [model.STATUS_LAST_BANK, 0]
+    assert len(result["records"]) == 32
+
+
+def test_stop_with_no_close_pending_ends_the_sweep_in_progress():
+    def actions(prog, schedule, first, clock):
+        schedule.add(gen_cases.sweep_start(first + 2) + 5, "close")
+        schedule.call(gen_cases.sweep_start(first + 5) + 30, lambda: prog.write(model.REG_CONTROL, 0))
+        schedule.run(prog)
+        stop = gen_cases.sweep_start(first + 6)
+        prog.at(stop + 2)
+        prog.read(model.REG_CODE + 1, 0xFFFF)
+        prog.at(stop + 60)
+        prog.read(model.REG_STATUS)
+
+    prog, result = stop_run(actions)
+    first = result["sweeps"][0]["sweep"]
+    assert result["run_intervals"][0][1] == gen_cases.sweep_start(first + 6)
+    assert [sweep["window"] for sweep in result["sweeps"] if sweep["last"]] == [0]
+    assert len(result["records"]) == 8
+    assert reads_of(prog, result, model.REG_CODE + 1) == [0]
+    assert reads_of(prog, result, model.REG_STATUS) == [model.STATUS_ACCESS_ERROR]
+
+
+def test_run_set_before_the_first_sweep_counts_as_running():
+    bits = np.random.default_rng(5).integers(0, 2, 260)
+    prog = gen_cases.Program("test")
+    prog.write(model.REG_CODE_LENGTH, 260)
+    prog.code(gen_cases.code_image(bits))
+    gen_cases.run_correlator(prog, before_sweeps=lambda: prog.read(model.REG_CODE + 2, 0xFFFF))
+    prog.read(model.REG_STATUS, mask=model.STATUS_ACCESS_ERROR)
+    prog.end(drain=100)
+    result = model.simulate_all(prog.timeline)
+    assert reads_of(prog, result, model.REG_CODE + 2) == [0]
+    assert reads_of(prog, result, model.REG_STATUS) == [model.STATUS_ACCESS_ERROR]
+
+
+def test_correlogram_write_while_stopped_is_ignored_without_error():
+    def actions(prog, schedule, first, clock):
+        schedule.add(gen_cases.sweep_start(first + 2) + 5, "close")
+        schedule.call(gen_cases.sweep_start(first + 2) + 20, lambda: prog.write(model.REG_CONTROL, 0))
+        schedule.hits(1, [(gen_cases.sweep_start(first + 1) + 9, 3)])
+        schedule.run(prog)
+        prog.at(gen_cases.sweep_start(first + 4) + 60)
+        prog.read(model.REG_CORRELOGRAM + 0x800 + 7)
+        prog.write(model.REG_CORRELOGRAM + 0x800 + 7, 0x5555)
+        prog.read(model.REG_CORRELOGRAM + 0x800 + 7)
+        prog.read(model.REG_STATUS)
+
+    prog, result = stop_run(actions)
+    before, after = reads_of(prog, result, model.REG_CORRELOGRAM + 0x800 + 7)
+    assert before == after and before != 0
+    assert reads_of(prog, result, model.REG_STATUS) == [0]
+
+
+def test_photon_in_the_running_tail_is_left_open():
+    def actions(prog, schedule, first, clock):
+        schedule.call(gen_cases.sweep_start(first + 2) + 30, lambda: prog.write(model.REG_CONTROL, 0))
+        schedule.hits(0, [(gen_cases.sweep_start(first + 3) + 10, 3)])
+        schedule.run(prog)
+
+    with pytest.raises(model.AmbiguousTiming):
+        stop_run(actions)
