@@ -67,14 +67,14 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
       "+test=short_code",
       "+test=windows",
       "+test=peaks",
       "+test=backpressure",
       "+test=registers",
-      "+test=runstop",
-      "+test=resets"
+      "+test=latency",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=runstop"
     ]
   },
   "spec": "doc/plan.rst",

@@ -87,7 +87,7 @@ Runs
      -
    * - peaks
      - peaks at lags 0 and 1023, maxima 4 and 7 lags apart, a saturated run, a negative threshold,
-       a threshold above every value, the near gate's minimum lag, a negative range offset
+       a threshold above every value, ``PEAK_MIN_LAG`` with a near target, a negative range offset
      - R1, R2, R13, R14, C3, S2, S4
      -
    * - backpressure
@@ -100,10 +100,10 @@ Runs
      -
      -
    * - latency
-     - closes sampled at sweep cycles 0, 1, 2, 64, 126 and 127, with no photons and ``echo_ready``
-       high. The latency is counted from the cycle in which the strobe is on the pin to the rising edge
-       that takes the window's last record, and must be at most 384 cycles. Only this run prints
-       the figure
+     - closes sampled at sweep cycles 0, 1, 2, 64, 126 and 127, with no photons and
+       ``echo_ready`` high. The latency is counted from the cycle in which the strobe is on the
+       pin to the rising edge that takes the window's last record, and must be at most 384
+       cycles. Only this run prints the figure
      - S3
      - ``window_latency_cycles``
    * - resets
@@ -112,16 +112,20 @@ Runs
        registers must be at their reset values after ``rst_n`` and keep their values after
        ``reg_rst_n``, and an access starts in the first ``reg_clk`` cycle after every reset.
        ``rst_n`` comes in traffic with a read and then a write in flight, both performed after the
-       reset. ``reg_rst_n`` in traffic leaves the records whole, and ``reg_rst_n`` at every
-       ``reg_clk`` cycle of a read and of a write is followed by clean accesses
+       reset, and once in the cycle in which ``reg_ack`` is seen, which must drop it at once.
+       ``reg_rst_n`` in traffic leaves the records whole. ``reg_rst_n`` comes at every ``reg_clk``
+       cycle of a read and of a write, once with the request abandoned and followed by clean
+       accesses, and once with the request held through the reset, which must then be performed
      -
      -
    * - runstop
      - ``RUN`` is cleared while a last sweep is pending. That window's records come, the open
        window gives none, and later closes are ignored and not counted. The closed correlogram is
-       read back and compared with the bench's own sums for the photons offered. ``RUN`` set again
-       restarts the open window, a correlogram read while running returns 0 and sets
-       ``ACCESS_ERROR``, and a stop cancelled within its sweep keeps the window's photons
+       read back from the bank that ``STATUS.LAST_BANK`` gives and compared with the bench's own
+       sums for the photons offered, and a correlogram write while stopped changes nothing.
+       ``RUN`` set again restarts the open window in the other bank, a correlogram read while
+       running returns 0 and sets ``ACCESS_ERROR``, and a stop cancelled within its sweep keeps
+       the window's photons
      - S5
      -
 
