@@ -5,7 +5,8 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and had only the
 requirements and the plan. Each worked concrete cases through it and reported faults they could
 show. A second reading of the plan added cases C1 to C3, and the changes that the specification
-made to the plan were reviewed the same way (cases S1 to S5). The table gives each failing case,
+made to the plan were reviewed the same way (cases S1 to S5, and S6 to S13 from a review of the
+specification itself). The table gives each failing case,
 its severity, the fix that the specification carries, and the testbench run or project check that
 covers it. Run names are those of the testbench (Coruh-CORR verification plan).
 
@@ -149,6 +150,46 @@ covers it. Run names are those of the testbench (Coruh-CORR verification plan).
      - minor
      - the sweeps stop only at the end of a sweep that no last sweep follows
      - runstop
+   * - S6
+     - A batch loaded during the last sweep before a stop is swept in the first sweep after a restart, which must have an empty batch
+     - serious
+     - the partition keeps its loading bank empty while no sweep runs
+     - runstop (restart after a stop with photons queued)
+   * - S7
+     - A correlogram read just after RUNNING falls meets partitions that are still finishing the last sweep a few register stages behind the top, and blocks their peak records
+     - serious
+     - RUNNING stays high for 24 cycles after the last sweep; access is refused while RUN or RUNNING is 1
+     - registers (access in the tail), runstop
+   * - S8
+     - The near-range photon gate drops a code-phase-dependent set of chips, which leaves a lag-dependent bias of about 0.35 per background photon at one sigma (L = 1023, NEAR_GATE = 100); tying the lag floor to it forces that bias on every user of the floor
+     - serious
+     - own register PEAK_MIN_LAG for the lag floor; the specification advises NEAR_GATE = 0 for gapless codes
+     - peaks (PEAK_MIN_LAG with NEAR_GATE = 0), registers
+   * - S9
+     - A read acknowledged by the core just before rst_n asserts reaches the reg_clk side while the core is in reset and returns cleared data
+     - serious
+     - rst_n also resets the reg_clk side's acknowledge through a reset synchronizer of its own
+     - resets (reg_ack falls as soon as rst_n asserts)
+   * - S10
+     - A saturated run counts from its end, so a maximum more than six lags before the end of a long run on its rising flank can take rank 1
+     - minor
+     - not changed: the record of such a rank 0 is flagged saturated, and the specification states the case
+     - open; listed in the specification
+   * - S11
+     - With two closes in one sweep the bank of window X + 2 equals that of X, so a stop during X + 2 loses the correlogram of X
+     - minor
+     - the bank changes once for every window that has a sweep; STATUS.LAST_BANK tells it
+     - registers (stop after an empty window)
+   * - S12
+     - Stale heads are dropped at one a cycle, which delays the first starts of a window; at P = 10 the last start can pass cycle 120
+     - minor
+     - not changed for P = 8 (last start at 109 at worst); the specification qualifies the rate of P = 10
+     - workload (window changes under load)
+   * - S13
+     - With NEAR_GATE of 256 or more the derived lag floor capped at 1023 still admitted lag 1023
+     - minor
+     - PEAK_MIN_LAG runs to 1024, which admits no lag
+     - peaks (PEAK_MIN_LAG = 1024)
 
 Checked and found consistent: the chips one photon needs (258 from ``c - 257 + f[4]``), three
 word-pair reads per photon, the accumulator read path (5.4 ns of 7.5 ns at the slow corner), the TDC

@@ -143,7 +143,7 @@ case                                                 outcome
 ``CODE`` or ``CORRELOGRAM`` access while running     completes; a read returns 0, a write is ignored, and
                                                      ``STATUS.ACCESS_ERROR`` is set
 ``CODE_LENGTH`` write while running                  ignored, and ``STATUS.ACCESS_ERROR`` is set
-``PEAK_THRESHOLD`` or ``PEAK_MIN_LAG`` write while  the partitions sample both at the start of each sweep: a
+``PEAK_THRESHOLD`` or ``PEAK_MIN_LAG`` write while   the partitions sample both at the start of each sweep: a
 a sweep runs                                         write more than 16 cycles before a sweep start holds from
                                                      that sweep, a later one from that sweep or the next
 ``NEAR_GATE`` write while running                    the photon gate uses the new value from the write on

@@ -42,7 +42,7 @@ Correlation
 The code bit ``s[k]`` of chip *k* is +1 for an on chip (bit 1) and -1 for an off chip (bit 0). Chip
 indices are taken modulo ``L``, so the correlation is cyclic. For lag *j* (0 to 1023, a quarter chip
 each) the photon was emitted at ``E = T - 8j - 16``, in chip ``k = E >> 5`` with phase ``p = E & 31``
-(arithmetic shift, two's complement). The photon adds
+(arithmetic shift, two's complement). The photon adds ::
 
     w = (32 - p) * s[k] + p * s[k+1]            (-32 to 32)
 
@@ -62,7 +62,7 @@ Code segment
 For each photon the code server delivers the 260-chip segment ``seg[n] = s[(B + n) mod L]``,
 ``n = 0 .. 259``, with ``B = (c - 257 + f[4]) mod L``. The partition keeps it in a slot register and
 in sweep cycle *i* reads the window ``seg[254 - 2i + q]``, ``q = 0 .. 3``, which is chip
-``c - 3 + f[4] - 2i + q``. Lane *l* then takes window bits ``idx`` and ``idx + 1`` with
+``c - 3 + f[4] - 2i + q``. Lane *l* then takes window bits ``idx`` and ``idx + 1`` with ::
 
     idx = floor(g/32) + 3 - f[4]          (0 to 2),    p = g & 31
 
@@ -281,11 +281,11 @@ Refinement and range
 record that is not saturated, with ``a = C - L`` and ``b = C - R`` (``a >= 0``, ``b > 0``), the
 parabola through the three values has its vertex at
 ``d = (L - R) / (2 (L - 2C + R)) = (a - b) / (2 (a + b))``. We compute it to 6 fractional bits,
-rounded towards zero:
+rounded towards zero::
 
     d64 = sign(a - b) * floor(32 * |a - b| / (a + b)),        clamped to -32 .. 32
 
-and the signed fine lag ``64j + d64``. A saturated record gets ``64m`` with no fit. The range is
+and the signed fine lag ``64j + d64``. A saturated record gets ``64m`` with no fit. The range is ::
 
     range_mm = floor(fine_lag * 1125 / 256) + RANGE_OFFSET
 
