@@ -6,8 +6,9 @@ SIMULATOR ?= poppy
 EQUIV ?= eqcheck
 THREADS ?= 4
 
-# Layout stages are OpenROAD scripts.
+# Layout stages are OpenROAD scripts. The hook file adds the router's own options to some steps.
 LAYOUT = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+export LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 
 # Four-state simulation of a file list: $(SIMULATE) -f FILES.f --top TOP --seed N
 SIMULATE = $(SIMULATOR) sim
