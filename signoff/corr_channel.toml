@@ -41,6 +41,8 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "tdc_4ch"
+lef = "views/tdc_4ch.lef"
+lib = { slow = "views/tdc_4ch_slow.lib", typical = "views/tdc_4ch_typ.lib", fast = "views/tdc_4ch_fast.lib" }
 model = ["tb/tdc_4ch_model.sv"]
 
 # Scan

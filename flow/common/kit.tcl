@@ -1,5 +1,14 @@
 # IHP SG13G2 kit: views, tracks and wire RC for the layout stages
 
+# Options that only some layout tools take come from the tool's own hook file, which the make
+# include names in LAYOUT_HOOKS. Without one, every step runs with the plain command.
+proc tool_options {step args} {
+    return {}
+}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+
 set kit_platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/ihp-sg13g2"}]
 set kit_sram "$::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram"
 set kit_memories {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
@@ -51,6 +60,36 @@ proc kit_tracks {} {
     }
     make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
     make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+# Several corners in one session, each with its own libraries, so that repairs see setup at the
+# slow corner and hold at both. EXTRA_LIBS as for kit_read_libs.
+proc kit_read_corners {corners} {
+    global kit_platform kit_sram kit_memories kit_corners
+    define_corners {*}$corners
+    foreach corner $corners {
+        lassign [dict get $kit_corners $corner] cells suffix
+        read_liberty -corner $corner $kit_platform/lib/$cells.lib
+        foreach memory $kit_memories {
+            read_liberty -corner $corner $kit_sram/lib/${memory}_$suffix.lib
+        }
+        if {[info exists ::env(EXTRA_LIBS)]} {
+            foreach lib $::env(EXTRA_LIBS) {
+                read_liberty -corner $corner [string map [list CORNER $corner] $lib]
+            }
+        }
+    }
+}
+
+# Hold repair that keeps 0.1 ns in hand at the RAMs' own hold checks, which the kit's RAMs need
+# at sign-off, and the given margin elsewhere. The RAM clock pins carry a larger hold uncertainty
+# (over the SDC's 0.05 ns) while the repair runs.
+proc kit_repair_hold {margin} {
+    set rams [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+    set pins [get_pins -of_objects $rams -filter "is_clock"]
+    set_clock_uncertainty -hold [expr {0.05 + 0.1 - $margin}] $pins
+    repair_timing -hold -hold_margin $margin
+    unset_clock_uncertainty -hold $pins
 }
 
 # Width and height of the core site in microns

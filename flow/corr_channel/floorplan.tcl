@@ -33,10 +33,13 @@ set ram_height [expr {[$ram_master getHeight] / double($units)}]
 set halo 10.0
 
 # Outline from the netlist
-# The core is two RAMs and the doorway wide. Its height gives 52% utilization once the flops have
-# their scan twins and the tree and repair have added their usual share.
+# The core is two RAMs and the doorway wide, 2 x 702.83 + 350 = 1,756 um. The 256 doorway pins
+# need only about 230 um, but the wider partition makes the chip of four partitions and the spine
+# about 1.5:1. The height gives 52% utilization once the flops have their scan twins and the tree
+# and repair have added 15%: about 573,000 um2 of cells with scan becomes 659,000 um2, which needs
+# 1,267,000 um2 of free area, and with 419,000 um2 of RAMs and halos the core is about 960 um tall.
 set cell_area [scan_cell_area]
-set doorway [expr {[info exists ::env(CHANNEL_DOORWAY)] ? $::env(CHANNEL_DOORWAY) : 230.0}]
+set doorway [expr {[info exists ::env(CHANNEL_DOORWAY)] ? $::env(CHANNEL_DOORWAY) : 350.0}]
 set utilization [expr {[info exists ::env(CHANNEL_UTILIZATION)] ? $::env(CHANNEL_UTILIZATION) : 0.52}]
 set growth [expr {[info exists ::env(CHANNEL_GROWTH)] ? $::env(CHANNEL_GROWTH) : 1.15}]
 set core_width [expr {2 * $ram_width + $doorway}]

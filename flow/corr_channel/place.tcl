@@ -37,6 +37,11 @@ for {set k 0} {$k < 4} {incr k} {
 # Second placement with the chains
 global_placement -incremental -density $density
 
+# Port buffers
+# Every switching port gets a buffer of its own, so that its load and drive stand apart from the
+# doorway registers for the timing view.
+buffer_ports
+
 # Repair and legalize
 estimate_parasitics -placement
 repair_design
