@@ -51,3 +51,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flip-flops become scan flip-flops after the floorplan and are stitched into four chains after the first placement, so the RTL ties scan_out low"
+
+# The kit's clock-gate model routes its clock and enable through the timing checks' delayed
+# signals, which are lost when the RTL is read without delays, so the wrapper runs as written.
+[[mutants.keep]]
+module = "clock_gate"
+reason = "the kit cell's model needs its timing checks to pass the clock"

@@ -1,0 +1,117 @@
+# Coruh-CORR build: model, testbench, both levels from RTL to GDS, sign-off
+#
+# make ci        the checks of every landing
+# make signoff   every level from a clean checkout to GDS, the sign-off and the project's checks
+#
+# A stage runs again when the content of its inputs changes: each keeps a stamp of them
+# (scripts/stamp), and a stage's stamp includes the stamp of the stage before it.
+
+include tools/tools.mk
+
+PYTHON ?= python3
+OPENROAD ?= openroad -no_init -no_splash -exit
+BUILD := build
+CH := $(BUILD)/corr_channel
+TOP := $(BUILD)/coruh_corr
+
+RTL := $(sort $(wildcard rtl/*.sv))
+TDC_VIEWS := views/tdc_4ch.lef $(sort $(wildcard views/tdc_4ch_*.lib))
+COMMON_FLOW := $(sort $(wildcard flow/common/*)) tools/layout_hooks.tcl
+
+.PHONY: FORCE
+FORCE:
+
+# Model and test cases
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# The committed cases must be what the generator writes now.
+check-cases:
+	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
+	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
+	diff -r --exclude=README.rst tests/cases $(BUILD)/cases
+
+test-model:
+	$(PYTHON) -m pytest -q model
+
+# Sign-off groups that need only the sources
+
+bench:
+	signoff run signoff/coruh_corr.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/bench
+
+# Partition
+
+CH_ENV = BUILD_DIR=$(CH) NETLIST=$(CH)/synth.v SDC=constraints/corr_channel_flow.sdc \
+	VIEW_SDC=constraints/corr_channel_views.sdc THREADS=$(THREADS)
+
+$(CH)/synth.inputs: FORCE
+	@scripts/stamp $@ $(RTL) $(TDC_VIEWS) tools/synth.tcl $(wildcard constraints/corr_channel_*.sdc)
+
+$(CH)/synth.done: $(CH)/synth.inputs
+	$(SYNTHESIZE) corr_channel $(CH) > $(CH)/synth.log 2>&1 || (tail -20 $(CH)/synth.log; exit 1)
+	grep -h "FLOW-040" $(CH)/synth.log
+	touch $@
+
+# stage DIR LEVEL STAGE PREVIOUS ENV
+define stage
+$(1)/$(3).inputs: $(1)/$(4).done FORCE
+	@scripts/stamp $$@ $(1)/$(4).inputs flow/$(2)/$(3).tcl $$(COMMON_FLOW) $$(wildcard constraints/$(2)_*.sdc)
+
+$(1)/$(3).done: $(1)/$(3).inputs
+	$$($(5)) $$(LAYOUT) flow/$(2)/$(3).tcl > $(1)/$(3).log 2>&1 || (tail -20 $(1)/$(3).log; exit 1)
+	touch $$@
+endef
+
+$(eval $(call stage,$(CH),corr_channel,floorplan,synth,CH_ENV))
+$(eval $(call stage,$(CH),corr_channel,scan_swap,floorplan,CH_ENV))
+$(eval $(call stage,$(CH),corr_channel,pdn,scan_swap,CH_ENV))
+$(eval $(call stage,$(CH),corr_channel,place,pdn,CH_ENV))
+$(eval $(call stage,$(CH),corr_channel,cts,place,CH_ENV))
+$(eval $(call stage,$(CH),corr_channel,groute,cts,CH_ENV))
+$(eval $(call stage,$(CH),corr_channel,droute,groute,CH_ENV))
+$(eval $(call stage,$(CH),corr_channel,eco,droute,CH_ENV))
+$(eval $(call stage,$(CH),corr_channel,finish,eco,CH_ENV))
+
+# Timing views, one corner a session
+$(CH)/views.inputs: $(CH)/finish.done FORCE
+	@scripts/stamp $@ $(CH)/finish.inputs flow/corr_channel/views.tcl $(COMMON_FLOW) constraints/corr_channel_views.sdc
+
+$(CH)/views.done: $(CH)/views.inputs
+	for corner in slow typ fast; do \
+	  CORNER=$$corner $(CH_ENV) $(LAYOUT) flow/corr_channel/views.tcl > $(CH)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(CH)/views_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+$(CH)/gds.done: $(CH)/finish.done flow/common/gds_merge.py
+	$(PYTHON_EXE) flow/common/gds_merge.py $(CH)/final.def $(CH)/final.gds > $(CH)/gds.log 2>&1 || (tail -20 $(CH)/gds.log; exit 1)
+	touch $@
+
+# Pictures
+%.png: %.def
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/picture.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+
+corr_channel: $(CH)/views.done $(CH)/gds.done
+
+# Checks of the placed partition, in CI
+
+ci-flow: $(CH)/place.done
+	CHECK_DEF=$(CH)/4_place.def $(OPENROAD) scripts/check_placed.tcl
+
+check-floorplan: $(CH)/place.done
+	CHECK_LEVEL=corr_channel CHECK_DEF=$(CH)/4_place.def $(OPENROAD) scripts/check_floorplan.tcl
+	# The check must fail on a placed DEF whose north-east RAM is not in its R0 orientation.
+	sed '/u_acc_ram1.u_macro RM_/s/ N ;/ FN ;/' $(CH)/4_place.def > $(CH)/4_place_bad.def
+	! CHECK_LEVEL=corr_channel CHECK_DEF=$(CH)/4_place_bad.def $(OPENROAD) scripts/check_floorplan.tcl > $(CH)/check_bad.log 2>&1
+
+equiv-corr_channel: $(CH)/place.done
+	$(PROVE) corr_channel $(CH)/placed.v $(CH)/stages $(CH)/equiv
+
+early: $(CH)/place.done
+	signoff run signoff/corr_channel.toml --early $(CH)/4_place.def -j $(THREADS) --out $(BUILD)/signoff/early_corr_channel
+
+ci:
+	scripts/ci_steps
+
+.PHONY: cases check-cases test-model bench corr_channel ci-flow check-floorplan equiv-corr_channel early ci
