@@ -156,8 +156,17 @@ module config_regs (
           16'h000A: begin
             peak_min_lag <= (acc_wdata[10:0] > 11'd1024) ? 11'd1024 : acc_wdata[10:0];
           end
-          16'h0010, 16'h0011, 16'h0012, 16'h0013: begin
-            peak_threshold[16 * acc_addr[1:0] +: 16] <= acc_wdata[15:0];
+          16'h0010: begin
+            peak_threshold[15:0] <= acc_wdata[15:0];
+          end
+          16'h0011: begin
+            peak_threshold[31:16] <= acc_wdata[15:0];
+          end
+          16'h0012: begin
+            peak_threshold[47:32] <= acc_wdata[15:0];
+          end
+          16'h0013: begin
+            peak_threshold[63:48] <= acc_wdata[15:0];
           end
           default: begin
           end
