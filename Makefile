@@ -94,6 +94,29 @@ $(CH)/gds.done: $(CH)/finish.done flow/common/gds_merge.py
 
 corr_channel: $(CH)/views.done $(CH)/gds.done
 
+# Project checks of the routed partition
+
+scan-shift: $(CH)/finish.done
+	SIMULATE="$(SIMULATE)" $(PYTHON) scripts/scan_shift.py $(CH)/final.v $(BUILD)/scan_shift
+
+clock-tree: $(CH)/finish.done
+	for corner in slow fast; do \
+	  CHECK_DEF=$(CH)/final.def CHECK_SPEF=$(CH)/final.spef CHECK_SDC=constraints/corr_channel_func.sdc \
+	    CHECK_CORNER=$$corner $(LAYOUT) scripts/clock_tree.tcl || exit 1; \
+	done
+
+# Four-state simulation after reset; it must also fail on a copy whose echo_valid has no reset.
+four-state:
+	SIMULATE="$(SIMULATE)" $(PYTHON) scripts/four_state.py $(BUILD)/four_state
+	rm -rf $(BUILD)/four_state_fault && mkdir -p $(BUILD)/four_state_fault
+	cp -r design.json rtl tb $(BUILD)/four_state_fault/
+	sed -i "/echo_valid <= 1'b0;/d" $(BUILD)/four_state_fault/rtl/echo_out.sv
+	! SIMULATE="$(SIMULATE)" $(PYTHON) scripts/four_state.py $(BUILD)/four_state_fault/work \
+	    --design-root $(BUILD)/four_state_fault > $(BUILD)/four_state_fault.log 2>&1
+
+signoff-corr_channel: corr_channel
+	signoff run signoff/corr_channel.toml -j $(THREADS) --out $(BUILD)/signoff/corr_channel
+
 # Checks of the placed partition, in CI
 
 ci-flow: $(CH)/place.done
@@ -114,4 +137,5 @@ early: $(CH)/place.done
 ci:
 	scripts/ci_steps
 
-.PHONY: cases check-cases test-model bench corr_channel ci-flow check-floorplan equiv-corr_channel early ci
+.PHONY: cases check-cases test-model bench corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
+	scan-shift clock-tree four-state signoff-corr_channel
