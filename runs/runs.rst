@@ -64,3 +64,14 @@ standard-cell area in um2 (macros excluded). A dash means the run did not reach 
      - \-
      - \-
      - `First placement <first_placement.rst>`_
+   * - partition sign-off 1
+     - c9c81fa
+     - corr_channel
+     - GDS, sign-off
+     - +1.077
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 641,759
+     - `Partition: first whole sign-off <partition_signoff_1.rst>`_
