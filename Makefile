@@ -94,6 +94,41 @@ $(CH)/gds.done: $(CH)/finish.done flow/common/gds_merge.py
 
 corr_channel: $(CH)/views.done $(CH)/gds.done
 
+# Top
+
+TOP_ENV = BUILD_DIR=$(TOP) NETLIST=$(TOP)/synth.v SDC=constraints/coruh_corr_flow.sdc THREADS=$(THREADS) \
+	EXTRA_LEFS="views/tdc_4ch.lef $(CH)/corr_channel.lef" \
+	EXTRA_LIBS="views/tdc_4ch_CORNER.lib $(CH)/corr_channel_CORNER.lib" PARTITION_GDS=$(CH)/final.gds
+
+# The top reads the partition's slow timing view, so its synthesis follows the partition's views.
+$(TOP)/synth.inputs: $(CH)/views.done FORCE
+	@scripts/stamp $@ $(CH)/views.inputs $(RTL) $(TDC_VIEWS) tools/synth.tcl $(wildcard constraints/coruh_corr_*.sdc)
+
+$(TOP)/synth.done: $(TOP)/synth.inputs
+	$(SYNTHESIZE) coruh_corr $(TOP) > $(TOP)/synth.log 2>&1 || (tail -20 $(TOP)/synth.log; exit 1)
+	grep -h "FLOW-040" $(TOP)/synth.log
+	touch $@
+
+$(eval $(call stage,$(TOP),coruh_corr,floorplan,synth,TOP_ENV))
+$(eval $(call stage,$(TOP),coruh_corr,scan_swap,floorplan,TOP_ENV))
+$(eval $(call stage,$(TOP),coruh_corr,pdn,scan_swap,TOP_ENV))
+$(eval $(call stage,$(TOP),coruh_corr,place,pdn,TOP_ENV))
+$(eval $(call stage,$(TOP),coruh_corr,cts,place,TOP_ENV))
+$(eval $(call stage,$(TOP),coruh_corr,groute,cts,TOP_ENV))
+$(eval $(call stage,$(TOP),coruh_corr,droute,groute,TOP_ENV))
+$(eval $(call stage,$(TOP),coruh_corr,eco,droute,TOP_ENV))
+$(eval $(call stage,$(TOP),coruh_corr,finish,eco,TOP_ENV))
+
+$(TOP)/gds.done: $(TOP)/finish.done $(CH)/gds.done flow/coruh_corr/gds_merge.py
+	$(TOP_ENV) $(PYTHON_EXE) flow/coruh_corr/gds_merge.py $(TOP)/final.def $(TOP)/final.gds > $(TOP)/gds.log 2>&1 \
+	  || (tail -20 $(TOP)/gds.log; exit 1)
+	touch $@
+
+coruh_corr: $(TOP)/gds.done
+
+signoff-coruh_corr: coruh_corr
+	signoff run signoff/coruh_corr.toml -j $(THREADS) --out $(BUILD)/signoff/coruh_corr
+
 # Project checks of the routed partition
 
 scan-shift: $(CH)/finish.done
@@ -131,11 +166,12 @@ check-floorplan: $(CH)/place.done
 equiv-corr_channel: $(CH)/place.done
 	$(PROVE) corr_channel $(CH)/placed.v $(CH)/stages $(CH)/equiv
 
-early: $(CH)/place.done
+early: $(CH)/place.done $(TOP)/synth.done
 	signoff run signoff/corr_channel.toml --early $(CH)/4_place.def -j $(THREADS) --out $(BUILD)/signoff/early_corr_channel
+	signoff run signoff/coruh_corr.toml --early $(TOP)/synth.v -j $(THREADS) --out $(BUILD)/signoff/early_coruh_corr
 
 ci:
 	scripts/ci_steps
 
 .PHONY: cases check-cases test-model bench corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
-	scan-shift clock-tree four-state signoff-corr_channel
+	scan-shift clock-tree four-state signoff-corr_channel coruh_corr signoff-coruh_corr
