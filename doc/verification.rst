@@ -31,7 +31,8 @@ Program runs
 ------------
 
 Six runs take their stimulus from ``tests/cases/NAME.prog`` and their expected echo records from
-``tests/cases/NAME.rec``, both written by the reference model. The program is a list of 64-bit
+``tests/cases/NAME.rec``, both written by the reference model. The peaks run also runs the
+``saturation`` case after it, from a fresh reset. The program is a list of 64-bit
 words, one operation each: waits to a relative or absolute cycle, register reads, writes, masked
 reads and polls, code loads, hits, strobes and ``echo_ready`` levels, and waits for a number of
 records. At its end the bench waits for the records to drain, then for 400 quiet cycles, and checks
@@ -81,13 +82,22 @@ Runs
      - R6, C1
      -
    * - windows
-     - two closes in one sweep (the second window empty, its photon stale), a third close ignored
-       and counted, single-sweep windows, photons just after a close
+     - two closes in one sweep (the second window empty, its photons stale and counted in
+       ``STALE_DROPS`` of every channel), a third close ignored and counted, single-sweep windows,
+       photons just after a close, and photons held for a later window that overfill every queue
+       and are counted exactly in ``QUEUE_DROPS``
      - R3, R5, C2, S1
      -
    * - peaks
      - peaks at lags 0 and 1023, maxima 4 and 7 lags apart, a saturated run, a negative threshold,
-       a threshold above every value, ``PEAK_MIN_LAG`` with a near target, a negative range offset
+       a threshold above every value, ``PEAK_MIN_LAG`` with a near target, a negative range offset.
+       Then the saturation case: three windows of saturated runs on every channel, reported runs
+       starting on each of the eight lanes, crossing block ends, starting at lag 0, ending at lag
+       1023 and filling a whole block, a run whose middle is exactly ``PEAK_MIN_LAG`` after one
+       that the floor keeps out, ``PEAK_MIN_LAG`` and a threshold changed while a window runs,
+       read-back of both banks of every channel, and three windows of local maxima for the rank
+       rules (rank 1 from the block before or after the block of rank 0, two maxima in one block,
+       equal maxima)
      - R1, R2, R13, R14, C3, S2, S4
      -
    * - backpressure
@@ -108,7 +118,9 @@ Runs
      - ``window_latency_cycles``
    * - resets
      - starts from a random state with no reset. Each reset is applied alone at its minimum length
-       (4 cycles of its clock) and longer, and both together with either released first. The
+       (4 cycles of its clock) and longer, and both together with either released first. Both
+       strobes are held high through the first ``rst_n`` until the cycle before bench cycle 0,
+       and nothing may follow from them (no code restart, no window, no record for two sweeps). The
        registers must be at their reset values after ``rst_n`` and keep their values after
        ``reg_rst_n``, and an access starts in the first ``reg_clk`` cycle after every reset.
        ``rst_n`` comes in traffic with a read and then a write in flight, both performed after the
@@ -143,3 +155,37 @@ What the bench does not check
 Scan is held off (``scan_en`` low), and the scan chains are not exercised. The register port is
 driven with one phase of ``reg_clk`` to ``clk`` per seed. The records of the traffic in the resets
 run are checked for their order and form only, since the reset cuts them at an arbitrary point.
+
+Mutants
+-------
+
+The sign-off's mutant check counts a mutant as caught when any run fails or hangs with it. In its
+run over lock, design, bench and mutants, the top level caught 28 of the 30 mutants drawn over all
+modules and 18 of the 20 drawn in control logic, and the partition, which is tested through this
+bench as ``u_channel0``, caught 29 of 30 and 17 of 20. The survivors change nothing that the pins
+show in legal operation:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - survivor
+     - why no run can catch it
+   * - ``reset_sync``: ``scan_en`` stuck at 0 in the synchronized reset (top)
+     - acts only in scan shift, which the bench holds off
+   * - no reset on ``out_sweep_start`` of the east bus repeater (top), and on the doorway
+       registers ``sweep_start_q`` and ``readback_enable_q`` (partition)
+     - their inputs are 0 while the core is in reset, so the first clock edge of a reset clears
+       them, and everything they drive is held in reset until then
+   * - ``carry_left_missing`` loaded on the wrong condition (top, channel 1), bit 9 of
+       ``run_left`` stuck at 0 (partition)
+     - both change only the neighbour values of a saturated record, which the refinement never
+       uses, because a saturated peak is reported at its middle without a fit
+   * - the read-back select of channel 1 stuck on in the east bus repeater (top)
+     - channel 1 then also reads its own RAM while another channel is read back. Read-back runs
+       only while stopped, when no peak record can be pending, and the register port takes the
+       word of the addressed channel
+   * - ``pick_threshold`` and ``pick_min_lag`` loaded at every block but block 0 (partition)
+     - they are then loaded from the last block of the sweep before, which passes after the
+       sweep start has sampled the new values, so they hold the same values. A last sweep always
+       follows a running sweep, since a close is only accepted while sweeps run

@@ -61,6 +61,7 @@ class Program:
         self.read_slots = []
         self.hit_cycles = set()
         self.sequence = 0
+        self.queue_limit = QUEUE_LIMIT
 
     def note(self, text):
         self.lines.append(f"// {text}")
@@ -496,13 +497,17 @@ def windows():
     schedule.hits(1, [(close_a + 1, 3)])
     schedule.add(close_a, "close")
 
-    # window 1, then two closes two cycles apart and a third, ignored; the channel 1 photon hit
-    # at the first close falls in window 2, which has no sweep, and goes stale
+    # window 1, then two closes two cycles apart and a third, ignored; photons hit at the first
+    # close and one cycle before it fall in window 2, which has no sweep, and go stale (two on
+    # channels 0 and 3, one on channels 1 and 2)
     double_sweep = first + 12
     close_b = sweep_start(double_sweep) + 40
     for channel in range(4):
         photons(channel, sweep_slots(rng, close_a + 2, sweep_start(double_sweep + 1) - 401, 5))
-    schedule.hits(1, [(close_b, 12)])
+    stale = {0: [(close_b - 1, 27), (close_b, 4)], 1: [(close_b, 12)], 2: [(close_b, 19)],
+             3: [(close_b - 1, 8), (close_b, 31)]}
+    for channel, hits in stale.items():
+        schedule.hits(channel, hits)
     for offset in (0, 2, 4):
         schedule.add(close_b + offset, "close")
 
@@ -528,17 +533,26 @@ def windows():
         photons(channel, sweep_slots(rng, close_d + 2, sweep_start(last_sweep + 1) - 401, 4))
     schedule.add(close_e, "close")
     schedule.add(close_e + 1, "close")
+
+    # Window 7 photons hit in the rest of that sweep wait for its first loading sweep, so each
+    # queue fills to its 16 places and drops the rest: one to four on channels 0 to 3. The
+    # queues then hold more than 12 photons, which is exact here because none can leave.
+    prog.queue_limit = model.QUEUE_DEPTH
+    overflow = [1, 2, 3, 4]
+    for channel, extra in enumerate(overflow):
+        schedule.hits(channel, [(close_e + 2 + index, (7 * index + channel) % 32)
+                                for index in range(model.QUEUE_DEPTH + extra)])
     schedule.run(prog)
 
     prog.note("counters")
     prog.at(sweep_start(last_sweep + 4))
     for channel in range(4):
-        prog.read(REG_STALE_DROPS + channel, 1 if channel == 1 else 0)
+        prog.read(REG_STALE_DROPS + channel, len(stale[channel]))
     prog.read(REG_CLOSES_IGNORED, 1)
     prog.read(REG_WINDOW, 7)
     for channel in range(4):
         prog.read(REG_PHOTONS_LOADED + channel)
-        prog.read(REG_QUEUE_DROPS + channel, 0)
+        prog.read(REG_QUEUE_DROPS + channel, overflow[channel])
     prog.end(drain=400)
 
     def check(result):
@@ -547,7 +561,12 @@ def windows():
         index = {(cycle, channel): i for i, (cycle, channel, _) in enumerate(hits)}
         owner = {key: fates[i] for key, i in index.items()}
         assert owner[(close_a - 2, 2)][1] == 0 and owner[(close_a - 1, 3)][1] == 1
-        assert owner[(close_b, 1)][0] == "stale"
+        assert all(owner[(cycle, channel)][0] == "stale"
+                   for channel, hits in stale.items() for cycle, _ in hits)
+        for channel, extra in enumerate(overflow):
+            fates_held = [owner[(close_e + 2 + index, channel)][0]
+                          for index in range(model.QUEUE_DEPTH + extra)]
+            assert fates_held == ["swept"] * model.QUEUE_DEPTH + ["queue"] * extra, fates_held
         assert owner[(close_d - 2, 0)][1] == 4 and owner[(close_d - 1, 1)][1] == 5
         numbers = [record >> 42 & 0xFFFF for record in result["records"]]
         assert numbers == [n for n in range(7) for _ in range(8)]
@@ -1123,6 +1142,259 @@ def registers():
     return prog, check
 
 
+# Saturation run
+#
+# Both codes repeat a 16-chip pattern 64 times (L = 1024), so that every photon of one chip count
+# modulo 16 and one fraction has the same weights, and the correlogram repeats every 64 lags.
+# RUN_PATTERN has ON runs of one, three and two chips: 1,024 photons of one kind (32 each) saturate
+# 1, 9 and 5 lags, and a mixture of kinds one lag apart saturates only the lags that all of them
+# saturate. TRIANGLE_PATTERN has one ON chip, so a photon adds a triangle of 64, 48, 32 and 16 at
+# its lag and the three either side over a floor of -32 everywhere else.
+RUN_PATTERN = "1000000001101110"
+TRIANGLE_PATTERN = "1000000000000000"
+PATTERN_LENGTH = 1024
+SLOT_CYCLES = 16
+
+
+def pattern_bits(pattern):
+    return [int(pattern[chip % len(pattern)]) for chip in range(PATTERN_LENGTH)]
+
+
+def shifted_kind(shift):
+    """Chip count modulo 16 and fraction of a photon whose weights are those of (0, 16) moved up
+    by shift lags (a multiple of 1/8)."""
+    eighths = round(8 * shift) + 16
+    return (eighths // 32) % SLOT_CYCLES, eighths % 32
+
+
+def mixture(first_shift, width, count=1024):
+    """count photon kinds, shifts first_shift .. first_shift + width - 1 in turn."""
+    return [shifted_kind(first_shift + index % width) for index in range(count)]
+
+
+def triangles(lags):
+    """Photon kinds for triangles at lags of the last 64 (lag: photons), spread in turn."""
+    pending = {lag - 960: count for lag, count in lags.items()}
+    kinds = []
+    while any(pending.values()):
+        for shift in sorted(pending):
+            if pending[shift]:
+                kinds.append(shifted_kind(shift))
+                pending[shift] -= 1
+    return kinds
+
+
+def slot_hits(clock, kinds, first_cycle, blocked):
+    """One photon in each 16-cycle slot from first_cycle on, in the cycle that gives its chip count
+    modulo 16; slots whose cycle lies in a blocked interval are skipped."""
+    hits = []
+    slot = first_cycle
+    for residue, fraction in kinds:
+        while True:
+            cycle = slot + (residue + clock.start + 1 - slot) % SLOT_CYCLES
+            slot += SLOT_CYCLES
+            if not any(lo <= cycle <= hi for lo, hi in blocked):
+                break
+        assert clock.chip(cycle) % SLOT_CYCLES == residue
+        hits.append((cycle, fraction))
+    return hits
+
+
+def close_sweep_after(last_hit):
+    """Sweep of a close that keeps every photon hit by last_hit at least 400 cycles ahead of the
+    end of that sweep."""
+    return -(-(last_hit + 401) // SWEEP_CYCLES) - 1
+
+
+def saturation():
+    prog = Program("saturation")
+    range_offset = 3375
+    minimum_lags = [79, 0, 980]
+
+    # Photon kinds of each channel in the three saturated windows, as (first shift, width).
+    # Window 0: channel 0 has runs 12-18 and 76-82 across block ends (the second has
+    # a + b = 2M, M = 79) and 92-94 inside a block; channel 1 has run 80-88 over all of block
+    # 10. Window 1 (M = 0): channel 0 starts with a one-lag run on lane 5, channels 1 and 2 with
+    # runs at lag 0. Window 2 (M = 980): channel 0 has run 991-995 across a block end from an odd
+    # start, channels 1 and 3 end in runs that reach lag 1023.
+    run_kinds = [
+        [(2, 3), (8, 1), (10, 2), (13, 2)],
+        [(5, 1), (56, 1), (0, 1), (2, 1)],
+        [(7, 1), (47, 1), (9, 1), (48, 1)],
+    ]
+
+    # Triangle windows, M = 960 and threshold -32768: (lag: photons) per channel.
+    # tail: rank 0 on lane 6 of block 122 and a slope through lanes 2 and 3 of block 123 above
+    # the maximum on its lane 7. apart: maxima on lanes 0 and 6 of block 122 and a larger one on
+    # lane 7 of block 123. lanes 0 and 7: two maxima in block 123, the larger on lane 7. close
+    # pair: rank 0 on lane 3 of block 122 and maxima on lanes 4 and 7 of block 123.
+    tail = {982: 80, 986: 8, 991: 4}
+    apart = {976: 28, 982: 44, 991: 60}
+    lanes_0_7 = {984: 40, 991: 60}
+    close_pair = {979: 120, 985: 6, 988: 6, 991: 9, 993: 6}
+    triangle_windows = [
+        [tail, apart, lanes_0_7, close_pair],
+        [apart, lanes_0_7, close_pair, tail],
+        # rank 1 from lane 3 of the block before rank 0, then ties: within six lags across a
+        # block end, a level pair across a block end, and equal maxima in adjacent blocks
+        [{979: 30, 991: 45}, {980: 30, 985: 30, 996: 10}, {983.5: 30, 995: 10},
+         {979: 30, 987: 30}],
+    ]
+
+    prog.note("configuration and the run code")
+    prog.write(REG_CODE_LENGTH, PATTERN_LENGTH)
+    prog.write(REG_RANGE_OFFSET, range_offset)
+    prog.write(REG_PEAK_MIN_LAG, minimum_lags[0])
+    prog.code(code_image(pattern_bits(RUN_PATTERN)))
+    start_cycle = prog.hi + 10
+    prog.at(start_cycle)
+    prog.start()
+    clock = Clock(start_cycle, PATTERN_LENGTH)
+
+    prog.note("three windows of 1,024 photons a channel")
+    first = run_correlator(prog)
+    schedule = Schedule()
+    begin = sweep_start(first + 1)
+    close_sweeps = []
+    for window, kinds in enumerate(run_kinds):
+        blocked = []
+        if window > 0:
+            # M and a threshold are first written with values that would change the records, then
+            # with the ones the last sweep must sample
+            decoy = sweep_start(close_sweeps[-1] + 2) + 24
+            final = sweep_start(close_sweeps[-1] + 40) + 24
+            schedule.call(decoy, lambda: (prog.write(REG_PEAK_MIN_LAG, 600),
+                                          prog.write(REG_PEAK_THRESHOLD + 3, 0x7FFF)))
+            schedule.call(final, lambda w=window: (prog.write(REG_PEAK_MIN_LAG, minimum_lags[w]),
+                                                   prog.write(REG_PEAK_THRESHOLD + 3, 0)))
+            blocked = [(decoy - 1, decoy + 2 * ACCESS_MAX + 1), (final - 1, final + 2 * ACCESS_MAX + 1)]
+        last = 0
+        for channel, (shift, width) in enumerate(kinds):
+            hits = slot_hits(clock, mixture(shift, width), begin, blocked)
+            schedule.hits(channel, hits)
+            last = max(last, hits[-1][0])
+        close_sweeps.append(close_sweep_after(last))
+        schedule.add(sweep_start(close_sweeps[-1]) + 6, "close")
+        begin = sweep_start(close_sweeps[-1] + 1)
+
+    # RUN cleared in the sweep of the last close, so that its last sweep still runs
+    schedule.call(sweep_start(close_sweeps[-1]) + 12, lambda: prog.write(REG_CONTROL, 0))
+    schedule.run(prog)
+
+    prog.note("stopped: read-back of both banks of every channel")
+    stop = sweep_start(close_sweeps[-1] + 2)
+    prog.at(stop + 2)
+    prog.poll(REG_STATUS, STATUS_RUNNING, 0, stop + RUNNING_TAIL, stop + RUNNING_TAIL)
+    prog.records(24, stop + model.RECORDS_EARLIEST, stop + model.RECORDS_LATEST)
+    prog.read(REG_STATUS, 0)
+    readback_lags = [0, 5, 8, 75, 79, 82, 83, 94, 95, 990, 991, 995, 1015, 1022, 1023]
+    for channel in range(4):
+        for bank in (0, 1):
+            for lag in readback_lags:
+                prog.read(REG_CORRELOGRAM + 0x800 * channel + 0x400 * bank + lag)
+
+    prog.note("triangle code, then windows of local maxima")
+    prog.code(code_image(pattern_bits(TRIANGLE_PATTERN)))
+    prog.write(REG_PEAK_MIN_LAG, 0)
+    first = run_correlator(prog)
+    settings = sweep_start(first + 2) + 24
+    blocked = [(settings - 1, settings + 5 * ACCESS_MAX + 1)]
+
+    def triangle_settings():
+        prog.write(REG_PEAK_MIN_LAG, 960)
+        for channel in range(4):
+            prog.write(REG_PEAK_THRESHOLD + channel, 0x8000)
+    schedule.call(settings, triangle_settings)
+
+    begin = sweep_start(first + 1)
+    for window in triangle_windows:
+        last = 0
+        for channel, lags in enumerate(window):
+            hits = slot_hits(clock, triangles(lags), begin, blocked)
+            schedule.hits(channel, hits)
+            last = max(last, hits[-1][0])
+        close_sweeps.append(close_sweep_after(last))
+        schedule.add(sweep_start(close_sweeps[-1]) + 6, "close")
+        begin = sweep_start(close_sweeps[-1] + 1)
+    schedule.run(prog)
+
+    prog.note("counters")
+    prog.at(sweep_start(close_sweeps[-1] + 4))
+    for channel in range(4):
+        prog.read(REG_NEAR_DROPS + channel, 0)
+        prog.read(REG_QUEUE_DROPS + channel, 0)
+        prog.read(REG_STALE_DROPS + channel, 0)
+        prog.read(REG_PHOTONS_LOADED + channel)
+    prog.read(REG_WINDOW, 6)
+    prog.end(drain=400)
+
+    def check(result):
+        windows = result["windows"]
+        assert [window["number"] for window in windows] == list(range(6))
+
+        def runs(values):
+            saturated = list(values == model.ACC_MAX) + [False]
+            found, start = [], None
+            for lag, level in enumerate(saturated):
+                if level and start is None:
+                    start = lag
+                if not level and start is not None:
+                    found.append((start, lag - 1))
+                    start = None
+            return found
+
+        def ranked_runs(window, channel):
+            values = window["values"][channel]
+            out = []
+            for peak in window["peaks"][channel]:
+                if peak is None:
+                    continue
+                assert peak.saturated, (window["number"], channel, peak)
+                out.append(next(run for run in runs(values) if run[1] == peak.position))
+            return out
+
+        # window 0: 76-82 at its middle M, from block 9 lane 4 to block 10 lane 2, after a run
+        # across block 1 and 2 that M keeps out; then 92-94 on lanes 4 to 6
+        w0 = windows[0]
+        assert w0["min_lag"] == minimum_lags[0]
+        assert ranked_runs(w0, 0) == [(76, 82), (92, 94)]
+        assert (12, 18) in runs(w0["values"][0])
+        assert ranked_runs(w0, 1)[0] == (80, 88)
+        # window 1: the one-lag run on lane 5, runs from lag 0
+        w1 = windows[1]
+        assert w1["min_lag"] == 0 and w1["thresholds"][3] == 0
+        assert ranked_runs(w1, 0)[0] == (5, 5)
+        assert ranked_runs(w1, 1)[0] == (0, 8) and ranked_runs(w1, 2)[0] == (0, 0)
+        # window 2: 991-995 and runs ending at 1023
+        w2 = windows[2]
+        assert ranked_runs(w2, 0)[0] == (991, 995)
+        assert ranked_runs(w2, 1)[1][1] == 1023 and ranked_runs(w2, 3)[1][1] == 1023
+        starts = {run[0] % 8 for window in windows[:3] for channel in range(4)
+                  for run in ranked_runs(window, channel)}
+        assert starts == set(range(8)), starts
+
+        # triangle windows
+        expected = {
+            3: [[982, 991], [991, 982], [991, 984], [979, 991]],
+            4: [[991, 982], [991, 984], [979, 991], [982, 991]],
+            5: [[991, 979], [980, 996], [984, 995], [979, 987]],
+        }
+        for number, lags in expected.items():
+            window = windows[number]
+            assert window["min_lag"] == 960
+            for channel in range(4):
+                peaks = window["peaks"][channel]
+                assert [peak.lag for peak in peaks] == lags[channel], (number, channel, peaks)
+                assert not any(peak.saturated for peak in peaks)
+        tail_values = windows[3]["values"][0]
+        assert max(tail_values[986], tail_values[987]) > tail_values[991]
+        candidates = [p.lag for p in model.peak_candidates(windows[4]["values"][2], -32768, 960)]
+        assert candidates == [979, 988, 991], candidates
+        return {}
+
+    return prog, check
+
+
 SCENARIOS = {
     "workload": (workload, "long random code, four channels at P photons a sweep, four windows"),
     "short_code": (short_code, "260-chip code, nearly every segment wraps, two windows"),
@@ -1130,6 +1402,7 @@ SCENARIOS = {
     "peaks": (peaks, "peak picking rules, saturation, thresholds, minimum lag, rank order"),
     "backpressure": (backpressure, "whole windows dropped while echo_ready is low"),
     "registers": (registers, "register fields, access errors, code starts, stops, banks, read-back"),
+    "saturation": (saturation, "saturated runs by start lane and block, rank rules on local maxima"),
 }
 
 
@@ -1137,7 +1410,7 @@ def build(name):
     prog, check = SCENARIOS[name][0]()
     result = model.simulate_all(prog.timeline)
     for channel, occupancy in enumerate(result["max_occupancy"]):
-        if occupancy > QUEUE_LIMIT:
+        if occupancy > prog.queue_limit:
             raise AssertionError(f"{name}: queue {channel} reaches {occupancy} photons")
     for line, number, op, address, expected in prog.read_slots:
         value = result["reads"][number]

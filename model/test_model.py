@@ -356,3 +356,46 @@ def test_photon_in_the_running_tail_is_left_open():
 
     with pytest.raises(model.AmbiguousTiming):
         stop_run(actions)
+
+
+# Saturation run
+
+def pattern_weights(pattern, shift):
+    signs = model.code_signs(gen_cases.pattern_bits(pattern))
+    chip_residue, fraction = gen_cases.shifted_kind(shift)
+    return model.photon_weights(16 * 21 + chip_residue, fraction, signs)
+
+
+@pytest.mark.parametrize("shift", [0, 1, 2, 3, 5, 47, 63, 23.5])
+def test_a_kind_moves_the_pattern_by_its_shift(shift):
+    base = pattern_weights(gen_cases.RUN_PATTERN, 0)
+    moved = pattern_weights(gen_cases.RUN_PATTERN, shift)
+    if shift == int(shift):
+        assert np.array_equal(moved, np.roll(base, int(shift)))
+    else:
+        assert np.array_equal(2 * moved, np.roll(base, int(shift)) + np.roll(base, int(shift) + 1))
+
+
+def test_a_mixture_saturates_only_the_lags_all_its_kinds_saturate():
+    single = [pattern_weights(gen_cases.RUN_PATTERN, shift) == 32 for shift in range(3)]
+    values = sum(pattern_weights(gen_cases.RUN_PATTERN, shift) * count
+                 for shift, count in zip(range(3), (342, 341, 341)))
+    saturated = model.saturate(values) == model.ACC_MAX
+    assert np.array_equal(saturated, single[0] & single[1] & single[2])
+    assert saturated.any() and values.max() == 32 * 1024
+
+
+def test_a_triangle_photon():
+    weights = pattern_weights(gen_cases.TRIANGLE_PATTERN, 22)
+    assert list(weights[17:28]) == [-32, -32, -16, 0, 16, 32, 16, 0, -16, -32, -32]
+    assert np.count_nonzero(weights != -32) == 7 * 16
+
+
+def test_photons_held_for_a_later_window_fill_the_queue():
+    # after the close, 20 photons of the next window wait for its first loading sweep: the queue
+    # keeps 16 and drops 4, and the 16 are swept in the next two sweeps
+    hits = [(702 + index, 0, index) for index in range(20)]
+    result, _, _, _ = small_run(hits, [700])
+    assert len(result["events"]["queue"][0]) == 4
+    fates = [result["fates"][index][0] for index in range(20)]
+    assert fates == ["swept"] * 16 + ["queue"] * 4
