@@ -75,3 +75,14 @@ standard-cell area in um2 (macros excluded). A dash means the run did not reach 
      - 0
      - 641,759
      - `Partition: first whole sign-off <partition_signoff_1.rst>`_
+   * - partition sign-off 2
+     - c9c81fa
+     - corr_channel
+     - SIGNOFF PASS
+     - +1.077
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 641,759
+     - `Partition: SIGNOFF PASS <partition_signoff_2.rst>`_
