@@ -44,10 +44,15 @@ set_output_delay {*}$register_side -max 10.0 $answers
 set_output_delay {*}$register_side -min 0.0 $answers
 
 # South scan port, half the core period on each side
+# Chain 0 ends on the register-port flops, so scan_out[0] is timed on reg_clk and the other scan
+# outputs on clk.
 set_input_delay {*}$core -max 3.75 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core -max 3.75 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+set core_scan_out [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$core -max 3.75 $core_scan_out
+set_output_delay {*}$core -min 0.0 $core_scan_out
+set_output_delay {*}$register_side -max 3.75 [get_ports {scan_out[0]}]
+set_output_delay {*}$register_side -min 0.0 [get_ports {scan_out[0]}]
 
 # Resets
 # rst_n and reg_rst_n assert asynchronously and reach only the clear pins of reset synchronizers, which

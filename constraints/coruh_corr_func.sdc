@@ -8,3 +8,4 @@ create_clock -name reg_clk -period 20.0 [get_ports reg_clk]
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] coruh_corr_budgets.sdc]
+source [file join [file dirname [info script]] coruh_corr_scan.sdc]

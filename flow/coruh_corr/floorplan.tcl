@@ -42,29 +42,34 @@ lassign [size_of $tdc] tdc_width tdc_height
 
 # Outline
 # Two partitions side by side with the central channel between them, and the spine between the
-# north and south pairs. The spine is as tall as the top's cells need at the partition's
-# utilization, counting the central channels as placement room and the TDC ring and the code
-# RAMs with their halos as blocked.
+# north and south pairs. The die is 1.5 times as wide as it is tall, so the spine takes the height
+# that the partitions leave. With partitions of 1,760 x 971 um that is a spine of about 420 um,
+# whose free area (the spine less the TDC ring and the code RAMs with their halos, plus the
+# central channels less their halos) the top's cells fill to about 56% once the tree and repairs
+# have added their share.
 set channel [expr {[info exists ::env(TOP_CHANNEL)] ? $::env(TOP_CHANNEL) : 40.0}]
-set utilization [expr {[info exists ::env(TOP_UTILIZATION)] ? $::env(TOP_UTILIZATION) : 0.52}]
+set aspect [expr {[info exists ::env(TOP_ASPECT)] ? $::env(TOP_ASPECT) : 1.5}]
 set growth [expr {[info exists ::env(TOP_GROWTH)] ? $::env(TOP_GROWTH) : 1.15}]
 set ring 10.0
 set halo 10.0
+lassign [kit_site] site_width row_height
+set margin_x [expr {42 * $site_width}]
+set margin_y [expr {5 * $row_height}]
 set core_width [expr {2 * $partition_width + $channel}]
+set die_width [expr {ceil($core_width / $site_width) * $site_width + 2 * $margin_x}]
+set spine [expr {$die_width / $aspect - 2 * $margin_y - 2 * $partition_height}]
+if {[info exists ::env(TOP_SPINE)]} {
+    set spine $::env(TOP_SPINE)
+}
 set blocked [expr {($tdc_width + 2 * $ring) * ($tdc_height + 2 * $ring)
     + 2 * ($ram_width + 2 * $halo) * ($ram_height + 2 * $halo)}]
 set channels [expr {2 * ($channel - 2 * $halo) * $partition_height}]
 set cell_area [scan_cell_area]
-set spine [expr {($cell_area * $growth / $utilization + $blocked - $channels) / $core_width}]
-if {[info exists ::env(TOP_SPINE)]} {
-    set spine $::env(TOP_SPINE)
-}
-puts [format "floorplan: top cell area %.0f um2 with scan, spine %.1f um" $cell_area $spine]
+set free [expr {$spine * $core_width - $blocked + $channels}]
+puts [format "floorplan: top cell area %.0f um2 with scan, spine %.1f um, %.0f%% of %.0f um2 free with growth" \
+    $cell_area $spine [expr {100 * $cell_area * $growth / $free}] $free]
 
 # Rows, with margins of whole sites and rows
-lassign [kit_site] site_width row_height
-set margin_x [expr {42 * $site_width}]
-set margin_y [expr {5 * $row_height}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set rows [expr {int(ceil((2 * $partition_height + $spine) / $row_height))}]
 set core_llx $margin_x
@@ -106,11 +111,15 @@ set tdc_y [expr {[snap [expr {($spine_bottom + $spine_top - $tdc_height) / 2}] $
 place_macro -macro_name [$tdc getName] -location [list $tdc_x $tdc_y] -exact
 $tdc setPlacementStatus FIRM
 
-# Code RAMs in the middle of the spine
+# Code RAMs beside the central channel
 # code_ram0 under the north partitions with its pins down, code_ram1 over the south partitions
-# mirrored with its pins up, and the code server between the two pin edges.
+# mirrored with its pins up, and the code server between the two pin edges. The pair stands just
+# west of the central channel, towards the queues that feed the server, so the spine under both
+# channel mouths is free. The register-port and scan nets come down the channels and turn there,
+# and over a RAM they would have only Metal5 and the 10 um between RAM and partition.
 set ram_gap $halo
-set ram_x [snap [expr {$channel_middle - $ram_width / 2}] 0 $site_width]
+set ram_clearance 40.0
+set ram_x [snap [expr {$channel_west - $ram_clearance - $ram_width}] 0 $site_width]
 set ram_places [list \
     [list $ram_x [snap [expr {$spine_top - $ram_gap - $ram_height}] 0 $row_height] R0] \
     [list $ram_x [expr {ceil(($spine_bottom + $ram_gap) / $row_height) * $row_height}] MX]]

@@ -53,7 +53,6 @@ set core_lly [microns [[$block getCoreArea] yMin]]
 set strap_width 3.0
 set pair_spacing 10.0
 set pair_west [expr {$channel_middle - $pair_spacing / 2 - $strap_width}]
-set pair_east [expr {$channel_middle + $pair_spacing / 2 + $strap_width}]
 set pair_offset [expr {fmod($pair_west + $strap_width / 2 - $core_llx, 40.0)}]
 set top_pitch 40.0
 set top_offset 10.0
@@ -65,21 +64,6 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 10.0 -pitch $top
     -extend_to_boundary -nets {VDD VSS}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
-
-# Reserved TopMetal1 columns
-# The register-port and scan nets cross the code RAMs on TopMetal1 where the central channel
-# meets the spine. Obstructions on both sides of the channel pair keep the straps off those
-# columns while the grid is built, and are removed afterwards.
-set reserve 100.0
-set reserved {}
-foreach inst [insts_of RM_IHPSG13_1P_*] {
-    set box [$inst getBBox]
-    foreach {x0 x1} [list [expr {$channel_middle - $reserve}] [expr {$pair_west - 2.0}] \
-            [expr {$pair_east + 2.0}] [expr {$channel_middle + $reserve}]] {
-        lappend reserved [odb::dbObstruction_create $block [$tech findLayer TopMetal1] \
-            [expr {round($x0 * $units)}] [$box yMin] [expr {round($x1 * $units)}] [$box yMax]]
-    }
-}
 
 # Code RAMs
 define_pdn_grid -name code_ram -macro -cells {RM_IHPSG13_1P_.*} -grid_over_boundary -starts_with POWER
@@ -94,10 +78,11 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 # TDC
 # Its VDD_TDC and VSS straps lie on the tracks of the digital VDD and VSS straps, so VSS can be
 # joined across the ring below, and the digital VDD straps in these rows end east of the ring.
-# The spine's TopMetal1 straps stay off the TDC, held back by one more obstruction.
+# The spine's TopMetal1 straps stay off the TDC, held back by an obstruction while the grid is
+# built.
 set tdc [lindex [insts_of tdc_4ch] 0]
 set tdc_box [$tdc getBBox]
-lappend reserved [odb::dbObstruction_create $block [$tech findLayer TopMetal1] \
+set tdc_cover [odb::dbObstruction_create $block [$tech findLayer TopMetal1] \
     [$tdc_box xMin] [$tdc_box yMin] [$tdc_box xMax] [$tdc_box yMax]]
 set tdc_offset [expr {fmod($core_lly + $top_offset - [microns [$tdc_box yMin]] + 10 * $top_pitch, $top_pitch)}]
 define_pdn_grid -name tdc -macro -cells {tdc_4ch} -grid_over_boundary -halo 10.0 -starts_with POWER
@@ -106,10 +91,7 @@ add_pdn_stripe -grid tdc -layer TopMetal2 -width 10.0 -spacing 10.0 -pitch $top_
 add_pdn_connect -grid tdc -layers {TopMetal1 TopMetal2}
 
 pdngen
-
-foreach obstruction $reserved {
-    odb::dbObstruction_destroy $obstruction
-}
+odb::dbObstruction_destroy $tdc_cover
 
 # TopMetal2 shapes of a supply net
 proc top_straps {net_name} {

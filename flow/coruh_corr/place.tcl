@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. common kit.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
 source [file join [file dirname [info script]] .. common utilization.tcl]
+source [file join [file dirname [info script]] tdc.tcl]
 
 set build_dir $::env(BUILD_DIR)
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.62}]
@@ -11,19 +12,51 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 read_db $build_dir/3_pdn.odb
 kit_read_libs slow
 read_sdc $::env(SDC)
+
+# Repairs hold every net to a slew of 0.6 ns, under the kit's own limits: a weak gate on a long
+# wire met those and still missed setup at sign-off by far more than the flow's slack showed.
+set_max_transition 0.6 [current_design]
+
 kit_rc
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# TDC capture beside the ring
+# The tdc_capture flops are held to a strip just east of the TDC ring, so that the TDC outputs
+# cross the ring straight into them and the TDC subtree of the clock stays small.
+set tdc_box [[tdc_instance] getBBox]
+set ring [expr {round(10.0 * $units)}]
+set strip [expr {round(40.0 * $units)}]
+set region [odb::dbRegion_create $block tdc_capture]
+odb::dbBox_create $region [expr {[$tdc_box xMax] + $ring}] [expr {[$tdc_box yMin] - $ring}] \
+    [expr {[$tdc_box xMax] + $ring + $strip}] [expr {[$tdc_box yMax] + $ring}]
+set group [odb::dbGroup_create $region tdc_capture]
+foreach flop [tdc_capture_flops] {
+    $group addInst $flop
+}
+
+# Port buffers
+# Every switching port gets a buffer of its own, so that its load and drive stay those of the
+# port budgets. They go in ahead of placement, before any repair has buffered a port in its own
+# way. The SPAD lines are analog and go to the TDC unbuffered.
+set analog [get_nets -of_objects [get_ports spad_hit*]]
+set_dont_touch $analog
+buffer_ports -inputs -outputs
+unset_dont_touch $analog
 
 # First placement
 global_placement -timing_driven -density $density
 
 # Scan chains
-# Top chain k is a top segment followed by chains 2(k mod 2) and 2(k mod 2) + 1 of partition k/2.
-# Flops in the west half of the spine feed the chains of the west partitions (0 and 2), those in
-# the east half the chains of the east partitions (1 and 3). The register-clock flops open chain 0,
-# behind a lockup latch into the core clock.
-set block [ord::get_db_block]
+# Top chain k runs through chains 2(k mod 2) and 2(k mod 2) + 1 of partition k/2, as the RTL wires
+# them, and then through a top segment to its scan_out port. With the segment last, every partition
+# scan input keeps the net that the RTL gives it. Flops in the west half of the spine go to the
+# chains of the west partitions (0 and 2), those in the east half to the chains of the east
+# partitions (1 and 3). The register-clock flops close chain 0, behind a lockup latch from the
+# core clock.
 set partitions {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "corr_channel"} {
@@ -57,26 +90,82 @@ foreach k $keys chain [lrange $ordered 1 end] {
 
 for {set k 0} {$k < 8} {incr k} {
     set elements {}
-    if {$k == 0 && [llength $register_chain]} {
-        set elements [lmap flop $register_chain {list flop $flop}]
-        lappend elements [list latch [scan_lockup scan_lockup_reg_clk reg_clk [lindex $register_chain end]]]
-    }
-    lappend elements {*}[lmap flop [dict get $segments $k] {list flop $flop}]
     set partition [lindex $partitions [expr {$k / 2}]]
     foreach chain [list [expr {2 * ($k % 2)}] [expr {2 * ($k % 2) + 1}]] {
         lappend elements [list pass [$partition findITerm "scan_in\[$chain\]"] [$partition findITerm "scan_out\[$chain\]"]]
     }
+    lappend elements {*}[lmap flop [dict get $segments $k] {list flop $flop}]
+    if {$k == 0 && [llength $register_chain]} {
+        lappend elements [list latch [scan_lockup scan_lockup_clk clk [lindex [dict get $segments $k] end]]]
+        lappend elements {*}[lmap flop $register_chain {list flop $flop}]
+    }
+    # The chain starts behind the port's own buffer.
     set head [[$block findBTerm "scan_in\[$k\]"] getNet]
+    set loads {}
+    foreach iterm [$head getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] == 1 && [regexp {^sg13g2_buf_\d+$} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set head [[[[lindex $loads 0] getInst] findITerm X] getNet]
+    }
     scan_connect $head $elements [$block findBTerm "scan_out\[$k\]"]
     puts "place: chain $k has [llength $elements] elements through [$partition getName]"
 }
 
+# Buffers left behind
+# The first placement's repairs buffered the RTL's scan nets between the partition chains. The
+# stitched chains no longer use those nets, so their buffers have lost their driver or their
+# loads, and are removed.
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
+        set driven 0
+        set used 0
+        if {$input ne "NULL"} {
+            set driven [llength [$input getBTerms]]
+            foreach iterm [$input getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    incr driven
+                }
+            }
+        }
+        if {$output ne "NULL"} {
+            set used [llength [$output getBTerms]]
+            foreach iterm [$output getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr used
+                }
+            }
+        }
+        if {!$driven || !$used} {
+            odb::dbInst_destroy $inst
+            incr removed
+            set found 1
+        }
+    }
+}
+puts "place: $removed buffers removed from the RTL's scan nets"
+
 # Second placement with the chains
+# The constraints are read again, since those of chain 0's clock crossings name the lockup latch
+# that stitching has just added.
+read_sdc $::env(SDC)
 global_placement -incremental -density $density
 
 # Repair and legalize
+# Slew and load keep 20% and 15% in hand here and in the later stages, because sign-off extracts
+# the slow corner with 12% more capacitance than the flow's rules.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 15
 detailed_placement
 improve_placement
 check_placement -verbose
