@@ -126,7 +126,7 @@ $(TOP)/gds.done: $(TOP)/finish.done $(CH)/gds.done flow/coruh_corr/gds_merge.py
 
 coruh_corr: $(TOP)/gds.done
 
-signoff-coruh_corr: coruh_corr
+signoff-coruh_corr: coruh_corr signoff-corr_channel
 	signoff run signoff/coruh_corr.toml -j $(THREADS) --out $(BUILD)/signoff/coruh_corr
 
 # Project checks of the routed partition
@@ -152,6 +152,34 @@ four-state:
 signoff-corr_channel: corr_channel
 	signoff run signoff/corr_channel.toml -j $(THREADS) --out $(BUILD)/signoff/corr_channel
 
+# Project checks of the routed top
+
+TOP_VIEWS = EXTRA_LEFS="views/tdc_4ch.lef $(CH)/corr_channel.lef" \
+	EXTRA_LIBS="views/tdc_4ch_CORNER.lib $(CH)/corr_channel_CORNER.lib"
+
+top-checks: $(TOP)/finish.done
+	for corner in slow fast; do \
+	  CHECK_DIR=$(TOP) PARTITION_DIR=$(CH) CHECK_CORNER=$$corner sta -no_init -exit scripts/check_tdc_skew.tcl || exit 1; \
+	  for mode in func shift; do \
+	    TOP_DIR=$(TOP) PARTITION_DIR=$(CH) CHECK_MODE=$$mode CHECK_CORNER=$$corner sta -no_init -exit scripts/flat_timing.tcl \
+	      || exit 1; \
+	  done; \
+	done
+	$(TOP_VIEWS) CHECK_DEF=$(TOP)/final.def $(OPENROAD) scripts/check_top_layout.tcl
+	$(TOP_VIEWS) CHECK_LEVEL=coruh_corr CHECK_DEF=$(TOP)/final.def $(OPENROAD) scripts/check_floorplan.tcl
+
+# Everything from a clean checkout: both levels, their sign-off and the project's checks.
+# The partition's sign-off comes first, since the top's LVS and levels checks read its report.
+signoff: signoff-corr_channel signoff-coruh_corr scan-shift clock-tree four-state top-checks
+
+handoff: coruh_corr
+	rm -rf $(BUILD)/handoff && mkdir -p $(BUILD)/handoff
+	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(BUILD)/handoff/
+	for f in final.gds final.v final.spef corr_channel.lef corr_channel_slow.lib corr_channel_typ.lib corr_channel_fast.lib; do \
+	  cp $(CH)/$$f $(BUILD)/handoff/corr_channel_$${f#corr_channel_}; \
+	done
+	cp views/tdc_4ch.* constraints/coruh_corr_*.sdc $(BUILD)/handoff/
+
 # Checks of the placed partition, in CI
 
 ci-flow: $(CH)/place.done
@@ -174,4 +202,4 @@ ci:
 	scripts/ci_steps
 
 .PHONY: cases check-cases test-model bench corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
-	scan-shift clock-tree four-state signoff-corr_channel coruh_corr signoff-coruh_corr
+	scan-shift clock-tree four-state signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff

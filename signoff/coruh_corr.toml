@@ -62,6 +62,7 @@ name = "corr_channel"
 lef = "build/corr_channel/corr_channel.lef"
 gds = "build/corr_channel/final.gds"
 lib = { slow = "build/corr_channel/corr_channel_slow.lib", typical = "build/corr_channel/corr_channel_typ.lib", fast = "build/corr_channel/corr_channel_fast.lib" }
+report = "build/signoff/corr_channel/report.json"   # the partition's own whole run, on this GDS
 
 # Register-port crossing
 [[crossing]]
@@ -98,3 +99,9 @@ reason = "the flip-flops become scan flip-flops after the floorplan and are stit
 [[mutants.keep]]
 module = "clock_gate"
 reason = "the kit cell's model needs its timing checks to pass the clock"
+
+# Scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_clk"]
+reason = "lockup latch where scan chain 0 passes from clk flops to reg_clk flops, so that shift holds across the two clock trees"
