@@ -86,3 +86,14 @@ standard-cell area in um2 (macros excluded). A dash means the run did not reach 
      - 0
      - 641,759
      - `Partition: SIGNOFF PASS <partition_signoff_2.rst>`_
+   * - top sign-off 1
+     - 491d8c6
+     - coruh_corr
+     - GDS, sign-off (DRC unfinished)
+     - +0.704
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 705,604
+     - `Top: first whole sign-off <top_signoff_1.rst>`_

@@ -9,10 +9,10 @@ unit refines to 1/64 lag and sends out as 64-bit range records. The top level (`
 the TDC, the photon queues, the code server with its two code RAMs, the peak refinement and the
 register port; each partition holds four accumulator RAMs.
 
-![Routed partition](doc/images/corr_channel.png)
+![Routed chip](doc/images/coruh_corr.png)
 
-*The routed partition (1,760 x 971 um): four accumulator RAMs in the corners, the doorway with its
-256 pins in the middle of the south edge.*
+*The routed top (3,600 x 2,400 um): four partitions around the spine, the TDC and its ring at the
+west end, the two code RAMs in the middle.*
 
 The specification is in `doc/plan.rst`, the ports and registers in `doc/interface.rst`, the
 review of the plan in `doc/design_review.rst`, the testbench runs in `doc/verification.rst` and
@@ -21,25 +21,43 @@ record of each one that decided something.
 
 ## Status
 
-**The design is not signed off.** Both levels have been taken to a routed database and GDS and
-through the sign-off command; the open items are listed below and in `signoff/pending`.
+**The design is not signed off.** The partition `corr_channel` gives SIGNOFF PASS. The top
+`coruh_corr` has been routed to GDS and through a whole sign-off run in which every timing,
+layout and function check passed, but its DRC had not finished and two items failed for reasons
+fixed in the configuration since, so it has no passing run yet. The open items are in
+`signoff/pending` and below.
 
-| target | specification | measured | run |
+| target | specification | measured | run (runs/) |
 |---|---|---|---|
-| clock | 7.5 ns (133.33 MHz) | met, partition +1.077 ns setup, +0.047 ns hold | partition sign-off 1 (c9c81fa) |
+| clock, slow corner with 5% OCV | 7.5 ns | met: partition +1.077 ns, top +0.704 ns, flat +0.770 ns | partition sign-off 2, top sign-off 1 |
+| hold, fast corner | 0 ns or more | partition +0.047 ns, top +0.116 ns, flat +0.106 ns | same |
+| TDC capture | 2.4 ns late, 0.5 ns early | setup +4.378 ns, hold +0.663 ns (slow, flat) | top sign-off 1 |
+| TDC clock pin to capture flops | 0.5 ns (target 0.15) | 0.007 ns | top sign-off 1 |
 | sustained photon rate | 8.3 Mcounts/s per channel | 8.333 | testbench workload run |
 | window latency | 384 cycles at most | 312 | testbench latency run |
-| partition cells (estimate) | 16,000 | 21,695 (limit 32,000) | partition sign-off 1 |
-| top cells (estimate) | 13,000 | about 25,000 with the partitions as black boxes (limit 26,000) | trial synthesis |
-| partition utilization | 52% | 50.6% after routing | partition sign-off 1 |
-| static IR drop, partition | 1% of VDD | 0.03% (grid fed at its pins) | partition sign-off 1 |
-| partition DRC, LVS | clean | clean | partition sign-off 1 |
+| outline | about 1.5:1 | 3,600 x 2,400 um (1.50:1) | top sign-off 1 |
+| channels between partitions | 40 um at most | 39.84 um | top sign-off 1 |
+| partition utilization | 52% | 50.6% | partition sign-off 2 |
+| static IR drop, TDC supply | 2% | 0.042% | top sign-off 1 |
+| static IR drop, partition | 1% of VDD | 0.03% (grid fed at its pins) | partition sign-off 2 |
+| partition cells (estimate) | 16,000 | 21,695 (limit 32,000) | partition sign-off 2 |
+| top cells (estimate) | 13,000 | 25,123 (limit 26,000) | top sign-off 1 |
+| DRC and LVS, partition | clean | clean | partition sign-off 2 |
+| DRC and LVS, top | clean | not judged yet | top sign-off 1 |
+| mutants caught | 26 of 30 | 28 (top), 29 (partition) | partition sign-off 2, top sign-off 1 |
+
+The size parameter stays at 8 photons a sweep: the trial synthesis put the partition nearest the
+16,000-cell estimate at 5, but that would cut the rate below the required 8.3 Mcounts/s
+(runs/trial_synthesis.rst).
 
 ## Open items
 
-- Mutants: the testbench catches 22 to 23 of 30 drawn mutants (the bar is 26); the survivors sit
-  mostly in the peak picking around saturated runs.
-- The top level's whole sign-off, flat timing across both levels and the TDC checks.
+- The top's whole sign-off with the corrected configuration, including DRC with the extra rules.
+- The top's scan chains: the floorplan check's trace and the stitching disagree, and the top's
+  shift is not simulated.
+- Density rules and the stricter antenna deck of the kit were not run on either GDS.
+- The TDC figures rest on the views written from its data sheet (doc/integration.rst).
+- RTL freeze is not declared, and the die-area goal is not yet in the configuration.
 
 ## Building
 
