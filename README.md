@@ -44,7 +44,7 @@ fixed in the configuration since, so it has no passing run yet. The open items a
 | top cells (estimate) | 13,000 | 25,123 (limit 26,000) | top sign-off 1 |
 | DRC and LVS, partition | clean | clean | partition sign-off 2 |
 | DRC and LVS, top | clean | not judged yet | top sign-off 1 |
-| mutants caught | 26 of 30 | 28 (top), 29 (partition) | partition sign-off 2, top sign-off 1 |
+| mutants caught | 26 of 30 | 28 (top configuration), 29 (partition) | sign-off mutant runs on the testbench of commit c93772c, partition sign-off 2 |
 
 The size parameter stays at 8 photons a sweep: the trial synthesis put the partition nearest the
 16,000-cell estimate at 5, but that would cut the rate below the required 8.3 Mcounts/s
