@@ -6,6 +6,8 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
 is the worst hold slack (ns), overflow is global-route overflow in gcell edges, area is the
 standard-cell area in um2 (macros excluded). A dash means the run did not reach that figure.
 
+RTL freeze: commit fe6c969. The runs from partition sign-off 2 on are on the frozen RTL.
+
 .. list-table::
    :header-rows: 1
 

@@ -105,3 +105,8 @@ reason = "the kit cell's model needs its timing checks to pass the clock"
 what = "latch"
 names = ["scan_lockup_clk"]
 reason = "lockup latch where scan chain 0 passes from clk flops to reg_clk flops, so that shift holds across the two clock trees"
+
+# Outline at RTL freeze: partitions sized for 52% utilization, 3,600 x 2,400.3 um
+[[goal]]
+figure = "die_area_um2"
+max = 8641080

@@ -46,6 +46,9 @@ fixed in the configuration since, so it has no passing run yet. The open items a
 | DRC and LVS, top | clean | not judged yet | top sign-off 1 |
 | mutants caught | 26 of 30 | 28 (top configuration), 29 (partition) | sign-off mutant runs on the testbench of commit c93772c, partition sign-off 2 |
 
+RTL freeze is declared at commit fe6c969; the outline of 3,600 x 2,400.3 um then became a goal on
+the die area in the top's configuration.
+
 The size parameter stays at 8 photons a sweep: the trial synthesis put the partition nearest the
 16,000-cell estimate at 5, but that would cut the rate below the required 8.3 Mcounts/s
 (runs/trial_synthesis.rst).
@@ -57,7 +60,6 @@ The size parameter stays at 8 photons a sweep: the trial synthesis put the parti
   shift is not simulated.
 - Density rules and the stricter antenna deck of the kit were not run on either GDS.
 - The TDC figures rest on the views written from its data sheet (doc/integration.rst).
-- RTL freeze is not declared, and the die-area goal is not yet in the configuration.
 
 ## Building
 
