@@ -55,3 +55,13 @@ chains stopped after 5 to 25 flops in three of the eight chains and found 2,483 
 chain, although no scan-data pin of the routed netlist is tied off. Whether the trace stops at the
 hold buffers on the scan path or the chains are broken is not settled; the top's shift was not
 simulated.
+
+Rerun of the failed items
+=========================
+
+With the lockup latch listed and the partition's report named, ``signoff run
+signoff/coruh_corr.toml --only structure,lvs,levels`` on the same layout passed all three::
+
+    PASS  structure    7 of 7 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  levels       1 of 1 items passed

@@ -23,8 +23,8 @@ record of each one that decided something.
 
 **The design is not signed off.** The partition `corr_channel` gives SIGNOFF PASS. The top
 `coruh_corr` has been routed to GDS and through a whole sign-off run in which every timing,
-layout and function check passed, but its DRC had not finished and two items failed for reasons
-fixed in the configuration since, so it has no passing run yet. The open items are in
+layout and function check passed, but its DRC had not finished, so it has no passing run yet. The two items that failed in that run
+(the scan lockup latch and the partition's report) pass in a rerun of those checks. The open items are in
 `signoff/pending` and below.
 
 | target | specification | measured | run (runs/) |
@@ -43,7 +43,7 @@ fixed in the configuration since, so it has no passing run yet. The open items a
 | partition cells (estimate) | 16,000 | 21,695 (limit 32,000) | partition sign-off 2 |
 | top cells (estimate) | 13,000 | 25,123 (limit 26,000) | top sign-off 1 |
 | DRC and LVS, partition | clean | clean | partition sign-off 2 |
-| DRC and LVS, top | clean | not judged yet | top sign-off 1 |
+| DRC and LVS, top | clean | LVS clean, DRC not finished | top sign-off 1 |
 | mutants caught | 26 of 30 | 28 (top configuration), 29 (partition) | sign-off mutant runs on the testbench of commit c93772c, partition sign-off 2 |
 
 RTL freeze is declared at commit fe6c969; the outline of 3,600 x 2,400.3 um then became a goal on
