@@ -99,8 +99,9 @@ covers it. Run names are those of the testbench (Coruh-CORR verification plan).
    * - R15
      - Register-port and scan nets meet the code RAMs where Metal1 to Metal4 are blocked
      - minor
-     - reserved TopMetal1 columns over the code RAMs
-     - top floorplan and routing
+     - reserved TopMetal1 columns over the code RAMs in the plan; in layout the code RAMs moved
+       40 um west of the central channel instead, which halved the global-route overflow there
+     - top floorplan check (pin sides), top routing (no router marker)
    * - C1
      - At L = 260 almost every segment wraps, and a wrapped fetch in two parts takes six cycles, so
        only about five photons per channel fit in a sweep instead of eight

@@ -403,14 +403,19 @@ buffers included and fill excluded, over the core area less the macro footprints
 halos. It is not the sign-off ``utilisation_pct``, which counts the macros as used area. The
 partition target is 52%.
 
-The chip is about 3,360 x 2,200 um (1.5:1). Two partitions sit north of a horizontal spine, placed
-R0 with their doorways facing south, and two sit south of it, placed MX with their doorways facing
-north. The channels between partitions are 40 um wide at most. The spine, about 360 um tall, holds
+The chip is 3,600 x 2,400 um (1.5:1), larger than the first estimate of 3,360 x 2,200 um because
+the scan flip-flops made the partition 1,760 x 971 um. Two partitions sit north of a horizontal
+spine, placed R0 with their doorways facing south, and two sit south of it, placed MX with their
+doorways facing north. The channels between partitions are 40 um wide at most. The spine height
+follows from the aspect ratio, about 420 um, and holds
 the top logic in the order of the data flow: the TDC with its 10 um ring at the west end against the
 west edge, ``tdc_capture`` just east of the ring, the queues, the code server between ``code_ram0``
 (pins down) and ``code_ram1`` (mirrored, pins up), and ``peak_refine`` and ``echo_out`` at the east
 end. The register-port pins are at the north end of the central channel and the scan pins at its
-south end. Their nets cross the code RAMs on reserved TopMetal1 columns.
+south end. Both code RAMs sit 40 um west of the central channel, so that these nets come down the
+channel beside the RAMs rather than onto them; centred under the channel, where only Metal5
+crosses a RAM, the global route overflowed on about 7,600 tracks, against about 3,100 with the
+RAMs moved. No TopMetal1 columns need reserving over them.
 
 Power
 -----

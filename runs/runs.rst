@@ -91,11 +91,11 @@ RTL freeze: commit fe6c969. The runs from partition sign-off 2 on are on the fro
    * - top sign-off 1
      - 491d8c6
      - coruh_corr
-     - GDS, sign-off (DRC unfinished)
-     - +0.704
+     - GDS, sign-off (record missing)
+     - +0.651
      - 0
-     - +0.116
+     - +0.100
      - 0
      - 0
-     - 705,604
+     - 705,600
      - `Top: first whole sign-off <top_signoff_1.rst>`_

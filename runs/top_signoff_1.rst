@@ -65,3 +65,16 @@ signoff/coruh_corr.toml --only structure,lvs,levels`` on the same layout passed 
     PASS  structure    7 of 7 items passed
     PASS  lvs          12 of 12 items passed
     PASS  levels       1 of 1 items passed
+
+Completion of the whole run
+===========================
+
+The DRC of the whole run finished after 9,706 s with no marker, extra rules included, and the
+goals passed. The run's own figures: setup slack +0.651 ns, hold +0.100 ns, 40.8 mW, static drop
+0.13% on VDD and 0.18% on VSS. With structure, LVS and levels passing on the rerun above, the only
+item of the top not met is ``record``, which needs a whole run with ``--record``.
+
+The scan-chain trace of the floorplan check stopped at the delay cells that hold repair puts on
+the shift paths (192 of them in the layout). With those cells passed on like buffers, the check
+follows all eight chains whole (937, 844, 843, 844, 844, 845, 844 and 845 flops) and passes 11 of
+11. The top's shift itself is not simulated.

@@ -381,8 +381,9 @@ result [expr {$above == 0}] routing_layers "$above signal nets or pins above $to
 proc is_scan_flop {inst} {
     return [string match sg13g2_sdfrbp* [[$inst getMaster] getName]]
 }
+# Hold repair puts delay cells on the shift paths, so they pass a chain on like buffers.
 proc is_repeater {inst} {
-    return [regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]
+    return [regexp {^sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_1)$} [[$inst getMaster] getName]]
 }
 proc first_sync_stage {inst} {
     if {![string match *sync* [$inst getName]]} {

@@ -23,14 +23,15 @@ record of each one that decided something.
 
 **The design is not signed off.** The partition `corr_channel` gives SIGNOFF PASS. The top
 `coruh_corr` has been routed to GDS and through a whole sign-off run in which every timing,
-layout and function check passed, but its DRC had not finished, so it has no passing run yet. The two items that failed in that run
-(the scan lockup latch and the partition's report) pass in a rerun of those checks. The open items are in
+layout and function check passed, and its DRC came out clean; the two items that failed in that run (the scan lockup latch and the
+partition's report) pass in a rerun of those checks. It still lacks one whole run that passes and
+records its figures. The open items are in
 `signoff/pending` and below.
 
 | target | specification | measured | run (runs/) |
 |---|---|---|---|
-| clock, slow corner with 5% OCV | 7.5 ns | met: partition +1.077 ns, top +0.704 ns, flat +0.770 ns | partition sign-off 2, top sign-off 1 |
-| hold, fast corner | 0 ns or more | partition +0.047 ns, top +0.116 ns, flat +0.106 ns | same |
+| clock, slow corner with 5% OCV | 7.5 ns | met: partition +1.077 ns, top +0.651 ns, flat +0.770 ns | partition sign-off 2, top sign-off 1 |
+| hold, fast corner | 0 ns or more | partition +0.047 ns, top +0.100 ns, flat +0.106 ns | same |
 | TDC capture | 2.4 ns late, 0.5 ns early | setup +4.378 ns, hold +0.663 ns (slow, flat) | top sign-off 1 |
 | TDC clock pin to capture flops | 0.5 ns (target 0.15) | 0.007 ns | top sign-off 1 |
 | sustained photon rate | 8.3 Mcounts/s per channel | 8.333 | testbench workload run |
@@ -43,7 +44,7 @@ layout and function check passed, but its DRC had not finished, so it has no pas
 | partition cells (estimate) | 16,000 | 21,695 (limit 32,000) | partition sign-off 2 |
 | top cells (estimate) | 13,000 | 25,123 (limit 26,000) | top sign-off 1 |
 | DRC and LVS, partition | clean | clean | partition sign-off 2 |
-| DRC and LVS, top | clean | LVS clean, DRC not finished | top sign-off 1 |
+| DRC and LVS, top | clean | clean | top sign-off 1 |
 | mutants caught | 26 of 30 | 28 (top configuration), 29 (partition) | sign-off mutant runs on the testbench of commit c93772c, partition sign-off 2 |
 
 RTL freeze is declared at commit fe6c969; the outline of 3,600 x 2,400.3 um then became a goal on
@@ -55,9 +56,9 @@ The size parameter stays at 8 photons a sweep: the trial synthesis put the parti
 
 ## Open items
 
-- The top's whole sign-off with the corrected configuration, including DRC with the extra rules.
-- The top's scan chains: the floorplan check's trace and the stitching disagree, and the top's
-  shift is not simulated.
+- One whole sign-off run of the top with the corrected configuration, recorded (about 2 h 45 min,
+  almost all of it DRC with the extra rules).
+- The top's scan shift is not simulated; its eight chains are traced whole.
 - Density rules and the stricter antenna deck of the kit were not run on either GDS.
 - The TDC figures rest on the views written from its data sheet (doc/integration.rst).
 
