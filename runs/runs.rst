@@ -95,7 +95,7 @@ RTL freeze: commit fe6c969. The runs from partition sign-off 2 on are on the fro
      - +0.651
      - 0
      - +0.100
-     - 0
+     - 7,867 tracks at global route, router clean
      - 0
      - 705,600
      - `Top: first whole sign-off <top_signoff_1.rst>`_
