@@ -84,7 +84,10 @@ $(CH)/views.done: $(CH)/views.inputs
 	done
 	touch $@
 
-$(CH)/gds.done: $(CH)/finish.done flow/common/gds_merge.py
+$(CH)/gds.inputs: $(CH)/finish.done FORCE
+	@scripts/stamp $@ $(CH)/finish.inputs flow/common/gds_merge.py
+
+$(CH)/gds.done: $(CH)/gds.inputs
 	$(PYTHON_EXE) flow/common/gds_merge.py $(CH)/final.def $(CH)/final.gds > $(CH)/gds.log 2>&1 || (tail -20 $(CH)/gds.log; exit 1)
 	touch $@
 
@@ -119,7 +122,10 @@ $(eval $(call stage,$(TOP),coruh_corr,droute,groute,TOP_ENV))
 $(eval $(call stage,$(TOP),coruh_corr,eco,droute,TOP_ENV))
 $(eval $(call stage,$(TOP),coruh_corr,finish,eco,TOP_ENV))
 
-$(TOP)/gds.done: $(TOP)/finish.done $(CH)/gds.done flow/coruh_corr/gds_merge.py
+$(TOP)/gds.inputs: $(TOP)/finish.done $(CH)/gds.done FORCE
+	@scripts/stamp $@ $(TOP)/finish.inputs $(CH)/final.gds flow/coruh_corr/gds_merge.py
+
+$(TOP)/gds.done: $(TOP)/gds.inputs
 	$(TOP_ENV) $(PYTHON_EXE) flow/coruh_corr/gds_merge.py $(TOP)/final.def $(TOP)/final.gds > $(TOP)/gds.log 2>&1 \
 	  || (tail -20 $(TOP)/gds.log; exit 1)
 	touch $@

@@ -67,6 +67,8 @@ def main():
 
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    # No time stamps, so that the same DEF gives the same bytes and a sign-off report stays valid
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(gds_path, save)
     print(f"gds_merge: {top.name} with {len(used)} cell types and {top.child_instances()} instances written to {gds_path}")
