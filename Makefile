@@ -9,6 +9,9 @@
 include tools/tools.mk
 
 PYTHON ?= python3
+# Jobs of a whole sign-off run, and extra flags for it (such as --record)
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_FLAGS ?=
 OPENROAD ?= openroad -no_init -no_splash -exit
 BUILD := build
 CH := $(BUILD)/corr_channel
@@ -133,12 +136,19 @@ $(TOP)/gds.done: $(TOP)/gds.inputs
 coruh_corr: $(TOP)/gds.done
 
 signoff-coruh_corr: coruh_corr signoff-corr_channel
-	signoff run signoff/coruh_corr.toml -j $(THREADS) --out $(BUILD)/signoff/coruh_corr
+	signoff run signoff/coruh_corr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/coruh_corr
 
 # Project checks of the routed partition
 
+# Scan shift through the partition's four chains; it must also fail on a copy in which one flop
+# of a chain is held in reset.
 scan-shift: $(CH)/finish.done
 	SIMULATE="$(SIMULATE)" $(PYTHON) scripts/scan_shift.py $(CH)/final.v $(BUILD)/scan_shift
+	rm -rf $(BUILD)/scan_shift_fault && mkdir -p $(BUILD)/scan_shift_fault
+	sed "0,/\.RESET_B([^)]*)/s//.RESET_B(1'b0)/" $(CH)/final.v > $(BUILD)/scan_shift_fault/final.v
+	! SIMULATE="$(SIMULATE)" $(PYTHON) scripts/scan_shift.py $(BUILD)/scan_shift_fault/final.v \
+	    $(BUILD)/scan_shift_fault/work > $(BUILD)/scan_shift_fault.log 2>&1
+	grep -q "^FAIL chain" $(BUILD)/scan_shift_fault.log
 
 clock-tree: $(CH)/finish.done
 	for corner in slow fast; do \
@@ -156,12 +166,26 @@ four-state:
 	    --design-root $(BUILD)/four_state_fault > $(BUILD)/four_state_fault.log 2>&1
 
 signoff-corr_channel: corr_channel
-	signoff run signoff/corr_channel.toml -j $(THREADS) --out $(BUILD)/signoff/corr_channel
+	signoff run signoff/corr_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/corr_channel
 
 # Project checks of the routed top
 
 TOP_VIEWS = EXTRA_LEFS="views/tdc_4ch.lef $(CH)/corr_channel.lef" \
 	EXTRA_LIBS="views/tdc_4ch_CORNER.lib $(CH)/corr_channel_CORNER.lib"
+
+# Scan shift through the top's eight chains, each through two partition chains and the top's own
+# segment; it must also fail on a copy whose lockup latch never opens.
+top-scan-shift: $(TOP)/finish.done $(CH)/finish.done
+	SIMULATE="$(SIMULATE)" $(PYTHON) scripts/scan_shift.py $(TOP)/final.v $(BUILD)/top_scan_shift \
+	  --block $(CH)/final.v --lib views/tdc_4ch_typ.lib
+	rm -rf $(BUILD)/top_scan_shift_fault && mkdir -p $(BUILD)/top_scan_shift_fault
+	sed "/sg13g2_dllrq_1 scan_lockup_clk /,/;/s/\.GATE_N([^)]*)/.GATE_N(1'b1)/" $(TOP)/final.v \
+	  > $(BUILD)/top_scan_shift_fault/final.v
+	! cmp -s $(TOP)/final.v $(BUILD)/top_scan_shift_fault/final.v
+	! SIMULATE="$(SIMULATE)" $(PYTHON) scripts/scan_shift.py $(BUILD)/top_scan_shift_fault/final.v \
+	    $(BUILD)/top_scan_shift_fault/work --block $(CH)/final.v --lib views/tdc_4ch_typ.lib \
+	    > $(BUILD)/top_scan_shift_fault.log 2>&1
+	grep -q "^FAIL chain 0" $(BUILD)/top_scan_shift_fault.log
 
 top-checks: $(TOP)/finish.done
 	for corner in slow fast; do \
@@ -176,7 +200,7 @@ top-checks: $(TOP)/finish.done
 
 # Everything from a clean checkout: both levels, their sign-off and the project's checks.
 # The partition's sign-off comes first, since the top's LVS and levels checks read its report.
-signoff: signoff-corr_channel signoff-coruh_corr scan-shift clock-tree four-state top-checks
+signoff: signoff-corr_channel signoff-coruh_corr scan-shift top-scan-shift clock-tree four-state top-checks
 
 handoff: coruh_corr
 	rm -rf $(BUILD)/handoff && mkdir -p $(BUILD)/handoff
@@ -208,4 +232,4 @@ ci:
 	scripts/ci_steps
 
 .PHONY: cases check-cases test-model bench corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
-	scan-shift clock-tree four-state signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff
+	scan-shift top-scan-shift clock-tree four-state signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff

@@ -58,7 +58,6 @@ The size parameter stays at 8 photons a sweep: the trial synthesis put the parti
 
 - One whole sign-off run of the top with the corrected configuration, recorded (about 2 h 45 min,
   almost all of it DRC with the extra rules).
-- The top's scan shift is not simulated; its eight chains are traced whole.
 - Density rules and the stricter antenna deck of the kit were not run on either GDS.
 - The TDC figures rest on the views written from its data sheet (doc/integration.rst).
 
