@@ -94,9 +94,16 @@ $(CH)/gds.done: $(CH)/gds.inputs
 	$(PYTHON_EXE) flow/common/gds_merge.py $(CH)/final.def $(CH)/final.gds > $(CH)/gds.log 2>&1 || (tail -20 $(CH)/gds.log; exit 1)
 	touch $@
 
-# Pictures
+# Pictures; the top's needs the partition's and the TDC's abstracts
 %.png: %.def
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/picture.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+
+$(TOP)/final.png: export EXTRA_LEFS = views/tdc_4ch.lef $(CH)/corr_channel.lef
+
+# The committed pictures in doc/images, written from the routed layouts
+pictures: $(CH)/final.png $(TOP)/final.png
+	convert $(CH)/final.png -resize 640x -colors 256 doc/images/corr_channel.png
+	convert $(TOP)/final.png -resize 640x -colors 256 doc/images/coruh_corr.png
 
 corr_channel: $(CH)/views.done $(CH)/gds.done
 
@@ -232,4 +239,5 @@ ci:
 	scripts/ci_steps
 
 .PHONY: cases check-cases test-model bench corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
-	scan-shift top-scan-shift clock-tree four-state signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff
+	scan-shift top-scan-shift clock-tree four-state signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff \
+	pictures

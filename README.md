@@ -75,6 +75,7 @@ the way each step calls them are listed in `tools/README.rst`; nothing outside `
 | `make coruh_corr` | the top from RTL to GDS |
 | `make signoff` | both levels from a clean checkout, the sign-off of each and the project's own checks |
 | `make cases` | regenerates the testbench programs from the reference model |
+| `make pictures` | redraws the layout pictures in `doc/images` from the routed levels (needs ImageMagick's `convert`) |
 
 `build/` is the build folder; a stage is redone when the content of its inputs changes.
 
