@@ -74,7 +74,8 @@
       "+test=registers",
       "+test=latency",
       "+test=resets +verilator+rand+reset+2",
-      "+test=runstop"
+      "+test=runstop",
+      "+test=scan_reset"
     ]
   },
   "spec": "doc/plan.rst",

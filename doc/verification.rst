@@ -41,8 +41,8 @@ that every expected record came and no other.
 Native runs
 -----------
 
-Three runs need no case file. They compute what they expect in the bench, with a small reference
-of the correlation, peak picking, fit and record format (``corr_ref_pkg``).
+Four runs need no case file. They compute what they expect in the bench, with a small reference
+of the correlation, peak picking, fit and record format (``corr_ref_pkg``) where they need one.
 
 Checks in every run
 -------------------
@@ -140,6 +140,17 @@ Runs
        the window's photons
      - S5
      -
+   * - scan_reset
+     - each reset asserted while ``scan_en`` is high, first ``reg_rst_n`` with a read acknowledged
+       and still requested, then ``rst_n`` with a record waiting at the east port. While
+       ``scan_en`` stays high the synchronized resets must stay inactive, so ``reg_ack``,
+       ``reg_rdata`` and ``echo_valid`` must hold. Once ``scan_en`` falls the reset must act at
+       once, which drops ``reg_ack`` and also ``reg_rdata`` (``reg_rst_n``) or ``echo_valid``
+       (``rst_n``). Each reset is then held for at least its minimum length. The first access after it must complete, ``reg_rst_n``
+       must leave the core running, and ``rst_n`` must leave every register at its reset value
+       and no record
+     -
+     -
 
 The resets run is given ``+verilator+rand+reset+2``, so the design starts from random values.
 
@@ -152,17 +163,23 @@ workload's activity, used for power, covers both parts of the run.
 What the bench does not check
 =============================
 
-Scan is held off (``scan_en`` low), and the scan chains are not exercised. The register port is
-driven with one phase of ``reg_clk`` to ``clk`` per seed. The records of the traffic in the resets
+Scan is held off (``scan_en`` low) in every run but scan_reset. That run raises ``scan_en`` for
+about 0.4 ns in a low phase of ``clk`` and away from every ``reg_clk`` edge, so no flip-flop is
+clocked while it is high and a netlist with its scan chains shifts nothing. The scan chains and
+the clock gates' test enable are therefore not exercised. The register port is driven with one
+phase of ``reg_clk`` to ``clk`` per seed. The records of the traffic in the resets
 run are checked for their order and form only, since the reset cuts them at an arbitrary point.
 
 Mutants
 -------
 
 The sign-off's mutant check counts a mutant as caught when any run fails or hangs with it. In its
-run over lock, design, bench and mutants, the top level caught 28 of the 30 mutants drawn over all
-modules and 18 of the 20 drawn in control logic, and the partition, which is tested through this
-bench as ``u_channel0``, caught 29 of 30 and 17 of 20. The survivors change nothing that the pins
+run over lock, design, bench, mutants and coverage with the scan_reset run in place, the top level
+caught 29 of the 30 mutants drawn over all modules and 18 of the 20 drawn in control logic. The
+scan_reset run catches ``scan_en`` stuck at 0 in the register-port reset synchronizer
+(``u_reg_rst_sync``), which the other runs leave alive. The partition, which is tested through
+this bench as ``u_channel0``, caught 29 of 30 and 17 of 20 in its own run over lock, design, bench
+and mutants, made before the scan_reset run was added. The survivors change nothing that the pins
 show in legal operation:
 
 .. list-table::
@@ -171,8 +188,6 @@ show in legal operation:
 
    * - survivor
      - why no run can catch it
-   * - ``reset_sync``: ``scan_en`` stuck at 0 in the synchronized reset (top)
-     - acts only in scan shift, which the bench holds off
    * - no reset on ``out_sweep_start`` of the east bus repeater (top), and on the doorway
        registers ``sweep_start_q`` and ``readback_enable_q`` (partition)
      - their inputs are 0 while the core is in reset, so the first clock edge of a reset clears
