@@ -202,12 +202,29 @@ top-checks: $(TOP)/finish.done
 	      || exit 1; \
 	  done; \
 	done
+	TOP_DIR=$(TOP) PARTITION_DIR=$(CH) CHECK_MODE=func CHECK_CORNER=slow sta -no_init -exit scripts/port_budgets.tcl
+	# The budget check must fail with a budget of 1 ns a side.
+	! BUDGET_NS=1.0 TOP_DIR=$(TOP) PARTITION_DIR=$(CH) CHECK_MODE=func CHECK_CORNER=slow \
+	    sta -no_init -exit scripts/port_budgets.tcl > $(BUILD)/port_budgets_fault.log 2>&1
+	grep -q "^FAIL .*_side" $(BUILD)/port_budgets_fault.log
 	$(TOP_VIEWS) CHECK_DEF=$(TOP)/final.def $(OPENROAD) scripts/check_top_layout.tcl
 	$(TOP_VIEWS) CHECK_LEVEL=coruh_corr CHECK_DEF=$(TOP)/final.def $(OPENROAD) scripts/check_floorplan.tcl
 
+# The kit's antenna rules with no diode counted that only a higher metal joins, on both GDS files
+# (about 25 minutes, most of it the top); it must also fail on a planted inverter whose diode is
+# joined by Metal2 alone.
+antenna-strict: $(CH)/gds.done $(TOP)/gds.done
+	$(PYTHON) scripts/antenna_strict.py $(CH)/final.gds corr_channel $(BUILD)/antenna_strict/corr_channel
+	$(PYTHON) scripts/antenna_strict.py $(TOP)/final.gds coruh_corr $(BUILD)/antenna_strict/coruh_corr
+	$(PYTHON_EXE) scripts/antenna_fault_gds.py $(BUILD)/antenna_strict/fault.gds
+	! $(PYTHON) scripts/antenna_strict.py $(BUILD)/antenna_strict/fault.gds antenna_fault \
+	    $(BUILD)/antenna_strict/fault > $(BUILD)/antenna_strict/fault.log 2>&1
+	grep -q "^FAIL Ant.b_Metal1" $(BUILD)/antenna_strict/fault.log
+
 # Everything from a clean checkout: both levels, their sign-off and the project's checks.
 # The partition's sign-off comes first, since the top's LVS and levels checks read its report.
-signoff: signoff-corr_channel signoff-coruh_corr scan-shift top-scan-shift clock-tree four-state top-checks
+signoff: signoff-corr_channel signoff-coruh_corr scan-shift top-scan-shift clock-tree four-state top-checks \
+	antenna-strict
 
 handoff: coruh_corr
 	rm -rf $(BUILD)/handoff && mkdir -p $(BUILD)/handoff
@@ -240,4 +257,4 @@ ci:
 
 .PHONY: cases check-cases test-model bench corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
 	scan-shift top-scan-shift clock-tree four-state signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff \
-	pictures
+	pictures antenna-strict

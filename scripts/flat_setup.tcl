@@ -1,0 +1,94 @@
+# The assembled chip for flat timing: the top and its four partitions from their routed netlists,
+# each with its own extracted parasitics
+
+# TOP_DIR and PARTITION_DIR hold each level's final.v and final.spef. CHECK_MODE picks the sign-off
+# constraints (func or shift) and CHECK_CORNER the libraries (slow or fast). At the slow corner the
+# constraints also scale the TDC's arcs down to the data sheet's 0.5 ns for hold, so the capture
+# path is checked against both bounds.
+
+if {![info exists ::check_name]} {
+    set ::check_name flat_timing
+}
+set passed 0
+set failed 0
+proc result {ok name detail} {
+    global passed failed
+    if {$ok} {
+        incr passed
+        puts "PASS $name: $detail"
+    } else {
+        incr failed
+        puts "FAIL $name: $detail"
+    }
+}
+proc finish {} {
+    global passed failed
+    puts "$::check_name: $passed passed, $failed failed"
+    exit [expr {$failed > 0 || $passed == 0}]
+}
+
+set corners {slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}}
+set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : ""}]
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : ""}]
+if {![dict exists $corners $corner] || [lsearch {func shift} $mode] < 0} {
+    result 0 arguments "CHECK_MODE '$mode' or CHECK_CORNER '$corner' unknown"
+    finish
+}
+set run "$mode $corner"
+
+# Views and layouts
+lassign [dict get $corners $corner] cells suffix
+set platform "$::env(FLOW_HOME)/platforms/ihp-sg13g2"
+set sram "$::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib"
+set root [file normalize [file join [file dirname [info script]] ..]]
+set libraries [list $platform/lib/$cells.lib \
+    $sram/RM_IHPSG13_1P_256x64_c2_bm_bist_$suffix.lib \
+    $sram/RM_IHPSG13_2P_256x32_c2_bm_bist_$suffix.lib \
+    $root/views/tdc_4ch_$corner.lib]
+set constraints [list $root/constraints/coruh_corr_drive.sdc $root/constraints/coruh_corr_$mode.sdc]
+set top $::env(TOP_DIR)
+set partition $::env(PARTITION_DIR)
+set missing {}
+foreach path [concat $libraries $constraints $partition/final.v $top/final.v $top/final.spef $partition/final.spef] {
+    if {![file isfile $path]} {
+        lappend missing $path
+    }
+}
+if {[llength $missing]} {
+    result 0 files "missing: $missing"
+    finish
+}
+if {[catch {
+    foreach library $libraries {
+        read_liberty $library
+    }
+    read_verilog $partition/final.v
+    read_verilog $top/final.v
+    link_design coruh_corr
+} message]} {
+    result 0 link $message
+    finish
+}
+
+# Each partition must be linked to its netlist, not taken as a cell of a timing view.
+set partitions [get_cells -filter "ref_name == corr_channel" *]
+set flat [llength [lsearch -all [lmap cell $partitions {get_property $cell is_hierarchical}] 1]]
+result [expr {[llength $partitions] == 4 && $flat == 4}] partitions "$flat of [llength $partitions] partitions linked to their netlist"
+
+# Constraints and parasitics
+set ::env(SIGNOFF_ROLE) $corner
+set ::env(SIGNOFF_MODE) $mode
+if {[catch {
+    set ::clock_tree_built 1
+    foreach sdc $constraints {
+        read_sdc $sdc
+    }
+    set_propagated_clock [all_clocks]
+    read_spef $top/final.spef
+    foreach cell $partitions {
+        read_spef -path [get_full_name $cell] $partition/final.spef
+    }
+} message]} {
+    result 0 "read $run" $message
+    finish
+}
