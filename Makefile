@@ -162,6 +162,10 @@ clock-tree: $(CH)/finish.done
 	  CHECK_DEF=$(CH)/final.def CHECK_SPEF=$(CH)/final.spef CHECK_SDC=constraints/corr_channel_func.sdc \
 	    CHECK_CORNER=$$corner $(LAYOUT) scripts/clock_tree.tcl || exit 1; \
 	done
+	# It must fail with a spread limit of 1 ps.
+	! CHECK_SPREAD=0.001 CHECK_DEF=$(CH)/final.def CHECK_SPEF=$(CH)/final.spef CHECK_SDC=constraints/corr_channel_func.sdc \
+	    CHECK_CORNER=slow $(LAYOUT) scripts/clock_tree.tcl > $(BUILD)/clock_tree_fault.log 2>&1
+	grep -q "^FAIL spread/clk" $(BUILD)/clock_tree_fault.log
 
 # Four-state simulation after reset; it must also fail on a copy whose echo_valid has no reset.
 four-state:
@@ -209,6 +213,23 @@ top-checks: $(TOP)/finish.done
 	grep -q "^FAIL .*_side" $(BUILD)/port_budgets_fault.log
 	$(TOP_VIEWS) CHECK_DEF=$(TOP)/final.def $(OPENROAD) scripts/check_top_layout.tcl
 	$(TOP_VIEWS) CHECK_LEVEL=coruh_corr CHECK_DEF=$(TOP)/final.def $(OPENROAD) scripts/check_floorplan.tcl
+	# Each check must fail on a planted fault: a capture flop clocked ahead of the tree, a
+	# partition that can't be linked, and a cell in the TDC's ring.
+	rm -rf $(BUILD)/top_faults && mkdir -p $(BUILD)/top_faults/top $(BUILD)/top_faults/partition
+	$(PYTHON) scripts/plant_fault.py tdc_clock $(TOP)/final.v $(BUILD)/top_faults/top/final.v
+	cp $(TOP)/final.spef $(BUILD)/top_faults/top/
+	$(PYTHON) scripts/plant_fault.py unlinked $(CH)/final.v $(BUILD)/top_faults/partition/final.v
+	cp $(CH)/final.spef $(BUILD)/top_faults/partition/
+	$(PYTHON) scripts/plant_fault.py ring $(TOP)/final.def $(BUILD)/top_faults/ring.def
+	! CHECK_DIR=$(BUILD)/top_faults/top PARTITION_DIR=$(CH) CHECK_CORNER=slow \
+	    sta -no_init -exit scripts/check_tdc_skew.tcl > $(BUILD)/top_faults/tdc_skew.log 2>&1
+	grep -q "^FAIL tdc_skew" $(BUILD)/top_faults/tdc_skew.log
+	! TOP_DIR=$(TOP) PARTITION_DIR=$(BUILD)/top_faults/partition CHECK_MODE=func CHECK_CORNER=slow \
+	    sta -no_init -exit scripts/flat_timing.tcl > $(BUILD)/top_faults/flat_timing.log 2>&1
+	grep -q "^FAIL partitions" $(BUILD)/top_faults/flat_timing.log
+	! $(TOP_VIEWS) CHECK_DEF=$(BUILD)/top_faults/ring.def $(OPENROAD) scripts/check_top_layout.tcl \
+	    > $(BUILD)/top_faults/top_layout.log 2>&1
+	grep -q "^FAIL tdc_ring" $(BUILD)/top_faults/top_layout.log
 
 # The kit's antenna rules with no diode counted that only a higher metal joins, on both GDS files
 # (about 25 minutes, most of it the top); it must also fail on a planted inverter whose diode is

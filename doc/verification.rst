@@ -165,8 +165,9 @@ What the bench does not check
 
 Scan is held off (``scan_en`` low) in every run but scan_reset. That run raises ``scan_en`` for
 about 0.4 ns in a low phase of ``clk`` and away from every ``reg_clk`` edge, so no flip-flop is
-clocked while it is high and a netlist with its scan chains shifts nothing. The scan chains and
-the clock gates' test enable are therefore not exercised. The register port is driven with one
+clocked while it is high and a netlist with its scan chains shifts nothing. The bench does not
+exercise the scan chains or the clock gates' test enable. The chains are shifted in a simulation of
+the routed netlists instead (see Checks of the routed layouts). The register port is driven with one
 phase of ``reg_clk`` to ``clk`` per seed. The records of the traffic in the resets
 run are checked for their order and form only, since the reset cuts them at an arbitrary point.
 
@@ -204,3 +205,67 @@ show in legal operation:
      - they are then loaded from the last block of the sweep before, which passes after the
        sweep start has sampled the new values, so they hold the same values. A last sweep always
        follows a running sweep, since a close is only accepted while sweeps run
+
+Checks of the routed layouts
+============================
+
+Sign-off times each level by itself, with the partitions as timing views at the top, and does not
+trace scan chains. ``make signoff`` therefore runs our own checks on the routed layouts after the
+sign-off of both levels. Each one fails on a missing file or report section, and each was seen to
+fail on the bad input given in the table, which ``make signoff`` also runs every time. The figures
+are from top sign-off 2 in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - check (make target)
+     - what it checks, and the figure
+     - bad input that must fail
+   * - flat timing (``top-checks``)
+     - The top and the four partitions from their routed netlists, each with its own SPEF, in
+       func and shift at the slow and fast corners. Func setup +0.724 ns (slow), hold +0.106 ns
+       (fast). TDC capture against the 2.4 ns and 0.5 ns bounds: setup +4.379 ns, hold
+       +0.662 ns (slow).
+     - a partition netlist whose module the top can't link
+   * - port budgets (``top-checks``)
+     - Each side of a path between the top and a partition must fit in half the period, counted
+       from the mean clock arrival at the doorway registers (1.851 ns, slow, func). Worst margin
+       +0.148 ns on the top's side (the reset into channel 2), +2.344 ns on the partitions' side.
+     - a budget of 1 ns a side
+   * - TDC clock (``top-checks``)
+     - The TDC clock pin against the capture flops: 0.009 ns (slow) and 0.005 ns (fast), against
+       0.5 ns with a target of 0.15 ns.
+     - one capture flop clocked from the ``clk`` port, ahead of the tree
+   * - TDC ring and supply (``top-checks``)
+     - No cell and no Metal1 to Metal4 shape within the 10 um ring. ``VDD_TDC`` reaches only the
+       TDC, touches no ``VDD`` shape and drops 0.042% at 9.6 mW against 2%. Both channels are
+       39.84 um against 40 um.
+     - one capture flop moved into the ring
+   * - floorplan (``top-checks``, ``check-floorplan``)
+     - Macro and partition orientations, pin sides and layers, no signal above TopMetal1, and the
+       eight top scan chains traced whole (937 flops of the top's own in chain 0, 844 or 845 in
+       the others).
+     - the partition's north-east RAM mirrored
+   * - scan shift (``scan-shift``, ``top-scan-shift``)
+     - 256 random bits shifted through every chain of the routed netlists, with cells from the
+       kit's Liberty: the partition's four chains of 1,656 or 1,657 flops, and the top's eight
+       chains of 4,156 to 4,249 flops, each through two partition chains.
+     - one flop of a partition chain held in reset, and the top's lockup latch never opened
+   * - clock tree (``clock-tree``)
+     - The partition's insertion delay (mean 1.157 ns slow, 0.506 ns fast) and its spread from
+       the mean (0.058 ns slow, 0.022 ns fast, against 0.15 ns).
+     - a spread limit of 1 ps
+   * - four-state reset (``four-state``)
+     - No control output is unknown after reset, in a four-state simulation of the RTL.
+     - ``echo_valid`` without its reset
+   * - strict antenna rules (``antenna-strict``)
+     - The kit's antenna deck with no diode counted that only a higher metal joins, because the
+       partitions' abstracts carry no antenna values and the router can't see wires across their
+       edges. No marker on either GDS.
+     - an inverter whose input ends in 500 um of Metal1, with its diode joined through Metal2
+       alone (the kit's own deck passes it)
+
+The constraints set no limit on clock slew, so no check of ours measures it. Sign-off
+reports it as ``clock_slew_ps``. Density rules were not run on either GDS, and neither layout has
+metal fill.
