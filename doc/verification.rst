@@ -213,7 +213,7 @@ Sign-off times each level by itself, with the partitions as timing views at the 
 trace scan chains. ``make signoff`` therefore runs our own checks on the routed layouts after the
 sign-off of both levels. Each one fails on a missing file or report section, and each was seen to
 fail on the bad input given in the table, which ``make signoff`` also runs every time. The figures
-are from top sign-off 2 in the run table.
+are from top sign-off 3 in the run table.
 
 .. list-table::
    :header-rows: 1

@@ -99,3 +99,36 @@ RTL freeze: commit fe6c969. The runs from partition sign-off 2 on are on the fro
      - 0
      - 705,600
      - `Top: first whole sign-off <top_signoff_1.rst>`_
+   * - top sign-off 2
+     - c4b5ee5
+     - coruh_corr
+     - GDS, sign-off in a clean checkout (record written; only the pending row failed)
+     - +0.633
+     - 0
+     - +0.073
+     - 4,121 tracks at global route, router clean
+     - 0
+     - 711,822
+     - `Sign-off of both levels from a clean checkout <clean_signoff.rst>`_
+   * - partition sign-off 3
+     - 9a71199
+     - corr_channel
+     - SIGNOFF PASS (make signoff, clean checkout)
+     - +1.077
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 641,759
+     - `Sign-off of both levels from a clean checkout <clean_signoff.rst>`_
+   * - top sign-off 3
+     - 9a71199
+     - coruh_corr
+     - SIGNOFF PASS (make signoff, clean checkout)
+     - +0.633
+     - 0
+     - +0.073
+     - 4,121 tracks at global route, router clean
+     - 0
+     - 711,822
+     - `Sign-off of both levels from a clean checkout <clean_signoff.rst>`_

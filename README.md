@@ -21,31 +21,34 @@ record of each one that decided something.
 
 ## Status
 
-**The design is not signed off.** The partition `corr_channel` gives SIGNOFF PASS. The top
-`coruh_corr` has been routed to GDS and through a whole sign-off run in which every timing,
-layout and function check passed, and its DRC came out clean; the two items that failed in that run (the scan lockup latch and the
-partition's report) pass in a rerun of those checks. It still lacks one whole run that passes and
-records its figures. The open items are in
-`signoff/pending` and below.
+**Both levels give SIGNOFF PASS.** `make signoff` in a clean checkout of commit 9a71199 rebuilt
+both levels to GDS, ran the sign-off of the partition (29 checks passed) and of the top (31 checks
+passed, its figures within 2% of those recorded in `runs/signoff.csv`), and then the project's own
+checks of the routed layouts, which all passed (run record "Sign-off of both levels from a clean
+checkout", with sign-off 1.6d). `signoff/pending` is empty.
 
 | target | specification | measured | run (runs/) |
 |---|---|---|---|
-| clock, slow corner with 5% OCV | 7.5 ns | met: partition +1.077 ns, top +0.651 ns, flat +0.770 ns | partition sign-off 2, top sign-off 1 |
-| hold, fast corner | 0 ns or more | partition +0.047 ns, top +0.100 ns, flat +0.106 ns | same |
-| TDC capture | 2.4 ns late, 0.5 ns early | setup +4.378 ns, hold +0.663 ns (slow, flat) | top sign-off 1 |
-| TDC clock pin to capture flops | 0.5 ns (target 0.15) | 0.007 ns | top sign-off 1 |
+| clock, slow corner with 5% OCV | 7.5 ns | met: partition +1.077 ns, top +0.633 ns, flat +0.724 ns | partition sign-off 3, top sign-off 3 |
+| hold, fast corner | 0 ns or more | partition +0.047 ns, top +0.073 ns, flat +0.106 ns | same |
+| TDC capture | 2.4 ns late, 0.5 ns early | setup +4.379 ns, hold +0.662 ns (slow, flat) | top sign-off 3 |
+| TDC clock pin to capture flops | 0.5 ns (target 0.15) | 0.009 ns (slow), 0.005 ns (fast) | top sign-off 3 |
+| partition port budgets | half the period a side | worst margin +0.148 ns (top side), +2.344 ns (partition side) | top sign-off 3 |
 | sustained photon rate | 8.3 Mcounts/s per channel | 8.333 | testbench workload run |
 | window latency | 384 cycles at most | 312 | testbench latency run |
-| outline | about 1.5:1 | 3,600 x 2,400 um (1.50:1) | top sign-off 1 |
-| channels between partitions | 40 um at most | 39.84 um | top sign-off 1 |
+| outline | about 1.5:1 | 3,600 x 2,400.3 um (1.50:1) | top sign-off 3 |
+| channels between partitions | 40 um at most | 39.84 um | top sign-off 3 |
 | partition utilization | 52% | 50.6% | partition sign-off 2 |
-| static IR drop, TDC supply | 2% | 0.042% | top sign-off 1 |
+| static IR drop, TDC supply | 2% | 0.042% | top sign-off 3 |
+| static IR drop, top | 2% | 0.18% (fed at its TopMetal2 pins) | top sign-off 3 |
 | static IR drop, partition | 1% of VDD | 0.03% (grid fed at its pins) | partition sign-off 2 |
-| partition cells (estimate) | 16,000 | 21,695 (limit 32,000) | partition sign-off 2 |
-| top cells (estimate) | 13,000 | 25,123 (limit 26,000) | top sign-off 1 |
-| DRC and LVS, partition | clean | clean | partition sign-off 2 |
-| DRC and LVS, top | clean | clean | top sign-off 1 |
-| mutants caught | 26 of 30 | 28 (top configuration), 29 (partition) | sign-off mutant runs on the testbench of commit c93772c, partition sign-off 2 |
+| partition cells (estimate) | 16,000 | 21,695 (limit 32,000) | partition sign-off 3 |
+| top cells (estimate) | 13,000 | 25,114 (limit 26,000) | top sign-off 3 |
+| DRC and LVS, partition | clean | clean | partition sign-off 3 |
+| DRC (extra rules included) and LVS, top | clean | clean | top sign-off 3 |
+| power, top with its four partitions | | 153.9 mW (partitions 112.9 mW) | top sign-off 3 |
+| mutants caught | 26 of 30 | 29 of 30 at both levels | top sign-off 3, partition sign-off 3 |
+| scan shift | every chain | 4 partition chains, 8 top chains of 4,156 to 4,249 flops | top sign-off 3 |
 
 RTL freeze is declared at commit fe6c969; the outline of 3,600 x 2,400.3 um then became a goal on
 the die area in the top's configuration.
@@ -56,10 +59,10 @@ The size parameter stays at 8 photons a sweep: the trial synthesis put the parti
 
 ## Open items
 
-- One whole sign-off run of the top with the corrected configuration, recorded (about 2 h 45 min,
-  almost all of it DRC with the extra rules).
-- Density rules and the stricter antenna deck of the kit were not run on either GDS.
-- The TDC figures rest on the views written from its data sheet (doc/integration.rst).
+- Density rules were not run on either GDS, and neither has metal fill; fill is left to chip
+  integration.
+- The TDC figures rest on the views written from its data sheet (integration notes, section The
+  TDC).
 
 ## Building
 
