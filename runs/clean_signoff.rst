@@ -67,9 +67,12 @@ coverage                       99.5% of lines, 98.8% of branches
 The gate-level simulation passed with the new scan_reset run in the bench, whose ``scan_en``
 pulse falls between clock edges so that the stitched netlist shifts nothing.
 
-Global routing of the top still ends with 4,121 tracks of overflow on 3,154 gcell edges (the
-tightest near 965, 1008 um), and the detailed router then finishes with no violation, as it did in
-every top run so far. Where the overflow lies was not mapped in these runs.
+Global routing of the top still ends with 4,121 tracks of overflow on 3,154 gcell edges, and the
+detailed router then finishes with no violation, as it did in every top run so far. The global
+router's congestion report of the same layout puts 3,108 of its 3,138 entries (2,221 horizontal,
+917 vertical) in the spine, almost all between x = 800 and 1,800 um and y = 1,100 and 1,300 um.
+That is the strip between the two code RAMs, where the code server meets both RAMs' pin edges and
+the bus leaves for the doorways. A taller spine or a wider gap between the RAMs would relieve it.
 
 Project checks
 ==============
