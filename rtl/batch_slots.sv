@@ -3,7 +3,7 @@
 // and the other one is emptied. The swept bank shifts its code up by two chips a
 // cycle, so the window of the sweep cycle always stands at bits 257:254.
 module batch_slots #(
-  parameter int PHOTONS_PER_SWEEP = 8
+  parameter int PHOTONS_PER_SWEEP = 5
 ) (
   input  logic                               clk,
   input  logic                               rst_n,

@@ -5,7 +5,7 @@
 // L - 1, its head comes from a register copy of chips 0 to 259 that a second
 // pipeline shifts into place beside the RAM reads.
 module code_server #(
-  parameter int PHOTONS_PER_SWEEP = 8
+  parameter int PHOTONS_PER_SWEEP = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,

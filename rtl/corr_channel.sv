@@ -1,7 +1,7 @@
 // Correlator partition: one channel's batch slots, lane adders, accumulator RAMs and peak picking.
 // Every port goes through a register at the doorway.
 module corr_channel #(
-  parameter int PHOTONS_PER_SWEEP = 8
+  parameter int PHOTONS_PER_SWEEP = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,6 +1,6 @@
 // Coruh-CORR four-channel correlator, top level
 module coruh_corr #(
-  parameter int PHOTONS_PER_SWEEP = 8
+  parameter int PHOTONS_PER_SWEEP = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,7 +1,7 @@
 // Lane sums: adds the slot weights of each lane in two registered stages,
 // groups of four slots first and then the groups
 module lane_sum #(
-  parameter int PHOTONS_PER_SWEEP = 8
+  parameter int PHOTONS_PER_SWEEP = 5
 ) (
   input  logic                                   clk,
   input  logic                                   rst_n,

@@ -3,7 +3,7 @@
 // and idx + 1 with the phase p of its lag, both of which follow from the fraction
 // alone. An empty slot weighs zero.
 module lane_weights #(
-  parameter int PHOTONS_PER_SWEEP = 8
+  parameter int PHOTONS_PER_SWEEP = 5
 ) (
   input  logic                                   clk,
   input  logic                                   rst_n,
