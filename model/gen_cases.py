@@ -674,16 +674,17 @@ def peaks():
         for cycle in options:
             if not picked or cycle - picked[-1] >= 6:
                 picked.append(cycle)
-        step = max(1, len(picked) // 8)
-        saturation_cycles.extend(picked[::step][:min(8, 1024 - len(saturation_cycles))])
+        step = max(1, len(picked) // model.PHOTONS_PER_SWEEP)
+        count = min(model.PHOTONS_PER_SWEEP, 1024 - len(saturation_cycles))
+        saturation_cycles.extend(picked[::step][:count])
         sweep += 1
     close_1 = saturation_cycles[-1] // SWEEP_CYCLES + 4
     span_1 = (begin_1, sweep_start(close_1 + 1) - 401)
     add(0, [(cycle, 4) for cycle in saturation_cycles])
 
     # channel 1: sharp targets on the two end lags over some background
-    sharp(1, span_1, 1023, 120, 3)
-    sharp(1, span_1, 0, 90, 4)
+    sharp(1, span_1, 1023, 150, 3)
+    sharp(1, span_1, 0, 150, 4)
     mixed(1, span_1, 1, [], 1.0)
 
     # channel 2: maxima at 640 and 644 (skipped) and 633 (taken), built from photons whose
@@ -717,9 +718,10 @@ def peaks():
     for channel in range(4):
         schedule.call(writes_2 + (channel + 1) * ACCESS_MAX,
                       lambda c=channel: prog.write(REG_PEAK_THRESHOLD + c, thresholds_2[c]))
-    close_2 = close_1 + 20
+    close_2 = close_1 + 32
     span_2 = (writes_2 + 6 * ACCESS_MAX, sweep_start(close_2 + 1) - 401)
-    layout = {0: [(40, 60), (600, 35)], 1: [(min_lag_2 - 1, 60), (400, 35)], 3: [(10, 60), (800, 30)]}
+    layout = {0: [(40, 70), (600, 48)], 1: [(min_lag_2 - 1, 70), (400, 48)],
+              3: [(10, 70), (800, 44)]}
     for channel, lags in layout.items():
         for lag, count in lags:
             sharp(channel, span_2, lag, count, model.PHOTONS_PER_SWEEP)
@@ -1184,16 +1186,22 @@ def triangles(lags):
     return kinds
 
 
+# Slots of a sweep that carry a photon, P of the eight spread over the sweep
+USED_SLOTS = {slot * (SWEEP_CYCLES // SLOT_CYCLES) // model.PHOTONS_PER_SWEEP
+              for slot in range(model.PHOTONS_PER_SWEEP)}
+
+
 def slot_hits(clock, kinds, first_cycle, blocked):
-    """One photon in each 16-cycle slot from first_cycle on, in the cycle that gives its chip count
-    modulo 16; slots whose cycle lies in a blocked interval are skipped."""
+    """One photon in each used 16-cycle slot from first_cycle (a sweep start) on, in the cycle that
+    gives its chip count modulo 16; slots whose cycle lies in a blocked interval are skipped."""
     hits = []
     slot = first_cycle
     for residue, fraction in kinds:
         while True:
             cycle = slot + (residue + clock.start + 1 - slot) % SLOT_CYCLES
+            used = (slot % SWEEP_CYCLES) // SLOT_CYCLES in USED_SLOTS
             slot += SLOT_CYCLES
-            if not any(lo <= cycle <= hi for lo, hi in blocked):
+            if used and not any(lo <= cycle <= hi for lo, hi in blocked):
                 break
         assert clock.chip(cycle) % SLOT_CYCLES == residue
         hits.append((cycle, fraction))
