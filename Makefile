@@ -43,6 +43,15 @@ test-model:
 bench:
 	signoff run signoff/coruh_corr.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/bench
 
+# The bench must elaborate with the design at P = 4, 8 and 10, and the size assertion must stop
+# P = 3 and 11.
+bench-sizes:
+	for size in 4 8 10; do scripts/elaborate_size.sh $$size $(BUILD)/bench_sizes/p$$size || exit 1; done
+	for size in 3 11; do \
+	  ! scripts/elaborate_size.sh $$size $(BUILD)/bench_sizes/p$$size || exit 1; \
+	  grep -q "PHOTONS_PER_SWEEP must be 4 to 10" $(BUILD)/bench_sizes/p$$size/elaborate.log || exit 1; \
+	done
+
 # Partition
 
 CH_ENV = BUILD_DIR=$(CH) NETLIST=$(CH)/synth.v SDC=constraints/corr_channel_flow.sdc \
@@ -276,6 +285,6 @@ early: $(CH)/place.done $(TOP)/synth.done
 ci:
 	scripts/ci_steps
 
-.PHONY: cases check-cases test-model bench corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
+.PHONY: cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
 	scan-shift top-scan-shift clock-tree four-state signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff \
 	pictures antenna-strict
