@@ -33,15 +33,15 @@ set ram_height [expr {[$ram_master getHeight] / double($units)}]
 set halo 10.0
 
 # Outline from the netlist
-# The core is two RAMs and the doorway wide, 2 x 702.83 + 350 = 1,756 um. The 256 doorway pins
-# need only about 230 um, but the wider partition makes the chip of four partitions and the spine
-# about 1.5:1. The height gives 52% utilization once the flops have their scan twins and the tree
-# and repair have added 15%: about 573,000 um2 of cells with scan becomes 659,000 um2, which needs
-# 1,267,000 um2 of free area, and with 419,000 um2 of RAMs and halos the core is about 960 um tall.
+# The core is two RAMs and the doorway wide, 2 x 702.83 + 250 = 1,656 um, which leaves 230 um
+# between the south RAMs' halos for the 256 doorway pins. A narrower partition is taller, and that
+# sets the top's spine: at this width the die of four partitions and the spine is 1.5:1 with a
+# spine of about 575 um. The height gives 52% utilization once the flops have their scan twins and
+# the tree and repair have added their share, 12% in the routed partition at eight photons.
 set cell_area [scan_cell_area]
-set doorway [expr {[info exists ::env(CHANNEL_DOORWAY)] ? $::env(CHANNEL_DOORWAY) : 350.0}]
+set doorway [expr {[info exists ::env(CHANNEL_DOORWAY)] ? $::env(CHANNEL_DOORWAY) : 250.0}]
 set utilization [expr {[info exists ::env(CHANNEL_UTILIZATION)] ? $::env(CHANNEL_UTILIZATION) : 0.52}]
-set growth [expr {[info exists ::env(CHANNEL_GROWTH)] ? $::env(CHANNEL_GROWTH) : 1.15}]
+set growth [expr {[info exists ::env(CHANNEL_GROWTH)] ? $::env(CHANNEL_GROWTH) : 1.12}]
 set core_width [expr {2 * $ram_width + $doorway}]
 set ram_area [expr {4 * ($ram_width + $halo) * ($ram_height + $halo)}]
 set core_height [expr {($cell_area * $growth / $utilization + $ram_area) / $core_width}]
@@ -101,8 +101,8 @@ if {[llength $pins] != $all_ports} {
     error "doorway order covers [llength $pins] of $all_ports ports"
 }
 
-set door_west [expr {$west_x + $ram_width + $halo + 2.0}]
-set door_east [expr {$east_x - $halo - 2.0}]
+set door_west [expr {$west_x + $ram_width + $halo + 6.0}]
+set door_east [expr {$east_x - $halo - 6.0}]
 place_pin_row $pins south $door_west $door_east {Metal2 Metal4}
 puts [format "floorplan: %d pins from x %.1f to %.1f um" [llength $pins] $door_west $door_east]
 

@@ -42,9 +42,9 @@ puts "groute: [llength $diodes] diodes at the inputs"
 # Route
 # Metal2 and Metal3 keep a large share of their tracks free for the detailed router, which
 # otherwise crowds Metal2 and takes twice as long.
-set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/6_groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing "groute: before repair"
