@@ -1222,13 +1222,14 @@ def saturation():
     # Photon kinds of each channel in the three saturated windows, as (first shift, width).
     # Window 0: channel 0 has runs 12-18 and 76-82 across block ends (the second has
     # a + b = 2M, M = 79) and 92-94 inside a block; channel 1 has run 80-88 over all of block
-    # 10. Window 1 (M = 0): channel 0 starts with a one-lag run on lane 5, channels 1 and 2 with
-    # runs at lag 0. Window 2 (M = 980): channel 0 has run 991-995 across a block end from an odd
-    # start, channels 1 and 3 end in runs that reach lag 1023.
+    # 10, and channel 3 has run 81-86 on lanes 1 to 6 of one block. Window 1 (M = 0): channel 0
+    # starts with a one-lag run on lane 5, channels 1 and 2 with runs at lag 0. Window 2 (M = 980):
+    # channel 0 has run 991-995 across a block end from an odd start, channel 2 has run 982-990
+    # from lane 6 to lane 6 of the next block, channels 1 and 3 end in runs that reach lag 1023.
     run_kinds = [
-        [(2, 3), (8, 1), (10, 2), (13, 2)],
+        [(2, 3), (8, 1), (10, 2), (6, 4)],
         [(5, 1), (56, 1), (0, 1), (2, 1)],
-        [(7, 1), (47, 1), (9, 1), (48, 1)],
+        [(7, 1), (47, 1), (14, 1), (48, 1)],
     ]
 
     # Triangle windows, M = 960 and threshold -32768: (lag: photons) per channel.
@@ -1368,6 +1369,7 @@ def saturation():
         assert ranked_runs(w0, 0) == [(76, 82), (92, 94)]
         assert (12, 18) in runs(w0["values"][0])
         assert ranked_runs(w0, 1)[0] == (80, 88)
+        assert ranked_runs(w0, 3)[0] == (81, 86)
         # window 1: the one-lag run on lane 5, runs from lag 0
         w1 = windows[1]
         assert w1["min_lag"] == 0 and w1["thresholds"][3] == 0
@@ -1376,6 +1378,7 @@ def saturation():
         # window 2: 991-995 and runs ending at 1023
         w2 = windows[2]
         assert ranked_runs(w2, 0)[0] == (991, 995)
+        assert ranked_runs(w2, 2)[0] == (982, 990)
         assert ranked_runs(w2, 1)[1][1] == 1023 and ranked_runs(w2, 3)[1][1] == 1023
         starts = {run[0] % 8 for window in windows[:3] for channel in range(4)
                   for run in ranked_runs(window, channel)}
