@@ -59,7 +59,7 @@ covers it. Run names are those of the testbench (Coruh-CORR verification plan).
      - serious
      - P limited to 4 to 10 by an elaboration assertion (derived in the specification, "Code-server
        budget and the size parameter")
-     - elaboration of P = 11 in the size check script
+     - ``make bench-sizes`` (P = 3 and 11 must fail elaboration)
    * - R8
      - A 100 um doorway cannot carry the partition's nets on Metal2 and Metal4
      - serious
@@ -103,8 +103,10 @@ covers it. Run names are those of the testbench (Coruh-CORR verification plan).
        40 um west of the central channel instead, which halved the global-route overflow there
      - top floorplan check (pin sides), top routing (no router marker)
    * - C1
-     - At L = 260 almost every segment wraps, and a wrapped fetch in two parts takes six cycles, so
-       only about five photons per channel fit in a sweep instead of eight
+     - At L = 260 almost every segment wraps, and a wrapped fetch in two parts takes six cycles.
+       Four channels of five photons then need starts up to cycle 114 of the 120 allowed, which
+       leaves no room for the stale drops of a window change, and at P = 8 only about five photons
+       per channel would fit
      - serious
      - the code server keeps a register copy of chips 0 to 259; a wrapped segment reads only its tail
        from the RAMs, in three cycles like any other
@@ -184,7 +186,7 @@ covers it. Run names are those of the testbench (Coruh-CORR verification plan).
    * - S12
      - Stale heads are dropped at one a cycle, which delays the first starts of a window; at P = 10 the last start can pass cycle 120
      - minor
-     - not changed for P = 8 (last start at 109 at worst); the specification qualifies the rate of P = 10
+     - not changed for P = 5 (last start at 73 at worst, 109 at P = 8); the specification qualifies the rate of P = 10
      - workload (window changes under load)
    * - S13
      - With NEAR_GATE of 256 or more the derived lag floor capped at 1023 still admitted lag 1023

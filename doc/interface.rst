@@ -186,7 +186,7 @@ port                                                     dir  function
 ======================================================== ==== ==============================================
 ``clk``, ``rst_n``                                       in   clock; reset, synchronized at the top
 ``code_valid``                                           in   a beat for this channel is on the bus
-``code_slot[3:0]``                                       in   slot of the loading bank, 0 to P - 1
+``code_slot[3:0]``                                       in   slot of the loading bank, 0 to P - 1 (P = 5)
 ``code_half``                                            in   0: segment chips 0 to 129, 1: 130 to 259
 ``code_fraction[4:0]``                                   in   the photon's fraction f
 ``code_chips[129:0]``                                    in   ``code_chips[m] = seg[130 * code_half + m]``

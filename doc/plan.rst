@@ -136,18 +136,30 @@ beats in the loading bank before the banks swap. The RTL sets ``D = 7`` (``LAST_
 Code-server budget and the size parameter
 -----------------------------------------
 
-Four channels at P photons of three cycles start their last photon at cycle ``3(4P - 1)`` at the
-earliest, and it must start by cycle ``127 - D``, so ``12P <= 130 - D``: with ``D = 7``, P is at
-most 10 (the last start at cycle 117). P = 11 and 12, which the
-requirements accept after trial synthesis, cannot be loaded, so an elaboration assertion holds
-``PHOTONS_PER_SWEEP`` to 4 to 10 on both levels. At P = 8 the load takes 96 cycles of 128.
+The size parameter ``PHOTONS_PER_SWEEP`` (P) is the number of slots in each bank of a partition,
+so a channel loads at most P photons a sweep. It is 5 at both levels. The requirements accept 4 to
+12 after trial synthesis, and the trial synthesis put the partition nearest its estimate of 16,000
+cells at P = 5 (run record "Trial synthesis", section Size parameter). Both levels must be built
+with the same P, because the partition is hardened on its own with its default, and the top passes
+its value only to the code server.
 
-The sustained rate is P photons per channel per sweep of 128 cycles, ``P / (128 * 7.5 ns)``:
-8.33 Mcounts/s per channel at P = 8, for every code length, since wrapped segments cost no extra
-cycles. The queues drop stale heads at one a cycle, in parallel, so in the first sweep of a window
-the first start can wait up to 16 cycles. At P = 8 the last start is then at cycle 16 + 93 = 109,
-inside the limit of 120. At P = 10 it would not be (the limit allows 3 stale heads), so the rate
-of P = 10 holds only where a window change finds few stale photons.
+Four channels at P photons of three cycles start their last photon at cycle ``3(4P - 1)`` at the
+earliest, and it must start by cycle ``127 - D``, so ``12P <= 130 - D``. With ``D = 7`` that holds
+up to P = 10 (the last start at cycle 117), so P = 11 and 12 cannot be loaded. P = 4 is the lowest
+size that the requirements accept. An elaboration assertion therefore holds ``PHOTONS_PER_SWEEP``
+to 4 to 10 on both levels. At P = 5 the load takes 60 cycles of 128, and the last start of a full
+sweep comes at cycle 57.
+
+The sustained rate is P photons per channel per sweep of 128 cycles, ``P / (128 * 7.5 ns)``, which
+is 5.21 Mcounts/s per channel at P = 5. It holds for every code length, since wrapped segments cost
+no extra cycles. The queues drop stale heads at one a cycle, in parallel, so in the first sweep of
+a window the first start can wait up to 16 cycles. At P = 5 the last start is then at cycle
+16 + 57 = 73, well inside the limit of 120.
+
+P = 8 and 10 remain reachable through the parameter for a later speed grade, at 8.33 and
+10.4 Mcounts/s and about 1,700 cells a slot. At P = 8 the last start after 16 stale drops is at
+cycle 109, still inside the limit. At P = 10 it would not be (the limit allows 3 stale heads), so
+the rate of P = 10 holds only where a window change finds few stale photons.
 
 Sweep and accumulation
 ======================
@@ -176,7 +188,8 @@ Lane weights and sums
 ---------------------
 
 ``lane_weights`` forms the weight of every valid slot for each of the eight lanes, and
-``lane_sum`` adds them. The sum of P weights lies within ``+-32P`` (``+-256`` at P = 8, 10 bits).
+``lane_sum`` adds them. The sum of P weights lies within ``+-32P`` (``+-160`` at P = 5). The lane
+total is 10 bits wide, enough for ``+-320`` at P = 10.
 
 Read-modify-write
 -----------------

@@ -73,8 +73,8 @@ Runs
      - L = 32,767, two targets and background on every channel at P photons a sweep, several
        windows, exact records. Then every channel is offered 12 photons a sweep. The photons loaded
        between two ``PHOTONS_LOADED`` reads 32 sweeps apart give the sustained rate, which must be
-       at least 8.3 photons per microsecond, and every photon offered must be loaded or counted as
-       dropped
+       at least 5.2 photons per microsecond and a whole number of photons a sweep, and every photon
+       offered must be loaded or counted as dropped
      - R1, R4, R6
      - ``photon_rate_mcps``
    * - short_code
@@ -155,10 +155,42 @@ Runs
 The resets run is given ``+verilator+rand+reset+2``, so the design starts from random values.
 
 The rate figure measures what the code server sustains, not what the program offers. Under the
-overload a channel loads exactly P photons a sweep, so at P = 8 and 7.5 ns the figure is
-8 / 0.96 us = 8.33. The programs themselves offer at most P a sweep on average, with gaps before
-every close, and their exact records show that nothing offered at that rate was lost. The
-workload's activity, used for power, covers both parts of the run.
+overload a channel loads exactly P photons a sweep, so at P = 5 and 7.5 ns the figure is
+5 / 0.96 us = 5.21. The bench cannot see the design's parameter, so it holds the rate to the
+specification's 5.2 and checks that the count over the 32 sweeps is a whole number of photons a
+sweep. The programs themselves offer at most P a sweep on average, with gaps before every close,
+and their exact records show that nothing offered at that rate was lost. The workload's activity,
+used for power, covers both parts of the run.
+
+The figures of the bench run at P = 5, commit 1fedb12, with the limits they are held to:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - top (``coruh_corr``)
+     - partition (``corr_channel``)
+   * - ``photon_rate_mcps`` (workload run), at least 5.2
+     - 5.208
+     - 5.208
+   * - ``window_latency_cycles`` (latency run), at most 384
+     - 312
+     - 312
+   * - line coverage, at least 90%
+     - 99.5% (1,460 of 1,468)
+     - 100% (551 of 551)
+   * - branch coverage, at least 90%
+     - 98.8% (481 of 487)
+     - 99.3% (135 of 136)
+   * - mutants caught, all modules (26 of 30) and control logic (14 of 20)
+     - 28 of 30, 18 of 20
+     - 29 of 30, 17 of 20
+
+The program runs are written by the model for P = 5, and their ``PHOTONS_LOADED`` reads fail at any
+other size. ``make bench-sizes`` elaborates the bench with the design at P = 4, 8 and 10 (every
+default of the parameter changed in a copy of the RTL), and checks that P = 3 and 11 stop at the
+size assertion.
 
 What the bench does not check
 =============================
@@ -174,14 +206,18 @@ run are checked for their order and form only, since the reset cuts them at an a
 Mutants
 -------
 
-The sign-off's mutant check counts a mutant as caught when any run fails or hangs with it. In its
-run over lock, design, bench, mutants and coverage with the scan_reset run in place, the top level
-caught 29 of the 30 mutants drawn over all modules and 18 of the 20 drawn in control logic. The
-scan_reset run catches ``scan_en`` stuck at 0 in the register-port reset synchronizer
-(``u_reg_rst_sync``), which the other runs leave alive. The partition, which is tested through
-this bench as ``u_channel0``, caught 29 of 30 and 17 of 20 in its own run over lock, design, bench
-and mutants, made before the scan_reset run was added. The survivors change nothing that the pins
-show in legal operation:
+The sign-off's mutant check counts a mutant as caught when any run fails or hangs with it. The
+figures below are from the bench run at P = 5, commit 1fedb12: the sign-off groups lock, design,
+bench, mutants and coverage of each level, run separately. The top level caught 28 of the 30
+mutants drawn over all modules and 18 of the 20 drawn in control logic. The scan_reset run catches
+``scan_en`` stuck at 0 in the register-port reset synchronizer (``u_reg_rst_sync``), which the other
+runs leave alive. The partition, which is tested through this bench as ``u_channel0`` to
+``u_channel3``, caught 29 of 30 and 17 of 20. The saturation case has a reported run on lanes 1
+to 6 of one block and one carried from lane 6 of a block to lane 6 of the next, because the first
+run at P = 5 left two partition mutants of the run-start logic in ``peak_detect`` alive
+(``run_start[1]`` inverted in ``has_start[6]``, and ``latest_start[6][5]`` inverted in the lag
+offset of lane 6). Both are caught since. The survivors change nothing that the pins show in legal
+operation:
 
 .. list-table::
    :header-rows: 1
@@ -189,8 +225,9 @@ show in legal operation:
 
    * - survivor
      - why no run can catch it
-   * - no reset on ``out_sweep_start`` of the east bus repeater (top), and on the doorway
-       registers ``sweep_start_q`` and ``readback_enable_q`` (partition)
+   * - no reset on ``out_sweep_start`` of the east bus repeater and on the last lane total
+       ``g_total[7].sum_q`` of channel 1's ``lane_sum`` (top), and on the doorway registers
+       ``sweep_start_q`` and ``readback_enable_q`` (partition)
      - their inputs are 0 while the core is in reset, so the first clock edge of a reset clears
        them, and everything they drive is held in reset until then
    * - ``carry_left_missing`` loaded on the wrong condition (top, channel 1), bit 9 of

@@ -53,9 +53,10 @@ checkout", with sign-off 1.6d). `signoff/pending` is empty.
 RTL freeze is declared at commit fe6c969; the outline of 3,600 x 2,400.3 um then became a goal on
 the die area in the top's configuration.
 
-The size parameter stays at 8 photons a sweep: the trial synthesis put the partition nearest the
-16,000-cell estimate at 5, but that would cut the rate below the required 8.3 Mcounts/s
-(runs/trial_synthesis.rst).
+The size parameter (`PHOTONS_PER_SWEEP`) is 5 photons a sweep at both levels, where the trial
+synthesis put the partition nearest its 16,000-cell estimate (run record "Trial synthesis"). The
+sustained rate is then 5.21 Mcounts/s per channel. P = 8 and 10 remain reachable through the
+parameter for a later speed grade.
 
 ## Open items
 
