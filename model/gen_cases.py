@@ -43,6 +43,7 @@ WINDOWS_SEED = 0xC0DE_0003
 PEAKS_SEED = 0xC0DE_0004
 BACKPRESSURE_SEED = 0xC0DE_0005
 REGISTERS_SEED = 0xC0DE_0006
+HIT_PAIRS_SEED = 0xC0DE_0007
 
 
 def word(op, high=0, low=0):
@@ -1144,6 +1145,66 @@ def registers():
     return prog, check
 
 
+def hit_pairs():
+    rng = np.random.default_rng(HIT_PAIRS_SEED)
+    length = model.CODE_LENGTH_RESET
+    bits = rng.integers(0, 2, length)
+    prog = Program("hit_pairs")
+    prog.note("code at the reset code length")
+    prog.code(code_image(bits))
+    start_cycle = prog.hi + 10
+    prog.at(start_cycle)
+    prog.start()
+    clock = Clock(start_cycle, length)
+    first = run_correlator(prog)
+    schedule = Schedule()
+
+    # Hits on one channel in consecutive cycles: window 0 has every fraction followed by 0, window 1
+    # fraction 31 followed by every fraction, so 31 then 0 (about 0.23 ns apart) comes in both.
+    # Each channel takes the pairs in its own order, two pairs a sweep.
+    pair_sets = [[(fraction, 0) for fraction in range(32)], [(31, fraction) for fraction in range(32)]]
+    begin = first + 1
+    close_sweeps = []
+    pairs_hit = []
+    for pairs in pair_sets:
+        last = 0
+        for channel in range(4):
+            order = pairs[8 * channel:] + pairs[:8 * channel]
+            for index, (early, late) in enumerate(order):
+                cycle = sweep_start(begin + index // 2) + 10 + 60 * (index % 2) + 3 * channel
+                schedule.hits(channel, [(cycle, early), (cycle + 1, late)])
+                pairs_hit.append((channel, cycle, early, late))
+                last = max(last, cycle + 1)
+        close_sweeps.append(close_sweep_after(last))
+        schedule.add(sweep_start(close_sweeps[-1]) + 6, "close")
+        begin = close_sweeps[-1] + 1
+    schedule.run(prog)
+
+    prog.note("counters")
+    prog.at(sweep_start(close_sweeps[-1] + 4))
+    for channel in range(4):
+        prog.read(REG_PHOTONS_LOADED + channel, 128)
+        prog.read(REG_NEAR_DROPS + channel, 0)
+        prog.read(REG_QUEUE_DROPS + channel, 0)
+        prog.read(REG_STALE_DROPS + channel, 0)
+    prog.read(REG_WINDOW, 2)
+    prog.end(drain=400)
+
+    def check(result):
+        fates = result["fates"]
+        hits = prog.timeline["hits"]
+        index = {(cycle, channel): i for i, (cycle, channel, _) in enumerate(hits)}
+        for channel, cycle, early, late in pairs_hit:
+            for hit_cycle in (cycle, cycle + 1):
+                assert fates[index[(hit_cycle, channel)]][0] == "swept", (channel, hit_cycle)
+        covered = {(early, late) for _, _, early, late in pairs_hit}
+        assert (31, 0) in covered and {early for early, _ in covered} == set(range(32))
+        assert {late for _, late in covered} == set(range(32))
+        return {}
+
+    return prog, check
+
+
 # Saturation run
 #
 # Both codes repeat a 16-chip pattern 64 times (L = 1024), so that every photon of one chip count
@@ -1413,6 +1474,7 @@ SCENARIOS = {
     "peaks": (peaks, "peak picking rules, saturation, thresholds, minimum lag, rank order"),
     "backpressure": (backpressure, "whole windows dropped while echo_ready is low"),
     "registers": (registers, "register fields, access errors, code starts, stops, banks, read-back"),
+    "hit_pairs": (hit_pairs, "hits on one channel in consecutive cycles at every fraction"),
     "saturation": (saturation, "saturated runs by start lane and block, rank rules on local maxima"),
 }
 
