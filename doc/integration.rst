@@ -61,6 +61,9 @@ These figures rest on the TDC views and must be checked again against the delive
 setup and hold slack of the ``tdc_capture`` registers, the TDC clock pin's skew to them, the
 TDC's share of the power and of the drop on ``VDD_TDC``, and the DRC and LVS of the die, in which
 the TDC is a black box.
+The specification also takes the TDC to stamp the first hit of each cycle on a channel with no
+dead time across a clock edge (Coruh-CORR correlator: specification, section Time base). A dead
+time longer than about 0.2 ns would lose photons that the testbench counts as loaded.
 
 The accumulator and code RAMs are the kit's; their timing views are the kit's own at all three
 corners.

@@ -36,6 +36,12 @@ the chip count of that same cycle. A photon is therefore the pair (``c``, ``f``)
 when the hit falls in cycle *m*, and its time is ``T = 32c + f`` in 1/32 chip. The constant offset
 of one chip is absorbed by ``RANGE_OFFSET``.
 
+Each channel of the TDC stamps the first rising edge of its hit line in a clock cycle. A second hit
+on that channel in the same cycle is lost and counted nowhere. A hit in the next cycle is stamped
+however close it follows, so fraction 31 in cycle *m* and fraction 0 in cycle *m + 1*, about
+0.23 ns apart, give two photons. The data-sheet facts that the TDC views were written from give no
+dead time, so this rule is our reading of them and must be checked against the delivered macro.
+
 Correlation
 ===========
 

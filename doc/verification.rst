@@ -32,11 +32,11 @@ Program runs
 
 Six runs take their stimulus from ``tests/cases/NAME.prog`` and their expected echo records from
 ``tests/cases/NAME.rec``, both written by the reference model. The peaks run also runs the
-``saturation`` case after it, from a fresh reset. The program is a list of 64-bit
-words, one operation each: waits to a relative or absolute cycle, register reads, writes, masked
-reads and polls, code loads, hits, strobes and ``echo_ready`` levels, and waits for a number of
-records. At its end the bench waits for the records to drain, then for 400 quiet cycles, and checks
-that every expected record came and no other.
+``saturation`` case after it, and the windows run the ``hit_pairs`` case, each from a fresh reset.
+The program is a list of 64-bit words, one operation each: waits to a relative or absolute cycle,
+register reads, writes, masked reads and polls, code loads, hits, strobes and ``echo_ready`` levels,
+and waits for a number of records. At its end the bench waits for the records to drain, then for 400
+quiet cycles, and checks that every expected record came and no other.
 
 Native runs
 -----------
@@ -85,7 +85,9 @@ Runs
      - two closes in one sweep (the second window empty, its photons stale and counted in
        ``STALE_DROPS`` of every channel), a third close ignored and counted, single-sweep windows,
        photons just after a close, and photons held for a later window that overfill every queue
-       and are counted exactly in ``QUEUE_DROPS``
+       and are counted exactly in ``QUEUE_DROPS``. Then the hit_pairs case: hits on one channel
+       in consecutive cycles, every fraction followed by 0 and 31 followed by every fraction, on
+       every channel, with exact records and ``PHOTONS_LOADED``
      - R3, R5, C2, S1
      -
    * - peaks
