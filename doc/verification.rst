@@ -164,7 +164,7 @@ sweep. The programs themselves offer at most P a sweep on average, with gaps bef
 and their exact records show that nothing offered at that rate was lost. The workload's activity,
 used for power, covers both parts of the run.
 
-The figures of the bench run at P = 5, commit 1fedb12, with the limits they are held to:
+The figures of the bench run at P = 5, commit 76a38ea, with the limits they are held to:
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +209,7 @@ Mutants
 -------
 
 The sign-off's mutant check counts a mutant as caught when any run fails or hangs with it. The
-figures below are from the bench run at P = 5, commit 1fedb12: the sign-off groups lock, design,
+figures below are from the bench run at P = 5, commit 76a38ea: the sign-off groups lock, design,
 bench, mutants and coverage of each level, run separately. The top level caught 28 of the 30
 mutants drawn over all modules and 18 of the 20 drawn in control logic. The scan_reset run catches
 ``scan_en`` stuck at 0 in the register-port reset synchronizer (``u_reg_rst_sync``), which the other
