@@ -43,13 +43,13 @@ lassign [size_of $tdc] tdc_width tdc_height
 # Outline
 # Two partitions side by side with the central channel between them, and the spine between the
 # north and south pairs. The die is 1.5 times as wide as it is tall, so the spine takes the height
-# that the partitions leave. With partitions of 1,760 x 971 um that is a spine of about 420 um,
-# whose free area (the spine less the TDC ring and the code RAMs with their halos, plus the
-# central channels less their halos) the top's cells fill to about 56% once the tree and repairs
-# have added their share.
+# that the partitions leave. With partitions of about 1,660 x 826 um that is a spine of about
+# 576 um, whose free area (the spine less the TDC ring and the code RAMs with their halos, plus the
+# central channels less their halos) the top's cells fill to about 42% once the tree and repairs
+# have added their share, 18% in the routed top at eight photons.
 set channel [expr {[info exists ::env(TOP_CHANNEL)] ? $::env(TOP_CHANNEL) : 40.0}]
 set aspect [expr {[info exists ::env(TOP_ASPECT)] ? $::env(TOP_ASPECT) : 1.5}]
-set growth [expr {[info exists ::env(TOP_GROWTH)] ? $::env(TOP_GROWTH) : 1.15}]
+set growth [expr {[info exists ::env(TOP_GROWTH)] ? $::env(TOP_GROWTH) : 1.18}]
 set ring 10.0
 set halo 10.0
 lassign [kit_site] site_width row_height
@@ -113,12 +113,14 @@ $tdc setPlacementStatus FIRM
 
 # Code RAMs beside the central channel
 # code_ram0 under the north partitions with its pins down, code_ram1 over the south partitions
-# mirrored with its pins up, and the code server between the two pin edges. The pair stands just
-# west of the central channel, towards the queues that feed the server, so the spine under both
-# channel mouths is free. The register-port and scan nets come down the channels and turn there,
-# and over a RAM they would have only Metal5 and the 10 um between RAM and partition.
-set ram_gap $halo
-set ram_clearance 40.0
+# mirrored with its pins up, and the code server between the two pin edges, where both RAMs' data
+# pins line up bit by bit. The pair ends at the west edge of the central channel, towards the
+# queues that feed the server, so the spine under both channel mouths stays free for the
+# register-port and scan nets, and as little of the west doorways as can be lies over the RAMs.
+# Each RAM keeps 30 um from its partitions, so the nets of the doorway pins over it run along that
+# gap to the RAM's west end.
+set ram_gap 30.0
+set ram_clearance 0.0
 set ram_x [snap [expr {$channel_west - $ram_clearance - $ram_width}] 0 $site_width]
 set ram_places [list \
     [list $ram_x [snap [expr {$spine_top - $ram_gap - $ram_height}] 0 $row_height] R0] \
@@ -151,6 +153,16 @@ foreach layer {Metal1 Metal2 Metal3 Metal4} {
 create_blockage -region [list $channel_west $core_lly $channel_east $spine_bottom] -soft
 create_blockage -region [list $channel_west $spine_top $channel_east $core_ury] -soft
 
+# Gaps between the code RAMs and the partitions
+# They are wiring room for the doorway nets that lie over a RAM. Rows left in them were filled
+# with cells whose nets had no way out between the two blocks, so they get no cells.
+lassign [lindex $ram_places 0] ram0_x ram0_y
+lassign [lindex $ram_places 1] ram1_x ram1_y
+create_blockage -region [list [expr {$ram_x - $halo}] [expr {$ram0_y + $ram_height}] \
+    [expr {$ram_x + $ram_width + $halo}] $spine_top]
+create_blockage -region [list [expr {$ram_x - $halo}] $spine_bottom \
+    [expr {$ram_x + $ram_width + $halo}] $ram1_y]
+
 # Pins
 # SPAD lines go straight across the ring on Metal5 to the TDC hit pins.
 foreach bterm [$block getBTerms] {
@@ -170,7 +182,7 @@ place_pin_row $west west [expr {$ring_y1 + 10.0}] [expr {$spine_top - 20.0}] {Me
 set east [ports_matching {echo_ready echo_valid echo_data*}]
 place_pin_row $east east [expr {$spine_bottom + 20.0}] [expr {$spine_top - 20.0}] {Metal3 Metal5}
 set north [ports_matching {reg_clk reg_rst_n reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}]
-place_pin_row $north north [expr {$channel_west - 20.0}] [expr {$channel_east + 20.0}] {Metal2 Metal4}
+place_pin_row $north north [expr {$channel_west - 4.0}] [expr {$channel_east + 4.0}] {Metal2 Metal4}
 set south [ports_matching {scan_en scan_in* scan_out*}]
 place_pin_row $south south [expr {$channel_west + 4.0}] [expr {$channel_east - 4.0}] {Metal2 Metal4}
 

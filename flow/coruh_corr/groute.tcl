@@ -66,11 +66,11 @@ detailed_placement
 
 # Layer adjustments
 # Metal2 and Metal3 keep room for the pins and their access, which speeds up detailed routing.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set_global_routing_layer_adjustment Metal2 0.6
+set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
 
-global_route -congestion_report_file $build_dir/6_groute_congestion.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/6_groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing groute_before_repair
 

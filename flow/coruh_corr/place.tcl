@@ -48,6 +48,9 @@ buffer_ports -inputs -outputs
 unset_dont_touch $analog
 
 # First placement
+# One site either side of every cell spreads the code server's shifters, whose pins crowded the
+# strip between the code RAMs.
+set_placement_padding -global -left 1 -right 1
 global_placement -timing_driven -density $density
 
 # Scan chains
