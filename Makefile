@@ -114,6 +114,16 @@ pictures: $(CH)/final.png $(TOP)/final.png
 	convert $(CH)/final.png -resize 640x -colors 256 doc/images/corr_channel.png
 	convert $(TOP)/final.png -resize 640x -colors 256 doc/images/coruh_corr.png
 
+# Congestion maps from the global router's last report of each level, over the placed blocks
+RAM_LEFS = $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*_c2_bm_bist.lef)
+congestion-pictures: $(CH)/groute.done $(TOP)/groute.done
+	$(PYTHON) scripts/congestion_map.py $(CH)/4_place.def $(CH)/6_groute_congestion.rpt $(CH)/congestion.ppm \
+	  $(addprefix --lef ,$(RAM_LEFS))
+	$(PYTHON) scripts/congestion_map.py $(TOP)/4_place.def $(TOP)/6_groute_congestion_repaired.rpt $(TOP)/congestion.ppm \
+	  $(addprefix --lef ,views/tdc_4ch.lef $(CH)/corr_channel.lef $(RAM_LEFS))
+	convert $(CH)/congestion.ppm doc/images/corr_channel_congestion.png
+	convert $(TOP)/congestion.ppm doc/images/coruh_corr_congestion.png
+
 corr_channel: $(CH)/views.done $(CH)/gds.done
 
 # Top
@@ -287,4 +297,4 @@ ci:
 
 .PHONY: cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
 	scan-shift top-scan-shift clock-tree four-state signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff \
-	pictures antenna-strict
+	pictures antenna-strict congestion-pictures
