@@ -106,7 +106,7 @@ what = "latch"
 names = ["scan_lockup_clk"]
 reason = "lockup latch where scan chain 0 passes from clk flops to reg_clk flops, so that shift holds across the two clock trees"
 
-# Outline at RTL freeze: partitions sized for 52% utilization, 3,600 x 2,400.3 um
+# Outline at RTL freeze (five photons): partitions sized for 52% utilization, 3,400.32 x 2,268.00 um
 [[goal]]
 figure = "die_area_um2"
-max = 8641080
+max = 7711926
