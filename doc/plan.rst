@@ -407,34 +407,68 @@ so their skew stays within one core period.
 Floorplan
 =========
 
-The floorplan follows the data flow. The figures below are the first estimates, and they are
-replaced from the first synthesis in the run records.
+The floorplan follows the data flow. Its sizes are derived below from the synthesis at five
+photons (run record "Trial synthesis") and the growth that the routed layouts at eight photons
+showed.
 
 A partition keeps two accumulator RAMs in its north corners, pins down, and two in its south
 corners, mirrored with pins up. The lane logic of each RAM runs along its pin edge, and the slot
-banks, lane adders and ``peak_pick`` fill the band between. The south pair leaves a doorway of
-about 230 um in the middle of the south edge for the code bus, sweep control, peak port, clock,
-reset and scan, about 250 nets on Metal2 and Metal4 (480 tracks a layer at a 0.48 um pitch). Nothing
-crosses a RAM strip north to south inside a partition, since only Metal5 runs over the RAMs.
+banks, lane adders and ``peak_pick`` fill the band between. The south pair leaves a doorway in the
+middle of the south edge for the code bus, sweep control, peak port, clock, reset and scan, 256
+pins on Metal2 and Metal4. Nothing crosses a RAM strip north to south inside a partition, since
+only Metal5 runs over the RAMs.
 
 Utilization is our own figure, measured by a project script: standard-cell area, tree and repair
 buffers included and fill excluded, over the core area less the macro footprints and their 10 um
 halos. It is not the sign-off ``utilisation_pct``, which counts the macros as used area. The
 partition target is 52%.
 
-The chip is 3,600 x 2,400 um (1.5:1), larger than the first estimate of 3,360 x 2,200 um because
-the scan flip-flops made the partition 1,760 x 971 um. Two partitions sit north of a horizontal
-spine, placed R0 with their doorways facing south, and two sit south of it, placed MX with their
-doorways facing north. The channels between partitions are 40 um wide at most. The spine height
-follows from the aspect ratio, about 420 um, and holds
-the top logic in the order of the data flow: the TDC with its 10 um ring at the west end against the
-west edge, ``tdc_capture`` just east of the ring, the queues, the code server between ``code_ram0``
-(pins down) and ``code_ram1`` (mirrored, pins up), and ``peak_refine`` and ``echo_out`` at the east
-end. The register-port pins are at the north end of the central channel and the scan pins at its
-south end. Both code RAMs sit 40 um west of the central channel, so that these nets come down the
-channel beside the RAMs rather than onto them; centred under the channel, where only Metal5
-crosses a RAM, the global route overflowed on about 7,600 tracks, against about 3,100 with the
-RAMs moved. No TopMetal1 columns need reserving over them.
+Partition outline
+-----------------
+
+The core is two RAMs and the doorway wide, 2 x 702.83 + 250 = 1,656 um, which leaves 230 um between
+the south RAMs' halos for the doorway, 214 um of it for the pins (0.84 um a pin, two layers taken
+in turn). The synthesized netlist at five photons has 434,895 um2 of cells once every flop is a
+scan flop, and the routed partition at eight photons grew by 12% over that figure with the tree,
+repair and port buffers. At 52% this needs 487,082 / 0.52 = 936,700 um2 of free area, and with the
+four RAMs and their halos (419,062 um2) the core is 1,355,800 / 1,656 = 819 um tall. The die,
+with its margins of a row and four sites, is 1,659.84 x 827.82 um. The routed partition measures
+52.2% (run record "Closure at five photons").
+
+The width, and so the aspect, is chosen for the top. A narrower partition is taller, which leaves
+less of the chip's height to the spine. At a 230 um doorway the spine would be 529 um and its
+logic would fill 47% of it, as dense as the spine that overflowed at eight photons; at 350 um, the
+width kept from eight photons, the spine would be 802 um and 27% full, and the die 12% larger. The
+250 um doorway gives a spine of 573 um at 43%.
+
+Top outline and spine
+---------------------
+
+Two partitions sit north of a horizontal spine, placed R0 with their doorways facing south, and
+two sit south of it, placed MX with their doorways facing north. The central channel is 40 um. The
+core is 2 x 1,659.84 + 40 = 3,359.7 um wide, the die with its margins of 42 sites 3,400.32 um, and
+at 1.5:1 the die is 2,268.00 um tall (1.4993:1). Less the two partitions and the margins of five
+rows, the spine is 573.4 um. Its free area is the spine less the TDC with its ring and the code
+RAMs with their halos, plus the channels less their halos, 1,675,200 um2, and the top's
+604,019 um2 of cells with scan, grown by 18% as at eight photons, fill 43% of it. The die-area goal
+of the top is this outline, 3,400.32 x 2,268.00 = 7,711,926 um2.
+
+The spine holds the top logic in the order of the data flow: the TDC with its 10 um ring at the
+west end against the west edge, ``tdc_capture`` just east of the ring, the queues, the code server
+between ``code_ram0`` (pins down) and ``code_ram1`` (mirrored, pins up), and ``peak_refine`` and
+``echo_out`` at the east end. The code RAMs are stacked so that the data pins of both line up bit
+by bit across the strip between them, which holds the server's aligners. The pair ends at the west
+edge of the central channel, so the mouths of both channels stay free for the register-port pins
+(north end of the channel, placed over the channel only) and the scan pins (south end). Each RAM
+keeps 30 um from its partitions, with no cells in that gap: the RAMs lie under the east 64 um of
+the west doorways, and the nets of those pins run along the gap to the RAM's west end. The strip
+between the RAMs' halos is 238 um tall. Every top cell is placed with one site of padding on each
+side.
+
+At eight photons the spine was 420 um and the strip between the RAMs 122 um, and global routing
+ended with 4,121 tracks of overflow there. With the outline above it ends with 3 tracks over the
+router's derated capacity on 3 gcell edges in the strip, none short of tracks (run record
+"Closure at five photons").
 
 Power
 -----

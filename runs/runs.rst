@@ -6,7 +6,10 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
 is the worst hold slack (ns), overflow is global-route overflow in gcell edges, area is the
 standard-cell area in um2 (macros excluded). A dash means the run did not reach that figure.
 
-RTL freeze: commit fe6c969. The runs from partition sign-off 2 on are on the frozen RTL.
+RTL freeze: commit fe6c969 at eight photons, declared again at commit a2bfa7c, which set the size
+parameter to five photons by the size rule of the requirements. The runs from partition sign-off 2
+to top sign-off 3 are on the first frozen RTL, those from the trial synthesis at five photons on
+the second.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +135,47 @@ RTL freeze: commit fe6c969. The runs from partition sign-off 2 on are on the fro
      - 0
      - 711,822
      - `Sign-off of both levels from a clean checkout <clean_signoff.rst>`_
+   * - trial synthesis, P = 5
+     - a2bfa7c
+     - corr_channel
+     - synthesis
+     - +0.01 (estimate)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 747,176 with RAMs
+     - `Trial synthesis <trial_synthesis.rst>`_
+   * - partition closure, P = 5
+     - f5ffad7
+     - corr_channel
+     - GDS, timing views
+     - +1.171 (router)
+     - 0
+     - +0.050
+     - 0
+     - 0 (router)
+     - 488,012
+     - `Closure at five photons <closure_p5.rst>`_
+   * - top closure, first outline at P = 5
+     - f5ffad7 with try 1 of the record
+     - coruh_corr
+     - global route, stopped
+     - +0.363 (tree)
+     - 0
+     - \-
+     - router stopped (GRT-0116)
+     - \-
+     - \-
+     - `Closure at five photons <closure_p5.rst>`_
+   * - top closure, last layout at P = 5
+     - a653dee
+     - coruh_corr
+     - GDS
+     - +0.818 (router)
+     - 0
+     - +0.092
+     - 3 tracks over derated capacity, none short
+     - 0 (router)
+     - 697,089
+     - `Closure at five photons <closure_p5.rst>`_

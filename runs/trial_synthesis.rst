@@ -44,3 +44,27 @@ The tool's layout estimate met 7.5 ns by 0.04 ns in the partition and 0.02 ns at
 slacks say little, since the tool spends spare time on area. The plain path report without repair
 gave -0.74 ns on the lane weights to lane sums (about 28 logic levels), the path we watch at
 placement.
+
+Five photons
+============
+
+The size parameter became 5 at both levels (commit a2bfa7c), where the table above puts the
+partition nearest its planned 16,000 cells, and the locked rate goal now scales with it. Both
+levels were synthesized again from that RTL in the same way.
+
+============ ======= ========== ======================
+level        cells   registers  area with RAMs (um2)
+============ ======= ========== ======================
+corr_channel 16,865  5,011      747,176
+coruh_corr   25,123  6,846      \-
+============ ======= ========== ======================
+
+Four partitions and the top come to 92,583 synthesized cells, against about 77,000 planned. The
+partition lies 5% over its estimate. The top is nearly twice its estimate of 13,000 cells, as at
+eight photons, because the code server's aligners and head-copy merge are 260-bit shifters with
+two pipeline stages, and ``echo_out`` and ``peak_refine`` hold about 4,200 cells each. Nothing was
+padded or cut to meet the estimates. The top's area is not given, since its synthesis counts the
+partitions at their outline. The top's synthesis again reports the register-port clock
+missed by its layout estimate; the path is the scan path from the partitions to ``scan_out``,
+which the layout closes (run record "Closure at five photons").
+

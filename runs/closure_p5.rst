@@ -1,0 +1,107 @@
+=======================
+Closure at five photons
+=======================
+
+The size parameter went from 8 to 5 photons a sweep (commit a2bfa7c), so both outlines were
+derived again and the top's spine was reworked until its global route was nearly free of
+overflow. All runs here are at four threads on the working build; the figures of the last layout
+are from commit a653dee (693ff3e changed only comments and the die-area goal).
+
+Partition
+=========
+
+The outline comes from the synthesized netlist (specification, section Partition outline): a
+250 um doorway and a core of 1,655.7 x 818.9 um for 52% at a growth of 12%, the growth that the
+routed partition at eight photons showed (641,759 um2 routed against 572,753 um2 with scan). The
+first global route ended with 6 tracks over the derated capacity, at the doorway's west end and in
+the lane logic, all on edges with free tracks. With the pins held 6 um off the RAM halos and
+Metal2 derated to 55% and Metal4 and Metal5 to 10%, it ends with none.
+
+::
+
+    Total           787092        183238           23.28%             0 /  0 /  0
+    groute: utilization 52.2% (488006 um2 of cells over 935062 um2 free)
+    finish: slow setup WNS 1.171 TNS 0.000, hold WNS 0.214 TNS 0.000 ns
+    finish: fast setup WNS 2.624 TNS 0.000, hold WNS 0.050 TNS 0.000 ns
+
+Top
+===
+
+The top at eight photons ended global routing with 4,121 tracks of overflow on 3,154 gcell edges,
+286 of them short of tracks, in the 122 um strip between the stacked code RAMs (picture
+``doc/images/coruh_corr_congestion_p8.png``, drawn by ``scripts/congestion_map.py`` from the
+layout of commit 9a71199). The new partitions give a spine of 573 um, so the strip could grow to
+238 um. Each layout below went from floorplan to global route in about a minute, and was judged
+there by the congestion map and the router's report.
+
+==== ============================================================ ================== =========
+try  change                                                       overflow (tracks)  setup
+==== ============================================================ ================== =========
+P=8  layout of 9a71199                                            4,121, 286 short   +0.633
+1    new outline; RAMs 30 um off the partitions, strip held to    router stopped     \-
+     50% cell density
+2    no cells in the gaps beside the RAMs                         2,310              +0.343
+3    placement density 0.52, strip cap widened to the channel     41,439             -0.961
+4    density 0.62 again, widened cap kept                         45,357             -1.447
+5    no cap on the strip                                          76, none short     +0.948
+6    40 um gaps                                                   57                 +0.927
+7    Metal2 and Metal3 derated less                               41                 +0.918
+8    RAMs 20 um from the channel                                  40                 +0.951
+9    one site of padding beside each cell                         11                 +0.907
+10   two sites of padding                                         68                 +0.889
+11   one site; RAMs flush with the channel                        20                 +0.712
+12   30 um gaps again                                             1                  +0.886
+13   Metal4 to TopMetal1 derated to 10%                           1                  +0.798
+14   register-port pins over the channel only                     3, none short      +0.791
+==== ============================================================ ================== =========
+
+Overflow is the count after the repairs of the route stage, over the derated capacity; setup is
+the slow corner's worst slack after those repairs. Try 1 stopped with ``GRT-0116``: the router
+found 850 nets that had to leave the 20 um of rows between ``code_ram0`` and its partitions
+through 365 tracks. Those rows had filled with cells whose nets had no way out, so the gaps got a
+hard placement blockage (try 2). Trying 2 showed the strip almost empty and the server's cells
+crowded at the RAMs' ends, where all their RAM nets then met. The cell-density cap was pushing the
+server out of the strip, and widening it made things far worse (tries 3 and 4), so it was
+removed (try 5). The remaining hot spots were the corner where the doorway nets over a RAM turn at
+its west end, and dense patches of the server's shifters. Moving the RAMs east shortens the
+doorway length over them from 104 to 64 um, and padding spreads the shifters. The last overflow in
+try 13 was register-port nets taken over the north-west partition on TopMetal1, because the pins
+spread 20 um beyond the channel on both sides; they now stand over the channel only.
+
+Tries 3, 4 and 10 were taken back, and so were three more that were worse: a cap of 58% on the
+strip (191 tracks), Metal3 derated to 40% (5 tracks) and 20 um gaps (7 tracks, the west corner
+crowded again). Try 13 gained nothing but was kept, so that both levels derate the upper layers
+alike. The last layout ends with 3 tracks over the derated
+capacity on 3 edges in the strip, none short of tracks:
+
+::
+
+    [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
+    Total          2015256        404876           20.09%             1 /  0 /  3
+
+It is not zero, which was the aim. The detailed router then ends with no violation, and the
+layout closes with margin:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    finish: slow setup WNS 0.818 TNS 0.000, hold WNS 0.328 TNS 0.000 ns
+    finish: fast setup WNS 2.398 TNS 0.000, hold WNS 0.092 TNS 0.000 ns
+    finish: slow TDC clock pin at 2.209 ns, capture flops within 0.008 ns
+    finish: utilization 43.2% (697089 um2 of cells over 1612075 um2 free)
+    finish: die 3400.32 x 2268.00 um
+
+The port-budget check on this layout gives +0.580 ns at ``u_channel0/rst_n`` on the top's side
+(it was +0.148 ns at eight photons) and +2.095 ns on the partitions' side, so the reset into the
+partitions kept its structure.
+
+Pictures: ``doc/images/coruh_corr_congestion_p8.png`` (before) and
+``doc/images/coruh_corr_congestion.png`` (after, the three edges in orange), both from
+``make congestion-pictures`` or the same script.
+
+Not run here
+============
+
+The tries were judged at global route, and only the last layout of each level was routed in
+detail. The whole sign-off of the last layouts and the project's checks through ``make signoff``
+in a clean checkout had not run when this record was written; the run table gives what ran.

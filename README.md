@@ -11,8 +11,8 @@ register port; each partition holds four accumulator RAMs.
 
 ![Routed chip](doc/images/coruh_corr.png)
 
-*The routed top (3,600 x 2,400 um): four partitions around the spine, the TDC and its ring at the
-west end, the two code RAMs in the middle.*
+*The routed top (3,400.32 x 2,268.00 um): four partitions around the spine, the TDC and its ring at
+the west end, the two code RAMs stacked beside the central channel.*
 
 The specification is in `doc/plan.rst`, the ports and registers in `doc/interface.rst`, the
 review of the plan in `doc/design_review.rst`, the testbench runs in `doc/verification.rst` and
@@ -21,49 +21,55 @@ record of each one that decided something.
 
 ## Status
 
-**Both levels give SIGNOFF PASS.** `make signoff` in a clean checkout of commit 9a71199 rebuilt
-both levels to GDS, ran the sign-off of the partition (29 checks passed) and of the top (31 checks
-passed, its figures within 2% of those recorded in `runs/signoff.csv`), and then the project's own
-checks of the routed layouts, which all passed (run record "Sign-off of both levels from a clean
-checkout", with sign-off 1.6d). `signoff/pending` is empty.
+**Not yet signed off at five photons.** The size parameter went from 8 to 5 photons a sweep
+(commit a2bfa7c, where RTL freeze is declared again, because the requirements' size rule puts the
+partition nearest its planned 16,000 cells there), and both outlines were derived again from it
+(run record "Closure at five photons"). At eight photons both levels gave SIGNOFF PASS in a clean
+checkout of commit 9a71199 (run record "Sign-off of both levels from a clean checkout"). The
+figures below are from the working build of commit 693ff3e unless the run column says otherwise;
+the run table in `runs/runs.rst` and `signoff/pending` give what has and has not passed since.
 
 | target | specification | measured | run (runs/) |
 |---|---|---|---|
-| clock, slow corner with 5% OCV | 7.5 ns | met: partition +1.077 ns, top +0.633 ns, flat +0.724 ns | partition sign-off 3, top sign-off 3 |
-| hold, fast corner | 0 ns or more | partition +0.047 ns, top +0.073 ns, flat +0.106 ns | same |
-| TDC capture | 2.4 ns late, 0.5 ns early | setup +4.379 ns, hold +0.662 ns (slow, flat) | top sign-off 3 |
-| TDC clock pin to capture flops | 0.5 ns (target 0.15) | 0.009 ns (slow), 0.005 ns (fast) | top sign-off 3 |
-| partition port budgets | half the period a side | worst margin +0.148 ns (top side), +2.344 ns (partition side) | top sign-off 3 |
-| sustained photon rate | 8.3 Mcounts/s per channel | 8.333 | testbench workload run |
-| window latency | 384 cycles at most | 312 | testbench latency run |
-| outline | about 1.5:1 | 3,600 x 2,400.3 um (1.50:1) | top sign-off 3 |
-| channels between partitions | 40 um at most | 39.84 um | top sign-off 3 |
-| partition utilization | 52% | 50.6% | partition sign-off 2 |
-| static IR drop, TDC supply | 2% | 0.042% | top sign-off 3 |
-| static IR drop, top | 2% | 0.18% (fed at its TopMetal2 pins) | top sign-off 3 |
-| static IR drop, partition | 1% of VDD | 0.03% (grid fed at its pins) | partition sign-off 2 |
-| partition cells (estimate) | 16,000 | 21,695 (limit 32,000) | partition sign-off 3 |
-| top cells (estimate) | 13,000 | 25,114 (limit 26,000) | top sign-off 3 |
-| DRC and LVS, partition | clean | clean | partition sign-off 3 |
-| DRC (extra rules included) and LVS, top | clean | clean | top sign-off 3 |
-| power, top with its four partitions | | 153.9 mW (partitions 112.9 mW) | top sign-off 3 |
-| mutants caught | 26 of 30 | 29 of 30 at both levels | top sign-off 3, partition sign-off 3 |
-| scan shift | every chain | 4 partition chains, 8 top chains of 4,156 to 4,249 flops | top sign-off 3 |
+| clock, slow corner | 7.5 ns | router's timing after ECO: partition +1.171 ns, top +0.818 ns | closure at five photons, 693ff3e |
+| hold, fast corner | 0 ns or more | partition +0.050 ns, top +0.092 ns | same |
+| TDC clock pin to capture flops | 0.5 ns (target 0.15) | 0.008 ns (slow), 0.004 ns (fast) | same |
+| partition port budgets | half the period a side | worst margin +0.580 ns (top side, reset into channel 0), +2.095 ns (partition side) | same |
+| sustained photon rate | 5.2 Mcounts/s per channel | 5.208 | testbench workload run, 76a38ea |
+| window latency | 384 cycles at most | 312 | testbench latency run, 76a38ea |
+| outline | about 1.5:1 | 3,400.32 x 2,268.00 um (1.4993:1) | closure at five photons, 693ff3e |
+| channels between partitions | 40 um at most | 40 um | same |
+| partition utilization | 52% | 52.2% | same |
+| global-route overflow | none | partition none; top 3 tracks over the derated capacity on 3 edges, none short of tracks | same |
+| partition cells (estimate) | 16,000 | 16,865 synthesized (limit 32,000) | trial synthesis, five photons |
+| top cells (estimate) | 13,000 | 25,123 synthesized (limit 26,000) | same |
+| all cells (estimate) | about 77,000 | 92,583 synthesized | same |
+| router DRC | clean | clean at both levels | closure at five photons |
+| mutants caught | 26 of 30 | 28 of 30 at the top, 29 of 30 in the partition | testbench, 76a38ea |
+| coverage | | 99.5% of lines, 98.8% of branches (top) | testbench, 76a38ea |
 
-RTL freeze is declared at commit fe6c969; the outline of 3,600 x 2,400.3 um then became a goal on
-the die area in the top's configuration.
+The outline of 3,400.32 x 2,268.00 um is the die-area goal in the top's configuration
+(specification, section Top outline and spine).
 
 The size parameter (`PHOTONS_PER_SWEEP`) is 5 photons a sweep at both levels, where the trial
 synthesis put the partition nearest its 16,000-cell estimate (run record "Trial synthesis"). The
 sustained rate is then 5.21 Mcounts/s per channel. P = 8 and 10 remain reachable through the
-parameter for a later speed grade.
+parameter for a later speed grade; the design accepts 4 to 10, not the 4 to 12 of the
+requirements, because the code server can load no more than 10 photons a channel in a sweep
+(specification, section Code-server budget and the size parameter). The top does not pass the
+parameter to the partitions, so both must be built with the same default.
 
 ## Open items
 
+- The whole sign-off and the project's checks through `make signoff` in a clean checkout have not
+  run at five photons; `signoff/pending` lists the figures that are not yet recorded.
+- The top's global route ends with 3 tracks over the router's derated capacity on 3 gcell edges in
+  the code server's strip, none of them short of tracks (run record "Closure at five photons").
 - Density rules were not run on either GDS, and neither has metal fill; fill is left to chip
   integration.
 - The TDC figures rest on the views written from its data sheet (integration notes, section The
-  TDC).
+  TDC), and so does the rule that the TDC reports the first hit of a cycle on each channel with
+  no dead time across a clock edge.
 
 ## Building
 
