@@ -6,7 +6,9 @@ The plan was reviewed before design work by readers who had no part in it and ha
 requirements and the plan. Each worked concrete cases through it and reported faults they could
 show. A second reading of the plan added cases C1 to C3, and the changes that the specification
 made to the plan were reviewed the same way (cases S1 to S5, and S6 to S13 from a review of the
-specification itself). The table gives each failing case,
+specification itself). The change of the size parameter to five photons and the floorplan derived
+from it were reviewed the same way (cases F1 to F9, where F4 to F9 are cases that were worked and
+hold). The table gives each failing case,
 its severity, the fix that the specification carries, and the testbench run or project check that
 covers it. Run names are those of the testbench (Coruh-CORR verification plan).
 
@@ -193,6 +195,93 @@ covers it. Run names are those of the testbench (Coruh-CORR verification plan).
      - minor
      - PEAK_MIN_LAG runs to 1024, which admits no lag
      - peaks (PEAK_MIN_LAG = 1024)
+   * - F1
+     - The spine's free area of 1,675,200 um2 leaves out the 10 um halos that the rows keep along
+       the spine edge of every partition (4 x 1,659.84 x 10 = 66,394 um2), although the utilization
+       that the specification defines subtracts every block's halo. The utilization measure counts
+       1,612,075 um2 free on the same outline (run record "Closure at five photons"), so at the
+       planned growth of 18% the top's 604,019 um2 fill 44.2%, not 43%. The routed top reads 43.2%
+       only because it grew by 15.4%. The free area also counts the no-cell gaps beside the code
+       RAMs (about 18,200 um2 beyond the halos) and the channels that are kept for buffers
+       (32,800 um2). Without them the spine is about 46% full, close to the 47% that the
+       specification calls as dense as the spine that overflowed at eight photons
+     - minor
+     - open. Derive the free area as the utilization measure does and state that the gaps and
+       channels take no logic
+     - utilization line of every stage in ``make coruh_corr``, run record "Closure at five
+       photons"
+   * - F2
+     - The specification gives 238 um for the strip between the code RAMs' halos. Its own outline
+       gives 573.4 - 2 x 30 - 2 x 118.78 - 2 x 10 = 255.8 um, and the floorplan script places
+       code_ram1 at y = 876.96 um and code_ram0 at 1,270.08 um, which leaves 254.3 um between the
+       halos, with gaps of 30.2 and 32.4 um to the partitions after the rows round. The strip holds
+       the server and is where the top congests, so the figure is one that later rework starts from
+     - minor
+     - open. State 254 um and the two gaps
+     - no check measures it. Read from the top floorplan DEF of ``make coruh_corr``
+   * - F3
+     - The specification places the register-port pins over the central channel only. The floorplan
+       script spreads the 85 pins from 4 um west to 4 um east of the channel, 1,676.16 to
+       1,723.68 um in the top floorplan DEF against a channel from 1,680.00 to 1,719.84 um, so 14
+       pins stand over the north partitions, in the 18.9 um die margin above them. Pins beyond the
+       channel caused the last overflow of the top's global route (run record "Closure at five
+       photons", try 13), so the text and the layout must agree
+     - minor
+     - open. Either state the 48 um row, or hold the row to the channel, where 85 pins still fit
+       at 0.47 um a pin (0.95 um on each of Metal2 and Metal4)
+     - ``make top-checks`` (pin sides only), global route in ``make coruh_corr``
+   * - F4
+     - Code-server budget worked and holds. With D = 7, ``12P <= 130 - D`` gives P up to 10. The
+       last start of a full sweep is at cycle 3(4P - 1) = 57 at P = 5. The stale heads drop from
+       the sweep boundary at one a cycle, so after 16 of them the last start is at 73 (109 at
+       P = 8, 133 at P = 10 against 120). In the RTL a pop at cycle 120 sends its second beat at
+       cycle 129, six cycles before the sweep control leaves at cycle 7 of the next sweep
+     - none
+     - none needed
+     - workload, ``make bench-sizes``
+   * - F5
+     - Short code worked and holds. At L = 260 every segment with B of 1 or more wraps (259 of
+       260), and its head needs chips 0 to B - 1, at most chip 258, which the register copy of
+       chips 0 to 259 holds. Every photon takes three cycles, so the 60-cycle load at P = 5 stands
+     - none
+     - none needed
+     - short_code
+   * - F6
+     - Latency and rate worked and hold. The latency steps add to 2 + 127 + 128 + 8 + 4 + 40 + 10 =
+       319 of 384 cycles, and a second close one cycle later sends its eight records about 8 cycles
+       after. The rate is 5 / (128 x 7.5 ns) = 5.208 Mcounts/s against the limit of 5.2, a margin
+       of 0.16% (one photon in about 625), so any loss inside the measured interval fails the goal
+     - none
+     - none needed
+     - latency, workload
+   * - F7
+     - Partition outline worked and holds. 434,895 x 1.12 = 487,082 um2, over 0.52 that is
+       936,697 um2, and the four RAMs with halos on their two inner sides take 4 x 712.83 x 146.97
+       = 419,058 um2. The core is then 818.7 um tall, 217 rows or 820.26 um, and the die 1,659.84 x
+       827.82 um. The north RAMs snap 2.89 um below the core's top edge, where no row fits, so the
+       measure counts 935,062 um2 free and reads 52.2% at a growth of 12.2% (run record "Closure at
+       five photons")
+     - none
+     - none needed
+     - ``make check-floorplan``, run record "Closure at five photons"
+   * - F8
+     - Top outline worked and holds. The core of 2 x 1,659.84 + 40 um rounds up to 7,000 sites
+       (3,360.00 um), and with two margins of 42 sites the die is 3,400.32 um wide. Its height of
+       3,400.32 / 1.5 = 2,266.88 um rounds up to 590 rows and two margins of five rows, 2,268.00 um
+       (1.4993:1, 7,711,925.8 um2 within the goal). The east partitions snap down to x =
+       1,719.84 um, so the central channel is 39.84 um wide, and the spine is 574.56 um once the
+       rows round
+     - none
+     - none needed
+     - ``make top-checks``, die-area goal of the top's sign-off configuration
+   * - F9
+     - Doorway worked and holds. The partition has 256 ports, and the floorplan script places them
+       from 720.96 to 938.88 um, 217.9 um at 0.85 um a pin (1.70 um on each of Metal2 and Metal4),
+       a little more than the 214 um that the specification gives. The doorway pins of the west
+       partitions lie over code_ram0 or code_ram1 for their east 64 um, as the specification states
+     - none
+     - none needed
+     - ``make check-floorplan``, partition global route in ``make corr_channel``
 
 Checked and found consistent: the chips one photon needs (258 from ``c - 257 + f[4]``), three
 word-pair reads per photon, the accumulator read path (5.4 ns of 7.5 ns at the slow corner), the TDC
