@@ -206,8 +206,8 @@ covers it. Run names are those of the testbench (Coruh-CORR verification plan).
        (32,800 um2). Without them the spine is about 46% full, close to the 47% that the
        specification calls as dense as the spine that overflowed at eight photons
      - minor
-     - open. Derive the free area as the utilization measure does and state that the gaps and
-       channels take no logic
+     - fixed in the specification (section Top outline and spine): free area as the utilization
+       measure counts it, 44%, and about 46% without the gaps and channels
      - utilization line of every stage in ``make coruh_corr``, run record "Closure at five
        photons"
    * - F2
@@ -217,7 +217,8 @@ covers it. Run names are those of the testbench (Coruh-CORR verification plan).
        halos, with gaps of 30.2 and 32.4 um to the partitions after the rows round. The strip holds
        the server and is where the top congests, so the figure is one that later rework starts from
      - minor
-     - open. State 254 um and the two gaps
+     - fixed in the specification (section Top outline and spine): 254 um and gaps of 30.2 and
+       32.4 um
      - no check measures it. Read from the top floorplan DEF of ``make coruh_corr``
    * - F3
      - The specification places the register-port pins over the central channel only. The floorplan
@@ -227,8 +228,9 @@ covers it. Run names are those of the testbench (Coruh-CORR verification plan).
        channel caused the last overflow of the top's global route (run record "Closure at five
        photons", try 13), so the text and the layout must agree
      - minor
-     - open. Either state the 48 um row, or hold the row to the channel, where 85 pins still fit
-       at 0.47 um a pin (0.95 um on each of Metal2 and Metal4)
+     - fixed in the specification (section Top outline and spine): the 48 um row is stated. The
+       pin-row rule keeps two tracks between a layer's own pins, 0.96 um a pin on each layer, so
+       85 pins need 40.3 um and do not fit over the 39.84 um channel alone
      - ``make top-checks`` (pin sides only), global route in ``make coruh_corr``
    * - F4
      - Code-server budget worked and holds. With D = 7, ``12P <= 130 - D`` gives P up to 10. The

@@ -448,9 +448,11 @@ Two partitions sit north of a horizontal spine, placed R0 with their doorways fa
 two sit south of it, placed MX with their doorways facing north. The central channel is 40 um. The
 core is 2 x 1,659.84 + 40 = 3,359.7 um wide, the die with its margins of 42 sites 3,400.32 um, and
 at 1.5:1 the die is 2,268.00 um tall (1.4993:1). Less the two partitions and the margins of five
-rows, the spine is 573.4 um. Its free area is the spine less the TDC with its ring and the code
-RAMs with their halos, plus the channels less their halos, 1,675,200 um2, and the top's
-604,019 um2 of cells with scan, grown by 18% as at eight photons, fill 43% of it. The die-area goal
+rows, the spine is 573.4 um. Its free area, counted as the utilization measure counts it (the
+spine less the TDC with its ring, the code RAMs and the 10 um halos along every block, plus the
+channels less their halos), is 1,612,075 um2. The top's 604,019 um2 of cells with scan, grown by
+18% as at eight photons, fill 44% of it, and about 46% of what is left once the cell-free gaps
+beside the code RAMs and the channels, which take only buffers, are set aside. The die-area goal
 of the top is this outline, 3,400.32 x 2,268.00 = 7,711,926 um2.
 
 The spine holds the top logic in the order of the data flow: the TDC with its 10 um ring at the
@@ -459,13 +461,15 @@ between ``code_ram0`` (pins down) and ``code_ram1`` (mirrored, pins up), and ``p
 ``echo_out`` at the east end. The code RAMs are stacked so that the data pins of both line up bit
 by bit across the strip between them, which holds the server's aligners. The pair ends at the west
 edge of the central channel, so the mouths of both channels stay free for the register-port pins
-(north end of the channel, placed over the channel only) and the scan pins (south end). Each RAM
+(north end of the channel, 85 pins over the channel and 4 um beyond each side, since two layers
+taken in turn need 0.48 um a pin) and the scan pins (south end, over the channel). Each RAM
 keeps 30 um from its partitions, with no cells in that gap: the RAMs lie under the east 64 um of
-the west doorways, and the nets of those pins run along the gap to the RAM's west end. The strip
-between the RAMs' halos is 238 um tall. Every top cell is placed with one site of padding on each
+the west doorways, and the nets of those pins run along the gap to the RAM's west end. The gaps are
+30.2 and 32.4 um once the RAMs sit on the row grid, and the strip between the RAMs' halos is
+254 um tall. Every top cell is placed with one site of padding on each
 side.
 
-At eight photons the spine was 420 um and the strip between the RAMs 122 um, and global routing
+At eight photons the spine was 420 um and the strip between the RAMs' halos about 120 um, and global routing
 ended with 4,121 tracks of overflow there. With the outline above it ends with 3 tracks over the
 router's derated capacity on 3 gcell edges in the strip, none short of tracks (run record
 "Closure at five photons").

@@ -30,8 +30,8 @@ Top
 The top at eight photons ended global routing with 4,121 tracks of overflow on 3,154 gcell edges,
 286 of them short of tracks, in the 122 um strip between the stacked code RAMs (picture
 ``doc/images/coruh_corr_congestion_p8.png``, drawn by ``scripts/congestion_map.py`` from the
-layout of commit 9a71199). The new partitions give a spine of 573 um, so the strip could grow to
-238 um. Each layout below went from floorplan to global route in about a minute, and was judged
+layout of commit 9a71199). The new partitions give a spine of 573 um, so the strip between the RAMs' halos could grow to
+254 um. Each layout below went from floorplan to global route in about a minute, and was judged
 there by the congestion map and the router's report.
 
 ==== ============================================================ ================== =========
@@ -52,7 +52,7 @@ P=8  layout of 9a71199                                            4,121, 286 sho
 11   one site; RAMs flush with the channel                        20                 +0.712
 12   30 um gaps again                                             1                  +0.886
 13   Metal4 to TopMetal1 derated to 10%                           1                  +0.798
-14   register-port pins over the channel only                     3, none short      +0.791
+14   register-port pins within 4 um of the channel                3, none short      +0.791
 ==== ============================================================ ================== =========
 
 Overflow is the count after the repairs of the route stage, over the derated capacity; setup is
@@ -66,7 +66,8 @@ removed (try 5). The remaining hot spots were the corner where the doorway nets 
 its west end, and dense patches of the server's shifters. Moving the RAMs east shortens the
 doorway length over them from 104 to 64 um, and padding spreads the shifters. The last overflow in
 try 13 was register-port nets taken over the north-west partition on TopMetal1, because the pins
-spread 20 um beyond the channel on both sides; they now stand over the channel only.
+spread 20 um beyond the channel on both sides; they now reach 4 um beyond it, the least in
+which 85 pins fit on two layers.
 
 Tries 3, 4 and 10 were taken back, and so were three more that were worse: a cap of 58% on the
 strip (191 tracks), Metal3 derated to 40% (5 tracks) and 20 um gaps (7 tracks, the west corner
