@@ -111,15 +111,30 @@ proc scan_keep_synchronizers {chains pattern} {
             if {![string match $pattern [$flop getName]]} {
                 continue
             }
-            set net [[$flop findITerm Q] getNet]
-            if {$net eq "NULL"} {
-                continue
-            }
-            foreach sink [$net getITerms] {
-                set next [$sink getInst]
-                if {[[$sink getMTerm] getName] eq "D" && [string match sg13g2_sdfrbp* [[$next getMaster] getName]]
-                        && [string match $pattern [$next getName]]} {
-                    lappend firsts [list $flop $next]
+            # The first placement's repairs may have put buffers between the two stages.
+            set nets [list [[$flop findITerm Q] getNet]]
+            while {[llength $nets]} {
+                set net [lindex $nets 0]
+                set nets [lrange $nets 1 end]
+                if {$net eq "NULL"} {
+                    continue
+                }
+                foreach sink [$net getITerms] {
+                    if {![$sink isInputSignal]} {
+                        continue
+                    }
+                    set next [$sink getInst]
+                    set master [[$next getMaster] getName]
+                    if {[regexp {^sg13g2_(buf|dlygate)\w*$} $master]} {
+                        foreach output [$next getITerms] {
+                            if {[$output isOutputSignal]} {
+                                lappend nets [$output getNet]
+                            }
+                        }
+                    } elseif {[[$sink getMTerm] getName] eq "D" && [string match sg13g2_sdfrbp* $master]
+                            && [string match $pattern [$next getName]]} {
+                        lappend firsts [list $flop $next]
+                    }
                 }
             }
         }
