@@ -65,9 +65,11 @@ global_connect
 detailed_placement
 
 # Layer adjustments
-# Metal2 and Metal3 keep room for the pins and their access, which speeds up detailed routing.
+# Metal2 keeps room for the pins and their access, which speeds up detailed routing. Metal3 is
+# derated less, since the code server's shifters in the strip between the code RAMs need most
+# of the horizontal tracks there.
 set_global_routing_layer_adjustment Metal2 0.6
-set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
 
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/6_groute_congestion.rpt -verbose
@@ -82,7 +84,11 @@ repair_design -slew_margin 20 -cap_margin 15
 repair_timing -setup -setup_margin 0.3
 kit_repair_hold 0.08
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/6_groute_congestion_repaired.rpt
+global_route -end_incremental
+
+# The incremental update reroutes only the nets that the repairs touched, and left a few tracks of
+# overflow beside the code RAMs. A full route of the repaired netlist removes it.
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/6_groute_congestion_repaired.rpt -verbose
 
 # Antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30

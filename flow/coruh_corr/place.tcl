@@ -49,9 +49,14 @@ unset_dont_touch $analog
 
 # First placement
 # One site either side of every cell spreads the code server's shifters, whose pins crowded the
-# strip between the code RAMs.
+# strip between the code RAMs. The placer swells cells where its own routes congest, and judges
+# them against the layer adjustments of the global route stage, so that it clears the strip for
+# the capacity the router will really have there.
 set_placement_padding -global -left 1 -right 1
-global_placement -timing_driven -density $density
+set_global_routing_layer_adjustment Metal2 0.6
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
+global_placement -timing_driven -routability_driven -density $density
 
 # Scan chains
 # Top chain k runs through chains 2(k mod 2) and 2(k mod 2) + 1 of partition k/2, as the RTL wires
