@@ -118,9 +118,9 @@ pictures: $(CH)/final.png $(TOP)/final.png
 RAM_LEFS = $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*_c2_bm_bist.lef)
 congestion-pictures: $(CH)/groute.done $(TOP)/groute.done
 	$(PYTHON) scripts/congestion_map.py $(CH)/4_place.def $(CH)/6_groute_congestion.rpt $(CH)/congestion.ppm \
-	  $(addprefix --lef ,$(RAM_LEFS))
+	  --log $(CH)/groute.log $(addprefix --lef ,$(RAM_LEFS))
 	$(PYTHON) scripts/congestion_map.py $(TOP)/4_place.def $(TOP)/6_groute_congestion_repaired.rpt $(TOP)/congestion.ppm \
-	  $(addprefix --lef ,views/tdc_4ch.lef $(CH)/corr_channel.lef $(RAM_LEFS))
+	  --log $(TOP)/groute.log $(addprefix --lef ,views/tdc_4ch.lef $(CH)/corr_channel.lef $(RAM_LEFS))
 	convert $(CH)/congestion.ppm doc/images/corr_channel_congestion.png
 	convert $(TOP)/congestion.ppm doc/images/coruh_corr_congestion.png
 

@@ -75,17 +75,41 @@ def read_report(path):
     return edges
 
 
+def final_total(path):
+    """Tracks over capacity at the end of the stage: the last total or overflow line of its log."""
+    total = None
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+) /\s+(\d+) /\s+(\d+)\s*$", line)
+            if match:
+                total = int(match.group(3))
+            match = re.search(r"GRT-9010\] \d+ gcell edges exceed the adjusted capacity by (\d+) tracks", line)
+            if match:
+                total = int(match.group(1))
+    if total is None:
+        sys.exit(f"{path}: no congestion total")
+    return total
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("report")
     parser.add_argument("ppm")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--log", required=True, help="log of the global route stage")
     parser.add_argument("--width", type=int, default=1200)
     args = parser.parse_args()
 
     die, blocks = read_def(args.def_file, macro_sizes(args.lef))
-    edges = read_report(args.report)
+    # The report keeps the edges of an earlier route of the same stage when the last one ends
+    # clean, so the log's last total decides, and the report must agree with it.
+    total = final_total(args.log)
+    edges = []
+    if total:
+        edges = read_report(args.report)
+        if sum(edge[4] for edge in edges) != total:
+            sys.exit(f"{args.report} gives {sum(edge[4] for edge in edges)} tracks over, {args.log} ends with {total}")
     scale = args.width / die[0]
     width = args.width
     height = int(round(die[1] * scale))
