@@ -153,7 +153,8 @@ Four channels at P photons of three cycles start their last photon at cycle ``3(
 earliest, and it must start by cycle ``127 - D``, so ``12P <= 130 - D``. With ``D = 7`` that holds
 up to P = 10 (the last start at cycle 117), so P = 11 and 12 cannot be loaded. P = 4 is the lowest
 size that the requirements accept. An elaboration assertion therefore holds ``PHOTONS_PER_SWEEP``
-to 4 to 10 on both levels. At P = 5 the load takes 60 cycles of 128, and the last start of a full
+to 4 to 10 on both levels. This range is a known limit of the design, narrower than the 4 to 12
+of the requirements. At P = 5 the load takes 60 cycles of 128, and the last start of a full
 sweep comes at cycle 57.
 
 The sustained rate is P photons per channel per sweep of 128 cycles, ``P / (128 * 7.5 ns)``, which
