@@ -5,7 +5,7 @@ Closure at five photons
 The size parameter went from 8 to 5 photons a sweep (commit a2bfa7c), so both outlines were
 derived again and the top's spine was reworked until its global route was nearly free of
 overflow. All runs here are at four threads on the working build; the figures of the last layout
-are from commit a653dee (693ff3e changed only comments and the die-area goal).
+are from commit 8764c0c.
 
 Partition
 =========
@@ -72,37 +72,75 @@ which 85 pins fit on two layers.
 Tries 3, 4 and 10 were taken back, and so were three more that were worse: a cap of 58% on the
 strip (191 tracks), Metal3 derated to 40% (5 tracks) and 20 um gaps (7 tracks, the west corner
 crowded again). Try 13 gained nothing but was kept, so that both levels derate the upper layers
-alike. The last layout ends with 3 tracks over the derated
-capacity on 3 edges in the strip, none short of tracks:
+alike. Try 14 (commit a653dee) ended with 3 tracks over the derated capacity on 3 edges in the
+strip, none short of tracks.
+
+The last overflow
+-----------------
+
+Commit 158efd4 then fixed the scan stitching, which had ended chain 0 on a synchronizer's first
+stage, so the chains and their wires changed. The same floorplan then ended with 10 tracks over on
+9 edges, all horizontal and all in the upper half of the strip (x 1,058 to 1,390 um, y 1,120 to
+1,250 um), where the code server's shifter nets (``raw_pair``, ``tail_mask``) run along the
+strip towards the pin edge of ``code_ram0``. The router's log showed two things. Its first route
+converged in some tries and not in others, and where it did converge, the incremental update after
+the repairs of the route stage left 1 to 10 tracks again, because it reroutes only the nets that
+the repairs touched (most of them hold buffers at the RAM pins). The overflow was on Metal3 and
+Metal5 together, while Metal2 and Metal4 were under 30% used.
+
+The tries below went from the placed layout of commit 158efd4 to global route; the overflow is
+the stage's last figure in tracks over the derated capacity, the random seed is the placer's, and
+setup is the slow corner's worst slack at the end of the stage for the first figure of a row.
+
+==== =============================================================== =========== =========
+try  change                                                          overflow    setup
+==== =============================================================== =========== =========
+15   layout of 158efd4                                               10          +0.949
+16   placer swells cells where its own routes congest                1           +0.855
+17   two more sites of padding on the code server's cells            10          +0.640
+18   tries 16 and 17                                                 4           +0.704
+19   try 16, placer judges routes with the stage's adjustments       13          +0.938
+20   try 16 and a full route after the repairs, seeds 1, 2 and 3     0, 7, 12    +0.842
+21   try 20 at placement density 0.50 and 0.55 (seed 1)              5, 0        +0.998
+22   try 20, Metal3 derated to 35%, placer on the same adjustments,  0, 0, 2     +0.893
+     seeds 1, 2 and 3
+==== =============================================================== =========== =========
+
+Try 22 is the one kept (commit 8764c0c, seed 1, the placer's default). The placer now sees the
+capacity that the router will have, with Metal3 derated less because the server's wires are
+horizontal, and swells the server's cells until its own routes fit; the route stage then routes
+the repaired netlist in full rather than patching it. Both global routes of the stage end clean:
 
 ::
 
-    [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
-    Total          2015256        404876           20.09%             1 /  0 /  3
+    Total          2103672        406421           19.32%             0 /  0 /  0
+    groute: slow setup WNS 0.893 TNS 0.000, hold WNS 0.202 TNS 0.000 ns
+    groute: utilization 43.5% (701008 um2 of cells over 1612075 um2 free)
 
-It is not zero, which was the aim. The detailed router then ends with no violation, and the
-layout closes with margin:
+Three seeds of try 22 gave 0, 0 and 2 tracks, so the floorplan meets the aim at its default seed
+with little to spare: a change to the code server or its RAMs may bring a few tracks back, and
+the first things to try are those of tries 16 to 22. The detailed router ends with no violation,
+and the layout closes with margin:
 
 ::
 
     [INFO DRT-0199]   Number of violations = 0.
-    finish: slow setup WNS 0.818 TNS 0.000, hold WNS 0.328 TNS 0.000 ns
-    finish: fast setup WNS 2.398 TNS 0.000, hold WNS 0.092 TNS 0.000 ns
-    finish: slow TDC clock pin at 2.209 ns, capture flops within 0.008 ns
-    finish: utilization 43.2% (697089 um2 of cells over 1612075 um2 free)
+    finish: slow setup WNS 1.060 TNS 0.000, hold WNS 0.157 TNS 0.000 ns
+    finish: fast setup WNS 2.489 TNS 0.000, hold WNS 0.056 TNS 0.000 ns
+    finish: slow TDC clock pin at 1.991 ns, capture flops within 0.007 ns
+    finish: utilization 43.5% (701008 um2 of cells over 1612075 um2 free)
     finish: die 3400.32 x 2268.00 um
 
-The port-budget check on this layout gives +0.580 ns at ``u_channel0/rst_n`` on the top's side
-(it was +0.148 ns at eight photons) and +2.095 ns on the partitions' side, so the reset into the
-partitions kept its structure.
-
-Pictures: ``doc/images/coruh_corr_congestion_p8.png`` (before) and
-``doc/images/coruh_corr_congestion.png`` (after, the three edges in orange), both from
-``make congestion-pictures`` or the same script.
+Pictures: ``doc/images/coruh_corr_congestion_p8.png`` (before, eight photons) and
+``doc/images/coruh_corr_congestion.png`` (after, no edge over), both from
+``make congestion-pictures`` or the same script. The router keeps the edges of an earlier route
+in its congestion report when the last route of a stage ends clean, so the picture takes the
+overflow from the stage's log and draws a report only when the log agrees with it.
 
 Not run here
 ============
 
 The tries were judged at global route, and only the last layout of each level was routed in
-detail. The whole sign-off of the last layouts and the project's checks through ``make signoff``
-in a clean checkout had not run when this record was written; the run table gives what ran.
+detail. Tries 16 to 22 ran in a scratch folder with copies of the stage scripts; only try 22's
+changes were committed. The whole sign-off and the project's checks of the last layouts are in the
+run table.
