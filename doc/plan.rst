@@ -468,12 +468,13 @@ keeps 30 um from its partitions, with no cells in that gap: the RAMs lie under t
 the west doorways, and the nets of those pins run along the gap to the RAM's west end. The gaps are
 30.2 and 32.4 um once the RAMs sit on the row grid, and the strip between the RAMs' halos is
 254 um tall. Every top cell is placed with one site of padding on each
-side.
+side. The placer swells cells where its own routes congest, judged against the layer
+adjustments of the route stage, in which Metal3 is derated to 35% rather than 45% because the code
+server's shifter wires run along the strip.
 
 At eight photons the spine was 420 um and the strip between the RAMs' halos about 120 um, and global routing
-ended with 4,121 tracks of overflow there. With the outline above it ends with 3 tracks over the
-router's derated capacity on 3 gcell edges in the strip, none short of tracks (run record
-"Closure at five photons").
+ended with 4,121 tracks of overflow there. With the outline above it ends with none (run record
+"Closure at five photons", which also gives how close the strip is to overflowing again).
 
 Power
 -----
