@@ -39,6 +39,13 @@ strobes have 3.4 ns of input delay, ``echo_ready`` 3.75 ns and the ``echo_*`` ou
 output delay. A strobe is one cycle long. Two strobes of the same kind may come in consecutive
 cycles.
 
+A hit is a rising edge of ``spad_hit[ch]``. The hit lines go to the TDC without a register, so they
+have no input delay and may change at any time. A hit pulse must be high for at least 0.1 ns and
+then low for at least 0.1 ns before the next hit, so hits on one line can be 0.2 ns apart. Two
+hits one fraction step (0.23 ns) apart, in one cycle or on either side of a clock edge, therefore
+reach the TDC as two edges. These limits are, like the TDC's handling of several hits (Coruh-CORR
+correlator: specification, section Time base), an assumption on the delivered macro.
+
 Echo port
 ---------
 
@@ -165,6 +172,10 @@ code-start strobe when the count is not ``L - 1``    the count restarts at 0 in 
 ``echo_ready`` low with records waiting              records wait in echo_out (16 records); a window that
                                                      finds fewer than eight free places is dropped whole and
                                                      counted in ``WINDOWS_DROPPED``; windows never mix
+two or more hits on one channel in one cycle         the TDC stamps the first, and the others are lost and
+                                                     not counted
+hits on one channel in consecutive cycles            one photon each, however close, within the pulse limits
+                                                     of ``spad_hit``
 photon at a full queue                               dropped and counted in ``QUEUE_DROPS``, also in a cycle in
                                                      which the head leaves; the queue keeps its older photons
 photon with ``c < NEAR_GATE``                        dropped and counted in ``NEAR_DROPS``

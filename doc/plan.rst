@@ -36,11 +36,20 @@ the chip count of that same cycle. A photon is therefore the pair (``c``, ``f``)
 when the hit falls in cycle *m*, and its time is ``T = 32c + f`` in 1/32 chip. The constant offset
 of one chip is absorbed by ``RANGE_OFFSET``.
 
-Each channel of the TDC stamps the first rising edge of its hit line in a clock cycle. A second hit
-on that channel in the same cycle is lost and counted nowhere. A hit in the next cycle is stamped
-however close it follows, so fraction 31 in cycle *m* and fraction 0 in cycle *m + 1*, about
-0.23 ns apart, give two photons. The data-sheet facts that the TDC views were written from give no
-dead time, so this rule is our reading of them and must be checked against the delivered macro.
+Each channel of the TDC stamps the first rising edge of its hit line in a clock cycle, so a
+channel gives at most one photon a cycle. A later hit on that channel in the same cycle is lost
+inside the TDC. It adds nothing to the correlogram and appears in no counter, because
+``PHOTONS_LOADED`` and the drop counters count photons, not hits. For example, hits at fractions 20
+and 4 in one cycle give the one photon ``f = 4``. A hit in the next cycle is stamped however close
+it follows, so fraction 31 in cycle *m* and fraction 0 in cycle *m + 1*, about 0.23 ns apart, give
+two photons. With random hits at a rate *r* on one channel, a share of about ``r * 3.75 ns`` falls
+in a cycle after an earlier hit and is lost (3.7% at 10 million hits a second). The pulse limits of
+the hit lines are in the interface specification.
+
+This rule is an assumption on the delivered macro. Its data sheet gives the size, the four channels
+and the output timing above, and is silent on dead time and on several hits in one cycle. The rule
+must be checked against the delivered TDC. If it has a dead time, the hits that fall in it are lost
+in the same way and counted nowhere, and a pair such as 31 then 0 gives one photon.
 
 Correlation
 ===========
