@@ -329,6 +329,20 @@ TIMINGS = (Timing(1, 0), Timing(4, 1), Timing(10, 2), Timing(1, 3), Timing(10, 0
 Photon = namedtuple("Photon", "index hit channel fraction")
 
 
+def tdc_stamped(hits):
+    """Indices of the hits that the TDC stamps: the earliest of each channel in each cycle.
+
+    Later hits on a channel in the same cycle are lost in the TDC and counted nowhere, while a hit
+    in the next cycle is stamped however close it follows.
+    """
+    first = {}
+    for index, (cycle, channel, fraction) in enumerate(hits):
+        key = (cycle, channel)
+        if key not in first or fraction < hits[first[key]][2]:
+            first[key] = index
+    return set(first.values())
+
+
 def simulate(timeline, timing=TIMINGS[0]):
     """Run a stimulus timeline through the model.
 
@@ -366,10 +380,12 @@ def simulate(timeline, timing=TIMINGS[0]):
 
     # events by cycle
     captures = {}
+    stamped = tdc_stamped(timeline["hits"])
     for photon in photons:
-        captures.setdefault(photon.hit + 2, []).append(photon)
         if photon.hit + 2 > end:
             raise ValueError("hit after the end of the timeline")
+        if photon.index in stamped:
+            captures.setdefault(photon.hit + 2, []).append(photon)
     start_edges = {cycle + 1 for cycle in timeline["starts"]}
     close_edges = {}
     for cycle in timeline["closes"]:
@@ -438,7 +454,8 @@ def simulate(timeline, timing=TIMINGS[0]):
     banks = [[None, None] for _ in range(4)]
     queues = [deque() for _ in range(4)]
     tags = {}
-    fates = {}
+    fates = {index: ("lost", cycle) for index, (cycle, _, _) in enumerate(timeline["hits"])
+             if index not in stamped}
     entries = {}
     loading = []
     loading_count = [0] * 4

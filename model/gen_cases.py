@@ -60,7 +60,7 @@ class Program:
         self.hi = 0
         self.timeline = dict(hits=[], starts=[], closes=[], ready=[], writes=[], reads=[])
         self.read_slots = []
-        self.hit_cycles = set()
+        self.hit_edges = set()
         self.sequence = 0
         self.queue_limit = QUEUE_LIMIT
 
@@ -128,9 +128,12 @@ class Program:
 
     def hit(self, channel, fraction):
         self.require_exact("HIT")
-        if (self.lo, channel) in self.hit_cycles:
-            raise ValueError(f"{self.name}: two hits on channel {channel} in cycle {self.lo}")
-        self.hit_cycles.add((self.lo, channel))
+        # The bench raises the hit line at a time set by the fraction, so equal fractions in one
+        # cycle would be one edge.
+        if (self.lo, channel, fraction) in self.hit_edges:
+            raise ValueError(f"{self.name}: two hits on channel {channel} at fraction {fraction} "
+                             f"in cycle {self.lo}")
+        self.hit_edges.add((self.lo, channel, fraction))
         self.emit((OP_HIT << 56) | (channel << 48) | ((fraction & 31) << 32))
         self.timeline["hits"].append((self.lo, channel, fraction))
 
@@ -1155,51 +1158,88 @@ def hit_pairs():
     start_cycle = prog.hi + 10
     prog.at(start_cycle)
     prog.start()
-    clock = Clock(start_cycle, length)
     first = run_correlator(prog)
     schedule = Schedule()
 
-    # Hits on one channel in consecutive cycles: window 0 has every fraction followed by 0, window 1
-    # fraction 31 followed by every fraction, so 31 then 0 (about 0.23 ns apart) comes in both.
-    # Each channel takes the pairs in its own order, two pairs a sweep.
-    pair_sets = [[(fraction, 0) for fraction in range(32)], [(31, fraction) for fraction in range(32)]]
+    # Each group is a list of (cycle offset, fraction) on one channel. Window 0 has every
+    # fraction followed by 0 in the next cycle, window 1 fraction 31 followed by every fraction,
+    # so 31 then 0 (about 0.23 ns apart) comes in both. Window 2 has two hits in one cycle, one
+    # fraction apart at every fraction and 0 with 31, of which only the earlier is stamped.
+    # Window 3 has every fraction with 31 in one cycle and 0 in the next, and one cycle of three.
+    # Odd groups give their later hits first, which must not change which one is stamped.
+    windows = [
+        [[(0, fraction), (1, 0)] for fraction in range(32)],
+        [[(0, 31), (1, fraction)] for fraction in range(32)],
+        [[(0, fraction), (0, fraction + 1)] for fraction in range(31)] + [[(0, 0), (0, 31)]],
+        [[(0, fraction), (0, 31), (1, 0)] for fraction in range(31)] + [[(0, 0), (0, 15), (0, 31)]],
+    ]
     begin = first + 1
     close_sweeps = []
-    pairs_hit = []
-    for pairs in pair_sets:
+    groups_hit = []
+    for number, groups in enumerate(windows):
         last = 0
         for channel in range(4):
-            order = pairs[8 * channel:] + pairs[:8 * channel]
-            for index, (early, late) in enumerate(order):
+            order = groups[8 * channel:] + groups[:8 * channel]
+            for index, group in enumerate(order):
                 cycle = sweep_start(begin + index // 2) + 10 + 60 * (index % 2) + 3 * channel
-                schedule.hits(channel, [(cycle, early), (cycle + 1, late)])
-                pairs_hit.append((channel, cycle, early, late))
-                last = max(last, cycle + 1)
+                hits = [(cycle + offset, fraction) for offset, fraction in group]
+                if index % 2:
+                    hits.reverse()
+                schedule.hits(channel, hits)
+                groups_hit.append((number, channel, hits))
+                last = max(last, max(hit_cycle for hit_cycle, _ in hits))
         close_sweeps.append(close_sweep_after(last))
         schedule.add(sweep_start(close_sweeps[-1]) + 6, "close")
         begin = close_sweeps[-1] + 1
     schedule.run(prog)
 
+    # Photons a channel: one for each cycle with a hit
+    stamped = sum(len({offset for offset, _ in group}) for groups in windows for group in groups)
+
     prog.note("counters")
     prog.at(sweep_start(close_sweeps[-1] + 4))
     for channel in range(4):
-        prog.read(REG_PHOTONS_LOADED + channel, 128)
+        prog.read(REG_PHOTONS_LOADED + channel, stamped)
         prog.read(REG_NEAR_DROPS + channel, 0)
         prog.read(REG_QUEUE_DROPS + channel, 0)
         prog.read(REG_STALE_DROPS + channel, 0)
-    prog.read(REG_WINDOW, 2)
+    prog.read(REG_WINDOW, len(windows))
     prog.end(drain=400)
 
     def check(result):
         fates = result["fates"]
         hits = prog.timeline["hits"]
-        index = {(cycle, channel): i for i, (cycle, channel, _) in enumerate(hits)}
-        for channel, cycle, early, late in pairs_hit:
-            for hit_cycle in (cycle, cycle + 1):
-                assert fates[index[(hit_cycle, channel)]][0] == "swept", (channel, hit_cycle)
-        covered = {(early, late) for _, _, early, late in pairs_hit}
-        assert (31, 0) in covered and {early for early, _ in covered} == set(range(32))
-        assert {late for _, late in covered} == set(range(32))
+        index = {(cycle, channel, fraction): i for i, (cycle, channel, fraction) in enumerate(hits)}
+        consecutive = set()
+        same_cycle = set()
+        for number, channel, group in groups_hit:
+            for cycle in {cycle for cycle, _ in group}:
+                fractions = sorted(fraction for hit_cycle, fraction in group if hit_cycle == cycle)
+                kept = index[(cycle, channel, fractions[0])]
+                assert fates[kept][0] == "swept" and fates[kept][1] == number, (channel, cycle)
+                for fraction in fractions[1:]:
+                    assert fates[index[(cycle, channel, fraction)]][0] == "lost", (channel, cycle)
+                    same_cycle.add((fractions[0], fraction))
+                following = [fraction for hit_cycle, fraction in group if hit_cycle == cycle + 1]
+                if following:
+                    consecutive.add((fractions[0], min(following)))
+        assert (31, 0) in consecutive
+        assert {early for early, _ in consecutive} == set(range(32))
+        assert {late for _, late in consecutive} == set(range(32))
+        assert {early for early, _ in same_cycle} == set(range(31))
+        assert {late for _, late in same_cycle} == set(range(1, 32))
+
+        # Each channel's records of windows 2 and 3 must tell the rule from one that stamps the
+        # last hit of a cycle.
+        latest = {}
+        for i, (cycle, channel, fraction) in enumerate(hits):
+            if (cycle, channel) not in latest or fraction > hits[latest[(cycle, channel)]][2]:
+                latest[(cycle, channel)] = i
+        other = model.simulate(dict(prog.timeline, hits=[hits[i] for i in sorted(latest.values())]))
+        for number in (2, 3):
+            for channel in range(4):
+                span = slice(8 * number + 2 * channel, 8 * number + 2 * channel + 2)
+                assert other["records"][span] != result["records"][span], (number, channel)
         return {}
 
     return prog, check
@@ -1474,7 +1514,7 @@ SCENARIOS = {
     "peaks": (peaks, "peak picking rules, saturation, thresholds, minimum lag, rank order"),
     "backpressure": (backpressure, "whole windows dropped while echo_ready is low"),
     "registers": (registers, "register fields, access errors, code starts, stops, banks, read-back"),
-    "hit_pairs": (hit_pairs, "hits on one channel in consecutive cycles at every fraction"),
+    "hit_pairs": (hit_pairs, "hits on one channel in consecutive cycles and in one cycle"),
     "saturation": (saturation, "saturated runs by start lane and block, rank rules on local maxima"),
 }
 

@@ -213,6 +213,27 @@ def test_one_photon_window():
     assert len(result["records"]) == 8
 
 
+def test_tdc_stamps_the_earliest_hit_of_a_cycle():
+    # 20 and 4 on channel 2 in one cycle give the photon at 4, given second; 31 and 0 in the two
+    # cycles after it give two photons 1/32 of a cycle apart.
+    hits = [(10, 2, 20), (10, 2, 4), (11, 2, 31), (12, 2, 0)]
+    result, signs, start, base = small_run(hits, [700])
+    assert [result["fates"][index][0] for index in range(4)] == ["lost", "swept", "swept", "swept"]
+    expected = sum(model.photon_weights((base + offset - start - 1) % 260, fraction, signs)
+                   for offset, _, fraction in hits[1:])
+    assert np.array_equal(result["windows"][0]["values"][2], expected)
+
+
+def test_hits_in_one_cycle_at_one_fraction_are_refused():
+    prog = gen_cases.Program("test")
+    prog.at(100)
+    prog.hit(0, 7)
+    prog.hit(1, 7)
+    prog.hit(0, 8)
+    with pytest.raises(ValueError):
+        prog.hit(0, 7)
+
+
 def test_double_close_and_stale_photon():
     # The photon hit in the cycle of the first close falls in window 1, which has no sweep; one
     # hit in the next cycle belongs to window 2. The third close is ignored.
