@@ -159,6 +159,17 @@ $(TOP)/gds.done: $(TOP)/gds.inputs
 	  || (tail -20 $(TOP)/gds.log; exit 1)
 	touch $@
 
+# Timing views of the top, one corner a session, and its abstract
+$(TOP)/views.inputs: $(TOP)/finish.done FORCE
+	@scripts/stamp $@ $(TOP)/finish.inputs flow/coruh_corr/views.tcl $(COMMON_FLOW) constraints/coruh_corr_views.sdc
+
+$(TOP)/views.done: $(TOP)/views.inputs
+	for corner in slow typ fast; do \
+	  CORNER=$$corner VIEW_SDC=constraints/coruh_corr_views.sdc $(TOP_ENV) $(LAYOUT) flow/coruh_corr/views.tcl \
+	    > $(TOP)/views_$$corner.log 2>&1 || { tail -20 $(TOP)/views_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
 coruh_corr: $(TOP)/gds.done
 
 signoff-coruh_corr: coruh_corr signoff-corr_channel
