@@ -277,13 +277,65 @@ antenna-strict: $(CH)/gds.done $(TOP)/gds.done
 signoff: signoff-corr_channel signoff-coruh_corr scan-shift top-scan-shift clock-tree four-state top-checks \
 	antenna-strict
 
-handoff: coruh_corr
-	rm -rf $(BUILD)/handoff && mkdir -p $(BUILD)/handoff
-	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(BUILD)/handoff/
-	for f in final.gds final.v final.spef corr_channel.lef corr_channel_slow.lib corr_channel_typ.lib corr_channel_fast.lib; do \
-	  cp $(CH)/$$f $(BUILD)/handoff/corr_channel_$${f#corr_channel_}; \
+# Hand-off to chip integration
+# The SPEF files are those that each level's sign-off run extracted at its corners from the same
+# DEF, since they carry each corner's RC and the signed-off timing rests on them. The flow's own
+# final.spef is one nominal extraction for the flow's repairs and views. The SDC folder holds each
+# mode's files and everything they source, the sign-off command's helper for the mean clock
+# arrival among them, with the source lines pointed at the folder.
+HANDOFF := $(BUILD)/handoff
+CORNER_NAMES := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+SDC_HELPER := /opt/signoff/sdc.tcl
+
+handoff-files: $(TOP)/gds.done $(TOP)/views.done $(CH)/gds.done $(CH)/views.done
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sdc
+	for level in coruh_corr corr_channel; do \
+	  dir=$(BUILD)/$$level; \
+	  cp $$dir/final.gds $(HANDOFF)/$$level.gds && cp $$dir/final.v $(HANDOFF)/$$level.v \
+	    && cp $$dir/$$level.lef $$dir/$${level}_slow.lib $$dir/$${level}_typ.lib $$dir/$${level}_fast.lib $(HANDOFF)/ \
+	    || exit 1; \
+	  for pair in $(CORNER_NAMES); do \
+	    spef=$(BUILD)/signoff/$$level/parasitics/$${pair#*:}.spef; \
+	    [ -f $$spef ] || { echo "FAIL spef: no $$spef; make signoff-$$level writes it"; exit 1; }; \
+	    cp $$spef $(HANDOFF)/$${level}_$${pair%%:*}.spef || exit 1; \
+	  done; \
 	done
-	cp views/tdc_4ch.* constraints/coruh_corr_*.sdc $(BUILD)/handoff/
+	cp views/tdc_4ch.lef views/tdc_4ch_slow.lib views/tdc_4ch_typ.lib views/tdc_4ch_fast.lib $(HANDOFF)/
+	cp constraints/coruh_corr_drive.sdc constraints/coruh_corr_func.sdc constraints/coruh_corr_shift.sdc \
+	  constraints/coruh_corr_budgets.sdc constraints/coruh_corr_scan.sdc $(SDC_HELPER) $(HANDOFF)/sdc/
+	sed -i 's|^source $(SDC_HELPER)$$|source [file join [file dirname [info script]] sdc.tcl]|' $(HANDOFF)/sdc/*.sdc
+	sed 's|^source $(SDC_HELPER)$$|source [file join [file dirname [info script]] sdc sdc.tcl]|' \
+	  constraints/corr_channel_budgets.sdc > $(HANDOFF)/corr_channel_budgets.sdc
+	$(PYTHON) scripts/manifest.py $(HANDOFF)
+
+# Checks of the hand-off against the routed DEF of each level. They must also fail on bad copies:
+# an abstract 1 nm too wide, a pin turned round, a supply pin moved off TopMetal2, a fast view
+# with the slow delays, a SPEF of the other level and a file left out of the manifest.
+FAULTS = $(BUILD)/handoff_faults
+VIEW_CHECK = $(PYTHON) scripts/check_views.py --def coruh_corr=$(TOP)/final.def --def corr_channel=$(CH)/final.def \
+	--signoff coruh_corr=$(BUILD)/signoff/coruh_corr/report.json \
+	--signoff corr_channel=$(BUILD)/signoff/corr_channel/report.json --full-obstruction coruh_corr
+
+check-views: handoff-files
+	$(VIEW_CHECK) $(HANDOFF)
+	rm -rf $(FAULTS) && mkdir -p $(FAULTS)
+	for fault in lef_size lef_pins lef_supplies liberty_corners spef manifest; do \
+	  cp -al $(HANDOFF) $(FAULTS)/$$fault || exit 1; \
+	done
+	sed -i -E 's/^(  SIZE [0-9.]+)/\11/' $(FAULTS)/lef_size/coruh_corr.lef
+	sed -i '0,/DIRECTION OUTPUT/s//DIRECTION INPUT/' $(FAULTS)/lef_pins/coruh_corr.lef
+	sed -i '/PIN VDD_TDC/,/END VDD_TDC/s/LAYER TopMetal2/LAYER TopMetal1/' $(FAULTS)/lef_supplies/coruh_corr.lef
+	sed -e 's/nom_voltage : 1.08;/nom_voltage : 1.32;/' -e 's/nom_temperature : 125.0;/nom_temperature : -40.0;/' \
+	  $(HANDOFF)/coruh_corr_slow.lib > $(FAULTS)/liberty_corners/fast.lib
+	mv -f $(FAULTS)/liberty_corners/fast.lib $(FAULTS)/liberty_corners/coruh_corr_fast.lib
+	ln -f $(HANDOFF)/corr_channel_slow.spef $(FAULTS)/spef/coruh_corr_slow.spef
+	sed -i '/^tdc_4ch.lef\t/d' $(FAULTS)/manifest/MANIFEST.tsv
+	for fault in lef_size lef_pins lef_supplies liberty_corners spef manifest; do \
+	  ! $(VIEW_CHECK) $(FAULTS)/$$fault > $(FAULTS)/$$fault.log 2>&1 || { echo "$$fault: passed a bad input"; exit 1; }; \
+	  grep -q "^FAIL $$fault" $(FAULTS)/$$fault.log || { echo "$$fault: no FAIL $$fault line"; exit 1; }; \
+	done
+
+handoff: check-views
 
 # Checks of the placed partition, in CI
 
@@ -308,4 +360,5 @@ ci:
 
 .PHONY: cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
 	scan-shift top-scan-shift clock-tree four-state signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff \
-	pictures antenna-strict congestion-pictures
+	pictures antenna-strict congestion-pictures \
+	handoff-files check-views
