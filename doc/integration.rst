@@ -1,69 +1,634 @@
-=================
-Integration notes
-=================
+=============================
+Coruh-CORR integration notes
+=============================
 
-Coruh-CORR is handed over as one block, ``coruh_corr``, with its four ``corr_channel``
-partitions already placed inside it. This page lists what chip integration receives, how it is
-built, and which figures rest on a view rather than on a layout.
+Coruh-CORR is the correlator of a four-channel photon-counting SPAD lidar receiver, in IHP SG13G2
+at 133.33 MHz. It is handed over as one hard block, ``coruh_corr``, of 3,400.32 x 2,268.00 um.
+Four copies of the partition ``corr_channel`` sit north and south of a horizontal spine, which
+holds the top logic, the two code RAMs and the TDC hard macro ``tdc_4ch`` at its west end. The
+SPAD hit lines and the strobes come in on the west edge, echo records leave on the east edge, the
+register port is on the north edge and scan on the south edge. The block has its own supply grid
+up to TopMetal2 and is fed at its west and east edges.
 
-Hand-off
-========
+The TDC comes from the analog team as a data sheet only. We wrote its abstract and timing views,
+and the block's GDS holds a cell of that name with only its outline, pins and supply straps, which
+chip integration fills with the analog team's layout.
 
-``make signoff`` builds every item below from a clean checkout; ``make handoff`` copies them into
-``build/handoff``.
+The design is not yet signed off at five photons a sweep (see What was not checked). Every figure
+on this page names the run that gave it. "Working build of 4832791" is the layout that the flow
+makes at that commit, on which the project's flat timing, port-budget, TDC and scan-shift checks
+were run for these notes.
 
-================================= ===================================================================
-item                              file (under ``build/``)
-================================= ===================================================================
-assembled GDS                     ``coruh_corr/final.gds``
-partition GDS                     ``corr_channel/final.gds``
-netlists                          ``coruh_corr/final.v``, ``corr_channel/final.v``
-parasitics                        ``coruh_corr/final.spef``, ``corr_channel/final.spef``
-abstract of the partition         ``corr_channel/corr_channel.lef``
-partition timing views            ``corr_channel/corr_channel_{slow,typ,fast}.lib``
-TDC views (in the repository)     ``views/tdc_4ch.lef``, ``views/tdc_4ch_{slow,typ,fast}.lib``
-constraints                       ``constraints/coruh_corr_{func,shift}.sdc`` with the budgets and
-                                  drive files they source
-================================= ===================================================================
+Hand-off files
+==============
 
-The partition abstract is 1,759.68 x 971.46 um, with its signal pins on Metal2 and Metal4 in the
-doorway at the middle of its south edge and its supply pins VDD and VSS on TopMetal1. Each timing
-view was written in a session with only its own corner loaded, from constraints without driving
-cells, so that the fast view carries the fast clock-to-output.
+``make handoff`` builds both levels, writes their timing views and abstracts, copies everything
+into ``build/handoff`` and checks the copies against each level's routed DEF, netlist and sign-off
+run. The SPEF files are those that each level's sign-off run extracted, so
+``make signoff-corr_channel`` and ``make signoff-coruh_corr`` must have run before it.
 
-Ports and budgets
-=================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 12 10 14
 
-The top's ports, their edges and their delays are in the interface specification. Every partition
-port is registered at the doorway, and each side of a path between the top and a partition has
-3.75 ns, half the period, counted from the mean clock arrival at the port registers. The register
-port's address, data and read data cross between ``reg_clk`` and ``clk`` as held buses with a
-maximum delay of 7.5 ns; only the request and acknowledge pass through synchronizers.
+   * - file
+     - content
+     - level
+     - corners
+     - written by
+   * - ``coruh_corr.gds``
+     - the assembled layout, with the partitions, the kit's cells and the code RAMs merged in. The
+       ``tdc_4ch`` cell holds only its outline, Metal5 pins and TopMetal1 supply straps
+     - coruh_corr
+     -
+     - ``flow/coruh_corr/gds_merge.py``
+   * - ``coruh_corr.lef``
+     - abstract with the pins on the die edges and every layer that the block uses obstructed over
+       the whole outline
+     - coruh_corr
+     -
+     - ``flow/coruh_corr/views.tcl``
+   * - ``coruh_corr_{slow,typ,fast}.lib``
+     - timing view
+     - coruh_corr
+     - each
+     - ``flow/coruh_corr/views.tcl``
+   * - ``coruh_corr.v``
+     - routed netlist with the scan chains stitched and the fill cells left out. It instantiates
+       ``corr_channel``, ``tdc_4ch`` and the kit's cells and RAMs
+     - coruh_corr
+     -
+     - finish stage of the layout flow
+   * - ``coruh_corr_{slow,typ,fast}.spef``
+     - parasitics of the top's own wires
+     - coruh_corr
+     - each
+     - extraction of the top's sign-off run
+   * - ``corr_channel.gds``
+     - the partition's layout, also merged into ``coruh_corr.gds``
+     - corr_channel
+     -
+     - ``flow/common/gds_merge.py``
+   * - ``corr_channel.lef``
+     - abstract, 1,659.84 x 827.82 um, 256 signal pins on Metal2 and Metal4 at the middle of the
+       south edge, ``VDD`` and ``VSS`` on TopMetal1
+     - corr_channel
+     -
+     - ``flow/corr_channel/views.tcl``
+   * - ``corr_channel_{slow,typ,fast}.lib``
+     - timing view
+     - corr_channel
+     - each
+     - ``flow/corr_channel/views.tcl``
+   * - ``corr_channel.v``
+     - routed netlist of the partition
+     - corr_channel
+     -
+     - finish stage of the layout flow
+   * - ``corr_channel_{slow,typ,fast}.spef``
+     - parasitics of the partition, read once for each of ``u_channel0`` to ``u_channel3``
+     - corr_channel
+     - each
+     - extraction of the partition's sign-off run
+   * - ``tdc_4ch.lef``
+     - abstract, 320 x 160 um, signal pins on Metal5, ``VDD_TDC`` and ``VSS`` straps on
+       TopMetal1, Metal1 to Metal4 obstructed
+     - tdc_4ch
+     -
+     - written by hand from the data sheet
+   * - ``tdc_4ch_{slow,typ,fast}.lib``
+     - black-box timing view
+     - tdc_4ch
+     - each
+     - written by hand from the data sheet
+   * - ``sdc/``
+     - ``coruh_corr_func.sdc`` and ``coruh_corr_shift.sdc`` with the files they source
+       (``coruh_corr_drive.sdc``, ``coruh_corr_budgets.sdc``, ``coruh_corr_scan.sdc`` and
+       ``sdc.tcl``)
+     - coruh_corr
+     -
+     - copied from the constraints. ``sdc.tcl`` comes from the sign-off command's installation
+       and finds the mean clock arrival at the registers
+   * - ``corr_channel_budgets.sdc``
+     - doorway budgets of the partition. It sources ``sdc/sdc.tcl`` and needs the clock ``clk``
+       defined before it
+     - corr_channel
+     -
+     - copied from the constraints
+   * - ``MANIFEST.tsv``
+     - every file with its size, SHA-256 and the commit that it was built from
+     -
+     -
+     - ``scripts/manifest.py``
+
+The corners are those of the kit's cells.
+
+====== ======= =========== ==================================================
+corner voltage temperature note
+====== ======= =========== ==================================================
+slow   1.08 V  125 C       setup sign-off corner
+typ    1.20 V  25 C
+fast   1.32 V  -40 C       the kit's RAM views at this corner are for -55 C
+====== ======= =========== ==================================================
+
+Each timing view was written in a session with only its own corner loaded, so that the fast view
+carries the fast clock-to-output, and from constraints without driving cells. The views of both
+levels use the flow's one extraction by the kit's rules at every corner, and so do the flat timing
+figures on this page. The SPEF files hold the sign-off run's extraction at each corner, so an
+analysis with them can differ a little.
+
+To time the block flat, read the kit's cells and RAMs at one corner with ``tdc_4ch`` of that
+corner, then ``corr_channel.v`` and ``coruh_corr.v``, one of the SDC files in ``sdc/``, the top's
+SPEF, and the partition's SPEF with ``read_spef -path`` on each ``u_channelN``. The slow view of
+the TDC holds only its latest output time. ``coruh_corr_budgets.sdc`` therefore scales the TDC's
+arc down to the 0.5 ns bound for hold when the environment variable ``SIGNOFF_ROLE`` is ``slow``,
+and a hold analysis at the slow corner must set it.
+
+Pins
+====
+
+Every signal pin sits on the die edge, and each pin row takes two layers in turn. The places are
+pin centres in the block's coordinates, read from the routed top of the working build of 4832791.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 7 19 22
+
+   * - edge
+     - ports
+     - pins
+     - layers
+     - place (um)
+   * - west
+     - ``spad_hit[3:0]``
+     - 4
+     - Metal5
+     - y 1,111.32 to 1,141.56, level with the TDC's hit pins
+   * - west
+     - ``clk``, ``rst_n``, ``strobe_code_start``, ``strobe_window_close``
+     - 4
+     - Metal3 (``clk``, ``strobe_code_start``), Metal5
+     - y 1,231.44 to 1,401.12
+   * - east
+     - ``echo_ready``, ``echo_valid``, ``echo_data[63:0]``
+     - 66
+     - Metal3 33, Metal5 33
+     - y 866.88 to 1,401.12
+   * - north
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr[15:0]``,
+       ``reg_wdata[31:0]``
+     - 52
+     - Metal2 26, Metal4 26
+     - x 1,676.16 to 1,723.68
+   * - north
+     - ``reg_ack``, ``reg_rdata[31:0]``
+     - 33
+     - Metal2 17, Metal4 16
+     - x 1,676.16 to 1,723.68
+   * - south
+     - ``scan_en``, ``scan_in[7:0]``
+     - 9
+     - Metal2 5, Metal4 4
+     - x 1,683.84 to 1,716.00
+   * - south
+     - ``scan_out[7:0]``
+     - 8
+     - Metal2 4, Metal4 4
+     - x 1,683.84 to 1,716.00
+
+That makes 176 signal pins. The north and south rows sit at the two ends of the 39.84 um channel
+between the partitions (x 1,680.00 to 1,719.84), and the north row reaches 4 um beyond it on each
+side, because 85 pins on two layers need that width.
 
 Supplies
-========
+--------
 
-``VDD`` and ``VSS`` enter on TopMetal2 at the west and east edges. ``VDD_TDC`` has its own
-TopMetal2 pin on the west edge, reaches only the TDC, and is never joined to ``VDD``; its ground is
-the common ``VSS``. The static drop budget of 3% on the core rail is 2% at the top and 1% in the
-partition, and the TDC supply has 2%.
+``VDD`` and ``VSS`` run across the whole die on TopMetal2 straps 10 um wide at a 40 um pitch, and
+every strap that reaches an edge ends in a 10 x 10 um pin there, so the block is fed from both the
+west and the east edge. The straps join the partitions at their TopMetal1 pins and the spine at its
+TopMetal1 straps.
+
+=========== ========= ================ ================================
+supply      layer     pins             strap centres (um)
+=========== ========= ================ ================================
+``VDD``     TopMetal2 52 west, 56 east y 28.9 to 2,228.9
+``VSS``     TopMetal2 51 west, 56 east y 48.9 to 2,248.9
+``VDD_TDC`` TopMetal2 4 west           y 1,068.9 to 1,188.9
+=========== ========= ================ ================================
+
+``VDD_TDC`` is the TDC's own 1.2 V supply, and the requirements give the TDC 8 mA (9.6 mW). It
+comes in on four TopMetal2 pins on the west edge, on the tracks of the digital ``VDD`` straps in
+the TDC's rows, and its straps run over the TDC only. Five ``VSS`` straps interleave with them and
+continue east across the ring into the digital ``VSS`` straps on the same tracks, so the TDC's
+ground is the common ``VSS``. The digital ``VDD`` straps in those rows start east of the ring,
+which is why the west edge has four ``VDD`` and five ``VSS`` pins fewer than the east edge. Inside
+the block ``VDD_TDC`` reaches the TDC's supply pin alone and touches no ``VDD`` shape. The chip
+must feed it from its own source and never join it to ``VDD``.
+
+The static drop limit of the core rail is 3%, shared out as 2% in the top's grid and 1% in the
+partition, and the TDC supply has 2% of its own. Each level's drop is measured with ideal supplies
+at that level's own pins, so the drop of the chip's grid up to the block's TopMetal2 pins comes on
+top of these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - rail
+     - static drop
+     - run
+   * - ``VDD_TDC``
+     - 0.52 mV, 0.043% at 9.6 mW
+     - working build of 4832791
+   * - ``VDD`` in a partition
+     - 0.36 mV, 0.030%
+     - partition sign-off at five photons (recorded in 57f0b63)
+   * - ``VDD`` at the top
+     - 2.15 mV, 0.18%
+     - top sign-off 3, eight photons (9a71199)
+
+A partition drew 25.5 mW in the testbench's workload (partition sign-off at five photons), and
+the whole block 153.9 mW at eight photons (top sign-off 3). The top's power and drop at five
+photons have not been measured. The TDC's 9.6 mW is in none of these, because its view carries
+no power.
 
 The TDC
 =======
 
-The TDC (``tdc_4ch``) is a black box whose views the project wrote from its data sheet: an abstract
-of 320 x 160 um with its signal pins on Metal5 and its supplies on TopMetal1, and timing views
-whose clock-to-output is 2.4 ns (slow), 1.2 ns (typical, an interpolation) and 0.5 ns (fast). The
-TDC itself has no layout here, and the integrator places the analog team's GDS in the 10 um ring
-that the floorplan keeps free of cells and of Metal1 to Metal4.
+The TDC instance ``u_tdc`` (320 x 160 um) is placed at (30.16, 1,051.39) um without rotation, at
+the west end of the spine, 10 um inside the core. Its 10 um ring spans x 20.16 to 360.16 um and
+y 1,041.39 to 1,221.39 um. The floorplan makes the ring a placement blockage and a routing blockage
+on Metal1 to Metal4, and the layout check finds no cell of the block and no Metal1 to Metal4 shape
+of it there (wires, vias, supply straps or pins). Signals cross the ring on Metal5 and TopMetal1,
+and the supplies on TopMetal1 and TopMetal2. The 39 capture flops of ``tdc_capture`` sit just east
+of the ring, in a placement region of their own.
 
-These figures rest on the TDC views and must be checked again against the delivered macro: the
-setup and hold slack of the ``tdc_capture`` registers, the TDC clock pin's skew to them, the
-TDC's share of the power and of the drop on ``VDD_TDC``, and the DRC and LVS of the die, in which
-the TDC is a black box.
-The specification also takes the TDC to stamp the first hit of each cycle on a channel with no
-dead time across a clock edge (Coruh-CORR correlator: specification, section Time base). A dead
-time longer than about 0.2 ns would lose photons that the testbench counts as loaded.
+Chip integration must place these items:
 
-The accumulator and code RAMs are the kit's; their timing views are the kit's own at all three
-corners.
+- The analog team's layout, in the cell ``tdc_4ch`` of ``coruh_corr.gds``, with its origin at the
+  lower left corner of the 320 x 160 um outline. Its pins must lie where the abstract has them.
+  These are ``hit[3:0]`` on the west edge and ``clk``, ``valid[3:0]`` and ``fraction0`` to
+  ``fraction3[4:0]`` on the east edge, all on Metal5, and the full-height TopMetal1 straps of
+  ``VDD_TDC`` (x 18 to 22, 98 to 102, 178 to 182 and 258 to 262 um in the macro's own
+  coordinates) and ``VSS`` (x 58 to 62, 138 to 142, 218 to 222 and 298 to 302 um). Its Metal1 to
+  Metal4 must stay inside the outline. Its Metal5 and TopMetal1 must be free apart from those pins
+  and straps, because the abstract obstructs only Metal1 to Metal4 and the router took seven of
+  the block's nets straight across the TDC. In the working build of 4832791 these are a leaf net
+  of the ``clk`` tree on Metal5 and six data nets on TopMetal1. If the delivered layout differs
+  from the abstract, the ring, supply and capture figures below must be measured again.
+- The SPAD hit lines, up to ``spad_hit[3:0]`` on the west edge. Inside the block each one runs
+  straight east on Metal5 to its hit pin with no cell on the way, and no clock times it. A hit
+  pulse must be high for at least 0.1 ns and then low for at least 0.1 ns. Like the TDC's handling
+  of several hits in one cycle (Coruh-CORR correlator: specification, section Time base), this is
+  an assumption on the delivered macro.
+- The ``VDD_TDC`` supply, at the four pins above.
+
+The requirements ask that the TDC's clock pin lie within 0.5 ns of the timestamp registers, and we
+hold it to 0.15 ns. The clock pin and the capture flops hang on one small subtree of their own
+inside the block, so nothing outside changes their skew, which rests only on the 5 fF clock-pin
+load of the TDC view. The TDC's outputs are valid 0.5 to 2.4 ns after its clock pin and are
+captured at the next edge. That leaves 7.5 - 2.4 - 0.225 = 4.875 ns for the wire and the flop
+setup, and 0.5 - 0.05 = 0.45 ns of hold margin against clock skew.
+
+==================================== ============ ============
+working build of 4832791             slow         fast
+==================================== ============ ============
+TDC clock pin to capture flops       0.006 ns     0.004 ns
+clock arrival at the TDC clock pin   1.990 ns     0.946 ns
+capture setup slack                  +4.382 ns    +6.606 ns
+capture hold slack                   +0.669 ns    +0.514 ns
+==================================== ============ ============
+
+Clocks, modes and resets
+========================
+
+========== ======= ====== ============================== ==========================
+clock      port    edge   functional                     scan shift
+========== ======= ====== ============================== ==========================
+clk        clk     west   7.5 ns, 133.33 MHz             40 ns
+reg_clk    reg_clk north  20 ns, asynchronous to clk     40 ns, in phase with clk
+========== ======= ====== ============================== ==========================
+
+``clk`` clocks everything but the register port's front end, the partitions and the TDC clock pin
+included. ``reg_clk`` clocks the register port's own side only. The two modes are func
+(``scan_en`` low) and shift (``scan_en`` high), with ``sdc/coruh_corr_func.sdc`` and
+``sdc/coruh_corr_shift.sdc``. There is no separate test-mode pin. ``scan_en`` alone selects the scan
+data, forces every clock gate open through the gate's test enable and holds both synchronized
+resets inactive. It may change only while both clocks are stopped, since its paths are bounded by
+the 40 ns shift period and have no hold check. The constraints know only these two modes, so the
+capture cycles of a scan test are timed as func.
+
+Both SDC files set a setup uncertainty of 0.225 ns, a hold uncertainty of 0.05 ns and 5% early and
+late derating of cells and nets. Port delays count from the mean arrival of the port's clock at the
+block's own registers, so the chip's clock must reach the logic outside at that time. The TDC
+section gives the clock's arrival at the TDC clock pin, and the timing views include the arrival
+in every port's arcs.
+
+Resets
+------
+
+Both resets are active low, assert asynchronously and are released through a two-stage
+synchronizer of their own clock. The minimum lengths are the specification's (Coruh-CORR
+correlator: specification, section Clocks, resets and modes), and they count cycles of a running
+clock. ``reg_rst_n`` also needs ``clk`` running, because the core must see the request fall and
+drop its acknowledge within that time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 24 50
+
+   * - reset
+     - clock
+     - shortest low time
+     - what it clears
+   * - ``rst_n``
+     - clk
+     - 4 clk cycles (30 ns)
+     - every clk-domain register and the register port's acknowledge. The RAMs and the code copy
+       keep their contents
+   * - ``reg_rst_n``
+     - reg_clk
+     - 4 reg_clk cycles (80 ns)
+     - ``reg_ack``, ``reg_rdata`` and the rest of the register port's side. The core keeps running
+
+No port accepts a transfer while the logic behind it is in reset. ``reg_ack`` stays low while either
+domain is in reset, and photons are not captured and ``echo_valid`` stays low while the core is. A
+register access still requested when ``rst_n`` ends is performed then. Sweep cycle 0 starts at the
+second rising edge of ``clk`` after ``rst_n`` rises, so the sweep phase follows from the reset
+alone. Each reset input has a bound of 7.5 ns without clock latency to its synchronizers and no
+hold check.
+
+Register and echo ports
+-----------------------
+
+The register port runs on ``reg_clk`` with a four-phase handshake, and every input is sampled on
+the rising edge. The master sets ``reg_write``, ``reg_addr`` and ``reg_wdata``, raises ``reg_req``
+in the same cycle or later, and holds them all until it sees ``reg_ack`` high. For a read,
+``reg_rdata`` is valid while ``reg_ack`` is high. The master then lowers ``reg_req``, the port
+lowers ``reg_ack``, and a new request may start once ``reg_ack`` is seen low. An access takes
+about 12 ``reg_clk`` cycles. Inside the block the request and the acknowledge cross between the
+clocks through two-stage synchronizers, and the held address and data are bounded to 7.5 ns, one
+core period.
+
+An echo record moves at a rising ``clk`` edge at which ``echo_valid`` and ``echo_ready`` are both
+high. While ``echo_ready`` is low, ``echo_valid`` and ``echo_data`` hold. Every window gives eight
+64-bit records. The strobes are one ``clk`` cycle long. The record format, the registers and the
+order of events are in the Coruh-CORR interface specification.
+
+Port timing
+-----------
+
+The SDC gives these delays in both modes, against the 40 ns clocks in shift. Every digital input is
+driven by ``sg13g2_buf_4`` and every output is loaded with 10 fF. A weaker driver or a heavier load
+at the chip level must be timed again with the views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 14 22 22
+
+   * - ports
+     - clock
+     - input delay, max and min
+     - output delay, max and min
+   * - ``strobe_window_close``, ``strobe_code_start``
+     - clk
+     - 3.4 ns, 0
+     -
+   * - ``echo_ready``
+     - clk
+     - 3.75 ns, 0
+     -
+   * - ``echo_valid``, ``echo_data[63:0]``
+     - clk
+     -
+     - 3.0 ns, 0
+   * - ``reg_req``, ``reg_write``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``
+     - reg_clk
+     - 10.0 ns, 0
+     -
+   * - ``reg_ack``, ``reg_rdata[31:0]``
+     - reg_clk
+     -
+     - 10.0 ns, 0
+   * - ``scan_en``, ``scan_in[7:0]``
+     - clk
+     - 3.75 ns, 0
+     -
+   * - ``scan_out[7:1]``
+     - clk
+     -
+     - 3.75 ns, 0
+   * - ``scan_out[0]``
+     - reg_clk
+     -
+     - 3.75 ns, 0
+   * - ``rst_n``, ``reg_rst_n``
+     - none
+     - 7.5 ns bound to the synchronizers, no hold check
+     -
+   * - ``spad_hit[3:0]``
+     - none
+     - not timed (analog)
+     -
+
+The strobe and echo delays are the specification's limits. The top's sign-off configuration gives
+the register port half the ``reg_clk`` period on each side and scan half the core period, requires
+at least these budgets of the SDC, and keeps the functional budgets for every port in shift.
+
+Flat timing of the working build of 4832791 meets the port delays above and every path inside the
+block.
+
+====== ============================ ============================
+mode   setup slack (slow)           hold slack (slow, fast)
+====== ============================ ============================
+func   +1.086 ns                    +0.156 ns, +0.056 ns
+shift  +5.849 ns                    +0.156 ns, +0.056 ns
+====== ============================ ============================
+
+Scan chains
+===========
+
+Every flip-flop is a scan flip-flop, and the block has eight chains from ``scan_in[k]`` to
+``scan_out[k]``. Chain *k* runs first through chains ``2(k mod 2)`` and ``2(k mod 2) + 1`` of
+partition ``u_channel(k/2)`` and then through a segment of the top's own flops. Chain 0 ends on
+the 93 flops clocked by ``reg_clk``, behind the lockup latch ``scan_lockup_clk``
+(``sg13g2_dllrq_1``), which is open while ``clk`` is low. The latch hands the bit of the last
+``clk`` flop to the first ``reg_clk`` flop half a period later, and ``scan_out[0]`` is timed on
+``reg_clk``. No chain ends on a synchronizer's first stage.
+
+The lengths come from the placement logs of both levels in the working build of 4832791, and a
+trace of the routed netlists gives the same. Partition chain 0 has 1,252 flops and chains 1 to 3
+have 1,253 each.
+
+===== ================== ====================================== ======
+chain partition chains   top flops                              length
+===== ================== ====================================== ======
+0     u_channel0 0 and 1 844 on clk, the latch, 93 on reg_clk   3,442
+1     u_channel0 2 and 3 844                                    3,350
+2     u_channel1 0 and 1 844                                    3,349
+3     u_channel1 2 and 3 844                                    3,350
+4     u_channel2 0 and 1 844                                    3,349
+5     u_channel2 2 and 3 844                                    3,350
+6     u_channel3 0 and 1 844                                    3,349
+7     u_channel3 2 and 3 845                                    3,351
+===== ================== ====================================== ======
+
+In shift, both clock ports must be driven from one 40 ns tester clock with their rising edges
+together, as the shift constraints time them. ``rst_n`` and ``reg_rst_n`` must be held high,
+because they clear the flops of the reset synchronizers directly, and those flops sit in the
+chains. Loading the longest chain takes 3,442 shift cycles, 137.7 us. A simulation of the routed
+netlists with these settings shifted 256 random bits through all eight chains, and every chain
+gave them out unchanged (working build of 4832791). No test patterns or fault coverage are part of
+the hand-off.
+
+Port budgets
+============
+
+The top's budgets are the port delays in the Port timing table, and its timing views carry the
+block's side of every chip-level port. The partition's budgets matter where the partition is timed
+by its own views, as in the top's sign-off.
+
+Every partition port is registered at the partition's doorway. Each side of a path between the top
+and a partition gets half the period, counted from the mean arrival of ``clk`` at the doorway
+registers. ``corr_channel_budgets.sdc`` sets it from the clock's period, so it is 3.75 ns in func
+and 20 ns in shift. The partition's sign-off holds its SDC to the same budgets, with an
+``sg13g2_buf_4`` driving every input and 10 fF on every output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 10 20
+
+   * - ports
+     - dir
+     - budget in func
+   * - code bus: ``code_valid``, ``code_slot[3:0]``, ``code_half``, ``code_fraction[4:0]``,
+       ``code_chips[129:0]``
+     - in
+     - 3.75 ns, min 0
+   * - sweep control: ``sweep_start``, ``sweep_first``, ``sweep_last``, ``sweep_bank``
+     - in
+     - 3.75 ns, min 0
+   * - configuration and readback: ``peak_threshold[15:0]``, ``peak_min_lag[10:0]``,
+       ``readback_enable``, ``readback_addr[9:0]``
+     - in
+     - 3.75 ns, min 0
+   * - ``rst_n``, already synchronized at the top
+     - in
+     - 3.75 ns, min 0
+   * - ``scan_en``, ``scan_in[3:0]``
+     - in
+     - 3.75 ns, min 0
+   * - peak port: ``peak_valid``, ``peak_rank``, ``peak_found``, ``peak_saturated``,
+       ``peak_lag[9:0]``, ``peak_center[15:0]``, ``peak_left[15:0]``, ``peak_right[15:0]``
+     - out
+     - 3.75 ns, min 0
+   * - ``scan_out[3:0]``
+     - out
+     - 3.75 ns, min 0
+
+The port-budget check times both sides of each of these paths in the assembled block. In the
+working build of 4832791 the mean clock arrival at the doorway registers is 1.985 ns (slow, func).
+The partitions' side keeps +2.176 ns at worst (``u_channel0/peak_right[3]``), but the top's side
+misses by 0.162 ns at ``u_channel3/rst_n``. The layout of the run record "Closure at five photons"
+had +0.580 ns on the top's side at ``u_channel0/rst_n``. Flat timing of the working build meets
+setup with +1.086 ns, so the miss is against the budget rule, not against the clock.
+
+Figures that rest on views
+==========================
+
+We wrote the TDC's views from its data sheet, which gives the outline, the four channels and the
+output bounds of 0.5 and 2.4 ns. Its typical output time of 1.2 ns is our interpolation, and its
+clock-pin load of 5 fF and its output slews are our own values. Every figure below that uses the
+TDC is an estimate until the delivered macro is put in its place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - figure
+     - run
+     - what it rests on
+   * - TDC capture setup +4.382 ns and hold +0.669 ns (slow), +0.514 ns (fast)
+     - working build of 4832791
+     - the TDC view's output bounds and slews, and the hold arc scaled to 0.5 ns at the slow
+       corner (estimate)
+   * - TDC clock pin to capture flops 0.006 ns (slow), 0.004 ns (fast)
+     - working build of 4832791
+     - the TDC view's clock-pin load (estimate)
+   * - no cell and no Metal1 to Metal4 shape in the ring
+     - working build of 4832791
+     - the TDC abstract's outline
+   * - ``VDD_TDC`` drop 0.043% at 9.6 mW
+     - working build of 4832791
+     - the requirements' 8 mA, spread by the analysis over the abstract's TopMetal1 straps
+       (estimate)
+   * - DRC and LVS of the assembled GDS
+     - top sign-off 3, eight photons (9a71199)
+     - the TDC as a black box, so neither covers the TDC or its joints with the block
+   * - block power 153.9 mW
+     - top sign-off 3, eight photons (9a71199)
+     - a TDC view without power, so the TDC's own current is left out
+
+The testbench's photon counts rest on the TDC simulation model, which follows the specification's
+rule that the TDC stamps the first hit of each cycle on a channel with no dead time across a clock
+edge. The rule is an assumption on the delivered macro, because the data sheet is silent on dead
+time and on several hits in one cycle.
+
+The accumulator RAMs (``RM_IHPSG13_2P_256x32_c2_bm_bist``) and the code RAMs
+(``RM_IHPSG13_1P_256x64_c2_bm_bist``) are the kit's macros, with the kit's Liberty at all three
+corners, LEF and GDS, so no figure here rests on a typical-only RAM model. The fast corner pairs
+the cells at -40 C with the kit's RAM views at -55 C, the only fast ones it has.
+
+Two results rest on the partition's abstract rather than on its layout. The top's own sign-off
+times the partitions by their timing views, which the flat timing above checks against the
+netlists and SPEF. The top's DRC takes the partition as a black box, because the partition's own
+DRC passed on the same GDS, so spacing between the top's shapes and the partition's inner shapes is
+covered only by the abstract's obstructions.
+
+Fill and density
+================
+
+Neither GDS has metal fill, and the density rules were not run on either. Both are left to chip
+integration. Whether the TDC's ring may take fill is for the analog team to say, because the ring
+check here reads only the block's own cells, wires and pins.
+
+Size parameter
+==============
+
+The size parameter ``PHOTONS_PER_SWEEP`` is the number of photons a channel loads in a sweep of 128
+cycles. The hand-off is built at 5, which gives 5.21 Mcounts/s per channel. The design accepts 4
+to 10, against the 4 to 12 of the requirements, and this is a known limit. The two code RAMs serve
+four channels at three cycles a photon, and the last photon must start by cycle 127 - D with
+D = 7, so 12P <= 130 - D holds only up to P = 10 (Coruh-CORR correlator: specification, section
+Code-server budget and the size parameter). An elaboration assertion at both levels stops any other
+size, and ``make bench-sizes`` sees it stop P = 3 and P = 11. Both levels must be built with the
+same value, because the top does not pass it to the partitions.
+
+What was not checked
+====================
+
+- The top's whole sign-off has not run at five photons. The partition's passed on the working
+  build (SIGNOFF PASS, recorded in commit 57f0b63), but neither level has run ``make signoff``
+  from a clean checkout at five photons. Both last passed it at eight photons (commit 9a71199).
+- The port-budget check fails on the top's side in the working build of 4832791, by 0.162 ns at
+  ``u_channel3/rst_n`` (see Port budgets).
+- Of the project's checks of the routed layouts, the four-state reset simulation, the partition's
+  clock-tree check and scan shift, the floorplan check and the strict antenna rules were not run
+  for these notes, and no run of them at five photons is recorded. The bad inputs of the checks
+  that did run for these notes (flat timing, port budgets, TDC clock, ring and supply, and the
+  top's scan shift) were not run again.
+- The top's power and static drop at five photons (see Supplies).
+- Density rules and metal fill (see Fill and density).
+- The TDC itself. Its layout is not in the GDS, so DRC, LVS and the ring check cover only its
+  abstract, and nothing here shows that it accepts the block's wires over it on Metal5 and
+  TopMetal1. Its timing, clock-pin load, supply current, pulse limits and its handling of several
+  hits in one cycle are taken from the data sheet or assumed (see Figures that rest on views).
+- Clock slew. The constraints set no limit on it, so no check of ours measures it. Sign-off
+  reports it (54 ps in the partition at five photons).
+- The testbench holds ``scan_en`` low in every run but one and does not exercise the chains or the
+  clock gates' test enable. The chains are checked only by the shift simulation of the routed
+  netlists, and no test patterns were generated.
+- The testbench drives the register port with one phase of ``reg_clk`` to ``clk`` in each run.
+- Three mutants survive the testbench, two at the top and one in the partition. The Coruh-CORR
+  verification plan explains why none of them changes what the pins show in legal operation.
+- The size parameter accepts 4 to 10, not the 4 to 12 of the requirements (see Size parameter).
