@@ -21,7 +21,11 @@ sweep phase of every cycle from the reset alone.
 Everything asked for in a cycle goes onto the pins 0.5 ns after the edge that starts it and is
 sampled at the next edge. A hit with fraction ``f`` raises ``spad_hit`` at ``(f + 0.5) / 32`` of the
 period after the edge, so the TDC model reports exactly ``f``. With the last code start in cycle
-``s``, a hit in cycle ``m`` becomes the photon ``c = (m - s - 1) mod L``.
+``s``, a hit in cycle ``m`` becomes the photon ``c = (m - s - 1) mod L``. The pulse is 0.1 ns long,
+the shortest that the interface specification accepts, so two hits one fraction apart (0.23 ns) are
+two rising edges, in one cycle or across a clock edge. The TDC model stamps the first hit of a
+channel in each cycle, as the specification assumes of the macro, and stops the run with an error
+when a hit line is high or low for less than 0.1 ns.
 
 The register master follows the four-phase handshake of the interface specification. It changes
 its outputs 1 ns after a ``reg_clk`` edge and holds address, data and direction until it has seen
@@ -85,9 +89,11 @@ Runs
      - two closes in one sweep (the second window empty, its photons stale and counted in
        ``STALE_DROPS`` of every channel), a third close ignored and counted, single-sweep windows,
        photons just after a close, and photons held for a later window that overfill every queue
-       and are counted exactly in ``QUEUE_DROPS``. Then the hit_pairs case: hits on one channel
-       in consecutive cycles, every fraction followed by 0 and 31 followed by every fraction, on
-       every channel, with exact records and ``PHOTONS_LOADED``
+       and are counted exactly in ``QUEUE_DROPS``. Then the hit_pairs case on every channel:
+       hits in consecutive cycles (every fraction followed by 0, and 31 followed by every
+       fraction), two hits in one cycle one fraction apart at every fraction and 0 with 31, every
+       fraction with 31 in one cycle and 0 in the next, and three hits in one cycle, with exact
+       records and ``PHOTONS_LOADED`` (223 a channel, the first hit of each cycle)
      - R3, R5, C2, S1
      -
    * - peaks
@@ -164,7 +170,7 @@ sweep. The programs themselves offer at most P a sweep on average, with gaps bef
 and their exact records show that nothing offered at that rate was lost. The workload's activity,
 used for power, covers both parts of the run.
 
-The figures of the bench run at P = 5, commit 76a38ea, with the limits they are held to:
+The figures of the bench run at P = 5, commit 5a80f70, with the limits they are held to:
 
 .. list-table::
    :header-rows: 1
@@ -194,8 +200,20 @@ other size. ``make bench-sizes`` elaborates the bench with the design at P = 4, 
 default of the parameter changed in a copy of the RTL), and checks that P = 3 and 11 stop at the
 size assertion.
 
+The hit_pairs case was seen to fail with two other TDC models built in place of ours. A model that
+stamps the last hit of a cycle fails at the first record of window 2, and one with a dead time of
+0.5 ns at the first record of window 0, where 30 then 0 and 31 then 0 lose their second photon. The pulse check of the TDC model was seen
+to fail with pulses of 0.05 ns (high too short) and of 0.2 ns (low for 0.034 ns between 31 and 0
+in the hit_pairs case). These runs were made once, on copies of the bench and the TDC model with
+commit 5a80f70, and no make target repeats them.
+
 What the bench does not check
 =============================
+
+The TDC rule and the pulse limits are assumptions on the delivered macro, so the bench checks the
+design against our model of the TDC and not against the TDC. Every hit rises at the middle of its
+fraction step, so two hits on one line are never closer than 0.23 ns, and no run drives the 0.2 ns
+spacing that the pins accept.
 
 Scan is held off (``scan_en`` low) in every run but scan_reset. That run raises ``scan_en`` for
 about 0.4 ns in a low phase of ``clk`` and away from every ``reg_clk`` edge, so no flip-flop is
@@ -209,7 +227,7 @@ Mutants
 -------
 
 The sign-off's mutant check counts a mutant as caught when any run fails or hangs with it. The
-figures below are from the bench run at P = 5, commit 76a38ea: the sign-off groups lock, design,
+figures below are from the bench run at P = 5, commit 5a80f70: the sign-off groups lock, design,
 bench, mutants and coverage of each level, run separately. The top level caught 28 of the 30
 mutants drawn over all modules and 18 of the 20 drawn in control logic. The scan_reset run catches
 ``scan_en`` stuck at 0 in the register-port reset synchronizer (``u_reg_rst_sync``), which the other
