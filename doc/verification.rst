@@ -317,9 +317,9 @@ are from top sign-off 3 in the run table.
      - No control output is unknown after reset, in a four-state simulation of the RTL.
      - ``echo_valid`` without its reset
    * - strict antenna rules (``antenna-strict``)
-     - The kit's antenna deck with no diode counted that only a higher metal joins, because the
-       partitions' abstracts carry no antenna values and the router can't see wires across their
-       edges. No marker on either GDS.
+     - The kit's antenna deck with no diode counted that only a higher metal joins. The kit's own
+       deck counts such diodes, and the top's router judges the nets across the partitions'
+       edges only from the antenna areas in their abstracts. No marker on either GDS.
      - an inverter whose input ends in 500 um of Metal1, with its diode joined through Metal2
        alone (the kit's own deck passes it)
 
