@@ -277,6 +277,20 @@ MACRO tdc_4ch
       RECT 0.000 0.000 320.000 160.000 ;
     LAYER Metal4 ;
       RECT 0.000 0.000 320.000 160.000 ;
+    # The data sheet leaves the upper layers to the macro: Metal5 is kept clear but for a strip
+    # along each pin edge, and TopMetal1 but for the supply straps and their spacing.
+    LAYER Metal5 ;
+      RECT 1.500 0.000 318.500 160.000 ;
+    LAYER TopMetal1 ;
+      RECT 0.000 0.000 16.000 160.000 ;
+      RECT 24.000 0.000 56.000 160.000 ;
+      RECT 64.000 0.000 96.000 160.000 ;
+      RECT 104.000 0.000 136.000 160.000 ;
+      RECT 144.000 0.000 176.000 160.000 ;
+      RECT 184.000 0.000 216.000 160.000 ;
+      RECT 224.000 0.000 256.000 160.000 ;
+      RECT 264.000 0.000 296.000 160.000 ;
+      RECT 304.000 0.000 320.000 160.000 ;
   END
 END tdc_4ch
 
