@@ -47,16 +47,61 @@ set_dont_touch $analog
 buffer_ports -inputs -outputs
 unset_dont_touch $analog
 
+# Partition resets
+# The synchronized reset reaches every top register, and repairs buffered it as one tree, in
+# which the far partitions' reset pins sat a dozen buffers deep and missed their port budget.
+# Each partition therefore gets its own copy of the gate that drives its reset pin, on a net of
+# its own, which the placer pulls towards the partition's doorway. The copies are kept from the
+# repairs, which would otherwise merge them back.
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "corr_channel"} {
+        lappend partitions $inst
+    }
+}
+set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
+set reset_copies {}
+foreach partition $partitions {
+    set pin [$partition findITerm rst_n]
+    set drivers {}
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers $iterm
+        }
+    }
+    if {[llength $drivers] != 1} {
+        error "[$partition getName]/rst_n has [llength $drivers] drivers"
+    }
+    set gate [[lindex $drivers 0] getInst]
+    set name "reset_copy_[$partition getName]"
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    set net [odb::dbNet_create $block $name]
+    foreach iterm [$gate getITerms] {
+        set term [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal]} {
+            [$copy findITerm $term] connect [$iterm getNet]
+        } elseif {[$iterm isOutputSignal]} {
+            [$copy findITerm $term] connect $net
+        }
+    }
+    $pin disconnect
+    $pin connect $net
+    lappend reset_copies $name
+    puts "place: [$partition getName]/rst_n driven by $name, a copy of [$gate getName] ([[$gate getMaster] getName])"
+}
+set_dont_touch [get_cells $reset_copies]
+
 # First placement
 # One site either side of every cell spreads the code server's shifters, whose pins crowded the
 # strip between the code RAMs. The placer swells cells where its own routes congest, and judges
 # them against the layer adjustments of the global route stage, so that it clears the strip for
-# the capacity the router will really have there.
+# the capacity the router will really have there. It aims at 90% of that capacity, since the
+# repairs after the tree add buffers at the code RAMs' pins.
 set_placement_padding -global -left 1 -right 1
 set_global_routing_layer_adjustment Metal2 0.6
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
-global_placement -timing_driven -routability_driven -density $density
+global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density $density
 
 # Scan chains
 # Top chain k runs through chains 2(k mod 2) and 2(k mod 2) + 1 of partition k/2, as the RTL wires
@@ -65,14 +110,6 @@ global_placement -timing_driven -routability_driven -density $density
 # chains of the west partitions (0 and 2), those in the east half to the chains of the east
 # partitions (1 and 3). The register-clock flops close chain 0, behind a lockup latch from the
 # core clock.
-set partitions {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "corr_channel"} {
-        lappend partitions $inst
-    }
-}
-set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
-
 set core_flops {}
 set register_flops {}
 foreach flop [scan_flops] {
