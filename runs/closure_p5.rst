@@ -5,7 +5,7 @@ Closure at five photons
 The size parameter went from 8 to 5 photons a sweep (commit a2bfa7c), so both outlines were
 derived again and the top's spine was reworked until its global route was nearly free of
 overflow. All runs here are at four threads on the working build; the figures of the last layout
-are from commit 8764c0c.
+are from commit 37a8128.
 
 Partition
 =========
@@ -106,30 +106,54 @@ try  change                                                          overflow   
      seeds 1, 2 and 3
 ==== =============================================================== =========== =========
 
-Try 22 is the one kept (commit 8764c0c, seed 1, the placer's default). The placer now sees the
-capacity that the router will have, with Metal3 derated less because the server's wires are
-horizontal, and swells the server's cells until its own routes fit; the route stage then routes
-the repaired netlist in full rather than patching it. Both global routes of the stage end clean:
+Try 22 (commit 8764c0c, seed 1, the placer's default) gave the placer the capacity that the router
+will have, with Metal3 derated less because the server's wires are horizontal, and had it swell
+the server's cells until its own routes fit; the route stage then routes the repaired netlist in
+full rather than patching it. Three seeds gave 0, 0 and 2 tracks.
+
+Two changes that the checks of that layout asked for then moved the placement again. The top's
+side of the partition port budget missed by 0.162 ns at ``u_channel3/rst_n``: the reset pin of
+the far partition sat a dozen buffers deep in the tree that the repairs had built for the whole
+synchronized reset. Each partition's reset pin now has its own copy of the gate that drives it,
+which the placer pulls towards the doorway. And seven nets (a clock leaf on Metal5 and six data
+nets on TopMetal1) crossed the TDC, whose abstract obstructed only Metal1 to Metal4; it now
+obstructs Metal5 and TopMetal1 as well, but for its pins and supply straps.
+
+==== =============================================================== =========== =========
+try  change                                                          overflow    setup
+==== =============================================================== =========== =========
+23   try 22 with the reset copies                                    1           +0.903
+24   try 23 with the TDC obstructions                                5           +0.974
+25   try 24, placer aims at 90% of the capacity, seeds 1, 2 and 3    0, 0, 1     +0.771
+26   try 24, placer aims at 80% of the capacity, seeds 1, 2 and 3    0, 0, 2     +0.633
+==== =============================================================== =========== =========
+
+Try 25 is the one kept (commit 37a8128, default seed). The repairs after the tree add hold
+buffers at the code RAMs' pins, so the placer leaves 10% of the capacity free for them; aiming at
+80% gained nothing more and cost setup. Both global routes of the stage end clean:
 
 ::
 
-    Total          2103672        406421           19.32%             0 /  0 /  0
-    groute: slow setup WNS 0.893 TNS 0.000, hold WNS 0.202 TNS 0.000 ns
-    groute: utilization 43.5% (701008 um2 of cells over 1612075 um2 free)
+    Total          2087698        400995           19.21%             0 /  0 /  0
+    groute: slow setup WNS 0.771 TNS 0.000, hold WNS 0.176 TNS 0.000 ns
+    groute: fast setup WNS 2.385 TNS 0.000, hold WNS 0.098 TNS 0.000 ns
 
-Three seeds of try 22 gave 0, 0 and 2 tracks, so the floorplan meets the aim at its default seed
-with little to spare: a change to the code server or its RAMs may bring a few tracks back, and
-the first things to try are those of tries 16 to 22. The detailed router ends with no violation,
-and the layout closes with margin:
+Over three seeds each of tries 22, 25 and 26 the overflow was zero at 6 of 9, and never more
+than 2 tracks, so the floorplan meets the aim at its default seed with little to spare. A
+change to the code server or its RAMs may bring a few tracks back; the first things to try are
+those of tries 16 to 26. The detailed router ends with no violation, and the layout closes with
+margin:
 
 ::
 
     [INFO DRT-0199]   Number of violations = 0.
-    finish: slow setup WNS 1.060 TNS 0.000, hold WNS 0.157 TNS 0.000 ns
-    finish: fast setup WNS 2.489 TNS 0.000, hold WNS 0.056 TNS 0.000 ns
-    finish: slow TDC clock pin at 1.991 ns, capture flops within 0.007 ns
-    finish: utilization 43.5% (701008 um2 of cells over 1612075 um2 free)
-    finish: die 3400.32 x 2268.00 um
+    finish: slow setup WNS 0.845 TNS 0.000, hold WNS 0.348 TNS 0.000 ns
+    finish: fast setup WNS 2.431 TNS 0.000, hold WNS 0.113 TNS 0.000 ns
+    finish: slow TDC clock pin at 1.959 ns, capture flops within 0.005 ns
+    finish: utilization 43.3% (698090 um2 of cells over 1612075 um2 free)
+
+The port-budget check on this layout gives +0.928 ns at ``u_channel3/rst_n`` on the top's side
+and +2.144 ns on the partitions' side.
 
 Pictures: ``doc/images/coruh_corr_congestion_p8.png`` (before, eight photons) and
 ``doc/images/coruh_corr_congestion.png`` (after, no edge over), both from
@@ -141,6 +165,6 @@ Not run here
 ============
 
 The tries were judged at global route, and only the last layout of each level was routed in
-detail. Tries 16 to 22 ran in a scratch folder with copies of the stage scripts; only try 22's
-changes were committed. The whole sign-off and the project's checks of the last layouts are in the
+detail. Tries 16 to 26 ran in a scratch folder with copies of the stage scripts; only the changes of
+tries 22 and 25 were committed. The whole sign-off and the project's checks of the last layouts are in the
 run table.
