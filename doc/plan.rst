@@ -468,7 +468,11 @@ of the top is this outline, 3,400.32 x 2,268.00 = 7,711,926 um2.
 The spine holds the top logic in the order of the data flow: the TDC with its 10 um ring at the
 west end against the west edge, ``tdc_capture`` just east of the ring, the queues, the code server
 between ``code_ram0`` (pins down) and ``code_ram1`` (mirrored, pins up), and ``peak_refine`` and
-``echo_out`` at the east end. The code RAMs are stacked so that the data pins of both line up bit
+``echo_out`` at the east end. The TDC's abstract obstructs Metal1 to Metal4 over the whole macro,
+and Metal5 and TopMetal1 but for its pins and supply straps, so no top wire crosses the analog
+block. Each partition's reset pin is driven by its own copy of the gate after the reset
+synchronizer, placed towards its doorway, since a leaf of the top's reset tree missed the port
+budget of the far partitions. The code RAMs are stacked so that the data pins of both line up bit
 by bit across the strip between them, which holds the server's aligners. The pair ends at the west
 edge of the central channel, so the mouths of both channels stay free for the register-port pins
 (north end of the channel, 85 pins over the channel and 4 um beyond each side, since two layers
