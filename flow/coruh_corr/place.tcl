@@ -75,7 +75,7 @@ foreach partition $partitions {
     set gate [[lindex $drivers 0] getInst]
     set name "reset_copy_[$partition getName]"
     set copy [odb::dbInst_create $block [$gate getMaster] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "reset_[$partition getName]"]
     foreach iterm [$gate getITerms] {
         set term [[$iterm getMTerm] getName]
         if {[$iterm isInputSignal]} {
