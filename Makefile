@@ -111,8 +111,8 @@ $(TOP)/final.png: export EXTRA_LEFS = views/tdc_4ch.lef $(CH)/corr_channel.lef
 
 # The committed pictures in doc/images, written from the routed layouts
 pictures: $(CH)/final.png $(TOP)/final.png
-	convert $(CH)/final.png -resize 640x -colors 256 doc/images/corr_channel.png
-	convert $(TOP)/final.png -resize 640x -colors 256 doc/images/coruh_corr.png
+	convert -strip $(CH)/final.png -resize 640x -colors 256 doc/images/corr_channel.png
+	convert -strip $(TOP)/final.png -resize 640x -colors 256 doc/images/coruh_corr.png
 
 # Congestion maps from the global router's last report of each level, over the placed blocks
 RAM_LEFS = $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*_c2_bm_bist.lef)
@@ -121,8 +121,8 @@ congestion-pictures: $(CH)/groute.done $(TOP)/groute.done
 	  --log $(CH)/groute.log $(addprefix --lef ,$(RAM_LEFS))
 	$(PYTHON) scripts/congestion_map.py $(TOP)/4_place.def $(TOP)/6_groute_congestion_repaired.rpt $(TOP)/congestion.ppm \
 	  --log $(TOP)/groute.log $(addprefix --lef ,views/tdc_4ch.lef $(CH)/corr_channel.lef $(RAM_LEFS))
-	convert $(CH)/congestion.ppm doc/images/corr_channel_congestion.png
-	convert $(TOP)/congestion.ppm doc/images/coruh_corr_congestion.png
+	convert -strip $(CH)/congestion.ppm doc/images/corr_channel_congestion.png
+	convert -strip $(TOP)/congestion.ppm doc/images/coruh_corr_congestion.png
 
 corr_channel: $(CH)/views.done $(CH)/gds.done
 
