@@ -14,10 +14,11 @@ The TDC comes from the analog team as a data sheet only. We wrote its abstract a
 and the block's GDS holds a cell of that name with only its outline, pins and supply straps, which
 chip integration fills with the analog team's layout.
 
-The design is not yet signed off at five photons a sweep (see What was not checked). Every figure
-on this page names the run that gave it. "Working build of 4832791" is the layout that the flow
-makes at that commit, on which the project's flat timing, port-budget, TDC and scan-shift checks
-were run for these notes.
+Both levels are signed off at five photons a sweep. In the clean-checkout sign-off run of commit
+6bc9c6d (run record "Sign-off at five photons from a clean checkout"), ``make signoff`` rebuilt
+both levels, the sign-off command gave SIGNOFF PASS for the partition (28 checks) and for the top
+(30 checks), and the project's own checks in it all passed. The layout, timing, power and scan
+figures on this page all come from that run, which we call the clean-checkout run below.
 
 Hand-off files
 ==============
@@ -92,7 +93,8 @@ run. The SPEF files are those that each level's sign-off run extracted, so
      - extraction of the partition's sign-off run
    * - ``tdc_4ch.lef``
      - abstract, 320 x 160 um, signal pins on Metal5, ``VDD_TDC`` and ``VSS`` straps on
-       TopMetal1, Metal1 to Metal4 obstructed
+       TopMetal1. Metal1 to Metal4 are obstructed over the whole macro, Metal5 but for a 1.5 um
+       strip along each pin edge, and TopMetal1 but for the straps and 2 um on either side
      - tdc_4ch
      -
      - written by hand from the data sheet
@@ -148,7 +150,7 @@ Pins
 ====
 
 Every signal pin sits on the die edge, and each pin row takes two layers in turn. The places are
-pin centres in the block's coordinates, read from the routed top of the working build of 4832791.
+pin centres in the block's coordinates, read from the routed top of the clean-checkout run.
 
 .. list-table::
    :header-rows: 1
@@ -179,22 +181,22 @@ pin centres in the block's coordinates, read from the routed top of the working 
        ``reg_wdata[31:0]``
      - 52
      - Metal2 26, Metal4 26
-     - x 1,676.16 to 1,723.68
+     - x 1,676.16 to 1,704.96
    * - north
      - ``reg_ack``, ``reg_rdata[31:0]``
      - 33
      - Metal2 17, Metal4 16
-     - x 1,676.16 to 1,723.68
+     - x 1,705.44 to 1,723.68
    * - south
      - ``scan_en``, ``scan_in[7:0]``
      - 9
      - Metal2 5, Metal4 4
-     - x 1,683.84 to 1,716.00
+     - x 1,683.84 to 1,700.16
    * - south
      - ``scan_out[7:0]``
      - 8
      - Metal2 4, Metal4 4
-     - x 1,683.84 to 1,716.00
+     - x 1,702.08 to 1,716.00
 
 That makes 176 signal pins. The north and south rows sit at the two ends of the 39.84 um channel
 between the partitions (x 1,680.00 to 1,719.84), and the north row reaches 4 um beyond it on each
@@ -236,21 +238,31 @@ top of these figures.
 
    * - rail
      - static drop
-     - run
+     - limit
    * - ``VDD_TDC``
      - 0.52 mV, 0.043% at 9.6 mW
-     - working build of 4832791
+     - 2%
    * - ``VDD`` in a partition
+     - 0.30 mV, 0.025%
+     - 1%
+   * - ``VSS`` in a partition
      - 0.36 mV, 0.030%
-     - partition sign-off at five photons (recorded in 57f0b63)
+     - 1%
    * - ``VDD`` at the top
-     - 2.15 mV, 0.18%
-     - top sign-off 3, eight photons (9a71199)
+     - 1.73 mV, 0.145%
+     - 2%
+   * - ``VSS`` at the top
+     - 1.80 mV, 0.150%
+     - 2%
 
-A partition drew 25.5 mW in the testbench's workload (partition sign-off at five photons), and
-the whole block 153.9 mW at eight photons (top sign-off 3). The top's power and drop at five
-photons have not been measured. The TDC's 9.6 mW is in none of these, because its view carries
-no power.
+The rails of the core come from the sign-off of each level in the clean-checkout run, with the
+power of the testbench's workload at the typical corner and 1.2 V at the pins. The sign-off's own
+figure for ``VDD_TDC`` is 0, because the TDC view carries no power, so the ``VDD_TDC`` row is our
+check of the routed top, which spreads the requirements' 8 mA over the abstract's TopMetal1
+straps.
+
+In that workload a partition drew 25.5 mW and the whole block 142.4 mW, with each partition
+counted at its own 25.5 mW. The TDC's 9.6 mW is in neither figure.
 
 The TDC
 =======
@@ -260,8 +272,12 @@ the west end of the spine, 10 um inside the core. Its 10 um ring spans x 20.16 t
 y 1,041.39 to 1,221.39 um. The floorplan makes the ring a placement blockage and a routing blockage
 on Metal1 to Metal4, and the layout check finds no cell of the block and no Metal1 to Metal4 shape
 of it there (wires, vias, supply straps or pins). Signals cross the ring on Metal5 and TopMetal1,
-and the supplies on TopMetal1 and TopMetal2. The 39 capture flops of ``tdc_capture`` sit just east
-of the ring, in a placement region of their own.
+and the supplies on TopMetal1 and TopMetal2. Over the TDC itself the abstract obstructs Metal5 but
+for a 1.5 um strip along each pin edge, and TopMetal1 but for the supply straps with 2 um on either
+side, so the router keeps the block's wires off the macro. In the routed top of the
+clean-checkout run the only signal wires inside the outline are the 29 that end on the TDC's pins,
+within those strips. The 39 capture flops of ``tdc_capture`` sit just east of the ring, in a
+placement region of their own.
 
 Chip integration must place these items:
 
@@ -272,10 +288,9 @@ Chip integration must place these items:
   ``VDD_TDC`` (x 18 to 22, 98 to 102, 178 to 182 and 258 to 262 um in the macro's own
   coordinates) and ``VSS`` (x 58 to 62, 138 to 142, 218 to 222 and 298 to 302 um). Its Metal1 to
   Metal4 must stay inside the outline. Its Metal5 and TopMetal1 must be free apart from those pins
-  and straps, because the abstract obstructs only Metal1 to Metal4 and the router took seven of
-  the block's nets straight across the TDC. In the working build of 4832791 these are a leaf net
-  of the ``clk`` tree on Metal5 and six data nets on TopMetal1. If the delivered layout differs
-  from the abstract, the ring, supply and capture figures below must be measured again.
+  and straps. The abstract obstructs both layers over the macro, but for the pin strips and the
+  straps' spacing, so that no wire of the block runs over it. If the delivered layout differs from
+  the abstract, the ring, supply and capture figures below must be measured again.
 - The SPAD hit lines, up to ``spad_hit[3:0]`` on the west edge. Inside the block each one runs
   straight east on Metal5 to its hit pin with no cell on the way, and no clock times it. A hit
   pulse must be high for at least 0.1 ns and then low for at least 0.1 ns. Like the TDC's handling
@@ -291,12 +306,12 @@ captured at the next edge. That leaves 7.5 - 2.4 - 0.225 = 4.875 ns for the wire
 setup, and 0.5 - 0.05 = 0.45 ns of hold margin against clock skew.
 
 ==================================== ============ ============
-working build of 4832791             slow         fast
+clean-checkout run                   slow         fast
 ==================================== ============ ============
-TDC clock pin to capture flops       0.006 ns     0.004 ns
-clock arrival at the TDC clock pin   1.990 ns     0.946 ns
-capture setup slack                  +4.382 ns    +6.606 ns
-capture hold slack                   +0.669 ns    +0.514 ns
+TDC clock pin to capture flops       0.005 ns     0.003 ns
+clock arrival at the TDC clock pin   1.959 ns     0.876 ns
+capture setup slack                  +4.388 ns    +6.608 ns
+capture hold slack                   +0.665 ns    +0.512 ns
 ==================================== ============ ============
 
 Clocks, modes and resets
@@ -357,6 +372,12 @@ register access still requested when ``rst_n`` ends is performed then. Sweep cyc
 second rising edge of ``clk`` after ``rst_n`` rises, so the sweep phase follows from the reset
 alone. Each reset input has a bound of 7.5 ns without clock latency to its synchronizers and no
 hold check.
+
+The synchronized core reset reaches each partition's ``rst_n`` through its own copy of the gate at
+the synchronizer's output, which holds the reset inactive while ``scan_en`` is high. The four
+copies (``reset_copy_u_channel0`` to ``reset_copy_u_channel3``, on the nets ``reset_u_channel0`` to
+``reset_u_channel3``) are placed towards their partitions' doorways, because a leaf of one reset
+tree missed the port budget of the far partitions.
 
 Register and echo ports
 -----------------------
@@ -435,15 +456,15 @@ The strobe and echo delays are the specification's limits. The top's sign-off co
 the register port half the ``reg_clk`` period on each side and scan half the core period, requires
 at least these budgets of the SDC, and keeps the functional budgets for every port in shift.
 
-Flat timing of the working build of 4832791 meets the port delays above and every path inside the
-block.
+Flat timing of the clean-checkout run, with the routed netlists and SPEF of the top and of all four
+partitions, meets the port delays above and every path inside the block.
 
-====== ============================ ============================
-mode   setup slack (slow)           hold slack (slow, fast)
-====== ============================ ============================
-func   +1.086 ns                    +0.156 ns, +0.056 ns
-shift  +5.849 ns                    +0.156 ns, +0.056 ns
-====== ============================ ============================
+====== ============ ============ ============ ============
+mode   setup, slow  setup, fast  hold, slow   hold, fast
+====== ============ ============ ============ ============
+func   +0.803 ns    +2.413 ns    +0.275 ns    +0.104 ns
+shift  +4.867 ns    +6.419 ns    +0.275 ns    +0.104 ns
+====== ============ ============ ============ ============
 
 Scan chains
 ===========
@@ -456,9 +477,9 @@ the 93 flops clocked by ``reg_clk``, behind the lockup latch ``scan_lockup_clk``
 ``clk`` flop to the first ``reg_clk`` flop half a period later, and ``scan_out[0]`` is timed on
 ``reg_clk``. No chain ends on a synchronizer's first stage.
 
-The lengths come from the placement logs of both levels in the working build of 4832791, and a
-trace of the routed netlists gives the same. Partition chain 0 has 1,252 flops and chains 1 to 3
-have 1,253 each.
+The lengths come from the scan-shift simulation's trace of the routed netlists in the
+clean-checkout run, and the placement logs of both levels agree. Partition chain 0 has 1,252 flops
+and chains 1 to 3 have 1,253 each.
 
 ===== ================== ====================================== ======
 chain partition chains   top flops                              length
@@ -476,10 +497,10 @@ chain partition chains   top flops                              length
 In shift, both clock ports must be driven from one 40 ns tester clock with their rising edges
 together, as the shift constraints time them. ``rst_n`` and ``reg_rst_n`` must be held high,
 because they clear the flops of the reset synchronizers directly, and those flops sit in the
-chains. Loading the longest chain takes 3,442 shift cycles, 137.7 us. A simulation of the routed
-netlists with these settings shifted 256 random bits through all eight chains, and every chain
-gave them out unchanged (working build of 4832791). No test patterns or fault coverage are part of
-the hand-off.
+chains. Loading the longest chain takes 3,442 shift cycles, 137.7 us. In the clean-checkout run a
+simulation of the routed netlists with these settings shifted 256 random bits through all eight
+chains, and every chain gave them out unchanged. The same simulation of the partition alone passed
+on its four chains. No test patterns or fault coverage are part of the hand-off.
 
 Port budgets
 ============
@@ -526,12 +547,16 @@ and 20 ns in shift. The partition's sign-off holds its SDC to the same budgets, 
      - out
      - 3.75 ns, min 0
 
-The port-budget check times both sides of each of these paths in the assembled block. In the
-working build of 4832791 the mean clock arrival at the doorway registers is 1.985 ns (slow, func).
-The partitions' side keeps +2.176 ns at worst (``u_channel0/peak_right[3]``), but the top's side
-misses by 0.162 ns at ``u_channel3/rst_n``. The layout of the run record "Closure at five photons"
-had +0.580 ns on the top's side at ``u_channel0/rst_n``. Flat timing of the working build meets
-setup with +1.086 ns, so the miss is against the budget rule, not against the clock.
+The port-budget check times both sides of each of these paths in the assembled block, at the slow
+corner in func. In the clean-checkout run it timed 984 partition ports against a mean clock arrival
+of 1.885 ns at the doorway registers. Both sides fit their 3.75 ns:
+
+============== ========== ==================================================
+side           margin     worst port
+============== ========== ==================================================
+top            +0.758 ns  ``u_channel3/rst_n``, into the partition
+partition      +2.144 ns  ``u_channel2/peak_right[3]``, out of the partition
+============== ========== ==================================================
 
 Figures that rest on views
 ==========================
@@ -539,34 +564,34 @@ Figures that rest on views
 We wrote the TDC's views from its data sheet, which gives the outline, the four channels and the
 output bounds of 0.5 and 2.4 ns. Its typical output time of 1.2 ns is our interpolation, and its
 clock-pin load of 5 fF and its output slews are our own values. Every figure below that uses the
-TDC is an estimate until the delivered macro is put in its place.
+TDC is an estimate until the delivered macro is put in its place. All of them are from the
+clean-checkout run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 26 40
+   :widths: 45 55
 
    * - figure
-     - run
      - what it rests on
-   * - TDC capture setup +4.382 ns and hold +0.669 ns (slow), +0.514 ns (fast)
-     - working build of 4832791
+   * - TDC capture setup +4.388 ns and hold +0.665 ns (slow), +0.512 ns (fast)
      - the TDC view's output bounds and slews, and the hold arc scaled to 0.5 ns at the slow
        corner (estimate)
-   * - TDC clock pin to capture flops 0.006 ns (slow), 0.004 ns (fast)
-     - working build of 4832791
+   * - TDC clock pin to capture flops 0.005 ns (slow), 0.003 ns (fast)
      - the TDC view's clock-pin load (estimate)
    * - no cell and no Metal1 to Metal4 shape in the ring
-     - working build of 4832791
      - the TDC abstract's outline
+   * - no wire of the block over the TDC but in the pin strips
+     - the TDC abstract's obstructions of Metal5 and TopMetal1
    * - ``VDD_TDC`` drop 0.043% at 9.6 mW
-     - working build of 4832791
      - the requirements' 8 mA, spread by the analysis over the abstract's TopMetal1 straps
        (estimate)
-   * - DRC and LVS of the assembled GDS
-     - top sign-off 3, eight photons (9a71199)
+   * - DRC of the assembled GDS (862 rules, no marker) and LVS (121,900 instances, 34,302 nets and
+       179 ports compared)
      - the TDC as a black box, so neither covers the TDC or its joints with the block
-   * - block power 153.9 mW
-     - top sign-off 3, eight photons (9a71199)
+   * - antenna rules of the top
+     - the TDC abstract, which gives no gate area, so the sign-off's antenna check left out the
+       nets into the TDC's inputs
+   * - block power 142.4 mW
      - a TDC view without power, so the TDC's own current is left out
 
 The testbench's photon counts rest on the TDC simulation model, which follows the specification's
@@ -607,28 +632,25 @@ same value, because the top does not pass it to the partitions.
 What was not checked
 ====================
 
-- The top's whole sign-off has not run at five photons. The partition's passed on the working
-  build (SIGNOFF PASS, recorded in commit 57f0b63), but neither level has run ``make signoff``
-  from a clean checkout at five photons. Both last passed it at eight photons (commit 9a71199).
-- The port-budget check fails on the top's side in the working build of 4832791, by 0.162 ns at
-  ``u_channel3/rst_n`` (see Port budgets).
-- Of the project's checks of the routed layouts, the four-state reset simulation, the partition's
-  clock-tree check and scan shift, the floorplan check and the strict antenna rules were not run
-  for these notes, and no run of them at five photons is recorded. The bad inputs of the checks
-  that did run for these notes (flat timing, port budgets, TDC clock, ring and supply, and the
-  top's scan shift) were not run again.
-- The top's power and static drop at five photons (see Supplies).
+- The top's timing views and abstract, and the hand-off folder with its checks (``make handoff``),
+  were not built in the clean-checkout run, because ``make signoff`` does not need them.
+- The top's floorplan check has no planted bad input in ``make signoff``, and the four-state
+  reset simulation's bad input is judged by its exit status alone, not by a FAIL line. The other
+  project checks failed on their planted bad inputs in the clean-checkout run, as they must.
 - Density rules and metal fill (see Fill and density).
 - The TDC itself. Its layout is not in the GDS, so DRC, LVS and the ring check cover only its
-  abstract, and nothing here shows that it accepts the block's wires over it on Metal5 and
-  TopMetal1. Its timing, clock-pin load, supply current, pulse limits and its handling of several
-  hits in one cycle are taken from the data sheet or assumed (see Figures that rest on views).
+  abstract, and the antenna check leaves out the nets into its inputs. That its own Metal5 and
+  TopMetal1 hold nothing but the pins and straps must be checked on the delivered layout. Its
+  timing, clock-pin load, supply current, pulse limits and its handling of several hits in one
+  cycle are taken from the data sheet or assumed (see Figures that rest on views).
 - Clock slew. The constraints set no limit on it, so no check of ours measures it. Sign-off
-  reports it (54 ps in the partition at five photons).
+  reports it, 54 ps in the partition and 56 ps at the top in the clean-checkout run.
 - The testbench holds ``scan_en`` low in every run but one and does not exercise the chains or the
   clock gates' test enable. The chains are checked only by the shift simulation of the routed
   netlists, and no test patterns were generated.
 - The testbench drives the register port with one phase of ``reg_clk`` to ``clk`` in each run.
-- Three mutants survive the testbench, two at the top and one in the partition. The Coruh-CORR
-  verification plan explains why none of them changes what the pins show in legal operation.
+- Eight mutants survive the testbench in the clean-checkout run, four at each level. At the top
+  these are 2 of the 30 drawn over all modules and 2 of the 20 drawn in control logic, and in the
+  partition 1 of 30 and 3 of 20. The Coruh-CORR verification plan (section Mutants) explains why
+  none of them changes what the pins show in legal operation.
 - The size parameter accepts 4 to 10, not the 4 to 12 of the requirements (see Size parameter).
