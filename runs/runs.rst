@@ -179,3 +179,58 @@ the second.
      - 0 (router)
      - 697,089
      - `Closure at five photons <closure_p5.rst>`_
+   * - top closure, last overflow (try 22)
+     - 8764c0c
+     - coruh_corr
+     - GDS
+     - +1.060 (router)
+     - 0
+     - +0.056
+     - 0
+     - 0 (router)
+     - 701,008
+     - `Closure at five photons <closure_p5.rst>`_
+   * - clean checkout at P = 5, first try
+     - 8764c0c
+     - both
+     - partition SIGNOFF PASS; stopped in the port-budget check (top side -0.162 ns)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - `Sign-off at five photons from a clean checkout <clean_signoff_p5.rst>`_
+   * - top closure, reset gates and TDC obstructions (try 25)
+     - 6bc9c6d
+     - coruh_corr
+     - GDS
+     - +0.845 (router)
+     - 0
+     - +0.113
+     - 0
+     - 0 (router)
+     - 698,090
+     - `Closure at five photons <closure_p5.rst>`_
+   * - partition sign-off at P = 5, clean checkout, --record
+     - 6bc9c6d
+     - corr_channel
+     - SIGNOFF PASS
+     - +1.164
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 488,012
+     - `Sign-off at five photons from a clean checkout <clean_signoff_p5.rst>`_
+   * - top sign-off at P = 5, clean checkout, --record
+     - 6bc9c6d
+     - coruh_corr
+     - SIGNOFF PASS
+     - +0.781
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 698,090
+     - `Sign-off at five photons from a clean checkout <clean_signoff_p5.rst>`_

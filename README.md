@@ -21,55 +21,65 @@ record of each one that decided something.
 
 ## Status
 
-**Not yet signed off at five photons.** The size parameter went from 8 to 5 photons a sweep
-(commit a2bfa7c, where RTL freeze is declared again, because the requirements' size rule puts the
-partition nearest its planned 16,000 cells there), and both outlines were derived again from it
-(run record "Closure at five photons"). At eight photons both levels gave SIGNOFF PASS in a clean
-checkout of commit 9a71199 (run record "Sign-off of both levels from a clean checkout"). The
-figures below are from the working build of commit 693ff3e unless the run column says otherwise;
-the run table in `runs/runs.rst` and `signoff/pending` give what has and has not passed since.
+**Both levels give SIGNOFF PASS at five photons**, with every project check passing, in a clean
+checkout of commit 6bc9c6d (`make signoff` with `--record`, run record "Sign-off at five photons
+from a clean checkout"). The size parameter went from 8 to 5 photons a sweep at commit a2bfa7c,
+where RTL freeze is declared again, because the requirements' size rule puts the partition nearest
+its planned 16,000 cells there. Both outlines were derived again from it (run record "Closure at
+five photons"). The figures below are from that clean run unless the run column says otherwise.
 
-| target | specification | measured | run (runs/) |
+| target | specification | measured | run (runs/), commit |
 |---|---|---|---|
-| clock, slow corner | 7.5 ns | router's timing after ECO: partition +1.171 ns, top +0.818 ns | closure at five photons, 693ff3e |
-| hold, fast corner | 0 ns or more | partition +0.050 ns, top +0.092 ns | same |
-| TDC clock pin to capture flops | 0.5 ns (target 0.15) | 0.008 ns (slow), 0.004 ns (fast) | same |
-| partition port budgets | half the period a side | worst margin +0.580 ns (top side, reset into channel 0), +2.095 ns (partition side) | same |
-| sustained photon rate | 5.2 Mcounts/s per channel | 5.208 | testbench workload run, 76a38ea |
-| window latency | 384 cycles at most | 312 | testbench latency run, 76a38ea |
-| outline | about 1.5:1 | 3,400.32 x 2,268.00 um (1.4993:1) | closure at five photons, 693ff3e |
-| channels between partitions | 40 um at most | 40 um | same |
-| partition utilization | 52% | 52.2% | same |
-| global-route overflow | none | partition none; top 3 tracks over the derated capacity on 3 edges, none short of tracks | same |
-| partition cells (estimate) | 16,000 | 16,865 synthesized (limit 32,000) | trial synthesis, five photons |
-| top cells (estimate) | 13,000 | 25,123 synthesized (limit 26,000) | same |
-| all cells (estimate) | about 77,000 | 92,583 synthesized | same |
-| router DRC | clean | clean at both levels | closure at five photons |
-| mutants caught | 26 of 30 | 28 of 30 at the top, 29 of 30 in the partition | testbench, 76a38ea |
-| coverage | | 99.5% of lines, 98.8% of branches (top) | testbench, 76a38ea |
+| clock, slow corner | 7.5 ns | sign-off setup slack: partition +1.164 ns, top +0.781 ns (top with the partitions' views); flat +0.803 ns | clean sign-off at five photons, 6bc9c6d |
+| hold | 0 ns or more | partition +0.033 ns, top +0.094 ns, flat +0.104 ns (all fast corner) | same |
+| TDC capture | next edge | setup +4.388 ns (slow), hold +0.512 ns (fast), flat | same |
+| TDC clock pin to capture flops | 0.5 ns (target 0.15) | 0.005 ns (slow), 0.003 ns (fast) | same |
+| partition port budgets | half the period a side | worst margin +0.758 ns (top side, reset into channel 3), +2.144 ns (partition side) | same |
+| static drop | 3% core, 2% TDC supply | top 0.150%, partition 0.030%, VDD_TDC 0.043% | same |
+| power | | top 142.4 mW, of which 102.2 mW in its blocks (partitions, code RAMs, TDC); partition alone 25.5 mW | same |
+| sustained photon rate | 5.2 Mcounts/s per channel | 5.208 | same (testbench workload run) |
+| window latency | 384 cycles at most | 312 | same (testbench latency run) |
+| outline | about 1.5:1, die-area goal | 3,400.32 x 2,268.00 um (1.4993:1), 7,711,926 um2 | same |
+| channels between partitions | 40 um at most | 39.84 um | same |
+| partition utilization | 52% | 52.2% | closure at five photons, 6bc9c6d |
+| global-route overflow | none | none at either level | same |
+| DRC, LVS | clean | clean at both levels, the strict antenna deck too | clean sign-off at five photons, 6bc9c6d |
+| partition cells | 16,000 (estimate) | 16,861 synthesized | same |
+| top cells | 13,000 (estimate) | 25,116 synthesized | same |
+| all cells | about 77,000 | 92,560 synthesized (87,473 logic cells after layout) | same |
+| mutants caught | | 93.3% at the top, 96.7% in the partition | same |
+| coverage | | 99.5% of lines, 98.8% of branches (top) | same |
 
-The outline of 3,400.32 x 2,268.00 um is the die-area goal in the top's configuration
-(specification, section Top outline and spine).
+The layout pictures and the congestion maps in `doc/images` are drawn from the layout of 6bc9c6d
+(`make pictures congestion-pictures`).
 
 The size parameter (`PHOTONS_PER_SWEEP`) is 5 photons a sweep at both levels, where the trial
 synthesis put the partition nearest its 16,000-cell estimate (run record "Trial synthesis"). The
 sustained rate is then 5.21 Mcounts/s per channel. P = 8 and 10 remain reachable through the
-parameter for a later speed grade; the design accepts 4 to 10, not the 4 to 12 of the
+parameter for a later speed grade. The design accepts 4 to 10, not the 4 to 12 of the
 requirements, because the code server can load no more than 10 photons a channel in a sweep
-(specification, section Code-server budget and the size parameter). The top does not pass the
-parameter to the partitions, so both must be built with the same default.
+(specification, section Code-server budget and the size parameter); this is a known limit. The top
+does not pass the parameter to the partitions, so both must be built with the same default.
 
 ## Open items
 
-- The whole sign-off and the project's checks through `make signoff` in a clean checkout have not
-  run at five photons; `signoff/pending` lists the figures that are not yet recorded.
-- The top's global route ends with 3 tracks over the router's derated capacity on 3 gcell edges in
-  the code server's strip, none of them short of tracks (run record "Closure at five photons").
 - Density rules were not run on either GDS, and neither has metal fill; fill is left to chip
   integration.
-- The TDC figures rest on the views written from its data sheet (integration notes, section The
-  TDC), and so does the rule that the TDC reports the first hit of a cycle on each channel with
-  no dead time across a clock edge.
+- The TDC figures rest on the views written from its data sheet (integration notes), and so does
+  the rule that the TDC stamps the first hit of a cycle on each channel, loses later hits in the
+  same cycle and has no dead time across a clock edge.
+- The top's global route is clean at the placer's default seed, but three seeds gave 0, 0 and 1
+  tracks over the derated capacity (run record "Closure at five photons"), so a change to the
+  code server or its RAMs may bring overflow back.
+- Flat timing reads each level's nominal flow SPEF at both corners, and the timing views of both
+  levels are written from it too; the hand-off's SPEF files are the sign-off's corner extractions.
+- Mutants that no test kills (four at each level) are listed in the verification plan; none was
+  proved equivalent.
+- The register-port reset and the core reset are timed by a maximum delay alone, with no port
+  budget.
+- The hand-off's `sdc` folder carries a copy of the sign-off command's SDC helper (the mean
+  clock arrival of the port budgets), taken from its installation when `make handoff` runs and
+  never committed.
 
 ## Building
 
@@ -84,8 +94,10 @@ the way each step calls them are listed in `tools/README.rst`; nothing outside `
 | `make corr_channel` | the partition from RTL to GDS and its timing views |
 | `make coruh_corr` | the top from RTL to GDS |
 | `make signoff` | both levels from a clean checkout, the sign-off of each and the project's own checks |
+| `make handoff` | after `make signoff`: the views for chip integration in `build/handoff`, checked, with a manifest |
 | `make cases` | regenerates the testbench programs from the reference model |
 | `make pictures` | redraws the layout pictures in `doc/images` from the routed levels (needs ImageMagick's `convert`) |
+| `make congestion-pictures` | redraws the global-route congestion maps in `doc/images` |
 
 `build/` is the build folder; a stage is redone when the content of its inputs changes.
 
