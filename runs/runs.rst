@@ -234,3 +234,25 @@ the second.
      - 0
      - 698,090
      - `Sign-off at five photons from a clean checkout <clean_signoff_p5.rst>`_
+   * - release 1.0, partition, clean checkout, --release
+     - 2109335
+     - corr_channel
+     - SIGNOFF PASS
+     - +1.164
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 488,012
+     - `Release 1.0 <release_1_0.rst>`_
+   * - release 1.0, top, clean checkout, --release, make handoff
+     - 2109335
+     - coruh_corr
+     - SIGNOFF PASS, hand-off built and checked
+     - +0.781
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 698,090
+     - `Release 1.0 <release_1_0.rst>`_

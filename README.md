@@ -21,12 +21,16 @@ record of each one that decided something.
 
 ## Status
 
-**Both levels give SIGNOFF PASS at five photons**, with every project check passing, in a clean
-checkout of commit 6bc9c6d (`make signoff` with `--record`, run record "Sign-off at five photons
-from a clean checkout"). The size parameter went from 8 to 5 photons a sweep at commit a2bfa7c,
+**Release 1.0 is commit 2109335.** A clean checkout of it gave SIGNOFF PASS at both levels with
+the release bars (`make signoff SIGNOFF_FLAGS=--release`), every project check passed, and
+`make handoff` built and checked every view for chip integration (run record "Release 1.0"). The
+figures it compared were recorded by `make signoff` with `--record` in a clean checkout of commit
+6bc9c6d, whose layouts are the same (run record "Sign-off at five photons from a clean
+checkout"). The size parameter went from 8 to 5 photons a sweep at commit a2bfa7c,
 where RTL freeze is declared again, because the requirements' size rule puts the partition nearest
 its planned 16,000 cells there. Both outlines were derived again from it (run record "Closure at
-five photons"). The figures below are from that clean run unless the run column says otherwise.
+five photons"). The figures below are from the recording run of 6bc9c6d unless the run column says otherwise; the
+release run repeated them within the record check's bounds.
 
 | target | specification | measured | run (runs/), commit |
 |---|---|---|---|
@@ -61,10 +65,22 @@ requirements, because the code server can load no more than 10 photons a channel
 (specification, section Code-server budget and the size parameter); this is a known limit. The top
 does not pass the parameter to the partitions, so both must be built with the same default.
 
+## Closed
+
+- Closure at five photons: the partition at 52.2% by the specification's measure, both global
+  routes without overflow, the top's reset into the partitions within its port budget, the
+  die-area goal and the outline derived again (run record "Closure at five photons").
+- The hand-off views of both levels, their checks and the manifest (`make handoff`), and the
+  integration notes.
+- TDC hits on one channel in consecutive cycles at every fraction, and several in one cycle, in
+  the testbench and the generated cases, against the rule in the specification (verification
+  plan, hit_pairs).
+
 ## Open items
 
 - Density rules were not run on either GDS, and neither has metal fill; fill is left to chip
-  integration.
+  integration. The release run's DRC also left out the kit's extra rules, as the sign-off does at
+  a release of this size; they passed at both levels in the recording run on the same layouts.
 - The TDC figures rest on the views written from its data sheet (integration notes), and so does
   the rule that the TDC stamps the first hit of a cycle on each channel, loses later hits in the
   same cycle and has no dead time across a clock edge.
