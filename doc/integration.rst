@@ -19,6 +19,9 @@ Both levels are signed off at five photons a sweep. In the clean-checkout sign-o
 both levels, the sign-off command gave SIGNOFF PASS for the partition (28 checks) and for the top
 (30 checks), and the project's own checks in it all passed. The layout, timing, power and scan
 figures on this page all come from that run, which we call the clean-checkout run below.
+Release 1.0 (commit 2109335, run record "Release 1.0") gave SIGNOFF PASS at both levels with the
+release bars on the same layouts, repeated those figures within the sign-off's record bounds, and
+built and checked the hand-off folder described here.
 
 Hand-off files
 ==============
