@@ -105,8 +105,3 @@ reason = "the kit cell's model needs its timing checks to pass the clock"
 what = "latch"
 names = ["scan_lockup_clk"]
 reason = "lockup latch where scan chain 0 passes from clk flops to reg_clk flops, so that shift holds across the two clock trees"
-
-# Outline at RTL freeze (five photons): partitions sized for 52% utilization, 3,400.32 x 2,268.00 um
-[[goal]]
-figure = "die_area_um2"
-max = 7711926
