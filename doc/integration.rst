@@ -591,9 +591,9 @@ clean-checkout run.
    * - DRC of the assembled GDS (862 rules, no marker) and LVS (121,900 instances, 34,302 nets and
        179 ports compared)
      - the TDC as a black box, so neither covers the TDC or its joints with the block
-   * - antenna rules of the top
-     - the TDC abstract, which gives no gate area, so the sign-off's antenna check left out the
-       nets into the TDC's inputs
+   * - antenna rules of the top on the nets into the TDC
+     - the TDC abstract's antenna gate area of 0.1807 um2 on each input, that of the kit's
+       ``sg13g2_buf_1``, assumed because the data sheet gives none (estimate)
    * - block power 142.4 mW
      - a TDC view without power, so the TDC's own current is left out
 
@@ -642,7 +642,8 @@ What was not checked
   project checks failed on their planted bad inputs in the clean-checkout run, as they must.
 - Density rules and metal fill (see Fill and density).
 - The TDC itself. Its layout is not in the GDS, so DRC, LVS and the ring check cover only its
-  abstract, and the antenna check leaves out the nets into its inputs. That its own Metal5 and
+  abstract, and the antenna check judges the nets into its inputs against an assumed gate area
+  (see Figures that rest on views). That its own Metal5 and
   TopMetal1 hold nothing but the pins and straps must be checked on the delivered layout. Its
   timing, clock-pin load, supply current, pulse limits and its handling of several hits in one
   cycle are taken from the data sheet or assumed (see Figures that rest on views).

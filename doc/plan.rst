@@ -470,7 +470,11 @@ west end against the west edge, ``tdc_capture`` just east of the ring, the queue
 between ``code_ram0`` (pins down) and ``code_ram1`` (mirrored, pins up), and ``peak_refine`` and
 ``echo_out`` at the east end. The TDC's abstract obstructs Metal1 to Metal4 over the whole macro,
 and Metal5 and TopMetal1 but for its pins and supply straps, so no top wire crosses the analog
-block. Each partition's reset pin is driven by its own copy of the gate after the reset
+block. Its abstract gives each input pin (``hit[3:0]`` and ``clk``) an antenna gate area of
+0.1807 um2, which is that of the kit's smallest buffer (``sg13g2_buf_1``). The data sheet states
+none, and we assume that the macro takes every input on at least one gate of that size, so the top's
+antenna check judges the wires into the TDC, the SPAD lines from the west edge among them. A larger
+real gate only lowers the ratios. Each partition's reset pin is driven by its own copy of the gate after the reset
 synchronizer, placed towards its doorway, since a leaf of the top's reset tree missed the port
 budget of the far partitions. The code RAMs are stacked so that the data pins of both line up bit
 by bit across the strip between them, which holds the server's aligners. The pair ends at the west

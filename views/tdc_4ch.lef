@@ -12,9 +12,12 @@ MACRO tdc_4ch
 
   # SPAD inputs on the west edge, facing the chip's spad_hit pins. Every pin lies on a Metal5
   # track when the macro's origin is on the 0.42 um track grid.
+  # The data sheet gives no gate area, so each input takes that of sg13g2_buf_1's input.
   PIN hit[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal5 ;
         RECT 0.000 59.960 1.000 60.160 ;
@@ -23,6 +26,8 @@ MACRO tdc_4ch
   PIN hit[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal5 ;
         RECT 0.000 70.040 1.000 70.240 ;
@@ -31,6 +36,8 @@ MACRO tdc_4ch
   PIN hit[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal5 ;
         RECT 0.000 80.120 1.000 80.320 ;
@@ -39,6 +46,8 @@ MACRO tdc_4ch
   PIN hit[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal5 ;
         RECT 0.000 90.200 1.000 90.400 ;
@@ -144,6 +153,8 @@ MACRO tdc_4ch
   PIN clk
     DIRECTION INPUT ;
     USE CLOCK ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal5 ;
         RECT 319.000 78.860 320.000 79.060 ;
