@@ -21,6 +21,9 @@ RTL := $(sort $(wildcard rtl/*.sv))
 TDC_VIEWS := views/tdc_4ch.lef $(sort $(wildcard views/tdc_4ch_*.lib))
 COMMON_FLOW := $(sort $(wildcard flow/common/*)) tools/layout_hooks.tcl
 
+# Corners of the views and the names of the sign-off's extraction at each
+CORNER_NAMES := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
 .PHONY: FORCE
 FORCE:
 
@@ -75,6 +78,22 @@ $(1)/$(3).done: $(1)/$(3).inputs
 	touch $$@
 endef
 
+# The sign-off's extraction of a routed level at every corner: extract DIR LEVEL
+# The timing views and flat timing read these files, so that they time each corner with the same
+# wire RC as the level's own sign-off. The run leaves them in DIR/extract/parasitics.
+define extract
+$(1)/extract.inputs: $(1)/gds.done FORCE
+	@scripts/stamp $$@ $(1)/gds.inputs signoff/$(2).toml signoff/$(2).limits.toml
+
+$(1)/extract.done: $(1)/extract.inputs
+	signoff run signoff/$(2).toml --only parasitics -j $$(THREADS) --out $(1)/extract > $(1)/extract.log 2>&1 \
+	  || (tail -20 $(1)/extract.log; exit 1)
+	for pair in $$(CORNER_NAMES); do \
+	  [ -s $(1)/extract/parasitics/$$$${pair#*:}.spef ] || { echo "FAIL extract: no $$$${pair#*:}.spef"; exit 1; }; \
+	done
+	touch $$@
+endef
+
 $(eval $(call stage,$(CH),corr_channel,floorplan,synth,CH_ENV))
 $(eval $(call stage,$(CH),corr_channel,scan_swap,floorplan,CH_ENV))
 $(eval $(call stage,$(CH),corr_channel,pdn,scan_swap,CH_ENV))
@@ -85,14 +104,15 @@ $(eval $(call stage,$(CH),corr_channel,droute,groute,CH_ENV))
 $(eval $(call stage,$(CH),corr_channel,eco,droute,CH_ENV))
 $(eval $(call stage,$(CH),corr_channel,finish,eco,CH_ENV))
 
-# Timing views, one corner a session
-$(CH)/views.inputs: $(CH)/finish.done FORCE
-	@scripts/stamp $@ $(CH)/finish.inputs flow/corr_channel/views.tcl $(COMMON_FLOW) constraints/corr_channel_views.sdc
+# Timing views, one corner a session, each from the sign-off's extraction at its corner
+$(CH)/views.inputs: $(CH)/extract.done FORCE
+	@scripts/stamp $@ $(CH)/extract.inputs flow/corr_channel/views.tcl $(COMMON_FLOW) constraints/corr_channel_views.sdc
 
 $(CH)/views.done: $(CH)/views.inputs
-	for corner in slow typ fast; do \
-	  CORNER=$$corner $(CH_ENV) $(LAYOUT) flow/corr_channel/views.tcl > $(CH)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(CH)/views_$$corner.log; exit 1; }; \
+	for pair in $(CORNER_NAMES); do \
+	  corner=$${pair%%:*}; \
+	  CORNER=$$corner VIEW_SPEF=$(CH)/extract/parasitics/$${pair#*:}.spef $(CH_ENV) $(LAYOUT) \
+	    flow/corr_channel/views.tcl > $(CH)/views_$$corner.log 2>&1 || { tail -20 $(CH)/views_$$corner.log; exit 1; }; \
 	done
 	touch $@
 
@@ -102,6 +122,8 @@ $(CH)/gds.inputs: $(CH)/finish.done FORCE
 $(CH)/gds.done: $(CH)/gds.inputs
 	$(PYTHON_EXE) flow/common/gds_merge.py $(CH)/final.def $(CH)/final.gds > $(CH)/gds.log 2>&1 || (tail -20 $(CH)/gds.log; exit 1)
 	touch $@
+
+$(eval $(call extract,$(CH),corr_channel))
 
 # Pictures; the top's needs the partition's and the TDC's abstracts
 %.png: %.def
@@ -159,14 +181,18 @@ $(TOP)/gds.done: $(TOP)/gds.inputs
 	  || (tail -20 $(TOP)/gds.log; exit 1)
 	touch $@
 
-# Timing views of the top, one corner a session, and its abstract
-$(TOP)/views.inputs: $(TOP)/finish.done FORCE
-	@scripts/stamp $@ $(TOP)/finish.inputs flow/coruh_corr/views.tcl $(COMMON_FLOW) constraints/coruh_corr_views.sdc
+$(eval $(call extract,$(TOP),coruh_corr))
+
+# Timing views of the top, one corner a session from the sign-off's extraction, and its abstract
+$(TOP)/views.inputs: $(TOP)/extract.done FORCE
+	@scripts/stamp $@ $(TOP)/extract.inputs flow/coruh_corr/views.tcl $(COMMON_FLOW) constraints/coruh_corr_views.sdc
 
 $(TOP)/views.done: $(TOP)/views.inputs
-	for corner in slow typ fast; do \
-	  CORNER=$$corner VIEW_SDC=constraints/coruh_corr_views.sdc $(TOP_ENV) $(LAYOUT) flow/coruh_corr/views.tcl \
-	    > $(TOP)/views_$$corner.log 2>&1 || { tail -20 $(TOP)/views_$$corner.log; exit 1; }; \
+	for pair in $(CORNER_NAMES); do \
+	  corner=$${pair%%:*}; \
+	  CORNER=$$corner VIEW_SPEF=$(TOP)/extract/parasitics/$${pair#*:}.spef VIEW_SDC=constraints/coruh_corr_views.sdc \
+	    $(TOP_ENV) $(LAYOUT) flow/coruh_corr/views.tcl > $(TOP)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP)/views_$$corner.log; exit 1; }; \
 	done
 	touch $@
 
@@ -187,13 +213,17 @@ scan-shift: $(CH)/finish.done
 	    $(BUILD)/scan_shift_fault/work > $(BUILD)/scan_shift_fault.log 2>&1
 	grep -q "^FAIL chain" $(BUILD)/scan_shift_fault.log
 
-clock-tree: $(CH)/finish.done
-	for corner in slow fast; do \
-	  CHECK_DEF=$(CH)/final.def CHECK_SPEF=$(CH)/final.spef CHECK_SDC=constraints/corr_channel_func.sdc \
-	    CHECK_CORNER=$$corner $(LAYOUT) scripts/clock_tree.tcl || exit 1; \
+CH_PARASITICS = $(CH)/extract/parasitics
+TOP_PARASITICS = $(TOP)/extract/parasitics
+
+clock-tree: $(CH)/extract.done
+	for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  CHECK_DEF=$(CH)/final.def CHECK_SPEF=$(CH_PARASITICS)/$${pair#*:}.spef CHECK_SDC=constraints/corr_channel_func.sdc \
+	    CHECK_CORNER=$${pair%%:*} $(LAYOUT) scripts/clock_tree.tcl || exit 1; \
 	done
 	# It must fail with a spread limit of 1 ps.
-	! CHECK_SPREAD=0.001 CHECK_DEF=$(CH)/final.def CHECK_SPEF=$(CH)/final.spef CHECK_SDC=constraints/corr_channel_func.sdc \
+	! CHECK_SPREAD=0.001 CHECK_DEF=$(CH)/final.def CHECK_SPEF=$(CH_PARASITICS)/slow_1p08V_125C.spef \
+	    CHECK_SDC=constraints/corr_channel_func.sdc \
 	    CHECK_CORNER=slow $(LAYOUT) scripts/clock_tree.tcl > $(BUILD)/clock_tree_fault.log 2>&1
 	grep -q "^FAIL spread/clk" $(BUILD)/clock_tree_fault.log
 
@@ -228,17 +258,23 @@ top-scan-shift: $(TOP)/finish.done $(CH)/finish.done
 	    > $(BUILD)/top_scan_shift_fault.log 2>&1
 	grep -q "^FAIL chain 0" $(BUILD)/top_scan_shift_fault.log
 
-top-checks: $(TOP)/finish.done
-	for corner in slow fast; do \
-	  CHECK_DIR=$(TOP) PARTITION_DIR=$(CH) CHECK_CORNER=$$corner sta -no_init -exit scripts/check_tdc_skew.tcl || exit 1; \
+# Flat timing, the TDC clock and the port budgets read each level's sign-off extraction at the corner.
+FLAT_SPEF = TOP_SPEF=$(TOP_PARASITICS)/$(1).spef PARTITION_SPEF=$(CH_PARASITICS)/$(1).spef
+
+top-checks: $(TOP)/finish.done $(TOP)/extract.done $(CH)/extract.done
+	for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  corner=$${pair%%:*}; \
+	  CHECK_DIR=$(TOP) CHECK_SPEF=$(TOP_PARASITICS)/$${pair#*:}.spef PARTITION_DIR=$(CH) CHECK_CORNER=$$corner \
+	    sta -no_init -exit scripts/check_tdc_skew.tcl || exit 1; \
 	  for mode in func shift; do \
-	    TOP_DIR=$(TOP) PARTITION_DIR=$(CH) CHECK_MODE=$$mode CHECK_CORNER=$$corner sta -no_init -exit scripts/flat_timing.tcl \
-	      || exit 1; \
+	    TOP_DIR=$(TOP) PARTITION_DIR=$(CH) $(call FLAT_SPEF,$${pair#*:}) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	      sta -no_init -exit scripts/flat_timing.tcl || exit 1; \
 	  done; \
 	done
-	TOP_DIR=$(TOP) PARTITION_DIR=$(CH) CHECK_MODE=func CHECK_CORNER=slow sta -no_init -exit scripts/port_budgets.tcl
+	TOP_DIR=$(TOP) PARTITION_DIR=$(CH) $(call FLAT_SPEF,slow_1p08V_125C) CHECK_MODE=func CHECK_CORNER=slow \
+	  sta -no_init -exit scripts/port_budgets.tcl
 	# The budget check must fail with a budget of 1 ns a side.
-	! BUDGET_NS=1.0 TOP_DIR=$(TOP) PARTITION_DIR=$(CH) CHECK_MODE=func CHECK_CORNER=slow \
+	! BUDGET_NS=1.0 TOP_DIR=$(TOP) PARTITION_DIR=$(CH) $(call FLAT_SPEF,slow_1p08V_125C) CHECK_MODE=func CHECK_CORNER=slow \
 	    sta -no_init -exit scripts/port_budgets.tcl > $(BUILD)/port_budgets_fault.log 2>&1
 	grep -q "^FAIL .*_side" $(BUILD)/port_budgets_fault.log
 	$(TOP_VIEWS) CHECK_DEF=$(TOP)/final.def $(OPENROAD) scripts/check_top_layout.tcl
@@ -247,14 +283,13 @@ top-checks: $(TOP)/finish.done
 	# partition that can't be linked, and a cell in the TDC's ring.
 	rm -rf $(BUILD)/top_faults && mkdir -p $(BUILD)/top_faults/top $(BUILD)/top_faults/partition
 	$(PYTHON) scripts/plant_fault.py tdc_clock $(TOP)/final.v $(BUILD)/top_faults/top/final.v
-	cp $(TOP)/final.spef $(BUILD)/top_faults/top/
 	$(PYTHON) scripts/plant_fault.py unlinked $(CH)/final.v $(BUILD)/top_faults/partition/final.v
-	cp $(CH)/final.spef $(BUILD)/top_faults/partition/
 	$(PYTHON) scripts/plant_fault.py ring $(TOP)/final.def $(BUILD)/top_faults/ring.def
-	! CHECK_DIR=$(BUILD)/top_faults/top PARTITION_DIR=$(CH) CHECK_CORNER=slow \
+	! CHECK_DIR=$(BUILD)/top_faults/top CHECK_SPEF=$(TOP_PARASITICS)/slow_1p08V_125C.spef PARTITION_DIR=$(CH) CHECK_CORNER=slow \
 	    sta -no_init -exit scripts/check_tdc_skew.tcl > $(BUILD)/top_faults/tdc_skew.log 2>&1
 	grep -q "^FAIL tdc_skew" $(BUILD)/top_faults/tdc_skew.log
-	! TOP_DIR=$(TOP) PARTITION_DIR=$(BUILD)/top_faults/partition CHECK_MODE=func CHECK_CORNER=slow \
+	! TOP_DIR=$(TOP) PARTITION_DIR=$(BUILD)/top_faults/partition $(call FLAT_SPEF,slow_1p08V_125C) \
+	    CHECK_MODE=func CHECK_CORNER=slow \
 	    sta -no_init -exit scripts/flat_timing.tcl > $(BUILD)/top_faults/flat_timing.log 2>&1
 	grep -q "^FAIL partitions" $(BUILD)/top_faults/flat_timing.log
 	! $(TOP_VIEWS) CHECK_DEF=$(BUILD)/top_faults/ring.def $(OPENROAD) scripts/check_top_layout.tcl \
@@ -279,12 +314,12 @@ signoff: signoff-corr_channel signoff-coruh_corr scan-shift top-scan-shift clock
 
 # Hand-off to chip integration
 # The SPEF files are those that each level's sign-off run extracted at its corners from the same
-# DEF, since they carry each corner's RC and the signed-off timing rests on them. The flow's own
-# final.spef is one nominal extraction for the flow's repairs and views. The SDC folder holds each
+# DEF, since they carry each corner's RC and the signed-off timing rests on them. They must equal,
+# but for the date line, the extraction that the timing views and flat timing read. The flow's own
+# final.spef is one nominal extraction for the flow's repairs. The SDC folder holds each
 # mode's files and everything they source, the sign-off command's helper for the mean clock
 # arrival among them, with the source lines pointed at the folder.
 HANDOFF := $(BUILD)/handoff
-CORNER_NAMES := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 SDC_HELPER := /opt/signoff/sdc.tcl
 
 handoff-files: $(TOP)/gds.done $(TOP)/views.done $(CH)/gds.done $(CH)/views.done
@@ -297,6 +332,8 @@ handoff-files: $(TOP)/gds.done $(TOP)/views.done $(CH)/gds.done $(CH)/views.done
 	  for pair in $(CORNER_NAMES); do \
 	    spef=$(BUILD)/signoff/$$level/parasitics/$${pair#*:}.spef; \
 	    [ -f $$spef ] || { echo "FAIL spef: no $$spef; make signoff-$$level writes it"; exit 1; }; \
+	    diff -I '^\*DATE ' $$spef $$dir/extract/parasitics/$${pair#*:}.spef > /dev/null \
+	      || { echo "FAIL spef: $$spef differs from the views' extraction"; exit 1; }; \
 	    cp $$spef $(HANDOFF)/$${level}_$${pair%%:*}.spef || exit 1; \
 	  done; \
 	done

@@ -1,7 +1,7 @@
 # TDC clock pin against the tdc_capture flops on the routed top, with extracted parasitics
 
-# CHECK_DIR holds the top's final.v and final.spef, PARTITION_DIR the partition's timing views, and
-# CHECK_CORNER names the corner (slow or fast). The skew is held to its limit of 0.5 ns. The plan's
+# CHECK_DIR holds the top's final.v, CHECK_SPEF the sign-off's extraction of the top at the corner,
+# PARTITION_DIR the partition's timing views, and CHECK_CORNER names the corner (slow or fast). The skew is held to its limit of 0.5 ns. The plan's
 # target of 0.15 ns is reported beside it.
 
 set passed 0
@@ -41,7 +41,7 @@ set libraries [list $platform/lib/$cells.lib \
     $root/views/tdc_4ch_$corner.lib \
     $::env(PARTITION_DIR)/corr_channel_$corner.lib]
 set netlist $::env(CHECK_DIR)/final.v
-set parasitics $::env(CHECK_DIR)/final.spef
+set parasitics [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set missing {}
 foreach path [concat $libraries $netlist $parasitics] {
     if {![file isfile $path]} {

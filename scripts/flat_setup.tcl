@@ -1,8 +1,9 @@
 # The assembled chip for flat timing: the top and its four partitions from their routed netlists,
 # each with its own extracted parasitics
 
-# TOP_DIR and PARTITION_DIR hold each level's final.v and final.spef. CHECK_MODE picks the sign-off
-# constraints (func or shift) and CHECK_CORNER the libraries (slow or fast). At the slow corner the
+# TOP_DIR and PARTITION_DIR hold each level's final.v. TOP_SPEF and PARTITION_SPEF are each level's
+# sign-off extraction at the corner, the same files its own sign-off times with. CHECK_MODE picks the
+# sign-off constraints (func or shift) and CHECK_CORNER the libraries (slow or fast). At the slow corner the
 # constraints also scale the TDC's arcs down to the data sheet's 0.5 ns for hold, so the capture
 # path is checked against both bounds.
 
@@ -48,8 +49,10 @@ set libraries [list $platform/lib/$cells.lib \
 set constraints [list $root/constraints/coruh_corr_drive.sdc $root/constraints/coruh_corr_$mode.sdc]
 set top $::env(TOP_DIR)
 set partition $::env(PARTITION_DIR)
+set top_spef [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : ""}]
+set partition_spef [expr {[info exists ::env(PARTITION_SPEF)] ? $::env(PARTITION_SPEF) : ""}]
 set missing {}
-foreach path [concat $libraries $constraints $partition/final.v $top/final.v $top/final.spef $partition/final.spef] {
+foreach path [concat $libraries $constraints $partition/final.v $top/final.v [list $top_spef $partition_spef]] {
     if {![file isfile $path]} {
         lappend missing $path
     }
@@ -84,9 +87,9 @@ if {[catch {
         read_sdc $sdc
     }
     set_propagated_clock [all_clocks]
-    read_spef $top/final.spef
+    read_spef $top_spef
     foreach cell $partitions {
-        read_spef -path [get_full_name $cell] $partition/final.spef
+        read_spef -path [get_full_name $cell] $partition_spef
     }
 } message]} {
     result 0 "read $run" $message

@@ -15,7 +15,8 @@ kit_read_libs $corner
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $build_dir/final.spef
+# The sign-off's own extraction at this corner, so that the view carries the corner's wire RC
+read_spef $::env(VIEW_SPEF)
 
 write_timing_model -library_name corr_channel_$corner $build_dir/corr_channel_$corner.lib
 puts "views: wrote corr_channel_$corner.lib"
