@@ -170,7 +170,9 @@ sweep. The programs themselves offer at most P a sweep on average, with gaps bef
 and their exact records show that nothing offered at that rate was lost. The workload's activity,
 used for power, covers both parts of the run.
 
-The figures of the bench run at P = 5, commit 5a80f70, with the limits they are held to:
+The figures below are those of the sign-off of release 1.0, commit 2109335 (run record "Release
+1.0"), with the limits they are held to. The bench runs of commit 5a80f70 gave the same figures.
+The rate and the latency are also those that the clean-checkout run of commit 6bc9c6d recorded.
 
 .. list-table::
    :header-rows: 1
@@ -227,8 +229,9 @@ Mutants
 -------
 
 The sign-off's mutant check counts a mutant as caught when any run fails or hangs with it. The
-figures below are from the bench run at P = 5, commit 5a80f70: the sign-off groups lock, design,
-bench, mutants and coverage of each level, run separately. The top level caught 28 of the 30
+figures below are from the sign-off of release 1.0 (commit 2109335), and its survivors are those
+listed here. The sign-off groups lock, design, bench, mutants and coverage of each level, run
+separately at commit 5a80f70, gave the same counts. The top level caught 28 of the 30
 mutants drawn over all modules and 18 of the 20 drawn in control logic. The scan_reset run catches
 ``scan_en`` stuck at 0 in the register-port reset synchronizer (``u_reg_rst_sync``), which the other
 runs leave alive. The partition, which is tested through this bench as ``u_channel0`` to
@@ -270,7 +273,9 @@ Sign-off times each level by itself, with the partitions as timing views at the 
 trace scan chains. ``make signoff`` therefore runs our own checks on the routed layouts after the
 sign-off of both levels. Each one fails on a missing file or report section, and each was seen to
 fail on the bad input given in the table, which ``make signoff`` also runs every time. The figures
-are from top sign-off 3 in the run table.
+are from the clean-checkout sign-off at five photons, commit 6bc9c6d (run record "Sign-off at five
+photons from a clean checkout"). Where that record gives no figure, it is read from the logs of
+release 1.0, commit 2109335 (run record "Release 1.0"), whose layouts are the same.
 
 .. list-table::
    :header-rows: 1
@@ -281,37 +286,40 @@ are from top sign-off 3 in the run table.
      - bad input that must fail
    * - flat timing (``top-checks``)
      - The top and the four partitions from their routed netlists, each with its own SPEF, in
-       func and shift at the slow and fast corners. Func setup +0.724 ns (slow), hold +0.106 ns
-       (fast). TDC capture against the 2.4 ns and 0.5 ns bounds: setup +4.379 ns, hold
-       +0.662 ns (slow).
+       func and shift at the slow and fast corners. Func setup +0.803 ns (slow), hold +0.104 ns
+       (fast). TDC capture against the 2.4 ns and 0.5 ns bounds: setup +4.388 ns (slow), hold
+       +0.512 ns (fast).
      - a partition netlist whose module the top can't link
    * - port budgets (``top-checks``)
      - Each side of a path between the top and a partition must fit in half the period, counted
-       from the mean clock arrival at the doorway registers (1.851 ns, slow, func). Worst margin
-       +0.148 ns on the top's side (the reset into channel 2), +2.344 ns on the partitions' side.
+       from the mean clock arrival at the doorway registers (1.885 ns, slow, func, as the
+       release's run with the bad input prints it). Worst margin +0.758 ns on the top's side (the reset into
+       channel 3), +2.144 ns on the partitions' side.
      - a budget of 1 ns a side
    * - TDC clock (``top-checks``)
-     - The TDC clock pin against the capture flops: 0.009 ns (slow) and 0.005 ns (fast), against
-       0.5 ns with a target of 0.15 ns.
+     - The TDC clock pin against the capture flops: 0.005 ns (slow) against 0.5 ns, with a
+       target of 0.15 ns. The check also runs at the fast corner, where the finish stage of the
+       release's layout reports 0.003 ns.
      - one capture flop clocked from the ``clk`` port, ahead of the tree
    * - TDC ring and supply (``top-checks``)
      - No cell and no Metal1 to Metal4 shape within the 10 um ring. ``VDD_TDC`` reaches only the
-       TDC, touches no ``VDD`` shape and drops 0.042% at 9.6 mW against 2%. Both channels are
+       TDC, touches no ``VDD`` shape and drops 0.043% at 9.6 mW against 2%. Both channels are
        39.84 um against 40 um.
      - one capture flop moved into the ring
    * - floorplan (``top-checks``, ``check-floorplan``)
      - Macro and partition orientations, pin sides and layers, no signal above TopMetal1, and the
-       eight top scan chains traced whole (937 flops of the top's own in chain 0, 844 or 845 in
-       the others).
+       eight top scan chains traced whole. The scan-shift trace of the release's netlists gives
+       937 flops of the top's own in chain 0 and 844 or 845 in the others.
      - the partition's north-east RAM mirrored
    * - scan shift (``scan-shift``, ``top-scan-shift``)
      - 256 random bits shifted through every chain of the routed netlists, with cells from the
-       kit's Liberty: the partition's four chains of 1,656 or 1,657 flops, and the top's eight
-       chains of 4,156 to 4,249 flops, each through two partition chains.
+       kit's Liberty: the partition's four chains of 1,252 or 1,253 flops, and the top's eight
+       chains of 3,349 to 3,442 flops, each through two partition chains.
      - one flop of a partition chain held in reset, and the top's lockup latch never opened
    * - clock tree (``clock-tree``)
-     - The partition's insertion delay (mean 1.157 ns slow, 0.506 ns fast) and its spread from
-       the mean (0.058 ns slow, 0.022 ns fast, against 0.15 ns).
+     - The partition's insertion delay and its spread from the mean, at both corners. At the
+       slow corner the mean is 1.158 ns, as the release's run with the bad input prints it, and
+       the spread 0.079 ns, against 0.15 ns. The fast corner's figures were not logged.
      - a spread limit of 1 ps
    * - four-state reset (``four-state``)
      - No control output is unknown after reset, in a four-state simulation of the RTL.
