@@ -36,8 +36,9 @@ set halo 10.0
 # The core is two RAMs and the doorway wide, 2 x 702.83 + 250 = 1,656 um, which leaves 230 um
 # between the south RAMs' halos for the 256 doorway pins. A narrower partition is taller, and that
 # sets the top's spine: at this width the die of four partitions and the spine is 1.5:1 with a
-# spine of about 575 um. The height gives 52% utilization once the flops have their scan twins and
-# the tree and repair have added their share, 12% in the routed partition at eight photons.
+# spine of 573 um. The height gives 52% utilization once the flops have their scan twins and the
+# tree and repair have added their share. That share was 12% in the routed partition at eight
+# photons and 12.2% at five (run record "Release 1.0", commit 2109335).
 set cell_area [scan_cell_area]
 set doorway [expr {[info exists ::env(CHANNEL_DOORWAY)] ? $::env(CHANNEL_DOORWAY) : 250.0}]
 set utilization [expr {[info exists ::env(CHANNEL_UTILIZATION)] ? $::env(CHANNEL_UTILIZATION) : 0.52}]

@@ -43,10 +43,11 @@ lassign [size_of $tdc] tdc_width tdc_height
 # Outline
 # Two partitions side by side with the central channel between them, and the spine between the
 # north and south pairs. The die is 1.5 times as wide as it is tall, so the spine takes the height
-# that the partitions leave. With partitions of about 1,660 x 826 um that is a spine of about
-# 576 um, whose free area (the spine less the TDC ring and the code RAMs with their halos, plus the
-# central channels less their halos) the top's cells fill to about 42% once the tree and repairs
-# have added their share, 18% in the routed top at eight photons.
+# that the partitions leave. With partitions of 1,659.84 x 827.82 um that is a spine of 573.4 um,
+# whose free area (the spine less the TDC ring and the code RAMs with their halos, plus the
+# central channels less their halos) the top's cells fill to about 43% once the tree and repairs
+# have added their share. That share is taken as 18%, which the routed top at eight photons grew
+# by. The routed top at five photons grew by 16% (run record "Release 1.0", commit 2109335).
 set channel [expr {[info exists ::env(TOP_CHANNEL)] ? $::env(TOP_CHANNEL) : 40.0}]
 set aspect [expr {[info exists ::env(TOP_ASPECT)] ? $::env(TOP_ASPECT) : 1.5}]
 set growth [expr {[info exists ::env(TOP_GROWTH)] ? $::env(TOP_GROWTH) : 1.18}]
