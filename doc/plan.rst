@@ -439,11 +439,13 @@ Partition outline
 The core is two RAMs and the doorway wide, 2 x 702.83 + 250 = 1,656 um, which leaves 230 um between
 the south RAMs' halos for the doorway, 214 um of it for the pins (0.84 um a pin, two layers taken
 in turn). The synthesized netlist at five photons has 434,895 um2 of cells once every flop is a
-scan flop, and the routed partition at eight photons grew by 12% over that figure with the tree,
-repair and port buffers. At 52% this needs 487,082 / 0.52 = 936,700 um2 of free area, and with the
-four RAMs and their halos (419,062 um2) the core is 1,355,800 / 1,656 = 819 um tall. The die,
-with its margins of a row and four sites, is 1,659.84 x 827.82 um. The routed partition measures
-52.2% (run record "Closure at five photons").
+scan flop, and the routed partition at eight photons (partition sign-off 3, commit 9a71199) grew
+by 12% over its own synthesized figure with the tree, repair and port buffers. At 52% this needs
+487,082 / 0.52 = 936,700 um2 of free area, and with the four RAMs and their halos (419,062 um2)
+the core is 1,355,800 / 1,656 = 819 um tall. The die, with its margins of a row and four sites,
+is 1,659.84 x 827.82 um. The routed partition has 488,012 um2 of cells, 12.2% over the
+synthesized figure, and measures 52.2% (run record "Release 1.0", commit 2109335, whose
+partition is that of the run record "Closure at five photons").
 
 The width, and so the aspect, is chosen for the top. A narrower partition is taller, which leaves
 less of the chip's height to the spine. At a 230 um doorway the spine would be 529 um and its
@@ -462,8 +464,10 @@ rows, the spine is 573.4 um. Its free area, counted as the utilization measure c
 spine less the TDC with its ring, the code RAMs and the 10 um halos along every block, plus the
 channels less their halos), is 1,612,075 um2. The top's 604,019 um2 of cells with scan, grown by
 18% as at eight photons, fill 44% of it, and about 46% of what is left once the cell-free gaps
-beside the code RAMs and the channels, which take only buffers, are set aside. The die-area goal
-of the top is this outline, 3,400.32 x 2,268.00 = 7,711,926 um2.
+beside the code RAMs and the channels, which take only buffers, are set aside. The routed top
+has 698,090 um2 of cells, 16% over the synthesized figure, and measures 43.3% (run record
+"Release 1.0", commit 2109335). The die-area goal of the top is this outline, 3,400.32 x 2,268.00
+= 7,711,926 um2.
 
 The spine holds the top logic in the order of the data flow: the TDC with its 10 um ring at the
 west end against the west edge, ``tdc_capture`` just east of the ring, the queues, the code server
@@ -485,9 +489,10 @@ side. The placer swells cells where its own routes congest, judged against the l
 adjustments of the route stage, in which Metal3 is derated to 35% rather than 45% because the code
 server's shifter wires run along the strip.
 
-At eight photons the spine was 420 um and the strip between the RAMs' halos about 120 um, and global routing
-ended with 4,121 tracks of overflow there. With the outline above it ends with none (run record
-"Closure at five photons", which also gives how close the strip is to overflowing again).
+At eight photons the spine was 420 um and the strip between the RAMs' halos about 120 um, and
+global routing ended with 4,121 tracks of overflow there (top sign-off 3, commit 9a71199). With the
+outline above it ends with none at commit 6bc9c6d (run record "Closure at five photons", which
+also gives how close the strip is to overflowing again).
 
 Power
 -----
