@@ -101,9 +101,12 @@ covers it. Run names are those of the testbench (Coruh-CORR verification plan).
    * - R15
      - Register-port and scan nets meet the code RAMs where Metal1 to Metal4 are blocked
      - minor
-     - reserved TopMetal1 columns over the code RAMs in the plan; in layout the code RAMs moved
-       40 um west of the central channel instead, which halved the global-route overflow there
-     - top floorplan check (pin sides), top routing (no router marker)
+     - reserved TopMetal1 columns over the code RAMs in the plan. At eight photons the code RAMs
+       sat 40 um west of the central channel instead. At five photons the pair ends at the
+       channel's west edge, both channel mouths stay free for these nets, and the register-port
+       pins reach 4 um beyond the channel
+     - top floorplan check (pin sides), top routing (no router marker), global route without
+       overflow at commit 6bc9c6d (run record "Closure at five photons")
    * - C1
      - At L = 260 almost every segment wraps, and a wrapped fetch in two parts takes six cycles.
        Four channels of five photons then need starts up to cycle 114 of the 120 allowed, which
@@ -200,11 +203,11 @@ covers it. Run names are those of the testbench (Coruh-CORR verification plan).
        the spine edge of every partition (4 x 1,659.84 x 10 = 66,394 um2), although the utilization
        that the specification defines subtracts every block's halo. The utilization measure counts
        1,612,075 um2 free on the same outline (run record "Closure at five photons"), so at the
-       planned growth of 18% the top's 604,019 um2 fill 44.2%, not 43%. The routed top reads 43.2%
-       only because it grew by 15.4%. The free area also counts the no-cell gaps beside the code
-       RAMs (about 18,200 um2 beyond the halos) and the channels that are kept for buffers
-       (32,800 um2). Without them the spine is about 46% full, close to the 47% that the
-       specification calls as dense as the spine that overflowed at eight photons
+       planned growth of 18% the top's 604,019 um2 fill 44.2%, not 43%. The routed top of release
+       1.0 (commit 2109335) reads 43.3% only because it grew by 15.6%. The free area also counts
+       the no-cell gaps beside the code RAMs (about 18,200 um2 beyond the halos) and the channels
+       that are kept for buffers (32,800 um2). Without them the spine is about 46% full, close to
+       the 47% that the specification calls as dense as the spine that overflowed at eight photons
      - minor
      - fixed in the specification (section Top outline and spine): free area as the utilization
        measure counts it, 44%, and about 46% without the gaps and channels
@@ -261,8 +264,8 @@ covers it. Run names are those of the testbench (Coruh-CORR verification plan).
        936,697 um2, and the four RAMs with halos on their two inner sides take 4 x 712.83 x 146.97
        = 419,058 um2. The core is then 818.7 um tall, 217 rows or 820.26 um, and the die 1,659.84 x
        827.82 um. The north RAMs snap 2.89 um below the core's top edge, where no row fits, so the
-       measure counts 935,062 um2 free and reads 52.2% at a growth of 12.2% (run record "Closure at
-       five photons")
+       measure counts 935,062 um2 free and reads 52.2% at a growth of 12.2% (partition closure at
+       commit f5ffad7, run record "Closure at five photons", and the same in release 1.0)
      - none
      - none needed
      - ``make check-floorplan``, run record "Closure at five photons"
