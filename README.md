@@ -37,22 +37,22 @@ release run repeated them within the record check's bounds.
 | clock, slow corner | 7.5 ns | sign-off setup slack: partition +1.164 ns, top +0.781 ns (top with the partitions' views); flat +0.803 ns | clean sign-off at five photons, 6bc9c6d |
 | hold | 0 ns or more | partition +0.033 ns, top +0.094 ns, flat +0.104 ns (all fast corner) | same |
 | TDC capture | next edge | setup +4.388 ns (slow), hold +0.512 ns (fast), flat | same |
-| TDC clock pin to capture flops | 0.5 ns (target 0.15) | 0.005 ns (slow), 0.003 ns (fast) | same |
+| TDC clock pin to capture flops | 0.5 ns (target 0.15) | 0.005 ns (slow), 0.003 ns (fast) | same; the fast figure from the finish stage of release 1.0, 2109335 |
 | partition port budgets | half the period a side | worst margin +0.758 ns (top side, reset into channel 3), +2.144 ns (partition side) | same |
 | static drop | 3% core, 2% TDC supply | top 0.150%, partition 0.030%, VDD_TDC 0.043% | same |
-| power | | top 142.4 mW, of which 102.2 mW in its blocks (partitions, code RAMs, TDC); partition alone 25.5 mW | same |
+| power | | top 142.4 mW, of which 102.2 mW in its blocks (partitions, code RAMs, TDC); partition alone 25.5 mW | same; the blocks' share from the sign-off of release 1.0, 2109335 |
 | sustained photon rate | 5.2 Mcounts/s per channel | 5.208 | same (testbench workload run) |
 | window latency | 384 cycles at most | 312 | same (testbench latency run) |
 | outline | about 1.5:1, die-area goal | 3,400.32 x 2,268.00 um (1.4993:1), 7,711,926 um2 | same |
 | channels between partitions | 40 um at most | 39.84 um | same |
-| partition utilization | 52% | 52.2% | closure at five photons, 6bc9c6d |
-| global-route overflow | none | none at either level | same |
+| partition utilization | 52% | 52.2% | closure at five photons, f5ffad7 |
+| global-route overflow | none | none at either level | closure at five photons, f5ffad7 and 6bc9c6d |
 | DRC, LVS | clean | clean at both levels, the strict antenna deck too | clean sign-off at five photons, 6bc9c6d |
 | partition cells | 16,000 (estimate) | 16,861 synthesized | same |
 | top cells | 13,000 (estimate) | 25,116 synthesized | same |
 | all cells | about 77,000 | 92,560 synthesized (87,473 logic cells after layout) | same |
 | mutants caught | | 93.3% at the top, 96.7% in the partition | same |
-| coverage | | 99.5% of lines, 98.8% of branches (top) | same |
+| coverage | | 99.5% of lines, 98.8% of branches (top) | sign-off of release 1.0, 2109335 |
 
 The layout pictures and the congestion maps in `doc/images` are drawn from the layout of 6bc9c6d
 (`make pictures congestion-pictures`).
