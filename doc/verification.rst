@@ -293,8 +293,8 @@ release 1.0, commit 2109335 (run record "Release 1.0"), whose layouts are the sa
    * - port budgets (``top-checks``)
      - Each side of a path between the top and a partition must fit in half the period, counted
        from the mean clock arrival at the doorway registers (1.885 ns, slow, func, as the
-       release's run with the bad input prints it). Worst margin +0.758 ns on the top's side (the reset into
-       channel 3), +2.144 ns on the partitions' side.
+       release's run with the bad input prints it). Worst margin +0.758 ns on the top's side
+       (the reset into channel 3), +2.144 ns on the partitions' side.
      - a budget of 1 ns a side
    * - TDC clock (``top-checks``)
      - The TDC clock pin against the capture flops: 0.005 ns (slow) against 0.5 ns, with a
