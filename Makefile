@@ -280,15 +280,21 @@ signoff: signoff-corr_channel signoff-coruh_corr scan-shift top-scan-shift clock
 # Hand-off to chip integration
 # The SPEF files are those that each level's sign-off run extracted at its corners from the same
 # DEF, since they carry each corner's RC and the signed-off timing rests on them. The flow's own
-# final.spef is one nominal extraction for the flow's repairs and views. The SDC folder holds each
-# mode's files and everything they source, the sign-off command's helper for the mean clock
-# arrival among them, with the source lines pointed at the folder.
+# final.spef is one nominal extraction for the flow's repairs and views.
+# Each SDC file holds one level's constraints in one mode at one corner, written flat from a timing
+# session of the routed layout with that corner's extraction, once the budgets have taken their
+# reference pins from it. A second session reads the flat file alone and must report the clocks,
+# the worst path at each port and the worst setup and hold path at every endpoint exactly as the
+# first one did. The comparison must also fail on a slow-corner file without the TDC's hold derate.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_SDC := $(BUILD)/handoff_sdc
 CORNER_NAMES := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
-SDC_HELPER := /opt/signoff/sdc.tcl
+# The files of a mode, as the level's sign-off configuration lists them: $(MODE_SDC) TOML MODE
+MODE_SDC = $(PYTHON) -c 'import sys, tomllib; modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; \
+	print(*[mode["sdc"] for mode in modes if mode["name"] == sys.argv[2]][0])'
 
 handoff-files: $(TOP)/gds.done $(TOP)/views.done $(CH)/gds.done $(CH)/views.done
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sdc
+	rm -rf $(HANDOFF) $(HANDOFF_SDC) && mkdir -p $(HANDOFF)/sdc $(HANDOFF_SDC)
 	for level in coruh_corr corr_channel; do \
 	  dir=$(BUILD)/$$level; \
 	  cp $$dir/final.gds $(HANDOFF)/$$level.gds && cp $$dir/final.v $(HANDOFF)/$$level.v \
@@ -301,17 +307,38 @@ handoff-files: $(TOP)/gds.done $(TOP)/views.done $(CH)/gds.done $(CH)/views.done
 	  done; \
 	done
 	cp views/tdc_4ch.lef views/tdc_4ch_slow.lib views/tdc_4ch_typ.lib views/tdc_4ch_fast.lib $(HANDOFF)/
-	cp constraints/coruh_corr_drive.sdc constraints/coruh_corr_func.sdc constraints/coruh_corr_shift.sdc \
-	  constraints/coruh_corr_budgets.sdc constraints/coruh_corr_scan.sdc $(SDC_HELPER) $(HANDOFF)/sdc/
-	sed -i 's|^source $(SDC_HELPER)$$|source [file join [file dirname [info script]] sdc.tcl]|' $(HANDOFF)/sdc/*.sdc
-	sed 's|^source $(SDC_HELPER)$$|source [file join [file dirname [info script]] sdc sdc.tcl]|' \
-	  constraints/corr_channel_budgets.sdc > $(HANDOFF)/corr_channel_budgets.sdc
+	for level in coruh_corr corr_channel; do \
+	  libs=; [ $$level = coruh_corr ] && libs="$(HANDOFF)/tdc_4ch_CORNER.lib $(HANDOFF)/corr_channel_CORNER.lib"; \
+	  for mode in func shift; do \
+	    sources=$$($(MODE_SDC) signoff/$$level.toml $$mode) || exit 1; \
+	    for corner in slow typ fast; do \
+	      name=$${level}_$${mode}_$$corner; \
+	      session="LEVEL_DB=$(BUILD)/$$level/final.odb SPEF=$(HANDOFF)/$${level}_$$corner.spef CORNER=$$corner MODE=$$mode"; \
+	      env $$session EXTRA_LIBS="$$libs" SDC_FILES="$$sources" WRITE_SDC=$(HANDOFF)/sdc/$$name.sdc \
+	        REPORT=$(HANDOFF_SDC)/$$name.rpt $(LAYOUT) scripts/write_handoff_sdc.tcl > $(HANDOFF_SDC)/$$name.log 2>&1 \
+	        || { tail -5 $(HANDOFF_SDC)/$$name.log; exit 1; }; \
+	      env $$session EXTRA_LIBS="$$libs" SDC_FILES=$(HANDOFF)/sdc/$$name.sdc REFERENCE=$(HANDOFF_SDC)/$$name.rpt \
+	        REPORT=$(HANDOFF_SDC)/$${name}_flat.rpt $(LAYOUT) scripts/write_handoff_sdc.tcl \
+	        > $(HANDOFF_SDC)/$${name}_flat.log 2>&1 || { tail -5 $(HANDOFF_SDC)/$${name}_flat.log; exit 1; }; \
+	      grep -h "^PASS sdc_flat" $(HANDOFF_SDC)/$${name}_flat.log; \
+	    done; \
+	  done; \
+	done
+	sed '/get_cells {u_tdc}/d' $(HANDOFF)/sdc/coruh_corr_func_slow.sdc > $(HANDOFF_SDC)/fault.sdc
+	! cmp -s $(HANDOFF)/sdc/coruh_corr_func_slow.sdc $(HANDOFF_SDC)/fault.sdc
+	! LEVEL_DB=$(TOP)/final.odb SPEF=$(HANDOFF)/coruh_corr_slow.spef CORNER=slow MODE=func \
+	    EXTRA_LIBS="$(HANDOFF)/tdc_4ch_CORNER.lib $(HANDOFF)/corr_channel_CORNER.lib" SDC_FILES=$(HANDOFF_SDC)/fault.sdc \
+	    REFERENCE=$(HANDOFF_SDC)/coruh_corr_func_slow.rpt REPORT=$(HANDOFF_SDC)/fault.rpt \
+	    $(LAYOUT) scripts/write_handoff_sdc.tcl > $(HANDOFF_SDC)/fault.log 2>&1
+	grep -q "^FAIL sdc_flat" $(HANDOFF_SDC)/fault.log
 	$(PYTHON) scripts/manifest.py $(HANDOFF)
 
 # Checks of the hand-off against the routed DEF of each level. They must also fail on bad copies:
 # an abstract 1 nm too wide, a pin turned round, a supply pin moved off TopMetal2, a fast view
-# with the slow delays, a SPEF of the other level and a file left out of the manifest.
+# with the slow delays, a SPEF of the other level, a file left out of the manifest and an SDC file
+# that sources another again.
 FAULTS = $(BUILD)/handoff_faults
+VIEW_FAULTS = lef_size lef_pins lef_supplies liberty_corners spef manifest sdc_source
 VIEW_CHECK = $(PYTHON) scripts/check_views.py --def coruh_corr=$(TOP)/final.def --def corr_channel=$(CH)/final.def \
 	--signoff coruh_corr=$(BUILD)/signoff/coruh_corr/report.json \
 	--signoff corr_channel=$(BUILD)/signoff/corr_channel/report.json --full-obstruction coruh_corr
@@ -319,7 +346,7 @@ VIEW_CHECK = $(PYTHON) scripts/check_views.py --def coruh_corr=$(TOP)/final.def 
 check-views: handoff-files
 	$(VIEW_CHECK) $(HANDOFF)
 	rm -rf $(FAULTS) && mkdir -p $(FAULTS)
-	for fault in lef_size lef_pins lef_supplies liberty_corners spef manifest; do \
+	for fault in $(VIEW_FAULTS); do \
 	  cp -al $(HANDOFF) $(FAULTS)/$$fault || exit 1; \
 	done
 	sed -i -E 's/^(  SIZE [0-9.]+)/\11/' $(FAULTS)/lef_size/coruh_corr.lef
@@ -330,7 +357,9 @@ check-views: handoff-files
 	mv -f $(FAULTS)/liberty_corners/fast.lib $(FAULTS)/liberty_corners/coruh_corr_fast.lib
 	ln -f $(HANDOFF)/corr_channel_slow.spef $(FAULTS)/spef/coruh_corr_slow.spef
 	sed -i '/^tdc_4ch.lef\t/d' $(FAULTS)/manifest/MANIFEST.tsv
-	for fault in lef_size lef_pins lef_supplies liberty_corners spef manifest; do \
+	sed -i '3i source [file join [file dirname [info script]] coruh_corr_budgets.sdc]' \
+	  $(FAULTS)/sdc_source/sdc/coruh_corr_func_slow.sdc
+	for fault in $(VIEW_FAULTS); do \
 	  ! $(VIEW_CHECK) $(FAULTS)/$$fault > $(FAULTS)/$$fault.log 2>&1 || { echo "$$fault: passed a bad input"; exit 1; }; \
 	  grep -q "^FAIL $$fault" $(FAULTS)/$$fault.log || { echo "$$fault: no FAIL $$fault line"; exit 1; }; \
 	done

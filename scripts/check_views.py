@@ -16,6 +16,8 @@ import sys
 
 # The kit's corners as the views must state them: nominal voltage and temperature
 CORNERS = {"slow": (1.08, 125.0), "typ": (1.20, 25.0), "fast": (1.32, -40.0)}
+LEVELS = ("coruh_corr", "corr_channel")
+MODES = ("func", "shift")
 # Supply pins of each level, their use and layer. The top's must also lie on the die edge.
 SUPPLIES = {
     "coruh_corr": ({"VDD": "POWER", "VSS": "GROUND", "VDD_TDC": "POWER"}, "TopMetal2"),
@@ -519,39 +521,41 @@ def check_signoff_run(level, report_path, def_path):
 # Constraints and manifest
 
 
+def sdc_files():
+    """{path in the hand-off: (level, corner)} of the flat SDC files"""
+    return {os.path.join("sdc", f"{level}_{mode}_{corner}.sdc"): (level, corner)
+            for level in LEVELS for mode in MODES for corner in CORNERS}
+
+
 def check_sdc(handoff):
     folder = os.path.join(handoff, "sdc")
+    wanted = sdc_files()
+    present = sorted(os.path.join("sdc", name) for name in os.listdir(folder)) if os.path.isdir(folder) else []
+    missing = sorted(set(wanted) - set(present))
+    extra = sorted(set(present) - set(wanted))
     problems = []
-    files = sorted(name for name in os.listdir(folder)) if os.path.isdir(folder) else []
-    modes = [name for name in files if re.match(r"coruh_corr_(func|shift)\.sdc$", name)]
-    if len(modes) != 2:
-        problems.append(f"mode files {modes or 'missing'}, not func and shift")
-    pending = [os.path.join("sdc", name) for name in modes] + ["corr_channel_budgets.sdc"]
-    seen = set()
-    while pending:
-        path = pending.pop()
-        if path in seen:
-            continue
-        seen.add(path)
+    if missing:
+        problems.append(f"missing {', '.join(missing[:4])}")
+    if extra:
+        problems.append(f"files beside the mode files: {', '.join(extra[:4])}")
+    result(not problems, "sdc_files", "; ".join(problems) if problems else
+           f"{len(wanted)} files, one for each level, mode and corner")
+
+    # A flat file reads nothing else.
+    problems = []
+    readable = []
+    for path in wanted:
         try:
             text = read_text(os.path.join(handoff, path))
         except Unreadable as error:
             problems.append(str(error))
             continue
-        for line in text.splitlines():
-            source = re.match(r"\s*source\s+(.*)$", line)
-            if not source:
-                continue
-            local = re.fullmatch(r"\[file join \[file dirname \[info script\]\] (.+)\]", source.group(1).strip())
-            if not local:
-                problems.append(f"{path} sources {source.group(1).strip()}, not a file beside it")
-                continue
-            target = os.path.normpath(os.path.join(os.path.dirname(path), *local.group(1).split()))
-            if not os.path.isfile(os.path.join(handoff, target)):
-                problems.append(f"{path} sources {target}, which is missing")
-            pending.append(target)
-    result(not problems, "sdc", "; ".join(problems) if problems else
-           f"{len(seen)} files, every source within the hand-off: {', '.join(sorted(seen))}")
+        readable.append(path)
+        for number, line in enumerate(text.splitlines(), 1):
+            if re.match(r"\s*(source|read_sdc|include)\b", line):
+                problems.append(f"{path} line {number}: {line.strip()[:80]}")
+    result(not problems, "sdc_source", "; ".join(problems[:4]) if problems else
+           f"{len(readable)} files, none sources or reads another file")
 
 
 def sha256(path):
@@ -612,7 +616,7 @@ def main():
 
     handoff = arguments.handoff
     expected = ["coruh_corr.gds", "corr_channel.gds", "coruh_corr.lef", "corr_channel.lef", "tdc_4ch.lef",
-                "coruh_corr.v", "corr_channel.v", "corr_channel_budgets.sdc", "MANIFEST.tsv"]
+                "coruh_corr.v", "corr_channel.v", "MANIFEST.tsv"] + list(sdc_files())
     for level in ("coruh_corr", "corr_channel", "tdc_4ch"):
         expected += [f"{level}_{corner}.lib" for corner in CORNERS]
     for level in ("coruh_corr", "corr_channel"):
