@@ -335,12 +335,12 @@ handoff-files: $(TOP)/gds.done $(TOP)/views.done $(CH)/gds.done $(CH)/views.done
 
 # Checks of the hand-off against the routed DEF of each level. They must also fail on bad copies:
 # an abstract 1 nm too wide, a pin turned round, a supply pin moved off TopMetal2, a fast view
-# with the slow delays, a SPEF of the other level, a file left out of the manifest and an SDC file
-# that sources another again.
+# with the slow delays, a SPEF of the other level, a file left out of the manifest, an SDC file
+# that sources another again and one whose TDC derate names no instance.
 FAULTS = $(BUILD)/handoff_faults
-VIEW_FAULTS = lef_size lef_pins lef_supplies liberty_corners spef manifest sdc_source
-VIEW_CHECK = $(PYTHON) scripts/check_views.py --def coruh_corr=$(TOP)/final.def --def corr_channel=$(CH)/final.def \
-	--signoff coruh_corr=$(BUILD)/signoff/coruh_corr/report.json \
+VIEW_FAULTS = lef_size lef_pins lef_supplies liberty_corners spef manifest sdc_source sdc_objects
+VIEW_CHECK = LAYOUT="$(LAYOUT)" $(PYTHON) scripts/check_views.py --def coruh_corr=$(TOP)/final.def \
+	--def corr_channel=$(CH)/final.def --signoff coruh_corr=$(BUILD)/signoff/coruh_corr/report.json \
 	--signoff corr_channel=$(BUILD)/signoff/corr_channel/report.json --full-obstruction coruh_corr
 
 check-views: handoff-files
@@ -359,6 +359,7 @@ check-views: handoff-files
 	sed -i '/^tdc_4ch.lef\t/d' $(FAULTS)/manifest/MANIFEST.tsv
 	sed -i '3i source [file join [file dirname [info script]] coruh_corr_budgets.sdc]' \
 	  $(FAULTS)/sdc_source/sdc/coruh_corr_func_slow.sdc
+	sed -i 's/get_cells {u_tdc}/get_cells {u_tdc_renamed}/' $(FAULTS)/sdc_objects/sdc/coruh_corr_func_slow.sdc
 	for fault in $(VIEW_FAULTS); do \
 	  ! $(VIEW_CHECK) $(FAULTS)/$$fault > $(FAULTS)/$$fault.log 2>&1 || { echo "$$fault: passed a bad input"; exit 1; }; \
 	  grep -q "^FAIL $$fault" $(FAULTS)/$$fault.log || { echo "$$fault: no FAIL $$fault line"; exit 1; }; \

@@ -4,7 +4,8 @@
 Usage: check_views.py HANDOFF --def LEVEL=DEF --signoff LEVEL=REPORT [...] [--full-obstruction LEVEL ...]
 
 Prints one PASS or FAIL line a check and exits 1 if any fails. A file that is missing or can't be
-read fails its check.
+read fails its check. Each SDC file is read into a timing session that the command in the
+environment variable LAYOUT runs, and without it that check fails.
 """
 
 import argparse
@@ -12,6 +13,8 @@ import hashlib
 import json
 import os
 import re
+import shlex
+import subprocess
 import sys
 
 # The kit's corners as the views must state them: nominal voltage and temperature
@@ -556,6 +559,44 @@ def check_sdc(handoff):
                 problems.append(f"{path} line {number}: {line.strip()[:80]}")
     result(not problems, "sdc_source", "; ".join(problems[:4]) if problems else
            f"{len(readable)} files, none sources or reads another file")
+
+    # Each file in a timing session of the hand-off netlist and views of its level and corner
+    command = shlex.split(os.environ.get("LAYOUT", ""))
+    if not command:
+        result(False, "sdc_objects", "LAYOUT is not set, so no file was read into a timing session")
+        return
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_handoff_sdc.tcl")
+    problems = []
+    clocks = {}
+    for path in readable:
+        level, corner = wanted[path]
+        environment = {key: value for key, value in os.environ.items() if key != "EXTRA_LIBS"}
+        environment.update(HANDOFF=handoff, LEVEL=level, CORNER=corner, CHECK_SDC=os.path.join(handoff, path))
+        try:
+            session = subprocess.run(command + [script], env=environment, capture_output=True, text=True,
+                                     timeout=600)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            problems.append(f"{path}: the session did not finish ({error})")
+            continue
+        output = (session.stdout + session.stderr).splitlines()
+        begin = next((at for at, line in enumerate(output) if line.startswith("---- read_sdc ")), len(output))
+        done = next((line for line in output if line.startswith("---- read_sdc done: ")), None)
+        failure = next((line for line in output if line.startswith("---- error: ")), None)
+        unresolved = [line.strip() for line in output[begin:] if re.search(r"\bnot found\b", line, re.I)]
+        if unresolved:
+            problems.append(f"{path}: {len(unresolved)} objects not found ({unresolved[0][:120]})")
+        if failure or done is None or session.returncode != 0:
+            reason = failure[len("---- "):] if failure else f"exit {session.returncode} without its last line"
+            problems.append(f"{path}: {reason[:160]}")
+            continue
+        clocks[path] = int(re.search(r"(\d+) clocks", done).group(1))
+        if not clocks[path]:
+            problems.append(f"{path} defines no clock")
+    counts = ", ".join(f"{count} in {sum(1 for value in clocks.values() if value == count)}"
+                       for count in sorted(set(clocks.values())))
+    result(not problems and len(clocks) == len(wanted), "sdc_objects", "; ".join(problems[:4]) if problems else
+           f"{len(clocks)} files read into the hand-off netlists at their corners, every object found; "
+           f"clocks {counts or 'none'}")
 
 
 def sha256(path):
