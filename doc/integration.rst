@@ -21,14 +21,15 @@ both levels, the sign-off command gave SIGNOFF PASS for the partition (28 checks
 figures on this page all come from that run, which we call the clean-checkout run below.
 Release 1.0 (commit 2109335, run record "Release 1.0") gave SIGNOFF PASS at both levels with the
 release bars on the same layouts, repeated those figures within the sign-off's record bounds, and
-built and checked the hand-off folder described here.
+built and checked the hand-off folder. Its SDC folder then held copies of the constraints, and the
+flat SDC files described here were written later from the same layouts.
 
 Hand-off files
 ==============
 
 ``make handoff`` builds both levels, writes their timing views and abstracts, copies everything
-into ``build/handoff`` and checks the copies against each level's routed DEF, netlist and sign-off
-run. The SPEF files are those that each level's sign-off run extracted, so
+into ``build/handoff``, writes the SDC files and checks the copies against each level's routed DEF,
+netlist and sign-off run. The SPEF files are those that each level's sign-off run extracted, so
 ``make signoff-corr_channel`` and ``make signoff-coruh_corr`` must have run before it.
 
 .. list-table::
@@ -106,20 +107,17 @@ run. The SPEF files are those that each level's sign-off run extracted, so
      - tdc_4ch
      - each
      - written by hand from the data sheet
-   * - ``sdc/``
-     - ``coruh_corr_func.sdc`` and ``coruh_corr_shift.sdc`` with the files they source
-       (``coruh_corr_drive.sdc``, ``coruh_corr_budgets.sdc``, ``coruh_corr_scan.sdc`` and
-       ``sdc.tcl``)
+   * - ``sdc/coruh_corr_{func,shift}_{slow,typ,fast}.sdc``
+     - the top's constraints in one mode at one corner, flat. They read no other file
      - coruh_corr
-     -
-     - copied from the constraints. ``sdc.tcl`` comes from the sign-off command's installation
-       and finds the mean clock arrival at the registers
-   * - ``corr_channel_budgets.sdc``
-     - doorway budgets of the partition. It sources ``sdc/sdc.tcl`` and needs the clock ``clk``
-       defined before it
+     - each
+     - ``scripts/write_handoff_sdc.tcl``
+   * - ``sdc/corr_channel_{func,shift}_{slow,typ,fast}.sdc``
+     - the partition's clock, case analysis, driving cell, load and doorway budgets in one mode at
+       one corner, flat
      - corr_channel
-     -
-     - copied from the constraints
+     - each
+     - ``scripts/write_handoff_sdc.tcl``
    * - ``MANIFEST.tsv``
      - every file with its size, SHA-256 and the commit that it was built from
      -
@@ -143,11 +141,38 @@ figures on this page. The SPEF files hold the sign-off run's extraction at each 
 analysis with them can differ a little.
 
 To time the block flat, read the kit's cells and RAMs at one corner with ``tdc_4ch`` of that
-corner, then ``corr_channel.v`` and ``coruh_corr.v``, one of the SDC files in ``sdc/``, the top's
-SPEF, and the partition's SPEF with ``read_spef -path`` on each ``u_channelN``. The slow view of
-the TDC holds only its latest output time. ``coruh_corr_budgets.sdc`` therefore scales the TDC's
-arc down to the 0.5 ns bound for hold when the environment variable ``SIGNOFF_ROLE`` is ``slow``,
-and a hold analysis at the slow corner must set it.
+corner, then ``corr_channel.v`` and ``coruh_corr.v``, the top's SDC file of the mode and corner,
+the top's SPEF, and the partition's SPEF with ``read_spef -path`` on each ``u_channelN``. The
+partition's own SDC files are for timing the partition alone, by its netlist or its views.
+
+Constraint files
+----------------
+
+Each SDC file holds the constraints of one level in one mode at one corner, written out flat so
+that it sources nothing. We read the mode's own files, as the level's sign-off configuration lists
+them (``constraints/LEVEL_drive.sdc`` and ``constraints/LEVEL_MODE.sdc``), into a timing session
+of the router on the routed layout. The session has that corner's libraries, the sign-off's
+extraction of that corner and the environment that the sign-off sets, and the router's timer then
+writes out what it holds. That is the clocks with their uncertainty and propagated latency, the
+derates, every port delay with its reference pin, the driving cells and loads, the exceptions and
+the case analysis on ``scan_en``.
+
+The files of one mode differ by corner for two reasons. The port budgets count from the mean clock
+arrival at the level's registers, so every port delay names the register nearest that mean as its
+reference pin, and that is another register at each corner. In func at the slow corner, for
+example, the top's ``clk`` ports count from ``u_config_regs.photons_loaded[0][30]$_DFFE_PP0P_/CLK``.
+The sign-off's own session can pick a different register near the mean. On the layouts of release
+1.0 the two registers' arrivals were less than 0.2 ps apart at every corner. The slow view of the
+TDC also holds only its latest output time, so the top's slow files scale the TDC's arc down to the
+0.5 ns bound for hold (``set_timing_derate -early -cell_delay 0.2083`` on ``u_tdc``). A hold
+analysis at the slow corner must therefore use the slow file.
+
+Each file is checked twice. ``make handoff-files`` reads it alone into a second session of the same
+layout, without the sign-off's environment, and the report of the clocks, the worst path from or
+to every port and the worst setup and hold path at every endpoint must match the first session's
+line for line. ``make check-views`` then reads it into the hand-off netlist of its level with the
+kit's views and the hand-off's Liberty files of its corner, and fails on any object that is not
+found and on any line that sources or reads another file.
 
 Pins
 ====
@@ -328,19 +353,19 @@ reg_clk    reg_clk north  20 ns, asynchronous to clk     40 ns, in phase with cl
 ========== ======= ====== ============================== ==========================
 
 ``clk`` clocks everything but the register port's front end, the partitions and the TDC clock pin
-included. ``reg_clk`` clocks the register port's own side only. The two modes are func
-(``scan_en`` low) and shift (``scan_en`` high), with ``sdc/coruh_corr_func.sdc`` and
-``sdc/coruh_corr_shift.sdc``. There is no separate test-mode pin. ``scan_en`` alone selects the scan
-data, forces every clock gate open through the gate's test enable and holds both synchronized
-resets inactive. It may change only while both clocks are stopped, since its paths are bounded by
-the 40 ns shift period and have no hold check. The constraints know only these two modes, so the
-capture cycles of a scan test are timed as func.
+included. ``reg_clk`` clocks the register port's own side only. The two modes are func (``scan_en``
+low) and shift (``scan_en`` high), with the files ``sdc/coruh_corr_func_CORNER.sdc`` and
+``sdc/coruh_corr_shift_CORNER.sdc``. There is no separate test-mode pin. ``scan_en`` alone selects
+the scan data, forces every clock gate open through the gate's test enable and holds both
+synchronized resets inactive. It may change only while both clocks are stopped, since its paths are
+bounded by the 40 ns shift period and have no hold check. The constraints know only these two modes,
+so the capture cycles of a scan test are timed as func.
 
-Both SDC files set a setup uncertainty of 0.225 ns, a hold uncertainty of 0.05 ns and 5% early and
-late derating of cells and nets. Port delays count from the mean arrival of the port's clock at the
-block's own registers, so the chip's clock must reach the logic outside at that time. The TDC
-section gives the clock's arrival at the TDC clock pin, and the timing views include the arrival
-in every port's arcs.
+The SDC files of both modes set a setup uncertainty of 0.225 ns, a hold uncertainty of 0.05 ns and
+5% early and late derating of cells and nets. Port delays count from the mean arrival of the port's
+clock at the block's own registers, so the chip's clock must reach the logic outside at that time.
+The TDC section gives the clock's arrival at the TDC clock pin, and the timing views include the
+arrival in every port's arcs.
 
 Resets
 ------
@@ -514,8 +539,8 @@ by its own views, as in the top's sign-off.
 
 Every partition port is registered at the partition's doorway. Each side of a path between the top
 and a partition gets half the period, counted from the mean arrival of ``clk`` at the doorway
-registers. ``corr_channel_budgets.sdc`` sets it from the clock's period, so it is 3.75 ns in func
-and 20 ns in shift. The partition's sign-off holds its SDC to the same budgets, with an
+registers. The partition's SDC files give it as half the clock period, 3.75 ns in func and 20 ns in
+shift. The partition's sign-off holds its SDC to the same budgets, with an
 ``sg13g2_buf_4`` driving every input and 10 fF on every output.
 
 .. list-table::
@@ -637,6 +662,8 @@ What was not checked
 
 - The top's timing views and abstract, and the hand-off folder with its checks (``make handoff``),
   were not built in the clean-checkout run, because ``make signoff`` does not need them.
+- The flat SDC files were read back only by the router's timer, in ``make handoff``. The sign-off
+  command has not read them, and neither has any other timer.
 - The top's floorplan check has no planted bad input in ``make signoff``, and the four-state
   reset simulation's bad input is judged by its exit status alone, not by a FAIL line. The other
   project checks failed on their planted bad inputs in the clean-checkout run, as they must.

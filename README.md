@@ -93,9 +93,6 @@ does not pass the parameter to the partitions, so both must be built with the sa
   proved equivalent.
 - The register-port reset and the core reset are timed by a maximum delay alone, with no port
   budget.
-- The hand-off's `sdc` folder carries a copy of the sign-off command's SDC helper (the mean
-  clock arrival of the port budgets), taken from its installation when `make handoff` runs and
-  never committed.
 
 ## Building
 
