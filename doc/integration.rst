@@ -662,8 +662,10 @@ What was not checked
 
 - The top's timing views and abstract, and the hand-off folder with its checks (``make handoff``),
   were not built in the clean-checkout run, because ``make signoff`` does not need them.
-- The flat SDC files were read back only by the router's timer, in ``make handoff``. The sign-off
-  command has not read them, and neither has any other timer.
+- The flat SDC files are compared with their sources only by the router's timer, in
+  ``make handoff``, and the sign-off command has not read them. OpenSTA 3.1.0 read all twelve
+  files of the hand-off built at commit 4b4b093 into the hand-off netlists without a warning, in a
+  session outside make, but its timing with them was not compared with the sources.
 - The top's floorplan check has no planted bad input in ``make signoff``, and the four-state
   reset simulation's bad input is judged by its exit status alone, not by a FAIL line. The other
   project checks failed on their planted bad inputs in the clean-checkout run, as they must.
