@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] .. common reports.tcl]
 set build_dir $::env(BUILD_DIR)
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.2}]
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.1}]
 
 read_db $build_dir/7_droute.odb
 kit_read_corners {slow fast}
@@ -27,7 +27,7 @@ proc extract {spef} {
 }
 
 # Misses on extracted wires: setup under ECO_SETUP_MARGIN (0.2 ns by default) and hold under
-# ECO_HOLD_MARGIN (0.05 ns) at either corner, which the sign-off extraction needs in hand, and
+# ECO_HOLD_MARGIN (0.1 ns) at either corner, which the sign-off extraction needs in hand, and
 # any slew, capacitance or fanout violation
 proc misses {setup_margin hold_margin} {
     set found {}
