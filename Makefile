@@ -230,19 +230,19 @@ top-scan-shift: $(TOP)/finish.done $(CH)/finish.done
 
 top-checks: $(TOP)/finish.done
 	for corner in slow fast; do \
-	  CHECK_DIR=$(TOP) PARTITION_DIR=$(CH) CHECK_CORNER=$$corner sta -no_init -exit scripts/check_tdc_skew.tcl || exit 1; \
+	  CHECK_DIR=$(TOP) PARTITION_DIR=$(CH) CHECK_CORNER=$$corner $(LAYOUT) scripts/check_tdc_skew.tcl || exit 1; \
 	  for mode in func shift; do \
-	    TOP_DIR=$(TOP) PARTITION_DIR=$(CH) CHECK_MODE=$$mode CHECK_CORNER=$$corner sta -no_init -exit scripts/flat_timing.tcl \
+	    TOP_DIR=$(TOP) PARTITION_DIR=$(CH) CHECK_MODE=$$mode CHECK_CORNER=$$corner $(LAYOUT) scripts/flat_timing.tcl \
 	      || exit 1; \
 	  done; \
 	done
-	TOP_DIR=$(TOP) PARTITION_DIR=$(CH) CHECK_MODE=func CHECK_CORNER=slow sta -no_init -exit scripts/port_budgets.tcl
+	TOP_DIR=$(TOP) PARTITION_DIR=$(CH) CHECK_MODE=func CHECK_CORNER=slow $(LAYOUT) scripts/port_budgets.tcl
 	# The budget check must fail with a budget of 1 ns a side.
 	! BUDGET_NS=1.0 TOP_DIR=$(TOP) PARTITION_DIR=$(CH) CHECK_MODE=func CHECK_CORNER=slow \
-	    sta -no_init -exit scripts/port_budgets.tcl > $(BUILD)/port_budgets_fault.log 2>&1
+	    $(LAYOUT) scripts/port_budgets.tcl > $(BUILD)/port_budgets_fault.log 2>&1
 	grep -q "^FAIL .*_side" $(BUILD)/port_budgets_fault.log
-	$(TOP_VIEWS) CHECK_DEF=$(TOP)/final.def $(OPENROAD) scripts/check_top_layout.tcl
-	$(TOP_VIEWS) CHECK_LEVEL=coruh_corr CHECK_DEF=$(TOP)/final.def $(OPENROAD) scripts/check_floorplan.tcl
+	$(TOP_VIEWS) CHECK_DEF=$(TOP)/final.def $(LAYOUT) scripts/check_top_layout.tcl
+	$(TOP_VIEWS) CHECK_LEVEL=coruh_corr CHECK_DEF=$(TOP)/final.def $(LAYOUT) scripts/check_floorplan.tcl
 	# Each check must fail on a planted fault: a capture flop clocked ahead of the tree, a
 	# partition that can't be linked, and a cell in the TDC's ring.
 	rm -rf $(BUILD)/top_faults && mkdir -p $(BUILD)/top_faults/top $(BUILD)/top_faults/partition
@@ -252,12 +252,12 @@ top-checks: $(TOP)/finish.done
 	cp $(CH)/final.spef $(BUILD)/top_faults/partition/
 	$(PYTHON) scripts/plant_fault.py ring $(TOP)/final.def $(BUILD)/top_faults/ring.def
 	! CHECK_DIR=$(BUILD)/top_faults/top PARTITION_DIR=$(CH) CHECK_CORNER=slow \
-	    sta -no_init -exit scripts/check_tdc_skew.tcl > $(BUILD)/top_faults/tdc_skew.log 2>&1
+	    $(LAYOUT) scripts/check_tdc_skew.tcl > $(BUILD)/top_faults/tdc_skew.log 2>&1
 	grep -q "^FAIL tdc_skew" $(BUILD)/top_faults/tdc_skew.log
 	! TOP_DIR=$(TOP) PARTITION_DIR=$(BUILD)/top_faults/partition CHECK_MODE=func CHECK_CORNER=slow \
-	    sta -no_init -exit scripts/flat_timing.tcl > $(BUILD)/top_faults/flat_timing.log 2>&1
+	    $(LAYOUT) scripts/flat_timing.tcl > $(BUILD)/top_faults/flat_timing.log 2>&1
 	grep -q "^FAIL partitions" $(BUILD)/top_faults/flat_timing.log
-	! $(TOP_VIEWS) CHECK_DEF=$(BUILD)/top_faults/ring.def $(OPENROAD) scripts/check_top_layout.tcl \
+	! $(TOP_VIEWS) CHECK_DEF=$(BUILD)/top_faults/ring.def $(LAYOUT) scripts/check_top_layout.tcl \
 	    > $(BUILD)/top_faults/top_layout.log 2>&1
 	grep -q "^FAIL tdc_ring" $(BUILD)/top_faults/top_layout.log
 
@@ -343,10 +343,10 @@ ci-flow: $(CH)/place.done
 	CHECK_DEF=$(CH)/4_place.def $(OPENROAD) scripts/check_placed.tcl
 
 check-floorplan: $(CH)/place.done
-	CHECK_LEVEL=corr_channel CHECK_DEF=$(CH)/4_place.def $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_LEVEL=corr_channel CHECK_DEF=$(CH)/4_place.def $(LAYOUT) scripts/check_floorplan.tcl
 	# The check must fail on a placed DEF whose north-east RAM is not in its R0 orientation.
 	sed '/u_acc_ram1.u_macro RM_/s/ N ;/ FN ;/' $(CH)/4_place.def > $(CH)/4_place_bad.def
-	! CHECK_LEVEL=corr_channel CHECK_DEF=$(CH)/4_place_bad.def $(OPENROAD) scripts/check_floorplan.tcl > $(CH)/check_bad.log 2>&1
+	! CHECK_LEVEL=corr_channel CHECK_DEF=$(CH)/4_place_bad.def $(LAYOUT) scripts/check_floorplan.tcl > $(CH)/check_bad.log 2>&1
 
 equiv-corr_channel: $(CH)/place.done
 	$(PROVE) corr_channel $(CH)/placed.v $(CH)/stages $(CH)/equiv
