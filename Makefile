@@ -183,6 +183,7 @@ scan-shift: $(CH)/finish.done
 	SIMULATE="$(SIMULATE)" $(PYTHON) scripts/scan_shift.py $(CH)/final.v $(BUILD)/scan_shift
 	rm -rf $(BUILD)/scan_shift_fault && mkdir -p $(BUILD)/scan_shift_fault
 	sed "0,/\.RESET_B([^)]*)/s//.RESET_B(1'b0)/" $(CH)/final.v > $(BUILD)/scan_shift_fault/final.v
+	! cmp -s $(CH)/final.v $(BUILD)/scan_shift_fault/final.v
 	! SIMULATE="$(SIMULATE)" $(PYTHON) scripts/scan_shift.py $(BUILD)/scan_shift_fault/final.v \
 	    $(BUILD)/scan_shift_fault/work > $(BUILD)/scan_shift_fault.log 2>&1
 	grep -q "^FAIL chain" $(BUILD)/scan_shift_fault.log
@@ -203,8 +204,10 @@ four-state:
 	rm -rf $(BUILD)/four_state_fault && mkdir -p $(BUILD)/four_state_fault
 	cp -r design.json rtl tb $(BUILD)/four_state_fault/
 	sed -i "/echo_valid <= 1'b0;/d" $(BUILD)/four_state_fault/rtl/echo_out.sv
+	! cmp -s rtl/echo_out.sv $(BUILD)/four_state_fault/rtl/echo_out.sv
 	! SIMULATE="$(SIMULATE)" $(PYTHON) scripts/four_state.py $(BUILD)/four_state_fault/work \
 	    --design-root $(BUILD)/four_state_fault > $(BUILD)/four_state_fault.log 2>&1
+	grep "^FAIL four_state: echo_valid unknown" $(BUILD)/four_state_fault.log
 
 signoff-corr_channel: corr_channel
 	signoff run signoff/corr_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/corr_channel
@@ -346,7 +349,9 @@ check-floorplan: $(CH)/place.done
 	CHECK_LEVEL=corr_channel CHECK_DEF=$(CH)/4_place.def $(LAYOUT) scripts/check_floorplan.tcl
 	# The check must fail on a placed DEF whose north-east RAM is not in its R0 orientation.
 	sed '/u_acc_ram1.u_macro RM_/s/ N ;/ FN ;/' $(CH)/4_place.def > $(CH)/4_place_bad.def
+	! cmp -s $(CH)/4_place.def $(CH)/4_place_bad.def
 	! CHECK_LEVEL=corr_channel CHECK_DEF=$(CH)/4_place_bad.def $(LAYOUT) scripts/check_floorplan.tcl > $(CH)/check_bad.log 2>&1
+	grep "^FAIL accumulator_rams:" $(CH)/check_bad.log
 
 equiv-corr_channel: $(CH)/place.done
 	$(PROVE) corr_channel $(CH)/placed.v $(CH)/stages $(CH)/equiv

@@ -154,6 +154,12 @@ module tb_four_state;
     join
   endtask
 
+  // One line for each output that was ever unknown
+  function automatic void report_unknown(string name, int count, int samples);
+    if (count > 0)
+      $display("FAIL four_state: %s unknown in %0d of %0d samples", name, count, samples);
+  endfunction
+
   // Four-phase read, then the request's qualifiers go back to unknown
   bit read_done = 1'b0;
 
@@ -220,8 +226,14 @@ module tb_four_state;
     if (unknown == 0 && read_done)
       $display("PASS four_state: no port output unknown after reset, ID read completed");
     else begin
+      report_unknown("echo_valid", unknown_echo_valid, clk_samples);
+      report_unknown("echo_data", unknown_echo_data, clk_samples);
+      report_unknown("scan_out", unknown_scan_out, clk_samples);
+      report_unknown("reg_ack", unknown_reg_ack, reg_clk_samples);
+      report_unknown("reg_rdata", unknown_reg_rdata, reg_clk_samples);
+      if (!read_done)
+        $display("FAIL four_state: no completed ID read");
       $error("unknown outputs after reset or no completed read");
-      $display("FAIL four_state");
     end
     $finish;
   end
@@ -230,7 +242,7 @@ module tb_four_state;
   initial begin
     #20us;
     $error("four_state: watchdog expired");
-    $display("FAIL four_state");
+    $display("FAIL four_state: watchdog expired");
     $finish;
   end
 
