@@ -209,6 +209,14 @@ four-state:
 	    --design-root $(BUILD)/four_state_fault > $(BUILD)/four_state_fault.log 2>&1
 	grep "^FAIL four_state: echo_valid unknown" $(BUILD)/four_state_fault.log
 
+# Floorplan and scan targets of the routed partition, whose utilization must round to 52%; it must
+# also fail on a copy with 200 more cells.
+PARTITION_CHECK = CHECK_LEVEL=corr_channel CHECK_STAGE=routed $(LAYOUT) scripts/check_floorplan.tcl
+
+partition-checks: $(CH)/finish.done
+	CHECK_DEF=$(CH)/final.def $(PARTITION_CHECK)
+	$(call plant_faults,check_floorplan,$(BUILD)/partition_faults,utilization:utilization,$(CH)/final.def,$(PARTITION_CHECK))
+
 signoff-corr_channel: corr_channel
 	signoff run signoff/corr_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/corr_channel
 
@@ -231,38 +239,74 @@ top-scan-shift: $(TOP)/finish.done $(CH)/finish.done
 	    > $(BUILD)/top_scan_shift_fault.log 2>&1
 	grep -q "^FAIL chain 0" $(BUILD)/top_scan_shift_fault.log
 
-top-checks: $(TOP)/finish.done
+TOP_FAULTS := $(BUILD)/top_faults
+FLAT = TOP_DIR=$(TOP) PARTITION_DIR=$(CH)
+
+# Flat timing, the TDC clock and the port budgets of the assembled chip. Each must fail on a planted
+# fault: a partition that can't be linked, a capture flop clocked ahead of the tree, and a budget of
+# 1 ns a side.
+top-timing: $(TOP)/finish.done
 	for corner in slow fast; do \
 	  CHECK_DIR=$(TOP) PARTITION_DIR=$(CH) CHECK_CORNER=$$corner $(LAYOUT) scripts/check_tdc_skew.tcl || exit 1; \
 	  for mode in func shift; do \
-	    TOP_DIR=$(TOP) PARTITION_DIR=$(CH) CHECK_MODE=$$mode CHECK_CORNER=$$corner $(LAYOUT) scripts/flat_timing.tcl \
-	      || exit 1; \
+	    $(FLAT) CHECK_MODE=$$mode CHECK_CORNER=$$corner $(LAYOUT) scripts/flat_timing.tcl || exit 1; \
 	  done; \
 	done
-	TOP_DIR=$(TOP) PARTITION_DIR=$(CH) CHECK_MODE=func CHECK_CORNER=slow $(LAYOUT) scripts/port_budgets.tcl
-	# The budget check must fail with a budget of 1 ns a side.
-	! BUDGET_NS=1.0 TOP_DIR=$(TOP) PARTITION_DIR=$(CH) CHECK_MODE=func CHECK_CORNER=slow \
-	    $(LAYOUT) scripts/port_budgets.tcl > $(BUILD)/port_budgets_fault.log 2>&1
-	grep -q "^FAIL .*_side" $(BUILD)/port_budgets_fault.log
-	$(TOP_VIEWS) CHECK_DEF=$(TOP)/final.def $(LAYOUT) scripts/check_top_layout.tcl
-	$(TOP_VIEWS) CHECK_LEVEL=coruh_corr CHECK_DEF=$(TOP)/final.def $(LAYOUT) scripts/check_floorplan.tcl
-	# Each check must fail on a planted fault: a capture flop clocked ahead of the tree, a
-	# partition that can't be linked, and a cell in the TDC's ring.
-	rm -rf $(BUILD)/top_faults && mkdir -p $(BUILD)/top_faults/top $(BUILD)/top_faults/partition
-	$(PYTHON) scripts/plant_fault.py tdc_clock $(TOP)/final.v $(BUILD)/top_faults/top/final.v
-	cp $(TOP)/final.spef $(BUILD)/top_faults/top/
-	$(PYTHON) scripts/plant_fault.py unlinked $(CH)/final.v $(BUILD)/top_faults/partition/final.v
-	cp $(CH)/final.spef $(BUILD)/top_faults/partition/
-	$(PYTHON) scripts/plant_fault.py ring $(TOP)/final.def $(BUILD)/top_faults/ring.def
-	! CHECK_DIR=$(BUILD)/top_faults/top PARTITION_DIR=$(CH) CHECK_CORNER=slow \
-	    $(LAYOUT) scripts/check_tdc_skew.tcl > $(BUILD)/top_faults/tdc_skew.log 2>&1
-	grep -q "^FAIL tdc_skew" $(BUILD)/top_faults/tdc_skew.log
-	! TOP_DIR=$(TOP) PARTITION_DIR=$(BUILD)/top_faults/partition CHECK_MODE=func CHECK_CORNER=slow \
-	    $(LAYOUT) scripts/flat_timing.tcl > $(BUILD)/top_faults/flat_timing.log 2>&1
-	grep -q "^FAIL partitions" $(BUILD)/top_faults/flat_timing.log
-	! $(TOP_VIEWS) CHECK_DEF=$(BUILD)/top_faults/ring.def $(LAYOUT) scripts/check_top_layout.tcl \
-	    > $(BUILD)/top_faults/top_layout.log 2>&1
-	grep -q "^FAIL tdc_ring" $(BUILD)/top_faults/top_layout.log
+	$(FLAT) CHECK_MODE=func CHECK_CORNER=slow $(LAYOUT) scripts/port_budgets.tcl
+	rm -rf $(TOP_FAULTS)/timing && mkdir -p $(TOP_FAULTS)/timing/unlinked $(TOP_FAULTS)/timing/tdc_clock
+	$(PYTHON) scripts/plant_fault.py unlinked $(CH)/final.v $(TOP_FAULTS)/timing/unlinked/final.v
+	cp $(CH)/final.spef $(TOP_FAULTS)/timing/unlinked/
+	! $(FLAT) PARTITION_DIR=$(TOP_FAULTS)/timing/unlinked CHECK_MODE=func CHECK_CORNER=slow \
+	    $(LAYOUT) scripts/flat_timing.tcl > $(TOP_FAULTS)/timing/unlinked.log 2>&1
+	grep "^FAIL partitions:" $(TOP_FAULTS)/timing/unlinked.log
+	$(PYTHON) scripts/plant_fault.py tdc_clock $(TOP)/final.v $(TOP_FAULTS)/timing/tdc_clock/final.v
+	cp $(TOP)/final.spef $(TOP_FAULTS)/timing/tdc_clock/
+	! CHECK_DIR=$(TOP_FAULTS)/timing/tdc_clock PARTITION_DIR=$(CH) CHECK_CORNER=slow \
+	    $(LAYOUT) scripts/check_tdc_skew.tcl > $(TOP_FAULTS)/timing/tdc_clock.log 2>&1
+	grep "^FAIL tdc_skew slow:" $(TOP_FAULTS)/timing/tdc_clock.log
+	! BUDGET_NS=1.0 $(FLAT) CHECK_MODE=func CHECK_CORNER=slow \
+	    $(LAYOUT) scripts/port_budgets.tcl > $(TOP_FAULTS)/timing/port_budgets.log 2>&1
+	grep "^FAIL top_side func slow:" $(TOP_FAULTS)/timing/port_budgets.log
+	grep "^FAIL partition_side func slow:" $(TOP_FAULTS)/timing/port_budgets.log
+
+# plant_faults CHECK DIR FAULTS SOURCE RUN: each FAULT:ITEM of FAULTS is planted into a copy of the
+# SOURCE DEF, and RUN (CHECK_DEF set to the copy) must fail with that item's FAIL line.
+define plant_faults
+	rm -rf $(2) && mkdir -p $(2)
+	for pair in $(3); do \
+	  fault=$${pair%%:*}; item=$${pair#*:}; \
+	  $(PYTHON) scripts/plant_fault.py $$fault $(4) $(2)/$$fault.def || exit 1; \
+	  ! CHECK_DEF=$(2)/$$fault.def $(5) > $(2)/$$fault.log 2>&1 || { echo "$$fault: $(1) passed a bad input"; exit 1; }; \
+	  grep "^FAIL $$item:" $(2)/$$fault.log || { echo "$$fault: no FAIL $$item line in $(2)/$$fault.log"; exit 1; }; \
+	  rm $(2)/$$fault.def; \
+	done
+endef
+
+# The TDC ring, supply and drop and the channels between the partitions
+TOP_LAYOUT_FAULTS = ring:tdc_ring supply_short:tdc_supply supply_drop:tdc_drop channel:channels \
+	unrouted:sections truncated:read
+
+TOP_LAYOUT_CHECK = $(TOP_VIEWS) $(LAYOUT) scripts/check_top_layout.tcl
+
+top-layout: $(TOP)/finish.done
+	CHECK_DEF=$(TOP)/final.def $(TOP_LAYOUT_CHECK)
+	$(call plant_faults,check_top_layout,$(TOP_FAULTS)/layout,$(TOP_LAYOUT_FAULTS),$(TOP)/final.def,$(TOP_LAYOUT_CHECK))
+
+# Floorplan and scan targets of the routed top
+TOP_FLOORPLAN_FAULTS = no_rows:sections code_ram:code_rams orientation:partitions unplaced:placed \
+	ring:tdc_ring ring_blockage:tdc_ring supply_short:tdc_supply pin_shape:pins_placed pin_side:pin_sides \
+	pin_layer:pin_layers top_metal:routing_layers scan_break:scan_chains truncated:read
+
+TOP_FLOORPLAN_CHECK = $(TOP_VIEWS) CHECK_LEVEL=coruh_corr $(LAYOUT) scripts/check_floorplan.tcl
+
+top-floorplan: $(TOP)/finish.done
+	CHECK_DEF=$(TOP)/final.def $(TOP_FLOORPLAN_CHECK)
+	$(call plant_faults,check_floorplan,$(TOP_FAULTS)/floorplan,$(TOP_FLOORPLAN_FAULTS),$(TOP)/final.def,$(TOP_FLOORPLAN_CHECK))
+	! $(TOP_VIEWS) CHECK_DEF=$(TOP)/final.def $(LAYOUT) scripts/check_floorplan.tcl \
+	    > $(TOP_FAULTS)/floorplan/no_level.log 2>&1
+	grep "^FAIL arguments:" $(TOP_FAULTS)/floorplan/no_level.log
+
+top-checks: top-timing top-layout top-floorplan
 
 # The kit's antenna rules with no diode counted that only a higher metal joins, on both GDS files
 # (about 25 minutes, most of it the top); it must also fail on a planted inverter whose diode is
@@ -278,7 +322,7 @@ antenna-strict: $(CH)/gds.done $(TOP)/gds.done
 # Everything from a clean checkout: both levels, their sign-off and the project's checks.
 # The partition's sign-off comes first, since the top's LVS and levels checks read its report.
 signoff: signoff-corr_channel signoff-coruh_corr scan-shift top-scan-shift clock-tree four-state top-checks \
-	antenna-strict
+	partition-checks check-floorplan antenna-strict
 
 # Hand-off to chip integration
 # The SPEF files are those that each level's sign-off run extracted at its corners from the same
@@ -365,5 +409,6 @@ ci:
 
 .PHONY: cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
 	scan-shift top-scan-shift clock-tree four-state signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff \
+	top-timing top-layout top-floorplan partition-checks \
 	pictures antenna-strict congestion-pictures \
 	handoff-files check-views

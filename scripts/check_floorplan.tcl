@@ -21,10 +21,11 @@ proc finish {} {
     exit [expr {$failed > 0 || $passed == 0}]
 }
 
-# CHECK_STAGE floorplan judges a DEF from before placement and the power grid
+# CHECK_STAGE floorplan judges a DEF from before placement and the power grid, routed a finished
+# layout
 set level [expr {[info exists ::env(CHECK_LEVEL)] ? $::env(CHECK_LEVEL) : ""}]
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
-if {[lsearch {corr_channel coruh_corr} $level] < 0 || [lsearch {floorplan placed} $stage] < 0} {
+if {[lsearch {corr_channel coruh_corr} $level] < 0 || [lsearch {floorplan placed routed} $stage] < 0} {
     result 0 arguments "CHECK_LEVEL '$level' or CHECK_STAGE '$stage' unknown"
     finish
 }
@@ -75,11 +76,14 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {$cells / ([$core dx] * double([$core dy]) - $blocked)}]
+# The routed partition must round to the 52% target. A placed one lacks the tree and the repairs,
+# which add about 3%, so it only gets a coarse window.
 if {$level eq "corr_channel" && $stage ne "floorplan"} {
-    set low [expr {[info exists ::env(CHECK_UTIL_MIN)] ? $::env(CHECK_UTIL_MIN) : 0.45}]
-    set high [expr {[info exists ::env(CHECK_UTIL_MAX)] ? $::env(CHECK_UTIL_MAX) : 0.56}]
+    lassign [dict get {placed {0.45 0.56} routed {0.515 0.525}} $stage] low high
+    set low [expr {[info exists ::env(CHECK_UTIL_MIN)] ? $::env(CHECK_UTIL_MIN) : $low}]
+    set high [expr {[info exists ::env(CHECK_UTIL_MAX)] ? $::env(CHECK_UTIL_MAX) : $high}]
     result [expr {$utilization >= $low && $utilization <= $high}] utilization \
-        [format "%.1f%% (limits %.0f%% to %.0f%%)" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+        [format "%.1f%% (limits %.1f%% to %.1f%%)" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
 } else {
     puts [format "SKIP utilization: %.1f%%, reported only at the top and at the floorplan" [expr {100 * $utilization}]]
 }

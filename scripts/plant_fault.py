@@ -1,30 +1,220 @@
 #!/usr/bin/env python3
-"""Bad inputs for the layout checks, written from a routed level's files.
+"""Bad inputs for the layout and timing checks, written from a routed level's files.
 
 Usage: plant_fault.py KIND IN OUT
 
-  ring       DEF: one cell of tdc_capture moved into the TDC's ring, 2 um east of the TDC
-  tdc_clock  netlist: one capture flop clocked from the clk port, ahead of the whole tree
-  unlinked   netlist: the partition's module renamed, so the top can't link it
+Top DEF:
+  ring            one cell of tdc_capture moved into the TDC's ring, 2 um east of the TDC
+  ring_blockage   the ring's Metal3 routing blockage shrunk to the TDC's own outline
+  supply_short    the north VDD_TDC strap run on east until it meets the VDD strap on its track
+  supply_drop     every VDD_TDC strap on TopMetal2 drawn at a thousandth of its width
+  channel         u_channel1 moved 1 um east, away from u_channel0
+  orientation     u_channel0, a north partition, placed FS like the south ones
+  code_ram        u_code_ram0, a north RAM, mirrored to FN
+  unplaced        one standard cell made UNPLACED
+  no_rows         every ROW statement removed
+  unrouted        the wiring of every net and special net removed
+  truncated       the file cut off in the middle of its NETS section
+  pin_shape       reg_ack left without a pin shape
+  pin_side        echo_valid moved from the east edge to the same place on the west edge
+  pin_layer       the first VDD_TDC pin shape put on TopMetal1
+  top_metal       one TopMetal1 wire segment of a signal net put on TopMetal2
+  scan_break      the first scan input (SCD) in the NETS section taken off its net
 
-Each writes OUT and fails if the change did not happen exactly once.
+Partition DEF:
+  utilization     200 unconnected sg13g2_buf_16 added at the first row's origin
+
+Netlists:
+  tdc_clock       top: one capture flop clocked from the clk port, ahead of the whole tree
+  unlinked        partition: its module renamed, so the top can't link it
+
+Each writes OUT and fails unless the change happened exactly once.
 """
 
 import re
 import sys
 
 TDC_WIDTH_DBU = 320000
+TDC_HEIGHT_DBU = 160000
+RING_DBU = 10000
 
 
-def ring(text):
+def fail(message):
+    sys.exit(f"plant_fault: {message}")
+
+
+def section(text, name):
+    start = re.search(rf"^{name} \d+ ;$", text, flags=re.M)
+    end = re.search(rf"^END {name}$", text, flags=re.M)
+    if not start or not end or end.start() < start.end():
+        fail(f"no {name} section")
+    return start.end(), end.start()
+
+
+def in_section(text, name, change):
+    """Applies change to the body of one section; change returns (body, count)."""
+    start, end = section(text, name)
+    body, count = change(text[start:end])
+    return text[:start] + body + text[end:], count
+
+
+def special_net(text, net):
+    """Start and end of one special net's statement."""
+    start, end = section(text, "SPECIALNETS")
+    head = re.compile(rf"^    - {re.escape(net)} \(", flags=re.M).search(text, start, end)
+    if not head:
+        fail(f"no special net {net}")
+    stop = re.compile(r";\n(?=    - |END SPECIALNETS)").search(text, head.start(), end)
+    return head.start(), stop.end()
+
+
+def tdc_origin(text):
     tdc = re.search(r"- u_tdc tdc_4ch \+ FIXED \( (\d+) (\d+) \)", text)
     if not tdc:
-        sys.exit("plant_fault: no fixed u_tdc in the DEF")
-    x = int(tdc.group(1)) + TDC_WIDTH_DBU + 2000
-    y = int(tdc.group(2)) + 40000
-    pattern = r"(- u_tdc_capture\S* sg13g2_\w+ \+ PLACED \( )\d+ \d+( \))"
-    return re.subn(pattern, rf"\g<1>{x} {y}\g<2>", text, count=1)
+        fail("no fixed u_tdc in the DEF")
+    return int(tdc.group(1)), int(tdc.group(2))
 
+
+# Top DEF
+
+def ring(text):
+    x, y = tdc_origin(text)
+    pattern = r"(- u_tdc_capture\S* sg13g2_\w+ \+ PLACED \( )\d+ \d+( \))"
+    return re.subn(pattern, rf"\g<1>{x + TDC_WIDTH_DBU + 2000} {y + 40000}\g<2>", text, count=1)
+
+
+def ring_blockage(text):
+    x, y = tdc_origin(text)
+    ring_box = f"( {x - RING_DBU} {y - RING_DBU} ) ( {x + TDC_WIDTH_DBU + RING_DBU} {y + TDC_HEIGHT_DBU + RING_DBU} )"
+    tdc_box = f"( {x} {y} ) ( {x + TDC_WIDTH_DBU} {y + TDC_HEIGHT_DBU} )"
+    return in_section(text, "BLOCKAGES", lambda body: re.subn(
+        rf"(- LAYER Metal3 RECT ){re.escape(ring_box)}", rf"\g<1>{tdc_box}", body))
+
+
+def supply_short(text):
+    start, end = special_net(text, "VDD_TDC")
+    strap = re.compile(r"TopMetal2 \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) \2 \)").search(text, start, end)
+    if not strap:
+        fail("no VDD_TDC strap on TopMetal2")
+    y = strap.group(2)
+    east = max(int(strap.group(1)), int(strap.group(3)))
+    vdd_start, vdd_end = special_net(text, "VDD")
+    starts = [int(match.group(1)) for match in re.finditer(rf"TopMetal2 \d+ \+ SHAPE STRIPE \( (\d+) {y} \) \( \d+ {y} \)",
+                                                          text[vdd_start:vdd_end]) if int(match.group(1)) > east]
+    if not starts:
+        fail(f"no VDD strap east of VDD_TDC at y {y}")
+    old = strap.group(0)
+    new = old.replace(f"( {east} {y} )", f"( {min(starts)} {y} )")
+    return text[:strap.start()] + new + text[strap.end():], int(new != old)
+
+
+def supply_drop(text):
+    start, end = special_net(text, "VDD_TDC")
+    body, count = re.subn(r"(TopMetal2 )(\d+)( \+ SHAPE STRIPE \( \d+ \d+ \) \( )",
+                          lambda match: f"{match.group(1)}{int(match.group(2)) // 1000}{match.group(3)}", text[start:end])
+    straps = len(re.findall(r"TopMetal2 \d+ \+ SHAPE", text[start:end]))
+    return text[:start] + body + text[end:], int(count > 0 and count == straps)
+
+
+def channel(text):
+    return re.subn(r"(- u_channel1 corr_channel \+ FIXED \( )(\d+)",
+                   lambda match: f"{match.group(1)}{int(match.group(2)) + 1000}", text, count=1)
+
+
+def orientation(text):
+    return re.subn(r"(- u_channel0 corr_channel \+ FIXED \( \d+ \d+ \) )N ;", r"\g<1>FS ;", text, count=1)
+
+
+def code_ram(text):
+    return re.subn(r"(- u_code_ram0\.u_macro RM_\S+ \+ FIXED \( \d+ \d+ \) )N ;", r"\g<1>FN ;", text, count=1)
+
+
+def unplaced(text):
+    return in_section(text, "COMPONENTS", lambda body: re.subn(
+        r"^(    - u_\S+ sg13g2_(?!fill|decap)\w+ )\+ PLACED \( \d+ \d+ \) \w+ ;", r"\g<1>+ UNPLACED ;", body,
+        count=1, flags=re.M))
+
+
+def no_rows(text):
+    body, count = re.subn(r"^ROW .*\n", "", text, flags=re.M)
+    return body, int(count > 0 and not re.search(r"^ROW ", body, flags=re.M))
+
+
+def unrouted(text):
+    def strip(body):
+        kept = []
+        removed = 0
+        for line in body.split("\n"):
+            words = line.lstrip()
+            if words.startswith(("+ ROUTED", "+ FIXED", "+ COVER", "NEW ")):
+                removed += 1
+                if words.endswith(";"):
+                    kept[-1] += " ;"
+                continue
+            kept.append(line)
+        return "\n".join(kept), removed
+    count = 0
+    for name in ("SPECIALNETS", "NETS"):
+        text, removed = in_section(text, name, strip)
+        count += removed
+    wired = any(re.search(r"^\s*(\+ ROUTED|NEW )", text[slice(*section(text, name))], flags=re.M)
+                for name in ("SPECIALNETS", "NETS"))
+    return text, int(count > 0 and not wired)
+
+
+def truncated(text):
+    start, end = section(text, "NETS")
+    cut = text.index("\n", (start + end) // 2) + 1
+    return text[:cut], int(start < cut < end)
+
+
+def pin_shape(text):
+    return in_section(text, "PINS", lambda body: re.subn(
+        r"(    - reg_ack \+ NET reg_ack [^\n]*?)\n      \+ PORT\n(        \+ (LAYER|FIXED|PLACED) [^\n]*\n)*?"
+        r"        \+ (FIXED|PLACED) [^\n]* ;\n", r"\g<1> ;\n", body, count=1))
+
+
+def pin_side(text):
+    die = re.search(r"^DIEAREA \( (-?\d+) -?\d+ \) \( (-?\d+) -?\d+ \) ;", text, flags=re.M)
+    if not die:
+        fail("no DIEAREA")
+    west, east = int(die.group(1)), int(die.group(2))
+    return in_section(text, "PINS", lambda body: re.subn(
+        r"(    - echo_valid \+ NET echo_valid [^;]*?\+ (?:FIXED|PLACED) \( )(\d+)",
+        lambda match: f"{match.group(1)}{west + east - int(match.group(2))}", body, count=1))
+
+
+def pin_layer(text):
+    return in_section(text, "PINS", lambda body: re.subn(
+        r"(    - VDD_TDC \+ NET VDD_TDC [^;]*?\+ LAYER )TopMetal2", r"\g<1>TopMetal1", body, count=1))
+
+
+def top_metal(text):
+    return in_section(text, "NETS", lambda body: re.subn(
+        r"^(      NEW )TopMetal1( \( [-\d*]+ [-\d*]+ \) \( [-\d*]+ [-\d*]+ \))$", r"\g<1>TopMetal2\g<2>", body,
+        count=1, flags=re.M))
+
+
+def scan_break(text):
+    return in_section(text, "NETS", lambda body: re.subn(r" \( \S+ SCD \)", "", body, count=1))
+
+
+# Partition DEF
+
+def utilization(text):
+    row = re.search(r"^ROW \S+ \S+ (\d+) (\d+) ", text, flags=re.M)
+    components = re.search(r"^COMPONENTS (\d+) ;$", text, flags=re.M)
+    end = re.search(r"^END COMPONENTS$", text, flags=re.M)
+    if not row or not components or not end:
+        fail("no ROW or COMPONENTS section")
+    added = 200
+    cells = "".join(f"    - utilization_fault_{index} sg13g2_buf_16 + PLACED ( {row.group(1)} {row.group(2)} ) N ;\n"
+                    for index in range(added))
+    text = text[:end.start()] + cells + text[end.start():]
+    return re.subn(r"^COMPONENTS \d+ ;$", f"COMPONENTS {int(components.group(1)) + added} ;", text, count=1, flags=re.M)
+
+
+# Netlists
 
 def tdc_clock(text):
     pattern = r"(sg13g2_sdfrbpq?_\d+ \\u_tdc_capture\.\S+\s*\([^;]*?\.CLK\()tdc_clock_branch\d+(\))"
@@ -35,14 +225,24 @@ def unlinked(text):
     return re.subn(r"^module corr_channel\b", "module corr_channel_renamed", text, count=1, flags=re.M)
 
 
+KINDS = {
+    "ring": ring, "ring_blockage": ring_blockage, "supply_short": supply_short, "supply_drop": supply_drop,
+    "channel": channel, "orientation": orientation, "code_ram": code_ram, "unplaced": unplaced, "no_rows": no_rows,
+    "unrouted": unrouted, "truncated": truncated, "pin_shape": pin_shape, "pin_side": pin_side,
+    "pin_layer": pin_layer, "top_metal": top_metal, "scan_break": scan_break, "utilization": utilization,
+    "tdc_clock": tdc_clock, "unlinked": unlinked,
+}
+
+
 def main():
-    kinds = {"ring": ring, "tdc_clock": tdc_clock, "unlinked": unlinked}
-    if len(sys.argv) != 4 or sys.argv[1] not in kinds:
+    arguments = sys.argv[1:]
+    if len(arguments) == 3 and arguments[0] in KINDS:
+        kind, source, target = arguments
+        text, count = KINDS[kind](open(source).read())
+    else:
         sys.exit(__doc__)
-    kind, source, target = sys.argv[1:]
-    text, count = kinds[kind](open(source).read())
     if count != 1:
-        sys.exit(f"plant_fault: {kind} changed {count} places in {source}")
+        fail(f"{kind} changed {count} places in {source}")
     with open(target, "w") as out:
         out.write(text)
     print(f"plant_fault: {kind} written to {target}")
