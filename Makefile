@@ -243,8 +243,8 @@ TOP_FAULTS := $(BUILD)/top_faults
 FLAT = TOP_DIR=$(TOP) PARTITION_DIR=$(CH)
 
 # Flat timing, the TDC clock and the port budgets of the assembled chip. Each must fail on a planted
-# fault: a partition that can't be linked, a capture flop clocked ahead of the tree, and a budget of
-# 1 ns a side.
+# fault: a partition that can't be linked, buffers on the worst doorway path made delay cells (the
+# partition's SPEF unchanged), a capture flop clocked ahead of the tree, and a budget of 1 ns a side.
 top-timing: $(TOP)/finish.done
 	for corner in slow fast; do \
 	  CHECK_DIR=$(TOP) PARTITION_DIR=$(CH) CHECK_CORNER=$$corner $(LAYOUT) scripts/check_tdc_skew.tcl || exit 1; \
@@ -253,12 +253,22 @@ top-timing: $(TOP)/finish.done
 	  done; \
 	done
 	$(FLAT) CHECK_MODE=func CHECK_CORNER=slow $(LAYOUT) scripts/port_budgets.tcl
-	rm -rf $(TOP_FAULTS)/timing && mkdir -p $(TOP_FAULTS)/timing/unlinked $(TOP_FAULTS)/timing/tdc_clock
+	rm -rf $(TOP_FAULTS)/timing && mkdir -p $(TOP_FAULTS)/timing/unlinked $(TOP_FAULTS)/timing/slow $(TOP_FAULTS)/timing/tdc_clock
 	$(PYTHON) scripts/plant_fault.py unlinked $(CH)/final.v $(TOP_FAULTS)/timing/unlinked/final.v
 	cp $(CH)/final.spef $(TOP_FAULTS)/timing/unlinked/
 	! $(FLAT) PARTITION_DIR=$(TOP_FAULTS)/timing/unlinked CHECK_MODE=func CHECK_CORNER=slow \
 	    $(LAYOUT) scripts/flat_timing.tcl > $(TOP_FAULTS)/timing/unlinked.log 2>&1
 	grep "^FAIL partitions:" $(TOP_FAULTS)/timing/unlinked.log
+	$(FLAT) CHECK_MODE=func CHECK_CORNER=slow DOORWAY_CELLS=$(TOP_FAULTS)/timing/slow/cells.txt \
+	  $(LAYOUT) scripts/doorway_path.tcl > $(TOP_FAULTS)/timing/doorway_path.log 2>&1 \
+	  || (grep "^FAIL" $(TOP_FAULTS)/timing/doorway_path.log; exit 1)
+	grep "^PASS doorway" $(TOP_FAULTS)/timing/doorway_path.log
+	$(PYTHON) scripts/plant_fault.py slow_cells $(CH)/final.v $(TOP_FAULTS)/timing/slow/final.v \
+	  $(TOP_FAULTS)/timing/slow/cells.txt
+	cp $(CH)/final.spef $(TOP_FAULTS)/timing/slow/
+	! $(FLAT) PARTITION_DIR=$(TOP_FAULTS)/timing/slow CHECK_MODE=func CHECK_CORNER=slow \
+	    $(LAYOUT) scripts/flat_timing.tcl > $(TOP_FAULTS)/timing/slow.log 2>&1
+	grep "^FAIL setup func slow:" $(TOP_FAULTS)/timing/slow.log
 	$(PYTHON) scripts/plant_fault.py tdc_clock $(TOP)/final.v $(TOP_FAULTS)/timing/tdc_clock/final.v
 	cp $(TOP)/final.spef $(TOP_FAULTS)/timing/tdc_clock/
 	! CHECK_DIR=$(TOP_FAULTS)/timing/tdc_clock PARTITION_DIR=$(CH) CHECK_CORNER=slow \

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Bad inputs for the layout and timing checks, written from a routed level's files.
 
-Usage: plant_fault.py KIND IN OUT
+Usage: plant_fault.py KIND IN OUT [CELLS]
 
 Top DEF:
   ring            one cell of tdc_capture moved into the TDC's ring, 2 um east of the TDC
@@ -27,6 +27,7 @@ Partition DEF:
 Netlists:
   tdc_clock       top: one capture flop clocked from the clk port, ahead of the whole tree
   unlinked        partition: its module renamed, so the top can't link it
+  slow_cells      partition: each buffer named in the file CELLS made a delay cell
 
 Each writes OUT and fails unless the change happened exactly once.
 """
@@ -225,6 +226,17 @@ def unlinked(text):
     return re.subn(r"^module corr_channel\b", "module corr_channel_renamed", text, count=1, flags=re.M)
 
 
+def slow_cells(text, names):
+    if not names:
+        fail("no cells named")
+    for name in names:
+        text, count = re.subn(rf"^(\s*)sg13g2_buf_\d+ ({re.escape(name)} \()", r"\g<1>sg13g2_dlygate4sd3_1 \g<2>", text,
+                              flags=re.M)
+        if count != 1:
+            fail(f"buffer {name} found {count} times")
+    return text, 1
+
+
 KINDS = {
     "ring": ring, "ring_blockage": ring_blockage, "supply_short": supply_short, "supply_drop": supply_drop,
     "channel": channel, "orientation": orientation, "code_ram": code_ram, "unplaced": unplaced, "no_rows": no_rows,
@@ -236,7 +248,11 @@ KINDS = {
 
 def main():
     arguments = sys.argv[1:]
-    if len(arguments) == 3 and arguments[0] in KINDS:
+    if len(arguments) == 4 and arguments[0] == "slow_cells":
+        kind, source, target, cells = arguments
+        names = open(cells).read().split()
+        text, count = slow_cells(open(source).read(), names)
+    elif len(arguments) == 3 and arguments[0] in KINDS:
         kind, source, target = arguments
         text, count = KINDS[kind](open(source).read())
     else:
