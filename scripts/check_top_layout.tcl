@@ -75,14 +75,15 @@ proc via_layers {shape} {
 
 set tdc [instances_of tdc_4ch]
 set partitions [instances_of corr_channel]
-set wires 0
+# A placed DEF has its power grid but no signal wires, and must not pass for a routed one.
+set routed 0
 foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL" || [llength [$net getSWires]]} {
-        incr wires
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        incr routed
     }
 }
-if {[llength $tdc] != 1 || [llength $partitions] != 4 || $wires == 0} {
-    result 0 sections "[llength $tdc] TDC, [llength $partitions] partitions, $wires nets with wires"
+if {[llength $tdc] != 1 || [llength $partitions] != 4 || $routed == 0} {
+    result 0 sections "[llength $tdc] TDC, [llength $partitions] partitions, $routed signal nets routed"
     finish
 }
 

@@ -13,7 +13,7 @@ Top DEF:
   code_ram        u_code_ram0, a north RAM, mirrored to FN
   unplaced        one standard cell made UNPLACED
   no_rows         every ROW statement removed
-  unrouted        the wiring of every net and special net removed
+  unrouted        the wiring of every signal net removed, the power grid kept
   truncated       the file cut off in the middle of its NETS section
   pin_shape       reg_ack left without a pin shape
   pin_side        echo_valid moved from the east edge to the same place on the west edge
@@ -154,12 +154,8 @@ def unrouted(text):
                 continue
             kept.append(line)
         return "\n".join(kept), removed
-    count = 0
-    for name in ("SPECIALNETS", "NETS"):
-        text, removed = in_section(text, name, strip)
-        count += removed
-    wired = any(re.search(r"^\s*(\+ ROUTED|NEW )", text[slice(*section(text, name))], flags=re.M)
-                for name in ("SPECIALNETS", "NETS"))
+    text, count = in_section(text, "NETS", strip)
+    wired = re.search(r"^\s*(\+ ROUTED|NEW )", text[slice(*section(text, "NETS"))], flags=re.M)
     return text, int(count > 0 and not wired)
 
 
