@@ -293,7 +293,7 @@ define plant_faults
 endef
 
 # The TDC ring, supply and drop and the channels between the partitions
-TOP_LAYOUT_FAULTS = ring:tdc_ring supply_short:tdc_supply supply_drop:tdc_drop channel:channels \
+TOP_LAYOUT_FAULTS = ring:tdc_ring supply_short:tdc_supply supply_drop:tdc_drop channel:channels row:channels \
 	unrouted:sections truncated:read
 
 TOP_LAYOUT_CHECK = $(TOP_VIEWS) $(LAYOUT) scripts/check_top_layout.tcl

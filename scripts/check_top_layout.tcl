@@ -224,8 +224,8 @@ if {[regexp {Worstcase IR drop\s*:\s*([-0-9.eE+]+)} $report -> drop] && [regexp 
 }
 
 # Channels
-# Partitions side by side in a row face each other across a plain channel. The spine between the
-# rows holds the top's logic and is reported only.
+# Partitions side by side in a row face each other across a plain channel, one in each of the two
+# rows. The spine between the rows holds the top's logic and is reported only.
 set widths {}
 set wide {}
 set spines {}
@@ -245,7 +245,7 @@ foreach first $partitions {
     }
 }
 puts "spine between partitions: [join $spines {, }] um"
-result [expr {[llength $widths] > 0 && [llength $wide] == 0}] channels \
+result [expr {[llength $widths] == [llength $partitions] / 2 && [llength $wide] == 0}] channels \
     "[llength $widths] plain channels ([join $widths {, }] um), [llength $wide] over $channel_limit um"
 
 finish

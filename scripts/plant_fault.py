@@ -9,6 +9,7 @@ Top DEF:
   supply_short    the north VDD_TDC strap run on east until it meets the VDD strap on its track
   supply_drop     every VDD_TDC strap on TopMetal2 drawn at a thousandth of its width
   channel         u_channel1 moved 1 um east, away from u_channel0
+  row             u_channel1 moved north by its own height, out of the row of u_channel0
   orientation     u_channel0, a north partition, placed FS like the south ones
   code_ram        u_code_ram0, a north RAM, mirrored to FN
   unplaced        one standard cell made UNPLACED
@@ -38,6 +39,7 @@ import sys
 TDC_WIDTH_DBU = 320000
 TDC_HEIGHT_DBU = 160000
 RING_DBU = 10000
+PARTITION_HEIGHT_DBU = 827820
 
 
 def fail(message):
@@ -100,8 +102,8 @@ def supply_short(text):
     y = strap.group(2)
     east = max(int(strap.group(1)), int(strap.group(3)))
     vdd_start, vdd_end = special_net(text, "VDD")
-    starts = [int(match.group(1)) for match in re.finditer(rf"TopMetal2 \d+ \+ SHAPE STRIPE \( (\d+) {y} \) \( \d+ {y} \)",
-                                                          text[vdd_start:vdd_end]) if int(match.group(1)) > east]
+    vdd_straps = re.finditer(rf"TopMetal2 \d+ \+ SHAPE STRIPE \( (\d+) {y} \) \( \d+ {y} \)", text[vdd_start:vdd_end])
+    starts = [int(match.group(1)) for match in vdd_straps if int(match.group(1)) > east]
     if not starts:
         fail(f"no VDD strap east of VDD_TDC at y {y}")
     old = strap.group(0)
@@ -120,6 +122,11 @@ def supply_drop(text):
 def channel(text):
     return re.subn(r"(- u_channel1 corr_channel \+ FIXED \( )(\d+)",
                    lambda match: f"{match.group(1)}{int(match.group(2)) + 1000}", text, count=1)
+
+
+def row(text):
+    return re.subn(r"(- u_channel1 corr_channel \+ FIXED \( \d+ )(\d+)",
+                   lambda match: f"{match.group(1)}{int(match.group(2)) + PARTITION_HEIGHT_DBU}", text, count=1)
 
 
 def orientation(text):
@@ -235,10 +242,10 @@ def slow_cells(text, names):
 
 KINDS = {
     "ring": ring, "ring_blockage": ring_blockage, "supply_short": supply_short, "supply_drop": supply_drop,
-    "channel": channel, "orientation": orientation, "code_ram": code_ram, "unplaced": unplaced, "no_rows": no_rows,
-    "unrouted": unrouted, "truncated": truncated, "pin_shape": pin_shape, "pin_side": pin_side,
-    "pin_layer": pin_layer, "top_metal": top_metal, "scan_break": scan_break, "utilization": utilization,
-    "tdc_clock": tdc_clock, "unlinked": unlinked,
+    "channel": channel, "row": row, "orientation": orientation, "code_ram": code_ram, "unplaced": unplaced,
+    "no_rows": no_rows, "unrouted": unrouted, "truncated": truncated, "pin_shape": pin_shape,
+    "pin_side": pin_side, "pin_layer": pin_layer, "top_metal": top_metal, "scan_break": scan_break,
+    "utilization": utilization, "tdc_clock": tdc_clock, "unlinked": unlinked,
 }
 
 
