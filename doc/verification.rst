@@ -268,61 +268,203 @@ Checks of the routed layouts
 
 Sign-off times each level by itself, with the partitions as timing views at the top, and does not
 trace scan chains. ``make signoff`` therefore runs our own checks on the routed layouts after the
-sign-off of both levels. Each one fails on a missing file or report section, and each was seen to
-fail on the bad input given in the table, which ``make signoff`` also runs every time. The figures
+sign-off of both levels. Each one fails on a missing file or report section, and each must fail on
+every planted fault of the second table, which ``make signoff`` also runs every time. The figures
 are from top sign-off 3 in the run table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 38
+   :widths: 25 75
 
    * - check (make target)
      - what it checks, and the figure
-     - bad input that must fail
-   * - flat timing (``top-checks``)
+   * - flat timing (``top-timing``)
      - The top and the four partitions from their routed netlists, each with its own SPEF, in
        func and shift at the slow and fast corners. Func setup +0.724 ns (slow), hold +0.106 ns
        (fast). TDC capture against the 2.4 ns and 0.5 ns bounds: setup +4.379 ns, hold
        +0.662 ns (slow).
-     - a partition netlist whose module the top can't link
-   * - port budgets (``top-checks``)
+   * - port budgets (``top-timing``)
      - Each side of a path between the top and a partition must fit in half the period, counted
        from the mean clock arrival at the doorway registers (1.851 ns, slow, func). Worst margin
        +0.148 ns on the top's side (the reset into channel 2), +2.344 ns on the partitions' side.
-     - a budget of 1 ns a side
-   * - TDC clock (``top-checks``)
+   * - TDC clock (``top-timing``)
      - The TDC clock pin against the capture flops: 0.009 ns (slow) and 0.005 ns (fast), against
        0.5 ns with a target of 0.15 ns.
-     - one capture flop clocked from the ``clk`` port, ahead of the tree
-   * - TDC ring and supply (``top-checks``)
+   * - TDC ring, supply and channels (``top-layout``)
      - No cell and no Metal1 to Metal4 shape within the 10 um ring. ``VDD_TDC`` reaches only the
-       TDC, touches no ``VDD`` shape and drops 0.042% at 9.6 mW against 2%. Both channels are
-       39.84 um against 40 um.
-     - one capture flop moved into the ring
-   * - floorplan (``top-checks``, ``check-floorplan``)
-     - Macro and partition orientations, pin sides and layers, no signal above TopMetal1, and the
-       eight top scan chains traced whole (937 flops of the top's own in chain 0, 844 or 845 in
-       the others).
-     - the partition's north-east RAM mirrored
+       TDC, touches no ``VDD`` shape and drops 0.042% at 9.6 mW against 2%. Each row of
+       partitions has one plain channel, and both are 39.84 um against 40 um.
+   * - floorplan (``top-floorplan``, ``partition-checks``, ``check-floorplan``)
+     - Macro and partition orientations, pin sides and layers, no signal above TopMetal1 (Metal5
+       in the partition), and the eight top scan chains traced whole (937 flops of the top's own
+       in chain 0, 844 or 845 in the others). The routed partition's utilization must lie within
+       51.5% to 52.5%, so that it rounds to the 52% target. A placed partition lacks the tree and
+       the repairs, which add about 3%, so in CI it only has to lie within 45% to 56%.
    * - scan shift (``scan-shift``, ``top-scan-shift``)
      - 256 random bits shifted through every chain of the routed netlists, with cells from the
        kit's Liberty: the partition's four chains of 1,656 or 1,657 flops, and the top's eight
        chains of 4,156 to 4,249 flops, each through two partition chains.
-     - one flop of a partition chain held in reset, and the top's lockup latch never opened
    * - clock tree (``clock-tree``)
      - The partition's insertion delay (mean 1.157 ns slow, 0.506 ns fast) and its spread from
        the mean (0.058 ns slow, 0.022 ns fast, against 0.15 ns).
-     - a spread limit of 1 ps
    * - four-state reset (``four-state``)
      - No control output is unknown after reset, in a four-state simulation of the RTL.
-     - ``echo_valid`` without its reset
    * - strict antenna rules (``antenna-strict``)
      - The kit's antenna deck with no diode counted that only a higher metal joins. The kit's own
        deck counts such diodes, and the top's router judges the nets across the partitions'
        edges only from the antenna areas in their abstracts. No marker on either GDS.
-     - an inverter whose input ends in 500 um of Metal1, with its diode joined through Metal2
-       alone (the kit's own deck passes it)
 
 The constraints set no limit on clock slew, so no check of ours measures it. Sign-off
 reports it as ``clock_slew_ps``. Density rules were not run on either GDS, and neither layout has
 metal fill.
+
+Planted faults
+--------------
+
+Each item of the top's layout and floorplan checks has at least one fault of its own, and so does
+every other check. ``scripts/plant_fault.py`` writes a fault into a copy
+of the routed DEF or netlist, under ``build/top_faults`` or beside the check's log, and stops if
+the change did not happen exactly once. The rule then wants the check to fail and to print the
+item's own FAIL line, so a copy that fails for another reason does not count. The DEF faults of
+the top are in the rules ``top-layout`` and ``top-floorplan``, by name and item, and a name below
+is the kind that ``plant_fault.py`` takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 18 20
+
+   * - fault
+     - how it is planted
+     - check
+     - FAIL line
+   * - partition not linked (``unlinked``)
+     - the module of a copy of the partition netlist renamed
+     - flat timing
+     - ``FAIL partitions``
+   * - slow doorway path (``slow_cells``)
+     - the partition's buffers on the worst setup path through its ports made
+       ``sg13g2_dlygate4sd3_1``, one at a time in path order, until that path misses by 0.2 ns
+       (``scripts/doorway_path.tcl``), in a copy of the partition netlist whose SPEF is left as
+       it was
+     - flat timing, func, slow
+     - ``FAIL setup func slow``
+   * - capture flop ahead of the tree (``tdc_clock``)
+     - one capture flop clocked from the ``clk`` port in a copy of the top's netlist
+     - TDC clock
+     - ``FAIL tdc_skew slow``
+   * - budget too small
+     - ``BUDGET_NS=1.0``
+     - port budgets
+     - ``FAIL top_side func slow`` and ``FAIL partition_side func slow``
+   * - cell in the ring (``ring``)
+     - one ``tdc_capture`` cell moved 2 um east of the TDC
+     - top layout, top floorplan
+     - ``FAIL tdc_ring``
+   * - ring not blocked (``ring_blockage``)
+     - the ring's Metal3 blockage shrunk to the TDC's outline
+     - top floorplan
+     - ``FAIL tdc_ring``
+   * - ``VDD_TDC`` joined to ``VDD`` (``supply_short``)
+     - the north ``VDD_TDC`` strap run on east until it meets the ``VDD`` strap on its track
+     - top layout, top floorplan
+     - ``FAIL tdc_supply``
+   * - TDC drop over 2% (``supply_drop``)
+     - every ``VDD_TDC`` strap drawn at a thousandth of its width
+     - top layout
+     - ``FAIL tdc_drop``
+   * - channel too wide (``channel``)
+     - ``u_channel1`` moved 1 um east, which makes its channel 40.84 um
+     - top layout
+     - ``FAIL channels``
+   * - partition out of its row (``row``)
+     - ``u_channel1`` moved north by its own height, which leaves the north row without a channel
+     - top layout
+     - ``FAIL channels``
+   * - unrouted layout (``unrouted``)
+     - the wiring of every signal net removed, the power grid kept
+     - top layout
+     - ``FAIL sections``
+   * - cut-off DEF (``truncated``)
+     - the DEF cut off in the middle of its NETS section
+     - top layout, top floorplan
+     - ``FAIL read``
+   * - no rows (``no_rows``)
+     - every ROW statement removed
+     - top floorplan
+     - ``FAIL sections``
+   * - mirrored code RAM (``code_ram``)
+     - ``u_code_ram0``, north of the middle, placed FN
+     - top floorplan
+     - ``FAIL code_rams``
+   * - partition in the wrong orientation (``orientation``)
+     - ``u_channel0``, a north partition, placed FS like the south ones
+     - top floorplan
+     - ``FAIL partitions``
+   * - unplaced cell (``unplaced``)
+     - one standard cell made UNPLACED
+     - top floorplan
+     - ``FAIL placed``
+   * - pin without a shape (``pin_shape``)
+     - the shape of ``reg_ack`` removed
+     - top floorplan
+     - ``FAIL pins_placed``
+   * - signal pin on the wrong edge (``pin_side``)
+     - ``echo_valid`` moved from the east edge to the same place on the west edge
+     - top floorplan
+     - ``FAIL pin_sides``
+   * - supply pin on the wrong layer (``pin_layer``)
+     - the first ``VDD_TDC`` pin shape put on TopMetal1
+     - top floorplan
+     - ``FAIL pin_layers``
+   * - signal wire on TopMetal2 (``top_metal``)
+     - one TopMetal1 segment of a signal net put on TopMetal2
+     - top floorplan
+     - ``FAIL routing_layers``
+   * - broken scan chain (``scan_break``)
+     - the first scan input (SCD) in the NETS section taken off its net
+     - top floorplan
+     - ``FAIL scan_chains``
+   * - no level given
+     - ``CHECK_LEVEL`` left unset
+     - top floorplan
+     - ``FAIL arguments``
+   * - partition utilization too high (``utilization``)
+     - 200 unconnected ``sg13g2_buf_16`` (9,072 um2) added to the routed partition
+     - routed partition floorplan
+     - ``FAIL utilization``
+   * - mirrored accumulator RAM
+     - the partition's north-east RAM placed FN in a copy of its placed DEF
+     - placed partition floorplan (CI)
+     - ``FAIL accumulator_rams``
+   * - flop held in reset
+     - one ``RESET_B`` of the partition netlist tied low
+     - scan shift
+     - ``FAIL chain``
+   * - lockup latch never open
+     - the ``GATE_N`` of the top's lockup latch tied high
+     - top scan shift
+     - ``FAIL chain 0``
+   * - tree spread too wide
+     - a spread limit of 1 ps
+     - clock tree
+     - ``FAIL spread/clk``
+   * - ``echo_valid`` without its reset
+     - its reset assignment deleted in a copy of ``rtl/echo_out.sv``
+     - four-state reset
+     - ``FAIL four_state: echo_valid unknown``
+   * - diode joined by Metal2 alone
+     - an inverter whose input ends in 500 um of Metal1, with its diode joined through Metal2
+       alone (the kit's own deck passes it)
+     - strict antenna rules
+     - ``FAIL Ant.b_Metal1``
+
+Two of these faults are larger than a layout is likely to be wrong. Every doorway path has over
+2.1 ns of setup slack at the slow corner, and one delay cell in place of a buffer took at most
+0.86 ns from it, so the timing fault takes several buffers in series on one path. On release 1.0 it took
+four on the reset path into channel 3, from +2.122 ns to -0.534 ns (run record "Project checks in
+the layout tool"). The TDC supply drops 0.05%, and a hand estimate keeps it near 0.2% even with
+straps of TopMetal2's minimum width of 2 um, so the drop fault narrows them far below that.
+
+Some items have no fault of their own yet: the parasitics, hold and TDC capture items of flat
+timing, the clock tree's tree and sinks items, and the items of the partition's floorplan check
+other than utilization and the RAM orientation.

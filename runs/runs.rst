@@ -256,3 +256,14 @@ the second.
      - 0
      - 698,090
      - `Release 1.0 <release_1_0.rst>`_
+   * - project checks of release 1.0 in the layout tool, planted faults
+     - 2109335 (layouts)
+     - both
+     - project checks
+     - +0.803 (flat)
+     - 0
+     - +0.104 (flat)
+     - \-
+     - \-
+     - \-
+     - `Project checks in the layout tool <checks_layout_tool.rst>`_
