@@ -209,6 +209,7 @@ scan-shift: $(CH)/finish.done
 	SIMULATE="$(SIMULATE)" $(PYTHON) scripts/scan_shift.py $(CH)/final.v $(BUILD)/scan_shift
 	rm -rf $(BUILD)/scan_shift_fault && mkdir -p $(BUILD)/scan_shift_fault
 	sed "0,/\.RESET_B([^)]*)/s//.RESET_B(1'b0)/" $(CH)/final.v > $(BUILD)/scan_shift_fault/final.v
+	! cmp -s $(CH)/final.v $(BUILD)/scan_shift_fault/final.v
 	! SIMULATE="$(SIMULATE)" $(PYTHON) scripts/scan_shift.py $(BUILD)/scan_shift_fault/final.v \
 	    $(BUILD)/scan_shift_fault/work > $(BUILD)/scan_shift_fault.log 2>&1
 	grep -q "^FAIL chain" $(BUILD)/scan_shift_fault.log
@@ -233,8 +234,18 @@ four-state:
 	rm -rf $(BUILD)/four_state_fault && mkdir -p $(BUILD)/four_state_fault
 	cp -r design.json rtl tb $(BUILD)/four_state_fault/
 	sed -i "/echo_valid <= 1'b0;/d" $(BUILD)/four_state_fault/rtl/echo_out.sv
+	! cmp -s rtl/echo_out.sv $(BUILD)/four_state_fault/rtl/echo_out.sv
 	! SIMULATE="$(SIMULATE)" $(PYTHON) scripts/four_state.py $(BUILD)/four_state_fault/work \
 	    --design-root $(BUILD)/four_state_fault > $(BUILD)/four_state_fault.log 2>&1
+	grep "^FAIL four_state: echo_valid unknown" $(BUILD)/four_state_fault.log
+
+# Floorplan and scan targets of the routed partition, whose utilization must round to 52%; it must
+# also fail on a copy with 200 more cells.
+PARTITION_CHECK = CHECK_LEVEL=corr_channel CHECK_STAGE=routed $(LAYOUT) scripts/check_floorplan.tcl
+
+partition-checks: $(CH)/finish.done
+	CHECK_DEF=$(CH)/final.def $(PARTITION_CHECK)
+	$(call plant_faults,check_floorplan,$(BUILD)/partition_faults,utilization:utilization,$(CH)/final.def,$(PARTITION_CHECK))
 
 signoff-corr_channel: corr_channel
 	signoff run signoff/corr_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/corr_channel
@@ -258,43 +269,87 @@ top-scan-shift: $(TOP)/finish.done $(CH)/finish.done
 	    > $(BUILD)/top_scan_shift_fault.log 2>&1
 	grep -q "^FAIL chain 0" $(BUILD)/top_scan_shift_fault.log
 
-# Flat timing, the TDC clock and the port budgets read each level's sign-off extraction at the corner.
+TOP_FAULTS := $(BUILD)/top_faults
+FLAT = TOP_DIR=$(TOP) PARTITION_DIR=$(CH)
+# Each level's sign-off extraction at the corner: $(call FLAT_SPEF,NAME)
 FLAT_SPEF = TOP_SPEF=$(TOP_PARASITICS)/$(1).spef PARTITION_SPEF=$(CH_PARASITICS)/$(1).spef
+SLOW_SPEF = $(call FLAT_SPEF,slow_1p08V_125C)
 
-top-checks: $(TOP)/finish.done $(TOP)/extract.done $(CH)/extract.done
+# Flat timing, the TDC clock and the port budgets of the assembled chip. Each must fail on a planted
+# fault: a partition that can't be linked, buffers on the worst doorway path made delay cells (the
+# partition's SPEF unchanged), a capture flop clocked ahead of the tree, and a budget of 1 ns a side.
+top-timing: $(TOP)/finish.done $(TOP)/extract.done $(CH)/extract.done
 	for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
-	  corner=$${pair%%:*}; \
-	  CHECK_DIR=$(TOP) CHECK_SPEF=$(TOP_PARASITICS)/$${pair#*:}.spef PARTITION_DIR=$(CH) CHECK_CORNER=$$corner \
-	    sta -no_init -exit scripts/check_tdc_skew.tcl || exit 1; \
+	  corner=$${pair%%:*}; spef=$${pair#*:}; \
+	  CHECK_DIR=$(TOP) CHECK_SPEF=$(TOP_PARASITICS)/$$spef.spef PARTITION_DIR=$(CH) CHECK_CORNER=$$corner \
+	    $(LAYOUT) scripts/check_tdc_skew.tcl || exit 1; \
 	  for mode in func shift; do \
-	    TOP_DIR=$(TOP) PARTITION_DIR=$(CH) $(call FLAT_SPEF,$${pair#*:}) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
-	      sta -no_init -exit scripts/flat_timing.tcl || exit 1; \
+	    $(FLAT) $(call FLAT_SPEF,$$spef) CHECK_MODE=$$mode CHECK_CORNER=$$corner $(LAYOUT) scripts/flat_timing.tcl \
+	      || exit 1; \
 	  done; \
 	done
-	TOP_DIR=$(TOP) PARTITION_DIR=$(CH) $(call FLAT_SPEF,slow_1p08V_125C) CHECK_MODE=func CHECK_CORNER=slow \
-	  sta -no_init -exit scripts/port_budgets.tcl
-	# The budget check must fail with a budget of 1 ns a side.
-	! BUDGET_NS=1.0 TOP_DIR=$(TOP) PARTITION_DIR=$(CH) $(call FLAT_SPEF,slow_1p08V_125C) CHECK_MODE=func CHECK_CORNER=slow \
-	    sta -no_init -exit scripts/port_budgets.tcl > $(BUILD)/port_budgets_fault.log 2>&1
-	grep -q "^FAIL .*_side" $(BUILD)/port_budgets_fault.log
-	$(TOP_VIEWS) CHECK_DEF=$(TOP)/final.def $(OPENROAD) scripts/check_top_layout.tcl
-	$(TOP_VIEWS) CHECK_LEVEL=coruh_corr CHECK_DEF=$(TOP)/final.def $(OPENROAD) scripts/check_floorplan.tcl
-	# Each check must fail on a planted fault: a capture flop clocked ahead of the tree, a
-	# partition that can't be linked, and a cell in the TDC's ring.
-	rm -rf $(BUILD)/top_faults && mkdir -p $(BUILD)/top_faults/top $(BUILD)/top_faults/partition
-	$(PYTHON) scripts/plant_fault.py tdc_clock $(TOP)/final.v $(BUILD)/top_faults/top/final.v
-	$(PYTHON) scripts/plant_fault.py unlinked $(CH)/final.v $(BUILD)/top_faults/partition/final.v
-	$(PYTHON) scripts/plant_fault.py ring $(TOP)/final.def $(BUILD)/top_faults/ring.def
-	! CHECK_DIR=$(BUILD)/top_faults/top CHECK_SPEF=$(TOP_PARASITICS)/slow_1p08V_125C.spef PARTITION_DIR=$(CH) CHECK_CORNER=slow \
-	    sta -no_init -exit scripts/check_tdc_skew.tcl > $(BUILD)/top_faults/tdc_skew.log 2>&1
-	grep -q "^FAIL tdc_skew" $(BUILD)/top_faults/tdc_skew.log
-	! TOP_DIR=$(TOP) PARTITION_DIR=$(BUILD)/top_faults/partition $(call FLAT_SPEF,slow_1p08V_125C) \
-	    CHECK_MODE=func CHECK_CORNER=slow \
-	    sta -no_init -exit scripts/flat_timing.tcl > $(BUILD)/top_faults/flat_timing.log 2>&1
-	grep -q "^FAIL partitions" $(BUILD)/top_faults/flat_timing.log
-	! $(TOP_VIEWS) CHECK_DEF=$(BUILD)/top_faults/ring.def $(OPENROAD) scripts/check_top_layout.tcl \
-	    > $(BUILD)/top_faults/top_layout.log 2>&1
-	grep -q "^FAIL tdc_ring" $(BUILD)/top_faults/top_layout.log
+	$(FLAT) $(SLOW_SPEF) CHECK_MODE=func CHECK_CORNER=slow $(LAYOUT) scripts/port_budgets.tcl
+	rm -rf $(TOP_FAULTS)/timing && mkdir -p $(TOP_FAULTS)/timing/unlinked $(TOP_FAULTS)/timing/slow $(TOP_FAULTS)/timing/tdc_clock
+	$(PYTHON) scripts/plant_fault.py unlinked $(CH)/final.v $(TOP_FAULTS)/timing/unlinked/final.v
+	! $(FLAT) $(SLOW_SPEF) PARTITION_DIR=$(TOP_FAULTS)/timing/unlinked CHECK_MODE=func CHECK_CORNER=slow \
+	    $(LAYOUT) scripts/flat_timing.tcl > $(TOP_FAULTS)/timing/unlinked.log 2>&1
+	grep "^FAIL partitions:" $(TOP_FAULTS)/timing/unlinked.log
+	$(FLAT) $(SLOW_SPEF) CHECK_MODE=func CHECK_CORNER=slow DOORWAY_CELLS=$(TOP_FAULTS)/timing/slow/cells.txt \
+	  $(LAYOUT) scripts/doorway_path.tcl > $(TOP_FAULTS)/timing/doorway_path.log 2>&1 \
+	  || (grep "^FAIL" $(TOP_FAULTS)/timing/doorway_path.log; exit 1)
+	grep "^PASS doorway" $(TOP_FAULTS)/timing/doorway_path.log
+	$(PYTHON) scripts/plant_fault.py slow_cells $(CH)/final.v $(TOP_FAULTS)/timing/slow/final.v \
+	  $(TOP_FAULTS)/timing/slow/cells.txt
+	! $(FLAT) $(SLOW_SPEF) PARTITION_DIR=$(TOP_FAULTS)/timing/slow CHECK_MODE=func CHECK_CORNER=slow \
+	    $(LAYOUT) scripts/flat_timing.tcl > $(TOP_FAULTS)/timing/slow.log 2>&1
+	grep "^FAIL setup func slow:" $(TOP_FAULTS)/timing/slow.log
+	$(PYTHON) scripts/plant_fault.py tdc_clock $(TOP)/final.v $(TOP_FAULTS)/timing/tdc_clock/final.v
+	! CHECK_DIR=$(TOP_FAULTS)/timing/tdc_clock CHECK_SPEF=$(TOP_PARASITICS)/slow_1p08V_125C.spef PARTITION_DIR=$(CH) CHECK_CORNER=slow \
+	    $(LAYOUT) scripts/check_tdc_skew.tcl > $(TOP_FAULTS)/timing/tdc_clock.log 2>&1
+	grep "^FAIL tdc_skew slow:" $(TOP_FAULTS)/timing/tdc_clock.log
+	! BUDGET_NS=1.0 $(FLAT) $(SLOW_SPEF) CHECK_MODE=func CHECK_CORNER=slow \
+	    $(LAYOUT) scripts/port_budgets.tcl > $(TOP_FAULTS)/timing/port_budgets.log 2>&1
+	grep "^FAIL top_side func slow:" $(TOP_FAULTS)/timing/port_budgets.log
+	grep "^FAIL partition_side func slow:" $(TOP_FAULTS)/timing/port_budgets.log
+
+# plant_faults CHECK DIR FAULTS SOURCE RUN: each FAULT:ITEM of FAULTS is planted into a copy of the
+# SOURCE DEF, and RUN (CHECK_DEF set to the copy) must fail with that item's FAIL line.
+define plant_faults
+	rm -rf $(2) && mkdir -p $(2)
+	for pair in $(3); do \
+	  fault=$${pair%%:*}; item=$${pair#*:}; \
+	  $(PYTHON) scripts/plant_fault.py $$fault $(4) $(2)/$$fault.def || exit 1; \
+	  ! CHECK_DEF=$(2)/$$fault.def $(5) > $(2)/$$fault.log 2>&1 || { echo "$$fault: $(1) passed a bad input"; exit 1; }; \
+	  grep "^FAIL $$item:" $(2)/$$fault.log || { echo "$$fault: no FAIL $$item line in $(2)/$$fault.log"; exit 1; }; \
+	  rm $(2)/$$fault.def; \
+	done
+endef
+
+# The TDC ring, supply and drop and the channels between the partitions
+TOP_LAYOUT_FAULTS = ring:tdc_ring supply_short:tdc_supply supply_drop:tdc_drop channel:channels row:channels \
+	unrouted:sections truncated:read
+
+TOP_LAYOUT_CHECK = $(TOP_VIEWS) $(LAYOUT) scripts/check_top_layout.tcl
+
+top-layout: $(TOP)/finish.done
+	CHECK_DEF=$(TOP)/final.def $(TOP_LAYOUT_CHECK)
+	$(call plant_faults,check_top_layout,$(TOP_FAULTS)/layout,$(TOP_LAYOUT_FAULTS),$(TOP)/final.def,$(TOP_LAYOUT_CHECK))
+
+# Floorplan and scan targets of the routed top
+TOP_FLOORPLAN_FAULTS = no_rows:sections code_ram:code_rams orientation:partitions unplaced:placed \
+	ring:tdc_ring ring_blockage:tdc_ring supply_short:tdc_supply pin_shape:pins_placed pin_side:pin_sides \
+	pin_layer:pin_layers top_metal:routing_layers scan_break:scan_chains truncated:read
+
+TOP_FLOORPLAN_CHECK = $(TOP_VIEWS) CHECK_LEVEL=coruh_corr $(LAYOUT) scripts/check_floorplan.tcl
+
+top-floorplan: $(TOP)/finish.done
+	CHECK_DEF=$(TOP)/final.def $(TOP_FLOORPLAN_CHECK)
+	$(call plant_faults,check_floorplan,$(TOP_FAULTS)/floorplan,$(TOP_FLOORPLAN_FAULTS),$(TOP)/final.def,$(TOP_FLOORPLAN_CHECK))
+	! $(TOP_VIEWS) CHECK_DEF=$(TOP)/final.def $(LAYOUT) scripts/check_floorplan.tcl \
+	    > $(TOP_FAULTS)/floorplan/no_level.log 2>&1
+	grep "^FAIL arguments:" $(TOP_FAULTS)/floorplan/no_level.log
+
+top-checks: top-timing top-layout top-floorplan
 
 # The kit's antenna rules with no diode counted that only a higher metal joins, on both GDS files
 # (about 25 minutes, most of it the top); it must also fail on a planted inverter whose diode is
@@ -310,7 +365,7 @@ antenna-strict: $(CH)/gds.done $(TOP)/gds.done
 # Everything from a clean checkout: both levels, their sign-off and the project's checks.
 # The partition's sign-off comes first, since the top's LVS and levels checks read its report.
 signoff: signoff-corr_channel signoff-coruh_corr scan-shift top-scan-shift clock-tree four-state top-checks \
-	antenna-strict
+	partition-checks check-floorplan antenna-strict
 
 # Hand-off to chip integration
 # The SPEF files are those that each level's sign-off run extracted at its corners from the same
@@ -410,10 +465,12 @@ ci-flow: $(CH)/place.done
 	CHECK_DEF=$(CH)/4_place.def $(OPENROAD) scripts/check_placed.tcl
 
 check-floorplan: $(CH)/place.done
-	CHECK_LEVEL=corr_channel CHECK_DEF=$(CH)/4_place.def $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_LEVEL=corr_channel CHECK_DEF=$(CH)/4_place.def $(LAYOUT) scripts/check_floorplan.tcl
 	# The check must fail on a placed DEF whose north-east RAM is not in its R0 orientation.
 	sed '/u_acc_ram1.u_macro RM_/s/ N ;/ FN ;/' $(CH)/4_place.def > $(CH)/4_place_bad.def
-	! CHECK_LEVEL=corr_channel CHECK_DEF=$(CH)/4_place_bad.def $(OPENROAD) scripts/check_floorplan.tcl > $(CH)/check_bad.log 2>&1
+	! cmp -s $(CH)/4_place.def $(CH)/4_place_bad.def
+	! CHECK_LEVEL=corr_channel CHECK_DEF=$(CH)/4_place_bad.def $(LAYOUT) scripts/check_floorplan.tcl > $(CH)/check_bad.log 2>&1
+	grep "^FAIL accumulator_rams:" $(CH)/check_bad.log
 
 equiv-corr_channel: $(CH)/place.done
 	$(PROVE) corr_channel $(CH)/placed.v $(CH)/stages $(CH)/equiv
@@ -427,5 +484,6 @@ ci:
 
 .PHONY: cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
 	scan-shift top-scan-shift clock-tree four-state signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff \
+	top-timing top-layout top-floorplan partition-checks \
 	pictures antenna-strict congestion-pictures \
 	handoff-files check-views

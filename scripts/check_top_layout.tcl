@@ -75,14 +75,15 @@ proc via_layers {shape} {
 
 set tdc [instances_of tdc_4ch]
 set partitions [instances_of corr_channel]
-set wires 0
+# A placed DEF has its power grid but no signal wires, and must not pass for a routed one.
+set routed 0
 foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL" || [llength [$net getSWires]]} {
-        incr wires
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        incr routed
     }
 }
-if {[llength $tdc] != 1 || [llength $partitions] != 4 || $wires == 0} {
-    result 0 sections "[llength $tdc] TDC, [llength $partitions] partitions, $wires nets with wires"
+if {[llength $tdc] != 1 || [llength $partitions] != 4 || $routed == 0} {
+    result 0 sections "[llength $tdc] TDC, [llength $partitions] partitions, $routed signal nets routed"
     finish
 }
 
@@ -223,8 +224,8 @@ if {[regexp {Worstcase IR drop\s*:\s*([-0-9.eE+]+)} $report -> drop] && [regexp 
 }
 
 # Channels
-# Partitions side by side in a row face each other across a plain channel. The spine between the
-# rows holds the top's logic and is reported only.
+# Partitions side by side in a row face each other across a plain channel, one in each of the two
+# rows. The spine between the rows holds the top's logic and is reported only.
 set widths {}
 set wide {}
 set spines {}
@@ -244,7 +245,7 @@ foreach first $partitions {
     }
 }
 puts "spine between partitions: [join $spines {, }] um"
-result [expr {[llength $widths] > 0 && [llength $wide] == 0}] channels \
+result [expr {[llength $widths] == [llength $partitions] / 2 && [llength $wide] == 0}] channels \
     "[llength $widths] plain channels ([join $widths {, }] um), [llength $wide] over $channel_limit um"
 
 finish
