@@ -206,8 +206,7 @@ covers it. Run names are those of the testbench (Coruh-CORR verification plan).
        planned growth of 18% the top's 604,019 um2 fill 44.2%, not 43%. The routed top of release
        1.0 (commit 2109335) reads 43.3% only because it grew by 15.6%. The free area also counts
        the no-cell gaps beside the code RAMs (about 18,200 um2 beyond the halos) and the channels
-       that are kept for buffers (32,800 um2). Without them the spine is about 46% full, close to
-       the 47% that the specification calls as dense as the spine that overflowed at eight photons
+       that are kept for buffers (32,800 um2). Without them the spine is about 46% full
      - minor
      - fixed in the specification (section Top outline and spine): free area as the utilization
        measure counts it, 44%, and about 46% without the gaps and channels

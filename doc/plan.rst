@@ -449,7 +449,7 @@ partition is that of the run record "Closure at five photons").
 
 The width, and so the aspect, is chosen for the top. A narrower partition is taller, which leaves
 less of the chip's height to the spine. At a 230 um doorway the spine would be 529 um and its
-logic would fill 47% of it, as dense as the spine that overflowed at eight photons; at 350 um, the
+logic would fill 47% of it, against 43% at the doorway that was kept; at 350 um, the
 width kept from eight photons, the spine would be 802 um and 27% full, and the die 12% larger. The
 250 um doorway gives a spine of 573 um at 43%.
 
@@ -462,8 +462,8 @@ core is 2 x 1,659.84 + 40 = 3,359.7 um wide, the die with its margins of 42 site
 at 1.5:1 the die is 2,268.00 um tall (1.4993:1). Less the two partitions and the margins of five
 rows, the spine is 573.4 um. Its free area, counted as the utilization measure counts it (the
 spine less the TDC with its ring, the code RAMs and the 10 um halos along every block, plus the
-channels less their halos), is 1,612,075 um2. The top's 604,019 um2 of cells with scan, grown by
-18% as at eight photons, fill 44% of it, and about 46% of what is left once the cell-free gaps
+channels less their halos), is 1,612,075 um2. The top's 604,019 um2 of cells with scan, grown by an
+assumed 18%, fill 44% of it, and about 46% of what is left once the cell-free gaps
 beside the code RAMs and the channels, which take only buffers, are set aside. The routed top
 has 698,090 um2 of cells, 16% over the synthesized figure, and measures 43.3% (run record
 "Release 1.0", commit 2109335). The die-area goal of the top is this outline, 3,400.32 x 2,268.00
