@@ -15,16 +15,16 @@ corr_channel,timed_endpoints,25456
 corr_channel,wire_length_um,1.34423e+06
 coruh_corr,bench_photon_rate_mcps,5.208
 coruh_corr,bench_window_latency_cycles,312
-coruh_corr,cell_area_um2,698090
+coruh_corr,cell_area_um2,702378
 coruh_corr,core_area_um2,7.49347e+06
 coruh_corr,die_area_um2,7.71193e+06
 coruh_corr,excepted_endpoints,358
 coruh_corr,exceptions,10
-coruh_corr,hold_slack_ns,0.093821
+coruh_corr,hold_slack_ns,0.101105
 coruh_corr,max_delays_ns,7.5
 coruh_corr,period_ns,7.5
-coruh_corr,power_mw,142.389
-coruh_corr,setup_slack_ns,0.781112
-coruh_corr,synth_cells,25116
+coruh_corr,power_mw,142.456
+coruh_corr,setup_slack_ns,0.893502
+coruh_corr,synth_cells,25101
 coruh_corr,timed_endpoints,33070
-coruh_corr,wire_length_um,2.80256e+06
+coruh_corr,wire_length_um,2.72435e+06
