@@ -14,15 +14,14 @@ The TDC comes from the analog team as a data sheet only. We wrote its abstract a
 and the block's GDS holds a cell of that name with only its outline, pins and supply straps, which
 chip integration fills with the analog team's layout.
 
-Both levels are signed off at five photons a sweep. In the clean-checkout sign-off run of commit
-6bc9c6d (run record "Sign-off at five photons from a clean checkout"), ``make signoff`` rebuilt
-both levels, the sign-off command gave SIGNOFF PASS for the partition (28 checks) and for the top
-(30 checks), and the project's own checks in it all passed. The layout, timing, power and scan
-figures on this page all come from that run, which we call the clean-checkout run below.
-Release 1.0 (commit 2109335, run record "Release 1.0") gave SIGNOFF PASS at both levels with the
-release bars on the same layouts, repeated those figures within the sign-off's record bounds, and
-built and checked the hand-off folder. Its SDC folder then held copies of the constraints, and the
-flat SDC files described here were written later from the same layouts.
+Both levels are signed off at five photons a sweep. In the recording run of release 1.0.1, a
+clean checkout of commit f7d2d03 (run record "Release 1.0.1"), ``make signoff`` rebuilt both
+levels, the sign-off command gave SIGNOFF PASS for the partition (28 checks) and for the top (30
+checks), and the project's own checks in it all passed, each also failing on its planted faults.
+The layout, timing, power and scan figures on this page all come from that run, which we call the
+clean-checkout run below. The partition's layout is that of release 1.0 (commit 2109335); the
+top's was rebuilt with the partition's timing views written from the sign-off's corner extraction
+and with more hold margin in its last repair.
 
 Hand-off files
 ==============
@@ -268,7 +267,7 @@ top of these figures.
      - static drop
      - limit
    * - ``VDD_TDC``
-     - 0.52 mV, 0.043% at 9.6 mW
+     - 0.60 mV, 0.050% at 9.6 mW
      - 2%
    * - ``VDD`` in a partition
      - 0.30 mV, 0.025%
@@ -277,19 +276,20 @@ top of these figures.
      - 0.36 mV, 0.030%
      - 1%
    * - ``VDD`` at the top
-     - 1.73 mV, 0.145%
+     - 1.79 mV, 0.150%
      - 2%
    * - ``VSS`` at the top
-     - 1.80 mV, 0.150%
+     - 1.77 mV, 0.147%
      - 2%
 
-The rails of the core come from the sign-off of each level in the clean-checkout run, with the
+The rails of the core come from the sign-off of each level in the recording run of release 1.0.1
+(clean checkout of commit f7d2d03), with the
 power of the testbench's workload at the typical corner and 1.2 V at the pins. The sign-off's own
 figure for ``VDD_TDC`` is 0, because the TDC view carries no power, so the ``VDD_TDC`` row is our
 check of the routed top, which spreads the requirements' 8 mA over the abstract's TopMetal1
 straps.
 
-In that workload a partition drew 25.5 mW and the whole block 142.4 mW, with each partition
+In that workload a partition drew 25.5 mW and the whole block 142.5 mW, with each partition
 counted at its own 25.5 mW. The TDC's 9.6 mW is in neither figure.
 
 The TDC
@@ -334,12 +334,12 @@ captured at the next edge. That leaves 7.5 - 2.4 - 0.225 = 4.875 ns for the wire
 setup, and 0.5 - 0.05 = 0.45 ns of hold margin against clock skew.
 
 ==================================== ============ ============
-clean-checkout run                   slow         fast
+release 1.0.1, recording run         slow         fast
 ==================================== ============ ============
-TDC clock pin to capture flops       0.005 ns     0.003 ns
-clock arrival at the TDC clock pin   1.959 ns     0.876 ns
-capture setup slack                  +4.388 ns    +6.608 ns
-capture hold slack                   +0.665 ns    +0.512 ns
+TDC clock pin to capture flops       0.007 ns     0.002 ns
+clock arrival at the TDC clock pin   2.099 ns     0.969 ns
+capture setup slack                  +4.381 ns    +6.606 ns
+capture hold slack                   +0.670 ns    +0.515 ns
 ==================================== ============ ============
 
 Clocks, modes and resets
@@ -484,14 +484,15 @@ The strobe and echo delays are the specification's limits. The top's sign-off co
 the register port half the ``reg_clk`` period on each side and scan half the core period, requires
 at least these budgets of the SDC, and keeps the functional budgets for every port in shift.
 
-Flat timing of the clean-checkout run, with the routed netlists and SPEF of the top and of all four
-partitions, meets the port delays above and every path inside the block.
+Flat timing of the recording run of release 1.0.1, with the routed netlists of the top and of all
+four partitions and the sign-off's extraction of each level at the corner, meets the port delays
+above and every path inside the block.
 
 ====== ============ ============ ============ ============
 mode   setup, slow  setup, fast  hold, slow   hold, fast
 ====== ============ ============ ============ ============
-func   +0.803 ns    +2.413 ns    +0.275 ns    +0.104 ns
-shift  +4.867 ns    +6.419 ns    +0.275 ns    +0.104 ns
+func   +0.903 ns    +2.410 ns    +0.306 ns    +0.082 ns
+shift  +5.922 ns    +6.917 ns    +0.306 ns    +0.082 ns
 ====== ============ ============ ============ ============
 
 Scan chains
@@ -576,14 +577,14 @@ shift. The partition's sign-off holds its SDC to the same budgets, with an
      - 3.75 ns, min 0
 
 The port-budget check times both sides of each of these paths in the assembled block, at the slow
-corner in func. In the clean-checkout run it timed 984 partition ports against a mean clock arrival
-of 1.885 ns at the doorway registers. Both sides fit their 3.75 ns:
+corner in func. In the recording run of release 1.0.1 it timed 984 partition ports against a mean
+clock arrival of 1.989 ns at the doorway registers. Both sides fit their 3.75 ns:
 
 ============== ========== ==================================================
 side           margin     worst port
 ============== ========== ==================================================
-top            +0.758 ns  ``u_channel3/rst_n``, into the partition
-partition      +2.144 ns  ``u_channel2/peak_right[3]``, out of the partition
+top            +1.155 ns  ``u_channel0/code_chips[121]``, into the partition
+partition      +1.995 ns  ``u_channel0/peak_right[3]``, out of the partition
 ============== ========== ==================================================
 
 Figures that rest on views
@@ -593,7 +594,7 @@ We wrote the TDC's views from its data sheet, which gives the outline, the four 
 output bounds of 0.5 and 2.4 ns. Its typical output time of 1.2 ns is our interpolation, and its
 clock-pin load of 5 fF and its output slews are our own values. Every figure below that uses the
 TDC is an estimate until the delivered macro is put in its place. All of them are from the
-clean-checkout run.
+recording run of release 1.0.1.
 
 .. list-table::
    :header-rows: 1
@@ -601,25 +602,25 @@ clean-checkout run.
 
    * - figure
      - what it rests on
-   * - TDC capture setup +4.388 ns and hold +0.665 ns (slow), +0.512 ns (fast)
+   * - TDC capture setup +4.381 ns and hold +0.670 ns (slow), +0.515 ns (fast)
      - the TDC view's output bounds and slews, and the hold arc scaled to 0.5 ns at the slow
        corner (estimate)
-   * - TDC clock pin to capture flops 0.005 ns (slow), 0.003 ns (fast)
+   * - TDC clock pin to capture flops 0.007 ns (slow), 0.002 ns (fast)
      - the TDC view's clock-pin load (estimate)
    * - no cell and no Metal1 to Metal4 shape in the ring
      - the TDC abstract's outline
    * - no wire of the block over the TDC but in the pin strips
      - the TDC abstract's obstructions of Metal5 and TopMetal1
-   * - ``VDD_TDC`` drop 0.043% at 9.6 mW
+   * - ``VDD_TDC`` drop 0.050% at 9.6 mW
      - the requirements' 8 mA, spread by the analysis over the abstract's TopMetal1 straps
        (estimate)
-   * - DRC of the assembled GDS (862 rules, no marker) and LVS (121,900 instances, 34,302 nets and
+   * - DRC of the assembled GDS (862 rules, no marker) and LVS (123,182 instances, 34,980 nets and
        179 ports compared)
      - the TDC as a black box, so neither covers the TDC or its joints with the block
    * - antenna rules of the top on the nets into the TDC
      - the TDC abstract's antenna gate area of 0.1807 um2 on each input, that of the kit's
        ``sg13g2_buf_1``, assumed because the data sheet gives none (estimate)
-   * - block power 142.4 mW
+   * - block power 142.5 mW
      - a TDC view without power, so the TDC's own current is left out
 
 The testbench's photon counts rest on the TDC simulation model, which follows the specification's
@@ -666,9 +667,9 @@ What was not checked
   ``make handoff``, and the sign-off command has not read them. OpenSTA 3.1.0 read all twelve
   files of the hand-off built at commit 4b4b093 into the hand-off netlists without a warning, in a
   session outside make, but its timing with them was not compared with the sources.
-- The top's floorplan check has no planted bad input in ``make signoff``, and the four-state
-  reset simulation's bad input is judged by its exit status alone, not by a FAIL line. The other
-  project checks failed on their planted bad inputs in the clean-checkout run, as they must.
+- A few items of the project's checks still have no planted fault of their own: the parasitics,
+  hold and TDC capture items of flat timing, the clock tree's tree and sinks items, and the
+  partition floorplan's items other than utilization and RAM orientation (verification plan).
 - Density rules and metal fill (see Fill and density).
 - The TDC itself. Its layout is not in the GDS, so DRC, LVS and the ring check cover only its
   abstract, and the antenna check judges the nets into its inputs against an assumed gate area
@@ -677,7 +678,7 @@ What was not checked
   timing, clock-pin load, supply current, pulse limits and its handling of several hits in one
   cycle are taken from the data sheet or assumed (see Figures that rest on views).
 - Clock slew. The constraints set no limit on it, so no check of ours measures it. Sign-off
-  reports it, 54 ps in the partition and 56 ps at the top in the clean-checkout run.
+  reports it, 54 ps in the partition and 52 ps at the top in the clean-checkout run.
 - The testbench holds ``scan_en`` low in every run but one and does not exercise the chains or the
   clock gates' test enable. The chains are checked only by the shift simulation of the routed
   netlists, and no test patterns were generated.

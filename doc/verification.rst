@@ -273,9 +273,8 @@ Sign-off times each level by itself, with the partitions as timing views at the 
 trace scan chains. ``make signoff`` therefore runs our own checks on the routed layouts after the
 sign-off of both levels. Each one fails on a missing file or report section, and each must fail on
 every planted fault of the second table, which ``make signoff`` also runs every time. The figures
-are from the clean-checkout sign-off at five photons, commit 6bc9c6d (run record "Sign-off at five
-photons from a clean checkout"). Where that record gives no figure, it is read from the logs of
-release 1.0, commit 2109335 (run record "Release 1.0"), whose layouts are the same.
+are from the recording run of release 1.0.1, a clean checkout of commit f7d2d03 (run record
+"Release 1.0.1"), where each check read the sign-off's extraction of each level at its corner.
 
 .. list-table::
    :header-rows: 1
@@ -285,21 +284,20 @@ release 1.0, commit 2109335 (run record "Release 1.0"), whose layouts are the sa
      - what it checks, and the figure
    * - flat timing (``top-timing``)
      - The top and the four partitions from their routed netlists, each with its own SPEF, in
-       func and shift at the slow and fast corners. Func setup +0.803 ns (slow), hold +0.104 ns
-       (fast). TDC capture against the 2.4 ns and 0.5 ns bounds: setup +4.388 ns (slow), hold
-       +0.512 ns (fast).
+       func and shift at the slow and fast corners. Func setup +0.903 ns (slow), hold +0.082 ns
+       (fast). TDC capture against the 2.4 ns and 0.5 ns bounds: setup +4.381 ns (slow), hold
+       +0.515 ns (fast).
    * - port budgets (``top-timing``)
      - Each side of a path between the top and a partition must fit in half the period, counted
-       from the mean clock arrival at the doorway registers (1.885 ns, slow, func, as the
-       release's run with the bad input prints it). Worst margin +0.758 ns on the top's side
-       (the reset into channel 3), +2.144 ns on the partitions' side.
+       from the mean clock arrival at the doorway registers (1.989 ns, slow, func). Worst margin
+       +1.155 ns on the top's side (``code_chips[121]`` into channel 0), +1.995 ns on the
+       partitions' side.
    * - TDC clock (``top-timing``)
-     - The TDC clock pin against the capture flops: 0.005 ns (slow) against 0.5 ns, with a
-       target of 0.15 ns. The check also runs at the fast corner, where the finish stage of the
-       release's layout reports 0.003 ns.
+     - The TDC clock pin against the capture flops: 0.007 ns (slow) and 0.002 ns (fast) against
+       0.5 ns, with a target of 0.15 ns.
    * - TDC ring, supply and channels (``top-layout``)
      - No cell and no Metal1 to Metal4 shape within the 10 um ring. ``VDD_TDC`` reaches only the
-       TDC, touches no ``VDD`` shape and drops 0.043% at 9.6 mW against 2%. Each row of
+       TDC, touches no ``VDD`` shape and drops 0.050% at 9.6 mW against 2%. Each row of
        partitions has one plain channel, and both are 39.84 um against 40 um.
    * - floorplan (``top-floorplan``, ``partition-checks``, ``check-floorplan``)
      - Macro and partition orientations, pin sides and layers, no signal above TopMetal1 (Metal5
@@ -312,9 +310,9 @@ release 1.0, commit 2109335 (run record "Release 1.0"), whose layouts are the sa
        kit's Liberty: the partition's four chains of 1,252 or 1,253 flops, and the top's eight
        chains of 3,349 to 3,442 flops, each through two partition chains.
    * - clock tree (``clock-tree``)
-     - The partition's insertion delay and its spread from the mean, at both corners. At the
-       slow corner the mean is 1.158 ns, as the release's run with the bad input prints it, and
-       the spread 0.079 ns, against 0.15 ns. The fast corner's figures were not logged.
+     - The partition's insertion delay and its spread from the mean, at both corners: mean
+       1.232 ns and spread 0.067 ns (slow), mean 0.548 ns and spread 0.034 ns (fast), against
+       0.15 ns.
    * - four-state reset (``four-state``)
      - No control output is unknown after reset, in a four-state simulation of the RTL.
    * - strict antenna rules (``antenna-strict``)

@@ -267,3 +267,36 @@ the second.
      - \-
      - \-
      - `Project checks in the layout tool <checks_layout_tool.rst>`_
+   * - flat timing and port budgets with the corner extraction, release 1.0 layouts
+     - 00bedb5 (checks), 2109335 (layouts)
+     - both
+     - project checks
+     - +0.776 (flat)
+     - 0
+     - +0.082 (flat)
+     - \-
+     - \-
+     - \-
+     - `Flat timing with corner parasitics <corner_parasitics.rst>`_
+   * - release 1.0.1 recording run, partition, clean checkout, --record
+     - f7d2d03
+     - corr_channel
+     - SIGNOFF PASS
+     - +1.164
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 488,012
+     - `Release 1.0.1 <release_1_0_1.rst>`_
+   * - release 1.0.1 recording run, top, clean checkout, --record
+     - f7d2d03
+     - coruh_corr
+     - SIGNOFF PASS, every project check and planted fault as expected
+     - +0.894
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 702,378
+     - `Release 1.0.1 <release_1_0_1.rst>`_

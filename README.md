@@ -21,41 +21,47 @@ record of each one that decided something.
 
 ## Status
 
-**Release 1.0 is commit 2109335.** A clean checkout of it gave SIGNOFF PASS at both levels with
-the release bars (`make signoff SIGNOFF_FLAGS=--release`), every project check passed, and
-`make handoff` built and checked every view for chip integration (run record "Release 1.0"). The
-figures it compared were recorded by `make signoff` with `--record` in a clean checkout of commit
-6bc9c6d, whose layouts are the same (run record "Sign-off at five photons from a clean
-checkout"). The size parameter went from 8 to 5 photons a sweep at commit a2bfa7c,
-where RTL freeze is declared again, because the requirements' size rule puts the partition nearest
-its planned 16,000 cells there. Both outlines were derived again from it (run record "Closure at
-five photons"). The figures below are from the recording run of 6bc9c6d unless the run column says otherwise; the
-release run repeated them within the record check's bounds.
+**Release 1.0.1 is being built from commit RELEASE_COMMIT.** Its figures were recorded by
+`make signoff` with `--record` in a clean checkout of commit f7d2d03, which gave SIGNOFF PASS at
+both levels with every project check and every planted fault as expected (run record "Release
+1.0.1"). Release 1.0 (commit 2109335) stays buildable from its commit.
+
+Since release 1.0, flat timing, the TDC clock check, the port budgets and both levels' timing
+views read each level's sign-off extraction at their own corner instead of the flow's nominal
+SPEF (run record "Flat timing with corner parasitics"), and the top's ECO keeps 0.1 ns of hold in
+hand, since the sign-off's extraction put the top's fast-corner hold 0.04 ns under the flow's. The
+hand-off SDC files are flat, one per level, mode and corner, and source nothing. The project's
+timing, layout and floorplan checks run in the team's layout tool, and every item of them fails
+on a planted fault of its own (run record "Project checks in the layout tool"). The TDC abstract
+gives each input an assumed antenna gate area, so the top's antenna check judges the nets into
+the TDC. The RTL is that of release 1.0 (RTL freeze at commit a2bfa7c, five photons a sweep).
 
 | target | specification | measured | run (runs/), commit |
 |---|---|---|---|
-| clock, slow corner | 7.5 ns | sign-off setup slack: partition +1.164 ns, top +0.781 ns (top with the partitions' views); flat +0.803 ns | clean sign-off at five photons, 6bc9c6d |
-| hold | 0 ns or more | partition +0.033 ns, top +0.094 ns, flat +0.104 ns (all fast corner) | same |
-| TDC capture | next edge | setup +4.388 ns (slow), hold +0.512 ns (fast), flat | same |
-| TDC clock pin to capture flops | 0.5 ns (target 0.15) | 0.005 ns (slow), 0.003 ns (fast) | same; the fast figure from the finish stage of release 1.0, 2109335 |
-| partition port budgets | half the period a side | worst margin +0.758 ns (top side, reset into channel 3), +2.144 ns (partition side) | same |
-| static drop | 3% core, 2% TDC supply | top 0.150%, partition 0.030%, VDD_TDC 0.043% | same |
-| power | | top 142.4 mW, of which 102.2 mW in its blocks (partitions, code RAMs, TDC); partition alone 25.5 mW | same; the blocks' share from the sign-off of release 1.0, 2109335 |
+| clock, slow corner | 7.5 ns | sign-off setup slack: partition +1.164 ns, top +0.894 ns (top with the partitions' views); flat +0.903 ns | release 1.0.1 record, f7d2d03 |
+| hold | 0 ns or more | partition +0.033 ns, top +0.101 ns, flat +0.082 ns (all fast corner) | same |
+| TDC capture | next edge | setup +4.381 ns (slow), hold +0.515 ns (fast), flat | same |
+| TDC clock pin to capture flops | 0.5 ns (target 0.15) | 0.007 ns (slow), 0.002 ns (fast) | same |
+| partition port budgets | half the period a side | worst margin +1.155 ns (top side, code bus into channel 0), +1.995 ns (partition side) | same |
+| static drop | 3% core, 2% TDC supply | top 0.150%, partition 0.030%, VDD_TDC 0.050% | same |
+| power | | top 142.5 mW, partition alone 25.5 mW | same |
 | sustained photon rate | 5.2 Mcounts/s per channel | 5.208 | same (testbench workload run) |
 | window latency | 384 cycles at most | 312 | same (testbench latency run) |
 | outline | about 1.5:1, die-area goal | 3,400.32 x 2,268.00 um (1.4993:1), 7,711,926 um2 | same |
 | channels between partitions | 40 um at most | 39.84 um | same |
-| partition utilization | 52% | 52.2% | closure at five photons, f5ffad7 |
-| global-route overflow | none | none at either level | closure at five photons, f5ffad7 and 6bc9c6d |
-| DRC, LVS | clean | clean at both levels, the strict antenna deck too | clean sign-off at five photons, 6bc9c6d |
+| partition utilization | 52% | 52.2% | same |
+| global-route overflow | none | none at either level at the placer's default seed | same |
+| DRC, LVS | clean | clean at both levels, the strict antenna deck too | same |
 | partition cells | 16,000 (estimate) | 16,861 synthesized | same |
-| top cells | 13,000 (estimate) | 25,116 synthesized | same |
-| all cells | about 77,000 | 92,560 synthesized (87,473 logic cells after layout) | same |
+| top cells | 13,000 (estimate) | 25,101 synthesized | same |
+| all cells | about 77,000 | 92,545 synthesized | same |
 | mutants caught | | 93.3% at the top, 96.7% in the partition | same |
-| coverage | | 99.5% of lines, 98.8% of branches (top) | sign-off of release 1.0, 2109335 |
+
+The partition's layout is byte for byte that of release 1.0, so its figures did not move. The
+top's layout changed with the partition's new timing views and the ECO's hold margin.
 
 The layout pictures and the congestion maps in `doc/images` are drawn from the layout of 6bc9c6d
-(`make pictures congestion-pictures`).
+(release 1.0), which the top of release 1.0.1 follows closely.
 
 The size parameter (`PHOTONS_PER_SWEEP`) is 5 photons a sweep at both levels, where the trial
 synthesis put the partition nearest its 16,000-cell estimate (run record "Trial synthesis"). The
@@ -75,6 +81,15 @@ does not pass the parameter to the partitions, so both must be built with the sa
 - TDC hits on one channel in consecutive cycles at every fraction, and several in one cycle, in
   the testbench and the generated cases, against the rule in the specification (verification
   plan, hit_pairs).
+- Flat timing and the timing views of both levels with each level's sign-off extraction at their
+  corner (run record "Flat timing with corner parasitics").
+- Hand-off SDC files that stand alone, written flat from the routed layouts, read back and read
+  into the hand-off netlist by check-views (integration notes, section Constraint files).
+- Every item of the top's layout and floorplan checks, flat timing, the port budgets, the TDC
+  clock check and the four-state simulation fail on planted faults of their own in
+  `make signoff` (verification plan, section Checks of the routed layouts).
+- Antenna gate area on the TDC's inputs, assumed from the kit's smallest buffer (specification,
+  section Top outline and spine).
 
 ## Open items
 
@@ -87,8 +102,12 @@ does not pass the parameter to the partitions, so both must be built with the sa
 - The top's global route is clean at the placer's default seed, but three seeds gave 0, 0 and 1
   tracks over the derated capacity (run record "Closure at five photons"), so a change to the
   code server or its RAMs may bring overflow back.
-- Flat timing reads each level's nominal flow SPEF at both corners, and the timing views of both
-  levels are written from it too; the hand-off's SPEF files are the sign-off's corner extractions.
+- The sign-off's corner extraction scales one nominal extraction's capacitance by 1.12 and 0.88,
+  with the same resistance at every corner, and the flow's own extraction differs from it (4%
+  more capacitance, a quarter of the resistance on the partition). The flow's repairs therefore
+  see other wires than the sign-off does; the top's ECO keeps 0.1 ns of hold for that.
+- A few items of the project's checks have no planted fault of their own yet (verification plan),
+  and the port-budget check only prints ports without a timed path.
 - Mutants that no test kills (four at each level) are listed in the verification plan; none was
   proved equivalent.
 - The register-port reset and the core reset are timed by a maximum delay alone, with no port
@@ -113,5 +132,13 @@ the way each step calls them are listed in `tools/README.rst`; nothing outside `
 | `make congestion-pictures` | redraws the global-route congestion maps in `doc/images` |
 
 `build/` is the build folder; a stage is redone when the content of its inputs changes.
+
+A plain `make signoff` runs one step at a time with four threads, and took 159 minutes from a
+clean checkout of e25bc97 on this team's 15-core machine. With `make -j3 signoff SIGNOFF_JOBS=4
+THREADS=4` the partition's sign-off runs beside the top's layout, and the project's checks beside
+the top's sign-off; the recording run of release 1.0.1 took 66 minutes that way, with other jobs
+on the machine. The top's sign-off still waits for the partition's, since its LVS and levels
+checks read the partition's report. `SIGNOFF_JOBS` sets the sign-off's parallel jobs and
+`THREADS` each tool's threads, so that the two together stay within the machine's cores.
 
 The test command is `make ci`.
