@@ -21,7 +21,7 @@ record of each one that decided something.
 
 ## Status
 
-**Release 1.0.1 is being built from commit RELEASE_COMMIT.** Its figures were recorded by
+**Release 1.0.1** is the commit that the run record "Release 1.0.1" names. Its figures were recorded by
 `make signoff` with `--record` in a clean checkout of commit f7d2d03, which gave SIGNOFF PASS at
 both levels with every project check and every planted fault as expected (run record "Release
 1.0.1"). Release 1.0 (commit 2109335) stays buildable from its commit.
