@@ -56,5 +56,5 @@ Every project check passed: flat timing in func and shift at both corners, the T
 supply (0.60 mV, 0.050%) and clock (0.007 ns slow, 0.002 ns fast), the port budgets, the top's
 layout and floorplan checks, the routed partition's 52.2% utilization, scan shift through all
 eight top chains and four partition chains, both corners of the partition's clock tree, the
-four-state simulation and the strict antenna deck on both GDS files. Each of their 29 planted
-faults gave the FAIL line that its rule expects.
+four-state simulation and the strict antenna deck on both GDS files. Every planted fault gave
+the FAIL line that its rule expects.
