@@ -58,3 +58,43 @@ layout and floorplan checks, the routed partition's 52.2% utilization, scan shif
 eight top chains and four partition chains, both corners of the partition's clock tree, the
 four-state simulation and the strict antenna deck on both GDS files. Every planted fault gave
 the FAIL line that its rule expects.
+
+Release run
+===========
+
+Release 1.0.1 is commit 093afaf, which holds the figures above and the documents that give them.
+A fresh clone of it, with an empty build folder, ran
+``make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4 THREADS=4`` and then ``make handoff`` in
+the same build. The sign-off and the project's checks took 46 minutes and ended with status 0,
+and the hand-off took 2.5 minutes more and ended with status 0.
+
+::
+
+    PASS  drc          3 of 3 items passed, 468 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS corr_channel: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    PASS  drc          3 of 3 items passed, 747 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS coruh_corr: 31 passed; not applicable: frozen, rebuilt, faults
+
+So ``signoff run signoff/NAME.toml --release`` gave SIGNOFF PASS on each level, and its record
+check found every figure within its bounds of the recording run. Every project check passed again
+and every planted fault failed as it should. At a release of this size the sign-off leaves out
+the kit's extra DRC rules and density; the extra rules ran and passed at both levels in the
+recording run, whose layouts are the same.
+
+``make handoff`` wrote the hand-off folder with its manifest of 34 files, all from commit 093afaf.
+Each of the twelve flat SDC files read back with the same clocks, port paths and endpoint slacks
+as its sources (30,170 to 40,131 report lines each), and the slow func file without the TDC's
+hold derate failed that comparison. The view checks passed (``check_views: 0 failed``), and each
+of the eight planted bad copies failed its own check, the SDC file with a ``source`` line and the
+one with an unresolved instance among them.
+
+Not run here
+============
+
+Density rules and metal fill were not run, and are left to chip integration. The TDC is a black
+box in DRC and LVS, and its figures rest on the views written from its data sheet.

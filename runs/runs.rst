@@ -300,3 +300,25 @@ the second.
      - 0
      - 702,378
      - `Release 1.0.1 <release_1_0_1.rst>`_
+   * - release 1.0.1, partition, clean checkout, --release
+     - 093afaf
+     - corr_channel
+     - SIGNOFF PASS
+     - +1.164
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 488,012
+     - `Release 1.0.1 <release_1_0_1.rst>`_
+   * - release 1.0.1, top, clean checkout, --release, make handoff
+     - 093afaf
+     - coruh_corr
+     - SIGNOFF PASS, hand-off built and checked
+     - +0.894
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 702,378
+     - `Release 1.0.1 <release_1_0_1.rst>`_

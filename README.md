@@ -21,10 +21,12 @@ record of each one that decided something.
 
 ## Status
 
-**Release 1.0.1** is the commit that the run record "Release 1.0.1" names. Its figures were recorded by
-`make signoff` with `--record` in a clean checkout of commit f7d2d03, which gave SIGNOFF PASS at
-both levels with every project check and every planted fault as expected (run record "Release
-1.0.1"). Release 1.0 (commit 2109335) stays buildable from its commit.
+**Release 1.0.1 is commit 093afaf.** A clean checkout of it gave SIGNOFF PASS at both levels with
+the release bars (`make signoff SIGNOFF_FLAGS=--release`), every project check passed and every
+planted fault failed as it should, and `make handoff` built and checked every view for chip
+integration (run record "Release 1.0.1"). Its figures were recorded by `make signoff` with
+`--record` in a clean checkout of commit f7d2d03, whose layouts are the same. Release 1.0
+(commit 2109335) stays buildable from its commit.
 
 Since release 1.0, flat timing, the TDC clock check, the port budgets and both levels' timing
 views read each level's sign-off extraction at their own corner instead of the flow's nominal
