@@ -1,9 +1,9 @@
 // Code server: takes photons from the four queues in turn and sends the
 // 260-chip code segment of each as two beats on the code bus. A photon reads
-// three word pairs from the code RAMs, which are rotated by B & 127 in two
-// registered steps and merged into beats. Where the segment runs past chip
-// L - 1, its head comes from a register copy of chips 0 to 259 that a second
-// pipeline shifts into place beside the RAM reads.
+// three word pairs from the code RAMs, and one shifter makes a beat a cycle
+// out of them in three passes. Where the segment runs past chip L - 1, the
+// passes that the tail leaves free shift the head out of a register copy of
+// chips 0 to 259 and merge it into the beats from the chip where the tail ends.
 module code_server #(
   parameter int PHOTONS_PER_SWEEP = 5
 ) (
@@ -56,12 +56,12 @@ module code_server #(
     $error("PHOTONS_PER_SWEEP must be 4 to 10");
   end
 
-  // A photon taken in cycle 0 is read in cycles 3 to 5 and leaves as beats in
-  // cycles 8 and 9, so D is 7. The sweep control leaves in sweep cycle 7, one
-  // cycle ahead of the earliest beat, and the last photon of a sweep clears
-  // the next sweep start by six cycles.
+  // A photon taken in cycle 0 is read in cycles 3 to 5, passes the aligner in
+  // cycles 6 to 8 and leaves as beats by cycle 9, so D is 7. The sweep control
+  // leaves in sweep cycle 6, one cycle ahead of the earliest beat, and the last
+  // photon of a sweep clears the next sweep start by five cycles.
   localparam int LAST_START = 120;
-  localparam int SWEEP_DELAY = 7;
+  localparam int SWEEP_DELAY = 6;
 
   // Code length constants
   logic [8:0]  length_low;
@@ -242,7 +242,6 @@ module code_server #(
   logic [1:0]  read_channel;
   logic [3:0]  read_slot;
   logic        read_next;
-  logic [31:0] write_word;
   logic        mask_high;
   logic        mask_low;
   logic        access_ram1;
@@ -282,7 +281,6 @@ module code_server #(
       ram1_write <= 1'b0;
       ram1_read <= 1'b0;
       ram1_address <= '0;
-      write_word <= '0;
       mask_high <= 1'b0;
       mask_low <= 1'b0;
     end else if (stage_valid[1]) begin
@@ -306,7 +304,6 @@ module code_server #(
       ram1_write <= access_write;
       ram1_read <= !access_write;
       ram1_address <= access_addr[9:2];
-      write_word <= access_wdata;
       mask_high <= access_addr[0];
       mask_low <= !access_addr[0];
     end else begin
@@ -319,8 +316,8 @@ module code_server #(
     end
   end
 
-  assign ram0_write_data = {write_word, write_word};
-  assign ram1_write_data = {write_word, write_word};
+  assign ram0_write_data = {access_wdata, access_wdata};
+  assign ram1_write_data = {access_wdata, access_wdata};
   assign ram0_write_mask = {{32{mask_high}}, {32{mask_low}}};
   assign ram1_write_mask = {{32{mask_high}}, {32{mask_low}}};
 
@@ -363,148 +360,208 @@ module code_server #(
     raw_pair <= {ram1_read_data, ram0_read_data};
   end
 
-  // Per-photon fields for the two rotation steps
-  // Each set is held for the three cycles in which its step works on the
-  // photon, which is safe because photons are at least three cycles apart.
-  logic [8:0]  coarse_tail;
-  logic [6:0]  coarse_rotate;
-  logic [4:0]  coarse_fraction;
-  logic [1:0]  coarse_channel;
-  logic [3:0]  coarse_slot;
-  logic [2:0]  fine_rotate;
-  logic [4:0]  fine_fraction;
-  logic [1:0]  fine_channel;
-  logic [3:0]  fine_slot;
-  logic [127:0] tail_mask;
+  // Photon fields for the passes
+  // The word order is needed while the three pairs leave the RAM pins, and
+  // the rest while the aligner works on the photon. Each set is held for
+  // three cycles, which is safe because photons are at least three cycles
+  // apart.
+  logic        pair_swap;
+  logic        photon_wrap;
+  logic        photon_split;
+  logic [8:0]  photon_tail;
+  logic [5:0]  photon_offset;
+  logic [4:0]  photon_fraction;
+  logic [1:0]  photon_channel;
+  logic [3:0]  photon_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      coarse_tail <= '0;
-      coarse_rotate <= '0;
-      coarse_fraction <= '0;
-      coarse_channel <= '0;
-      coarse_slot <= '0;
+      pair_swap <= 1'b0;
     end else if (stage_valid[3]) begin
-      coarse_tail <= read_tail;
-      coarse_rotate <= read_rotate;
-      coarse_fraction <= read_fraction;
-      coarse_channel <= read_channel;
-      coarse_slot <= read_slot;
+      pair_swap <= read_rotate[6];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fine_rotate <= '0;
-      fine_fraction <= '0;
-      fine_channel <= '0;
-      fine_slot <= '0;
-      tail_mask <= '0;
+      photon_wrap <= 1'b0;
+      photon_split <= 1'b0;
+      photon_tail <= '0;
+      photon_offset <= '0;
+      photon_fraction <= '0;
+      photon_channel <= '0;
+      photon_slot <= '0;
     end else if (stage_valid[4]) begin
-      fine_rotate <= coarse_rotate[2:0];
-      fine_fraction <= coarse_fraction;
-      fine_channel <= coarse_channel;
-      fine_slot <= coarse_slot;
-      for (int index = 0; index < 128; index++) begin
-        tail_mask[index] <= (8'(index) + {2'd0, coarse_rotate[5:0]}) < 8'd128;
-      end
+      photon_wrap <= read_wrap;
+      photon_split <= read_wrap && (read_tail < 9'd130);
+      photon_tail <= read_tail;
+      photon_offset <= read_rotate[5:0];
+      photon_fraction <= read_fraction;
+      photon_channel <= read_channel;
+      photon_slot <= read_slot;
     end
   end
 
-  // Coarse rotation by 8 * B[6:3]
-  // Bit 6 of B swaps the two words, which puts the even or odd word first.
-  logic [255:0] raw_double;
-  logic [127:0] coarse_pair;
+  // Pass plan, one pass a cycle in cycles 6 to 8
+  // Pass 0 aligns the first beat from the RAM words. Pass 1 aligns the second
+  // beat, or merges the head into the first where the tail is shorter than
+  // 130 chips. Pass 2 brings the head of a wrapped segment into the second
+  // beat. Only bits at or above the threshold take the pass.
+  logic       pass_active;
+  logic       pass_tail;
+  logic       pass_copy_low;
+  logic [7:0] pass_shift;
+  logic [7:0] pass_threshold;
+  logic       pass_beat;
+  logic       pass_half;
 
-  assign raw_double = {raw_pair, raw_pair};
-
-  always_ff @(posedge clk) begin
-    coarse_pair <= raw_double[8*coarse_rotate[6:3] +: 128];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_active <= 1'b0;
+      pass_tail <= 1'b0;
+      pass_copy_low <= 1'b0;
+      pass_shift <= '0;
+      pass_threshold <= '0;
+      pass_beat <= 1'b0;
+      pass_half <= 1'b0;
+    end else if (stage_valid[4]) begin
+      pass_active <= 1'b1;
+      pass_tail <= 1'b1;
+      pass_copy_low <= 1'b0;
+      pass_shift <= {2'd0, read_rotate[5:0]};
+      pass_threshold <= '0;
+      pass_beat <= !(read_wrap && (read_tail < 9'd130));
+      pass_half <= 1'b0;
+    end else if (stage_valid[5]) begin
+      pass_active <= 1'b1;
+      pass_copy_low <= 1'b0;
+      if (photon_split) begin
+        pass_tail <= 1'b0;
+        pass_shift <= 8'd130 - photon_tail[7:0];
+        pass_threshold <= photon_tail[7:0];
+        pass_beat <= 1'b1;
+        pass_half <= 1'b0;
+      end else begin
+        pass_tail <= 1'b1;
+        pass_shift <= {2'd0, photon_offset} + 8'd2;
+        pass_threshold <= '0;
+        pass_beat <= !photon_wrap;
+        pass_half <= 1'b1;
+      end
+    end else if (stage_valid[6]) begin
+      pass_active <= photon_wrap;
+      pass_tail <= 1'b0;
+      pass_beat <= photon_wrap;
+      pass_half <= 1'b1;
+      if (photon_split) begin
+        pass_copy_low <= 1'b1;
+        pass_shift <= 8'd130 - photon_tail[7:0];
+        pass_threshold <= '0;
+      end else begin
+        pass_copy_low <= 1'b0;
+        pass_shift <= 8'(9'd260 - photon_tail);
+        pass_threshold <= 8'(photon_tail - 9'd130);
+      end
+    end else begin
+      pass_active <= 1'b0;
+      pass_beat <= 1'b0;
+    end
   end
 
-  // Fine rotation by B[2:0]
-  logic [255:0] coarse_double;
-  logic [127:0] fine_pair;
+  // Words in chip order
+  // Bit 6 of B puts the odd word first in every pair.
+  logic [127:0] ordered_pair;
   logic [127:0] previous_pair;
 
-  assign coarse_double = {coarse_pair, coarse_pair};
-  assign fine_pair = coarse_double[8'(fine_rotate) +: 128];
+  assign ordered_pair = pair_swap ? {raw_pair[63:0], raw_pair[127:64]} : raw_pair;
 
   always_ff @(posedge clk) begin
-    previous_pair <= fine_pair;
+    previous_pair <= ordered_pair;
   end
 
-  // Head pipeline: copy shifted to segment position, one beat a cycle
-  // Beat b needs copy[130b + i - m] at bit i. The copy sits above 130 zero
-  // bits, so the shift is 130(b + 1) - m, and bit i is head where
-  // i >= m - 130b. Beat 0 enters in cycle 5 and beat 1 in cycle 6.
-  logic [8:0]   head_shift;
-  logic [9:0]   head_limit;
-  logic         head_enable;
-  logic [647:0] copy_source;
-  logic [136:0] head_coarse;
-  logic [2:0]   head_fine;
-  logic [9:0]   head_threshold;
-  logic         head_wrap;
-  logic [129:0] head_bits;
-  logic [129:0] head_mask;
+  // Aligner input
+  // A tail pass sees the last four words read, in chip order. A head pass
+  // sees the copy at bit 130, or at bit 0 for a second beat that is head
+  // alone. Tail passes shift by 65 at most and never reach bit 195, and head
+  // bits below the threshold are never taken, so the inputs can share bits.
+  logic [259:0] source;
+  logic [255:0] window;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      head_shift <= '0;
-      head_limit <= '0;
-      head_enable <= 1'b0;
-    end else if (stage_valid[3]) begin
-      head_shift <= 9'd130 - read_tail;
-      head_limit <= {1'b0, read_tail};
-      head_enable <= read_wrap;
-    end else if (stage_valid[4]) begin
-      head_shift <= 9'd260 - coarse_tail;
-      head_limit <= {1'b0, coarse_tail} - 10'd130;
+  assign window = {ordered_pair, previous_pair};
+
+  for (genvar index = 0; index < 130; index++) begin : g_source_low
+    assign source[index] = pass_tail ? window[index] : head_copy[index];
+  end
+
+  for (genvar index = 130; index < 195; index++) begin : g_source_middle
+    assign source[index] = pass_tail ? window[index]
+                         : pass_copy_low ? head_copy[index]
+                         : head_copy[index - 130];
+  end
+
+  for (genvar index = 195; index < 260; index++) begin : g_source_high
+    assign source[index] = pass_copy_low ? head_copy[index] : head_copy[index - 130];
+  end
+
+  // Shifter, largest step first
+  // Each step keeps only the bits that later steps can still reach.
+  logic [256:0] shift_128;
+  logic [192:0] shift_64;
+  logic [160:0] shift_32;
+  logic [144:0] shift_16;
+  logic [136:0] shift_8;
+  logic [132:0] shift_4;
+  logic [130:0] shift_2;
+  logic [129:0] aligned;
+
+  for (genvar index = 0; index < 257; index++) begin : g_shift_128
+    if (index + 128 < 260) begin : g_pair
+      assign shift_128[index] = pass_shift[7] ? source[index + 128] : source[index];
+    end else begin : g_single
+      assign shift_128[index] = source[index];
     end
   end
 
-  assign copy_source = {258'd0, head_copy, 130'd0};
-
-  always_ff @(posedge clk) begin
-    head_coarse <= copy_source[8*head_shift[8:3] +: 137];
-    head_fine <= head_shift[2:0];
-    head_threshold <= head_limit;
-    head_wrap <= head_enable;
+  for (genvar index = 0; index < 193; index++) begin : g_shift_64
+    assign shift_64[index] = pass_shift[6] ? shift_128[index + 64] : shift_128[index];
   end
 
-  always_ff @(posedge clk) begin
-    head_bits <= head_coarse[8'(head_fine) +: 130];
-    for (int index = 0; index < 130; index++) begin
-      head_mask[index] <= head_wrap && ($signed(10'(index)) >= $signed(head_threshold));
-    end
+  for (genvar index = 0; index < 161; index++) begin : g_shift_32
+    assign shift_32[index] = pass_shift[5] ? shift_64[index + 32] : shift_64[index];
   end
 
-  // Beats: the tail from two rotated pairs, the head where the segment wraps
-  logic [127:0] merged;
-  logic [129:0] tail_beat;
-  logic [129:0] beat_chips;
-  logic         beat;
-  logic         second_beat;
-  logic         bus_clock;
-
-  assign second_beat = stage_valid[7];
-  assign beat = stage_valid[6] || stage_valid[7];
-
-  for (genvar index = 0; index < 128; index++) begin : g_merge
-    assign merged[index] = tail_mask[index] ? previous_pair[index] : fine_pair[index];
+  for (genvar index = 0; index < 145; index++) begin : g_shift_16
+    assign shift_16[index] = pass_shift[4] ? shift_32[index + 16] : shift_32[index];
   end
 
-  assign tail_beat = second_beat ? {fine_pair[3:0], merged[127:2]} : {fine_pair[1:0], merged};
+  for (genvar index = 0; index < 137; index++) begin : g_shift_8
+    assign shift_8[index] = pass_shift[3] ? shift_16[index + 8] : shift_16[index];
+  end
 
-  for (genvar index = 0; index < 130; index++) begin : g_head_merge
-    assign beat_chips[index] = head_mask[index] ? head_bits[index] : tail_beat[index];
+  for (genvar index = 0; index < 133; index++) begin : g_shift_4
+    assign shift_4[index] = pass_shift[2] ? shift_8[index + 4] : shift_8[index];
+  end
+
+  for (genvar index = 0; index < 131; index++) begin : g_shift_2
+    assign shift_2[index] = pass_shift[1] ? shift_4[index + 2] : shift_4[index];
+  end
+
+  for (genvar index = 0; index < 130; index++) begin : g_shift_1
+    assign aligned[index] = pass_shift[0] ? shift_2[index + 1] : shift_2[index];
   end
 
   // Bus output registers
+  // A pass writes the bits at or above its threshold and keeps the rest.
+  logic [129:0] beat_chips;
+  logic         bus_clock;
+
+  for (genvar index = 0; index < 130; index++) begin : g_merge
+    assign beat_chips[index] = (8'(index) >= pass_threshold) ? aligned[index] : code_chips[index];
+  end
+
   clock_gate u_bus_gate (
     .clk         (clk),
-    .enable      (beat),
+    .enable      (pass_active),
     .test_enable (scan_en),
     .gated_clk   (bus_clock)
   );
@@ -516,9 +573,9 @@ module code_server #(
       code_fraction <= '0;
       code_chips <= '0;
     end else begin
-      code_slot <= fine_slot;
-      code_half <= second_beat;
-      code_fraction <= fine_fraction;
+      code_slot <= photon_slot;
+      code_half <= pass_half;
+      code_fraction <= photon_fraction;
       code_chips <= beat_chips;
     end
   end
@@ -528,7 +585,7 @@ module code_server #(
       code_valid <= '0;
     end else begin
       for (int channel = 0; channel < 4; channel++) begin
-        code_valid[channel] <= beat && (fine_channel == 2'(channel));
+        code_valid[channel] <= pass_beat && (photon_channel == 2'(channel));
       end
     end
   end
