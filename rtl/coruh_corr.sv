@@ -627,6 +627,7 @@ module coruh_corr #(
   echo_out u_echo_out (
     .clk        (clk),
     .rst_n      (rst_sync_n),
+    .scan_en    (scan_en),
     .rec_push   (rec_push),
     .rec_data   (rec_data),
     .free_count (free_count),
