@@ -606,6 +606,7 @@ module coruh_corr #(
   peak_refine u_peak_refine (
     .clk                (clk),
     .rst_n              (rst_sync_n),
+    .scan_en            (scan_en),
     .peak_valid         (peak_valid),
     .peak_rank          (peak_rank),
     .peak_found         (peak_found),
