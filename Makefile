@@ -71,7 +71,8 @@ $(CH)/synth.done: $(CH)/synth.inputs
 # stage DIR LEVEL STAGE PREVIOUS ENV
 define stage
 $(1)/$(3).inputs: $(1)/$(4).done FORCE
-	@scripts/stamp $$@ $(1)/$(4).inputs flow/$(2)/$(3).tcl $$(COMMON_FLOW) $$(wildcard constraints/$(2)_*.sdc)
+	@scripts/stamp $$@ $(1)/$(4).inputs flow/$(2)/$(3).tcl $$(HELPERS_$(2)) $$(COMMON_FLOW) \
+	  $$(wildcard constraints/$(2)_*.sdc)
 
 $(1)/$(3).done: $(1)/$(3).inputs
 	$$($(5)) $$(LAYOUT) flow/$(2)/$(3).tcl > $(1)/$(3).log 2>&1 || (tail -20 $(1)/$(3).log; exit 1)
@@ -153,6 +154,9 @@ corr_channel: $(CH)/views.done $(CH)/gds.done
 TOP_ENV = BUILD_DIR=$(TOP) NETLIST=$(TOP)/synth.v SDC=constraints/coruh_corr_flow.sdc THREADS=$(THREADS) \
 	EXTRA_LEFS="views/tdc_4ch.lef $(CH)/corr_channel.lef" \
 	EXTRA_LIBS="views/tdc_4ch_CORNER.lib $(CH)/corr_channel_CORNER.lib" PARTITION_GDS=$(CH)/final.gds
+
+# Files of the top's own that its stages source
+HELPERS_coruh_corr := flow/coruh_corr/tdc.tcl
 
 # The top reads the partition's slow timing view, so its synthesis follows the partition's views.
 $(TOP)/synth.inputs: $(CH)/views.done FORCE
