@@ -156,7 +156,7 @@ TOP_ENV = BUILD_DIR=$(TOP) NETLIST=$(TOP)/synth.v SDC=constraints/coruh_corr_flo
 	EXTRA_LIBS="views/tdc_4ch_CORNER.lib $(CH)/corr_channel_CORNER.lib" PARTITION_GDS=$(CH)/final.gds
 
 # Files of the top's own that its stages source
-HELPERS_coruh_corr := flow/coruh_corr/tdc.tcl
+HELPERS_coruh_corr := flow/coruh_corr/tdc.tcl flow/coruh_corr/reset.tcl
 
 # The top reads the partition's slow timing view, so its synthesis follows the partition's views.
 $(TOP)/synth.inputs: $(CH)/views.done FORCE

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. common kit.tcl]
 source [file join [file dirname [info script]] .. common utilization.tcl]
 source [file join [file dirname [info script]] .. common reports.tcl]
 source [file join [file dirname [info script]] tdc.tcl]
+source [file join [file dirname [info script]] reset.tcl]
 
 set build_dir $::env(BUILD_DIR)
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
@@ -151,6 +152,7 @@ write_db $build_dir/5_cts.odb
 # Report
 estimate_parasitics -placement
 report_stage_timing cts
+report_reset_tree cts
 report_clock_tree
 report_tdc_skew cts
 lassign [plan_utilization] ratio cells free

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. common kit.tcl]
 source [file join [file dirname [info script]] .. common reports.tcl]
 source [file join [file dirname [info script]] .. common utilization.tcl]
 source [file join [file dirname [info script]] tdc.tcl]
+source [file join [file dirname [info script]] reset.tcl]
 
 set build_dir $::env(BUILD_DIR)
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
@@ -26,6 +27,7 @@ read_spef $build_dir/final.spef
 
 # Timing
 report_stage_timing finish
+report_reset_tree finish
 report_clock_tree
 report_tdc_skew finish
 foreach scene [sta::scenes] {

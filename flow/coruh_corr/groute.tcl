@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. common kit.tcl]
 source [file join [file dirname [info script]] .. common utilization.tcl]
 source [file join [file dirname [info script]] .. common reports.tcl]
 source [file join [file dirname [info script]] tdc.tcl]
+source [file join [file dirname [info script]] reset.tcl]
 
 set build_dir $::env(BUILD_DIR)
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
@@ -99,6 +100,7 @@ write_db $build_dir/6_groute.odb
 # Report
 estimate_parasitics -global_routing
 report_stage_timing groute
+report_reset_tree groute
 report_tdc_skew groute
 lassign [plan_utilization] ratio cells free
 puts [format "groute: utilization %.1f%% (%.0f um2 of cells over %.0f um2 free)" [expr {100 * $ratio}] $cells $free]

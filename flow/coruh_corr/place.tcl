@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. common kit.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
 source [file join [file dirname [info script]] .. common utilization.tcl]
 source [file join [file dirname [info script]] tdc.tcl]
+source [file join [file dirname [info script]] reset.tcl]
 
 set build_dir $::env(BUILD_DIR)
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.62}]
@@ -206,6 +207,123 @@ puts "place: $removed buffers removed from the RTL's scan nets"
 read_sdc $::env(SDC)
 global_placement -incremental -density $density
 
+# Core reset tree
+# Left to the repairs, the core reset grew into chains of small buffers along the spine, some 30
+# deep and over 5 ns long at the slow corner. The tree is planned from where its pins are placed
+# instead. Pins are clustered into groups of at most 8 (the kit's fanout limit) that lie within
+# 600 um of the group's median point, and a buffer there drives each group.
+# The buffers are clustered in the same way, level by level, until no two lie within reach. Those
+# left hang on a trunk from the gate, which is moved beside the synchronizer, with a repeater at
+# least every 600 um. Buffers off the trunk are sized for their estimated load (pins, and straight
+# runs of wire to them) at 40 fF per unit of drive. The trunk takes the largest buffer, since a
+# long reset net on a small driver can be pulsed by crosstalk. Cells and nets of the tree are kept
+# from the repairs, whose fanout limit keeps the slew margin too and would split every group of 8.
+lassign [reset_gate] sync gate
+set root [[reset_output $gate] getNet]
+lassign [reset_walk $root] loads buffers
+foreach load $loads {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $root
+}
+foreach buffer $buffers {
+    set net [[reset_output $buffer] getNet]
+    odb::dbInst_destroy $buffer
+    if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+    }
+}
+puts "place: [llength $buffers] buffers removed from the core reset"
+
+set reach [expr {round(600.0 * $units)}]
+set wire_cap [expr {[rsz::wire_signal_capacitance [sta::cmd_scene]] * 1e6 / $units}]
+set sizes {2 sg13g2_buf_2 4 sg13g2_buf_4 8 sg13g2_buf_8 16 sg13g2_buf_16}
+set input_cap [dict create]
+proc pin_cap {iterm} {
+    global input_cap
+    set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+    if {![dict exists $input_cap $key]} {
+        dict set input_cap $key [get_property [lindex [get_lib_pins */$key] 0] capacitance]
+    }
+    return [dict get $input_cap $key]
+}
+proc reset_buffer {name point sinks strong} {
+    global block sizes wire_cap reset_cells reset_nets
+    set load 0.0
+    foreach sink $sinks {
+        lassign $sink x y iterm
+        set load [expr {$load + [pin_cap $iterm] + $wire_cap * [reset_distance $sink $point]}]
+    }
+    foreach {drive master} $sizes {
+        if {!$strong && $load <= 0.04 * $drive} {
+            break
+        }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block [string map {reset_tree reset_branch} $name]]
+    [$buffer findITerm X] connect $net
+    foreach sink $sinks {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $buffer setLocation {*}$point
+    $buffer setPlacementStatus PLACED
+    lappend reset_cells $name
+    lappend reset_nets [$net getName]
+    return [list {*}$point [$buffer findITerm A]]
+}
+
+set reset_cells {}
+set reset_nets {}
+$gate setLocation {*}[$sync getLocation]
+set items [lmap load $loads {list {*}[reset_point [lindex $load 0]] [lindex $load 0]}]
+set level 1
+set trunk 0
+while {!$trunk} {
+    set groups [reset_cluster $items 8 $reach]
+    if {[llength $groups] == [llength $items]} {
+        if {[llength $items] <= 8} {
+            set trunk 1
+            set groups [list $items]
+        } else {
+            set groups [reset_cluster $items 8 1e15]
+        }
+    }
+    set next {}
+    set k 0
+    foreach group $groups {
+        set centre [expr {$trunk ? [$gate getLocation] : [reset_centre $group]}]
+        set sinks {}
+        set branch 0
+        foreach item $group {
+            set steps [expr {int(ceil([reset_distance $item $centre] / double($reach)))}]
+            lassign $item x y
+            for {set step 1} {$step < $steps} {incr step} {
+                set share [expr {$step / double($steps)}]
+                set point [list [expr {round($x + ([lindex $centre 0] - $x) * $share)}] \
+                    [expr {round($y + ([lindex $centre 1] - $y) * $share)}]]
+                set item [reset_buffer "reset_tree_${level}_${k}_${branch}_$step" $point [list $item] $trunk]
+            }
+            lappend sinks $item
+            incr branch
+        }
+        if {[llength $group] == 1 && !$trunk} {
+            lappend next [lindex $group 0]
+        } else {
+            lappend next [reset_buffer "reset_tree_${level}_$k" $centre $sinks $trunk]
+        }
+        incr k
+    }
+    set items $next
+    incr level
+}
+[lindex $items 0 2] connect $root
+set_dont_touch [get_cells $reset_cells]
+set_dont_touch [get_nets $reset_nets]
+puts "place: core reset tree of [llength $reset_cells] buffers in [expr {$level - 1}] levels over [llength $loads] pins,\
+    from [$gate getName] ([[$gate getMaster] getName]) beside [$sync getName]"
+
 # Repair and legalize
 # Slew and load keep 20% and 15% in hand here and in the later stages, because sign-off extracts
 # the slow corner with 12% more capacitance than the flow's rules.
@@ -226,6 +344,7 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 lassign [plan_utilization] ratio cells free
 puts [format "place: utilization %.1f%% (%.0f um2 of cells over %.0f um2 free)" [expr {100 * $ratio}] $cells $free]
+report_reset_tree place
 
 # Congestion estimate
 if {![info exists ::env(PLACE_ROUTE_ESTIMATE)] || $::env(PLACE_ROUTE_ESTIMATE)} {
