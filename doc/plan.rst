@@ -493,19 +493,22 @@ server's shifter wires run along the strip.
 
 Each partition's reset pin is driven by its own copy of the gate after the reset synchronizer,
 placed towards its doorway, since a leaf of the top's reset tree missed the port budget of the far
-partitions. The top's own reset pins (3,232 at five photons) hang on a tree that the placement
-stage builds from where they are, once the scan chains are stitched. The pins are clustered by
-location into groups of at most 8, the kit's fanout limit, that lie within 600 um of the group's
-median point, and a buffer at that point drives each group. The buffers are clustered in the same
-way, level by level, until no two of them lie within 600 um, and those left hang on a trunk from
-the gate, which stands beside the synchronizer's second stage, with a repeater every 600 um or
-less. A 600 um run has 1.24 kOhm and 104 fF by the kit's wire estimate, so its own delay stays
-under 0.07 ns. Every buffer off the trunk is the smallest that drives its estimated load at 40 fF
-per unit of drive (``sg13g2_buf_2`` takes 80 fF with a 0.26 ns edge at the slow corner). The trunk
-takes the largest buffer, because a long reset net on a small driver can be pulsed by crosstalk.
-The repairs keep the tree as built. Left to them, the reset grew into chains of some 30 buffers
-along the spine, and its worst recovery path, to ``tdc_capture`` at the west end, spent 5.4 ns in
-buffers and wire at the slow corner (sign-off of release 1.0, commit 2109335).
+partitions. The top's own reset pins (3,232 at five photons) hang on a tree that the placement stage
+builds from where they are, once the scan chains are stitched. The pins are clustered by location
+into groups of at most 8, the kit's fanout limit, that lie within 600 um of the group's median
+point, and a buffer at that point drives each group. The buffers are clustered in the same way,
+level by level, until no two of them lie within 600 um, and those left hang on a trunk from the
+gate, with a repeater every 600 um or less. The gate stays where placement puts it, near the middle
+of the spine. A trunk from beside the synchronizer would be faster, but it would run a
+second time along the strip between the code RAMs, since the synchronizer's own net already crosses
+the spine to the partitions' copies. A 600 um run has 1.24 kOhm and 104 fF by the kit's wire
+estimate, so its own delay stays under 0.07 ns. Every buffer off the trunk is the smallest that
+drives its estimated load at 40 fF per unit of drive (``sg13g2_buf_2`` takes 80 fF with a 0.26 ns
+edge at the slow corner). The trunk takes the largest buffer, because a long reset net on a small
+driver can be pulsed by crosstalk. The repairs keep the tree as built. Left to them, the reset grew
+into chains of some 30 buffers along the spine, and its worst recovery path, to ``tdc_capture`` at
+the west end, spent 5.4 ns in buffers and wire at the slow corner (sign-off of release 1.0,
+commit 2109335).
 
 At eight photons the spine was 420 um and the strip between the RAMs' halos about 120 um, and
 global routing ended with 4,121 tracks of overflow there (top sign-off 3, commit 9a71199). With the
