@@ -211,13 +211,15 @@ global_placement -incremental -density $density
 # Left to the repairs, the core reset grew into chains of small buffers along the spine, some 30
 # deep and over 5 ns long at the slow corner. The tree is planned from where its pins are placed
 # instead. Pins are clustered into groups of at most 8 (the kit's fanout limit) that lie within
-# 600 um of the group's median point, and a buffer there drives each group.
-# The buffers are clustered in the same way, level by level, until no two lie within reach. Those
-# left hang on a trunk from the gate, which is moved beside the synchronizer, with a repeater at
-# least every 600 um. Buffers off the trunk are sized for their estimated load (pins, and straight
-# runs of wire to them) at 40 fF per unit of drive. The trunk takes the largest buffer, since a
-# long reset net on a small driver can be pulsed by crosstalk. Cells and nets of the tree are kept
-# from the repairs, whose fanout limit keeps the slew margin too and would split every group of 8.
+# 600 um of the group's median point, and a buffer there drives each group. The buffers are
+# clustered in the same way, level by level, until no two lie within reach. Those left hang on a
+# trunk from the gate, with a repeater at least every 600 um. The gate stays where placement put it,
+# near the middle of the spine: the synchronizer's own net crosses the spine to the partitions'
+# copies anyway, and a trunk from beside the synchronizer ran a second time along the strip between
+# the code RAMs. Buffers off the trunk are sized for their estimated load (pins, and straight runs
+# of wire to them) at 40 fF per unit of drive. The trunk takes the largest buffer, since a long
+# reset net on a small driver can be pulsed by crosstalk. Cells and nets of the tree are kept from
+# the repairs, whose fanout limit keeps the slew margin too and would split every group of 8.
 lassign [reset_gate] sync gate
 set root [[reset_output $gate] getNet]
 lassign [reset_walk $root] loads buffers
@@ -276,7 +278,6 @@ proc reset_buffer {name point sinks strong} {
 
 set reset_cells {}
 set reset_nets {}
-$gate setLocation {*}[$sync getLocation]
 set items [lmap load $loads {list {*}[reset_point [lindex $load 0]] [lindex $load 0]}]
 set level 1
 set trunk 0
@@ -322,7 +323,7 @@ while {!$trunk} {
 set_dont_touch [get_cells $reset_cells]
 set_dont_touch [get_nets $reset_nets]
 puts "place: core reset tree of [llength $reset_cells] buffers in [expr {$level - 1}] levels over [llength $loads] pins,\
-    from [$gate getName] ([[$gate getMaster] getName]) beside [$sync getName]"
+    from [$gate getName] ([[$gate getMaster] getName])"
 
 # Repair and legalize
 # Slew and load keep 20% and 15% in hand here and in the later stages, because sign-off extracts
