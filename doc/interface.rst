@@ -223,6 +223,7 @@ port                                                     dir  function
 A beat with ``code_half = 0`` writes segment chips 0 to 129 and the fraction of the slot, and marks
 it valid. The sweep-control inputs and the code bus reach all four partitions through the same
 number of register stages, so a beat is always written into the bank that is loading at the
-partition, and no beat comes in the cycle of ``sweep_start``. Two peak records, rank 0 and then rank 1, leave in consecutive cycles within 12 cycles
+partition, and no beat comes in the cycle of ``sweep_start``. The two beats of a photon come half 0
+first and at most two cycles apart, and beats of different photons never interleave. Two peak records, rank 0 and then rank 1, leave in consecutive cycles within 12 cycles
 of the end of a last sweep, and ``peak_valid`` is low otherwise. ``readback_enable`` is only set
 while the sweeps are stopped, and peak records are not sent while it is set.

@@ -139,14 +139,53 @@ server keeps beside the RAMs. The copy is written together with the RAM whenever
 write touches words 0 to 4, and it has no reset, like the RAM. With the copy every photon takes
 three cycles, also for the shortest code.
 
-The server then sends two beats on the code bus, ``code_half = 0`` with ``seg[0..129]`` and
+The server sends two beats on the code bus, ``code_half = 0`` with ``seg[0..129]`` and
 ``code_half = 1`` with ``seg[130..259]`` (``code_chips[m] = seg[130 * code_half + m]``), each with
 ``code_slot``, ``code_fraction`` and the channel's ``code_valid``.
 
+Alignment
+~~~~~~~~~
+
+The server has one aligner, a shifter that makes 130 chips a cycle, and each photon gets three
+passes through it, one a cycle. The read data is registered at the RAM pins, put in chip order (an
+odd ``B >> 6`` puts the odd word first) and kept for one more cycle, so the aligner sees four
+consecutive words, 256 chips from chip ``64 * (B >> 6)``. With ``o = B & 63`` and, for a segment
+that wraps, the tail length ``t = L - B`` (1 to 259), the passes are:
+
+===== =============================== =============================== ===============================
+pass  segment that does not wrap      wrapped, ``t >= 130``           wrapped, ``t < 130``
+===== =============================== =============================== ===============================
+0     beat 0 from the words, shift    the same                        the same
+      ``o``
+1     beat 1 from the words, shift    the same                        head into beat 0 from bit
+      ``o + 2``                                                       ``t``, shift ``130 - t``
+2     none                            head into beat 1 from bit       beat 1 all head, shift
+                                      ``t - 130``, shift ``260 - t``  ``130 - t``
+===== =============================== =============================== ===============================
+
+A pass writes the beat register from its threshold bit upwards (bit 0 for a whole beat) and keeps
+the bits below, so a beat with both tail and head gets two passes, the tail first. A head pass
+shifts the copy placed at bit 130, or at bit 0 for a second beat of head alone, so every shift lies
+between 0 and 130. A tail pass stays below bit 195 of its input and a head pass never takes a bit
+below its threshold, which lets the aligner share its input bits between the words and the copy.
+
+For example, with ``L = 300`` and ``B = 200`` the tail is ``t = 100`` chips. Pass 0 takes chips 200
+to 329 from the words, with ``o = 8``, and its bits from chip 300 upwards are stale RAM bits. Pass 1
+writes bits 100 to 129 of beat 0 with copy chips 0 to 29, and pass 2 fills beat 1 with copy chips 30
+to 159.
+
+A beat leaves the server in the cycle after the pass that completes it. A photon taken in cycle 0
+has its words read in cycles 3 to 5 and its passes in cycles 6 to 8, and its beats leave in cycles
+7 and 8 if the segment does not wrap, 7 and 9 if ``t >= 130``, and 8 and 9 if ``t < 130``. Half 0
+always comes first, the two beats are at most two cycles apart, and the beats of two photons never
+mix, because photons start at least three cycles apart.
+
 ``D`` is the number of cycles from a photon's first read to the cycle in which its second beat
-leaves the server, plus one. Because the bus and the sweep control pass through the same register
-stages on their way to the partitions, a photon started no later than cycle ``127 - D`` lands both
-beats in the loading bank before the banks swap. The RTL sets ``D = 7`` (``LAST_START = 120``).
+leaves the server, plus one. The second beat leaves in cycle 9 at the latest, so ``D = 7``
+(``LAST_START = 120``). The sweep control leaves the server in sweep cycle 6, one cycle before the
+earliest beat of a photon taken in sweep cycle 0, and it passes the same register stages as the bus
+on its way to the partitions. A photon started no later than cycle ``127 - D`` therefore lands both
+beats in the loading bank before the banks swap, and no beat comes with ``sweep_start``.
 
 Code-server budget and the size parameter
 -----------------------------------------
@@ -168,7 +207,10 @@ sweep comes at cycle 57.
 
 The sustained rate is P photons per channel per sweep of 128 cycles, ``P / (128 * 7.5 ns)``, which
 is 5.21 Mcounts/s per channel at P = 5. It holds for every code length, since wrapped segments cost
-no extra cycles. The queues drop stale heads at one a cycle, in parallel, so in the first sweep of
+no extra cycles, because their head passes take the aligner's third cycle, which a segment that
+does not wrap leaves idle. The shortest code, ``L = 260``, wraps every segment but the one at ``B = 0``,
+with tails of 1 to 259 chips, so it runs all three pass plans and still loads P photons a sweep.
+The queues drop stale heads at one a cycle, in parallel, so in the first sweep of
 a window the first start can wait up to 16 cycles. At P = 5 the last start is then at cycle
 16 + 57 = 73, well inside the limit of 120.
 
