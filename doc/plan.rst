@@ -364,6 +364,31 @@ in 26-bit two's complement, since one fine-lag step is 1.125 m / 256 = 1125/256 
 ``(L, C, R) = (100, 200, 150)`` at lag 40 gives ``a = 100``, ``b = 50``, ``d64 = floor(1600/150) =
 10``, a fine lag of 2,570 and 11,293 mm before the offset.
 
+The store is written straight from the partitions' peak ports, which leave each partition from
+registers, and every entry has a gated clock of its own, so it needs no input register and no hold
+multiplexers. Once a window is taken, its records are refined one after another on one datapath,
+a new record every six cycles:
+
+1. The entry is read and gives ``x = |a - b| = |R - L|`` and ``y = a + b = 2C - L - R``.
+2. Five restoring radix-2 steps, one a cycle, give ``floor(32x / y)``. A found maximum has
+   ``x <= y``, so five quotient bits are enough, and ``x = y`` (which means ``C = L``) is caught by
+   a compare and gives 32.
+3. The fine lag is formed and multiplied by 1125 in base 4, whose digits are 1, 0, 1, 2, 1, 1. The
+   product starts at four times the fine lag, and four steps of ``p = 4p + digit * fine`` finish it.
+4. The record is built, with ``RANGE_OFFSET`` added to ``floor(p / 256)``.
+
+The divider and the multiplier each hold a record for at most six cycles, so they work on two
+records at once, and the last record of a window is pushed 55 cycles after the window is taken. In
+the example above, ``x = 50`` and ``y = 150`` give the quotient bits 0, 1, 0, 1, 0 (10), and the
+product runs 10,280, 43,690, 179,900, 722,170 and 2,891,250, which is 11,293 after the division by
+256.
+
+The store must hold its window until the last record is built. With an empty window after it, a
+taken window keeps ``peak_refine`` busy for about 66 cycles. The next window's peak records come
+after its own last sweep, at least 128 cycles after the previous ones, so they never meet a store
+in use. For the same reason the refinement never limits the rate of windows, and the photon path
+and its rate goal (5.2 Mcounts/s at five photons a sweep) are untouched by it.
+
 Echo records
 ============
 
@@ -373,6 +398,24 @@ window only when ``echo_out`` (16 records) has room for all eight, counting reco
 already taken. Otherwise the whole window is dropped and counted in ``WINDOWS_DROPPED``, so a
 stalled ``echo_ready`` never mixes or splits windows. An empty window that follows is judged the
 same way, on its own.
+
+The depth of ``echo_out`` follows from this rule and cannot be smaller. With ``echo_ready`` held
+low, the queue takes two whole windows and drops the third, and the backpressure run of the
+testbench checks exactly that in ``WINDOWS_DROPPED`` and in the records. With eight places the
+second window would already be dropped. The 16 places are the ``echo_data`` register and 15 stored
+entries.
+
+An entry holds only what changes from record to record within a window: the found and saturated
+flags, the amplitude and the range, 44 of the 64 bits. Channel, rank and the last flag follow from
+the record's place in its window, and a count of the records written and of those sent gives that
+place, because records always arrive in whole windows and in order. The window number is kept once
+a window, in one of two slots that the same counts select. Two slots are enough. A window is taken
+only while at most eight records are held, and all of those belong to the window just before it,
+since that one was pushed whole before the new one was taken and any record of an older window
+would make nine. So the slot of the window two back is free when a window's first record is
+written. Each entry and each slot has a gated clock of its own, enabled by its write, and only the
+``echo_data`` register keeps a hold multiplexer, because ``echo_ready`` arrives too late in the
+cycle for a clock gate.
 
 Latency
 =======
@@ -388,10 +431,10 @@ strobe input register and sweep control        2
 rest of the sweep in which the close falls     127
 last sweep                                     128
 accumulator and peak_pick pipeline             about 8
-peak records to the top                        about 4
-refinement of eight records                    about 40
+peak records to the top                        about 3
+refinement of eight records                    about 63
 eight records through echo_out                 about 10
-total                                          about 319 of 384
+total                                          about 341 of 384
 ============================================== ========
 
 The latency run of the testbench measures it and prints ``FIGURE window_latency_cycles``.
