@@ -291,3 +291,127 @@ Checked and found consistent: the chips one photon needs (258 from ``c - 257 + f
 word-pair reads per photon, the accumulator read path (5.4 ns of 7.5 ns at the slow corner), the TDC
 capture budget, the fit and its sign, the range conversion, the latency of about 319 of 384 cycles,
 and the split of the IR-drop budget.
+
+Release 1.1 area recovery
+=========================
+
+The release 1.1 changes to the code server, ``peak_refine`` and ``echo_out`` were reviewed the
+same way, from the requirements and the two specifications alone. A1 to A5 are faults, and A6 to A9
+are cases that were worked and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The latency section takes one close in the first cycle of a sweep as the worst case. A
+       second close in the next cycle gives the empty window X + 1, whose records follow those of
+       X. The specification refines the records of every taken window at one every six cycles,
+       and the empty window is taken like any other, so its last record is pushed 48 cycles after
+       that of X. That gives 341 - 1 + 48 = 388 of 384 cycles on the table's figures (380 on
+       those of A2). The busy time of about 66 cycles given for a window with an empty window
+       after it contradicts this (55 + 48 = 103) and implies empty records at about one a cycle,
+       which gives about 351
+     - serious
+     - the specification states that the records of an empty window are built at one a cycle
+       without the divider and the multiplier, and names the second of two closes in sweep
+       cycles 0 and 1 as the worst case, with its figure
+     - none yet (the latency run as the specification describes it times one close)
+   * - A2
+     - The latency table leaves out that the partitions sweep behind the top. The sweep control
+       leaves in sweep cycle 6 and passes the repeater stage and the doorway register, so a
+       partition's last sweep ends about 8 cycles after the top's. The table also counts 63
+       cycles for the refinement, where the section Refinement and range gives 55 from the take
+       to the last push, and 10 for eight records through ``echo_out``, although the records
+       leave one every six cycles while the window is refined and only the last one's passage of
+       about 2 cycles adds. The terms then give about 2 + 127 + 128 + 8 + 8 + 3 + 55 + 2 = 333
+       cycles, not 341
+     - minor
+     - the table lists the partitions' offset behind the top, uses 55 for the refinement and
+       about 2 for the last record through ``echo_out``
+     - latency
+   * - A3
+     - A window is now refined over about 55 cycles, and ``RANGE_OFFSET`` is added record by
+       record in the last step, record *r* about 6r + 13 cycles after the take. A write that
+       reaches the core about 28 cycles after a take gives records 0 to 2 of that window the old
+       offset and records 3 to 7 the new one. The interface specification (section Conflicts and
+       order) says that a window in refinement at the write may use either value, which reads as
+       one value for the whole window
+     - minor
+     - the interface specification states that each record of such a window uses either value
+       and that no record uses the old one after a record with the new one, or ``peak_refine``
+       samples the offset once at the take
+     - none yet
+   * - A4
+     - The cycle in which an empty window that follows is judged is not given. With
+       ``echo_ready`` low and the eight records of window X - 1 held, X is taken with its eight
+       records counted, which fills ``echo_out``. Judged in the same cycle, the empty window
+       X + 1 is dropped. If ``echo_ready`` then rises for ten cycles and X + 1 is judged when its
+       records are due, about 55 cycles later, it finds room and is sent. The records and
+       ``WINDOWS_DROPPED`` differ. The two-slot argument of section Echo records holds at either
+       time, because a take needs at most eight counted records, but its premise that the window
+       before was pushed whole holds only at the later one
+     - minor
+     - the specification gives the cycle in which an empty window is judged and the records it
+       counts
+     - none yet (backpressure does not place a rise of ``echo_ready`` inside a refinement)
+   * - A5
+     - The server's copy of chips 0 to 259 has no reset, like the code RAM, but unlike the RAM it
+       is in the scan chains. After a scan shift that follows the code download, the RAM still
+       holds the code and the ``CODE`` registers read it back, while the copy holds shifted data.
+       A run at L = 260 then takes the head of every segment but the one at B = 0 from that data,
+       and no register shows it
+     - minor
+     - the specification states that the code must be written again after scan shift, because
+       only ``CODE`` writes to words 0 to 4 rewrite the copy
+     - none yet
+   * - A6
+     - Code-server budget worked and holds. A photon taken in cycle *s* reads in *s* + 3 to
+       *s* + 5, passes the aligner in *s* + 6 to *s* + 8 and sends its second beat by *s* + 9. At
+       P = 5 the last start is 57 (73 after 16 stale drops), at P = 10 it is 117, and
+       ``12P <= 130 - D`` with D = 7 gives 120 <= 123, while P = 11 would need 129. A start at
+       ``LAST_START`` = 120 sends its second beat in cycle 129, five cycles before the next sweep
+       control leaves in cycle 134, and the earliest beat of a sweep (cycle 7) follows its sweep
+       control (cycle 6). Starts up to cycle 124 would still land, so the rule is four cycles
+       conservative
+     - none
+     - none needed
+     - workload, the specification's derivation (section Code-server budget and the size
+       parameter)
+   * - A7
+     - Alignment worked and holds. At L = 260, B = 0 does not wrap (words 0 to 5, o = 0), and
+       B = 259 (t = 1) sends chip 259 and copy chips 0 to 128 in beat 0 and copy chips 129 to 258
+       in beat 1. At L = 261, B = 1 ends on chip 260 without a wrap, B = 131 (t = 130) fills beat
+       1 with one head pass at shift 130, and B = 132 (t = 129) takes the third plan. At L = 320,
+       B = 63 (t = 257) reaches input bit 194 in its tail pass and takes copy chips 0 to 2 from bit
+       127 at shift 3. A check of the pass table against ``seg`` at every B for L = 260 to 699,
+       1,023 and 32,767 found no mismatch (it is not kept in the repository)
+     - none
+     - none needed
+     - short_code
+   * - A8
+     - Echo backpressure worked and holds. With ``echo_ready`` held low, the first window is taken
+       into an empty queue, the next one, 128 or more cycles later, finds eight places and is
+       taken, and the third is dropped. A take needs at most eight counted records and the window
+       before it holds eight, so at most two windows ever have records in ``echo_out``, and a
+       window-number slot is reused only after the records of its old window have all left. The
+       entry of 1 + 1 + 16 + 26 bits gives the 44 bits stated
+     - none
+     - none needed
+     - backpressure
+   * - A9
+     - Rate and refinement worked and hold. Four channels of five photons at three cycles take 60
+       of 128 cycles at every code length, so the rate stays 5 / (128 x 7.5 ns) = 5.208 Mcounts/s.
+       1125 is 100211 in base 4, the example's product runs 10,280, 43,690, 179,900, 722,170 and
+       2,891,250, and 2,891,250 / 256 gives 11,293. Five restoring steps give floor(32x / y) for
+       every x < y, and the largest fine lag, 65,504, needs a 27-bit product and gives 287,859 mm
+       before the offset. A window holds the store for at most about 66 cycles, and the next
+       window's peak records come 128 or more cycles later
+     - none
+     - none needed
+     - workload, peaks
