@@ -377,16 +377,23 @@ a new record every six cycles:
    product starts at four times the fine lag, and four steps of ``p = 4p + digit * fine`` finish it.
 4. The record is built, with ``RANGE_OFFSET`` added to ``floor(p / 256)``.
 
+``RANGE_OFFSET`` is sampled once, when the window is taken, so all eight records of a window use
+the same value even when a register write lands during the refinement.
+
 The divider and the multiplier each hold a record for at most six cycles, so they work on two
 records at once, and the last record of a window is pushed 55 cycles after the window is taken. In
 the example above, ``x = 50`` and ``y = 150`` give the quotient bits 0, 1, 0, 1, 0 (10), and the
 product runs 10,280, 43,690, 179,900, 722,170 and 2,891,250, which is 11,293 after the division by
 256.
 
-The store must hold its window until the last record is built. With an empty window after it, a
-taken window keeps ``peak_refine`` busy for about 66 cycles. The next window's peak records come
-after its own last sweep, at least 128 cycles after the previous ones, so they never meet a store
-in use. For the same reason the refinement never limits the rate of windows, and the photon path
+The records of an empty window that follows (the second of two closes in one sweep) carry no
+values, so they skip the divider and the multiplier. They are built and pushed at one a cycle,
+and the last is pushed 10 cycles after the last record of the window before it.
+
+The store must hold its window until the last record is built, 55 cycles after the take. With an
+empty window after it, ``peak_refine`` is busy for 65 cycles from the take. The next window's peak
+records come after its own last sweep, at least 128 cycles after the previous ones, so they never
+meet a store in use. For the same reason the refinement never limits the rate of windows, and the photon path
 and its rate goal (5.2 Mcounts/s at five photons a sweep) are untouched by it.
 
 Echo records
@@ -396,8 +403,15 @@ Each closed window gives exactly eight records, channel 0 rank 0 first, then cha
 channel 1 rank 0 and so on. The format is in the interface specification. ``peak_refine`` takes a
 window only when ``echo_out`` (16 records) has room for all eight, counting records of windows
 already taken. Otherwise the whole window is dropped and counted in ``WINDOWS_DROPPED``, so a
-stalled ``echo_ready`` never mixes or splits windows. An empty window that follows is judged the
-same way, on its own.
+stalled ``echo_ready`` never mixes or splits windows.
+
+An empty window that follows is judged the same way, on its own, and later than the window before
+it. Where that window was taken, the empty one is judged in the cycle after its last record
+was pushed, when ``echo_out`` already counts all eight of them. Where it was dropped, the empty
+one is judged in the next cycle. For example, with ``echo_ready`` low and the eight records of
+window ``X - 1`` held, window ``X`` is taken and fills ``echo_out``. If ``echo_ready`` rises for
+ten cycles during the 55 cycles of its refinement, the empty window ``X + 1`` finds ten free places
+when it is judged and is sent; if it stays low, ``X + 1`` is dropped.
 
 The depth of ``echo_out`` follows from this rule and cannot be smaller. With ``echo_ready`` held
 low, the queue takes two whole windows and drops the third, and the backpressure run of the
@@ -420,24 +434,41 @@ cycle for a clock gate.
 Latency
 =======
 
-From the window-close strobe on the west edge to the window's last record on the east edge, with no
-photons queued and no backpressure, the worst case is a close sampled in the first cycle of a
-sweep:
+The latency runs from the cycle in which the window-close strobe is on the west edge to the edge at
+which the window's last record leaves on the east edge, with no photons queued and no backpressure.
+A close sampled in the first cycle of a sweep waits longest for its last sweep. The table follows
+such a close through the design:
 
 ============================================== ========
 step                                           cycles
 ============================================== ========
-strobe input register and sweep control        2
-rest of the sweep in which the close falls     127
-last sweep                                     128
-accumulator and peak_pick pipeline             about 8
-peak records to the top                        about 3
-refinement of eight records                    about 63
-eight records through echo_out                 about 10
-total                                          about 341 of 384
+strobe input register                          1
+sweep in which the close falls                 128
+last sweep at the top                          128
+partitions behind the top                      7
+accumulator, peak_pick and the peak port       11
+take to the last record pushed                 55
+last record through echo_out                   3
+total                                          333 of 384
 ============================================== ========
 
-The latency run of the testbench measures it and prints ``FIGURE window_latency_cycles``.
+The partitions sweep 7 cycles behind the top, because the sweep control leaves in sweep cycle 6 and
+passes the repeater stage. Their doorway register is counted with the accumulator pipeline. The two
+peak records of a channel reach the store in the last two of those 11 cycles, and the window is
+judged in the cycle after. The refined records are pushed every six cycles and leave ``echo_out``
+as they come, so only the last one adds its passage through ``echo_out``.
+
+The worst case is the second of two closes sampled in sweep cycles 0 and 1. Its window ``X + 1``
+has no sweep, and its eight empty records are built at one a cycle without the divider and the
+multiplier. ``X + 1`` is judged in the cycle after the last push of ``X``, its records are built
+in the next eight cycles and each is pushed a cycle after it is built, so the last one is pushed 10
+cycles after that of ``X``. Counted from its own strobe, one cycle later than that of ``X``, it leaves
+``333 - 1 + 10 = 342`` cycles after the strobe, 42 cycles inside the bound. A window whose records
+are all empty because no peak was found is refined like any other and takes the 333 cycles of the
+table.
+
+The latency run of the testbench measures the single close and prints ``FIGURE
+window_latency_cycles`` (333 at commit 7c7b116). It does not time two closes in one sweep.
 
 Clocks, resets and modes
 ========================
