@@ -154,8 +154,9 @@ case                                                 outcome
 a sweep runs                                         write more than 16 cycles before a sweep start holds from
                                                      that sweep, a later one from that sweep or the next
 ``NEAR_GATE`` write while running                    the photon gate uses the new value from the write on
-``RANGE_OFFSET`` write while records are refined     records refined after the write use the new value; a
-                                                     window in refinement at the write may use either
+``RANGE_OFFSET`` write while records are refined     each window uses one value for all eight records, the
+                                                     one held when it is taken for refinement; a window
+                                                     taken after the write uses the new value
 ``CONTROL.RUN`` cleared                              sweeps stop at the end of the sweep in progress, or of
                                                      the pending last sweep if a close was accepted; later
                                                      closes are ignored (not counted); the open window sends
