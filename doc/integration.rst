@@ -530,6 +530,12 @@ simulation of the routed netlists with these settings shifted 256 random bits th
 chains, and every chain gave them out unchanged. The same simulation of the partition alone passed
 on its four chains. No test patterns or fault coverage are part of the hand-off.
 
+After a scan shift the code must be written again before the next run. The code server keeps a copy
+of chips 0 to 259 in flops of the top's chains, and a shift overwrites it, while the code RAMs keep
+the code and the ``CODE`` registers still read it back. Writing ``CODE`` registers 0x1000 to
+0x1008 (chips 0 to 287) rewrites the copy, and a full code download does the same. The other
+registers of the top are brought back by ``rst_n``, but the copy has no reset.
+
 Port budgets
 ============
 

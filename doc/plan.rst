@@ -513,6 +513,13 @@ a top segment and two partition chains (top chain *k* runs through chains ``2(k 
 gates are the kit's gate with a test enable (``sg13g2_slgcp_1``) behind the ``clock_gate``
 wrapper, with the test enable on ``scan_en``.
 
+The code server's copy of chips 0 to 259 is made of flops and sits in the scan chains, while the
+code RAMs do not. A scan shift therefore overwrites the copy and leaves the RAMs, so the ``CODE``
+registers still read back the code. The code must be written again after a scan shift, at least
+its first nine ``CODE`` registers (0x1000 to 0x1008, chips 0 to 287), because only those writes
+rewrite the copy. Otherwise every segment that wraps takes its head from the shifted data, and no
+register shows it.
+
 Hierarchy and port budgets
 ==========================
 
