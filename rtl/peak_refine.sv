@@ -314,13 +314,33 @@ module peak_refine (
     end
   end
 
+  // Offset of the window, sampled at the take
+  // A register write may land during the refinement, and the records of one
+  // window must not mix the old and the new value.
+  logic        take;
+  logic        offset_clock;
+  logic [25:0] window_offset;
+
+  assign take = (state == IDLE) && pending && (have == 8'hFF) && room;
+
+  clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (offset_clock)
+  );
+
+  always_ff @(posedge offset_clock) begin
+    window_offset <= range_offset;
+  end
+
   // Record: range = floor(product / 256) + RANGE_OFFSET modulo 2^26
   logic [25:0] range_mm;
   logic [63:0] refined_record;
   logic [63:0] empty_record;
   logic [15:0] empty_window;
 
-  assign range_mm = 26'(multiply_product >>> 8) + range_offset;
+  assign range_mm = 26'(multiply_product >>> 8) + window_offset;
 
   always_comb begin
     refined_record[63] = (multiply_index == 3'd7);
