@@ -243,6 +243,18 @@ four-state:
 	    --design-root $(BUILD)/four_state_fault > $(BUILD)/four_state_fault.log 2>&1
 	grep "^FAIL four_state: echo_valid unknown" $(BUILD)/four_state_fault.log
 
+# Unit simulation of the refinement's timing, offset and judging of empty windows, which the locked
+# bench does not reach; it must also fail on a copy that adds RANGE_OFFSET record by record.
+refine-timing:
+	SIMULATE="$(SIMULATE)" scripts/refine_timing.sh rtl $(BUILD)/refine_timing
+	rm -rf $(BUILD)/refine_timing_fault && mkdir -p $(BUILD)/refine_timing_fault
+	cp rtl/clock_gate.sv rtl/echo_out.sv $(BUILD)/refine_timing_fault/
+	sed "s/+ window_offset;/+ range_offset;/" rtl/peak_refine.sv > $(BUILD)/refine_timing_fault/peak_refine.sv
+	! cmp -s rtl/peak_refine.sv $(BUILD)/refine_timing_fault/peak_refine.sv
+	! SIMULATE="$(SIMULATE)" scripts/refine_timing.sh $(BUILD)/refine_timing_fault \
+	    $(BUILD)/refine_timing_fault/work > $(BUILD)/refine_timing_fault.log 2>&1
+	grep "^FAIL refine_timing: window 10 record . range" $(BUILD)/refine_timing_fault.log
+
 # Floorplan and scan targets of the routed partition, whose utilization must round to 52%; it must
 # also fail on a copy with 200 more cells.
 PARTITION_CHECK = CHECK_LEVEL=corr_channel CHECK_STAGE=routed $(LAYOUT) scripts/check_floorplan.tcl
@@ -368,7 +380,7 @@ antenna-strict: $(CH)/gds.done $(TOP)/gds.done
 
 # Everything from a clean checkout: both levels, their sign-off and the project's checks.
 # The partition's sign-off comes first, since the top's LVS and levels checks read its report.
-signoff: signoff-corr_channel signoff-coruh_corr scan-shift top-scan-shift clock-tree four-state top-checks \
+signoff: signoff-corr_channel signoff-coruh_corr scan-shift top-scan-shift clock-tree four-state refine-timing top-checks \
 	partition-checks check-floorplan antenna-strict
 
 # Hand-off to chip integration
@@ -487,7 +499,7 @@ ci:
 	scripts/ci_steps
 
 .PHONY: cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
-	scan-shift top-scan-shift clock-tree four-state signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff \
+	scan-shift top-scan-shift clock-tree four-state refine-timing signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff \
 	top-timing top-layout top-floorplan partition-checks \
 	pictures antenna-strict congestion-pictures \
 	handoff-files check-views
