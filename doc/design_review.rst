@@ -239,7 +239,8 @@ covers it. Run names are those of the testbench (Coruh-CORR verification plan).
        last start of a full sweep is at cycle 3(4P - 1) = 57 at P = 5. The stale heads drop from
        the sweep boundary at one a cycle, so after 16 of them the last start is at 73 (109 at
        P = 8, 133 at P = 10 against 120). In the RTL a pop at cycle 120 sends its second beat at
-       cycle 129, six cycles before the sweep control leaves at cycle 7 of the next sweep
+       cycle 129, five cycles before the sweep control leaves at cycle 6 of the next sweep
+       (cycle 134), as case A6 works it for release 1.1
      - none
      - none needed
      - workload, ``make bench-sizes``
@@ -289,8 +290,9 @@ covers it. Run names are those of the testbench (Coruh-CORR verification plan).
 
 Checked and found consistent: the chips one photon needs (258 from ``c - 257 + f[4]``), three
 word-pair reads per photon, the accumulator read path (5.4 ns of 7.5 ns at the slow corner), the TDC
-capture budget, the fit and its sign, the range conversion, the latency of about 319 of 384 cycles,
-and the split of the IR-drop budget.
+capture budget, the fit and its sign, the range conversion and the split of the IR-drop budget. The
+latency, about 319 of 384 cycles then, is 333 for one close and 342 for the second of two closes in
+one sweep at release 1.1 (case A1).
 
 Release 1.1 area recovery
 =========================
@@ -318,10 +320,14 @@ are cases that were worked and hold.
        after it contradicts this (55 + 48 = 103) and implies empty records at about one a cycle,
        which gives about 351
      - serious
-     - the specification states that the records of an empty window are built at one a cycle
-       without the divider and the multiplier, and names the second of two closes in sweep
-       cycles 0 and 1 as the worst case, with its figure
-     - none yet (the latency run as the specification describes it times one close)
+     - the RTL already builds the records of an empty window at one a cycle without the divider
+       and the multiplier, the last one pushed 10 cycles after that of X. The specification
+       (section Latency) now says so and names the second of two closes in sweep cycles 0 and 1
+       as the worst case, 333 - 1 + 10 = 342 of 384 cycles. A window with no peak found is
+       refined like any other and stays at 333
+     - ``make refine-timing`` (55 cycles from the take to the last push, the empty window's
+       records one a cycle and its last push 10 cycles later), and the derivation in the
+       specification. The latency run times one close only (333 at commit 7c7b116)
    * - A2
      - The latency table leaves out that the partitions sweep behind the top. The sweep control
        leaves in sweep cycle 6 and passes the repeater stage and the doorway register, so a
@@ -332,9 +338,10 @@ are cases that were worked and hold.
        about 2 cycles adds. The terms then give about 2 + 127 + 128 + 8 + 8 + 3 + 55 + 2 = 333
        cycles, not 341
      - minor
-     - the table lists the partitions' offset behind the top, uses 55 for the refinement and
-       about 2 for the last record through ``echo_out``
-     - latency
+     - the table is taken from the RTL: 1 + 128 + 128 + 7 (partitions behind the top) + 11
+       (accumulator, peak_pick and the peak port) + 55 (take to the last push) + 3 (the last
+       record through ``echo_out``) = 333 cycles
+     - latency (333 at commit 7c7b116), ``make refine-timing`` (the 55)
    * - A3
      - A window is now refined over about 55 cycles, and ``RANGE_OFFSET`` is added record by
        record in the last step, record *r* about 6r + 13 cycles after the take. A write that
@@ -343,10 +350,11 @@ are cases that were worked and hold.
        order) says that a window in refinement at the write may use either value, which reads as
        one value for the whole window
      - minor
-     - the interface specification states that each record of such a window uses either value
-       and that no record uses the old one after a record with the new one, or ``peak_refine``
-       samples the offset once at the take
-     - none yet
+     - ``peak_refine`` samples the offset once at the take, and the interface specification
+       (section Conflicts and order) says that a window uses the value held at its take. Top
+       synthesis 17,461 -> 17,589 cells
+     - ``make refine-timing`` (offset written 20 cycles after the take), which fails on a copy
+       that adds the offset record by record
    * - A4
      - The cycle in which an empty window that follows is judged is not given. With
        ``echo_ready`` low and the eight records of window X - 1 held, X is taken with its eight
@@ -357,9 +365,11 @@ are cases that were worked and hold.
        time, because a take needs at most eight counted records, but its premise that the window
        before was pushed whole holds only at the later one
      - minor
-     - the specification gives the cycle in which an empty window is judged and the records it
-       counts
-     - none yet (backpressure does not place a rise of ``echo_ready`` inside a refinement)
+     - the specification (section Echo records) gives what the RTL does: the empty window is
+       judged in the cycle after the last record of the window before it was pushed, counting all
+       eight, or in the cycle after that window was dropped. In the case above X + 1 is sent
+     - ``make refine-timing`` (``echo_ready`` high for ten cycles inside the refinement sends the
+       empty window, held low drops it). The backpressure run covers neither
    * - A5
      - The server's copy of chips 0 to 259 has no reset, like the code RAM, but unlike the RAM it
        is in the scan chains. After a scan shift that follows the code download, the RAM still
@@ -367,9 +377,10 @@ are cases that were worked and hold.
        A run at L = 260 then takes the head of every segment but the one at B = 0 from that data,
        and no register shows it
      - minor
-     - the specification states that the code must be written again after scan shift, because
-       only ``CODE`` writes to words 0 to 4 rewrite the copy
-     - none yet
+     - the specification (section Scan and clock gating) and the integration notes (section Scan
+       chains) state that the code must be written again after a scan shift, at least ``CODE``
+       0x1000 to 0x1008, because only those writes rewrite the copy
+     - none (no test shifts the chains and then runs a wrapped code)
    * - A6
      - Code-server budget worked and holds. A photon taken in cycle *s* reads in *s* + 3 to
        *s* + 5, passes the aligner in *s* + 6 to *s* + 8 and sends its second beat by *s* + 9. At
