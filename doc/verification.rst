@@ -317,6 +317,13 @@ release 1.0, commit 2109335 (run record "Release 1.0"), whose layouts are the sa
        the spread 0.079 ns, against 0.15 ns. The fast corner's figures were not logged.
    * - four-state reset (``four-state``)
      - No control output is unknown after reset, in a four-state simulation of the RTL.
+   * - refinement timing (``refine-timing``)
+     - A unit simulation of ``peak_refine`` and ``echo_out`` for what the bench does not reach:
+       55 cycles from the take to the last push, the records of an empty window that follows
+       pushed one a cycle with the last 10 cycles after the window before, one ``RANGE_OFFSET``
+       for all eight records of a window when the register changes 20 cycles after the take, and
+       an empty window judged after the last push of the window before, sent after ``echo_ready``
+       rose for ten cycles in the refinement and dropped while it stays low.
    * - strict antenna rules (``antenna-strict``)
      - The kit's antenna deck with no diode counted that only a higher metal joins. The kit's own
        deck counts such diodes, and the top's router judges the nets across the partitions'
@@ -460,6 +467,11 @@ is the kind that ``plant_fault.py`` takes.
      - its reset assignment deleted in a copy of ``rtl/echo_out.sv``
      - four-state reset
      - ``FAIL four_state: echo_valid unknown``
+   * - offset added record by record
+     - ``range_offset`` in place of the sampled ``window_offset`` in a copy of
+       ``rtl/peak_refine.sv``
+     - refinement timing
+     - ``FAIL refine_timing: window 10 record N range``
    * - diode joined by Metal2 alone
      - an inverter whose input ends in 500 um of Metal1, with its diode joined through Metal2
        alone (the kit's own deck passes it)
