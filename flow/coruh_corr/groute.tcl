@@ -66,10 +66,11 @@ global_connect
 detailed_placement
 
 # Layer adjustments
-# Metal2 keeps room for the pins and their access, which speeds up detailed routing. Metal3 is
-# derated less, since the code server's shifters in the strip between the code RAMs need most
-# of the horizontal tracks there.
-set_global_routing_layer_adjustment Metal2 0.6
+# Metal2 keeps room for the pins and their access, which speeds up detailed routing. It gives up
+# half its tracks, not 60%, since the overflow left at the code RAMs' west corners is vertical.
+# Metal3 is derated less, since the code server's shifter in the strip between the code RAMs
+# needs most of the horizontal tracks there.
+set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
 

@@ -7,7 +7,9 @@ source [file join [file dirname [info script]] tdc.tcl]
 source [file join [file dirname [info script]] reset.tcl]
 
 set build_dir $::env(BUILD_DIR)
-set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.62}]
+# The spine's cells fill about 34% of its free area since the area recovery, so the placer's
+# target density drops from 0.62 with them, which spreads the logic at the code RAMs' corners.
+set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.50}]
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 read_db $build_dir/3_pdn.odb
@@ -99,7 +101,7 @@ set_dont_touch [get_cells $reset_copies]
 # the capacity the router will really have there. It aims at 90% of that capacity, since the
 # repairs after the tree add buffers at the code RAMs' pins.
 set_placement_padding -global -left 1 -right 1
-set_global_routing_layer_adjustment Metal2 0.6
+set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
 global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density $density
