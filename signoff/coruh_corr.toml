@@ -105,3 +105,8 @@ reason = "the kit cell's model needs its timing checks to pass the clock"
 what = "latch"
 names = ["scan_lockup_clk"]
 reason = "lockup latch where scan chain 0 passes from clk flops to reg_clk flops, so that shift holds across the two clock trees"
+
+# Area recovery of the spine: the top's synthesized cells, from 25,116 at release 1.0
+[[goal]]
+figure = "synth_cells"
+max = 21000
