@@ -406,6 +406,10 @@ the synchronizer's output, which holds the reset inactive while ``scan_en`` is h
 copies (``reset_copy_u_channel0`` to ``reset_copy_u_channel3``, on the nets ``reset_u_channel0`` to
 ``reset_u_channel3``) are placed towards their partitions' doorways, because a leaf of one reset
 tree missed the port budget of the far partitions.
+Inside the top the core reset reaches its own flops through a buffer tree planned from their
+places after placement, at most six buffers deep, whose nets are named ``reset_branch_*``. Its
+insertion delay at the slow corner is about 2 ns, against more than 4.5 ns for the repairs' chains
+that it replaced.
 
 Register and echo ports
 -----------------------
