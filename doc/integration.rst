@@ -406,6 +406,10 @@ the synchronizer's output, which holds the reset inactive while ``scan_en`` is h
 copies (``reset_copy_u_channel0`` to ``reset_copy_u_channel3``, on the nets ``reset_u_channel0`` to
 ``reset_u_channel3``) are placed towards their partitions' doorways, because a leaf of one reset
 tree missed the port budget of the far partitions.
+Inside the top the core reset reaches its own flops through a buffer tree planned from their
+places after placement, at most six buffers deep, whose nets are named ``reset_branch_*``. Its
+insertion delay at the slow corner is about 2 ns, against more than 4.5 ns for the repairs' chains
+that it replaced.
 
 Register and echo ports
 -----------------------
@@ -530,6 +534,12 @@ chains. Loading the longest chain takes 3,442 shift cycles, 137.7 us. In the cle
 simulation of the routed netlists with these settings shifted 256 random bits through all eight
 chains, and every chain gave them out unchanged. The same simulation of the partition alone passed
 on its four chains. No test patterns or fault coverage are part of the hand-off.
+
+After a scan shift the code must be written again before the next run. The code server keeps a copy
+of chips 0 to 259 in flops of the top's chains, and a shift overwrites it, while the code RAMs keep
+the code and the ``CODE`` registers still read it back. Writing ``CODE`` registers 0x1000 to
+0x1008 (chips 0 to 287) rewrites the copy, and a full code download does the same. The other
+registers of the top are brought back by ``rst_n``, but the copy has no reset.
 
 Port budgets
 ============

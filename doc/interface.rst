@@ -154,8 +154,9 @@ case                                                 outcome
 a sweep runs                                         write more than 16 cycles before a sweep start holds from
                                                      that sweep, a later one from that sweep or the next
 ``NEAR_GATE`` write while running                    the photon gate uses the new value from the write on
-``RANGE_OFFSET`` write while records are refined     records refined after the write use the new value; a
-                                                     window in refinement at the write may use either
+``RANGE_OFFSET`` write while records are refined     each window uses one value for all eight records, the
+                                                     one held when it is taken for refinement; a window
+                                                     taken after the write uses the new value
 ``CONTROL.RUN`` cleared                              sweeps stop at the end of the sweep in progress, or of
                                                      the pending last sweep if a close was accepted; later
                                                      closes are ignored (not counted); the open window sends
@@ -223,6 +224,7 @@ port                                                     dir  function
 A beat with ``code_half = 0`` writes segment chips 0 to 129 and the fraction of the slot, and marks
 it valid. The sweep-control inputs and the code bus reach all four partitions through the same
 number of register stages, so a beat is always written into the bank that is loading at the
-partition, and no beat comes in the cycle of ``sweep_start``. Two peak records, rank 0 and then rank 1, leave in consecutive cycles within 12 cycles
+partition, and no beat comes in the cycle of ``sweep_start``. The two beats of a photon come half 0
+first and at most two cycles apart, and beats of different photons never interleave. Two peak records, rank 0 and then rank 1, leave in consecutive cycles within 12 cycles
 of the end of a last sweep, and ``peak_valid`` is low otherwise. ``readback_enable`` is only set
 while the sweeps are stopped, and peak records are not sent while it is set.

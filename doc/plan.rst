@@ -139,14 +139,53 @@ server keeps beside the RAMs. The copy is written together with the RAM whenever
 write touches words 0 to 4, and it has no reset, like the RAM. With the copy every photon takes
 three cycles, also for the shortest code.
 
-The server then sends two beats on the code bus, ``code_half = 0`` with ``seg[0..129]`` and
+The server sends two beats on the code bus, ``code_half = 0`` with ``seg[0..129]`` and
 ``code_half = 1`` with ``seg[130..259]`` (``code_chips[m] = seg[130 * code_half + m]``), each with
 ``code_slot``, ``code_fraction`` and the channel's ``code_valid``.
 
+Alignment
+~~~~~~~~~
+
+The server has one aligner, a shifter that makes 130 chips a cycle, and each photon gets three
+passes through it, one a cycle. The read data is registered at the RAM pins, put in chip order (an
+odd ``B >> 6`` puts the odd word first) and kept for one more cycle, so the aligner sees four
+consecutive words, 256 chips from chip ``64 * (B >> 6)``. With ``o = B & 63`` and, for a segment
+that wraps, the tail length ``t = L - B`` (1 to 259), the passes are:
+
+===== =============================== =============================== ===============================
+pass  segment that does not wrap      wrapped, ``t >= 130``           wrapped, ``t < 130``
+===== =============================== =============================== ===============================
+0     beat 0 from the words, shift    the same                        the same
+      ``o``
+1     beat 1 from the words, shift    the same                        head into beat 0 from bit
+      ``o + 2``                                                       ``t``, shift ``130 - t``
+2     none                            head into beat 1 from bit       beat 1 all head, shift
+                                      ``t - 130``, shift ``260 - t``  ``130 - t``
+===== =============================== =============================== ===============================
+
+A pass writes the beat register from its threshold bit upwards (bit 0 for a whole beat) and keeps
+the bits below, so a beat with both tail and head gets two passes, the tail first. A head pass
+shifts the copy placed at bit 130, or at bit 0 for a second beat of head alone, so every shift lies
+between 0 and 130. A tail pass stays below bit 195 of its input and a head pass never takes a bit
+below its threshold, which lets the aligner share its input bits between the words and the copy.
+
+For example, with ``L = 300`` and ``B = 200`` the tail is ``t = 100`` chips. Pass 0 takes chips 200
+to 329 from the words, with ``o = 8``, and its bits from chip 300 upwards are stale RAM bits. Pass 1
+writes bits 100 to 129 of beat 0 with copy chips 0 to 29, and pass 2 fills beat 1 with copy chips 30
+to 159.
+
+A beat leaves the server in the cycle after the pass that completes it. A photon taken in cycle 0
+has its words read in cycles 3 to 5 and its passes in cycles 6 to 8, and its beats leave in cycles
+7 and 8 if the segment does not wrap, 7 and 9 if ``t >= 130``, and 8 and 9 if ``t < 130``. Half 0
+always comes first, the two beats are at most two cycles apart, and the beats of two photons never
+mix, because photons start at least three cycles apart.
+
 ``D`` is the number of cycles from a photon's first read to the cycle in which its second beat
-leaves the server, plus one. Because the bus and the sweep control pass through the same register
-stages on their way to the partitions, a photon started no later than cycle ``127 - D`` lands both
-beats in the loading bank before the banks swap. The RTL sets ``D = 7`` (``LAST_START = 120``).
+leaves the server, plus one. The second beat leaves in cycle 9 at the latest, so ``D = 7``
+(``LAST_START = 120``). The sweep control leaves the server in sweep cycle 6, one cycle before the
+earliest beat of a photon taken in sweep cycle 0, and it passes the same register stages as the bus
+on its way to the partitions. A photon started no later than cycle ``127 - D`` therefore lands both
+beats in the loading bank before the banks swap, and no beat comes with ``sweep_start``.
 
 Code-server budget and the size parameter
 -----------------------------------------
@@ -168,7 +207,10 @@ sweep comes at cycle 57.
 
 The sustained rate is P photons per channel per sweep of 128 cycles, ``P / (128 * 7.5 ns)``, which
 is 5.21 Mcounts/s per channel at P = 5. It holds for every code length, since wrapped segments cost
-no extra cycles. The queues drop stale heads at one a cycle, in parallel, so in the first sweep of
+no extra cycles, because their head passes take the aligner's third cycle, which a segment that
+does not wrap leaves idle. The shortest code, ``L = 260``, wraps every segment but the one at ``B = 0``,
+with tails of 1 to 259 chips, so it runs all three pass plans and still loads P photons a sweep.
+The queues drop stale heads at one a cycle, in parallel, so in the first sweep of
 a window the first start can wait up to 16 cycles. At P = 5 the last start is then at cycle
 16 + 57 = 73, well inside the limit of 120.
 
@@ -322,6 +364,38 @@ in 26-bit two's complement, since one fine-lag step is 1.125 m / 256 = 1125/256 
 ``(L, C, R) = (100, 200, 150)`` at lag 40 gives ``a = 100``, ``b = 50``, ``d64 = floor(1600/150) =
 10``, a fine lag of 2,570 and 11,293 mm before the offset.
 
+The store is written straight from the partitions' peak ports, which leave each partition from
+registers, and every entry has a gated clock of its own, so it needs no input register and no hold
+multiplexers. Once a window is taken, its records are refined one after another on one datapath,
+a new record every six cycles:
+
+1. The entry is read and gives ``x = |a - b| = |R - L|`` and ``y = a + b = 2C - L - R``.
+2. Five restoring radix-2 steps, one a cycle, give ``floor(32x / y)``. A found maximum has
+   ``x <= y``, so five quotient bits are enough, and ``x = y`` (which means ``C = L``) is caught by
+   a compare and gives 32.
+3. The fine lag is formed and multiplied by 1125 in base 4, whose digits are 1, 0, 1, 2, 1, 1. The
+   product starts at four times the fine lag, and four steps of ``p = 4p + digit * fine`` finish it.
+4. The record is built, with ``RANGE_OFFSET`` added to ``floor(p / 256)``.
+
+``RANGE_OFFSET`` is sampled once, when the window is taken, so all eight records of a window use
+the same value even when a register write lands during the refinement.
+
+The divider and the multiplier each hold a record for at most six cycles, so they work on two
+records at once, and the last record of a window is pushed 55 cycles after the window is taken. In
+the example above, ``x = 50`` and ``y = 150`` give the quotient bits 0, 1, 0, 1, 0 (10), and the
+product runs 10,280, 43,690, 179,900, 722,170 and 2,891,250, which is 11,293 after the division by
+256.
+
+The records of an empty window that follows (the second of two closes in one sweep) carry no
+values, so they skip the divider and the multiplier. They are built and pushed at one a cycle,
+and the last is pushed 10 cycles after the last record of the window before it.
+
+The store must hold its window until the last record is built, 55 cycles after the take. With an
+empty window after it, ``peak_refine`` is busy for 65 cycles from the take. The next window's peak
+records come after its own last sweep, at least 128 cycles after the previous ones, so they never
+meet a store in use. For the same reason the refinement never limits the rate of windows, and the photon path
+and its rate goal (5.2 Mcounts/s at five photons a sweep) are untouched by it.
+
 Echo records
 ============
 
@@ -329,30 +403,72 @@ Each closed window gives exactly eight records, channel 0 rank 0 first, then cha
 channel 1 rank 0 and so on. The format is in the interface specification. ``peak_refine`` takes a
 window only when ``echo_out`` (16 records) has room for all eight, counting records of windows
 already taken. Otherwise the whole window is dropped and counted in ``WINDOWS_DROPPED``, so a
-stalled ``echo_ready`` never mixes or splits windows. An empty window that follows is judged the
-same way, on its own.
+stalled ``echo_ready`` never mixes or splits windows.
+
+An empty window that follows is judged the same way, on its own, and later than the window before
+it. Where that window was taken, the empty one is judged in the cycle after its last record
+was pushed, when ``echo_out`` already counts all eight of them. Where it was dropped, the empty
+one is judged in the next cycle. For example, with ``echo_ready`` low and the eight records of
+window ``X - 1`` held, window ``X`` is taken and fills ``echo_out``. If ``echo_ready`` rises for
+ten cycles during the 55 cycles of its refinement, the empty window ``X + 1`` finds ten free places
+when it is judged and is sent; if it stays low, ``X + 1`` is dropped.
+
+The depth of ``echo_out`` follows from this rule and cannot be smaller. With ``echo_ready`` held
+low, the queue takes two whole windows and drops the third, and the backpressure run of the
+testbench checks exactly that in ``WINDOWS_DROPPED`` and in the records. With eight places the
+second window would already be dropped. The 16 places are the ``echo_data`` register and 15 stored
+entries.
+
+An entry holds only what changes from record to record within a window: the found and saturated
+flags, the amplitude and the range, 44 of the 64 bits. Channel, rank and the last flag follow from
+the record's place in its window, and a count of the records written and of those sent gives that
+place, because records always arrive in whole windows and in order. The window number is kept once
+a window, in one of two slots that the same counts select. Two slots are enough. A window is taken
+only while at most eight records are held, and all of those belong to the window just before it,
+since that one was pushed whole before the new one was taken and any record of an older window
+would make nine. So the slot of the window two back is free when a window's first record is
+written. Each entry and each slot has a gated clock of its own, enabled by its write, and only the
+``echo_data`` register keeps a hold multiplexer, because ``echo_ready`` arrives too late in the
+cycle for a clock gate.
 
 Latency
 =======
 
-From the window-close strobe on the west edge to the window's last record on the east edge, with no
-photons queued and no backpressure, the worst case is a close sampled in the first cycle of a
-sweep:
+The latency runs from the cycle in which the window-close strobe is on the west edge to the edge at
+which the window's last record leaves on the east edge, with no photons queued and no backpressure.
+A close sampled in the first cycle of a sweep waits longest for its last sweep. The table follows
+such a close through the design:
 
 ============================================== ========
 step                                           cycles
 ============================================== ========
-strobe input register and sweep control        2
-rest of the sweep in which the close falls     127
-last sweep                                     128
-accumulator and peak_pick pipeline             about 8
-peak records to the top                        about 4
-refinement of eight records                    about 40
-eight records through echo_out                 about 10
-total                                          about 319 of 384
+strobe input register                          1
+sweep in which the close falls                 128
+last sweep at the top                          128
+partitions behind the top                      7
+accumulator, peak_pick and the peak port       11
+take to the last record pushed                 55
+last record through echo_out                   3
+total                                          333 of 384
 ============================================== ========
 
-The latency run of the testbench measures it and prints ``FIGURE window_latency_cycles``.
+The partitions sweep 7 cycles behind the top, because the sweep control leaves in sweep cycle 6 and
+passes the repeater stage. Their doorway register is counted with the accumulator pipeline. The two
+peak records of a channel reach the store in the last two of those 11 cycles, and the window is
+judged in the cycle after. The refined records are pushed every six cycles and leave ``echo_out``
+as they come, so only the last one adds its passage through ``echo_out``.
+
+The worst case is the second of two closes sampled in sweep cycles 0 and 1. Its window ``X + 1``
+has no sweep, and its eight empty records are built at one a cycle without the divider and the
+multiplier. ``X + 1`` is judged in the cycle after the last push of ``X``, its records are built
+in the next eight cycles and each is pushed a cycle after it is built, so the last one is pushed 10
+cycles after that of ``X``. Counted from its own strobe, one cycle later than that of ``X``, it leaves
+``333 - 1 + 10 = 342`` cycles after the strobe, 42 cycles inside the bound. A window whose records
+are all empty because no peak was found is refined like any other and takes the 333 cycles of the
+table.
+
+The latency run of the testbench measures the single close and prints ``FIGURE
+window_latency_cycles`` (333 at commit 7c7b116). It does not time two closes in one sweep.
 
 Clocks, resets and modes
 ========================
@@ -396,6 +512,13 @@ a top segment and two partition chains (top chain *k* runs through chains ``2(k 
 ``2(k mod 2) + 1`` of partition ``k / 2``). No chain ends on a synchronizer's first stage. Clock
 gates are the kit's gate with a test enable (``sg13g2_slgcp_1``) behind the ``clock_gate``
 wrapper, with the test enable on ``scan_en``.
+
+The code server's copy of chips 0 to 259 is made of flops and sits in the scan chains, while the
+code RAMs do not. A scan shift therefore overwrites the copy and leaves the RAMs, so the ``CODE``
+registers still read back the code. The code must be written again after a scan shift, at least
+its first nine ``CODE`` registers (0x1000 to 0x1008, chips 0 to 287), because only those writes
+rewrite the copy. Otherwise every segment that wraps takes its head from the shifted data, and no
+register shows it.
 
 Hierarchy and port budgets
 ==========================
@@ -478,9 +601,7 @@ block. Its abstract gives each input pin (``hit[3:0]`` and ``clk``) an antenna g
 0.1807 um2, which is that of the kit's smallest buffer (``sg13g2_buf_1``). The data sheet states
 none, and we assume that the macro takes every input on at least one gate of that size, so the top's
 antenna check judges the wires into the TDC, the SPAD lines from the west edge among them. A larger
-real gate only lowers the ratios. Each partition's reset pin is driven by its own copy of the gate after the reset
-synchronizer, placed towards its doorway, since a leaf of the top's reset tree missed the port
-budget of the far partitions. The code RAMs are stacked so that the data pins of both line up bit
+real gate only lowers the ratios. The code RAMs are stacked so that the data pins of both line up bit
 by bit across the strip between them, which holds the server's aligners. The pair ends at the west
 edge of the central channel, so the mouths of both channels stay free for the register-port pins
 (north end of the channel, 85 pins over the channel and 4 um beyond each side, since two layers
@@ -492,6 +613,25 @@ the west doorways, and the nets of those pins run along the gap to the RAM's wes
 side. The placer swells cells where its own routes congest, judged against the layer
 adjustments of the route stage, in which Metal3 is derated to 35% rather than 45% because the code
 server's shifter wires run along the strip.
+
+Each partition's reset pin is driven by its own copy of the gate after the reset synchronizer,
+placed towards its doorway, since a leaf of the top's reset tree missed the port budget of the far
+partitions. The top's own reset pins (3,232 at five photons) hang on a tree that the placement stage
+builds from where they are, once the scan chains are stitched. The pins are clustered by location
+into groups of at most 8, the kit's fanout limit, that lie within 600 um of the group's median
+point, and a buffer at that point drives each group. The buffers are clustered in the same way,
+level by level, until no two of them lie within 600 um, and those left hang on a trunk from the
+gate, with a repeater every 600 um or less. The gate stays where placement puts it, near the middle
+of the spine. A trunk from beside the synchronizer would be faster, but it would run a
+second time along the strip between the code RAMs, since the synchronizer's own net already crosses
+the spine to the partitions' copies. A 600 um run has 1.24 kOhm and 104 fF by the kit's wire
+estimate, so its own delay stays under 0.07 ns. Every buffer off the trunk is the smallest that
+drives its estimated load at 40 fF per unit of drive (``sg13g2_buf_2`` takes 80 fF with a 0.26 ns
+edge at the slow corner). The trunk takes the largest buffer, because a long reset net on a small
+driver can be pulsed by crosstalk. The repairs keep the tree as built. Left to them, the reset grew
+into chains of some 30 buffers along the spine, and its worst recovery path, to ``tdc_capture`` at
+the west end, spent 5.4 ns in buffers and wire at the slow corner (sign-off of release 1.0,
+commit 2109335).
 
 At eight photons the spine was 420 um and the strip between the RAMs' halos about 120 um, and
 global routing ended with 4,121 tracks of overflow there (top sign-off 3, commit 9a71199). With the

@@ -606,6 +606,7 @@ module coruh_corr #(
   peak_refine u_peak_refine (
     .clk                (clk),
     .rst_n              (rst_sync_n),
+    .scan_en            (scan_en),
     .peak_valid         (peak_valid),
     .peak_rank          (peak_rank),
     .peak_found         (peak_found),
@@ -627,6 +628,7 @@ module coruh_corr #(
   echo_out u_echo_out (
     .clk        (clk),
     .rst_n      (rst_sync_n),
+    .scan_en    (scan_en),
     .rec_push   (rec_push),
     .rec_data   (rec_data),
     .free_count (free_count),

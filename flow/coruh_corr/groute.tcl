@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. common kit.tcl]
 source [file join [file dirname [info script]] .. common utilization.tcl]
 source [file join [file dirname [info script]] .. common reports.tcl]
 source [file join [file dirname [info script]] tdc.tcl]
+source [file join [file dirname [info script]] reset.tcl]
 
 set build_dir $::env(BUILD_DIR)
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
@@ -65,10 +66,11 @@ global_connect
 detailed_placement
 
 # Layer adjustments
-# Metal2 keeps room for the pins and their access, which speeds up detailed routing. Metal3 is
-# derated less, since the code server's shifters in the strip between the code RAMs need most
-# of the horizontal tracks there.
-set_global_routing_layer_adjustment Metal2 0.6
+# Metal2 keeps room for the pins and their access, which speeds up detailed routing. It gives up
+# half its tracks, not 60%, since the overflow left at the code RAMs' west corners is vertical.
+# Metal3 is derated less, since the code server's shifter in the strip between the code RAMs
+# needs most of the horizontal tracks there.
+set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
 
@@ -99,6 +101,7 @@ write_db $build_dir/6_groute.odb
 # Report
 estimate_parasitics -global_routing
 report_stage_timing groute
+report_reset_tree groute
 report_tdc_skew groute
 lassign [plan_utilization] ratio cells free
 puts [format "groute: utilization %.1f%% (%.0f um2 of cells over %.0f um2 free)" [expr {100 * $ratio}] $cells $free]
