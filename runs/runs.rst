@@ -7,9 +7,10 @@ is the worst hold slack (ns), overflow is global-route overflow in gcell edges, 
 standard-cell area in um2 (macros excluded). A dash means the run did not reach that figure.
 
 RTL freeze: commit fe6c969 at eight photons, declared again at commit a2bfa7c, which set the size
-parameter to five photons by the size rule of the requirements. The runs from partition sign-off 2
-to top sign-off 3 are on the first frozen RTL, those from the trial synthesis at five photons on
-the second.
+parameter to five photons by the size rule of the requirements, and again at commit b926529, which
+ends the area recovery of the top (code server, ``echo_out`` and ``peak_refine``). The runs from
+partition sign-off 2 to top sign-off 3 are on the first frozen RTL, those from the trial synthesis
+at five photons to release 1.0.1 on the second, and those from the area recovery on the third.
 
 .. list-table::
    :header-rows: 1
