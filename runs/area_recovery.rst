@@ -67,6 +67,12 @@ try  change                                                   tracks over, seeds
 ==== ======================================================== ======================= ===========
 
 Try 2 cleared the east end, and the rest of the overflow stayed at ``code_ram1``'s west corner.
+The congestion maps ``doc/images/coruh_corr_congestion_recovery_before.png`` (try 1, seed 1, 16
+tracks) and ``doc/images/coruh_corr_congestion_recovery_after.png`` (try 3, seed 5, the worst of
+its seeds at 9 tracks) mark the edges over capacity over the placed top; they were drawn by
+``scripts/congestion_map.py`` from those runs' placed DEF, route report and log. At the default
+seed both release 1.0.1 and the kept setting end with no edge over capacity, so their maps
+(``make congestion-pictures``) are blank.
 Try 3 is kept in the flow, because it is clean at the default seed and needs no blockage drawn
 for one corner; the goal of zero overflow at five seeds is not met, with one seed at 9 tracks.
 
