@@ -14,14 +14,15 @@ The TDC comes from the analog team as a data sheet only. We wrote its abstract a
 and the block's GDS holds a cell of that name with only its outline, pins and supply straps, which
 chip integration fills with the analog team's layout.
 
-Both levels are signed off at five photons a sweep. In the recording run of release 1.0.1, a
-clean checkout of commit f7d2d03 (run record "Release 1.0.1"), ``make signoff`` rebuilt both
-levels, the sign-off command gave SIGNOFF PASS for the partition (28 checks) and for the top (30
-checks), and the project's own checks in it all passed, each also failing on its planted faults.
-The layout, timing, power and scan figures on this page all come from that run, which we call the
-clean-checkout run below. The partition's layout is that of release 1.0 (commit 2109335); the
-top's was rebuilt with the partition's timing views written from the sign-off's corner extraction
-and with more hold margin in its last repair.
+Both levels are signed off at five photons a sweep. In the recording run of the area recovery, a
+clean checkout of commit a0f5fd0 (run record "Area and wiring recovery in the spine"),
+``make signoff`` rebuilt both levels, the sign-off command gave SIGNOFF PASS for the partition (28
+checks) and for the top (30 checks), and the project's own checks in it all passed, each also
+failing on its planted faults. The layout, timing, power and scan figures on this page all come
+from that run, which we call the clean-checkout run below. The partition's layout is that of
+release 1.0 (commit 2109335). The top's code server, ``echo_out`` and ``peak_refine`` were built
+smaller since release 1.0.1 (commit 093afaf), with the same pins, registers and records, and its
+core reset is a planned tree.
 
 Hand-off files
 ==============
@@ -276,20 +277,19 @@ top of these figures.
      - 0.36 mV, 0.030%
      - 1%
    * - ``VDD`` at the top
-     - 1.79 mV, 0.150%
+     - 1.30 mV, 0.109%
      - 2%
    * - ``VSS`` at the top
-     - 1.77 mV, 0.147%
+     - 1.24 mV, 0.104%
      - 2%
 
-The rails of the core come from the sign-off of each level in the recording run of release 1.0.1
-(clean checkout of commit f7d2d03), with the
+The rails of the core come from the sign-off of each level in the clean-checkout run, with the
 power of the testbench's workload at the typical corner and 1.2 V at the pins. The sign-off's own
 figure for ``VDD_TDC`` is 0, because the TDC view carries no power, so the ``VDD_TDC`` row is our
 check of the routed top, which spreads the requirements' 8 mA over the abstract's TopMetal1
 straps.
 
-In that workload a partition drew 25.5 mW and the whole block 142.5 mW, with each partition
+In that workload a partition drew 25.5 mW and the whole block 124.6 mW, with each partition
 counted at its own 25.5 mW. The TDC's 9.6 mW is in neither figure.
 
 The TDC
@@ -334,12 +334,12 @@ captured at the next edge. That leaves 7.5 - 2.4 - 0.225 = 4.875 ns for the wire
 setup, and 0.5 - 0.05 = 0.45 ns of hold margin against clock skew.
 
 ==================================== ============ ============
-release 1.0.1, recording run         slow         fast
+clean-checkout run                   slow         fast
 ==================================== ============ ============
-TDC clock pin to capture flops       0.007 ns     0.002 ns
-clock arrival at the TDC clock pin   2.099 ns     0.969 ns
-capture setup slack                  +4.381 ns    +6.606 ns
-capture hold slack                   +0.670 ns    +0.515 ns
+TDC clock pin to capture flops       0.010 ns     0.005 ns
+clock arrival at the TDC clock pin   2.351 ns     1.059 ns
+capture setup slack                  +4.387 ns    +6.608 ns
+capture hold slack                   +0.662 ns    +0.512 ns
 ==================================== ============ ============
 
 Clocks, modes and resets
@@ -488,15 +488,15 @@ The strobe and echo delays are the specification's limits. The top's sign-off co
 the register port half the ``reg_clk`` period on each side and scan half the core period, requires
 at least these budgets of the SDC, and keeps the functional budgets for every port in shift.
 
-Flat timing of the recording run of release 1.0.1, with the routed netlists of the top and of all
+Flat timing of the clean-checkout run, with the routed netlists of the top and of all
 four partitions and the sign-off's extraction of each level at the corner, meets the port delays
 above and every path inside the block.
 
 ====== ============ ============ ============ ============
 mode   setup, slow  setup, fast  hold, slow   hold, fast
 ====== ============ ============ ============ ============
-func   +0.903 ns    +2.410 ns    +0.306 ns    +0.082 ns
-shift  +5.922 ns    +6.917 ns    +0.306 ns    +0.082 ns
+func   +0.942 ns    +2.574 ns    +0.306 ns    +0.082 ns
+shift  +5.560 ns    +6.675 ns    +0.306 ns    +0.082 ns
 ====== ============ ============ ============ ============
 
 Scan chains
@@ -517,20 +517,20 @@ and chains 1 to 3 have 1,253 each.
 ===== ================== ====================================== ======
 chain partition chains   top flops                              length
 ===== ================== ====================================== ======
-0     u_channel0 0 and 1 844 on clk, the latch, 93 on reg_clk   3,442
-1     u_channel0 2 and 3 844                                    3,350
-2     u_channel1 0 and 1 844                                    3,349
-3     u_channel1 2 and 3 844                                    3,350
-4     u_channel2 0 and 1 844                                    3,349
-5     u_channel2 2 and 3 844                                    3,350
-6     u_channel3 0 and 1 844                                    3,349
-7     u_channel3 2 and 3 845                                    3,351
+0     u_channel0 0 and 1 671 on clk, the latch, 93 on reg_clk   3,269
+1     u_channel0 2 and 3 671                                    3,177
+2     u_channel1 0 and 1 671                                    3,176
+3     u_channel1 2 and 3 671                                    3,177
+4     u_channel2 0 and 1 671                                    3,176
+5     u_channel2 2 and 3 671                                    3,177
+6     u_channel3 0 and 1 671                                    3,176
+7     u_channel3 2 and 3 672                                    3,178
 ===== ================== ====================================== ======
 
 In shift, both clock ports must be driven from one 40 ns tester clock with their rising edges
 together, as the shift constraints time them. ``rst_n`` and ``reg_rst_n`` must be held high,
 because they clear the flops of the reset synchronizers directly, and those flops sit in the
-chains. Loading the longest chain takes 3,442 shift cycles, 137.7 us. In the clean-checkout run a
+chains. Loading the longest chain takes 3,269 shift cycles, 130.8 us. In the clean-checkout run a
 simulation of the routed netlists with these settings shifted 256 random bits through all eight
 chains, and every chain gave them out unchanged. The same simulation of the partition alone passed
 on its four chains. No test patterns or fault coverage are part of the hand-off.
@@ -587,14 +587,14 @@ shift. The partition's sign-off holds its SDC to the same budgets, with an
      - 3.75 ns, min 0
 
 The port-budget check times both sides of each of these paths in the assembled block, at the slow
-corner in func. In the recording run of release 1.0.1 it timed 984 partition ports against a mean
-clock arrival of 1.989 ns at the doorway registers. Both sides fit their 3.75 ns:
+corner in func. In the clean-checkout run it timed 984 partition ports against a mean clock
+arrival of 2.207 ns at the doorway registers. Both sides fit their 3.75 ns:
 
 ============== ========== ==================================================
 side           margin     worst port
 ============== ========== ==================================================
-top            +1.155 ns  ``u_channel0/code_chips[121]``, into the partition
-partition      +1.995 ns  ``u_channel0/peak_right[3]``, out of the partition
+top            +1.269 ns  ``u_channel0/code_chips[99]``, into the partition
+partition      +1.939 ns  ``u_channel2/peak_right[9]``, out of the partition
 ============== ========== ==================================================
 
 Figures that rest on views
@@ -604,7 +604,7 @@ We wrote the TDC's views from its data sheet, which gives the outline, the four 
 output bounds of 0.5 and 2.4 ns. Its typical output time of 1.2 ns is our interpolation, and its
 clock-pin load of 5 fF and its output slews are our own values. Every figure below that uses the
 TDC is an estimate until the delivered macro is put in its place. All of them are from the
-recording run of release 1.0.1.
+clean-checkout run.
 
 .. list-table::
    :header-rows: 1
@@ -612,10 +612,10 @@ recording run of release 1.0.1.
 
    * - figure
      - what it rests on
-   * - TDC capture setup +4.381 ns and hold +0.670 ns (slow), +0.515 ns (fast)
+   * - TDC capture setup +4.387 ns and hold +0.662 ns (slow), +0.512 ns (fast)
      - the TDC view's output bounds and slews, and the hold arc scaled to 0.5 ns at the slow
        corner (estimate)
-   * - TDC clock pin to capture flops 0.007 ns (slow), 0.002 ns (fast)
+   * - TDC clock pin to capture flops 0.010 ns (slow), 0.005 ns (fast)
      - the TDC view's clock-pin load (estimate)
    * - no cell and no Metal1 to Metal4 shape in the ring
      - the TDC abstract's outline
@@ -624,13 +624,13 @@ recording run of release 1.0.1.
    * - ``VDD_TDC`` drop 0.050% at 9.6 mW
      - the requirements' 8 mA, spread by the analysis over the abstract's TopMetal1 straps
        (estimate)
-   * - DRC of the assembled GDS (862 rules, no marker) and LVS (123,182 instances, 34,980 nets and
+   * - DRC of the assembled GDS (862 rules, no marker) and LVS (120,990 instances, 26,595 nets and
        179 ports compared)
      - the TDC as a black box, so neither covers the TDC or its joints with the block
    * - antenna rules of the top on the nets into the TDC
      - the TDC abstract's antenna gate area of 0.1807 um2 on each input, that of the kit's
        ``sg13g2_buf_1``, assumed because the data sheet gives none (estimate)
-   * - block power 142.5 mW
+   * - block power 124.6 mW
      - a TDC view without power, so the TDC's own current is left out
 
 The testbench's photon counts rest on the TDC simulation model, which follows the specification's
@@ -673,7 +673,7 @@ What was not checked
 
 - The top's timing views and abstract, and the hand-off folder with its checks (``make handoff``),
   were not built in the clean-checkout run, because ``make signoff`` does not need them. They were
-  built and checked in the release run of commit 093afaf, on the same layouts.
+  built and checked in the release runs, on the same layouts.
 - The flat SDC files are compared with their sources only by the router's timer, in
   ``make handoff``, and the sign-off command has not read them. OpenSTA 3.1.0 read all twelve
   files of the hand-off built at commit 4b4b093 into the hand-off netlists without a warning, in a
@@ -689,7 +689,7 @@ What was not checked
   timing, clock-pin load, supply current, pulse limits and its handling of several hits in one
   cycle are taken from the data sheet or assumed (see Figures that rest on views).
 - Clock slew. The constraints set no limit on it, so no check of ours measures it. Sign-off
-  reports it, 54 ps in the partition and 52 ps at the top in the clean-checkout run.
+  reports it, 54 ps in the partition and 61 ps at the top in the clean-checkout run.
 - The testbench holds ``scan_en`` low in every run but one and does not exercise the chains or the
   clock gates' test enable. The chains are checked only by the shift simulation of the routed
   netlists, and no test patterns were generated.

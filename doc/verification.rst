@@ -170,9 +170,10 @@ sweep. The programs themselves offer at most P a sweep on average, with gaps bef
 and their exact records show that nothing offered at that rate was lost. The workload's activity,
 used for power, covers both parts of the run.
 
-The figures below are those of the sign-off of release 1.0, commit 2109335 (run record "Release
-1.0"), with the limits they are held to. The bench runs of commit 5a80f70 gave the same figures.
-The rate and the latency are also those that the clean-checkout run of commit 6bc9c6d recorded.
+The figures below are those of the recording run of the area recovery, a clean checkout of
+commit a0f5fd0 (run record "Area and wiring recovery in the spine"), with the limits they are
+held to. Release 1.0.1 had the same figures but a window latency of 312 cycles, before the six-cycle
+refinement.
 
 .. list-table::
    :header-rows: 1
@@ -185,13 +186,13 @@ The rate and the latency are also those that the clean-checkout run of commit 6b
      - 5.208
      - 5.208
    * - ``window_latency_cycles`` (latency run), at most 384
-     - 312
-     - 312
+     - 333
+     - 333
    * - line coverage, at least 90%
-     - 99.5% (1,460 of 1,468)
+     - 99.4% (1,428 of 1,436)
      - 100% (551 of 551)
    * - branch coverage, at least 90%
-     - 98.8% (481 of 487)
+     - 98.8% (490 of 496)
      - 99.3% (135 of 136)
    * - mutants caught, all modules (26 of 30) and control logic (14 of 20)
      - 28 of 30, 18 of 20
@@ -229,8 +230,9 @@ Mutants
 -------
 
 The sign-off's mutant check counts a mutant as caught when any run fails or hangs with it. The
-figures below are from the sign-off of release 1.0 (commit 2109335), and its survivors are those
-listed here. The sign-off groups lock, design, bench, mutants and coverage of each level, run
+figures below are from the recording run of the area recovery (commit a0f5fd0), and its
+survivors are those listed here, the same as in release 1.0 and 1.0.1. None of them lies in the rebuilt
+code server, ``echo_out`` or ``peak_refine``. The sign-off groups lock, design, bench, mutants and coverage of each level, run
 separately at commit 5a80f70, gave the same counts. The top level caught 28 of the 30
 mutants drawn over all modules and 18 of the 20 drawn in control logic. The scan_reset run catches
 ``scan_en`` stuck at 0 in the register-port reset synchronizer (``u_reg_rst_sync``), which the other
@@ -273,8 +275,9 @@ Sign-off times each level by itself, with the partitions as timing views at the 
 trace scan chains. ``make signoff`` therefore runs our own checks on the routed layouts after the
 sign-off of both levels. Each one fails on a missing file or report section, and each must fail on
 every planted fault of the second table, which ``make signoff`` also runs every time. The figures
-are from the recording run of release 1.0.1, a clean checkout of commit f7d2d03 (run record
-"Release 1.0.1"), where each check read the sign-off's extraction of each level at its corner.
+are from the recording run of the area recovery, a clean checkout of commit a0f5fd0 (run record
+"Area and wiring recovery in the spine"), where each check read the sign-off's extraction of each
+level at its corner.
 
 .. list-table::
    :header-rows: 1
@@ -284,16 +287,16 @@ are from the recording run of release 1.0.1, a clean checkout of commit f7d2d03 
      - what it checks, and the figure
    * - flat timing (``top-timing``)
      - The top and the four partitions from their routed netlists, each with its own SPEF, in
-       func and shift at the slow and fast corners. Func setup +0.903 ns (slow), hold +0.082 ns
-       (fast). TDC capture against the 2.4 ns and 0.5 ns bounds: setup +4.381 ns (slow), hold
-       +0.515 ns (fast).
+       func and shift at the slow and fast corners. Func setup +0.942 ns (slow), hold +0.082 ns
+       (fast). TDC capture against the 2.4 ns and 0.5 ns bounds: setup +4.387 ns (slow), hold
+       +0.512 ns (fast).
    * - port budgets (``top-timing``)
      - Each side of a path between the top and a partition must fit in half the period, counted
-       from the mean clock arrival at the doorway registers (1.989 ns, slow, func). Worst margin
-       +1.155 ns on the top's side (``code_chips[121]`` into channel 0), +1.995 ns on the
+       from the mean clock arrival at the doorway registers (2.207 ns, slow, func). Worst margin
+       +1.269 ns on the top's side (``code_chips[99]`` into channel 0), +1.939 ns on the
        partitions' side.
    * - TDC clock (``top-timing``)
-     - The TDC clock pin against the capture flops: 0.007 ns (slow) and 0.002 ns (fast) against
+     - The TDC clock pin against the capture flops: 0.010 ns (slow) and 0.005 ns (fast) against
        0.5 ns, with a target of 0.15 ns.
    * - TDC ring, supply and channels (``top-layout``)
      - No cell and no Metal1 to Metal4 shape within the 10 um ring. ``VDD_TDC`` reaches only the
@@ -301,14 +304,14 @@ are from the recording run of release 1.0.1, a clean checkout of commit f7d2d03 
        partitions has one plain channel, and both are 39.84 um against 40 um.
    * - floorplan (``top-floorplan``, ``partition-checks``, ``check-floorplan``)
      - Macro and partition orientations, pin sides and layers, no signal above TopMetal1 (Metal5
-       in the partition), and the eight top scan chains traced whole (937 flops of the top's own
-       in chain 0, 844 or 845 in the others). The routed partition's utilization must lie within
+       in the partition), and the eight top scan chains traced whole (764 flops of the top's own
+       in chain 0, 671 or 672 in the others). The routed partition's utilization must lie within
        51.5% to 52.5%, so that it rounds to the 52% target. A placed partition lacks the tree and
        the repairs, which add about 3%, so in CI it only has to lie within 45% to 56%.
    * - scan shift (``scan-shift``, ``top-scan-shift``)
      - 256 random bits shifted through every chain of the routed netlists, with cells from the
        kit's Liberty: the partition's four chains of 1,252 or 1,253 flops, and the top's eight
-       chains of 3,349 to 3,442 flops, each through two partition chains.
+       chains of 3,176 to 3,269 flops, each through two partition chains.
    * - clock tree (``clock-tree``)
      - The partition's insertion delay and its spread from the mean, at both corners: mean
        1.232 ns and spread 0.067 ns (slow), mean 0.548 ns and spread 0.034 ns (fast), against

@@ -87,8 +87,44 @@ insertion and +4.624 ns of recovery at the slow corner. Every project check of t
 passed, with flat setup +0.942 ns (slow) and hold +0.082 ns (fast), port budgets of +1.269 and
 +1.939 ns, and each planted fault failed as it should.
 
+Recording run
+=============
+
+A fresh clone of commit a0f5fd0 ran ``make -j3 signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4
+THREADS=4`` and ended with status 0 after 60 minutes.
+
+::
+
+    SIGNOFF PASS corr_channel: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS coruh_corr: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+======================================= ================ ================
+figure                                  release 1.0.1    area recovery
+======================================= ================ ================
+top synthesized cells (goal 21,000)     25,101           17,582
+top cell area after layout              702,378 um2      562,528 um2
+top wire length                         2,724 mm         2,529 mm
+top power (workload, typical)           142.5 mW         124.6 mW
+top setup, slow                         +0.894 ns        +0.943 ns
+top hold, fast                          +0.101 ns        +0.109 ns
+partition setup / hold                  +1.164 / +0.033  +1.164 / +0.033
+flat setup, func, slow                  +0.903 ns        +0.942 ns
+flat hold, func, fast                   +0.082 ns        +0.082 ns
+port budget, top / partition side       +1.155 / +1.995  +1.269 / +1.939
+window latency                          312 cycles       333 cycles
+top drop, VDD                           0.150%           0.109%
+======================================= ================ ================
+
+The sign-off counts 17,582 synthesized cells where the flow's synthesis report gives 17,589. The
+partition's layout did not change, since its RTL did not. Every project check passed with its
+planted faults, the strict antenna deck included. The mutant check drew the same survivors at
+both levels as in release 1.0.1, none of them in the rebuilt units. The top's power fell by
+17.8 mW; its split by unit was not measured.
+
 Not run here
 ============
 
-No whole sign-off run and no clean checkout of this state yet, so the top's sign-off figures,
-power, mutants and coverage of the new RTL are still to be recorded.
+The goal of zero overflow at five placer seeds is not met (0, 1, 0, 0 and 9 tracks) and stands in
+``signoff/pending``. The locked testbench does not time two closes in one sweep; the specification's
+derivation and ``make refine-timing`` give 342 cycles for it.

@@ -323,3 +323,36 @@ at five photons to release 1.0.1 on the second, and those from the area recovery
      - 0
      - 702,378
      - `Release 1.0.1 <release_1_0_1.rst>`_
+   * - area recovery, top layout of the new RTL at five placer seeds, four settings
+     - 145365e to 96cdee8
+     - coruh_corr
+     - global route
+     - +0.68 to +1.26
+     - 0
+     - \-
+     - 0, 1, 0, 0, 9 (kept setting)
+     - \-
+     - \-
+     - `Area and wiring recovery in the spine <area_recovery.rst>`_
+   * - area recovery recording run, partition, clean checkout, --record
+     - a0f5fd0
+     - corr_channel
+     - SIGNOFF PASS
+     - +1.164
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 488,012
+     - `Area and wiring recovery in the spine <area_recovery.rst>`_
+   * - area recovery recording run, top, clean checkout, --record
+     - a0f5fd0
+     - coruh_corr
+     - SIGNOFF PASS, every project check and planted fault as expected
+     - +0.943
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 562,528
+     - `Area and wiring recovery in the spine <area_recovery.rst>`_

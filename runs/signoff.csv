@@ -1,6 +1,6 @@
 name,figure,value
 corr_channel,bench_photon_rate_mcps,5.208
-corr_channel,bench_window_latency_cycles,312
+corr_channel,bench_window_latency_cycles,333
 corr_channel,cell_area_um2,488012
 corr_channel,core_area_um2,1.35835e+06
 corr_channel,die_area_um2,1.37405e+06
@@ -8,23 +8,23 @@ corr_channel,excepted_endpoints,0
 corr_channel,exceptions,2
 corr_channel,hold_slack_ns,0.032736
 corr_channel,period_ns,7.5
-corr_channel,power_mw,25.4928
+corr_channel,power_mw,25.4956
 corr_channel,setup_slack_ns,1.16371
 corr_channel,synth_cells,16861
 corr_channel,timed_endpoints,25456
 corr_channel,wire_length_um,1.34423e+06
 coruh_corr,bench_photon_rate_mcps,5.208
-coruh_corr,bench_window_latency_cycles,312
-coruh_corr,cell_area_um2,702378
+coruh_corr,bench_window_latency_cycles,333
+coruh_corr,cell_area_um2,562528
 coruh_corr,core_area_um2,7.49347e+06
 coruh_corr,die_area_um2,7.71193e+06
 coruh_corr,excepted_endpoints,358
 coruh_corr,exceptions,10
-coruh_corr,hold_slack_ns,0.101105
+coruh_corr,hold_slack_ns,0.108835
 coruh_corr,max_delays_ns,7.5
 coruh_corr,period_ns,7.5
-coruh_corr,power_mw,142.456
-coruh_corr,setup_slack_ns,0.893502
-coruh_corr,synth_cells,25101
-coruh_corr,timed_endpoints,33070
-coruh_corr,wire_length_um,2.72435e+06
+coruh_corr,power_mw,124.619
+coruh_corr,setup_slack_ns,0.942804
+coruh_corr,synth_cells,17582
+coruh_corr,timed_endpoints,26513
+coruh_corr,wire_length_um,2.52946e+06

@@ -21,49 +21,50 @@ record of each one that decided something.
 
 ## Status
 
-**Release 1.0.1 is commit 093afaf.** A clean checkout of it gave SIGNOFF PASS at both levels with
-the release bars (`make signoff SIGNOFF_FLAGS=--release`), every project check passed and every
-planted fault failed as it should, and `make handoff` built and checked every view for chip
-integration (run record "Release 1.0.1"). Its figures were recorded by `make signoff` with
-`--record` in a clean checkout of commit f7d2d03, whose layouts are the same. Release 1.0
-(commit 2109335) stays buildable from its commit.
+**Release 1.1** is the commit that the run record "Release 1.1" names; until that record exists,
+the latest release is 1.0.1. Release 1.1 recovers area and wiring in the top's spine. The code
+server, `echo_out` and `peak_refine` were built again with the same pins, registers and records
+(RTL freeze declared again at commit b926529, for the area recovery), and the top's core reset is
+a tree planned from its flops' places. A clean checkout of commit a0f5fd0 gave SIGNOFF PASS at
+both levels with every project check and planted fault as expected, and its figures were recorded
+with `--record` (run record "Area and wiring recovery in the spine"). The changed parts of the
+specification were reviewed against the requirements (design review, section Release 1.1 area
+recovery).
 
-Since release 1.0, flat timing, the TDC clock check, the port budgets and both levels' timing
-views read each level's sign-off extraction at their own corner instead of the flow's nominal
-SPEF (run record "Flat timing with corner parasitics"), and the top's ECO keeps 0.1 ns of hold in
-hand, since the sign-off's extraction put the top's fast-corner hold 0.04 ns under the flow's. The
-hand-off SDC files are flat, one per level, mode and corner, and source nothing. The project's
-timing, layout and floorplan checks run in the team's layout tool, and every item of them fails
-on a planted fault of its own (run record "Project checks in the layout tool"). The TDC abstract
-gives each input an assumed antenna gate area, so the top's antenna check judges the nets into
-the TDC. The RTL is that of release 1.0 (RTL freeze at commit a2bfa7c, five photons a sweep).
+**Release 1.0.1 is commit 093afaf** and stays buildable from it. A clean checkout of it gave
+SIGNOFF PASS at both levels with the release bars, every project check passed and every planted
+fault failed as it should, and `make handoff` built and checked every view (run record "Release
+1.0.1"). It has the RTL of release 1.0 (commit 2109335) and reads each level's sign-off extraction
+at its corner in flat timing and the timing views (run record "Flat timing with corner
+parasitics"); its hand-off SDC files stand alone, and the project's checks run in the team's
+layout tool with a planted fault for each item.
 
 | target | specification | measured | run (runs/), commit |
 |---|---|---|---|
-| clock, slow corner | 7.5 ns | sign-off setup slack: partition +1.164 ns, top +0.894 ns (top with the partitions' views); flat +0.903 ns | release 1.0.1 record, f7d2d03 |
-| hold | 0 ns or more | partition +0.033 ns, top +0.101 ns, flat +0.082 ns (all fast corner) | same |
-| TDC capture | next edge | setup +4.381 ns (slow), hold +0.515 ns (fast), flat | same |
-| TDC clock pin to capture flops | 0.5 ns (target 0.15) | 0.007 ns (slow), 0.002 ns (fast) | same |
-| partition port budgets | half the period a side | worst margin +1.155 ns (top side, code bus into channel 0), +1.995 ns (partition side) | same |
-| static drop | 3% core, 2% TDC supply | top 0.150%, partition 0.030%, VDD_TDC 0.050% | same |
-| power | | top 142.5 mW, partition alone 25.5 mW | same |
+| clock, slow corner | 7.5 ns | sign-off setup slack: partition +1.164 ns, top +0.943 ns (top with the partitions' views); flat +0.942 ns | area recovery record, a0f5fd0 |
+| hold | 0 ns or more | partition +0.033 ns, top +0.109 ns, flat +0.082 ns (all fast corner) | same |
+| TDC capture | next edge | setup +4.387 ns (slow), hold +0.512 ns (fast), flat | same |
+| TDC clock pin to capture flops | 0.5 ns (target 0.15) | 0.010 ns (slow), 0.005 ns (fast) | same |
+| partition port budgets | half the period a side | worst margin +1.269 ns (top side, code bus into channel 0), +1.939 ns (partition side) | same |
+| static drop | 3% core, 2% TDC supply | top 0.109%, partition 0.030%, VDD_TDC 0.050% | same |
+| power | | top 124.6 mW (142.5 mW at release 1.0.1), partition alone 25.5 mW | same |
 | sustained photon rate | 5.2 Mcounts/s per channel | 5.208 | same (testbench workload run) |
-| window latency | 384 cycles at most | 312 | same (testbench latency run) |
+| window latency | 384 cycles at most | 333 (342 for two closes in one sweep, by derivation and `make refine-timing`) | same |
 | outline | about 1.5:1, die-area goal | 3,400.32 x 2,268.00 um (1.4993:1), 7,711,926 um2 | same |
 | channels between partitions | 40 um at most | 39.84 um | same |
 | partition utilization | 52% | 52.2% | same |
-| global-route overflow | none | none at either level at the placer's default seed | same |
+| global-route overflow | none | none at either level at the placer's default seed; the top at five seeds 0, 1, 0, 0 and 9 tracks (pending) | same |
 | DRC, LVS | clean | clean at both levels, the strict antenna deck too | same |
 | partition cells | 16,000 (estimate) | 16,861 synthesized | same |
-| top cells | 13,000 (estimate) | 25,101 synthesized | same |
-| all cells | about 77,000 | 92,545 synthesized | same |
+| top cells | 13,000 (estimate), goal 21,000 | 17,582 synthesized (25,101 at release 1.0.1) | same |
+| all cells | about 77,000 | 85,026 synthesized | same |
 | mutants caught | | 93.3% at the top, 96.7% in the partition | same |
 
-The partition's layout is byte for byte that of release 1.0, so its figures did not move. The
-top's layout changed with the partition's new timing views and the ECO's hold margin.
+The partition's layout is that of release 1.0, since its RTL did not change.
 
-The layout pictures and the congestion maps in `doc/images` are drawn from the layout of 6bc9c6d
-(release 1.0), which the top of release 1.0.1 follows closely.
+The layout picture of the top in `doc/images` is drawn from the layout of the area recovery
+(`make pictures`), and that of the partition from release 1.0, which is the same. The congestion
+maps of the area recovery's placer seeds are named in its run record.
 
 The size parameter (`PHOTONS_PER_SWEEP`) is 5 photons a sweep at both levels, where the trial
 synthesis put the partition nearest its 16,000-cell estimate (run record "Trial synthesis"). The
@@ -92,6 +93,9 @@ does not pass the parameter to the partitions, so both must be built with the sa
   `make signoff` (verification plan, section Checks of the routed layouts).
 - Antenna gate area on the TDC's inputs, assumed from the kit's smallest buffer (specification,
   section Top outline and spine).
+- Area recovery of the top: 25,101 to 17,582 synthesized cells against the goal of 21,000, the
+  core reset as a planned tree (worst recovery slack +1.9 to +4.6 ns at the slow corner), and the
+  review's findings on the changed specification answered (design review A1 to A9).
 
 ## Open items
 
@@ -101,9 +105,13 @@ does not pass the parameter to the partitions, so both must be built with the sa
 - The TDC figures rest on the views written from its data sheet (integration notes), and so does
   the rule that the TDC stamps the first hit of a cycle on each channel, loses later hits in the
   same cycle and has no dead time across a clock edge.
-- The top's global route is clean at the placer's default seed, but three seeds gave 0, 0 and 1
-  tracks over the derated capacity (run record "Closure at five photons"), so a change to the
-  code server or its RAMs may bring overflow back.
+- The top's global route is clean at the placer's default seed, but five seeds of the area
+  recovery's layout gave 0, 1, 0, 0 and 9 tracks over the derated capacity, all at the west corner
+  of `code_ram1`'s pin edge, after four tries (run record "Area and wiring recovery in the spine";
+  `signoff/pending`).
+- The locked testbench does not time two closes in one sweep, whose window takes 342 cycles by the
+  specification's derivation and `make refine-timing`; and no test shows that the code must be
+  written again after a scan shift (design review A1 and A5).
 - The sign-off's corner extraction scales one nominal extraction's capacitance by 1.12 and 0.88,
   with the same resistance at every corner, and the flow's own extraction differs from it (4%
   more capacitance, a quarter of the resistance on the partition). The flow's repairs therefore
