@@ -673,7 +673,7 @@ What was not checked
 
 - The top's timing views and abstract, and the hand-off folder with its checks (``make handoff``),
   were not built in the clean-checkout run, because ``make signoff`` does not need them. They were
-  built and checked in the release runs, on the same layouts.
+  built and checked in the release run of commit 8f66beb, on the same layouts.
 - The flat SDC files are compared with their sources only by the router's timer, in
   ``make handoff``, and the sign-off command has not read them. OpenSTA 3.1.0 read all twelve
   files of the hand-off built at commit 4b4b093 into the hand-off netlists without a warning, in a

@@ -589,7 +589,9 @@ channels less their halos), is 1,612,075 um2. The top's 604,019 um2 of cells wit
 assumed 18%, fill 44% of it, and about 46% of what is left once the cell-free gaps
 beside the code RAMs and the channels, which take only buffers, are set aside. The routed top
 has 698,090 um2 of cells, 16% over the synthesized figure, and measures 43.3% (run record
-"Release 1.0", commit 2109335). The die-area goal of the top is this outline, 3,400.32 x 2,268.00
+"Release 1.0", commit 2109335). After the area recovery the routed top has 562,528 um2 of
+cells and measures 34.9% on the same outline (run record "Area and wiring recovery in the spine",
+commit a0f5fd0). The die-area goal of the top is this outline, 3,400.32 x 2,268.00
 = 7,711,926 um2.
 
 The spine holds the top logic in the order of the data flow: the TDC with its 10 um ring at the

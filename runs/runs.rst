@@ -356,3 +356,25 @@ at five photons to release 1.0.1 on the second, and those from the area recovery
      - 0
      - 562,528
      - `Area and wiring recovery in the spine <area_recovery.rst>`_
+   * - release 1.1, partition, clean checkout, --release
+     - 8f66beb
+     - corr_channel
+     - SIGNOFF PASS
+     - +1.164
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 488,012
+     - `Release 1.1 <release_1_1.rst>`_
+   * - release 1.1, top, clean checkout, --release, make handoff
+     - 8f66beb
+     - coruh_corr
+     - SIGNOFF PASS, hand-off built and checked
+     - +0.943
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 562,528
+     - `Release 1.1 <release_1_1.rst>`_

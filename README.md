@@ -21,8 +21,10 @@ record of each one that decided something.
 
 ## Status
 
-**Release 1.1** is the commit that the run record "Release 1.1" names; until that record exists,
-the latest release is 1.0.1. Release 1.1 recovers area and wiring in the top's spine. The code
+**Release 1.1 is commit 8f66beb.** A clean checkout of it gave SIGNOFF PASS at both levels with
+the release bars, every project check passed and every planted fault failed as it should, and
+`make handoff` built and checked every view (run record "Release 1.1"). Release 1.1 recovers area
+and wiring in the top's spine. The code
 server, `echo_out` and `peak_refine` were built again with the same pins, registers and records
 (RTL freeze declared again at commit b926529, for the area recovery), and the top's core reset is
 a tree planned from its flops' places. A clean checkout of commit a0f5fd0 gave SIGNOFF PASS at
