@@ -57,7 +57,10 @@ set options {}
 foreach box $blackboxes {
     lappend options -blackbox $box
 }
-read_rtl -top $level {*}$options [lsort [glob rtl/*.sv]]
+# RTL_DIR names a patched copy of rtl/, such as an ECO's.
+set rtl_dir rtl
+if {[info exists ::env(RTL_DIR)]} { set rtl_dir $::env(RTL_DIR) }
+read_rtl -top $level {*}$options [lsort [glob $rtl_dir/*.sv]]
 
 # Resets, for the registers' start values
 if {$level eq "corr_channel"} {
