@@ -68,6 +68,9 @@ $(CH)/synth.done: $(CH)/synth.inputs
 	grep -h "FLOW-040" $(CH)/synth.log
 	touch $@
 
+# Files that a level's sign-off configuration includes, beside its limits
+CONFIG_coruh_corr := signoff/coruh_corr_common.toml
+
 # stage DIR LEVEL STAGE PREVIOUS ENV
 define stage
 $(1)/$(3).inputs: $(1)/$(4).done FORCE
@@ -84,7 +87,7 @@ endef
 # wire RC as the level's own sign-off. The run leaves them in DIR/extract/parasitics.
 define extract
 $(1)/extract.inputs: $(1)/gds.done FORCE
-	@scripts/stamp $$@ $(1)/gds.inputs signoff/$(2).toml signoff/$(2).limits.toml
+	@scripts/stamp $$@ $(1)/gds.inputs signoff/$(2).toml signoff/$(2).limits.toml $$(CONFIG_$(2))
 
 $(1)/extract.done: $(1)/extract.inputs
 	signoff run signoff/$(2).toml --only parasitics -j $$(THREADS) --out $(1)/extract > $(1)/extract.log 2>&1 \
@@ -204,6 +207,39 @@ coruh_corr: $(TOP)/gds.done
 
 signoff-coruh_corr: coruh_corr signoff-corr_channel
 	signoff run signoff/coruh_corr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/coruh_corr
+
+# ECO 1: counter clears, made on release 1.1's routed top. The patches of eco/ are applied to a
+# copy of the RTL, the testbench and the design file, and must apply exactly. The copy's design
+# file names the copy's files.
+ECO1 := $(BUILD)/coruh_corr_eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+
+$(ECO1)/src.inputs: FORCE
+	@scripts/stamp $@ $(RTL) $(sort $(wildcard tb/*.sv)) design.json $(ECO1_PATCHES)
+
+$(ECO1)/src.done: $(ECO1)/src.inputs
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	cp -r rtl tb design.json $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do \
+	  patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch \
+	    || { echo "FAIL eco1-src: $$patch does not apply"; exit 1; }; \
+	done
+	sed -i -e 's|"rtl/|"$(ECO1_SRC)/rtl/|' -e 's|"tb/|"$(ECO1_SRC)/tb/|' $(ECO1_SRC)/design.json
+	touch $@
+
+eco1-src: $(ECO1)/src.done
+
+# Synthesis of the patched RTL, with the script and constraints of the top
+$(ECO1)/synth.inputs: $(ECO1)/src.done $(CH)/views.done FORCE
+	@scripts/stamp $@ $(ECO1)/src.inputs $(CH)/views.inputs $(TDC_VIEWS) tools/synth.tcl $(wildcard constraints/coruh_corr_*.sdc)
+
+$(ECO1)/synth.done: $(ECO1)/synth.inputs
+	RTL_DIR=$(ECO1_SRC)/rtl $(SYNTHESIZE) coruh_corr $(ECO1) > $(ECO1)/synth.log 2>&1 || (tail -20 $(ECO1)/synth.log; exit 1)
+	grep -h "FLOW-040" $(ECO1)/synth.log
+	touch $@
+
+eco1-synth: $(ECO1)/synth.done
 
 # Project checks of the routed partition
 
@@ -498,7 +534,7 @@ early: $(CH)/place.done $(TOP)/synth.done
 ci:
 	scripts/ci_steps
 
-.PHONY: cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
+.PHONY: eco1-src eco1-synth cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
 	scan-shift top-scan-shift clock-tree four-state refine-timing signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff \
 	top-timing top-layout top-floorplan partition-checks \
 	pictures antenna-strict congestion-pictures \
