@@ -209,8 +209,8 @@ signoff-coruh_corr: coruh_corr signoff-corr_channel
 	signoff run signoff/coruh_corr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/coruh_corr
 
 # ECO 1: counter clears, made on release 1.1's routed top. The patches of eco/ are applied to a
-# copy of the RTL, the testbench and the design file, and must apply exactly. The copy's design
-# file names the copy's files.
+# copy of the RTL, the testbench and the design file, and must apply exactly. The sign-off's
+# design file is the copy's, with the copy's paths.
 ECO1 := $(BUILD)/coruh_corr_eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
@@ -225,7 +225,7 @@ $(ECO1)/src.done: $(ECO1)/src.inputs
 	  patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch \
 	    || { echo "FAIL eco1-src: $$patch does not apply"; exit 1; }; \
 	done
-	sed -i -e 's|"rtl/|"$(ECO1_SRC)/rtl/|' -e 's|"tb/|"$(ECO1_SRC)/tb/|' $(ECO1_SRC)/design.json
+	sed -e 's|"rtl/|"$(ECO1_SRC)/rtl/|' -e 's|"tb/|"$(ECO1_SRC)/tb/|' $(ECO1_SRC)/design.json > $(ECO1)/design.json
 	touch $@
 
 eco1-src: $(ECO1)/src.done
@@ -240,6 +240,35 @@ $(ECO1)/synth.done: $(ECO1)/synth.inputs
 	touch $@
 
 eco1-synth: $(ECO1)/synth.done
+
+# The ECO on release 1.1's routed database and the sign-off extraction of each corner
+ECO1_ENV = BUILD_DIR=$(ECO1) START_DIR=$(TOP) SDC=constraints/coruh_corr_flow.sdc THREADS=$(THREADS) \
+	EXTRA_LEFS="views/tdc_4ch.lef $(CH)/corr_channel.lef" \
+	EXTRA_LIBS="views/tdc_4ch_CORNER.lib $(CH)/corr_channel_CORNER.lib" PARTITION_GDS=$(CH)/final.gds
+
+$(ECO1)/eco.inputs: $(TOP)/extract.done FORCE
+	@scripts/stamp $@ $(TOP)/extract.inputs flow/coruh_corr/eco1.tcl $(COMMON_FLOW) $(wildcard constraints/coruh_corr_*.sdc)
+
+$(ECO1)/eco.done: $(ECO1)/eco.inputs
+	$(ECO1_ENV) $(LAYOUT) flow/coruh_corr/eco1.tcl > $(ECO1)/eco.log 2>&1 || (tail -20 $(ECO1)/eco.log; exit 1)
+	grep -h "^eco1:" $(ECO1)/eco.log
+	touch $@
+
+$(ECO1)/gds.inputs: $(ECO1)/eco.done $(CH)/gds.done FORCE
+	@scripts/stamp $@ $(ECO1)/eco.inputs $(CH)/final.gds flow/coruh_corr/gds_merge.py
+
+$(ECO1)/gds.done: $(ECO1)/gds.inputs
+	$(ECO1_ENV) $(PYTHON_EXE) flow/coruh_corr/gds_merge.py $(ECO1)/final.def $(ECO1)/final.gds > $(ECO1)/gds.log 2>&1 \
+	  || (tail -20 $(ECO1)/gds.log; exit 1)
+	touch $@
+
+CONFIG_coruh_corr_eco1 := signoff/coruh_corr_common.toml
+$(eval $(call extract,$(ECO1),coruh_corr_eco1))
+
+eco1: $(ECO1)/gds.done $(ECO1)/synth.done
+
+signoff-coruh_corr_eco1: eco1 signoff-corr_channel
+	signoff run signoff/coruh_corr_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/coruh_corr_eco1
 
 # Project checks of the routed partition
 
@@ -534,7 +563,7 @@ early: $(CH)/place.done $(TOP)/synth.done
 ci:
 	scripts/ci_steps
 
-.PHONY: eco1-src eco1-synth cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
+.PHONY: eco1-src eco1-synth eco1 signoff-coruh_corr_eco1 cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
 	scan-shift top-scan-shift clock-tree four-state refine-timing signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff \
 	top-timing top-layout top-floorplan partition-checks \
 	pictures antenna-strict congestion-pictures \

@@ -1,6 +1,6 @@
 # ECO 1 on release 1.1's routed top: counters that a register write clears
 include = ["signoff/coruh_corr.limits.toml", "signoff/coruh_corr_common.toml"]
-design = "build/coruh_corr_eco1/src/design.json"
+design = "build/coruh_corr_eco1/design.json"
 
 [files]
 synth = "build/coruh_corr_eco1/synth.v"
