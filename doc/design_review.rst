@@ -421,8 +421,39 @@ are cases that were worked and hold.
        1125 is 100211 in base 4, the example's product runs 10,280, 43,690, 179,900, 722,170 and
        2,891,250, and 2,891,250 / 256 gives 11,293. Five restoring steps give floor(32x / y) for
        every x < y, and the largest fine lag, 65,504, needs a 27-bit product and gives 287,859 mm
-       before the offset. A window holds the store for at most about 66 cycles, and the next
-       window's peak records come 128 or more cycles later
+       before the offset. With an empty window after it, a window keeps ``peak_refine`` busy for
+       at most 65 cycles from its take (55 + 10 in ``make refine-timing``), and the next window's
+       peak records come 128 or more cycles later
      - none
      - none needed
      - workload, peaks
+
+ECO 1 (counter clears)
+======================
+
+Release 1.2 adds a clear to the event counters by ECO 1, a functional ECO on the top of release 1.1
+that leaves the partition as it is. B1 is the fault of release 1.1 that the ECO fixes. The changed
+specification has not been reviewed yet, and the cases of that review will follow B1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - A channel offered 20 Mcounts/s accepts 5.208 Mcounts/s and drops the other 14.79 million
+       photons a second at its full queue, so ``QUEUE_DROPS`` stops at 65,535 after
+       65,535 / 14.79 million = 4.43 ms. ``NEAR_DROPS`` fills as fast under strong near-range
+       light. The only clear is ``rst_n``, which also ends the open window and the sweeps.
+       Software can then tell that photons were dropped since the reset, but not how many in a
+       frame
+     - serious
+     - a write clears each counter (ECO 1, release 1.2), as the interface specification (sections
+       Registers and Conflicts and order) now says
+     - counter_clear and registers runs of the ECO 1 testbench (each counter cleared in
+       mid-traffic and counting on from 0, a clear that meets an increment, a clear in the first
+       register access after each reset)

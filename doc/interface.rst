@@ -80,7 +80,8 @@ edge of ``reg_clk``.
 1. The master sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, in the same
    cycle or later, and holds all of them until it sees ``reg_ack`` high.
 2. The port performs the access in the core and raises ``reg_ack``. For a read, ``reg_rdata`` is
-   valid from the cycle in which ``reg_ack`` rises until ``reg_ack`` falls.
+   valid from the cycle in which ``reg_ack`` rises until ``reg_ack`` falls. For a write it is 0
+   then.
 3. The master lowers ``reg_req``.
 4. The port lowers ``reg_ack``. The master may raise ``reg_req`` again once it sees ``reg_ack``
    low.
@@ -93,8 +94,20 @@ Registers
 =========
 
 Addresses count 32-bit registers. Unlisted addresses read as 0 and ignore writes, and so do the
-unused bits of listed registers. Counters are 16 bits and stop at 65,535, unless noted, and are
-cleared only by ``rst_n``. RW registers read back what was written, as limited by their fields.
+unused bits of listed registers. RW registers read back what was written, as limited by their
+fields.
+
+Counters are 16 bits and stop at 65,535, unless noted. ``rst_n`` clears all of them. A write of any
+value to a counter's address (access R/WC) clears that counter alone, and leaves every other counter,
+those of the other channels included, as it is. The write completes like any plain register write,
+with ``reg_ack``, no error and its data ignored. Release 1.1 (commit 8f66beb) has no such clear,
+and release 1.2 adds it by ECO 1. The clear takes effect in the core cycle in which the write is
+performed.
+
+The clear lets software count events per frame. For example, it writes ``QUEUE_DROPS[2]``
+(0x001A) when a frame starts and reads it when the frame ends. The read then gives the photons that
+channel 2 dropped at its queue between the cycles in which the two accesses were performed. Events
+between a read and the next clear belong to no frame.
 
 ============= ======================= ====== ============ ================================================
 address       name                    access reset        function
@@ -114,18 +127,18 @@ address       name                    access reset        function
 0x0005        ``RANGE_OFFSET``        RW     0            bits 25:0, signed offset in mm added to every
                                                           range; reads back sign-extended to 32 bits
 0x0006        ``WINDOW``              R      0            bits 15:0, open window number W
-0x0007        ``CODE_RESTARTS``       R      0            code-start strobes that came off the wrap
-0x0008        ``WINDOWS_DROPPED``     R      0            windows dropped for lack of room in echo_out
-0x0009        ``CLOSES_IGNORED``      R      0            closes beyond the second in one sweep
+0x0007        ``CODE_RESTARTS``       R/WC   0            code-start strobes that came off the wrap
+0x0008        ``WINDOWS_DROPPED``     R/WC   0            windows dropped for lack of room in echo_out
+0x0009        ``CLOSES_IGNORED``      R/WC   0            closes beyond the second in one sweep
 0x000A        ``PEAK_MIN_LAG``        RW     0            bits 10:0, lags below it take no rank; a field
                                                           value above 1024 is stored as 1024
 0x0010 + ch   ``PEAK_THRESHOLD[ch]``  RW     0            bits 15:0, signed peak threshold of channel ch;
                                                           reads back sign-extended to 32 bits
-0x0014 + ch   ``NEAR_DROPS[ch]``      R      0            photons dropped by the near-range gate
-0x0018 + ch   ``QUEUE_DROPS[ch]``     R      0            photons dropped at a full queue
-0x001C + ch   ``STALE_DROPS[ch]``     R      0            photons dropped because their window had no
+0x0014 + ch   ``NEAR_DROPS[ch]``      R/WC   0            photons dropped by the near-range gate
+0x0018 + ch   ``QUEUE_DROPS[ch]``     R/WC   0            photons dropped at a full queue
+0x001C + ch   ``STALE_DROPS[ch]``     R/WC   0            photons dropped because their window had no
                                                           sweep left
-0x0020 + ch   ``PHOTONS_LOADED[ch]``  R      0            32 bits, photons loaded into a batch slot,
+0x0020 + ch   ``PHOTONS_LOADED[ch]``  R/WC   0            32 bits, photons loaded into a batch slot,
                                                           wraps
 0x1000-0x13FF ``CODE``                RW     (none)       code word ``w`` half ``h`` at
                                                           ``0x1000 + 2w + h``; bit b is chip
@@ -181,10 +194,26 @@ photon at a full queue                               dropped and counted in ``QU
                                                      which the head leaves; the queue keeps its older photons
 photon with ``c < NEAR_GATE``                        dropped and counted in ``NEAR_DROPS``
 photon while stopped or in reset                     discarded, not counted
+counter cleared in a cycle in which it counts        the clear comes first and the event counts after it,
+                                                     so the counter reads 1. Every event is in exactly one
+                                                     count, the one before the clear or the one after it
+counter cleared after it stopped at 65,535           cleared like any other, and it counts on from 0
+counter write while running                          clears the counter, and ``STATUS.ACCESS_ERROR`` is not set
+counter read                                         returns the count held in the core cycle in which the
+                                                     read is performed (an event of that cycle is not yet in
+                                                     it) and never clears or changes the counter. A read
+                                                     never meets a clear, because the port performs one
+                                                     transfer at a time
 ``rst_n`` during a register-port transfer            the transfer completes after the core leaves reset
+counter write pending when ``rst_n`` ends            performed when the core leaves reset, and clears the
+                                                     counter, which then holds only the events since the
+                                                     reset ended. ``RUN`` is 0 after the reset, so only
+                                                     ``CODE_RESTARTS`` can count before the write
 ``reg_rst_n`` during a transfer                      the transfer is abandoned and may or may not have been
                                                      performed; ``reg_ack`` is low; a request still high when
                                                      the reset ends is performed as a new one
+``reg_rst_n`` during a counter write                 the write may or may not have been performed, so the
+                                                     counter may or may not have been cleared
 ==================================================== ==========================================================
 
 Partition ports

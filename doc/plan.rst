@@ -390,11 +390,13 @@ The records of an empty window that follows (the second of two closes in one swe
 values, so they skip the divider and the multiplier. They are built and pushed at one a cycle,
 and the last is pushed 10 cycles after the last record of the window before it.
 
-The store must hold its window until the last record is built, 55 cycles after the take. With an
-empty window after it, ``peak_refine`` is busy for 65 cycles from the take. The next window's peak
-records come after its own last sweep, at least 128 cycles after the previous ones, so they never
-meet a store in use. For the same reason the refinement never limits the rate of windows, and the photon path
-and its rate goal (5.2 Mcounts/s at five photons a sweep) are untouched by it.
+The store holds its window until the last record is pushed, 55 cycles after the take. With an
+empty window after it, ``peak_refine`` is busy for 65 cycles from the take, and it is idle again in
+the cycle in which the empty window's last record is pushed, 55 + 10 cycles after the take. The
+next window's peak records come after its own last sweep, at least 128 cycles after the previous
+ones, so they never meet a store in use. For the same reason the refinement never limits the rate
+of windows, and the photon path and its rate goal (5.2 Mcounts/s at five photons a sweep) are
+untouched by it.
 
 Echo records
 ============
@@ -430,6 +432,24 @@ would make nine. So the slot of the window two back is free when a window's firs
 written. Each entry and each slot has a gated clock of its own, enabled by its write, and only the
 ``echo_data`` register keeps a hold multiplexer, because ``echo_ready`` arrives too late in the
 cycle for a clock gate.
+
+Event counters
+==============
+
+The event counters of the interface specification are kept in ``config_regs``, fed by one-cycle
+pulses from the units that see the events: ``CODE_RESTARTS`` from ``chip_counter``,
+``CLOSES_IGNORED`` from ``sweep_control``, ``WINDOWS_DROPPED`` from ``peak_refine``,
+``NEAR_DROPS`` and ``QUEUE_DROPS`` from ``photon_gate``, ``STALE_DROPS`` from the queues and
+``PHOTONS_LOADED`` from the code server, which pulses for every photon that it takes. A counter adds
+at most one a cycle.
+
+``rst_n`` clears every counter, and a register write to a counter's own address clears that counter
+alone. The clear is decoded from the plain register write that ``config_regs`` performs and its
+address, with nothing else in the condition, so it comes in the cycle of that write whatever the
+counter holds and whether or not the sweeps run. In that cycle the counter takes the event pulse of
+the same cycle as its new value, 0 or 1, so no event is lost to a clear or counted on both sides of
+it. The interface specification (sections Registers and Conflicts and order) gives the access and
+the outcomes at the register port.
 
 Latency
 =======
@@ -492,8 +512,9 @@ are released through ``reset_sync`` (two stages).
   low, registers at their reset values. The accumulator and code RAMs, the server's copy of
   chips 0 to 259 and the code bits of the batch slots keep their contents (the slots' valid bits
   are cleared, so their old bits are never used). A register-port transfer in flight is held by the reg_clk
-  side and performed after the core leaves reset, so a write may be performed twice, which is
-  harmless because no register has a side effect on write beyond its value.
+  side and performed after the core leaves reset, so a write may be performed twice. That is
+  harmless for every register but a counter, whose second clear also removes the events counted
+  since the reset ended.
 * ``rst_n`` also resets, through a reset synchronizer of its own in the reg_clk domain, the
   reg_clk side's acknowledge, so that ``reg_ack`` falls as soon as the core reset asserts and
   read data of a core in reset is never delivered.
