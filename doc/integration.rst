@@ -234,26 +234,36 @@ Supplies
 --------
 
 ``VDD`` and ``VSS`` run across the whole die on TopMetal2 straps 10 um wide at a 40 um pitch, and
-every strap that reaches an edge ends in a 10 x 10 um pin there, so the block is fed from both the
-west and the east edge. The straps join the partitions at their TopMetal1 pins and the spine at its
-TopMetal1 straps.
+every strap that reaches an edge has a pin at its end, so the block is fed from both the west and
+the east edge. The straps join the partitions at their TopMetal1 pins and the spine at its
+TopMetal1 straps. The table counts the pin places, one per strap end, in the routed DEF and in the
+top's abstract of release 1.1 (commit 8f66beb), which agree.
 
 =========== ========= ================ ================================
-supply      layer     pins             strap centres (um)
+supply      layer     pin places       strap centres (um)
 =========== ========= ================ ================================
 ``VDD``     TopMetal2 52 west, 56 east y 28.9 to 2,228.9
 ``VSS``     TopMetal2 51 west, 56 east y 48.9 to 2,248.9
 ``VDD_TDC`` TopMetal2 4 west           y 1,068.9 to 1,188.9
 =========== ========= ================ ================================
 
+Every ``VDD`` and ``VSS`` place holds two TopMetal2 pin shapes of its net, a 10 x 10 um square and
+a 2 x 10 um strip along the die edge inside it. The grid generator makes the strips from the strap
+ends, and the grid script then adds the squares. So the abstract lists 112 shapes of each net on
+the east edge, and 104 of ``VDD`` and 102 of ``VSS`` on the west edge. All strips of one net form
+a single port that spans both edges, and every square is a port of its own. The two shapes of a
+place lie on the strap's own metal and change nothing electrically, but a count of shapes or ports
+in the abstract is not a count of straps. The GDS has both shapes at every east-edge place too,
+with one label per place. Each ``VDD_TDC`` place has only its square.
+
 ``VDD_TDC`` is the TDC's own 1.2 V supply, and the requirements give the TDC 8 mA (9.6 mW). It
 comes in on four TopMetal2 pins on the west edge, on the tracks of the digital ``VDD`` straps in
 the TDC's rows, and its straps run over the TDC only. Five ``VSS`` straps interleave with them and
 continue east across the ring into the digital ``VSS`` straps on the same tracks, so the TDC's
 ground is the common ``VSS``. The digital ``VDD`` straps in those rows start east of the ring,
-which is why the west edge has four ``VDD`` and five ``VSS`` pins fewer than the east edge. Inside
-the block ``VDD_TDC`` reaches the TDC's supply pin alone and touches no ``VDD`` shape. The chip
-must feed it from its own source and never join it to ``VDD``.
+which is why the west edge has four ``VDD`` and five ``VSS`` pin places fewer than the east
+edge. Inside the block ``VDD_TDC`` reaches the TDC's supply pin alone and touches no ``VDD`` shape.
+The chip must feed it from its own source and never join it to ``VDD``.
 
 The static drop limit of the core rail is 3%, shared out as 2% in the top's grid and 1% in the
 partition, and the TDC supply has 2% of its own. Each level's drop is measured with ideal supplies
