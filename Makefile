@@ -190,18 +190,23 @@ $(TOP)/gds.done: $(TOP)/gds.inputs
 
 $(eval $(call extract,$(TOP),coruh_corr))
 
-# Timing views of the top, one corner a session from the sign-off's extraction, and its abstract
-$(TOP)/views.inputs: $(TOP)/extract.done FORCE
-	@scripts/stamp $@ $(TOP)/extract.inputs flow/coruh_corr/views.tcl $(COMMON_FLOW) constraints/coruh_corr_views.sdc
+# Timing views of the top, one corner a session from the sign-off's extraction, and its abstract:
+# top_views DIR ENV
+define top_views
+$(1)/views.inputs: $(1)/extract.done FORCE
+	@scripts/stamp $$@ $(1)/extract.inputs flow/coruh_corr/views.tcl $$(COMMON_FLOW) constraints/coruh_corr_views.sdc
 
-$(TOP)/views.done: $(TOP)/views.inputs
-	for pair in $(CORNER_NAMES); do \
-	  corner=$${pair%%:*}; \
-	  CORNER=$$corner VIEW_SPEF=$(TOP)/extract/parasitics/$${pair#*:}.spef VIEW_SDC=constraints/coruh_corr_views.sdc \
-	    $(TOP_ENV) $(LAYOUT) flow/coruh_corr/views.tcl > $(TOP)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(TOP)/views_$$corner.log; exit 1; }; \
+$(1)/views.done: $(1)/views.inputs
+	for pair in $$(CORNER_NAMES); do \
+	  corner=$$$${pair%%:*}; \
+	  CORNER=$$$$corner VIEW_SPEF=$(1)/extract/parasitics/$$$${pair#*:}.spef VIEW_SDC=constraints/coruh_corr_views.sdc \
+	    $$($(2)) BUILD_DIR=$(1) $$(LAYOUT) flow/coruh_corr/views.tcl > $(1)/views_$$$$corner.log 2>&1 \
+	    || { tail -20 $(1)/views_$$$$corner.log; exit 1; }; \
 	done
-	touch $@
+	touch $$@
+endef
+
+$(eval $(call top_views,$(TOP),TOP_ENV))
 
 coruh_corr: $(TOP)/gds.done
 
@@ -264,6 +269,7 @@ $(ECO1)/gds.done: $(ECO1)/gds.inputs
 
 CONFIG_coruh_corr_eco1 := signoff/coruh_corr_common.toml
 $(eval $(call extract,$(ECO1),coruh_corr_eco1))
+$(eval $(call top_views,$(ECO1),ECO1_ENV))
 
 eco1: $(ECO1)/gds.done $(ECO1)/synth.done
 
@@ -284,7 +290,7 @@ scan-shift: $(CH)/finish.done
 	grep -q "^FAIL chain" $(BUILD)/scan_shift_fault.log
 
 CH_PARASITICS = $(CH)/extract/parasitics
-TOP_PARASITICS = $(TOP)/extract/parasitics
+TOP_PARASITICS = $(CHECKED)/extract/parasitics
 
 clock-tree: $(CH)/extract.done
 	for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
@@ -299,14 +305,14 @@ clock-tree: $(CH)/extract.done
 
 # Four-state simulation after reset; it must also fail on a copy whose echo_valid has no reset.
 four-state:
-	SIMULATE="$(SIMULATE)" $(PYTHON) scripts/four_state.py $(BUILD)/four_state
-	rm -rf $(BUILD)/four_state_fault && mkdir -p $(BUILD)/four_state_fault
-	cp -r design.json rtl tb $(BUILD)/four_state_fault/
-	sed -i "/echo_valid <= 1'b0;/d" $(BUILD)/four_state_fault/rtl/echo_out.sv
-	! cmp -s rtl/echo_out.sv $(BUILD)/four_state_fault/rtl/echo_out.sv
-	! SIMULATE="$(SIMULATE)" $(PYTHON) scripts/four_state.py $(BUILD)/four_state_fault/work \
-	    --design-root $(BUILD)/four_state_fault > $(BUILD)/four_state_fault.log 2>&1
-	grep "^FAIL four_state: echo_valid unknown" $(BUILD)/four_state_fault.log
+	SIMULATE="$(SIMULATE)" $(PYTHON) scripts/four_state.py $(CHECK_OUT)/four_state --design-root $(DESIGN_ROOT)
+	rm -rf $(CHECK_OUT)/four_state_fault && mkdir -p $(CHECK_OUT)/four_state_fault
+	cp -r $(DESIGN_ROOT)/design.json $(DESIGN_ROOT)/rtl $(DESIGN_ROOT)/tb $(CHECK_OUT)/four_state_fault/
+	sed -i "/echo_valid <= 1'b0;/d" $(CHECK_OUT)/four_state_fault/rtl/echo_out.sv
+	! cmp -s $(DESIGN_ROOT)/rtl/echo_out.sv $(CHECK_OUT)/four_state_fault/rtl/echo_out.sv
+	! SIMULATE="$(SIMULATE)" $(PYTHON) scripts/four_state.py $(CHECK_OUT)/four_state_fault/work \
+	    --design-root $(CHECK_OUT)/four_state_fault > $(CHECK_OUT)/four_state_fault.log 2>&1
+	grep "^FAIL four_state: echo_valid unknown" $(CHECK_OUT)/four_state_fault.log
 
 # Unit simulation of the refinement's timing, offset and judging of empty windows, which the locked
 # bench does not reach; it must also fail on a copy that adds RANGE_OFFSET record by record.
@@ -333,25 +339,31 @@ signoff-corr_channel: corr_channel
 
 # Project checks of the routed top
 
+# The routed top that these checks read and the folder that they write: release 1.1's top by
+# default, and ECO 1's from make eco1-checks
+CHECKED ?= $(TOP)
+CHECK_OUT ?= $(BUILD)
+DESIGN_ROOT ?= .
+
 TOP_VIEWS = EXTRA_LEFS="views/tdc_4ch.lef $(CH)/corr_channel.lef" \
 	EXTRA_LIBS="views/tdc_4ch_CORNER.lib $(CH)/corr_channel_CORNER.lib"
 
 # Scan shift through the top's eight chains, each through two partition chains and the top's own
 # segment; it must also fail on a copy whose lockup latch never opens.
-top-scan-shift: $(TOP)/finish.done $(CH)/finish.done
-	SIMULATE="$(SIMULATE)" $(PYTHON) scripts/scan_shift.py $(TOP)/final.v $(BUILD)/top_scan_shift \
+top-scan-shift: $(CHECKED)/gds.done $(CH)/finish.done
+	SIMULATE="$(SIMULATE)" $(PYTHON) scripts/scan_shift.py $(CHECKED)/final.v $(CHECK_OUT)/top_scan_shift \
 	  --block $(CH)/final.v --lib views/tdc_4ch_typ.lib
-	rm -rf $(BUILD)/top_scan_shift_fault && mkdir -p $(BUILD)/top_scan_shift_fault
-	sed "/sg13g2_dllrq_1 scan_lockup_clk /,/;/s/\.GATE_N([^)]*)/.GATE_N(1'b1)/" $(TOP)/final.v \
-	  > $(BUILD)/top_scan_shift_fault/final.v
-	! cmp -s $(TOP)/final.v $(BUILD)/top_scan_shift_fault/final.v
-	! SIMULATE="$(SIMULATE)" $(PYTHON) scripts/scan_shift.py $(BUILD)/top_scan_shift_fault/final.v \
-	    $(BUILD)/top_scan_shift_fault/work --block $(CH)/final.v --lib views/tdc_4ch_typ.lib \
-	    > $(BUILD)/top_scan_shift_fault.log 2>&1
-	grep -q "^FAIL chain 0" $(BUILD)/top_scan_shift_fault.log
+	rm -rf $(CHECK_OUT)/top_scan_shift_fault && mkdir -p $(CHECK_OUT)/top_scan_shift_fault
+	sed "/sg13g2_dllrq_1 scan_lockup_clk /,/;/s/\.GATE_N([^)]*)/.GATE_N(1'b1)/" $(CHECKED)/final.v \
+	  > $(CHECK_OUT)/top_scan_shift_fault/final.v
+	! cmp -s $(CHECKED)/final.v $(CHECK_OUT)/top_scan_shift_fault/final.v
+	! SIMULATE="$(SIMULATE)" $(PYTHON) scripts/scan_shift.py $(CHECK_OUT)/top_scan_shift_fault/final.v \
+	    $(CHECK_OUT)/top_scan_shift_fault/work --block $(CH)/final.v --lib views/tdc_4ch_typ.lib \
+	    > $(CHECK_OUT)/top_scan_shift_fault.log 2>&1
+	grep -q "^FAIL chain 0" $(CHECK_OUT)/top_scan_shift_fault.log
 
-TOP_FAULTS := $(BUILD)/top_faults
-FLAT = TOP_DIR=$(TOP) PARTITION_DIR=$(CH)
+TOP_FAULTS := $(CHECK_OUT)/top_faults
+FLAT = TOP_DIR=$(CHECKED) PARTITION_DIR=$(CH)
 # Each level's sign-off extraction at the corner: $(call FLAT_SPEF,NAME)
 FLAT_SPEF = TOP_SPEF=$(TOP_PARASITICS)/$(1).spef PARTITION_SPEF=$(CH_PARASITICS)/$(1).spef
 SLOW_SPEF = $(call FLAT_SPEF,slow_1p08V_125C)
@@ -359,10 +371,10 @@ SLOW_SPEF = $(call FLAT_SPEF,slow_1p08V_125C)
 # Flat timing, the TDC clock and the port budgets of the assembled chip. Each must fail on a planted
 # fault: a partition that can't be linked, buffers on the worst doorway path made delay cells (the
 # partition's SPEF unchanged), a capture flop clocked ahead of the tree, and a budget of 1 ns a side.
-top-timing: $(TOP)/finish.done $(TOP)/extract.done $(CH)/extract.done
+top-timing: $(CHECKED)/gds.done $(CHECKED)/extract.done $(CH)/extract.done
 	for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
 	  corner=$${pair%%:*}; spef=$${pair#*:}; \
-	  CHECK_DIR=$(TOP) CHECK_SPEF=$(TOP_PARASITICS)/$$spef.spef PARTITION_DIR=$(CH) CHECK_CORNER=$$corner \
+	  CHECK_DIR=$(CHECKED) CHECK_SPEF=$(TOP_PARASITICS)/$$spef.spef PARTITION_DIR=$(CH) CHECK_CORNER=$$corner \
 	    $(LAYOUT) scripts/check_tdc_skew.tcl || exit 1; \
 	  for mode in func shift; do \
 	    $(FLAT) $(call FLAT_SPEF,$$spef) CHECK_MODE=$$mode CHECK_CORNER=$$corner $(LAYOUT) scripts/flat_timing.tcl \
@@ -384,7 +396,7 @@ top-timing: $(TOP)/finish.done $(TOP)/extract.done $(CH)/extract.done
 	! $(FLAT) $(SLOW_SPEF) PARTITION_DIR=$(TOP_FAULTS)/timing/slow CHECK_MODE=func CHECK_CORNER=slow \
 	    $(LAYOUT) scripts/flat_timing.tcl > $(TOP_FAULTS)/timing/slow.log 2>&1
 	grep "^FAIL setup func slow:" $(TOP_FAULTS)/timing/slow.log
-	$(PYTHON) scripts/plant_fault.py tdc_clock $(TOP)/final.v $(TOP_FAULTS)/timing/tdc_clock/final.v
+	$(PYTHON) scripts/plant_fault.py tdc_clock $(CHECKED)/final.v $(TOP_FAULTS)/timing/tdc_clock/final.v
 	! CHECK_DIR=$(TOP_FAULTS)/timing/tdc_clock CHECK_SPEF=$(TOP_PARASITICS)/slow_1p08V_125C.spef PARTITION_DIR=$(CH) CHECK_CORNER=slow \
 	    $(LAYOUT) scripts/check_tdc_skew.tcl > $(TOP_FAULTS)/timing/tdc_clock.log 2>&1
 	grep "^FAIL tdc_skew slow:" $(TOP_FAULTS)/timing/tdc_clock.log
@@ -412,9 +424,9 @@ TOP_LAYOUT_FAULTS = ring:tdc_ring supply_short:tdc_supply supply_drop:tdc_drop c
 
 TOP_LAYOUT_CHECK = $(TOP_VIEWS) $(LAYOUT) scripts/check_top_layout.tcl
 
-top-layout: $(TOP)/finish.done
-	CHECK_DEF=$(TOP)/final.def $(TOP_LAYOUT_CHECK)
-	$(call plant_faults,check_top_layout,$(TOP_FAULTS)/layout,$(TOP_LAYOUT_FAULTS),$(TOP)/final.def,$(TOP_LAYOUT_CHECK))
+top-layout: $(CHECKED)/gds.done
+	CHECK_DEF=$(CHECKED)/final.def $(TOP_LAYOUT_CHECK)
+	$(call plant_faults,check_top_layout,$(TOP_FAULTS)/layout,$(TOP_LAYOUT_FAULTS),$(CHECKED)/final.def,$(TOP_LAYOUT_CHECK))
 
 # Floorplan and scan targets of the routed top
 TOP_FLOORPLAN_FAULTS = no_rows:sections code_ram:code_rams orientation:partitions unplaced:placed \
@@ -423,30 +435,35 @@ TOP_FLOORPLAN_FAULTS = no_rows:sections code_ram:code_rams orientation:partition
 
 TOP_FLOORPLAN_CHECK = $(TOP_VIEWS) CHECK_LEVEL=coruh_corr $(LAYOUT) scripts/check_floorplan.tcl
 
-top-floorplan: $(TOP)/finish.done
-	CHECK_DEF=$(TOP)/final.def $(TOP_FLOORPLAN_CHECK)
-	$(call plant_faults,check_floorplan,$(TOP_FAULTS)/floorplan,$(TOP_FLOORPLAN_FAULTS),$(TOP)/final.def,$(TOP_FLOORPLAN_CHECK))
-	! $(TOP_VIEWS) CHECK_DEF=$(TOP)/final.def $(LAYOUT) scripts/check_floorplan.tcl \
+top-floorplan: $(CHECKED)/gds.done
+	CHECK_DEF=$(CHECKED)/final.def $(TOP_FLOORPLAN_CHECK)
+	$(call plant_faults,check_floorplan,$(TOP_FAULTS)/floorplan,$(TOP_FLOORPLAN_FAULTS),$(CHECKED)/final.def,$(TOP_FLOORPLAN_CHECK))
+	! $(TOP_VIEWS) CHECK_DEF=$(CHECKED)/final.def $(LAYOUT) scripts/check_floorplan.tcl \
 	    > $(TOP_FAULTS)/floorplan/no_level.log 2>&1
 	grep "^FAIL arguments:" $(TOP_FAULTS)/floorplan/no_level.log
 
 top-checks: top-timing top-layout top-floorplan
 
+# The same checks on ECO 1's routed top, and the four-state simulation of its patched RTL
+eco1-checks: eco1
+	$(MAKE) top-checks top-scan-shift four-state CHECKED=$(ECO1) CHECK_OUT=$(ECO1)/checks DESIGN_ROOT=$(ECO1_SRC)
+
 # The kit's antenna rules with no diode counted that only a higher metal joins, on both GDS files
 # (about 25 minutes, most of it the top); it must also fail on a planted inverter whose diode is
 # joined by Metal2 alone.
-antenna-strict: $(CH)/gds.done $(TOP)/gds.done
+antenna-strict: $(CH)/gds.done $(TOP)/gds.done $(ECO1)/gds.done
 	$(PYTHON) scripts/antenna_strict.py $(CH)/final.gds corr_channel $(BUILD)/antenna_strict/corr_channel
 	$(PYTHON) scripts/antenna_strict.py $(TOP)/final.gds coruh_corr $(BUILD)/antenna_strict/coruh_corr
+	$(PYTHON) scripts/antenna_strict.py $(ECO1)/final.gds coruh_corr $(BUILD)/antenna_strict/coruh_corr_eco1
 	$(PYTHON_EXE) scripts/antenna_fault_gds.py $(BUILD)/antenna_strict/fault.gds
 	! $(PYTHON) scripts/antenna_strict.py $(BUILD)/antenna_strict/fault.gds antenna_fault \
 	    $(BUILD)/antenna_strict/fault > $(BUILD)/antenna_strict/fault.log 2>&1
 	grep -q "^FAIL Ant.b_Metal1" $(BUILD)/antenna_strict/fault.log
 
-# Everything from a clean checkout: both levels, their sign-off and the project's checks.
+# Everything from a clean checkout: both levels and ECO 1, their sign-off and the project's checks.
 # The partition's sign-off comes first, since the top's LVS and levels checks read its report.
-signoff: signoff-corr_channel signoff-coruh_corr scan-shift top-scan-shift clock-tree four-state refine-timing top-checks \
-	partition-checks check-floorplan antenna-strict
+signoff: signoff-corr_channel signoff-coruh_corr signoff-coruh_corr_eco1 scan-shift top-scan-shift clock-tree four-state \
+	refine-timing top-checks eco1-checks partition-checks check-floorplan antenna-strict
 
 # Hand-off to chip integration
 # The SPEF files are those that each level's sign-off run extracted at its corners from the same
@@ -461,19 +478,24 @@ signoff: signoff-corr_channel signoff-coruh_corr scan-shift top-scan-shift clock
 HANDOFF := $(BUILD)/handoff
 HANDOFF_SDC := $(BUILD)/handoff_sdc
 # The files of a mode, as the level's sign-off configuration lists them: $(MODE_SDC) TOML MODE
-MODE_SDC = $(PYTHON) -c 'import sys, tomllib; modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; \
+MODE_SDC = $(PYTHON) -c 'import sys, tomllib; config = tomllib.load(open(sys.argv[1], "rb")); \
+	included = config.get("include", []); included = [included] if isinstance(included, str) else included; \
+	modes = config.get("mode", []) + [mode for path in included for mode in tomllib.load(open(path, "rb")).get("mode", [])]; \
 	print(*[mode["sdc"] for mode in modes if mode["name"] == sys.argv[2]][0])'
 
-handoff-files: $(TOP)/gds.done $(TOP)/views.done $(CH)/gds.done $(CH)/views.done
+# The top's files come from ECO 1's database and sign-off, and its abstract must equal release 1.1's.
+handoff-files: $(TOP)/views.done $(ECO1)/gds.done $(ECO1)/views.done $(CH)/gds.done $(CH)/views.done
+	cmp $(TOP)/coruh_corr.lef $(ECO1)/coruh_corr.lef || { echo "FAIL lef: ECO 1's abstract differs from release 1.1's"; exit 1; }
 	rm -rf $(HANDOFF) $(HANDOFF_SDC) && mkdir -p $(HANDOFF)/sdc $(HANDOFF_SDC)
 	for level in coruh_corr corr_channel; do \
-	  dir=$(BUILD)/$$level; \
+	  dir=$(CH); run=corr_channel; \
+	  [ $$level = coruh_corr ] && dir=$(ECO1) && run=coruh_corr_eco1; \
 	  cp $$dir/final.gds $(HANDOFF)/$$level.gds && cp $$dir/final.v $(HANDOFF)/$$level.v \
 	    && cp $$dir/$$level.lef $$dir/$${level}_slow.lib $$dir/$${level}_typ.lib $$dir/$${level}_fast.lib $(HANDOFF)/ \
 	    || exit 1; \
 	  for pair in $(CORNER_NAMES); do \
-	    spef=$(BUILD)/signoff/$$level/parasitics/$${pair#*:}.spef; \
-	    [ -f $$spef ] || { echo "FAIL spef: no $$spef; make signoff-$$level writes it"; exit 1; }; \
+	    spef=$(BUILD)/signoff/$$run/parasitics/$${pair#*:}.spef; \
+	    [ -f $$spef ] || { echo "FAIL spef: no $$spef; make signoff-$$run writes it"; exit 1; }; \
 	    diff -I '^\*DATE ' $$spef $$dir/extract/parasitics/$${pair#*:}.spef > /dev/null \
 	      || { echo "FAIL spef: $$spef differs from the views' extraction"; exit 1; }; \
 	    cp $$spef $(HANDOFF)/$${level}_$${pair%%:*}.spef || exit 1; \
@@ -481,12 +503,14 @@ handoff-files: $(TOP)/gds.done $(TOP)/views.done $(CH)/gds.done $(CH)/views.done
 	done
 	cp views/tdc_4ch.lef views/tdc_4ch_slow.lib views/tdc_4ch_typ.lib views/tdc_4ch_fast.lib $(HANDOFF)/
 	for level in coruh_corr corr_channel; do \
-	  libs=; [ $$level = coruh_corr ] && libs="$(HANDOFF)/tdc_4ch_CORNER.lib $(HANDOFF)/corr_channel_CORNER.lib"; \
+	  libs=; db=$(CH)/final.odb; run=corr_channel; \
+	  [ $$level = coruh_corr ] && libs="$(HANDOFF)/tdc_4ch_CORNER.lib $(HANDOFF)/corr_channel_CORNER.lib" \
+	    && db=$(ECO1)/final.odb && run=coruh_corr_eco1; \
 	  for mode in func shift; do \
-	    sources=$$($(MODE_SDC) signoff/$$level.toml $$mode) || exit 1; \
+	    sources=$$($(MODE_SDC) signoff/$$run.toml $$mode) || exit 1; \
 	    for corner in slow typ fast; do \
 	      name=$${level}_$${mode}_$$corner; \
-	      session="LEVEL_DB=$(BUILD)/$$level/final.odb SPEF=$(HANDOFF)/$${level}_$$corner.spef CORNER=$$corner MODE=$$mode"; \
+	      session="LEVEL_DB=$$db SPEF=$(HANDOFF)/$${level}_$$corner.spef CORNER=$$corner MODE=$$mode"; \
 	      env $$session EXTRA_LIBS="$$libs" SDC_FILES="$$sources" WRITE_SDC=$(HANDOFF)/sdc/$$name.sdc \
 	        REPORT=$(HANDOFF_SDC)/$$name.rpt $(LAYOUT) scripts/write_handoff_sdc.tcl > $(HANDOFF_SDC)/$$name.log 2>&1 \
 	        || { tail -5 $(HANDOFF_SDC)/$$name.log; exit 1; }; \
@@ -499,7 +523,7 @@ handoff-files: $(TOP)/gds.done $(TOP)/views.done $(CH)/gds.done $(CH)/views.done
 	done
 	sed '/get_cells {u_tdc}/d' $(HANDOFF)/sdc/coruh_corr_func_slow.sdc > $(HANDOFF_SDC)/fault.sdc
 	! cmp -s $(HANDOFF)/sdc/coruh_corr_func_slow.sdc $(HANDOFF_SDC)/fault.sdc
-	! LEVEL_DB=$(TOP)/final.odb SPEF=$(HANDOFF)/coruh_corr_slow.spef CORNER=slow MODE=func \
+	! LEVEL_DB=$(ECO1)/final.odb SPEF=$(HANDOFF)/coruh_corr_slow.spef CORNER=slow MODE=func \
 	    EXTRA_LIBS="$(HANDOFF)/tdc_4ch_CORNER.lib $(HANDOFF)/corr_channel_CORNER.lib" SDC_FILES=$(HANDOFF_SDC)/fault.sdc \
 	    REFERENCE=$(HANDOFF_SDC)/coruh_corr_func_slow.rpt REPORT=$(HANDOFF_SDC)/fault.rpt \
 	    $(LAYOUT) scripts/write_handoff_sdc.tcl > $(HANDOFF_SDC)/fault.log 2>&1
@@ -512,8 +536,8 @@ handoff-files: $(TOP)/gds.done $(TOP)/views.done $(CH)/gds.done $(CH)/views.done
 # that sources another again and one whose TDC derate names no instance.
 FAULTS = $(BUILD)/handoff_faults
 VIEW_FAULTS = lef_size lef_pins lef_supplies liberty_corners spef manifest sdc_source sdc_objects
-VIEW_CHECK = LAYOUT="$(LAYOUT)" $(PYTHON) scripts/check_views.py --def coruh_corr=$(TOP)/final.def \
-	--def corr_channel=$(CH)/final.def --signoff coruh_corr=$(BUILD)/signoff/coruh_corr/report.json \
+VIEW_CHECK = LAYOUT="$(LAYOUT)" $(PYTHON) scripts/check_views.py --def coruh_corr=$(ECO1)/final.def \
+	--def corr_channel=$(CH)/final.def --signoff coruh_corr=$(BUILD)/signoff/coruh_corr_eco1/report.json \
 	--signoff corr_channel=$(BUILD)/signoff/corr_channel/report.json --full-obstruction coruh_corr
 
 check-views: handoff-files
@@ -560,10 +584,14 @@ early: $(CH)/place.done $(TOP)/synth.done
 	signoff run signoff/corr_channel.toml --early $(CH)/4_place.def -j $(THREADS) --out $(BUILD)/signoff/early_corr_channel
 	signoff run signoff/coruh_corr.toml --early $(TOP)/synth.v -j $(THREADS) --out $(BUILD)/signoff/early_coruh_corr
 
+# ECO 1's patched copy: its lock, design file and testbench
+ci-eco1: $(ECO1)/src.done
+	signoff run signoff/coruh_corr_eco1.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/eco1_bench
+
 ci:
 	scripts/ci_steps
 
-.PHONY: eco1-src eco1-synth eco1 signoff-coruh_corr_eco1 cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
+.PHONY: eco1-src eco1-synth eco1 signoff-coruh_corr_eco1 eco1-checks ci-eco1 cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
 	scan-shift top-scan-shift clock-tree four-state refine-timing signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff \
 	top-timing top-layout top-floorplan partition-checks \
 	pictures antenna-strict congestion-pictures \

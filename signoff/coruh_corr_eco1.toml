@@ -13,3 +13,24 @@ gds = "build/coruh_corr_eco1/final.gds"
 start = "build/coruh_corr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "a functional ECO: the counters' next state gains the clears, and no placed cell, pin or clock-tree cell may change"
+
+# ECO 1's own targets. Release 1.1 synthesized to 17,582 cells, so the ECO may add at most twice
+# what synthesis of the patched RTL adds to that.
+[[goal]]
+figure = "eco_cells_over"
+value = "cells_added - 2 * (synth_cells - 17582)"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Release 1.1's recorded slacks (0.943 ns setup, 0.109 ns hold) less the record's bound of 2% of the
+# 7.5 ns period
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.793
+
+[[goal]]
+figure = "hold_slack_ns"
+min = -0.041

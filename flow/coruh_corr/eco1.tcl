@@ -63,7 +63,7 @@ proc master {name} {
 set added {}
 proc add_cell {cell name pins x y} {
     global added block
-    set inst [odb::dbInst_create $block [master $cell] eco1_$name]
+    set inst [odb::dbInst_create $block [master $cell] eco1_u_$name]
     foreach {pin net} $pins {
         [$inst findITerm $pin] connect $net
     }
