@@ -281,7 +281,10 @@ foreach net [dict values $touched] {
 }
 puts "eco1: [dict size $touched] nets routed again"
 global_route -end_incremental
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+
+# No antenna repair on the global routes: it put jumpers into 87 of release 1.1's routed nets,
+# port nets among them, whose figures in the abstract then changed. The detailed router's own
+# cure leaves no violation here.
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
     -output_drc $build_dir/eco1_drc.rpt -verbose 1
 
