@@ -87,8 +87,11 @@ edge of ``reg_clk``.
    low.
 
 An access takes about 12 ``reg_clk`` cycles. The master must not change the address, data or
-direction while ``reg_req`` is high. ``reg_ack`` stays low while either clock domain is in reset;
-a request that is pending when the core leaves reset is performed then.
+direction while ``reg_req`` is high. The port loads them into registers of its own when it passes
+a request to the core, and these keep their value through ``reg_rst_n``, so a request that the
+core performs after ``reg_rst_n`` has cut it short still has its own address and data. ``reg_ack``
+stays low while either clock domain is in reset; a request that is pending when the core leaves
+reset is performed then.
 
 Registers
 =========
@@ -102,12 +105,16 @@ value to a counter's address (access R/WC) clears that counter alone, and leaves
 those of the other channels included, as it is. The write completes like any plain register write,
 with ``reg_ack``, no error and its data ignored. Release 1.1 (commit 8f66beb) has no such clear,
 and release 1.2 adds it by ECO 1. The clear takes effect in the core cycle in which the write is
-performed.
+performed, which comes after the ``reg_clk`` edge at which the port samples ``reg_req`` high and
+before ``reg_ack`` rises. The master can't tell that cycle more closely, so an event in that window
+may be counted on either side of the clear.
 
 The clear lets software count events per frame. For example, it writes ``QUEUE_DROPS[2]``
 (0x001A) when a frame starts and reads it when the frame ends. The read then gives the photons that
 channel 2 dropped at its queue between the cycles in which the two accesses were performed. Events
-between a read and the next clear belong to no frame.
+between a read and the next clear belong to no frame. With one access between them that gap is
+about 12 ``reg_clk`` cycles, or 32 core cycles, in which a counter can gain up to 32 events, and
+counters cleared one after another start their frames one access apart.
 
 ============= ======================= ====== ============ ================================================
 address       name                    access reset        function
@@ -138,7 +145,7 @@ address       name                    access reset        function
 0x0018 + ch   ``QUEUE_DROPS[ch]``     R/WC   0            photons dropped at a full queue
 0x001C + ch   ``STALE_DROPS[ch]``     R/WC   0            photons dropped because their window had no
                                                           sweep left
-0x0020 + ch   ``PHOTONS_LOADED[ch]``  R/WC   0            32 bits, photons loaded into a batch slot,
+0x0020 + ch   ``PHOTONS_LOADED[ch]``  R/WC   0            32 bits, photons taken into a batch slot,
                                                           wraps
 0x1000-0x13FF ``CODE``                RW     (none)       code word ``w`` half ``h`` at
                                                           ``0x1000 + 2w + h``; bit b is chip
@@ -205,15 +212,24 @@ counter read                                         returns the count held in t
                                                      never meets a clear, because the port performs one
                                                      transfer at a time
 ``rst_n`` during a register-port transfer            the transfer completes after the core leaves reset
-counter write pending when ``rst_n`` ends            performed when the core leaves reset, and clears the
-                                                     counter, which then holds only the events since the
-                                                     reset ended. ``RUN`` is 0 after the reset, so only
-                                                     ``CODE_RESTARTS`` can count before the write
+counter write pending when ``rst_n`` ends            performed a few core cycles after the core leaves reset,
+                                                     again if it had been performed before the reset. The
+                                                     counter then holds the events from that cycle on. ``RUN``
+                                                     is 0 after the reset, so only ``CODE_RESTARTS`` can
+                                                     count in between, and a code-start strobe there is not
+                                                     counted
 ``reg_rst_n`` during a transfer                      the transfer is abandoned and may or may not have been
                                                      performed; ``reg_ack`` is low; a request still high when
                                                      the reset ends is performed as a new one
-``reg_rst_n`` during a counter write                 the write may or may not have been performed, so the
-                                                     counter may or may not have been cleared
+``reg_rst_n`` during a counter write, ``reg_req``    the write is performed as a new one after the reset, so
+still high when the reset ends                       the counter is cleared, once or twice, and counts from
+                                                     the last clear
+``reg_rst_n`` during a counter write, ``reg_req``    the write may or may not have been performed, so the
+low when the reset ends                              counter may or may not have been cleared; no other
+                                                     register changes
+both resets during a transfer                        the transfer is abandoned and every counter is 0 from
+                                                     ``rst_n``; a request still high once both resets have
+                                                     ended is performed once, after the core leaves reset
 ==================================================== ==========================================================
 
 Partition ports
