@@ -445,7 +445,7 @@ top-floorplan: $(CHECKED)/gds.done
 top-checks: top-timing top-layout top-floorplan
 
 # The same checks on ECO 1's routed top, and the four-state simulation of its patched RTL
-eco1-checks: eco1
+eco1-checks: eco1 $(ECO1)/extract.done $(CH)/extract.done $(CH)/finish.done
 	$(MAKE) top-checks top-scan-shift four-state CHECKED=$(ECO1) CHECK_OUT=$(ECO1)/checks DESIGN_ROOT=$(ECO1_SRC)
 
 # The kit's antenna rules with no diode counted that only a higher metal joins, on both GDS files

@@ -433,7 +433,8 @@ ECO 1 (counter clears)
 
 Release 1.2 adds a clear to the event counters by ECO 1, a functional ECO on the top of release 1.1
 that leaves the partition as it is. B1 is the fault of release 1.1 that the ECO fixes. The changed
-specification has not been reviewed yet, and the cases of that review will follow B1.
+specification was then reviewed from the requirements and the two specifications alone, by a
+reader who had no part in it. B2 to B7 are the faults found, and B8 the cases worked that hold.
 
 .. list-table::
    :header-rows: 1
@@ -457,3 +458,83 @@ specification has not been reviewed yet, and the cases of that review will follo
      - counter_clear and registers runs of the ECO 1 testbench (each counter cleared in
        mid-traffic and counting on from 0, a clear that meets an increment, a clear in the first
        register access after each reset)
+   * - B2
+     - A clear of ``CODE_RESTARTS`` is pending through ``rst_n``. The core leaves reset, a
+       code-start strobe off the wrap counts 1, and the write is performed a few cycles later and
+       clears it again. The row said the counter then holds the events since the reset ended (1),
+       the specification's reset section that it holds none (0), and neither said that a write
+       already performed before the reset is performed again
+     - minor
+     - the row now says that the write is performed a few core cycles after the core leaves reset,
+       again if it had been performed before, and that the counter holds the events from that
+       cycle on
+     - counter_clear run (a clear held pending through ``rst_n`` with a code start every cycle)
+   * - B3
+     - ``reg_rst_n`` cuts a write to ``QUEUE_DROPS[2]`` just after the core's synchronizer has
+       caught the request, and the master at once drives another address. If the ``reg_clk`` side
+       let its address follow the pins, the core would perform the cut request two cycles later
+       with a mix of old and new address bits and could clear another counter or write
+       ``PEAK_THRESHOLD``. The specification did not say what the port holds
+     - serious
+     - the register port section now says that the port loads the address, data and direction
+       into registers of its own when it passes a request to the core, and that ``reg_rst_n``
+       keeps them. The port of release 1.1 is built so, and the ECO leaves it as it is
+     - counter_clear run (``reg_rst_n`` at each ``reg_clk`` cycle of a clearing write, with the
+       address, data and direction changed at the reset)
+   * - B4
+     - ``reg_rst_n`` during a write to ``STALE_DROPS[1]`` with ``reg_req`` held: by the row above it
+       the request is performed as a new one after the reset, so the counter is cleared for
+       certain. The row said that it may or may not have been cleared, which a testbench could not
+       fail
+     - minor
+     - the row is split: with ``reg_req`` still high the counter is cleared, once or twice, and
+       counts from the last clear; with ``reg_req`` low it may or may not have been cleared and no
+       other register changes
+     - counter_clear run (``reg_rst_n`` at each cycle of a clearing write, request held and
+       dropped)
+   * - B5
+     - ``rst_n`` and ``reg_rst_n`` overlap during a clear of ``NEAR_DROPS[0]``. One row said the
+       transfer completes after the core leaves reset, the other that it is abandoned, and
+       neither covered ``reg_rst_n`` ending first while the core is still in reset
+     - minor
+     - a row for both resets: the transfer is abandoned, every counter is 0 from ``rst_n``, and a
+       request still high once both have ended is performed once, after the core leaves reset
+     - counter_clear run (a clear in the first access after both resets, and both resets during a
+       clearing write)
+   * - B6
+     - The outcome of a clear that meets an event was given only in internal core cycles, which a
+       test at the pins can't reach. The clear lands two to three core cycles after the request
+       reaches the core, so an event in a window of about three ``reg_clk`` cycles can fall on
+       either side. ``PHOTONS_LOADED`` counted photons loaded into a batch slot, some cycles
+       after the take that the code server counts
+     - minor
+     - the registers section bounds the clear's cycle by the ``reg_clk`` edge that samples
+       ``reg_req`` high and the rise of ``reg_ack``, and says an event in that window may count
+       on either side. ``PHOTONS_LOADED`` counts photons taken into a batch slot, at the take
+     - counter_clear run (it finds the access's cycle for each scanned counter by moving the event,
+       then clears one cycle before, in and after it and expects 0, 1 and 1, and places every
+       event of the traffic before or after its clear)
+   * - B7
+     - Frame counting with a clear at the frame's start and a read at its end leaves the events
+       between a read and the next clear in no frame: about 12 ``reg_clk`` cycles, or 32 core
+       cycles, a boundary, in which a counter that counts every cycle gains up to 32 events. Nineteen
+       counters read and cleared one after another start their frames up to about 1,200 core
+       cycles apart
+     - minor
+     - stated in the registers section. An atomic copy and clear of every counter would need a
+       shadow register for each of the 368 counter bits, which is more than this late change
+       should carry, so the gap stays
+     - none needed (a statement of the specification)
+   * - B8
+     - Worked and hold: a clear that meets an event gives 0 or 1 and loses nothing; a counter
+       stopped at 65,535 is cleared like any other; ``PHOTONS_LOADED`` at its wrap gives 0 and with
+       a clear 1, and a 32-bit read is taken in one cycle; ``rst_n`` with a clear held restarts the
+       request's synchronizer, so the clear is performed once after the reset; a ``reg_rst_n`` of
+       four ``reg_clk`` cycles lets the core see the request fall before the next one; a write
+       acknowledged before ``rst_n`` is not performed again; reads never change a count; the
+       addresses 0x0007 to 0x0009 and 0x0014 to 0x0023 overlap no register; a counter write while
+       running sets no ``ACCESS_ERROR``; every counter and its event source sit at the top, so the
+       partition does not change
+     - none
+     - none needed
+     - counter_clear and registers runs
