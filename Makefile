@@ -136,9 +136,11 @@ $(eval $(call extract,$(CH),corr_channel))
 $(TOP)/final.png: export EXTRA_LEFS = views/tdc_4ch.lef $(CH)/corr_channel.lef
 
 # The committed pictures in doc/images, written from the routed layouts
-pictures: $(CH)/final.png $(TOP)/final.png
+pictures: $(CH)/final.png $(TOP)/final.png $(ECO1)/gds.done
 	convert -strip $(CH)/final.png -resize 640x -colors 256 doc/images/corr_channel.png
 	convert -strip $(TOP)/final.png -resize 640x -colors 256 doc/images/coruh_corr.png
+	$(PYTHON) scripts/eco_map.py $(ECO1)/final.def eco1_u_ $(ECO1)/eco_cells.ppm
+	convert -strip $(ECO1)/eco_cells.ppm doc/images/coruh_corr_eco1_cells.png
 
 # Congestion maps from the global router's last report of each level, over the placed blocks
 RAM_LEFS = $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*_c2_bm_bist.lef)
