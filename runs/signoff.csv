@@ -28,3 +28,20 @@ coruh_corr,setup_slack_ns,0.942804
 coruh_corr,synth_cells,17582
 coruh_corr,timed_endpoints,26513
 coruh_corr,wire_length_um,2.52946e+06
+coruh_corr_eco1,bench_double_close_latency_cycles,342
+coruh_corr_eco1,bench_photon_rate_mcps,5.208
+coruh_corr_eco1,bench_window_latency_cycles,333
+coruh_corr_eco1,cell_area_um2,566924
+coruh_corr_eco1,core_area_um2,7.49347e+06
+coruh_corr_eco1,die_area_um2,7.71193e+06
+coruh_corr_eco1,eco_cells_over,-634
+coruh_corr_eco1,excepted_endpoints,358
+coruh_corr_eco1,exceptions,10
+coruh_corr_eco1,hold_slack_ns,0.107471
+coruh_corr_eco1,max_delays_ns,7.5
+coruh_corr_eco1,period_ns,7.5
+coruh_corr_eco1,power_mw,124.634
+coruh_corr_eco1,setup_slack_ns,0.941186
+coruh_corr_eco1,synth_cells,18132
+coruh_corr_eco1,timed_endpoints,26513
+coruh_corr_eco1,wire_length_um,2.56239e+06
