@@ -378,3 +378,14 @@ at five photons to release 1.0.1 on the second, and those from the area recovery
      - 0
      - 562,528
      - `Release 1.1 <release_1_1.rst>`_
+   * - ECO 1, clean checkout, --record (both levels rebuilt and signed off as well)
+     - cf27f72
+     - coruh_corr_eco1
+     - SIGNOFF PASS at all three configurations, frozen 6 of 6
+     - +0.941
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 566,924
+     - `ECO 1 <eco1.rst>`_
