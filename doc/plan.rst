@@ -488,7 +488,10 @@ are all empty because no peak was found is refined like any other and takes the 
 table.
 
 The latency run of the testbench measures the single close and prints ``FIGURE
-window_latency_cycles`` (333 at commit 7c7b116). It does not time two closes in one sweep.
+window_latency_cycles`` (333 at commit 7c7b116). Release 1.1's testbench does not time two closes
+in one sweep. The testbench patch of ECO 1 (release 1.2) adds them, and its latency run gave
+``FIGURE double_close_latency_cycles 342`` in the recording run of ECO 1 (commit cf27f72), as
+derived above.
 
 Clocks, resets and modes
 ========================

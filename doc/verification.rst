@@ -210,6 +210,60 @@ to fail with pulses of 0.05 ns (high too short) and of 0.2 ns (low for 0.034 ns 
 in the hit_pairs case). These runs were made once, on copies of the bench and the TDC model with
 commit 5a80f70, and no make target repeats them.
 
+ECO 1 testbench patch
+=====================
+
+Release 1.2 adds the counter clears by ECO 1, and its testbench is release 1.1's with
+``eco/tb.patch`` applied, run on the patched RTL (``make eco1-src``, sign-off configuration
+``signoff/coruh_corr_eco1.toml``). The patch adds one run and extends two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 14 16
+
+   * - run
+     - what it checks
+     - review case
+     - figure
+   * - counter_clear
+     - over 28 sweeps of traffic (photons above and below the near gate, a code start every
+       sweep, sweeps of three and four closes with stale photons, two queue overflows and
+       ``echo_ready`` held low until windows are dropped), each of the 19 counters is cleared
+       once, read at once and read again at the end, both against the bench's own log of events,
+       with exact records. While stopped, each counter is cleared alone and all 31 registers are
+       read back, so a clear may change no other counter or channel. For ``NEAR_DROPS`` of every
+       channel, ``CODE_RESTARTS`` and ``PHOTONS_LOADED`` of every channel, the bench moves an
+       event until a read just misses it, which puts the event in the access's cycle, then clears
+       one cycle before, in and after that cycle and expects 0, 1 and 1; a scan that never finds
+       the cycle fails. ``CODE_RESTARTS`` is driven to 65,535, cleared, and must read 64 exactly 64
+       cycles later. Clears in the first access after ``rst_n``, after ``reg_rst_n`` and after
+       both, and one held pending through ``rst_n``
+     - B1 to B6
+     -
+   * - registers
+     - as before, then a write to every counter address: read data 0, the counter 0 after it and
+       every other register unchanged (nine counters are nonzero by then)
+     - B1
+     -
+   * - latency
+     - as before, and two closes sampled in sweep cycles 0 and 1, timed from the second strobe to
+       that window's last record, at most 384 cycles
+     - A1
+     - ``double_close_latency_cycles``
+
+In the recording run of ECO 1 (commit cf27f72) every run passed on the patched RTL, with the
+figures of release 1.1 and a double-close latency of 342 cycles. With only the testbench patch
+applied to release 1.1's RTL, counter_clear failed at its first check ("CODE_RESTARTS read 2 just
+after its clear, expected 0") and registers at "read 0x0007 gave 0x00000004, expected 0", while
+the other runs passed. The counter_clear run also failed on copies of the patched RTL in which a
+clear wins over an event of the same cycle (for ``NEAR_DROPS`` and for ``PHOTONS_LOADED`` alone)
+and in which a clear also clears the next channel's counter, and the latency run on a copy with
+the bound set to 341. These copies were made once, and no make target repeats them. The clear of
+a counter stopped at 65,535 is tested on ``CODE_RESTARTS`` alone, and the same-cycle scans leave
+out ``QUEUE_DROPS``, ``STALE_DROPS``, ``WINDOWS_DROPPED`` and ``CLOSES_IGNORED``. The scans rest on
+a read and a clear started at the same phase of ``reg_clk`` being performed in the same core
+cycle, which holds in this RTL but is not in the specification.
+
 What the bench does not check
 =============================
 
@@ -267,6 +321,14 @@ operation:
      - they are then loaded from the last block of the sweep before, which passes after the
        sweep start has sampled the new values, so they hold the same values. A last sweep always
        follows a running sweep, since a close is only accepted while sweeps run
+
+On ECO 1's patched copy the recording run caught 27 of 30 mutants over all modules and 19 of 20 in
+control logic. The draw follows the design, so it is not release 1.1's. Its survivors are the
+missing resets of ``out_sweep_start`` and ``g_total[7].sum_q`` and two of ``carry_left_missing``
+in channels 1 and 2 (its load condition, and the condition that it feeds inverted), all of the
+kinds in the table above. A run of the patched copy with release 1.1's testbench left one survivor
+in the new logic, the write condition of the ``STALE_DROPS`` clear inverted, which the counter_clear
+run catches.
 
 Checks of the routed layouts
 ============================

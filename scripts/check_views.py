@@ -509,10 +509,12 @@ def check_signoff_run(level, report_path, def_path):
     except (OSError, ValueError) as error:
         result(False, f"signoff_run {level}", f"can't read {report_path}: {error}")
         return
-    inputs = {path: digest for path, digest in report.get("inputs", {}).items() if path.endswith(f"{level}/final.def")}
+    # An ECO's run also reads the DEF that it started from, so the input must be this very file.
+    inputs = {path: digest for path, digest in report.get("inputs", {}).items()
+              if os.path.normpath(path) == os.path.normpath(def_path)}
     passed = report.get("checks", {}).get("parasitics", {}).get("status")
     if len(inputs) != 1:
-        result(False, f"signoff_run {level}", f"{report_path} names {len(inputs)} final.def inputs of {level}")
+        result(False, f"signoff_run {level}", f"{report_path} does not name {def_path} among its inputs")
     elif next(iter(inputs.values())) != sha256(def_path):
         result(False, f"signoff_run {level}", f"the run read another {next(iter(inputs))} than {def_path}")
     elif passed != "pass":
