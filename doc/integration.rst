@@ -14,23 +14,41 @@ The TDC comes from the analog team as a data sheet only. We wrote its abstract a
 and the block's GDS holds a cell of that name with only its outline, pins and supply straps, which
 chip integration fills with the analog team's layout.
 
-Both levels are signed off at five photons a sweep. In the recording run of the area recovery, a
-clean checkout of commit a0f5fd0 (run record "Area and wiring recovery in the spine"),
-``make signoff`` rebuilt both levels, the sign-off command gave SIGNOFF PASS for the partition (28
-checks) and for the top (30 checks), and the project's own checks in it all passed, each also
-failing on its planted faults. The layout, timing, power and scan figures on this page all come
-from that run, which we call the clean-checkout run below. The partition's layout is that of
-release 1.0 (commit 2109335). The top's code server, ``echo_out`` and ``peak_refine`` were built
-smaller since release 1.0.1 (commit 093afaf), with the same pins, registers and records, and its
-core reset is a planned tree.
+The block handed over is release 1.2, which is release 1.1 with ECO 1. The ECO adds a register
+write that clears each event counter (interface specification, section Registers), made on
+release 1.1's routed top with 466 new cells, no cell moved and the partition unchanged (run record
+"ECO 1"). Both levels and the ECO are signed off at five photons a sweep. In the recording run of
+ECO 1, a clean checkout of commit cf27f72, ``make signoff`` rebuilt both levels and the ECO, the
+sign-off command gave SIGNOFF PASS for the partition, for release 1.1's top and for ECO 1's top,
+and the project's own checks in it all passed, each also failing on its planted faults. The
+figures of ECO 1 on this page come from that run. The other figures come from the recording run of
+the area recovery, a clean checkout of commit a0f5fd0 (run record "Area and wiring recovery in the
+spine"), which we call the clean-checkout run below. Its layouts of the partition and of release
+1.1's top are the ones that ECO 1 starts from, and ECO 1 moves the top's timing by a few
+picoseconds at most (next section). The partition's layout is that of release 1.0 (commit
+2109335).
+
+What ECO 1 changes for integration
+----------------------------------
+
+An integrator of release 1.1 receives these files anew: the top's GDS, netlist, three SPEF files,
+three timing views and six SDC files. The SDC files differ from release 1.1's only in the reference
+pin of the port budgets, another register near the mean clock arrival, since the ECO moved twelve
+of the clock tree's leaf wires. The top's abstract is the same file, byte for byte, and
+``make handoff`` fails if it is not, so the floorplan, the pins and the supply straps stay as they
+are; the sign-off's frozen check found 0 changes in ports, pins, pin order, outline, placement and
+clock tree. Every partition and TDC file is the same as in release 1.1, the partition's SPEF files
+but for their date line. The top's timing barely moves: setup +0.943 to +0.941 ns at the slow
+corner, hold +0.109 to +0.107 ns at the fast one, and 124.62 to 124.63 mW.
 
 Hand-off files
 ==============
 
-``make handoff`` builds both levels, writes their timing views and abstracts, copies everything
-into ``build/handoff``, writes the SDC files and checks the copies against each level's routed DEF,
-netlist and sign-off run. The SPEF files are those that each level's sign-off run extracted, so
-``make signoff-corr_channel`` and ``make signoff-coruh_corr`` must have run before it.
+``make handoff`` builds both levels and ECO 1, writes their timing views and abstracts, copies
+everything into ``build/handoff``, writes the SDC files and checks the copies against each level's
+routed DEF, netlist and sign-off run. The top's files come from ECO 1's database. The SPEF files
+are those that each sign-off run extracted, so ``make signoff-corr_channel`` and
+``make signoff-coruh_corr_eco1`` must have run before it.
 
 .. list-table::
    :header-rows: 1

@@ -21,51 +21,56 @@ record of each one that decided something.
 
 ## Status
 
-**Release 1.1 is commit 8f66beb.** A clean checkout of it gave SIGNOFF PASS at both levels with
-the release bars, every project check passed and every planted fault failed as it should, and
-`make handoff` built and checked every view (run record "Release 1.1"). Release 1.1 recovers area
-and wiring in the top's spine. The code
-server, `echo_out` and `peak_refine` were built again with the same pins, registers and records
-(RTL freeze declared again at commit b926529, for the area recovery), and the top's core reset is
-a tree planned from its flops' places. A clean checkout of commit a0f5fd0 gave SIGNOFF PASS at
-both levels with every project check and planted fault as expected, and its figures were recorded
-with `--record` (run record "Area and wiring recovery in the spine"). The changed parts of the
-specification were reviewed against the requirements (design review, section Release 1.1 area
-recovery).
+**Release 1.2 is ECO 1 on release 1.1.** A register write now clears each event counter
+(`CODE_RESTARTS`, `WINDOWS_DROPPED`, `CLOSES_IGNORED` and each channel's `NEAR_DROPS`,
+`QUEUE_DROPS`, `STALE_DROPS` and `PHOTONS_LOADED`), which release 1.1 cleared only at reset
+(design review B1, interface specification section Registers). The change is a functional ECO on
+release 1.1's routed top: release 1.1's RTL, constraints and layout scripts are unchanged and
+`make` still builds its top, the RTL and testbench changes are patches in `eco/` applied to a copy,
+and `flow/coruh_corr/eco1.tcl` adds 466 cells to the routed database with no placed cell moved.
+The partition does not change. A clean checkout of commit cf27f72 gave SIGNOFF PASS for the
+partition, for release 1.1's top and for ECO 1 (`signoff/coruh_corr_eco1.toml`, frozen check
+included), with every project check and planted fault as expected, and recorded ECO 1's figures
+with `--record` (run record "ECO 1"). The hand-off takes the top's files from ECO 1, and its
+abstract equals release 1.1's.
 
-**Release 1.0.1 is commit 093afaf** and stays buildable from it. A clean checkout of it gave
-SIGNOFF PASS at both levels with the release bars, every project check passed and every planted
-fault failed as it should, and `make handoff` built and checked every view (run record "Release
-1.0.1"). It has the RTL of release 1.0 (commit 2109335) and reads each level's sign-off extraction
-at its corner in flat timing and the timing views (run record "Flat timing with corner
-parasitics"); its hand-off SDC files stand alone, and the project's checks run in the team's
-layout tool with a planted fault for each item.
+**Release 1.1 is commit 8f66beb** and **release 1.0.1 is commit 093afaf**; both stay buildable
+from their commits (run records "Release 1.1" and "Release 1.0.1"). Release 1.1 recovered area and
+wiring in the top's spine, and release 1.0.1 reads each level's sign-off extraction at its corner
+in flat timing and the timing views.
+
+The top's figures below are ECO 1's, from its recording run (commit cf27f72); the partition's are
+from the recording run of the area recovery (commit a0f5fd0), whose partition layout both releases
+share.
 
 | target | specification | measured | run (runs/), commit |
 |---|---|---|---|
-| clock, slow corner | 7.5 ns | sign-off setup slack: partition +1.164 ns, top +0.943 ns (top with the partitions' views); flat +0.942 ns | area recovery record, a0f5fd0 |
-| hold | 0 ns or more | partition +0.033 ns, top +0.109 ns, flat +0.082 ns (all fast corner) | same |
-| TDC capture | next edge | setup +4.387 ns (slow), hold +0.512 ns (fast), flat | same |
-| TDC clock pin to capture flops | 0.5 ns (target 0.15) | 0.010 ns (slow), 0.005 ns (fast) | same |
-| partition port budgets | half the period a side | worst margin +1.269 ns (top side, code bus into channel 0), +1.939 ns (partition side) | same |
-| static drop | 3% core, 2% TDC supply | top 0.109%, partition 0.030%, VDD_TDC 0.050% | same |
-| power | | top 124.6 mW (142.5 mW at release 1.0.1), partition alone 25.5 mW | same |
-| sustained photon rate | 5.2 Mcounts/s per channel | 5.208 | same (testbench workload run) |
-| window latency | 384 cycles at most | 333 (342 for two closes in one sweep, by derivation and `make refine-timing`) | same |
+| clock, slow corner | 7.5 ns | sign-off setup slack: partition +1.164 ns, top +0.941 ns (release 1.1 +0.943); flat +0.941 ns | ECO 1 record, cf27f72; partition: area recovery record, a0f5fd0 |
+| hold | 0 ns or more | partition +0.033 ns, top +0.107 ns (release 1.1 +0.109), flat +0.082 ns (all fast corner) | same |
+| TDC capture | next edge | setup +4.387 ns (slow), hold +0.512 ns (fast), flat | ECO 1 record, cf27f72 |
+| TDC clock pin to capture flops | 0.5 ns (target 0.15) | 0.010 ns (slow), 0.004 ns (fast) | same |
+| partition port budgets | half the period a side | worst margin +1.266 ns (top side, code bus into channel 0), +1.938 ns (partition side) | same |
+| static drop | 3% core, 2% TDC supply | top 0.109%, partition 0.030%, VDD_TDC 0.050% | same; partition: a0f5fd0 |
+| power | | top 124.6 mW (release 1.1 124.6, release 1.0.1 142.5), partition alone 25.5 mW | same |
+| sustained photon rate | 5.2 Mcounts/s per channel | 5.208 | ECO 1 record, cf27f72 (testbench workload run) |
+| window latency | 384 cycles at most | 333, and 342 for two closes in one sweep (ECO 1's testbench) | same |
 | outline | about 1.5:1, die-area goal | 3,400.32 x 2,268.00 um (1.4993:1), 7,711,926 um2 | same |
 | channels between partitions | 40 um at most | 39.84 um | same |
-| partition utilization | 52% | 52.2% | same |
+| partition utilization | 52% | 52.2% | area recovery record, a0f5fd0 |
 | global-route overflow | none | none at either level at the placer's default seed; the top at five seeds 0, 1, 0, 0 and 9 tracks (pending) | same |
-| DRC, LVS | clean | clean at both levels, the strict antenna deck too | same |
-| partition cells | 16,000 (estimate) | 16,861 synthesized | same |
-| top cells | 13,000 (estimate), goal 21,000 | 17,582 synthesized (25,101 at release 1.0.1) | same |
-| all cells | about 77,000 | 85,026 synthesized | same |
-| mutants caught | | 93.3% at the top, 96.7% in the partition | same |
+| DRC, LVS | clean | clean at both levels and on ECO 1, the strict antenna deck too | ECO 1 record, cf27f72 |
+| partition cells | 16,000 (estimate) | 16,861 synthesized | area recovery record, a0f5fd0 |
+| top cells | 13,000 (estimate), goal 21,000 | 18,132 synthesized with ECO 1's RTL (17,582 at release 1.1, 25,101 at release 1.0.1) | ECO 1 record, cf27f72 |
+| ECO 1 | at most twice synthesis' 550 cells added, none moved, slack within the record's bound | 466 cells added, 0 moved, 0 removed or resized, 977 nets rerouted | same |
+| all cells | about 77,000 | 85,576 synthesized | same |
+| mutants caught | | 90.0% at the top (ECO 1's patched copy), 96.7% in the partition | same; partition: a0f5fd0 |
 
 The partition's layout is that of release 1.0, since its RTL did not change.
 
 The layout picture of the top in `doc/images` is drawn from the layout of the area recovery
-(`make pictures`), and that of the partition from release 1.0, which is the same. The congestion
+(`make pictures`), which ECO 1 changes only by its 466 small cells; `doc/images/coruh_corr_eco1_cells.png`
+shows where those went, in red over the top's cells. The partition's picture is from release 1.0,
+which is the same. The congestion
 maps of the area recovery's placer seeds are named in its run record.
 
 The size parameter (`PHOTONS_PER_SWEEP`) is 5 photons a sweep at both levels, where the trial
@@ -98,6 +103,14 @@ does not pass the parameter to the partitions, so both must be built with the sa
 - Area recovery of the top: 25,101 to 17,582 synthesized cells against the goal of 21,000, the
   core reset as a planned tree (worst recovery slack +1.9 to +4.6 ns at the slow corner), and the
   review's findings on the changed specification answered (design review A1 to A9).
+- ECO 1 (release 1.2): counters that a register write clears, specified first and reviewed
+  afresh (design review B1 to B8), made on release 1.1's routed top by a script with only the new
+  cells placed and their nets routed, signed off with its own configuration and frozen check, its
+  project checks on the ECO's layout, and the hand-off from its database (run record "ECO 1").
+  Its testbench also times two closes in one sweep: 342 cycles (design review A1).
+- The refinement's busy time is 65 cycles from the take in both the specification and the review
+  table (row A9), by the RTL and `make refine-timing`; the integration notes count the supply pins
+  by place (section Supplies).
 
 ## Open items
 
@@ -111,17 +124,25 @@ does not pass the parameter to the partitions, so both must be built with the sa
   recovery's layout gave 0, 1, 0, 0 and 9 tracks over the derated capacity, all at the west corner
   of `code_ram1`'s pin edge, after four tries (run record "Area and wiring recovery in the spine";
   `signoff/pending`).
-- The locked testbench does not time two closes in one sweep, whose window takes 342 cycles by the
-  specification's derivation and `make refine-timing`; and no test shows that the code must be
-  written again after a scan shift (design review A1 and A5).
+- Release 1.1's testbench does not time two closes in one sweep; ECO 1's does (342 cycles). No
+  test shows that the code must be written again after a scan shift (design review A5).
+- Every `VDD` and `VSS` pin place of the top holds two TopMetal2 shapes, a 10 x 10 um square and a
+  2 x 10 um strip inside it along the die edge (56 places of each net on the east edge, 52 and 51
+  on the west), because the grid generator adds a pin at each strap end and the script another.
+  The shapes are of one net and harmless, but the abstract counts each place twice. Release 1.1's
+  layout, and so ECO 1's, keeps them (integration notes, section Supplies).
+- Frame counting with the clears leaves the events between a read and the next clear (about one
+  register access, up to 32 events of a counter) in no frame (design review B7). The reference
+  model knows no clear; the clears are checked by ECO 1's testbench alone, whose same-cycle scans
+  leave out four of the seven counter kinds (verification plan, section ECO 1 testbench patch).
 - The sign-off's corner extraction scales one nominal extraction's capacitance by 1.12 and 0.88,
   with the same resistance at every corner, and the flow's own extraction differs from it (4%
   more capacitance, a quarter of the resistance on the partition). The flow's repairs therefore
   see other wires than the sign-off does; the top's ECO keeps 0.1 ns of hold for that.
 - A few items of the project's checks have no planted fault of their own yet (verification plan),
   and the port-budget check only prints ports without a timed path.
-- Mutants that no test kills (four at each level) are listed in the verification plan; none was
-  proved equivalent.
+- Mutants that no test kills (four at each level, four on ECO 1's patched copy) are listed in the
+  verification plan; none was proved equivalent.
 - The register-port reset and the core reset are timed by a maximum delay alone, with no port
   budget.
 
@@ -134,11 +155,12 @@ the way each step calls them are listed in `tools/README.rst`; nothing outside `
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: model self-test, generated cases, testbench with coverage and mutants, partition flow through placement with its checks, equivalence, early sign-off of both levels |
+| `make ci` | the landing checks: model self-test, generated cases, testbench with coverage and mutants, ECO 1's patched testbench, partition flow through placement with its checks, equivalence, early sign-off of both levels |
 | `make corr_channel` | the partition from RTL to GDS and its timing views |
 | `make coruh_corr` | the top from RTL to GDS |
-| `make signoff` | both levels from a clean checkout, the sign-off of each and the project's own checks |
-| `make handoff` | after `make signoff`: the views for chip integration in `build/handoff`, checked, with a manifest |
+| `make signoff` | both levels and ECO 1 from a clean checkout, the sign-off of each and the project's own checks |
+| `make eco1` | ECO 1: the patched copy and its synthesis, and the ECO on release 1.1's routed top to GDS |
+| `make handoff` | after `make signoff`: the views for chip integration in `build/handoff` (the top's from ECO 1), checked, with a manifest |
 | `make cases` | regenerates the testbench programs from the reference model |
 | `make pictures` | redraws the layout pictures in `doc/images` from the routed levels (needs ImageMagick's `convert`) |
 | `make congestion-pictures` | redraws the global-route congestion maps in `doc/images` |
@@ -149,7 +171,7 @@ A plain `make signoff` runs one step at a time with four threads, and took 159 m
 clean checkout of e25bc97 on this team's 15-core machine. With `make -j3 signoff SIGNOFF_JOBS=4
 THREADS=4` the partition's sign-off runs beside the top's layout, and the project's checks beside
 the top's sign-off; the recording run of release 1.0.1 took 66 minutes that way, with other jobs
-on the machine. The top's sign-off still waits for the partition's, since its LVS and levels
+on the machine, and that of ECO 1, which also signs off ECO 1 and runs its checks, 57 minutes. The top's sign-off still waits for the partition's, since its LVS and levels
 checks read the partition's report. `SIGNOFF_JOBS` sets the sign-off's parallel jobs and
 `THREADS` each tool's threads, so that the two together stay within the machine's cores.
 
