@@ -7,8 +7,14 @@ synth = "build/coruh_corr_eco1/synth.v"
 def = "build/coruh_corr_eco1/final.def"
 gds = "build/coruh_corr_eco1/final.gds"
 
-# The ECO adds the clears' gates to release 1.1's routed top and routes them. The netlist, its
-# logic and the base layers change with them, and so do the wires of the nets that they join.
+# The ECO adds the clears' gates to release 1.1's routed top and routes them. Items left out, with
+# their reasons:
+#   netlist      the new cells and their connections are the change
+#   logic        the counters' next state gains the clear, a functional change
+#   base_layers  the new cells stand on sites that fill cells held, and fill is placed again
+#   layers       the nets of the new cells are routed on Metal2 to Metal5, and the router moves
+#                some neighbouring wires to make way
+# Nothing is listed under except.
 [frozen]
 start = "build/coruh_corr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
