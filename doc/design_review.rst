@@ -479,8 +479,11 @@ reader who had no part in it. B2 to B7 are the faults found, and B8 the cases wo
      - the register port section now says that the port loads the address, data and direction
        into registers of its own when it passes a request to the core, and that ``reg_rst_n``
        keeps them. The port of release 1.1 is built so, and the ECO leaves it as it is
-     - counter_clear run (``reg_rst_n`` at each ``reg_clk`` cycle of a clearing write, with the
-       address, data and direction changed at the reset)
+     - counter_clear run (``reg_rst_n`` at each ``reg_clk`` cycle of a clearing write, at three
+       phases of ``reg_clk``, with the address, data and direction changed at the reset: no other
+       register may change). A held request reset to address 0 would read ``ID`` and leave no
+       trace at the pins, so that the held registers have no reset rests on reading
+       ``reg_port``
    * - B4
      - ``reg_rst_n`` during a write to ``STALE_DROPS[1]`` with ``reg_req`` held: by the row above it
        the request is performed as a new one after the reset, so the counter is cleared for

@@ -216,8 +216,8 @@ counter write pending when ``rst_n`` ends            performed a few core cycles
                                                      again if it had been performed before the reset. The
                                                      counter then holds the events from that cycle on. ``RUN``
                                                      is 0 after the reset, so only ``CODE_RESTARTS`` can
-                                                     count in between, and a code-start strobe there is not
-                                                     counted
+                                                     count in between, and the strobes that it counts there
+                                                     are cleared with it
 ``reg_rst_n`` during a transfer                      the transfer is abandoned and may or may not have been
                                                      performed; ``reg_ack`` is low; a request still high when
                                                      the reset ends is performed as a new one

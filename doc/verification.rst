@@ -237,7 +237,14 @@ Release 1.2 adds the counter clears by ECO 1, and its testbench is release 1.1's
        one cycle before, in and after that cycle and expects 0, 1 and 1; a scan that never finds
        the cycle fails. ``CODE_RESTARTS`` is driven to 65,535, cleared, and must read 64 exactly 64
        cycles later. Clears in the first access after ``rst_n``, after ``reg_rst_n`` and after
-       both, and one held pending through ``rst_n``
+       both, and one held pending through ``rst_n``. ``reg_rst_n`` then cuts a clear of
+       ``CODE_RESTARTS`` at every ``reg_clk`` cycle of its transfer, at three phases of
+       ``reg_clk`` and two delays of the reset: with ``reg_req`` held the clear must be performed
+       after the reset and the counter hold exactly the starts since its last clear; with
+       ``reg_req`` dropped and the address, data and direction changed at once (to another
+       counter, ``CONTROL``, ``PEAK_THRESHOLD`` or a read) the counter keeps its count or is 0, and
+       no other register may change. Both resets together cut it too, and every other register
+       must be at its reset value
      - B1 to B6
      -
    * - registers
@@ -258,7 +265,10 @@ after its clear, expected 0") and registers at "read 0x0007 gave 0x00000004, exp
 the other runs passed. The counter_clear run also failed on copies of the patched RTL in which a
 clear wins over an event of the same cycle (for ``NEAR_DROPS`` and for ``PHOTONS_LOADED`` alone)
 and in which a clear also clears the next channel's counter, and the latency run on a copy with
-the bound set to 341. These copies were made once, and no make target repeats them. The clear of
+the bound set to 341. The reset cuts failed on copies whose held request registers load in every cycle, or reset only
+address bits 2 and 1 (which turns a clear of 0x0007 into a write of ``CONTROL``). A copy whose held
+registers reset to 0 passes, since the cut request then reads ``ID`` and leaves no trace at the
+pins. These copies were made once, and no make target repeats them. The clear of
 a counter stopped at 65,535 is tested on ``CODE_RESTARTS`` alone, and the same-cycle scans leave
 out ``QUEUE_DROPS``, ``STALE_DROPS``, ``WINDOWS_DROPPED`` and ``CLOSES_IGNORED``. The scans rest on
 a read and a clear started at the same phase of ``reg_clk`` being performed in the same core
