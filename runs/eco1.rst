@@ -78,6 +78,34 @@ clock-tree leaf nets among them). The fill cells are not counted. The ECO's own 
 floor of 0.793 ns and hold +0.107 ns against -0.041 ns (release 1.1's recorded figures less the
 record's bound of 2% of the period).
 
+Release run
+===========
+
+Release 1.2 is commit 8423b4a, which adds to cf27f72 the recorded figures, the reset cuts of the
+counter_clear run, the fixes of the review's cases and the documents. A fresh clone of it, with an
+empty build folder, ran ``make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4 THREADS=4`` and
+then ``make handoff`` in the same build, in 42 minutes together, and both ended with status 0.
+
+::
+
+    PASS  drc          3 of 3 items passed, 1014 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS corr_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS coruh_corr: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    SIGNOFF PASS coruh_corr_eco1: 31 passed; not applicable: lock, rebuilt, faults
+
+So all three configurations gave SIGNOFF PASS with the release bars, the frozen check included,
+and every figure within the record check's bounds of the recording run. Every project check passed
+again and every planted fault failed as it should. ``make handoff`` wrote 34 files and their
+manifest, every flat SDC file read back as its sources, the top's abstract compared equal to
+release 1.1's, and the view checks passed (``check_views: 0 failed``) with each planted bad copy
+failing. Lock is not applicable in these clones, which have no locked copy beside them; in the
+working checkout ``signoff run signoff/coruh_corr_eco1.toml --only lock`` passed (2 of 2 items).
+The kit's extra DRC rules are left out at a release of this size; they passed on all three GDS
+files in the recording run.
+
 Before and after
 ================
 
@@ -118,6 +146,6 @@ four-state simulation of the patched RTL, the top's layout and floorplan checks,
 Not run
 =======
 
-The kit's density rules and metal fill were not run, as for release 1.1. The hand-off was not
-built in this run. The partition was not touched and keeps release 1.1's sign-off. The reference
+The kit's density rules and metal fill were not run, as for release 1.1. The hand-off was built
+in the release run, not in the recording run. The partition was not touched and keeps release 1.1's sign-off. The reference
 model in ``model/`` knows no clear; the clears are checked by the testbench patch alone.

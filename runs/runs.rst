@@ -389,3 +389,14 @@ at five photons to release 1.0.1 on the second, and those from the area recovery
      - 0
      - 566,924
      - `ECO 1 <eco1.rst>`_
+   * - release 1.2, clean checkout, --release, make handoff (both levels rebuilt and signed off as well)
+     - 8423b4a
+     - coruh_corr_eco1
+     - SIGNOFF PASS at all three configurations, frozen 6 of 6, hand-off built and checked
+     - +0.941
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 566,924
+     - `ECO 1 <eco1.rst>`_

@@ -21,7 +21,7 @@ record of each one that decided something.
 
 ## Status
 
-**Release 1.2 is ECO 1 on release 1.1.** A register write now clears each event counter
+**Release 1.2 is commit 8423b4a, ECO 1 on release 1.1.** A register write now clears each event counter
 (`CODE_RESTARTS`, `WINDOWS_DROPPED`, `CLOSES_IGNORED` and each channel's `NEAR_DROPS`,
 `QUEUE_DROPS`, `STALE_DROPS` and `PHOTONS_LOADED`), which release 1.1 cleared only at reset
 (design review B1, interface specification section Registers). The change is a functional ECO on
@@ -31,8 +31,12 @@ and `flow/coruh_corr/eco1.tcl` adds 466 cells to the routed database with no pla
 The partition does not change. A clean checkout of commit cf27f72 gave SIGNOFF PASS for the
 partition, for release 1.1's top and for ECO 1 (`signoff/coruh_corr_eco1.toml`, frozen check
 included), with every project check and planted fault as expected, and recorded ECO 1's figures
-with `--record` (run record "ECO 1"). The hand-off takes the top's files from ECO 1, and its
-abstract equals release 1.1's.
+with `--record` (run record "ECO 1"). A clean checkout of commit 8423b4a then gave SIGNOFF PASS
+at all three with the release bars, every project check and planted fault as expected, and
+`make handoff` built and checked every view, taking the top's files from ECO 1, whose abstract
+equals release 1.1's (same run record, section Release run). Still open: the top's global route at
+five placer seeds, the doubled supply pin shapes of release 1.1's layout and the frame gap of the
+clears (Open items below).
 
 **Release 1.1 is commit 8f66beb** and **release 1.0.1 is commit 093afaf**; both stay buildable
 from their commits (run records "Release 1.1" and "Release 1.0.1"). Release 1.1 recovered area and
