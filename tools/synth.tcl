@@ -1,6 +1,11 @@
 # Synthesis of one level: gatesyn tools/synth.tcl LEVEL OUT_DIR
+# LEVEL is corr_channel or coruh_corr and names the constraints. A speed grade synthesizes
+# its own copy of the RTL (RTL_DIR), whose partition module (PARTITION) carries its size.
 lassign $argv level out
 file mkdir $out
+set partition corr_channel
+if {[info exists ::env(PARTITION)]} { set partition $::env(PARTITION) }
+set module [expr {$level eq "corr_channel" ? $partition : $level}]
 
 set threads 4
 if {[info exists ::env(THREADS)]} { set threads $::env(THREADS) }
@@ -19,7 +24,7 @@ read_liberty views/tdc_4ch_slow.lib
 
 # The top reads the partition's own timing view once its layout has written one.
 # Before that the partition is a black box whose ports get the tool's default budget.
-set partition_view build/corr_channel/corr_channel_slow.lib
+set partition_view build/$partition/${partition}_slow.lib
 if {$level ne "corr_channel" && [file exists $partition_view]} {
     read_liberty $partition_view
 }
@@ -51,7 +56,7 @@ set_keep_registers
 # Sources
 set blackboxes {tdc_4ch}
 if {$level ne "corr_channel"} {
-    lappend blackboxes corr_channel
+    lappend blackboxes $partition
 }
 set options {}
 foreach box $blackboxes {
@@ -60,7 +65,7 @@ foreach box $blackboxes {
 # RTL_DIR names a patched copy of rtl/, such as an ECO's.
 set rtl_dir rtl
 if {[info exists ::env(RTL_DIR)]} { set rtl_dir $::env(RTL_DIR) }
-read_rtl -top $level {*}$options [lsort [glob $rtl_dir/*.sv]]
+read_rtl -top $module {*}$options [lsort [glob $rtl_dir/*.sv]]
 
 # Resets, for the registers' start values
 if {$level eq "corr_channel"} {
