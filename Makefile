@@ -278,6 +278,47 @@ eco1: $(ECO1)/gds.done $(ECO1)/synth.done
 signoff-coruh_corr_eco1: eco1 signoff-corr_channel
 	signoff run signoff/coruh_corr_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/coruh_corr_eco1
 
+# Speed grade 8: release 1.2's RTL (release 1.1's with ECO 1's patches) at eight photons a sweep.
+# The copy gets the ECO patches, then the grade's own patch, which sets the size and names the
+# partition corr_channel_p8, so that a top links only partitions of its own size.
+P8 := $(BUILD)/coruh_corr_p8
+CH8 := $(BUILD)/corr_channel_p8
+P8_SRC := $(P8)/src
+P8_PATCHES := grade8/rtl.patch $(wildcard grade8/tb.patch)
+
+$(P8)/src.inputs: FORCE
+	@scripts/stamp $@ $(RTL) $(sort $(wildcard tb/*.sv)) design.json designs/corr_channel.json $(ECO1_PATCHES) \
+	  $(P8_PATCHES) scripts/derive_design.py
+
+$(P8)/src.done: $(P8)/src.inputs
+	rm -rf $(P8_SRC) && mkdir -p $(P8_SRC)
+	cp -r rtl tb design.json $(P8_SRC)/
+	for patch in $(ECO1_PATCHES); do \
+	  patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(P8_SRC) < $$patch \
+	    || { echo "FAIL p8-src: $$patch does not apply"; exit 1; }; \
+	done
+	mv $(P8_SRC)/rtl/corr_channel.sv $(P8_SRC)/rtl/corr_channel_p8.sv
+	for patch in $(P8_PATCHES); do \
+	  patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(P8_SRC) < $$patch \
+	    || { echo "FAIL p8-src: $$patch does not apply"; exit 1; }; \
+	done
+	$(PYTHON) scripts/derive_design.py $(P8_SRC)/design.json $(P8)/design.json --src $(P8_SRC) --grade 8
+	$(PYTHON) scripts/derive_design.py designs/corr_channel.json $(CH8)/design.json --src $(P8_SRC) --grade 8
+	touch $@
+
+p8-src: $(P8)/src.done
+
+$(CH8)/synth.inputs: $(P8)/src.done FORCE
+	@scripts/stamp $@ $(P8)/src.inputs $(TDC_VIEWS) tools/synth.tcl $(wildcard constraints/corr_channel_*.sdc)
+
+$(CH8)/synth.done: $(CH8)/synth.inputs
+	RTL_DIR=$(P8_SRC)/rtl PARTITION=corr_channel_p8 $(SYNTHESIZE) corr_channel $(CH8) > $(CH8)/synth.log 2>&1 \
+	  || (tail -20 $(CH8)/synth.log; exit 1)
+	grep -h "FLOW-040" $(CH8)/synth.log
+	touch $@
+
+p8-synth: $(CH8)/synth.done
+
 # Project checks of the routed partition
 
 # Scan shift through the partition's four chains; it must also fail on a copy in which one flop

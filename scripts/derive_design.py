@@ -1,0 +1,49 @@
+#!/usr/bin/env python3
+"""Design file of a speed grade: derive_design.py IN OUT --src DIR --grade P
+
+The grade's sources are a patched copy in DIR, whose partition module is corr_channel_pP.
+Paths of rtl/ and tb/ move into the copy, the partition's names follow it, and the bench
+reads the grade's own cases and is told the size.
+"""
+
+import argparse
+import json
+import sys
+from pathlib import Path
+
+parser = argparse.ArgumentParser()
+parser.add_argument("source")
+parser.add_argument("out")
+parser.add_argument("--src", required=True)
+parser.add_argument("--grade", type=int, required=True)
+args = parser.parse_args()
+
+partition = f"corr_channel_p{args.grade}"
+design = json.loads(Path(args.source).read_text())
+
+
+def moved(path):
+    if path == "rtl/corr_channel.sv":
+        path = f"rtl/{partition}.sv"
+    if path.startswith(("rtl/", "tb/")):
+        path = f"{args.src}/{path}"
+        if not Path(path).is_file():
+            sys.exit(f"FAIL derive_design: {path} is not in the copy")
+    return path
+
+
+design["files"] = [moved(path) for path in design["files"]]
+design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+if design["top"] == "corr_channel":
+    design["top"] = partition
+design["macros"] = [partition if name == "corr_channel" else name for name in design["macros"]]
+
+# The grade's cases, and its size for the bench
+cases = f"tests/cases/p{args.grade}"
+design["bench"]["data"] = [cases]
+defines = design["bench"].get("defines", {})
+defines.update({"PHOTONS_PER_SWEEP": str(args.grade), "CASES": f'"{cases}/"'})
+design["bench"]["defines"] = defines
+
+Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+Path(args.out).write_text(json.dumps(design, indent=2) + "\n")
