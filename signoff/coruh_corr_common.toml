@@ -1,4 +1,5 @@
-# The top's modes, port budgets, macros, crossings and scan, shared by release 1.1 and ECO 1
+# The top's modes, port budgets, macros, crossings and scan, shared by release 1.1, ECO 1 and
+# speed grade 8. Each configuration names its own partition.
 
 [[mode]]
 name = "func"
@@ -50,13 +51,6 @@ name = "tdc_4ch"
 lef = "views/tdc_4ch.lef"
 lib = { slow = "views/tdc_4ch_slow.lib", typical = "views/tdc_4ch_typ.lib", fast = "views/tdc_4ch_fast.lib" }
 model = ["tb/tdc_4ch_model.sv"]
-
-[[macro]]
-name = "corr_channel"
-lef = "build/corr_channel/corr_channel.lef"
-gds = "build/corr_channel/final.gds"
-lib = { slow = "build/corr_channel/corr_channel_slow.lib", typical = "build/corr_channel/corr_channel_typ.lib", fast = "build/corr_channel/corr_channel_fast.lib" }
-report = "build/signoff/corr_channel/report.json"   # the partition's own whole run, on this GDS
 
 # Register-port crossing
 [[crossing]]

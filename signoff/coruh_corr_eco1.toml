@@ -7,6 +7,14 @@ synth = "build/coruh_corr_eco1/synth.v"
 def = "build/coruh_corr_eco1/final.def"
 gds = "build/coruh_corr_eco1/final.gds"
 
+# Partition
+[[macro]]
+name = "corr_channel"
+lef = "build/corr_channel/corr_channel.lef"
+gds = "build/corr_channel/final.gds"
+lib = { slow = "build/corr_channel/corr_channel_slow.lib", typical = "build/corr_channel/corr_channel_typ.lib", fast = "build/corr_channel/corr_channel_fast.lib" }
+report = "build/signoff/corr_channel/report.json"   # the partition's own whole run, on this GDS
+
 # The ECO adds the clears' gates to release 1.1's routed top and routes them. Items left out, with
 # their reasons:
 #   netlist      the new cells and their connections are the change
