@@ -7,6 +7,13 @@ proc tool_options {step args} {
             lassign $args max_skew
             return [list -max_skew $max_skew]
         }
+        place {
+            # A placer seed other than the default one, for comparing layouts across seeds
+            if {[info exists ::env(PLACE_SEED)]} {
+                return [list -random_seed $::env(PLACE_SEED)]
+            }
+            return {}
+        }
         default {
             return {}
         }
