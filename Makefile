@@ -319,6 +319,110 @@ $(CH8)/synth.done: $(CH8)/synth.inputs
 
 p8-synth: $(CH8)/synth.done
 
+# The grade's partition, from the partition's own stages. It keeps release 1.2's spine and the
+# die's aspect, so its floorplan widens the doorway until the die of four partitions is 1.5:1.
+CH8_ENV = BUILD_DIR=$(CH8) NETLIST=$(CH8)/synth.v SDC=constraints/corr_channel_flow.sdc \
+	VIEW_SDC=constraints/corr_channel_views.sdc THREADS=$(THREADS) DESIGN=corr_channel_p8 \
+	CHANNEL_DIE_ASPECT=1.5 CHANNEL_DIE_SPINE=573.4
+
+$(eval $(call stage,$(CH8),corr_channel,floorplan,synth,CH8_ENV))
+$(eval $(call stage,$(CH8),corr_channel,scan_swap,floorplan,CH8_ENV))
+$(eval $(call stage,$(CH8),corr_channel,pdn,scan_swap,CH8_ENV))
+$(eval $(call stage,$(CH8),corr_channel,place,pdn,CH8_ENV))
+$(eval $(call stage,$(CH8),corr_channel,cts,place,CH8_ENV))
+$(eval $(call stage,$(CH8),corr_channel,groute,cts,CH8_ENV))
+$(eval $(call stage,$(CH8),corr_channel,droute,groute,CH8_ENV))
+$(eval $(call stage,$(CH8),corr_channel,eco,droute,CH8_ENV))
+$(eval $(call stage,$(CH8),corr_channel,finish,eco,CH8_ENV))
+
+$(CH8)/gds.inputs: $(CH8)/finish.done FORCE
+	@scripts/stamp $@ $(CH8)/finish.inputs flow/common/gds_merge.py
+
+$(CH8)/gds.done: $(CH8)/gds.inputs
+	$(PYTHON_EXE) flow/common/gds_merge.py $(CH8)/final.def $(CH8)/final.gds > $(CH8)/gds.log 2>&1 || (tail -20 $(CH8)/gds.log; exit 1)
+	touch $@
+
+$(eval $(call extract,$(CH8),corr_channel_p8))
+
+$(CH8)/views.inputs: $(CH8)/extract.done FORCE
+	@scripts/stamp $@ $(CH8)/extract.inputs flow/corr_channel/views.tcl $(COMMON_FLOW) constraints/corr_channel_views.sdc
+
+$(CH8)/views.done: $(CH8)/views.inputs
+	for pair in $(CORNER_NAMES); do \
+	  corner=$${pair%%:*}; \
+	  CORNER=$$corner VIEW_SPEF=$(CH8)/extract/parasitics/$${pair#*:}.spef $(CH8_ENV) $(LAYOUT) \
+	    flow/corr_channel/views.tcl > $(CH8)/views_$$corner.log 2>&1 || { tail -20 $(CH8)/views_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+corr_channel_p8: $(CH8)/views.done $(CH8)/gds.done
+
+# The grade's top, from the top's own stages, with four corr_channel_p8 partitions
+TOP8_ENV = BUILD_DIR=$(P8) NETLIST=$(P8)/synth.v SDC=constraints/coruh_corr_flow.sdc THREADS=$(THREADS) \
+	PARTITION=corr_channel_p8 EXTRA_LEFS="views/tdc_4ch.lef $(CH8)/corr_channel_p8.lef" \
+	EXTRA_LIBS="views/tdc_4ch_CORNER.lib $(CH8)/corr_channel_p8_CORNER.lib" PARTITION_GDS=$(CH8)/final.gds
+
+$(P8)/synth.inputs: $(P8)/src.done $(CH8)/views.done FORCE
+	@scripts/stamp $@ $(P8)/src.inputs $(CH8)/views.inputs $(TDC_VIEWS) tools/synth.tcl $(wildcard constraints/coruh_corr_*.sdc)
+
+$(P8)/synth.done: $(P8)/synth.inputs
+	RTL_DIR=$(P8_SRC)/rtl PARTITION=corr_channel_p8 $(SYNTHESIZE) coruh_corr $(P8) > $(P8)/synth.log 2>&1 \
+	  || (tail -20 $(P8)/synth.log; exit 1)
+	grep -h "FLOW-040" $(P8)/synth.log
+	touch $@
+
+$(eval $(call stage,$(P8),coruh_corr,floorplan,synth,TOP8_ENV))
+$(eval $(call stage,$(P8),coruh_corr,scan_swap,floorplan,TOP8_ENV))
+$(eval $(call stage,$(P8),coruh_corr,pdn,scan_swap,TOP8_ENV))
+$(eval $(call stage,$(P8),coruh_corr,place,pdn,TOP8_ENV))
+$(eval $(call stage,$(P8),coruh_corr,cts,place,TOP8_ENV))
+$(eval $(call stage,$(P8),coruh_corr,groute,cts,TOP8_ENV))
+$(eval $(call stage,$(P8),coruh_corr,droute,groute,TOP8_ENV))
+$(eval $(call stage,$(P8),coruh_corr,eco,droute,TOP8_ENV))
+$(eval $(call stage,$(P8),coruh_corr,finish,eco,TOP8_ENV))
+
+$(P8)/gds.inputs: $(P8)/finish.done $(CH8)/gds.done FORCE
+	@scripts/stamp $@ $(P8)/finish.inputs $(CH8)/final.gds flow/coruh_corr/gds_merge.py
+
+$(P8)/gds.done: $(P8)/gds.inputs
+	$(TOP8_ENV) $(PYTHON_EXE) flow/coruh_corr/gds_merge.py $(P8)/final.def $(P8)/final.gds > $(P8)/gds.log 2>&1 \
+	  || (tail -20 $(P8)/gds.log; exit 1)
+	touch $@
+
+CONFIG_coruh_corr_p8 := signoff/coruh_corr_common.toml
+$(eval $(call extract,$(P8),coruh_corr_p8))
+$(eval $(call top_views,$(P8),TOP8_ENV))
+
+coruh_corr_p8: $(P8)/gds.done $(P8)/synth.done
+
+# Placement, clock tree and global route of a level at placer seeds 1 to 5 (1 is the flow's own),
+# each from the level's power grid in a folder of its own; every seed must end global routing
+# with no track over the derated capacity. route_seeds DIR LEVEL ENV SEEDS
+SEEDS := 1 2 3 4 5
+define route_seeds
+	for seed in $(4); do \
+	  dir=$(1)/seeds/$$seed; rm -rf $$dir && mkdir -p $$dir && cp $(1)/3_pdn.odb $$dir/ || exit 1; \
+	  for stage in place cts groute; do \
+	    PLACE_SEED=$$seed $($(3)) BUILD_DIR=$$dir $(LAYOUT) flow/$(2)/$$stage.tcl > $$dir/$$stage.log 2>&1 \
+	      || { tail -5 $$dir/$$stage.log; exit 1; }; \
+	  done; \
+	done
+	$(PYTHON) scripts/route_overflow.py $(foreach seed,$(4),$(1)/seeds/$(seed)/groute.log)
+endef
+
+# The partition at three seeds and the top at five; the check must also fail on a route log with
+# an edge over.
+p8-seeds-partition: $(CH8)/pdn.done
+	$(call route_seeds,$(CH8),corr_channel,CH8_ENV,1 2 3)
+
+p8-seeds: p8-seeds-partition $(P8)/pdn.done
+	$(call route_seeds,$(P8),coruh_corr,TOP8_ENV,$(SEEDS))
+	rm -rf $(P8)/seeds/fault && mkdir -p $(P8)/seeds/fault
+	sed -E 's/^(Total .*[0-9]+ *\/ *[0-9]+ *\/ *)0$$/\17/' $(P8)/seeds/1/groute.log > $(P8)/seeds/fault/groute.log
+	! cmp -s $(P8)/seeds/1/groute.log $(P8)/seeds/fault/groute.log
+	! $(PYTHON) scripts/route_overflow.py $(P8)/seeds/fault/groute.log > $(P8)/seeds/fault.log 2>&1
+	grep -q "^FAIL overflow seed fault: 7 tracks" $(P8)/seeds/fault.log
+
 # Project checks of the routed partition
 
 # Scan shift through the partition's four chains; it must also fail on a copy in which one flop

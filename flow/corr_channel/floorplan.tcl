@@ -10,7 +10,9 @@ file mkdir $build_dir
 kit_read_lefs
 kit_read_libs slow
 read_verilog $::env(NETLIST)
-link_design corr_channel
+# A speed grade's partition module carries its size, such as corr_channel_p8.
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "corr_channel"}]
+link_design $design
 read_sdc $::env(SDC)
 
 set block [ord::get_db_block]
@@ -43,8 +45,24 @@ set cell_area [scan_cell_area]
 set doorway [expr {[info exists ::env(CHANNEL_DOORWAY)] ? $::env(CHANNEL_DOORWAY) : 250.0}]
 set utilization [expr {[info exists ::env(CHANNEL_UTILIZATION)] ? $::env(CHANNEL_UTILIZATION) : 0.52}]
 set growth [expr {[info exists ::env(CHANNEL_GROWTH)] ? $::env(CHANNEL_GROWTH) : 1.12}]
-set core_width [expr {2 * $ram_width + $doorway}]
 set ram_area [expr {4 * ($ram_width + $halo) * ($ram_height + $halo)}]
+
+# A speed grade that keeps release 1.2's spine (CHANNEL_DIE_SPINE) widens the doorway instead,
+# until four partitions and that spine make a die of the top's aspect (CHANNEL_DIE_ASPECT). The
+# top adds 40 um between the partition pairs and margins of 20.16 um (west and east) and 18.9 um
+# (south and north), and each partition 3.84 um and 7.56 um of its own. A core of w x h = A then
+# gives a die of 2w + 88.0 by 2h + 52.92 + spine, which has the aspect a where
+# 2w^2 - (a (52.92 + spine) - 88.0) w - 2aA = 0.
+if {[info exists ::env(CHANNEL_DIE_ASPECT)]} {
+    set aspect $::env(CHANNEL_DIE_ASPECT)
+    set spine $::env(CHANNEL_DIE_SPINE)
+    set area [expr {$cell_area * $growth / $utilization + $ram_area}]
+    set b [expr {$aspect * (2 * 7.56 + 2 * 18.9 + $spine) - (2 * 3.84 + 40.0 + 2 * 20.16)}]
+    set width [expr {($b + sqrt($b * $b + 8 * 2 * $aspect * $area)) / 4}]
+    set doorway [expr {$width - 2 * $ram_width}]
+    puts [format "floorplan: doorway %.1f um for a %.2f:1 die with a %.1f um spine" $doorway $aspect $spine]
+}
+set core_width [expr {2 * $ram_width + $doorway}]
 set core_height [expr {($cell_area * $growth / $utilization + $ram_area) / $core_width}]
 if {[info exists ::env(CHANNEL_CORE_HEIGHT)]} {
     set core_height $::env(CHANNEL_CORE_HEIGHT)

@@ -16,7 +16,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 
 # First placement
-global_placement -timing_driven -density $density
+global_placement -timing_driven -density $density {*}[tool_options place]
 
 # Scan chains
 # Four strips west to east, each a U from the doorway and back, with scan_in and scan_out at
@@ -35,7 +35,7 @@ for {set k 0} {$k < 4} {incr k} {
 }
 
 # Second placement with the chains
-global_placement -incremental -density $density
+global_placement -incremental -density $density {*}[tool_options place]
 
 # Port buffers
 # Every switching port gets a buffer of its own, so that its load and drive stand apart from the

@@ -18,11 +18,12 @@ set_propagated_clock [all_clocks]
 # The sign-off's own extraction at this corner, so that the view carries the corner's wire RC
 read_spef $::env(VIEW_SPEF)
 
-write_timing_model -library_name corr_channel_$corner $build_dir/corr_channel_$corner.lib
-puts "views: wrote corr_channel_$corner.lib"
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "corr_channel"}]
+write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib
+puts "views: wrote ${design}_$corner.lib"
 
 # The abstract is the same at every corner and comes with the slow view.
 if {$corner eq "slow"} {
-    write_abstract_lef $build_dir/corr_channel.lef
-    puts "views: wrote corr_channel.lef"
+    write_abstract_lef $build_dir/$design.lef
+    puts "views: wrote $design.lef"
 }

@@ -15,6 +15,8 @@ read_sdc $::env(SDC)
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
+# A speed grade's partition module carries its size, such as corr_channel_p8.
+set partition_master [expr {[info exists ::env(PARTITION)] ? $::env(PARTITION) : "corr_channel"}]
 
 proc insts_of {pattern} {
     set found {}
@@ -30,7 +32,7 @@ proc size_of {inst} {
     return [list [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}]]
 }
 
-set partitions [insts_of corr_channel]
+set partitions [insts_of $partition_master]
 set code_rams [insts_of RM_IHPSG13_1P_*]
 set tdc [insts_of tdc_4ch]
 if {[llength $partitions] != 4 || [llength $code_rams] != 2 || [llength $tdc] != 1} {

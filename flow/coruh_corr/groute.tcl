@@ -20,6 +20,8 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 
 set block [ord::get_db_block]
+# A speed grade's partition module carries its size, such as corr_channel_p8.
+set partition_master [expr {[info exists ::env(PARTITION)] ? $::env(PARTITION) : "corr_channel"}]
 set db [ord::get_db]
 
 # Antenna diodes at the partitions
@@ -41,7 +43,7 @@ proc pin_point {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 foreach partition [$block getInsts] {
-    if {[[$partition getMaster] getName] ne "corr_channel"} {
+    if {[[$partition getMaster] getName] ne $partition_master} {
         continue
     }
     foreach iterm [$partition getITerms] {

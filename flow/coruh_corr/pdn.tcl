@@ -4,6 +4,8 @@ set build_dir $::env(BUILD_DIR)
 read_db $build_dir/2_scan_swap.odb
 
 set block [ord::get_db_block]
+# A speed grade's partition module carries its size, such as corr_channel_p8.
+set partition_master [expr {[info exists ::env(PARTITION)] ? $::env(PARTITION) : "corr_channel"}]
 set tech [[ord::get_db] getTech]
 set units [$block getDbUnitsPerMicron]
 
@@ -34,7 +36,7 @@ proc microns {value} {
 # Central channel
 set west_partition_x1 0
 set east_partition_x0 1e12
-foreach inst [insts_of corr_channel] {
+foreach inst [insts_of $partition_master] {
     set box [$inst getBBox]
     if {[$box xMin] < [[$block getDieArea] dx] / 2} {
         set west_partition_x1 [expr {max($west_partition_x1, [$box xMax])}]
@@ -72,7 +74,7 @@ add_pdn_connect -grid code_ram -layers {Metal4 Metal5}
 add_pdn_connect -grid code_ram -layers {Metal5 TopMetal1}
 
 # Partitions, joined from TopMetal2 at their TopMetal1 pins
-define_pdn_grid -name partition -macro -cells {corr_channel} -grid_over_boundary
+define_pdn_grid -name partition -macro -cells [list $partition_master] -grid_over_boundary
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 # TDC

@@ -25,6 +25,8 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 
 set block [ord::get_db_block]
+# A speed grade's partition module carries its size, such as corr_channel_p8.
+set partition_master [expr {[info exists ::env(PARTITION)] ? $::env(PARTITION) : "corr_channel"}]
 set units [$block getDbUnitsPerMicron]
 
 # TDC capture beside the ring
@@ -58,7 +60,7 @@ unset_dont_touch $analog
 # repairs, which would otherwise merge them back.
 set partitions {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "corr_channel"} {
+    if {[[$inst getMaster] getName] eq $partition_master} {
         lappend partitions $inst
     }
 }
@@ -104,7 +106,7 @@ set_placement_padding -global -left 1 -right 1
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
-global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density $density
+global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density $density {*}[tool_options place]
 
 # Scan chains
 # Top chain k runs through chains 2(k mod 2) and 2(k mod 2) + 1 of partition k/2, as the RTL wires
@@ -207,7 +209,7 @@ puts "place: $removed buffers removed from the RTL's scan nets"
 # The constraints are read again, since those of chain 0's clock crossings name the lockup latch
 # that stitching has just added.
 read_sdc $::env(SDC)
-global_placement -incremental -density $density
+global_placement -incremental -density $density {*}[tool_options place]
 
 # Core reset tree
 # Left to the repairs, the core reset grew into chains of small buffers along the spine, some 30
