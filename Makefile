@@ -71,11 +71,12 @@ $(CH)/synth.done: $(CH)/synth.inputs
 # Files that a level's sign-off configuration includes, beside its limits
 CONFIG_coruh_corr := signoff/coruh_corr_common.toml
 
-# stage DIR LEVEL STAGE PREVIOUS ENV
+# stage DIR LEVEL STAGE PREVIOUS ENV [SETTINGS], where SETTINGS is a file of the level's own
+# layout settings that the stamp includes
 define stage
 $(1)/$(3).inputs: $(1)/$(4).done FORCE
 	@scripts/stamp $$@ $(1)/$(4).inputs flow/$(2)/$(3).tcl $$(HELPERS_$(2)) $$(COMMON_FLOW) \
-	  $$(wildcard constraints/$(2)_*.sdc)
+	  $$(wildcard constraints/$(2)_*.sdc) $(6)
 
 $(1)/$(3).done: $(1)/$(3).inputs
 	$$($(5)) $$(LAYOUT) flow/$(2)/$(3).tcl > $(1)/$(3).log 2>&1 || (tail -20 $(1)/$(3).log; exit 1)
@@ -321,19 +322,21 @@ p8-synth: $(CH8)/synth.done
 
 # The grade's partition, from the partition's own stages. It keeps release 1.2's spine and the
 # die's aspect, so its floorplan widens the doorway until the die of four partitions is 1.5:1.
+# Settings files hold one VAR=value a line
+settings = $(shell grep -v -e '^\#' -e '^$$' $(1))
+CH8_SETTINGS := grade8/corr_channel.env
 CH8_ENV = BUILD_DIR=$(CH8) NETLIST=$(CH8)/synth.v SDC=constraints/corr_channel_flow.sdc \
-	VIEW_SDC=constraints/corr_channel_views.sdc THREADS=$(THREADS) DESIGN=corr_channel_p8 \
-	CHANNEL_DIE_ASPECT=1.5 CHANNEL_DIE_SPINE=573.4
+	VIEW_SDC=constraints/corr_channel_views.sdc THREADS=$(THREADS) $(call settings,$(CH8_SETTINGS))
 
-$(eval $(call stage,$(CH8),corr_channel,floorplan,synth,CH8_ENV))
-$(eval $(call stage,$(CH8),corr_channel,scan_swap,floorplan,CH8_ENV))
-$(eval $(call stage,$(CH8),corr_channel,pdn,scan_swap,CH8_ENV))
-$(eval $(call stage,$(CH8),corr_channel,place,pdn,CH8_ENV))
-$(eval $(call stage,$(CH8),corr_channel,cts,place,CH8_ENV))
-$(eval $(call stage,$(CH8),corr_channel,groute,cts,CH8_ENV))
-$(eval $(call stage,$(CH8),corr_channel,droute,groute,CH8_ENV))
-$(eval $(call stage,$(CH8),corr_channel,eco,droute,CH8_ENV))
-$(eval $(call stage,$(CH8),corr_channel,finish,eco,CH8_ENV))
+$(eval $(call stage,$(CH8),corr_channel,floorplan,synth,CH8_ENV,$(CH8_SETTINGS)))
+$(eval $(call stage,$(CH8),corr_channel,scan_swap,floorplan,CH8_ENV,$(CH8_SETTINGS)))
+$(eval $(call stage,$(CH8),corr_channel,pdn,scan_swap,CH8_ENV,$(CH8_SETTINGS)))
+$(eval $(call stage,$(CH8),corr_channel,place,pdn,CH8_ENV,$(CH8_SETTINGS)))
+$(eval $(call stage,$(CH8),corr_channel,cts,place,CH8_ENV,$(CH8_SETTINGS)))
+$(eval $(call stage,$(CH8),corr_channel,groute,cts,CH8_ENV,$(CH8_SETTINGS)))
+$(eval $(call stage,$(CH8),corr_channel,droute,groute,CH8_ENV,$(CH8_SETTINGS)))
+$(eval $(call stage,$(CH8),corr_channel,eco,droute,CH8_ENV,$(CH8_SETTINGS)))
+$(eval $(call stage,$(CH8),corr_channel,finish,eco,CH8_ENV,$(CH8_SETTINGS)))
 
 $(CH8)/gds.inputs: $(CH8)/finish.done FORCE
 	@scripts/stamp $@ $(CH8)/finish.inputs flow/common/gds_merge.py
@@ -358,8 +361,9 @@ $(CH8)/views.done: $(CH8)/views.inputs
 corr_channel_p8: $(CH8)/views.done $(CH8)/gds.done
 
 # The grade's top, from the top's own stages, with four corr_channel_p8 partitions
+TOP8_SETTINGS := grade8/coruh_corr.env
 TOP8_ENV = BUILD_DIR=$(P8) NETLIST=$(P8)/synth.v SDC=constraints/coruh_corr_flow.sdc THREADS=$(THREADS) \
-	PARTITION=corr_channel_p8 EXTRA_LEFS="views/tdc_4ch.lef $(CH8)/corr_channel_p8.lef" \
+	$(call settings,$(TOP8_SETTINGS)) EXTRA_LEFS="views/tdc_4ch.lef $(CH8)/corr_channel_p8.lef" \
 	EXTRA_LIBS="views/tdc_4ch_CORNER.lib $(CH8)/corr_channel_p8_CORNER.lib" PARTITION_GDS=$(CH8)/final.gds
 
 $(P8)/synth.inputs: $(P8)/src.done $(CH8)/views.done FORCE
@@ -371,15 +375,15 @@ $(P8)/synth.done: $(P8)/synth.inputs
 	grep -h "FLOW-040" $(P8)/synth.log
 	touch $@
 
-$(eval $(call stage,$(P8),coruh_corr,floorplan,synth,TOP8_ENV))
-$(eval $(call stage,$(P8),coruh_corr,scan_swap,floorplan,TOP8_ENV))
-$(eval $(call stage,$(P8),coruh_corr,pdn,scan_swap,TOP8_ENV))
-$(eval $(call stage,$(P8),coruh_corr,place,pdn,TOP8_ENV))
-$(eval $(call stage,$(P8),coruh_corr,cts,place,TOP8_ENV))
-$(eval $(call stage,$(P8),coruh_corr,groute,cts,TOP8_ENV))
-$(eval $(call stage,$(P8),coruh_corr,droute,groute,TOP8_ENV))
-$(eval $(call stage,$(P8),coruh_corr,eco,droute,TOP8_ENV))
-$(eval $(call stage,$(P8),coruh_corr,finish,eco,TOP8_ENV))
+$(eval $(call stage,$(P8),coruh_corr,floorplan,synth,TOP8_ENV,$(TOP8_SETTINGS)))
+$(eval $(call stage,$(P8),coruh_corr,scan_swap,floorplan,TOP8_ENV,$(TOP8_SETTINGS)))
+$(eval $(call stage,$(P8),coruh_corr,pdn,scan_swap,TOP8_ENV,$(TOP8_SETTINGS)))
+$(eval $(call stage,$(P8),coruh_corr,place,pdn,TOP8_ENV,$(TOP8_SETTINGS)))
+$(eval $(call stage,$(P8),coruh_corr,cts,place,TOP8_ENV,$(TOP8_SETTINGS)))
+$(eval $(call stage,$(P8),coruh_corr,groute,cts,TOP8_ENV,$(TOP8_SETTINGS)))
+$(eval $(call stage,$(P8),coruh_corr,droute,groute,TOP8_ENV,$(TOP8_SETTINGS)))
+$(eval $(call stage,$(P8),coruh_corr,eco,droute,TOP8_ENV,$(TOP8_SETTINGS)))
+$(eval $(call stage,$(P8),coruh_corr,finish,eco,TOP8_ENV,$(TOP8_SETTINGS)))
 
 $(P8)/gds.inputs: $(P8)/finish.done $(CH8)/gds.done FORCE
 	@scripts/stamp $@ $(P8)/finish.inputs $(CH8)/final.gds flow/coruh_corr/gds_merge.py
@@ -415,13 +419,15 @@ endef
 p8-seeds-partition: $(CH8)/pdn.done
 	$(call route_seeds,$(CH8),corr_channel,CH8_ENV,1 2 3)
 
-p8-seeds: p8-seeds-partition $(P8)/pdn.done
+p8-seeds-top: $(P8)/pdn.done
 	$(call route_seeds,$(P8),coruh_corr,TOP8_ENV,$(SEEDS))
 	rm -rf $(P8)/seeds/fault && mkdir -p $(P8)/seeds/fault
 	sed -E 's/^(Total .*[0-9]+ *\/ *[0-9]+ *\/ *)0$$/\17/' $(P8)/seeds/1/groute.log > $(P8)/seeds/fault/groute.log
 	! cmp -s $(P8)/seeds/1/groute.log $(P8)/seeds/fault/groute.log
 	! $(PYTHON) scripts/route_overflow.py $(P8)/seeds/fault/groute.log > $(P8)/seeds/fault.log 2>&1
 	grep -q "^FAIL overflow seed fault: 7 tracks" $(P8)/seeds/fault.log
+
+p8-seeds: p8-seeds-partition p8-seeds-top
 
 # Project checks of the routed partition
 

@@ -16,6 +16,11 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 
 # First placement
+# PLACE_PADDING sites either side of every cell, where the speed grade asks for them: its
+# peak_pick comparators packed into one spot whose vertical wires overflowed the router's Metal4.
+if {[info exists ::env(PLACE_PADDING)]} {
+    set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+}
 global_placement -timing_driven -density $density {*}[tool_options place]
 
 # Scan chains
