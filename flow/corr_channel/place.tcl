@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. common kit.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
 source [file join [file dirname [info script]] .. common utilization.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
 
 set build_dir $::env(BUILD_DIR)
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.55}]
@@ -14,6 +15,13 @@ read_sdc $::env(SDC)
 kit_rc
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# Spare cells
+# They go in fixed ahead of the first placement, so that the placer spreads the logic round them
+# and the utilization counts them. SPARE_PITCH is the pitch of their grid in um.
+if {[info exists ::env(SPARE_PITCH)]} {
+    spare_cells $::env(SPARE_PITCH) $build_dir/spare_cells.tsv
+}
 
 # First placement
 global_placement -timing_driven -density $density

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. common kit.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
 source [file join [file dirname [info script]] .. common utilization.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
 source [file join [file dirname [info script]] tdc.tcl]
 source [file join [file dirname [info script]] reset.tcl]
 
@@ -94,6 +95,14 @@ foreach partition $partitions {
 }
 set_dont_touch [get_cells $reset_copies]
 
+# Spare cells
+# They go in fixed ahead of the first placement, so that the placer spreads the logic round them
+# and the utilization counts them. SPARE_PITCH is the pitch of their grid in um. They keep out of
+# the TDC ring, the tdc_capture strip and the channels.
+if {[info exists ::env(SPARE_PITCH)]} {
+    spare_cells $::env(SPARE_PITCH) $build_dir/spare_cells.tsv
+}
+
 # First placement
 # One site either side of every cell spreads the code server's shifters, whose pins crowded the
 # strip between the code RAMs. The placer swells cells where its own routes congest, and judges
@@ -165,13 +174,13 @@ for {set k 0} {$k < 8} {incr k} {
 # Buffers left behind
 # The first placement's repairs buffered the RTL's scan nets between the partition chains. The
 # stitched chains no longer use those nets, so their buffers have lost their driver or their
-# loads, and are removed.
+# loads, and are removed. Spare buffers and inverters drive nothing by design and stay.
 set removed 0
 set found 1
 while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-        if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+        if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
             continue
         }
         set input [[$inst findITerm A] getNet]
