@@ -1,7 +1,7 @@
 # Spare cells for metal-only changes, shared by both levels
 
 # Cells of one spare group, west to east. The flop comes last, so that its tie cell can sit
-# beside it.
+# beside it. The group's tie-high cell drives nothing and is there for a change that needs a 1.
 set spare_gates {
     inv sg13g2_inv_2
     buf sg13g2_buf_2
@@ -78,8 +78,8 @@ proc spare_site {x y width reach keepouts} {
 
 # Add spare groups on a grid of the given pitch (um) over the core, one at each grid point that
 # has room, and write their listing (name, cell, x and y of the lower left corner in um) to a
-# TSV file. Each group holds the gates of spare_gates and one reset flop, with every input on a
-# tie-low cell of the group and every output open. The flop is held in reset with its clock
+# TSV file. Each group holds the gates of spare_gates, one reset flop and a tie-high cell, with
+# every input on a tie-low cell of the group and every output open. The flop is held in reset with its clock
 # low. The cells are placed FIRM (FIXED in DEF) with two free sites between neighbours, so the
 # placer works round them, detailed placement leaves them where they are, and the utilization
 # counts them. Returns the number of cells added.
@@ -99,6 +99,7 @@ proc spare_cells {pitch listing} {
     }
     lappend members flop [$db findMaster $spare_flop]
     set tie [$db findMaster sg13g2_tielo]
+    set high [$db findMaster sg13g2_tiehi]
     set inputs 0
     foreach {kind master} $members {
         if {$master eq "NULL"} {
@@ -115,7 +116,7 @@ proc spare_cells {pitch listing} {
     foreach {kind master} $members {
         incr width [expr {[$master getWidth] + $gap}]
     }
-    incr width [expr {$ties * ([$tie getWidth] + $gap)}]
+    incr width [expr {$ties * ([$tie getWidth] + $gap) + [$high getWidth] + $gap}]
 
     # Grid
     set step [expr {round($pitch * $units)}]
@@ -146,7 +147,7 @@ proc spare_cells {pitch listing} {
             set nets {}
             set cells {}
             for {set k 0} {$k < $ties} {incr k} {
-                set tie_inst [odb::dbInst_create $block $tie "${prefix}_tie$k"]
+                set tie_inst [odb::dbInst_create $block $tie "${prefix}_tielo$k"]
                 set net [odb::dbNet_create $block "${prefix}_low$k"]
                 [$tie_inst findITerm L_LO] connect $net
                 lappend nets $net
@@ -165,7 +166,9 @@ proc spare_cells {pitch listing} {
                 lappend cells $inst
             }
             # Ties go between the gates and the flop, next to the pins they serve.
-            set cells [list {*}[lrange $cells $ties end-1] {*}[lrange $cells 0 [expr {$ties - 1}]] [lindex $cells end]]
+            set spare_high [odb::dbInst_create $block $high "${prefix}_tiehi"]
+            set cells [list {*}[lrange $cells $ties end-1] {*}[lrange $cells 0 [expr {$ties - 1}]] $spare_high \
+                [lindex $cells end]]
 
             foreach inst $cells {
                 $inst setOrient $orient
@@ -181,7 +184,7 @@ proc spare_cells {pitch listing} {
     }
     close $channel
     global_connect
-    puts "spares: $groups groups of [expr {[llength $members] / 2}] cells and $ties tie cells on a $pitch um grid\
+    puts "spares: $groups groups of [expr {[llength $members] / 2}] cells and [expr {$ties + 1}] tie cells on a $pitch um grid\
         ($columns x $lines points), $added cells, listed in $listing"
     return $added
 }
