@@ -188,3 +188,29 @@ proc spare_cells {pitch listing} {
         ($columns x $lines points), $added cells, listed in $listing"
     return $added
 }
+
+# Cell area of one spare group in um2, for sizing a floorplan that will hold them
+proc spare_group_area {} {
+    global spare_gates spare_flop spare_tie_fanout
+    set db [ord::get_db]
+    set masters [list $spare_flop sg13g2_tiehi]
+    foreach {kind master} $spare_gates {
+        lappend masters $master
+    }
+    set area 0.0
+    set inputs 0
+    foreach name $masters {
+        set master [$db findMaster $name]
+        set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
+                incr inputs
+            }
+        }
+    }
+    set tie [$db findMaster sg13g2_tielo]
+    set ties [expr {($inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+    set area [expr {$area + $ties * [$tie getWidth] * double([$tie getHeight])}]
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {$area / $units / $units}]
+}

@@ -47,6 +47,15 @@ set utilization [expr {[info exists ::env(CHANNEL_UTILIZATION)] ? $::env(CHANNEL
 set growth [expr {[info exists ::env(CHANNEL_GROWTH)] ? $::env(CHANNEL_GROWTH) : 1.12}]
 set ram_area [expr {4 * ($ram_width + $halo) * ($ram_height + $halo)}]
 
+# Spare cells (SPARE_PITCH) count in the utilization, one group a pitch square of the core.
+set spare_share 0.0
+if {[info exists ::env(SPARE_PITCH)]} {
+    source [file join [file dirname [info script]] .. common spares.tcl]
+    set spare_share [expr {[spare_group_area] / ($::env(SPARE_PITCH) * $::env(SPARE_PITCH))}]
+    puts [format "floorplan: spare cells take %.2f%% of the free area" [expr {100 * $spare_share}]]
+}
+set free_area [expr {$cell_area * $growth / ($utilization - $spare_share)}]
+
 # A speed grade that keeps release 1.2's spine (CHANNEL_DIE_SPINE) widens the doorway instead,
 # until four partitions and that spine make a die of the top's aspect (CHANNEL_DIE_ASPECT). The
 # top adds 40 um between the partition pairs and margins of 20.16 um (west and east) and 18.9 um
@@ -56,14 +65,14 @@ set ram_area [expr {4 * ($ram_width + $halo) * ($ram_height + $halo)}]
 if {[info exists ::env(CHANNEL_DIE_ASPECT)]} {
     set aspect $::env(CHANNEL_DIE_ASPECT)
     set spine $::env(CHANNEL_DIE_SPINE)
-    set area [expr {$cell_area * $growth / $utilization + $ram_area}]
+    set area [expr {$free_area + $ram_area}]
     set b [expr {$aspect * (2 * 7.56 + 2 * 18.9 + $spine) - (2 * 3.84 + 40.0 + 2 * 20.16)}]
     set width [expr {($b + sqrt($b * $b + 8 * 2 * $aspect * $area)) / 4}]
     set doorway [expr {$width - 2 * $ram_width}]
     puts [format "floorplan: doorway %.1f um for a %.2f:1 die with a %.1f um spine" $doorway $aspect $spine]
 }
 set core_width [expr {2 * $ram_width + $doorway}]
-set core_height [expr {($cell_area * $growth / $utilization + $ram_area) / $core_width}]
+set core_height [expr {($free_area + $ram_area) / $core_width}]
 if {[info exists ::env(CHANNEL_CORE_HEIGHT)]} {
     set core_height $::env(CHANNEL_CORE_HEIGHT)
 }
@@ -122,6 +131,11 @@ if {[llength $pins] != $all_ports} {
 
 set door_west [expr {$west_x + $ram_width + $halo + 6.0}]
 set door_east [expr {$east_x - $halo - 6.0}]
+# A wider doorway can keep its pins in a row of CHANNEL_PIN_SPAN um from its west end, so that at
+# the top the west partitions' pins stay clear of the code RAMs.
+if {[info exists ::env(CHANNEL_PIN_SPAN)]} {
+    set door_east [expr {$door_west + $::env(CHANNEL_PIN_SPAN)}]
+}
 place_pin_row $pins south $door_west $door_east {Metal2 Metal4}
 puts [format "floorplan: %d pins from x %.1f to %.1f um" [llength $pins] $door_west $door_east]
 

@@ -155,6 +155,11 @@ foreach layer {Metal1 Metal2 Metal3 Metal4} {
 # south channel meets the strip under code_ram1.
 create_blockage -region [list $channel_west $core_lly $channel_east $spine_bottom] -soft
 create_blockage -region [list $channel_west $spine_top $channel_east $core_ury] -soft
+# TOP_CORRIDOR carries them across the spine as well, as a corridor of that width between the two
+# channel mouths, where the register-port and scan nets cross the code server's bus to the east.
+if {[info exists ::env(TOP_CORRIDOR)] && $::env(TOP_CORRIDOR)} {
+    create_blockage -region [list $channel_west $spine_bottom $channel_east $spine_top] -soft
+}
 
 # Gaps between the code RAMs and the partitions
 # They are wiring room for the doorway nets that lie over a RAM. Rows left in them were filled

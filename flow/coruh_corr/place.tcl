@@ -44,6 +44,76 @@ foreach flop [tdc_capture_flops] {
     $group addInst $flop
 }
 
+# Code bus repeaters (TOP_REPEATER_REGIONS)
+# Each repeater's registers are held in a box over the doorways of the two partitions that it
+# feeds, widened by 100 um and kept off the code RAMs. Left free, the west repeater went east of
+# the code RAMs, pulled there by the settings registers, and its code bus ran the length of the
+# strip between the RAMs twice on its way to the west doorways.
+if {[info exists ::env(TOP_REPEATER_REGIONS)] && $::env(TOP_REPEATER_REGIONS)} {
+    set rams_x0 1e12
+    set rams_x1 0
+    foreach inst [$block getInsts] {
+        if {[string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
+            set rams_x0 [expr {min($rams_x0, [[$inst getBBox] xMin])}]
+            set rams_x1 [expr {max($rams_x1, [[$inst getBBox] xMax])}]
+        }
+    }
+    set halo [expr {round(10.0 * $units)}]
+    set widen [expr {round(100.0 * $units)}]
+    foreach repeater {u_bus_west u_bus_east} {
+        set members {}
+        set doorway_x0 1e12
+        set doorway_x1 0
+        set spine_y0 0
+        set spine_y1 1e12
+        foreach inst [$block getInsts] {
+            if {![string match $repeater.* [$inst getName]]} {
+                continue
+            }
+            lappend members $inst
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                foreach sink [[$iterm getNet] getITerms] {
+                    set partition [$sink getInst]
+                    if {[[$partition getMaster] getName] ne $partition_master} {
+                        continue
+                    }
+                    set pin [$sink getBBox]
+                    set doorway_x0 [expr {min($doorway_x0, [$pin xMin])}]
+                    set doorway_x1 [expr {max($doorway_x1, [$pin xMax])}]
+                    set box [$partition getBBox]
+                    if {[$box yMax] <= [[$block getDieArea] dy] / 2} {
+                        set spine_y0 [expr {max($spine_y0, [$box yMax])}]
+                    } else {
+                        set spine_y1 [expr {min($spine_y1, [$box yMin])}]
+                    }
+                }
+            }
+        }
+        if {![llength $members] || $doorway_x1 == 0} {
+            error "no registers of $repeater that feed a partition"
+        }
+        set x0 [expr {$doorway_x0 - $widen}]
+        set x1 [expr {$doorway_x1 + $widen}]
+        if {$x1 > $rams_x0 - $halo && $x0 < $rams_x0} {
+            set x1 [expr {$rams_x0 - $halo}]
+        }
+        if {$x0 < $rams_x1 + $halo && $x1 > $rams_x1} {
+            set x0 [expr {$rams_x1 + $halo}]
+        }
+        set region [odb::dbRegion_create $block $repeater]
+        odb::dbBox_create $region $x0 [expr {$spine_y0 + $halo}] $x1 [expr {$spine_y1 - $halo}]
+        set group [odb::dbGroup_create $region $repeater]
+        foreach inst $members {
+            $group addInst $inst
+        }
+        puts [format "place: %d cells of %s held to x %.1f to %.1f um" [llength $members] $repeater \
+            [expr {$x0 / double($units)}] [expr {$x1 / double($units)}]]
+    }
+}
+
 # Port buffers
 # Every switching port gets a buffer of its own, so that its load and drive stay those of the
 # port budgets. They go in ahead of placement, before any repair has buffered a port in its own
