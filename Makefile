@@ -31,11 +31,14 @@ FORCE:
 
 cases:
 	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_cases.py --photons 8
 
-# The committed cases must be what the generator writes now.
+# The committed cases must be what the generator writes now, at five photons a sweep and at the
+# speed grade's eight (tests/cases/p8).
 check-cases:
 	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
+	$(PYTHON) model/gen_cases.py --photons 8 --out $(BUILD)/cases/p8
 	diff -r --exclude=README.rst tests/cases $(BUILD)/cases
 
 test-model:

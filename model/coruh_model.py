@@ -343,8 +343,8 @@ def tdc_stamped(hits):
     return set(first.values())
 
 
-def simulate(timeline, timing=TIMINGS[0]):
-    """Run a stimulus timeline through the model.
+def simulate(timeline, timing=TIMINGS[0], photons_per_sweep=PHOTONS_PER_SWEEP):
+    """Run a stimulus timeline through the model, at photons_per_sweep slots a bank.
 
     timeline holds lists of events in bench cycles: hits (cycle, channel, fraction), starts and
     closes (cycle of the strobe), ready (cycle, level), writes and reads (lo, hi, address, data or
@@ -639,7 +639,7 @@ def simulate(timeline, timing=TIMINGS[0]):
                     channel = (round_robin + step) % 4
                     queue = queues[channel]
                     if (queue and (tags[queue[0].index] - loading_window) % 8 == 0
-                            and loading_count[channel] < PHOTONS_PER_SWEEP):
+                            and loading_count[channel] < photons_per_sweep):
                         photon = queue.popleft()
                         weights_of(photon, cycle)
                         loading.append(photon)
@@ -827,9 +827,9 @@ def simulate(timeline, timing=TIMINGS[0]):
                 banks=banks, events=events)
 
 
-def simulate_all(timeline, timings=TIMINGS):
+def simulate_all(timeline, timings=TIMINGS, photons_per_sweep=PHOTONS_PER_SWEEP):
     """Simulate under every allowed timing and check that the visible outcome is the same."""
-    results = [simulate(timeline, timing) for timing in timings]
+    results = [simulate(timeline, timing, photons_per_sweep) for timing in timings]
     reference = results[0]
     for timing, result in zip(timings[1:], results[1:]):
         if result["records"] != reference["records"]:

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the testbench programs and expected records in tests/cases from the reference model."""
+"""Writes the testbench programs and expected records in tests/cases (tests/cases/pP at a size P
+other than 5) from the reference model."""
 
 import argparse
 import math
@@ -318,7 +319,7 @@ def run_correlator(prog, margin=8, before_sweeps=None):
 
 # Scenarios
 
-def workload():
+def workload(photons_per_sweep):
     rng = np.random.default_rng(WORKLOAD_SEED)
     length = 32767
     bits = rng.integers(0, 2, length)
@@ -376,7 +377,7 @@ def workload():
         else:
             begin = close_cycles[window - 1] + 2
         for channel in range(4):
-            cycles = sweep_slots(rng, begin, last, model.PHOTONS_PER_SWEEP, blocked)
+            cycles = sweep_slots(rng, begin, last, photons_per_sweep, blocked)
             schedule.hits(channel, mixed_photons(rng, cycles, clock, bits, targets[channel], 0.2,
                                                  blocked))
         schedule.add(close_cycles[window], "close")
@@ -401,13 +402,13 @@ def workload():
         rate = [result["reads"][number] for _, number, op, address, _ in prog.read_slots
                 if address == REG_PHOTONS_LOADED]
         span = SWEEP_CYCLES * (rate_sweeps[1] - rate_sweeps[0])
-        assert rate[1] - rate[0] == model.PHOTONS_PER_SWEEP * (rate_sweeps[1] - rate_sweeps[0])
+        assert rate[1] - rate[0] == photons_per_sweep * (rate_sweeps[1] - rate_sweeps[0])
         return dict(rate=(rate, span))
 
     return prog, check
 
 
-def short_code():
+def short_code(photons_per_sweep):
     rng = np.random.default_rng(SHORT_CODE_SEED)
     length = 260
     bits = rng.integers(0, 2, length)
@@ -437,7 +438,7 @@ def short_code():
         last = sweep_start(close_sweep + 1) - 401
         begin = sweep_start(first + 1) if window == 0 else close_cycles[0] + 2
         for channel in range(4):
-            cycles = sweep_slots(rng, begin, last, model.PHOTONS_PER_SWEEP, blocked)
+            cycles = sweep_slots(rng, begin, last, photons_per_sweep, blocked)
             photons = mixed_photons(rng, cycles, clock, bits, targets[channel], 0.4, blocked)
 
             # Move one photon of each window onto each of the two segments that do not wrap
@@ -466,13 +467,13 @@ def short_code():
         assert unwrapped >= 4, f"only {unwrapped} photons on unwrapped segments"
         rate = [result["reads"][number] for _, number, _, address, _ in prog.read_slots
                 if address == REG_PHOTONS_LOADED]
-        assert rate[1] - rate[0] == model.PHOTONS_PER_SWEEP * (rate_sweeps[1] - rate_sweeps[0])
+        assert rate[1] - rate[0] == photons_per_sweep * (rate_sweeps[1] - rate_sweeps[0])
         return dict(unwrapped=unwrapped)
 
     return prog, check
 
 
-def windows():
+def windows(photons_per_sweep):
     rng = np.random.default_rng(WINDOWS_SEED)
     length = model.CODE_LENGTH_RESET
     bits = rng.integers(0, 2, length)
@@ -557,6 +558,40 @@ def windows():
     for channel in range(4):
         prog.read(REG_PHOTONS_LOADED + channel)
         prog.read(REG_QUEUE_DROPS + channel, overflow[channel])
+
+    # A window change behind a full queue of stale heads, at the speed grades only, since the
+    # release's case at five photons stays as it was recorded. Window 8 gets 16 photons a channel
+    # and no sweep, so they are all stale heads when the only loading sweep of window 9 begins.
+    # Its P photons a channel are hit in cycles 8 on of that sweep, behind the stale heads, and
+    # the next close makes window 9 a single-sweep window, so a photon that this sweep does not
+    # load goes stale too. The queues drop their stale heads in the first 16 cycles, and the
+    # last of the 4P starts comes at about cycle 16 + 3 (4P - 1), 109 at P = 8.
+    stale_heads = photons_per_sweep != model.PHOTONS_PER_SWEEP
+    windows_closed = 7
+    fresh = {}
+    if stale_heads:
+        change_sweep = prog.hi // SWEEP_CYCLES + 2
+        schedule.add(sweep_start(change_sweep) + 4, "close")
+        for channel in range(4):
+            schedule.hits(channel, [(sweep_start(change_sweep) + 10 + index, (5 * index + channel) % 32)
+                                    for index in range(model.QUEUE_DEPTH)])
+        schedule.add(sweep_start(change_sweep) + 40, "close")
+        change = sweep_start(change_sweep + 1)
+        for channel in range(4):
+            cycles = list(range(change + 8, change + 8 + photons_per_sweep))
+            fresh[channel] = mixed_photons(rng, cycles, clock, bits, targets[channel], 0.4)
+            schedule.hits(channel, fresh[channel])
+        schedule.add(change + 40, "close")
+        schedule.run(prog)
+        windows_closed = 10
+
+        prog.note("counters after the change behind stale heads")
+        prog.at(sweep_start(change_sweep + 4))
+        for channel in range(4):
+            prog.read(REG_STALE_DROPS + channel, len(stale[channel]) + model.QUEUE_DEPTH)
+            prog.read(REG_QUEUE_DROPS + channel, overflow[channel])
+            prog.read(REG_PHOTONS_LOADED + channel)
+        prog.read(REG_WINDOW, windows_closed)
     prog.end(drain=400)
 
     def check(result):
@@ -573,11 +608,27 @@ def windows():
             assert fates_held == ["swept"] * model.QUEUE_DEPTH + ["queue"] * extra, fates_held
         assert owner[(close_d - 2, 0)][1] == 4 and owner[(close_d - 1, 1)][1] == 5
         numbers = [record >> 42 & 0xFFFF for record in result["records"]]
-        assert numbers == [n for n in range(7) for _ in range(8)]
+        assert numbers == [n for n in range(windows_closed) for _ in range(8)]
         single = [sweep for sweep in result["sweeps"] if sweep["first"] and sweep["last"]]
-        assert [sweep["window"] for sweep in single] == [3, 4]
+        assert [sweep["window"] for sweep in single] == [3, 4] + ([9] if stale_heads else [])
         assert all(sweep["photons"] for sweep in single)
-        return {}
+        if not stale_heads:
+            return {}
+
+        # Every stale head dropped, every photon of window 9 loaded in its one loading sweep,
+        # and the last start near the end of the server's start cycles
+        stale_fates = [fate for index, fate in fates.items()
+                       if hits[index][0] // SWEEP_CYCLES == change // SWEEP_CYCLES - 1
+                       and fate[0] == "stale"]
+        assert len(stale_fates) == 4 * model.QUEUE_DEPTH, len(stale_fates)
+        for channel, photons in fresh.items():
+            for cycle, _ in photons:
+                assert owner[(cycle, channel)] == ("swept", 9, change // SWEEP_CYCLES + 1), \
+                    (channel, cycle, owner[(cycle, channel)])
+        last_start = max(cycle for channel in range(4) for cycle, _ in result["events"]["loaded"][channel]
+                         if change <= cycle < change + SWEEP_CYCLES) - change
+        assert 100 <= last_start <= model.LAST_START, last_start
+        return dict(last_start=last_start)
 
     return prog, check
 
@@ -606,7 +657,7 @@ def designed_cycles(rng, span, clock, predicate, taken, per_sweep, count, spacin
     raise ValueError(f"only {len(chosen)} of {count} designed photons fit")
 
 
-def peaks():
+def peaks(photons_per_sweep):
     rng = np.random.default_rng(PEAKS_SEED)
     length = model.CODE_LENGTH_RESET
     bits = (rng.random(length) < 0.3).astype(int)
@@ -666,7 +717,10 @@ def peaks():
 
     # window 1, long: a saturated run on channel 0 from 1024 photons that all weigh 32 on lags
     # 499 to 502 (emitted between two on chips), edge peaks on channel 1, the rank rule on
-    # channel 2 and a mostly negative correlogram on channel 3
+    # channel 2 and a mostly negative correlogram on channel 3. The saturating photons come five
+    # a sweep at every size, because the window's length sets where the designed photons of the
+    # other channels fall, and the rank case of channel 2 holds for this layout only.
+    saturating_per_sweep = 5
     begin_1 = sweep_start(close_0 + 1) + 24 + 4 * ACCESS_MAX
     saturation_cycles = []
     sweep = begin_1 // SWEEP_CYCLES
@@ -678,8 +732,8 @@ def peaks():
         for cycle in options:
             if not picked or cycle - picked[-1] >= 6:
                 picked.append(cycle)
-        step = max(1, len(picked) // model.PHOTONS_PER_SWEEP)
-        count = min(model.PHOTONS_PER_SWEEP, 1024 - len(saturation_cycles))
+        step = max(1, len(picked) // saturating_per_sweep)
+        count = min(saturating_per_sweep, 1024 - len(saturation_cycles))
         saturation_cycles.extend(picked[::step][:count])
         sweep += 1
     close_1 = saturation_cycles[-1] // SWEEP_CYCLES + 4
@@ -728,7 +782,7 @@ def peaks():
               3: [(10, 70), (800, 44)]}
     for channel, lags in layout.items():
         for lag, count in lags:
-            sharp(channel, span_2, lag, count, model.PHOTONS_PER_SWEEP)
+            sharp(channel, span_2, lag, count, photons_per_sweep)
         mixed(channel, span_2, 1, [], 1.0)
 
     # Channel 2: maxima at 100, 105 and 110, rising in that order. Each group is emitted in on
@@ -745,7 +799,7 @@ def peaks():
 
         def predicate(chip, shift=shift, pattern=pattern):
             return all(on(chip - shift + offset) == level for offset, level in pattern.items())
-        cycles = designed_cycles(rng, span_2, clock, predicate, taken[2], model.PHOTONS_PER_SWEEP,
+        cycles = designed_cycles(rng, span_2, clock, predicate, taken[2], photons_per_sweep,
                                  count)
         add(2, [(cycle, fraction) for cycle in cycles])
     schedule.add(sweep_start(close_2) + 6, "close")
@@ -820,7 +874,7 @@ def peaks():
     return prog, check
 
 
-def backpressure():
+def backpressure(photons_per_sweep):
     rng = np.random.default_rng(BACKPRESSURE_SEED)
     length = model.CODE_LENGTH_RESET
     bits = rng.integers(0, 2, length)
@@ -894,7 +948,7 @@ def backpressure():
     return prog, check
 
 
-def registers():
+def registers(photons_per_sweep):
     rng = np.random.default_rng(REGISTERS_SEED)
     length = model.CODE_LENGTH_RESET
     bits = rng.integers(0, 2, length)
@@ -1148,7 +1202,7 @@ def registers():
     return prog, check
 
 
-def hit_pairs():
+def hit_pairs(photons_per_sweep):
     rng = np.random.default_rng(HIT_PAIRS_SEED)
     length = model.CODE_LENGTH_RESET
     bits = rng.integers(0, 2, length)
@@ -1235,7 +1289,8 @@ def hit_pairs():
         for i, (cycle, channel, fraction) in enumerate(hits):
             if (cycle, channel) not in latest or fraction > hits[latest[(cycle, channel)]][2]:
                 latest[(cycle, channel)] = i
-        other = model.simulate(dict(prog.timeline, hits=[hits[i] for i in sorted(latest.values())]))
+        other = model.simulate(dict(prog.timeline, hits=[hits[i] for i in sorted(latest.values())]),
+                               photons_per_sweep=photons_per_sweep)
         for number in (2, 3):
             for channel in range(4):
                 span = slice(8 * number + 2 * channel, 8 * number + 2 * channel + 2)
@@ -1287,20 +1342,22 @@ def triangles(lags):
     return kinds
 
 
-# Slots of a sweep that carry a photon, P of the eight spread over the sweep
-USED_SLOTS = {slot * (SWEEP_CYCLES // SLOT_CYCLES) // model.PHOTONS_PER_SWEEP
-              for slot in range(model.PHOTONS_PER_SWEEP)}
+def used_slots(photons_per_sweep):
+    """Slots of a sweep that carry a photon, P of the eight spread over the sweep."""
+    return {slot * (SWEEP_CYCLES // SLOT_CYCLES) // photons_per_sweep
+            for slot in range(photons_per_sweep)}
 
 
-def slot_hits(clock, kinds, first_cycle, blocked):
+def slot_hits(clock, kinds, first_cycle, blocked, photons_per_sweep):
     """One photon in each used 16-cycle slot from first_cycle (a sweep start) on, in the cycle that
     gives its chip count modulo 16; slots whose cycle lies in a blocked interval are skipped."""
     hits = []
+    slots = used_slots(photons_per_sweep)
     slot = first_cycle
     for residue, fraction in kinds:
         while True:
             cycle = slot + (residue + clock.start + 1 - slot) % SLOT_CYCLES
-            used = (slot % SWEEP_CYCLES) // SLOT_CYCLES in USED_SLOTS
+            used = (slot % SWEEP_CYCLES) // SLOT_CYCLES in slots
             slot += SLOT_CYCLES
             if used and not any(lo <= cycle <= hi for lo, hi in blocked):
                 break
@@ -1315,7 +1372,7 @@ def close_sweep_after(last_hit):
     return -(-(last_hit + 401) // SWEEP_CYCLES) - 1
 
 
-def saturation():
+def saturation(photons_per_sweep):
     prog = Program("saturation")
     range_offset = 3375
     minimum_lags = [79, 0, 980]
@@ -1380,7 +1437,7 @@ def saturation():
             blocked = [(decoy - 1, decoy + 2 * ACCESS_MAX + 1), (final - 1, final + 2 * ACCESS_MAX + 1)]
         last = 0
         for channel, (shift, width) in enumerate(kinds):
-            hits = slot_hits(clock, mixture(shift, width), begin, blocked)
+            hits = slot_hits(clock, mixture(shift, width), begin, blocked, photons_per_sweep)
             schedule.hits(channel, hits)
             last = max(last, hits[-1][0])
         close_sweeps.append(close_sweep_after(last))
@@ -1420,7 +1477,7 @@ def saturation():
     for window in triangle_windows:
         last = 0
         for channel, lags in enumerate(window):
-            hits = slot_hits(clock, triangles(lags), begin, blocked)
+            hits = slot_hits(clock, triangles(lags), begin, blocked, photons_per_sweep)
             schedule.hits(channel, hits)
             last = max(last, hits[-1][0])
         close_sweeps.append(close_sweep_after(last))
@@ -1519,9 +1576,9 @@ SCENARIOS = {
 }
 
 
-def build(name):
-    prog, check = SCENARIOS[name][0]()
-    result = model.simulate_all(prog.timeline)
+def build(name, photons_per_sweep=model.PHOTONS_PER_SWEEP):
+    prog, check = SCENARIOS[name][0](photons_per_sweep)
+    result = model.simulate_all(prog.timeline, photons_per_sweep=photons_per_sweep)
     for channel, occupancy in enumerate(result["max_occupancy"]):
         if occupancy > prog.queue_limit:
             raise AssertionError(f"{name}: queue {channel} reaches {occupancy} photons")
@@ -1549,11 +1606,18 @@ def write_case(prog, records, directory):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", default=list(SCENARIOS))
-    parser.add_argument("--out", type=Path, default=CASES)
+    parser.add_argument("--photons", type=int, default=model.PHOTONS_PER_SWEEP,
+                        help="photons per sweep (PHOTONS_PER_SWEEP) of the design under test")
+    parser.add_argument("--out", type=Path,
+                        help="folder of the cases, by default tests/cases at 5 photons a sweep and "
+                             "tests/cases/pP at any other size")
     args = parser.parse_args()
+    out = args.out
+    if out is None:
+        out = CASES if args.photons == model.PHOTONS_PER_SWEEP else CASES / f"p{args.photons}"
     for name in args.names:
-        prog, records, result, info = build(name)
-        write_case(prog, records, args.out)
+        prog, records, result, info = build(name, args.photons)
+        write_case(prog, records, out)
         print(f"{name}: {prog.timeline['end']} cycles, {len(prog.timeline['hits'])} hits, "
               f"{len(records)} records, queue peak {max(result['max_occupancy'])}")
     return 0

@@ -420,3 +420,103 @@ def test_photons_held_for_a_later_window_fill_the_queue():
     assert len(result["events"]["queue"][0]) == 4
     fates = [result["fates"][index][0] for index in range(20)]
     assert fates == ["swept"] * 16 + ["queue"] * 4
+
+
+# Size parameter
+
+def sized_timeline(hits, closes):
+    """The program of small_run, for simulation at any size."""
+    bits = np.random.default_rng(7).integers(0, 2, 260)
+    prog = gen_cases.Program("test")
+    prog.write(model.REG_CODE_LENGTH, 260)
+    prog.code(gen_cases.code_image(bits))
+    prog.at(prog.hi + 4)
+    prog.start()
+    first = gen_cases.run_correlator(prog)
+    schedule = gen_cases.Schedule()
+    base = gen_cases.sweep_start(first + 2)
+    for offset, channel, fraction in hits:
+        schedule.add(base + offset, "hit", channel, fraction)
+    for offset in closes:
+        schedule.add(base + offset, "close")
+    schedule.run(prog)
+    prog.end(drain=1000)
+    return prog.timeline, base
+
+
+def sized_run(hits, closes, photons_per_sweep):
+    timeline, base = sized_timeline(hits, closes)
+    return model.simulate_all(timeline, photons_per_sweep=photons_per_sweep), base
+
+
+def loads_by_sweep(result, channel):
+    counts = {}
+    for cycle, _ in result["events"]["loaded"][channel]:
+        counts[cycle // model.SWEEP_CYCLES] = counts.get(cycle // model.SWEEP_CYCLES, 0) + 1
+    return [counts[sweep] for sweep in sorted(counts)]
+
+
+@pytest.mark.parametrize("photons_per_sweep, batches", [(5, [5, 5, 5, 1]), (8, [8, 8])])
+def test_held_photons_load_p_a_sweep(photons_per_sweep, batches):
+    # 16 photons held for the next window leave the queue P a sweep from its first loading sweep
+    hits = [(702 + index, 0, index) for index in range(16)]
+    result, _ = sized_run(hits, [700], photons_per_sweep)
+    assert loads_by_sweep(result, 0) == batches
+    assert [result["fates"][index][0] for index in range(16)] == ["swept"] * 16
+
+
+@pytest.mark.parametrize("photons_per_sweep", [5, 8])
+def test_overload_loads_exactly_p_a_sweep(photons_per_sweep):
+    # twelve photons a channel in every sweep: under every timing each sweep loads P of them on
+    # every channel, and the queue overflows. Which photons are loaded depends on the timing.
+    hits = [(sweep * model.SWEEP_CYCLES + 4 + 10 * slot, channel, (slot + channel) % 32)
+            for sweep in range(8) for slot in range(12) for channel in range(4)]
+    timeline, _ = sized_timeline(hits, [8 * model.SWEEP_CYCLES + 60])
+    for timing in model.TIMINGS:
+        result = model.simulate(timeline, timing, photons_per_sweep)
+        for channel in range(4):
+            assert loads_by_sweep(result, channel)[1:8] == [photons_per_sweep] * 7
+            assert result["events"]["queue"][channel]
+
+
+def stale_change_timeline(photons_per_sweep):
+    # Window 1 has 16 photons a channel and no sweep; window 2 gets P photons a channel in
+    # cycles 8 on of its only loading sweep, behind 16 stale heads, and closes in that sweep.
+    hits = [(10 + index, channel, (index + 3 * channel) % 32)
+            for channel in range(4) for index in range(model.QUEUE_DEPTH)]
+    change = model.SWEEP_CYCLES
+    hits += [(change + 8 + index, channel, (7 * index + channel) % 32)
+             for channel in range(4) for index in range(photons_per_sweep)]
+    return sized_timeline(hits, [4, 40, change + 40])
+
+
+def test_change_behind_16_stale_heads_loads_p_8_in_one_sweep():
+    timeline, base = stale_change_timeline(8)
+    result = model.simulate_all(timeline, photons_per_sweep=8)
+    stale = [cycle - base - model.SWEEP_CYCLES for channel in range(4)
+             for cycle, _ in result["events"]["stale"][channel]]
+    assert len(stale) == 4 * model.QUEUE_DEPTH and max(stale) == model.QUEUE_DEPTH - 1
+    loads = [cycle - base - model.SWEEP_CYCLES for channel in range(4)
+             for cycle, _ in result["events"]["loaded"][channel]]
+    assert len(loads) == 32 and 100 <= max(loads) <= model.LAST_START
+    fates = [result["fates"][index][:2] for index in range(4 * model.QUEUE_DEPTH, len(result["fates"]))]
+    assert fates == [("swept", 2)] * 32
+    assert [record >> 42 & 0xFFFF for record in result["records"]] == [0] * 8 + [1] * 8 + [2] * 8
+
+
+def test_change_behind_16_stale_heads_leaves_photons_at_p_10():
+    # the specification's limit: at P = 10 the last start after 16 stale heads would come past
+    # cycle 120, so under every timing some photons of the single-sweep window go stale
+    timeline, _ = stale_change_timeline(10)
+    for timing in model.TIMINGS:
+        result = model.simulate(timeline, timing, 10)
+        fates = [result["fates"][index][0]
+                 for index in range(4 * model.QUEUE_DEPTH, len(result["fates"]))]
+        assert 0 < fates.count("stale") < 40 and fates.count("swept") + fates.count("stale") == 40
+    with pytest.raises(model.AmbiguousTiming):
+        model.simulate_all(timeline, photons_per_sweep=10)
+
+
+def test_saturation_slots_follow_the_size():
+    assert gen_cases.used_slots(5) == {0, 1, 3, 4, 6}
+    assert gen_cases.used_slots(8) == set(range(8))
