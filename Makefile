@@ -634,10 +634,16 @@ early: $(CH)/place.done $(TOP)/synth.done
 ci-eco1: $(ECO1)/src.done
 	signoff run signoff/coruh_corr_eco1.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/eco1_bench
 
+# Speed grade 8's patched copy: the lock and design file of both levels, and the top's testbench,
+# which also tests the four partitions where they stand
+ci-p8: $(P8)/src.done
+	signoff run signoff/corr_channel_p8.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/ci_p8_partition
+	signoff run signoff/coruh_corr_p8.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_p8
+
 ci:
 	scripts/ci_steps
 
-.PHONY: eco1-src eco1-synth eco1 signoff-coruh_corr_eco1 eco1-checks ci-eco1 cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
+.PHONY: eco1-src eco1-synth eco1 signoff-coruh_corr_eco1 eco1-checks ci-eco1 ci-p8 cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
 	scan-shift top-scan-shift clock-tree four-state refine-timing signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff \
 	top-timing top-layout top-floorplan partition-checks \
 	pictures antenna-strict congestion-pictures \
