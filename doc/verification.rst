@@ -274,6 +274,103 @@ out ``QUEUE_DROPS``, ``STALE_DROPS``, ``WINDOWS_DROPPED`` and ``CLOSES_IGNORED``
 a read and a clear started at the same phase of ``reg_clk`` being performed in the same core
 cycle, which holds in this RTL but is not in the specification.
 
+Speed grade 8
+=============
+
+Speed grade 8 is release 1.2 built with eight photons a sweep. ``make p8-src`` makes its sources in
+``build/coruh_corr_p8/src`` from release 1.1's RTL and testbench with ECO 1's patches and the
+grade's own patch, and ``scripts/derive_design.py`` writes the design files of both levels
+(``coruh_corr_p8`` and ``corr_channel_p8``). The testbench is release 1.1's with ECO 1's patch,
+which takes everything that depends on the size from the design file. The design file passes two bench defines, ``PHOTONS_PER_SWEEP`` (8) and ``CASES``
+(``"tests/cases/p8/"``), and the bench takes P and the folder of its program runs from them.
+Without them, as in ECO 1's configuration, it runs at P = 5 from ``tests/cases/``, so release 1.2
+is tested as before. The bench overrides no parameter, and the design checks its own size at both
+levels.
+
+Where the bench depends on P:
+
+* The workload run holds the rate to P photons a 128-cycle sweep at 7.5 ns, rounded down to 0.1 per
+  us, which gives the specification's 5.2 at P = 5 and 8.3 at P = 8. Under the overload each
+  channel must load exactly 32P photons between the two rate reads.
+* In the counter_clear run the 16 photons that each queue holds after an overflow load P a sweep,
+  so the bench keeps its background photons off the queues for the four sweeps that follow the
+  overflow at P = 5 and for two at P = 8, and counts the loads in those sweeps.
+* The program runs read the cases of ``tests/cases/p8``, which the model writes at P = 8 (see the
+  README of the cases). Their windows case ends with a window change behind 16 stale heads on
+  every channel, with eight photons a channel of a single-sweep window hit behind them. In the
+  model the last of the 32 starts of that sweep comes at cycle 108 to 113, against the last start
+  cycle of 120, and a photon that the sweep misses goes stale, which changes the records and
+  ``STALE_DROPS``.
+
+The windows run failed on a copy of the grade's RTL whose code server starts no photon after sweep
+cycle 105, at "record 74 ... window 9 amp 224 ..., expected ... amp 256", one photon of channel 1
+short. The workload and short_code runs passed on that copy, since at the full rate without stale
+heads the last start comes before cycle 100. This copy was made once, at commit aedf22c, and no
+make target repeats it.
+
+The runs below were made at commit aedf22c with 4 jobs. ECO 1's configuration checks that the
+bench at P = 5 gives release 1.2's figures (run record "ECO 1"):
+
+.. code-block:: text
+
+   make ci-eco1
+   signoff run signoff/coruh_corr_eco1.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/eco1_full
+   signoff run signoff/coruh_corr_p8.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/p8_top_full
+   signoff run signoff/corr_channel_p8.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/p8_partition_full
+
+Every run of the bench passed (11 at the top, 9 at the partition), and so did design, coverage and
+mutants. Lock was not applicable, because the checkout has no locked copy to compare with.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - P = 5, ``coruh_corr_eco1``
+     - P = 8, ``coruh_corr_p8``
+     - P = 8, ``corr_channel_p8``
+   * - ``photon_rate_mcps``, at least 5.2 (P = 5) or 8.3 (P = 8)
+     - 5.208
+     - 8.333
+     - 8.333
+   * - ``window_latency_cycles``, at most 384
+     - 333
+     - 333
+     - 333
+   * - ``double_close_latency_cycles``, at most 384
+     - 342
+     - 342
+     - 342
+   * - line coverage, at least 90%
+     - 99.4% (1,436 of 1,444)
+     - 99.4% (1,436 of 1,444)
+     - 100% (551 of 551)
+   * - branch coverage, at least 90%
+     - 98.8% (492 of 498)
+     - 98.8% (492 of 498)
+     - 99.3% (135 of 136)
+   * - mutants caught, all modules (26 of 30) and control logic (14 of 20)
+     - 27 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+     - 29 of 30, 17 of 20
+
+The P = 5 figures and survivors equal those of ECO 1's recording run. The survivors at P = 8 are of
+the kinds in the table of section Mutants, with the same reasons. At the top they are the missing reset of
+``out_sweep_start`` in the east bus repeater, ``carry_left_missing`` inverted in channel 2, and
+``has_start[7]`` inverted as the condition that loads ``carry_left_missing`` in channel 1, which
+changes only that flag. In the partition they are the missing resets of ``sweep_start_q`` and
+``readback_enable_q``, bit 9 of ``run_left`` stuck at 0, and ``pick_min_lag`` loaded at every block
+but block 0. The partition has no bench of its own and is tested as ``u_channel0`` to
+``u_channel3`` in the top's bench, with the release's nine partition runs (scan_reset and
+counter_clear are left out, as at release 1.2).
+
+CI runs ``make ci-p8``: the lock and design file of both levels and the top's bench. In a
+``make ci`` at commit aedf22c with no synthesis or layout built before it, and with another 4-job
+run beside it for most of the time, the step took 1 minute 52 seconds and the whole CI 15 minutes
+53 seconds. Mutants and coverage of the grade are not in CI, and neither is the partition's run of
+the bench, which repeats the top's. Gate-level simulation, the layout, timing and every later check
+of the grade were not run, because its layouts do not exist yet.
+
 What the bench does not check
 =============================
 
