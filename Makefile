@@ -31,11 +31,14 @@ FORCE:
 
 cases:
 	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_cases.py --photons 8
 
-# The committed cases must be what the generator writes now.
+# The committed cases must be what the generator writes now, at five photons a sweep and at the
+# speed grade's eight (tests/cases/p8).
 check-cases:
 	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
+	$(PYTHON) model/gen_cases.py --photons 8 --out $(BUILD)/cases/p8
 	diff -r --exclude=README.rst tests/cases $(BUILD)/cases
 
 test-model:
@@ -741,10 +744,16 @@ early: $(CH)/place.done $(TOP)/synth.done
 ci-eco1: $(ECO1)/src.done
 	signoff run signoff/coruh_corr_eco1.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/eco1_bench
 
+# Speed grade 8's patched copy: the lock and design file of both levels, and the top's testbench,
+# which also tests the four partitions where they stand
+ci-p8: $(P8)/src.done
+	signoff run signoff/corr_channel_p8.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/ci_p8_partition
+	signoff run signoff/coruh_corr_p8.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_p8
+
 ci:
 	scripts/ci_steps
 
-.PHONY: eco1-src eco1-synth eco1 signoff-coruh_corr_eco1 eco1-checks ci-eco1 cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
+.PHONY: eco1-src eco1-synth eco1 signoff-coruh_corr_eco1 eco1-checks ci-eco1 ci-p8 cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
 	scan-shift top-scan-shift clock-tree four-state refine-timing signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff \
 	top-timing top-layout top-floorplan partition-checks \
 	pictures antenna-strict congestion-pictures \
