@@ -214,10 +214,10 @@ The queues drop stale heads at one a cycle, in parallel, so in the first sweep o
 a window the first start can wait up to 16 cycles. At P = 5 the last start is then at cycle
 16 + 57 = 73, well inside the limit of 120.
 
-P = 8 and 10 remain reachable through the parameter for a later speed grade, at 8.33 and
-10.4 Mcounts/s and about 1,700 cells a slot. At P = 8 the last start after 16 stale drops is at
-cycle 109, still inside the limit. At P = 10 it would not be (the limit allows 3 stale heads), so
-the rate of P = 10 holds only where a window change finds few stale photons.
+P = 8 is built as a derivative of its own, at 8.33 Mcounts/s (section Speed grade 8), and P = 10
+remains reachable through the parameter at 10.4 Mcounts/s. At P = 8 the last start after 16 stale
+drops is at cycle 109, still inside the limit. At P = 10 it would not be (the limit allows 3 stale
+heads), so the rate of P = 10 holds only where a window change finds few stale photons.
 
 Sweep and accumulation
 ======================
@@ -674,3 +674,290 @@ VSS across the die, fed at the west and east edges. ``VDD_TDC`` comes from its o
 the west edge and is strapped over the TDC only, interleaved with VSS straps that continue east into
 the digital VSS. The static drop limit of 3% on the core rail is shared as 2% at the top and 1% in
 the partition, and the TDC supply has 2%.
+
+Speed grade 8
+=============
+
+Speed grade 8 is release 1.2 at eight photons a sweep. It keeps release 1.2's function, ECO 1's
+counter clears included, and changes only the size parameter, the partition's module name and the
+two outlines, with the layout settings that these need. A channel then loads up to eight photons a sweep, 8 / (128 x 7.5 ns) =
+8.33 Mcounts/s. Release 1.2 itself does not change and still builds from its own sources. The grade
+is built from a copy of them (``make p8-src``), to which ECO 1's patches and then the grade's own
+patch (``grade8/rtl.patch``) are applied, and its layout runs release 1.2's stage scripts with the
+settings in ``grade8/``.
+
+The grade's figures in this section come from its first flow build, commit 693331b, unless another
+run is named. They stand where the signed-off figures of the grade's release run will go. Release
+1.2's figures are those of its records (run record "ECO 1" for the top, run record "Area and wiring
+recovery in the spine" for the partition).
+
+==================================== ========================= =========================================
+figure                               release 1.2               speed grade 8, first flow build (693331b)
+==================================== ========================= =========================================
+photons a sweep (P)                  5                         8
+sustained rate per channel           5.208 Mcounts/s           8.333 Mcounts/s, derived
+partition module                     ``corr_channel``          ``corr_channel_p8``
+partition, synthesized cells         16,861                    21,699, 6,625 of them registers
+partition, cell area with scan       434,895 um2               572,753 um2
+doorway                              250 um                    396.0 um
+partition die                        1,659.84 x 827.82 um      1,805.76 x 926.10 um
+partition utilization                52.2%                     51.7% after global route
+top, synthesized cells               18,132                    18,091, 5,462 of them registers
+die                                  3,400.32 x 2,268.00 um    3,692.16 x 2,464.56 um
+die area                             7,711,926 um2             9,099,550 um2 (18.0% more)
+top utilization                      34.9% (release 1.1)       31.3% after global route
+==================================== ========================= =========================================
+
+The partition grows by 4,838 synthesized cells for three more slots, about 1,600 cells a slot. The
+top keeps its 5,462 registers, and its synthesis differs from release 1.2's by a few dozen cells
+(18,139 in the flow's synthesis report of ECO 1's copy, where the sign-off counts 18,132).
+
+Names and elaboration checks
+----------------------------
+
+The grade's partition module is ``corr_channel_p8``. Its name carries the size, so a top links only
+partitions of its own size: the release's top finds no ``corr_channel_p8``, and the grade's top no
+``corr_channel``. The top keeps its module name ``coruh_corr`` and its ports. Its build folder and
+sign-off configuration are named after the grade (``build/coruh_corr_p8``,
+``signoff/coruh_corr_p8.toml``), and so are the partition's (``signoff/corr_channel_p8.toml``).
+
+Both levels keep release 1.2's check that holds ``PHOTONS_PER_SWEEP`` to 4 to 10. The grade's patch
+adds one check at each level: ``corr_channel_p8`` fails elaboration unless its P is 8, and
+``coruh_corr`` fails unless its own P is 8. The top passes its P only to the code server, so these
+two checks keep the levels at the same size.
+
+Code server and window changes
+------------------------------
+
+Four channels of eight photons at three cycles take 96 of the 128 cycles of a sweep. The last photon
+of a full sweep starts at cycle 3(4 x 8 - 1) = 93, inside ``LAST_START`` = 127 - D = 120 with
+D = 7. In the first sweep of a window the queues first drop their stale heads, at most 16 each, at
+one a cycle and in parallel, so the first start can wait 16 cycles and the last one then comes at
+cycle 16 + 93 = 109, 11 cycles inside the limit. Wrapped segments take three cycles like any other,
+so this holds at every code length, ``L = 260`` included. The sum of eight weights lies within
+``+-256``, inside the 10-bit lane total.
+
+Window latency
+--------------
+
+No step of the latency table (section Latency) depends on P. The partitions still sweep 7 cycles
+behind the top, ``lane_sum`` adds eight weights in the same two registered stages as five (groups
+of four slots, then the groups), and the refinement takes 55 cycles whatever the photon count. A
+single close therefore takes 333 cycles and the second of two closes in one sweep 342, against the
+bound of 384. The grade's testbench is ECO 1's at P = 8, and its latency run prints both figures
+(``FIGURE window_latency_cycles`` and ``FIGURE double_close_latency_cycles``).
+
+Partition outline and doorway
+-----------------------------
+
+The partition's outline is derived as in section Partition outline, from the grade's synthesis
+and the growth of 12% that the routed partitions showed:
+
+============================================================ =============
+step                                                         area
+============================================================ =============
+cells with every flop a scan flop (floorplan log)            572,753 um2
+grown by 12% for the tree, repair and port buffers           641,483 um2
+free area at 52%                                             1,233,622 um2
+four RAMs with their halos                                   419,062 um2
+core                                                         1,652,684 um2
+============================================================ =============
+
+At release 1.2's width of 1,656 um this core would be 998 um tall, in 265 rows, and the partition
+die 1,009.26 um tall. A 1.5:1 die 3,400.32 um wide is 2,266.88 um tall, which leaves
+2,266.88 - 37.80 - 2 x 1,009.26 = 211 um for the spine. That is less than the two code RAMs stacked
+without halos, gaps or strip (2 x 118.78 = 237.6 um). Keeping the spine instead makes the die
+2,630.88 um tall, only 1.29:1. The spine of 420 um already overflowed at eight photons (section Top
+outline and spine), so the grade keeps release 1.2's spine of 573.4 um, with its 254 um strip
+between the code RAMs' halos, and widens the partitions instead.
+
+The width then follows from the aspect. The top adds 40 um between the partition pairs and margins
+of 20.16 um (west and east) and 18.9 um (south and north), and each partition has margins of
+3.84 um and 7.56 um of its own. A core of w x h = A therefore gives a die of 2w + 88.0 by
+2h + 52.92 + s, with the spine s, which has the aspect a where ::
+
+    2 w^2 - (a (52.92 + s) - 88.0) w - 2 a A = 0
+
+With a = 1.5, s = 573.4 um and A = 1,652,684 um2 the middle coefficient is 851.48 um and
+w = 1,801.7 um, so the doorway is 1,801.7 - 2 x 702.83 = 396.0 um and the core 917.3 um tall. The
+sites and rows round the core to 1,801.92 x 918.54 um (3,754 sites, 243 rows), and the margins
+give a die of 1,805.76 x 926.10 um. After global route the partition has 637,203 um2 of cells over
+1,231,847 um2 free, 51.7%, a growth of 11.3% over its synthesis.
+
+The doorway has 376.0 um between the south RAMs' halos. Its 256 pins keep their order from west to
+east (code bus, sweep control, configuration, peak port, clock, reset and scan) and are held 6 um
+off the halos, from x = 720.8 to 1,084.6 um. That is 1.43 um a pin on Metal2 and Metal4 in turn,
+2.85 um between two pins of one layer, against 0.84 um a pin in release 1.2. The code bus takes the
+west end, 141 pins from x = 721.0 to 920.6 um.
+
+Die and spine
+-------------
+
+The partitions are placed as in release 1.2, two north of the spine (R0, doorways facing south) and
+two south of it (MX, doorways facing north). The core is 2 x 1,805.76 + 40 um wide, 7,608 sites or
+3,651.84 um, and the die with its margins of 42 sites is 3,692.16 um. The spine is set to 573.4 um
+rather than derived from the aspect, and the rows round the core up to 642 rows, so the die is
+2,464.56 um tall. It is 1.498:1 with the long side west to east, and 3,692.16 x 2,464.56 =
+9,099,550 um2, which is the grade's die-area goal. The east pair sits on the site grid at
+x = 1,865.76 um, so the central channel is 39.84 um. The partitions lie at y = 18.90 to 945.00 um
+and 1,519.56 to 2,445.66 um, which leaves 574.56 um between them, as in release 1.2.
+
+The spine holds the top logic in the order of the data flow, as in release 1.2. The places below
+are from the floorplan, and for the logic from the placement at the flow's own seed.
+
+============================ ======================================= ==========================================
+block                        place                                   reason
+============================ ======================================= ==========================================
+TDC with its 10 um ring      (30.16, 1,149.67) um, ring x 20.16 to   SPAD lines come from the west edge and
+                             360.16 um                               cross the ring on Metal5 to the hit pins
+``tdc_capture``              just east of the ring, x 360 to 383 um  captures the TDC outputs at the next edge,
+                                                                     its clock within 0.15 ns of the TDC pin
+photon queues                x 330 to 1,110 um                       between the capture and the code server
+code RAMs and code server    RAMs x 1,041.12 to 1,825.60 um,         both RAMs' data pins line up across the
+                             ``code_ram1`` (MX) at y 975.24 um,      strip, and the pair ends at the central
+                             ``code_ram0`` (R0) at y 1,368.36 um,    channel, so the bus reaches both pairs of
+                             server in the 254.3 um strip            doorways and the channel mouths stay free
+bus repeaters                one register stage west, one east       between the server and each pair of
+                                                                     doorways
+register port and bridge     at the north mouth of the channel       beside the register-port pins
+``peak_refine``,             x 2,660 to 3,450 um                     the records leave on the east edge
+``echo_out``
+============================ ======================================= ==========================================
+
+Clock, reset and strobes enter on the west edge above the ring, and the echo port leaves on the
+east edge of the spine (y = 965.0 to 1,499.6 um). The 85 register-port pins stand at the north end
+of the central channel and 4 um beyond each side (x = 1,821.9 to 1,869.8 um), and the scan pins at
+its south end. The code RAMs keep gaps of 30.24 and 32.42 um to their partitions and a strip of
+254.3 um between their halos, the figures of release 1.2. They still lie under the east 63.8 um of
+the west doorways, where 45 doorway pins (``peak_center[14]`` to ``scan_out[3]``) run along the
+gap to the RAM's west end. The die is 292 um wider than release 1.2's, and the extra width lies
+west of the code RAMs (146 um) and east of the channel (146 um). The top measures 31.3% at global
+route (555,930 um2 of cells over 1,777,817 um2 free), against 34.9% in release 1.1.
+
+Budgets across the longer runs
+------------------------------
+
+Each side of a top-to-partition path keeps half the period, 3.75 ns. The partition side is timed in
+the partition's own layout, whose constraints put every port at half the period. The top side
+grows where the partitions push the doorways away from the code RAMs, which stay at the channel.
+The code-bus pins of the west doorways (channels 0 and 2) are 146 um farther from the code server
+than in release 1.2: ``code_valid`` stands 300 um west of the RAMs' west end instead of 154 um. The
+east doorways stand at the same distance from the channel as before, 721 um, so the code bus into
+channels 1 and 3 does not change. The register-port pins are one partition height from the spine,
+926.1 um instead of 827.8 um, and their nets run down the central channel to the register port
+beside its mouth.
+
+The delays below are estimates from the kit's wire estimate (600 um of wire has 1.24 kOhm and
+104 fF and adds under 0.07 ns), with about 0.2 ns at the slow corner for each stage of one buffer and up to
+600 um of wire. They stand until the grade's port-budget check and flat timing give the figures.
+
+=================================== ========== ============================ ===============================
+path                                budget     release 1.2                  speed grade 8
+=================================== ========== ============================ ===============================
+code bus into channel 0, top side   3.75 ns    +1.266 ns (the worst top     146 um more, about 0.05 ns, so
+                                               side)                        about +1.2 ns (estimate)
+code bus into channels 1 and 3      3.75 ns    at least +1.266 ns           the same distance as before
+doorway, partition side             3.75 ns    +1.938 ns (the worst         the partition's layout meets
+                                               partition side)              every path with +1.133 ns
+                                                                            (finish, slow corner)
+``reg_rst_n`` to its synchronizer   7.5 ns     no figure recorded           about 1,040 um, two stages,
+(maximum delay)                                                             about 0.4 ns (estimate)
+register-port crossing              7.5 ns     no figure recorded           inside the spine, not longer
+(maximum delay)
+register-port pins to the port      10 ns      no figure recorded           about 990 um, two stages,
+                                                                            about 0.4 ns (estimate)
+=================================== ========== ============================ ===============================
+
+Release 1.2's margins are those of the port-budget check in the recording run of ECO 1 (commit
+cf27f72). The crossing's paths run from the port's registers to the bridge's, both beside the
+channel's north mouth, so the longer channel lies only on the pin paths and on ``reg_rst_n``. The
+wider pin row of the doorway leaves its wires less crowded than release 1.2's, and the peak port's
+run from the west doorways to ``peak_refine`` grows by about 40 um only, since ``peak_refine`` moves
+east with the die.
+
+Scan chains
+-----------
+
+The chains are built as in section Scan and clock gating. A partition has four chains of 1,656,
+1,656, 1,656 and 1,657 flops (6,625 in all, placement log), and the top's own segments are those of
+release 1.2 (671 flops on ``clk`` in chains 0 to 6 and 672 in chain 7, and in chain 0 the lockup
+latch and the 93 flops on ``reg_clk``), since the top's registers did not change.
+
+===== ====================== ================== ======
+chain partition chains       top flops          length
+===== ====================== ================== ======
+0     u_channel0 0 and 1     671, latch, 93     4,076
+1     u_channel0 2 and 3     671                3,984
+2     u_channel1 0 and 1     671                3,983
+3     u_channel1 2 and 3     671                3,984
+4     u_channel2 0 and 1     671                3,983
+5     u_channel2 2 and 3     671                3,984
+6     u_channel3 0 and 1     671                3,983
+7     u_channel3 2 and 3     672                3,985
+===== ====================== ================== ======
+
+The eight chains hold 31,962 flops. Loading the longest takes 4,076 shift cycles at 25 MHz,
+163.0 us (130.8 us in release 1.2), and a partition on its own takes 1,657 cycles, 66.3 us.
+
+Power and static drop
+---------------------
+
+These figures are estimates until the grade's sign-off run measures them. A partition at eight
+photons drew 28.1 mW in the workload at the typical corner in partition sign-off 3 (commit 9a71199,
+21,695 cells against the grade's 21,699, the same figure as sign-offs 1 and 2), against 25.5 mW
+at five photons. The top's own instances drew 40.4 mW at five photons (release 1.0, commit 2109335) and 41.0 mW at
+eight (top sign-off 3, commit 9a71199), so the busier code server costs about 0.6 mW. Release 1.2's
+top draws 22.7 mW of its own (124.6 mW less four partitions of 25.5 mW), and the grade adds that
+0.6 mW and about 0.5 mW for a clock tree and bus that span a spine 9% longer.
+
+The partition's grid keeps its strap pitch, and its power density falls from 18.6 to 16.8 mW/mm2,
+so its drop stays near release 1.2's 0.030%. The partition at eight photons measured 0.03% in
+partition sign-off 1, on a die of 1,759.68 x 971.46 um. The top's TopMetal2 straps run west to
+east and are fed at both ends, so their drop grows with the power density (136 mW over 9.10 mm2
+against 124.6 mW over 7.71 mm2, 0.92 times) and with the square of their length, which gives
+0.92 x (3,692.16 / 3,400.32)^2 = 1.085 times release 1.2's drop. The TDC, its straps and its pins do not change.
+
+=================================== ================= ===================== ========
+figure                              release 1.2       speed grade 8 (est.)  limit
+=================================== ================= ===================== ========
+partition power, workload, typical  25.5 mW           28 mW
+top's own instances                 22.7 mW           24 mW
+block (four partitions and top)     124.6 mW          136 mW
+``VDD`` drop in a partition         0.025%            0.03%                 1%
+``VSS`` drop in a partition         0.030%            0.03%                 1%
+``VDD`` drop at the top             0.109%            0.12%                 2%
+``VSS`` drop at the top             0.104%            0.11%                 2%
+``VDD_TDC`` drop at 9.6 mW          0.050%            0.050%                2%
+=================================== ================= ===================== ========
+
+Global route at several placer seeds
+------------------------------------
+
+``make p8-seeds`` runs placement, clock tree and global route of the partition at placer seeds 1
+to 3 and of the top at seeds 1 to 5, each from the level's power grid, and fails on any track over
+the derated capacity. The partition places every cell with one site of padding on each side
+(``grade8/corr_channel.env``). Without it the placer packed ``peak_pick``'s comparators into one spot
+east of the doorway, and their short vertical wires took a track or two of Metal4 over the capacity
+at some seeds (1, 0 and 0 tracks at commit 09d5149).
+
+========== ============ =============================
+level      seeds        tracks over, first flow build
+========== ============ =============================
+partition  1 to 3       0, 0, 0
+top        1 to 5       0, 0, 0, 0, 0
+========== ============ =============================
+
+What stays
+----------
+
+Everything else is release 1.2's and is specified in the sections above and in the interface
+specification:
+
+* the ports, their edges and their input and output delays, and the partition's ports,
+* the clocks (``clk`` at 7.5 ns, ``reg_clk`` at 20 ns, both at 40 ns in scan shift), the modes func
+  and shift, and the resets with their minimum lengths,
+* the registers and their addresses, ECO 1's counter clears included,
+* the TDC, its 10 um ring, its place at the west end and its own supply ``VDD_TDC``,
+* the routing and grid layers of both levels and the shares of the static drop limit,
+* the partition's utilization target of 52%, the code RAMs beside the central channel with the
+  254 um strip, and the port budgets of half the period a side.
