@@ -541,3 +541,38 @@ reader who had no part in it. B2 to B7 are the faults found, and B8 the cases wo
      - none
      - none needed
      - counter_clear and registers runs
+
+Speed grade 8
+=============
+
+Speed grade 8 builds release 1.2's function at eight photons a sweep, with both outlines derived
+again (specification, section Speed grade 8). G1 is the case that made release 1.2's outline rules
+fail at that size. The changed specification goes to the same review as the plan, and the cases
+found there follow G1 in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Release 1.2's outline rules do not carry over to eight photons. The routed partition at eight
+       photons needs about 641,800 um2 of cells (641,759 um2 in partition sign-off 3, commit
+       9a71199), so at 52% and release 1.2's core width of 1,656 um its core is
+       (641,759 / 0.52 + 419,062) / 1,656 = 998 um tall, 265 rows, and its die 1,009.26 um. A
+       1.5:1 die 3,400.32 um wide is 2,266.88 um tall and leaves 2,266.88 - 37.80 - 2 x 1,009.26
+       = 211 um for the spine, less than the two stacked code RAMs alone (2 x 118.78 = 237.6 um)
+       without their halos, gaps and the strip between them. Keeping release 1.2's 573 um spine
+       instead makes the die 2,630.88 um tall, 1.29:1
+     - serious
+     - the spine keeps its 573.4 um and the 254 um strip between the code RAMs' halos, and the
+       partitions widen through a doorway of about 400 um until the die is 1.5:1. The floorplan
+       solves for it (396.0 um, partition 1,805.76 x 926.10 um, die 3,692.16 x 2,464.56 um,
+       1.498:1, at commit 693331b)
+     - the floorplan check (``make top-floorplan`` on the grade's layout) and the global route at
+       five placer seeds (``make p8-seeds``: 0 tracks over at every seed of both levels in the
+       first flow build of the grade, commit 693331b)
