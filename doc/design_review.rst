@@ -574,5 +574,5 @@ found there follow G1 in this table.
        solves for it (396.0 um, partition 1,805.76 x 926.10 um, die 3,692.16 x 2,464.56 um,
        1.498:1, at commit 693331b)
      - the floorplan check (``make top-floorplan`` on the grade's layout) and the global route at
-       five placer seeds (``make p8-seeds``: 0 tracks over at every seed of both levels in the
-       first flow build of the grade, commit 693331b)
+       three placer seeds for the partition and five for the top (``make p8-seeds``), 0 tracks
+       over at every seed in the first flow build of the grade, commit 693331b
