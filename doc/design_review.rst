@@ -576,3 +576,55 @@ found there follow G1 in this table.
      - the floorplan check (``make top-floorplan`` on the grade's layout) and the global route at
        three placer seeds for the partition and five for the top (``make p8-seeds``), 0 tracks
        over at every seed in the first flow build of the grade, commit 693331b
+   * - G2
+     - The specification's rule after a scan shift (section Scan and clock gating) names the first
+       nine ``CODE`` registers and nothing else. A shift leaves every flop with shifted data,
+       ``CONTROL.RUN`` and the ``reg_clk`` side of the register port included. With ``RUN``
+       shifted to 1 the rewrites of 0x1000 to 0x1008 are refused as accesses while running, so
+       the code server's copy keeps the shifted chips. After ``rst_n`` alone, a write that the
+       shifted ``reg_clk`` side holds pending (to 0x1234, say, which is code word 282) is carried
+       out after the reset with shifted data, so a code longer than 18,048 chips is damaged and
+       the rule still reads as met. The other settings registers are not named either
+     - minor
+     - the specification gives the exit sequence: ``scan_en`` low, both resets together for at
+       least their minimum lengths with ``reg_req`` low (which abandons any shifted transfer),
+       every settings register and the code written again, ``RUN`` set last
+     - the ``scan_reset`` run of the testbench covers the resets as ``scan_en`` falls; no run
+       rewrites the code after a shift, which stays open
+   * - G3
+     - The interface specification describes the five-slot partition only: it names
+       ``corr_channel`` and gives ``code_slot`` as 0 to P - 1 with P = 5. At P = 8 the grade's
+       partition takes slots 5 to 7, which a port monitor written from the interface
+       specification would flag or never drive
+     - minor
+     - the interface specification gives the size and the partition's module name of each build
+       (5 and ``corr_channel`` for release 1.2, 8 and ``corr_channel_p8`` for the grade)
+     - the grade's workload run loads eight photons a sweep into every channel (8.333 Mcounts/s),
+       so slots 5 to 7 are driven and checked against the model
+   * - G4
+     - With the doorway pins spread over the whole 396 um doorway (1.43 um a pin), the reset pin
+       of the east partitions lies 290 um further east than in release 1.2 (local x 1,071.8
+       against 927.6 um), the west partitions' peak port 107 to 143 um further east and the last
+       code-bus pin of the east partitions 82 um further from the code RAMs. The budget table
+       named only the west code bus
+     - minor
+     - the doorway pins keep release 1.2's row of 217.9 um from the doorway's west end
+       (``CHANNEL_PIN_SPAN``), so every pin has its release 1.2 place in the partition and the
+       west doorways end clear of the code RAMs
+     - the grade's port-budget check on the routed top (``make p8-checks``)
+   * - G5
+     - The section Echo records argues that the records held in ``echo_out`` all belong to the
+       window just before the one being judged. With ``echo_ready`` low, windows A and B are
+       taken and C is dropped; once A's records have left, D is judged with B's eight records
+       held, while the window before D is C. The conclusion holds, the reason as written does
+       not
+     - minor
+     - the held records are those of the last window taken
+     - the ``backpressure`` run (windows dropped between windows taken)
+   * - G6
+     - Small figures of the section Speed grade 8: the top's own power is 124.6 - 4 x 25.5 =
+       22.6 mW, not 22.7; the drop factor is 0.925 x 1.179 = 1.090, not 1.085; the code bus
+       begins at 720.8 um; the placed spine is 574.56 um where 573.4 um is asked for
+     - minor
+     - corrected in the section
+     - none needed
