@@ -12,7 +12,6 @@ source [file join [file dirname [info script]] .. common reports.tcl]
 set build_dir $::env(BUILD_DIR)
 set start_dir $::env(START_DIR)
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
-set hold_margin 0.1
 
 read_db $start_dir/final.odb
 kit_read_corners {slow fast}
