@@ -278,6 +278,32 @@ eco1: $(ECO1)/gds.done $(ECO1)/synth.done
 signoff-coruh_corr_eco1: eco1 signoff-corr_channel
 	signoff run signoff/coruh_corr_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/coruh_corr_eco1
 
+# Release 1.2 rebuilt: the routed partition, release 1.1's top and ECO 1 must equal the files of
+# release 1.2's release run byte for byte (runs/release_1_2.sha256, written by
+# scripts/release_hashes.py from that run's build). The comparison must also fail on a copy of the
+# build in which one byte in the middle of ECO 1's GDS is changed.
+RELEASE_1_2 := runs/release_1_2.sha256
+RELEASE_1_2_FAULT := $(BUILD)/release_1_2_fault
+
+check-release-1-2: corr_channel coruh_corr eco1
+	$(PYTHON) scripts/release_hashes.py check $(BUILD) $(RELEASE_1_2)
+	rm -rf $(RELEASE_1_2_FAULT) && mkdir -p $(RELEASE_1_2_FAULT)
+	for level in corr_channel coruh_corr coruh_corr_eco1; do \
+	  mkdir -p $(RELEASE_1_2_FAULT)/build/$$level || exit 1; \
+	  for name in final.def final.v final.gds; do \
+	    ln -s ../../../$$level/$$name $(RELEASE_1_2_FAULT)/build/$$level/$$name || exit 1; \
+	  done; \
+	done
+	rm $(RELEASE_1_2_FAULT)/build/coruh_corr_eco1/final.gds
+	$(PYTHON) -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); data[len(data) // 2] ^= 1; \
+	  open(sys.argv[2], "wb").write(data)' $(ECO1)/final.gds $(RELEASE_1_2_FAULT)/build/coruh_corr_eco1/final.gds
+	! cmp -s $(ECO1)/final.gds $(RELEASE_1_2_FAULT)/build/coruh_corr_eco1/final.gds
+	! $(PYTHON) scripts/release_hashes.py check $(RELEASE_1_2_FAULT)/build $(RELEASE_1_2) \
+	    > $(RELEASE_1_2_FAULT)/check.log 2>&1
+	grep "^FAIL release_hashes: .*/coruh_corr_eco1/final.gds differs" $(RELEASE_1_2_FAULT)/check.log
+	[ $$(grep -c "^FAIL" $(RELEASE_1_2_FAULT)/check.log) -eq 1 ]
+	rm $(RELEASE_1_2_FAULT)/build/coruh_corr_eco1/final.gds
+
 # Speed grade 8: release 1.2's RTL (release 1.1's with ECO 1's patches) at eight photons a sweep.
 # The copy gets the ECO patches, then the grade's own patch, which sets the size and names the
 # partition corr_channel_p8, so that a top links only partitions of its own size.
@@ -634,7 +660,7 @@ ci-eco1: $(ECO1)/src.done
 ci:
 	scripts/ci_steps
 
-.PHONY: eco1-src eco1-synth eco1 signoff-coruh_corr_eco1 eco1-checks ci-eco1 cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
+.PHONY: eco1-src eco1-synth eco1 check-release-1-2 signoff-coruh_corr_eco1 eco1-checks ci-eco1 cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
 	scan-shift top-scan-shift clock-tree four-state refine-timing signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff \
 	top-timing top-layout top-floorplan partition-checks \
 	pictures antenna-strict congestion-pictures \
