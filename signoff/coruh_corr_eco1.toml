@@ -39,12 +39,15 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Release 1.1's recorded slacks (0.943 ns setup, 0.109 ns hold) less the record's bound of 2% of the
-# 7.5 ns period
+# Release 1.1's recorded setup slack (0.943 ns) less the record's bound of 2% of the 7.5 ns period
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.793
 
+# Release 1.1's recorded hold slack (0.109 ns, fast corner) less 20 ps, about one small gate at the
+# fast corner (the nor2_2 on the worst hold path takes 0.021 ns). The ECO moves no cell and puts a
+# gate only in front of counter D pins, so a path of release 1.1 can lose hold slack only through
+# rerouted wires, a few ps. The 0.15 ns of the setup bound would be more than the whole hold slack.
 [[goal]]
 figure = "hold_slack_ns"
-min = -0.041
+min = 0.089
