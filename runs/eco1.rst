@@ -76,7 +76,8 @@ nets of release 1.1 that the new cells join, and 106 that the router moved to ma
 clock-tree leaf nets among them). The fill cells are not counted. The ECO's own goals passed:
 466 cells added against twice the 550 of synthesis, no cell moved, setup +0.941 ns against the
 floor of 0.793 ns and hold +0.107 ns against -0.041 ns (release 1.1's recorded figures less the
-record's bound of 2% of the period).
+record's bound of 2% of the period). That hold floor could never bind, and it has since been raised
+to 0.089 ns (run record "Release 1.2 rebuilt", section ECO 1's hold goal).
 
 Release run
 ===========

@@ -400,3 +400,14 @@ at five photons to release 1.0.1 on the second, and those from the area recovery
      - 0
      - 566,924
      - `ECO 1 <eco1.rst>`_
+   * - release 1.2 rebuilt, make check-release-1-2 from an empty build
+     - 696cec9
+     - all three
+     - GDS of each; the nine DEF, netlist and GDS files equal release 1.2's
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Release 1.2 rebuilt <rebuild_1_2.rst>`_
