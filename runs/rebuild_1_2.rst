@@ -15,9 +15,9 @@ Determinism
 
 Before the list was written, the nine files of the release run's build were compared with the
 working build folder, an older rebuild of the same sources. All nine were equal, and the four GDS
-and netlist files that the release run's hand-off manifest lists have the same hashes there. The GDS writer puts no date
-into its files, and the flow repeats exactly at a fixed thread count (4 in every build compared).
-Other thread counts were not tried.
+and netlist files that the release run's hand-off manifest lists have the same hashes there. The
+GDS writer puts no date into its files, and the flow repeats exactly at a fixed thread count (4 in
+every build compared). Other thread counts were not tried.
 
 Rebuild check
 =============
@@ -63,17 +63,33 @@ entries change anything that release 1.2 is built from.
 ECO 1's hold goal
 =================
 
-ECO 1's hold goal was release 1.1's 0.109 ns less the record's bound of 2% of the period, so
--0.041 ns, below the zero that the slack check already demands, so it could never bind. It is now 0.089 ns,
-release 1.1's figure less 20 ps, about the fast-corner delay of one small gate (the ``nor2_2`` on
-the worst hold path takes 0.021 ns). The ECO moves no cell and puts new gates only in front of
-counter D pins, so a path of release 1.1 can lose hold slack only through its rerouted wires. In
-the release run the worst hold path (``u_config_regs.peak_min_lag[5]`` to
+ECO 1's hold goal was release 1.1's 0.109 ns less the record's bound of 2% of the period. At
+-0.041 ns it lay below the zero that the slack check already demands and could never bind. It is
+now 0.089 ns, release 1.1's figure less 20 ps, about the fast-corner delay of one small gate
+(the ``nor2_2`` on the worst hold path takes 0.021 ns). The ECO moves no cell and puts new gates
+only in front of counter D pins, so a path of release 1.1 can lose hold slack only through its
+rerouted wires. In the release run the worst hold path (``u_config_regs.peak_min_lag[5]`` to
 ``u_bus_west.out_peak_min_lag[5]``) was the same before and after the ECO and lost 1.3 ps.
+
+In the same build, at commit 7fdc0e5, which sets the new floor, we ran
+``make -j2 THREADS=4 SIGNOFF_JOBS=4 signoff-coruh_corr_eco1``, which signs off the partition first.
+It took 50 minutes and ended with status 0.
+
+::
+
+    SIGNOFF PASS corr_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+    PASS  frozen       6 of 6 items passed, 91 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS coruh_corr_eco1: 31 passed; not applicable: lock, rebuilt, faults
+
+The hold goal's item reads ``0.10747 (at least 0.089)``, and setup ``0.94119 (at least 0.793)``.
 
 Not run
 =======
 
-The check compares the routed files only. It runs no sign-off, and the hand-off, the top's timing
-views and ECO 1's extraction were not built. The speed grade's own files are not compared, since
+The check compares the routed files only and runs no sign-off. Of the sign-off runs, only the
+partition's and ECO 1's were made in this build. Release 1.1's top was not signed off again, and
+the hand-off and the project's checks on the layouts were not run. Lock is not applicable in this
+worktree, which has no locked copy beside it. The speed grade's own files are not compared, since
 it has no release yet.

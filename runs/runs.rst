@@ -411,3 +411,14 @@ at five photons to release 1.0.1 on the second, and those from the area recovery
      - \-
      - \-
      - `Release 1.2 rebuilt <rebuild_1_2.rst>`_
+   * - ECO 1 with the new hold goal, same build (partition signed off as well)
+     - 7fdc0e5
+     - coruh_corr_eco1
+     - SIGNOFF PASS at the partition and ECO 1, goals 7 of 7
+     - +0.941
+     - 0
+     - +0.107
+     - \-
+     - 0
+     - 566,924
+     - `Release 1.2 rebuilt <rebuild_1_2.rst>`_
