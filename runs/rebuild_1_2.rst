@@ -60,6 +60,14 @@ final databases were equal, and the sign-off extractions of both levels at every
 equal but for their date lines. So neither the changed synthesis script nor the moved macro
 entries change anything that release 1.2 is built from.
 
+Main has since gone on to commit 8f644ad, which adds the spare cells (off unless ``SPARE_PITCH``
+is set), the placer seed hook, the speed grade's settings in the stage scripts and a testbench patch
+of ECO 1 that takes the size. A scratch checkout of 8f644ad with commits c294150, dc13f0a and
+696cec9 of this branch applied on top ran the same command from an empty build in 3 minutes 3
+seconds, with status 0 and the same two lines (``PASS release_hashes: 9 files equal release 1.2``
+and the planted fault's FAIL line). Its synthesized netlists, final databases, and the partition's
+abstract and timing views were also equal to the release run's.
+
 ECO 1's hold goal
 =================
 

@@ -411,7 +411,18 @@ at five photons to release 1.0.1 on the second, and those from the area recovery
      - \-
      - \-
      - `Release 1.2 rebuilt <rebuild_1_2.rst>`_
-   * - ECO 1 with the new hold goal, same build (partition signed off as well)
+   * - release 1.2 rebuilt on main, make check-release-1-2 from an empty build
+     - 8f644ad with c294150, dc13f0a, 696cec9
+     - all three
+     - GDS of each; the nine DEF, netlist and GDS files equal release 1.2's
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Release 1.2 rebuilt <rebuild_1_2.rst>`_
+   * - ECO 1 with the new hold goal, in the build of 696cec9 (partition signed off as well)
      - 7fdc0e5
      - coruh_corr_eco1
      - SIGNOFF PASS at the partition and ECO 1, goals 7 of 7
