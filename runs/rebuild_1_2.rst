@@ -25,9 +25,9 @@ Rebuild check
 A worktree at commit 696cec9, with an empty build folder, ran
 ``make -j2 THREADS=4 check-release-1-2``. Since the release, that commit has changed the
 synthesis script (the partition's module name from ``PARTITION``), the top's sign-off
-configurations (the partition's macro entry moved out of the shared file), and ECO 1's script,
-which no longer sets a hold margin that it never used. Every stage ran, from synthesis to the
-ECO's GDS, in 3 minutes 11 seconds, and the run ended with status 0.
+configurations (the partition's macro entry moved out of ``coruh_corr_common.toml``), and ECO 1's
+script, which no longer sets a hold margin that it never used. Every stage ran, from synthesis to
+the ECO's GDS, in 3 minutes 11 seconds, and the run ended with status 0.
 
 ::
 
