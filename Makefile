@@ -428,6 +428,12 @@ $(eval $(call top_views,$(P8),TOP8_ENV))
 
 coruh_corr_p8: $(P8)/gds.done $(P8)/synth.done
 
+signoff-corr_channel_p8: corr_channel_p8
+	signoff run signoff/corr_channel_p8.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/corr_channel_p8
+
+signoff-coruh_corr_p8: coruh_corr_p8 $(P8)/views.done signoff-corr_channel_p8
+	signoff run signoff/coruh_corr_p8.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/coruh_corr_p8
+
 # Placement, clock tree and global route of a level at placer seeds 1 to 5 (1 is the flow's own),
 # each from the level's power grid in a folder of its own; every seed must end global routing
 # with no track over the derated capacity. route_seeds DIR LEVEL ENV SEEDS
@@ -779,7 +785,7 @@ ci-p8: $(P8)/src.done
 ci:
 	scripts/ci_steps
 
-.PHONY: eco1-src eco1-synth eco1 check-release-1-2 signoff-coruh_corr_eco1 eco1-checks ci-eco1 ci-p8 cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
+.PHONY: signoff-corr_channel_p8 signoff-coruh_corr_p8 eco1-src eco1-synth eco1 check-release-1-2 signoff-coruh_corr_eco1 eco1-checks ci-eco1 ci-p8 cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
 	scan-shift top-scan-shift clock-tree four-state refine-timing signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff \
 	top-timing top-layout top-floorplan partition-checks \
 	pictures antenna-strict congestion-pictures \
