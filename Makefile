@@ -428,6 +428,13 @@ $(eval $(call top_views,$(P8),TOP8_ENV))
 
 coruh_corr_p8: $(P8)/gds.done $(P8)/synth.done
 
+# The speed grade's pictures
+$(P8)/final.png: export EXTRA_LEFS = views/tdc_4ch.lef $(CH8)/corr_channel_p8.lef
+
+pictures-p8: $(CH8)/final.png $(P8)/final.png
+	convert -strip $(CH8)/final.png -resize 640x -colors 256 doc/images/corr_channel_p8.png
+	convert -strip $(P8)/final.png -resize 640x -colors 256 doc/images/coruh_corr_p8.png
+
 signoff-corr_channel_p8: corr_channel_p8
 	signoff run signoff/corr_channel_p8.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/corr_channel_p8
 
@@ -788,5 +795,5 @@ ci:
 .PHONY: signoff-corr_channel_p8 signoff-coruh_corr_p8 eco1-src eco1-synth eco1 check-release-1-2 signoff-coruh_corr_eco1 eco1-checks ci-eco1 ci-p8 cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
 	scan-shift top-scan-shift clock-tree four-state refine-timing signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff \
 	top-timing top-layout top-floorplan partition-checks \
-	pictures antenna-strict congestion-pictures \
+	pictures pictures-p8 antenna-strict congestion-pictures \
 	handoff-files check-views
