@@ -426,10 +426,10 @@ flags, the amplitude and the range, 44 of the 64 bits. Channel, rank and the las
 the record's place in its window, and a count of the records written and of those sent gives that
 place, because records always arrive in whole windows and in order. The window number is kept once
 a window, in one of two slots that the same counts select. Two slots are enough. A window is taken
-only while at most eight records are held, and all of those belong to the window just before it,
-since that one was pushed whole before the new one was taken and any record of an older window
-would make nine. So the slot of the window two back is free when a window's first record is
-written. Each entry and each slot has a gated clock of its own, enabled by its write, and only the
+only while at most eight records are held, and all of those belong to the last window taken,
+since that one was pushed whole before the new one was taken and any record of an earlier window
+would make nine. So the slot of the window taken before that one is free when a window's first
+record is written. Each entry and each slot has a gated clock of its own, enabled by its write, and only the
 ``echo_data`` register keeps a hold multiplexer, because ``echo_ready`` arrives too late in the
 cycle for a clock gate.
 
@@ -537,12 +537,24 @@ a top segment and two partition chains (top chain *k* runs through chains ``2(k 
 gates are the kit's gate with a test enable (``sg13g2_slgcp_1``) behind the ``clock_gate``
 wrapper, with the test enable on ``scan_en``.
 
-The code server's copy of chips 0 to 259 is made of flops and sits in the scan chains, while the
-code RAMs do not. A scan shift therefore overwrites the copy and leaves the RAMs, so the ``CODE``
-registers still read back the code. The code must be written again after a scan shift, at least
-its first nine ``CODE`` registers (0x1000 to 0x1008, chips 0 to 287), because only those writes
-rewrite the copy. Otherwise every segment that wraps takes its head from the shifted data, and no
-register shows it.
+A scan shift leaves shifted data in every flop, ``CONTROL.RUN`` and the reg_clk side of the
+register port included. The code server's copy of chips 0 to 259 is made of flops and sits in the
+chains, while the code RAMs do not, so the ``CODE`` registers still read back the code after a
+shift. Scan shift is left in this order:
+
+1. ``scan_en`` goes low.
+2. ``rst_n`` and ``reg_rst_n`` are asserted together, each for at least its minimum length, while
+   ``reg_req`` is held low. This clears ``RUN`` and abandons any transfer that the shifted reg_clk
+   side holds.
+3. Every settings register and the code are written again. The code download must include the
+   first nine ``CODE`` registers (0x1000 to 0x1008, chips 0 to 287), because only those writes
+   rewrite the copy.
+4. ``CONTROL.RUN`` is set last.
+
+Each step matters. With a shifted ``RUN`` of 1 the code writes are refused as accesses while
+running. After ``rst_n`` alone, a write that the shifted reg_clk side holds is performed with
+shifted address and data (to 0x1234, code word 282, for example). Without the rewrite every segment
+that wraps takes its head from the shifted copy, and no register shows it.
 
 Hierarchy and port budgets
 ==========================
@@ -588,7 +600,7 @@ the south RAMs' halos for the doorway, 214 um of it for the pins (0.84 um a pin,
 in turn). The synthesized netlist at five photons has 434,895 um2 of cells once every flop is a
 scan flop, and the routed partition at eight photons (partition sign-off 3, commit 9a71199) grew
 by 12% over its own synthesized figure with the tree, repair and port buffers. At 52% this needs
-487,082 / 0.52 = 936,700 um2 of free area, and with the four RAMs and their halos (419,062 um2)
+487,082 / 0.52 = 936,700 um2 of free area, and with the four RAMs and their halos (419,059 um2)
 the core is 1,355,800 / 1,656 = 819 um tall. The die, with its margins of a row and four sites,
 is 1,659.84 x 827.82 um. The routed partition has 488,012 um2 of cells, 12.2% over the
 synthesized figure, and measures 52.2% (run record "Release 1.0", commit 2109335, whose
