@@ -692,32 +692,34 @@ Speed grade 8
 
 Speed grade 8 is release 1.2 at eight photons a sweep. It keeps release 1.2's function, ECO 1's
 counter clears included, and changes only the size parameter, the partition's module name and the
-two outlines, with the layout settings that these need. A channel then loads up to eight photons a sweep, 8 / (128 x 7.5 ns) =
-8.33 Mcounts/s. Release 1.2 itself does not change and still builds from its own sources. The grade
-is built from a copy of them (``make p8-src``), to which ECO 1's patches and then the grade's own
-patch (``grade8/rtl.patch``) are applied, and its layout runs release 1.2's stage scripts with the
-settings in ``grade8/``.
+two outlines, with the layout settings that these need. A channel then loads up to eight photons a
+sweep, 8 / (128 x 7.5 ns) = 8.33 Mcounts/s. Release 1.2 itself does not change and still builds from
+its own sources. The grade is built from a copy of them (``make p8-src``), to which ECO 1's patches
+and then the grade's own patch (``grade8/rtl.patch``) are applied, and its layout runs release 1.2's
+stage scripts with the settings in ``grade8/``.
 
-The grade's figures in this section come from its first flow build, commit 693331b, unless another
-run is named. They stand where the signed-off figures of the grade's release run will go. Release
-1.2's figures are those of its records (run record "ECO 1" for the top, run record "Area and wiring
-recovery in the spine" for the partition).
+The grade's figures in this section come from its flow build, the layout that ``make`` builds at
+commit 9de8ccb (run record "Speed grade 8"), unless another run is named. They stand where the
+signed-off figures of the grade's release run will go. Release 1.2's figures are those of its
+records (run record "ECO 1" for the top, run record "Area and wiring recovery in the spine" for the
+partition).
 
 ==================================== ========================= =========================================
-figure                               release 1.2               speed grade 8, first flow build (693331b)
+figure                               release 1.2               speed grade 8, flow build (9de8ccb)
 ==================================== ========================= =========================================
 photons a sweep (P)                  5                         8
 sustained rate per channel           5.208 Mcounts/s           8.333 Mcounts/s, derived
 partition module                     ``corr_channel``          ``corr_channel_p8``
 partition, synthesized cells         16,861                    21,699, 6,625 of them registers
 partition, cell area with scan       434,895 um2               572,753 um2
-doorway                              250 um                    396.0 um
-partition die                        1,659.84 x 827.82 um      1,805.76 x 926.10 um
-partition utilization                52.2%                     51.7% after global route
-top, synthesized cells               18,132                    18,091, 5,462 of them registers
-die                                  3,400.32 x 2,268.00 um    3,692.16 x 2,464.56 um
-die area                             7,711,926 um2             9,099,550 um2 (18.0% more)
-top utilization                      34.9% (release 1.1)       31.3% after global route
+doorway                              250 um                    401.8 um
+partition die                        1,659.84 x 827.82 um      1,811.52 x 929.88 um
+partition utilization                52.2%                     52.0% at finish, spare cells included
+spare groups                         none                      34 in the partition, 52 at the top
+top, synthesized cells               18,132                    18,090, 5,462 of them registers
+die                                  3,400.32 x 2,268.00 um    3,703.68 x 2,472.12 um
+die area                             7,711,926 um2             9,155,942 um2 (18.7% more)
+top utilization                      34.9% (release 1.1)       32.5% at finish
 ==================================== ========================= =========================================
 
 The partition grows by 4,838 synthesized cells for three more slots, about 1,600 cells a slot. The
@@ -759,27 +761,56 @@ single close therefore takes 333 cycles and the second of two closes in one swee
 bound of 384. The grade's testbench is ECO 1's at P = 8, and its latency run prints both figures
 (``FIGURE window_latency_cycles`` and ``FIGURE double_close_latency_cycles``).
 
+Spare cells
+-----------
+
+The grade carries spare cells at both levels, so that a later change of the logic can be made in
+the metal and via layers alone. Release 1.2 has none. A group holds eight gates (``inv_2``,
+``buf_2``, ``nand2_1``, ``nor2_1``, ``and2_1``, ``or2_1``, ``a21oi_1`` and ``mux2_1``), one reset
+flop (``dfrbp_1``) held in reset, three tie-low cells that drive every input and one tie-high cell
+for a change that needs a 1. Its 13 cells stand side by side in one row with two free sites
+between neighbours, 157.9 um2 of cells. The place stage puts the groups on a grid of 175 um
+(``SPARE_PITCH``) ahead of the first placement and fixes them, so from any placed cell the nearest
+group is at most about 175 / sqrt(2) = 124 um away. A grid point whose row segment has no room, or
+which falls in a blockage or region, gets no group.
+
+============================ ============ ====== ===== ===== ========== ============
+level                        grid points  groups gates flops tie cells  cell area
+============================ ============ ====== ===== ===== ========== ============
+``corr_channel_p8``          10 x 5       34     272   34    136        5,367 um2
+``coruh_corr`` (grade)       21 x 14      52     416   52    208        8,208 um2
+============================ ============ ====== ===== ===== ========== ============
+
+The counts are those of each level's ``spare_cells.tsv`` in the flow build. In the partition, 30
+groups lie in the band between the RAM pairs and four in the gaps between the RAMs of a pair, two
+of them in the doorway. At the top every group lies in the spine. The spare flops sit in no scan
+chain, so the chain lengths below are those without spares. The integration notes give the names,
+the listing and how a change takes a spare into use.
+
 Partition outline and doorway
 -----------------------------
 
-The partition's outline is derived as in section Partition outline, from the grade's synthesis
-and the growth of 12% that the routed partitions showed:
+The partition's outline is derived as in section Partition outline, from the grade's synthesis,
+the growth of 12% that the routed partitions showed and the spare cells, which count in the
+utilization like any other cell. One group in every 175 um square of the core takes 157.9 / 175^2
+= 0.52% of the core, so the floorplan holds the other cells to 52 - 0.52 = 51.48% of the free
+area:
 
 ============================================================ =============
 step                                                         area
 ============================================================ =============
 cells with every flop a scan flop (floorplan log)            572,753 um2
 grown by 12% for the tree, repair and port buffers           641,483 um2
-free area at 52%                                             1,233,622 um2
-four RAMs with their halos                                   419,062 um2
-core                                                         1,652,684 um2
+free area at 51.48%, which leaves 0.52% to the spares        1,245,972 um2
+four RAMs with their halos                                   419,059 um2
+core                                                         1,665,031 um2
 ============================================================ =============
 
-At release 1.2's width of 1,656 um this core would be 998 um tall, in 265 rows, and the partition
-die 1,009.26 um tall. A 1.5:1 die 3,400.32 um wide is 2,266.88 um tall, which leaves
-2,266.88 - 37.80 - 2 x 1,009.26 = 211 um for the spine. That is less than the two code RAMs stacked
+At release 1.2's width of 1,656 um this core would be 1,005 um tall, in 266 rows, and the partition
+die 1,013.04 um tall. A 1.5:1 die 3,400.32 um wide is 2,266.88 um tall, which leaves
+2,266.88 - 37.80 - 2 x 1,013.04 = 203 um for the spine. That is less than the two code RAMs stacked
 without halos, gaps or strip (2 x 118.78 = 237.6 um). Keeping the spine instead makes the die
-2,630.88 um tall, only 1.29:1. The spine of 420 um already overflowed at eight photons (section Top
+2,638.44 um tall, only 1.29:1. The spine of 420 um already overflowed at eight photons (section Top
 outline and spine), so the grade keeps release 1.2's spine of 573.4 um, with its 254 um strip
 between the code RAMs' halos, and widens the partitions instead.
 
@@ -790,102 +821,156 @@ of 20.16 um (west and east) and 18.9 um (south and north), and each partition ha
 
     2 w^2 - (a (52.92 + s) - 88.0) w - 2 a A = 0
 
-With a = 1.5, s = 573.4 um and A = 1,652,684 um2 the middle coefficient is 851.48 um and
-w = 1,801.7 um, so the doorway is 1,801.7 - 2 x 702.83 = 396.0 um and the core 917.3 um tall. The
-sites and rows round the core to 1,801.92 x 918.54 um (3,754 sites, 243 rows), and the margins
-give a die of 1,805.76 x 926.10 um. After global route the partition has 637,203 um2 of cells over
-1,231,847 um2 free, 51.7%, a growth of 11.3% over its synthesis.
+With a = 1.5, s = 573.4 um and A = 1,665,031 um2 the middle coefficient is 851.48 um and
+w = 1,807.5 um, so the doorway is 1,807.5 - 2 x 702.83 = 401.8 um and the core 921.2 um tall
+(floorplan log). The sites and rows round the core to 1,807.68 x 922.32 um (3,766 sites, 244 rows),
+and the margins give a die of 1,811.52 x 929.88 um. At finish the partition has 646,447 um2 of cells
+over 1,243,971 um2 free, 52.0%. Of those cells 5,367 um2 are spares, and the others grew by 11.9%
+over the synthesis.
 
-The doorway has 376.0 um between the south RAMs' halos. Its 256 pins keep their order from west to
-east (code bus, sweep control, configuration, peak port, clock, reset and scan) and are held 6 um
-off the halos, from x = 720.8 to 1,084.6 um. That is 1.43 um a pin on Metal2 and Metal4 in turn,
-2.85 um between two pins of one layer, against 0.84 um a pin in release 1.2. The code bus takes the
-west end, 141 pins from x = 721.0 to 920.6 um.
+The east RAMs sit on the site grid, so the south RAMs stand 401.65 um apart (x 704.75 to
+1,106.40 um), 381.65 um between their halos. The 256 doorway pins keep their order from west to east
+(code bus, sweep control, configuration, peak port, clock, reset and scan) and stand in a row of
+release 1.2's length, 217.9 um from the doorway's west end (``CHANNEL_PIN_SPAN``), held 6 um off
+the west RAM's halo: x = 720.8 to 938.6 um, 0.85 um a pin on Metal2 and Metal4 in turn. The code
+bus takes the west end, 141 pins from x = 720.96 to 840.48 um, and the last pin (``scan_out[3]``)
+stands at 938.88 um. The east 157.8 um of the doorway has no pins. Every pin keeps its release 1.2
+layer and, in the abstracts of both builds, its release 1.2 place: 236 of the 256 exactly and the
+other 20 one track (0.48 um) further west.
+
+The first flow build (commit 693331b) spread the pins over the whole doorway instead, 1.43 um a
+pin. The pins then moved east with the doorway's width: the east partitions' reset pin stood 290 um
+further east in the chip than in release 1.2, the west partitions' peak port 107 to 143 um, and the
+west doorways' last 45 pins lay over the code RAMs, so their nets ran along the gap beside a RAM to
+its west end. With the row of release 1.2's length none of this remains. At the top a west
+partition's pins stand where release 1.2's do, and an east partition's stand 151.68 um further
+east, by which the west partition is wider, so they keep their distance from the central channel.
 
 Die and spine
 -------------
 
 The partitions are placed as in release 1.2, two north of the spine (R0, doorways facing south) and
-two south of it (MX, doorways facing north). The core is 2 x 1,805.76 + 40 um wide, 7,608 sites or
-3,651.84 um, and the die with its margins of 42 sites is 3,692.16 um. The spine is set to 573.4 um
-rather than derived from the aspect, and the rows round the core up to 642 rows, so the die is
-2,464.56 um tall. It is 1.498:1 with the long side west to east, and 3,692.16 x 2,464.56 =
-9,099,550 um2, which is the grade's die-area goal. The east pair sits on the site grid at
-x = 1,865.76 um, so the central channel is 39.84 um. The partitions lie at y = 18.90 to 945.00 um
-and 1,519.56 to 2,445.66 um, which leaves 574.56 um between them, as in release 1.2.
+two south of it (MX, doorways facing north). The core is 2 x 1,811.52 + 40 um wide, 7,632 sites or
+3,663.36 um, and the die with its margins of 42 sites is 3,703.68 um. The spine is set to 573.4 um
+rather than derived from the aspect, and the rows round the core up to 644 rows, so the die is
+2,472.12 um tall. It is 1.4982:1 with the long side west to east, and 3,703.68 x 2,472.12 =
+9,155,942 um2, which is the grade's die-area goal. The east pair sits on the site grid at
+x = 1,871.52 um, so the central channel is 39.84 um. The partitions lie at y = 18.90 to 948.78 um
+and 1,523.34 to 2,453.22 um, which leaves 574.56 um between them, as in release 1.2, because the
+core is a whole number of rows.
 
 The spine holds the top logic in the order of the data flow, as in release 1.2. The places below
-are from the floorplan, and for the logic from the placement at the flow's own seed.
+are from the flow build's final DEF, for the logic the 10th to 90th percentile of the unit's
+named cells where no range is set by the floorplan.
 
 ============================ ======================================= ==========================================
 block                        place                                   reason
 ============================ ======================================= ==========================================
-TDC with its 10 um ring      (30.16, 1,149.67) um, ring x 20.16 to   SPAD lines come from the west edge and
-                             360.16 um                               cross the ring on Metal5 to the hit pins
-``tdc_capture``              just east of the ring, x 360 to 383 um  captures the TDC outputs at the next edge,
-                                                                     its clock within 0.15 ns of the TDC pin
-photon queues                x 330 to 1,110 um                       between the capture and the code server
-code RAMs and code server    RAMs x 1,041.12 to 1,825.60 um,         both RAMs' data pins line up across the
-                             ``code_ram1`` (MX) at y 975.24 um,      strip, and the pair ends at the central
-                             ``code_ram0`` (R0) at y 1,368.36 um,    channel, so the bus reaches both pairs of
-                             server in the 254.3 um strip            doorways and the channel mouths stay free
-bus repeaters                one register stage west, one east       between the server and each pair of
-                                                                     doorways
-register port and bridge     at the north mouth of the channel       beside the register-port pins
-``peak_refine``,             x 2,660 to 3,450 um                     the records leave on the east edge
+TDC with its 10 um ring      (30.16, 1,153.45) um, ring x 20.16 to   SPAD lines come from the west edge and
+                             360.16 um, y 1,143.45 to 1,323.45 um    cross the ring on Metal5 to the hit pins
+``tdc_capture``              region x 360.16 to 400.16 um, flops at  captures the TDC outputs at the next edge,
+                             x 360 to 383 um                         its clock within 0.15 ns of the TDC pin
+photon queues                x 125 to 1,231 um                       between the capture and the code server
+code RAMs and code server    RAMs x 1,046.88 to 1,831.36 um,         both RAMs' data pins line up across the
+                             ``code_ram1`` (MX) at y 979.02 um,      strip, and the pair ends at the central
+                             ``code_ram0`` (R0) at y 1,372.14 um,    channel, so the bus reaches both pairs of
+                             server in the 254.3 um strip and east   doorways
+                             of it (x 1,417 to 2,345 um)
+corridor                     soft placement blockage x 1,831.68 to   the register-port and scan nets cross the
+                             1,871.52 um, y 948.78 to 1,523.34 um    spine here, past the code bus that leaves
+                                                                     the strip eastwards
+west bus repeater            region x 641.0 to 996.7 um, cells at    over the west doorways, which it feeds
+``u_bus_west``               x 777 to 979 um (median 924 um)
+east bus repeater            region x 2,492.4 to 2,848.1 um, cells   over the east doorways, which it feeds
+``u_bus_east``               at x 2,563 to 2,800 um (median 2,663)
+register port and bridge     x 1,940 to 2,307 um, in the north half  beside the register-port pins, just east
+                             of the spine                            of the corridor at the north mouth
+``peak_refine``,             x 3,069 to 3,589 um                     the records leave on the east edge
 ``echo_out``
 ============================ ======================================= ==========================================
 
-Clock, reset and strobes enter on the west edge above the ring, and the echo port leaves on the
-east edge of the spine (y = 965.0 to 1,499.6 um). The 85 register-port pins stand at the north end
-of the central channel and 4 um beyond each side (x = 1,821.9 to 1,869.8 um), and the scan pins at
-its south end. The code RAMs keep gaps of 30.24 and 32.42 um to their partitions and a strip of
-254.3 um between their halos, the figures of release 1.2. They still lie under the east 63.8 um of
-the west doorways, where 45 doorway pins (``peak_center[14]`` to ``scan_out[3]``) run along the
-gap to the RAM's west end. The die is 292 um wider than release 1.2's, and the extra width lies
-west of the code RAMs (146 um) and east of the channel (146 um). The top measures 31.3% at global
-route (555,930 um2 of cells over 1,777,817 um2 free), against 34.9% in release 1.1.
+The corridor continues the central channel's soft blockages across the spine, between the two
+channel mouths (``TOP_CORRIDOR``). Here the 85 register-port nets come down the north channel to
+the register port, and the scan nets from the south pins cross it to the doorways, while the code
+server's bus and those of its cells that the strip cannot hold leave the strip eastwards, towards
+the east repeater, the settings registers and the sweep control. With logic placed in the corridor
+the crossing overflowed by 7 tracks at one of five placer seeds (x 1,807 to 1,880 um, y 1,159 to
+1,303 um), and the kept layout without the corridor by 17 tracks at one of ten seeds (run record
+"Speed grade 8"). Like the channels, the corridor takes only buffers.
+
+Each code-bus repeater is held in a placement region over the doorways that it feeds
+(``TOP_REPEATER_REGIONS``): the span of its doorway pins widened by 100 um on either side, 10 um
+inside the spine's edges and clear of the code RAMs' halos. The bus leaves the server in the strip,
+passes the repeater's register stage and enters the doorways. Left free, ``u_bus_west`` sat east
+of the code RAMs (median x 2,004 um), pulled there by the settings that it takes from
+``config_regs`` (median x 2,471 um) and by the sweep control, so the 140-bit west bus ran from the
+server east to the repeater and back west along the whole strip to doorway pins at x 741 to
+959 um, and the strip overflowed by one track at ``code_ram1``'s pin edge at one of five seeds. Release 1.2's routed top has its west
+repeater east of the RAMs too (median x 1,813 um). Held over its doorways, the repeater leaves the
+long run to the settings and sweep-control nets, which are fewer. ``u_bus_east`` sat over its
+doorways already, and its region holds it there.
+
+Clock, reset and strobes enter on the west edge above the ring (y = 1,333.5 to 1,503.2 um), and the
+echo port leaves on the east edge of the spine (y = 968.9 to 1,503.2 um). The 85 register-port pins
+stand at the north end of the central channel and 4 um beyond each side (x = 1,827.8 to
+1,875.4 um), and the 17 scan pins at its south end (x = 1,835.5 to 1,867.7 um). The code RAMs keep
+gaps of 30.24 and 32.42 um to their partitions and a strip of 254.3 um between their halos, the
+figures of release 1.2. No doorway pin lies over a RAM: the west doorways' pins end at x = 959.0 um,
+87.8 um short of the RAMs' west end. The die is 303.4 um wider than release 1.2's, and the extra
+width lies west of the code RAMs (151.2 um) and east of the channel (151.7 um). The top measures
+32.5% at finish (580,038 um2 of cells, spares included, over 1,784,356 um2 free), against 34.9% in
+release 1.1.
 
 Budgets across the longer runs
 ------------------------------
 
 Each side of a top-to-partition path keeps half the period, 3.75 ns. The partition side is timed in
-the partition's own layout, whose constraints put every port at half the period. The top side
-grows where the partitions push the doorways away from the code RAMs, which stay at the channel.
-The code-bus pins of the west doorways (channels 0 and 2) are 146 um farther from the code server
-than in release 1.2: ``code_valid`` stands 300 um west of the RAMs' west end instead of 154 um. The
-east doorways stand at the same distance from the channel as before, 721 um, so the code bus into
-channels 1 and 3 does not change. The register-port pins are one partition height from the spine,
-926.1 um instead of 827.8 um, and their nets run down the central channel to the register port
-beside its mouth.
+the partition's own layout, whose constraints put every port at half the period. On the top side
+the code bus runs from the repeaters, which now stand over their doorways, so its wires into the
+partitions are shorter than in release 1.2, whose west repeater fed the west doorways from east of
+the code RAMs. The run from the server to the west repeater grows instead, and it is a path
+inside the top with the whole period. The east doorways stand
+at the same distance from the channel as before, 721 um to ``code_valid``. The register-port pins
+are one partition height from the spine, 929.88 um instead of 827.82 um, and their nets run down
+the central channel to the register port beside its mouth.
 
-The delays below are estimates from the kit's wire estimate (600 um of wire has 1.24 kOhm and
-104 fF and adds under 0.07 ns), with about 0.2 ns at the slow corner for each stage of one buffer and up to
-600 um of wire. They stand until the grade's port-budget check and flat timing give the figures.
+The estimates below use the kit's wire estimate (600 um of wire has 1.24 kOhm and 104 fF and adds
+under 0.07 ns), with about 0.2 ns at the slow corner for each stage of one buffer and up to 600 um
+of wire. They stand until the grade's port-budget check and flat timing give the figures. The
+layouts of both levels meet every path at the slow corner at finish, the top with +1.020 ns and the
+partition with +1.055 ns.
 
 =================================== ========== ============================ ===============================
 path                                budget     release 1.2                  speed grade 8
 =================================== ========== ============================ ===============================
-code bus into channel 0, top side   3.75 ns    +1.266 ns (the worst top     146 um more, about 0.05 ns, so
-                                               side)                        about +1.2 ns (estimate)
-code bus into channels 1 and 3      3.75 ns    at least +1.266 ns           the same distance as before
+code bus into channels 0 and 2,     3.75 ns    +1.266 ns (the worst top     repeater over the doorway,
+top side                                       side)                        so at least +1.266 ns (estimate)
+code bus into channels 1 and 3,     3.75 ns    at least +1.266 ns           the same distance as before
+top side
+code bus, server to west repeater   7.5 ns     the repeater beside the      about 1,000 um (median x 1,934
+                                               server (median x 1,813 um)   to 924 um), inside the top's
+                                                                            +1.020 ns (finish)
+peak port of channels 0 and 2,      3.75 ns    at least +1.266 ns           about 480 um and one buffer
+top side                                                                    stage more, so at least +1.0 ns
+                                                                            (estimate)
 doorway, partition side             3.75 ns    +1.938 ns (the worst         the partition's layout meets
-                                               partition side)              every path with +1.133 ns
+                                               partition side)              every path with +1.055 ns
                                                                             (finish, slow corner)
-``reg_rst_n`` to its synchronizer   7.5 ns     no figure recorded           about 1,040 um, two stages,
+``reg_rst_n`` to its synchronizer   7.5 ns     no figure recorded           about 1,050 um, two stages,
 (maximum delay)                                                             about 0.4 ns (estimate)
 register-port crossing              7.5 ns     no figure recorded           inside the spine, not longer
 (maximum delay)
-register-port pins to the port      10 ns      no figure recorded           about 990 um, two stages,
-                                                                            about 0.4 ns (estimate)
+register-port pins to the port      10 ns      no figure recorded           about 1,000 to 1,400 um, two or
+                                                                            three stages, about 0.6 ns
+                                                                            (estimate)
 =================================== ========== ============================ ===============================
 
 Release 1.2's margins are those of the port-budget check in the recording run of ECO 1 (commit
-cf27f72). The crossing's paths run from the port's registers to the bridge's, both beside the
-channel's north mouth, so the longer channel lies only on the pin paths and on ``reg_rst_n``. The
-wider pin row of the doorway leaves its wires less crowded than release 1.2's, and the peak port's
-run from the west doorways to ``peak_refine`` grows by about 40 um only, since ``peak_refine`` moves
-east with the die.
+cf27f72). The crossing's paths run from the port's registers to the bridge's, both just east of
+the corridor, so the longer channel lies only on the pin paths and on ``reg_rst_n``. The peak port
+is written into ``peak_refine``'s store straight from the partitions' output registers, and its run
+from the west doorways grows by about 480 um, since ``peak_refine`` moves east with the die (the
+median of its cells from x 2,665 to 3,142 um, release 1.2's routed top against the flow build).
 
 Scan chains
 -----------
@@ -917,23 +1002,23 @@ Power and static drop
 These figures are estimates until the grade's sign-off run measures them. A partition at eight
 photons drew 28.1 mW in the workload at the typical corner in partition sign-off 3 (commit 9a71199,
 21,695 cells against the grade's 21,699, the same figure as sign-offs 1 and 2), against 25.5 mW
-at five photons. The top's own instances drew 40.4 mW at five photons (release 1.0, commit 2109335) and 41.0 mW at
-eight (top sign-off 3, commit 9a71199), so the busier code server costs about 0.6 mW. Release 1.2's
-top draws 22.7 mW of its own (124.6 mW less four partitions of 25.5 mW), and the grade adds that
-0.6 mW and about 0.5 mW for a clock tree and bus that span a spine 9% longer.
+at five photons. The top's own instances drew 40.4 mW at five photons (release 1.0, commit 2109335)
+and 41.0 mW at eight (top sign-off 3, commit 9a71199), so the busier code server costs about
+0.6 mW. Release 1.2's top draws 22.6 mW of its own (124.6 mW less four partitions of 25.5 mW), and
+the grade adds that 0.6 mW and about 0.5 mW for a clock tree and bus that span a die 9% wider.
 
-The partition's grid keeps its strap pitch, and its power density falls from 18.6 to 16.8 mW/mm2,
+The partition's grid keeps its strap pitch, and its power density falls from 18.6 to 16.7 mW/mm2,
 so its drop stays near release 1.2's 0.030%. The partition at eight photons measured 0.03% in
 partition sign-off 1, on a die of 1,759.68 x 971.46 um. The top's TopMetal2 straps run west to
-east and are fed at both ends, so their drop grows with the power density (136 mW over 9.10 mm2
-against 124.6 mW over 7.71 mm2, 0.92 times) and with the square of their length, which gives
-0.92 x (3,692.16 / 3,400.32)^2 = 1.085 times release 1.2's drop. The TDC, its straps and its pins do not change.
+east and are fed at both ends, so their drop grows with the power density (136 mW over 9.16 mm2
+against 124.6 mW over 7.71 mm2, 0.919 times) and with the square of their length (1.186 times),
+which gives 1.091 times release 1.2's drop. The TDC, its straps and its pins do not change.
 
 =================================== ================= ===================== ========
 figure                              release 1.2       speed grade 8 (est.)  limit
 =================================== ================= ===================== ========
 partition power, workload, typical  25.5 mW           28 mW
-top's own instances                 22.7 mW           24 mW
+top's own instances                 22.6 mW           24 mW
 block (four partitions and top)     124.6 mW          136 mW
 ``VDD`` drop in a partition         0.025%            0.03%                 1%
 ``VSS`` drop in a partition         0.030%            0.03%                 1%
@@ -947,17 +1032,19 @@ Global route at several placer seeds
 
 ``make p8-seeds`` runs placement, clock tree and global route of the partition at placer seeds 1
 to 3 and of the top at seeds 1 to 5, each from the level's power grid, and fails on any track over
-the derated capacity. The partition places every cell with one site of padding on each side
-(``grade8/corr_channel.env``). Without it the placer packed ``peak_pick``'s comparators into one spot
-east of the doorway, and their short vertical wires took a track or two of Metal4 over the capacity
-at some seeds (1, 0 and 0 tracks at commit 09d5149).
+the derated capacity. Seed 1 is the flow's own. The partition places every cell with one site of
+padding on each side (``PLACE_PADDING``). Without it the placer packed ``peak_pick``'s comparators
+into one spot east of the doorway (x 1,397 to 1,440 um, y 446 to 490 um), and their short vertical
+wires took a track of Metal4 over the capacity at one seed (1, 0 and 0 tracks at commit 09d5149).
+The padding spreads them, and neither routability-driven placement nor a lower placement density
+did (run record "Speed grade 8").
 
-========== ============ =============================
-level      seeds        tracks over, first flow build
-========== ============ =============================
-partition  1 to 3       0, 0, 0
-top        1 to 5       0, 0, 0, 0, 0
-========== ============ =============================
+========== ============ ========================= =======================================
+level      seeds        tracks over, flow build   setup at global route, slow corner
+========== ============ ========================= =======================================
+partition  1 to 3       0, 0, 0                   +1.101, +1.181, +1.051 ns
+top        1 to 5       0, 0, 0, 0, 0             +0.959, +0.965, +1.037, +1.199, +0.804 ns
+========== ============ ========================= =======================================
 
 What stays
 ----------
