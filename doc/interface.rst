@@ -2,9 +2,23 @@
 Coruh-CORR interface specification
 =====================================
 
-This page gives what is seen at the ports and registers of ``coruh_corr`` and of its partition
-``corr_channel``, in enough detail to verify the design from. The operation behind it is in the
-Coruh-CORR specification.
+This page gives what is seen at the ports and registers of ``coruh_corr`` and of its partition, in
+enough detail to verify the design from. The operation behind it is in the Coruh-CORR
+specification.
+
+Two builds share this interface. They differ only in the size parameter ``PHOTONS_PER_SWEEP``
+(P), the number of photons that a channel loads in a sweep of 128 cycles, and in the name of the
+partition module, which carries the size. The top is ``coruh_corr`` in both, with the same ports,
+registers and record format.
+
+=========================== === ===================== ===================================
+build                       P   partition module      sustained rate per channel
+=========================== === ===================== ===================================
+release 1.2                 5   ``corr_channel``      5.21 Mcounts/s (5 / 0.96 us)
+speed grade 8 (release 1.3) 8   ``corr_channel_p8``   8.33 Mcounts/s (8 / 0.96 us)
+=========================== === ===================== ===================================
+
+A channel's batch has P slots, so ``PHOTONS_LOADED[ch]`` grows by at most P in a sweep.
 
 Top-level ports
 ===============
@@ -235,15 +249,17 @@ both resets during a transfer                        the transfer is abandoned a
 Partition ports
 ===============
 
-Every input is registered at the partition's doorway, and every output comes from a register
-there. Each side of a path between the top and a partition has half the period, 3.75 ns.
+The partition (``corr_channel`` or ``corr_channel_p8``, see the table of builds above) has the same
+ports in both builds. Every input is registered at the partition's doorway, and every output comes
+from a register there. Each side of a path between the top and a partition has half the period,
+3.75 ns.
 
 ======================================================== ==== ==============================================
 port                                                     dir  function
 ======================================================== ==== ==============================================
 ``clk``, ``rst_n``                                       in   clock; reset, synchronized at the top
 ``code_valid``                                           in   a beat for this channel is on the bus
-``code_slot[3:0]``                                       in   slot of the loading bank, 0 to P - 1 (P = 5)
+``code_slot[3:0]``                                       in   slot of the loading bank, 0 to P - 1 (P of the build)
 ``code_half``                                            in   0: segment chips 0 to 129, 1: 130 to 259
 ``code_fraction[4:0]``                                   in   the photon's fraction f
 ``code_chips[129:0]``                                    in   ``code_chips[m] = seg[130 * code_half + m]``
