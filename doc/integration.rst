@@ -28,6 +28,11 @@ spine"), which we call the clean-checkout run below. Its layouts of the partitio
 picoseconds at most (next section). The partition's layout is that of release 1.0 (commit
 2109335).
 
+Release 1.3 is speed grade 8, the same block at eight photons a sweep. Its top keeps the name
+``coruh_corr`` and every port, and it holds four partitions ``corr_channel_p8`` in a larger
+outline, with spare cells at both levels. Section Release 1.3, speed grade 8, gives what differs
+from release 1.2's hand-off. Everything else on this page is release 1.2's.
+
 What ECO 1 changes for integration
 ----------------------------------
 
@@ -563,11 +568,14 @@ simulation of the routed netlists with these settings shifted 256 random bits th
 chains, and every chain gave them out unchanged. The same simulation of the partition alone passed
 on its four chains. No test patterns or fault coverage are part of the hand-off.
 
-After a scan shift the code must be written again before the next run. The code server keeps a copy
-of chips 0 to 259 in flops of the top's chains, and a shift overwrites it, while the code RAMs keep
-the code and the ``CODE`` registers still read it back. Writing ``CODE`` registers 0x1000 to
-0x1008 (chips 0 to 287) rewrites the copy, and a full code download does the same. The other
-registers of the top are brought back by ``rst_n``, but the copy has no reset.
+A shift leaves shifted data in every flop, the code server's copy of chips 0 to 259,
+``CONTROL.RUN`` and the register port's own side included, while the code RAMs keep the code. The
+chip must leave scan shift by the specification's sequence (Coruh-CORR correlator: specification,
+section Scan and clock gating): ``scan_en`` low, both resets together for at least their minimum
+lengths with ``reg_req`` low, every settings register and the code written again, the code with
+``CODE`` registers 0x1000 to 0x1008 among its writes, and ``RUN`` set last. ``rst_n`` alone is not
+enough, since the copy has no reset and a transfer that the shifted register side holds would be
+performed after it.
 
 Port budgets
 ============
@@ -688,13 +696,210 @@ Size parameter
 ==============
 
 The size parameter ``PHOTONS_PER_SWEEP`` is the number of photons a channel loads in a sweep of 128
-cycles. The hand-off is built at 5, which gives 5.21 Mcounts/s per channel. The design accepts 4
+cycles. Release 1.2's hand-off is built at 5, which gives 5.21 Mcounts/s per channel, and release
+1.3's at 8, 8.33 Mcounts/s (section Release 1.3, speed grade 8). The design accepts 4
 to 10, against the 4 to 12 of the requirements, and this is a known limit. The two code RAMs serve
 four channels at three cycles a photon, and the last photon must start by cycle 127 - D with
 D = 7, so 12P <= 130 - D holds only up to P = 10 (Coruh-CORR correlator: specification, section
 Code-server budget and the size parameter). An elaboration assertion at both levels stops any other
 size, and ``make bench-sizes`` sees it stop P = 3 and P = 11. Both levels must be built with the
 same value, because the top does not pass it to the partitions.
+
+Release 1.3, speed grade 8
+==========================
+
+Release 1.3 is speed grade 8, release 1.2's function at eight photons a sweep, 8.33 Mcounts/s per
+channel (Coruh-CORR correlator: specification, section Speed grade 8). The registers, the ports,
+their edges and delays, the clocks, modes and resets, the TDC and its supply, and everything that
+this page says of them, are those of release 1.2. The figures in this section come from the
+grade's flow build, the layout that ``make`` builds at commit 9de8ccb (run record "Speed grade 8").
+
+What differs from release 1.2's hand-off
+----------------------------------------
+
+======================== ================================== ==========================================
+item                     release 1.2                        release 1.3
+======================== ================================== ==========================================
+block macro              ``coruh_corr``                     ``coruh_corr``, the same name and ports
+outline                  3,400.32 x 2,268.00 um             3,703.68 x 2,472.12 um (9,155,942 um2)
+partition macro          ``corr_channel``                   ``corr_channel_p8``
+partition abstract       1,659.84 x 827.82 um               1,811.52 x 929.88 um
+partition origins        (20.16, 1,421.28) and (1,719.84,   (20.16, 1,523.34) and (1,871.52,
+(north R0, south MX)     1,421.28) um, (20.16, 18.90) and   1,523.34) um, (20.16, 18.90) and
+                         (1,719.84, 18.90) um               (1,871.52, 18.90) um
+TDC origin               (30.16, 1,051.39) um               (30.16, 1,153.45) um
+spare cells              none                               34 groups in each partition, 52 at the top
+hand-off folder          ``build/handoff``, ``make          ``build/handoff_p8``, ``make handoff-p8``
+                         handoff``
+======================== ================================== ==========================================
+
+The partition's files carry its module name (``corr_channel_p8.gds``, ``corr_channel_p8.lef``,
+``corr_channel_p8.v``, ``corr_channel_p8_{slow,typ,fast}.lib`` and ``.spef``, and
+``sdc/corr_channel_p8_{func,shift}_{slow,typ,fast}.sdc``), and the top's keep the names
+``coruh_corr.*`` of release 1.2's table (section Hand-off files). The top's netlist instantiates
+``corr_channel_p8``, so it links only with the grade's partition, and release 1.2's top only with
+``corr_channel``. ``make handoff-p8`` builds both levels of the grade, writes their views, copies
+the files with the TDC's views into ``build/handoff_p8``, writes the flat SDC files, checks each
+against its sources and writes the manifest, as ``make handoff`` does for release 1.2. It takes the
+SPEF files from the grade's sign-off runs, so ``make signoff-corr_channel_p8`` and
+``make signoff-coruh_corr_p8`` must have run before it. Release 1.3 has no ECO, so the top's files
+come from the grade's own routed top.
+
+Inside the partition the doorway's 256 signal pins stand in release 1.2's row, on Metal2 and Metal4
+at x 720.96 to 938.88 um on the south edge, 236 of them at exactly release 1.2's place and 20 one
+track (0.48 um) further west, each on its release 1.2 layer. The east 157.8 um of the wider
+doorway has no pins. ``VDD`` and ``VSS`` are on TopMetal1, as before.
+
+The block's pin rows keep their ports, edges, layers and order. They move with the outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 7 19 22
+
+   * - edge
+     - ports
+     - pins
+     - layers
+     - place (um)
+   * - west
+     - ``spad_hit[3:0]``
+     - 4
+     - Metal5
+     - y 1,213.38 to 1,243.62, level with the TDC's hit pins
+   * - west
+     - ``clk``, ``rst_n``, ``strobe_code_start``, ``strobe_window_close``
+     - 4
+     - Metal3 2, Metal5 2
+     - y 1,333.50 to 1,503.18
+   * - east
+     - ``echo_ready``, ``echo_valid``, ``echo_data[63:0]``
+     - 66
+     - Metal3 33, Metal5 33
+     - y 968.94 to 1,503.18
+   * - north
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr[15:0]``,
+       ``reg_wdata[31:0]``
+     - 52
+     - Metal2 26, Metal4 26
+     - x 1,827.84 to 1,856.64
+   * - north
+     - ``reg_ack``, ``reg_rdata[31:0]``
+     - 33
+     - Metal2 17, Metal4 16
+     - x 1,857.12 to 1,875.36
+   * - south
+     - ``scan_en``, ``scan_in[7:0]``
+     - 9
+     - Metal2 5, Metal4 4
+     - x 1,835.52 to 1,851.84
+   * - south
+     - ``scan_out[7:0]``
+     - 8
+     - Metal2 4, Metal4 4
+     - x 1,853.76 to 1,867.68
+
+The central channel lies at x 1,831.68 to 1,871.52 um. ``VDD`` and ``VSS`` keep their TopMetal2
+straps of 10 um at a 40 um pitch, now with centres at y 28.9 to 2,428.9 um (``VDD``) and 48.9 to
+2,448.9 um (``VSS``), and ``VDD_TDC`` has its four pins at y 1,188.9 to 1,308.9 um, on the tracks
+of the digital ``VDD`` straps in the TDC's rows. The places are read from the flow build's final
+DEF.
+
+Spare cells
+-----------
+
+Release 1.3 carries spare cells in the partition and in the top, so that a later change of the
+logic can be made in the metal and via layers alone, with every cell and the fill left where they
+are. Release 1.2 has none. The place stage adds them when ``SPARE_PITCH`` gives the pitch of their
+grid in um, and both levels of the grade are built with 175 um.
+
+The spares come in groups of 13 cells side by side in one row, with two free sites between
+neighbours. Every input is tied low through a tie cell of its own group, which serves at most 8
+inputs, the kit's fanout limit. Every output is left open, and the tie-high cell drives nothing.
+
+=================== ======== ============================================================
+cell                count    inputs
+=================== ======== ============================================================
+``sg13g2_inv_2``    1        tied low
+``sg13g2_buf_2``    1        tied low
+``sg13g2_nand2_1``  1        tied low
+``sg13g2_nor2_1``   1        tied low
+``sg13g2_and2_1``   1        tied low
+``sg13g2_or2_1``    1        tied low
+``sg13g2_a21oi_1``  1        tied low
+``sg13g2_mux2_1``   1        tied low
+``sg13g2_dfrbp_1``  1        ``D``, ``CLK`` and ``RESET_B`` tied low, so the flop is held in
+                             reset with ``Q`` low
+``sg13g2_tielo``    3        the first serves the inverter, buffer, nand2, nor2 and and2, the
+                             second the or2, a21oi and mux2, the third the flop
+``sg13g2_tiehi``    1        output open
+=================== ======== ============================================================
+
+A group is 41.76 um of cells in a row of 3.78 um, 157.9 um2, and spans 53.3 um with its free
+sites. The spares are counted in the utilization like any other cell, and the partition's outline
+is sized for them (specification, section Speed grade 8). The spare flop is a plain flop, not a
+scan flop, and sits in no chain. The scan chains and their lengths are those without spares, so
+"every flip-flop is a scan flip-flop" holds for the functional flops only. A flop taken into use by
+a change is not scanned.
+
+The grid points are spread evenly over the core, ``round(width / 175)`` columns by
+``round(height / 175)`` lines, each at the middle of its cell of the grid. A group is placed in
+the row nearest its point and may move by up to a quarter pitch (43.75 um) along or across the
+rows to find room. It must lie within one row segment, which keeps it clear of every macro and
+its 10 um halo, since the rows are cut there, and it must not touch a placement blockage or
+region. At the top that keeps the spares out of the TDC ring, the ``tdc_capture`` strip, the
+channels between the partitions, the corridor across the spine, the gaps beside the code RAMs and
+the repeaters' regions. A point without room gets no group. Every spare cell is placed before the
+first placement and fixed, so the placer spreads the logic round the groups and no later stage
+moves them.
+
+======================= ============ ====== ===== ===== ========== ==============
+level                   grid points  groups gates flops tie cells  cell area
+======================= ============ ====== ===== ===== ========== ==============
+``corr_channel_p8``     10 x 5       34     272   34    136        5,367 um2
+``coruh_corr``          21 x 14      52     416   52    208        8,208 um2
+======================= ============ ====== ===== ===== ========== ==============
+
+The counts are from the flow build's place logs and listings. In the partition 30 groups lie in
+the band between the RAM pairs and four in the gaps between the RAMs of a pair, two of them in the
+doorway, and at the top all 52 lie in the spine, at y 971.46 to 1,493.10 um. The gates are about
+0.9% of the partition's 28,996 placed standard cells and 1.4% of the top's 29,225 (fill left
+out). From any placed cell the nearest group is at most about 175 / sqrt(2) = 124 um away, and the
+wire of such a run adds well under 0.05 ns by the kit's wire estimate.
+
+The place stage writes ``spare_cells.tsv`` into the level's build folder, with one line for each
+spare cell: name, cell, and x and y of its lower left corner in um. Names are
+``spare_xII_yJJ_KIND``, where ``II`` and ``JJ`` are the grid column and line and ``KIND`` is
+``inv``, ``buf``, ``nand2``, ``nor2``, ``and2``, ``or2``, ``a21oi``, ``mux2``, ``flop``,
+``tielo0`` to ``tielo2`` or ``tiehi``. The tie nets are ``spare_xII_yJJ_low0`` to ``low2``. The
+place of every group at both levels is in the generated page "Spare groups, speed grade 8", which
+``scripts/spare_table.py`` writes from the two listings of the flow build. A partition group's
+place is in the partition's own coordinates. In the chip it moves with the partition's origin, and
+in the south partitions (MX) its row is mirrored about the partition's horizontal centre line.
+
+A change picks the nearest group from the listing. For each gate taken into use its inputs are
+cut from the tie net and wired to the new nets, and its output is wired to the load. An input
+that the change does not need stays tied, or goes to the group's tie-high output where it must be
+a 1 (an and2 used as a buffer, for example). Only wires and vias change, so the frozen check of
+the change's own configuration can keep ``placement`` and ``base_layers``, with the spares'
+names in ``except`` for ``netlist``.
+
+A flop taken into use needs a clock. Its ``CLK`` is cut from the tie net and wired to a leaf net
+of the clock tree near the group, and ``RESET_B`` to the level's reset net. Each leaf may drive 8
+sinks at most, the kit's fanout limit on clock nets too, so the leaf must have fewer than 8. In a
+trial of release 1.2's partition with spares, 486 of the 724 leaf nets had room for one more. The
+new sink changes that leaf's arrival by a few picoseconds, which the change's own timing run must
+show.
+
+Before the grade's floorplan existed, the sign-off checks were run on trial layouts of release
+1.2's partition and top built through routing with spares at 175 um. Every check that was run
+passed with no new entry in the configurations. The register checks leave the spares out: equiv
+and rtl compared 5,011 registers, exactly those of the layout without spares, because a register
+whose output is read by nothing is not compared. The structure check counts no constant output or
+unread input on them, since their outputs have no nets and their inputs are driven by tie cells.
+The flop's clock pin is constant, so the timing checks count it neither as a register without a
+clock nor as an unconstrained endpoint. The trial partition measured 52.6% on release 1.2's
+outline, over the floorplan check's window of 51.5 to 52.5%, which is why the grade's floorplan
+sizes the partition for the spares. The grade's own partition measures 52.0% at finish.
 
 What was not checked
 ====================
