@@ -433,3 +433,36 @@ at five photons to release 1.0.1 on the second, and those from the area recovery
      - 0
      - 566,924
      - `Release 1.2 rebuilt <rebuild_1_2.rst>`_
+   * - speed grade 8, flow build, make p8-seeds at seeds 1 to 3
+     - 9de8ccb
+     - corr_channel_p8
+     - finish
+     - +1.055
+     - 0
+     - +0.092
+     - 0, 0, 0
+     - 0
+     - 646,447
+     - `Speed grade 8 <speed_grade_8.rst>`_
+   * - speed grade 8, flow build, make p8-seeds at seeds 1 to 5
+     - 9de8ccb
+     - coruh_corr_p8
+     - finish
+     - +1.020
+     - 0
+     - +0.104
+     - 0, 0, 0, 0, 0
+     - 0
+     - 580,038
+     - `Speed grade 8 <speed_grade_8.rst>`_
+   * - speed grade 8, partition sign-off of the flow build
+     - 9de8ccb
+     - corr_channel_p8
+     - SIGNOFF FAIL on the record check alone (no recorded figures yet), 28 checks passed
+     - +1.012
+     - 0
+     - +0.081
+     - \-
+     - 0
+     - 646,447
+     - `Speed grade 8 <speed_grade_8.rst>`_
