@@ -999,7 +999,7 @@ The eight chains hold 31,962 flops. Loading the longest takes 4,076 shift cycles
 Power and static drop
 ---------------------
 
-These figures are estimates until the grade's sign-off run measures them. A partition at eight
+The estimates below stand until the grade's sign-off runs measure them. A partition at eight
 photons drew 28.1 mW in the workload at the typical corner in partition sign-off 3 (commit 9a71199,
 21,695 cells against the grade's 21,699, the same figure as sign-offs 1 and 2), against 25.5 mW
 at five photons. The top's own instances drew 40.4 mW at five photons (release 1.0, commit 2109335)
@@ -1014,18 +1014,22 @@ east and are fed at both ends, so their drop grows with the power density (136 m
 against 124.6 mW over 7.71 mm2, 0.919 times) and with the square of their length (1.186 times),
 which gives 1.091 times release 1.2's drop. The TDC, its straps and its pins do not change.
 
-=================================== ================= ===================== ========
-figure                              release 1.2       speed grade 8 (est.)  limit
-=================================== ================= ===================== ========
-partition power, workload, typical  25.5 mW           28 mW
-top's own instances                 22.6 mW           24 mW
-block (four partitions and top)     124.6 mW          136 mW
-``VDD`` drop in a partition         0.025%            0.03%                 1%
-``VSS`` drop in a partition         0.030%            0.03%                 1%
-``VDD`` drop at the top             0.109%            0.12%                 2%
-``VSS`` drop at the top             0.104%            0.11%                 2%
-``VDD_TDC`` drop at 9.6 mW          0.050%            0.050%                2%
-=================================== ================= ===================== ========
+=================================== ================= ===================== =================== ========
+figure                              release 1.2       speed grade 8 (est.)  measured, 9de8ccb   limit
+=================================== ================= ===================== =================== ========
+partition power, workload, typical  25.5 mW           28 mW                 28.23 mW
+top's own instances                 22.6 mW           24 mW                 not run
+block (four partitions and top)     124.6 mW          136 mW                not run
+``VDD`` drop in a partition         0.025%            0.03%                 0.041%              1%
+``VSS`` drop in a partition         0.030%            0.03%                 0.027%              1%
+``VDD`` drop at the top             0.109%            0.12%                 not run             2%
+``VSS`` drop at the top             0.104%            0.11%                 not run             2%
+``VDD_TDC`` drop at 9.6 mW          0.050%            0.050%                not run             2%
+=================================== ================= ===================== =================== ========
+
+The measured figures come from the partition's sign-off of the flow build (run record "Speed grade
+8"), whose verdict is not yet a pass because the grade has no recorded figures. The top's sign-off
+has not run on the flow build.
 
 Global route at several placer seeds
 ------------------------------------
