@@ -429,9 +429,9 @@ a window, in one of two slots that the same counts select. Two slots are enough.
 only while at most eight records are held, and all of those belong to the last window taken,
 since that one was pushed whole before the new one was taken and any record of an earlier window
 would make nine. So the slot of the window taken before that one is free when a window's first
-record is written. Each entry and each slot has a gated clock of its own, enabled by its write, and only the
-``echo_data`` register keeps a hold multiplexer, because ``echo_ready`` arrives too late in the
-cycle for a clock gate.
+record is written. Each entry and each slot has a gated clock of its own, enabled by its write, and
+only the ``echo_data`` register keeps a hold multiplexer, because ``echo_ready`` arrives too late in
+the cycle for a clock gate.
 
 Event counters
 ==============
@@ -771,8 +771,9 @@ flop (``dfrbp_1``) held in reset, three tie-low cells that drive every input and
 for a change that needs a 1. Its 13 cells stand side by side in one row with two free sites
 between neighbours, 157.9 um2 of cells. The place stage puts the groups on a grid of 175 um
 (``SPARE_PITCH``) ahead of the first placement and fixes them, so from any placed cell the nearest
-group is at most about 175 / sqrt(2) = 124 um away. A grid point whose row segment has no room, or
-which falls in a blockage or region, gets no group.
+group is at most about 175 / sqrt(2) = 124 um away. A grid point gets no group where no row within
+a quarter pitch has room for one inside a single row segment and clear of every blockage and
+region.
 
 ============================ ============ ====== ===== ===== ========== ============
 level                        grid points  groups gates flops tie cells  cell area
@@ -792,9 +793,11 @@ Partition outline and doorway
 
 The partition's outline is derived as in section Partition outline, from the grade's synthesis,
 the growth of 12% that the routed partitions showed and the spare cells, which count in the
-utilization like any other cell. One group in every 175 um square of the core takes 157.9 / 175^2
-= 0.52% of the core, so the floorplan holds the other cells to 52 - 0.52 = 51.48% of the free
-area:
+utilization like any other cell. One group in every 175 um square takes 157.9 / 175^2 = 0.52% of
+the area, and the floorplan keeps that share of the free area for the spares, so the other cells
+are held to 52 - 0.52 = 51.48%. That is a little more than the spares need, because the grid
+points over the RAMs get no group: the 34 groups have 5,367 um2 of cells, 0.43% of the free
+area.
 
 ============================================================ =============
 step                                                         area
@@ -905,9 +908,10 @@ passes the repeater's register stage and enters the doorways. Left free, ``u_bus
 of the code RAMs (median x 2,004 um), pulled there by the settings that it takes from
 ``config_regs`` (median x 2,471 um) and by the sweep control, so the 140-bit west bus ran from the
 server east to the repeater and back west along the whole strip to doorway pins at x 741 to
-959 um, and the strip overflowed by one track at ``code_ram1``'s pin edge at one of five seeds. Release 1.2's routed top has its west
-repeater east of the RAMs too (median x 1,813 um). Held over its doorways, the repeater leaves the
-long run to the settings and sweep-control nets, which are fewer. ``u_bus_east`` sat over its
+959 um, and the strip overflowed by one track at ``code_ram1``'s pin edge at one of five seeds.
+Release 1.2's routed top has its west repeater east of the RAMs too (median x 1,813 um). Held over
+its doorways, the repeater leaves the long run to the settings and sweep-control nets, which are
+fewer. ``u_bus_east`` sat over its
 doorways already, and its region holds it there.
 
 Clock, reset and strobes enter on the west edge above the ring (y = 1,333.5 to 1,503.2 um), and the
@@ -928,11 +932,11 @@ Each side of a top-to-partition path keeps half the period, 3.75 ns. The partiti
 the partition's own layout, whose constraints put every port at half the period. On the top side
 the code bus runs from the repeaters, which now stand over their doorways, so its wires into the
 partitions are shorter than in release 1.2, whose west repeater fed the west doorways from east of
-the code RAMs. The run from the server to the west repeater grows instead, and it is a path
-inside the top with the whole period. The east doorways stand
-at the same distance from the channel as before, 721 um to ``code_valid``. The register-port pins
-are one partition height from the spine, 929.88 um instead of 827.82 um, and their nets run down
-the central channel to the register port beside its mouth.
+the code RAMs. The run from the server to the west repeater grows instead, and it is a path inside
+the top with the whole period. The east doorways stand at the same distance from the channel as
+before, 721 um to ``code_valid``. The register-port pins stand a partition and the die's margin
+from the spine, 948.78 um instead of 846.72 um, and their nets run down the central channel to the
+register port beside its mouth.
 
 The estimates below use the kit's wire estimate (600 um of wire has 1.24 kOhm and 104 fF and adds
 under 0.07 ns), with about 0.2 ns at the slow corner for each stage of one buffer and up to 600 um
@@ -956,8 +960,9 @@ top side                                                                    stag
 doorway, partition side             3.75 ns    +1.938 ns (the worst         the partition's layout meets
                                                partition side)              every path with +1.055 ns
                                                                             (finish, slow corner)
-``reg_rst_n`` to its synchronizer   7.5 ns     no figure recorded           about 1,050 um, two stages,
-(maximum delay)                                                             about 0.4 ns (estimate)
+``reg_rst_n`` to its synchronizer   7.5 ns     no figure recorded           about 1,000 to 1,400 um, two or
+(maximum delay)                                                             three stages, about 0.6 ns
+                                                                            (estimate)
 register-port crossing              7.5 ns     no figure recorded           inside the spine, not longer
 (maximum delay)
 register-port pins to the port      10 ns      no figure recorded           about 1,000 to 1,400 um, two or
