@@ -572,10 +572,11 @@ found there follow G1 in this table.
      - the spine keeps its 573.4 um and the 254 um strip between the code RAMs' halos, and the
        partitions widen through a doorway of about 400 um until the die is 1.5:1. The floorplan
        solves for it (396.0 um, partition 1,805.76 x 926.10 um, die 3,692.16 x 2,464.56 um,
-       1.498:1, at commit 693331b)
+       1.498:1, at commit 693331b, and with the spare cells 401.8 um, 1,811.52 x 929.88 um and
+       3,703.68 x 2,472.12 um, 1.4982:1, in the flow build of commit 9de8ccb)
      - the floorplan check (``make top-floorplan`` on the grade's layout) and the global route at
        three placer seeds for the partition and five for the top (``make p8-seeds``), 0 tracks
-       over at every seed in the first flow build of the grade, commit 693331b
+       over at every seed in the flow build of commit 9de8ccb (run record "Speed grade 8")
    * - G2
      - The specification's rule after a scan shift (section Scan and clock gating) names the first
        nine ``CODE`` registers and nothing else. A shift leaves every flop with shifted data,
