@@ -26,8 +26,9 @@ of Metal4 over, at x 1,397 to 1,440 um and y 446 to 490 um. There the placer had
 ``peak_pick``'s comparators (the nets of ``u_peak_pick.u_detect``) into one dense cluster, whose
 short vertical wires took 106 to 108% of the tightest gcells' tracks at seeds 1 and 2.
 
-Routability-driven placement and a lower density left the cluster where it was and did worse. One
-site of padding on either side of every cell spread it, and all three seeds routed with none over.
+Routability-driven placement left the cluster where it was, and neither it nor a lower density
+helped (1, 2, 0 and 1, 3, 0 tracks). One site of padding on either side of every cell spread the
+cluster, and all three seeds routed with none over.
 The padding was committed as ``PLACE_PADDING=1`` (commit 693331b). The kept partition (P5) adds
 the doorway pins in release 1.2's row and the spare cells, with the outline sized for them, and
 routes clean at all three seeds.
