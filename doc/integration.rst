@@ -933,6 +933,7 @@ What was not checked
   none of them changes what the pins show in legal operation.
 - The size parameter accepts 4 to 10, not the 4 to 12 of the requirements (see Size parameter).
 - Release 1.3 is not signed off and its hand-off has not been built. Its figures on this page come
-  from the grade's flow build. The partition's sign-off of that build passed every check but the
-  record check, which needs the grade's recorded figures, and the top's sign-off, flat timing, the
-  port budgets and ``make handoff-p8`` have not run on it (run record "Speed grade 8").
+  from the grade's flow build. The sign-off of both levels of that build passed every check but
+  the record check, which needs the grade's recorded figures, and at the top the levels check,
+  which reads the partition's verdict. Flat timing, the port budgets, the project's other checks
+  and ``make handoff-p8`` have not run on it (run record "Speed grade 8").

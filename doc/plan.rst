@@ -942,7 +942,7 @@ The estimates below use the kit's wire estimate (600 um of wire has 1.24 kOhm an
 under 0.07 ns), with about 0.2 ns at the slow corner for each stage of one buffer and up to 600 um
 of wire. They stand until the grade's port-budget check and flat timing give the figures. The
 layouts of both levels meet every path at the slow corner at finish, the top with +1.020 ns and the
-partition with +1.055 ns.
+partition with +1.055 ns, and in their sign-off with +1.013 and +1.012 ns.
 
 =================================== ========== ============================ ===============================
 path                                budget     release 1.2                  speed grade 8
@@ -1023,18 +1023,20 @@ which gives 1.091 times release 1.2's drop. The TDC, its straps and its pins do 
 figure                              release 1.2       speed grade 8 (est.)  measured, 9de8ccb   limit
 =================================== ================= ===================== =================== ========
 partition power, workload, typical  25.5 mW           28 mW                 28.23 mW
-top's own instances                 22.6 mW           24 mW                 not run
-block (four partitions and top)     124.6 mW          136 mW                not run
+top's own instances                 22.6 mW           24 mW                 23.3 mW
+block (four partitions and top)     124.6 mW          136 mW                136.2 mW
 ``VDD`` drop in a partition         0.025%            0.03%                 0.041%              1%
 ``VSS`` drop in a partition         0.030%            0.03%                 0.027%              1%
-``VDD`` drop at the top             0.109%            0.12%                 not run             2%
-``VSS`` drop at the top             0.104%            0.11%                 not run             2%
-``VDD_TDC`` drop at 9.6 mW          0.050%            0.050%                not run             2%
+``VDD`` drop at the top             0.109%            0.12%                 0.111%              2%
+``VSS`` drop at the top             0.104%            0.11%                 0.119%              2%
+``VDD_TDC`` drop at 9.6 mW          0.050%            0.050%                not measured        2%
 =================================== ================= ===================== =================== ========
 
-The measured figures come from the partition's sign-off of the flow build (run record "Speed grade
-8"), whose verdict is not yet a pass because the grade has no recorded figures. The top's sign-off
-has not run on the flow build.
+The measured figures come from the sign-off of both levels of the flow build (run record "Speed
+grade 8"), whose verdicts are not yet a pass because the grade has no recorded figures. The block
+counts each partition at its own 28.23 mW, so the top's own instances draw 136.2 - 4 x 28.23 =
+23.3 mW. The sign-off gives no figure for ``VDD_TDC``, since the TDC's view carries no power, and
+the project's own check of that rail has not run on the grade.
 
 Global route at several placer seeds
 ------------------------------------

@@ -369,10 +369,10 @@ CI runs ``make ci-p8``: the lock and design file of both levels and the top's be
 run beside it for most of the time, the step took 1 minute 52 seconds and the whole CI 15 minutes
 53 seconds. Mutants and coverage of the grade are not in CI, and neither is the partition's run of
 the bench, which repeats the top's. Gate-level simulation, the layout, timing and every later check
-of the grade were not run at commit aedf22c, because its layouts did not exist yet. The partition's
-sign-off of the grade's flow build (run record "Speed grade 8") has since run the bench, the
-gate-level runs on both netlists, coverage and mutants at the partition, with the figures of the
-table above, and the top's have not run.
+of the grade were not run at commit aedf22c, because its layouts did not exist yet. The partition
+and top sign-offs of the grade's flow build (run record "Speed grade 8") have since run the bench,
+the gate-level runs on both netlists, coverage and mutants at both levels, with the figures of the
+table above.
 
 What the bench does not check
 =============================

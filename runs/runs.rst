@@ -466,3 +466,14 @@ at five photons to release 1.0.1 on the second, and those from the area recovery
      - 0
      - 646,447
      - `Speed grade 8 <speed_grade_8.rst>`_
+   * - speed grade 8, top sign-off of the flow build
+     - 9de8ccb
+     - coruh_corr_p8
+     - SIGNOFF FAIL on the record check and on the levels check (the partition's FAIL), 29 checks and 3 goals passed
+     - +1.013
+     - 0
+     - +0.088
+     - \-
+     - 0
+     - 580,038
+     - `Speed grade 8 <speed_grade_8.rst>`_

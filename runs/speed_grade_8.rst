@@ -7,7 +7,7 @@ is to be release 1.3. Its partition module is ``corr_channel_p8``, and its top k
 ``coruh_corr``. Both levels are built from release 1.2's stage scripts with the settings in
 ``grade8/corr_channel.env`` and ``grade8/coruh_corr.env`` (specification, section Speed grade 8).
 This record follows the floorplan from its first derivation to the settled layout, and gives the
-figures of the flow build and of the partition's sign-off.
+figures of the flow build and of its sign-off at both levels.
 
 Overflow below is the global route's count of tracks over the derated capacity in its final
 congestion report, one figure a placer seed, as ``scripts/route_overflow.py`` reads it. Seed 1 is
@@ -244,6 +244,43 @@ that loads ``pick_min_lag`` inverted (control logic). They are of the kinds that
 plan explains (section Mutants). The partition's 28.23 mW
 stands against the 28 mW that the specification estimated, and its drop against 0.03%.
 
+Top sign-off
+============
+
+``signoff run signoff/coruh_corr_p8.toml -j 4 --out build/signoff/coruh_corr_p8`` read the flow
+build's top, with the partitions by their views. The verdict is FAIL on two items: record, which
+ended in the same error as the partition's (``runs/signoff.csv has no row for coruh_corr_p8``),
+and levels, which fails because the partition's report says FAIL. The other 29 checks passed,
+three were not applicable (frozen, rebuilt, faults), and the three goals passed: 8.333 Mcounts/s
+against at least 8.3, 333 cycles against at most 384, and a die of 9,155,941 um2 against its goal
+of the derived outline.
+
+======================================= =============================================
+figure                                  sign-off of the flow build's top
+======================================= =============================================
+testbench                               15 items passed, 8.333 Mcounts/s, 333 and 342
+                                        cycles
+line and branch coverage                99.4% (1,436 of 1,444), 98.8% (492 of 498)
+mutants caught, all and control         28 of 30, 19 of 20
+cells, buffers and ties aside           17,052 (synthesis 18,083, placed 29,225)
+setup, func, slow / fast                +1.013 / +2.604 ns
+hold, func, slow / fast                 +0.354 / +0.088 ns
+setup, shift, slow                      +4.926 ns
+clock skew, slew                        0.175 ns, 64 ps
+power, workload, typical                136.2 mW, each partition at its 28.23 mW
+static drop, ``VDD`` and ``VSS``        0.111% and 0.119% (limit 2%)
+wire length, vias                       3,020,596 um, 239,145
+DRC, LVS, antennas                      0 markers of 862 rules, clean (132,865
+                                        instances, 28,737 nets, 179 ports), 0 nets
+sign-off utilisation_pct                84.7% (macros counted as used)
+======================================= =============================================
+
+The surviving mutants are of the kinds that the verification plan explains: no reset on
+``out_sweep_start`` in the east bus repeater, ``carry_left_missing`` inverted in channel 2, and
+``has_start[7]`` inverted as a condition in channel 1. The top's own instances draw
+136.2 - 4 x 28.23 = 23.3 mW, against the 24 mW that the specification estimated. The sign-off's
+figure for ``VDD_TDC`` is 0, since the TDC's view carries no power.
+
 Recording run
 =============
 
@@ -257,10 +294,11 @@ The release run and the hand-off follow in this section of the record.
 Not run here
 ============
 
-- The clean-checkout recording run and the release run, and with them the partition's recorded
-  figures, without which its sign-off cannot pass.
-- The top's sign-off (``signoff/coruh_corr_p8.toml``), which had not run on the flow build, so no
-  sign-off figure of the grade's top is given.
+- The clean-checkout recording run and the release run, and with them the recorded figures of both
+  levels, without which neither sign-off can pass.
+- A sign-off that passes at either level. Both verdicts wait for the recorded figures, and the
+  top's also for the partition's verdict.
+- The ``VDD_TDC`` drop of the grade's top, which only the project's own check measures.
 - The project's checks on the grade's layouts (``make p8-checks``: scan shift, clock tree, flat
   timing at both corners, the TDC clock, the port budgets and the layout and floorplan checks). The
   budget estimates of the specification stand until they run.
