@@ -434,61 +434,79 @@ p8-seeds: p8-seeds-partition p8-seeds-top
 
 # Project checks of the routed partition
 
+# The partition that the checks read, its module and the folder that they write: release 1.2's
+# partition by default, and the speed grade's from make p8-checks. The placed partition's bad copy
+# goes to CH_PLACED_OUT.
+CHECKED_CH ?= $(CH)
+CHECKED_PARTITION ?= corr_channel
+CH_CHECK_OUT ?= $(BUILD)
+CH_PLACED_OUT ?= $(CHECKED_CH)
+
 # Scan shift through the partition's four chains; it must also fail on a copy in which one flop
 # of a chain is held in reset.
-scan-shift: $(CH)/finish.done
-	SIMULATE="$(SIMULATE)" $(PYTHON) scripts/scan_shift.py $(CH)/final.v $(BUILD)/scan_shift
-	rm -rf $(BUILD)/scan_shift_fault && mkdir -p $(BUILD)/scan_shift_fault
-	sed "0,/\.RESET_B([^)]*)/s//.RESET_B(1'b0)/" $(CH)/final.v > $(BUILD)/scan_shift_fault/final.v
-	! cmp -s $(CH)/final.v $(BUILD)/scan_shift_fault/final.v
-	! SIMULATE="$(SIMULATE)" $(PYTHON) scripts/scan_shift.py $(BUILD)/scan_shift_fault/final.v \
-	    $(BUILD)/scan_shift_fault/work > $(BUILD)/scan_shift_fault.log 2>&1
-	grep -q "^FAIL chain" $(BUILD)/scan_shift_fault.log
+scan-shift: $(CHECKED_CH)/finish.done
+	SIMULATE="$(SIMULATE)" $(PYTHON) scripts/scan_shift.py $(CHECKED_CH)/final.v $(CH_CHECK_OUT)/scan_shift
+	rm -rf $(CH_CHECK_OUT)/scan_shift_fault && mkdir -p $(CH_CHECK_OUT)/scan_shift_fault
+	sed "0,/\.RESET_B([^)]*)/s//.RESET_B(1'b0)/" $(CHECKED_CH)/final.v > $(CH_CHECK_OUT)/scan_shift_fault/final.v
+	! cmp -s $(CHECKED_CH)/final.v $(CH_CHECK_OUT)/scan_shift_fault/final.v
+	! SIMULATE="$(SIMULATE)" $(PYTHON) scripts/scan_shift.py $(CH_CHECK_OUT)/scan_shift_fault/final.v \
+	    $(CH_CHECK_OUT)/scan_shift_fault/work > $(CH_CHECK_OUT)/scan_shift_fault.log 2>&1
+	grep -q "^FAIL chain" $(CH_CHECK_OUT)/scan_shift_fault.log
 
-CH_PARASITICS = $(CH)/extract/parasitics
+CH_PARASITICS = $(CHECKED_CH)/extract/parasitics
 TOP_PARASITICS = $(CHECKED)/extract/parasitics
 
-clock-tree: $(CH)/extract.done
+clock-tree: $(CHECKED_CH)/extract.done
 	for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
-	  CHECK_DEF=$(CH)/final.def CHECK_SPEF=$(CH_PARASITICS)/$${pair#*:}.spef CHECK_SDC=constraints/corr_channel_func.sdc \
+	  CHECK_DEF=$(CHECKED_CH)/final.def CHECK_SPEF=$(CH_PARASITICS)/$${pair#*:}.spef CHECK_SDC=constraints/corr_channel_func.sdc \
 	    CHECK_CORNER=$${pair%%:*} $(LAYOUT) scripts/clock_tree.tcl || exit 1; \
 	done
 	# It must fail with a spread limit of 1 ps.
-	! CHECK_SPREAD=0.001 CHECK_DEF=$(CH)/final.def CHECK_SPEF=$(CH_PARASITICS)/slow_1p08V_125C.spef \
+	! CHECK_SPREAD=0.001 CHECK_DEF=$(CHECKED_CH)/final.def CHECK_SPEF=$(CH_PARASITICS)/slow_1p08V_125C.spef \
 	    CHECK_SDC=constraints/corr_channel_func.sdc \
-	    CHECK_CORNER=slow $(LAYOUT) scripts/clock_tree.tcl > $(BUILD)/clock_tree_fault.log 2>&1
-	grep -q "^FAIL spread/clk" $(BUILD)/clock_tree_fault.log
+	    CHECK_CORNER=slow $(LAYOUT) scripts/clock_tree.tcl > $(CH_CHECK_OUT)/clock_tree_fault.log 2>&1
+	grep -q "^FAIL spread/clk" $(CH_CHECK_OUT)/clock_tree_fault.log
 
 # Four-state simulation after reset; it must also fail on a copy whose echo_valid has no reset.
+# A speed grade's design file (DESIGN_FILE) names the sources in its copy by their paths from the
+# checkout, so the faulty copy gets a design file of its own that names the copied sources.
+FAULT_COPY = $(CHECK_OUT)/four_state_fault
+FOUR_STATE_DESIGN = $(if $(DESIGN_FILE),--design-root . --design $(DESIGN_FILE),--design-root $(DESIGN_ROOT))
+FOUR_STATE_FAULT_DESIGN = $(if $(DESIGN_FILE),--design-root . --design $(FAULT_COPY)/design.json,--design-root $(FAULT_COPY))
+
 four-state:
-	SIMULATE="$(SIMULATE)" $(PYTHON) scripts/four_state.py $(CHECK_OUT)/four_state --design-root $(DESIGN_ROOT)
-	rm -rf $(CHECK_OUT)/four_state_fault && mkdir -p $(CHECK_OUT)/four_state_fault
-	cp -r $(DESIGN_ROOT)/design.json $(DESIGN_ROOT)/rtl $(DESIGN_ROOT)/tb $(CHECK_OUT)/four_state_fault/
-	sed -i "/echo_valid <= 1'b0;/d" $(CHECK_OUT)/four_state_fault/rtl/echo_out.sv
-	! cmp -s $(DESIGN_ROOT)/rtl/echo_out.sv $(CHECK_OUT)/four_state_fault/rtl/echo_out.sv
-	! SIMULATE="$(SIMULATE)" $(PYTHON) scripts/four_state.py $(CHECK_OUT)/four_state_fault/work \
-	    --design-root $(CHECK_OUT)/four_state_fault > $(CHECK_OUT)/four_state_fault.log 2>&1
+	SIMULATE="$(SIMULATE)" $(PYTHON) scripts/four_state.py $(CHECK_OUT)/four_state $(FOUR_STATE_DESIGN)
+	rm -rf $(FAULT_COPY) && mkdir -p $(FAULT_COPY)
+	cp -r $(DESIGN_ROOT)/design.json $(DESIGN_ROOT)/rtl $(DESIGN_ROOT)/tb $(FAULT_COPY)/
+	$(if $(DESIGN_FILE),sed 's|"$(DESIGN_ROOT)/|"$(FAULT_COPY)/|' $(DESIGN_FILE) > $(FAULT_COPY)/design.json)
+	sed -i "/echo_valid <= 1'b0;/d" $(FAULT_COPY)/rtl/echo_out.sv
+	! cmp -s $(DESIGN_ROOT)/rtl/echo_out.sv $(FAULT_COPY)/rtl/echo_out.sv
+	! SIMULATE="$(SIMULATE)" $(PYTHON) scripts/four_state.py $(FAULT_COPY)/work \
+	    $(FOUR_STATE_FAULT_DESIGN) > $(CHECK_OUT)/four_state_fault.log 2>&1
 	grep "^FAIL four_state: echo_valid unknown" $(CHECK_OUT)/four_state_fault.log
 
 # Unit simulation of the refinement's timing, offset and judging of empty windows, which the locked
 # bench does not reach; it must also fail on a copy that adds RANGE_OFFSET record by record.
+REFINE_RTL = $(DESIGN_ROOT)/rtl
+REFINE_FAULT = $(CHECK_OUT)/refine_timing_fault
+
 refine-timing:
-	SIMULATE="$(SIMULATE)" scripts/refine_timing.sh rtl $(BUILD)/refine_timing
-	rm -rf $(BUILD)/refine_timing_fault && mkdir -p $(BUILD)/refine_timing_fault
-	cp rtl/clock_gate.sv rtl/echo_out.sv $(BUILD)/refine_timing_fault/
-	sed "s/+ window_offset;/+ range_offset;/" rtl/peak_refine.sv > $(BUILD)/refine_timing_fault/peak_refine.sv
-	! cmp -s rtl/peak_refine.sv $(BUILD)/refine_timing_fault/peak_refine.sv
-	! SIMULATE="$(SIMULATE)" scripts/refine_timing.sh $(BUILD)/refine_timing_fault \
-	    $(BUILD)/refine_timing_fault/work > $(BUILD)/refine_timing_fault.log 2>&1
-	grep "^FAIL refine_timing: window 10 record . range" $(BUILD)/refine_timing_fault.log
+	SIMULATE="$(SIMULATE)" scripts/refine_timing.sh $(REFINE_RTL) $(CHECK_OUT)/refine_timing
+	rm -rf $(REFINE_FAULT) && mkdir -p $(REFINE_FAULT)
+	cp $(REFINE_RTL)/clock_gate.sv $(REFINE_RTL)/echo_out.sv $(REFINE_FAULT)/
+	sed "s/+ window_offset;/+ range_offset;/" $(REFINE_RTL)/peak_refine.sv > $(REFINE_FAULT)/peak_refine.sv
+	! cmp -s $(REFINE_RTL)/peak_refine.sv $(REFINE_FAULT)/peak_refine.sv
+	! SIMULATE="$(SIMULATE)" scripts/refine_timing.sh $(REFINE_FAULT) \
+	    $(REFINE_FAULT)/work > $(CHECK_OUT)/refine_timing_fault.log 2>&1
+	grep "^FAIL refine_timing: window 10 record . range" $(CHECK_OUT)/refine_timing_fault.log
 
 # Floorplan and scan targets of the routed partition, whose utilization must round to 52%; it must
 # also fail on a copy with 200 more cells.
 PARTITION_CHECK = CHECK_LEVEL=corr_channel CHECK_STAGE=routed $(LAYOUT) scripts/check_floorplan.tcl
 
-partition-checks: $(CH)/finish.done
-	CHECK_DEF=$(CH)/final.def $(PARTITION_CHECK)
-	$(call plant_faults,check_floorplan,$(BUILD)/partition_faults,utilization:utilization,$(CH)/final.def,$(PARTITION_CHECK))
+partition-checks: $(CHECKED_CH)/finish.done
+	CHECK_DEF=$(CHECKED_CH)/final.def $(PARTITION_CHECK)
+	$(call plant_faults,check_floorplan,$(CH_CHECK_OUT)/partition_faults,utilization:utilization,$(CHECKED_CH)/final.def,$(PARTITION_CHECK))
 
 signoff-corr_channel: corr_channel
 	signoff run signoff/corr_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/corr_channel
@@ -496,30 +514,34 @@ signoff-corr_channel: corr_channel
 # Project checks of the routed top
 
 # The routed top that these checks read and the folder that they write: release 1.1's top by
-# default, and ECO 1's from make eco1-checks
+# default, ECO 1's from make eco1-checks and the speed grade's from make p8-checks. The top's
+# partitions are those of CHECKED_CH. DESIGN_ROOT holds the RTL, and DESIGN_FILE can name a design
+# file apart from it.
 CHECKED ?= $(TOP)
 CHECK_OUT ?= $(BUILD)
 DESIGN_ROOT ?= .
+DESIGN_FILE ?=
 
-TOP_VIEWS = EXTRA_LEFS="views/tdc_4ch.lef $(CH)/corr_channel.lef" \
-	EXTRA_LIBS="views/tdc_4ch_CORNER.lib $(CH)/corr_channel_CORNER.lib"
+CHECKED_LEF = $(CHECKED_CH)/$(CHECKED_PARTITION).lef
+TOP_VIEWS = EXTRA_LEFS="views/tdc_4ch.lef $(CHECKED_LEF)" \
+	EXTRA_LIBS="views/tdc_4ch_CORNER.lib $(CHECKED_CH)/$(CHECKED_PARTITION)_CORNER.lib" PARTITION=$(CHECKED_PARTITION)
 
 # Scan shift through the top's eight chains, each through two partition chains and the top's own
 # segment; it must also fail on a copy whose lockup latch never opens.
-top-scan-shift: $(CHECKED)/gds.done $(CH)/finish.done
+top-scan-shift: $(CHECKED)/gds.done $(CHECKED_CH)/finish.done
 	SIMULATE="$(SIMULATE)" $(PYTHON) scripts/scan_shift.py $(CHECKED)/final.v $(CHECK_OUT)/top_scan_shift \
-	  --block $(CH)/final.v --lib views/tdc_4ch_typ.lib
+	  --block $(CHECKED_CH)/final.v --lib views/tdc_4ch_typ.lib
 	rm -rf $(CHECK_OUT)/top_scan_shift_fault && mkdir -p $(CHECK_OUT)/top_scan_shift_fault
 	sed "/sg13g2_dllrq_1 scan_lockup_clk /,/;/s/\.GATE_N([^)]*)/.GATE_N(1'b1)/" $(CHECKED)/final.v \
 	  > $(CHECK_OUT)/top_scan_shift_fault/final.v
 	! cmp -s $(CHECKED)/final.v $(CHECK_OUT)/top_scan_shift_fault/final.v
 	! SIMULATE="$(SIMULATE)" $(PYTHON) scripts/scan_shift.py $(CHECK_OUT)/top_scan_shift_fault/final.v \
-	    $(CHECK_OUT)/top_scan_shift_fault/work --block $(CH)/final.v --lib views/tdc_4ch_typ.lib \
+	    $(CHECK_OUT)/top_scan_shift_fault/work --block $(CHECKED_CH)/final.v --lib views/tdc_4ch_typ.lib \
 	    > $(CHECK_OUT)/top_scan_shift_fault.log 2>&1
 	grep -q "^FAIL chain 0" $(CHECK_OUT)/top_scan_shift_fault.log
 
 TOP_FAULTS := $(CHECK_OUT)/top_faults
-FLAT = TOP_DIR=$(CHECKED) PARTITION_DIR=$(CH)
+FLAT = TOP_DIR=$(CHECKED) PARTITION_DIR=$(CHECKED_CH) PARTITION=$(CHECKED_PARTITION)
 # Each level's sign-off extraction at the corner: $(call FLAT_SPEF,NAME)
 FLAT_SPEF = TOP_SPEF=$(TOP_PARASITICS)/$(1).spef PARTITION_SPEF=$(CH_PARASITICS)/$(1).spef
 SLOW_SPEF = $(call FLAT_SPEF,slow_1p08V_125C)
@@ -527,10 +549,11 @@ SLOW_SPEF = $(call FLAT_SPEF,slow_1p08V_125C)
 # Flat timing, the TDC clock and the port budgets of the assembled chip. Each must fail on a planted
 # fault: a partition that can't be linked, buffers on the worst doorway path made delay cells (the
 # partition's SPEF unchanged), a capture flop clocked ahead of the tree, and a budget of 1 ns a side.
-top-timing: $(CHECKED)/gds.done $(CHECKED)/extract.done $(CH)/extract.done
+top-timing: $(CHECKED)/gds.done $(CHECKED)/extract.done $(CHECKED_CH)/extract.done
 	for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
 	  corner=$${pair%%:*}; spef=$${pair#*:}; \
-	  CHECK_DIR=$(CHECKED) CHECK_SPEF=$(TOP_PARASITICS)/$$spef.spef PARTITION_DIR=$(CH) CHECK_CORNER=$$corner \
+	  CHECK_DIR=$(CHECKED) CHECK_SPEF=$(TOP_PARASITICS)/$$spef.spef PARTITION_DIR=$(CHECKED_CH) \
+	    PARTITION=$(CHECKED_PARTITION) CHECK_CORNER=$$corner \
 	    $(LAYOUT) scripts/check_tdc_skew.tcl || exit 1; \
 	  for mode in func shift; do \
 	    $(FLAT) $(call FLAT_SPEF,$$spef) CHECK_MODE=$$mode CHECK_CORNER=$$corner $(LAYOUT) scripts/flat_timing.tcl \
@@ -539,7 +562,8 @@ top-timing: $(CHECKED)/gds.done $(CHECKED)/extract.done $(CH)/extract.done
 	done
 	$(FLAT) $(SLOW_SPEF) CHECK_MODE=func CHECK_CORNER=slow $(LAYOUT) scripts/port_budgets.tcl
 	rm -rf $(TOP_FAULTS)/timing && mkdir -p $(TOP_FAULTS)/timing/unlinked $(TOP_FAULTS)/timing/slow $(TOP_FAULTS)/timing/tdc_clock
-	$(PYTHON) scripts/plant_fault.py unlinked $(CH)/final.v $(TOP_FAULTS)/timing/unlinked/final.v
+	PARTITION=$(CHECKED_PARTITION) $(PYTHON) scripts/plant_fault.py unlinked $(CHECKED_CH)/final.v \
+	  $(TOP_FAULTS)/timing/unlinked/final.v
 	! $(FLAT) $(SLOW_SPEF) PARTITION_DIR=$(TOP_FAULTS)/timing/unlinked CHECK_MODE=func CHECK_CORNER=slow \
 	    $(LAYOUT) scripts/flat_timing.tcl > $(TOP_FAULTS)/timing/unlinked.log 2>&1
 	grep "^FAIL partitions:" $(TOP_FAULTS)/timing/unlinked.log
@@ -547,13 +571,14 @@ top-timing: $(CHECKED)/gds.done $(CHECKED)/extract.done $(CH)/extract.done
 	  $(LAYOUT) scripts/doorway_path.tcl > $(TOP_FAULTS)/timing/doorway_path.log 2>&1 \
 	  || (grep "^FAIL" $(TOP_FAULTS)/timing/doorway_path.log; exit 1)
 	grep "^PASS doorway" $(TOP_FAULTS)/timing/doorway_path.log
-	$(PYTHON) scripts/plant_fault.py slow_cells $(CH)/final.v $(TOP_FAULTS)/timing/slow/final.v \
+	$(PYTHON) scripts/plant_fault.py slow_cells $(CHECKED_CH)/final.v $(TOP_FAULTS)/timing/slow/final.v \
 	  $(TOP_FAULTS)/timing/slow/cells.txt
 	! $(FLAT) $(SLOW_SPEF) PARTITION_DIR=$(TOP_FAULTS)/timing/slow CHECK_MODE=func CHECK_CORNER=slow \
 	    $(LAYOUT) scripts/flat_timing.tcl > $(TOP_FAULTS)/timing/slow.log 2>&1
 	grep "^FAIL setup func slow:" $(TOP_FAULTS)/timing/slow.log
 	$(PYTHON) scripts/plant_fault.py tdc_clock $(CHECKED)/final.v $(TOP_FAULTS)/timing/tdc_clock/final.v
-	! CHECK_DIR=$(TOP_FAULTS)/timing/tdc_clock CHECK_SPEF=$(TOP_PARASITICS)/slow_1p08V_125C.spef PARTITION_DIR=$(CH) CHECK_CORNER=slow \
+	! CHECK_DIR=$(TOP_FAULTS)/timing/tdc_clock CHECK_SPEF=$(TOP_PARASITICS)/slow_1p08V_125C.spef PARTITION_DIR=$(CHECKED_CH) \
+	    PARTITION=$(CHECKED_PARTITION) CHECK_CORNER=slow \
 	    $(LAYOUT) scripts/check_tdc_skew.tcl > $(TOP_FAULTS)/timing/tdc_clock.log 2>&1
 	grep "^FAIL tdc_skew slow:" $(TOP_FAULTS)/timing/tdc_clock.log
 	! BUDGET_NS=1.0 $(FLAT) $(SLOW_SPEF) CHECK_MODE=func CHECK_CORNER=slow \
@@ -567,7 +592,8 @@ define plant_faults
 	rm -rf $(2) && mkdir -p $(2)
 	for pair in $(3); do \
 	  fault=$${pair%%:*}; item=$${pair#*:}; \
-	  $(PYTHON) scripts/plant_fault.py $$fault $(4) $(2)/$$fault.def || exit 1; \
+	  PARTITION=$(CHECKED_PARTITION) PARTITION_LEF=$(CHECKED_LEF) $(PYTHON) scripts/plant_fault.py $$fault $(4) \
+	    $(2)/$$fault.def || exit 1; \
 	  ! CHECK_DEF=$(2)/$$fault.def $(5) > $(2)/$$fault.log 2>&1 || { echo "$$fault: $(1) passed a bad input"; exit 1; }; \
 	  grep "^FAIL $$item:" $(2)/$$fault.log || { echo "$$fault: no FAIL $$item line in $(2)/$$fault.log"; exit 1; }; \
 	  rm $(2)/$$fault.def; \
@@ -725,13 +751,14 @@ handoff: check-views
 ci-flow: $(CH)/place.done
 	CHECK_DEF=$(CH)/4_place.def $(OPENROAD) scripts/check_placed.tcl
 
-check-floorplan: $(CH)/place.done
-	CHECK_LEVEL=corr_channel CHECK_DEF=$(CH)/4_place.def $(LAYOUT) scripts/check_floorplan.tcl
+check-floorplan: $(CHECKED_CH)/place.done
+	CHECK_LEVEL=corr_channel CHECK_DEF=$(CHECKED_CH)/4_place.def $(LAYOUT) scripts/check_floorplan.tcl
 	# The check must fail on a placed DEF whose north-east RAM is not in its R0 orientation.
-	sed '/u_acc_ram1.u_macro RM_/s/ N ;/ FN ;/' $(CH)/4_place.def > $(CH)/4_place_bad.def
-	! cmp -s $(CH)/4_place.def $(CH)/4_place_bad.def
-	! CHECK_LEVEL=corr_channel CHECK_DEF=$(CH)/4_place_bad.def $(LAYOUT) scripts/check_floorplan.tcl > $(CH)/check_bad.log 2>&1
-	grep "^FAIL accumulator_rams:" $(CH)/check_bad.log
+	sed '/u_acc_ram1.u_macro RM_/s/ N ;/ FN ;/' $(CHECKED_CH)/4_place.def > $(CH_PLACED_OUT)/4_place_bad.def
+	! cmp -s $(CHECKED_CH)/4_place.def $(CH_PLACED_OUT)/4_place_bad.def
+	! CHECK_LEVEL=corr_channel CHECK_DEF=$(CH_PLACED_OUT)/4_place_bad.def $(LAYOUT) scripts/check_floorplan.tcl \
+	    > $(CH_PLACED_OUT)/check_bad.log 2>&1
+	grep "^FAIL accumulator_rams:" $(CH_PLACED_OUT)/check_bad.log
 
 equiv-corr_channel: $(CH)/place.done
 	$(PROVE) corr_channel $(CH)/placed.v $(CH)/stages $(CH)/equiv

@@ -22,7 +22,8 @@ proc finish {} {
 }
 
 # CHECK_STAGE floorplan judges a DEF from before placement and the power grid, routed a finished
-# layout
+# layout. At the top, PARTITION names the partitions' module (corr_channel by default).
+set partition [expr {[info exists ::env(PARTITION)] ? $::env(PARTITION) : "corr_channel"}]
 set level [expr {[info exists ::env(CHECK_LEVEL)] ? $::env(CHECK_LEVEL) : ""}]
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
 if {[lsearch {corr_channel coruh_corr} $level] < 0 || [lsearch {floorplan placed routed} $stage] < 0} {
@@ -119,7 +120,7 @@ if {$level eq "corr_channel"} {
     check_orientation accumulator_rams [macros RM_IHPSG13_2P_*] 4 $middle_y
 } else {
     check_orientation code_rams [macros RM_IHPSG13_1P_*] 2 $middle_y
-    check_orientation partitions [macros corr_channel] 4 $middle_y
+    check_orientation partitions [macros $partition] 4 $middle_y
 }
 
 # Placement status
@@ -408,6 +409,7 @@ proc first_sync_stage {inst} {
 # Chain elements that a net reaches through repeaters: scan inputs, lockup latches, partition
 # scan inputs and ports
 proc chain_next {net} {
+    global partition
     set found {}
     set queue [list $net]
     set seen {}
@@ -432,7 +434,7 @@ proc chain_next {net} {
                 lappend found [list flop $inst]
             } elseif {[string match sg13g2_dll* [[$inst getMaster] getName]] && $pin eq "D"} {
                 lappend found [list latch $inst]
-            } elseif {[[$inst getMaster] getName] eq "corr_channel" && [string match scan_in* $pin]} {
+            } elseif {[[$inst getMaster] getName] eq $partition && [string match scan_in* $pin]} {
                 lappend found [list partition $iterm]
             } elseif {[is_repeater $inst]} {
                 foreach output [$inst getITerms] {

@@ -1,8 +1,9 @@
 # TDC clock pin against the tdc_capture flops on the routed top, with extracted parasitics
 
 # CHECK_DIR holds the top's final.v, CHECK_SPEF the sign-off's extraction of the top at the corner,
-# PARTITION_DIR the partition's timing views, and CHECK_CORNER names the corner (slow or fast). The skew is held to its limit of 0.5 ns. The plan's
-# target of 0.15 ns is reported beside it.
+# PARTITION_DIR the timing views of the partition whose module PARTITION names (corr_channel by
+# default), and CHECK_CORNER names the corner (slow or fast). The skew is held to its limit of
+# 0.5 ns. The plan's target of 0.15 ns is reported beside it.
 
 set passed 0
 set failed 0
@@ -33,13 +34,14 @@ if {![dict exists $corners $corner]} {
     finish
 }
 lassign [dict get $corners $corner] cells suffix
+set partition [expr {[info exists ::env(PARTITION)] ? $::env(PARTITION) : "corr_channel"}]
 set platform "$::env(FLOW_HOME)/platforms/ihp-sg13g2"
 set sram "$::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib"
 set root [file normalize [file join [file dirname [info script]] ..]]
 set libraries [list $platform/lib/$cells.lib \
     $sram/RM_IHPSG13_1P_256x64_c2_bm_bist_$suffix.lib \
     $root/views/tdc_4ch_$corner.lib \
-    $::env(PARTITION_DIR)/corr_channel_$corner.lib]
+    $::env(PARTITION_DIR)/${partition}_$corner.lib]
 set netlist $::env(CHECK_DIR)/final.v
 set parasitics [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set missing {}

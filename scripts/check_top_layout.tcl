@@ -1,7 +1,8 @@
 # Targets of the routed top that sign-off does not judge: the TDC keep-out ring, the TDC supply
 # and its static drop, and the channels between the partitions
 
-# CHECK_DEF is the routed top, EXTRA_LEFS the TDC and partition abstracts.
+# CHECK_DEF is the routed top, EXTRA_LEFS the TDC and partition abstracts, and PARTITION the
+# partition's module (corr_channel by default).
 
 set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir .. flow common kit.tcl]
@@ -74,7 +75,7 @@ proc via_layers {shape} {
 }
 
 set tdc [instances_of tdc_4ch]
-set partitions [instances_of corr_channel]
+set partitions [instances_of [expr {[info exists ::env(PARTITION)] ? $::env(PARTITION) : "corr_channel"}]]
 # A placed DEF has its power grid but no signal wires, and must not pass for a routed one.
 set routed 0
 foreach net [$block getNets] {

@@ -1,11 +1,12 @@
 # The assembled chip for flat timing: the top and its four partitions from their routed netlists,
 # each with its own extracted parasitics
 
-# TOP_DIR and PARTITION_DIR hold each level's final.v. TOP_SPEF and PARTITION_SPEF are each level's
-# sign-off extraction at the corner, the same files its own sign-off times with. CHECK_MODE picks the
-# sign-off constraints (func or shift) and CHECK_CORNER the libraries (slow or fast). At the slow corner the
-# constraints also scale the TDC's arcs down to the data sheet's 0.5 ns for hold, so the capture
-# path is checked against both bounds.
+# TOP_DIR and PARTITION_DIR hold each level's final.v, and PARTITION names the partition's module
+# (corr_channel by default). TOP_SPEF and PARTITION_SPEF are each level's sign-off extraction at
+# the corner, the same files its own sign-off times with. CHECK_MODE picks the sign-off constraints
+# (func or shift) and CHECK_CORNER the libraries (slow or fast). At the slow corner the constraints
+# also scale the TDC's arcs down to the data sheet's 0.5 ns for hold, so the capture path is
+# checked against both bounds.
 
 if {![info exists ::check_name]} {
     set ::check_name flat_timing
@@ -49,6 +50,7 @@ set libraries [list $platform/lib/$cells.lib \
 set constraints [list $root/constraints/coruh_corr_drive.sdc $root/constraints/coruh_corr_$mode.sdc]
 set top $::env(TOP_DIR)
 set partition $::env(PARTITION_DIR)
+set partition_module [expr {[info exists ::env(PARTITION)] ? $::env(PARTITION) : "corr_channel"}]
 set top_spef [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : ""}]
 set partition_spef [expr {[info exists ::env(PARTITION_SPEF)] ? $::env(PARTITION_SPEF) : ""}]
 set missing {}
@@ -74,7 +76,7 @@ if {[catch {
 }
 
 # Each partition must be linked to its netlist, not taken as a cell of a timing view.
-set partitions [get_cells -filter "ref_name == corr_channel" *]
+set partitions [get_cells -filter "ref_name == $partition_module" *]
 set flat [llength [lsearch -all [lmap cell $partitions {get_property $cell is_hierarchical}] 1]]
 result [expr {[llength $partitions] == 4 && $flat == 4}] partitions "$flat of [llength $partitions] partitions linked to their netlist"
 

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Four-state simulation of coruh_corr from an unknown start through both resets.
 
-Usage: four_state.py WORK_DIR [--design-root DIR]
+Usage: four_state.py WORK_DIR [--design-root DIR] [--design FILE]
 
 The simulator command comes from SIMULATE, as the make include defines it. --design-root names a
-folder that holds design.json and the RTL files it lists, in place of the checkout's own.
+folder that holds design.json and the RTL files it lists, in place of the checkout's own. --design
+names another design file, whose paths are taken from the design root, as the sign-off reads a
+speed grade's design file from the checkout.
 """
 
 import argparse
@@ -34,15 +36,18 @@ def fail(message):
     sys.exit(1)
 
 
-def design_files(design_root):
-    path = os.path.join(design_root, "design.json")
+def is_tdc_stub(name):
+    return name == TDC_STUB or name.endswith("/" + TDC_STUB)
+
+
+def design_files(design_root, path):
     if not os.path.isfile(path):
         fail(f"missing {path}")
     design = json.load(open(path))
     files = design.get("files", [])
-    if TDC_STUB not in files:
+    if not any(is_tdc_stub(name) for name in files):
         fail(f"{TDC_STUB} is not among the design files, so the TDC model has no place")
-    sources = [TDC_MODEL if name == TDC_STUB else os.path.join(design_root, name) for name in files]
+    sources = [TDC_MODEL if is_tdc_stub(name) else os.path.join(design_root, name) for name in files]
 
     # Kit models of the RAMs and of the clock gate
     sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
@@ -70,6 +75,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("work_dir")
     parser.add_argument("--design-root", default=ROOT)
+    parser.add_argument("--design")
     arguments = parser.parse_args()
     command = os.environ.get("SIMULATE", "").split()
     if not command:
@@ -79,7 +85,8 @@ def main():
 
     work = os.path.abspath(arguments.work_dir)
     os.makedirs(work, exist_ok=True)
-    sources = design_files(os.path.abspath(arguments.design_root))
+    design_root = os.path.abspath(arguments.design_root)
+    sources = design_files(design_root, arguments.design or os.path.join(design_root, "design.json"))
 
     # The RTL and the RAM models carry no time unit of their own, so one is set ahead of them.
     timescale = os.path.join(work, "timescale.v")

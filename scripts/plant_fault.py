@@ -30,16 +30,19 @@ Netlists:
   unlinked        partition: its module renamed, so the top can't link it
   slow_cells      partition: each buffer named in the file CELLS made a delay cell
 
-Each writes OUT and fails unless the change happened exactly once.
+Each writes OUT and fails unless the change happened exactly once. PARTITION names the partition's
+module (corr_channel by default), and row takes its height from the abstract that PARTITION_LEF
+names.
 """
 
+import os
 import re
 import sys
 
 TDC_WIDTH_DBU = 320000
 TDC_HEIGHT_DBU = 160000
 RING_DBU = 10000
-PARTITION_HEIGHT_DBU = 827820
+PARTITION = os.environ.get("PARTITION", "corr_channel")
 
 
 def fail(message):
@@ -119,18 +122,29 @@ def supply_drop(text):
     return text[:start] + body + text[end:], int(count > 0 and count == straps)
 
 
+def partition_height():
+    path = os.environ.get("PARTITION_LEF", "")
+    if not os.path.isfile(path):
+        fail(f"PARTITION_LEF names no abstract ('{path}')")
+    size = re.search(r"^\s*SIZE ([0-9.]+) BY ([0-9.]+) ;", open(path).read(), flags=re.M)
+    if not size:
+        fail(f"no SIZE in {path}")
+    return round(float(size.group(2)) * 1000)
+
+
 def channel(text):
-    return re.subn(r"(- u_channel1 corr_channel \+ FIXED \( )(\d+)",
+    return re.subn(rf"(- u_channel1 {PARTITION} \+ FIXED \( )(\d+)",
                    lambda match: f"{match.group(1)}{int(match.group(2)) + 1000}", text, count=1)
 
 
 def row(text):
-    return re.subn(r"(- u_channel1 corr_channel \+ FIXED \( \d+ )(\d+)",
-                   lambda match: f"{match.group(1)}{int(match.group(2)) + PARTITION_HEIGHT_DBU}", text, count=1)
+    height = partition_height()
+    return re.subn(rf"(- u_channel1 {PARTITION} \+ FIXED \( \d+ )(\d+)",
+                   lambda match: f"{match.group(1)}{int(match.group(2)) + height}", text, count=1)
 
 
 def orientation(text):
-    return re.subn(r"(- u_channel0 corr_channel \+ FIXED \( \d+ \d+ \) )N ;", r"\g<1>FS ;", text, count=1)
+    return re.subn(rf"(- u_channel0 {PARTITION} \+ FIXED \( \d+ \d+ \) )N ;", r"\g<1>FS ;", text, count=1)
 
 
 def code_ram(text):
@@ -226,7 +240,7 @@ def tdc_clock(text):
 
 
 def unlinked(text):
-    return re.subn(r"^module corr_channel\b", "module corr_channel_renamed", text, count=1, flags=re.M)
+    return re.subn(rf"^module {PARTITION}\b", f"module {PARTITION}_renamed", text, count=1, flags=re.M)
 
 
 def slow_cells(text, names):
