@@ -746,6 +746,41 @@ check-views: handoff-files
 
 handoff: check-views
 
+# Speed grade 8: checks, sign-off and hand-off
+
+# The project's checks on the grade's layouts and on its copy of the RTL, with release 1.2's
+# planted faults. The sub-make points the checks at the grade's files and leaves CH and TOP, from
+# which the stage rules are made, as they are.
+P8_CHECKED = CHECKED_CH=$(CH8) CHECKED_PARTITION=corr_channel_p8 CH_CHECK_OUT=$(CH8)/checks \
+	CH_PLACED_OUT=$(CH8)/checks CHECKED=$(P8) CHECK_OUT=$(P8)/checks DESIGN_ROOT=$(P8_SRC) \
+	DESIGN_FILE=$(P8)/design.json
+
+p8-checks: corr_channel_p8 coruh_corr_p8 $(P8)/extract.done
+	mkdir -p $(CH8)/checks $(P8)/checks
+	$(MAKE) scan-shift clock-tree partition-checks check-floorplan $(P8_CHECKED)
+	$(MAKE) top-scan-shift top-checks four-state refine-timing $(P8_CHECKED)
+	$(MAKE) p8-antenna
+
+# The strict antenna deck on both of the grade's GDS files, and on the planted inverter
+p8-antenna: $(CH8)/gds.done $(P8)/gds.done
+	$(PYTHON) scripts/antenna_strict.py $(CH8)/final.gds corr_channel_p8 $(CH8)/checks/antenna_strict
+	$(PYTHON) scripts/antenna_strict.py $(P8)/final.gds coruh_corr $(P8)/checks/antenna_strict
+	mkdir -p $(P8)/checks/antenna_fault
+	$(PYTHON_EXE) scripts/antenna_fault_gds.py $(P8)/checks/antenna_fault/fault.gds
+	! $(PYTHON) scripts/antenna_strict.py $(P8)/checks/antenna_fault/fault.gds antenna_fault \
+	    $(P8)/checks/antenna_fault/work > $(P8)/checks/antenna_fault/fault.log 2>&1
+	grep -q "^FAIL Ant.b_Metal1" $(P8)/checks/antenna_fault/fault.log
+
+signoff-corr_channel_p8: corr_channel_p8
+	signoff run signoff/corr_channel_p8.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/corr_channel_p8
+
+signoff-coruh_corr_p8: coruh_corr_p8 signoff-corr_channel_p8
+	signoff run signoff/coruh_corr_p8.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/coruh_corr_p8
+
+# Both levels of the grade from a clean checkout, their sign-off, the route at several seeds and
+# the project's checks. The partition's sign-off comes first, as in make signoff.
+signoff-p8: signoff-corr_channel_p8 signoff-coruh_corr_p8 p8-seeds p8-checks
+
 # Checks of the placed partition, in CI
 
 ci-flow: $(CH)/place.done
@@ -780,7 +815,8 @@ ci-p8: $(P8)/src.done
 ci:
 	scripts/ci_steps
 
-.PHONY: eco1-src eco1-synth eco1 signoff-coruh_corr_eco1 eco1-checks ci-eco1 ci-p8 cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
+.PHONY: eco1-src eco1-synth eco1 signoff-coruh_corr_eco1 eco1-checks ci-eco1 ci-p8 p8-checks p8-antenna \
+	signoff-corr_channel_p8 signoff-coruh_corr_p8 signoff-p8 cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
 	scan-shift top-scan-shift clock-tree four-state refine-timing signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff \
 	top-timing top-layout top-floorplan partition-checks \
 	pictures antenna-strict congestion-pictures \
