@@ -781,6 +781,85 @@ signoff-coruh_corr_p8: coruh_corr_p8 signoff-corr_channel_p8
 # the project's checks. The partition's sign-off comes first, as in make signoff.
 signoff-p8: signoff-corr_channel_p8 signoff-coruh_corr_p8 p8-seeds p8-checks
 
+# Hand-off of the grade in build/handoff_p8, as make handoff does for release 1.2: the top's files
+# come from the grade's own top, and the partition's carry its module name (corr_channel_p8.gds).
+HANDOFF_P8 := $(BUILD)/handoff_p8
+HANDOFF_P8_SDC := $(BUILD)/handoff_p8_sdc
+P8_LEVELS := coruh_corr:$(P8):coruh_corr_p8 corr_channel_p8:$(CH8):corr_channel_p8
+P8_TOP_LIBS := $(HANDOFF_P8)/tdc_4ch_CORNER.lib $(HANDOFF_P8)/corr_channel_p8_CORNER.lib
+
+handoff-p8-files: $(P8)/views.done $(P8)/gds.done $(CH8)/gds.done $(CH8)/views.done
+	rm -rf $(HANDOFF_P8) $(HANDOFF_P8_SDC) && mkdir -p $(HANDOFF_P8)/sdc $(HANDOFF_P8_SDC)
+	for entry in $(P8_LEVELS); do \
+	  level=$${entry%%:*}; rest=$${entry#*:}; dir=$${rest%%:*}; run=$${rest#*:}; \
+	  cp $$dir/final.gds $(HANDOFF_P8)/$$level.gds && cp $$dir/final.v $(HANDOFF_P8)/$$level.v \
+	    && cp $$dir/$$level.lef $$dir/$${level}_slow.lib $$dir/$${level}_typ.lib $$dir/$${level}_fast.lib $(HANDOFF_P8)/ \
+	    || exit 1; \
+	  for pair in $(CORNER_NAMES); do \
+	    spef=$(BUILD)/signoff/$$run/parasitics/$${pair#*:}.spef; \
+	    [ -f $$spef ] || { echo "FAIL spef: no $$spef; make signoff-$$run writes it"; exit 1; }; \
+	    diff -I '^\*DATE ' $$spef $$dir/extract/parasitics/$${pair#*:}.spef > /dev/null \
+	      || { echo "FAIL spef: $$spef differs from the views' extraction"; exit 1; }; \
+	    cp $$spef $(HANDOFF_P8)/$${level}_$${pair%%:*}.spef || exit 1; \
+	  done; \
+	done
+	cp views/tdc_4ch.lef views/tdc_4ch_slow.lib views/tdc_4ch_typ.lib views/tdc_4ch_fast.lib $(HANDOFF_P8)/
+	for entry in $(P8_LEVELS); do \
+	  level=$${entry%%:*}; rest=$${entry#*:}; dir=$${rest%%:*}; run=$${rest#*:}; \
+	  libs=; [ $$level = coruh_corr ] && libs="$(P8_TOP_LIBS)"; \
+	  for mode in func shift; do \
+	    sources=$$($(MODE_SDC) signoff/$$run.toml $$mode) || exit 1; \
+	    for corner in slow typ fast; do \
+	      name=$${level}_$${mode}_$$corner; \
+	      session="LEVEL_DB=$$dir/final.odb SPEF=$(HANDOFF_P8)/$${level}_$$corner.spef CORNER=$$corner MODE=$$mode"; \
+	      env $$session EXTRA_LIBS="$$libs" SDC_FILES="$$sources" WRITE_SDC=$(HANDOFF_P8)/sdc/$$name.sdc \
+	        REPORT=$(HANDOFF_P8_SDC)/$$name.rpt $(LAYOUT) scripts/write_handoff_sdc.tcl > $(HANDOFF_P8_SDC)/$$name.log 2>&1 \
+	        || { tail -5 $(HANDOFF_P8_SDC)/$$name.log; exit 1; }; \
+	      env $$session EXTRA_LIBS="$$libs" SDC_FILES=$(HANDOFF_P8)/sdc/$$name.sdc REFERENCE=$(HANDOFF_P8_SDC)/$$name.rpt \
+	        REPORT=$(HANDOFF_P8_SDC)/$${name}_flat.rpt $(LAYOUT) scripts/write_handoff_sdc.tcl \
+	        > $(HANDOFF_P8_SDC)/$${name}_flat.log 2>&1 || { tail -5 $(HANDOFF_P8_SDC)/$${name}_flat.log; exit 1; }; \
+	      grep -h "^PASS sdc_flat" $(HANDOFF_P8_SDC)/$${name}_flat.log; \
+	    done; \
+	  done; \
+	done
+	sed '/get_cells {u_tdc}/d' $(HANDOFF_P8)/sdc/coruh_corr_func_slow.sdc > $(HANDOFF_P8_SDC)/fault.sdc
+	! cmp -s $(HANDOFF_P8)/sdc/coruh_corr_func_slow.sdc $(HANDOFF_P8_SDC)/fault.sdc
+	! LEVEL_DB=$(P8)/final.odb SPEF=$(HANDOFF_P8)/coruh_corr_slow.spef CORNER=slow MODE=func \
+	    EXTRA_LIBS="$(P8_TOP_LIBS)" SDC_FILES=$(HANDOFF_P8_SDC)/fault.sdc \
+	    REFERENCE=$(HANDOFF_P8_SDC)/coruh_corr_func_slow.rpt REPORT=$(HANDOFF_P8_SDC)/fault.rpt \
+	    $(LAYOUT) scripts/write_handoff_sdc.tcl > $(HANDOFF_P8_SDC)/fault.log 2>&1
+	grep -q "^FAIL sdc_flat" $(HANDOFF_P8_SDC)/fault.log
+	$(PYTHON) scripts/manifest.py $(HANDOFF_P8) handoff-p8
+
+# The hand-off checks of make check-views on the grade's files, with the same bad copies
+P8_FAULTS = $(BUILD)/handoff_p8_faults
+P8_VIEW_CHECK = LAYOUT="$(LAYOUT)" $(PYTHON) scripts/check_views.py --partition corr_channel_p8 \
+	--def coruh_corr=$(P8)/final.def --def corr_channel_p8=$(CH8)/final.def \
+	--signoff coruh_corr=$(BUILD)/signoff/coruh_corr_p8/report.json \
+	--signoff corr_channel_p8=$(BUILD)/signoff/corr_channel_p8/report.json --full-obstruction coruh_corr
+
+handoff-p8: handoff-p8-files
+	$(P8_VIEW_CHECK) $(HANDOFF_P8)
+	rm -rf $(P8_FAULTS) && mkdir -p $(P8_FAULTS)
+	for fault in $(VIEW_FAULTS); do \
+	  cp -al $(HANDOFF_P8) $(P8_FAULTS)/$$fault || exit 1; \
+	done
+	sed -i -E 's/^(  SIZE [0-9.]+)/\11/' $(P8_FAULTS)/lef_size/coruh_corr.lef
+	sed -i '0,/DIRECTION OUTPUT/s//DIRECTION INPUT/' $(P8_FAULTS)/lef_pins/coruh_corr.lef
+	sed -i '/PIN VDD_TDC/,/END VDD_TDC/s/LAYER TopMetal2/LAYER TopMetal1/' $(P8_FAULTS)/lef_supplies/coruh_corr.lef
+	sed -e 's/nom_voltage : 1.08;/nom_voltage : 1.32;/' -e 's/nom_temperature : 125.0;/nom_temperature : -40.0;/' \
+	  $(HANDOFF_P8)/coruh_corr_slow.lib > $(P8_FAULTS)/liberty_corners/fast.lib
+	mv -f $(P8_FAULTS)/liberty_corners/fast.lib $(P8_FAULTS)/liberty_corners/coruh_corr_fast.lib
+	ln -f $(HANDOFF_P8)/corr_channel_p8_slow.spef $(P8_FAULTS)/spef/coruh_corr_slow.spef
+	sed -i '/^tdc_4ch.lef\t/d' $(P8_FAULTS)/manifest/MANIFEST.tsv
+	sed -i '3i source [file join [file dirname [info script]] coruh_corr_budgets.sdc]' \
+	  $(P8_FAULTS)/sdc_source/sdc/coruh_corr_func_slow.sdc
+	sed -i 's/get_cells {u_tdc}/get_cells {u_tdc_renamed}/' $(P8_FAULTS)/sdc_objects/sdc/coruh_corr_func_slow.sdc
+	for fault in $(VIEW_FAULTS); do \
+	  ! $(P8_VIEW_CHECK) $(P8_FAULTS)/$$fault > $(P8_FAULTS)/$$fault.log 2>&1 || { echo "$$fault: passed a bad input"; exit 1; }; \
+	  grep -q "^FAIL $$fault" $(P8_FAULTS)/$$fault.log || { echo "$$fault: no FAIL $$fault line"; exit 1; }; \
+	done
+
 # Checks of the placed partition, in CI
 
 ci-flow: $(CH)/place.done
@@ -816,7 +895,7 @@ ci:
 	scripts/ci_steps
 
 .PHONY: eco1-src eco1-synth eco1 signoff-coruh_corr_eco1 eco1-checks ci-eco1 ci-p8 p8-checks p8-antenna \
-	signoff-corr_channel_p8 signoff-coruh_corr_p8 signoff-p8 cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
+	signoff-corr_channel_p8 signoff-coruh_corr_p8 signoff-p8 handoff-p8-files handoff-p8 cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
 	scan-shift top-scan-shift clock-tree four-state refine-timing signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff \
 	top-timing top-layout top-floorplan partition-checks \
 	pictures antenna-strict congestion-pictures \

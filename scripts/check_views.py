@@ -2,10 +2,13 @@
 """Checks of the hand-off folder against each level's routed DEF.
 
 Usage: check_views.py HANDOFF --def LEVEL=DEF --signoff LEVEL=REPORT [...] [--full-obstruction LEVEL ...]
+                      [--partition MODULE]
 
 Prints one PASS or FAIL line a check and exits 1 if any fails. A file that is missing or can't be
 read fails its check. Each SDC file is read into a timing session that the command in the
-environment variable LAYOUT runs, and without it that check fails.
+environment variable LAYOUT runs, and without it that check fails. --partition names the
+partition's module (corr_channel by default, corr_channel_p8 for the speed grade), whose files carry
+its name.
 """
 
 import argparse
@@ -19,13 +22,12 @@ import sys
 
 # The kit's corners as the views must state them: nominal voltage and temperature
 CORNERS = {"slow": (1.08, 125.0), "typ": (1.20, 25.0), "fast": (1.32, -40.0)}
-LEVELS = ("coruh_corr", "corr_channel")
 MODES = ("func", "shift")
-# Supply pins of each level, their use and layer. The top's must also lie on the die edge.
-SUPPLIES = {
-    "coruh_corr": ({"VDD": "POWER", "VSS": "GROUND", "VDD_TDC": "POWER"}, "TopMetal2"),
-    "corr_channel": ({"VDD": "POWER", "VSS": "GROUND"}, "TopMetal1"),
-}
+# Supply pins of the top and of the partition, their use and layer. The top's must also lie on the
+# die edge.
+TOP_SUPPLIES = ({"VDD": "POWER", "VSS": "GROUND", "VDD_TDC": "POWER"}, "TopMetal2")
+PARTITION_SUPPLIES = ({"VDD": "POWER", "VSS": "GROUND"}, "TopMetal1")
+LEVELS = ("coruh_corr", "corr_channel")
 
 failures = 0
 
@@ -389,7 +391,7 @@ def check_lef(level, lef, layout, ports, full_obstruction):
            f"shapes, on {', '.join(layers)}")
 
     problems = []
-    supplies, supply_layer = SUPPLIES[level]
+    supplies, supply_layer = TOP_SUPPLIES if level == "coruh_corr" else PARTITION_SUPPLIES
     for name, use in supplies.items():
         pin = lef["pins"].get(name)
         if pin is None:
@@ -573,7 +575,8 @@ def check_sdc(handoff):
     for path in readable:
         level, corner = wanted[path]
         environment = {key: value for key, value in os.environ.items() if key != "EXTRA_LIBS"}
-        environment.update(HANDOFF=handoff, LEVEL=level, CORNER=corner, CHECK_SDC=os.path.join(handoff, path))
+        environment.update(HANDOFF=handoff, LEVEL=level, CORNER=corner, CHECK_SDC=os.path.join(handoff, path),
+                           PARTITION=LEVELS[1])
         try:
             session = subprocess.run(command + [script], env=environment, capture_output=True, text=True,
                                      timeout=600)
@@ -655,14 +658,17 @@ def main():
     parser.add_argument("--def", dest="layouts", action="append", default=[], metavar="LEVEL=DEF")
     parser.add_argument("--signoff", action="append", default=[], metavar="LEVEL=REPORT")
     parser.add_argument("--full-obstruction", action="append", default=[], metavar="LEVEL")
+    parser.add_argument("--partition", default="corr_channel", metavar="MODULE")
     arguments = parser.parse_args()
 
+    global LEVELS
+    LEVELS = ("coruh_corr", arguments.partition)
     handoff = arguments.handoff
-    expected = ["coruh_corr.gds", "corr_channel.gds", "coruh_corr.lef", "corr_channel.lef", "tdc_4ch.lef",
-                "coruh_corr.v", "corr_channel.v", "MANIFEST.tsv"] + list(sdc_files())
-    for level in ("coruh_corr", "corr_channel", "tdc_4ch"):
+    expected = [f"{level}.{kind}" for kind in ("gds", "lef") for level in LEVELS] + ["tdc_4ch.lef"]
+    expected += [f"{level}.v" for level in LEVELS] + ["MANIFEST.tsv"] + list(sdc_files())
+    for level in LEVELS + ("tdc_4ch",):
         expected += [f"{level}_{corner}.lib" for corner in CORNERS]
-    for level in ("coruh_corr", "corr_channel"):
+    for level in LEVELS:
         expected += [f"{level}_{corner}.spef" for corner in CORNERS]
     missing = [name for name in expected if not os.path.isfile(os.path.join(handoff, name))
                or os.path.getsize(os.path.join(handoff, name)) == 0]
