@@ -192,6 +192,19 @@ line for line. ``make check-views`` then reads it into the hand-off netlist of i
 kit's views and the hand-off's Liberty files of its corner, and fails on any object that is not
 found and on any line that sources or reads another file.
 
+Speed grade 8
+-------------
+
+``make handoff-p8`` hands over speed grade 8 in ``build/handoff_p8`` with the same files and
+checks as above. The partition's files carry its module name, ``corr_channel_p8`` (for example
+``corr_channel_p8.gds``, ``corr_channel_p8_slow.lib`` and
+``sdc/corr_channel_p8_func_slow.sdc``), and the top, whose module keeps the name ``coruh_corr``,
+instantiates four ``corr_channel_p8``. The top's files come from the grade's own top, whose RTL
+already holds ECO 1's clears, so there is no ECO database and no abstract to compare. The SPEF
+files come from the grade's sign-off runs, so ``make signoff-corr_channel_p8`` and
+``make signoff-coruh_corr_p8`` must have run before it. The files of the two grades must not be
+mixed, because a top links only partitions of its own size.
+
 Pins
 ====
 

@@ -165,6 +165,9 @@ the way each step calls them are listed in `tools/README.rst`; nothing outside `
 | `make signoff` | both levels and ECO 1 from a clean checkout, the sign-off of each and the project's own checks |
 | `make eco1` | ECO 1: the patched copy and its synthesis, and the ECO on release 1.1's routed top to GDS |
 | `make handoff` | after `make signoff`: the views for chip integration in `build/handoff` (the top's from ECO 1), checked, with a manifest |
+| `make signoff-p8` | speed grade 8: both levels from a clean checkout, the sign-off of each, the route at several placer seeds and the project's checks |
+| `make p8-checks` | the project's checks and their planted faults on the grade's layouts and its copy of the RTL, the strict antenna deck included |
+| `make handoff-p8` | after `make signoff-p8`: the grade's views in `build/handoff_p8`, checked, with a manifest |
 | `make cases` | regenerates the testbench programs from the reference model |
 | `make pictures` | redraws the layout pictures in `doc/images` from the routed levels (needs ImageMagick's `convert`) |
 | `make congestion-pictures` | redraws the global-route congestion maps in `doc/images` |
