@@ -503,6 +503,12 @@ The constraints set no limit on clock slew, so no check of ours measures it. Sig
 reports it as ``clock_slew_ps``. Density rules were not run on either GDS, and neither layout has
 metal fill.
 
+``make p8-checks`` runs the same checks with the same planted faults on speed grade 8, with the
+same limits. The make variables ``CHECKED_CH`` and ``CHECKED_PARTITION`` point the checks at the
+grade's partition, ``CHECKED`` at its top and ``DESIGN_ROOT`` and ``DESIGN_FILE`` at its copy of
+the RTL, and each script takes the partition's module from ``PARTITION``. Its figures are in the
+run record "Project checks on speed grade 8".
+
 Planted faults
 --------------
 

@@ -65,7 +65,8 @@ strict antenna deck              no marker on either GDS                   not r
 ================================ ========================================= =========================================
 
 The grade's flat hold at the fast corner is the thinnest figure, +0.018 ns against the release's
-+0.082 ns. The mean clock arrival at the doorway registers is 2.482 ns (slow, func), and the worst
++0.082 ns, on the path from the input port ``strobe_code_start`` to
+``u_chip_counter.start_sample`` at the top. The mean clock arrival at the doorway registers is 2.482 ns (slow, func), and the worst
 top-side margin of the port budgets is now the core reset into channel 3, not the code bus.
 
 Planted faults
@@ -90,6 +91,46 @@ in the grade's larger partition (52.7% against 53.2%), which still fails. On the
 layouts the doorway fault now takes five buffers to -0.571 ns, where the record "Project checks in
 the layout tool" had four to -0.534 ns on an earlier layout. The scripts of commit 47f7b2a give
 the same lines and the same cells on that layout, so the difference is the layout's.
+
+Sign-off and hand-off
+=====================
+
+Both sign-off runs were made in the same folder on these layouts (``signoff run
+signoff/corr_channel_p8.toml -j 4`` and then ``signoff/coruh_corr_p8.toml``), without
+``--record``. Every check passed but those that need a recorded run::
+
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for corr_channel_p8: run once with --record, and commit it
+    SIGNOFF FAIL corr_channel_p8 (not signed off): 27 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, goals, faults
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail corr_channel_p8: build/signoff/corr_channel_p8/report.json says FAIL
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for coruh_corr_p8: run once with --record, and commit it
+    SIGNOFF FAIL coruh_corr_p8 (not signed off): 28 passed; failed: levels, record; not applicable: lock, frozen, rebuilt, faults
+
+The top's levels check fails only because the partition's run is not a PASS. Neither level has a
+row in ``runs/signoff.csv`` yet, and the grade's figures are to be recorded by a recording run of
+a clean checkout (``make signoff-p8 SIGNOFF_FLAGS=--record``), which was not made here.
+
+=================================== ================= =================
+figure                              corr_channel_p8   coruh_corr_p8
+=================================== ================= =================
+setup slack, slow                   +1.012 ns         +1.013 ns
+hold slack                          +0.081 ns         +0.088 ns
+static drop                         0.041%            0.119%
+power                               28.2 mW           136.2 mW
+synthesized cells                   21,695            18,083
+die area                            1,684,496 um2     9,155,941 um2
+mutants caught                      96.7%             93.3%
+photon rate, window latency         8.333, 333        8.333, 333
+=================================== ================= =================
+
+``make handoff-p8`` then wrote ``build/handoff_p8`` (34 files and the manifest) and passed every
+item of ``check_views.py``, and each of the eight bad copies failed with its own line. Its
+``signoff_run`` items pass on a run whose verdict is FAIL, as at release 1.2, since they ask only
+that the run read this DEF and passed its parasitics check. The global route at several seeds
+(``make p8-seeds``) ended with no track over at the partition's three seeds and at the top's five.
 
 Release 1.2 unchanged
 =====================

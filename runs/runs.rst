@@ -400,3 +400,25 @@ at five photons to release 1.0.1 on the second, and those from the area recovery
      - 0
      - 566,924
      - `ECO 1 <eco1.rst>`_
+   * - speed grade 8, first sign-off, no --record
+     - 47f7b2a
+     - corr_channel_p8
+     - SIGNOFF FAIL on record alone (no row yet)
+     - +1.012
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 646,447
+     - `Project checks on speed grade 8 <checks_p8.rst>`_
+   * - speed grade 8, first sign-off, no --record
+     - 47f7b2a
+     - coruh_corr_p8
+     - SIGNOFF FAIL on record and levels, project checks and hand-off passed
+     - +1.013
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 580,038
+     - `Project checks on speed grade 8 <checks_p8.rst>`_
