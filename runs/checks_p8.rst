@@ -145,8 +145,14 @@ clock-tree four-state refine-timing partition-checks check-floorplan scan-shift`
 every planted fault, and its figures are those of the table above. Flat timing at func and slow gave the same 1,293 lines with the
 scripts of commit 47f7b2a as with the new ones.
 
+``make eco1-checks`` then built ECO 1 in the same folder and passed on its top with every planted
+fault: flat setup +0.941 ns (slow), hold +0.082 ns (fast), port budgets +1.266 ns and +1.938 ns,
+TDC clock pin within 0.010 ns (slow) and 0.004 ns (fast), the figures of ECO 1's run record.
+
 Not run
 =======
 
-``antenna-strict``, ``eco1-checks``, ``make handoff`` and ``make signoff`` were not run on
-release 1.2, since they need ECO 1's build and release 1.2's sign-off runs.
+``antenna-strict``, ``make handoff`` and ``make signoff`` were not run on release 1.2. The
+antenna script did not change, and the hand-off and sign-off need release 1.2's sign-off runs.
+``make signoff-p8`` was not run as one command from a clean checkout: its parts ran one by one in
+this folder (the layouts, both sign-off runs, ``make p8-seeds`` and ``make p8-checks``).
