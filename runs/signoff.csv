@@ -13,6 +13,21 @@ corr_channel,setup_slack_ns,1.16371
 corr_channel,synth_cells,16861
 corr_channel,timed_endpoints,25456
 corr_channel,wire_length_um,1.34423e+06
+corr_channel_p8,bench_double_close_latency_cycles,342
+corr_channel_p8,bench_photon_rate_mcps,8.333
+corr_channel_p8,bench_window_latency_cycles,333
+corr_channel_p8,cell_area_um2,646447
+corr_channel_p8,core_area_um2,1.66726e+06
+corr_channel_p8,die_area_um2,1.6845e+06
+corr_channel_p8,excepted_endpoints,0
+corr_channel_p8,exceptions,2
+corr_channel_p8,hold_slack_ns,0.080515
+corr_channel_p8,period_ns,7.5
+corr_channel_p8,power_mw,28.2341
+corr_channel_p8,setup_slack_ns,1.01153
+corr_channel_p8,synth_cells,21695
+corr_channel_p8,timed_endpoints,32068
+corr_channel_p8,wire_length_um,1.81704e+06
 coruh_corr,bench_photon_rate_mcps,5.208
 coruh_corr,bench_window_latency_cycles,333
 coruh_corr,cell_area_um2,562528
@@ -45,3 +60,19 @@ coruh_corr_eco1,setup_slack_ns,0.941186
 coruh_corr_eco1,synth_cells,18132
 coruh_corr_eco1,timed_endpoints,26513
 coruh_corr_eco1,wire_length_um,2.56239e+06
+coruh_corr_p8,bench_double_close_latency_cycles,342
+coruh_corr_p8,bench_photon_rate_mcps,8.333
+coruh_corr_p8,bench_window_latency_cycles,333
+coruh_corr_p8,cell_area_um2,580038
+coruh_corr_p8,core_area_um2,8.91779e+06
+coruh_corr_p8,die_area_um2,9.15594e+06
+coruh_corr_p8,excepted_endpoints,358
+coruh_corr_p8,exceptions,10
+coruh_corr_p8,hold_slack_ns,0.088059
+coruh_corr_p8,max_delays_ns,7.5
+coruh_corr_p8,period_ns,7.5
+coruh_corr_p8,power_mw,136.245
+coruh_corr_p8,setup_slack_ns,1.01306
+coruh_corr_p8,synth_cells,18083
+coruh_corr_p8,timed_endpoints,26513
+coruh_corr_p8,wire_length_um,3.0206e+06
