@@ -21,6 +21,47 @@ record of each one that decided something.
 
 ## Status
 
+**Release 1.3 is commit cb36fa8, speed grade 8:** release 1.2's function, ECO 1's counter
+clears included, at eight photons a sweep (8.33 Mcounts/s per channel), in four partitions
+`corr_channel_p8` of 1,811.52 x 929.88 um and a die of 3,703.68 x 2,472.12 um (specification,
+section Speed grade 8). Its sources are release 1.2's with ECO 1's patches and the grade's own
+patch (`grade8/rtl.patch`), applied to a copy by `make p8-src`, and its layout runs release 1.2's
+stage scripts with the settings in `grade8/`, each with its reason. The floorplan keeps release
+1.2's spine and widens the partitions through a 401.8 um doorway; the doorway pins keep release
+1.2's row, the central channel's soft blockage continues across the spine, and each code bus
+repeater is held over the doorways it feeds, which cleared the global route at every placer seed
+(run record "Speed grade 8"). Both levels carry spare cells for metal-only changes (integration
+notes, section Spare cells). A clean checkout of commit 20a7d85 passed `make check-release-1-2`
+(release 1.2's nine routed files equal, byte for byte) and gave SIGNOFF PASS at `corr_channel_p8`
+and `coruh_corr_p8` with `--record`; the release run of a clean checkout of cb36fa8 is in the same
+record. `make signoff-p8` builds and signs off the grade, `make handoff-p8` writes its hand-off,
+and `make signoff` still signs off release 1.2's three configurations.
+
+| target | specification | speed grade 8 | release 1.2 |
+|---|---|---|---|
+| clock, slow corner | 7.5 ns | setup +1.012 ns partition, +1.013 ns top; flat +1.011 ns | +1.164, +0.941; flat +0.941 |
+| hold | 0 ns or more | +0.081 ns partition, +0.088 ns top; flat +0.018 ns (fast) | +0.033, +0.107; flat +0.082 |
+| TDC capture | next edge | setup +4.371 ns (slow), hold +0.514 ns (fast) | +4.387, +0.512 |
+| TDC clock pin to capture flops | 0.5 ns (target 0.15) | 0.002 ns at both corners | 0.010 / 0.004 |
+| partition port budgets | half the period a side | +1.490 ns top side (`u_channel3/rst_n`), +1.945 ns partition side | +1.266, +1.938 |
+| static drop | 3% core (2% top, 1% partition), 2% TDC supply | top 0.119%, partition 0.041%, `VDD_TDC` 0.056% | 0.109%, 0.030%, 0.050% |
+| power | | 136.2 mW, partition alone 28.2 mW | 124.6, 25.5 |
+| sustained photon rate | 8.3 Mcounts/s a channel (5.2 at release 1.2) | 8.333 | 5.208 |
+| window latency | 384 cycles at most | 333, and 342 for two closes in one sweep | 333, 342 |
+| outline | about 1.5:1 | 3,703.68 x 2,472.12 um (1.4982:1), 9,155,942 um2 | 3,400.32 x 2,268.00 um, 7,711,926 um2 |
+| channels between partitions | 40 um at most | 39.84 um | 39.84 um |
+| partition utilization | 52% | 52.0% | 52.2% |
+| global-route overflow | none, at five placer seeds (three for the partition) | 0 tracks at every seed | 0, 1, 0, 0, 9 at the top (pending) |
+| DRC, LVS, strict antenna deck | clean | clean at both levels | clean |
+| cells (synthesized) | 16,000 a partition, 13,000 top (estimates) | 21,695 a partition, 18,083 top, 104,863 in all | 16,861, 18,132, 85,576 |
+| spare cells | | 34 groups (442 cells) a partition, 52 groups (676 cells) at the top | none |
+| mutants caught | | 96.7% partition, 93.3% top | 96.7%, 90.0% |
+
+The grade's figures are those of its recording run (clean checkout of 20a7d85, run record "Speed
+grade 8"), and flat timing, the port budgets, the TDC checks and the drop of `VDD_TDC` those of
+`make p8-checks` on the same layouts (run record "Project checks on speed grade 8"). Release 1.2's
+column repeats its figures below. The grade's layout picture is `doc/images/coruh_corr_p8.png`.
+
 **Release 1.2 is commit 8423b4a, ECO 1 on release 1.1.** A register write now clears each event counter
 (`CODE_RESTARTS`, `WINDOWS_DROPPED`, `CLOSES_IGNORED` and each channel's `NEAR_DROPS`,
 `QUEUE_DROPS`, `STALE_DROPS` and `PHOTONS_LOADED`), which release 1.1 cleared only at reset
@@ -79,14 +120,23 @@ maps of the area recovery's placer seeds are named in its run record.
 
 The size parameter (`PHOTONS_PER_SWEEP`) is 5 photons a sweep at both levels, where the trial
 synthesis put the partition nearest its 16,000-cell estimate (run record "Trial synthesis"). The
-sustained rate is then 5.21 Mcounts/s per channel. P = 8 and 10 remain reachable through the
-parameter for a later speed grade. The design accepts 4 to 10, not the 4 to 12 of the
+sustained rate is then 5.21 Mcounts/s per channel. Speed grade 8 (release 1.3) builds P = 8,
+and P = 10 remains reachable through the parameter. The design accepts 4 to 10, not the 4 to 12 of the
 requirements, because the code server can load no more than 10 photons a channel in a sweep
 (specification, section Code-server budget and the size parameter); this is a known limit. The top
-does not pass the parameter to the partitions, so both must be built with the same default.
+does not pass the parameter to the partitions, so both must be built with the same default; the
+grade's partition module carries its size (`corr_channel_p8`) and both of its levels stop
+elaboration at any other size.
 
 ## Closed
 
+- Speed grade 8 (release 1.3): the specification's section for the grade, reviewed afresh
+  (design review G1 to G6), the sources as patches on release 1.2's, the outlines derived again,
+  spare cells at both levels, the global route clean at three placer seeds in the partition and
+  ten at the top, every project check and planted fault on the grade's layouts, its hand-off
+  (`make handoff-p8`), and `make check-release-1-2`, which shows that release 1.2 still rebuilds
+  byte for byte (run records "Speed grade 8", "Project checks on speed grade 8" and "Release 1.2
+  rebuilt"). ECO 1's hold goal now has a floor of 0.089 ns, release 1.1's hold less 20 ps.
 - Closure at five photons: the partition at 52.2% by the specification's measure, both global
   routes without overflow, the top's reset into the partitions within its port budget, the
   die-area goal and the outline derived again (run record "Closure at five photons").
@@ -118,6 +168,17 @@ does not pass the parameter to the partitions, so both must be built with the sa
 
 ## Open items
 
+- Speed grade 8's thinnest margin is its flat hold at the fast corner, +0.018 ns from the input
+  `strobe_code_start` to `u_chip_counter.start_sample` (release 1.2: +0.082 ns), measured by
+  `make p8-checks` only; the top's own sign-off reads +0.088 ns.
+- The grade's spare flops are plain flops outside the scan chains, so a spare flop taken into use
+  is not scanned (integration notes, section Spare cells). No check looks at the grade's doorway
+  pin row, corridor or repeater regions beyond the global route they serve.
+- The grade has 104,863 synthesized cells against the requirements' estimate of about 77,000
+  (release 1.2: 85,576).
+- No run rewrites the code after a scan shift and then sweeps with it (design review G2).
+- The hand-off check accepts a sign-off run whose verdict is not PASS, as long as it read the
+  same DEF (it checks the run's parasitics, not its verdict), at both releases.
 - Density rules were not run on either GDS, and neither has metal fill; fill is left to chip
   integration. The release run's DRC also left out the kit's extra rules, as the sign-off does at
   a release of this size; they passed at both levels in the recording run on the same layouts.
