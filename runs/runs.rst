@@ -11,6 +11,9 @@ parameter to five photons by the size rule of the requirements, and again at com
 ends the area recovery of the top (code server, ``echo_out`` and ``peak_refine``). The runs from
 partition sign-off 2 to top sign-off 3 are on the first frozen RTL, those from the trial synthesis
 at five photons to release 1.0.1 on the second, and those from the area recovery on the third.
+Speed grade 8's RTL, release 1.2's with ECO 1's patch and the grade's patch, is frozen at commit
+20a7d85, whose recording run was its first full pass and called for no change of RTL; the grade's
+patch has not changed since commit f68f503.
 
 .. list-table::
    :header-rows: 1
@@ -499,3 +502,25 @@ at five photons to release 1.0.1 on the second, and those from the area recovery
      - 0
      - 580,038
      - `Project checks on speed grade 8 <checks_p8.rst>`_
+   * - speed grade 8, recording run, clean checkout, make check-release-1-2 and --record
+     - 20a7d85
+     - corr_channel_p8
+     - SIGNOFF PASS, 27 checks
+     - +1.012
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 646,447
+     - `Speed grade 8 <speed_grade_8.rst>`_
+   * - speed grade 8, recording run, clean checkout, --record
+     - 20a7d85
+     - coruh_corr_p8
+     - SIGNOFF PASS, 29 checks, goals 3 of 3
+     - +1.013
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 580,038
+     - `Speed grade 8 <speed_grade_8.rst>`_

@@ -284,7 +284,22 @@ figure for ``VDD_TDC`` is 0, since the TDC's view carries no power.
 Recording run
 =============
 
-The recording run of a clean checkout follows in this section of the record.
+A fresh clone of commit 20a7d85 with an empty build folder ran ``make check-release-1-2
+THREADS=4``, which rebuilt release 1.2's partition, release 1.1's top and ECO 1 and found their
+nine routed files equal to release 1.2's, and failed on its planted byte as it should (3 minutes).
+It then ran ``make signoff-corr_channel_p8 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4 THREADS=4``
+(39 minutes with the build), and, once the partition had passed, built the top and ran
+``signoff run signoff/coruh_corr_p8.toml -j 4 --record`` (about 48 minutes), beside other work on
+the machine. The recorded figures are committed in ``runs/signoff.csv`` (commit cb36fa8)::
+
+    SIGNOFF PASS corr_channel_p8: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults, record
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS coruh_corr_p8: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+The lock check has nothing to compare in a clone outside the workplace, and the record check only
+writes figures in a recording run. The figures equal those of the flow build's sign-off at both
+levels: setup +1.012 and +1.013 ns, hold +0.081 and +0.088 ns, 28.2 and 136.2 mW, 8.333 Mcounts/s,
+333 and 342 cycles.
 
 Release run
 ===========
