@@ -524,3 +524,26 @@ patch has not changed since commit f68f503.
      - 0
      - 580,038
      - `Speed grade 8 <speed_grade_8.rst>`_
+   * - release 1.3, release run, clean checkout, make check-release-1-2, --release, make handoff-p8
+     - cb36fa8
+     - corr_channel_p8
+     - SIGNOFF PASS, record 17 of 17
+     - +1.012
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 646,447
+     - `Speed grade 8 <speed_grade_8.rst>`_
+   * - release 1.3, release run, clean checkout, --release
+     - cb36fa8
+     - coruh_corr_p8
+     - SIGNOFF PASS, record 18 of 18, goals 3 of 3, hand-off checked
+     - +1.013
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 580,038
+     - `Speed grade 8 <speed_grade_8.rst>`_
+

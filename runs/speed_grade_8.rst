@@ -304,18 +304,37 @@ levels: setup +1.012 and +1.013 ns, hold +0.081 and +0.088 ns, 28.2 and 136.2 mW
 Release run
 ===========
 
-The release run and the hand-off follow in this section of the record.
+A fresh clone of commit cb36fa8, which holds the recorded figures, ran with an empty build folder
+``make check-release-1-2 THREADS=4`` (4 minutes, release 1.2's nine files equal, the planted byte
+failed), then ``make -j2 signoff-p8 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4 THREADS=4`` (59
+minutes: both levels from RTL to GDS, both sign-offs with the release bars, ``make p8-seeds`` and
+``make p8-checks``) and ``make handoff-p8 THREADS=4`` (3 minutes), each with status 0::
+
+    SIGNOFF PASS corr_channel_p8: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS coruh_corr_p8: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    overflow by seed: 0, 0, 0
+    overflow by seed: 0, 0, 0, 0, 0
+    PASS setup func slow: WNS 1.011 ns, TNS 0.000 ns
+    PASS hold func fast: WNS 0.018 ns, TNS 0.000 ns
+    PASS top_side func slow: worst margin +1.490 ns at u_channel3/rst_n (into the partition)
+    PASS partition_side func slow: worst margin +1.945 ns at u_channel3/peak_right[12] (out of the partition)
+    PASS tdc_drop: 0.67 mV, 0.056% of 1.2 V at 9.6 mW (limit 2%)
+
+The partition's record check passed 17 of 17 figures and the top's 18 of 18, so the release run
+repeats the recording run within the record's bounds; every figure printed was the same. Every
+project check passed and every planted fault failed with its own item's line, as in the run record
+"Project checks on speed grade 8". ``make handoff-p8`` wrote 34 files and the manifest into
+``build/handoff_p8`` and passed its checks and bad copies. As at release 1.2, the sign-off's DRC
+left out the kit's extra rules at the release bars. Release 1.3 is commit cb36fa8.
 
 Not run here
 ============
 
-- The clean-checkout recording run and the release run, and with them the recorded figures of both
-  levels, without which neither sign-off can pass.
-- A sign-off that passes at either level. Both verdicts wait for the recorded figures, and the
-  top's also for the partition's verdict.
-- The ``VDD_TDC`` drop of the grade's top, which only the project's own check measures.
-- The project's checks on the grade's layouts (``make p8-checks``: scan shift, clock tree, flat
-  timing at both corners, the TDC clock, the port budgets and the layout and floorplan checks). The
-  budget estimates of the specification stand until they run.
-- The hand-off (``make handoff-p8``).
-- Seeds 6 to 10 of the kept setting were routed in try T11 only, not again on the flow build.
+- The ``VDD_TDC`` drop and the flat timing are the project's own checks; the sign-off times the
+  top with the partitions' timing views.
+- Density rules and metal fill, at either level.
+- Seeds 6 to 10 of the kept setting were routed in try T11 only, not again in the clean runs.
+- ``make signoff`` of release 1.2's three configurations was not run again; ``make
+  check-release-1-2`` shows their layouts unchanged, byte for byte.

@@ -33,8 +33,11 @@ repeater is held over the doorways it feeds, which cleared the global route at e
 (run record "Speed grade 8"). Both levels carry spare cells for metal-only changes (integration
 notes, section Spare cells). A clean checkout of commit 20a7d85 passed `make check-release-1-2`
 (release 1.2's nine routed files equal, byte for byte) and gave SIGNOFF PASS at `corr_channel_p8`
-and `coruh_corr_p8` with `--record`; the release run of a clean checkout of cb36fa8 is in the same
-record. `make signoff-p8` builds and signs off the grade, `make handoff-p8` writes its hand-off,
+and `coruh_corr_p8` with `--record`. A clean checkout of cb36fa8 then passed the same rebuild
+check and gave SIGNOFF PASS at both levels with the release bars (record 17 of 17 and 18 of 18,
+goals 3 of 3), with every project check and planted fault as expected, no track over at any
+placer seed, and `make handoff-p8` built and checked the grade's hand-off (run record "Speed grade
+8", section Release run). `make signoff-p8` builds and signs off the grade, `make handoff-p8` writes its hand-off,
 and `make signoff` still signs off release 1.2's three configurations.
 
 | target | specification | speed grade 8 | release 1.2 |
