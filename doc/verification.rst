@@ -364,10 +364,10 @@ but block 0. The partition has no bench of its own and is tested as ``u_channel0
 ``u_channel3`` in the top's bench, with the release's nine partition runs (scan_reset and
 counter_clear are left out, as at release 1.2).
 
-CI runs ``make ci-p8``: the lock and design file of both levels and the top's bench. In a
-``make ci`` at commit aedf22c with no synthesis or layout built before it, and with another 4-job
-run beside it for most of the time, the step took 1 minute 52 seconds and the whole CI 15 minutes
-53 seconds. Mutants and coverage of the grade are not in CI, and neither is the partition's run of
+CI runs ``make ci-p8``: the lock and design file of both levels and the top's bench. It runs
+beside the other steps, as ECO 1's bench does, since neither shares a build folder with them. In a
+clean clone of commit 5e44010 with an empty home folder, ``.ci/run`` passed its ten steps in
+16 minutes 12 seconds; one after another they had taken 20 minutes 42 seconds (commit ec9d60c). Mutants and coverage of the grade are not in CI, and neither is the partition's run of
 the bench, which repeats the top's. Gate-level simulation, the layout, timing and every later check
 of the grade were not run at commit aedf22c, because its layouts did not exist yet. The partition
 and top sign-offs of the grade's flow build (run record "Speed grade 8") have since run the bench,
