@@ -428,6 +428,41 @@ $(eval $(call top_views,$(P8),TOP8_ENV))
 
 coruh_corr_p8: $(P8)/gds.done $(P8)/synth.done
 
+# ECO 2: counter reads that clear, made on release 1.3's routed top with its spare cells alone.
+# The copy is the grade's, with the patches of eco2/ applied after those of eco/ and grade8/.
+ECO2 := $(BUILD)/coruh_corr_p8_eco2
+ECO2_SRC := $(ECO2)/src
+ECO2_PATCHES := eco2/rtl.patch $(wildcard eco2/tb.patch)
+ECO2_CASES := tests/cases/eco2
+
+$(ECO2)/src.inputs: $(P8)/src.done FORCE
+	@scripts/stamp $@ $(P8)/src.inputs $(ECO2_PATCHES) scripts/derive_design.py
+
+$(ECO2)/src.done: $(ECO2)/src.inputs
+	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
+	cp -r $(P8_SRC)/rtl $(P8_SRC)/tb $(P8_SRC)/design.json $(ECO2_SRC)/
+	for patch in $(ECO2_PATCHES); do \
+	  patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(ECO2_SRC) < $$patch \
+	    || { echo "FAIL eco2-src: $$patch does not apply"; exit 1; }; \
+	done
+	$(PYTHON) scripts/derive_design.py $(ECO2_SRC)/design.json $(ECO2)/design.json --src $(ECO2_SRC) --grade 8 \
+	  $(if $(wildcard $(ECO2_CASES)),--extra-cases $(ECO2_CASES))
+	touch $@
+
+eco2-src: $(ECO2)/src.done
+
+# Synthesis of the patched RTL, with the grade's partition views
+$(ECO2)/synth.inputs: $(ECO2)/src.done $(CH8)/views.done FORCE
+	@scripts/stamp $@ $(ECO2)/src.inputs $(CH8)/views.inputs $(TDC_VIEWS) tools/synth.tcl $(wildcard constraints/coruh_corr_*.sdc)
+
+$(ECO2)/synth.done: $(ECO2)/synth.inputs
+	RTL_DIR=$(ECO2_SRC)/rtl PARTITION=corr_channel_p8 $(SYNTHESIZE) coruh_corr $(ECO2) > $(ECO2)/synth.log 2>&1 \
+	  || (tail -20 $(ECO2)/synth.log; exit 1)
+	grep -h "FLOW-040" $(ECO2)/synth.log
+	touch $@
+
+eco2-synth: $(ECO2)/synth.done
+
 # The speed grade's pictures
 $(P8)/final.png: export EXTRA_LEFS = views/tdc_4ch.lef $(CH8)/corr_channel_p8.lef
 
@@ -928,7 +963,7 @@ ci-p8: $(P8)/src.done
 ci:
 	scripts/ci_steps
 
-.PHONY: eco1-src eco1-synth eco1 check-release-1-2 signoff-coruh_corr_eco1 eco1-checks ci-eco1 ci-p8 p8-checks p8-antenna \
+.PHONY: eco2-src eco2-synth eco1-src eco1-synth eco1 check-release-1-2 signoff-coruh_corr_eco1 eco1-checks ci-eco1 ci-p8 p8-checks p8-antenna \
 	signoff-corr_channel_p8 signoff-coruh_corr_p8 signoff-p8 handoff-p8-files handoff-p8 cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
 	scan-shift top-scan-shift clock-tree four-state refine-timing signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff \
 	top-timing top-layout top-floorplan partition-checks \

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Design file of a speed grade: derive_design.py IN OUT --src DIR --grade P
+"""Design file of a speed grade: derive_design.py IN OUT --src DIR --grade P [--extra-cases DIR]
 
 The grade's sources are a patched copy in DIR, whose partition module is corr_channel_pP.
 Paths of rtl/ and tb/ move into the copy, the partition's names follow it, and the bench
-reads the grade's own cases and is told the size.
+reads the grade's own cases and is told the size. A change on the grade (ECO 2) can add a
+folder of cases of its own, which the bench finds through the define EXTRA_CASES.
 """
 
 import argparse
@@ -16,6 +17,7 @@ parser.add_argument("source")
 parser.add_argument("out")
 parser.add_argument("--src", required=True)
 parser.add_argument("--grade", type=int, required=True)
+parser.add_argument("--extra-cases")
 args = parser.parse_args()
 
 partition = f"corr_channel_p{args.grade}"
@@ -43,6 +45,9 @@ cases = f"tests/cases/p{args.grade}"
 design["bench"]["data"] = [cases]
 defines = design["bench"].get("defines", {})
 defines.update({"PHOTONS_PER_SWEEP": str(args.grade), "CASES": f'"{cases}/"'})
+if args.extra_cases:
+    design["bench"]["data"].append(args.extra_cases)
+    defines["EXTRA_CASES"] = f'"{args.extra_cases}/"'
 design["bench"]["defines"] = defines
 
 Path(args.out).parent.mkdir(parents=True, exist_ok=True)
