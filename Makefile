@@ -463,6 +463,45 @@ $(ECO2)/synth.done: $(ECO2)/synth.inputs
 
 eco2-synth: $(ECO2)/synth.done
 
+# The cut table, traced from release 1.3's routed netlist, and the ECO on its routed database
+ECO2_ENV = BUILD_DIR=$(ECO2) START_DIR=$(P8) SDC=constraints/coruh_corr_flow.sdc THREADS=$(THREADS) \
+	CUT_TABLE=$(ECO2)/cuts.tsv $(call settings,$(TOP8_SETTINGS)) \
+	EXTRA_LEFS="views/tdc_4ch.lef $(CH8)/corr_channel_p8.lef" \
+	EXTRA_LIBS="views/tdc_4ch_CORNER.lib $(CH8)/corr_channel_p8_CORNER.lib" PARTITION_GDS=$(CH8)/final.gds
+
+$(ECO2)/eco.inputs: $(P8)/extract.done FORCE
+	@mkdir -p $(ECO2)
+	@scripts/stamp $@ $(P8)/extract.inputs scripts/eco2_cuts.py flow/coruh_corr/eco2.tcl $(COMMON_FLOW) \
+	  $(wildcard constraints/coruh_corr_*.sdc) $(TOP8_SETTINGS)
+
+$(ECO2)/eco.done: $(ECO2)/eco.inputs
+	$(PYTHON) scripts/eco2_cuts.py $(P8)/final.v $(P8)/final.def $(ECO2)/cuts.tsv > $(ECO2)/cuts.log 2>&1 \
+	  || (tail -5 $(ECO2)/cuts.log; exit 1)
+	$(ECO2_ENV) $(LAYOUT) flow/coruh_corr/eco2.tcl > $(ECO2)/eco.log 2>&1 || (tail -20 $(ECO2)/eco.log; exit 1)
+	grep -h "^eco2:" $(ECO2)/eco.log
+	touch $@
+
+$(ECO2)/gds.inputs: $(ECO2)/eco.done $(CH8)/gds.done FORCE
+	@scripts/stamp $@ $(ECO2)/eco.inputs $(CH8)/final.gds flow/coruh_corr/gds_merge.py
+
+$(ECO2)/gds.done: $(ECO2)/gds.inputs
+	$(ECO2_ENV) $(PYTHON_EXE) flow/coruh_corr/gds_merge.py $(ECO2)/final.def $(ECO2)/final.gds > $(ECO2)/gds.log 2>&1 \
+	  || (tail -20 $(ECO2)/gds.log; exit 1)
+	touch $@
+
+CONFIG_coruh_corr_p8_eco2 := signoff/coruh_corr_common.toml
+$(eval $(call extract,$(ECO2),coruh_corr_p8_eco2))
+$(eval $(call top_views,$(ECO2),ECO2_ENV))
+
+eco2: $(ECO2)/gds.done $(ECO2)/synth.done
+
+# The generated table of the ECO's cells in the plan
+eco2-table: $(P8)/finish.done
+	$(PYTHON) scripts/eco2_cuts.py $(P8)/final.v $(P8)/final.def $(BUILD)/eco2_cuts.tsv --table doc/eco2_cuts.rst
+
+signoff-coruh_corr_p8_eco2: eco2 signoff-corr_channel_p8
+	signoff run signoff/coruh_corr_p8_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/coruh_corr_p8_eco2
+
 # The speed grade's pictures
 $(P8)/final.png: export EXTRA_LEFS = views/tdc_4ch.lef $(CH8)/corr_channel_p8.lef
 
@@ -963,7 +1002,7 @@ ci-p8: $(P8)/src.done
 ci:
 	scripts/ci_steps
 
-.PHONY: eco2-src eco2-synth eco1-src eco1-synth eco1 check-release-1-2 signoff-coruh_corr_eco1 eco1-checks ci-eco1 ci-p8 p8-checks p8-antenna \
+.PHONY: eco2-src eco2-synth eco2 eco2-table signoff-coruh_corr_p8_eco2 eco1-src eco1-synth eco1 check-release-1-2 signoff-coruh_corr_eco1 eco1-checks ci-eco1 ci-p8 p8-checks p8-antenna \
 	signoff-corr_channel_p8 signoff-coruh_corr_p8 signoff-p8 handoff-p8-files handoff-p8 cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
 	scan-shift top-scan-shift clock-tree four-state refine-timing signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff \
 	top-timing top-layout top-floorplan partition-checks \
