@@ -80,19 +80,27 @@ set partitions [get_cells -filter "ref_name == $partition_module" *]
 set flat [llength [lsearch -all [lmap cell $partitions {get_property $cell is_hierarchical}] 1]]
 result [expr {[llength $partitions] == 4 && $flat == 4}] partitions "$flat of [llength $partitions] partitions linked to their netlist"
 
-# Constraints and parasitics
+# Parasitics and constraints
+# The SDC takes the register nearest the mean clock arrival as the reference pin of its port
+# delays, so the parasitics are read before it, or that register is picked from latencies without
+# wires. They are read again after it, since the SDC's loads reach no net reduced before them.
+proc read_parasitics {} {
+    global top_spef partition_spef partitions
+    read_spef $top_spef
+    foreach cell $partitions {
+        read_spef -path [get_full_name $cell] $partition_spef
+    }
+}
 set ::env(SIGNOFF_ROLE) $corner
 set ::env(SIGNOFF_MODE) $mode
 if {[catch {
+    read_parasitics
     set ::clock_tree_built 1
     foreach sdc $constraints {
         read_sdc $sdc
     }
     set_propagated_clock [all_clocks]
-    read_spef $top_spef
-    foreach cell $partitions {
-        read_spef -path [get_full_name $cell] $partition_spef
-    }
+    read_parasitics
 } message]} {
     result 0 "read $run" $message
     finish
