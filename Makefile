@@ -879,6 +879,17 @@ p8-antenna: $(CH8)/gds.done $(P8)/gds.done
 	    $(P8)/checks/antenna_fault/work > $(P8)/checks/antenna_fault/fault.log 2>&1
 	grep -q "^FAIL Ant.b_Metal1" $(P8)/checks/antenna_fault/fault.log
 
+# ECO 2: the project's checks on its routed top with the grade's partition, and the four-state
+# simulation of its patched RTL
+ECO2_CHECKED = CHECKED_CH=$(CH8) CHECKED_PARTITION=corr_channel_p8 CH_CHECK_OUT=$(CH8)/checks \
+	CH_PLACED_OUT=$(CH8)/checks CHECKED=$(ECO2) CHECK_OUT=$(ECO2)/checks DESIGN_ROOT=$(ECO2_SRC) \
+	DESIGN_FILE=$(ECO2)/design.json
+
+eco2-checks: eco2 corr_channel_p8 $(ECO2)/extract.done $(CH8)/extract.done
+	mkdir -p $(ECO2)/checks
+	$(MAKE) top-scan-shift top-checks four-state $(ECO2_CHECKED)
+	$(PYTHON) scripts/antenna_strict.py $(ECO2)/final.gds coruh_corr $(ECO2)/checks/antenna_strict
+
 signoff-corr_channel_p8: corr_channel_p8
 	signoff run signoff/corr_channel_p8.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/corr_channel_p8
 
@@ -888,6 +899,9 @@ signoff-coruh_corr_p8: coruh_corr_p8 signoff-corr_channel_p8
 # Both levels of the grade from a clean checkout, their sign-off, the route at several seeds and
 # the project's checks. The partition's sign-off comes first, as in make signoff.
 signoff-p8: signoff-corr_channel_p8 signoff-coruh_corr_p8 p8-seeds p8-checks
+
+# Release 1.3's two levels and ECO 2 from a clean checkout, their sign-off and the project's checks
+signoff-eco2: signoff-p8 signoff-coruh_corr_p8_eco2 eco2-checks
 
 # Hand-off of the grade in build/handoff_p8, as make handoff does for release 1.2: the top's files
 # come from the grade's own top, and the partition's carry its module name (corr_channel_p8.gds).
@@ -1002,7 +1016,7 @@ ci-p8: $(P8)/src.done
 ci:
 	scripts/ci_steps
 
-.PHONY: eco2-src eco2-synth eco2 eco2-table signoff-coruh_corr_p8_eco2 eco1-src eco1-synth eco1 check-release-1-2 signoff-coruh_corr_eco1 eco1-checks ci-eco1 ci-p8 p8-checks p8-antenna \
+.PHONY: eco2-src eco2-synth eco2 eco2-table signoff-coruh_corr_p8_eco2 eco2-checks signoff-eco2 eco1-src eco1-synth eco1 check-release-1-2 signoff-coruh_corr_eco1 eco1-checks ci-eco1 ci-p8 p8-checks p8-antenna \
 	signoff-corr_channel_p8 signoff-coruh_corr_p8 signoff-p8 handoff-p8-files handoff-p8 cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
 	scan-shift top-scan-shift clock-tree four-state refine-timing signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff \
 	top-timing top-layout top-floorplan partition-checks \

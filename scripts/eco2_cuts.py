@@ -471,10 +471,21 @@ def main():
 
     if arguments.table:
         write_table(arguments.table, rows, cells, moves, net, strobe, strobe_gate, leaf, reset, enable_n, address_one,
-                    readback)
+                    readback, origin)
 
 
-def write_table(path, rows, cells, moves, net, strobe, strobe_gate, leaf, reset, enable_n, address_one, readback):
+ROLES = {
+    "strobe_read": "read term: not acc_write, address bits 15 to 8 low",
+    "strobe_enable": "read term: acc_valid and READ_CLEARS",
+    "strobe_n": "inverted counter strobe",
+    "strobe": "counter strobe",
+    "control_hold": "READ_CLEARS next state",
+    "control": "READ_CLEARS",
+    "readback": "bit 1 of CONTROL's read value",
+}
+
+
+def write_table(path, rows, cells, moves, net, strobe, strobe_gate, leaf, reset, enable_n, address_one, readback, origin):
     def name(n):
         return n[4:] if n.startswith("new:") else f"``{n}``"
 
@@ -490,13 +501,14 @@ def write_table(path, rows, cells, moves, net, strobe, strobe_gate, leaf, reset,
              f"``{leaf}`` and reset by ``{reset}``. A new net is named without quotes.", "",
              "Spare cells taken", "=================", "",
              "The distance is from the spare to the farthest existing cell that it connects to, in um.", ""]
-    header = ("role", "spare cell", "x (um)", "y (um)", "distance", "inputs", "output")
+    header = ("new net", "function", "spare cell", "x (um)", "y (um)", "distance", "inputs")
     table = []
     for role, spare, kind, x, y, farthest in rows:
         pins = cells[role][1]
         inputs = ", ".join(f"{pin} {name(n)}" for pin, n in pins.items() if pin not in OUTPUTS)
-        output = ", ".join(f"{pin} {name(n)}" for pin, n in pins.items() if pin in OUTPUTS)
-        table.append((role, f"``{spare}``", f"{x:,.2f}", f"{y:,.2f}", f"{farthest:,.0f}", inputs, output))
+        output = ", ".join(name(n) for pin, n in pins.items() if pin in OUTPUTS)
+        function = ROLES.get(role) or f"counter loads of ``{origin[role]}``"
+        table.append((output, function, f"``{spare}``", f"{x:,.2f}", f"{y:,.2f}", f"{farthest:,.0f}", inputs))
     lines += rst_table(header, table)
     lines += ["", "Pins moved", "==========", "",
               "Each existing input below leaves its net for the new one. The a221oi of the readback keeps",
