@@ -91,7 +91,7 @@ endef
 # wire RC as the level's own sign-off. The run leaves them in DIR/extract/parasitics.
 define extract
 $(1)/extract.inputs: $(1)/gds.done FORCE
-	@scripts/stamp $$@ $(1)/gds.inputs signoff/$(2).toml signoff/$(2).limits.toml $$(CONFIG_$(2))
+	@scripts/stamp $$@ $(1)/gds.inputs signoff/$(2).toml $$(wildcard signoff/$(2).limits.toml) $$(CONFIG_$(2))
 
 $(1)/extract.done: $(1)/extract.inputs
 	signoff run signoff/$(2).toml --only parasitics -j $$(THREADS) --out $(1)/extract > $(1)/extract.log 2>&1 \
@@ -273,7 +273,7 @@ $(ECO1)/gds.done: $(ECO1)/gds.inputs
 	  || (tail -20 $(ECO1)/gds.log; exit 1)
 	touch $@
 
-CONFIG_coruh_corr_eco1 := signoff/coruh_corr_common.toml
+CONFIG_coruh_corr_eco1 := signoff/coruh_corr_common.toml signoff/coruh_corr.limits.toml
 $(eval $(call extract,$(ECO1),coruh_corr_eco1))
 $(eval $(call top_views,$(ECO1),ECO1_ENV))
 
@@ -489,7 +489,7 @@ $(ECO2)/gds.done: $(ECO2)/gds.inputs
 	  || (tail -20 $(ECO2)/gds.log; exit 1)
 	touch $@
 
-CONFIG_coruh_corr_p8_eco2 := signoff/coruh_corr_common.toml
+CONFIG_coruh_corr_p8_eco2 := signoff/coruh_corr_common.toml signoff/coruh_corr_p8.limits.toml
 $(eval $(call extract,$(ECO2),coruh_corr_p8_eco2))
 $(eval $(call top_views,$(ECO2),ECO2_ENV))
 
