@@ -629,3 +629,80 @@ found there follow G1 in this table.
      - minor
      - corrected in the section
      - none needed
+
+ECO 2 (counter reads that clear)
+================================
+
+ECO 2 adds ``CONTROL.READ_CLEARS`` to release 1.3, with which a read of an event counter also
+clears it, and so closes the frame gap of B7. It is a metal-only change on release 1.3's routed top,
+made with the spare cells that the top already holds (specification, section ECO 2). E1 to E5 are
+the cases that designing the change met. The changed specification goes to the same review as the
+plan, and the cases found there follow E5 in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - With ``READ_CLEARS`` at 1, ``reg_rst_n`` asserts after the core has performed a read of
+       ``QUEUE_DROPS[2]``, which returned the count and cleared it, but before ``reg_ack`` rises, so
+       the transfer is abandoned. With ``reg_req`` still high the read is performed again and returns
+       only the photons dropped since the first, and with ``reg_req`` low nothing returns. Either way
+       the frame's count is lost. A write clear can be repeated without harm, a clearing read cannot
+     - serious
+     - the interface specification (sections Registers and Conflicts and order) states the loss, and
+       that software discards the frame in which any register-port reset came
+     - ``read_clear_port_reset`` run of the ECO 2 testbench (``reg_rst_n`` in each cycle of a
+       clearing read, against the stated outcome)
+   * - E2
+     - A read term added at each counter's own clear takes about 46 gates across ``config_regs``.
+       The top's spare groups leave the repeater regions and the corridor empty (columns 3 to 5, 14
+       and 15, and 10 of the 175 um grid, page "Spare groups, speed grade 8"), so east of the groups
+       of column 13, which end at about x 2,400 um, there is none for about 470 um, where much of
+       ``config_regs`` stands. Release 1.3 was also synthesized from ECO 1's patched RTL, so the
+       decoder nets that ECO 1 added to release 1.1 need not exist in it
+     - serious
+     - the change cuts in at the write strobe that the counters share, so it needs 10 gates and one
+       flop from two groups (``spare_x12_y07`` and ``spare_x13_y07``) within about 200 um of
+       ``config_regs``. The specification (section ECO 2) gives the trace of the routed netlist and
+       the count by kind
+     - the ECO's cut table ("ECO 2 cells", generated from the routed netlist), equivalence of the
+       ECO's netlist with the patched RTL, and ``cells_added`` = 0 in the frozen check
+   * - E3
+     - The top's clock tree was built with clusters of 8, and the kit's fanout limit of 8 holds on
+       clock nets too, so many leaves are full. Some leaves hang behind clock gates that open only
+       on code writes. The ``READ_CLEARS`` flop on a full leaf breaks the limit, and on such a gated
+       leaf it misses every ``CONTROL`` write
+     - serious
+     - the spare flop takes a named leaf with at most seven sinks that is open whenever ``CONTROL``
+       is written, an ungated leaf. The ECO script shows it by walking from the leaf to the root,
+       which fails on a clock gate, and reports the fast-corner hold of the leaf's other sinks. The
+       flop is outside the scan chains, an exception that the specification states (sections Scan
+       and clock gating and ECO 2)
+     - the ECO stage log and run record "ECO 2"; the frozen check's ``clock_tree`` with the spare
+       flop under ``except``
+   * - E4
+     - ECO 1's sign-off configuration leaves the base layers out of its frozen table, because its
+       script removed the fill and placed it again, and its goals allow new cells. Taken over for a
+       metal-only change it would let an added or resized cell, or fill placed anew, pass
+     - minor
+     - the frozen table keeps ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement`` and
+       ``base_layers``, and ``clock_tree`` with the spare flop under ``except`` and its reason. The
+       ECO leaves the fill in place. Goals of 0 on ``cells_added``, ``cells_removed``,
+       ``cells_resized`` and ``cells_moved``
+     - ``signoff/coruh_corr_p8_eco2.toml`` and its sign-off run
+   * - E5
+     - ``READ_CLEARS`` shares ``CONTROL`` with ``RUN``. Software that sets ``READ_CLEARS`` and later
+       stops or starts the sweeps with a write of ``RUN`` alone turns counter reads that clear off
+       without noticing, and a write of bit 1 alone stops the sweeps
+     - minor
+     - the fields are written together by a read-modify-write (interface specification, section
+       Registers). A write of ``RUN`` alone with bit 1 at 0 also clears ``READ_CLEARS``, so software
+       that writes only ``RUN`` keeps release 1.3's behavior
+     - ``control_fields`` case of the ECO 2 testbench (``RUN`` written alone with ``READ_CLEARS``
+       set: ``READ_CLEARS`` reads back 0 and counter reads no longer clear)

@@ -20,6 +20,11 @@ speed grade 8 (release 1.3) 8   ``corr_channel_p8``   8.33 Mcounts/s (8 / 0.96 u
 
 A channel's batch has P slots, so ``PHOTONS_LOADED[ch]`` grows by at most P in a sweep.
 
+ECO 2 changes release 1.3's top in its metal and via layers alone. It adds one register field,
+``CONTROL.READ_CLEARS``, with which a read of an event counter also clears it (section Registers).
+While the field is 0, as it is after every ``rst_n``, the design behaves exactly as release 1.3.
+In the builds without ECO 2, bit 1 of ``CONTROL`` is unused.
+
 Top-level ports
 ===============
 
@@ -134,7 +139,9 @@ counters cleared one after another start their frames one access apart.
 address       name                    access reset        function
 ============= ======================= ====== ============ ================================================
 0x0000        ``ID``                  R      0x434F5252   identifies the design
-0x0001        ``CONTROL``             RW     0            bit 0 ``RUN``: 1 runs the sweeps
+0x0001        ``CONTROL``             RW     0            bit 0 ``RUN``: 1 runs the sweeps; bit 1
+                                                          ``READ_CLEARS`` (ECO 2): 1 makes a read of an
+                                                          R/WC counter clear it
 0x0002        ``STATUS``              R/W1C  0            bit 0 ``RUNNING`` (read only); bit 1
                                                           ``ACCESS_ERROR``, set by a code or correlogram
                                                           access or a ``CODE_LENGTH`` write while
@@ -174,6 +181,39 @@ The RAM contents are undefined until written; the whole code is written after po
 stop, the correlogram of the last closed window that had a sweep is in bank ``STATUS.LAST_BANK``.
 "Running" below means that ``CONTROL.RUN`` or ``STATUS.RUNNING`` is 1. A write to ``CORRELOGRAM``
 while stopped is ignored without an error.
+
+Both fields of ``CONTROL`` read back as written. They are written together, so software that
+changes one reads ``CONTROL`` and writes it back with the other field as it was read. A write of
+``RUN`` alone, with bit 1 at 0, also clears ``READ_CLEARS``. Software written for release 1.3,
+which writes only ``RUN``, therefore keeps release 1.3's behavior.
+
+Counter reads that clear
+------------------------
+
+ECO 2 closes the gap between a read and the next clear. While ``CONTROL.READ_CLEARS`` is 1, a read
+of any R/WC counter returns the count held in the core cycle in which the read is performed and
+clears that counter in the same cycle. An event of that cycle counts after the clear, as it does for
+a write clear, so it is in the next read. Writes still clear. A new value of the field holds from
+the access after the ``CONTROL`` write that gives it, and the field is independent of ``RUN``.
+
+Software that reads each counter once a frame then has every event in exactly one read. For
+example, it writes 0x3 to ``CONTROL`` (``RUN`` and ``READ_CLEARS``) and reads ``QUEUE_DROPS[2]``
+at the end of every frame. Each read returns the photons that channel 2 dropped from the cycle of
+the read before, that cycle's own drop included, up to the cycle of this read, whose own drop goes
+to the next frame. The first read returns the drops since the last clear (``rst_n``, a write or an
+earlier clearing read) and starts the first frame. The frames of one counter meet without a gap.
+The nineteen counters read one after another still start their frames one access apart, about 32
+core cycles, so the last begins about 580 core cycles after the first, but no event falls between
+two frames. As for a write clear, the master can only place the read's cycle between the
+``reg_clk`` edge that samples ``reg_req`` high and the rise of ``reg_ack``, and an event in that
+window may fall in either frame, though never in both.
+
+A clearing read, unlike a write clear, can't be repeated without loss. If ``reg_rst_n`` cuts it
+short after the core has performed it, its count is lost. With ``reg_req`` still high the read is
+performed again and returns only the events since the first, and with ``reg_req`` low nothing is
+returned. The pins do not show whether the core had performed the read, so software must discard
+the frame in which any register-port reset came. After ``rst_n`` the frame is lost as well, because
+every counter is cleared, and ``CONTROL`` must be written again.
 
 Conflicts and order
 ===================
@@ -220,11 +260,31 @@ counter cleared in a cycle in which it counts        the clear comes first and t
                                                      count, the one before the clear or the one after it
 counter cleared after it stopped at 65,535           cleared like any other, and it counts on from 0
 counter write while running                          clears the counter, and ``STATUS.ACCESS_ERROR`` is not set
-counter read                                         returns the count held in the core cycle in which the
+counter read with ``READ_CLEARS`` at 0               returns the count held in the core cycle in which the
                                                      read is performed (an event of that cycle is not yet in
                                                      it) and never clears or changes the counter. A read
                                                      never meets a clear, because the port performs one
                                                      transfer at a time
+counter read with ``READ_CLEARS`` at 1               returns the count held in the core cycle in which the
+                                                     read is performed and clears the counter in that cycle.
+                                                     It completes like any plain register read
+clearing read in a cycle in which the counter        the read returns the count without the event, and the
+counts                                               counter then reads 1, so the event is in the next read
+clearing read of a counter stopped at 65,535         returns 65,535 and clears it, and it counts on from 0.
+                                                     Events after it stopped are in no count
+clearing read of ``PHOTONS_LOADED[ch]``              all 32 bits are returned and cleared in the one cycle,
+                                                     so the read gives the photons taken since the last
+                                                     clear, modulo 2^32
+read of any other address with ``READ_CLEARS`` at 1  clears nothing. The clear decodes all 16 address bits,
+                                                     so a ``CODE`` or ``CORRELOGRAM`` read whose low bits
+                                                     match a counter's (0x1007 or 0x4014, for example) never
+                                                     clears a counter
+``CONTROL.RUN`` set or cleared with ``READ_CLEARS``  ``READ_CLEARS`` is independent of ``RUN``. Counter reads
+at 1                                                 are plain register reads, never refused, so they clear
+                                                     while the sweeps run and while they are stopped, and
+                                                     never set ``STATUS.ACCESS_ERROR``
+``CONTROL`` written with bit 1 at 0                  ``READ_CLEARS`` is cleared, so counter reads no longer
+                                                     clear, whatever ``RUN`` becomes
 ``rst_n`` during a register-port transfer            the transfer completes after the core leaves reset
 counter write pending when ``rst_n`` ends            performed a few core cycles after the core leaves reset,
                                                      again if it had been performed before the reset. The
@@ -244,6 +304,32 @@ low when the reset ends                              counter may or may not have
 both resets during a transfer                        the transfer is abandoned and every counter is 0 from
                                                      ``rst_n``; a request still high once both resets have
                                                      ended is performed once, after the core leaves reset
+``rst_n`` during a clearing read                     ``READ_CLEARS`` is 0 after the reset, so the read is
+                                                     performed after the core leaves reset as a plain read,
+                                                     again if it had been performed before. It clears nothing
+                                                     and returns the events counted since the reset ended
+                                                     (``RUN`` is 0, so only ``CODE_RESTARTS`` can count).
+                                                     The counts of the frame are lost to the reset
+``reg_rst_n`` during a clearing read, ``reg_req``    the read is performed as a new one after the reset and
+still high when the reset ends                       clears again. If the abandoned read had been performed,
+                                                     the new one returns only the events since then, and
+                                                     otherwise the whole count. Software can't tell which,
+                                                     so it discards the frame
+``reg_rst_n`` during a clearing read, ``reg_req``    nothing is returned, and the read may or may not have
+low when the reset ends                              been performed, so the counter may or may not have been
+                                                     cleared and the frame's count is lost. Software
+                                                     discards the frame. No other register changes
+both resets during a clearing read                   as for both resets during a transfer. Every counter and
+                                                     ``READ_CLEARS`` are 0 from ``rst_n``, and a request still
+                                                     high once both resets have ended is performed once, as a
+                                                     plain read
+scan shift                                           ``READ_CLEARS`` is held in a spare flop outside the scan
+                                                     chains, so scan neither loads nor observes it. Its clock
+                                                     runs in shift, and the access registers that decode a
+                                                     ``CONTROL`` write shift too, so it can take any value.
+                                                     The two resets of the exit from scan shift (Coruh-CORR
+                                                     correlator: specification, section Scan and clock
+                                                     gating) return it to 0
 ==================================================== ==========================================================
 
 Partition ports

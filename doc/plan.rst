@@ -449,7 +449,8 @@ address, with nothing else in the condition, so it comes in the cycle of that wr
 counter holds and whether or not the sweeps run. In that cycle the counter takes the event pulse of
 the same cycle as its new value, 0 or 1, so no event is lost to a clear or counted on both sides of
 it. The interface specification (sections Registers and Conflicts and order) gives the access and
-the outcomes at the register port.
+the outcomes at the register port. With ECO 2 a read of a counter also clears it while
+``CONTROL.READ_CLEARS`` is set (section ECO 2).
 
 Latency
 =======
@@ -531,11 +532,12 @@ are released through ``reset_sync`` (two stages).
 Scan and clock gating
 ---------------------
 
-Every flip-flop is a scan flip-flop. The partition has four chains and the top eight, each made of
-a top segment and two partition chains (top chain *k* runs through chains ``2(k mod 2)`` and
-``2(k mod 2) + 1`` of partition ``k / 2``). No chain ends on a synchronizer's first stage. Clock
-gates are the kit's gate with a test enable (``sg13g2_slgcp_1``) behind the ``clock_gate``
-wrapper, with the test enable on ``scan_en``.
+Every flip-flop is a scan flip-flop, with two exceptions that sit in no chain: the spare flops of
+speed grade 8, and the ``READ_CLEARS`` flop that ECO 2 takes from them (section ECO 2). The
+partition has four chains and the top eight, each made of a top segment and two partition chains
+(top chain *k* runs through chains ``2(k mod 2)`` and ``2(k mod 2) + 1`` of partition ``k / 2``).
+No chain ends on a synchronizer's first stage. Clock gates are the kit's gate with a test enable
+(``sg13g2_slgcp_1``) behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``.
 
 A scan shift leaves shifted data in every flop, ``CONTROL.RUN`` and the reg_clk side of the
 register port included. The code server's copy of chips 0 to 259 is made of flops and sits in the
@@ -544,8 +546,8 @@ shift. Scan shift is left in this order:
 
 1. ``scan_en`` goes low.
 2. ``rst_n`` and ``reg_rst_n`` are asserted together, each for at least its minimum length, while
-   ``reg_req`` is held low. This clears ``RUN`` and abandons any transfer that the shifted reg_clk
-   side holds.
+   ``reg_req`` is held low. This clears ``RUN`` (and ECO 2's ``READ_CLEARS``) and abandons any
+   transfer that the shifted reg_clk side holds.
 3. Every settings register and the code are written again. The code download must include the
    first nine ``CODE`` registers (0x1000 to 0x1008, chips 0 to 287), because only those writes
    rewrite the copy.
@@ -857,10 +859,11 @@ two south of it (MX, doorways facing north). The core is 2 x 1,811.52 + 40 um wi
 3,663.36 um, and the die with its margins of 42 sites is 3,703.68 um. The spine is set to 573.4 um
 rather than derived from the aspect, and the rows round the core up to 644 rows, so the die is
 2,472.12 um tall. It is 1.4982:1 with the long side west to east, and 3,703.68 x 2,472.12 =
-9,155,942 um2, which is the grade's die-area goal. The east pair sits on the site grid at
-x = 1,871.52 um, so the central channel is 39.84 um. The partitions lie at y = 18.90 to 948.78 um
-and 1,523.34 to 2,453.22 um, which leaves 574.56 um between them, as in release 1.2, because the
-core is a whole number of rows.
+9,155,942 um2, which is the grade's die-area goal. The grade's locked limits hold it as the outline
+of its RTL freeze (commit 20a7d85). The east pair sits on the site grid at x = 1,871.52 um, so the
+central channel is 39.84 um. The partitions lie at y = 18.90 to 948.78 um and 1,523.34 to
+2,453.22 um, which leaves 574.56 um between them, as in release 1.2, because the core is a whole
+number of rows.
 
 The spine holds the top logic in the order of the data flow, as in release 1.2. The places below
 are from the flow build's final DEF, for the logic the 10th to 90th percentile of the unit's
@@ -1071,3 +1074,125 @@ specification:
 * the routing and grid layers of both levels and the shares of the static drop limit,
 * the partition's utilization target of 52%, the code RAMs beside the central channel with the
   254 um strip, and the port budgets of half the period a side.
+
+ECO 2
+=====
+
+ECO 2 adds counter reads that clear to release 1.3. While ``CONTROL.READ_CLEARS`` is set, a read of
+an event counter returns its count and clears it in the same core cycle. Software that reads every
+counter once a frame then counts each event in exactly one frame, and the events between a read and
+the next clear no longer fall outside every frame (design review, case B7). The interface
+specification (sections Registers and Conflicts and order) gives what is seen at the register port.
+The change is made on release 1.3's routed top in its metal and via layers alone, with spare cells
+that the top already holds. The partition does not change, and no cell of the top is added, moved,
+removed or resized.
+
+The RTL change is ``eco2/rtl.patch``, which ``make eco2-src`` applies to a copy of the grade's
+sources, and the ECO's netlist must be equivalent to that copy. In ``config_regs`` the counters'
+clears take ``counter_clear`` in place of ``plain_write``, and ``counter_clear`` is a plain write
+or, while ``read_clears`` is set, a plain read. In the cycle of a clearing read the read data
+register takes the count, and the counter takes the event pulse of that cycle, 0 or 1, as it does
+for a write clear. ``read_clears`` is reset by ``rst_n``, loaded from ``acc_wdata[1]`` by every
+``CONTROL`` write together with ``run``, and read back as bit 1 of ``CONTROL``.
+
+The write strobe of release 1.3
+-------------------------------
+
+The design of the change comes from a trace of release 1.3's routed netlist
+(``build/coruh_corr_p8/final.v``). Synthesis built one write strobe for every register of
+``config_regs``. A nor3 forms ``plain_write``, which is ``acc_valid`` and ``acc_write`` with address
+bits 15 to 8 low and the access not refused, and a buffer spreads it to five gates that decode the
+low address bits further. The counter clears share these gates with the writes of the other
+registers (``RANGE_OFFSET``, ``CODE_LENGTH``, ``NEAR_GATE``, ``PEAK_MIN_LAG``, ``PEAK_THRESHOLD``,
+``RUN`` and ``ACCESS_ERROR``). The strobe itself therefore can't be widened, since a read would then
+write those registers too. A read term at each counter's own clear would take about 46 gates spread
+over ``config_regs``, much of it where the spine holds no spare group (design review, case E2).
+
+The change builds a second strobe for the counters alone::
+
+    counter_clear = plain_write or (READ_CLEARS and acc_valid and not acc_write
+                                    and address bits 15 to 8 low)
+
+A nor2 of ``acc_write`` and the net that is 1 when address bits 15 to 8 are not all low gives a read
+at a register address, and an and2 of ``acc_valid`` and ``READ_CLEARS`` qualifies it. An a21oi of
+the two and ``plain_write`` gives the inverted strobe, and an inverter the strobe. Each of the four
+decode gates that mix counter and register loads (a nor2, a nand2, an and2 and a nand2) gets a copy
+that takes the new strobe, or its inverse, where the original takes the old one. The copy takes over
+the counter loads, which are the gates further on that lead only to counters and stay as they are,
+and the original keeps the register loads. One more counter load, an or2 on the inverted old strobe,
+moves to the inverted new strobe. A read at a register address is never refused, because a refusal
+needs a ``CODE`` or ``CORRELOGRAM`` address or a ``CODE_LENGTH`` write, so the read term needs no
+input from the refusal.
+
+The READ_CLEARS flop
+--------------------
+
+``READ_CLEARS`` is a spare flop, ``sg13g2_dfrbp_1``, with a mux2 in front of its ``D`` that holds
+it or loads ``acc_wdata[1]`` under the ``CONTROL`` write enable that the run flop uses. Its
+``RESET_B`` is wired to a branch of the core reset tree, the tree that resets the run flop, with
+four loads. Its ``CLK`` goes to a leaf of the core clock with six sinks, seven with the flop, inside
+the kit's fanout limit of 8. The leaf must be open whenever ``CONTROL`` is written, so it must hang
+behind no clock gate. The ECO script walks from the leaf to the root and fails on a clock gate, and
+it reports the hold slack at the fast corner of the leaf's other sinks, whose clock arrival the new
+sink moves.
+
+Bit 1 of the read value for addresses 0 to 3 comes from an a221oi of ``access_error`` and bit 1 of
+``code_length``. The gate gives the bit inverted, so it is 1 at address 1, where release 1.3 reads
+0. A mux2 behind it selects the flop's inverted output there instead, under the decode of address
+bits 1 and 0 = 01 that the ``RUN`` readback uses.
+
+The flop is a plain flop in no scan chain, an exception that section Scan and clock gating
+names, so scan neither loads nor observes it. In shift its clock runs, its reset is held inactive
+like every synchronized reset, and the access registers that decode a ``CONTROL`` write shift
+through the chains, so ``READ_CLEARS`` can take any value. Leaving scan shift needs no new step.
+The resets of step 2 return it to 0, and software sets it again with the ``CONTROL`` write of step
+4. The chains and their lengths stay those of release 1.3. ``rst_n`` clears the flop with ``RUN``,
+so a transfer that ``rst_n`` holds over (section Clocks, resets and modes) is performed with
+``READ_CLEARS`` at 0, and a counter read held over the reset clears nothing.
+
+Cells and place
+---------------
+
+=================== ===== ==================================================================
+cell                count use
+=================== ===== ==================================================================
+``sg13g2_nor2_1``   2     read at a register address; copy of a decode gate
+``sg13g2_and2_1``   2     ``acc_valid`` and ``READ_CLEARS``; copy of a decode gate
+``sg13g2_a21oi_1``  1     inverted new strobe
+``sg13g2_inv_2``    1     new strobe ``counter_clear``
+``sg13g2_nand2_1``  2     copies of two decode gates
+``sg13g2_mux2_1``   2     load or hold of ``READ_CLEARS``; bit 1 of the read value at address 1
+``sg13g2_dfrbp_1``  1     ``READ_CLEARS``
+=================== ===== ==================================================================
+
+That is 10 gates and one flop, from the groups ``spare_x12_y07`` and ``spare_x13_y07``, whose lower
+left corners stand at about (2,173, 1,319) and (2,348, 1,319) um. The strobe's gates stand at about
+(2,349, 1,349) um (the nor3 and its buffer) and (2,410, 1,320) um (the decode gates). East of these
+two groups the spine has none up to x 2,871 um, because the east bus repeater's region keeps
+columns 14 and 15 free (page "Spare groups, speed grade 8"). The generated page "ECO 2 cells" lists
+every cell that the ECO takes into use with its nets, the clock leaf and the reset branch among
+them.
+
+Masks
+-----
+
+Only the metal and via layers of the ECO's wires change: Metal1 to Metal5 and Via1 to Via4, and
+TopVia1 and TopMetal1 where the router uses them. The base layers (every layer below Metal1, that
+is the wells, active, poly, the implants and contact) stay, and so do TopVia2 and TopMetal2. The
+frozen check of the ECO's sign-off holds the base layers and every placed cell, fill included, and
+the mask comparison of the ECO's GDS with release 1.3's gives the layers that actually change.
+
+Timing
+------
+
+The added delay below is an estimate, to be replaced by the figures of the ECO's timing run. The new
+strobe puts about four gate delays and up to about 400 um of wire on the counters' clear paths. At
+about 0.2 ns a stage with its wire at the slow corner (section Budgets across the longer runs),
+that is up to about 0.8 ns. Release 1.3's top meets setup at the slow corner with +1.013 ns (its
+recording run, run record "Speed grade 8"). The sign-off lists only the worst path of each
+endpoint. In the top's sign-off of the flow build (the same run record) the worst path into a
+counter flop had +1.362 ns, a carry path of ``PHOTONS_LOADED[3]``, and those into the 16-bit
+counters +2.042 ns or more, so the clear paths had at least that much. Less the estimate they keep
+at least about +0.5 ns. That bound does not show the ECO's setup goal of +0.863 ns met, so the
+ECO's timing run must. Bit 1 of the read data gains the readback mux2, and its worst path had
++1.824 ns in the same sign-off.
