@@ -1119,7 +1119,10 @@ the two and ``plain_write`` gives the inverted strobe, and an inverter the strob
 decode gates that mix counter and register loads (a nor2, a nand2, an and2 and a nand2) gets a copy
 that takes the new strobe, or its inverse, where the original takes the old one. The copy takes over
 the counter loads, which are the gates further on that lead only to counters and stay as they are,
-and the original keeps the register loads. One more counter load, an or2 on the inverted old strobe,
+and the original keeps the register loads. Two of the mixed gates drive far counter loads through a
+buffer that also serves register loads (the windows-dropped and closes-ignored clears about 580 um
+east, and a near-drops clear about 440 um east). Their copies get a copied buffer as well, so that
+the new strobe's gates drive only short wires. One more counter load, an or2 on the inverted old strobe,
 moves to the inverted new strobe. A read at a register address is never refused, because a refusal
 needs a ``CODE`` or ``CORRELOGRAM`` address or a ``CODE_LENGTH`` write, so the read term needs no
 input from the refusal.
@@ -1129,9 +1132,9 @@ The READ_CLEARS flop
 
 ``READ_CLEARS`` is a spare flop, ``sg13g2_dfrbp_1``, with a mux2 in front of its ``D`` that holds
 it or loads ``acc_wdata[1]`` under the ``CONTROL`` write enable that the run flop uses. Its
-``RESET_B`` is wired to a branch of the core reset tree, the tree that resets the run flop, with
-four loads. Its ``CLK`` goes to a leaf of the core clock with six sinks, seven with the flop, inside
-the kit's fanout limit of 8. The leaf must be open whenever ``CONTROL`` is written, so it must hang
+``RESET_B`` is wired to a branch of the core reset tree, the tree that resets the run flop, that
+drives four buffers of the tree, five with the flop. Its ``CLK`` goes to a leaf of the core clock
+with seven sinks, eight with the flop, the kit's fanout limit. The leaf must be open whenever ``CONTROL`` is written, so it must hang
 behind no clock gate. The ECO script walks from the leaf to the root and fails on a clock gate, and
 it reports the hold slack at the fast corner of the leaf's other sinks, whose clock arrival the new
 sink moves.
@@ -1161,12 +1164,15 @@ cell                count use
 ``sg13g2_a21oi_1``  1     inverted new strobe
 ``sg13g2_inv_2``    1     new strobe ``counter_clear``
 ``sg13g2_nand2_1``  2     copies of two decode gates
+``sg13g2_buf_2``    2     copies of two buffers of the decode
 ``sg13g2_mux2_1``   2     load or hold of ``READ_CLEARS``; bit 1 of the read value at address 1
 ``sg13g2_dfrbp_1``  1     ``READ_CLEARS``
 =================== ===== ==================================================================
 
-That is 10 gates and one flop, from the groups ``spare_x12_y07`` and ``spare_x13_y07``, whose lower
-left corners stand at about (2,173, 1,319) and (2,348, 1,319) um. The strobe's gates stand at about
+That is 12 gates and one flop, from the groups ``spare_x12_y07``, ``spare_x13_y07`` and
+``spare_x13_y06``, whose lower left corners stand at about (2,173, 1,319), (2,348, 1,319) and
+(2,348, 1,145) um. Each copy takes the spare nearest the gate it copies, and each other gate the
+spare nearest the existing cells it joins. The strobe's gates stand at about
 (2,349, 1,349) um (the nor3 and its buffer) and (2,410, 1,320) um (the decode gates). East of these
 two groups the spine has none up to x 2,871 um, because the east bus repeater's region keeps
 columns 14 and 15 free (page "Spare groups, speed grade 8"). The generated page "ECO 2 cells" lists
