@@ -308,6 +308,33 @@ check-release-1-2: corr_channel coruh_corr eco1
 	[ $$(grep -c "^FAIL" $(RELEASE_1_2_FAULT)/check.log) -eq 1 ]
 	rm $(RELEASE_1_2_FAULT)/build/coruh_corr_eco1/final.gds
 
+# Release 1.3 rebuilt: both levels of speed grade 8 must equal the files of release 1.3's release
+# run byte for byte (runs/release_1_3.sha256, written by scripts/release_hashes.py from that run's
+# build). The comparison must also fail on a copy in which one byte of the grade's top GDS is changed.
+RELEASE_1_3 := runs/release_1_3.sha256
+RELEASE_1_3_FAULT := $(BUILD)/release_1_3_fault
+
+check-release-1-3: corr_channel_p8 coruh_corr_p8
+	$(PYTHON) scripts/release_hashes.py check $(BUILD) $(RELEASE_1_3)
+	rm -rf $(RELEASE_1_3_FAULT) && mkdir -p $(RELEASE_1_3_FAULT)
+	for level in corr_channel_p8 coruh_corr_p8; do \
+	  mkdir -p $(RELEASE_1_3_FAULT)/build/$$level || exit 1; \
+	  for name in final.def final.v final.gds; do \
+	    ln -s ../../../$$level/$$name $(RELEASE_1_3_FAULT)/build/$$level/$$name || exit 1; \
+	  done; \
+	done
+	rm $(RELEASE_1_3_FAULT)/build/coruh_corr_p8/final.gds
+	$(PYTHON) -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); data[len(data) // 2] ^= 1; \
+	  open(sys.argv[2], "wb").write(data)' $(P8)/final.gds $(RELEASE_1_3_FAULT)/build/coruh_corr_p8/final.gds
+	! cmp -s $(P8)/final.gds $(RELEASE_1_3_FAULT)/build/coruh_corr_p8/final.gds
+	! $(PYTHON) scripts/release_hashes.py check $(RELEASE_1_3_FAULT)/build $(RELEASE_1_3) \
+	    > $(RELEASE_1_3_FAULT)/check.log 2>&1
+	grep "^FAIL release_hashes: .*/coruh_corr_p8/final.gds differs" $(RELEASE_1_3_FAULT)/check.log
+	[ $$(grep -c "^FAIL" $(RELEASE_1_3_FAULT)/check.log) -eq 1 ]
+	rm $(RELEASE_1_3_FAULT)/build/coruh_corr_p8/final.gds
+
+.PHONY: check-release-1-3
+
 # Speed grade 8: release 1.2's RTL (release 1.1's with ECO 1's patches) at eight photons a sweep.
 # The copy gets the ECO patches, then the grade's own patch, which sets the size and names the
 # partition corr_channel_p8, so that a top links only partitions of its own size.
