@@ -811,9 +811,13 @@ handoff-files: $(TOP)/views.done $(ECO1)/gds.done $(ECO1)/views.done $(CH)/gds.d
 # Checks of the hand-off against the routed DEF of each level. They must also fail on bad copies:
 # an abstract 1 nm too wide, a pin turned round, a supply pin moved off TopMetal2, a fast view
 # with the slow delays, a SPEF of the other level, a file left out of the manifest, an SDC file
-# that sources another again and one whose TDC derate names no instance.
+# that sources another again, one whose TDC derate names no instance, and the hand-off checked
+# against a copy of the top's sign-off report whose verdict is not PASS.
 FAULTS = $(BUILD)/handoff_faults
-VIEW_FAULTS = lef_size lef_pins lef_supplies liberty_corners spef manifest sdc_source sdc_objects
+VIEW_FAULTS = lef_size lef_pins lef_supplies liberty_corners spef manifest sdc_source sdc_objects verdict
+# The verdict fault's own report, a copy of the top's with only the verdict changed
+VERDICT_COPY = $(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); report["verdict"] = sys.argv[3]; \
+	json.dump(report, open(sys.argv[2], "w"), indent=1)'
 VIEW_CHECK = LAYOUT="$(LAYOUT)" $(PYTHON) scripts/check_views.py --def coruh_corr=$(ECO1)/final.def \
 	--def corr_channel=$(CH)/final.def --signoff coruh_corr=$(BUILD)/signoff/coruh_corr_eco1/report.json \
 	--signoff corr_channel=$(BUILD)/signoff/corr_channel/report.json --full-obstruction coruh_corr
@@ -835,8 +839,10 @@ check-views: handoff-files
 	sed -i '3i source [file join [file dirname [info script]] coruh_corr_budgets.sdc]' \
 	  $(FAULTS)/sdc_source/sdc/coruh_corr_func_slow.sdc
 	sed -i 's/get_cells {u_tdc}/get_cells {u_tdc_renamed}/' $(FAULTS)/sdc_objects/sdc/coruh_corr_func_slow.sdc
+	$(VERDICT_COPY) $(BUILD)/signoff/coruh_corr_eco1/report.json $(FAULTS)/verdict_report.json OPEN
 	for fault in $(VIEW_FAULTS); do \
-	  ! $(VIEW_CHECK) $(FAULTS)/$$fault > $(FAULTS)/$$fault.log 2>&1 || { echo "$$fault: passed a bad input"; exit 1; }; \
+	  report=; [ $$fault = verdict ] && report="--signoff coruh_corr=$(FAULTS)/verdict_report.json"; \
+	  ! $(VIEW_CHECK) $$report $(FAULTS)/$$fault > $(FAULTS)/$$fault.log 2>&1 || { echo "$$fault: passed a bad input"; exit 1; }; \
 	  grep -q "^FAIL $$fault" $(FAULTS)/$$fault.log || { echo "$$fault: no FAIL $$fault line"; exit 1; }; \
 	done
 
@@ -951,8 +957,10 @@ handoff-p8: handoff-p8-files
 	sed -i '3i source [file join [file dirname [info script]] coruh_corr_budgets.sdc]' \
 	  $(P8_FAULTS)/sdc_source/sdc/coruh_corr_func_slow.sdc
 	sed -i 's/get_cells {u_tdc}/get_cells {u_tdc_renamed}/' $(P8_FAULTS)/sdc_objects/sdc/coruh_corr_func_slow.sdc
+	$(VERDICT_COPY) $(BUILD)/signoff/coruh_corr_p8/report.json $(P8_FAULTS)/verdict_report.json PARTIAL
 	for fault in $(VIEW_FAULTS); do \
-	  ! $(P8_VIEW_CHECK) $(P8_FAULTS)/$$fault > $(P8_FAULTS)/$$fault.log 2>&1 || { echo "$$fault: passed a bad input"; exit 1; }; \
+	  report=; [ $$fault = verdict ] && report="--signoff coruh_corr=$(P8_FAULTS)/verdict_report.json"; \
+	  ! $(P8_VIEW_CHECK) $$report $(P8_FAULTS)/$$fault > $(P8_FAULTS)/$$fault.log 2>&1 || { echo "$$fault: passed a bad input"; exit 1; }; \
 	  grep -q "^FAIL $$fault" $(P8_FAULTS)/$$fault.log || { echo "$$fault: no FAIL $$fault line"; exit 1; }; \
 	done
 

@@ -8,7 +8,7 @@ Prints one PASS or FAIL line a check and exits 1 if any fails. A file that is mi
 read fails its check. Each SDC file is read into a timing session that the command in the
 environment variable LAYOUT runs, and without it that check fails. --partition names the
 partition's module (corr_channel by default, corr_channel_p8 for the speed grade), whose files carry
-its name.
+its name. A later --signoff of a level replaces an earlier one.
 """
 
 import argparse
@@ -504,12 +504,13 @@ def check_spef(level, parasitics, ports, layout):
 
 
 def check_signoff_run(level, report_path, def_path):
-    """The sign-off run that extracted the SPEF must have read this DEF."""
+    """The sign-off run that extracted the SPEF must have read this DEF and signed it off."""
     try:
         with open(report_path) as handle:
             report = json.load(handle)
     except (OSError, ValueError) as error:
         result(False, f"signoff_run {level}", f"can't read {report_path}: {error}")
+        result(False, f"verdict {level}", f"no report read from {report_path}")
         return
     # An ECO's run also reads the DEF that it started from, so the input must be this very file.
     inputs = {path: digest for path, digest in report.get("inputs", {}).items()
@@ -522,7 +523,15 @@ def check_signoff_run(level, report_path, def_path):
     elif passed != "pass":
         result(False, f"signoff_run {level}", f"its parasitics check is {passed}")
     else:
-        result(True, f"signoff_run {level}", f"verdict {report.get('verdict')}, on this final.def, parasitics passed")
+        result(True, f"signoff_run {level}", "on this final.def, parasitics passed")
+
+    # The report holds the verdict without its SIGNOFF prefix (PASS for SIGNOFF PASS).
+    verdict = report.get("verdict")
+    if verdict is None:
+        result(False, f"verdict {level}", f"{report_path} has no verdict")
+    else:
+        result(verdict == "PASS", f"verdict {level}", f"SIGNOFF {verdict} in {report_path}"
+               + ("" if verdict == "PASS" else ", and only SIGNOFF PASS is signed off"))
 
 
 # Constraints and manifest
@@ -693,6 +702,7 @@ def main():
             check_signoff_run(level, reports[level], def_path)
         else:
             result(False, f"signoff_run {level}", "no --signoff report given")
+            result(False, f"verdict {level}", "no --signoff report given")
         for name, read, check in (
             ("lef", lambda: read_lef(os.path.join(handoff, f"{level}.lef")),
              lambda lef: check_lef(level, lef, layout, ports, level in arguments.full_obstruction)),
