@@ -940,10 +940,14 @@ signoff-eco2: signoff-p8 signoff-coruh_corr_p8_eco2 eco2-checks
 # come from the grade's own top, and the partition's carry its module name (corr_channel_p8.gds).
 HANDOFF_P8 := $(BUILD)/handoff_p8
 HANDOFF_P8_SDC := $(BUILD)/handoff_p8_sdc
-P8_LEVELS := coruh_corr:$(P8):coruh_corr_p8 corr_channel_p8:$(CH8):corr_channel_p8
+# ECO 2's hand-off runs these rules with P8_TOP and P8_TOP_RUN set to its own top.
+P8_TOP := $(P8)
+P8_TOP_RUN := coruh_corr_p8
+P8_HANDOFF_TARGET := handoff-p8
+P8_LEVELS = coruh_corr:$(P8_TOP):$(P8_TOP_RUN) corr_channel_p8:$(CH8):corr_channel_p8
 P8_TOP_LIBS := $(HANDOFF_P8)/tdc_4ch_CORNER.lib $(HANDOFF_P8)/corr_channel_p8_CORNER.lib
 
-handoff-p8-files: $(P8)/views.done $(P8)/gds.done $(CH8)/gds.done $(CH8)/views.done
+handoff-p8-files: $(P8_TOP)/views.done $(P8_TOP)/gds.done $(CH8)/gds.done $(CH8)/views.done
 	rm -rf $(HANDOFF_P8) $(HANDOFF_P8_SDC) && mkdir -p $(HANDOFF_P8)/sdc $(HANDOFF_P8_SDC)
 	for entry in $(P8_LEVELS); do \
 	  level=$${entry%%:*}; rest=$${entry#*:}; dir=$${rest%%:*}; run=$${rest#*:}; \
@@ -979,18 +983,18 @@ handoff-p8-files: $(P8)/views.done $(P8)/gds.done $(CH8)/gds.done $(CH8)/views.d
 	done
 	sed '/get_cells {u_tdc}/d' $(HANDOFF_P8)/sdc/coruh_corr_func_slow.sdc > $(HANDOFF_P8_SDC)/fault.sdc
 	! cmp -s $(HANDOFF_P8)/sdc/coruh_corr_func_slow.sdc $(HANDOFF_P8_SDC)/fault.sdc
-	! LEVEL_DB=$(P8)/final.odb SPEF=$(HANDOFF_P8)/coruh_corr_slow.spef CORNER=slow MODE=func \
+	! LEVEL_DB=$(P8_TOP)/final.odb SPEF=$(HANDOFF_P8)/coruh_corr_slow.spef CORNER=slow MODE=func \
 	    EXTRA_LIBS="$(P8_TOP_LIBS)" SDC_FILES=$(HANDOFF_P8_SDC)/fault.sdc \
 	    REFERENCE=$(HANDOFF_P8_SDC)/coruh_corr_func_slow.rpt REPORT=$(HANDOFF_P8_SDC)/fault.rpt \
 	    $(LAYOUT) scripts/write_handoff_sdc.tcl > $(HANDOFF_P8_SDC)/fault.log 2>&1
 	grep -q "^FAIL sdc_flat" $(HANDOFF_P8_SDC)/fault.log
-	$(PYTHON) scripts/manifest.py $(HANDOFF_P8) handoff-p8
+	$(PYTHON) scripts/manifest.py $(HANDOFF_P8) $(P8_HANDOFF_TARGET)
 
 # The hand-off checks of make check-views on the grade's files, with the same bad copies
-P8_FAULTS = $(BUILD)/handoff_p8_faults
+P8_FAULTS := $(BUILD)/handoff_p8_faults
 P8_VIEW_CHECK = LAYOUT="$(LAYOUT)" $(PYTHON) scripts/check_views.py --partition corr_channel_p8 \
-	--def coruh_corr=$(P8)/final.def --def corr_channel_p8=$(CH8)/final.def \
-	--signoff coruh_corr=$(BUILD)/signoff/coruh_corr_p8/report.json \
+	--def coruh_corr=$(P8_TOP)/final.def --def corr_channel_p8=$(CH8)/final.def \
+	--signoff coruh_corr=$(BUILD)/signoff/$(P8_TOP_RUN)/report.json \
 	--signoff corr_channel_p8=$(BUILD)/signoff/corr_channel_p8/report.json --full-obstruction coruh_corr
 
 handoff-p8: handoff-p8-files
@@ -1010,12 +1014,35 @@ handoff-p8: handoff-p8-files
 	sed -i '3i source [file join [file dirname [info script]] coruh_corr_budgets.sdc]' \
 	  $(P8_FAULTS)/sdc_source/sdc/coruh_corr_func_slow.sdc
 	sed -i 's/get_cells {u_tdc}/get_cells {u_tdc_renamed}/' $(P8_FAULTS)/sdc_objects/sdc/coruh_corr_func_slow.sdc
-	$(VERDICT_COPY) $(BUILD)/signoff/coruh_corr_p8/report.json $(P8_FAULTS)/verdict_report.json PARTIAL
+	$(VERDICT_COPY) $(BUILD)/signoff/$(P8_TOP_RUN)/report.json $(P8_FAULTS)/verdict_report.json PARTIAL
 	for fault in $(VIEW_FAULTS); do \
 	  report=; [ $$fault = verdict ] && report="--signoff coruh_corr=$(P8_FAULTS)/verdict_report.json"; \
 	  ! $(P8_VIEW_CHECK) $$report $(P8_FAULTS)/$$fault > $(P8_FAULTS)/$$fault.log 2>&1 || { echo "$$fault: passed a bad input"; exit 1; }; \
 	  grep -q "^FAIL $$fault" $(P8_FAULTS)/$$fault.log || { echo "$$fault: no FAIL $$fault line"; exit 1; }; \
 	done
+
+# Hand-off of release 1.4 in build/handoff_eco2: the top's files come from ECO 2's database and
+# sign-off, and the partition's from release 1.3's. The top's abstract and every partition and TDC
+# file must equal release 1.3's hand-off (the SPEF files but for their date line). The files that
+# differ are listed in build/handoff_eco2_differs.txt.
+HANDOFF_ECO2 := $(BUILD)/handoff_eco2
+
+handoff-eco2: handoff-p8 $(ECO2)/views.done $(ECO2)/gds.done
+	$(MAKE) handoff-p8 P8_TOP=$(ECO2) P8_TOP_RUN=coruh_corr_p8_eco2 P8_HANDOFF_TARGET=handoff-eco2 \
+	  HANDOFF_P8=$(HANDOFF_ECO2) HANDOFF_P8_SDC=$(BUILD)/handoff_eco2_sdc P8_FAULTS=$(BUILD)/handoff_eco2_faults
+	cmp $(HANDOFF_P8)/coruh_corr.lef $(HANDOFF_ECO2)/coruh_corr.lef \
+	  || { echo "FAIL lef: ECO 2's abstract differs from release 1.3's"; exit 1; }
+	rm -f $(HANDOFF_ECO2)_differs.txt && touch $(HANDOFF_ECO2)_differs.txt
+	cd $(HANDOFF_ECO2) && for file in $$(find . -type f ! -name MANIFEST.tsv | sort); do \
+	  if [ "$${file%.spef}" != "$$file" ]; then \
+	    diff -q -I '^\*DATE ' $$file ../handoff_p8/$$file > /dev/null; \
+	  else \
+	    cmp -s $$file ../handoff_p8/$$file; \
+	  fi || echo "$${file#./}" >> ../handoff_eco2_differs.txt; \
+	done
+	! grep -v -e '^coruh_corr' -e '^sdc/coruh_corr_' $(HANDOFF_ECO2)_differs.txt \
+	  || { echo "FAIL partition: a partition or TDC file differs from release 1.3's"; exit 1; }
+	echo "handoff-eco2: $$(wc -l < $(HANDOFF_ECO2)_differs.txt) files differ from release 1.3's:" $$(cat $(HANDOFF_ECO2)_differs.txt)
 
 # Checks of the placed partition, in CI
 
@@ -1051,7 +1078,7 @@ ci-p8: $(P8)/src.done
 ci:
 	scripts/ci_steps
 
-.PHONY: eco2-src eco2-synth eco2 eco2-table signoff-coruh_corr_p8_eco2 eco2-checks signoff-eco2 eco1-src eco1-synth eco1 check-release-1-2 signoff-coruh_corr_eco1 eco1-checks ci-eco1 ci-p8 p8-checks p8-antenna \
+.PHONY: eco2-src eco2-synth eco2 eco2-table signoff-coruh_corr_p8_eco2 eco2-checks signoff-eco2 handoff-eco2 eco1-src eco1-synth eco1 check-release-1-2 signoff-coruh_corr_eco1 eco1-checks ci-eco1 ci-p8 p8-checks p8-antenna \
 	signoff-corr_channel_p8 signoff-coruh_corr_p8 signoff-p8 handoff-p8-files handoff-p8 cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
 	scan-shift top-scan-shift clock-tree four-state refine-timing signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff \
 	top-timing top-layout top-floorplan partition-checks \
