@@ -912,13 +912,77 @@ p8-antenna: $(CH8)/gds.done $(P8)/gds.done
 	    $(P8)/checks/antenna_fault/work > $(P8)/checks/antenna_fault/fault.log 2>&1
 	grep -q "^FAIL Ant.b_Metal1" $(P8)/checks/antenna_fault/fault.log
 
+# ECO 2's mask list, the routes that changed and the reach of the spare groups. Each script is
+# run on release 1.3's files against themselves and on planted faults first.
+ECO2_CHECKS := $(ECO2)/checks
+ECO2_MASK_FAULTS := base_layer:base_layers moved_cell:base_layers top_metal2:top_metal2 metal5:unlisted
+
+eco2-mask-check: $(P8)/gds.done
+	rm -rf $(ECO2_CHECKS)/masks && mkdir -p $(ECO2_CHECKS)/masks
+	$(PYTHON_EXE) scripts/mask_compare.py compare --allowed eco2/masks.txt $(P8)/final.gds $(P8)/final.gds \
+	  $(ECO2_CHECKS)/masks/release_1_3.txt > $(ECO2_CHECKS)/masks/release_1_3.log
+	grep "^PASS mask_compare: 0 layers and 0 cells differ" $(ECO2_CHECKS)/masks/release_1_3.log
+	grep -vx Metal5 eco2/masks.txt > $(ECO2_CHECKS)/masks/no_metal5.txt
+	for pair in $(ECO2_MASK_FAULTS); do \
+	  fault=$${pair%%:*}; item=$${pair#*:}; allowed=eco2/masks.txt; \
+	  if [ $$fault = metal5 ]; then allowed=$(ECO2_CHECKS)/masks/no_metal5.txt; fi; \
+	  $(PYTHON_EXE) scripts/mask_compare.py plant $$fault $(P8)/final.gds $(ECO2_CHECKS)/masks/$$fault.gds || exit 1; \
+	  ! $(PYTHON_EXE) scripts/mask_compare.py compare --allowed $$allowed $(P8)/final.gds $(ECO2_CHECKS)/masks/$$fault.gds \
+	      $(ECO2_CHECKS)/masks/$$fault.txt > $(ECO2_CHECKS)/masks/$$fault.log 2>&1 \
+	    || { echo "$$fault: mask_compare passed a bad input"; exit 1; }; \
+	  grep "^FAIL $$item:" $(ECO2_CHECKS)/masks/$$fault.log || { echo "$$fault: no FAIL $$item line"; exit 1; }; \
+	  rm $(ECO2_CHECKS)/masks/$$fault.gds; \
+	done
+
+eco2-masks: eco2-mask-check $(ECO2)/gds.done
+	$(PYTHON_EXE) scripts/mask_compare.py compare --allowed eco2/masks.txt $(P8)/final.gds $(ECO2)/final.gds \
+	  $(ECO2)/mask_list.txt
+
+# The planted route is one wire made a site longer, and the cut DEF ends before END NETS.
+eco2-route-check: $(P8)/gds.done
+	rm -rf $(ECO2_CHECKS)/routes && mkdir -p $(ECO2_CHECKS)/routes
+	: > $(ECO2_CHECKS)/routes/no_nets.txt
+	$(PYTHON) scripts/route_moves.py compare $(P8)/final.def $(P8)/final.def $(ECO2_CHECKS)/routes/no_nets.txt \
+	  $(ECO2_CHECKS)/routes/release_1_3.txt > $(ECO2_CHECKS)/routes/release_1_3.log
+	grep "^nets whose routing differs: 0," $(ECO2_CHECKS)/routes/release_1_3.log
+	net=$$($(PYTHON) scripts/route_moves.py plant $(P8)/final.def $(ECO2_CHECKS)/routes/moved.def) || exit 1; \
+	  $(PYTHON) scripts/route_moves.py compare $(P8)/final.def $(ECO2_CHECKS)/routes/moved.def \
+	    $(ECO2_CHECKS)/routes/no_nets.txt $(ECO2_CHECKS)/routes/moved.txt > $(ECO2_CHECKS)/routes/moved.log || exit 1; \
+	  grep "^nets whose routing differs: 1, 0 touched, 1 untouched" $(ECO2_CHECKS)/routes/moved.log || exit 1; \
+	  NET="$$net" awk -F '\t' '$$1 == ENVIRON["NET"] && $$2 == "untouched" { found = 1 } END { exit !found }' \
+	    $(ECO2_CHECKS)/routes/moved.txt || { echo "moved: $$net is not listed"; exit 1; }
+	sed '/^END NETS/,$$d' $(P8)/final.def > $(ECO2_CHECKS)/routes/cut.def
+	! $(PYTHON) scripts/route_moves.py compare $(P8)/final.def $(ECO2_CHECKS)/routes/cut.def \
+	    $(ECO2_CHECKS)/routes/no_nets.txt $(ECO2_CHECKS)/routes/cut.txt > $(ECO2_CHECKS)/routes/cut.log 2>&1
+	grep "^FAIL read:" $(ECO2_CHECKS)/routes/cut.log
+	rm $(ECO2_CHECKS)/routes/moved.def $(ECO2_CHECKS)/routes/cut.def
+
+eco2-routes: eco2-route-check $(ECO2)/gds.done
+	$(PYTHON) scripts/route_moves.py compare $(P8)/final.def $(ECO2)/final.def $(ECO2)/touched_nets.txt \
+	  $(ECO2)/route_moves.txt
+
+# Reach of the spare groups of release 1.3's partition and top, and the same on a cut DEF
+eco2-spare-reach: $(CH8)/gds.done $(P8)/gds.done
+	mkdir -p $(ECO2_CHECKS)
+	$(PYTHON) scripts/spare_reach.py --within 124 --out $(ECO2_CHECKS)/spare_reach.txt \
+	  --level corr_channel_p8 $(CH8)/final.def $(CH8)/spare_cells.tsv \
+	  --level coruh_corr_p8 $(P8)/final.def $(P8)/spare_cells.tsv
+	sed '/^END COMPONENTS/,$$d' $(P8)/final.def > $(ECO2_CHECKS)/spare_cut.def
+	! $(PYTHON) scripts/spare_reach.py --level coruh_corr_p8 $(ECO2_CHECKS)/spare_cut.def $(P8)/spare_cells.tsv \
+	    > $(ECO2_CHECKS)/spare_cut.log 2>&1
+	grep "^FAIL read:" $(ECO2_CHECKS)/spare_cut.log
+	rm $(ECO2_CHECKS)/spare_cut.def
+
+
+.PHONY: eco2-mask-check eco2-masks eco2-route-check eco2-routes eco2-spare-reach
+
 # ECO 2: the project's checks on its routed top with the grade's partition, and the four-state
 # simulation of its patched RTL
 ECO2_CHECKED = CHECKED_CH=$(CH8) CHECKED_PARTITION=corr_channel_p8 CH_CHECK_OUT=$(CH8)/checks \
 	CH_PLACED_OUT=$(CH8)/checks CHECKED=$(ECO2) CHECK_OUT=$(ECO2)/checks DESIGN_ROOT=$(ECO2_SRC) \
 	DESIGN_FILE=$(ECO2)/design.json
 
-eco2-checks: eco2 corr_channel_p8 $(ECO2)/extract.done $(CH8)/extract.done
+eco2-checks: eco2 corr_channel_p8 $(ECO2)/extract.done $(CH8)/extract.done eco2-masks eco2-routes eco2-spare-reach
 	mkdir -p $(ECO2)/checks
 	$(MAKE) top-scan-shift top-checks four-state $(ECO2_CHECKED)
 	$(PYTHON) scripts/antenna_strict.py $(ECO2)/final.gds coruh_corr $(ECO2)/checks/antenna_strict
