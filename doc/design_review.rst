@@ -636,8 +636,9 @@ ECO 2 (counter reads that clear)
 ECO 2 adds ``CONTROL.READ_CLEARS`` to release 1.3, with which a read of an event counter also
 clears it, and so closes the frame gap of B7. It is a metal-only change on release 1.3's routed top,
 made with the spare cells that the top already holds (specification, section ECO 2). E1 to E5 are
-the cases that designing the change met. The changed specification goes to the same review as the
-plan, and the cases found there follow E5 in this table.
+the cases that designing the change met. Rows E6 to E19 come from a fresh review of the changed
+specification by a reviewer who read only the requirements and the two specifications. The cases
+of that review that hold follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -706,3 +707,144 @@ plan, and the cases found there follow E5 in this table.
        that writes only ``RUN`` keeps release 1.3's behavior
      - ``control_fields`` case of the ECO 2 testbench (``RUN`` written alone with ``READ_CLEARS``
        set: ``READ_CLEARS`` reads back 0 and counter reads no longer clear)
+   * - E6
+     - ``READ_CLEARS`` is a working flop outside every scan chain, so scan can neither load nor
+       observe it. The faults of the read term (the inputs of its nor2 and and2, the a21oi's A
+       inputs) can't be tested by scan patterns, and after a shift the flop's value is unknown
+       during capture, so a captured read at a counter address may clear the counter or not. The
+       requirements ask for full scan
+     - serious
+     - the specification (sections Scan and clock gating and ECO 2) states the exception of row E3
+       as a point of full scan that ECO 2 does not meet. It gives the flop's treatment for pattern
+       generation, a non-scan cell whose value is unknown after shift and 0 after ``rst_n``, and
+       the faults that scan can't reach
+     - the scan shift run on the ECO's layout (``make eco2-checks``, 8 chains of 3,983 to 4,076
+       flops, 256 bits each out as shifted in, the chains unchanged) and the stated exception.
+       Open, and listed so in the README
+   * - E7
+     - With ``READ_CLEARS`` at 1, ``reg_rst_n`` cuts a read of ``QUEUE_DROPS[2]`` and ``reg_req``
+       is low when the reset ends. Discarding the frame is not enough: the read may or may not
+       have been performed, so the next read of that counter returns frame N + 1 alone or frames
+       N and N + 1 together
+     - minor
+     - after any ``reg_rst_n`` software makes one clearing read of the counter that it was reading
+       (or of all 19) and throws the value away, and that counter's clean frame starts at that
+       read. Only the counter being read at the reset is affected (interface specification,
+       section Counter reads that clear)
+     - ``read_clear_port_reset`` run, with the recovery read after each reset
+   * - E8
+     - ``rst_n`` clears ``READ_CLEARS`` with the counters, and nothing shows it to a frame reader
+       that reads only counters. Its reads then clear nothing, and every later frame returns all
+       the events since the reset
+     - minor
+     - software reads ``CONTROL`` after each frame's counter reads. ``READ_CLEARS`` at 0 shows a
+       core reset (or a scan shift) since it was set, and software then discards the frame, writes every
+       setting again and writes ``CONTROL`` with both bits
+     - resets run (``CONTROL`` reads 0 after ``rst_n``)
+   * - E9
+     - Software can't tell an ECO 2 part from release 1.3, since ``ID`` is the same in both
+     - minor
+     - a detection rule. Software writes bit 1 of ``CONTROL`` while stopped and reads it back, and
+       0 means no ECO 2 (the bit is unused and reads 0 in release 1.3)
+     - registers runs (bit 1 reads 0 in release 1.3's testbench, and 1 in ECO 2's after a write)
+   * - E10
+     - "Software written for release 1.3 keeps its behavior" is too broad. A driver of release 1.3
+       that wrote 0x3 or 0xFFFFFFFF to ``CONTROL`` was legal, and on an ECO 2 part it sets
+       ``READ_CLEARS``
+     - minor
+     - the statement now reads "software that writes bit 1 of ``CONTROL`` as 0"
+     - none needed (a statement of the specification); the ``control_fields`` case checks that a
+       write with bit 1 at 0 clears ``READ_CLEARS``
+   * - E11
+     - Any other reader of the counter addresses (a register dump, a debug poll, a bridge that
+       retries a read or reads ahead) clears the counters and takes their counts away from the
+       frame reader
+     - minor
+     - while ``READ_CLEARS`` is 1 only the frame reader reads the counter addresses, dumps skip
+       them, and the port sees no retry or read-ahead
+     - ``read_clear_edges`` run (a sweep of clearing reads over the addresses, which shows that
+       exactly the addressed counter clears)
+   * - E12
+     - "Every event in exactly one read" does not hold once a 16-bit counter saturates. At one
+       event a cycle ``QUEUE_DROPS`` reaches 65,535 after 491.5 us, the events after that are in
+       no count, and a read of 65,535 is a lower bound
+     - minor
+     - the sentence is qualified, the safe read interval at the worst rate is given (65,535 core
+       cycles), and a read of 65,535 is stated to be a lower bound
+     - ``read_clear_edges`` run (a saturated counter, with and without an event in the read's
+       cycle)
+   * - E13
+     - ``WINDOWS_DROPPED`` can count up to about 75 cycles after the last sweep ends, about 51
+       after ``STATUS.RUNNING`` falls, when the empty window after a taken window is judged. A
+       final-frame read made as soon as ``RUNNING`` reads 0 can miss that drop, which lands in
+       the next read and is not lost
+     - minor
+     - the interface specification says when a stopped design's counters stop changing, from the
+       specification's figures for the judging of an empty window and for the tail of
+       ``RUNNING``, and that software waits 0.5 us after it reads ``RUNNING`` at 0.
+       ``CODE_RESTARTS`` counts while stopped
+     - none in this job (listed)
+   * - E14
+     - The window in which an event may fall in either frame is given at the pins, but an event's
+       delay to its counter is left out. A hit passes the TDC, the capture register and the gate,
+       and a strobe its input register. An event at the pins just before the window can still fall in
+       the later frame
+     - minor, since ECO 1
+     - the interface specification (section Registers) gives the cycle in which each counter
+       counts an event from the pins (a strobe sampled at edge k in cycle k + 1, a hit in cycle m
+       in cycle m + 3). The window at the pins lies earlier by that delay, and the counters of
+       events inside the design are named
+     - none in this job (listed)
+   * - E15
+     - A ``CONTROL`` write of ``RUN`` = 1 over ``RUN`` = 1 while running, as a read-modify-write
+       of ``READ_CLEARS`` makes, is not specified, and could be read as a restart of the open
+       window
+     - minor
+     - a row of Conflicts and order says that ``RUN`` is a level, so the write leaves the sweeps,
+       the open window and its bank untouched
+     - ``control_fields`` case (``READ_CLEARS`` toggled while running)
+   * - E16
+     - The specification gives the readback mux2's select as the decode of address bits 1 and 0
+       alone, which would also change bit 1 at 0x0005 and 0x0009, and it does not say how the
+       equivalence check pairs the spare flop with the RTL's register
+     - minor
+     - the specification (section ECO 2) states that the a221oi is followed by the gates that
+       select group 0 (address bits 15 to 2 all 0), so the mux2 changes bit 1 at address 1 alone,
+       and that the check matches the spare flop to ``config_regs.read_clears`` from its function
+       (its ``D`` cone), not by name
+     - equivalence check of the ECO's netlist with the patched RTL (the sign-off check ``equiv``
+       passed with 6 of 6 items on the ECO's first layout, run record "ECO 2")
+   * - E17
+     - The read term relies on ``acc_valid`` being a pulse of one cycle and on the read data
+       register taking the count in the cycle of the clear. A longer pulse would clear twice and
+       lose the events between, and a later capture would return 0 or 1. Neither was stated
+     - minor
+     - the specification (section ECO 2) states both. ``acc_valid`` is a one-cycle pulse for every
+       access, reads too, and the read data register takes the register value at the edge at which
+       the clearing read clears the counter
+     - equivalence check (the next state of every register) and ``read_clear_edges`` run (an event
+       in the read's cycle)
+   * - E18
+     - Wording. The access column still said R/WC, though with ``READ_CLEARS`` at 1 a read also
+       clears. The scan row said that the two resets return the flop to 0, but only ``rst_n``
+       does. "The field is independent of ``RUN``" stood next to "a write of ``RUN`` alone clears
+       it"
+     - minor
+     - the access reads "R/WC, RC", with RC defined as a read that clears while ``READ_CLEARS`` is
+       1. The scan row and the specification name ``rst_n``. The fields are described as separate
+       bits of one register, written together
+     - none needed
+   * - E19
+     - The flop is a new load on a branch of the core reset tree (four buffers, five loads with the
+       flop), but the ECO script reports only the clock leaf's other sinks
+     - minor
+     - the ECO script also reports the recovery and removal slack at the reset branch's other
+       loads (specification, section ECO 2)
+     - the ECO stage's log (run record "ECO 2")
+
+The cases that the review worked and that hold are events before, in and after the read's cycle,
+a saturated read, ``PHOTONS_LOADED`` at 0xFFFFFFFF, reads of other registers, the aliased
+addresses 0x1007, 0x4014 and 0x0107, refused ``CODE`` and ``CORRELOGRAM`` reads, writes with the
+field at 1, back-to-back accesses, changes of ``RUN``, ``rst_n`` in each phase of a clearing read,
+``reg_rst_n`` alone, the exit from scan shift, the cell count and the strobe logic, and the frame
+figures.

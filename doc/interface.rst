@@ -120,13 +120,14 @@ unused bits of listed registers. RW registers read back what was written, as lim
 fields.
 
 Counters are 16 bits and stop at 65,535, unless noted. ``rst_n`` clears all of them. A write of any
-value to a counter's address (access R/WC) clears that counter alone, and leaves every other counter,
-those of the other channels included, as it is. The write completes like any plain register write,
-with ``reg_ack``, no error and its data ignored. Release 1.1 (commit 8f66beb) has no such clear,
-and release 1.2 adds it by ECO 1. The clear takes effect in the core cycle in which the write is
-performed, which comes after the ``reg_clk`` edge at which the port samples ``reg_req`` high and
-before ``reg_ack`` rises. The master can't tell that cycle more closely, so an event in that window
-may be counted on either side of the clear.
+value to a counter's address (access R/WC) clears that counter alone, and leaves every other
+counter, those of the other channels included, as it is. With ECO 2 a read clears it too while
+``CONTROL.READ_CLEARS`` is 1 (access RC, section Counter reads that clear). The write completes like
+any plain register write, with ``reg_ack``, no error and its data ignored. Release 1.1 (commit
+8f66beb) has no such clear, and release 1.2 adds it by ECO 1. The clear takes effect in the core
+cycle in which the write is performed, which comes after the ``reg_clk`` edge at which the port
+samples ``reg_req`` high and before ``reg_ack`` rises. The master can't tell that cycle more
+closely, so an event in that window may be counted on either side of the clear.
 
 The clear lets software count events per frame. For example, it writes ``QUEUE_DROPS[2]``
 (0x001A) when a frame starts and reads it when the frame ends. The read then gives the photons that
@@ -135,46 +136,67 @@ between a read and the next clear belong to no frame. With one access between th
 about 12 ``reg_clk`` cycles, or 32 core cycles, in which a counter can gain up to 32 events, and
 counters cleared one after another start their frames one access apart.
 
-============= ======================= ====== ============ ================================================
-address       name                    access reset        function
-============= ======================= ====== ============ ================================================
-0x0000        ``ID``                  R      0x434F5252   identifies the design
-0x0001        ``CONTROL``             RW     0            bit 0 ``RUN``: 1 runs the sweeps; bit 1
-                                                          ``READ_CLEARS`` (ECO 2): 1 makes a read of an
-                                                          R/WC counter clear it
-0x0002        ``STATUS``              R/W1C  0            bit 0 ``RUNNING`` (read only); bit 1
-                                                          ``ACCESS_ERROR``, set by a code or correlogram
-                                                          access or a ``CODE_LENGTH`` write while
-                                                          running, cleared by writing 1; bit 2
-                                                          ``LAST_BANK`` (read only), the bank of the
-                                                          last closed window that had a sweep
-0x0003        ``CODE_LENGTH``         RW     1023         bits 14:0, code length L; a field value below
-                                                          260 is stored as 260. Written only while stopped
-0x0004        ``NEAR_GATE``           RW     0            bits 14:0, photons with a chip count below it
-                                                          are dropped (leave at 0 for gapless codes)
-0x0005        ``RANGE_OFFSET``        RW     0            bits 25:0, signed offset in mm added to every
-                                                          range; reads back sign-extended to 32 bits
-0x0006        ``WINDOW``              R      0            bits 15:0, open window number W
-0x0007        ``CODE_RESTARTS``       R/WC   0            code-start strobes that came off the wrap
-0x0008        ``WINDOWS_DROPPED``     R/WC   0            windows dropped for lack of room in echo_out
-0x0009        ``CLOSES_IGNORED``      R/WC   0            closes beyond the second in one sweep
-0x000A        ``PEAK_MIN_LAG``        RW     0            bits 10:0, lags below it take no rank; a field
-                                                          value above 1024 is stored as 1024
-0x0010 + ch   ``PEAK_THRESHOLD[ch]``  RW     0            bits 15:0, signed peak threshold of channel ch;
-                                                          reads back sign-extended to 32 bits
-0x0014 + ch   ``NEAR_DROPS[ch]``      R/WC   0            photons dropped by the near-range gate
-0x0018 + ch   ``QUEUE_DROPS[ch]``     R/WC   0            photons dropped at a full queue
-0x001C + ch   ``STALE_DROPS[ch]``     R/WC   0            photons dropped because their window had no
-                                                          sweep left
-0x0020 + ch   ``PHOTONS_LOADED[ch]``  R/WC   0            32 bits, photons taken into a batch slot,
-                                                          wraps
-0x1000-0x13FF ``CODE``                RW     (none)       code word ``w`` half ``h`` at
-                                                          ``0x1000 + 2w + h``; bit b is chip
-                                                          ``64w + 32h + b``
-0x4000-0x5FFF ``CORRELOGRAM``         R      (none)       channel ch, bank b, lag j at
-                                                          ``0x4000 + 0x800 ch + 0x400 b + j``; the
-                                                          signed accumulator, sign-extended
-============= ======================= ====== ============ ================================================
+An event reaches its counter some cycles after it shows at the pins, so at the pins the window
+around a clear, in which an event may count on either side, lies earlier by the counter's delay. The
+table gives the core cycle in which each counter counts an event from the pins. That cycle is the
+one compared with the cycle of a clear, and an event of the clear's own cycle counts after it.
+
+=========================================== ======================================= ================
+counter                                     event at the pins                       counted in cycle
+=========================================== ======================================= ================
+``CODE_RESTARTS``                           code-start strobe sampled at edge k     k + 1
+``CLOSES_IGNORED``                          window-close strobe sampled at edge k   k + 1
+``NEAR_DROPS[ch]``, ``QUEUE_DROPS[ch]``     hit on ``spad_hit[ch]`` in cycle m      m + 3
+=========================================== ======================================= ================
+
+Edge k is the ``clk`` edge at which the strobe's input register takes it, so the strobe is on its
+pin in cycle k - 1, two cycles before it counts. A hit passes the TDC, its capture register and the
+gate's drop register. The other counters count events inside the design, whose delay from the pins
+depends on the traffic. ``STALE_DROPS`` counts a head as its queue drops it, within 16 cycles of
+the start of a sweep, ``PHOTONS_LOADED`` a photon as the code server takes it, and
+``WINDOWS_DROPPED`` a window as it is judged, about 19 cycles after the window's last sweep ends
+(later for an empty window, see Counter reads that clear).
+
+============= ======================= ======== ============ ================================================
+address       name                    access   reset        function
+============= ======================= ======== ============ ================================================
+0x0000        ``ID``                  R        0x434F5252   identifies the design
+0x0001        ``CONTROL``             RW       0            bit 0 ``RUN``: 1 runs the sweeps; bit 1
+                                                            ``READ_CLEARS`` (ECO 2): 1 makes a read of a
+                                                            counter clear it (RC)
+0x0002        ``STATUS``              R/W1C    0            bit 0 ``RUNNING`` (read only); bit 1
+                                                            ``ACCESS_ERROR``, set by a code or correlogram
+                                                            access or a ``CODE_LENGTH`` write while
+                                                            running, cleared by writing 1; bit 2
+                                                            ``LAST_BANK`` (read only), the bank of the
+                                                            last closed window that had a sweep
+0x0003        ``CODE_LENGTH``         RW       1023         bits 14:0, code length L; a field value below
+                                                            260 is stored as 260. Written only while stopped
+0x0004        ``NEAR_GATE``           RW       0            bits 14:0, photons with a chip count below it
+                                                            are dropped (leave at 0 for gapless codes)
+0x0005        ``RANGE_OFFSET``        RW       0            bits 25:0, signed offset in mm added to every
+                                                            range; reads back sign-extended to 32 bits
+0x0006        ``WINDOW``              R        0            bits 15:0, open window number W
+0x0007        ``CODE_RESTARTS``       R/WC, RC 0            code-start strobes that came off the wrap
+0x0008        ``WINDOWS_DROPPED``     R/WC, RC 0            windows dropped for lack of room in echo_out
+0x0009        ``CLOSES_IGNORED``      R/WC, RC 0            closes beyond the second in one sweep
+0x000A        ``PEAK_MIN_LAG``        RW       0            bits 10:0, lags below it take no rank; a field
+                                                            value above 1024 is stored as 1024
+0x0010 + ch   ``PEAK_THRESHOLD[ch]``  RW       0            bits 15:0, signed peak threshold of channel ch;
+                                                            reads back sign-extended to 32 bits
+0x0014 + ch   ``NEAR_DROPS[ch]``      R/WC, RC 0            photons dropped by the near-range gate
+0x0018 + ch   ``QUEUE_DROPS[ch]``     R/WC, RC 0            photons dropped at a full queue
+0x001C + ch   ``STALE_DROPS[ch]``     R/WC, RC 0            photons dropped because their window had no
+                                                            sweep left
+0x0020 + ch   ``PHOTONS_LOADED[ch]``  R/WC, RC 0            32 bits, photons taken into a batch slot,
+                                                            wraps
+0x1000-0x13FF ``CODE``                RW       (none)       code word ``w`` half ``h`` at
+                                                            ``0x1000 + 2w + h``; bit b is chip
+                                                            ``64w + 32h + b``
+0x4000-0x5FFF ``CORRELOGRAM``         R        (none)       channel ch, bank b, lag j at
+                                                            ``0x4000 + 0x800 ch + 0x400 b + j``; the
+                                                            signed accumulator, sign-extended
+============= ======================= ======== ============ ================================================
 
 The ``CODE`` registers write the code RAMs and the server's copy of chips 0 to 259, and read the RAMs.
 The RAM contents are undefined until written; the whole code is written after power-up. After a
@@ -182,38 +204,70 @@ stop, the correlogram of the last closed window that had a sweep is in bank ``ST
 "Running" below means that ``CONTROL.RUN`` or ``STATUS.RUNNING`` is 1. A write to ``CORRELOGRAM``
 while stopped is ignored without an error.
 
-Both fields of ``CONTROL`` read back as written. They are written together, so software that
-changes one reads ``CONTROL`` and writes it back with the other field as it was read. A write of
-``RUN`` alone, with bit 1 at 0, also clears ``READ_CLEARS``. Software written for release 1.3,
-which writes only ``RUN``, therefore keeps release 1.3's behavior.
+Both fields of ``CONTROL`` read back as written. They are separate bits of one register and are
+written together, so software that changes one reads ``CONTROL`` and writes it back with the other
+field as it was read. A write with bit 1 at 0 clears ``READ_CLEARS``, whatever it writes to
+``RUN``, so software that writes bit 1 of ``CONTROL`` as 0 keeps release 1.3's behavior.
+
+``ID`` is the same with and without ECO 2. Software tells the two apart by writing 0x2 to
+``CONTROL`` while stopped and reading it back. Bit 1 reads 1 with ECO 2 and 0 without it, where the
+bit is unused. Software then writes ``CONTROL`` with the value it wants.
 
 Counter reads that clear
 ------------------------
 
 ECO 2 closes the gap between a read and the next clear. While ``CONTROL.READ_CLEARS`` is 1, a read
-of any R/WC counter returns the count held in the core cycle in which the read is performed and
-clears that counter in the same cycle. An event of that cycle counts after the clear, as it does for
-a write clear, so it is in the next read. Writes still clear. A new value of the field holds from
-the access after the ``CONTROL`` write that gives it, and the field is independent of ``RUN``.
+of any counter returns the count held in the core cycle in which the read is performed and clears
+that counter in the same cycle (access RC). An event of that cycle counts after the clear, as it
+does for a write clear, so it is in the next read. Writes still clear. A new value of the field
+holds from the access after the ``CONTROL`` write that gives it.
 
-Software that reads each counter once a frame then has every event in exactly one read. For
-example, it writes 0x3 to ``CONTROL`` (``RUN`` and ``READ_CLEARS``) and reads ``QUEUE_DROPS[2]``
-at the end of every frame. Each read returns the photons that channel 2 dropped from the cycle of
-the read before, that cycle's own drop included, up to the cycle of this read, whose own drop goes
-to the next frame. The first read returns the drops since the last clear (``rst_n``, a write or an
-earlier clearing read) and starts the first frame. The frames of one counter meet without a gap.
-The nineteen counters read one after another still start their frames one access apart, about 32
-core cycles, so the last begins about 580 core cycles after the first, but no event falls between
-two frames. As for a write clear, the master can only place the read's cycle between the
-``reg_clk`` edge that samples ``reg_req`` high and the rise of ``reg_ack``, and an event in that
-window may fall in either frame, though never in both.
+Software that reads each counter once a frame then has every event in exactly one read, as long as
+no 16-bit counter reaches 65,535 between two of its reads. For example, it writes 0x3 to ``CONTROL``
+(``RUN`` and ``READ_CLEARS``) and reads ``QUEUE_DROPS[2]`` at the end of every frame. Each read
+returns the photons that channel 2 dropped from the cycle of the read before, that cycle's own drop
+included, up to the cycle of this read, whose own drop goes to the next frame. The first read
+returns the drops since the last clear (``rst_n``, a write or an earlier clearing read) and starts
+the first frame. The frames of one counter meet without a gap. The nineteen counters read one after
+another still start their frames one access apart, about 32 core cycles, so the last begins about
+580 core cycles after the first, but no event falls between two frames. As for a write clear, the
+master can only place the read's cycle between the ``reg_clk`` edge that samples ``reg_req`` high
+and the rise of ``reg_ack``, and an event in that window may fall in either frame, though never in
+both. At the pins the window lies earlier by the counter's delay (section Registers).
+
+A counter gains at most one a cycle, so reads of a 16-bit counter at most 65,535 core cycles
+(491.5 us) apart never let it stop. A read that returns 65,535 is a lower bound, because the events
+after the counter stopped are in no count. ``PHOTONS_LOADED`` wraps instead of stopping.
+
+While ``READ_CLEARS`` is 1 every read of a counter address clears, so the frame reader must be the
+only reader of 0x0007 to 0x0009 and 0x0014 to 0x0023. A register dump or a debug poll skips these
+addresses, and a bridge in front of the port must neither retry a read nor read ahead.
+
+When the sweeps stop, ``NEAR_DROPS``, ``QUEUE_DROPS``, ``STALE_DROPS``, ``PHOTONS_LOADED`` and
+``CLOSES_IGNORED`` stop with the last sweep, before ``STATUS.RUNNING`` falls. ``WINDOWS_DROPPED``
+counts a window when it is judged. An empty window that follows a window that was taken is judged
+only after the last record of that window is pushed, about 75 cycles after the last sweep ends and
+about 51 cycles after ``RUNNING`` falls (Coruh-CORR correlator: specification, sections Run control
+and Echo records). Software that reads the final frame of a run therefore waits at least 0.5 us
+(67 core cycles) after the ``STATUS`` read that shows ``RUNNING`` at 0. A drop that an earlier read
+misses is in the next read, not lost. ``CODE_RESTARTS`` counts while stopped too.
 
 A clearing read, unlike a write clear, can't be repeated without loss. If ``reg_rst_n`` cuts it
 short after the core has performed it, its count is lost. With ``reg_req`` still high the read is
-performed again and returns only the events since the first, and with ``reg_req`` low nothing is
-returned. The pins do not show whether the core had performed the read, so software must discard
-the frame in which any register-port reset came. After ``rst_n`` the frame is lost as well, because
-every counter is cleared, and ``CONTROL`` must be written again.
+performed again and returns only the events since the first. With ``reg_req`` low nothing is
+returned, and the next read of that counter returns the next frame alone or both frames together, as
+the core had performed the cut read or not. The pins do not show which. After any register-port
+reset, software therefore throws away what the cut read returned and makes a recovery read, one
+clearing read of the counter that it was reading (or of all nineteen, if it does not know which),
+whose value it throws away too. That counter's next frame starts at the recovery read. The other
+counters are not affected, because the reset cuts only the transfer in flight.
+
+``rst_n`` clears every counter and ``READ_CLEARS`` with them, which the counts do not show. Reads
+after it clear nothing and return everything counted since the reset. Software therefore reads
+``CONTROL`` after each frame's counter reads. ``READ_CLEARS`` at 0 there shows a core reset, or a
+scan shift, since the field was set. Software then discards the frame, writes every setting again
+and writes 0x3 to ``CONTROL``, and the first clearing read of each counter after that starts its
+next frame.
 
 Conflicts and order
 ===================
@@ -279,10 +333,14 @@ read of any other address with ``READ_CLEARS`` at 1  clears nothing. The clear d
                                                      so a ``CODE`` or ``CORRELOGRAM`` read whose low bits
                                                      match a counter's (0x1007 or 0x4014, for example) never
                                                      clears a counter
-``CONTROL.RUN`` set or cleared with ``READ_CLEARS``  ``READ_CLEARS`` is independent of ``RUN``. Counter reads
-at 1                                                 are plain register reads, never refused, so they clear
-                                                     while the sweeps run and while they are stopped, and
-                                                     never set ``STATUS.ACCESS_ERROR``
+``CONTROL.RUN`` set or cleared with ``READ_CLEARS``  ``READ_CLEARS`` stays 1 if the write keeps bit 1 at 1,
+at 1                                                 since the two are separate bits written together.
+                                                     Counter reads are plain register reads, never refused,
+                                                     so they clear while the sweeps run and while they are
+                                                     stopped, and never set ``STATUS.ACCESS_ERROR``
+``CONTROL`` written with ``RUN`` at 1 while ``RUN``  ``RUN`` is a level, so the sweeps, the open window and
+is 1 (a read-modify-write of ``READ_CLEARS``)        its bank go on untouched. Only ``READ_CLEARS`` takes
+                                                     the new bit 1
 ``CONTROL`` written with bit 1 at 0                  ``READ_CLEARS`` is cleared, so counter reads no longer
                                                      clear, whatever ``RUN`` becomes
 ``rst_n`` during a register-port transfer            the transfer completes after the core leaves reset
@@ -314,11 +372,13 @@ both resets during a transfer                        the transfer is abandoned a
 still high when the reset ends                       clears again. If the abandoned read had been performed,
                                                      the new one returns only the events since then, and
                                                      otherwise the whole count. Software can't tell which,
-                                                     so it discards the frame
+                                                     so it throws the value away and makes the recovery read
+                                                     of section Counter reads that clear
 ``reg_rst_n`` during a clearing read, ``reg_req``    nothing is returned, and the read may or may not have
-low when the reset ends                              been performed, so the counter may or may not have been
-                                                     cleared and the frame's count is lost. Software
-                                                     discards the frame. No other register changes
+low when the reset ends                              been performed, so the next read of the counter returns
+                                                     the next frame alone or both frames together. Software
+                                                     makes the recovery read of section Counter reads that
+                                                     clear. No other register changes
 both resets during a clearing read                   as for both resets during a transfer. Every counter and
                                                      ``READ_CLEARS`` are 0 from ``rst_n``, and a request still
                                                      high once both resets have ended is performed once, as a
@@ -327,9 +387,10 @@ scan shift                                           ``READ_CLEARS`` is held in 
                                                      chains, so scan neither loads nor observes it. Its clock
                                                      runs in shift, and the access registers that decode a
                                                      ``CONTROL`` write shift too, so it can take any value.
-                                                     The two resets of the exit from scan shift (Coruh-CORR
+                                                     The ``rst_n`` of the exit from scan shift (Coruh-CORR
                                                      correlator: specification, section Scan and clock
-                                                     gating) return it to 0
+                                                     gating) returns it to 0, and ``reg_rst_n`` does not
+                                                     reach it
 ==================================================== ==========================================================
 
 Partition ports

@@ -533,7 +533,8 @@ Scan and clock gating
 ---------------------
 
 Every flip-flop is a scan flip-flop, with two exceptions that sit in no chain: the spare flops of
-speed grade 8, and the ``READ_CLEARS`` flop that ECO 2 takes from them (section ECO 2). The
+speed grade 8, and the ``READ_CLEARS`` flop that ECO 2 takes from them. That flop holds a working
+register, so ECO 2 does not meet full scan, and section ECO 2 gives what scan can't test. The
 partition has four chains and the top eight, each made of a top segment and two partition chains
 (top chain *k* runs through chains ``2(k mod 2)`` and ``2(k mod 2) + 1`` of partition ``k / 2``).
 No chain ends on a synchronizer's first stage. Clock gates are the kit's gate with a test enable
@@ -546,8 +547,8 @@ shift. Scan shift is left in this order:
 
 1. ``scan_en`` goes low.
 2. ``rst_n`` and ``reg_rst_n`` are asserted together, each for at least its minimum length, while
-   ``reg_req`` is held low. This clears ``RUN`` (and ECO 2's ``READ_CLEARS``) and abandons any
-   transfer that the shifted reg_clk side holds.
+   ``reg_req`` is held low. ``rst_n`` clears ``RUN`` (and ECO 2's ``READ_CLEARS``), and
+   ``reg_rst_n`` abandons any transfer that the shifted reg_clk side holds.
 3. Every settings register and the code are written again. The code download must include the
    first nine ``CODE`` registers (0x1000 to 0x1008, chips 0 to 287), because only those writes
    rewrite the copy.
@@ -1080,12 +1081,12 @@ ECO 2
 
 ECO 2 adds counter reads that clear to release 1.3. While ``CONTROL.READ_CLEARS`` is set, a read of
 an event counter returns its count and clears it in the same core cycle. Software that reads every
-counter once a frame then counts each event in exactly one frame, and the events between a read and
-the next clear no longer fall outside every frame (design review, case B7). The interface
-specification (sections Registers and Conflicts and order) gives what is seen at the register port.
-The change is made on release 1.3's routed top in its metal and via layers alone, with spare cells
-that the top already holds. The partition does not change, and no cell of the top is added, moved,
-removed or resized.
+counter once a frame then counts each event in exactly one frame, as long as no 16-bit counter stops
+at 65,535 within a frame, and the events between a read and the next clear no longer fall outside
+every frame (design review, case B7). The interface specification (sections Registers and Conflicts
+and order) gives what is seen at the register port. The change is made on release 1.3's routed top
+in its metal and via layers alone, with spare cells that the top already holds. The partition does
+not change, and no cell of the top is added, moved, removed or resized.
 
 The RTL change is ``eco2/rtl.patch``, which ``make eco2-src`` applies to a copy of the grade's
 sources, and the ECO's netlist must be equivalent to that copy. In ``config_regs`` the counters'
@@ -1094,6 +1095,12 @@ or, while ``read_clears`` is set, a plain read. In the cycle of a clearing read 
 register takes the count, and the counter takes the event pulse of that cycle, 0 or 1, as it does
 for a write clear. ``read_clears`` is reset by ``rst_n``, loaded from ``acc_wdata[1]`` by every
 ``CONTROL`` write together with ``run``, and read back as bit 1 of ``CONTROL``.
+
+The read term rests on two properties of the access path, which ECO 2 leaves as they are.
+``acc_valid`` is a pulse of one cycle for every access, reads included, so a clearing read clears
+its counter once. The read data register takes the register value at the same clock edge at which
+the clearing read clears the counter, so the read returns the count of its own cycle and the
+counter starts again from that cycle's event.
 
 The write strobe of release 1.3
 -------------------------------
@@ -1134,24 +1141,64 @@ The READ_CLEARS flop
 it or loads ``acc_wdata[1]`` under the ``CONTROL`` write enable that the run flop uses. Its
 ``RESET_B`` is wired to a branch of the core reset tree, the tree that resets the run flop, that
 drives four buffers of the tree, five with the flop. Its ``CLK`` goes to a leaf of the core clock
-with seven sinks, eight with the flop, the kit's fanout limit. The leaf must be open whenever ``CONTROL`` is written, so it must hang
-behind no clock gate. The ECO script walks from the leaf to the root and fails on a clock gate, and
-it reports the hold slack at the fast corner of the leaf's other sinks, whose clock arrival the new
-sink moves.
+with seven sinks, eight with the flop, the kit's fanout limit. The leaf must be open whenever
+``CONTROL`` is written, so it must hang behind no clock gate. The ECO script walks from the leaf to
+the root and fails on a clock gate. It reports the hold slack at the fast corner of the leaf's
+other sinks, whose clock arrival the new sink moves, and the recovery and removal slack at the
+other loads of the reset branch, whose reset arrival the new load moves.
 
 Bit 1 of the read value for addresses 0 to 3 comes from an a221oi of ``access_error`` and bit 1 of
 ``code_length``. The gate gives the bit inverted, so it is 1 at address 1, where release 1.3 reads
 0. A mux2 behind it selects the flop's inverted output there instead, under the decode of address
-bits 1 and 0 = 01 that the ``RUN`` readback uses.
+bits 1 and 0 = 01 that the ``RUN`` readback uses. The a221oi is followed in the netlist by the gates
+that select group 0 of the read value (address bits 15 to 2 all 0), and the mux2 stands before them,
+so it changes bit 1 at address 1 alone and not at 0x0005, 0x0009 or any other address whose low bits
+are 01. The equivalence check of the ECO's netlist with the patched RTL proves it (the sign-off
+check equiv, 6 of 6 items on the ECO's first layout, run record "ECO 2"). That check matches the
+spare flop to ``config_regs.read_clears`` of the RTL from its function (the cone that drives its
+``D``), not by name, since the flop keeps its spare's name.
 
-The flop is a plain flop in no scan chain, an exception that section Scan and clock gating
-names, so scan neither loads nor observes it. In shift its clock runs, its reset is held inactive
-like every synchronized reset, and the access registers that decode a ``CONTROL`` write shift
-through the chains, so ``READ_CLEARS`` can take any value. Leaving scan shift needs no new step.
-The resets of step 2 return it to 0, and software sets it again with the ``CONTROL`` write of step
-4. The chains and their lengths stay those of release 1.3. ``rst_n`` clears the flop with ``RUN``,
-so a transfer that ``rst_n`` holds over (section Clocks, resets and modes) is performed with
-``READ_CLEARS`` at 0, and a counter read held over the reset clears nothing.
+``rst_n`` clears the flop with ``RUN``, so a transfer that ``rst_n`` holds over (section Clocks,
+resets and modes) is performed with ``READ_CLEARS`` at 0, and a counter read held over the reset
+clears nothing.
+
+Scan
+----
+
+The spare is a plain flop with no scan input, it sits in no chain, and scan neither loads nor
+observes it. This is a point of full scan that ECO 2 does not meet, an exception that the design
+review records (case E3). The chains and their lengths stay those of release 1.3. The scan shift
+simulation of ``make eco2-checks`` shifts 256 bits through each of the eight chains of the ECO's
+layout (3,983 to 4,076 flops) and gets them out as shifted in (run record "ECO 2").
+
+In shift the flop's clock runs, its reset is held inactive like every synchronized reset, and the
+access registers that decode a ``CONTROL`` write shift through the chains, so ``READ_CLEARS`` can
+take any value. Leaving scan shift needs no new step. The ``rst_n`` of step 2 of the exit
+(section Scan and clock gating) returns it to 0, and software sets it again with the ``CONTROL``
+write of step 4.
+
+Pattern generation must model the flop as a non-scan cell whose value is unknown after shift and 0
+after ``rst_n``. A captured read at a counter address then clears the counter or not, so the
+counter's captured value is unknown as well, and bit 1 of a captured ``CONTROL`` read is unknown.
+Patterns of one capture cycle can't test the faults below, because each needs the flop's value known
+or observed.
+
+=========================================== ======================================================
+cell                                        faults that scan can't test
+=========================================== ======================================================
+``READ_CLEARS`` flop                        every pin
+mux2 that loads or holds the flop           every pin, since it drives the flop's ``D`` alone
+nor2 of the read term                       every pin, since its output reaches the strobe only
+                                            through the a21oi's ``A1`` with ``A2`` at 1
+and2 of the read term                       both inputs, and the output stuck at 0
+a21oi of the strobe                         ``A1`` stuck at 0 and at 1, ``A2`` stuck at 0
+readback mux2                               the input from the flop, and the select stuck at 0
+                                            and at 1
+=========================================== ======================================================
+
+The a21oi's ``B1`` input, the inverter and the copies of the decode gates stay testable through
+writes, the and2's output stuck at 1 through a cycle without an access, and the readback mux2's
+other input and output through reads of addresses 0, 2 and 3.
 
 Cells and place
 ---------------
