@@ -243,6 +243,18 @@ foreach row $rows {
         }
     }
 }
+# Recovery and removal at the flop's reset branch, whose other loads the new one slows a little
+foreach row $rows {
+    lassign $row kind first second third
+    if {$kind eq "pin" && $second eq "RESET_B"} {
+        foreach scene [sta::scenes] {
+            foreach side {max min} {
+                report_checks -path_delay $side -scenes [$scene name] -through [get_nets $third] -group_path_count 8 \
+                    -format end -digits 3
+            }
+        }
+    }
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 puts "eco2: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance,\
     [sta::max_fanout_violation_count] fanout violations"
