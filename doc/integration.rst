@@ -31,7 +31,9 @@ picoseconds at most (next section). The partition's layout is that of release 1.
 Release 1.3 is speed grade 8, the same block at eight photons a sweep. Its top keeps the name
 ``coruh_corr`` and every port, and it holds four partitions ``corr_channel_p8`` in a larger
 outline, with spare cells at both levels. Section Release 1.3, speed grade 8, gives what differs
-from release 1.2's hand-off. Everything else on this page is release 1.2's.
+from release 1.2's hand-off. Release 1.4 is release 1.3 with ECO 2, counter reads that clear, made
+in the top's metal and via layers alone, and section Release 1.4, ECO 2, gives what differs from
+release 1.3's. Everything else on this page is release 1.2's.
 
 What ECO 1 changes for integration
 ----------------------------------
@@ -876,8 +878,11 @@ The counts are from the flow build's place logs and listings. In the partition 3
 the band between the RAM pairs and four in the gaps between the RAMs of a pair, two of them in the
 doorway, and at the top all 52 lie in the spine, at y 971.46 to 1,493.10 um. The gates are about
 0.9% of the partition's 28,996 placed standard cells and 1.4% of the top's 29,225 (fill left
-out). From any placed cell the nearest group is at most about 175 / sqrt(2) = 124 um away, and the
-wire of such a run adds well under 0.05 ns by the kit's wire estimate.
+out). Where the grid has a group at every point, the nearest group is at most about
+175 / sqrt(2) = 124 um from a cell. That does not hold where points have no group: measured on the
+routed layouts, the nearest group is up to 157 um from a cell of the partition and up to 973 um
+from one of the top, whose channels, corridor and repeater regions hold none (run record "ECO 2",
+section Reach of the spares).
 
 The place stage writes ``spare_cells.tsv`` into the level's build folder, with one line for each
 spare cell: name, cell, and x and y of its lower left corner in um. Names are
@@ -914,6 +919,75 @@ clock nor as an unconstrained endpoint. The trial partition measured 52.6% on re
 outline, over the floorplan check's window of 51.5 to 52.5%, which is why the grade's floorplan
 sizes the partition for the spares. The grade's own partition measures 52.0% at finish.
 
+Release 1.4, ECO 2
+==================
+
+Release 1.4 is release 1.3 with ECO 2, counter reads that clear (interface specification, section
+Counter reads that clear; run record "ECO 2"). While ``CONTROL.READ_CLEARS`` is set, a read of an
+event counter returns its count and clears it. The change is made in the top's metal and via layers
+alone, from spare cells that release 1.3 already holds, so no cell of the top is added, moved,
+removed or resized, and the partition does not change. ``make handoff-eco2`` writes the hand-off
+into ``build/handoff_eco2`` with the top's files from ECO 2's database and sign-off, and fails
+unless the top's abstract and every partition and TDC file equal release 1.3's hand-off. It lists
+the files that differ in ``build/handoff_eco2_differs.txt``.
+
+What differs from release 1.3's hand-off
+----------------------------------------
+
+An integrator of release 1.3 receives these files anew: the top's GDS and netlist, its three SPEF
+files, its three timing views and its six SDC files. The timing views move by fractions of a
+picosecond, from the rerouted wires of the clock leaf and nets that the ECO touched. The top's
+abstract is the same file, byte for byte, and so the outline, the pins, the supply straps and the
+obstructions stay as they are. Every partition file and the TDC's files are release 1.3's.
+
+The GDS differs from release 1.3's only in the top cell, on these layers (``make eco2-masks``,
+which compares every cell of both files and its instances layer by layer):
+
+=========== ======================================================
+layers      change
+=========== ======================================================
+Metal2-5    wires of the 40 nets that the ECO routed again
+Via1-4      their vias
+Metal1      the bottom pads of new Via1 cuts
+=========== ======================================================
+
+Every other mask is unchanged: the base layers (wells, active, poly, the implants and contact),
+TopVia1, TopMetal1, TopVia2 and TopMetal2. A mask shop therefore needs new Metal1 to Metal5 and
+Via1 to Via4 masks alone. The check would fail on a changed base layer, TopVia2 or TopMetal2, or a
+layer outside the plan's list.
+
+Spare cells taken and left
+--------------------------
+
+The ECO takes 12 gates and one flop from three groups of the top, all in the spine next to
+``config_regs``. The generated page "ECO 2 cells" lists each with its nets.
+
+================= ========================================= ====================================
+group             taken, with its new function              left
+================= ========================================= ====================================
+``spare_x12_y07`` nor2 and and2 (read term), mux2 and flop  inv, buf, nand2, or2, a21oi
+                  (``READ_CLEARS`` and its next state)
+``spare_x13_y07`` a21oi and inv (the counters' new strobe),  or2, flop
+                  nor2, nand2, and2 and buf (copies of the
+                  strobe's decode), mux2 (bit 1 of the
+                  ``CONTROL`` read value)
+``spare_x13_y06`` nand2 and buf (copies of the strobe's     inv, nor2, and2, or2, a21oi, mux2,
+                  decode)                                   flop
+================= ========================================= ====================================
+
+The top keeps 404 free spare gates and 51 free spare flops in 52 groups, 49 of them whole, and each
+partition keeps all its 34 groups. The ``READ_CLEARS`` flop is clocked by ``clknet_leaf_53_clk``,
+which now has eight sinks, the kit's limit, and reset by ``reset_branch_3_3`` of the core reset
+tree. It is a plain flop in no scan chain, so scan can neither load nor observe it, and full scan
+does not hold for ECO 2 (specification, section ECO 2, and design review, case E6). A test program
+must treat it as a cell whose value is unknown after a shift and 0 after ``rst_n``. The chains and
+their lengths are release 1.3's.
+
+A later change should measure its reach from the routed layouts rather than from the grid: the
+nearest group is up to 157 um from a cell of the partition and, in the top's spine, up to 367 um
+from a cell of a bus repeater's region. The top's channels and corridor hold no group (run record
+"ECO 2", section Reach of the spares).
+
 What was not checked
 ====================
 
@@ -945,8 +1019,5 @@ What was not checked
   partition 1 of 30 and 3 of 20. The Coruh-CORR verification plan (section Mutants) explains why
   none of them changes what the pins show in legal operation.
 - The size parameter accepts 4 to 10, not the 4 to 12 of the requirements (see Size parameter).
-- Release 1.3 is not signed off and its hand-off has not been built. Its figures on this page come
-  from the grade's flow build. The sign-off of both levels of that build passed every check but
-  the record check, which needs the grade's recorded figures, and at the top the levels check,
-  which reads the partition's verdict. Flat timing, the port budgets, the project's other checks
-  and ``make handoff-p8`` have not run on it (run record "Speed grade 8").
+- Release 1.3's figures on this page come from the grade's flow build, which is the layout that
+  its recording and release runs signed off (run record "Speed grade 8").
