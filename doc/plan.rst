@@ -773,10 +773,12 @@ the metal and via layers alone. Release 1.2 has none. A group holds eight gates 
 flop (``dfrbp_1``) held in reset, three tie-low cells that drive every input and one tie-high cell
 for a change that needs a 1. Its 13 cells stand side by side in one row with two free sites
 between neighbours, 157.9 um2 of cells. The place stage puts the groups on a grid of 175 um
-(``SPARE_PITCH``) ahead of the first placement and fixes them, so from any placed cell the nearest
-group is at most about 175 / sqrt(2) = 124 um away. A grid point gets no group where no row within
-a quarter pitch has room for one inside a single row segment and clear of every blockage and
-region.
+(``SPARE_PITCH``) ahead of the first placement and fixes them. Where every grid point has a group,
+the nearest group is at most about 175 / sqrt(2) = 124 um from a cell. A grid point gets no group
+where no row within a quarter pitch has room for one inside a single row segment and clear of every
+blockage and region, so the reach is longer there: measured on release 1.3's routed layouts, the
+nearest group is up to 157 um from a cell of the partition, up to 367 um from one of the top's
+repeater regions and up to 973 um from one of the top's channels (run record "ECO 2").
 
 ============================ ============ ====== ===== ===== ========== ============
 level                        grid points  groups gates flops tie cells  cell area

@@ -131,8 +131,10 @@ and ``CHANNEL_DIE_SPINE``               1.2's spine of 573.4 um make a 1.5:1 die
 ``PLACE_PADDING=1``          partition  spreads ``peak_pick``'s comparator cluster (P1 to P4)
 ``CHANNEL_PIN_SPAN=217.9``   partition  every pin keeps its release 1.2 place, and the west
                                         doorways end short of the code RAMs (T3)
-``SPARE_PITCH=175``          both       a spare group within about 124 um of every cell, sized
-                                        into the partition's outline
+``SPARE_PITCH=175``          both       a spare group at each point of a 175 um grid that has
+                                        room, sized into the partition's outline (the nearest
+                                        group is up to 157 um from a cell of the partition and up
+                                        to 973 um from one of the top, run record "ECO 2")
 ``TOP_SPINE=573.4``          top        release 1.2's spine with its 254 um strip
 ``TOP_CORRIDOR=1``           top        keeps logic off the crossing of the register-port and
                                         scan nets at the channel mouths (T6, T12)
