@@ -1240,14 +1240,12 @@ the mask comparison of the ECO's GDS with release 1.3's gives the layers that ac
 Timing
 ------
 
-The added delay below is an estimate, to be replaced by the figures of the ECO's timing run. The new
-strobe puts about four gate delays and up to about 400 um of wire on the counters' clear paths. At
-about 0.2 ns a stage with its wire at the slow corner (section Budgets across the longer runs),
-that is up to about 0.8 ns. Release 1.3's top meets setup at the slow corner with +1.013 ns (its
-recording run, run record "Speed grade 8"). The sign-off lists only the worst path of each
-endpoint. In the top's sign-off of the flow build (the same run record) the worst path into a
-counter flop had +1.362 ns, a carry path of ``PHOTONS_LOADED[3]``, and those into the 16-bit
-counters +2.042 ns or more, so the clear paths had at least that much. Less the estimate they keep
-at least about +0.5 ns. That bound does not show the ECO's setup goal of +0.863 ns met, so the
-ECO's timing run must. Bit 1 of the read data gains the readback mux2, and its worst path had
-+1.824 ns in the same sign-off.
+The new strobe puts about four gate delays and up to about 400 um of wire on the counters' clear
+paths, up to about 0.8 ns at about 0.2 ns a stage with its wire at the slow corner (section Budgets
+across the longer runs). In the top's sign-off of release 1.3 the worst path into a counter flop
+had +1.362 ns (a carry path of ``PHOTONS_LOADED[3]``), so the estimate left at least about +0.5 ns,
+which does not show the ECO's setup goal of +0.863 ns met. The ECO's run settles it (run record
+"ECO 2"). With the copied buffers of the far loads the worst path through the new nets keeps
++1.471 ns of setup at the slow corner and +0.185 ns of hold at the fast corner on the router's
+extraction, and the ECO's sign-off reads +1.013 ns of setup and +0.088 ns of hold, release 1.3's
+worst paths, which the ECO does not touch.
