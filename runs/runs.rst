@@ -547,3 +547,58 @@ patch has not changed since commit f68f503.
      - 580,038
      - `Speed grade 8 <speed_grade_8.rst>`_
 
+   * - flat timing of release 1.3 with the port reference picked after the parasitics
+     - 48b20ec
+     - coruh_corr_p8
+     - flat timing, make top-timing, planted faults
+     - +1.011
+     - 0
+     - +0.061
+     - \-
+     - \-
+     - \-
+     - `Flat timing's reference for the ports <flat_reference.rst>`_
+   * - release 1.3 rebuilt, make check-release-1-3 from empty level folders
+     - 5c85b4f
+     - corr_channel_p8, coruh_corr_p8
+     - six routed files equal release 1.3's, planted byte caught
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `ECO 2 <eco2.rst>`_
+   * - ECO 2, first cut table (copies at their loads' mean place)
+     - b5ec165
+     - coruh_corr_p8_eco2
+     - ECO stage, router's extraction
+     - +0.124
+     - 0
+     - +0.104
+     - \-
+     - 0
+     - 580,038
+     - `ECO 2 <eco2.rst>`_
+   * - ECO 2, copied buffers and copies at the gates they copy
+     - b5ec165
+     - coruh_corr_p8_eco2
+     - ECO stage, router's extraction
+     - +1.020
+     - 0
+     - +0.104
+     - \-
+     - 0
+     - 580,038
+     - `ECO 2 <eco2.rst>`_
+   * - ECO 2, sign-off of the working build and make eco2-checks
+     - 255b623
+     - coruh_corr_p8_eco2
+     - SIGNOFF FAIL on the function group (release 1.3's registers case), 27 checks passed; project checks passed
+     - +1.013
+     - 0
+     - +0.088
+     - \-
+     - 0
+     - 580,038
+     - `ECO 2 <eco2.rst>`_
