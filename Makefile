@@ -1139,10 +1139,14 @@ ci-p8: $(P8)/src.done
 	signoff run signoff/corr_channel_p8.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/ci_p8_partition
 	signoff run signoff/coruh_corr_p8.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_p8
 
+# ECO 2's patched copy: its lock, design file and testbench
+ci-eco2: $(ECO2)/src.done
+	signoff run signoff/coruh_corr_p8_eco2.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_eco2
+
 ci:
 	scripts/ci_steps
 
-.PHONY: eco2-src eco2-synth eco2 eco2-table signoff-coruh_corr_p8_eco2 eco2-checks signoff-eco2 handoff-eco2 eco1-src eco1-synth eco1 check-release-1-2 signoff-coruh_corr_eco1 eco1-checks ci-eco1 ci-p8 p8-checks p8-antenna \
+.PHONY: ci-eco2 eco2-src eco2-synth eco2 eco2-table signoff-coruh_corr_p8_eco2 eco2-checks signoff-eco2 handoff-eco2 eco1-src eco1-synth eco1 check-release-1-2 signoff-coruh_corr_eco1 eco1-checks ci-eco1 ci-p8 p8-checks p8-antenna \
 	signoff-corr_channel_p8 signoff-coruh_corr_p8 signoff-p8 handoff-p8-files handoff-p8 cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
 	scan-shift top-scan-shift clock-tree four-state refine-timing signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff \
 	top-timing top-layout top-floorplan partition-checks \

@@ -569,8 +569,8 @@ patch has not changed since commit f68f503.
      - \-
      - \-
      - `ECO 2 <eco2.rst>`_
-   * - ECO 2, first cut table (copies at their loads' mean place)
-     - b5ec165
+   * - ECO 2, first cut table (copies at their loads' mean place), a script state that b5ec165 replaced
+     - \-
      - coruh_corr_p8_eco2
      - ECO stage, router's extraction
      - +0.124
