@@ -49,6 +49,14 @@ STATUS_RUNNING = 0x1
 STATUS_ACCESS_ERROR = 0x2
 STATUS_LAST_BANK = 0x4
 
+CONTROL_RUN = 0x1
+CONTROL_READ_CLEARS = 0x2
+
+# Counters with access R/WC, in address order
+COUNTER_ADDRESSES = ([REG_CODE_RESTARTS, REG_WINDOWS_DROPPED, REG_CLOSES_IGNORED]
+                     + [base + channel for base in (REG_NEAR_DROPS, REG_QUEUE_DROPS, REG_STALE_DROPS,
+                                                    REG_PHOTONS_LOADED) for channel in range(4)])
+
 # The specification fixes the order of events but not every pipeline delay behind them. Counter
 # increments, the window number and the running flag are allowed this many cycles of skew (before,
 # after) against the model's own event times, and a read must see no change inside that band.
@@ -77,11 +85,14 @@ def signed(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
-def rw_readback(address, data):
-    """Read-back value of an RW register after a write of data, or None for other addresses."""
+def rw_readback(address, data, read_clears=False):
+    """Read-back value of an RW register after a write of data, or None for other addresses.
+
+    read_clears gives the design of ECO 2, whose CONTROL has READ_CLEARS in bit 1.
+    """
     data &= 0xFFFFFFFF
     if address == REG_CONTROL:
-        return data & 1
+        return data & (CONTROL_RUN | CONTROL_READ_CLEARS if read_clears else CONTROL_RUN)
     if address == REG_CODE_LENGTH:
         return max(data & 0x7FFF, CODE_LENGTH_MIN)
     if address == REG_NEAR_GATE:
@@ -308,6 +319,17 @@ class Track:
         return possible.pop()
 
 
+def counter_name(address):
+    if address == REG_CODE_RESTARTS:
+        return "CODE_RESTARTS"
+    if address == REG_WINDOWS_DROPPED:
+        return "WINDOWS_DROPPED"
+    if address == REG_CLOSES_IGNORED:
+        return "CLOSES_IGNORED"
+    offset = address - REG_NEAR_DROPS
+    return f"{('NEAR_DROPS', 'QUEUE_DROPS', 'STALE_DROPS', 'PHOTONS_LOADED')[offset // 4]}[{offset % 4}]"
+
+
 def count_events(events, lo, hi, skew, name):
     """Number of events certainly before a sample window, checking that none falls inside it."""
     before, after = skew
@@ -343,12 +365,16 @@ def tdc_stamped(hits):
     return set(first.values())
 
 
-def simulate(timeline, timing=TIMINGS[0], photons_per_sweep=PHOTONS_PER_SWEEP):
+def simulate(timeline, timing=TIMINGS[0], photons_per_sweep=PHOTONS_PER_SWEEP, read_clears=False):
     """Run a stimulus timeline through the model, at photons_per_sweep slots a bank.
 
     timeline holds lists of events in bench cycles: hits (cycle, channel, fraction), starts and
     closes (cycle of the strobe), ready (cycle, level), writes and reads (lo, hi, address, data or
-    mask) with lo..hi the cycles in which the access can take effect, and end (last cycle).
+    mask, place in the program) with lo..hi the cycles in which the access can take effect, and
+    end (last cycle). It may also hold ranged, the numbers of counter reads whose count may be
+    given as a range (low, high), and totals, entries (address, read numbers) whose reads must
+    add up to an exact count. read_clears gives the design of ECO 2, in which a counter read
+    while CONTROL.READ_CLEARS is 1 clears that counter.
     """
     end = timeline["end"]
     photons = [Photon(index, cycle, channel, fraction)
@@ -356,6 +382,8 @@ def simulate(timeline, timing=TIMINGS[0], photons_per_sweep=PHOTONS_PER_SWEEP):
 
     # configuration registers whose writes act at once
     control = Track("CONTROL", 0)
+    run_field = Track("CONTROL.RUN", 0)
+    clear_field = Track("CONTROL.READ_CLEARS", 0)
     near_gate = Track("NEAR_GATE", 0)
     range_offset = Track("RANGE_OFFSET", 0)
     thresholds = [Track(f"PEAK_THRESHOLD[{channel}]", 0) for channel in range(4)]
@@ -365,7 +393,10 @@ def simulate(timeline, timing=TIMINGS[0], photons_per_sweep=PHOTONS_PER_SWEEP):
     last_bank = Track("LAST_BANK", 0)
     for lo, hi, address, data, sequence in timeline["writes"]:
         if address == REG_CONTROL:
-            control.set(lo, hi, rw_readback(address, data), sequence)
+            value = rw_readback(address, data, read_clears)
+            control.set(lo, hi, value, sequence)
+            run_field.set(lo, hi, value & CONTROL_RUN, sequence)
+            clear_field.set(lo, hi, value & CONTROL_READ_CLEARS, sequence)
         elif address == REG_NEAR_GATE:
             near_gate.set(lo, hi, rw_readback(address, data), sequence)
         elif address == REG_RANGE_OFFSET:
@@ -492,7 +523,7 @@ def simulate(timeline, timing=TIMINGS[0], photons_per_sweep=PHOTONS_PER_SWEEP):
         state = status_running(lo, hi, intervals)
         if state is None:
             raise AmbiguousTiming(f"an access in cycles {lo}..{hi} meets a change of STATUS.RUNNING")
-        outcome = {run | state for run in control.values(lo, hi, sequence)}
+        outcome = {run | state for run in run_field.values(lo, hi, sequence)}
         if len(outcome) > 1:
             raise AmbiguousTiming(f"an access in cycles {lo}..{hi} meets a change of CONTROL.RUN")
         state = min(outcome)
@@ -512,7 +543,7 @@ def simulate(timeline, timing=TIMINGS[0], photons_per_sweep=PHOTONS_PER_SWEEP):
 
         # sweep boundary
         if cycle % SWEEP_CYCLES == 0:
-            run_bit = control.at(cycle)
+            run_bit = run_field.at(cycle)
             if running:
                 pending_last = closes_in_sweep.get(sweep - 1, 0) > 0
                 if not run_bit and not pending_last:
@@ -584,7 +615,7 @@ def simulate(timeline, timing=TIMINGS[0], photons_per_sweep=PHOTONS_PER_SWEEP):
 
         # window-close strobes
         for _ in range(close_edges.get(cycle, 0)):
-            if running and control.at(cycle):
+            if running and run_field.at(cycle):
                 accepted = closes_in_sweep.get(sweep, 0)
                 if accepted < 2:
                     windows[window_number] = dict(number=window_number, close_sweep=sweep,
@@ -690,7 +721,7 @@ def simulate(timeline, timing=TIMINGS[0], photons_per_sweep=PHOTONS_PER_SWEEP):
         run_intervals.append((run_started, end + 1))
     for lo, hi, sequence, decided in access_checks:
         state = status_running(lo, hi, run_intervals)
-        if state is None or {run | state for run in control.values(lo, hi, sequence)} != {decided}:
+        if state is None or {run | state for run in run_field.values(lo, hi, sequence)} != {decided}:
             raise AmbiguousTiming(f"an access in cycles {lo}..{hi} meets a run start")
     for channel in range(4):
         for photon in queues[channel]:
@@ -795,48 +826,117 @@ def simulate(timeline, timing=TIMINGS[0], photons_per_sweep=PHOTONS_PER_SWEEP):
             return range_offset.over(lo, hi, sequence) & 0xFFFFFFFF
         if address == REG_WINDOW:
             return count_events(window_changes, lo, hi, STATE_SKEW, "WINDOW") & 0xFFFF
-        if address == REG_CODE_RESTARTS:
-            if any(edge <= hi for edge in events["restarts_unknown"]):
-                raise AmbiguousTiming("CODE_RESTARTS read after a code start with the count unknown")
-            return min(count_events(events["restarts"], lo, hi, COUNTER_SKEW, "CODE_RESTARTS"), COUNTER_MAX)
-        if address == REG_WINDOWS_DROPPED:
-            return min(count_events(dropped_events, lo, hi, COUNTER_SKEW, "WINDOWS_DROPPED"), COUNTER_MAX)
-        if address == REG_CLOSES_IGNORED:
-            return min(count_events(events["closes_ignored"], lo, hi, COUNTER_SKEW, "CLOSES_IGNORED"),
-                       COUNTER_MAX)
+        if address in COUNTER_ADDRESSES:
+            low, high = counter_count(address, lo, hi, counter_start(address, sequence))
+            if low != high:
+                raise AmbiguousTiming(f"{counter_name(address)} changes near cycles {lo}..{hi}")
+            return low
         if REG_PEAK_THRESHOLD <= address < REG_PEAK_THRESHOLD + 4:
             return thresholds[address - REG_PEAK_THRESHOLD].over(lo, hi, sequence) & 0xFFFFFFFF
-        for base, name in ((REG_NEAR_DROPS, "near"), (REG_QUEUE_DROPS, "queue"), (REG_STALE_DROPS, "stale")):
-            if base <= address < base + 4:
-                return min(count_events(events[name][address - base], lo, hi, COUNTER_SKEW, name), COUNTER_MAX)
-        if REG_PHOTONS_LOADED <= address < REG_PHOTONS_LOADED + 4:
-            return count_events(events["loaded"][address - REG_PHOTONS_LOADED], lo, hi, COUNTER_SKEW,
-                                "PHOTONS_LOADED") & 0xFFFFFFFF
         return 0
 
+    # Counters. A write to a counter's address clears it, and so does a read of it while
+    # READ_CLEARS is 1. The port performs one access at a time, so clears and reads are ordered
+    # by their place in the program, and an event counts after a clear in its own cycle.
+    def counter_events(address):
+        if address == REG_CODE_RESTARTS:
+            return events["restarts"]
+        if address == REG_WINDOWS_DROPPED:
+            return dropped_events
+        if address == REG_CLOSES_IGNORED:
+            return events["closes_ignored"]
+        offset = address - REG_NEAR_DROPS
+        return events[("near", "queue", "stale", "loaded")[offset // 4]][offset % 4]
+
+    clears = {address: [] for address in COUNTER_ADDRESSES}
+    for lo, hi, address, data, sequence in timeline["writes"]:
+        if address in clears:
+            clears[address].append((lo, hi, sequence))
+    for lo, hi, address, mask, sequence in timeline["reads"]:
+        if address in clears and clear_field.over(lo, hi, sequence):
+            clears[address].append((lo, hi, sequence))
+
+    def counter_start(address, sequence):
+        """The last clear of a counter before the access at sequence, or None."""
+        earlier = [clear for clear in clears[address] if clear[2] < sequence]
+        return max(earlier, key=lambda clear: clear[2]) if earlier else None
+
+    def counter_count(address, lo, hi, start):
+        """Fewest and most events in a counter read in cycles lo..hi after the clear start."""
+        before, after = COUNTER_SKEW
+        if address == REG_CODE_RESTARTS:
+            for edge in events["restarts_unknown"]:
+                if edge <= hi and (start is None or edge + after >= start[0]):
+                    raise AmbiguousTiming("CODE_RESTARTS read after a code start with the count unknown")
+        low = high = 0
+        for event_lo, event_hi in counter_events(address):
+            first, last = event_lo - before, event_hi + after
+            if first > hi or (start is not None and last < start[0]):
+                continue
+            high += 1
+            if last < lo and (start is None or first > start[1]):
+                low += 1
+        if address >= REG_PHOTONS_LOADED:
+            return low & 0xFFFFFFFF, high & 0xFFFFFFFF
+        return min(low, COUNTER_MAX), min(high, COUNTER_MAX)
+
     reads = []
+    ranged = timeline.get("ranged", set())
     for number, (lo, hi, address, mask, sequence) in enumerate(timeline["reads"]):
+        if number in ranged:
+            if address not in COUNTER_ADDRESSES:
+                raise ValueError(f"ranged read {number} of {address:#06x}, which is no counter")
+            low, high = counter_count(address, lo, hi, counter_start(address, sequence))
+            reads.append((low & mask, high & mask))
+            continue
         if number in read_values:
             value = read_values[number]
         else:
             value = register_value(address, lo, hi, sequence, mask)
         reads.append(value & mask)
 
-    return dict(records=expected, reads=reads, windows=closed, sweeps=sweeps, fates=fates,
-                chips=chip_of, max_occupancy=max_occupancy, run_intervals=run_intervals,
-                banks=banks, events=events)
+    # A total covers consecutive clearing reads of one counter, with no other clear between them,
+    # and is the count from the clear before the first to the last.
+    totals = []
+    for address, numbers in timeline.get("totals", []):
+        accesses = [timeline["reads"][number] for number in numbers]
+        sequences = [access[4] for access in accesses]
+        between = [clear for clear in clears[address] if sequences[0] <= clear[2] <= sequences[-1]]
+        if (sorted(clear[2] for clear in between) != sequences
+                or any(access[2] != address for access in accesses)):
+            raise ValueError(f"total of {counter_name(address)} over reads that are not its only clears")
+        low, high = counter_count(address, accesses[-1][0], accesses[-1][1],
+                                  counter_start(address, sequences[0]))
+        if low != high:
+            raise AmbiguousTiming(f"total of {counter_name(address)} changes near its last read")
+        totals.append(low)
+
+    return dict(records=expected, reads=reads, totals=totals, windows=closed, sweeps=sweeps,
+                fates=fates, chips=chip_of, max_occupancy=max_occupancy, run_intervals=run_intervals,
+                banks=banks, events=events, dropped=dropped_events)
 
 
-def simulate_all(timeline, timings=TIMINGS, photons_per_sweep=PHOTONS_PER_SWEEP):
-    """Simulate under every allowed timing and check that the visible outcome is the same."""
-    results = [simulate(timeline, timing, photons_per_sweep) for timing in timings]
+def simulate_all(timeline, timings=TIMINGS, photons_per_sweep=PHOTONS_PER_SWEEP, read_clears=False):
+    """Simulate under every allowed timing and check that the visible outcome is the same.
+
+    A ranged read takes the widest range over the timings, and totals must agree.
+    """
+    results = [simulate(timeline, timing, photons_per_sweep, read_clears) for timing in timings]
     reference = results[0]
+    ranged = timeline.get("ranged", set())
     for timing, result in zip(timings[1:], results[1:]):
         if result["records"] != reference["records"]:
             raise AmbiguousTiming(f"records depend on the photon timing ({timing})")
+        for number in ranged:
+            (low, high), (other_low, other_high) = reference["reads"][number], result["reads"][number]
+            reference["reads"][number] = (min(low, other_low), max(high, other_high))
         if result["reads"] != reference["reads"]:
-            differing = [i for i, (a, b) in enumerate(zip(result["reads"], reference["reads"])) if a != b]
-            raise AmbiguousTiming(f"reads {differing} depend on the photon timing ({timing})")
+            differing = [i for i, (a, b) in enumerate(zip(result["reads"], reference["reads"]))
+                         if a != b and i not in ranged]
+            if differing:
+                raise AmbiguousTiming(f"reads {differing} depend on the photon timing ({timing})")
+        if result["totals"] != reference["totals"]:
+            raise AmbiguousTiming(f"totals depend on the photon timing ({timing})")
     reference["max_occupancy"] = [max(result["max_occupancy"][channel] for result in results)
                                   for channel in range(4)]
     return reference

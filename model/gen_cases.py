@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Writes the testbench programs and expected records in tests/cases (tests/cases/pP at a size P
-other than 5) from the reference model."""
+other than 5, tests/cases/eco2 for ECO 2 on speed grade 8) from the reference model."""
 
 import argparse
 import math
@@ -22,7 +22,7 @@ CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 # Bench opcodes
 OP_END, OP_WAIT, OP_AT, OP_WRITE, OP_READ, OP_HIT, OP_START, OP_CLOSE = range(8)
-OP_READY, OP_RECORDS, OP_READM, OP_POLL, OP_CODE = range(8, 13)
+OP_READY, OP_RECORDS, OP_READM, OP_POLL, OP_CODE, OP_FRAME, OP_TOTAL = range(8, 15)
 
 # Register port timing in core cycles. An access is finished within ACCESS_MAX cycles of its
 # start (16 reg_clk cycles against the 12 the interface gives), and the core performs it
@@ -45,6 +45,12 @@ PEAKS_SEED = 0xC0DE_0004
 BACKPRESSURE_SEED = 0xC0DE_0005
 REGISTERS_SEED = 0xC0DE_0006
 HIT_PAIRS_SEED = 0xC0DE_0007
+FRAMES_SEED = 0xC0DE_0008
+ADDRESSES_SEED = 0xC0DE_0009
+CONTROL_FIELDS_SEED = 0xC0DE_000A
+
+# ECO 2's cases are written for speed grade 8
+ECO2_PHOTONS = 8
 
 
 def word(op, high=0, low=0):
@@ -64,6 +70,9 @@ class Program:
         self.hit_edges = set()
         self.sequence = 0
         self.queue_limit = QUEUE_LIMIT
+        self.background = (0, 0)
+        self.frame_reads = {}
+        self.total_slots = []
 
     def note(self, text):
         self.lines.append(f"// {text}")
@@ -77,18 +86,53 @@ class Program:
             raise ValueError(f"{self.name}: {what} needs a known cycle, use at() first")
 
     def at(self, cycle):
+        """The bench waits for this cycle. Frame reads in hand go on beside it."""
         if cycle < self.hi:
             raise ValueError(f"{self.name}: AT {cycle} can come after the bench is at {self.hi}")
         self.emit(word(OP_AT, 0, cycle))
         self.lo = self.hi = cycle
 
     def access_window(self):
-        """Cycles in which the next access acts, and its place in the program."""
+        """Cycles in which the next access acts, and its place in the program.
+
+        The access waits for the frame reads that the bench still has in hand.
+        """
+        self.lo = max(self.lo, self.background[0])
+        self.hi = max(self.hi, self.background[1])
         window = (self.lo + EFFECT_MIN, self.hi + EFFECT_MAX, self.sequence)
         self.lo += ACCESS_MIN
         self.hi += ACCESS_MAX
         self.sequence += 1
         return window
+
+    def frame_read(self, address):
+        """A counter read that the bench makes beside the program, which goes on at once.
+
+        The bench checks the count against the model's fewest and most events and adds it to
+        the counter's sum for total().
+        """
+        start_lo = max(self.lo, self.background[0])
+        start_hi = max(self.hi, self.background[1])
+        number = len(self.timeline["reads"])
+        self.emit(word(OP_FRAME, address, 0))
+        line = self.emit(0)
+        self.timeline["reads"].append((start_lo + EFFECT_MIN, start_hi + EFFECT_MAX, address,
+                                       FULL_MASK, self.sequence))
+        self.timeline.setdefault("ranged", set()).add(number)
+        self.background = (start_lo + ACCESS_MIN, start_hi + ACCESS_MAX)
+        self.sequence += 1
+        self.read_slots.append((line, number, OP_FRAME, address, None))
+        self.frame_reads.setdefault(address, []).append(number)
+
+    def total(self, address):
+        """The sum of a counter's frame reads since its last total must equal the model's count."""
+        numbers = self.frame_reads.pop(address, [])
+        if not numbers:
+            raise ValueError(f"{self.name}: total of {address:#06x} without frame reads")
+        totals = self.timeline.setdefault("totals", [])
+        line = self.emit(word(OP_TOTAL, address, 0))
+        self.total_slots.append((line, len(totals), address))
+        totals.append((address, numbers))
 
     def write(self, address, data):
         self.emit(word(OP_WRITE, address, data))
@@ -117,6 +161,10 @@ class Program:
 
     def poll(self, address, mask, expected, true_from, true_by):
         """Poll until the masked value is expected, which it becomes between true_from and true_by."""
+        if address in model.COUNTER_ADDRESSES:
+            raise ValueError(f"{self.name}: a poll of a counter, which a read may clear")
+        self.lo = max(self.lo, self.background[0])
+        self.hi = max(self.hi, self.background[1])
         self.emit(word(OP_POLL, address, mask))
         self.emit(expected)
         settled = true_by + POLL_SETTLE
@@ -159,8 +207,10 @@ class Program:
         self.hi = max(self.hi, latest)
 
     def end(self, drain):
+        if self.frame_reads:
+            raise ValueError(f"{self.name}: frame reads without a total")
         self.emit(word(OP_END))
-        self.timeline["end"] = self.hi + drain
+        self.timeline["end"] = max(self.hi, self.background[1]) + drain
 
 
 class Schedule:
@@ -258,6 +308,25 @@ class Clock:
         return (hit_cycle - self.start - 1) % self.length
 
 
+class Restarts:
+    """Chip count after a series of code starts in known cycles, the later ones off the wrap."""
+
+    def __init__(self, length):
+        self.length = length
+        self.starts = []
+
+    def add(self, cycle):
+        if self.starts and not 10 <= self.chip(cycle) <= self.length - 10:
+            raise ValueError(f"code start in cycle {cycle} near the wrap")
+        self.starts.append(cycle)
+
+    def chip(self, hit_cycle):
+        earlier = [start for start in self.starts if start < hit_cycle]
+        if not earlier:
+            raise ValueError("hit before the count is known")
+        return Clock(max(earlier), self.length).chip(hit_cycle)
+
+
 def target_photon(rng, cycle, clock, delay, bits):
     """A photon from a target at delay (1/32 chip) hit near cycle, emitted in an on chip.
 
@@ -305,11 +374,11 @@ def first_sweep_after(cycle):
     return cycle // SWEEP_CYCLES + 1
 
 
-def run_correlator(prog, margin=8, before_sweeps=None):
+def run_correlator(prog, margin=8, before_sweeps=None, control=model.CONTROL_RUN):
     """Set RUN early in a sweep and poll RUNNING; returns the first sweep."""
     cycle = max(prog.hi, sweep_start(first_sweep_after(prog.hi)) + margin)
     prog.at(cycle)
-    prog.write(REG_CONTROL, 1)
+    prog.write(REG_CONTROL, control)
     first = first_sweep_after(cycle)
     if before_sweeps:
         before_sweeps()
@@ -948,7 +1017,7 @@ def backpressure(photons_per_sweep):
     return prog, check
 
 
-def registers(photons_per_sweep):
+def registers(photons_per_sweep, read_clears=False):
     rng = np.random.default_rng(REGISTERS_SEED)
     length = model.CODE_LENGTH_RESET
     bits = rng.integers(0, 2, length)
@@ -983,7 +1052,7 @@ def registers(photons_per_sweep):
                           (REG_PEAK_MIN_LAG, 0x00000401), (REG_PEAK_MIN_LAG, 0xFFFFF800),
                           (REG_PEAK_MIN_LAG, 0x00012345)]:
         prog.write(address, data)
-        prog.read(address, model.rw_readback(address, data))
+        prog.read(address, model.rw_readback(address, data, read_clears))
     for channel in range(4):
         prog.read(REG_PEAK_THRESHOLD + channel, model.rw_readback(REG_PEAK_THRESHOLD + channel,
                                                                   [0x8001, 0x0123, 0x7FFF, 0xFFFF][channel]))
@@ -1000,7 +1069,7 @@ def registers(photons_per_sweep):
         prog.write(address, 0xFFFFFFFF)
     for address in unlisted:
         prog.read(address, 0)
-    prog.read(REG_CONTROL, 0)
+    prog.read(REG_CONTROL, model.rw_readback(REG_CONTROL, 0xFFFFFFFE, read_clears))
     prog.read(REG_CODE_LENGTH, model.CODE_LENGTH_RESET)
 
     prog.note("code write and read-back")
@@ -1564,6 +1633,404 @@ def saturation(photons_per_sweep):
     return prog, check
 
 
+# ECO 2: counter reads that clear while CONTROL.READ_CLEARS is 1
+
+READ_CLEARS_CONTROL = model.CONTROL_RUN | model.CONTROL_READ_CLEARS
+NEAR_GATE_ECO2 = 40
+
+# A frame read of one counter every FRAME_SPACING cycles, more than an access takes, so each
+# starts in a known cycle
+FRAME_SPACING = 48
+
+
+def frame_reads(prog, schedule, begin, end):
+    """Frame reads of every counter in address order, one every FRAME_SPACING cycles."""
+    cycle = begin
+    index = 0
+    while cycle <= end:
+        address = model.COUNTER_ADDRESSES[index % len(model.COUNTER_ADDRESSES)]
+        schedule.call(cycle, lambda a=address: prog.frame_read(a))
+        cycle += FRAME_SPACING
+        index += 1
+
+
+def flipped_addresses(address):
+    """Addresses one bit away from a counter's that hold no counter themselves."""
+    return [address ^ (1 << bit) for bit in range(16)
+            if address ^ (1 << bit) not in model.COUNTER_ADDRESSES]
+
+
+class Traffic:
+    """Photons of one case by channel, at most one a channel in a cycle."""
+
+    def __init__(self, rng, restarts, bits, targets):
+        self.rng = rng
+        self.restarts = restarts
+        self.bits = bits
+        self.targets = targets
+        self.photons = {channel: {} for channel in range(4)}
+
+    def background(self, span, per_sweep, background=0.5, blocked=()):
+        for channel in range(4):
+            cycles = sweep_slots(self.rng, span[0], span[1], per_sweep, blocked)
+            for cycle, fraction in mixed_photons(self.rng, cycles, self.restarts, self.bits,
+                                                 self.targets[channel], background, blocked):
+                self.photons[channel].setdefault(cycle, fraction)
+
+    def held(self, after, before, count):
+        """count photons a channel between a close and the end of its sweep, for the next window."""
+        for channel in range(4):
+            for cycle in stratified(self.rng, after, before, count):
+                self.photons[channel].setdefault(cycle, int(self.rng.integers(0, 32)))
+
+    def place(self, channel, cycle, fraction, above_gate):
+        """A designed photon, which takes its cycle from any other on the channel."""
+        if (self.restarts.chip(cycle) >= NEAR_GATE_ECO2) != above_gate:
+            raise ValueError(f"photon of channel {channel} in cycle {cycle} on the wrong side of "
+                             "the gate")
+        self.photons[channel][cycle] = fraction
+
+    def near_drops(self, start, count=1):
+        """Photons hit just after a code start, below the near-range gate."""
+        for channel in range(4):
+            for index in range(count):
+                self.place(channel, start + 12 + 6 * channel + 2 * index, (7 * channel + index) % 32,
+                           above_gate=False)
+
+    def schedule(self, schedule):
+        for channel in range(4):
+            schedule.hits(channel, sorted(self.photons[channel].items()))
+
+
+def read_clear_frames(photons_per_sweep):
+    rng = np.random.default_rng(FRAMES_SEED)
+    length = model.CODE_LENGTH_RESET
+    bits = rng.integers(0, 2, length)
+    prog = Program("read_clear_frames")
+
+    prog.note("configuration and code")
+    prog.write(REG_NEAR_GATE, NEAR_GATE_ECO2)
+    prog.write(REG_RANGE_OFFSET, 3375)
+    for channel, threshold in enumerate((0, 200, -100, 50)):
+        prog.write(REG_PEAK_THRESHOLD + channel, threshold)
+    prog.code(code_image(bits))
+    restarts = Restarts(length)
+    start_cycle = prog.hi + 10
+    prog.at(start_cycle)
+    prog.start()
+    restarts.add(start_cycle)
+
+    prog.note("traffic with READ_CLEARS set, every counter read once a frame")
+    first = run_correlator(prog, control=READ_CLEARS_CONTROL)
+    base = first + 1
+    schedule = Schedule()
+    targets = {channel: [(8 * (150 + 230 * channel) + 3, 0.4)] for channel in range(4)}
+    traffic = Traffic(rng, restarts, bits, targets)
+    per_sweep = photons_per_sweep - 2
+    episodes = 2
+    episode_sweeps = 28
+    stale = [[1 + channel % 3 for channel in range(4)], [3 - channel % 3 for channel in range(4)]]
+    overflow = [[1, 2, 3, 4], [3, 1, 4, 2]]
+
+    def close_cycle(sweep, phase=6):
+        return sweep_start(base + sweep) + phase
+
+    # code starts off the wrap, each followed by a photon a channel below the gate
+    for sweep in range(2, episodes * episode_sweeps, 9):
+        cycle = sweep_start(base + sweep) + 64
+        restarts.add(cycle)
+        schedule.add(cycle, "start")
+
+    # Each episode has four windows with photons. The second ends in four closes in one sweep,
+    # so the window after it has no sweep, the photons hit between its two closes go stale, and
+    # two closes are ignored. Behind the close of the third, 16 and more photons a channel wait
+    # for the fourth and overfill every queue. Then echo_ready is low while four single closes
+    # come: the first two windows wait in echo_out and the last two are dropped.
+    last_close = None
+    for episode in range(episodes):
+        offset = episode * episode_sweeps
+        begin = sweep_start(base) if last_close is None else last_close + 2
+        traffic.background((begin, close_cycle(offset + 4, 0) - 401), per_sweep)
+        schedule.add(close_cycle(offset + 3), "close")
+        traffic.background((close_cycle(offset + 3) + 2, close_cycle(offset + 9, 0) - 401), per_sweep)
+        triple = close_cycle(offset + 8)
+        for step in (0, 3, 6, 9):
+            schedule.add(triple + step, "close")
+        traffic.background((triple + 11, close_cycle(offset + 14, 0) - 401), per_sweep)
+        held = close_cycle(offset + 13)
+        schedule.add(held, "close")
+        schedule.add(close_cycle(offset + 16), "close")
+        schedule.add(sweep_start(base + offset + 19), "ready", 0)
+        for sweep in (18, 20, 22, 24):
+            traffic.held(close_cycle(offset + sweep - 2) + 14,
+                         sweep_start(base + offset + sweep - 1) - 20, 3)
+            schedule.add(close_cycle(offset + sweep), "close")
+            last_close = close_cycle(offset + sweep)
+        schedule.add(sweep_start(base + offset + 27) + 64, "ready", 1)
+
+        for channel in range(4):
+            for index in range(stale[episode][channel]):
+                traffic.place(channel, triple - 1 + index, (11 * index + channel) % 32, above_gate=True)
+            for index in range(model.QUEUE_DEPTH + overflow[episode][channel]):
+                traffic.place(channel, held + 4 + index, (5 * index + channel) % 32, above_gate=True)
+            behind = held + 4 + model.QUEUE_DEPTH + overflow[episode][channel]
+            for cycle in traffic.photons[channel]:
+                if behind <= cycle < close_cycle(offset + 16, 0):
+                    raise ValueError(f"photon in cycle {cycle} behind the full queue of channel "
+                                     f"{channel}")
+
+    # a last window with photons
+    traffic.background((last_close + 2, close_cycle(episodes * episode_sweeps + 4, 0) - 401), per_sweep)
+    last_close = close_cycle(episodes * episode_sweeps + 3)
+    schedule.add(last_close, "close")
+    for start in restarts.starts[1:]:
+        traffic.near_drops(start)
+    prog.queue_limit = model.QUEUE_DEPTH
+    traffic.schedule(schedule)
+
+    stop_sweep = episodes * episode_sweeps + 8
+    frame_reads(prog, schedule, sweep_start(base) + 100, sweep_start(base + stop_sweep - 1))
+    schedule.call(sweep_start(base + stop_sweep) + 20,
+                  lambda: prog.write(REG_CONTROL, model.CONTROL_READ_CLEARS))
+    schedule.run(prog)
+
+    prog.note("stopped: a last frame while quiet, then the sum of every counter's frame reads")
+    stop = sweep_start(base + stop_sweep + 1)
+    prog.at(max(prog.hi, stop + 2))
+    prog.poll(REG_STATUS, STATUS_RUNNING, 0, stop + RUNNING_TAIL, stop + RUNNING_TAIL)
+    for address in model.COUNTER_ADDRESSES:
+        prog.frame_read(address)
+    for address in model.COUNTER_ADDRESSES:
+        prog.total(address)
+    prog.end(drain=400)
+
+    def check(result):
+        dropped = [window["number"] for window in result["windows"] if not window["kept"]]
+        assert dropped == [7, 8, 16, 17], dropped
+        totals = dict(zip(model.COUNTER_ADDRESSES, result["totals"]))
+        assert totals[REG_WINDOWS_DROPPED] == 2 * episodes, totals
+        assert totals[REG_CLOSES_IGNORED] == 2 * episodes, totals
+        for channel in range(4):
+            assert totals[REG_QUEUE_DROPS + channel] == sum(plan[channel] for plan in overflow), totals
+            assert totals[REG_STALE_DROPS + channel] == sum(plan[channel] for plan in stale), totals
+            assert totals[REG_NEAR_DROPS + channel] and totals[REG_PHOTONS_LOADED + channel], totals
+
+        # every counter counts in more than one frame
+        counted = {}
+        for address, numbers in prog.timeline["totals"]:
+            counted[address] = sum(result["reads"][number][1] > 0 for number in numbers)
+        assert all(count >= 2 for count in counted.values()), counted
+        ranged = [result["reads"][number] for number in prog.timeline["ranged"]]
+        open_reads = sum(low != high for low, high in ranged)
+        assert open_reads >= 10, open_reads
+        return dict(frame_reads=len(ranged), open_reads=open_reads)
+
+    return prog, check
+
+
+def read_clear_addresses(photons_per_sweep):
+    rng = np.random.default_rng(ADDRESSES_SEED)
+    length = model.CODE_LENGTH_RESET
+    bits = rng.integers(0, 2, length)
+    prog = Program("read_clear_addresses")
+
+    # The code words beyond the code are written too, because reads one bit away from a counter
+    # reach CODE words up to 0x23.
+    prog.note("configuration and code")
+    image = code_image(bits)
+    last_word = max(address for counter in model.COUNTER_ADDRESSES
+                    for address in flipped_addresses(counter)
+                    if REG_CODE <= address < REG_CODE + model.REG_CODE_WORDS)
+    image += [int(data) for data in rng.integers(0, 1 << 32, last_word - REG_CODE + 1 - len(image))]
+    prog.write(REG_NEAR_GATE, NEAR_GATE_ECO2)
+    prog.code(image)
+    restarts = Restarts(length)
+    start_cycle = prog.hi + 10
+    prog.at(start_cycle)
+    prog.start()
+    restarts.add(start_cycle)
+
+    prog.note("traffic that moves every counter from 0")
+    first = run_correlator(prog)
+    base = first + 1
+    schedule = Schedule()
+    targets = {channel: [(8 * (300 + 170 * channel) + 5, 0.4)] for channel in range(4)}
+    traffic = Traffic(rng, restarts, bits, targets)
+
+    def close_cycle(sweep, phase=6):
+        return sweep_start(base + sweep) + phase
+
+    restart = sweep_start(base + 2) + 64
+    restarts.add(restart)
+    schedule.add(restart, "start")
+
+    # window 0, then four closes in one sweep: window 1 has no sweep, its photons go stale, two
+    # closes are ignored, and the photons behind them overfill every queue for window 2
+    traffic.background((sweep_start(base), close_cycle(6, 0) - 401), photons_per_sweep - 2)
+    triple = close_cycle(5)
+    for offset in (0, 3, 6, 9):
+        schedule.add(triple + offset, "close")
+    schedule.add(close_cycle(8), "close")
+
+    # echo_ready low: windows 3 and 4 wait in echo_out and window 5 is dropped
+    schedule.add(sweep_start(base + 11), "ready", 0)
+    for sweep in (10, 12, 14):
+        traffic.held(close_cycle(sweep - 2) + 14, sweep_start(base + sweep - 1) - 20, 3)
+        schedule.add(close_cycle(sweep), "close")
+    schedule.add(sweep_start(base + 17) + 64, "ready", 1)
+    traffic.held(close_cycle(14) + 14, sweep_start(base + 15) - 20, 3)
+    schedule.add(close_cycle(19), "close")
+
+    traffic.near_drops(restart)
+    for channel in range(4):
+        for index in range(1 + channel % 3):
+            traffic.place(channel, triple - 1 + index, (13 * index + channel) % 32, above_gate=True)
+        for index in range(model.QUEUE_DEPTH + channel + 1):
+            traffic.place(channel, triple + 14 + index, (3 * index + channel) % 32, above_gate=True)
+    prog.queue_limit = model.QUEUE_DEPTH
+    traffic.schedule(schedule)
+    schedule.run(prog)
+
+    prog.note("running with READ_CLEARS: reads one bit away from every counter")
+    prog.at(sweep_start(base + 23))
+    prog.write(REG_CONTROL, READ_CLEARS_CONTROL)
+    prog.read(REG_CONTROL, READ_CLEARS_CONTROL)
+    prog.read(REG_ID, model.ID_VALUE)
+    for address in model.COUNTER_ADDRESSES:
+        prog.at(prog.hi)
+        for other in flipped_addresses(address):
+            prog.read(other)
+
+    prog.note("stopped with READ_CLEARS alone: the same reads, then each counter read twice")
+    prog.at(sweep_start(first_sweep_after(prog.hi)) + 8)
+    prog.write(REG_CONTROL, model.CONTROL_READ_CLEARS)
+    stop = sweep_start(first_sweep_after(prog.hi))
+    prog.poll(REG_STATUS, STATUS_RUNNING, 0, stop + RUNNING_TAIL, stop + RUNNING_TAIL)
+    prog.read(REG_CONTROL, model.CONTROL_READ_CLEARS)
+    counts = {}
+    for address in model.COUNTER_ADDRESSES:
+        prog.at(prog.hi)
+        for other in flipped_addresses(address):
+            prog.read(other)
+        counts[address] = len(prog.timeline["reads"])
+        prog.read(address)
+        prog.read(address, 0)
+    prog.end(drain=400)
+
+    def check(result):
+        kept = [window["number"] for window in result["windows"] if window["kept"]]
+        assert kept == [0, 1, 2, 3, 4, 6], kept
+        values = {address: result["reads"][number] for address, number in counts.items()}
+        assert all(values.values()), values
+        code_reads = [result["reads"][number] for number, read in enumerate(prog.timeline["reads"])
+                      if REG_CODE <= read[2] < REG_CORRELOGRAM + model.REG_CORRELOGRAM_WORDS]
+        assert any(code_reads), "no code or correlogram read while stopped returned data"
+        return dict(reads=len(prog.timeline["reads"]))
+
+    return prog, check
+
+
+def control_fields(photons_per_sweep):
+    rng = np.random.default_rng(CONTROL_FIELDS_SEED)
+    length = model.CODE_LENGTH_RESET
+    bits = rng.integers(0, 2, length)
+    prog = Program("control_fields")
+    restarts = Restarts(length)
+    watched = [REG_CODE_RESTARTS] + [base + channel for base in (REG_NEAR_DROPS, REG_PHOTONS_LOADED)
+                                     for channel in range(4)]
+    pairs = []
+
+    def start(cycle):
+        prog.at(cycle)
+        prog.start()
+        restarts.add(cycle)
+
+    def control(data):
+        prog.write(REG_CONTROL, data)
+        prog.read(REG_CONTROL, model.rw_readback(REG_CONTROL, data, True))
+
+    def events(running):
+        """A code start, and while running a photon below and one above the gate a channel."""
+        cycle = prog.hi + 10
+        start(cycle)
+        if running:
+            for channel in range(4):
+                prog.at(cycle + 12 + 4 * channel)
+                prog.hit(channel, 3 + channel)
+            for channel in range(4):
+                prog.at(cycle + 80 + 4 * channel)
+                prog.hit(channel, 20 + channel)
+        prog.at(prog.lo + 160)
+
+    def read_twice(clears, addresses=watched):
+        for address in addresses:
+            first = len(prog.timeline["reads"])
+            prog.read(address)
+            prog.read(address)
+            pairs.append((address, first, clears))
+
+    prog.note("reset value, near gate and code")
+    prog.read(REG_CONTROL, 0)
+    prog.write(REG_NEAR_GATE, NEAR_GATE_ECO2)
+    prog.code(code_image(bits))
+    start(prog.hi + 10)
+
+    prog.note("READ_CLEARS alone while stopped: code starts count, and reads clear them")
+    control(model.CONTROL_READ_CLEARS)
+    prog.read(REG_STATUS, 0)
+    events(False)
+    events(False)
+    read_twice(True, [REG_CODE_RESTARTS])
+    events(False)
+    read_twice(True, [REG_CODE_RESTARTS])
+
+    prog.note("RUN and READ_CLEARS: reads clear")
+    run_correlator(prog, control=READ_CLEARS_CONTROL)
+    prog.read(REG_CONTROL, READ_CLEARS_CONTROL)
+    events(True)
+    read_twice(True)
+
+    prog.note("RUN alone while running sets READ_CLEARS to 0: reads leave the counts")
+    events(True)
+    control(model.CONTROL_RUN)
+    read_twice(False)
+    events(True)
+    read_twice(False)
+
+    prog.note("both again, then every bit written")
+    control(READ_CLEARS_CONTROL)
+    read_twice(True)
+    events(True)
+    control(0xFFFF_FFFD)
+    read_twice(False)
+    control(0xFFFF_FFFF)
+    read_twice(True)
+
+    prog.note("READ_CLEARS alone while running stops the sweeps, and reads still clear")
+    events(True)
+    prog.at(sweep_start(first_sweep_after(prog.hi)) + 8)
+    control(0xFFFF_FFFE)
+    stop = sweep_start(first_sweep_after(prog.lo))
+    prog.poll(REG_STATUS, STATUS_RUNNING, 0, stop + RUNNING_TAIL, stop + RUNNING_TAIL)
+    read_twice(True)
+    events(False)
+    control(0)
+    read_twice(False, [REG_CODE_RESTARTS])
+    prog.end(drain=100)
+
+    def check(result):
+        reads = result["reads"]
+        for address, first, clears in pairs:
+            if clears:
+                assert reads[first + 1] == 0, (address, reads[first], reads[first + 1])
+            else:
+                assert reads[first] == reads[first + 1], (address, reads[first], reads[first + 1])
+        assert all(reads[first] for address, first, _ in pairs), [(a, reads[f]) for a, f, _ in pairs]
+        return {}
+
+    return prog, check
+
+
 SCENARIOS = {
     "workload": (workload, "long random code, four channels at P photons a sweep, four windows"),
     "short_code": (short_code, "260-chip code, nearly every segment wraps, two windows"),
@@ -1575,15 +2042,29 @@ SCENARIOS = {
     "saturation": (saturation, "saturated runs by start lane and block, rank rules on local maxima"),
 }
 
+ECO2_SCENARIOS = {
+    "registers": (lambda photons: registers(photons, read_clears=True),
+                  "the registers case with CONTROL.READ_CLEARS read back"),
+    "read_clear_frames": (read_clear_frames, "every counter read once a frame under traffic"),
+    "read_clear_addresses": (read_clear_addresses, "reads one bit away from a counter clear nothing"),
+    "control_fields": (control_fields, "RUN and READ_CLEARS written together"),
+}
 
-def build(name, photons_per_sweep=model.PHOTONS_PER_SWEEP):
-    prog, check = SCENARIOS[name][0](photons_per_sweep)
-    result = model.simulate_all(prog.timeline, photons_per_sweep=photons_per_sweep)
+
+def build(name, photons_per_sweep=model.PHOTONS_PER_SWEEP, eco2=False):
+    scenarios = ECO2_SCENARIOS if eco2 else SCENARIOS
+    prog, check = scenarios[name][0](photons_per_sweep)
+    result = model.simulate_all(prog.timeline, photons_per_sweep=photons_per_sweep, read_clears=eco2)
     for channel, occupancy in enumerate(result["max_occupancy"]):
         if occupancy > prog.queue_limit:
             raise AssertionError(f"{name}: queue {channel} reaches {occupancy} photons")
     for line, number, op, address, expected in prog.read_slots:
         value = result["reads"][number]
+        if op == OP_FRAME:
+            low, high = value
+            prog.lines[line - 1] = f"{word(OP_FRAME, address, low):016x}"
+            prog.lines[line] = f"{high:016x}"
+            continue
         if expected is not None and value != expected:
             raise AssertionError(f"{name}: read {number} of {address:#06x} gives {value:#x} in the "
                                  f"model, the program expects {expected:#x}")
@@ -1591,6 +2072,12 @@ def build(name, photons_per_sweep=model.PHOTONS_PER_SWEEP):
             prog.lines[line] = f"{word(OP_READ, address, value):016x}"
         elif op == OP_READM:
             prog.lines[line] = f"{value:016x}"
+    for line, number, address in prog.total_slots:
+        total = result["totals"][number]
+        ranges = [result["reads"][read] for read in prog.timeline["totals"][number][1]]
+        if not sum(low for low, _ in ranges) <= total <= sum(high for _, high in ranges):
+            raise AssertionError(f"{name}: total {total} of {address:#06x} outside its frame reads")
+        prog.lines[line] = f"{word(OP_TOTAL, address, total):016x}"
     info = check(result)
     records = result["records"]
     return prog, records, result, info
@@ -1605,18 +2092,27 @@ def write_case(prog, records, directory):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("names", nargs="*", default=list(SCENARIOS))
-    parser.add_argument("--photons", type=int, default=model.PHOTONS_PER_SWEEP,
-                        help="photons per sweep (PHOTONS_PER_SWEEP) of the design under test")
+    parser.add_argument("names", nargs="*")
+    parser.add_argument("--photons", type=int,
+                        help="photons per sweep (PHOTONS_PER_SWEEP) of the design under test, by "
+                             f"default {model.PHOTONS_PER_SWEEP}, or {ECO2_PHOTONS} with --eco2")
+    parser.add_argument("--eco2", action="store_true",
+                        help="the cases of ECO 2 (CONTROL.READ_CLEARS), for the design with it")
     parser.add_argument("--out", type=Path,
-                        help="folder of the cases, by default tests/cases at 5 photons a sweep and "
-                             "tests/cases/pP at any other size")
+                        help="folder of the cases, by default tests/cases at 5 photons a sweep, "
+                             "tests/cases/pP at any other size and tests/cases/eco2 with --eco2")
     args = parser.parse_args()
+    photons = args.photons
+    if photons is None:
+        photons = ECO2_PHOTONS if args.eco2 else model.PHOTONS_PER_SWEEP
+    names = args.names or list(ECO2_SCENARIOS if args.eco2 else SCENARIOS)
     out = args.out
-    if out is None:
-        out = CASES if args.photons == model.PHOTONS_PER_SWEEP else CASES / f"p{args.photons}"
-    for name in args.names:
-        prog, records, result, info = build(name, args.photons)
+    if out is None and args.eco2:
+        out = CASES / "eco2"
+    elif out is None:
+        out = CASES if photons == model.PHOTONS_PER_SWEEP else CASES / f"p{photons}"
+    for name in names:
+        prog, records, result, info = build(name, photons, args.eco2)
         write_case(prog, records, out)
         print(f"{name}: {prog.timeline['end']} cycles, {len(prog.timeline['hits'])} hits, "
               f"{len(records)} records, queue peak {max(result['max_occupancy'])}")

@@ -520,3 +520,154 @@ def test_change_behind_16_stale_heads_leaves_photons_at_p_10():
 def test_saturation_slots_follow_the_size():
     assert gen_cases.used_slots(5) == {0, 1, 3, 4, 6}
     assert gen_cases.used_slots(8) == set(range(8))
+
+
+# Counter clears: a write to a counter (ECO 1), and a read while READ_CLEARS is 1 (ECO 2)
+
+def starts_program(control=None):
+    """A program that gives CODE_RESTARTS code starts off the wrap while stopped."""
+    prog = gen_cases.Program("test")
+    prog.at(100)
+    prog.start()
+    if control is not None:
+        prog.write(model.REG_CONTROL, control)
+    return prog
+
+
+def give_starts(prog, count, spacing=30):
+    for _ in range(count):
+        prog.at(prog.hi + spacing)
+        prog.start()
+    prog.at(prog.hi + 40)
+
+
+def counter_reads(prog, read_clears, address=model.REG_CODE_RESTARTS):
+    prog.end(drain=100)
+    result = model.simulate_all(prog.timeline, read_clears=read_clears)
+    return [value for (_, number, _, read_address, _), value
+            in zip(prog.read_slots, [result["reads"][slot[1]] for slot in prog.read_slots])
+            if read_address == address], result
+
+
+def test_a_counter_write_clears_that_counter_alone():
+    prog = starts_program()
+    give_starts(prog, 3)
+    prog.read(model.REG_CODE_RESTARTS)
+    prog.write(model.REG_CODE_RESTARTS, 0xFFFF_FFFF)
+    prog.read(model.REG_CODE_RESTARTS)
+    give_starts(prog, 2)
+    prog.read(model.REG_CODE_RESTARTS)
+    prog.read(model.REG_CONTROL)
+    values, _ = counter_reads(prog, read_clears=False)
+    assert values == [4, 0, 2]
+
+
+def test_a_read_with_read_clears_returns_the_count_and_clears_it():
+    prog = starts_program(model.CONTROL_READ_CLEARS)
+    give_starts(prog, 3)
+    for _ in range(2):
+        prog.read(model.REG_CODE_RESTARTS)
+    give_starts(prog, 2)
+    prog.read(model.REG_CODE_RESTARTS)
+    prog.read(model.REG_CONTROL)
+    values, result = counter_reads(prog, read_clears=True)
+    assert values == [4, 0, 2]
+    assert result["reads"][-1] == model.CONTROL_READ_CLEARS
+
+
+def test_reads_do_not_clear_without_read_clears_or_before_eco_2():
+    # CONTROL = 3 in a design without ECO 2 keeps only RUN, and a write of RUN alone sets
+    # READ_CLEARS to 0 in one with it
+    for read_clears, control in ((False, 0xFFFF_FFFE), (True, 0x0000_0000), (True, 0xFFFF_FFFD)):
+        prog = starts_program(control)
+        give_starts(prog, 2)
+        for _ in range(2):
+            prog.read(model.REG_CODE_RESTARTS)
+        values, _ = counter_reads(prog, read_clears=read_clears)
+        assert values == [3, 3]
+    assert model.rw_readback(model.REG_CONTROL, 0xFFFF_FFFF) == 1
+    assert model.rw_readback(model.REG_CONTROL, 0xFFFF_FFFF, read_clears=True) == 3
+    assert model.rw_readback(model.REG_CONTROL, 0xFFFF_FFFD, read_clears=True) == 1
+
+
+def test_a_write_of_run_alone_stops_the_clears():
+    prog = starts_program(model.CONTROL_READ_CLEARS)
+    give_starts(prog, 2)
+    prog.read(model.REG_CODE_RESTARTS)
+    give_starts(prog, 1)
+    prog.write(model.REG_CONTROL, 0)
+    prog.read(model.REG_CONTROL)
+    for _ in range(2):
+        prog.read(model.REG_CODE_RESTARTS)
+    values, result = counter_reads(prog, read_clears=True)
+    assert values == [3, 1, 1]
+
+
+def test_other_addresses_clear_nothing():
+    prog = starts_program(model.CONTROL_READ_CLEARS)
+    give_starts(prog, 2)
+    for address in gen_cases.flipped_addresses(model.REG_CODE_RESTARTS):
+        if not model.REG_CODE <= address < model.REG_CORRELOGRAM + model.REG_CORRELOGRAM_WORDS:
+            prog.read(address)
+    prog.read(model.REG_CODE_RESTARTS)
+    values, _ = counter_reads(prog, read_clears=True)
+    assert values == [3]
+    assert 0x0107 in gen_cases.flipped_addresses(model.REG_CODE_RESTARTS)
+    assert model.REG_NEAR_DROPS + 3 not in gen_cases.flipped_addresses(model.REG_CODE_RESTARTS)
+
+
+def test_an_event_near_a_clear_is_counted_on_one_side_only():
+    # A code start lands while a clearing read may be performed: an exact read refuses it, a
+    # frame read gives the range, and the sum of the frame reads is exact.
+    def program(frames):
+        prog = starts_program(model.CONTROL_READ_CLEARS)
+        give_starts(prog, 2)
+        read = prog.frame_read if frames else prog.read
+        prog.at(prog.hi + 10)
+        prog.start()
+        prog.at(prog.lo + 1)
+        read(model.REG_CODE_RESTARTS)
+        prog.at(prog.hi + 80)
+        read(model.REG_CODE_RESTARTS)
+        if frames:
+            prog.total(model.REG_CODE_RESTARTS)
+        prog.end(drain=100)
+        return prog
+
+    with pytest.raises(model.AmbiguousTiming):
+        model.simulate_all(program(False).timeline, read_clears=True)
+    prog = program(True)
+    result = model.simulate_all(prog.timeline, read_clears=True)
+    ranges = [result["reads"][number] for number in sorted(prog.timeline["ranged"])]
+    assert ranges == [(3, 4), (0, 1)]
+    assert result["totals"] == [4]
+
+
+def test_a_16_bit_counter_stops_at_65535_and_counts_from_0_after_a_clear():
+    timeline = dict(hits=[], starts=list(range(100, 100 + model.COUNTER_MAX + 64)), closes=[],
+                    ready=[], writes=[(5, 6, model.REG_CONTROL, model.CONTROL_READ_CLEARS, 0)],
+                    reads=[])
+    last = 100 + model.COUNTER_MAX + 64
+    timeline["reads"] = [(last + 20, last + 30, model.REG_CODE_RESTARTS, 0xFFFF_FFFF, 1),
+                         (last + 70, last + 80, model.REG_CODE_RESTARTS, 0xFFFF_FFFF, 2)]
+    timeline["starts"] += [last + 45]
+    timeline["end"] = last + 100
+    result = model.simulate(timeline, read_clears=True)
+    assert result["reads"] == [model.COUNTER_MAX, 1]
+
+
+def test_frame_reads_run_beside_the_program():
+    # A frame read holds the register port but not the program, so hits go on while it runs,
+    # and the next plain access waits for it.
+    prog = gen_cases.Program("test")
+    prog.at(200)
+    prog.frame_read(model.REG_PHOTONS_LOADED)
+    prog.at(210)
+    prog.hit(0, 3)
+    prog.read(model.REG_ID)
+    prog.total(model.REG_PHOTONS_LOADED)
+    assert prog.timeline["reads"][0][:2] == (200 + gen_cases.EFFECT_MIN, 200 + gen_cases.EFFECT_MAX)
+    assert prog.timeline["reads"][1][:2] == (210 + gen_cases.EFFECT_MIN,
+                                             200 + gen_cases.ACCESS_MAX + gen_cases.EFFECT_MAX)
+    with pytest.raises(ValueError):
+        prog.poll(model.REG_QUEUE_DROPS, 0xFFFF, 0, 300, 300)
