@@ -32,13 +32,15 @@ FORCE:
 cases:
 	$(PYTHON) model/gen_cases.py
 	$(PYTHON) model/gen_cases.py --photons 8
+	$(PYTHON) model/gen_cases.py --eco2
 
-# The committed cases must be what the generator writes now, at five photons a sweep and at the
-# speed grade's eight (tests/cases/p8).
+# The committed cases must be what the generator writes now, at five photons a sweep, at the
+# speed grade's eight (tests/cases/p8) and for ECO 2 on the grade (tests/cases/eco2).
 check-cases:
 	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
 	$(PYTHON) model/gen_cases.py --photons 8 --out $(BUILD)/cases/p8
+	$(PYTHON) model/gen_cases.py --eco2 --out $(BUILD)/cases/eco2
 	diff -r --exclude=README.rst tests/cases $(BUILD)/cases
 
 test-model:
