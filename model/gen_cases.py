@@ -315,10 +315,11 @@ class Restarts:
         self.length = length
         self.starts = []
 
-    def add(self, cycle):
+    def add(self, cycle, count=1):
+        """count code starts from cycle on, one a cycle; the later ones restart a count of 0."""
         if self.starts and not 10 <= self.chip(cycle) <= self.length - 10:
             raise ValueError(f"code start in cycle {cycle} near the wrap")
-        self.starts.append(cycle)
+        self.starts.extend(range(cycle, cycle + count))
 
     def chip(self, hit_cycle):
         earlier = [start for start in self.starts if start < hit_cycle]
@@ -1735,11 +1736,19 @@ def read_clear_frames(photons_per_sweep):
     def close_cycle(sweep, phase=6):
         return sweep_start(base + sweep) + phase
 
-    # code starts off the wrap, each followed by a photon a channel below the gate
-    for sweep in range(2, episodes * episode_sweeps, 9):
-        cycle = sweep_start(base + sweep) + 64
-        restarts.add(cycle)
-        schedule.add(cycle, "start")
+    # Code starts off the wrap, each followed by a photon a channel below the gate. Twice a code
+    # start comes in each of 40 cycles around a frame read of CODE_RESTARTS, so that one starts in
+    # the read's own cycle.
+    frames_begin = sweep_start(base) + 100
+    frame_cycles = FRAME_SPACING * len(model.COUNTER_ADDRESSES)
+    starts = [(frames_begin + frame * frame_cycles - 10, 40) for frame in (2, 6)]
+    starts += [(sweep_start(base + sweep) + 64, 1) for sweep in range(2, episodes * episode_sweeps, 9)]
+    for cycle, count in sorted(starts):
+        if cycle - restarts.starts[-1] < 60:
+            raise ValueError(f"code start in cycle {cycle} next to the one before")
+        restarts.add(cycle, count)
+        for start in range(cycle, cycle + count):
+            schedule.add(start, "start")
 
     # Each episode has four windows with photons. The second ends in four closes in one sweep,
     # so the window after it has no sweep, the photons hit between its two closes go stale, and
@@ -1784,12 +1793,13 @@ def read_clear_frames(photons_per_sweep):
     last_close = close_cycle(episodes * episode_sweeps + 3)
     schedule.add(last_close, "close")
     for start in restarts.starts[1:]:
-        traffic.near_drops(start)
+        if start - 1 not in restarts.starts and start + 1 not in restarts.starts:
+            traffic.near_drops(start)
     prog.queue_limit = model.QUEUE_DEPTH
     traffic.schedule(schedule)
 
     stop_sweep = episodes * episode_sweeps + 8
-    frame_reads(prog, schedule, sweep_start(base) + 100, sweep_start(base + stop_sweep - 1))
+    frame_reads(prog, schedule, frames_begin, sweep_start(base + stop_sweep - 1))
     schedule.call(sweep_start(base + stop_sweep) + 20,
                   lambda: prog.write(REG_CONTROL, model.CONTROL_READ_CLEARS))
     schedule.run(prog)
@@ -1901,20 +1911,27 @@ def read_clear_addresses(photons_per_sweep):
         for other in flipped_addresses(address):
             prog.read(other)
 
-    prog.note("stopped with READ_CLEARS alone: the same reads, then each counter read twice")
+    # Each counter is then read with READ_CLEARS set, and every counter is read with it at 0,
+    # which shows that the read cleared exactly the counter it read
+    prog.note("stopped with READ_CLEARS alone: the same reads, then a clearing read of each counter")
     prog.at(sweep_start(first_sweep_after(prog.hi)) + 8)
     prog.write(REG_CONTROL, model.CONTROL_READ_CLEARS)
     stop = sweep_start(first_sweep_after(prog.hi))
     prog.poll(REG_STATUS, STATUS_RUNNING, 0, stop + RUNNING_TAIL, stop + RUNNING_TAIL)
     prog.read(REG_CONTROL, model.CONTROL_READ_CLEARS)
     counts = {}
+    after = {}
     for address in model.COUNTER_ADDRESSES:
         prog.at(prog.hi)
         for other in flipped_addresses(address):
             prog.read(other)
         counts[address] = len(prog.timeline["reads"])
         prog.read(address)
-        prog.read(address, 0)
+        prog.write(REG_CONTROL, 0)
+        after[address] = len(prog.timeline["reads"])
+        for counter in model.COUNTER_ADDRESSES:
+            prog.read(counter)
+        prog.write(REG_CONTROL, model.CONTROL_READ_CLEARS)
     prog.end(drain=400)
 
     def check(result):
@@ -1922,6 +1939,10 @@ def read_clear_addresses(photons_per_sweep):
         assert kept == [0, 1, 2, 3, 4, 6], kept
         values = {address: result["reads"][number] for address, number in counts.items()}
         assert all(values.values()), values
+        for position, address in enumerate(model.COUNTER_ADDRESSES):
+            left = result["reads"][after[address]:after[address] + len(model.COUNTER_ADDRESSES)]
+            assert left == [0] * (position + 1) + [values[counter] for counter in
+                                                   model.COUNTER_ADDRESSES[position + 1:]], address
         code_reads = [result["reads"][number] for number, read in enumerate(prog.timeline["reads"])
                       if REG_CODE <= read[2] < REG_CORRELOGRAM + model.REG_CORRELOGRAM_WORDS]
         assert any(code_reads), "no code or correlogram read while stopped returned data"
@@ -1984,11 +2005,14 @@ def control_fields(photons_per_sweep):
     events(False)
     read_twice(True, [REG_CODE_RESTARTS])
 
-    prog.note("RUN and READ_CLEARS: reads clear")
+    # Window 0 stays open across every CONTROL write that keeps RUN at 1, and its records show
+    # that none of them restarted it
+    prog.note("RUN and READ_CLEARS: reads clear, and set no error")
     run_correlator(prog, control=READ_CLEARS_CONTROL)
     prog.read(REG_CONTROL, READ_CLEARS_CONTROL)
     events(True)
     read_twice(True)
+    prog.read(REG_STATUS, STATUS_RUNNING, mask=STATUS_RUNNING | STATUS_ACCESS_ERROR)
 
     prog.note("RUN alone while running sets READ_CLEARS to 0: reads leave the counts")
     events(True)
@@ -2005,6 +2029,11 @@ def control_fields(photons_per_sweep):
     read_twice(False)
     control(0xFFFF_FFFF)
     read_twice(True)
+    events(True)
+    prog.at(sweep_start(first_sweep_after(prog.hi)) + 6)
+    prog.close()
+    prog.at(prog.lo + 2 * SWEEP_CYCLES)
+    prog.read(REG_WINDOW, 1)
 
     prog.note("READ_CLEARS alone while running stops the sweeps, and reads still clear")
     events(True)
@@ -2019,6 +2048,9 @@ def control_fields(photons_per_sweep):
     prog.end(drain=100)
 
     def check(result):
+        window = result["windows"][0]
+        assert len(result["windows"]) == 1 and window["kept"]
+        assert all(peaks[0] is not None for peaks in window["peaks"]), window["peaks"]
         reads = result["reads"]
         for address, first, clears in pairs:
             if clears:
