@@ -668,10 +668,10 @@ of that review that hold follow the table.
        ``config_regs`` stands. Release 1.3 was also synthesized from ECO 1's patched RTL, so the
        decoder nets that ECO 1 added to release 1.1 need not exist in it
      - serious
-     - the change cuts in at the write strobe that the counters share, so it needs 10 gates and one
-       flop from two groups (``spare_x12_y07`` and ``spare_x13_y07``) within about 200 um of
-       ``config_regs``. The specification (section ECO 2) gives the trace of the routed netlist and
-       the count by kind
+     - the change cuts in at the write strobe that the counters share, so it needs 12 gates and one
+       flop from three groups (``spare_x12_y07``, ``spare_x13_y07`` and ``spare_x13_y06``) within
+       about 200 um of the strobe, two of the gates copied buffers for the far counter loads. The
+       specification (section ECO 2) gives the trace of the routed netlist and the count by kind
      - the ECO's cut table ("ECO 2 cells", generated from the routed netlist), equivalence of the
        ECO's netlist with the patched RTL, and ``cells_added`` = 0 in the frozen check
    * - E3
