@@ -21,6 +21,38 @@ record of each one that decided something.
 
 ## Status
 
+**Release 1.4 is ECO 2 on release 1.3:** counter reads that clear. While `CONTROL.READ_CLEARS`
+(bit 1, reset 0) is set, a read of an event counter returns its count and clears it in the same
+cycle, so a frame reader counts every event in exactly one frame (interface specification,
+section Counter reads that clear; design review E1 to E19, E6 to E19 from a fresh review). With the
+bit at 0 the block is release 1.3. The change is metal-only on release 1.3's routed top: the RTL
+change is `eco2/rtl.patch` (config_regs alone), applied to a copy after ECO 1's and the grade's
+patches, and `flow/coruh_corr/eco2.tcl` wires 12 spare gates and one spare flop of three groups,
+which `scripts/eco2_cuts.py` chooses from a trace of the routed netlist, and routes only the 40
+nets it touches. No cell is added, moved, removed or resized, the partition does not change, and
+only Metal1 to Metal5 and Via1 to Via4 differ from release 1.3's GDS (run record "ECO 2").
+`make check-release-1-3` shows that release 1.3 still rebuilds byte for byte, and `make
+signoff-eco2` builds and signs off release 1.3's two levels and ECO 2 with every project check.
+
+| target | specification | ECO 2 | release 1.3 |
+|---|---|---|---|
+| function | | `READ_CLEARS`; the bench's frame reads of all seven counter kinds add up to the model's totals | write clears only |
+| cells added, removed, resized, moved | 0 each (ECO 2's goals) | 0, 0, 0, 0; 40 nets routed, no untouched net moved | |
+| masks that change | metal and vias alone | Metal1 to Metal5, Via1 to Via4 (top cell only) | |
+| clock, slow corner | 7.5 ns | setup +1.013 ns top (worst path through the new nets +1.471 ns, router's extraction); flat +1.011 ns | +1.013; flat +1.011 |
+| hold | 0 ns or more | +0.088 ns top; flat +0.061 ns (fast) | +0.088; flat +0.061 (a) |
+| power | | 136.25 mW | 136.25 |
+| sustained photon rate, window latency | 8.3 Mcounts/s, 384 cycles | 8.333, 333 and 342 with `READ_CLEARS` at 0 | 8.333, 333, 342 |
+| mutants caught | | 93.3% all, 95% control (ECO 2's patched copy) | 93.3% top |
+| coverage | 90% | lines 99.4%, branches 98.8% | 99.4%, 98.8% |
+| scan | full scan | chains unchanged; the `READ_CLEARS` flop is outside them (not met for ECO 2, design review E6) | full |
+
+(a) With flat timing's port reference picked after the parasitics (run record "Flat timing's
+reference for the ports"); release 1.3's recording run read +0.018 ns before that fix.
+
+The ECO's figures come from the sign-off of its working build and `make eco2-checks` (run record
+"ECO 2"); the release run's are in the same record once it has run.
+
 **Release 1.3 is commit cb36fa8, speed grade 8:** release 1.2's function, ECO 1's counter
 clears included, at eight photons a sweep (8.33 Mcounts/s per channel), in four partitions
 `corr_channel_p8` of 1,811.52 x 929.88 um and a die of 3,703.68 x 2,472.12 um (specification,
