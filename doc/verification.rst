@@ -374,6 +374,217 @@ and top sign-offs of the grade's flow build (run record "Speed grade 8") have si
 the gate-level runs on both netlists, coverage and mutants at both levels, with the figures of the
 table above.
 
+ECO 2
+=====
+
+ECO 2 adds ``CONTROL.READ_CLEARS`` (bit 1) to release 1.3, with which a read of a counter also
+clears it. Its testbench is the speed grade's with ``eco2/tb.patch`` applied, run on the grade's
+copy with ``eco2/rtl.patch`` (``make eco2-src``, sign-off configuration
+``signoff/coruh_corr_p8_eco2.toml``). The copy's design file adds ``tests/cases/eco2`` to the bench
+data and names it in the define ``EXTRA_CASES``. The model counts both clears, a write to a
+counter and, in a design with ECO 2, a read of a counter while ``READ_CLEARS`` is 1, and
+``python3 model/gen_cases.py --eco2`` writes the cases of that folder at P = 8 (see its README).
+The model's own test covers both clears (``make test-model``).
+
+With ``READ_CLEARS`` at 0 the grade's runs keep their stimulus, checks and figures, with one
+exception. The registers case writes 0xFFFFFFFE to ``CONTROL`` to show that its unused bits read 0,
+and bit 1 is now a field, so the grade's case fails on the ECO 2 RTL at "word 35: read 0x0001 gave
+0x00000002, expected 0x00000000". The registers run therefore reads its case from
+``tests/cases/eco2``. It is the same stimulus, with ``CONTROL`` read back as 2 and the counter
+reads that follow in that state taken as clearing reads (they read 0 either way). The scan_reset
+run now sets ``READ_CLEARS`` before the resets. ``CONTROL`` must read 3 after ``reg_rst_n`` from
+scan shift and 0 after ``rst_n``.
+
+The sign-off takes twelve runs at most, and the grade's bench has eleven, so ECO 2 adds the one run
+read_clears. It runs the five parts below one after another, each from its own reset, and each
+part is also a test of its own (``+test=NAME``). The bench makes the frame reads of a program
+beside it on the register port, while the program goes on, and the program's other accesses wait
+for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 62 12
+
+   * - part
+     - what it checks
+     - review case
+   * - read_clear_frames
+     - 64 sweeps of traffic with ``READ_CLEARS`` set, on a 1,023-chip code with the near gate at
+       40. The bench reads one of the 19 counters every 48 cycles, in address order, 185 reads in
+       all and the last frame while stopped. Each read must lie between the events that the model
+       puts surely and possibly between the counter's previous read and this one, and each
+       counter's reads must add up exactly to the model's count of its events: 87 code restarts
+       (80 of them a start a cycle around two reads of ``CODE_RESTARTS``), 4 ignored closes, 4
+       dropped windows, 4 stale drops a channel, 3 to 7 queue drops a channel, 17 or 18 near drops
+       and 172 or 173 photons loaded a channel. 35 reads have an event that the model can put on
+       either side of them. Every counter counts in at least two frames, and the records are exact
+     - B7, E17
+   * - read_clear_addresses
+     - Traffic moves all 19 counters from 0. With ``READ_CLEARS`` set, every address one bit away
+       from a counter's that holds no counter is read (248 reads, 0x0107, 0x1007, 0x4014,
+       ``CONTROL`` and ``STATUS`` among them), first while running, when the ``CODE`` and
+       ``CORRELOGRAM`` reads return 0 and set ``ACCESS_ERROR``, and again while stopped, when they
+       return data. Each counter must then hold its whole count. After a clearing read of each
+       counter, all 19 are read with ``READ_CLEARS`` at 0. The counters read so far must be 0, and
+       every other must hold its count
+     - E11
+   * - control_fields
+     - ``CONTROL`` written with each pair of its fields and with 0xFFFFFFFD, 0xFFFFFFFF and
+       0xFFFFFFFE, stopped and running, each read back. After each write, ``CODE_RESTARTS``,
+       ``NEAR_DROPS`` and ``PHOTONS_LOADED`` are read twice, and the second read must be 0 exactly
+       when bit 1 is 1, so a write of ``RUN`` alone while running stops the clears. Counter reads
+       set no ``ACCESS_ERROR``. One window stays open across every write that keeps ``RUN`` at 1
+       and gives exact records, so none of them restarted it. A write of bit 1 alone while running
+       stops the sweeps, and reads still clear
+     - E5, E9, E10, E15
+   * - read_clear_port_reset
+     - ``reg_rst_n`` in each ``reg_clk`` cycle of a clearing read of ``CODE_RESTARTS``, at each of
+       three phases of ``reg_clk`` against ``clk`` and 7 and 15 ns after the edge, with ``reg_req``
+       held and dropped (54 cuts each), the counter holding five code starts and one more coming
+       during the reset. A read acknowledged before the cut must have returned 5 and leave 1. With
+       ``reg_req`` held the read is performed again and returns 6 or 1 (only the start since the
+       first), and with it dropped the recovery read returns 6 or 1. Each sweep must show a cut
+       that loses the count of a performed read, and leave every other register as it was. Then
+       ``READ_CLEARS`` across each reset, with an access in the first ``reg_clk`` cycle after it:
+       kept by ``reg_rst_n``, cleared by ``rst_n`` and by both, and a clearing read pending through
+       ``rst_n`` or held through both resets performed after them as a plain read
+     - E1, E7, E8
+   * - read_clear_edges
+     - A clearing read against an event in its own cycle, for all seven kinds of counter (19 scans:
+       ``NEAR_DROPS``, ``PHOTONS_LOADED``, ``QUEUE_DROPS`` and ``STALE_DROPS`` of every channel,
+       ``CODE_RESTARTS``, ``CLOSES_IGNORED`` and ``WINDOWS_DROPPED``). A bisection of plain reads
+       finds the offset whose event the read just misses, and clearing reads one cycle before, in
+       and after that cycle must return 4, 3 and 3 and leave 0, 1 and 1. Write clears at the same
+       offsets must leave 0, 1 and 1, which closes the four kinds that ECO 1's scans left out. The
+       offsets must follow the counting delays of the interface specification (a code restart or
+       ignored close meets the read one offset after a near or queue drop). Then
+       ``CODE_RESTARTS``, ``CLOSES_IGNORED`` and ``NEAR_DROPS`` of every channel are driven to
+       65,535 by an event in every cycle. A clearing read returns 65,535, and a read 64 cycles
+       later returns exactly 64 while the events go on, or 0 once they have stopped
+     - E12, E14, E17
+
+A stale drop comes within the first cycles of a sweep and a window is dropped when it is judged,
+at fixed cycles of the sweeps, so for these two kinds the scan moves the read instead of the event.
+Each trial starts from ``rst_n`` released 0 to 7 cycles after the ``clk`` edge that follows one
+of every three ``reg_clk`` edges, which moves the sweeps by whole cycles against the register
+port, and the read starts at a fixed ``reg_clk`` edge. The other scans keep ECO 1's method, an
+event moved against a read started at sweep cycle 64 at the same phase of both clocks.
+
+The runs below were made at commit 063f0b8 with 4 jobs, after ``make eco2-src``:
+
+.. code-block:: text
+
+   signoff run signoff/coruh_corr_p8_eco2.toml --only lock,design,bench -j 4 --out build/signoff/eco2_bench
+   signoff run signoff/coruh_corr_p8_eco2.toml --only mutants,coverage -j 4 --out build/signoff/eco2_mutants
+
+All twelve runs passed, and so did design, coverage and mutants. Lock was not applicable, because
+the work tree has no locked copy to compare with.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - ``coruh_corr_p8_eco2``
+   * - ``photon_rate_mcps``, at least 8.3
+     - 8.333
+   * - ``window_latency_cycles``, at most 384
+     - 333
+   * - ``double_close_latency_cycles``, at most 384
+     - 342
+   * - line coverage, at least 90%
+     - 99.4% (1,438 of 1,446)
+   * - branch coverage, at least 90%
+     - 98.8% (492 of 498)
+   * - mutants caught, all modules (26 of 30) and control logic (14 of 20)
+     - 28 of 30, 19 of 20
+   * - simulation time of the twelve runs together
+     - 16.0 s (read_clears 7.3 s)
+
+The rate and latency figures are release 1.3's. The survivors are those of the grade's top
+(section Speed grade 8): the missing reset of ``out_sweep_start`` in the east bus repeater,
+``carry_left_missing`` inverted in channel 2, and ``has_start[7]`` inverted as the condition that
+loads ``carry_left_missing`` in channel 1. Two
+mutants of the draw over all modules and one of the control draw were proved equivalent and
+replaced. Eight mutants of the draw lie in ``config_regs``, and none of them in the logic that
+ECO 2 adds, so the draw does not test the new runs. A second draw (``--seed 2``) put two mutants
+there, ``plain_write`` stuck at 0 in the new clear term and bit 1 of the write data stuck at 0 at
+``READ_CLEARS``, and the registers and scan_reset runs caught them. That draw caught 24 of 30 over
+all modules, below the bar of 26, and 17 of 20 in control logic. Its nine survivors lie in
+``peak_pick``, ``peak_detect``, the partition's doorway, the code server's copy of the first chips
+and ``peak_refine``, none in ``config_regs``, and are open. Copies of the ECO 2 RTL with one fault
+each in the new logic were also made once, after the tests were written, and no make target
+repeats them. Every fault made the read_clears run fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - fault in ``config_regs``
+     - part that fails first
+     - first failure
+   * - a clearing read loses the event of its own cycle
+     - read_clear_frames
+     - the frame reads of 0x0007 add up to 85, expected 87
+   * - the clear comes one cycle after the clearing read
+     - read_clear_frames
+     - the frame reads of 0x0007 add up to 85, expected 87
+   * - a read of any ``NEAR_DROPS`` clears those of every channel
+     - read_clear_frames
+     - frame read of 0x0014 gave 0, expected 1 to 1
+   * - the clear of ``CODE_RESTARTS`` decodes address bits 7 to 0 alone
+     - read_clear_addresses
+     - read 0x0007 gave 0x00000000, expected 0x00000002 (after the reads of 0x0107)
+   * - a write with bit 1 at 0 keeps ``READ_CLEARS``
+     - read_clear_addresses
+     - read 0x0008 gave 0x00000000, expected 0x00000001 (a read with ``CONTROL`` written 0)
+   * - ``CONTROL`` reads back without bit 1
+     - read_clear_addresses
+     - read 0x0001 gave 0x00000001, expected 0x00000003
+   * - ``READ_CLEARS`` without its reset
+     - control_fields
+     - read 0x0001 gave 0x00000002, expected 0x00000000 (the first access after ``rst_n``)
+
+The first two faults passed read_clear_addresses, control_fields and read_clear_port_reset, since
+only a read that meets an event in its own cycle shows them. The frame reads meet one in the two
+bursts of code starts, and read_clear_edges failed on both at its first clearing read in the cycle
+of the event. The registers run also failed on the faults of bit 1 kept by a write and of the
+missing readback, and scan_reset on the missing readback and the missing reset.
+
+With the testbench patch on release 1.3's RTL, without ``eco2/rtl.patch``, the registers run
+failed at "word 35: read 0x0001 gave 0x00000000, expected 0x00000002", scan_reset at "CONTROL after
+reg_rst_n from scan shift: read 0x0001 gave 0x00000001, expected 0x00000003", and read_clears at
+its first frame read of ``CODE_RESTARTS`` ("word 282: frame read of 0x0007 gave 2, expected 1 to
+1"). Each of its parts, run alone, failed at its first check of a clear, and the other nine runs
+passed.
+
+The ECO 2 bench took 1 minute 38 seconds at 4 jobs for lock, design and bench, of which about 90
+seconds build the simulation and 7 seconds run read_clears, the longest run. That is about the time
+of the grade's bench, so the whole bench can run in CI, and a shorter set of runs would save at most
+those 7 seconds. Verilator inlines every task into the process that calls it, so the patch calls
+each large task once. The programs of every run share one call of ``run_program``, and the scans
+one call of their trial. A first version with a call for each run and each scan took 5 minutes 20
+seconds to build.
+
+What these runs leave out:
+
+* ``PHOTONS_LOADED`` is never cleared from above 65,535, so a clearing read that cleared its low
+  16 bits alone would pass. It wraps at 2^32, which no run reaches either.
+* ``QUEUE_DROPS``, ``STALE_DROPS`` and ``WINDOWS_DROPPED`` are not driven to 65,535.
+* The scans rest on a read and a clear started at the same phase of both clocks being performed
+  in the same core cycle, which holds in this RTL but is not in the specification, as in ECO 1.
+  The moved-read scans rest on the sweeps following the cycle in which ``rst_n`` is released.
+* The frame reads hold each count only to the model's bounds for an access (performed 1 to 18
+  cycles after its start) and for an event's delay to its counter (2 cycles before to 12 after
+  the model's cycle), so a read that is off by a cycle passes unless an event falls there. The
+  sums are exact.
+* The final frame of a run is read while nothing counts, and no run reads ``WINDOWS_DROPPED``
+  within 0.5 us of ``STATUS.RUNNING`` falling (design review, case E13).
+* The sign-off runs the bench with seed 1, one phase of ``reg_clk`` against ``clk``. The
+  read_clears run also passed at seeds 2 to 7 in a local build of the same bench, once, and no
+  make target repeats it.
+* Gate-level runs of the ECO's netlist and every layout check are outside these runs.
+
 What the bench does not check
 =============================
 
