@@ -658,8 +658,9 @@ of that review that hold follow the table.
      - serious
      - the interface specification (sections Registers and Conflicts and order) states the loss, and
        that software discards the frame in which any register-port reset came
-     - ``read_clear_port_reset`` run of the ECO 2 testbench (``reg_rst_n`` in each cycle of a
-       clearing read, against the stated outcome)
+     - part ``read_clear_port_reset`` of the ECO 2 testbench's ``read_clears`` run (``reg_rst_n``
+       in each cycle of a clearing read, with ``reg_req`` held and dropped, against the stated
+       outcome)
    * - E2
      - A read term added at each counter's own clear takes about 46 gates across ``config_regs``.
        The top's spare groups leave the repeater regions and the corridor empty (columns 3 to 5, 14
@@ -705,8 +706,8 @@ of that review that hold follow the table.
      - the fields are written together by a read-modify-write (interface specification, section
        Registers). A write of ``RUN`` alone with bit 1 at 0 also clears ``READ_CLEARS``, so software
        that writes only ``RUN`` keeps release 1.3's behavior
-     - ``control_fields`` case of the ECO 2 testbench (``RUN`` written alone with ``READ_CLEARS``
-       set: ``READ_CLEARS`` reads back 0 and counter reads no longer clear)
+     - part ``control_fields`` of the ``read_clears`` run (``RUN`` written alone with
+       ``READ_CLEARS`` set: ``READ_CLEARS`` reads back 0 and counter reads no longer clear)
    * - E6
      - ``READ_CLEARS`` is a working flop outside every scan chain, so scan can neither load nor
        observe it. The faults of the read term (the inputs of its nor2 and and2, the a21oi's A
@@ -731,7 +732,8 @@ of that review that hold follow the table.
        (or of all 19) and throws the value away, and that counter's clean frame starts at that
        read. Only the counter being read at the reset is affected (interface specification,
        section Counter reads that clear)
-     - ``read_clear_port_reset`` run, with the recovery read after each reset
+     - part ``read_clear_port_reset`` of the ``read_clears`` run, with the recovery read after
+       each reset
    * - E8
      - ``rst_n`` clears ``READ_CLEARS`` with the counters, and nothing shows it to a frame reader
        that reads only counters. Its reads then clear nothing, and every later frame returns all
@@ -740,21 +742,24 @@ of that review that hold follow the table.
      - software reads ``CONTROL`` after each frame's counter reads. ``READ_CLEARS`` at 0 shows a
        core reset (or a scan shift) since it was set, and software then discards the frame, writes every
        setting again and writes ``CONTROL`` with both bits
-     - resets run (``CONTROL`` reads 0 after ``rst_n``)
+     - part ``read_clear_port_reset`` of the ``read_clears`` run and the ``scan_reset`` run
+       (``READ_CLEARS`` set first, ``CONTROL`` reads 0 after ``rst_n``; the resets run never sets
+       it)
    * - E9
      - Software can't tell an ECO 2 part from release 1.3, since ``ID`` is the same in both
      - minor
      - a detection rule. Software writes bit 1 of ``CONTROL`` while stopped and reads it back, and
        0 means no ECO 2 (the bit is unused and reads 0 in release 1.3)
-     - registers runs (bit 1 reads 0 in release 1.3's testbench, and 1 in ECO 2's after a write)
+     - registers runs (release 1.3's case writes 0xFFFFFFFE to ``CONTROL`` and reads bit 1 as 0,
+       and fails on ECO 2's RTL; ECO 2's own case reads it back as written)
    * - E10
      - "Software written for release 1.3 keeps its behavior" is too broad. A driver of release 1.3
        that wrote 0x3 or 0xFFFFFFFF to ``CONTROL`` was legal, and on an ECO 2 part it sets
        ``READ_CLEARS``
      - minor
      - the statement now reads "software that writes bit 1 of ``CONTROL`` as 0"
-     - none needed (a statement of the specification); the ``control_fields`` case checks that a
-       write with bit 1 at 0 clears ``READ_CLEARS``
+     - none needed (a statement of the specification); part ``control_fields`` of the
+       ``read_clears`` run checks that a write with bit 1 at 0 clears ``READ_CLEARS``
    * - E11
      - Any other reader of the counter addresses (a register dump, a debug poll, a bridge that
        retries a read or reads ahead) clears the counters and takes their counts away from the
@@ -762,8 +767,9 @@ of that review that hold follow the table.
      - minor
      - while ``READ_CLEARS`` is 1 only the frame reader reads the counter addresses, dumps skip
        them, and the port sees no retry or read-ahead
-     - ``read_clear_edges`` run (a sweep of clearing reads over the addresses, which shows that
-       exactly the addressed counter clears)
+     - part ``read_clear_addresses`` of the ``read_clears`` run (every address one bit away from a
+       counter, 0x0107, ``CODE`` and ``CORRELOGRAM`` clear nothing, and after each clearing read
+       only the counter read is 0)
    * - E12
      - "Every event in exactly one read" does not hold once a 16-bit counter saturates. At one
        event a cycle ``QUEUE_DROPS`` reaches 65,535 after 491.5 us, the events after that are in
@@ -771,8 +777,9 @@ of that review that hold follow the table.
      - minor
      - the sentence is qualified, the safe read interval at the worst rate is given (65,535 core
        cycles), and a read of 65,535 is stated to be a lower bound
-     - ``read_clear_edges`` run (a saturated counter, with and without an event in the read's
-       cycle)
+     - part ``read_clear_edges`` of the ``read_clears`` run (counters at 65,535 read with and
+       without an event in the read's cycle; ``QUEUE_DROPS``, ``STALE_DROPS`` and
+       ``WINDOWS_DROPPED`` are not taken to 65,535, listed)
    * - E13
      - ``WINDOWS_DROPPED`` can count up to about 75 cycles after the last sweep ends, about 51
        after ``STATUS.RUNNING`` falls, when the empty window after a taken window is judged. A
@@ -794,7 +801,8 @@ of that review that hold follow the table.
        counts an event from the pins (a strobe sampled at edge k in cycle k + 1, a hit in cycle m
        in cycle m + 3). The window at the pins lies earlier by that delay, and the counters of
        events inside the design are named
-     - none in this job (listed)
+     - in part: part ``read_clear_edges`` of the ``read_clears`` run checks the table's delays
+       relative to one another, not from the pins
    * - E15
      - A ``CONTROL`` write of ``RUN`` = 1 over ``RUN`` = 1 while running, as a read-modify-write
        of ``READ_CLEARS`` makes, is not specified, and could be read as a restart of the open
@@ -802,7 +810,8 @@ of that review that hold follow the table.
      - minor
      - a row of Conflicts and order says that ``RUN`` is a level, so the write leaves the sweeps,
        the open window and its bank untouched
-     - ``control_fields`` case (``READ_CLEARS`` toggled while running)
+     - part ``control_fields`` of the ``read_clears`` run (a window kept open across every
+       ``CONTROL`` write with ``RUN`` at 1)
    * - E16
      - The specification gives the readback mux2's select as the decode of address bits 1 and 0
        alone, which would also change bit 1 at 0x0005 and 0x0009, and it does not say how the
@@ -822,8 +831,8 @@ of that review that hold follow the table.
      - the specification (section ECO 2) states both. ``acc_valid`` is a one-cycle pulse for every
        access, reads too, and the read data register takes the register value at the edge at which
        the clearing read clears the counter
-     - equivalence check (the next state of every register) and ``read_clear_edges`` run (an event
-       in the read's cycle)
+     - equivalence check (the next state of every register) and part ``read_clear_edges`` of the
+       ``read_clears`` run (an event in the read's cycle, for all seven counter kinds)
    * - E18
      - Wording. The access column still said R/WC, though with ``READ_CLEARS`` at 1 a read also
        clears. The scan row said that the two resets return the flop to 0, but only ``rst_n``
