@@ -165,6 +165,21 @@ elaboration at any other size.
 
 ## Closed
 
+- ECO 2 (release 1.4): counter reads that clear, specified first and reviewed afresh (design
+  review E1 to E19), made in the top's metal and via layers alone from spare cells that a trace of
+  the routed netlist chose, signed off with its own configuration (frozen table with the base
+  layers, goals of no cell added, removed, resized or moved), its project checks with the mask
+  comparison, the routes that moved and the spares' reach, and the hand-off from its database
+  (`make handoff-eco2`; run record "ECO 2"). The frame gap of the clears (design review B7) is
+  closed with `READ_CLEARS` set. The reference model now knows both clears, and the ECO's bench
+  checks all seven counter kinds in the read's cycle.
+- Release 1.3 rebuilds byte for byte (`make check-release-1-3`), and the hand-off checks fail on a
+  sign-off report whose verdict is not PASS (`verdict` fault in `make handoff`, `handoff-p8` and
+  `handoff-eco2`).
+- Flat timing picks the port budgets' reference register after reading the parasitics: the grade's
+  flat hold at the fast corner is +0.061 ns, not +0.018 ns, and the path meets hold at the
+  reference that the hand-off uses with +0.1225 ns (run record "Flat timing's reference for the
+  ports").
 - Speed grade 8 (release 1.3): the specification's section for the grade, reviewed afresh
   (design review G1 to G6), the sources as patches on release 1.2's, the outlines derived again,
   spare cells at both levels, the global route clean at three placer seeds in the partition and
@@ -203,17 +218,25 @@ elaboration at any other size.
 
 ## Open items
 
-- Speed grade 8's thinnest margin is its flat hold at the fast corner, +0.018 ns from the input
-  `strobe_code_start` to `u_chip_counter.start_sample` (release 1.2: +0.082 ns), measured by
-  `make p8-checks` only; the top's own sign-off reads +0.088 ns.
-- The grade's spare flops are plain flops outside the scan chains, so a spare flop taken into use
-  is not scanned (integration notes, section Spare cells). No check looks at the grade's doorway
-  pin row, corridor or repeater regions beyond the global route they serve.
+- ECO 2's `READ_CLEARS` flop is a spare flop outside the scan chains, so full scan does not hold
+  for release 1.4 and the read term's faults can't be reached by scan patterns (design review E6,
+  specification section ECO 2). No pattern generation was run. No check looks at the grade's
+  doorway pin row, corridor or repeater regions beyond the global route they serve.
+- Flat timing takes the mean clock arrival over every register of the chip, the top's sign-off and
+  hand-off over the top's own, so flat timing is 61 ps pessimistic for input hold and as much
+  optimistic for input setup at the fast corner (run record "Flat timing's reference for the
+  ports").
+- The spares' reach is up to 157 um in the partition and 973 um at the top, whose channels,
+  corridor and repeater regions hold no group (run record "ECO 2").
+- ECO 2's testbench does not take `PHOTONS_LOADED` above 65,535 before a clearing read, nor
+  `QUEUE_DROPS`, `STALE_DROPS` and `WINDOWS_DROPPED` to 65,535, and no run reads `WINDOWS_DROPPED`
+  within 0.5 us of `RUNNING` falling (design review E13) or times the counters from the pins (E14).
+  A second mutant draw (seed 2) on ECO 2's copy caught 24 of 30, under the bar, with survivors in
+  the grade's partition logic (`peak_pick`, `peak_detect`, `code_server`, `peak_refine`), not in
+  ECO 2's; the sign-off's own draw caught 28 of 30 (verification plan, section ECO 2).
 - The grade has 104,863 synthesized cells against the requirements' estimate of about 77,000
   (release 1.2: 85,576).
 - No run rewrites the code after a scan shift and then sweeps with it (design review G2).
-- The hand-off check accepts a sign-off run whose verdict is not PASS, as long as it read the
-  same DEF (it checks the run's parasitics, not its verdict), at both releases.
 - Density rules were not run on either GDS, and neither has metal fill; fill is left to chip
   integration. The release run's DRC also left out the kit's extra rules, as the sign-off does at
   a release of this size; they passed at both levels in the recording run on the same layouts.
@@ -231,10 +254,9 @@ elaboration at any other size.
   on the west), because the grid generator adds a pin at each strap end and the script another.
   The shapes are of one net and harmless, but the abstract counts each place twice. Release 1.1's
   layout, and so ECO 1's, keeps them (integration notes, section Supplies).
-- Frame counting with the clears leaves the events between a read and the next clear (about one
-  register access, up to 32 events of a counter) in no frame (design review B7). The reference
-  model knows no clear; the clears are checked by ECO 1's testbench alone, whose same-cycle scans
-  leave out four of the seven counter kinds (verification plan, section ECO 1 testbench patch).
+- At release 1.2 and 1.3, frame counting with the write clears leaves the events between a read
+  and the next clear in no frame (design review B7); release 1.4 closes it with `READ_CLEARS`.
+  A clearing read cut by `reg_rst_n` loses that frame's count (design review E1 and E7).
 - The sign-off's corner extraction scales one nominal extraction's capacitance by 1.12 and 0.88,
   with the same resistance at every corner, and the flow's own extraction differs from it (4%
   more capacitance, a quarter of the resistance on the partition). The flow's repairs therefore
@@ -255,7 +277,7 @@ the way each step calls them are listed in `tools/README.rst`; nothing outside `
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: model self-test, generated cases, testbench with coverage and mutants, ECO 1's patched testbench, partition flow through placement with its checks, equivalence, early sign-off of both levels |
+| `make ci` | the landing checks: model self-test, generated cases, testbench with coverage and mutants, the patched testbenches of ECO 1, speed grade 8 and ECO 2, partition flow through placement with its checks, equivalence, early sign-off of both levels |
 | `make corr_channel` | the partition from RTL to GDS and its timing views |
 | `make coruh_corr` | the top from RTL to GDS |
 | `make signoff` | both levels and ECO 1 from a clean checkout, the sign-off of each and the project's own checks |
@@ -264,6 +286,9 @@ the way each step calls them are listed in `tools/README.rst`; nothing outside `
 | `make signoff-p8` | speed grade 8: both levels from a clean checkout, the sign-off of each, the route at several placer seeds and the project's checks |
 | `make p8-checks` | the project's checks and their planted faults on the grade's layouts and its copy of the RTL, the strict antenna deck included |
 | `make handoff-p8` | after `make signoff-p8`: the grade's views in `build/handoff_p8`, checked, with a manifest |
+| `make signoff-eco2` | release 1.4: release 1.3's two levels and ECO 2 from a clean checkout, the sign-off of each and the project's checks, `make eco2-checks` (mask comparison, routes, spares' reach) included |
+| `make check-release-1-3` | rebuilds release 1.3's two levels and compares their DEF, netlist and GDS with `runs/release_1_3.sha256` |
+| `make handoff-eco2` | after `make signoff-eco2`: release 1.4's views in `build/handoff_eco2`, the top's from ECO 2, checked against release 1.3's hand-off |
 | `make cases` | regenerates the testbench programs from the reference model |
 | `make pictures` | redraws the layout pictures in `doc/images` from the routed levels (needs ImageMagick's `convert`) |
 | `make congestion-pictures` | redraws the global-route congestion maps in `doc/images` |
