@@ -960,7 +960,8 @@ Spare cells taken and left
 --------------------------
 
 The ECO takes 12 gates and one flop from three groups of the top, all in the spine next to
-``config_regs``. The generated page "ECO 2 cells" lists each with its nets.
+``config_regs``, whose first cells stand at (2,173.44, 1,319.22), (2,347.68, 1,319.22) and
+(2,347.68, 1,145.34) um. The generated page "ECO 2 cells" lists each cell with its place and nets.
 
 ================= ========================================= ====================================
 group             taken, with its new function              left
