@@ -524,6 +524,11 @@ $(eval $(call top_views,$(ECO2),ECO2_ENV))
 
 eco2: $(ECO2)/gds.done $(ECO2)/synth.done
 
+# ECO 2's picture: the spares it takes in red and the cells whose inputs move in blue
+pictures-eco2: $(ECO2)/eco.done
+	$(PYTHON) scripts/eco_map.py $(ECO2)/final.def - $(ECO2)/eco_cells.ppm --cuts $(ECO2)/cuts.tsv
+	convert -strip $(ECO2)/eco_cells.ppm doc/images/coruh_corr_eco2_cells.png
+
 # The generated table of the ECO's cells in the plan
 eco2-table: $(P8)/finish.done
 	$(PYTHON) scripts/eco2_cuts.py $(P8)/final.v $(P8)/final.def $(BUILD)/eco2_cuts.tsv --table doc/eco2_cuts.rst
@@ -1148,7 +1153,7 @@ ci-eco2: $(ECO2)/src.done
 ci:
 	scripts/ci_steps
 
-.PHONY: ci-eco2 eco2-src eco2-synth eco2 eco2-table signoff-coruh_corr_p8_eco2 eco2-checks signoff-eco2 handoff-eco2 eco1-src eco1-synth eco1 check-release-1-2 signoff-coruh_corr_eco1 eco1-checks ci-eco1 ci-p8 p8-checks p8-antenna \
+.PHONY: pictures-eco2 ci-eco2 eco2-src eco2-synth eco2 eco2-table signoff-coruh_corr_p8_eco2 eco2-checks signoff-eco2 handoff-eco2 eco1-src eco1-synth eco1 check-release-1-2 signoff-coruh_corr_eco1 eco1-checks ci-eco1 ci-p8 p8-checks p8-antenna \
 	signoff-corr_channel_p8 signoff-coruh_corr_p8 signoff-p8 handoff-p8-files handoff-p8 cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
 	scan-shift top-scan-shift clock-tree four-state refine-timing signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff \
 	top-timing top-layout top-floorplan partition-checks \

@@ -3,6 +3,8 @@
 
 Writes a binary PPM (convert it to PNG with ImageMagick). Cells whose names start with the prefix
 are red, other standard cells grey, fill cells left out. Prints the window and the cell count.
+With --cuts, the spares that ECO 2's cut table takes are red and the cells whose inputs it moves
+blue, and the prefix is not used.
 """
 import argparse
 import re
@@ -37,16 +39,35 @@ def main():
     parser.add_argument("prefix")
     parser.add_argument("ppm")
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--cuts")
     arguments = parser.parse_args()
 
     cells = read_cells(arguments.def_file)
-    new = [cell for cell in cells if cell[0].startswith(arguments.prefix)]
+    moved = set()
+    if arguments.cuts:
+        taken = set()
+        for line in open(arguments.cuts):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "cell":
+                taken.add(fields[2])
+            elif fields[0] == "move":
+                moved.add(fields[1])
+        plain = {name: name.replace("\\", "") for name, _, _ in cells}
+        new = [cell for cell in cells if plain[cell[0]] in taken]
+        loads = [cell for cell in cells if plain[cell[0]] in moved]
+        if len(new) != len(taken) or len(loads) != len(moved):
+            sys.exit(f"eco_map: {len(new)} of {len(taken)} spares and {len(loads)} of {len(moved)} loads found")
+        marked = {cell[0] for cell in new + loads}
+    else:
+        new = [cell for cell in cells if cell[0].startswith(arguments.prefix)]
+        loads = []
+        marked = {cell[0] for cell in new}
     if not new:
         sys.exit(f"no cell named {arguments.prefix}* in {arguments.def_file}")
-    left = min(x for _, x, _ in new) - MARGIN_UM
-    right = max(x for _, x, _ in new) + MARGIN_UM
-    bottom = min(y for _, _, y in new) - MARGIN_UM
-    top = max(y for _, _, y in new) + MARGIN_UM
+    left = min(x for _, x, _ in new + loads) - MARGIN_UM
+    right = max(x for _, x, _ in new + loads) + MARGIN_UM
+    bottom = min(y for _, _, y in new + loads) - MARGIN_UM
+    top = max(y for _, _, y in new + loads) + MARGIN_UM
     scale = arguments.width / (right - left)
     height = int((top - bottom) * scale)
     image = bytearray(b"\xff" * (arguments.width * height * 3))
@@ -63,16 +84,18 @@ def main():
                     image[offset:offset + 3] = colour
 
     for name, x, y in cells:
-        if left <= x <= right and bottom <= y <= top and not name.startswith(arguments.prefix):
+        if left <= x <= right and bottom <= y <= top and name not in marked:
             paint(x, y, b"\xb0\xb0\xb0")
+    for _, x, y in loads:
+        paint(x, y, b"\x10\x40\xd0")
     for _, x, y in new:
         paint(x, y, b"\xd0\x10\x10")
 
     with open(arguments.ppm, "wb") as out:
         out.write(b"P6 %d %d 255\n" % (arguments.width, height))
         out.write(image)
-    print(f"eco_map: {len(new)} cells named {arguments.prefix}* in x {left:.0f} to {right:.0f} um, "
-          f"y {bottom:.0f} to {top:.0f} um")
+    what = f"{len(new)} spares and {len(loads)} loads" if arguments.cuts else f"{len(new)} cells named {arguments.prefix}*"
+    print(f"eco_map: {what} in x {left:.0f} to {right:.0f} um, y {bottom:.0f} to {top:.0f} um")
 
 
 if __name__ == "__main__":
