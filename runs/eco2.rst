@@ -50,7 +50,9 @@ cell                count groups
 ``sg13g2_dfrbp_1``  1     x12_y07
 =================== ===== ========================================
 
-The farthest existing cell that a spare joins is 606 um away, the two far clears that the copied
+``doc/images/coruh_corr_eco2_cells.png`` (``make pictures-eco2``) shows the spares taken in red
+and the cells whose inputs move in blue, x 2,143 to 2,996 um and y 1,105 to 1,371 um; the empty
+band between them is the east bus repeater's region. The farthest existing cell that a spare joins is 606 um away, the two far clears that the copied
 buffer drives, as release 1.3's buffer did. The ``READ_CLEARS`` flop takes ``clknet_leaf_53_clk``,
 an ungated leaf of seven sinks (eight with the flop; the script walks it to the ``clk`` port through
 buffers alone), and ``reset_branch_3_3``, a branch of the core reset tree that drives four of the

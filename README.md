@@ -33,6 +33,8 @@ nets it touches. No cell is added, moved, removed or resized, the partition does
 only Metal1 to Metal5 and Via1 to Via4 differ from release 1.3's GDS (run record "ECO 2").
 `make check-release-1-3` shows that release 1.3 still rebuilds byte for byte, and `make
 signoff-eco2` builds and signs off release 1.3's two levels and ECO 2 with every project check.
+`doc/images/coruh_corr_eco2_cells.png` shows the spares that the ECO takes (red) and the cells
+whose inputs move (blue).
 
 | target | specification | ECO 2 | release 1.3 |
 |---|---|---|---|
