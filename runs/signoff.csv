@@ -76,3 +76,19 @@ coruh_corr_p8,setup_slack_ns,1.01306
 coruh_corr_p8,synth_cells,18083
 coruh_corr_p8,timed_endpoints,26513
 coruh_corr_p8,wire_length_um,3.0206e+06
+coruh_corr_p8_eco2,bench_double_close_latency_cycles,342
+coruh_corr_p8_eco2,bench_photon_rate_mcps,8.333
+coruh_corr_p8_eco2,bench_window_latency_cycles,333
+coruh_corr_p8_eco2,cell_area_um2,580038
+coruh_corr_p8_eco2,core_area_um2,8.91779e+06
+coruh_corr_p8_eco2,die_area_um2,9.15594e+06
+coruh_corr_p8_eco2,excepted_endpoints,358
+coruh_corr_p8_eco2,exceptions,10
+coruh_corr_p8_eco2,hold_slack_ns,0.088118
+coruh_corr_p8_eco2,max_delays_ns,7.5
+coruh_corr_p8_eco2,period_ns,7.5
+coruh_corr_p8_eco2,power_mw,136.254
+coruh_corr_p8_eco2,setup_slack_ns,1.01306
+coruh_corr_p8_eco2,synth_cells,18108
+coruh_corr_p8_eco2,timed_endpoints,26516
+coruh_corr_p8_eco2,wire_length_um,3.02324e+06
