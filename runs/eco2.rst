@@ -146,10 +146,47 @@ modes (setup +1.011 ns slow, hold +0.061 ns fast), the TDC clock (0.002 ns) and 
 budgets, the layout and floorplan checks, the four-state simulation of the patched RTL and the
 strict antenna deck.
 
+Release run
+===========
+
+A fresh clone of commit fb4e176 was placed beside the locked limits, so that the sign-off's lock
+check applies (the release runs of 1.2 and 1.3, in clones elsewhere, report it not applicable), with
+an empty build folder. It ran, at four threads a tool:
+
+1. ``make check-release-1-2 check-release-1-3`` (6 minutes): release 1.2's nine and release 1.3's
+   six routed files equal, byte for byte, and the planted byte of each caught.
+2. ``signoff run signoff/corr_channel_p8.toml --release`` (16 minutes), beside
+   ``make -j2 p8-seeds p8-checks eco2-checks`` (30 minutes). The partition gave SIGNOFF PASS with
+   the release bars (29 checks, lock included, record 17 of 17). Every project check on the grade
+   and on ECO 2 passed and every planted fault failed as it should; no track over at any placer
+   seed; ECO 2's mask comparison, route moves and spare reach as above.
+3. ``signoff run signoff/coruh_corr_p8_eco2.toml --record`` (28 minutes): SIGNOFF PASS, 31 checks,
+   lock, frozen (8 of 8), goals (9 of 9), levels and the kit's extra DRC rules included. Its figures
+   were committed in that clone as commit f965fab, which is release 1.4.
+4. At f965fab, ``signoff run`` with ``--release`` of ``coruh_corr_p8`` and ``coruh_corr_p8_eco2``
+   side by side, then ``make handoff-eco2``: RELEASE_RESULT
+
+::
+
+    SIGNOFF PASS corr_channel_p8: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       8 of 8 items passed, 137 s
+    PASS  drc          3 of 3 items passed, 1653 s
+    PASS  goals        9 of 9 items passed, 0 s
+    SIGNOFF PASS coruh_corr_p8_eco2: 31 passed; not applicable: rebuilt, faults, record
+
+The three mutants that survive the ECO's bench in the recording run are the grade's: the east
+repeater's ``out_sweep_start`` without its reset, and ``carry_left_missing`` and ``has_start[7]``
+inverted in the peak detection of two channels. None is in the new logic. Mutants caught: 28 of 30
+over all modules and 19 of 20 in control logic; coverage 99.4% of lines and 98.8% of branches.
+The ECO's layout in the clone, built at four threads, is the same DEF and GDS as the working
+build's at eight.
+
 Before and after
 ================
 
-Release 1.3's recording run against the sign-off of ECO 2 in the working build:
+Release 1.3's recording run against ECO 2's recording run in the release clone (project checks
+from ``make eco2-checks`` in the same clone):
 
 ========================================== =============== ===============
 figure                                     release 1.3     ECO 2
@@ -163,6 +200,7 @@ hold slack, func slow (ns)                 +0.354          +0.354
 setup slack, shift slow (ns)               +4.926          +4.926
 flat setup, func slow (ns)                 +1.011          +1.011
 flat hold, func fast (ns)                  +0.061 (a)      +0.061
+port budgets, top and partition side (ns)  +1.490, +1.945  +1.488, +1.945
 clock skew (ns)                            0.175           0.175
 power, workload, typical (mW)              136.25          136.25
 wire length (um)                           3,020,596       3,023,240
