@@ -935,8 +935,12 @@ What differs from release 1.3's hand-off
 ----------------------------------------
 
 An integrator of release 1.3 receives these files anew: the top's GDS and netlist, its three SPEF
-files, its three timing views and its six SDC files. The timing views move by fractions of a
-picosecond, from the rerouted wires of the clock leaf and nets that the ECO touched. The top's
+files, its three timing views and its six SDC files. The timing views move by at most 0.44 ps,
+from the rerouted wires of the clock leaf and the nets that the ECO touched. The SDC files differ
+only in the reference pin of the port budgets, another register near the mean clock arrival
+(``u_bus_west.out_code_chips[23]`` in place of ``u_peak_refine.g_channel[0].g_rank[0].left[5]`` in
+the slow functional file), since the new sink moved the mean by 0.4 ps. The figures are from the
+release run of commit f965fab (run record "ECO 2"). The top's
 abstract is the same file, byte for byte, and so the outline, the pins, the supply straps and the
 obstructions stay as they are. Every partition file and the TDC's files are release 1.3's.
 

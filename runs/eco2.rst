@@ -164,7 +164,15 @@ an empty build folder. It ran, at four threads a tool:
    lock, frozen (8 of 8), goals (9 of 9), levels and the kit's extra DRC rules included. Its figures
    were committed in that clone as commit f965fab, which is release 1.4.
 4. At f965fab, ``signoff run`` with ``--release`` of ``coruh_corr_p8`` and ``coruh_corr_p8_eco2``
-   side by side, then ``make handoff-eco2``: RELEASE_RESULT
+   side by side (18 minutes each), then ``make handoff-eco2`` (5 minutes). Both gave SIGNOFF PASS
+   with the release bars: the grade's top 31 checks (lock, record 18 of 18, goals 3 of 3), ECO 2
+   32 checks (lock, frozen 8 of 8, goals 9 of 9, record 18 of 18). The release DRC left out the
+   kit's extra rules, as at every release of this size; they passed in the recording run. The
+   hand-off passed every view check with its planted bad copies, the ``verdict`` fault included,
+   at release 1.3 (``build/handoff_p8``) and at release 1.4 (``build/handoff_eco2``). The top's
+   abstract equals release 1.3's and every partition and TDC file is unchanged; the 14 files that
+   differ are the top's GDS, netlist, three SPEF files, three timing views and six SDC files.
+   Every step ended with status 0, in 87 minutes from the clone to the hand-off.
 
 ::
 
@@ -174,6 +182,11 @@ an empty build folder. It ran, at four threads a tool:
     PASS  drc          3 of 3 items passed, 1653 s
     PASS  goals        9 of 9 items passed, 0 s
     SIGNOFF PASS coruh_corr_p8_eco2: 31 passed; not applicable: rebuilt, faults, record
+    (release bars, at f965fab)
+    SIGNOFF PASS coruh_corr_p8: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS coruh_corr_p8_eco2: 32 passed; not applicable: rebuilt, faults
+    handoff-eco2: 14 files differ from release 1.3's: coruh_corr.gds coruh_corr.v coruh_corr_fast.lib ...
 
 The three mutants that survive the ECO's bench in the recording run are the grade's: the east
 repeater's ``out_sweep_start`` without its reset, and ``carry_left_missing`` and ``has_start[7]``

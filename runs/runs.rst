@@ -602,3 +602,47 @@ patch has not changed since commit f68f503.
      - 0
      - 580,038
      - `ECO 2 <eco2.rst>`_
+   * - release 1.4, release run, clean clone beside the locked limits, make check-release-1-2 and check-release-1-3, --release, every project check
+     - fb4e176
+     - corr_channel_p8
+     - SIGNOFF PASS, 29 checks, lock applied, record 17 of 17
+     - +1.012
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 646,447
+     - `ECO 2 <eco2.rst>`_
+   * - release 1.4, recording run of ECO 2 in the same clone, --record
+     - fb4e176
+     - coruh_corr_p8_eco2
+     - SIGNOFF PASS, 31 checks, lock, frozen 8 of 8, goals 9 of 9
+     - +1.013
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 580,038
+     - `ECO 2 <eco2.rst>`_
+   * - release 1.4, release run, --release
+     - f965fab
+     - coruh_corr_p8
+     - SIGNOFF PASS, 31 checks, lock applied, record 18 of 18, goals 3 of 3
+     - +1.013
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 580,038
+     - `ECO 2 <eco2.rst>`_
+   * - release 1.4, release run, --release, make handoff-eco2
+     - f965fab
+     - coruh_corr_p8_eco2
+     - SIGNOFF PASS, 32 checks, frozen 8 of 8, goals 9 of 9, record 18 of 18, hand-off checked
+     - +1.013
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 580,038
+     - `ECO 2 <eco2.rst>`_
