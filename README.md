@@ -21,7 +21,7 @@ record of each one that decided something.
 
 ## Status
 
-**Release 1.4 is ECO 2 on release 1.3:** counter reads that clear. While `CONTROL.READ_CLEARS`
+**Release 1.4 is commit f965fab, ECO 2 on release 1.3:** counter reads that clear. While `CONTROL.READ_CLEARS`
 (bit 1, reset 0) is set, a read of an event counter returns its count and clears it in the same
 cycle, so a frame reader counts every event in exactly one frame (interface specification,
 section Counter reads that clear; design review E1 to E19, E6 to E19 from a fresh review). With the
@@ -33,6 +33,12 @@ nets it touches. No cell is added, moved, removed or resized, the partition does
 only Metal1 to Metal5 and Via1 to Via4 differ from release 1.3's GDS (run record "ECO 2").
 `make check-release-1-3` shows that release 1.3 still rebuilds byte for byte, and `make
 signoff-eco2` builds and signs off release 1.3's two levels and ECO 2 with every project check.
+The release run, a clean clone placed beside the locked limits so that the lock check applied,
+passed both rebuild checks, gave SIGNOFF PASS at `corr_channel_p8` with the release bars, ran every
+project check and planted fault of the grade and of ECO 2 as expected, recorded ECO 2 with SIGNOFF
+PASS (committed as f965fab), gave SIGNOFF PASS at `coruh_corr_p8` and `coruh_corr_p8_eco2` with
+the release bars at f965fab (records 18 of 18, ECO 2's goals 9 of 9, frozen 8 of 8), and
+`make handoff-eco2` built and checked the hand-off (run record "ECO 2", section Release run).
 `doc/images/coruh_corr_eco2_cells.png` shows the spares that the ECO takes (red) and the cells
 whose inputs move (blue).
 
@@ -52,8 +58,8 @@ whose inputs move (blue).
 (a) With flat timing's port reference picked after the parasitics (run record "Flat timing's
 reference for the ports"); release 1.3's recording run read +0.018 ns before that fix.
 
-The ECO's figures come from the sign-off of its working build and `make eco2-checks` (run record
-"ECO 2"); the release run's are in the same record once it has run.
+ECO 2's figures are those of its recording run in the release clone (commit fb4e176) and of
+`make eco2-checks` in the same clone (run record "ECO 2"); release 1.3's are its recording run's.
 
 **Release 1.3 is commit cb36fa8, speed grade 8:** release 1.2's function, ECO 1's counter
 clears included, at eight photons a sweep (8.33 Mcounts/s per channel), in four partitions
