@@ -83,7 +83,7 @@ and `make signoff` still signs off release 1.2's three configurations.
 | target | specification | speed grade 8 | release 1.2 |
 |---|---|---|---|
 | clock, slow corner | 7.5 ns | setup +1.012 ns partition, +1.013 ns top; flat +1.011 ns | +1.164, +0.941; flat +0.941 |
-| hold | 0 ns or more | +0.081 ns partition, +0.088 ns top; flat +0.018 ns (fast) | +0.033, +0.107; flat +0.082 |
+| hold | 0 ns or more | +0.081 ns partition, +0.088 ns top; flat +0.018 ns (fast), +0.061 ns with the port reference fixed (run record "Flat timing's reference for the ports") | +0.033, +0.107; flat +0.082 |
 | TDC capture | next edge | setup +4.371 ns (slow), hold +0.514 ns (fast) | +4.387, +0.512 |
 | TDC clock pin to capture flops | 0.5 ns (target 0.15) | 0.002 ns at both corners | 0.010 / 0.004 |
 | partition port budgets | half the period a side | +1.490 ns top side (`u_channel3/rst_n`), +1.945 ns partition side | +1.266, +1.938 |
