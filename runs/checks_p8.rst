@@ -66,7 +66,10 @@ strict antenna deck              no marker on either GDS                   not r
 
 The grade's flat hold at the fast corner is the thinnest figure, +0.018 ns against the release's
 +0.082 ns, on the path from the input port ``strobe_code_start`` to
-``u_chip_counter.start_sample`` at the top. The mean clock arrival at the doorway registers is 2.482 ns (slow, func), and the worst
+``u_chip_counter.start_sample`` at the top. Flat timing then picked the port budgets' reference
+register before reading the parasitics; with that fixed the figure is +0.061 ns, and the top's
+own sign-off, whose reference the hand-off uses, reads +0.1225 ns on the path (run record "Flat
+timing's reference for the ports"). The mean clock arrival at the doorway registers is 2.482 ns (slow, func), and the worst
 top-side margin of the port budgets is now the core reset into channel 3, not the code bus.
 
 Planted faults
