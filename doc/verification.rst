@@ -561,8 +561,11 @@ passed.
 The ECO 2 bench took 1 minute 38 seconds at 4 jobs for lock, design and bench, of which about 90
 seconds build the simulation and 7 seconds run read_clears, the longest run. That is about the time
 of the grade's bench, so the whole bench can run in CI, and a shorter set of runs would save at most
-those 7 seconds. Verilator inlines every task into the process that calls it, so the patch calls
-each large task once. The programs of every run share one call of ``run_program``, and the scans
+those 7 seconds. CI runs it as ``make ci-eco2`` (lock, design file and the whole bench) beside the
+other steps, after a step that makes the grade's source copy, which the grade's and ECO 2's
+benches share. In a clean clone of commit 2dc17bc with an empty home folder, ``.ci/run`` passed its
+twelve steps in 12 minutes 9 seconds. Verilator inlines every task into the process that calls it,
+so the patch calls each large task once. The programs of every run share one call of ``run_program``, and the scans
 one call of their trial. A first version with a call for each run and each scan took 5 minutes 20
 seconds to build.
 
