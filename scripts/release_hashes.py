@@ -15,7 +15,8 @@ FILES = ["final.def", "final.v", "final.gds"]
 # Each release: the commit that it is, the run whose build the list is written from, the levels
 # whose files it holds, and the hand-off folder with the name that each file has there. The top of
 # release 1.2's hand-off comes from ECO 1's database, and release 1.3's hand-off keeps the top's
-# module name coruh_corr for the grade's top.
+# module name coruh_corr for the grade's top. Release 1.4 is ECO 2's top alone, since its partition
+# is release 1.3's.
 RELEASES = {
     "1.2": {
         "commit": "8423b4a",
@@ -39,6 +40,16 @@ RELEASES = {
             "corr_channel_p8/final.v": "corr_channel_p8.v",
             "coruh_corr_p8/final.gds": "coruh_corr.gds",
             "coruh_corr_p8/final.v": "coruh_corr.v",
+        },
+    },
+    "1.4": {
+        "commit": "f965fab",
+        "run": 'run record "ECO 2", section Release run',
+        "levels": ["coruh_corr_p8_eco2"],
+        "handoff": "handoff_eco2",
+        "names": {
+            "coruh_corr_p8_eco2/final.gds": "coruh_corr.gds",
+            "coruh_corr_p8_eco2/final.v": "coruh_corr.v",
         },
     },
 }
