@@ -536,6 +536,29 @@ eco2-table: $(P8)/finish.done
 signoff-coruh_corr_p8_eco2: eco2 signoff-corr_channel_p8
 	signoff run signoff/coruh_corr_p8_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/coruh_corr_p8_eco2
 
+# Release 1.4 rebuilt: ECO 2's routed top must equal the files of release 1.4's release run byte for
+# byte (runs/release_1_4.sha256, written by scripts/release_hashes.py from that run's build). The
+# comparison must also fail on a copy in which one byte of ECO 2's GDS is changed.
+RELEASE_1_4 := runs/release_1_4.sha256
+RELEASE_1_4_FAULT := $(BUILD)/release_1_4_fault
+
+check-release-1-4: eco2
+	$(PYTHON) scripts/release_hashes.py check $(BUILD) $(RELEASE_1_4)
+	rm -rf $(RELEASE_1_4_FAULT) && mkdir -p $(RELEASE_1_4_FAULT)/build/coruh_corr_p8_eco2
+	for name in final.def final.v; do \
+	  ln -s ../../../coruh_corr_p8_eco2/$$name $(RELEASE_1_4_FAULT)/build/coruh_corr_p8_eco2/$$name || exit 1; \
+	done
+	$(PYTHON) -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); data[len(data) // 2] ^= 1; \
+	  open(sys.argv[2], "wb").write(data)' $(ECO2)/final.gds $(RELEASE_1_4_FAULT)/build/coruh_corr_p8_eco2/final.gds
+	! cmp -s $(ECO2)/final.gds $(RELEASE_1_4_FAULT)/build/coruh_corr_p8_eco2/final.gds
+	! $(PYTHON) scripts/release_hashes.py check $(RELEASE_1_4_FAULT)/build $(RELEASE_1_4) \
+	    > $(RELEASE_1_4_FAULT)/check.log 2>&1
+	grep "^FAIL release_hashes: .*/coruh_corr_p8_eco2/final.gds differs" $(RELEASE_1_4_FAULT)/check.log
+	[ $$(grep -c "^FAIL" $(RELEASE_1_4_FAULT)/check.log) -eq 1 ]
+	rm $(RELEASE_1_4_FAULT)/build/coruh_corr_p8_eco2/final.gds
+
+.PHONY: check-release-1-4
+
 # The speed grade's pictures
 $(P8)/final.png: export EXTRA_LEFS = views/tdc_4ch.lef $(CH8)/corr_channel_p8.lef
 
@@ -1114,6 +1137,133 @@ handoff-eco2: handoff-p8 $(ECO2)/views.done $(ECO2)/gds.done
 	! grep -v -e '^coruh_corr' -e '^sdc/coruh_corr_' $(HANDOFF_ECO2)_differs.txt \
 	  || { echo "FAIL partition: a partition or TDC file differs from release 1.3's"; exit 1; }
 	echo "handoff-eco2: $$(wc -l < $(HANDOFF_ECO2)_differs.txt) files differ from release 1.3's:" $$(cat $(HANDOFF_ECO2)_differs.txt)
+
+# The spin's new base: release 1.4's function, with ECO 2's change to config_regs as ordinary RTL,
+# so that its READ_CLEARS flop is scanned like every other. The copy is ECO 2's, with the partition
+# renamed corr_channel_p8lp; the spin's own checks come as a patch and cases of their own.
+LP := $(BUILD)/coruh_corr_p8lp
+CHLP := $(BUILD)/corr_channel_p8lp
+LP_SRC := $(LP)/src
+LP_PATCHES := p8lp/rtl.patch $(wildcard p8lp/tb.patch)
+LP_CASES := $(wildcard tests/cases/p8lp)
+LP_DESIGN = $(PYTHON) scripts/derive_design.py $(1) $(2) --src $(LP_SRC) --grade 8 --partition corr_channel_p8lp \
+	--extra-cases $(ECO2_CASES) $(if $(LP_CASES),--define 'SPIN_CASES="$(LP_CASES)/"')
+
+$(LP)/src.inputs: $(ECO2)/src.done FORCE
+	@scripts/stamp $@ $(ECO2)/src.inputs $(LP_PATCHES) designs/corr_channel.json scripts/derive_design.py
+
+$(LP)/src.done: $(LP)/src.inputs
+	rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)
+	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/design.json $(LP_SRC)/
+	mv $(LP_SRC)/rtl/corr_channel_p8.sv $(LP_SRC)/rtl/corr_channel_p8lp.sv
+	for patch in $(LP_PATCHES); do \
+	  patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(LP_SRC) < $$patch \
+	    || { echo "FAIL p8lp-src: $$patch does not apply"; exit 1; }; \
+	done
+	$(call LP_DESIGN,$(LP_SRC)/design.json,$(LP)/design.json)
+	$(call LP_DESIGN,designs/corr_channel.json,$(CHLP)/design.json)
+	touch $@
+
+p8lp-src: $(LP)/src.done
+
+$(CHLP)/synth.inputs: $(LP)/src.done FORCE
+	@scripts/stamp $@ $(LP)/src.inputs $(TDC_VIEWS) tools/synth.tcl $(wildcard constraints/corr_channel_*.sdc)
+
+$(CHLP)/synth.done: $(CHLP)/synth.inputs
+	RTL_DIR=$(LP_SRC)/rtl PARTITION=corr_channel_p8lp $(SYNTHESIZE) corr_channel $(CHLP) > $(CHLP)/synth.log 2>&1 \
+	  || (tail -20 $(CHLP)/synth.log; exit 1)
+	grep -h "FLOW-040" $(CHLP)/synth.log
+	touch $@
+
+# The spin's partition
+CHLP_SETTINGS := p8lp/corr_channel.env
+CHLP_ENV = BUILD_DIR=$(CHLP) NETLIST=$(CHLP)/synth.v SDC=constraints/corr_channel_flow.sdc \
+	VIEW_SDC=constraints/corr_channel_views.sdc THREADS=$(THREADS) $(call settings,$(CHLP_SETTINGS))
+
+$(eval $(call stage,$(CHLP),corr_channel,floorplan,synth,CHLP_ENV,$(CHLP_SETTINGS)))
+$(eval $(call stage,$(CHLP),corr_channel,scan_swap,floorplan,CHLP_ENV,$(CHLP_SETTINGS)))
+$(eval $(call stage,$(CHLP),corr_channel,pdn,scan_swap,CHLP_ENV,$(CHLP_SETTINGS)))
+$(eval $(call stage,$(CHLP),corr_channel,place,pdn,CHLP_ENV,$(CHLP_SETTINGS)))
+$(eval $(call stage,$(CHLP),corr_channel,cts,place,CHLP_ENV,$(CHLP_SETTINGS)))
+$(eval $(call stage,$(CHLP),corr_channel,groute,cts,CHLP_ENV,$(CHLP_SETTINGS)))
+$(eval $(call stage,$(CHLP),corr_channel,droute,groute,CHLP_ENV,$(CHLP_SETTINGS)))
+$(eval $(call stage,$(CHLP),corr_channel,eco,droute,CHLP_ENV,$(CHLP_SETTINGS)))
+$(eval $(call stage,$(CHLP),corr_channel,finish,eco,CHLP_ENV,$(CHLP_SETTINGS)))
+
+$(CHLP)/gds.inputs: $(CHLP)/finish.done FORCE
+	@scripts/stamp $@ $(CHLP)/finish.inputs flow/common/gds_merge.py
+
+$(CHLP)/gds.done: $(CHLP)/gds.inputs
+	$(PYTHON_EXE) flow/common/gds_merge.py $(CHLP)/final.def $(CHLP)/final.gds > $(CHLP)/gds.log 2>&1 \
+	  || (tail -20 $(CHLP)/gds.log; exit 1)
+	touch $@
+
+$(eval $(call extract,$(CHLP),corr_channel_p8lp))
+
+$(CHLP)/views.inputs: $(CHLP)/extract.done FORCE
+	@scripts/stamp $@ $(CHLP)/extract.inputs flow/corr_channel/views.tcl $(COMMON_FLOW) constraints/corr_channel_views.sdc
+
+$(CHLP)/views.done: $(CHLP)/views.inputs
+	for pair in $(CORNER_NAMES); do \
+	  corner=$${pair%%:*}; \
+	  CORNER=$$corner VIEW_SPEF=$(CHLP)/extract/parasitics/$${pair#*:}.spef $(CHLP_ENV) $(LAYOUT) \
+	    flow/corr_channel/views.tcl > $(CHLP)/views_$$corner.log 2>&1 || { tail -20 $(CHLP)/views_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+corr_channel_p8lp: $(CHLP)/views.done $(CHLP)/gds.done
+
+# The spin's top, on release 1.3's die, outline and signal pins, with four corr_channel_p8lp partitions
+TOPLP_SETTINGS := p8lp/coruh_corr.env
+TOPLP_ENV = BUILD_DIR=$(LP) NETLIST=$(LP)/synth.v SDC=constraints/coruh_corr_flow.sdc THREADS=$(THREADS) \
+	$(call settings,$(TOPLP_SETTINGS)) EXTRA_LEFS="views/tdc_4ch.lef $(CHLP)/corr_channel_p8lp.lef" \
+	EXTRA_LIBS="views/tdc_4ch_CORNER.lib $(CHLP)/corr_channel_p8lp_CORNER.lib" PARTITION_GDS=$(CHLP)/final.gds
+
+$(LP)/synth.inputs: $(LP)/src.done $(CHLP)/views.done FORCE
+	@scripts/stamp $@ $(LP)/src.inputs $(CHLP)/views.inputs $(TDC_VIEWS) tools/synth.tcl $(wildcard constraints/coruh_corr_*.sdc)
+
+$(LP)/synth.done: $(LP)/synth.inputs
+	RTL_DIR=$(LP_SRC)/rtl PARTITION=corr_channel_p8lp $(SYNTHESIZE) coruh_corr $(LP) > $(LP)/synth.log 2>&1 \
+	  || (tail -20 $(LP)/synth.log; exit 1)
+	grep -h "FLOW-040" $(LP)/synth.log
+	touch $@
+
+$(eval $(call stage,$(LP),coruh_corr,floorplan,synth,TOPLP_ENV,$(TOPLP_SETTINGS)))
+$(eval $(call stage,$(LP),coruh_corr,scan_swap,floorplan,TOPLP_ENV,$(TOPLP_SETTINGS)))
+$(eval $(call stage,$(LP),coruh_corr,pdn,scan_swap,TOPLP_ENV,$(TOPLP_SETTINGS)))
+$(eval $(call stage,$(LP),coruh_corr,place,pdn,TOPLP_ENV,$(TOPLP_SETTINGS)))
+$(eval $(call stage,$(LP),coruh_corr,cts,place,TOPLP_ENV,$(TOPLP_SETTINGS)))
+$(eval $(call stage,$(LP),coruh_corr,groute,cts,TOPLP_ENV,$(TOPLP_SETTINGS)))
+$(eval $(call stage,$(LP),coruh_corr,droute,groute,TOPLP_ENV,$(TOPLP_SETTINGS)))
+$(eval $(call stage,$(LP),coruh_corr,eco,droute,TOPLP_ENV,$(TOPLP_SETTINGS)))
+$(eval $(call stage,$(LP),coruh_corr,finish,eco,TOPLP_ENV,$(TOPLP_SETTINGS)))
+
+$(LP)/gds.inputs: $(LP)/finish.done $(CHLP)/gds.done FORCE
+	@scripts/stamp $@ $(LP)/finish.inputs $(CHLP)/final.gds flow/coruh_corr/gds_merge.py
+
+$(LP)/gds.done: $(LP)/gds.inputs
+	$(TOPLP_ENV) $(PYTHON_EXE) flow/coruh_corr/gds_merge.py $(LP)/final.def $(LP)/final.gds > $(LP)/gds.log 2>&1 \
+	  || (tail -20 $(LP)/gds.log; exit 1)
+	touch $@
+
+CONFIG_coruh_corr_p8lp := signoff/coruh_corr_common.toml
+$(eval $(call extract,$(LP),coruh_corr_p8lp))
+$(eval $(call top_views,$(LP),TOPLP_ENV))
+
+coruh_corr_p8lp: $(LP)/gds.done $(LP)/synth.done
+
+signoff-corr_channel_p8lp: corr_channel_p8lp
+	signoff run signoff/corr_channel_p8lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/corr_channel_p8lp
+
+signoff-coruh_corr_p8lp: coruh_corr_p8lp signoff-corr_channel_p8lp
+	signoff run signoff/coruh_corr_p8lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/coruh_corr_p8lp
+
+# The spin's copy: the lock and design file of both levels, and the top's testbench
+ci-p8lp: $(LP)/src.done
+	signoff run signoff/corr_channel_p8lp.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/ci_p8lp_partition
+	signoff run signoff/coruh_corr_p8lp.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_p8lp
+
+.PHONY: p8lp-src corr_channel_p8lp coruh_corr_p8lp signoff-corr_channel_p8lp signoff-coruh_corr_p8lp ci-p8lp
 
 # Checks of the placed partition, in CI
 

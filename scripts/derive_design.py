@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Design file of a speed grade: derive_design.py IN OUT --src DIR --grade P [--extra-cases DIR]
+"""Design file of a speed grade: derive_design.py IN OUT --src DIR --grade P [--partition NAME]
+[--extra-cases DIR] [--define NAME=VALUE ...]
 
-The grade's sources are a patched copy in DIR, whose partition module is corr_channel_pP.
-Paths of rtl/ and tb/ move into the copy, the partition's names follow it, and the bench
-reads the grade's own cases and is told the size. A change on the grade (ECO 2) can add a
-folder of cases of its own, which the bench finds through the define EXTRA_CASES.
+The grade's sources are a patched copy in DIR, whose partition module is corr_channel_pP unless
+--partition names another. Paths of rtl/ and tb/ move into the copy, the partition's names follow
+it, and the bench reads the grade's own cases and is told the size. A change on the grade (ECO 2)
+can add a folder of cases of its own, which the bench finds through the define EXTRA_CASES.
 """
 
 import argparse
@@ -17,10 +18,12 @@ parser.add_argument("source")
 parser.add_argument("out")
 parser.add_argument("--src", required=True)
 parser.add_argument("--grade", type=int, required=True)
+parser.add_argument("--partition")
 parser.add_argument("--extra-cases")
+parser.add_argument("--define", action="append", default=[])
 args = parser.parse_args()
 
-partition = f"corr_channel_p{args.grade}"
+partition = args.partition or f"corr_channel_p{args.grade}"
 design = json.loads(Path(args.source).read_text())
 
 
@@ -48,6 +51,9 @@ defines.update({"PHOTONS_PER_SWEEP": str(args.grade), "CASES": f'"{cases}/"'})
 if args.extra_cases:
     design["bench"]["data"].append(args.extra_cases)
     defines["EXTRA_CASES"] = f'"{args.extra_cases}/"'
+for define in args.define:
+    name, _, value = define.partition("=")
+    defines[name] = value
 design["bench"]["defines"] = defines
 
 Path(args.out).parent.mkdir(parents=True, exist_ok=True)
