@@ -76,23 +76,15 @@ proc spare_site {x y width reach keepouts} {
     return {}
 }
 
-# Add spare groups on a grid of the given pitch (um) over the core, one at each grid point that
-# has room, and write their listing (name, cell, x and y of the lower left corner in um) to a
-# TSV file. Each group holds the gates of spare_gates, one reset flop and a tie-high cell, with
-# every input on a tie-low cell of the group and every output open. The flop is held in reset with its clock
-# low. The cells are placed FIRM (FIXED in DEF) with two free sites between neighbours, so the
-# placer works round them, detailed placement leaves them where they are, and the utilization
-# counts them. Returns the number of cells added.
-proc spare_cells {pitch listing} {
+# Cells of one group, the number of its tie-low cells, its width and the gap between neighbours,
+# all in database units
+proc spare_layout {} {
     global spare_gates spare_flop spare_tie_fanout
     set db [ord::get_db]
     set block [ord::get_db_block]
-    set units [$block getDbUnitsPerMicron]
-    set core [$block getCoreArea]
     # Two free sites between neighbours meet the top's placement padding of one site a side.
     set gap [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
 
-    # Group contents
     set members {}
     foreach {kind master} $spare_gates {
         lappend members $kind [$db findMaster $master]
@@ -117,6 +109,70 @@ proc spare_cells {pitch listing} {
         incr width [expr {[$master getWidth] + $gap}]
     }
     incr width [expr {$ties * ([$tie getWidth] + $gap) + [$high getWidth] + $gap}]
+    return [list $members $ties $width $gap]
+}
+
+# One group at a place, listed to the open channel; returns its cells. Each group holds the gates
+# of spare_gates, one reset flop and a tie-high cell, with every input on a tie-low cell of the
+# group and every output open. The flop is held in reset with its clock low. The cells are placed
+# FIRM (FIXED in DEF) with two free sites between neighbours, so the placer works round them,
+# detailed placement leaves them where they are, and the utilization counts them.
+proc spare_group {prefix x0 y0 orient layout channel} {
+    global spare_tie_fanout
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    lassign $layout members ties width gap
+    set tie [$db findMaster sg13g2_tielo]
+    set high [$db findMaster sg13g2_tiehi]
+
+    # Tie cells, each serving up to spare_tie_fanout inputs
+    set nets {}
+    set cells {}
+    for {set k 0} {$k < $ties} {incr k} {
+        set tie_inst [odb::dbInst_create $block $tie "${prefix}_tielo$k"]
+        set net [odb::dbNet_create $block "${prefix}_low$k"]
+        [$tie_inst findITerm L_LO] connect $net
+        lappend nets $net
+        lappend cells $tie_inst
+    }
+    set used 0
+    foreach {kind master} $members {
+        set inst [odb::dbInst_create $block $master "${prefix}_$kind"]
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
+                $iterm connect [lindex $nets [expr {$used / $spare_tie_fanout}]]
+                incr used
+            }
+        }
+        lappend cells $inst
+    }
+    # Ties go between the gates and the flop, next to the pins they serve.
+    set spare_high [odb::dbInst_create $block $high "${prefix}_tiehi"]
+    set cells [list {*}[lrange $cells $ties end-1] {*}[lrange $cells 0 [expr {$ties - 1}]] $spare_high \
+        [lindex $cells end]]
+
+    foreach inst $cells {
+        $inst setOrient $orient
+        $inst setLocation $x0 $y0
+        $inst setPlacementStatus FIRM
+        puts $channel [format "%s\t%s\t%.2f\t%.2f" [$inst getName] [[$inst getMaster] getName] \
+            [expr {$x0 / double($units)}] [expr {$y0 / double($units)}]]
+        incr x0 [expr {[[$inst getMaster] getWidth] + $gap}]
+    }
+    return $cells
+}
+
+# Add spare groups on a grid of the given pitch (um) over the core, one at each grid point that
+# has room, and write their listing (name, cell, x and y of the lower left corner in um) to a
+# TSV file. Returns the number of cells added.
+proc spare_cells {pitch listing} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set layout [spare_layout]
+    lassign $layout members ties width gap
 
     # Grid
     set step [expr {round($pitch * $units)}]
@@ -141,44 +197,8 @@ proc spare_cells {pitch listing} {
                 continue
             }
             lassign $place x0 y0 orient
-            set prefix [format "spare_x%02d_y%02d" $i $j]
-
-            # Tie cells, each serving up to spare_tie_fanout inputs
-            set nets {}
-            set cells {}
-            for {set k 0} {$k < $ties} {incr k} {
-                set tie_inst [odb::dbInst_create $block $tie "${prefix}_tielo$k"]
-                set net [odb::dbNet_create $block "${prefix}_low$k"]
-                [$tie_inst findITerm L_LO] connect $net
-                lappend nets $net
-                lappend cells $tie_inst
-            }
-            set used 0
-            foreach {kind master} $members {
-                set inst [odb::dbInst_create $block $master "${prefix}_$kind"]
-                foreach iterm [$inst getITerms] {
-                    set mterm [$iterm getMTerm]
-                    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
-                        $iterm connect [lindex $nets [expr {$used / $spare_tie_fanout}]]
-                        incr used
-                    }
-                }
-                lappend cells $inst
-            }
-            # Ties go between the gates and the flop, next to the pins they serve.
-            set spare_high [odb::dbInst_create $block $high "${prefix}_tiehi"]
-            set cells [list {*}[lrange $cells $ties end-1] {*}[lrange $cells 0 [expr {$ties - 1}]] $spare_high \
-                [lindex $cells end]]
-
-            foreach inst $cells {
-                $inst setOrient $orient
-                $inst setLocation $x0 $y0
-                $inst setPlacementStatus FIRM
-                puts $channel [format "%s\t%s\t%.2f\t%.2f" [$inst getName] [[$inst getMaster] getName] \
-                    [expr {$x0 / double($units)}] [expr {$y0 / double($units)}]]
-                incr x0 [expr {[[$inst getMaster] getWidth] + $gap}]
-                incr added
-            }
+            set cells [spare_group [format "spare_x%02d_y%02d" $i $j] $x0 $y0 $orient $layout $channel]
+            incr added [llength $cells]
             incr groups
         }
     }
@@ -186,6 +206,54 @@ proc spare_cells {pitch listing} {
     global_connect
     puts "spares: $groups groups of [expr {[llength $members] / 2}] cells and [expr {$ties + 1}] tie cells on a $pitch um grid\
         ($columns x $lines points), $added cells, listed in $listing"
+    return $added
+}
+
+# One more group inside each named region, as a member of the region's group, so that the cells
+# held there have a spare of their own. Its place is the free row segment nearest the region's
+# centre, clear of the blockages and of every other region. The groups are added to the listing.
+proc spare_cells_in_regions {names listing} {
+    set block [ord::get_db_block]
+    set layout [spare_layout]
+    lassign $layout members ties width gap
+    set channel [open $listing a]
+    set added 0
+    foreach name $names {
+        set region [$block findRegion $name]
+        if {$region eq "NULL"} {
+            error "spare_cells_in_regions: no region $name"
+        }
+        set boxes [$region getBoundaries]
+        set box [lindex $boxes 0]
+        set keepouts {}
+        foreach keepout [spare_keepouts] {
+            lassign $keepout x0 y0 x1 y1
+            if {$x0 == [$box xMin] && $y0 == [$box yMin] && $x1 == [$box xMax] && $y1 == [$box yMax]} {
+                continue
+            }
+            lappend keepouts $keepout
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set reach [expr {min([$box dx], [$box dy]) / 2}]
+        set place [spare_site $x $y $width $reach $keepouts]
+        if {![llength $place]} {
+            error "spare_cells_in_regions: no room for a group in $name"
+        }
+        lassign $place x0 y0 orient
+        if {$x0 < [$box xMin] || $x0 + $width > [$box xMax]} {
+            error "spare_cells_in_regions: the group of $name does not fit inside it"
+        }
+        set group [$block findGroup $name]
+        foreach inst [spare_group "spare_[regsub {^u_} $name {}]" $x0 $y0 $orient $layout $channel] {
+            $group addInst $inst
+            incr added
+        }
+        puts "spares: one group in region $name at [format {%.1f %.1f} [expr {$x0 / double([$block getDbUnitsPerMicron])}] \
+            [expr {$y0 / double([$block getDbUnitsPerMicron])}]] um"
+    }
+    close $channel
+    global_connect
     return $added
 }
 

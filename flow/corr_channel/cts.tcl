@@ -31,7 +31,7 @@ report_clock_tree
 # Repair
 repair_design
 repair_timing -setup -setup_margin 0.05
-kit_repair_hold 0.03
+kit_repair_hold [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.03}]
 detailed_placement
 check_placement -verbose
 

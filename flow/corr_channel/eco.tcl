@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] .. common reports.tcl]
 set build_dir $::env(BUILD_DIR)
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.0}]
 
 read_db $build_dir/7_droute.odb
 kit_read_corners {slow fast}
@@ -17,16 +18,24 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 set block [ord::get_db_block]
 
+# With FLOW_EXTRACTION=signoff the wires are extracted as the sign-off extracts them, with the
+# kit's rules and each corner's capacitance scale; the platform's rules gave about a quarter of
+# the kit's wire resistance.
 proc extract {spef} {
     global kit_platform
+    if {[info exists ::env(FLOW_EXTRACTION)] && $::env(FLOW_EXTRACTION) eq "signoff"} {
+        kit_extract [file dirname $spef] [file rootname [file tail $spef]]
+        return
+    }
     extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
     write_spef $spef
     read_spef $spef
 }
 
 # Misses on extracted wires
-# A setup miss counts against ECO_SETUP_MARGIN (0 by default), hold against 0 at each corner.
-proc misses {setup_margin} {
+# A setup miss counts against ECO_SETUP_MARGIN and hold against ECO_HOLD_MARGIN (0 by default)
+# at each corner.
+proc misses {setup_margin hold_margin} {
     set found {}
     foreach scene [sta::scenes] {
         set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
@@ -34,7 +43,7 @@ proc misses {setup_margin} {
         if {$setup < $setup_margin} {
             lappend found "[$scene name] setup $setup"
         }
-        if {$hold < 0} {
+        if {$hold < $hold_margin} {
             lappend found "[$scene name] hold $hold"
         }
     }
@@ -49,7 +58,7 @@ proc misses {setup_margin} {
 
 extract $build_dir/8_eco_before.spef
 report_stage_timing "eco: before"
-set found [misses $setup_margin]
+set found [misses $setup_margin $hold_margin]
 puts "eco: misses before: [expr {[llength $found] ? [join $found {, }] : {none}}]"
 
 if {[llength $found]} {
@@ -63,7 +72,7 @@ if {[llength $found]} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_margin
-    kit_repair_hold 0.0
+    kit_repair_hold $hold_margin
     detailed_placement
 
     set touched {}
@@ -97,7 +106,7 @@ if {[llength $found]} {
 
     extract $build_dir/8_eco_after.spef
     report_stage_timing "eco: after"
-    set found [misses $setup_margin]
+    set found [misses $setup_margin $hold_margin]
     puts "eco: misses after: [expr {[llength $found] ? [join $found {, }] : {none}}]"
 } else {
     # The database is passed on as routed, not written again after the extraction.

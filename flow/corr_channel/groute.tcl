@@ -52,7 +52,7 @@ report_stage_timing "groute: before repair"
 # Repair on the routes
 repair_design
 repair_timing -setup -setup_margin 0.03
-kit_repair_hold 0.03
+kit_repair_hold [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.03}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/6_groute_congestion.rpt

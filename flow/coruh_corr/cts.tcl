@@ -143,7 +143,7 @@ report_tdc_skew cts
 # kit's RAMs need at sign-off.
 repair_design -slew_margin 20 -cap_margin 15
 repair_timing -setup -setup_margin 0.05
-kit_repair_hold 0.08
+kit_repair_hold [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.08}]
 detailed_placement
 check_placement -verbose
 

@@ -19,8 +19,15 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 set block [ord::get_db_block]
 
+# With FLOW_EXTRACTION=signoff the wires are extracted as the sign-off extracts them, with the
+# kit's rules and each corner's capacitance scale; the platform's rules gave about a quarter of
+# the kit's wire resistance.
 proc extract {spef} {
     global kit_platform
+    if {[info exists ::env(FLOW_EXTRACTION)] && $::env(FLOW_EXTRACTION) eq "signoff"} {
+        kit_extract [file dirname $spef] [file rootname [file tail $spef]]
+        return
+    }
     extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
     write_spef $spef
     read_spef $spef

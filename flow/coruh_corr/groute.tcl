@@ -86,7 +86,7 @@ report_stage_timing groute_before_repair
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 15
 repair_timing -setup -setup_margin 0.3
-kit_repair_hold 0.08
+kit_repair_hold [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.08}]
 detailed_placement
 global_route -end_incremental
 

@@ -150,6 +150,20 @@ proc supply_pin {net_name signal_type x0 y0 x1 y1} {
     $pin setPlacementStatus FIRM
 }
 set pin_length [expr {round(10.0 * $units)}]
+
+# The grid's own pins at the strap ends (2 um long, one port a net) duplicate the squares below.
+# With SUPPLY_PIN_SHAPES=one they are removed, so that each place holds one square, its own port.
+if {[info exists ::env(SUPPLY_PIN_SHAPES)] && $::env(SUPPLY_PIN_SHAPES) eq "one"} {
+    foreach net_name {VDD VSS} {
+        set bterm [$block findBTerm $net_name]
+        if {$bterm ne "NULL"} {
+            foreach pin [$bterm getBPins] {
+                odb::dbBPin_destroy $pin
+            }
+        }
+    }
+}
+
 foreach {net_name signal_type} {VDD POWER VSS GROUND} {
     foreach strap [top_straps $net_name] {
         if {[$strap xMin] == [$die xMin]} {

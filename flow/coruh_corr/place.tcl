@@ -175,6 +175,11 @@ if {[info exists ::env(SPARE_PITCH)]} {
     spare_cells $::env(SPARE_PITCH) $build_dir/spare_cells.tsv
 }
 
+# A spare group inside each repeater region (SPARE_REGIONS), which the grid leaves out
+if {[info exists ::env(SPARE_REGIONS)] && $::env(SPARE_REGIONS)} {
+    spare_cells_in_regions {u_bus_west u_bus_east} $build_dir/spare_cells.tsv
+}
+
 # First placement
 # One site either side of every cell spreads the code server's shifters, whose pins crowded the
 # strip between the code RAMs. The placer swells cells where its own routes congest, and judges
