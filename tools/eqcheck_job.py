@@ -20,7 +20,11 @@ libraries = [platform / "lib/sg13g2_stdcell_slow_1p08V_125C.lib",
              sram / "lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib",
              Path("views/tdc_4ch_slow.lib").resolve()]
 clocks = ["clk"] if level == "corr_channel" else ["clk", "reg_clk"]
-boxes = ["tdc_4ch"] if level == "corr_channel" else ["tdc_4ch", "corr_channel"]
+# A speed grade's copy of the RTL (RTL_DIR) names its partition module (PARTITION).
+rtl = Path(os.environ.get("RTL_DIR", "rtl"))
+partition = os.environ.get("PARTITION", "corr_channel")
+boxes = ["tdc_4ch"] if level == "corr_channel" else ["tdc_4ch", partition]
+top = partition if level == "corr_channel" else level
 
 # eqcheck refuses a path through a link and inputs in its own folder, so it runs in the
 # resolved folder with its inputs one level down.
@@ -31,18 +35,18 @@ inputs.mkdir(parents=True)
 
 # Reference from the RTL
 # The scan outputs exist only in the stitched netlist, so they leave both designs.
-command = [synth, "ref", "--top", level, "--remove-port", "scan_out", "--findings", str(inputs / "findings.txt"),
+command = [synth, "ref", "--top", top, "--remove-port", "scan_out", "--findings", str(inputs / "findings.txt"),
            "-o", str(inputs / "ref.v")]
 command += [word for library in libraries for word in ("--lib", str(library))]
 command += [word for box in boxes for word in ("--blackbox", box)]
-command += sorted(str(path) for path in Path("rtl").glob("*.sv"))
+command += sorted(str(path) for path in rtl.glob("*.sv"))
 subprocess.run(command, check=True)
 
 # Netlist with scan_out as an inner wire
 text = Path(netlist).read_text()
-header = re.search(rf"module\s+{level}\s*\((.*?)\);", text, re.S)
+header = re.search(rf"module\s+{top}\s*\((.*?)\);", text, re.S)
 if not header:
-    sys.exit(f"{netlist}: no module {level}")
+    sys.exit(f"{netlist}: no module {top}")
 ports = [port.strip() for port in header[1].split(",") if port.strip() and port.strip() != "scan_out"]
 text = text[:header.start(1)] + ", ".join(ports) + text[header.end(1):]
 text, count = re.subn(r"\boutput\s+(\[3:0\]|\[7:0\])\s+scan_out\s*;", r"wire \1 scan_out;", text)
@@ -55,8 +59,8 @@ shutil.copytree(stages, inputs / "stages")
 job = f"""input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: '{level}'
-verilog_design2_top: '{level}'
+verilog_design1_top: '{top}'
+verilog_design2_top: '{top}'
 liberty_files: [{", ".join(f"'{library}'" for library in libraries)}]
 mode: replace
 golden_x: free
