@@ -1250,13 +1250,36 @@ CONFIG_coruh_corr_p8lp := signoff/coruh_corr_common.toml
 $(eval $(call extract,$(LP),coruh_corr_p8lp))
 $(eval $(call top_views,$(LP),TOPLP_ENV))
 
-coruh_corr_p8lp: $(LP)/gds.done $(LP)/synth.done
+# The frozen check's start: release 1.3's routed top, whose partitions are renamed to the spin's,
+# since both abstracts have the same outline and pins
+$(LP)/release_1_3.def: $(P8)/gds.done
+	sed 's/ corr_channel_p8 / corr_channel_p8lp /' $(P8)/final.def > $@
+	[ $$(grep -c ' corr_channel_p8lp ' $@) -eq 4 ] || { echo "FAIL frozen start: not four partitions renamed"; exit 1; }
+
+coruh_corr_p8lp: $(LP)/gds.done $(LP)/synth.done $(LP)/release_1_3.def
 
 signoff-corr_channel_p8lp: corr_channel_p8lp
 	signoff run signoff/corr_channel_p8lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/corr_channel_p8lp
 
 signoff-coruh_corr_p8lp: coruh_corr_p8lp signoff-corr_channel_p8lp
 	signoff run signoff/coruh_corr_p8lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/coruh_corr_p8lp
+
+# The spin's RTL against release 1.4's: the spin's synthesized top, its partition named as in
+# release 1.4, proved equal to ECO 2's patched RTL with scan_en at 0. The proof must also fail
+# against a copy of that RTL in which READ_CLEARS takes bit 2 of the write data.
+LP_EQUIV := $(LP)/equiv_release_1_4
+
+p8lp-equiv: $(LP)/synth.done $(ECO2)/src.done
+	rm -rf $(LP_EQUIV) && mkdir -p $(LP_EQUIV)/fault_rtl
+	sed 's/\bcorr_channel_p8lp\b/corr_channel_p8/g' $(LP)/synth.v > $(LP_EQUIV)/synth.v
+	RTL_DIR=$(ECO2_SRC)/rtl PARTITION=corr_channel_p8 $(PROVE) coruh_corr $(LP_EQUIV)/synth.v $(LP)/stages $(LP_EQUIV)/proof
+	cp $(ECO2_SRC)/rtl/*.sv $(LP_EQUIV)/fault_rtl/
+	sed -i 's/read_clears <= acc_wdata\[1\];/read_clears <= acc_wdata[2];/' $(LP_EQUIV)/fault_rtl/config_regs.sv
+	! cmp -s $(ECO2_SRC)/rtl/config_regs.sv $(LP_EQUIV)/fault_rtl/config_regs.sv
+	! RTL_DIR=$(LP_EQUIV)/fault_rtl PARTITION=corr_channel_p8 $(PROVE) coruh_corr $(LP_EQUIV)/synth.v $(LP)/stages \
+	    $(LP_EQUIV)/fault > $(LP_EQUIV)/fault.log 2>&1
+
+.PHONY: p8lp-equiv
 
 # The spin's copy: the lock and design file of both levels, and the top's testbench
 ci-p8lp: $(LP)/src.done

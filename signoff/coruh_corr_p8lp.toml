@@ -17,8 +17,9 @@ report = "build/signoff/corr_channel_p8lp/report.json"   # the partition's own w
 
 # Release 1.3's die, outline and signal pins stay, so that an integrator's floorplan does not
 # change. Supply pins are left to scripts/supply_pins.py, since the spin keeps one shape of the
-# two that release 1.3 has at each supply pin place.
+# two that release 1.3 has at each supply pin place. The start is release 1.3's routed top with
+# its partitions named corr_channel_p8lp (make coruh_corr_p8lp writes it).
 [frozen]
-start = "build/coruh_corr_p8/final.def"
+start = "build/coruh_corr_p8lp/release_1_3.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "a new layout of the grade's top on release 1.3's floorplan: the ports, the signal pins' shapes and order, the die and the core stay as they were"
