@@ -1153,6 +1153,19 @@ ci-eco2: $(ECO2)/src.done
 ci:
 	scripts/ci_steps
 
+# Wire RC per layer fitted to the sign-off's typical extraction of the grade's two levels; writes
+# flow/common/layer_rc.tcl and the table of the run record "Flow parasitics and hold margin"
+RC_FIT_CH ?= $(CH8)
+RC_FIT_TOP ?= $(P8)
+RC_FIT_LEVELS = --level corr_channel_p8 $(RC_FIT_CH)/final.def $(RC_FIT_CH)/extract/parasitics/typ_1p20V_25C.spef \
+	--level coruh_corr_p8 $(RC_FIT_TOP)/final.def $(RC_FIT_TOP)/extract/parasitics/typ_1p20V_25C.spef
+
+rc-fit: $(RC_FIT_CH)/extract.done $(RC_FIT_TOP)/extract.done
+	$(PYTHON) scripts/rc_fit.py $(RC_FIT_LEVELS) --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  --setrc $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl --tcl flow/common/layer_rc.tcl --rst runs/flow_parasitics_fit.rst
+
+.PHONY: rc-fit
+
 .PHONY: pictures-eco2 ci-eco2 eco2-src eco2-synth eco2 eco2-table signoff-coruh_corr_p8_eco2 eco2-checks signoff-eco2 handoff-eco2 eco1-src eco1-synth eco1 check-release-1-2 signoff-coruh_corr_eco1 eco1-checks ci-eco1 ci-p8 p8-checks p8-antenna \
 	signoff-corr_channel_p8 signoff-coruh_corr_p8 signoff-p8 handoff-p8-files handoff-p8 cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
 	scan-shift top-scan-shift clock-tree four-state refine-timing signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff \
