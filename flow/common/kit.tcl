@@ -108,6 +108,58 @@ proc kit_rc {} {
     source $kit_platform/setRC.tcl
 }
 
+# Extraction as the sign-off makes it: the kit's own rules with its cut resistances, one typical
+# SPEF ($build_dir/$prefix.spef), and slow and fast copies that differ only in their *C_UNIT line
+# (1.12 and 0.88 pF). Each copy is read at its own corner, so a session needs corners slow and
+# fast. The cut resistances stay in the database's technology, and write_db keeps them.
+set kit_cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set kit_cap_scales {slow 1.12 fast 0.88}
+
+proc kit_extract {build_dir prefix} {
+    global kit_cut_ohms kit_cap_scales
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} $kit_cut_ohms {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    write_spef $build_dir/$prefix.spef
+    dict for {corner scale} $kit_cap_scales {
+        kit_scale_spef $build_dir/$prefix.spef $build_dir/${prefix}_$corner.spef $scale
+    }
+    kit_read_extracted $build_dir $prefix
+}
+
+# The corner copies of kit_extract read again, as after an SDC whose port delays follow the clock
+# arrivals and whose loads reach no net reduced before it
+proc kit_read_extracted {build_dir prefix} {
+    global kit_cap_scales
+    foreach corner [dict keys $kit_cap_scales] {
+        read_spef -corner $corner $build_dir/${prefix}_$corner.spef
+    }
+}
+
+# Copy of a SPEF whose capacitance unit is scaled; the rest is copied as it stands
+proc kit_scale_spef {source target scale} {
+    set in [open $source r]
+    set out [open $target w]
+    set found 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+            puts $out "*C_UNIT [expr {$value * $scale}] $unit"
+            set found 1
+            break
+        }
+        puts $out $line
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    if {!$found} {
+        error "no *C_UNIT line in $source"
+    }
+}
+
 # Snap a coordinate in microns down onto a pitch counted from an origin
 proc snap {value origin pitch} {
     return [expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}]
