@@ -108,6 +108,16 @@ proc kit_rc {} {
     source $kit_platform/setRC.tcl
 }
 
+# Wire RC fitted to the sign-off's extraction (layer_rc.tcl, written by make rc-fit), over the
+# platform's values. Those stay only where the fit has no wire, as on Metal1.
+set kit_layer_rc_file [file join [file dirname [file normalize [info script]]] layer_rc.tcl]
+
+proc kit_layer_rc {} {
+    global kit_platform kit_layer_rc_file
+    source $kit_platform/setRC.tcl
+    source $kit_layer_rc_file
+}
+
 # Extraction as the sign-off makes it: the kit's own rules with its cut resistances, one typical
 # SPEF ($build_dir/$prefix.spef), and slow and fast copies that differ only in their *C_UNIT line
 # (1.12 and 0.88 pF). Each copy is read at its own corner, so a session needs corners slow and
