@@ -1164,7 +1164,42 @@ rc-fit: $(RC_FIT_CH)/extract.done $(RC_FIT_TOP)/extract.done
 	$(PYTHON) scripts/rc_fit.py $(RC_FIT_LEVELS) --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	  --setrc $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl --tcl flow/common/layer_rc.tcl --rst runs/flow_parasitics_fit.rst
 
-.PHONY: rc-fit
+# Fast-corner hold of the grade's two levels, the flow's two-corner session (with the kit's and with
+# the platform's extraction) against the sign-off's fast corner alone, and the hold buffers.
+# SPREAD_SIGNOFF holds the levels' sign-off runs (their report.json and power/instances.tsv).
+HOLD_SPREAD := $(BUILD)/hold_spread
+SPREAD_CH ?= $(CH8)
+SPREAD_TOP ?= $(P8)
+SPREAD_SIGNOFF ?= $(BUILD)/signoff
+# Each session:parasitics:mode:order, where order eco reads the SDC ahead of the wires as the ECO
+# stage does, and around reads them before and after it as the sign-off does
+SPREAD_SESSIONS := flow:kit:flow:eco flow:platform:flow:eco flow:kit:func:eco flow:platform:func:eco \
+	flow:kit:func:around signoff:none:func:around
+# Sessions of one level: $(call hold_sessions,NAME,DIR,LEVEL,VIEWS)
+define hold_sessions
+	rm -rf $(HOLD_SPREAD)/$(1) && mkdir -p $(HOLD_SPREAD)/$(1) && cp $(2)/final.odb $(HOLD_SPREAD)/$(1)/final.odb
+	for run in $(SPREAD_SESSIONS); do \
+	  set -- $$(echo $$run | tr : ' '); session=$$1; parasitics=$$2; mode=$$3; order=$$4; \
+	  sdc="constraints/$(3)_flow.sdc"; [ $$mode = func ] && sdc="constraints/$(3)_drive.sdc constraints/$(3)_func.sdc"; \
+	  out=$(HOLD_SPREAD)/$(1)/$$session$$([ $$session = flow ] && echo _$$parasitics)_$$mode$$([ $$session$$order = flowaround ] && echo _around); \
+	  mkdir -p $$out; \
+	  $(4) HOLD_SESSION=$$session HOLD_PARASITICS=$$parasitics HOLD_ORDER=$$order HOLD_SDC="$$sdc" HOLD_DB=$(HOLD_SPREAD)/$(1)/final.odb \
+	    HOLD_SPEF=$(2)/extract/parasitics/fast_1p32V_m40C.spef HOLD_OUT=$$out THREADS=$(THREADS) \
+	    $(LAYOUT) scripts/hold_spread.tcl > $$out/session.log 2>&1 || { tail -20 $$out/session.log; exit 1; }; \
+	done
+endef
+
+hold-spread: $(SPREAD_CH)/extract.done $(SPREAD_TOP)/extract.done
+	$(call hold_sessions,corr_channel_p8,$(SPREAD_CH),corr_channel,)
+	$(call hold_sessions,coruh_corr_p8,$(SPREAD_TOP),coruh_corr,EXTRA_LIBS="views/tdc_4ch_CORNER.lib $(SPREAD_CH)/corr_channel_p8_CORNER.lib")
+	$(PYTHON) scripts/hold_spread.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  --level corr_channel_p8 $(HOLD_SPREAD)/corr_channel_p8 $(SPREAD_CH)/final.def \
+	    $(SPREAD_SIGNOFF)/corr_channel_p8/report.json $(SPREAD_SIGNOFF)/corr_channel_p8/power/instances.tsv \
+	  --level coruh_corr_p8 $(HOLD_SPREAD)/coruh_corr_p8 $(SPREAD_TOP)/final.def \
+	    $(SPREAD_SIGNOFF)/coruh_corr_p8/report.json $(SPREAD_SIGNOFF)/coruh_corr_p8/power/instances.tsv \
+	  --rst runs/flow_parasitics_spread.rst
+
+.PHONY: rc-fit hold-spread
 
 .PHONY: pictures-eco2 ci-eco2 eco2-src eco2-synth eco2 eco2-table signoff-coruh_corr_p8_eco2 eco2-checks signoff-eco2 handoff-eco2 eco1-src eco1-synth eco1 check-release-1-2 signoff-coruh_corr_eco1 eco1-checks ci-eco1 ci-p8 p8-checks p8-antenna \
 	signoff-corr_channel_p8 signoff-coruh_corr_p8 signoff-p8 handoff-p8-files handoff-p8 cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
