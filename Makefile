@@ -684,22 +684,34 @@ top-scan-shift: $(CHECKED)/gds.done $(CHECKED_CH)/finish.done
 
 TOP_FAULTS := $(CHECK_OUT)/top_faults
 FLAT = TOP_DIR=$(CHECKED) PARTITION_DIR=$(CHECKED_CH) PARTITION=$(CHECKED_PARTITION)
-# Each level's sign-off extraction at the corner: $(call FLAT_SPEF,NAME)
-FLAT_SPEF = TOP_SPEF=$(TOP_PARASITICS)/$(1).spef PARTITION_SPEF=$(CH_PARASITICS)/$(1).spef
-SLOW_SPEF = $(call FLAT_SPEF,slow_1p08V_125C)
+# Each level's sign-off extraction at the corner and the top's constraints of the mode there, as
+# written flat for the hand-off: $(call FLAT_SPEF,NAME,MODE,CORNER)
+FLAT_SDC = $(CHECK_OUT)/flat_sdc
+FLAT_SPEF = TOP_SPEF=$(TOP_PARASITICS)/$(1).spef PARTITION_SPEF=$(CH_PARASITICS)/$(1).spef \
+	TOP_SDC=$(FLAT_SDC)/coruh_corr_$(2)_$(3).sdc
+SLOW_SPEF = $(call FLAT_SPEF,slow_1p08V_125C,func,slow)
 
-# Flat timing, the TDC clock and the port budgets of the assembled chip. Each must fail on a planted
-# fault: a partition that can't be linked, buffers on the worst doorway path made delay cells (the
-# partition's SPEF unchanged), a capture flop clocked ahead of the tree, and a budget of 1 ns a side.
-top-timing: $(CHECKED)/gds.done $(CHECKED)/extract.done $(CHECKED_CH)/extract.done
+# Flat timing, the TDC clock and the port budgets of the assembled chip. Flat timing reads the top's
+# constraints as scripts/write_handoff_sdc.tcl writes them from the top alone, so that the port
+# delays count from the same registers as in the sign-off and the hand-off. Each must fail on a
+# planted fault: a partition that can't be linked, port delays counted from a partition's register,
+# buffers on the worst doorway path made delay cells (the partition's SPEF unchanged), a capture
+# flop clocked ahead of the tree, and a budget of 1 ns a side.
+top-timing: $(CHECKED)/gds.done $(CHECKED)/extract.done $(CHECKED_CH)/extract.done $(CHECKED_CH)/views.done
+	rm -rf $(FLAT_SDC) && mkdir -p $(FLAT_SDC)
 	for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
 	  corner=$${pair%%:*}; spef=$${pair#*:}; \
 	  CHECK_DIR=$(CHECKED) CHECK_SPEF=$(TOP_PARASITICS)/$$spef.spef PARTITION_DIR=$(CHECKED_CH) \
 	    PARTITION=$(CHECKED_PARTITION) CHECK_CORNER=$$corner \
 	    $(LAYOUT) scripts/check_tdc_skew.tcl || exit 1; \
 	  for mode in func shift; do \
-	    $(FLAT) $(call FLAT_SPEF,$$spef) CHECK_MODE=$$mode CHECK_CORNER=$$corner $(LAYOUT) scripts/flat_timing.tcl \
-	      || exit 1; \
+	    name=$(FLAT_SDC)/coruh_corr_$${mode}_$$corner; \
+	    LEVEL_DB=$(CHECKED)/final.odb SPEF=$(TOP_PARASITICS)/$$spef.spef CORNER=$$corner MODE=$$mode \
+	      EXTRA_LIBS="views/tdc_4ch_CORNER.lib $(CHECKED_CH)/$(CHECKED_PARTITION)_CORNER.lib" \
+	      SDC_FILES="constraints/coruh_corr_drive.sdc constraints/coruh_corr_$$mode.sdc" WRITE_SDC=$$name.sdc \
+	      REPORT=$$name.rpt $(LAYOUT) scripts/write_handoff_sdc.tcl > $$name.log 2>&1 || { tail -5 $$name.log; exit 1; }; \
+	    $(FLAT) $(call FLAT_SPEF,$$spef,$${mode},$$corner) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	      $(LAYOUT) scripts/flat_timing.tcl || exit 1; \
 	  done; \
 	done
 	$(FLAT) $(SLOW_SPEF) CHECK_MODE=func CHECK_CORNER=slow $(LAYOUT) scripts/port_budgets.tcl
@@ -709,6 +721,11 @@ top-timing: $(CHECKED)/gds.done $(CHECKED)/extract.done $(CHECKED_CH)/extract.do
 	! $(FLAT) $(SLOW_SPEF) PARTITION_DIR=$(TOP_FAULTS)/timing/unlinked CHECK_MODE=func CHECK_CORNER=slow \
 	    $(LAYOUT) scripts/flat_timing.tcl > $(TOP_FAULTS)/timing/unlinked.log 2>&1
 	grep "^FAIL partitions:" $(TOP_FAULTS)/timing/unlinked.log
+	$(PYTHON) scripts/plant_fault.py partition_reference $(FLAT_SDC)/coruh_corr_func_slow.sdc \
+	  $(TOP_FAULTS)/timing/reference.sdc $(CHECKED_CH)/final.v
+	! $(FLAT) $(SLOW_SPEF) TOP_SDC=$(TOP_FAULTS)/timing/reference.sdc CHECK_MODE=func CHECK_CORNER=slow \
+	    $(LAYOUT) scripts/flat_timing.tcl > $(TOP_FAULTS)/timing/reference.log 2>&1
+	grep "^FAIL reference func slow:" $(TOP_FAULTS)/timing/reference.log
 	$(FLAT) $(SLOW_SPEF) CHECK_MODE=func CHECK_CORNER=slow DOORWAY_CELLS=$(TOP_FAULTS)/timing/slow/cells.txt \
 	  $(LAYOUT) scripts/doorway_path.tcl > $(TOP_FAULTS)/timing/doorway_path.log 2>&1 \
 	  || (grep "^FAIL" $(TOP_FAULTS)/timing/doorway_path.log; exit 1)

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Bad inputs for the layout and timing checks, written from a routed level's files.
 
-Usage: plant_fault.py KIND IN OUT [CELLS]
+Usage: plant_fault.py KIND IN OUT [CELLS | NETLIST]
 
 Top DEF:
   ring            one cell of tdc_capture moved into the TDC's ring, 2 um east of the TDC
@@ -29,6 +29,10 @@ Netlists:
   tdc_clock       top: one capture flop clocked from the clk port, ahead of the whole tree
   unlinked        partition: its module renamed, so the top can't link it
   slow_cells      partition: each buffer named in the file CELLS made a delay cell
+
+Top SDC, as written flat for the hand-off:
+  partition_reference  every clk port delay counted from the first scan flop of u_channel0, taken
+                  from the partition's NETLIST, as a mean over all the chip's registers can pick
 
 Each writes OUT and fails unless the change happened exactly once. PARTITION names the partition's
 module (corr_channel by default), and row takes its height from the abstract that PARTITION_LEF
@@ -254,6 +258,18 @@ def slow_cells(text, names):
     return text, 1
 
 
+# Top SDC
+
+def partition_reference(text, netlist):
+    flop = re.search(r"^\s*sg13g2_sdfrbpq?_\d+ \\?(\S+)\s+\(", netlist, flags=re.M)
+    if not flop:
+        fail("no scan flop in the partition's netlist")
+    pin = f"u_channel0/{flop.group(1)}/CLK"
+    text, count = re.subn(r"(-clock \[get_clocks \{clk\}\][^\n]*?-reference_pin \[get_pins \{)[^}]*(\}\])",
+                          lambda match: f"{match.group(1)}{pin}{match.group(2)}", text)
+    return text, int(count > 0)
+
+
 KINDS = {
     "ring": ring, "ring_blockage": ring_blockage, "supply_short": supply_short, "supply_drop": supply_drop,
     "channel": channel, "row": row, "orientation": orientation, "code_ram": code_ram, "unplaced": unplaced,
@@ -269,6 +285,9 @@ def main():
         kind, source, target, cells = arguments
         names = open(cells).read().split()
         text, count = slow_cells(open(source).read(), names)
+    elif len(arguments) == 4 and arguments[0] == "partition_reference":
+        kind, source, target, netlist = arguments
+        text, count = partition_reference(open(source).read(), open(netlist).read())
     elif len(arguments) == 3 and arguments[0] in KINDS:
         kind, source, target = arguments
         text, count = KINDS[kind](open(source).read())
