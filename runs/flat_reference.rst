@@ -29,8 +29,9 @@ The other 61 ps come from the registers that the mean is taken over. Flat timing
 registers of ``clk`` (mean 1.119 ns at the fast corner). The top's sign-off sees its own 5,372
 (mean 1.183 ns), since the partitions are timing views there, and the hand-off SDC of
 ``coruh_corr`` takes its reference among the same registers. The board is held to that timing, so
-the sign-off's figure is the right one for the chip. Flat timing keeps the chip-wide mean, which is
-61 ps pessimistic for input hold and as much optimistic for input setup. We list that as open.
+the sign-off's figure is the right one for the chip. Flat timing kept the chip-wide mean, which is
+61 ps pessimistic for input hold and as much optimistic for input setup. The last section settles
+that.
 
 The strobe path, hold at the fast corner, in ns:
 
@@ -62,3 +63,51 @@ corner, the TDC clock and capture checks and the port budgets did not move, and 
 of ``make top-timing`` still failed with its line. On release 1.2's layouts only the fast setup
 moved, from +2.574 to +2.548 ns; hold stays +0.082 ns. The sign-off was not run again, since no
 layout changed. ECO 1's flat timing was not run again.
+
+One reference for flat timing and the hand-off
+==============================================
+
+The integrator times the chip's pins against its clock pin, with the hand-off SDC. That file names
+a register of the top as the reference pin of every port delay, so a budget reaches the board as
+the budget plus that register's clock latency. The top's sign-off judges the same budgets against
+the same registers, the top's own, since the partitions are timing views there. The top's mean is
+therefore the right reference for an integrator's budget. The chip-wide mean belongs to no file that
+leaves the project, and on release 1.4 it picks a register whose clock comes 61 ps earlier at the
+fast corner than that of the top's reference register.
+
+Flat timing now reads the top's constraints as ``scripts/write_handoff_sdc.tcl`` writes them for
+the hand-off, from a session of the top alone at each mode and corner (``make top-timing`` writes
+them to ``flat_sdc`` in its output folder). No reference is picked again in the flat session, so
+the flat figures rest on the same reference pins as the SDC that the integrator gets. The four
+files that flat timing read on release 1.3 and on release 1.4 are byte for byte those of the
+corresponding hand-off. A new check fails when a port delay counts from a register inside a
+partition, as a chip-wide mean can pick, and it was seen to fail on such a copy of the slow
+functional file::
+
+    FAIL reference func slow: clk from u_channel0/code_chips_q[0]$_DFF_PN0_/CLK is no register of the top alone, whose mean the sign-off and the hand-off take
+
+Neither the constraints nor the budgets changed. The figures below are release 1.4's (ECO 2's top
+with release 1.3's partition), from ``make top-timing`` with the settings of ``make eco2-checks``
+and, before the change, from the previous flat timing scripts on the same files. The sign-off's
+come from the top's sign-off report of release 1.4. In ns:
+
+================================== ==================== ==================== ======================
+                                   flat, as before      flat, one reference  top's sign-off
+================================== ==================== ==================== ======================
+``clk`` reference, fast            partition register,  top register,        the hand-off's pin
+                                   latency 1.0628       latency 1.1241
+strobe path hold, fast             +0.0611              +0.1224
+worst hold, fast, func and shift   +0.061 (strobe)      +0.083 (partitions)  +0.088
+worst setup, fast, func            +2.671 (``scan_in``) +2.604 (``scan_in``) +2.604
+worst setup, fast, shift           +6.487               +6.487               +6.486
+worst setup and hold, slow, func   +1.011, +0.316       +1.011, +0.316       +1.013, +0.354
+port budgets, slow, func           +1.488, +1.945       +1.488, +1.945
+================================== ==================== ==================== ======================
+
+The flat setup at the fast corner now equals the sign-off's. The worst flat hold at the fast corner
+moves to a hop of the batch slots inside the partitions, which the top's sign-off does not see.
+Release 1.3's layouts gave the same figures. Every planted fault of ``make top-timing`` still failed
+with its line. The sign-off and the hand-off were not run again, because neither their scripts nor
+any layout changed. Release 1.2 and ECO 1 were not run again, and the typical corner is not flat
+timed.
+
