@@ -1170,6 +1170,41 @@ ci-eco2: $(ECO2)/src.done
 ci:
 	scripts/ci_steps
 
+# Supply pins of two tops by place, layer and net, release 1.3's against the next level's by
+# default; both abstracts are compared too when SUPPLY_OLD_LEF and SUPPLY_NEW_LEF are set.
+SUPPLY_OLD_DEF ?= $(P8)/final.def
+SUPPLY_NEW_DEF ?= $(BUILD)/coruh_corr_p8lp/final.def
+SUPPLY_OLD_LEF ?=
+SUPPLY_NEW_LEF ?=
+
+supply-pins:
+	$(PYTHON) scripts/supply_pins.py $(SUPPLY_OLD_DEF) $(SUPPLY_NEW_DEF) \
+	  $(if $(SUPPLY_OLD_LEF)$(SUPPLY_NEW_LEF),--lef $(SUPPLY_OLD_LEF) $(SUPPLY_NEW_LEF))
+
+# The comparison must pass release 1.3's top against itself and against a copy with one shape at
+# each place, and fail on a square moved 4 um (with and without the strips) and on a cut DEF.
+SUPPLY_FAULTS := $(BUILD)/supply_pins_fault
+
+supply-pins-fault: $(P8)/gds.done
+	rm -rf $(SUPPLY_FAULTS) && mkdir -p $(SUPPLY_FAULTS)
+	$(PYTHON) scripts/supply_pins.py $(P8)/final.def $(P8)/final.def --lef $(P8)/coruh_corr.lef $(P8)/coruh_corr.lef \
+	  > $(SUPPLY_FAULTS)/release_1_3.log
+	$(PYTHON) scripts/plant_fault.py supply_strips $(P8)/final.def $(SUPPLY_FAULTS)/strips.def
+	$(PYTHON) scripts/supply_pins.py $(P8)/final.def $(SUPPLY_FAULTS)/strips.def > $(SUPPLY_FAULTS)/strips.log
+	for copy in moved:added strips_moved:moved; do \
+	  name=$${copy%%:*}; item=$${copy#*:}; base=$(P8)/final.def; [ $$name = moved ] || base=$(SUPPLY_FAULTS)/strips.def; \
+	  $(PYTHON) scripts/plant_fault.py supply_moved $$base $(SUPPLY_FAULTS)/$$name.def || exit 1; \
+	  ! $(PYTHON) scripts/supply_pins.py $(P8)/final.def $(SUPPLY_FAULTS)/$$name.def > $(SUPPLY_FAULTS)/$$name.log \
+	    || { echo "$$name: supply_pins passed a bad input"; exit 1; }; \
+	  grep "^FAIL $$item def: pin VDD " $(SUPPLY_FAULTS)/$$name.log || { echo "$$name: no FAIL $$item line"; exit 1; }; \
+	done
+	sed '/^END PINS/,$$d' $(P8)/final.def > $(SUPPLY_FAULTS)/cut.def
+	! $(PYTHON) scripts/supply_pins.py $(P8)/final.def $(SUPPLY_FAULTS)/cut.def > $(SUPPLY_FAULTS)/cut.log 2>&1
+	grep "^FAIL read:" $(SUPPLY_FAULTS)/cut.log
+	rm $(SUPPLY_FAULTS)/*.def
+
+.PHONY: supply-pins supply-pins-fault
+
 .PHONY: pictures-eco2 ci-eco2 eco2-src eco2-synth eco2 eco2-table signoff-coruh_corr_p8_eco2 eco2-checks signoff-eco2 handoff-eco2 eco1-src eco1-synth eco1 check-release-1-2 signoff-coruh_corr_eco1 eco1-checks ci-eco1 ci-p8 p8-checks p8-antenna \
 	signoff-corr_channel_p8 signoff-coruh_corr_p8 signoff-p8 handoff-p8-files handoff-p8 cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
 	scan-shift top-scan-shift clock-tree four-state refine-timing signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff \

@@ -21,6 +21,9 @@ Top DEF:
   pin_layer       the first VDD_TDC pin shape put on TopMetal1
   top_metal       one TopMetal1 wire segment of a signal net put on TopMetal2
   scan_break      the first scan input (SCD) in the NETS section taken off its net
+  supply_strips   every supply pin port of more than one shape removed, the 2 um strips of the
+                  power grid, which leaves one 10 um square at each place
+  supply_moved    the first VDD square moved 4 um north along its edge
 
 Partition DEF:
   utilization     200 unconnected sg13g2_buf_16 added at the first row's origin
@@ -221,6 +224,58 @@ def scan_break(text):
     return in_section(text, "NETS", lambda body: re.subn(r" \( \S+ SCD \)", "", body, count=1))
 
 
+def in_supply_pins(text, change):
+    """Applies change to each USE POWER or GROUND pin statement; change returns (statement, count)."""
+    total = 0
+
+    def one(match):
+        nonlocal total
+        statement, count = change(match.group(0))
+        total += count
+        return statement
+    return in_section(text, "PINS", lambda body: (re.sub(
+        r"^    - \S+ \+ NET [^;]*?\+ USE (?:POWER|GROUND)[^;]*;", one, body, flags=re.M), total))
+
+
+def ports(statement):
+    head, *bodies = statement.split("\n      + PORT\n")
+    return head, bodies
+
+
+def supply_strips(text):
+    def strip(statement):
+        head, bodies = ports(statement)
+        kept = [body for body in bodies if body.count("+ LAYER ") == 1]
+        if not kept:
+            return statement, 0
+        joined = "\n      + PORT\n".join([head] + kept)
+        return joined if joined.endswith(";") else joined + " ;", len(bodies) - len(kept)
+    text, count = in_supply_pins(text, strip)
+    return text, int(count > 0)
+
+
+def supply_moved(text):
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, flags=re.M)
+    if not units:
+        fail("no UNITS")
+    shift = 4 * int(units.group(1))
+    done = 0
+
+    def move(statement):
+        nonlocal done
+        if done or not statement.startswith("    - VDD + NET VDD "):
+            return statement, 0
+        head, bodies = ports(statement)
+        for index, body in enumerate(bodies):
+            if body.count("+ LAYER ") == 1:
+                bodies[index] = re.sub(r"(\+ (?:FIXED|PLACED) \( -?\d+ )(-?\d+)",
+                                       lambda match: f"{match.group(1)}{int(match.group(2)) + shift}", body, count=1)
+                done = 1
+                return "\n      + PORT\n".join([head] + bodies), 1
+        return statement, 0
+    return in_supply_pins(text, move)
+
+
 # Partition DEF
 
 def utilization(text):
@@ -276,6 +331,7 @@ KINDS = {
     "no_rows": no_rows, "unrouted": unrouted, "truncated": truncated, "pin_shape": pin_shape,
     "pin_side": pin_side, "pin_layer": pin_layer, "top_metal": top_metal, "scan_break": scan_break,
     "utilization": utilization, "tdc_clock": tdc_clock, "unlinked": unlinked,
+    "supply_strips": supply_strips, "supply_moved": supply_moved,
 }
 
 
