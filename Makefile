@@ -707,22 +707,34 @@ top-scan-shift: $(CHECKED)/gds.done $(CHECKED_CH)/finish.done
 
 TOP_FAULTS := $(CHECK_OUT)/top_faults
 FLAT = TOP_DIR=$(CHECKED) PARTITION_DIR=$(CHECKED_CH) PARTITION=$(CHECKED_PARTITION)
-# Each level's sign-off extraction at the corner: $(call FLAT_SPEF,NAME)
-FLAT_SPEF = TOP_SPEF=$(TOP_PARASITICS)/$(1).spef PARTITION_SPEF=$(CH_PARASITICS)/$(1).spef
-SLOW_SPEF = $(call FLAT_SPEF,slow_1p08V_125C)
+# Each level's sign-off extraction at the corner and the top's constraints of the mode there, as
+# written flat for the hand-off: $(call FLAT_SPEF,NAME,MODE,CORNER)
+FLAT_SDC = $(CHECK_OUT)/flat_sdc
+FLAT_SPEF = TOP_SPEF=$(TOP_PARASITICS)/$(1).spef PARTITION_SPEF=$(CH_PARASITICS)/$(1).spef \
+	TOP_SDC=$(FLAT_SDC)/coruh_corr_$(2)_$(3).sdc
+SLOW_SPEF = $(call FLAT_SPEF,slow_1p08V_125C,func,slow)
 
-# Flat timing, the TDC clock and the port budgets of the assembled chip. Each must fail on a planted
-# fault: a partition that can't be linked, buffers on the worst doorway path made delay cells (the
-# partition's SPEF unchanged), a capture flop clocked ahead of the tree, and a budget of 1 ns a side.
-top-timing: $(CHECKED)/gds.done $(CHECKED)/extract.done $(CHECKED_CH)/extract.done
+# Flat timing, the TDC clock and the port budgets of the assembled chip. Flat timing reads the top's
+# constraints as scripts/write_handoff_sdc.tcl writes them from the top alone, so that the port
+# delays count from the same registers as in the sign-off and the hand-off. Each must fail on a
+# planted fault: a partition that can't be linked, port delays counted from a partition's register,
+# buffers on the worst doorway path made delay cells (the partition's SPEF unchanged), a capture
+# flop clocked ahead of the tree, and a budget of 1 ns a side.
+top-timing: $(CHECKED)/gds.done $(CHECKED)/extract.done $(CHECKED_CH)/extract.done $(CHECKED_CH)/views.done
+	rm -rf $(FLAT_SDC) && mkdir -p $(FLAT_SDC)
 	for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
 	  corner=$${pair%%:*}; spef=$${pair#*:}; \
 	  CHECK_DIR=$(CHECKED) CHECK_SPEF=$(TOP_PARASITICS)/$$spef.spef PARTITION_DIR=$(CHECKED_CH) \
 	    PARTITION=$(CHECKED_PARTITION) CHECK_CORNER=$$corner \
 	    $(LAYOUT) scripts/check_tdc_skew.tcl || exit 1; \
 	  for mode in func shift; do \
-	    $(FLAT) $(call FLAT_SPEF,$$spef) CHECK_MODE=$$mode CHECK_CORNER=$$corner $(LAYOUT) scripts/flat_timing.tcl \
-	      || exit 1; \
+	    name=$(FLAT_SDC)/coruh_corr_$${mode}_$$corner; \
+	    LEVEL_DB=$(CHECKED)/final.odb SPEF=$(TOP_PARASITICS)/$$spef.spef CORNER=$$corner MODE=$$mode \
+	      EXTRA_LIBS="views/tdc_4ch_CORNER.lib $(CHECKED_CH)/$(CHECKED_PARTITION)_CORNER.lib" \
+	      SDC_FILES="constraints/coruh_corr_drive.sdc constraints/coruh_corr_$$mode.sdc" WRITE_SDC=$$name.sdc \
+	      REPORT=$$name.rpt $(LAYOUT) scripts/write_handoff_sdc.tcl > $$name.log 2>&1 || { tail -5 $$name.log; exit 1; }; \
+	    $(FLAT) $(call FLAT_SPEF,$$spef,$${mode},$$corner) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	      $(LAYOUT) scripts/flat_timing.tcl || exit 1; \
 	  done; \
 	done
 	$(FLAT) $(SLOW_SPEF) CHECK_MODE=func CHECK_CORNER=slow $(LAYOUT) scripts/port_budgets.tcl
@@ -732,6 +744,11 @@ top-timing: $(CHECKED)/gds.done $(CHECKED)/extract.done $(CHECKED_CH)/extract.do
 	! $(FLAT) $(SLOW_SPEF) PARTITION_DIR=$(TOP_FAULTS)/timing/unlinked CHECK_MODE=func CHECK_CORNER=slow \
 	    $(LAYOUT) scripts/flat_timing.tcl > $(TOP_FAULTS)/timing/unlinked.log 2>&1
 	grep "^FAIL partitions:" $(TOP_FAULTS)/timing/unlinked.log
+	$(PYTHON) scripts/plant_fault.py partition_reference $(FLAT_SDC)/coruh_corr_func_slow.sdc \
+	  $(TOP_FAULTS)/timing/reference.sdc $(CHECKED_CH)/final.v
+	! $(FLAT) $(SLOW_SPEF) TOP_SDC=$(TOP_FAULTS)/timing/reference.sdc CHECK_MODE=func CHECK_CORNER=slow \
+	    $(LAYOUT) scripts/flat_timing.tcl > $(TOP_FAULTS)/timing/reference.log 2>&1
+	grep "^FAIL reference func slow:" $(TOP_FAULTS)/timing/reference.log
 	$(FLAT) $(SLOW_SPEF) CHECK_MODE=func CHECK_CORNER=slow DOORWAY_CELLS=$(TOP_FAULTS)/timing/slow/cells.txt \
 	  $(LAYOUT) scripts/doorway_path.tcl > $(TOP_FAULTS)/timing/doorway_path.log 2>&1 \
 	  || (grep "^FAIL" $(TOP_FAULTS)/timing/doorway_path.log; exit 1)
@@ -1373,6 +1390,41 @@ hold-spread: $(SPREAD_CH)/extract.done $(SPREAD_TOP)/extract.done
 	  --rst runs/flow_parasitics_spread.rst
 
 .PHONY: rc-fit hold-spread
+
+# Supply pins of two tops by place, layer and net, release 1.3's against the next level's by
+# default; both abstracts are compared too when SUPPLY_OLD_LEF and SUPPLY_NEW_LEF are set.
+SUPPLY_OLD_DEF ?= $(P8)/final.def
+SUPPLY_NEW_DEF ?= $(BUILD)/coruh_corr_p8lp/final.def
+SUPPLY_OLD_LEF ?=
+SUPPLY_NEW_LEF ?=
+
+supply-pins:
+	$(PYTHON) scripts/supply_pins.py $(SUPPLY_OLD_DEF) $(SUPPLY_NEW_DEF) \
+	  $(if $(SUPPLY_OLD_LEF)$(SUPPLY_NEW_LEF),--lef $(SUPPLY_OLD_LEF) $(SUPPLY_NEW_LEF))
+
+# The comparison must pass release 1.3's top against itself and against a copy with one shape at
+# each place, and fail on a square moved 4 um (with and without the strips) and on a cut DEF.
+SUPPLY_FAULTS := $(BUILD)/supply_pins_fault
+
+supply-pins-fault: $(P8)/gds.done
+	rm -rf $(SUPPLY_FAULTS) && mkdir -p $(SUPPLY_FAULTS)
+	$(PYTHON) scripts/supply_pins.py $(P8)/final.def $(P8)/final.def --lef $(P8)/coruh_corr.lef $(P8)/coruh_corr.lef \
+	  > $(SUPPLY_FAULTS)/release_1_3.log
+	$(PYTHON) scripts/plant_fault.py supply_strips $(P8)/final.def $(SUPPLY_FAULTS)/strips.def
+	$(PYTHON) scripts/supply_pins.py $(P8)/final.def $(SUPPLY_FAULTS)/strips.def > $(SUPPLY_FAULTS)/strips.log
+	for copy in moved:added strips_moved:moved; do \
+	  name=$${copy%%:*}; item=$${copy#*:}; base=$(P8)/final.def; [ $$name = moved ] || base=$(SUPPLY_FAULTS)/strips.def; \
+	  $(PYTHON) scripts/plant_fault.py supply_moved $$base $(SUPPLY_FAULTS)/$$name.def || exit 1; \
+	  ! $(PYTHON) scripts/supply_pins.py $(P8)/final.def $(SUPPLY_FAULTS)/$$name.def > $(SUPPLY_FAULTS)/$$name.log \
+	    || { echo "$$name: supply_pins passed a bad input"; exit 1; }; \
+	  grep "^FAIL $$item def: pin VDD " $(SUPPLY_FAULTS)/$$name.log || { echo "$$name: no FAIL $$item line"; exit 1; }; \
+	done
+	sed '/^END PINS/,$$d' $(P8)/final.def > $(SUPPLY_FAULTS)/cut.def
+	! $(PYTHON) scripts/supply_pins.py $(P8)/final.def $(SUPPLY_FAULTS)/cut.def > $(SUPPLY_FAULTS)/cut.log 2>&1
+	grep "^FAIL read:" $(SUPPLY_FAULTS)/cut.log
+	rm $(SUPPLY_FAULTS)/*.def
+
+.PHONY: supply-pins supply-pins-fault
 
 .PHONY: pictures-eco2 ci-eco2 eco2-src eco2-synth eco2 eco2-table signoff-coruh_corr_p8_eco2 eco2-checks signoff-eco2 handoff-eco2 eco1-src eco1-synth eco1 check-release-1-2 signoff-coruh_corr_eco1 eco1-checks ci-eco1 ci-p8 p8-checks p8-antenna \
 	signoff-corr_channel_p8 signoff-coruh_corr_p8 signoff-p8 handoff-p8-files handoff-p8 cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Bad inputs for the layout and timing checks, written from a routed level's files.
 
-Usage: plant_fault.py KIND IN OUT [CELLS]
+Usage: plant_fault.py KIND IN OUT [CELLS | NETLIST]
 
 Top DEF:
   ring            one cell of tdc_capture moved into the TDC's ring, 2 um east of the TDC
@@ -21,6 +21,9 @@ Top DEF:
   pin_layer       the first VDD_TDC pin shape put on TopMetal1
   top_metal       one TopMetal1 wire segment of a signal net put on TopMetal2
   scan_break      the first scan input (SCD) in the NETS section taken off its net
+  supply_strips   every supply pin port of more than one shape removed, the 2 um strips of the
+                  power grid, which leaves one 10 um square at each place
+  supply_moved    the first VDD square moved 4 um north along its edge
 
 Partition DEF:
   utilization     200 unconnected sg13g2_buf_16 added at the first row's origin
@@ -29,6 +32,10 @@ Netlists:
   tdc_clock       top: one capture flop clocked from the clk port, ahead of the whole tree
   unlinked        partition: its module renamed, so the top can't link it
   slow_cells      partition: each buffer named in the file CELLS made a delay cell
+
+Top SDC, as written flat for the hand-off:
+  partition_reference  every clk port delay counted from the first scan flop of u_channel0, taken
+                  from the partition's NETLIST, as a mean over all the chip's registers can pick
 
 Each writes OUT and fails unless the change happened exactly once. PARTITION names the partition's
 module (corr_channel by default), and row takes its height from the abstract that PARTITION_LEF
@@ -217,6 +224,58 @@ def scan_break(text):
     return in_section(text, "NETS", lambda body: re.subn(r" \( \S+ SCD \)", "", body, count=1))
 
 
+def in_supply_pins(text, change):
+    """Applies change to each USE POWER or GROUND pin statement; change returns (statement, count)."""
+    total = 0
+
+    def one(match):
+        nonlocal total
+        statement, count = change(match.group(0))
+        total += count
+        return statement
+    return in_section(text, "PINS", lambda body: (re.sub(
+        r"^    - \S+ \+ NET [^;]*?\+ USE (?:POWER|GROUND)[^;]*;", one, body, flags=re.M), total))
+
+
+def ports(statement):
+    head, *bodies = statement.split("\n      + PORT\n")
+    return head, bodies
+
+
+def supply_strips(text):
+    def strip(statement):
+        head, bodies = ports(statement)
+        kept = [body for body in bodies if body.count("+ LAYER ") == 1]
+        if not kept:
+            return statement, 0
+        joined = "\n      + PORT\n".join([head] + kept)
+        return joined if joined.endswith(";") else joined + " ;", len(bodies) - len(kept)
+    text, count = in_supply_pins(text, strip)
+    return text, int(count > 0)
+
+
+def supply_moved(text):
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, flags=re.M)
+    if not units:
+        fail("no UNITS")
+    shift = 4 * int(units.group(1))
+    done = 0
+
+    def move(statement):
+        nonlocal done
+        if done or not statement.startswith("    - VDD + NET VDD "):
+            return statement, 0
+        head, bodies = ports(statement)
+        for index, body in enumerate(bodies):
+            if body.count("+ LAYER ") == 1:
+                bodies[index] = re.sub(r"(\+ (?:FIXED|PLACED) \( -?\d+ )(-?\d+)",
+                                       lambda match: f"{match.group(1)}{int(match.group(2)) + shift}", body, count=1)
+                done = 1
+                return "\n      + PORT\n".join([head] + bodies), 1
+        return statement, 0
+    return in_supply_pins(text, move)
+
+
 # Partition DEF
 
 def utilization(text):
@@ -254,12 +313,25 @@ def slow_cells(text, names):
     return text, 1
 
 
+# Top SDC
+
+def partition_reference(text, netlist):
+    flop = re.search(r"^\s*sg13g2_sdfrbpq?_\d+ \\?(\S+)\s+\(", netlist, flags=re.M)
+    if not flop:
+        fail("no scan flop in the partition's netlist")
+    pin = f"u_channel0/{flop.group(1)}/CLK"
+    text, count = re.subn(r"(-clock \[get_clocks \{clk\}\][^\n]*?-reference_pin \[get_pins \{)[^}]*(\}\])",
+                          lambda match: f"{match.group(1)}{pin}{match.group(2)}", text)
+    return text, int(count > 0)
+
+
 KINDS = {
     "ring": ring, "ring_blockage": ring_blockage, "supply_short": supply_short, "supply_drop": supply_drop,
     "channel": channel, "row": row, "orientation": orientation, "code_ram": code_ram, "unplaced": unplaced,
     "no_rows": no_rows, "unrouted": unrouted, "truncated": truncated, "pin_shape": pin_shape,
     "pin_side": pin_side, "pin_layer": pin_layer, "top_metal": top_metal, "scan_break": scan_break,
     "utilization": utilization, "tdc_clock": tdc_clock, "unlinked": unlinked,
+    "supply_strips": supply_strips, "supply_moved": supply_moved,
 }
 
 
@@ -269,6 +341,9 @@ def main():
         kind, source, target, cells = arguments
         names = open(cells).read().split()
         text, count = slow_cells(open(source).read(), names)
+    elif len(arguments) == 4 and arguments[0] == "partition_reference":
+        kind, source, target, netlist = arguments
+        text, count = partition_reference(open(source).read(), open(netlist).read())
     elif len(arguments) == 3 and arguments[0] in KINDS:
         kind, source, target = arguments
         text, count = KINDS[kind](open(source).read())
