@@ -103,8 +103,13 @@ proc kit_site {} {
     error "no CoreSite in the libraries"
 }
 
+# With LAYER_RC=fitted the estimates take the wire RC fitted to the sign-off's extraction.
 proc kit_rc {} {
     global kit_platform
+    if {[info exists ::env(LAYER_RC)] && $::env(LAYER_RC) eq "fitted"} {
+        kit_layer_rc
+        return
+    }
     source $kit_platform/setRC.tcl
 }
 

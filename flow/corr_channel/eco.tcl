@@ -20,11 +20,17 @@ set block [ord::get_db_block]
 
 # With FLOW_EXTRACTION=signoff the wires are extracted as the sign-off extracts them, with the
 # kit's rules and each corner's capacitance scale; the platform's rules gave about a quarter of
-# the kit's wire resistance.
+# the kit's wire resistance. The SDC takes its port reference register from the clock arrivals,
+# so it is read again once the wires are in, and the wires again after it for the loads it sets.
 proc extract {spef} {
     global kit_platform
     if {[info exists ::env(FLOW_EXTRACTION)] && $::env(FLOW_EXTRACTION) eq "signoff"} {
-        kit_extract [file dirname $spef] [file rootname [file tail $spef]]
+        set folder [file dirname $spef]
+        set prefix [file rootname [file tail $spef]]
+        kit_extract $folder $prefix
+        read_sdc $::env(SDC)
+        set_propagated_clock [all_clocks]
+        kit_read_extracted $folder $prefix
         return
     }
     extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
