@@ -1174,7 +1174,7 @@ SPREAD_SIGNOFF ?= $(BUILD)/signoff
 # Each session:parasitics:mode:order, where order eco reads the SDC ahead of the wires as the ECO
 # stage does, and around reads them before and after it as the sign-off does
 SPREAD_SESSIONS := flow:kit:flow:eco flow:platform:flow:eco flow:kit:func:eco flow:platform:func:eco \
-	flow:kit:func:around signoff:none:func:around
+	flow:kit:func:around flow:signoff:func:around signoff:none:func:around
 # Sessions of one level: $(call hold_sessions,NAME,DIR,LEVEL,VIEWS)
 define hold_sessions
 	rm -rf $(HOLD_SPREAD)/$(1) && mkdir -p $(HOLD_SPREAD)/$(1) && cp $(2)/final.odb $(HOLD_SPREAD)/$(1)/final.odb
@@ -1184,7 +1184,8 @@ define hold_sessions
 	  out=$(HOLD_SPREAD)/$(1)/$$session$$([ $$session = flow ] && echo _$$parasitics)_$$mode$$([ $$session$$order = flowaround ] && echo _around); \
 	  mkdir -p $$out; \
 	  $(4) HOLD_SESSION=$$session HOLD_PARASITICS=$$parasitics HOLD_ORDER=$$order HOLD_SDC="$$sdc" HOLD_DB=$(HOLD_SPREAD)/$(1)/final.odb \
-	    HOLD_SPEF=$(2)/extract/parasitics/fast_1p32V_m40C.spef HOLD_OUT=$$out THREADS=$(THREADS) \
+	    HOLD_SPEF=$(2)/extract/parasitics/fast_1p32V_m40C.spef HOLD_SLOW_SPEF=$(2)/extract/parasitics/slow_1p08V_125C.spef \
+	    HOLD_OUT=$$out THREADS=$(THREADS) \
 	    $(LAYOUT) scripts/hold_spread.tcl > $$out/session.log 2>&1 || { tail -20 $$out/session.log; exit 1; }; \
 	done
 endef
@@ -1194,8 +1195,10 @@ hold-spread: $(SPREAD_CH)/extract.done $(SPREAD_TOP)/extract.done
 	$(call hold_sessions,coruh_corr_p8,$(SPREAD_TOP),coruh_corr,EXTRA_LIBS="views/tdc_4ch_CORNER.lib $(SPREAD_CH)/corr_channel_p8_CORNER.lib")
 	$(PYTHON) scripts/hold_spread.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  --level corr_channel_p8 $(HOLD_SPREAD)/corr_channel_p8 $(SPREAD_CH)/final.def \
+	    $(SPREAD_CH)/extract/parasitics/typ_1p20V_25C.spef \
 	    $(SPREAD_SIGNOFF)/corr_channel_p8/report.json $(SPREAD_SIGNOFF)/corr_channel_p8/power/instances.tsv \
 	  --level coruh_corr_p8 $(HOLD_SPREAD)/coruh_corr_p8 $(SPREAD_TOP)/final.def \
+	    $(SPREAD_TOP)/extract/parasitics/typ_1p20V_25C.spef \
 	    $(SPREAD_SIGNOFF)/coruh_corr_p8/report.json $(SPREAD_SIGNOFF)/coruh_corr_p8/power/instances.tsv \
 	  --rst runs/flow_parasitics_spread.rst
 

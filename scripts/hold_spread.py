@@ -3,7 +3,7 @@
 
 Each level's folder holds the sessions of scripts/hold_spread.tcl, one subfolder each:
 flow_kit_flow and flow_platform_flow (the ECO's constraints), flow_kit_func, flow_kit_func_around,
-flow_platform_func and signoff_func (the functional mode of the sign-off).
+flow_signoff_func_around, flow_platform_func and signoff_func (the functional mode of the sign-off).
 """
 
 import argparse
@@ -13,6 +13,8 @@ import math
 import re
 import sys
 from pathlib import Path
+
+from rc_fit import spef_nets
 
 # Endpoints whose hold slack lies under this at either side count for the spread
 NEAR_NS = 0.3
@@ -98,9 +100,10 @@ def margin_ps(worst_ns):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--level", nargs=5, action="append", required=True,
-                        metavar=("NAME", "SESSIONS", "DEF", "REPORT", "POWER"),
-                        help="a level: its sessions' folder, routed DEF, sign-off report.json and power/instances.tsv")
+    parser.add_argument("--level", nargs=6, action="append", required=True,
+                        metavar=("NAME", "SESSIONS", "DEF", "SPEF", "REPORT", "POWER"),
+                        help="a level: its sessions' folder, routed DEF, the sign-off's typical SPEF, report.json "
+                             "and power/instances.tsv")
     parser.add_argument("--lef", action="append", required=True, help="cell LEF for the areas")
     parser.add_argument("--rst", required=True, help="generated tables for the run record")
     args = parser.parse_args()
@@ -109,8 +112,9 @@ def main():
     timing_rows = []
     spread_rows = []
     buffer_rows = []
+    extraction_rows = []
     margins = {}
-    for name, sessions, def_path, report_path, power_path in args.level:
+    for name, sessions, def_path, spef_path, report_path, power_path in args.level:
         sessions = Path(sessions)
         cells = components(def_path)
         signed = json.load(open(report_path))["figures"]
@@ -125,12 +129,29 @@ def main():
                                ("flow_platform_func", "flow, platform rules, func SDC"),
                                ("flow_kit_func", "flow, kit rules, func SDC"),
                                ("flow_kit_func_around", "flow, kit rules, func SDC read after the wires"),
+                               ("flow_signoff_func_around", "flow, sign-off's SPEF, func SDC read after the wires"),
                                ("signoff_func", "sign-off's SPEF, fast alone, func SDC")):
             worst = figures(sessions / session / "figures.tsv")
             slow = worst.get("slow", (None, None))
             fast = worst["fast"]
             timing_rows.append((name, label, slow[0], fast[1], slow[1]))
         timing_rows.append((name, "sign-off report, func", reference["slow"][0], reference["fast"][1], reference["slow"][1]))
+
+        # The flow's typical extraction against the sign-off's, net by net
+        signed_nets = spef_nets(spef_path)
+        for session, label in (("flow_kit_func", "kit rules"), ("flow_platform_func", "platform rules")):
+            flow_nets = spef_nets(sessions / session / "extracted.spef")
+            missing = [net for net in signed_nets if net not in flow_nets]
+            if missing:
+                raise SystemExit(f"hold_spread: {len(missing)} nets of {name} lack flow parasitics, such as {missing[:3]}")
+            pairs = [(flow_nets[net], signed_nets[net]) for net in signed_nets if signed_nets[net][0] > 0]
+            capacitance = sorted(flow[0] / signed[0] for flow, signed in pairs)
+            resistance = sorted(flow[1] / signed[1] for flow, signed in pairs if signed[1] > 0)
+            extraction_rows.append((name, label, len(pairs),
+                                    sum(flow[0] for flow, _ in pairs) / sum(signed[0] for _, signed in pairs),
+                                    capacitance[len(capacitance) // 2],
+                                    sum(flow[1] for flow, _ in pairs) / sum(signed[1] for _, signed in pairs),
+                                    resistance[len(resistance) // 2]))
 
         # Per-endpoint spread at the fast corner
         signoff = endpoints(sessions / "signoff_func" / "hold_fast.tsv")
@@ -184,6 +205,11 @@ def main():
         table(rst, "Worst slack in ns on release 1.3's layouts",
               ["level", "session", "setup, slow", "hold, fast", "hold, slow"],
               [[name, label, value(setup), value(fast), value(slow)] for name, label, setup, fast, slow in timing_rows])
+        table(rst, "The flow's typical extraction over the sign-off's, net by net",
+              ["level", "flow extraction", "nets", "capacitance, sum", "capacitance, median net",
+               "resistance, sum", "resistance, median net"],
+              [[name, label, str(count)] + [f"{number:.3f}" for number in ratios]
+               for name, label, count, *ratios in extraction_rows])
         table(rst, f"Fast-corner hold, flow minus sign-off, endpoints under {NEAR_NS} ns (ps)",
               ["level", "flow extraction", "pins", "endpoints", "least", "median", "most", "endpoint of the most"],
               [[name, label, kind, str(count), value(low, 1), value(middle, 1), value(high, 1), worst]

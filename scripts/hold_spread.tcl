@@ -2,7 +2,8 @@
 
 # HOLD_DB is the level's database and HOLD_SDC its constraint files. HOLD_SESSION picks the timing:
 #   flow      corners slow and fast with HOLD_PARASITICS extracted as the ECO stage does: kit
-#             (kit_extract, the sign-off's rules) or platform (the platform's rules)
+#             (kit_extract, the sign-off's rules) or platform (the platform's rules); or signoff,
+#             the sign-off's own slow and fast SPEF (HOLD_SLOW_SPEF, HOLD_SPEF) in this session
 #   signoff   the fast corner alone, with the sign-off's fast SPEF (HOLD_SPEF) read around the SDC
 # HOLD_OUT receives the SPEFs, figures.tsv (worst slack of each corner) and hold_CORNER.tsv
 # (endpoints with hold slack under HOLD_SLACK, 0.6 ns by default). EXTRA_LEFS and EXTRA_LIBS as
@@ -37,8 +38,26 @@ proc extract {out} {
             write_spef $out/extracted.spef
             read_spef $out/extracted.spef
         }
+        signoff {
+            read_spef -corner slow $::env(HOLD_SLOW_SPEF)
+            read_spef -corner fast $::env(HOLD_SPEF)
+        }
         default {
-            error "HOLD_PARASITICS must be kit or platform"
+            error "HOLD_PARASITICS must be kit, platform or signoff"
+        }
+    }
+}
+
+proc read_extracted {out} {
+    switch $::env(HOLD_PARASITICS) {
+        kit {
+            kit_read_extracted $out extracted
+        }
+        platform {
+            read_spef $out/extracted.spef
+        }
+        signoff {
+            extract $out
         }
     }
 }
@@ -51,11 +70,7 @@ if {$session eq "flow"} {
     if {[info exists ::env(HOLD_ORDER)] && $::env(HOLD_ORDER) eq "around"} {
         extract $out
         read_constraints
-        if {$::env(HOLD_PARASITICS) eq "kit"} {
-            kit_read_extracted $out extracted
-        } else {
-            read_spef $out/extracted.spef
-        }
+        read_extracted $out
     } else {
         read_constraints
         extract $out
