@@ -646,3 +646,25 @@ patch has not changed since commit f68f503.
      - 0
      - 580,038
      - `ECO 2 <eco2.rst>`_
+   * - flow parasitics, kit extraction in the flow's two-corner session, SDC after the wires, release 1.3 layouts
+     - 994dcef (scripts), f965fab (layouts)
+     - corr_channel_p8
+     - routed layout timed, hold margin 0.01 ns proposed
+     - +0.972 (flow)
+     - 0
+     - +0.081 (flow)
+     - \-
+     - \-
+     - \-
+     - `Flow parasitics and hold margin <flow_parasitics.rst>`_
+   * - flow parasitics, kit extraction in the flow's two-corner session, SDC after the wires, release 1.3 layouts
+     - 994dcef (scripts), f965fab (layouts)
+     - coruh_corr_p8
+     - routed layout timed, hold margin 0.01 ns proposed
+     - +0.936 (flow)
+     - 0
+     - +0.088 (flow)
+     - \-
+     - \-
+     - \-
+     - `Flow parasitics and hold margin <flow_parasitics.rst>`_
