@@ -58,3 +58,10 @@ reason = "the flip-flops become scan flip-flops after the floorplan and are stit
 [[mutants.keep]]
 module = "clock_gate"
 reason = "the kit cell's model needs its timing checks to pass the clock"
+
+# Power and drop over the photon stream: from the first sweep to the edge that takes the last echo
+# record of the workload run (plan, section Power window). The whole run's figure comes from the
+# study configuration of the same name with _whole.
+[power]
+from_ns = 334256.25
+to_ns = 371306.25

@@ -23,3 +23,10 @@ report = "build/signoff/corr_channel_p8lp/report.json"   # the partition's own w
 start = "build/coruh_corr_p8lp/release_1_3.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "a new layout of the grade's top on release 1.3's floorplan: the ports, the signal pins' shapes and order, the die and the core stay as they were"
+
+# Power and drop over the photon stream: from the first sweep to the edge that takes the last echo
+# record of the workload run (plan, section Power window). The whole run's figure comes from the
+# study configuration of the same name with _whole.
+[power]
+from_ns = 334256.25
+to_ns = 371306.25
