@@ -695,7 +695,7 @@ TOP_VIEWS = EXTRA_LEFS="views/tdc_4ch.lef $(CHECKED_LEF)" \
 # segment; it must also fail on a copy whose lockup latch never opens.
 top-scan-shift: $(CHECKED)/gds.done $(CHECKED_CH)/finish.done
 	SIMULATE="$(SIMULATE)" $(PYTHON) scripts/scan_shift.py $(CHECKED)/final.v $(CHECK_OUT)/top_scan_shift \
-	  --block $(CHECKED_CH)/final.v --lib views/tdc_4ch_typ.lib
+	  --block $(CHECKED_CH)/final.v --lib views/tdc_4ch_typ.lib $(foreach name,$(SCAN_REQUIRE),--require $(name))
 	rm -rf $(CHECK_OUT)/top_scan_shift_fault && mkdir -p $(CHECK_OUT)/top_scan_shift_fault
 	sed "/sg13g2_dllrq_1 scan_lockup_clk /,/;/s/\.GATE_N([^)]*)/.GATE_N(1'b1)/" $(CHECKED)/final.v \
 	  > $(CHECK_OUT)/top_scan_shift_fault/final.v
@@ -1055,10 +1055,13 @@ HANDOFF_P8_SDC := $(BUILD)/handoff_p8_sdc
 P8_TOP := $(P8)
 P8_TOP_RUN := coruh_corr_p8
 P8_HANDOFF_TARGET := handoff-p8
-P8_LEVELS = coruh_corr:$(P8_TOP):$(P8_TOP_RUN) corr_channel_p8:$(CH8):corr_channel_p8
-P8_TOP_LIBS := $(HANDOFF_P8)/tdc_4ch_CORNER.lib $(HANDOFF_P8)/corr_channel_p8_CORNER.lib
+# The spin's hand-off runs them with its own partition too.
+P8_PART := corr_channel_p8
+P8_PART_DIR := $(CH8)
+P8_LEVELS = coruh_corr:$(P8_TOP):$(P8_TOP_RUN) $(P8_PART):$(P8_PART_DIR):$(P8_PART)
+P8_TOP_LIBS := $(HANDOFF_P8)/tdc_4ch_CORNER.lib $(HANDOFF_P8)/$(P8_PART)_CORNER.lib
 
-handoff-p8-files: $(P8_TOP)/views.done $(P8_TOP)/gds.done $(CH8)/gds.done $(CH8)/views.done
+handoff-p8-files: $(P8_TOP)/views.done $(P8_TOP)/gds.done $(P8_PART_DIR)/gds.done $(P8_PART_DIR)/views.done
 	rm -rf $(HANDOFF_P8) $(HANDOFF_P8_SDC) && mkdir -p $(HANDOFF_P8)/sdc $(HANDOFF_P8_SDC)
 	for entry in $(P8_LEVELS); do \
 	  level=$${entry%%:*}; rest=$${entry#*:}; dir=$${rest%%:*}; run=$${rest#*:}; \
@@ -1103,10 +1106,10 @@ handoff-p8-files: $(P8_TOP)/views.done $(P8_TOP)/gds.done $(CH8)/gds.done $(CH8)
 
 # The hand-off checks of make check-views on the grade's files, with the same bad copies
 P8_FAULTS := $(BUILD)/handoff_p8_faults
-P8_VIEW_CHECK = LAYOUT="$(LAYOUT)" $(PYTHON) scripts/check_views.py --partition corr_channel_p8 \
-	--def coruh_corr=$(P8_TOP)/final.def --def corr_channel_p8=$(CH8)/final.def \
+P8_VIEW_CHECK = LAYOUT="$(LAYOUT)" $(PYTHON) scripts/check_views.py --partition $(P8_PART) \
+	--def coruh_corr=$(P8_TOP)/final.def --def $(P8_PART)=$(P8_PART_DIR)/final.def \
 	--signoff coruh_corr=$(BUILD)/signoff/$(P8_TOP_RUN)/report.json \
-	--signoff corr_channel_p8=$(BUILD)/signoff/corr_channel_p8/report.json --full-obstruction coruh_corr
+	--signoff $(P8_PART)=$(BUILD)/signoff/$(P8_PART)/report.json --full-obstruction coruh_corr
 
 handoff-p8: handoff-p8-files
 	$(P8_VIEW_CHECK) $(HANDOFF_P8)
@@ -1120,7 +1123,7 @@ handoff-p8: handoff-p8-files
 	sed -e 's/nom_voltage : 1.08;/nom_voltage : 1.32;/' -e 's/nom_temperature : 125.0;/nom_temperature : -40.0;/' \
 	  $(HANDOFF_P8)/coruh_corr_slow.lib > $(P8_FAULTS)/liberty_corners/fast.lib
 	mv -f $(P8_FAULTS)/liberty_corners/fast.lib $(P8_FAULTS)/liberty_corners/coruh_corr_fast.lib
-	ln -f $(HANDOFF_P8)/corr_channel_p8_slow.spef $(P8_FAULTS)/spef/coruh_corr_slow.spef
+	ln -f $(HANDOFF_P8)/$(P8_PART)_slow.spef $(P8_FAULTS)/spef/coruh_corr_slow.spef
 	sed -i '/^tdc_4ch.lef\t/d' $(P8_FAULTS)/manifest/MANIFEST.tsv
 	sed -i '3i source [file join [file dirname [info script]] coruh_corr_budgets.sdc]' \
 	  $(P8_FAULTS)/sdc_source/sdc/coruh_corr_func_slow.sdc
@@ -1297,6 +1300,75 @@ p8lp-equiv: $(LP)/synth.done $(ECO2)/src.done
 	    $(LP_EQUIV)/fault > $(LP_EQUIV)/fault.log 2>&1
 
 .PHONY: p8lp-equiv
+
+# The spin's project checks: the grade's checks on the spin's layouts, with the READ_CLEARS flop
+# required in a top chain, the supply pins against release 1.3's, the reach of the spare groups and
+# the strict antenna deck. The sub-make points the checks at the spin's files.
+LP_CHECKED = CHECKED_CH=$(CHLP) CHECKED_PARTITION=corr_channel_p8lp CH_CHECK_OUT=$(CHLP)/checks \
+	CH_PLACED_OUT=$(CHLP)/checks CHECKED=$(LP) CHECK_OUT=$(LP)/checks DESIGN_ROOT=$(LP_SRC) \
+	DESIGN_FILE=$(LP)/design.json
+
+p8lp-checks: corr_channel_p8lp coruh_corr_p8lp $(LP)/extract.done
+	mkdir -p $(CHLP)/checks $(LP)/checks
+	$(MAKE) scan-shift clock-tree partition-checks check-floorplan $(LP_CHECKED)
+	$(MAKE) top-scan-shift top-checks four-state refine-timing $(LP_CHECKED) SCAN_REQUIRE=u_config_regs.read_clears
+	$(MAKE) p8lp-scan-flop p8lp-supply-pins p8lp-spare-reach p8lp-antenna
+
+# A spare flop is in no chain, so requiring one must fail before any simulation.
+p8lp-scan-flop: $(LP)/gds.done $(CHLP)/finish.done
+	mkdir -p $(LP)/checks
+	spare=$$(awk -F '\t' '$$2 ~ /dfrbp/ { print $$1; exit }' $(LP)/spare_cells.tsv); [ -n "$$spare" ] || exit 1; \
+	  ! SIMULATE="$(SIMULATE)" $(PYTHON) scripts/scan_shift.py $(LP)/final.v $(LP)/checks/scan_require_fault \
+	    --block $(CHLP)/final.v --lib views/tdc_4ch_typ.lib --require $$spare > $(LP)/checks/scan_require_fault.log 2>&1; \
+	  grep "^FAIL scan_shift: $$spare is in 0 chains" $(LP)/checks/scan_require_fault.log
+
+# Supply pins of the spin's top and abstract against release 1.3's, and the planted faults
+p8lp-supply-pins: $(LP)/views.done $(P8)/views.done
+	$(MAKE) supply-pins SUPPLY_OLD_DEF=$(P8)/final.def SUPPLY_NEW_DEF=$(LP)/final.def \
+	  SUPPLY_OLD_LEF=$(P8)/coruh_corr.lef SUPPLY_NEW_LEF=$(LP)/coruh_corr.lef
+	$(MAKE) supply-pins-fault
+
+# Reach of the spin's spare groups, and the same on a cut DEF
+p8lp-spare-reach: $(CHLP)/gds.done $(LP)/gds.done
+	mkdir -p $(LP)/checks
+	$(PYTHON) scripts/spare_reach.py --within 124 --out $(LP)/checks/spare_reach.txt \
+	  --level corr_channel_p8lp $(CHLP)/final.def $(CHLP)/spare_cells.tsv \
+	  --level coruh_corr_p8lp $(LP)/final.def $(LP)/spare_cells.tsv
+	sed '/^END COMPONENTS/,$$d' $(LP)/final.def > $(LP)/checks/spare_cut.def
+	! $(PYTHON) scripts/spare_reach.py --level coruh_corr_p8lp $(LP)/checks/spare_cut.def $(LP)/spare_cells.tsv \
+	    > $(LP)/checks/spare_cut.log 2>&1
+	grep "^FAIL read:" $(LP)/checks/spare_cut.log
+	rm $(LP)/checks/spare_cut.def
+
+# The strict antenna deck on both of the spin's GDS files
+p8lp-antenna: $(CHLP)/gds.done $(LP)/gds.done
+	$(PYTHON) scripts/antenna_strict.py $(CHLP)/final.gds corr_channel_p8lp $(CHLP)/checks/antenna_strict
+	$(PYTHON) scripts/antenna_strict.py $(LP)/final.gds coruh_corr $(LP)/checks/antenna_strict
+
+# Placement, clock tree and global route of the spin at three partition seeds and five top seeds
+p8lp-seeds-partition: $(CHLP)/pdn.done
+	$(call route_seeds,$(CHLP),corr_channel,CHLP_ENV,1 2 3)
+
+p8lp-seeds-top: $(LP)/pdn.done
+	$(call route_seeds,$(LP),coruh_corr,TOPLP_ENV,$(SEEDS))
+
+p8lp-seeds: p8lp-seeds-partition p8lp-seeds-top
+
+# Both levels of the spin from a clean checkout, their sign-off, the seeds and the project's checks
+signoff-p8lp: signoff-corr_channel_p8lp signoff-coruh_corr_p8lp p8lp-seeds p8lp-checks p8lp-equiv
+
+# Hand-off of release 1.5 in build/handoff_p8lp, by the grade's hand-off rules with the spin's
+# levels. Its abstract keeps release 1.3's signal pins (the frozen check) and supply pin places.
+HANDOFF_LP := $(BUILD)/handoff_p8lp
+
+handoff-p8lp: $(LP)/views.done $(LP)/gds.done $(CHLP)/views.done $(CHLP)/gds.done
+	$(MAKE) handoff-p8 P8_TOP=$(LP) P8_TOP_RUN=coruh_corr_p8lp P8_PART=corr_channel_p8lp P8_PART_DIR=$(CHLP) \
+	  P8_HANDOFF_TARGET=handoff-p8lp HANDOFF_P8=$(HANDOFF_LP) HANDOFF_P8_SDC=$(BUILD)/handoff_p8lp_sdc \
+	  P8_FAULTS=$(BUILD)/handoff_p8lp_faults
+	$(PYTHON) scripts/supply_pins.py $(P8)/final.def $(LP)/final.def --lef $(P8)/coruh_corr.lef $(HANDOFF_LP)/coruh_corr.lef
+
+.PHONY: p8lp-checks p8lp-scan-flop p8lp-supply-pins p8lp-spare-reach p8lp-antenna p8lp-seeds-partition \
+	p8lp-seeds-top p8lp-seeds signoff-p8lp handoff-p8lp
 
 # The spin's copy: the lock and design file of both levels, and the top's testbench
 ci-p8lp: $(LP)/src.done

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Scan shift through every chain of a routed netlist, simulated with cells from Liberty.
 
-Usage: scan_shift.py NETLIST WORK_DIR [--block NETLIST]... [--lib LIBERTY]...
+Usage: scan_shift.py NETLIST WORK_DIR [--block NETLIST]... [--lib LIBERTY]... [--require NAME]...
 
 NETLIST's first module is the level under test. Each --block names the routed netlist of a
 hardened block that NETLIST instantiates: its chains are traced on their own, and a top chain
@@ -9,7 +9,9 @@ that enters the block's scan_in[j] continues at its scan_out[j]. Each --lib give
 black box that is not a kit cell (such as a hard macro). Chains are traced from scan_in[k]
 through repeaters, inverters and lockup latches to scan_out[k]; the shift then runs every
 clock input of the level from one tester clock, with every reset input released and scan_en
-held high, and each chain must give out the pattern shifted in.
+held high, and each chain must give out the pattern shifted in. Each --require names a flop of
+the level (its instance name from the netlist, or the register name that synthesis put ahead of a
+'$') that must lie in exactly one of its chains.
 
 The simulator command comes from SIMULATE, as the make include defines it.
 """
@@ -332,6 +334,7 @@ def main():
     parser.add_argument("work")
     parser.add_argument("--block", action="append", default=[])
     parser.add_argument("--lib", action="append", default=[])
+    parser.add_argument("--require", action="append", default=[])
     args = parser.parse_args()
     command = os.environ.get("SIMULATE", "").split()
     if not command:
@@ -355,6 +358,13 @@ def main():
         own = sum(1 for element in chain if element[0] == "flop")
         through = f" through {', '.join(parts)}" if parts else ""
         print(f"scan_shift: {top} chain {k}: {lengths[k]} flops, {own} of its own{through}")
+    for name in args.require:
+        places = [(k, index) for k, chain in enumerate(chains) for index, element in enumerate(chain)
+                  if element[0] == "flop" and (element[1] == name or element[1].startswith(name + "$"))]
+        if len(places) != 1:
+            fail(f"{name} is in {len(places)} chains, not one")
+        k, index = places[0]
+        print(f"scan_shift: {name} is element {index} of {top} chain {k}")
     masters |= {master for master, _ in instances.values()}
     masters -= set(blocks)
     files = cell_models(work, masters, [os.path.abspath(path) for path in args.lib])
