@@ -74,6 +74,11 @@ budget_wall_s: {budget}
 if len(clocks) > 1:
     # Glitches and the crossings between the two clocks are left to the crossing check.
     job += "control_rule: off\n"
+# EQUIV_RESET (NAME=0,NAME=0) compares both designs from their reset, held for EQUIV_RESET_CYCLES.
+if os.environ.get("EQUIV_RESET"):
+    pairs = [pair.split("=") for pair in os.environ["EQUIV_RESET"].split(",")]
+    job += "reset: {" + ", ".join(f"{name}: {value}" for name, value in pairs) + "}\n"
+    job += f"reset_cycles: {os.environ.get('EQUIV_RESET_CYCLES', '4')}\n"
 (work / "job.yaml").write_text(job)
 
 # Only exit 0 is a proof: 2 is no answer, which counts as a failure.
