@@ -1285,19 +1285,26 @@ signoff-coruh_corr_p8lp: coruh_corr_p8lp signoff-corr_channel_p8lp
 	signoff run signoff/coruh_corr_p8lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/coruh_corr_p8lp
 
 # The spin's RTL against release 1.4's: the spin's synthesized top, its partition named as in
-# release 1.4, proved equal to ECO 2's patched RTL with scan_en at 0. The proof must also fail
-# against a copy of that RTL in which READ_CLEARS takes bit 2 of the write data.
+# release 1.4, proved equal to ECO 2's patched RTL with scan_en at 0, from reset. The proof must
+# also find a difference (exit 1) against a copy of that RTL in which READ_CLEARS takes bit 2 of
+# the write data.
 LP_EQUIV := $(LP)/equiv_release_1_4
+# Both designs start from both resets, since the top's registers can't be related otherwise.
+LP_EQUIV_RUN = PARTITION=corr_channel_p8 EQUIV_RESET=rst_n=0,reg_rst_n=0
 
 p8lp-equiv: $(LP)/synth.done $(ECO2)/src.done
-	rm -rf $(LP_EQUIV) && mkdir -p $(LP_EQUIV)/fault_rtl
+	rm -rf $(LP_EQUIV) && mkdir -p $(LP_EQUIV)/fault_rtl $(LP_EQUIV)/stages
 	sed 's/\bcorr_channel_p8lp\b/corr_channel_p8/g' $(LP)/synth.v > $(LP_EQUIV)/synth.v
-	RTL_DIR=$(ECO2_SRC)/rtl PARTITION=corr_channel_p8 $(PROVE) coruh_corr $(LP_EQUIV)/synth.v $(LP)/stages $(LP_EQUIV)/proof
+	for file in $(LP)/stages/*; do \
+	  sed 's/\bcorr_channel_p8lp\b/corr_channel_p8/g' $$file > $(LP_EQUIV)/stages/$$(basename $$file) || exit 1; \
+	done
+	$(LP_EQUIV_RUN) RTL_DIR=$(ECO2_SRC)/rtl $(PROVE) coruh_corr $(LP_EQUIV)/synth.v $(LP_EQUIV)/stages $(LP_EQUIV)/proof
 	cp $(ECO2_SRC)/rtl/*.sv $(LP_EQUIV)/fault_rtl/
 	sed -i 's/read_clears <= acc_wdata\[1\];/read_clears <= acc_wdata[2];/' $(LP_EQUIV)/fault_rtl/config_regs.sv
 	! cmp -s $(ECO2_SRC)/rtl/config_regs.sv $(LP_EQUIV)/fault_rtl/config_regs.sv
-	! RTL_DIR=$(LP_EQUIV)/fault_rtl PARTITION=corr_channel_p8 $(PROVE) coruh_corr $(LP_EQUIV)/synth.v $(LP)/stages \
-	    $(LP_EQUIV)/fault > $(LP_EQUIV)/fault.log 2>&1
+	status=0; $(LP_EQUIV_RUN) RTL_DIR=$(LP_EQUIV)/fault_rtl $(PROVE) coruh_corr $(LP_EQUIV)/synth.v $(LP_EQUIV)/stages \
+	  $(LP_EQUIV)/fault > $(LP_EQUIV)/fault.log 2>&1 || status=$$?; \
+	  [ $$status -eq 1 ] || { echo "p8lp-equiv: the faulty copy ended with $$status, not 1 (not equivalent)"; exit 1; }
 
 .PHONY: p8lp-equiv
 
@@ -1369,6 +1376,15 @@ handoff-p8lp: $(LP)/views.done $(LP)/gds.done $(CHLP)/views.done $(CHLP)/gds.don
 
 .PHONY: p8lp-checks p8lp-scan-flop p8lp-supply-pins p8lp-spare-reach p8lp-antenna p8lp-seeds-partition \
 	p8lp-seeds-top p8lp-seeds signoff-p8lp handoff-p8lp
+
+# The spin's pictures
+$(LP)/final.png: export EXTRA_LEFS = views/tdc_4ch.lef $(CHLP)/corr_channel_p8lp.lef
+
+pictures-p8lp: $(CHLP)/final.png $(LP)/final.png
+	convert -strip $(CHLP)/final.png -resize 640x -colors 256 doc/images/corr_channel_p8lp.png
+	convert -strip $(LP)/final.png -resize 640x -colors 256 doc/images/coruh_corr_p8lp.png
+
+.PHONY: pictures-p8lp
 
 # The spin's copy: the lock and design file of both levels, and the top's testbench
 ci-p8lp: $(LP)/src.done
