@@ -666,7 +666,7 @@ refine-timing:
 	grep "^FAIL refine_timing: window 10 record . range" $(CHECK_OUT)/refine_timing_fault.log
 
 # Floorplan and scan targets of the routed partition, whose utilization must round to 52%; it must
-# also fail on a copy with 200 more cells.
+# also fail on a copy with 400 more cells (buf_16), about 1.4 points of the partition's utilization.
 PARTITION_CHECK = CHECK_LEVEL=corr_channel CHECK_STAGE=routed $(LAYOUT) scripts/check_floorplan.tcl
 
 partition-checks: $(CHECKED_CH)/finish.done

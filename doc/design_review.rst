@@ -721,7 +721,8 @@ of that review that hold follow the table.
        the faults that scan can't reach
      - the scan shift run on the ECO's layout (``make eco2-checks``, 8 chains of 3,983 to 4,076
        flops, 256 bits each out as shifted in, the chains unchanged) and the stated exception.
-       Open, and listed so in the README
+       Open for release 1.4, and listed so in the README. Closed for the new base of release 1.5,
+       whose flop is scanned (section New base of speed grade 8)
    * - E7
      - With ``READ_CLEARS`` at 1, ``reg_rst_n`` cuts a read of ``QUEUE_DROPS[2]`` and ``reg_req``
        is low when the reset ends. Discarding the frame is not enough: the read may or may not
@@ -857,3 +858,77 @@ addresses 0x1007, 0x4014 and 0x0107, refused ``CODE`` and ``CORRELOGRAM`` reads,
 field at 1, back-to-back accesses, changes of ``RUN``, ``rst_n`` in each phase of a clearing read,
 ``reg_rst_n`` alone, the exit from scan shift, the cell count and the strobe logic, and the frame
 figures.
+
+New base of speed grade 8
+=========================
+
+The new base (levels ``corr_channel_p8lp`` and ``coruh_corr_p8lp``, release 1.5) has release 1.4's
+function with ECO 2's change in ``config_regs`` as ordinary RTL, so the ``READ_CLEARS`` flop is
+scanned and row E6 is closed for it. It keeps release 1.3's die, outline and signal pins, repairs
+hold on the sign-off's parasitics and signs off power and drop over the photon stream. It is the
+first step of the grade's power recovery, whose candidates the plan lists in section Power
+recovery. The rows below come from the review of that plan. P2 and P3 bound the next step's clock
+gating, and nothing in this base gates a unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The workload run writes ``RUN`` at cycle 44,424 of its 50,700, so about 88% of its average
+       power is the stopped code load. A power goal on that average is met by gating the stopped
+       design alone, while a saving in the photon stream counts for an eighth of its size
+     - serious
+     - the sign-off's power and drop are taken over the photon stream, from the first sweep to the
+       last echo record (plan, section Power window). The next step's goals are set on that
+       figure, with the whole run's figure reported beside it
+     - the ``[power]`` window of both levels' sign-off configurations, the study configurations
+       ``*_whole`` and the run record "Power split of speed grade 8"
+   * - P2
+     - A partition clock that follows ``RUN`` stops before the pending last sweep when ``RUN`` is
+       cleared with a close pending, so that window's peak records never come. One that follows
+       ``RUNNING`` alone serves no correlogram read while stopped, and ``config_regs`` returns a
+       stale ``peak_center`` after its fixed 12-cycle wait
+     - serious (next step)
+     - the partition's gate opens while ``RUNNING`` or ``readback_enable`` is set, through a
+       doorway register on the free-running clock (plan, section Power recovery)
+     - the runstop, registers and two-bank peaks runs on the next step's final netlist. Open until
+       that step
+   * - P3
+     - The 1,024 ``CODE`` writes pass through ``code_server`` with ``RUN`` at 0, so a server gated
+       on the run state never acknowledges. With ``echo_ready`` low across a stop, the last
+       window's records leave only when ``echo_ready`` rises while stopped
+     - serious (next step)
+     - each unit is enabled by its own work, and the sweep timer and chip counter stay ungated
+       (plan, section Power recovery)
+     - the workload run, and the new base's run with ``echo_ready`` low across a stop
+       (verification plan, section Checks of the new base)
+   * - P4
+     - The flow repairs hold at its ECO stage on its own post-route extraction with the
+       platform's rules, which reads fast-corner hold 16 ps better than the sign-off at the top
+       (+0.104 against +0.088 ns) and 11 ps better in the partition, and a layer R and C fit
+       changes only the estimates before routing
+     - serious
+     - the ECO stage extracts with the kit's rules, cut resistances and corner scale and reads the
+       SDC again once the wires are in, as the sign-off does. The estimates before routing take
+       the layer R and C fitted to the sign-off's extraction, and the ECO's hold margin is 10 ps,
+       from the spread of release 1.3's endpoints (run record "Flow parasitics and hold margin")
+     - the run records "Flow parasitics and hold margin" and "New base of speed grade 8" (the
+       flow's slack against the sign-off's on the new base)
+   * - P5
+     - Each ``VDD`` and ``VSS`` place of release 1.3's top holds a square, its own port, and a
+       strip, and the strips of a net form one port. One shape per supply pin changes about 215
+       shapes, so a frozen pin check against release 1.3 fails on them or leaves supply pins
+       unchecked
+     - minor
+     - the new base keeps the square at each place and drops the strip. Supply pins are compared
+       with release 1.3's by place, layer and net (``scripts/supply_pins.py``), since the sign-off's
+       frozen ``pins`` item passes the new base's top with the strips gone and so leaves supply
+       pins unchecked
+     - ``make supply-pins`` on the new base's top and ``make supply-pins-fault`` (a square moved
+       4 um fails, with and without the strips)

@@ -383,14 +383,16 @@ both resets during a clearing read                   as for both resets during a
                                                      ``READ_CLEARS`` are 0 from ``rst_n``, and a request still
                                                      high once both resets have ended is performed once, as a
                                                      plain read
-scan shift                                           ``READ_CLEARS`` is held in a spare flop outside the scan
-                                                     chains, so scan neither loads nor observes it. Its clock
-                                                     runs in shift, and the access registers that decode a
-                                                     ``CONTROL`` write shift too, so it can take any value.
-                                                     The ``rst_n`` of the exit from scan shift (Coruh-CORR
-                                                     correlator: specification, section Scan and clock
-                                                     gating) returns it to 0, and ``reg_rst_n`` does not
-                                                     reach it
+scan shift                                           in release 1.4 ``READ_CLEARS`` is held in a spare flop
+                                                     outside the scan chains, so scan neither loads nor
+                                                     observes it. Its clock runs in shift, and the access
+                                                     registers that decode a ``CONTROL`` write shift too, so
+                                                     it can take any value. From release 1.5 on it is a scan
+                                                     flop of a top chain, which shift loads like every
+                                                     other. In both, the ``rst_n`` of the exit from scan
+                                                     shift (Coruh-CORR correlator: specification, section
+                                                     Scan and clock gating) returns it to 0, and
+                                                     ``reg_rst_n`` does not reach it
 ==================================================== ==========================================================
 
 Partition ports

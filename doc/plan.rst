@@ -533,8 +533,10 @@ Scan and clock gating
 ---------------------
 
 Every flip-flop is a scan flip-flop, with two exceptions that sit in no chain: the spare flops of
-speed grade 8, and the ``READ_CLEARS`` flop that ECO 2 takes from them. That flop holds a working
-register, so ECO 2 does not meet full scan, and section ECO 2 gives what scan can't test. The
+speed grade 8, and in release 1.4 the ``READ_CLEARS`` flop that ECO 2 takes from them. That flop
+holds a working register, so ECO 2 does not meet full scan, and section ECO 2 gives what scan
+can't test. The new base of release 1.5 has the flop in its RTL, and it is scanned like every
+other working flop. The
 partition has four chains and the top eight, each made of a top segment and two partition chains
 (top chain *k* runs through chains ``2(k mod 2)`` and ``2(k mod 2) + 1`` of partition ``k / 2``).
 No chain ends on a synchronizer's first stage. Clock gates are the kit's gate with a test enable

@@ -26,7 +26,7 @@ Top DEF:
   supply_moved    the first VDD square moved 4 um north along its edge
 
 Partition DEF:
-  utilization     200 unconnected sg13g2_buf_16 added at the first row's origin
+  utilization     400 unconnected sg13g2_buf_16 added at the first row's origin
 
 Netlists:
   tdc_clock       top: one capture flop clocked from the clk port, ahead of the whole tree
@@ -284,7 +284,7 @@ def utilization(text):
     end = re.search(r"^END COMPONENTS$", text, flags=re.M)
     if not row or not components or not end:
         fail("no ROW or COMPONENTS section")
-    added = 200
+    added = 400
     cells = "".join(f"    - utilization_fault_{index} sg13g2_buf_16 + PLACED ( {row.group(1)} {row.group(2)} ) N ;\n"
                     for index in range(added))
     text = text[:end.start()] + cells + text[end.start():]
