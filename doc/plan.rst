@@ -1044,6 +1044,56 @@ counts each partition at its own 28.23 mW, so the top's own instances draw 136.2
 23.3 mW. The sign-off gives no figure for ``VDD_TDC``, since the TDC's view carries no power, and
 the project's own check of that rail has not run on the grade.
 
+Power window
+~~~~~~~~~~~~
+
+The sign-off's power figure is the average of the workload run, and most of that run loads the code
+with the correlator stopped. The supply current and the drop in operation are set by the photon
+stream, so the study configurations of release 1.3 (``signoff/coruh_corr_p8_stream.toml`` and
+``signoff/corr_channel_p8_stream.toml``) and the power-recovery spin set the sign-off's power window
+from the first sweep to the edge that takes the last echo record.
+
+The testbench drives ``clk`` with its first rising edge at 3.75 ns and one every 7.5 ns. It
+releases ``reg_rst_n`` 7 ns after the eighth ``reg_clk`` edge, which is at 161.2 ns with the
+workload run's ``reg_clk`` phase of 4.2 ns (seed 1), and ``rst_n`` 0.5 ns after the next ``clk``
+edge, at 161.75 ns. Bench cycle 0 starts at the second rising edge after that, so cycle *c* starts
+at 176.25 + 7.5 *c* ns. The AT lines of the workload program fix the code start, the RUN write and
+the closes, and the register accesses and the bench's own waits set the rest:
+
+=============================================================== ================== ==============
+phase                                                           bench cycles       time (ns)
+=============================================================== ================== ==============
+reset, ``rst_n`` low                                            before 0           0 to 161.75
+configuration, six register writes                              0 to 178
+code load, the first 310 of 1,024 CODE words                    179 to 10,072
+code start strobe (AT)                                          13,598
+code load, the other 714 words                                  13,611 to 36,432
+stopped until the RUN write                                     36,433 to 44,423
+``CONTROL.RUN`` written (AT)                                    44,424
+first sweep, ``STATUS.RUNNING`` rises                           44,544             334,256.25
+closes of four windows of 9, 11, 8 and 8 sweeps (AT)            45,704, 47,109,
+                                                                48,137, 49,158
+last record of each window                                      46,028, 47,436,
+                                                                48,460, 49,484
+last echo record                                                49,484             371,306.25
+drop counters read (AT), drain                                  49,664 on
+rate measurement, 12 photons offered a channel and sweep        51,072 to 56,447
+end of the run                                                  57,402             430,695.2
+=============================================================== ================== ==============
+
+The code load rows give the cycles in which the first and the last word of each part reach the
+code RAMs. The first sweep starts at the sweep boundary after the RUN write, 348 x 128 = 44,544.
+The last close is asked in cycle 49,158 and sampled in cycle 7 of sweep 384, so its records leave
+333 - 7 = 326 cycles later (section Latency), the last at the edge that starts cycle 49,484. The
+window is therefore ``from_ns = 334256.25`` and ``to_ns = 371306.25``, 37,050 ns or 4,940 cycles
+(38.6 sweeps), and it holds the program's four windows and all 32 of its records.
+
+The workload run never clears ``CONTROL.RUN``. The sweeps run from cycle 44,544 to the end, 22.4% of
+its 57,426 clock cycles, and the rate measurement after the program is a second stream without
+closes or records. Reset, configuration and code load take the other 77.6%. The cycles above come
+from the project's own count in the simulator, and the sign-off's activity run ends at the same
+430,695.2 ns (run record "Power split of speed grade 8").
+
 Global route at several placer seeds
 ------------------------------------
 
