@@ -1153,6 +1153,23 @@ ci-eco2: $(ECO2)/src.done
 ci:
 	scripts/ci_steps
 
+# Power of speed grade 8 by unit and by kind, over the photon stream and the whole workload run.
+# The whole run is release 1.3's sign-off, the stream that of its study configurations
+# (signoff/*_p8_stream.toml, run with --only power,ir into POWER_STREAM).
+POWER_WHOLE ?= $(BUILD)/signoff
+POWER_STREAM ?= $(BUILD)/study
+POWER_CELL_LIB ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+POWER_RAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(1)_c2_bm_bist_typ_1p20V_25C.lib
+
+power-split:
+	$(PYTHON) scripts/power_split.py --partition-cell corr_channel_p8 \
+	    --top-stream $(POWER_STREAM)/coruh_corr_p8_stream --top-whole $(POWER_WHOLE)/coruh_corr_p8 \
+	    --partition-stream $(POWER_STREAM)/corr_channel_p8_stream --partition-whole $(POWER_WHOLE)/corr_channel_p8 \
+	    --liberty $(POWER_CELL_LIB) --ram-liberty $(call POWER_RAM_LIB,1P_256x64) \
+	    --ram-liberty $(call POWER_RAM_LIB,2P_256x32) --out runs/power_split_p8_tables.rst
+
+.PHONY: power-split
+
 .PHONY: pictures-eco2 ci-eco2 eco2-src eco2-synth eco2 eco2-table signoff-coruh_corr_p8_eco2 eco2-checks signoff-eco2 handoff-eco2 eco1-src eco1-synth eco1 check-release-1-2 signoff-coruh_corr_eco1 eco1-checks ci-eco1 ci-p8 p8-checks p8-antenna \
 	signoff-corr_channel_p8 signoff-coruh_corr_p8 signoff-p8 handoff-p8-files handoff-p8 cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
 	scan-shift top-scan-shift clock-tree four-state refine-timing signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff \
