@@ -336,9 +336,7 @@ def rst_table(header, rows):
     def line(row):
         return " ".join(str(cell).ljust(width) if column == 0 else str(cell).rjust(width)
                         for column, (cell, width) in enumerate(zip(row, widths))).rstrip()
-    return "\n".join([rule, line(header), rule] + [line(row) for row in rows[:-1]]
-                     + ([rule, line(rows[-1])] if rows[-1][0] == "total" else [line(rows[-1])])
-                     + [rule, ""])
+    return "\n".join([rule, line(header), rule] + [line(row) for row in rows] + [rule, ""])
 
 
 def literal(unit):
