@@ -646,3 +646,47 @@ patch has not changed since commit f68f503.
      - 0
      - 580,038
      - `ECO 2 <eco2.rst>`_
+   * - power split, study configuration in the stream window, --only power,ir
+     - c44d0fe
+     - corr_channel_p8_stream
+     - SIGNOFF PARTIAL, power and ir passed, 80.26 mW, drop 0.043%
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Power split of speed grade 8 <power_split_p8.rst>`_
+   * - power split, study configuration in the stream window, --only power,ir
+     - c44d0fe
+     - coruh_corr_p8_stream
+     - SIGNOFF PARTIAL, power and ir passed, 351.33 mW with four partitions at 80.265 mW, drop 0.160%
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Power split of speed grade 8 <power_split_p8.rst>`_
+   * - power split, code-load window from a configuration in the build folder, --only power
+     - c44d0fe
+     - corr_channel_p8
+     - SIGNOFF PARTIAL, power passed, 20.30 mW
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Power split of speed grade 8 <power_split_p8.rst>`_
+   * - power split, code-load window from a configuration in the build folder, --only power
+     - c44d0fe
+     - coruh_corr_p8
+     - SIGNOFF PARTIAL, power passed, 103.48 mW with four partitions at 20.300 mW
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Power split of speed grade 8 <power_split_p8.rst>`_
