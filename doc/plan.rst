@@ -1299,3 +1299,139 @@ which does not show the ECO's setup goal of +0.863 ns met. The ECO's run settles
 +1.471 ns of setup at the slow corner and +0.185 ns of hold at the fast corner on the router's
 extraction, and the ECO's sign-off reads +1.013 ns of setup and +0.088 ns of hold, release 1.3's
 worst paths, which the ECO does not touch.
+
+Power recovery
+==============
+
+The power split of release 1.3 (run record "Power split of speed grade 8") shows where the grade's
+power goes. Over the photon stream (section Power window) the block draws 351.3 mW, 2.6 times the
+136.25 mW of the whole workload run, and the 16 accumulator RAMs take 129.1 mW of it, because every
+sweep reads and writes each of them in every cycle. In the code load, with the correlator stopped,
+the block still draws 103.5 mW: 20.3 mW in each partition and 22.3 mW at the top, nearly all of it
+clock tree and register clock power, since no data moves. The second step of the power-recovery
+spin (release 1.6) must bring the stream power to 90% of release 1.3's, 316.2 mW, a saving of at
+least 35.1 mW in the stream window.
+
+The candidates below are estimated from the split. A unit's saving is its clock-driven power there
+(its figure in the code load, where only the clock moves) times the share of cycles in which it has
+no work, and a gate at the root of a unit's subtree also stops its leaf buffers, about 2.3 uW a
+register in a partition and 3.4 uW at the top. The memories are counted from their accesses and the
+kit's access energies, because the sign-off's memory figure falls well below that wherever an
+enable is low for part of the time (0.25 of it over the whole run). A saving that shows only
+through that is no saving, so release 1.6 judges the memories by their accesses too.
+
+============================================== ====================================== ======== ==========
+change                                         cause in the split                     stream   whole run
+============================================== ====================================== ======== ==========
+1. partition clock gate, open while            each partition's tree and register     0        63
+``RUNNING`` or ``readback_enable`` is set      clocks in the code load, 20.3 mW a
+                                               partition with no work
+2. ``peak_pick`` enabled by its own work       ``peak_pick`` clocked in every cycle,  32       28 (6.5 with
+(a last sweep, the peak transfer, a readback)  9.0 mW a partition in the stream,               change 1)
+                                               7.0 mW in the code load
+3. top units enabled by their own work         1,888 ungated registers in             7        10
+(``code_server``, ``config_regs``, the bus     ``code_server``, ``config_regs``, the
+repeaters, ``peak_refine``, ``echo_out``)      repeaters, ``peak_refine`` and
+                                               ``echo_out``, 10.8 mW in the code load
+4. no accumulator access in a middle sweep     7 of the stream's 30 middle sweeps     23       7
+whose batch is empty                           and 25 of the run's 92 have an empty
+                                               batch and still read and write all
+                                               16 RAMs
+5. gates of changes 2 and 3 at the roots of    leaf buffers of the gated units,       12       16 (8 with
+their units' subtrees                          clock tree 11.3 mW a partition and              change 1)
+                                               7.9 mW at the top in the stream
+6. hold repair on the sign-off's parasitics    hold buffers, 0.37 mW a partition in   1.5      0.3
+(release 1.5)                                  the stream
+============================================== ====================================== ======== ==========
+
+Savings are in mW of the block. Changes 2 and 3 and their leaves (change 5) are for the stream, and
+change 4 adds the memories: about 74 mW together, twice the 35.1 mW that the goal asks. Change 1
+is the one for the stopped correlator, 15.7 mW a partition over the whole run. The gates of
+changes 2 and 3 also stop in the code load, so with change 1 in place their whole-run saving is
+only that of the running part. The stream's 23 mW of change 4 would read as about 42 mW in the
+sign-off's memory figure, and the larger number is not claimed.
+
+Where the gates must open
+-------------------------
+
+Two hazards bound the gating, and each gate follows its own unit's work, not ``CONTROL.RUN``:
+
+====== ======================================================== =================================================
+row    failing case                                             fix
+====== ======================================================== =================================================
+P2     A partition clock that follows ``RUN`` stops before the   The partition's gate opens while ``RUNNING`` or
+       pending last sweep when ``RUN`` is cleared with a close   ``readback_enable`` is set, through a doorway
+       pending, so that window's peak records never come. One    register on the free-running clock.
+       that follows ``RUNNING`` alone serves no correlogram
+       read while stopped, and ``config_regs`` returns a stale
+       ``peak_center`` after its fixed 12-cycle wait.
+P3     The 1,024 ``CODE`` writes pass through ``code_server``    Each unit is enabled by its own work. The sweep
+       with ``RUN`` at 0, so a server gated on the run state     timer and the chip counter stay ungated.
+       never acknowledges. With ``echo_ready`` low across a
+       stop, the last window's records leave only when
+       ``echo_ready`` rises while stopped.
+====== ======================================================== =================================================
+
+The sweep timer keeps the sweep boundaries fixed whatever the traffic, and the chip counter keeps
+the code phase of every photon, so neither may stop.
+
+What the changes touch
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - timing
+     - latency and code server
+     - scan and reset release
+     - register reads while stopped
+   * - 1
+     - One gate's delay more in the partition's clock insertion, which its timing views carry and
+       its doorway paths must absorb within their half-period budgets. The enable is a one-cycle
+       path from the doorway register into the gate.
+     - None. ``RUNNING`` rises with the first sweep at the top and the partition sweeps 7 cycles
+       behind it, and ``RUNNING`` holds 24 cycles past the last sweep.
+     - The gate's test enable is ``scan_en``, so the chains shift through it. The partition's flops
+       reset asynchronously with the gate closed, and the doorway register resets closed.
+     - A correlogram read opens the gate through ``readback_enable``. The doorway cycle comes before
+       the RAM read and must fit the 12-cycle wait of ``config_regs``. The testbench's registers run
+       reads the correlogram while stopped.
+   * - 2
+     - A registered enable from ``sweep_last``, which reaches the partition with the last sweep's
+       start, some cycles before the first write of that sweep leaves the read-modify-write
+       pipeline. It holds until the peak transfer ends.
+     - None, as long as the gate is open before that first write reaches ``peak_pick``.
+     - As change 1. The enable resets closed.
+     - The gate also opens with ``readback_enable``, because ``peak_center`` and ``peak_left`` carry
+       the readback word (row P2).
+   * - 3
+     - Each enable is a registered signal of the unit's own work: a queued photon or a pending
+       ``CODE`` access, the bus's ``code_valid``, a held window, a held record, a register write, a
+       counter's event or clear.
+     - A closed unit opens one cycle after its work appears. That adds a cycle or two to a
+       window's latency (at most 335 of 384) and one cycle a sweep to the code server, which has
+       26 spare cycles at eight photons (96 and about 6 of 128).
+     - As change 1. ``code_server`` opens on a ``CODE`` write with ``RUN`` at 0, and ``echo_out``
+       on a held record whatever ``RUN`` is (row P3).
+     - The access state machine and read mux of ``config_regs`` stay ungated, and gated settings
+       and counters hold their values.
+   * - 4
+     - The skip is decided from the batch count, known when the sweep starts, and registered into
+       the read request.
+     - None. The sweep keeps its 128 cycles, a first sweep still clears its bank and a last sweep
+       still feeds ``peak_pick``.
+     - None.
+     - None. Correlogram reads come outside sweeps.
+   * - 5
+     - New insertion delays and skew, balanced by the tree builder. The hold margin is release
+       1.5's.
+     - None.
+     - None.
+     - None.
+   * - 6
+     - Hold margin from the spread between the flow's and the sign-off's extraction (section
+       Names that the limits use).
+     - None.
+     - None.
+     - None.
