@@ -880,9 +880,12 @@ gating, and nothing in this base gates a unit.
      - fix
      - covered by
    * - P1
-     - The workload run writes ``RUN`` at cycle 44,424 of its 50,700, so about 88% of its average
-       power is the stopped code load. A power goal on that average is met by gating the stopped
-       design alone, while a saving in the photon stream counts for an eighth of its size
+     - The workload run writes ``RUN`` at cycle 44,424, so most of its average power is the stopped
+       code load. The review put the share at 88% of a 50,700-cycle run. The run is 57,402 cycles
+       long, since the bench measures the photon rate after the program ends, and the stopped part
+       is 77.6% of it (run record "Power split of speed grade 8"). A power goal on that average is
+       met by gating the stopped design alone, while a saving in the photon stream counts for less
+       than a quarter of its size
      - serious
      - the sign-off's power and drop are taken over the photon stream, from the first sweep to the
        last echo record (plan, section Power window). The next step's goals are set on that

@@ -10,7 +10,7 @@ import os
 import re
 import sys
 
-GROUP = re.compile(r"^(spare_(?:x\d\d_y\d\d|bus_[a-z]+))_[a-z0-9]+$")
+GROUP = re.compile(r"^(spare_(?:bus_[a-z]+_)?x\d\d_y\d\d)_[a-z0-9]+$")
 ROTATED = {"E", "W", "FE", "FW"}
 # Grid bin for the search, in um, well under the spare pitch
 BIN = 50.0

@@ -209,13 +209,16 @@ proc spare_cells {pitch listing} {
     return $added
 }
 
-# One more group inside each named region, as a member of the region's group, so that the cells
-# held there have a spare of their own. Its place is the free row segment nearest the region's
-# centre, clear of the blockages and of every other region. The groups are added to the listing.
-proc spare_cells_in_regions {names listing} {
+# Spare groups inside each named region, on a grid of the given pitch (um) over the region's box,
+# as members of the region's group, so that the cells held there have spares of their own. Each
+# grid point takes the free row segment nearest it, clear of the blockages and of every other
+# region. The groups are added to the listing.
+proc spare_cells_in_regions {names pitch listing} {
     set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
     set layout [spare_layout]
     lassign $layout members ties width gap
+    set step [expr {round($pitch * $units)}]
     set channel [open $listing a]
     set added 0
     foreach name $names {
@@ -223,8 +226,7 @@ proc spare_cells_in_regions {names listing} {
         if {$region eq "NULL"} {
             error "spare_cells_in_regions: no region $name"
         }
-        set boxes [$region getBoundaries]
-        set box [lindex $boxes 0]
+        set box [lindex [$region getBoundaries] 0]
         set keepouts {}
         foreach keepout [spare_keepouts] {
             lassign $keepout x0 y0 x1 y1
@@ -233,24 +235,35 @@ proc spare_cells_in_regions {names listing} {
             }
             lappend keepouts $keepout
         }
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set reach [expr {min([$box dx], [$box dy]) / 2}]
-        set place [spare_site $x $y $width $reach $keepouts]
-        if {![llength $place]} {
+        set columns [expr {max(1, round([$box dx] / double($step)))}]
+        set lines [expr {max(1, round([$box dy] / double($step)))}]
+        set reach [expr {min($step, [$box dx] / $columns, [$box dy] / $lines) / 4}]
+        set group [$block findGroup $name]
+        set groups 0
+        for {set j 0} {$j < $lines} {incr j} {
+            for {set i 0} {$i < $columns} {incr i} {
+                set x [expr {[$box xMin] + round(($i + 0.5) * [$box dx] / double($columns))}]
+                set y [expr {[$box yMin] + round(($j + 0.5) * [$box dy] / double($lines))}]
+                set place [spare_site $x $y $width $reach $keepouts]
+                if {![llength $place]} {
+                    continue
+                }
+                lassign $place x0 y0 orient
+                if {$x0 < [$box xMin] || $x0 + $width > [$box xMax] || $y0 < [$box yMin] || $y0 > [$box yMax]} {
+                    continue
+                }
+                set prefix [format "spare_%s_x%02d_y%02d" [regsub {^u_} $name {}] $i $j]
+                foreach inst [spare_group $prefix $x0 $y0 $orient $layout $channel] {
+                    $group addInst $inst
+                    incr added
+                }
+                incr groups
+            }
+        }
+        if {$groups == 0} {
             error "spare_cells_in_regions: no room for a group in $name"
         }
-        lassign $place x0 y0 orient
-        if {$x0 < [$box xMin] || $x0 + $width > [$box xMax]} {
-            error "spare_cells_in_regions: the group of $name does not fit inside it"
-        }
-        set group [$block findGroup $name]
-        foreach inst [spare_group "spare_[regsub {^u_} $name {}]" $x0 $y0 $orient $layout $channel] {
-            $group addInst $inst
-            incr added
-        }
-        puts "spares: one group in region $name at [format {%.1f %.1f} [expr {$x0 / double([$block getDbUnitsPerMicron])}] \
-            [expr {$y0 / double([$block getDbUnitsPerMicron])}]] um"
+        puts "spares: $groups groups in region $name on a $pitch um grid ($columns x $lines points)"
     }
     close $channel
     global_connect

@@ -175,9 +175,10 @@ if {[info exists ::env(SPARE_PITCH)]} {
     spare_cells $::env(SPARE_PITCH) $build_dir/spare_cells.tsv
 }
 
-# A spare group inside each repeater region (SPARE_REGIONS), which the grid leaves out
+# Spare groups inside the repeater regions (SPARE_REGIONS), which the grid leaves out, at the
+# same pitch
 if {[info exists ::env(SPARE_REGIONS)] && $::env(SPARE_REGIONS)} {
-    spare_cells_in_regions {u_bus_west u_bus_east} $build_dir/spare_cells.tsv
+    spare_cells_in_regions {u_bus_west u_bus_east} $::env(SPARE_PITCH) $build_dir/spare_cells.tsv
 }
 
 # First placement
