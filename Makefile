@@ -1319,7 +1319,7 @@ p8lp-checks: corr_channel_p8lp coruh_corr_p8lp $(LP)/extract.done
 	mkdir -p $(CHLP)/checks $(LP)/checks
 	$(MAKE) scan-shift clock-tree partition-checks check-floorplan $(LP_CHECKED)
 	$(MAKE) top-scan-shift top-checks four-state refine-timing $(LP_CHECKED) SCAN_REQUIRE=u_config_regs.read_clears
-	$(MAKE) p8lp-scan-flop p8lp-supply-pins p8lp-spare-reach p8lp-antenna
+	$(MAKE) p8lp-outline p8lp-scan-flop p8lp-supply-pins p8lp-spare-reach p8lp-antenna
 
 # A spare flop is in no chain, so requiring one must fail before any simulation.
 p8lp-scan-flop: $(LP)/gds.done $(CHLP)/finish.done
@@ -1352,6 +1352,23 @@ p8lp-antenna: $(CHLP)/gds.done $(LP)/gds.done
 	$(PYTHON) scripts/antenna_strict.py $(CHLP)/final.gds corr_channel_p8lp $(CHLP)/checks/antenna_strict
 	$(PYTHON) scripts/antenna_strict.py $(LP)/final.gds coruh_corr $(LP)/checks/antenna_strict
 
+# The spin's partition keeps release 1.3's outline and pin shapes: the SIZE line and every pin's
+# rectangles of the two abstracts must be the same, names aside (the obstructions follow the routing). The comparison must also fail on a
+# copy whose SIZE line is changed.
+LP_OUTLINE = awk '/^  OBS/ { exit } /^MACRO / { sub(/corr_channel_p8lp?/, "PARTITION") } /^  SIZE / || /^  PIN / || /RECT/ { print }'
+
+p8lp-outline: $(CHLP)/views.done $(CH8)/views.done
+	mkdir -p $(CHLP)/checks
+	$(LP_OUTLINE) $(CH8)/corr_channel_p8.lef > $(CHLP)/checks/outline_release_1_3.txt
+	$(LP_OUTLINE) $(CHLP)/corr_channel_p8lp.lef > $(CHLP)/checks/outline.txt
+	cmp $(CHLP)/checks/outline_release_1_3.txt $(CHLP)/checks/outline.txt \
+	  || { echo "FAIL outline: the partition's abstract differs from release 1.3's in size or pin shapes"; exit 1; }
+	sed -E 's/^  SIZE ([0-9.]+)/  SIZE 1\1/' $(CHLP)/checks/outline.txt > $(CHLP)/checks/outline_fault.txt
+	! cmp -s $(CHLP)/checks/outline_release_1_3.txt $(CHLP)/checks/outline_fault.txt
+	echo "PASS outline: size and $$(grep -c RECT $(CHLP)/checks/outline.txt) pin rectangles as in release 1.3"
+
+.PHONY: p8lp-outline
+
 # Placement, clock tree and global route of the spin at three partition seeds and five top seeds
 p8lp-seeds-partition: $(CHLP)/pdn.done
 	$(call route_seeds,$(CHLP),corr_channel,CHLP_ENV,1 2 3)
@@ -1374,7 +1391,7 @@ handoff-p8lp: $(LP)/views.done $(LP)/gds.done $(CHLP)/views.done $(CHLP)/gds.don
 	  P8_FAULTS=$(BUILD)/handoff_p8lp_faults
 	$(PYTHON) scripts/supply_pins.py $(P8)/final.def $(LP)/final.def --lef $(P8)/coruh_corr.lef $(HANDOFF_LP)/coruh_corr.lef
 
-.PHONY: p8lp-checks p8lp-scan-flop p8lp-supply-pins p8lp-spare-reach p8lp-antenna p8lp-seeds-partition \
+.PHONY: p8lp-checks p8lp-outline p8lp-scan-flop p8lp-supply-pins p8lp-spare-reach p8lp-antenna p8lp-seeds-partition \
 	p8lp-seeds-top p8lp-seeds signoff-p8lp handoff-p8lp
 
 # The spin's pictures
