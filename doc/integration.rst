@@ -993,6 +993,75 @@ nearest group is up to 157 um from a cell of the partition and, in the top's spi
 from a cell of a bus repeater's region. The top's channels and corridor hold no group (run record
 "ECO 2", section Reach of the spares).
 
+Release 1.5, new base of speed grade 8
+======================================
+
+Release 1.5 has release 1.4's function, counter reads that clear included, built from its own copy
+of the sources with ECO 2's change in ``config_regs`` as ordinary RTL (Coruh-CORR correlator:
+specification, section Scan and clock gating). It is a new layout of both levels on release 1.3's
+floorplan, so the block's die, outline, ports and signal pins, and everything this page says of
+the registers, ports, clocks, modes and resets, are those of releases 1.3 and 1.4. The figures in
+this section come from the working build at commit 5f2c1aa, which is the layout that the release
+run rebuilds (run record "New base of speed grade 8").
+
+What differs from release 1.4's hand-off
+----------------------------------------
+
+======================== ================================== ==========================================
+item                     release 1.4                        release 1.5
+======================== ================================== ==========================================
+block outline, ports,    release 1.3's                      the same: the sign-off's frozen check
+signal pins                                                 finds 0 changes of ports, pins, pin order
+                                                            and outline against release 1.3's top
+supply pins              a 10 x 10 um square and a 2 x 10   the square alone, its own port, at each
+                         um strip at each ``VDD`` and       of the same 238 places (117 ``VDD``, 117
+                         ``VSS`` place                      ``VSS``, 4 ``VDD_TDC``)
+partition macro          ``corr_channel_p8``                ``corr_channel_p8lp``, the same size and
+                                                            pin shapes; its antenna figures and
+                                                            obstructions follow the new routing
+``READ_CLEARS`` flop     a spare flop in no scan chain      a scan flop, element 411 of top chain 2
+scan chains              31,962 flops, longest 4,076        31,963 flops, longest 4,076 (chain 5 has
+                                                            3,985)
+top spare groups         52 in the spine                    64: 52 on the grid and 6 in each bus
+                                                            repeater's region
+power view figure        whole workload run                 photon stream (see below)
+hand-off folder          ``build/handoff_eco2``             ``build/handoff_p8lp``, ``make
+                                                            handoff-p8lp``
+======================== ================================== ==========================================
+
+The block's files keep the names ``coruh_corr.*``, and the partition's carry its module name
+(``corr_channel_p8lp.gds``, ``.lef``, ``.v``, ``_{slow,typ,fast}.lib`` and ``.spef``). The top's
+netlist instantiates ``corr_channel_p8lp``, so it links only with this release's partition. The
+Liberty views and SPEF files are new, since both levels are placed and routed again. ``make
+handoff-p8lp`` builds them by the rules of ``make handoff-p8`` and checks each view and flat SDC
+file in the same way. It also compares the abstract's supply pins with release 1.3's by place,
+layer and net.
+
+We dropped the strips because a strip and a square at the same strap end are one connection
+given twice, and the strips of a net formed a single port across both edges. A router that joins
+one square now sees exactly one pin shape. The squares are where they were, so a chip grid that
+met release 1.3's squares meets release 1.5's.
+
+Power and drop
+--------------
+
+Releases 1.1 to 1.4 reported power as the average of the whole workload run, of which 77.6% is the
+stopped code load (run record "Power split of speed grade 8"). Release 1.5 signs off power and
+drop over the photon stream, from the first sweep to the last echo record. That window is what a
+supply must deliver in operation. The whole run's figure of the same layouts is given beside it
+from the study configurations ``signoff/*_p8lp_whole.toml``.
+
+=============== ============================ ============================
+figure          release 1.5, photon stream   release 1.5, whole run
+=============== ============================ ============================
+block           352.35 mW                    see the run record
+partition       80.72 mW                     28.76 mW
+drop, top grid  0.153%                       see the run record
+drop, partition 0.042%                       see the run record
+=============== ============================ ============================
+
+Release 1.3's layouts measured 351.33 mW (block) and 80.26 mW (partition) over the same stream.
+
 What was not checked
 ====================
 
