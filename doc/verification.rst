@@ -588,6 +588,315 @@ What these runs leave out:
   make target repeats it.
 * Gate-level runs of the ECO's netlist and every layout check are outside these runs.
 
+Checks of the new base
+======================
+
+The level ``coruh_corr_p8lp`` has ECO 2's function with the partition renamed
+``corr_channel_p8lp``. Its sources are ECO 2's copy (``make eco2-src``) with the rename, which does
+not touch the testbench, and then ``p8lp/tb.patch``, applied with ``patch -p1 --fuzz=0``. The patch
+leaves ECO 2's twelve runs as they are and adds five runs, each a test of its own, and
+``base_checks``, which runs the five one after another, each from its own reset. All five compute
+what they expect in the bench, so they need no case folder. They close what ECO 2's runs left out
+(section ECO 2), cover design review cases E13 and E14, answer the survivors of the second mutant
+draw, and add a part of the run control with ``echo_ready`` low across a stop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 14 16
+
+   * - run (plusargs)
+     - what it checks
+     - review case
+     - cycles, time
+   * - ``+test=wide_counters``
+     - A hit in every cycle on every channel and no close keep every queue full, so each sweep
+       drops 128 - P photons a channel. Two plain reads of each ``QUEUE_DROPS`` one sweep apart
+       must differ by exactly 120, a clearing read after 600 sweeps must return 65,535, and the
+       next, a sweep later, 120. Then every sweep repeats one pattern with ``echo_ready`` low:
+       eight photons of the open window, a close, eight photons of a window that gets no sweep and
+       a second close. Each sweep then loads 8 photons a channel, drops the 8 stale ones at the
+       start of the next and drops both windows. Plain reads one sweep apart must give exactly 8,
+       8 and 2. After 33,400 sweeps a clearing read of every ``PHOTONS_LOADED`` must return its
+       exact count (272,083 to 272,131), and one of every ``STALE_DROPS`` and of
+       ``WINDOWS_DROPPED`` 65,535. A clearing read a sweep later must return 8, 8 and 2, so all
+       32 bits were cleared and the stopped counters count on from 0. The two windows that
+       echo_out held leave once ``echo_ready`` rises while stopped, and no other record comes
+     - E12
+     - 4,357,342, 104 s
+   * - ``+test=wide_counters +short``
+     - the same with 8,400 sweeps of the pattern, so ``WINDOWS_DROPPED`` reaches 16,828 and is
+       read exactly instead of at 65,535, and ``PHOTONS_LOADED`` reads 72,083 to 72,131. Every
+       other counter stops at 65,535 as above
+     - E12
+     - 1,157,342, 30 s
+   * - ``+test=final_frame``
+     - Six trials, each from ``rst_n``. One window waits in echo_out with ``echo_ready`` low, two
+       closes and a third, ignored, come in one sweep, and ``RUN`` is cleared in that sweep, with
+       hits on every channel every fourth cycle throughout. The window of the first close then
+       fills echo_out, and the empty window of the second is dropped once it is judged, after
+       ``RUNNING`` has fallen. ``STATUS`` is polled from four phases against the fall, and a
+       clearing read of ``WINDOWS_DROPPED`` is started at once or 67 cycles (0.5 us) after the
+       ``STATUS`` read that shows ``RUNNING`` at 0, then another 0.5 us after it. The two reads
+       must hold the drop exactly once, the read after 0.5 us must hold it, and one read started
+       at once must miss it. Clearing reads of ``CLOSES_IGNORED`` and of ``NEAR_DROPS``,
+       ``QUEUE_DROPS``, ``STALE_DROPS`` and ``PHOTONS_LOADED`` of channels 0 and 3 after
+       ``RUNNING`` has fallen, then again 0.5 us later, must leave all of them at 0 while the hits
+       go on, and a code start while stopped must count
+     - E13
+     - 2,040 a trial, 0.3 s
+   * - ``+test=pin_timing``
+     - For ``NEAR_DROPS`` and ``QUEUE_DROPS`` of every channel, ``CODE_RESTARTS`` and
+       ``CLOSES_IGNORED``, a bisection moves one event at the pins against a plain read started at
+       sweep cycle 64 and finds the first offset whose event the read misses. That offset plus the
+       counter's delay from the pins in the interface specification (3 cycles for a hit, 2 for a
+       strobe from its pin) is the cycle in which the read was performed. It must lie after the
+       ``reg_clk`` edge that samples ``reg_req`` high and no later than the cycle in which
+       ``reg_ack`` rises (sweep cycles 70 to 82), and be the same for all ten counters (74)
+     - E14
+     - 37,301, 0.7 s
+   * - ``+test=runstop_ready``
+     - ``echo_ready`` low from the start. Window 0 waits in echo_out, and ``RUN`` is cleared
+       while the last sweep of window 1 is pending, so window 1 fills echo_out after the sweeps
+       have stopped. For three sweeps after ``RUNNING`` has fallen no record may leave,
+       ``echo_valid`` must stay high, ``WINDOWS_DROPPED`` must read 0 and ``WINDOW`` 2, and a
+       readback of the closed bank must give the bench's sums. When ``echo_ready`` rises both
+       windows leave in order with exact records, within 16 cycles, and the photon of the open
+       window gives none. ``RUN`` set again with ``echo_ready`` low restarts window 2 in the other
+       bank, and a stop in its last sweep leaves its records waiting until ``echo_ready`` rises for
+       one cycle in three
+     - S5
+     - 5,530, 0.1 s
+   * - ``+test=peak_shapes``
+     - The code is the 1,023-chip m-sequence of x^10 + x^7 + 1. A group of photons at phase 0
+       that meets every chip of value 1 once adds a triangle of 16,384, and exactly 0 at every lag
+       more than one chip away, because the sequence's shifts have one more 1 than -1 and
+       correlate to -1 (every chip of value 0 gives 32 there). Window 0 puts such a group in the
+       first pair of a block and 128 photons eight lags before it, in the block before. Window 1
+       puts a full group at lane 5, 256 photons at lane 3 and a full negative group at lane 4,
+       which gives local maxima in pairs 1 and 2 of one block, the larger in pair 2. The bench's
+       model must rank the groups so, and the records are exact. Before the windows every
+       ``CODE`` address of the server's copy of chips 0 to 259 is read back with write data 0,
+       and the photons meet every chip count, so many segments wrap into the copy
+     - (mutant survivors)
+     - 41,925, 1.2 s
+   * - ``+test=base_checks``
+     - the five runs above in the order final_frame, pin_timing, runstop_ready, peak_shapes,
+       wide_counters; ``+short`` selects the short wide_counters
+     -
+     - 32 s with ``+short``
+
+The cycles are those of the last part from its own reset, as the run prints them. The times are
+those of the sign-off's simulator on one thread, in the run described below (section What was
+run). The five runs take 106 s together, or 32 s with ``+short``, and base_checks was run as one
+only with ``+short``.
+
+The counters cannot reach their width faster by legal stimulus. ``PHOTONS_LOADED`` grows by at
+most P a sweep, so it passes 65,535 after 8,192 sweeps at the earliest (1,048,576 cycles).
+``STALE_DROPS`` counts the heads of a queue of 16, and the pattern gives it P a sweep, so it stops
+at 65,535 in the same 8,192 sweeps. ``QUEUE_DROPS`` gains at most one a cycle. ``WINDOWS_DROPPED``
+gains at most two a sweep, since a third close in a sweep is ignored, so it needs 32,768 sweeps
+(4.2 million cycles, about 100 s in the simulator), which is what makes the full run long. The short
+run therefore takes every counter but ``WINDOWS_DROPPED`` to its width, and the full run takes all
+of them.
+
+A run of the new base lists these plusargs in its design file: ``+test=wide_counters``,
+``+test=final_frame``, ``+test=pin_timing``, ``+test=runstop_ready`` and ``+test=peak_shapes``, or
+``+test=base_checks`` alone, with ``+short`` added to the wide_counters run where the full count
+does not fit. The sign-off takes twelve runs at most, and ECO 2's bench lists twelve, so none of
+them fits beside ECO 2's runs as they stand: a design file with a thirteenth run fails the design
+check ("bench/runs: 13 runs (at most 12)"). This is open. The sign-off also asks for all runs
+together to stay under 40 seconds, because the gate-level runs and the mutants repeat them. ECO 2's
+twelve took 14.7 s on the patched bench, so with the short run all would take about 47 s, and with
+the full count about 121 s. The sign-off run of the seven runs of the table noted "the runs took
+168 s in all; over 40 s makes gatesim and mutants slow". The full count is therefore meant for a
+run of the release outside the sign-off's bench, and the short one for the sign-off and CI, where
+it is still over the 40 s by about 7 s.
+
+Design review cases E13 and E14
+-------------------------------
+
+E13 is covered in full by the final_frame run. In its six trials the first read of
+``WINDOWS_DROPPED`` missed the late drop in three of the four started at once, and the read started
+0.5 us after the ``STATUS`` read held it in both trials.
+
+E14 can be covered from the pins only as far as the interface specification places an access. The
+master knows the cycle in which the core performs a read only to lie between the ``reg_clk`` edge
+that samples ``reg_req`` high and the rise of ``reg_ack``, 13 cycles at this phase of ``reg_clk``,
+so the pin_timing run holds every counter's delay to that window, and to one another exactly. A
+delay that is wrong by the same number of cycles for all four counters timed from the pins, and by
+less than the window, can't be seen at the pins. The counters of events inside the design
+(``STALE_DROPS``, ``PHOTONS_LOADED`` and ``WINDOWS_DROPPED``) have no delay from the pins in the
+specification, and the run does not time them. The bound of 16 cycles from the start of a sweep
+for ``STALE_DROPS`` is not checked either.
+
+Mutant survivors of the second draw
+-----------------------------------
+
+The draw of ``--seed 2`` on ECO 2's copy left six survivors over all modules (24 of 30 caught, four
+proved equivalent and one set aside) and three in control logic (17 of 20). The peak_shapes run
+catches three. Each was checked on a copy of ECO 2's RTL with that mutation alone, outside the
+repository (for the two of ``u_channel3``, a second copy of the partition whose ``peak_pick``
+carries it, in ``u_channel3`` alone), and again on the sign-off's own mutated netlist with
+``+signoff_mutant=N``. The other six change nothing at the pins in legal operation, and all five new
+runs (with ``+short``) passed on each of them in the mutated netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - survivor (draw, number)
+     - test or reason
+   * - ``last_wins`` stuck at 1 at pair 0 in ``apart_last`` of ``u_channel3.u_peak_pick`` (all, 0)
+     - caught by peak_shapes, window 0: when the block's best is pair 0, the block's pair 3 is
+       ORed into the rank 1 candidate taken from the block before. First failure "record 7 ...
+       rank 1 ch 3 window 0 amp 1344 range 74557, expected ... amp 4096 range 245531"
+   * - ``!mask[2]`` stuck at 1 for pair 1 in ``best_pick`` of ``u_channel3.u_peak_pick`` (all,
+       26)
+     - caught by peak_shapes, window 1: pair 1 is then picked beside a larger pair 2, and the
+       block's best is the OR of both. First failure "record 14 ... rank 0 ch 3 window 1 amp 12448
+       range 258503, expected ... amp 8352 range 257976"
+   * - ``access_write`` stuck at 1 in the clock enable of the server's copy of the first chips
+       (control, 101)
+     - caught by peak_shapes: a ``CODE`` read then writes its write data into the copy. First
+       failure "record 0 ... amp 8192 ..., expected ... amp 15424"
+   * - no reset on ``u_channel0.sweep_start_q`` (all, 8) and on ``u_channel2.u_peak_pick.block_apart``
+       (all, 25)
+     - both load in every cycle from logic that is 0 while the core is in reset, so the first clock
+       edge of any reset clears them, and every reset lasts at least four cycles with the clock
+       running. The kind is that of the table in section Mutants
+   * - ``u_channel0.u_peak_pick.selected_valid`` stuck at 1 (all, 30)
+     - the partition then sends a result wherever the pair stage holds block 127, valid or not.
+       After a last sweep the ranks hold, so the extra results repeat the real one, and in other
+       sweeps the ranks are empty from block 0 on, so they are empty records that reach the
+       refinement's store a sweep after the last window was refined and are overwritten before
+       the next is complete, since the refinement takes a window within about 60 cycles of its
+       records (our reading of ``peak_refine``, not a simulation)
+   * - ``first_block`` stuck at 0 in ``inner_left_missing`` of ``u_channel0``'s ``peak_detect``
+       (all, 34)
+     - changes only the left neighbour of a saturated record, which the refinement never uses, as
+       for ``carry_left_missing`` in section Mutants
+   * - ``block_valid`` stuck at 1 in the load of ``held_threshold`` and ``held_min_lag`` of
+       ``u_channel3``'s ``peak_detect`` (control, 100)
+     - the registers then also load at block 0 of sweeps that are not last, and every last
+       sweep loads them again at its own block 0 before its first block is judged, which is the
+       only time they are used
+   * - the ``EMPTY_CHECK`` match inverted in the update of ``empty_count`` in ``peak_refine``
+       (control, 107)
+     - equivalent: the count then clears in every state but ``EMPTY_CHECK`` and holds there, and
+       it is 0 on entering ``EMPTY_CHECK`` in both versions, since it is 0 after reset, clears in
+       ``EMPTY_CHECK`` and wraps from 7 to 0 as ``EMPTY`` ends. ``EMPTY`` counts from 0 in both
+
+With the three caught, the draw would catch 26 of 30 over all modules and 18 of 20 in control
+logic, if the draw on the new base's copy is the same (it follows each expression's text, and the
+rename changes only the partition's module name). That was not run.
+
+Faults seen by the new checks
+-----------------------------
+
+The checks of the new runs were seen to fail on copies of ECO 2's RTL with one fault each and on
+copies of the bench with one planted wrong expectation, each built outside the repository and run
+with the run named. No make target repeats them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 16 46
+
+   * - fault
+     - run
+     - first failure
+   * - a clearing read of ``PHOTONS_LOADED`` clears bits 15 to 0 alone
+     - wide_counters
+     - "PHOTONS_LOADED[0] gave 65544 a sweep after a clearing read of 72083, expected 8"
+   * - the read of ``PHOTONS_LOADED`` returns bits 15 to 0 alone
+     - wide_counters
+     - "PHOTONS_LOADED[0] gave 6547 to a clearing read, expected 72083"
+   * - the 16-bit counters wrap instead of stopping at 65,535
+     - wide_counters
+     - "QUEUE_DROPS[0] gave 6596 to a clearing read at 65,535"
+   * - a stale drop is counted only every other cycle
+     - wide_counters
+     - "STALE_DROPS[0] gained 4 in a sweep of the pattern, expected 8"
+   * - a window counts as having room with 16 free places instead of 8
+     - wide_counters, runstop_ready
+     - "8 records after 1536 cycles, expected 16"; "both windows wait: read 0x0008 gave
+       0x00000001, expected 0x00000000"
+   * - planted: 121 queue drops expected a sweep instead of 120
+     - wide_counters
+     - "QUEUE_DROPS[0] gained 120 in a sweep of a hit every cycle, expected 120" (121 in the
+       planted copy)
+   * - the empty window dropped in ``EMPTY_CHECK`` is not counted
+     - final_frame
+     - "WINDOWS_DROPPED read 0 cycles after RUNNING read 0 gave 0, and 0.5 us after it 0"
+   * - near drops are counted while stopped
+     - final_frame
+     - "NEAR_DROPS[0] read again after its read once RUNNING was 0 (81): read 0x0014 gave
+       0x00000046, expected 0x00000000"
+   * - ``CODE_RESTARTS`` counts only while ``RUN`` is 1
+     - final_frame
+     - "CODE_RESTARTS while stopped: read 0x0007 gave 0x00000000, expected 0x00000001"
+   * - planted: a read started at once must hold the drop
+     - final_frame
+     - "WINDOWS_DROPPED read 0 cycles after RUNNING read 0 gave 0"
+   * - near drops one cycle later, through one more register
+     - pin_timing
+     - "CODE_RESTARTS: read performed in sweep cycle 74, NEAR_DROPS[0] in 73"
+   * - planted: a hit counts 13 cycles after its pin instead of 3
+     - pin_timing
+     - "NEAR_DROPS[0]: counted as performed in sweep cycle 84, outside 70 to 82"
+   * - planted: the records must leave within 10 cycles of ``echo_ready`` rising
+     - runstop_ready
+     - "the 16 records took 16 cycles after echo_ready rose"
+   * - planted: the ``CODE`` read-back compared with the inverted code
+     - peak_shapes
+     - "CODE half 0 read back 0xbf0e03ff"
+   * - the three mutations of the survivor table
+     - peak_shapes
+     - as in that table
+
+A copy whose echo_out takes a record only in some cycles failed runstop_ready at the window order
+check, before its timing check, which the planted copy shows instead. Some checks were not seen to
+fail on a fault of their own: in runstop_ready the reads of ``WINDOW``, ``STATUS`` and the closed
+bank while the records wait, and the records after the restart; in final_frame and wide_counters
+the count of the records that leave after the stop (the same check failed with the room fault in
+wide_counters); the rates of ``PHOTONS_LOADED`` and ``WINDOWS_DROPPED`` in wide_counters, whose
+code is that of the ``STALE_DROPS`` rate; and the end checks of the bisection in pin_timing. The
+``schedule:`` checks, which fail a run whose stimulus does not make the case it is written for,
+were seen to fail while the runs were written, on stimulus that missed its case, and not on a
+planted fault.
+
+What was run
+------------
+
+The runs were made in a build of the new base's bench from ECO 2's copy of commit bfcf282 (``make
+eco2-src``) with ``p8lp/tb.patch`` applied, before the rename, which changes no module that the
+bench names. The sign-off's simulator ran them from two design files made for the purpose, outside
+the repository, with ECO 2's design file's sources and defines:
+
+.. code-block:: text
+
+   signoff run <ECO 2's design, its twelve runs on the patched bench> --only design,bench -j 4
+   signoff run <ECO 2's design, the seven runs of the table> --only design,bench -j 4
+
+ECO 2's twelve runs passed on the patched bench with ECO 2's figures (8.333, 333 and 342), and the
+seven runs of the table passed. The mutant draw came from ``signoff run
+signoff/coruh_corr_p8_eco2.toml --only design,bench,mutants --seed 2 -j 4`` on ECO 2's copy. The
+survivor and fault copies were built with the sign-off's simulator flags and run outside the
+sign-off.
+Coverage, the gate-level runs and the mutant check were not run on the patched bench, and nothing
+was run on the renamed copy.
+
+What these runs leave out:
+
+* ``PHOTONS_LOADED`` is not taken to its wrap at 2^32.
+* The short run does not take ``WINDOWS_DROPPED`` to 65,535.
+* ``CLOSES_IGNORED`` and ``NEAR_DROPS`` are taken to 65,535 by ECO 2's read_clear_edges, not here.
+* E14 is held only to the access window at the pins, and the counters of events inside the design
+  are not timed (section Design review cases E13 and E14).
+* The reads of wide_counters rest on a sweep being exactly 48 ``reg_clk`` periods at the sign-off's
+  periods, so that reads started at one sweep cycle are performed at one cycle of their sweeps.
+  Another ratio of the two clocks would move them by a few cycles, and the exact differences
+  would then hold only as bounds.
+
 What the bench does not check
 =============================
 
