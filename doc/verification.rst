@@ -622,13 +622,13 @@ draw, and add a part of the run control with ``echo_ready`` low across a stop.
        32 bits were cleared and the stopped counters count on from 0. The two windows that
        echo_out held leave once ``echo_ready`` rises while stopped, and no other record comes
      - E12
-     - 4,357,342, 104 s
+     - 4,357,342, 102 s
    * - ``+test=wide_counters +short``
      - the same with 8,400 sweeps of the pattern, so ``WINDOWS_DROPPED`` reaches 16,828 and is
        read exactly instead of at 65,535, and ``PHOTONS_LOADED`` reads 72,083 to 72,131. Every
        other counter stops at 65,535 as above
      - E12
-     - 1,157,342, 30 s
+     - 1,157,342, 28 s
    * - ``+test=final_frame``
      - Six trials, each from ``rst_n``. One window waits in echo_out with ``echo_ready`` low, two
        closes and a third, ignored, come in one sweep, and ``RUN`` is cleared in that sweep, with
@@ -678,16 +678,16 @@ draw, and add a part of the run control with ``echo_ready`` low across a stop.
        ``CODE`` address of the server's copy of chips 0 to 259 is read back with write data 0,
        and the photons meet every chip count, so many segments wrap into the copy
      - (mutant survivors)
-     - 41,925, 1.2 s
+     - 41,925, 1.1 s
    * - ``+test=base_checks``
      - the five runs above in the order final_frame, pin_timing, runstop_ready, peak_shapes,
        wide_counters; ``+short`` selects the short wide_counters
      -
-     - 32 s with ``+short``
+     - 31 s with ``+short``
 
 The cycles are those of the last part from its own reset, as the run prints them. The times are
 those of the sign-off's simulator on one thread, in the run described below (section What was
-run). The five runs take 106 s together, or 32 s with ``+short``, and base_checks was run as one
+run). The five runs take 104 s together, or 30 s with ``+short``, and base_checks was run as one
 only with ``+short``.
 
 The counters cannot reach their width faster by legal stimulus. ``PHOTONS_LOADED`` grows by at
@@ -706,11 +706,11 @@ does not fit. The sign-off takes twelve runs at most, and ECO 2's bench lists tw
 them fits beside ECO 2's runs as they stand: a design file with a thirteenth run fails the design
 check ("bench/runs: 13 runs (at most 12)"). This is open. The sign-off also asks for all runs
 together to stay under 40 seconds, because the gate-level runs and the mutants repeat them. ECO 2's
-twelve took 14.7 s on the patched bench, so with the short run all would take about 47 s, and with
-the full count about 121 s. The sign-off run of the seven runs of the table noted "the runs took
-168 s in all; over 40 s makes gatesim and mutants slow". The full count is therefore meant for a
+twelve took 13.6 s on the patched bench, so with the short run all would take about 44 s, and with
+the full count about 118 s. The sign-off run of the seven runs of the table noted "the runs took
+163 s in all; over 40 s makes gatesim and mutants slow". The full count is therefore meant for a
 run of the release outside the sign-off's bench, and the short one for the sign-off and CI, where
-it is still over the 40 s by about 7 s.
+it is still over the 40 s by about 4 s.
 
 Design review cases E13 and E14
 -------------------------------
@@ -881,7 +881,8 @@ ECO 2's twelve runs passed on the patched bench with ECO 2's figures (8.333, 333
 seven runs of the table passed. The mutant draw came from ``signoff run
 signoff/coruh_corr_p8_eco2.toml --only design,bench,mutants --seed 2 -j 4`` on ECO 2's copy. The
 survivor and fault copies were built with the sign-off's simulator flags and run outside the
-sign-off.
+sign-off, with the bench of commit e48d30a. The patch changed after that in two names and two
+comments alone.
 Coverage, the gate-level runs and the mutant check were not run on the patched bench, and nothing
 was run on the renamed copy.
 
