@@ -1160,14 +1160,13 @@ handoff-eco2: handoff-p8 $(ECO2)/views.done $(ECO2)/gds.done
 
 # The spin's new base: release 1.4's function, with ECO 2's change to config_regs as ordinary RTL,
 # so that its READ_CLEARS flop is scanned like every other. The copy is ECO 2's, with the partition
-# renamed corr_channel_p8lp; the spin's own checks come as a patch and cases of their own.
+# renamed corr_channel_p8lp, and its bench is ECO 2's as it stands.
 LP := $(BUILD)/coruh_corr_p8lp
 CHLP := $(BUILD)/corr_channel_p8lp
 LP_SRC := $(LP)/src
-LP_PATCHES := p8lp/rtl.patch $(wildcard p8lp/tb.patch)
-LP_CASES := $(wildcard tests/cases/p8lp)
-LP_DESIGN = $(PYTHON) scripts/derive_design.py $(1) $(2) --src $(LP_SRC) --grade 8 --partition corr_channel_p8lp \
-	--extra-cases $(ECO2_CASES) $(if $(LP_CASES),--define 'SPIN_CASES="$(LP_CASES)/"')
+LP_PATCHES := p8lp/rtl.patch
+LP_DESIGN = $(PYTHON) scripts/derive_design.py $(1) $(2) --src $(3) --grade 8 --partition corr_channel_p8lp \
+	--extra-cases $(ECO2_CASES) $(4)
 
 $(LP)/src.inputs: $(ECO2)/src.done FORCE
 	@scripts/stamp $@ $(ECO2)/src.inputs $(LP_PATCHES) designs/corr_channel.json scripts/derive_design.py
@@ -1180,11 +1179,38 @@ $(LP)/src.done: $(LP)/src.inputs
 	  patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(LP_SRC) < $$patch \
 	    || { echo "FAIL p8lp-src: $$patch does not apply"; exit 1; }; \
 	done
-	$(call LP_DESIGN,$(LP_SRC)/design.json,$(LP)/design.json)
-	$(call LP_DESIGN,designs/corr_channel.json,$(CHLP)/design.json)
+	$(call LP_DESIGN,$(LP_SRC)/design.json,$(LP)/design.json,$(LP_SRC))
+	$(call LP_DESIGN,designs/corr_channel.json,$(CHLP)/design.json,$(LP_SRC))
 	touch $@
 
 p8lp-src: $(LP)/src.done
+
+# The spin's own checks: a second copy whose bench has p8lp/tb.patch, and its design files, full
+# and short, which list only the patch's runs. The sign-off takes twelve runs at most, and ECO 2's
+# bench has twelve, so these run in a bench of their own (study coruh_corr_p8lp_checks).
+LP_CHECK_SRC := $(LP)/checks_src
+LP_RUNS = +test=final_frame +test=pin_timing +test=runstop_ready +test=peak_shapes
+
+$(LP)/checks_src.inputs: $(LP)/src.done FORCE
+	@scripts/stamp $@ $(LP)/src.inputs p8lp/tb.patch
+
+$(LP)/checks_src.done: $(LP)/checks_src.inputs
+	rm -rf $(LP_CHECK_SRC) && mkdir -p $(LP_CHECK_SRC)
+	cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(LP_SRC)/design.json $(LP_CHECK_SRC)/
+	patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(LP_CHECK_SRC) < p8lp/tb.patch \
+	  || { echo "FAIL p8lp-src: p8lp/tb.patch does not apply"; exit 1; }
+	$(call LP_DESIGN,$(LP_CHECK_SRC)/design.json,$(LP)/checks_full.json,$(LP_CHECK_SRC),\
+	  --run +test=wide_counters $(foreach run,$(LP_RUNS),--run $(run)))
+	$(call LP_DESIGN,$(LP_CHECK_SRC)/design.json,$(LP)/checks_short.json,$(LP_CHECK_SRC),\
+	  --run '+test=wide_counters +short' $(foreach run,$(LP_RUNS),--run $(run)))
+	touch $@
+
+# The spin's own runs in the sign-off's simulator: the full count in the release, the short one in CI
+LP_BENCH ?= full
+
+p8lp-bench: $(LP)/checks_src.done
+	signoff run signoff/coruh_corr_p8lp_checks.toml --only design,bench -D variant=$(LP_BENCH) -j $(THREADS) \
+	  --out $(BUILD)/signoff/p8lp_checks_$(LP_BENCH)
 
 $(CHLP)/synth.inputs: $(LP)/src.done FORCE
 	@scripts/stamp $@ $(LP)/src.inputs $(TDC_VIEWS) tools/synth.tcl $(wildcard constraints/corr_channel_*.sdc)
@@ -1319,7 +1345,7 @@ p8lp-checks: corr_channel_p8lp coruh_corr_p8lp $(LP)/extract.done
 	mkdir -p $(CHLP)/checks $(LP)/checks
 	$(MAKE) scan-shift clock-tree partition-checks check-floorplan $(LP_CHECKED)
 	$(MAKE) top-scan-shift top-checks four-state refine-timing $(LP_CHECKED) SCAN_REQUIRE=u_config_regs.read_clears
-	$(MAKE) p8lp-outline p8lp-scan-flop p8lp-supply-pins p8lp-spare-reach p8lp-antenna
+	$(MAKE) p8lp-bench p8lp-outline p8lp-scan-flop p8lp-supply-pins p8lp-spare-reach p8lp-antenna
 
 # A spare flop is in no chain, so requiring one must fail before any simulation.
 p8lp-scan-flop: $(LP)/gds.done $(CHLP)/finish.done
@@ -1407,8 +1433,9 @@ pictures-p8lp: $(CHLP)/final.png $(LP)/final.png
 ci-p8lp: $(LP)/src.done
 	signoff run signoff/corr_channel_p8lp.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/ci_p8lp_partition
 	signoff run signoff/coruh_corr_p8lp.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_p8lp
+	$(MAKE) p8lp-bench LP_BENCH=short
 
-.PHONY: p8lp-src corr_channel_p8lp coruh_corr_p8lp signoff-corr_channel_p8lp signoff-coruh_corr_p8lp ci-p8lp
+.PHONY: p8lp-src p8lp-bench corr_channel_p8lp coruh_corr_p8lp signoff-corr_channel_p8lp signoff-coruh_corr_p8lp ci-p8lp
 
 # Checks of the placed partition, in CI
 

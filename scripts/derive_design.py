@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Design file of a speed grade: derive_design.py IN OUT --src DIR --grade P [--partition NAME]
-[--extra-cases DIR] [--define NAME=VALUE ...]
+[--extra-cases DIR] [--define NAME=VALUE ...] [--run PLUSARGS ...]
 
 The grade's sources are a patched copy in DIR, whose partition module is corr_channel_pP unless
 --partition names another. Paths of rtl/ and tb/ move into the copy, the partition's names follow
 it, and the bench reads the grade's own cases and is told the size. A change on the grade (ECO 2)
 can add a folder of cases of its own, which the bench finds through the define EXTRA_CASES.
+Each --run replaces the bench's runs with the runs given, for a bench of added checks.
 """
 
 import argparse
@@ -21,6 +22,7 @@ parser.add_argument("--grade", type=int, required=True)
 parser.add_argument("--partition")
 parser.add_argument("--extra-cases")
 parser.add_argument("--define", action="append", default=[])
+parser.add_argument("--run", action="append", default=[])
 args = parser.parse_args()
 
 partition = args.partition or f"corr_channel_p{args.grade}"
@@ -55,6 +57,8 @@ for define in args.define:
     name, _, value = define.partition("=")
     defines[name] = value
 design["bench"]["defines"] = defines
+if args.run:
+    design["bench"]["plusargs"] = args.run
 
 Path(args.out).parent.mkdir(parents=True, exist_ok=True)
 Path(args.out).write_text(json.dumps(design, indent=2) + "\n")
