@@ -1578,6 +1578,34 @@ power-split:
 
 .PHONY: power-split
 
+# The study runs of power: release 1.3 over the photon stream and the spin over the whole run, each
+# partition before its top, since a top study takes the partition's figure as its own setting
+POWER_STUDIES := corr_channel_p8_stream coruh_corr_p8_stream corr_channel_p8lp_whole coruh_corr_p8lp_whole
+
+power-studies: corr_channel_p8 coruh_corr_p8 corr_channel_p8lp coruh_corr_p8lp
+	for study in $(POWER_STUDIES); do \
+	  signoff run signoff/$$study.toml --only power,ir -j $(THREADS) --out $(POWER_STREAM)/$$study || exit 1; \
+	done
+
+# Hold buffers of release 1.3 and of the spin at both levels, in both windows (make power-studies
+# and both sign-off runs first)
+HOLD_BUFFER_LEVELS = "corr_channel_p8, whole run" $(CH8)/final.def $(POWER_WHOLE)/corr_channel_p8 \
+	"corr_channel_p8, stream" $(CH8)/final.def $(POWER_STREAM)/corr_channel_p8_stream \
+	"corr_channel_p8lp, whole run" $(CHLP)/final.def $(POWER_STREAM)/corr_channel_p8lp_whole \
+	"corr_channel_p8lp, stream" $(CHLP)/final.def $(POWER_WHOLE)/corr_channel_p8lp \
+	"coruh_corr_p8, whole run" $(P8)/final.def $(POWER_WHOLE)/coruh_corr_p8 \
+	"coruh_corr_p8, stream" $(P8)/final.def $(POWER_STREAM)/coruh_corr_p8_stream \
+	"coruh_corr_p8lp, whole run" $(LP)/final.def $(POWER_STREAM)/coruh_corr_p8lp_whole \
+	"coruh_corr_p8lp, stream" $(LP)/final.def $(POWER_WHOLE)/coruh_corr_p8lp
+
+hold-buffers:
+	set -- $(HOLD_BUFFER_LEVELS); levels=; \
+	  while [ $$# -gt 0 ]; do levels="$$levels --level '$$1' $$2 $$3/power/instances.tsv"; shift 3; done; \
+	  eval $(PYTHON) scripts/hold_buffers.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    $$levels --rst runs/new_base_p8_buffers.rst
+
+.PHONY: power-studies hold-buffers
+
 .PHONY: pictures-eco2 ci-eco2 eco2-src eco2-synth eco2 eco2-table signoff-coruh_corr_p8_eco2 eco2-checks signoff-eco2 handoff-eco2 eco1-src eco1-synth eco1 check-release-1-2 signoff-coruh_corr_eco1 eco1-checks ci-eco1 ci-p8 p8-checks p8-antenna \
 	signoff-corr_channel_p8 signoff-coruh_corr_p8 signoff-p8 handoff-p8-files handoff-p8 cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \
 	scan-shift top-scan-shift clock-tree four-state refine-timing signoff-corr_channel coruh_corr signoff-coruh_corr top-checks signoff handoff \
