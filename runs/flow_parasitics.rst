@@ -45,8 +45,9 @@ and 0.1109 fF/um for clock nets.
 
 ``flow/common/layer_rc.tcl`` is generated, and ``kit_layer_rc`` in ``flow/common/kit.tcl``
 sources the platform's ``setRC.tcl`` and then this file, so that Metal1 keeps the platform's
-values. ``kit_rc`` itself is unchanged, and the stages still call it. To use the fit, a stage
-calls ``kit_layer_rc`` in its place (or ``kit_rc`` sources ``layer_rc.tcl`` after ``setRC.tcl``).
+values. The stages call ``kit_rc``, which calls ``kit_layer_rc`` when the level's settings give
+``LAYER_RC=fitted``, as the new base's do (run record "New base of speed grade 8"), and keeps the
+platform's values otherwise, so the released layouts rebuild as they were.
 
 Extraction in the flow
 ======================
@@ -141,9 +142,11 @@ generated include above.
 What was not run
 ================
 
-No layout was made with ``kit_layer_rc`` or ``kit_extract``, since the ECO stages were not
-changed, so neither the number of hold buffers that the new extraction and margin would leave nor
-the effect of the new values on placement, the tree and global routing was measured. The fit was
+The measurements here were made before any layout used ``kit_layer_rc`` or ``kit_extract``. The
+new base's layouts, the first that do, are in the run record "New base of speed grade 8", with
+their hold buffers and the flow's timing against the sign-off's on the same layout. The ECO stage
+there reads its SDC at the start and again after the extraction, with the wires read once more
+after it, which puts the wires before the SDC's reference register as the order above does. The fit was
 made on release 1.3's two levels alone, at the typical corner, and its capacitance leaves the
 levels 5.6% high and 5.0% low. The spread was measured in func mode only, not in shift mode. The
 sessions ran in the router's timer; OpenSTA was not run. ``hold_spread.py`` refuses an endpoint

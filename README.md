@@ -21,6 +21,50 @@ record of each one that decided something.
 
 ## Status
 
+**Release 1.5 is commit RELEASE_COMMIT, the new base of speed grade 8:** release 1.4's function,
+counter reads that clear included, with ECO 2's change in `config_regs` as ordinary RTL, so the
+`READ_CLEARS` flop is scanned and full scan holds again (design review E6, closed for this
+release). Both levels are placed and routed again (`corr_channel_p8lp`, `coruh_corr_p8lp`) on
+release 1.3's die, outline and signal pins, which the sign-off's frozen check finds unchanged. The
+flow's estimates before routing use layer R and C fitted to the sign-off's extraction, and its ECO
+stage repairs hold on an extraction made as the sign-off makes it, with a margin of 10 ps from the
+measured spread in place of the round 0.1 ns (run record "Flow parasitics and hold margin"); the
+top's hold buffers fell from 656 to 150. Power and drop are signed off over the photon stream,
+from the first sweep to the last echo record (plan, section Power window), and the power of
+release 1.3 is split by unit and by kind in both windows (run record "Power split of speed grade
+8"), from which the plan's section Power recovery sets out the next step. The design review's rows
+P1 to P5 come from the review of that plan. Every supply pin place now holds one shape, and the top
+has spare groups inside the bus repeaters' regions. `make signoff-p8lp` builds and signs off both
+levels with every project check, and `make handoff-p8lp` writes the hand-off; `make
+check-release-1-2`, `-1-3` and `-1-4` show that releases 1.2 to 1.4 still rebuild byte for byte
+(run record "New base of speed grade 8").
+
+| target | specification | release 1.5 | release 1.3 (1.4) |
+|---|---|---|---|
+| function | | release 1.4's; the spin's synthesized top proved equal to ECO 2's patched RTL from reset | |
+| die, outline, signal pins | release 1.3's | 0 changes (frozen check); 238 supply pin places as before, one shape each | |
+| clock, slow corner | 7.5 ns | setup +0.876 ns partition, +1.175 ns top; flat +0.875 ns | +1.012, +1.013; flat +1.011 |
+| hold, fast corner | 0 ns or more | +0.064 ns partition, +0.086 ns top; flat +0.079 ns | +0.081, +0.088; flat +0.083 |
+| hold buffers | | 421 partition, 150 top | 403, 656 |
+| power, photon stream | | 352.35 mW block, 80.72 mW partition | 351.33, 80.26 |
+| power, whole workload run | | 137.63 mW block, 28.76 mW partition | 136.25, 28.23 |
+| static drop, photon stream | 3% core (2% top, 1% partition) | top 0.153%, partition 0.042% | 0.160%, 0.043% |
+| partition port budgets | half the period a side | +1.587 ns top side, +1.765 ns partition side | +1.490, +1.945 |
+| TDC clock pin to capture flops | 0.5 ns (target 0.15) | 0.008 ns slow, 0.004 ns fast | 0.002 |
+| sustained photon rate, window latency | 8.3 Mcounts/s, 384 cycles | 8.333, 333 and 342 | 8.333, 333, 342 |
+| scan | full scan | 8 chains of 3,983 to 4,076 flops, `READ_CLEARS` in chain 2 | full at 1.3, not at 1.4 |
+| spare reach, top | | 973 um (channels and corridor), 125 um in the repeater regions | 973, 367 |
+| global-route overflow | none at 3 partition and 5 top seeds | 0 at every seed | 0 |
+| mutants caught | | 96.7% partition, 93.3% top | 96.7%, 93.3% |
+| coverage | 90% | lines 99.4%, branches 98.8% (top) | 99.4%, 98.8% |
+
+Every release's power figure up to 1.4 is the average of the whole workload run, of which 77.6% is
+the stopped code load, so it says little about the supply in operation; release 1.5 reports the
+photon stream beside it. The figures of release 1.5 are those of its recording run (run record "New
+base of speed grade 8", section Release run), and those of release 1.3 its sign-off's, its stream
+figures from the run record "Power split of speed grade 8", and its flat figures with the port
+reference of the hand-off SDC (run record "Flat timing's reference for the ports").
+
 **Release 1.4 is commit f965fab, ECO 2 on release 1.3:** counter reads that clear. While `CONTROL.READ_CLEARS`
 (bit 1, reset 0) is set, a read of an event counter returns its count and clears it in the same
 cycle, so a frame reader counts every event in exactly one frame (interface specification,
@@ -49,7 +93,7 @@ whose inputs move (blue).
 | masks that change | metal and vias alone | Metal1 to Metal5, Via1 to Via4 (top cell only) | |
 | clock, slow corner | 7.5 ns | setup +1.013 ns top (worst path through the new nets +1.471 ns, router's extraction); flat +1.011 ns | +1.013; flat +1.011 |
 | hold | 0 ns or more | +0.088 ns top; flat +0.061 ns (fast) | +0.088; flat +0.061 (a) |
-| power | | 136.25 mW | 136.25 |
+| power, whole workload run | | 136.25 mW | 136.25 |
 | sustained photon rate, window latency | 8.3 Mcounts/s, 384 cycles | 8.333, 333 and 342 with `READ_CLEARS` at 0 | 8.333, 333, 342 |
 | mutants caught | | 93.3% all, 95% control (ECO 2's patched copy) | 93.3% top |
 | coverage | 90% | lines 99.4%, branches 98.8% | 99.4%, 98.8% |
@@ -88,7 +132,7 @@ and `make signoff` still signs off release 1.2's three configurations.
 | TDC clock pin to capture flops | 0.5 ns (target 0.15) | 0.002 ns at both corners | 0.010 / 0.004 |
 | partition port budgets | half the period a side | +1.490 ns top side (`u_channel3/rst_n`), +1.945 ns partition side | +1.266, +1.938 |
 | static drop | 3% core (2% top, 1% partition), 2% TDC supply | top 0.119%, partition 0.041%, `VDD_TDC` 0.056% | 0.109%, 0.030%, 0.050% |
-| power | | 136.2 mW, partition alone 28.2 mW | 124.6, 25.5 |
+| power, whole workload run | | 136.2 mW, partition alone 28.2 mW | 124.6, 25.5 |
 | sustained photon rate | 8.3 Mcounts/s a channel (5.2 at release 1.2) | 8.333 | 5.208 |
 | window latency | 384 cycles at most | 333, and 342 for two closes in one sweep | 333, 342 |
 | outline | about 1.5:1 | 3,703.68 x 2,472.12 um (1.4982:1), 9,155,942 um2 | 3,400.32 x 2,268.00 um, 7,711,926 um2 |
@@ -139,7 +183,7 @@ share.
 | TDC clock pin to capture flops | 0.5 ns (target 0.15) | 0.010 ns (slow), 0.004 ns (fast) | same |
 | partition port budgets | half the period a side | worst margin +1.266 ns (top side, code bus into channel 0), +1.938 ns (partition side) | same |
 | static drop | 3% core, 2% TDC supply | top 0.109%, partition 0.030%, VDD_TDC 0.050% | same; partition: a0f5fd0 |
-| power | | top 124.6 mW (release 1.1 124.6, release 1.0.1 142.5), partition alone 25.5 mW | same |
+| power, whole workload run | | top 124.6 mW (release 1.1 124.6, release 1.0.1 142.5), partition alone 25.5 mW | same |
 | sustained photon rate | 5.2 Mcounts/s per channel | 5.208 | ECO 1 record, cf27f72 (testbench workload run) |
 | window latency | 384 cycles at most | 333, and 342 for two closes in one sweep (ECO 1's testbench) | same |
 | outline | about 1.5:1, die-area goal | 3,400.32 x 2,268.00 um (1.4993:1), 7,711,926 um2 | same |
@@ -172,6 +216,26 @@ grade's partition module carries its size (`corr_channel_p8`) and both of its le
 elaboration at any other size.
 
 ## Closed
+
+- Release 1.5, the new base of speed grade 8: ECO 2 in the RTL and scanned (E6 closed for it),
+  both levels laid out again on release 1.3's floorplan with the frozen check of the top's die,
+  outline and signal pins and a supply pin comparison by place, layer and net (`make
+  supply-pins`), one shape a supply pin (P5), the flow's wire estimates fitted to the sign-off's
+  extraction and its ECO's hold repaired on the sign-off's parasitics with a measured margin (P4),
+  power and drop signed off over the photon stream (P1), the power split of release 1.3 in both
+  windows, the plan's section Power recovery with the bounds of P2 and P3, spare groups inside the
+  repeater regions, the global route clean at three partition and five top seeds, and `make
+  check-release-1-4` (runs records "New base of speed grade 8", "Flow parasitics and hold margin"
+  and "Power split of speed grade 8").
+- Flat timing and the hand-off SDC take one port reference, the top's own registers, which is the
+  integrator's: flat timing reads the top's constraints as the hand-off writes them, and a check
+  with a planted fault fails when a port delay counts from a partition register (run record "Flat
+  timing's reference for the ports").
+- ECO 2's bench gaps: the spin's own runs take `PHOTONS_LOADED` above 65,535 and `QUEUE_DROPS`,
+  `STALE_DROPS` and `WINDOWS_DROPPED` to 65,535 before clearing reads, cover E13 in full and E14 as
+  far as the pins allow, hold `echo_ready` low across a stop (P3), and kill three survivors of the
+  second mutant draw, whose other six have their reasons (verification plan, section Checks of the
+  new base).
 
 - ECO 2 (release 1.4): counter reads that clear, specified first and reviewed afresh (design
   review E1 to E19), made in the top's metal and via layers alone from spare cells that a trace of
@@ -228,20 +292,20 @@ elaboration at any other size.
 
 - ECO 2's `READ_CLEARS` flop is a spare flop outside the scan chains, so full scan does not hold
   for release 1.4 and the read term's faults can't be reached by scan patterns (design review E6,
-  specification section ECO 2). No pattern generation was run. No check looks at the grade's
+  specification section ECO 2); release 1.5 scans it. No pattern generation was run. No check looks at the grade's
   doorway pin row, corridor or repeater regions beyond the global route they serve.
-- Flat timing takes the mean clock arrival over every register of the chip, the top's sign-off and
-  hand-off over the top's own, so flat timing is 61 ps pessimistic for input hold and as much
-  optimistic for input setup at the fast corner (run record "Flat timing's reference for the
-  ports").
-- The spares' reach is up to 157 um in the partition and 973 um at the top, whose channels,
-  corridor and repeater regions hold no group (run record "ECO 2").
-- ECO 2's testbench does not take `PHOTONS_LOADED` above 65,535 before a clearing read, nor
-  `QUEUE_DROPS`, `STALE_DROPS` and `WINDOWS_DROPPED` to 65,535, and no run reads `WINDOWS_DROPPED`
-  within 0.5 us of `RUNNING` falling (design review E13) or times the counters from the pins (E14).
-  A second mutant draw (seed 2) on ECO 2's copy caught 24 of 30, under the bar, with survivors in
-  the grade's partition logic (`peak_pick`, `peak_detect`, `code_server`, `peak_refine`), not in
-  ECO 2's; the sign-off's own draw caught 28 of 30 (verification plan, section ECO 2).
+- The spares' reach is up to 157 um in the partition and 973 um at the top, whose channels and
+  corridor take only buffers and hold no group. Release 1.5 brought the repeater regions from
+  367 um to 125 um (run record "New base of speed grade 8").
+- The spin's own runs form a bench of their own (`make p8lp-bench`), since the sign-off takes at
+  most twelve runs and ECO 2's bench has twelve, so the sign-off's gate-level runs, coverage and
+  mutants do not count them. E14 is covered only as far as the pins allow. Six survivors of the
+  second mutant draw (seed 2) on ECO 2's copy have reasons rather than tests, one of them resting
+  on reading `peak_refine` (verification plan, section Checks of the new base).
+- The sign-off's power figure for the code RAMs is about half of what their access counts and the
+  kit's access energies give in the stream (a quarter to a fifth over the whole run), so the power
+  and drop figures may be low by some mW there; the cause was inferred, not confirmed (run record
+  "Power split of speed grade 8").
 - The grade has 104,863 synthesized cells against the requirements' estimate of about 77,000
   (release 1.2: 85,576).
 - No run rewrites the code after a scan shift and then sweeps with it (design review G2).
@@ -257,18 +321,21 @@ elaboration at any other size.
   `signoff/pending`).
 - Release 1.1's testbench does not time two closes in one sweep; ECO 1's does (342 cycles). No
   test shows that the code must be written again after a scan shift (design review A5).
-- Every `VDD` and `VSS` pin place of the top holds two TopMetal2 shapes, a 10 x 10 um square and a
-  2 x 10 um strip inside it along the die edge (56 places of each net on the east edge, 52 and 51
-  on the west), because the grid generator adds a pin at each strap end and the script another.
-  The shapes are of one net and harmless, but the abstract counts each place twice. Release 1.1's
-  layout, and so ECO 1's, keeps them (integration notes, section Supplies).
+- Every `VDD` and `VSS` pin place of the top up to release 1.4 holds two TopMetal2 shapes, a 10 x
+  10 um square and a 2 x 10 um strip inside it along the die edge, because the grid generator adds
+  a pin at each strap end and the script another. The shapes are of one net and harmless, but the
+  abstract counts each place twice. Releases 1.1 to 1.4 keep them; release 1.5 has the square
+  alone (integration notes, sections Supplies and Release 1.5).
 - At release 1.2 and 1.3, frame counting with the write clears leaves the events between a read
   and the next clear in no frame (design review B7); release 1.4 closes it with `READ_CLEARS`.
   A clearing read cut by `reg_rst_n` loses that frame's count (design review E1 and E7).
 - The sign-off's corner extraction scales one nominal extraction's capacitance by 1.12 and 0.88,
-  with the same resistance at every corner, and the flow's own extraction differs from it (4%
-  more capacitance, a quarter of the resistance on the partition). The flow's repairs therefore
-  see other wires than the sign-off does; the top's ECO keeps 0.1 ns of hold for that.
+  with the same resistance at every corner. Up to release 1.4 the flow's own extraction differed
+  from it (4% more capacitance, a quarter of the resistance on the partition) and the top's ECO kept
+  0.1 ns of hold for that; release 1.5 extracts as the sign-off does, and its flow reads slow
+  setup up to 49 ps worse than the sign-off (run record "Flow parasitics and hold margin").
+- The hold margin of 10 ps rests on release 1.3's layouts in functional mode; shift mode was not
+  measured.
 - A few items of the project's checks have no planted fault of their own yet (verification plan),
   and the port-budget check only prints ports without a timed path.
 - Mutants that no test kills (four at each level, four on ECO 1's patched copy) are listed in the
@@ -285,7 +352,7 @@ the way each step calls them are listed in `tools/README.rst`; nothing outside `
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: model self-test, generated cases, testbench with coverage and mutants, the patched testbenches of ECO 1, speed grade 8 and ECO 2, partition flow through placement with its checks, equivalence, early sign-off of both levels |
+| `make ci` | the landing checks: model self-test, generated cases, testbench with coverage and mutants, the patched testbenches of ECO 1, speed grade 8, ECO 2 and the new base (with the new base's own runs, short), partition flow through placement with its checks, equivalence, early sign-off of both levels |
 | `make corr_channel` | the partition from RTL to GDS and its timing views |
 | `make coruh_corr` | the top from RTL to GDS |
 | `make signoff` | both levels and ECO 1 from a clean checkout, the sign-off of each and the project's own checks |
@@ -297,6 +364,11 @@ the way each step calls them are listed in `tools/README.rst`; nothing outside `
 | `make signoff-eco2` | release 1.4: release 1.3's two levels and ECO 2 from a clean checkout, the sign-off of each and the project's checks, `make eco2-checks` (mask comparison, routes, spares' reach) included |
 | `make check-release-1-3` | rebuilds release 1.3's two levels and compares their DEF, netlist and GDS with `runs/release_1_3.sha256` |
 | `make handoff-eco2` | after `make signoff-eco2`: release 1.4's views in `build/handoff_eco2`, the top's from ECO 2, checked against release 1.3's hand-off |
+| `make signoff-p8lp` | release 1.5: both levels of the new base from a clean checkout, the sign-off of each, the route at several placer seeds, the project's checks (`make p8lp-checks`, with the spin's own runs, `make p8lp-bench`) and the proof against ECO 2's RTL (`make p8lp-equiv`) |
+| `make handoff-p8lp` | after `make signoff-p8lp`: release 1.5's views in `build/handoff_p8lp`, checked, with a manifest and the supply pin comparison |
+| `make check-release-1-4` | rebuilds ECO 2's top and compares its DEF, netlist and GDS with `runs/release_1_4.sha256` (and `check-release-1-2` for release 1.2) |
+| `make power-studies`, `power-split`, `hold-buffers` | the study runs of power, release 1.3's power split and the hold buffers of both grades' layouts, for their run records |
+| `make rc-fit`, `hold-spread` | the layer R and C fit and the hold spread on release 1.3's layouts (run record "Flow parasitics and hold margin") |
 | `make cases` | regenerates the testbench programs from the reference model |
 | `make pictures` | redraws the layout pictures in `doc/images` from the routed levels (needs ImageMagick's `convert`) |
 | `make congestion-pictures` | redraws the global-route congestion maps in `doc/images` |
