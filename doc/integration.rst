@@ -1001,8 +1001,8 @@ of the sources with ECO 2's change in ``config_regs`` as ordinary RTL (Coruh-COR
 specification, section Scan and clock gating). It is a new layout of both levels on release 1.3's
 floorplan, so the block's die, outline, ports and signal pins, and everything this page says of
 the registers, ports, clocks, modes and resets, are those of releases 1.3 and 1.4. The figures in
-this section come from the working build at commit 5f2c1aa, which is the layout that the release
-run rebuilds (run record "New base of speed grade 8").
+this section come from the release run's layouts, which equal the working build's byte for byte
+(run record "New base of speed grade 8").
 
 What differs from release 1.4's hand-off
 ----------------------------------------
@@ -1054,10 +1054,10 @@ from the study configurations ``signoff/*_p8lp_whole.toml``.
 =============== ============================ ============================
 figure          release 1.5, photon stream   release 1.5, whole run
 =============== ============================ ============================
-block           352.35 mW                    see the run record
+block           352.35 mW                    137.63 mW
 partition       80.72 mW                     28.76 mW
-drop, top grid  0.153%                       see the run record
-drop, partition 0.042%                       see the run record
+drop, top grid  0.153%                       0.109%
+drop, partition 0.042%                       0.032%
 =============== ============================ ============================
 
 Release 1.3's layouts measured 351.33 mW (block) and 80.26 mW (partition) over the same stream.

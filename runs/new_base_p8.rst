@@ -140,8 +140,8 @@ figure                      1.5, stream      1.5, whole run   1.3, stream      1
 =========================== ================ ================ ================ ================
 partition                   80.72 mW         28.76 mW         80.26 mW         28.23 mW
 block                       352.35 mW        137.63 mW        351.33 mW        136.25 mW
-top's grid drop             0.153%                            0.160%           0.119%
-partition drop              0.042%                            0.043%           0.041%
+top's grid drop             0.153%           0.109%           0.160%           0.119%
+partition drop              0.042%           0.032%           0.043%           0.041%
 =========================== ================ ================ ================ ================
 
 The spin gains 0.5 mW a partition in the stream. It has the same logic and 18 more hold buffers,
