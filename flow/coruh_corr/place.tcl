@@ -175,10 +175,10 @@ if {[info exists ::env(SPARE_PITCH)]} {
     spare_cells $::env(SPARE_PITCH) $build_dir/spare_cells.tsv
 }
 
-# Spare groups inside the repeater regions (SPARE_REGIONS), which the grid leaves out, at the
-# same pitch
+# Spare groups inside the repeater regions (SPARE_REGIONS), which the grid leaves out, on a grid
+# of SPARE_REGION_PITCH
 if {[info exists ::env(SPARE_REGIONS)] && $::env(SPARE_REGIONS)} {
-    spare_cells_in_regions {u_bus_west u_bus_east} $::env(SPARE_PITCH) $build_dir/spare_cells.tsv
+    spare_cells_in_regions {u_bus_west u_bus_east} $::env(SPARE_REGION_PITCH) $build_dir/spare_cells.tsv
 }
 
 # First placement
