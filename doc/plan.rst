@@ -692,6 +692,13 @@ the west edge and is strapped over the TDC only, interleaved with VSS straps tha
 the digital VSS. The static drop limit of 3% on the core rail is shared as 2% at the top and 1% in
 the partition, and the TDC supply has 2%.
 
+Each ``VDD`` and ``VSS`` pin of the top is a 10 x 10 um TopMetal2 square over the end of its strap,
+a port of its own, as each ``VDD_TDC`` pin is. Up to release 1.4 the grid generator also left a
+2 um strip at every strap end, and the strips of a net formed one port, so every place held two
+shapes. From release 1.5 the square stays and the strip is removed, so that a router or a
+checker sees one shape at each place. The places, 117 of ``VDD``, 117 of ``VSS`` and 4 of
+``VDD_TDC``, are release 1.3's.
+
 Speed grade 8
 =============
 
