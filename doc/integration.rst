@@ -1022,8 +1022,10 @@ partition macro          ``corr_channel_p8``                ``corr_channel_p8lp`
 ``READ_CLEARS`` flop     a spare flop in no scan chain      a scan flop, element 411 of top chain 2
 scan chains              31,962 flops, longest 4,076        31,963 flops, longest 4,076 (chain 5 has
                                                             3,985)
-top spare groups         52 in the spine                    64: 52 on the grid and 6 in each bus
-                                                            repeater's region
+top spare groups         52 in the spine                    54: 52 on the grid and one at the centre
+                                                            of each bus repeater's region
+                                                            (``spare_bus_west_x00_y00_*``,
+                                                            ``spare_bus_east_x00_y00_*``)
 power view figure        whole workload run                 photon stream (see below)
 hand-off folder          ``build/handoff_eco2``             ``build/handoff_p8lp``, ``make
                                                             handoff-p8lp``

@@ -85,21 +85,31 @@ now holds one 10 x 10 um square, its own port, since ``SUPPLY_PIN_SHAPES=one`` r
 2 um strips. The partition's abstract keeps release 1.3's size and its 604 pin rectangles
 (``make p8lp-outline``).
 
-Both levels keep their spare grids, and the top adds a 2 x 3 grid of groups inside each bus
-repeater's region, which the grid leaves out (``SPARE_REGIONS``). The nearest group from each cell
+Both levels keep their spare grids, and the top adds spare groups inside the bus repeaters'
+regions, which the grid leaves out (``SPARE_REGIONS``). We first put a 2 x 3 grid of groups in each
+region, at the grid's 175 um. That brought the farthest cell of a region to 124.9 um from a group,
+but the top's global route then had one track over its derated capacity at placer seeds 1 and 5 of
+five (a Metal2 edge at ``code_ram1``'s pin edge, x 1,656 um, and a horizontal
+edge at the north-east corner of the east region), where one group a region had routed clean at
+all five. The groups add little area to a region (0.6%), but their fixed rows change the whole
+placement, and the spine's hot spots at the code RAMs are one track from their limit at some
+seeds. We kept one group at the centre of each region (``SPARE_REGION_PITCH=500``), which the
+floorplan allows with the global route clean at every seed. The nearest group from each cell
 (``make p8lp-spare-reach``, centre to centre):
 
 ======================= ===================== ===================== =====================
-cells                   release 1.3, largest  spin, largest         spin, beyond 124 um
+cells                   release 1.3, largest  release 1.5, largest  release 1.5, beyond
+                                                                    124 um
 ======================= ===================== ===================== =====================
 partition               156.9 um              156.9 um              6.5%
-top, repeater regions   367 um                124.9 um              1 cell of 763
-top, all                973.4 um              973.4 um              5.7% (12.5% before)
+top, repeater regions   367 um                283.1 um              74%
+top, all                973.4 um              973.4 um              10.8% (12.5% before)
 ======================= ===================== ===================== =====================
 
 The top's farthest cells are still in the channels and the corridor, whose soft blockages take only
 buffers, so the floorplan leaves no room for a group there. Global routing had no track over its
-derated capacity at partition seeds 1 to 3 and top seeds 1 to 5 (``make p8lp-seeds``).
+derated capacity at partition seeds 1 to 3 and top seeds 1 to 5 (``make p8lp-seeds`` in the
+release run).
 
 Timing and checks
 =================

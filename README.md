@@ -53,7 +53,7 @@ check-release-1-2`, `-1-3` and `-1-4` show that releases 1.2 to 1.4 still rebuil
 | TDC clock pin to capture flops | 0.5 ns (target 0.15) | 0.008 ns slow, 0.004 ns fast | 0.002 |
 | sustained photon rate, window latency | 8.3 Mcounts/s, 384 cycles | 8.333, 333 and 342 | 8.333, 333, 342 |
 | scan | full scan | 8 chains of 3,983 to 4,076 flops, `READ_CLEARS` in chain 2 | full at 1.3, not at 1.4 |
-| spare reach, top | | 973 um (channels and corridor), 125 um in the repeater regions | 973, 367 |
+| spare reach, top | | 973 um (channels and corridor), 283 um in the repeater regions | 973, 367 |
 | global-route overflow | none at 3 partition and 5 top seeds | 0 at every seed | 0 |
 | mutants caught | | 96.7% partition, 93.3% top | 96.7%, 93.3% |
 | coverage | 90% | lines 99.4%, branches 98.8% (top) | 99.4%, 98.8% |
@@ -296,7 +296,8 @@ elaboration at any other size.
   doorway pin row, corridor or repeater regions beyond the global route they serve.
 - The spares' reach is up to 157 um in the partition and 973 um at the top, whose channels and
   corridor take only buffers and hold no group. Release 1.5 brought the repeater regions from
-  367 um to 125 um (run record "New base of speed grade 8").
+  367 um to 283 um with one group each; a 2 x 3 grid a region (125 um) left one track over at two
+  of five placer seeds (run record "New base of speed grade 8").
 - The spin's own runs form a bench of their own (`make p8lp-bench`), since the sign-off takes at
   most twelve runs and ECO 2's bench has twelve, so the sign-off's gate-level runs, coverage and
   mutants do not count them. E14 is covered only as far as the pins allow. Six survivors of the
