@@ -1001,8 +1001,8 @@ of the sources with ECO 2's change in ``config_regs`` as ordinary RTL (Coruh-COR
 specification, section Scan and clock gating). It is a new layout of both levels on release 1.3's
 floorplan, so the block's die, outline, ports and signal pins, and everything this page says of
 the registers, ports, clocks, modes and resets, are those of releases 1.3 and 1.4. The figures in
-this section come from the release run's layouts, which equal the working build's byte for byte
-(run record "New base of speed grade 8").
+this section come from the release run of commit 2e761ef (run record "New base of speed grade 8",
+section Release run).
 
 What differs from release 1.4's hand-off
 ----------------------------------------
@@ -1056,9 +1056,9 @@ from the study configurations ``signoff/*_p8lp_whole.toml``.
 =============== ============================ ============================
 figure          release 1.5, photon stream   release 1.5, whole run
 =============== ============================ ============================
-block           352.35 mW                    137.63 mW
+block           352.21 mW                    137.49 mW
 partition       80.72 mW                     28.76 mW
-drop, top grid  0.153%                       0.109%
+drop, top grid  0.148%                       0.107%
 drop, partition 0.042%                       0.032%
 =============== ============================ ============================
 

@@ -712,3 +712,69 @@ patch has not changed since commit f68f503.
      - \-
      - \-
      - `Power split of speed grade 8 <power_split_p8.rst>`_
+   * - new base, working build, full sign-off
+     - c7aad4e
+     - corr_channel_p8lp
+     - SIGNOFF FAIL on record alone (no recorded figures yet), 28 checks passed
+     - +0.876
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 644,010
+     - `New base of speed grade 8 <new_base_p8.rst>`_
+   * - new base, working build, 2 x 3 spare groups a repeater region
+     - c7aad4e
+     - coruh_corr_p8lp
+     - SIGNOFF FAIL on levels and record alone, 30 checks passed; one track over at top seeds 1 and 5 in the release clone
+     - +1.175
+     - 0
+     - +0.086
+     - 1 at two of five seeds
+     - 0
+     - 566,367
+     - `New base of speed grade 8 <new_base_p8.rst>`_
+   * - release 1.5, release run, clean clone beside the locked limits, rebuild checks of releases 1.2 to 1.4, --record
+     - c7aad4e
+     - corr_channel_p8lp
+     - SIGNOFF PASS, 28 checks, lock applied
+     - +0.876
+     - 0
+     - +0.064
+     - 0 at three seeds
+     - 0
+     - 644,010
+     - `New base of speed grade 8 <new_base_p8.rst>`_
+   * - release 1.5, recording run, one spare group a repeater region, every project check
+     - 9e0dcd9
+     - coruh_corr_p8lp
+     - SIGNOFF PASS, 31 checks, lock, frozen 4 of 4, goals 3 of 3
+     - +1.358
+     - 0
+     - +0.090
+     - 0 at five seeds
+     - 0
+     - 565,875
+     - `New base of speed grade 8 <new_base_p8.rst>`_
+   * - release 1.5, release run, --release
+     - 2e761ef
+     - corr_channel_p8lp
+     - SIGNOFF PASS, 29 checks, lock applied, record 17 of 17
+     - +0.876
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 644,010
+     - `New base of speed grade 8 <new_base_p8.rst>`_
+   * - release 1.5, release run, --release, make handoff-p8lp
+     - 2e761ef
+     - coruh_corr_p8lp
+     - SIGNOFF PASS, 32 checks, frozen 4 of 4, goals 3 of 3, record 18 of 18, hand-off checked
+     - +1.358
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 565,875
+     - `New base of speed grade 8 <new_base_p8.rst>`_

@@ -21,7 +21,7 @@ record of each one that decided something.
 
 ## Status
 
-**Release 1.5 is commit RELEASE_COMMIT, the new base of speed grade 8:** release 1.4's function,
+**Release 1.5 is commit 2e761ef, the new base of speed grade 8:** release 1.4's function,
 counter reads that clear included, with ECO 2's change in `config_regs` as ordinary RTL, so the
 `READ_CLEARS` flop is scanned and full scan holds again (design review E6, closed for this
 release). Both levels are placed and routed again (`corr_channel_p8lp`, `coruh_corr_p8lp`) on
@@ -29,28 +29,34 @@ release 1.3's die, outline and signal pins, which the sign-off's frozen check fi
 flow's estimates before routing use layer R and C fitted to the sign-off's extraction, and its ECO
 stage repairs hold on an extraction made as the sign-off makes it, with a margin of 10 ps from the
 measured spread in place of the round 0.1 ns (run record "Flow parasitics and hold margin"); the
-top's hold buffers fell from 656 to 150. Power and drop are signed off over the photon stream,
+top's hold buffers fell from 656 to 269. Power and drop are signed off over the photon stream,
 from the first sweep to the last echo record (plan, section Power window), and the power of
 release 1.3 is split by unit and by kind in both windows (run record "Power split of speed grade
 8"), from which the plan's section Power recovery sets out the next step. The design review's rows
 P1 to P5 come from the review of that plan. Every supply pin place now holds one shape, and the top
 has spare groups inside the bus repeaters' regions. `make signoff-p8lp` builds and signs off both
 levels with every project check, and `make handoff-p8lp` writes the hand-off; `make
-check-release-1-2`, `-1-3` and `-1-4` show that releases 1.2 to 1.4 still rebuild byte for byte
-(run record "New base of speed grade 8").
+check-release-1-2`, `-1-3` and `-1-4` show that releases 1.2 to 1.4 still rebuild byte for byte.
+The release run, a clean clone placed beside the locked limits so that the lock check applied,
+passed the three rebuild checks, recorded both levels with SIGNOFF PASS (committed as 2e761ef), ran
+every project check and planted fault of the new base as expected, gave SIGNOFF PASS at both levels
+with the release bars at 2e761ef (records 17 of 17 and 18 of 18, frozen 4 of 4, goals 3 of 3), and
+`make handoff-p8lp` built and checked the hand-off (run record "New base of speed grade 8", section
+Release run). The layout pictures are `doc/images/coruh_corr_p8lp.png` and
+`doc/images/corr_channel_p8lp.png`.
 
 | target | specification | release 1.5 | release 1.3 (1.4) |
 |---|---|---|---|
 | function | | release 1.4's; the spin's synthesized top proved equal to ECO 2's patched RTL from reset | |
 | die, outline, signal pins | release 1.3's | 0 changes (frozen check); 238 supply pin places as before, one shape each | |
-| clock, slow corner | 7.5 ns | setup +0.876 ns partition, +1.175 ns top; flat +0.875 ns | +1.012, +1.013; flat +1.011 |
-| hold, fast corner | 0 ns or more | +0.064 ns partition, +0.086 ns top; flat +0.079 ns | +0.081, +0.088; flat +0.083 |
-| hold buffers | | 421 partition, 150 top | 403, 656 |
-| power, photon stream | | 352.35 mW block, 80.72 mW partition | 351.33, 80.26 |
-| power, whole workload run | | 137.63 mW block, 28.76 mW partition | 136.25, 28.23 |
-| static drop, photon stream | 3% core (2% top, 1% partition) | top 0.153%, partition 0.042% | 0.160%, 0.043% |
-| partition port budgets | half the period a side | +1.587 ns top side, +1.765 ns partition side | +1.490, +1.945 |
-| TDC clock pin to capture flops | 0.5 ns (target 0.15) | 0.008 ns slow, 0.004 ns fast | 0.002 |
+| clock, slow corner | 7.5 ns | setup +0.876 ns partition, +1.358 ns top; flat +0.875 ns | +1.012, +1.013; flat +1.011 |
+| hold, fast corner | 0 ns or more | +0.064 ns partition, +0.090 ns top; flat +0.065 ns | +0.081, +0.088; flat +0.083 |
+| hold buffers | | 421 partition, 269 top | 403, 656 |
+| power, photon stream | | 352.21 mW block, 80.72 mW partition | 351.33, 80.26 |
+| power, whole workload run | | 137.49 mW block, 28.76 mW partition | 136.25, 28.23 |
+| static drop, photon stream | 3% core (2% top, 1% partition) | top 0.148%, partition 0.042% | 0.160%, 0.043% |
+| partition port budgets | half the period a side | +1.526 ns top side, +1.778 ns partition side | +1.490, +1.945 |
+| TDC clock pin to capture flops | 0.5 ns (target 0.15) | 0.012 ns slow, 0.006 ns fast | 0.002 |
 | sustained photon rate, window latency | 8.3 Mcounts/s, 384 cycles | 8.333, 333 and 342 | 8.333, 333, 342 |
 | scan | full scan | 8 chains of 3,983 to 4,076 flops, `READ_CLEARS` in chain 2 | full at 1.3, not at 1.4 |
 | spare reach, top | | 973 um (channels and corridor), 283 um in the repeater regions | 973, 367 |
@@ -336,7 +342,10 @@ elaboration at any other size.
   0.1 ns of hold for that; release 1.5 extracts as the sign-off does, and its flow reads slow
   setup up to 49 ps worse than the sign-off (run record "Flow parasitics and hold margin").
 - The hold margin of 10 ps rests on release 1.3's layouts in functional mode; shift mode was not
-  measured.
+  measured. On release 1.5 the top's flow reads fast hold 12 ps below the sign-off (on the safe
+  side), and no hash list of release 1.5's routed files is committed yet.
+- `make signoff-p8` and `make signoff-eco2` were not run again for release 1.5; the rebuild checks
+  show that releases 1.3 and 1.4 build the same files.
 - A few items of the project's checks have no planted fault of their own yet (verification plan),
   and the port-budget check only prints ports without a timed path.
 - Mutants that no test kills (four at each level, four on ECO 1's patched copy) are listed in the
