@@ -9,10 +9,10 @@ unit refines to 1/64 lag and sends out as 64-bit range records. The top level (`
 the TDC, the photon queues, the code server with its two code RAMs, the peak refinement and the
 register port; each partition holds four accumulator RAMs.
 
-![Routed chip](doc/images/coruh_corr.png)
+![Routed chip](doc/images/coruh_corr_p8lp.png)
 
-*The routed top (3,400.32 x 2,268.00 um): four partitions around the spine, the TDC and its ring at
-the west end, the two code RAMs stacked beside the central channel.*
+*The routed top of release 1.5 (3,703.68 x 2,472.12 um): four partitions around the spine, the TDC
+and its ring at the west end, the two code RAMs stacked beside the central channel.*
 
 The specification is in `doc/plan.rst`, the ports and registers in `doc/interface.rst`, the
 review of the plan in `doc/design_review.rst`, the testbench runs in `doc/verification.rst` and
