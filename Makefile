@@ -559,6 +559,33 @@ check-release-1-4: eco2
 
 .PHONY: check-release-1-4
 
+# Release 1.5 rebuilt: both levels of the new base must equal the files of release 1.5's release run
+# byte for byte (runs/release_1_5.sha256, written by scripts/release_hashes.py from that run's build).
+# The comparison must also fail on a copy in which one byte of the top's GDS is changed.
+RELEASE_1_5 := runs/release_1_5.sha256
+RELEASE_1_5_FAULT := $(BUILD)/release_1_5_fault
+
+check-release-1-5: corr_channel_p8lp coruh_corr_p8lp
+	$(PYTHON) scripts/release_hashes.py check $(BUILD) $(RELEASE_1_5)
+	rm -rf $(RELEASE_1_5_FAULT) && mkdir -p $(RELEASE_1_5_FAULT)
+	for level in corr_channel_p8lp coruh_corr_p8lp; do \
+	  mkdir -p $(RELEASE_1_5_FAULT)/build/$$level || exit 1; \
+	  for name in final.def final.v final.gds; do \
+	    ln -s ../../../$$level/$$name $(RELEASE_1_5_FAULT)/build/$$level/$$name || exit 1; \
+	  done; \
+	done
+	rm $(RELEASE_1_5_FAULT)/build/coruh_corr_p8lp/final.gds
+	$(PYTHON) -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); data[len(data) // 2] ^= 1; \
+	  open(sys.argv[2], "wb").write(data)' $(LP)/final.gds $(RELEASE_1_5_FAULT)/build/coruh_corr_p8lp/final.gds
+	! cmp -s $(LP)/final.gds $(RELEASE_1_5_FAULT)/build/coruh_corr_p8lp/final.gds
+	! $(PYTHON) scripts/release_hashes.py check $(RELEASE_1_5_FAULT)/build $(RELEASE_1_5) \
+	    > $(RELEASE_1_5_FAULT)/check.log 2>&1
+	grep "^FAIL release_hashes: .*/coruh_corr_p8lp/final.gds differs" $(RELEASE_1_5_FAULT)/check.log
+	[ $$(grep -c "^FAIL" $(RELEASE_1_5_FAULT)/check.log) -eq 1 ]
+	rm $(RELEASE_1_5_FAULT)/build/coruh_corr_p8lp/final.gds
+
+.PHONY: check-release-1-5
+
 # The speed grade's pictures
 $(P8)/final.png: export EXTRA_LEFS = views/tdc_4ch.lef $(CH8)/corr_channel_p8.lef
 

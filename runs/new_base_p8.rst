@@ -216,6 +216,7 @@ Not run
 - The hold spread was measured on release 1.3's layouts only, in functional mode. On the new base
   the top's flow reads fast hold 12 ps below the sign-off, more than the 10 ps margin but on the
   safe side.
-- No hash list of release 1.5's routed files is committed yet, so no make target checks that it
-  rebuilds byte for byte.
+- ``runs/release_1_5.sha256`` was written after the release run from its build
+  (``scripts/release_hashes.py write``), and ``make check-release-1-5`` passed on the working
+  build, with its planted byte failing; no clean clone has run it yet.
 - Pattern generation, density and metal fill.

@@ -52,6 +52,18 @@ RELEASES = {
             "coruh_corr_p8_eco2/final.v": "coruh_corr.v",
         },
     },
+    "1.5": {
+        "commit": "2e761ef",
+        "run": 'run record "New base of speed grade 8", section Release run',
+        "levels": ["corr_channel_p8lp", "coruh_corr_p8lp"],
+        "handoff": "handoff_p8lp",
+        "names": {
+            "corr_channel_p8lp/final.gds": "corr_channel_p8lp.gds",
+            "corr_channel_p8lp/final.v": "corr_channel_p8lp.v",
+            "coruh_corr_p8lp/final.gds": "coruh_corr.gds",
+            "coruh_corr_p8lp/final.v": "coruh_corr.v",
+        },
+    },
 }
 
 

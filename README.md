@@ -343,7 +343,7 @@ elaboration at any other size.
   setup up to 49 ps worse than the sign-off (run record "Flow parasitics and hold margin").
 - The hold margin of 10 ps rests on release 1.3's layouts in functional mode; shift mode was not
   measured. On release 1.5 the top's flow reads fast hold 12 ps below the sign-off (on the safe
-  side), and no hash list of release 1.5's routed files is committed yet.
+  side).
 - `make signoff-p8` and `make signoff-eco2` were not run again for release 1.5; the rebuild checks
   show that releases 1.3 and 1.4 build the same files.
 - A few items of the project's checks have no planted fault of their own yet (verification plan),
@@ -376,7 +376,7 @@ the way each step calls them are listed in `tools/README.rst`; nothing outside `
 | `make handoff-eco2` | after `make signoff-eco2`: release 1.4's views in `build/handoff_eco2`, the top's from ECO 2, checked against release 1.3's hand-off |
 | `make signoff-p8lp` | release 1.5: both levels of the new base from a clean checkout, the sign-off of each, the route at several placer seeds, the project's checks (`make p8lp-checks`, with the spin's own runs, `make p8lp-bench`) and the proof against ECO 2's RTL (`make p8lp-equiv`) |
 | `make handoff-p8lp` | after `make signoff-p8lp`: release 1.5's views in `build/handoff_p8lp`, checked, with a manifest and the supply pin comparison |
-| `make check-release-1-4` | rebuilds ECO 2's top and compares its DEF, netlist and GDS with `runs/release_1_4.sha256` (and `check-release-1-2` for release 1.2) |
+| `make check-release-1-4`, `check-release-1-5` | rebuild ECO 2's top, and release 1.5's two levels, and compare their DEF, netlist and GDS with `runs/release_1_4.sha256` and `runs/release_1_5.sha256` (and `check-release-1-2` for release 1.2) |
 | `make power-studies`, `power-split`, `hold-buffers` | the study runs of power, release 1.3's power split and the hold buffers of both grades' layouts, for their run records |
 | `make rc-fit`, `hold-spread` | the layer R and C fit and the hold spread on release 1.3's layouts (run record "Flow parasitics and hold margin") |
 | `make cases` | regenerates the testbench programs from the reference model |
