@@ -779,8 +779,10 @@ of that review that hold follow the table.
      - the sentence is qualified, the safe read interval at the worst rate is given (65,535 core
        cycles), and a read of 65,535 is stated to be a lower bound
      - part ``read_clear_edges`` of the ``read_clears`` run (counters at 65,535 read with and
-       without an event in the read's cycle; ``QUEUE_DROPS``, ``STALE_DROPS`` and
-       ``WINDOWS_DROPPED`` are not taken to 65,535, listed)
+       without an event in the read's cycle); from release 1.5 the new base's ``wide_counters`` run
+       also takes ``QUEUE_DROPS``, ``STALE_DROPS`` and ``WINDOWS_DROPPED`` to 65,535 and
+       ``PHOTONS_LOADED`` past it before clearing reads (verification plan, section Checks of the
+       new base)
    * - E13
      - ``WINDOWS_DROPPED`` can count up to about 75 cycles after the last sweep ends, about 51
        after ``STATUS.RUNNING`` falls, when the empty window after a taken window is judged. A
@@ -791,7 +793,8 @@ of that review that hold follow the table.
        specification's figures for the judging of an empty window and for the tail of
        ``RUNNING``, and that software waits 0.5 us after it reads ``RUNNING`` at 0.
        ``CODE_RESTARTS`` counts while stopped
-     - none in this job (listed)
+     - none in ECO 2's bench; from release 1.5 the new base's ``final_frame`` run (verification
+       plan, section Checks of the new base)
    * - E14
      - The window in which an event may fall in either frame is given at the pins, but an event's
        delay to its counter is left out. A hit passes the TDC, the capture register and the gate,
@@ -803,7 +806,9 @@ of that review that hold follow the table.
        in cycle m + 3). The window at the pins lies earlier by that delay, and the counters of
        events inside the design are named
      - in part: part ``read_clear_edges`` of the ``read_clears`` run checks the table's delays
-       relative to one another, not from the pins
+       relative to one another, and from release 1.5 the new base's ``pin_timing`` run places the
+       read's cycle from the pins for ten counters, as far as the pins allow (verification plan,
+       section Checks of the new base)
    * - E15
      - A ``CONTROL`` write of ``RUN`` = 1 over ``RUN`` = 1 while running, as a read-modify-write
        of ``READ_CLEARS`` makes, is not specified, and could be read as a restart of the open
