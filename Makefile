@@ -381,7 +381,7 @@ p8-synth: $(CH8)/synth.done
 # The grade's partition, from the partition's own stages. It keeps release 1.2's spine and the
 # die's aspect, so its floorplan widens the doorway until the die of four partitions is 1.5:1.
 # Settings files hold one VAR=value a line
-settings = $(shell grep -v -e '^\#' -e '^$$' $(1))
+settings = $(shell grep -h -v -e '^\#' -e '^$$' $(1))
 CH8_SETTINGS := grade8/corr_channel.env
 CH8_ENV = BUILD_DIR=$(CH8) NETLIST=$(CH8)/synth.v SDC=constraints/corr_channel_flow.sdc \
 	VIEW_SDC=constraints/corr_channel_views.sdc THREADS=$(THREADS) $(call settings,$(CH8_SETTINGS))
@@ -559,25 +559,28 @@ check-release-1-4: eco2
 
 .PHONY: check-release-1-4
 
-# Release 1.5 rebuilt: both levels of the new base must equal the files of release 1.5's release run
-# byte for byte (runs/release_1_5.sha256, written by scripts/release_hashes.py from that run's build).
-# The comparison must also fail on a copy in which one byte of the top's GDS is changed.
+# Release 1.5 rebuilt: both levels of the new base, built as released into a folder of their own,
+# must equal the files of release 1.5's release run byte for byte (runs/release_1_5.sha256, written
+# by scripts/release_hashes.py from that run's build). The comparison must also fail on a copy in
+# which one byte of the top's GDS is changed.
 RELEASE_1_5 := runs/release_1_5.sha256
+RELEASE_1_5_BUILD := $(BUILD)/release_1_5
 RELEASE_1_5_FAULT := $(BUILD)/release_1_5_fault
 
-check-release-1-5: corr_channel_p8lp coruh_corr_p8lp
-	$(PYTHON) scripts/release_hashes.py check $(BUILD) $(RELEASE_1_5)
+check-release-1-5: $(ECO2)/src.done $(P8)/finish.done
+	$(MAKE) corr_channel_p8lp coruh_corr_p8lp LP_RELEASE=1.5 LP_ROOT=$(RELEASE_1_5_BUILD)
+	$(PYTHON) scripts/release_hashes.py check $(RELEASE_1_5_BUILD) $(RELEASE_1_5)
 	rm -rf $(RELEASE_1_5_FAULT) && mkdir -p $(RELEASE_1_5_FAULT)
 	for level in corr_channel_p8lp coruh_corr_p8lp; do \
 	  mkdir -p $(RELEASE_1_5_FAULT)/build/$$level || exit 1; \
 	  for name in final.def final.v final.gds; do \
-	    ln -s ../../../$$level/$$name $(RELEASE_1_5_FAULT)/build/$$level/$$name || exit 1; \
+	    ln -s $(abspath $(RELEASE_1_5_BUILD))/$$level/$$name $(RELEASE_1_5_FAULT)/build/$$level/$$name || exit 1; \
 	  done; \
 	done
 	rm $(RELEASE_1_5_FAULT)/build/coruh_corr_p8lp/final.gds
 	$(PYTHON) -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); data[len(data) // 2] ^= 1; \
-	  open(sys.argv[2], "wb").write(data)' $(LP)/final.gds $(RELEASE_1_5_FAULT)/build/coruh_corr_p8lp/final.gds
-	! cmp -s $(LP)/final.gds $(RELEASE_1_5_FAULT)/build/coruh_corr_p8lp/final.gds
+	  open(sys.argv[2], "wb").write(data)' $(RELEASE_1_5_BUILD)/coruh_corr_p8lp/final.gds $(RELEASE_1_5_FAULT)/build/coruh_corr_p8lp/final.gds
+	! cmp -s $(RELEASE_1_5_BUILD)/coruh_corr_p8lp/final.gds $(RELEASE_1_5_FAULT)/build/coruh_corr_p8lp/final.gds
 	! $(PYTHON) scripts/release_hashes.py check $(RELEASE_1_5_FAULT)/build $(RELEASE_1_5) \
 	    > $(RELEASE_1_5_FAULT)/check.log 2>&1
 	grep "^FAIL release_hashes: .*/coruh_corr_p8lp/final.gds differs" $(RELEASE_1_5_FAULT)/check.log
@@ -1188,10 +1191,23 @@ handoff-eco2: handoff-p8 $(ECO2)/views.done $(ECO2)/gds.done
 # The spin's new base: release 1.4's function, with ECO 2's change to config_regs as ordinary RTL,
 # so that its READ_CLEARS flop is scanned like every other. The copy is ECO 2's, with the partition
 # renamed corr_channel_p8lp, and its bench is ECO 2's as it stands.
-LP := $(BUILD)/coruh_corr_p8lp
-CHLP := $(BUILD)/corr_channel_p8lp
+#
+# The levels build release 1.6 by default, which adds the power recovery (p8lp/power_partition.patch
+# and p8lp/power_top.patch, settings p8lp/*_1_6.env). LP_RELEASE=1.5 builds release 1.5 as it was
+# released, into the folder LP_ROOT (make check-release-1-5).
+LP_RELEASE ?= 1.6
+LP_ROOT ?= $(BUILD)
+LP := $(LP_ROOT)/coruh_corr_p8lp
+CHLP := $(LP_ROOT)/corr_channel_p8lp
 LP_SRC := $(LP)/src
 LP_PATCHES := p8lp/rtl.patch
+ifeq ($(LP_RELEASE),1.6)
+LP_PATCHES += $(wildcard p8lp/power_partition.patch p8lp/power_top.patch)
+CHLP_RELEASE_SETTINGS := $(wildcard p8lp/corr_channel_1_6.env)
+TOPLP_RELEASE_SETTINGS := $(wildcard p8lp/coruh_corr_1_6.env)
+else ifneq ($(LP_RELEASE),1.5)
+$(error LP_RELEASE must be 1.5 or 1.6)
+endif
 LP_DESIGN = $(PYTHON) scripts/derive_design.py $(1) $(2) --src $(3) --grade 8 --partition corr_channel_p8lp \
 	--extra-cases $(ECO2_CASES) $(4)
 
@@ -1249,7 +1265,7 @@ $(CHLP)/synth.done: $(CHLP)/synth.inputs
 	touch $@
 
 # The spin's partition
-CHLP_SETTINGS := p8lp/corr_channel.env
+CHLP_SETTINGS := p8lp/corr_channel.env $(CHLP_RELEASE_SETTINGS)
 CHLP_ENV = BUILD_DIR=$(CHLP) NETLIST=$(CHLP)/synth.v SDC=constraints/corr_channel_flow.sdc \
 	VIEW_SDC=constraints/corr_channel_views.sdc THREADS=$(THREADS) $(call settings,$(CHLP_SETTINGS))
 
@@ -1287,7 +1303,7 @@ $(CHLP)/views.done: $(CHLP)/views.inputs
 corr_channel_p8lp: $(CHLP)/views.done $(CHLP)/gds.done
 
 # The spin's top, on release 1.3's die, outline and signal pins, with four corr_channel_p8lp partitions
-TOPLP_SETTINGS := p8lp/coruh_corr.env
+TOPLP_SETTINGS := p8lp/coruh_corr.env $(TOPLP_RELEASE_SETTINGS)
 TOPLP_ENV = BUILD_DIR=$(LP) NETLIST=$(LP)/synth.v SDC=constraints/coruh_corr_flow.sdc THREADS=$(THREADS) \
 	$(call settings,$(TOPLP_SETTINGS)) EXTRA_LEFS="views/tdc_4ch.lef $(CHLP)/corr_channel_p8lp.lef" \
 	EXTRA_LIBS="views/tdc_4ch_CORNER.lib $(CHLP)/corr_channel_p8lp_CORNER.lib" PARTITION_GDS=$(CHLP)/final.gds
