@@ -95,8 +95,8 @@ define extract
 $(1)/extract.inputs: $(1)/gds.done FORCE
 	@scripts/stamp $$@ $(1)/gds.inputs signoff/$(2).toml $$(wildcard signoff/$(2).limits.toml) $$(CONFIG_$(2))
 
-$(1)/extract.done: $(1)/extract.inputs
-	signoff run signoff/$(2).toml --only parasitics -j $$(THREADS) --out $(1)/extract > $(1)/extract.log 2>&1 \
+$(1)/extract.done: $(1)/extract.inputs $(3)
+	signoff run $(if $(3),$(3),signoff/$(2).toml) --only parasitics -j $$(THREADS) --out $(1)/extract > $(1)/extract.log 2>&1 \
 	  || (tail -20 $(1)/extract.log; exit 1)
 	for pair in $$(CORNER_NAMES); do \
 	  [ -s $(1)/extract/parasitics/$$$${pair#*:}.spef ] || { echo "FAIL extract: no $$$${pair#*:}.spef"; exit 1; }; \
@@ -1287,7 +1287,16 @@ $(CHLP)/gds.done: $(CHLP)/gds.inputs
 	  || (tail -20 $(CHLP)/gds.log; exit 1)
 	touch $@
 
-$(eval $(call extract,$(CHLP),corr_channel_p8lp))
+# Outside the project's build folder (LP_ROOT), the extraction reads a copy of the level's
+# configuration whose layout paths point there
+LP_CONFIG = $(if $(filter $(BUILD),$(LP_ROOT)),,$(LP_ROOT)/config/$(1).toml)
+
+$(LP_ROOT)/config/%.toml: signoff/%.toml
+	mkdir -p $(@D)
+	sed -e 's#"build/corr_channel_p8lp/#"$(LP_ROOT)/corr_channel_p8lp/#g' \
+	  -e 's#"build/coruh_corr_p8lp/#"$(LP_ROOT)/coruh_corr_p8lp/#g' $< > $@
+
+$(eval $(call extract,$(CHLP),corr_channel_p8lp,$(call LP_CONFIG,corr_channel_p8lp)))
 
 $(CHLP)/views.inputs: $(CHLP)/extract.done FORCE
 	@scripts/stamp $@ $(CHLP)/extract.inputs flow/corr_channel/views.tcl $(COMMON_FLOW) constraints/corr_channel_views.sdc
@@ -1336,7 +1345,7 @@ $(LP)/gds.done: $(LP)/gds.inputs
 	touch $@
 
 CONFIG_coruh_corr_p8lp := signoff/coruh_corr_common.toml
-$(eval $(call extract,$(LP),coruh_corr_p8lp))
+$(eval $(call extract,$(LP),coruh_corr_p8lp,$(call LP_CONFIG,coruh_corr_p8lp)))
 $(eval $(call top_views,$(LP),TOPLP_ENV))
 
 # The frozen check's start: release 1.3's routed top, whose partitions are renamed to the spin's,
