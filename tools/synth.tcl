@@ -24,7 +24,9 @@ read_liberty views/tdc_4ch_slow.lib
 
 # The top reads the partition's own timing view once its layout has written one.
 # Before that the partition is a black box whose ports get the tool's default budget.
-set partition_view build/$partition/${partition}_slow.lib
+set partition_dir build/$partition
+if {[info exists ::env(PARTITION_DIR)]} { set partition_dir $::env(PARTITION_DIR) }
+set partition_view $partition_dir/${partition}_slow.lib
 if {$level ne "corr_channel" && [file exists $partition_view]} {
     read_liberty $partition_view
 }
