@@ -1321,7 +1321,7 @@ $(LP)/synth.inputs: $(LP)/src.done $(CHLP)/views.done FORCE
 	@scripts/stamp $@ $(LP)/src.inputs $(CHLP)/views.inputs $(TDC_VIEWS) tools/synth.tcl $(wildcard constraints/coruh_corr_*.sdc)
 
 $(LP)/synth.done: $(LP)/synth.inputs
-	RTL_DIR=$(LP_SRC)/rtl PARTITION=corr_channel_p8lp $(SYNTHESIZE) coruh_corr $(LP) > $(LP)/synth.log 2>&1 \
+	RTL_DIR=$(LP_SRC)/rtl PARTITION=corr_channel_p8lp PARTITION_DIR=$(CHLP) $(SYNTHESIZE) coruh_corr $(LP) > $(LP)/synth.log 2>&1 \
 	  || (tail -20 $(LP)/synth.log; exit 1)
 	grep -h "FLOW-040" $(LP)/synth.log
 	touch $@
