@@ -1335,7 +1335,7 @@ change                                         cause in the split               
 1. partition clock gate, open while            each partition's tree and register     0        63
 ``RUNNING`` or ``readback_enable`` is set      clocks in the code load, 20.3 mW a
                                                partition with no work
-2. ``peak_pick`` enabled by its own work       ``peak_pick`` clocked in every cycle,  32       28 (6.5 with
+2. ``peak_pick`` enabled by its own work       ``peak_pick`` clocked in every cycle,  25       28 (6.5 with
 (a last sweep, the peak transfer, a readback)  9.0 mW a partition in the stream,               change 1)
                                                7.0 mW in the code load
 3. top units enabled by their own work         1,888 ungated registers in             7        10
@@ -1354,7 +1354,13 @@ their units' subtrees                          clock tree 11.3 mW a partition an
 ============================================== ====================================== ======== ==========
 
 Savings are in mW of the block. Changes 2 and 3 and their leaves (change 5) are for the stream, and
-change 4 adds the memories: about 74 mW together, twice the 35.1 mW that the goal asks. Change 1
+change 4 adds the memories: about 67 mW together, nearly twice the 35.1 mW that the goal asks.
+Change 2 is counted like every other unit, from ``peak_pick``'s 7.0 mW a partition in the code load
+over the nine tenths of the stream that lie outside a last sweep and its peak transfer. Its 9.0 mW
+in the stream would give 32 mW, but part of that is data that moves in the last sweeps. The
+clock-driven register power that these estimates start from may also be about half a second count
+of the clock pin's default power group by the timer (run record "Power split of speed grade 8"),
+which would put the margin nearer 1.5 times than 2, still enough with changes 4 and 5. Change 1
 is the one for the stopped correlator, 15.7 mW a partition over the whole run. The gates of
 changes 2 and 3 also stop in the code load, so with change 1 in place their whole-run saving is
 only that of the running part. The stream's 23 mW of change 4 would read as about 42 mW in the
@@ -1382,7 +1388,54 @@ P3     The 1,024 ``CODE`` writes pass through ``code_server``    Each unit is en
 ====== ======================================================== =================================================
 
 The sweep timer keeps the sweep boundaries fixed whatever the traffic, and the chip counter keeps
-the code phase of every photon, so neither may stop.
+the code phase of every photon, so neither may stop. The partition has no ``RUNNING`` pin, so its
+gate follows its own copy of that state, kept at its doorway (change 1 in What the changes touch).
+
+Gate enables
+------------
+
+A gate that follows only the work a unit already holds misses the strobe that brings the work,
+and one that opens a cycle late loses it. For example, ``echo_out`` holds no record in the cycle of
+``rec_push``, so a gate on its held records would block the very edge that stores the record. The
+review of the gating plan worked such cases (design review, section New base of speed grade 8,
+rows P6 to P10), and every gate of release 1.6 follows these rules:
+
+1. A gate's enable is the OR, in the same cycle, of the unit's held state and every strobe that
+   brings it work (``window_done``, ``peak_valid``, ``rec_push``, ``acc_valid``, each counter's
+   event and clear). The kit's latch clock gate takes such an enable within its cycle, so the edge
+   at the end of the strobe's cycle reaches the unit.
+2. The gate stays open for one edge past the unit's last work, so that its one-cycle outputs fall
+   back to 0. A gate that closed at the edge that should clear a pulse would leave it at 1, and
+   ``WINDOWS_DROPPED`` would then count in every cycle. Holding a strobe for a cycle instead is no
+   cure, because a clearing read would then lose the event of the cycle before the read.
+3. No cycle is added anywhere. The window latency stays at 333 cycles, and 342 for two closes in
+   one sweep, and the counters keep the cycles of the interface specification.
+4. The relay registers that carry the sweep control, the settings and the readback request stay on
+   the free-running clock: the ``sweep_delay`` line and the ``slot_count`` clear in
+   ``code_server``, and the ``code_valid``, sweep, settings and readback registers of the bus
+   repeaters. Only the server's photon path and the repeaters' bus data are gated, on the bus's
+   ``code_valid``. The first sweep after a ``RUN`` write shows why. No photon is queued in its
+   cycle 0, so a server gated on queued photons never takes ``sweep_start`` into its
+   ``sweep_delay`` line, and ``code_valid`` is high only in sweep cycles 7 to 127 and 0 to 1, so a
+   repeater gated on it is closed in cycle 6, when the sweep control passes. No partition would
+   ever sweep.
+5. The enable of ``code_server`` covers its inputs' work (``head_valid``, the ``CODE`` request and
+   its pending flag) and also its own pipeline and output pulses (``stage_valid``, the pass and
+   access stages, ``code_valid``, ``photon_loaded`` and the ``CODE`` acknowledge). The server pops
+   a queue in the cycle in which it takes the photon, so it must be open in that cycle, and it
+   stays open until its last beat and pulse have fallen.
+6. The enable of ``peak_pick`` is the OR of a last sweep's blocks still in its pipeline
+   (``block_valid`` and its copies through ``peak_detect`` and the selection stage) and a record
+   still pending. A single flag set by ``sweep_last`` and cleared when the transfer ends does not
+   work. With closes in consecutive sweeps it is cleared 9 cycles into the second window's last
+   sweep, and that window then sends no records.
+7. ``config_regs`` keeps ``access_error`` and the ``readback_word`` select on the ungated side,
+   with the access state machine and the read mux. A refused access is neither a register write nor
+   a counter event, so no gated enable would see it.
+8. The skip of an empty middle sweep is a flag that travels with each read request through the
+   read-modify-write pipeline to that request's write. A sweep's last four writes fall in cycles 0 to
+   3 of the next sweep, so a flag held for the sweep would drop or damage lags 992 to 1,023 wherever
+   an empty sweep follows a full one or the other way round.
 
 What the changes touch
 ----------------------
@@ -1397,37 +1450,48 @@ What the changes touch
      - register reads while stopped
    * - 1
      - One gate's delay more in the partition's clock insertion, which its timing views carry and
-       its doorway paths must absorb within their half-period budgets. The enable is a one-cycle
-       path from the doorway register into the gate.
-     - None. ``RUNNING`` rises with the first sweep at the top and the partition sweeps 7 cycles
-       behind it, and ``RUNNING`` holds 24 cycles past the last sweep.
+       its doorway paths must absorb within their half-period budgets. The partition has no
+       ``RUNNING`` pin, and its outline and pins are frozen, so the root gate is held open by the
+       partition's own doorway state. The doorway registers of ``sweep_start``, ``code_valid`` and
+       ``readback_enable``, which stay on the free-running clock, each restart a counter that holds
+       the gate open for a fixed tail of TBD cycles, longer than a sweep, its pipeline and the
+       record tail. The enable is the OR of those three registers and a counter that has not run
+       out, which is the partition's copy of ``RUNNING`` or ``readback_enable``. Both are paths
+       within one cycle into the gate.
+     - None. The first ``sweep_start`` opens the gate in the cycle in which it leaves the doorway
+       register, and every later one restarts the tail, so the gate stays open while sweeps run and
+       closes only after the last sweep's records have left.
      - The gate's test enable is ``scan_en``, so the chains shift through it. The partition's flops
-       reset asynchronously with the gate closed, and the doorway register resets closed.
-     - A correlogram read opens the gate through ``readback_enable``. The doorway cycle comes before
-       the RAM read and must fit the 12-cycle wait of ``config_regs``. The testbench's registers run
-       reads the correlogram while stopped.
+       reset asynchronously with the gate closed, and the doorway registers and the counter reset
+       to 0, so the gate is closed when the reset ends.
+     - A correlogram read opens the gate through the doorway register of ``readback_enable``. That
+       register is already counted in the 12-cycle wait of ``config_regs``, and the gate adds no
+       cycle to it. The testbench's registers run reads the correlogram while stopped.
    * - 2
-     - A registered enable from ``sweep_last``, which reaches the partition with the last sweep's
-       start, some cycles before the first write of that sweep leaves the read-modify-write
-       pipeline. It holds until the peak transfer ends.
-     - None, as long as the gate is open before that first write reaches ``peak_pick``.
+     - The enable is the OR of the last sweep's blocks still in the pipeline and a pending record
+       (Gate enables, rule 6), with ``readback_enable`` as the last column says, a path within one
+       cycle into the gate.
+     - None. The first block of a last sweep opens the gate in its own cycle.
      - As change 1. The enable resets closed.
      - The gate also opens with ``readback_enable``, because ``peak_center`` and ``peak_left`` carry
        the readback word (row P2).
    * - 3
-     - Each enable is a registered signal of the unit's own work: a queued photon or a pending
-       ``CODE`` access, the bus's ``code_valid``, a held window, a held record, a register write, a
-       counter's event or clear.
-     - A closed unit opens one cycle after its work appears. That adds a cycle or two to a
-       window's latency (at most 335 of 384) and one cycle a sweep to the code server, which has
-       26 spare cycles at eight photons (96 and about 6 of 128).
+     - Each enable is the same-cycle OR of the unit's held state and the strobes that bring it
+       work (Gate enables): a queued photon, a ``CODE`` request and the server's own pipeline, the
+       bus's ``code_valid``, ``window_done`` and ``peak_valid`` with a held window, ``rec_push``
+       with a held record, ``acc_valid``, and a counter's event or clear. The relay registers
+       stay on the free-running clock.
+     - None. No cycle is added, so the window latency stays at 333 and 342 cycles. The code
+       server's last start at eight photons comes at cycle 109 after 16 stale drops, 11 cycles
+       inside ``LAST_START`` (120), and the gates spend none of those cycles.
      - As change 1. ``code_server`` opens on a ``CODE`` write with ``RUN`` at 0, and ``echo_out``
        on a held record whatever ``RUN`` is (row P3).
-     - The access state machine and read mux of ``config_regs`` stay ungated, and gated settings
-       and counters hold their values.
+     - The access state machine, the read mux, ``access_error`` and the ``readback_word`` select of
+       ``config_regs`` stay ungated, and gated settings and counters hold their values.
    * - 4
      - The skip is decided from the batch count, known when the sweep starts, and registered into
-       the read request.
+       each read request, whose flag travels with it to that request's write (Gate enables, rule
+       8).
      - None. The sweep keeps its 128 cycles, a first sweep still clears its bank and a last sweep
        still feeds ``peak_pick``.
      - None.
