@@ -940,3 +940,110 @@ gating, and nothing in this base gates a unit.
        pins unchecked
      - ``make supply-pins`` on the new base's top and ``make supply-pins-fault`` (a square moved
        4 um fails, with and without the strips)
+
+Rows P6 to P10 come from a review of the next step's gating (release 1.6). The reviewer read the
+requirements, the plan's power-recovery paragraph, the specification's sections on the sweep, the
+code server, the register reads, Power window and Power recovery, the interface specification, the
+power split and the RTL of the units to be gated, and worked cases at limits, errors and mode
+changes and against the budgets. Each fix is a rule of the specification (section Power recovery,
+Gate enables). The runs named below are on release 1.6's final netlist, the locked bench's and the
+spin's own (verification plan, section Checks of the new base), and each row stays open until its
+runs have passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P6
+     - The relay registers are gated with their unit. ``RUN`` is written at cycle 44,424 and the
+       first sweep starts at 44,544 with no photon queued in its cycle 0, so a ``code_server`` gated
+       on a queued photon or a pending ``CODE`` access never takes ``sweep_start`` into its
+       ``sweep_delay`` line. A repeater gated on ``code_valid``, which is high only in sweep cycles
+       7 to 127 and 0 to 1, is closed in cycle 6 when ``bus_sweep_start`` passes. No partition sees
+       a sweep, no window ends and no record leaves. The repeaters also carry ``readback_enable``,
+       ``readback_addr`` and the peak settings, so a correlogram read while stopped never reaches the
+       partition's doorway (P2 again) and a ``PEAK_THRESHOLD`` write waits for the next beat. The
+       ``slot_count`` clear in cycle 127 is lost too
+     - serious
+     - the sweep control, settings and readback paths through ``code_server`` and the repeaters
+       (``sweep_delay``, the ``slot_count`` clear, the repeaters' ``code_valid``, sweep, settings and
+       readback registers) stay on the free-running clock. Only the server's photon path and the
+       repeaters' bus data are gated, on ``code_valid`` (rule 4)
+     - the workload, latency, windows and registers runs of the locked bench, and the spin's
+       ``stopped_readback`` run (a correlogram read while stopped with every channel's
+       ``peak_center`` changed). Open
+   * - P7
+     - ``code_server`` pops a queue in the cycle *t* in which it takes a photon. With an enable that
+       opens a cycle after the work appears, the server's first edge is *t* + 2 and the photon is
+       gone from the queue and from the server. With a same-cycle enable that follows queued photons
+       alone, edge *t* + 2 is blocked with ``stage_valid`` set. The reads and beats never come,
+       ``photon_loaded`` stays high and ``PHOTONS_LOADED`` counts in every cycle, and the stuck
+       photon later enters another window's batch (R3) or straddles a bank swap (R4)
+     - serious
+     - the server's enable is the same-cycle OR of its inputs' work (``head_valid``, the ``CODE``
+       request and its pending flag) and its own pipeline and output pulses (``stage_valid``, the
+       pass and access stages, ``code_valid``, ``photon_loaded``, the ``CODE`` acknowledge), so it
+       stays open until its last beat and pulse have fallen (rules 1 and 5)
+     - the spin's ``single_photons`` run (single photons on one channel at every sweep cycle, the
+       counter totals against the model). Open
+   * - P8
+     - Enables that follow a unit's held state miss the one-cycle strobe that brings its work.
+       ``echo_out`` holds no record in the cycle of ``rec_push``, so the edge that stores the record
+       is blocked. ``peak_refine``'s ``window_done`` in cycle 127 finds nothing pending and the
+       sequencer idle, so no window is ever taken. ``acc_valid`` lasts one cycle, so a ``CONTROL``
+       write is acknowledged with ``RUN`` still 0. Holding the strobe a cycle instead makes a
+       clearing read lose the event of the cycle before it, and an enable that closes at the edge
+       that clears a pulse leaves the pulse at 1, so ``WINDOWS_DROPPED`` counts in every cycle
+     - serious
+     - each gate takes the same-cycle OR of the unit's held state and the strobes that bring it work
+       (``window_done``, ``peak_valid``, ``rec_push``, ``acc_valid``, each counter's event and
+       clear) and stays open one edge past its last work. No cycle is added, so the latency (333
+       and 342 cycles) and the counters' cycles stay as specified (rules 1 to 3)
+     - the locked bench, the spin's ``final_frame`` run (``READ_CLEARS`` frames) and its
+       ``dropped_windows`` run, which reads ``WINDOWS_DROPPED``. Open
+   * - P9
+     - Closes in two consecutive sweeps close windows X and X + 1, and X + 1 is a single-sweep
+       window, both first and last. A ``peak_pick`` enable set by ``sweep_last`` and cleared when the
+       peak transfer ends is cleared 9 cycles into X + 1's last sweep, so ``peak_pick`` stops after
+       about its sixth block. X + 1 sends no records, ``peak_refine`` keeps X + 1 pending and later
+       sends X + 2's records under X + 1's number
+     - serious
+     - ``peak_pick``'s enable is the OR of a last sweep's blocks still in its pipeline
+       (``block_valid`` and its copies through ``peak_detect`` and the selection stage) and a record
+       still pending, not one flag that the end of the transfer clears (rule 6)
+     - the spin's ``consecutive_closes`` run (closes in consecutive sweeps, each window's records
+       against the model). Open
+   * - P10
+     - ``config_regs`` keeps its access state machine and read mux ungated, but ``access_error``
+       (set by a refused correlogram read or ``CODE`` write while running) and the ``readback_word``
+       select sit among the gated settings. A refused access is no register write and no counter
+       event, so ``STATUS.ACCESS_ERROR`` never sets, and a correlogram read while stopped returns
+       the word held since the last write (P2's stale value)
+     - serious
+     - ``access_error`` and the ``readback_word`` select stay on the ungated side with the access
+       state machine (rule 7)
+     - the spin's ``refused_access`` run (a refused access while running, then
+       ``STATUS.ACCESS_ERROR`` read), and ``stopped_readback`` for the correlogram read. Open
+
+The spin's ``gated_resets`` run releases each reset with the gates closed, as the specification
+asks of every gate (section Power recovery, What the changes touch). It too stays open until it has
+passed.
+
+The review made three minor points, which the specification now carries:
+
+* The code server has 11 spare cycles at eight photons, not 26. Its last start after 16 stale
+  drops comes at cycle 109 against ``LAST_START`` at 120 (specification, section Speed grade 8,
+  Code server and window changes), and since the gates add no cycle (P7 and P8) they spend none of them.
+* Change 2's estimate of 32 mW took ``peak_pick``'s power in the stream. The plan's own method, the
+  clock-driven power of the code load over the cycles without work, gives about 25 mW. About half of
+  the clock-driven register power may also be the timer counting the clock pin's default power
+  group twice, so the margin over the 35.1 mW asked is nearer 1.5 times than 2, still enough with
+  changes 4 and 5.
+* The skip flag of change 4 must travel with each read request to its write enable. A sweep's last
+  four writes fall in cycles 0 to 3 of the next sweep, so a flag held for the sweep would drop or
+  damage lags 992 to 1,023 at every change between an empty and a full sweep.
