@@ -33,7 +33,9 @@ Release 1.3 is speed grade 8, the same block at eight photons a sweep. Its top k
 outline, with spare cells at both levels. Section Release 1.3, speed grade 8, gives what differs
 from release 1.2's hand-off. Release 1.4 is release 1.3 with ECO 2, counter reads that clear, made
 in the top's metal and via layers alone, and section Release 1.4, ECO 2, gives what differs from
-release 1.3's. Everything else on this page is release 1.2's.
+release 1.3's. Release 1.5 lays out both levels again on release 1.3's floorplan, and release 1.6
+adds clock gating and the skip of empty sweeps to it. Their sections give what differs from the
+release before. Everything else on this page is release 1.2's.
 
 What ECO 1 changes for integration
 ----------------------------------
@@ -1063,6 +1065,88 @@ drop, partition 0.042%                       0.032%
 =============== ============================ ============================
 
 Release 1.3's layouts measured 351.33 mW (block) and 80.26 mW (partition) over the same stream.
+
+Release 1.6, power recovery
+===========================
+
+Release 1.6 has release 1.5's function, floorplan and pins. It adds clock gates that run a unit's
+clock only while the unit has work, one at the root of each partition's tree and others inside the
+units of both levels, and it skips the accumulator reads and writes of a middle sweep whose batch is
+empty (Coruh-CORR correlator: specification, section Power recovery). Nothing that the pins or
+software see changes. The registers, the records, the window latency of 333 and 342 cycles and the
+cycles in which each counter counts are those of release 1.5. The figures in this section come from
+the release run of commit TBD (run record TBD).
+
+What differs from release 1.5's hand-off
+----------------------------------------
+
+========================= ================================= =========================================
+item                      release 1.5                       release 1.6
+========================= ================================= =========================================
+block outline, ports,     release 1.3's                     the same, judged by the sign-off's frozen
+signal and supply pins                                      check and the supply pin comparison
+partition macro           ``corr_channel_p8lp``             the same name, size and pin shapes
+                                                            (``make p8lp-outline``); its antenna
+                                                            figures and obstructions follow the new
+                                                            routing
+partition timing views    clock insertion of the tree       clock insertion with the root gate's
+                          alone                             delay: TBD ns slow, TBD ns typical, TBD
+                                                            ns fast
+clock arrival at the      TBD ns slow, TBD ns fast          TBD ns slow, TBD ns fast
+top's registers
+power view figure         photon stream                     photon stream, with the goals below
+hand-off folder           ``build/handoff_p8lp``            ``build/handoff_p8lp``, ``make
+                                                            handoff-p8lp``, which builds release
+                                                            1.6 by default
+========================= ================================= =========================================
+
+Every file of both levels is new, since both are synthesized, placed and routed again. The files
+keep release 1.5's names, so the files of the two releases must not be mixed.
+
+Timing views and clock insertion
+--------------------------------
+
+The partition's clock now passes a root gate before its tree. Its enable comes from three doorway
+registers (``sweep_start``, ``code_valid`` and ``readback_enable``), which stay on the free-running
+clock ahead of the gate, and from a counter that holds the gate open for a tail of TBD cycles after
+them, since the partition has no ``RUNNING`` pin. The partition's Liberty views carry the gate's
+delay in the clock insertion of every register behind it, so a top that times the partition by its
+views sees the later arrival without any change of constraints. The doorway paths absorb it within
+their port budgets of half the period a side, with TBD ns left on the top side and TBD ns on the
+partition side.
+
+The top's clock tree is built again against those views, so the mean clock arrival at the top's
+registers, from which every port delay of the top counts, moves as the table shows. The chip's
+clock must reach the logic outside the block at that arrival, and the SDC files of this release
+hold the new reference pins.
+
+Power and drop
+--------------
+
+The goals are 90% of release 1.3's power over the photon stream at both levels, by the sign-off's
+figure and with the memories counted at their accesses. The code load and the whole run are
+reported beside them.
+
+======================================= =========== ============= =============== ===========
+figure                                  release 1.6 release 1.5   release 1.3     goal, limit
+======================================= =========== ============= =============== ===========
+block, photon stream                    TBD         352.21 mW     351.33 mW       316.19 mW
+partition, photon stream                TBD         80.72 mW      80.26 mW        72.23 mW
+block, stream, memories by accesses     TBD         not reported  352.1 mW        316.9 mW
+partition, stream, memories by accesses TBD         not reported  79.6 mW         71.7 mW
+block, code load                        TBD         not reported  103.48 mW
+partition, code load                    TBD         not reported  20.30 mW
+block, whole run                        TBD         137.49 mW     136.25 mW
+partition, whole run                    TBD         28.76 mW      28.23 mW
+drop, top grid, stream                  TBD         0.148%        0.160%          2%
+drop, partition, stream                 TBD         0.042%        0.043%          1%
+drop, ``VDD_TDC``                       TBD         not reported  0.056%          2%
+======================================= =========== ============= =============== ===========
+
+Release 1.3's figures come from the run record "Power split of speed grade 8", and its drop of
+``VDD_TDC`` from the project's checks on speed grade 8. Release 1.5's come from its release run.
+We expect the code load to fall most, since the partitions' clocks stop once their last records
+have left, but the supply must still be sized for the stream.
 
 What was not checked
 ====================
