@@ -1086,8 +1086,8 @@ item                      release 1.5                       release 1.6
 block outline, ports,     release 1.3's                     the same, judged by the sign-off's frozen
 signal and supply pins                                      check and the supply pin comparison
 partition macro           ``corr_channel_p8lp``             the same name, size and pin shapes
-                                                            (``make p8lp-outline``); its antenna
-                                                            figures and obstructions follow the new
+                                                            (``make p8lp-outline``), with antenna
+                                                            figures and obstructions from the new
                                                             routing
 partition timing views    clock insertion of the tree       clock insertion with the root gate's
                           alone                             delay: TBD ns slow, TBD ns typical, TBD

@@ -24,18 +24,21 @@ check that the run column names.
 | target | specification or goal | release 1.6 | run |
 |---|---|---|---|
 | clock | 133.33 MHz (7.5 ns) | TBD | sign-off |
-| setup slack, slow and fast corner | 0 ns or more | partition TBD, TBD; top TBD, TBD | sign-off |
-| hold slack, slow and fast corner | 0 ns or more | partition TBD, TBD; top TBD, TBD | sign-off |
+| setup slack, slow corner | 0 ns or more | partition TBD, top TBD | sign-off |
+| setup slack, fast corner | 0 ns or more | partition TBD, top TBD | sign-off |
+| hold slack, slow corner | 0 ns or more | partition TBD, top TBD | sign-off |
+| hold slack, fast corner | 0 ns or more | partition TBD, top TBD | sign-off |
 | flat timing across both levels | 0 ns or more | setup TBD (slow), hold TBD (fast) | flat timing, `make p8lp-checks` |
 | power, photon stream, sign-off | 72.23 mW a partition, 316.19 mW block (goals) | partition TBD, block TBD | sign-off, power window |
 | power, photon stream, memories at their access counts | 90% of release 1.3's 79.6 and 352.1 mW | partition TBD, block TBD | sign-off's power tables, memories from their accesses |
 | power, code load | reported | partition TBD, block TBD | code-load window |
 | power, whole workload run | reported | partition TBD, block TBD | `signoff/*_p8lp_whole.toml` |
-| static drop, `VDD` and `VSS`, photon stream | 3% core: 2% top, 1% partition | top TBD, TBD; partition TBD, TBD | sign-off |
+| static drop at the top, photon stream | 2% of the core's 3% | `VDD` TBD, `VSS` TBD | sign-off |
+| static drop in the partition, photon stream | 1% of the core's 3% | `VDD` TBD, `VSS` TBD | sign-off |
 | static drop, `VDD_TDC` | 2% | TBD | `make p8lp-checks` |
 | partition area and utilization | 52% | TBD um2, TBD% | floorplan check, `make p8lp-checks` |
 | cells, synthesized | 16,000 a partition, 13,000 top (estimates) | partition TBD, top TBD, TBD in all | synthesis |
-| window latency | 384 cycles at most; 333, and 342 for two closes in one sweep, as specified | TBD, TBD | latency run |
+| window latency | 384 cycles at most (333, and 342 for two closes in one sweep, as specified) | TBD, TBD | latency run |
 | sustained photon rate | 8.3 Mcounts/s a channel | TBD | workload run |
 | scan | full scan, 8 chains at the top | TBD | scan shift of the routed netlist |
 | coverage | 90% | lines TBD, branches TBD | sign-off |
@@ -89,7 +92,7 @@ run that decided something.
 - The TDC figures, and the rule that it stamps the first hit of a cycle on each channel, rest on
   the views written from its data sheet (integration notes).
 - The spares' reach at the top is up to 973 um in the channels and corridor, which hold no group,
-  and 283 um in the repeater regions; in the partition it is 157 um (run record "New base of speed
+  and 283 um in the repeater regions. In the partition it is 157 um (run record "New base of speed
   grade 8"). No check looks at the doorway pin row, the corridor or the repeater regions beyond the
   global route that they serve.
 - The top of releases 1.1 and 1.2 overflows at two of five placer seeds (1 and 9 tracks at the west
@@ -115,7 +118,7 @@ The project needs the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`) and OpenROAD-flow-
 for it (`$FLOW_HOME`), OpenROAD, KLayout, Verilator, Python 3.11, ImageMagick's `convert` for the
 pictures, and `signoff`, the project's sign-off command, which judges every result. The synthesis,
 layout, simulation and equivalence tools and the way each step calls them are listed in
-`tools/README.rst`; nothing outside `tools/` names them.
+`tools/README.rst`, and nothing outside `tools/` names them.
 
 The spin's targets build release 1.6. With `LP_RELEASE=1.5` they build release 1.5 as it was
 released.
