@@ -1621,14 +1621,45 @@ power-split:
 
 .PHONY: power-split
 
-# The study runs of power: release 1.3 over the photon stream and the spin over the whole run, each
-# partition before its top, since a top study takes the partition's figure as its own setting
-POWER_STUDIES := corr_channel_p8_stream coruh_corr_p8_stream corr_channel_p8lp_whole coruh_corr_p8lp_whole
+# The study runs of power, each partition before its top: release 1.3 over the photon stream, the
+# spin over the whole run and the code load. The sign-off takes a partition's power only from its
+# own sign-off report, so a top study states each partition's figure, which scripts/power_macro.py
+# writes from the partition study of the same window.
+POWER_STUDY_PAIRS := corr_channel_p8_stream:coruh_corr_p8_stream corr_channel_p8lp_whole:coruh_corr_p8lp_whole \
+	corr_channel_p8lp_load:coruh_corr_p8lp_load
+POWER_PARTITION_STUDIES = $(foreach pair,$(POWER_STUDY_PAIRS),$(word 1,$(subst :, ,$(pair))))
+POWER_TOP_STUDIES = $(foreach pair,$(POWER_STUDY_PAIRS),$(word 2,$(subst :, ,$(pair))))
+power_study = signoff run signoff/$(1).toml --only power,ir -j $(THREADS) --out $(POWER_STREAM)/$(1)
+# $(call power_macro,write|check) for every pair
+power_macro = $(foreach pair,$(POWER_STUDY_PAIRS),\
+	$(PYTHON) scripts/power_macro.py $(1) signoff/$(word 2,$(subst :, ,$(pair))).toml \
+	signoff/$(word 1,$(subst :, ,$(pair))).toml $(POWER_STREAM)/$(word 1,$(subst :, ,$(pair)))/report.json &&) true
 
 power-studies: corr_channel_p8 coruh_corr_p8 corr_channel_p8lp coruh_corr_p8lp
-	for study in $(POWER_STUDIES); do \
-	  signoff run signoff/$$study.toml --only power,ir -j $(THREADS) --out $(POWER_STREAM)/$$study || exit 1; \
-	done
+	for study in $(POWER_PARTITION_STUDIES); do $(call power_study,$$study) || exit 1; done
+	$(call power_macro,write)
+	for study in $(POWER_TOP_STUDIES); do $(call power_study,$$study) || exit 1; done
+
+# The committed partition figures of the top studies, written again, or checked against the reports
+power-macro:
+	$(call power_macro,write)
+
+check-power-macro:
+	$(call power_macro,check)
+
+# The check must fail on a partition report whose figure has changed
+POWER_FAULTS := $(BUILD)/power_faults
+
+power-faults:
+	rm -rf $(POWER_FAULTS) && mkdir -p $(POWER_FAULTS)/changed
+	sed '0,/"power_mw": [0-9.]*/s//"power_mw": 29.5/' $(POWER_STREAM)/corr_channel_p8lp_whole/report.json \
+	  > $(POWER_FAULTS)/changed/report.json
+	! cmp -s $(POWER_FAULTS)/changed/report.json $(POWER_STREAM)/corr_channel_p8lp_whole/report.json
+	! $(PYTHON) scripts/power_macro.py check signoff/coruh_corr_p8lp_whole.toml signoff/corr_channel_p8lp_whole.toml \
+	  $(POWER_FAULTS)/changed/report.json > $(POWER_FAULTS)/changed.log 2>&1
+	grep "^FAIL power_macro: .* gives 29.500 mW" $(POWER_FAULTS)/changed.log
+
+.PHONY: power-studies power-macro check-power-macro power-faults
 
 # Hold buffers of release 1.3 and of the spin at both levels, in both windows (make power-studies
 # and both sign-off runs first)
@@ -1647,7 +1678,7 @@ hold-buffers:
 	  eval $(PYTHON) scripts/hold_buffers.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	    $$levels --rst runs/new_base_p8_buffers.rst
 
-.PHONY: power-studies hold-buffers
+.PHONY: hold-buffers
 
 .PHONY: pictures-eco2 ci-eco2 eco2-src eco2-synth eco2 eco2-table signoff-coruh_corr_p8_eco2 eco2-checks signoff-eco2 handoff-eco2 eco1-src eco1-synth eco1 check-release-1-2 signoff-coruh_corr_eco1 eco1-checks ci-eco1 ci-p8 p8-checks p8-antenna \
 	signoff-corr_channel_p8 signoff-coruh_corr_p8 signoff-p8 handoff-p8-files handoff-p8 cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \

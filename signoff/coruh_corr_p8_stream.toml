@@ -7,4 +7,4 @@ include = "signoff/coruh_corr_p8.toml"
 [power]
 from_ns = 334256.25
 to_ns = 371306.25
-macro_mw.corr_channel_p8 = 80.265
+macro_mw.corr_channel_p8 = 80.265   # generated from the study corr_channel_p8_stream by scripts/power_macro.py
