@@ -1604,22 +1604,43 @@ supply-pins-fault: $(P8)/gds.done
 
 .PHONY: supply-pins supply-pins-fault
 
-# Power of speed grade 8 by unit and by kind, over the photon stream and the whole workload run.
-# The whole run is release 1.3's sign-off, the stream that of its study configurations
-# (signoff/*_p8_stream.toml, run with --only power,ir into POWER_STREAM).
+# Power of speed grade 8 by unit and by kind. A level's sign-off gives the window of its own
+# configuration (release 1.3 the whole workload run, the spin the photon stream), and the study
+# configurations the others (signoff/*_stream.toml, *_whole.toml and *_load.toml, run with
+# --only power,ir into POWER_STREAM).
 POWER_WHOLE ?= $(BUILD)/signoff
 POWER_STREAM ?= $(BUILD)/study
 POWER_CELL_LIB ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_RAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(1)_c2_bm_bist_typ_1p20V_25C.lib
+POWER_RAM_LIBS = --ram-liberty $(call POWER_RAM_LIB,1P_256x64) --ram-liberty $(call POWER_RAM_LIB,2P_256x32)
 
-power-split:
-	$(PYTHON) scripts/power_split.py --partition-cell corr_channel_p8 \
-	    --top-stream $(POWER_STREAM)/coruh_corr_p8_stream --top-whole $(POWER_WHOLE)/coruh_corr_p8 \
-	    --partition-stream $(POWER_STREAM)/corr_channel_p8_stream --partition-whole $(POWER_WHOLE)/corr_channel_p8 \
-	    --liberty $(POWER_CELL_LIB) --ram-liberty $(call POWER_RAM_LIB,1P_256x64) \
-	    --ram-liberty $(call POWER_RAM_LIB,2P_256x32) --out runs/power_split_p8_tables.rst
+# The spin's levels as built
+POWER_NEW ?= 1.6
+POWER_NEW_HASHES ?= -
+POWER_NEW_FOLDERS = $(POWER_WHOLE)/coruh_corr_p8lp $(POWER_STREAM)/coruh_corr_p8lp_whole $(POWER_STREAM)/coruh_corr_p8lp_load
 
-.PHONY: power-split
+# Release 1.3 alone, in the stream and the whole run (run record "Power split of speed grade 8")
+power-split-p8:
+	$(PYTHON) scripts/power_split.py --release 1.3 corr_channel_p8 runs/release_1_3.sha256 \
+	    --reports 1.3 top stream $(POWER_STREAM)/coruh_corr_p8_stream --reports 1.3 top whole $(POWER_WHOLE)/coruh_corr_p8 \
+	    --reports 1.3 partition stream $(POWER_STREAM)/corr_channel_p8_stream \
+	    --reports 1.3 partition whole $(POWER_WHOLE)/corr_channel_p8 \
+	    --liberty $(POWER_CELL_LIB) $(POWER_RAM_LIBS) --out runs/power_split_p8_tables.rst
+
+# The block and the partition with every RAM at its access counts, against 90% of release 1.3's
+# stream read the same way
+POWER_ACCESS = $(PYTHON) scripts/power_access.py $(POWER_RAM_LIBS) --reference-cell corr_channel_p8 \
+	--reference $(POWER_STREAM)/coruh_corr_p8_stream $(POWER_STREAM)/corr_channel_p8_stream \
+	--reference-hashes runs/release_1_3.sha256
+# $(call power_access_levels,STREAM,WHOLE,LOAD) with the top's folders
+power_access_levels = $(foreach pair,stream:$(1) whole:$(2) load:$(3),--level $(firstword $(subst :, ,$(pair))) \
+	$(lastword $(subst :, ,$(pair))) $(subst coruh_corr,corr_channel,$(lastword $(subst :, ,$(pair)))) corr_channel_p8lp)
+
+power-access:
+	$(POWER_ACCESS) --name $(POWER_NEW) --hashes $(POWER_NEW_HASHES) \
+	  $(call power_access_levels,$(word 1,$(POWER_NEW_FOLDERS)),$(word 2,$(POWER_NEW_FOLDERS)),$(word 3,$(POWER_NEW_FOLDERS)))
+
+.PHONY: power-split-p8 power-access
 
 # The study runs of power, each partition before its top: release 1.3 over the photon stream, the
 # spin over the whole run and the code load. The sign-off takes a partition's power only from its
@@ -1647,17 +1668,27 @@ power-macro:
 check-power-macro:
 	$(call power_macro,check)
 
-# The check must fail on a partition report whose figure has changed
+# The check must fail on a partition report whose figure has changed, and the access reading on a
+# missing report and on an activity file with an unparsed line
 POWER_FAULTS := $(BUILD)/power_faults
 
 power-faults:
-	rm -rf $(POWER_FAULTS) && mkdir -p $(POWER_FAULTS)/changed
+	rm -rf $(POWER_FAULTS) && mkdir -p $(POWER_FAULTS)/changed $(POWER_FAULTS)/unparsed/power $(POWER_FAULTS)/unparsed/activity
 	sed '0,/"power_mw": [0-9.]*/s//"power_mw": 29.5/' $(POWER_STREAM)/corr_channel_p8lp_whole/report.json \
 	  > $(POWER_FAULTS)/changed/report.json
 	! cmp -s $(POWER_FAULTS)/changed/report.json $(POWER_STREAM)/corr_channel_p8lp_whole/report.json
 	! $(PYTHON) scripts/power_macro.py check signoff/coruh_corr_p8lp_whole.toml signoff/corr_channel_p8lp_whole.toml \
 	  $(POWER_FAULTS)/changed/report.json > $(POWER_FAULTS)/changed.log 2>&1
 	grep "^FAIL power_macro: .* gives 29.500 mW" $(POWER_FAULTS)/changed.log
+	! $(POWER_ACCESS) --name fault --level stream $(word 1,$(POWER_NEW_FOLDERS)) $(POWER_FAULTS)/missing corr_channel_p8lp \
+	  > $(POWER_FAULTS)/missing.log 2>&1
+	grep "^FAIL power_access: missing $(POWER_FAULTS)/missing/" $(POWER_FAULTS)/missing.log
+	partition=$(subst coruh_corr,corr_channel,$(word 1,$(POWER_NEW_FOLDERS))); \
+	  cp $$partition/report.json $(POWER_FAULTS)/unparsed/ && cp $$partition/power/instances.tsv $(POWER_FAULTS)/unparsed/power/ && \
+	  sed '100s/ {/ (/' $$partition/activity/activity.tcl > $(POWER_FAULTS)/unparsed/activity/activity.tcl
+	! $(POWER_ACCESS) --name fault --level stream $(word 1,$(POWER_NEW_FOLDERS)) $(POWER_FAULTS)/unparsed corr_channel_p8lp \
+	  > $(POWER_FAULTS)/unparsed.log 2>&1
+	grep "^FAIL power_access: .*activity.tcl:100: unparsed line" $(POWER_FAULTS)/unparsed.log
 
 .PHONY: power-studies power-macro check-power-macro power-faults
 
