@@ -1614,10 +1614,36 @@ POWER_CELL_LIB ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V
 POWER_RAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(1)_c2_bm_bist_typ_1p20V_25C.lib
 POWER_RAM_LIBS = --ram-liberty $(call POWER_RAM_LIB,1P_256x64) --ram-liberty $(call POWER_RAM_LIB,2P_256x32)
 
-# The spin's levels as built
+# Report folders of a release: $(call power_reports,NAME,TOP STREAM,TOP WHOLE,TOP LOAD) for a top
+# and its partition in the same folder name with the top's level replaced
+power_reports = $(foreach pair,stream:$(strip $(2)) whole:$(strip $(3)) load:$(strip $(4)),\
+	--reports $(1) top $(firstword $(subst :, ,$(pair))) $(lastword $(subst :, ,$(pair))) \
+	--reports $(1) partition $(firstword $(subst :, ,$(pair))) $(subst coruh_corr,corr_channel,$(lastword $(subst :, ,$(pair)))))
+
+POWER_1_3 = --release 1.3 corr_channel_p8 runs/release_1_3.sha256 $(call power_reports,1.3,\
+	$(POWER_STREAM)/coruh_corr_p8_stream,$(POWER_WHOLE)/coruh_corr_p8,$(POWER_STREAM)/coruh_corr_p8_load)
+
+# Release 1.5's own reports, which make power-keep-1-5 copies out of the spin's folders before
+# release 1.6 takes its levels' names
+POWER_KEPT_1_5 ?= $(BUILD)/power_1_5
+POWER_1_5 = --release 1.5 corr_channel_p8lp runs/release_1_5.sha256 $(call power_reports,1.5,\
+	$(POWER_KEPT_1_5)/coruh_corr_p8lp,$(POWER_KEPT_1_5)/coruh_corr_p8lp_whole,$(POWER_KEPT_1_5)/coruh_corr_p8lp_load)
+
+# The spin's levels as built, release 1.6. Until its layouts exist, POWER_NEW=1.5-live with
+# POWER_NEW_HASHES=runs/release_1_5.sha256 and an output in the build folder test the tables on
+# release 1.5.
 POWER_NEW ?= 1.6
 POWER_NEW_HASHES ?= -
 POWER_NEW_FOLDERS = $(POWER_WHOLE)/coruh_corr_p8lp $(POWER_STREAM)/coruh_corr_p8lp_whole $(POWER_STREAM)/coruh_corr_p8lp_load
+POWER_NEW_REPORTS = --release $(POWER_NEW) corr_channel_p8lp $(POWER_NEW_HASHES) $(call power_reports,$(POWER_NEW),\
+	$(word 1,$(POWER_NEW_FOLDERS)),$(word 2,$(POWER_NEW_FOLDERS)),$(word 3,$(POWER_NEW_FOLDERS)))
+POWER_SPLIT_OUT ?= runs/power_split_p8lp_tables.rst
+
+# The spin's split against releases 1.3 and 1.5 in the stream, the code load and the whole run,
+# once the spin's sign-off and studies have run (make signoff-coruh_corr_p8lp power-studies)
+power-split: $(foreach folder,$(POWER_NEW_FOLDERS) $(subst coruh_corr,corr_channel,$(POWER_NEW_FOLDERS)),$(folder)/report.json)
+	$(PYTHON) scripts/power_split.py $(POWER_1_3) $(POWER_1_5) $(POWER_NEW_REPORTS) --plan doc/plan.rst \
+	    --liberty $(POWER_CELL_LIB) $(POWER_RAM_LIBS) --out $(POWER_SPLIT_OUT)
 
 # Release 1.3 alone, in the stream and the whole run (run record "Power split of speed grade 8")
 power-split-p8:
@@ -1640,14 +1666,26 @@ power-access:
 	$(POWER_ACCESS) --name $(POWER_NEW) --hashes $(POWER_NEW_HASHES) \
 	  $(call power_access_levels,$(word 1,$(POWER_NEW_FOLDERS)),$(word 2,$(POWER_NEW_FOLDERS)),$(word 3,$(POWER_NEW_FOLDERS)))
 
-.PHONY: power-split-p8 power-access
+# Keeps what the split reads of release 1.5's six reports, and checks them against its hash list
+POWER_KEEP_FILES := report.json power/instances.tsv power/clocks.log activity/activity.tcl ir/*.log
 
-# The study runs of power, each partition before its top: release 1.3 over the photon stream, the
-# spin over the whole run and the code load. The sign-off takes a partition's power only from its
-# own sign-off report, so a top study states each partition's figure, which scripts/power_macro.py
-# writes from the partition study of the same window.
-POWER_STUDY_PAIRS := corr_channel_p8_stream:coruh_corr_p8_stream corr_channel_p8lp_whole:coruh_corr_p8lp_whole \
-	corr_channel_p8lp_load:coruh_corr_p8lp_load
+power-keep-1-5:
+	[ ! -e $(POWER_KEPT_1_5) ] || { echo "FAIL power-keep-1-5: $(POWER_KEPT_1_5) exists"; exit 1; }
+	for folder in $(POWER_NEW_FOLDERS) $(subst coruh_corr,corr_channel,$(POWER_NEW_FOLDERS)); do \
+	  kept=$(POWER_KEPT_1_5)/$$(basename $$folder); mkdir -p $$kept/power $$kept/activity $$kept/ir; \
+	  for file in $(POWER_KEEP_FILES); do cp -a $$folder/$$file $$kept/$$(dirname $$file)/ || exit 1; done; \
+	done
+	$(POWER_ACCESS) --name 1.5 --hashes runs/release_1_5.sha256 \
+	  $(call power_access_levels,$(POWER_KEPT_1_5)/coruh_corr_p8lp,$(POWER_KEPT_1_5)/coruh_corr_p8lp_whole,$(POWER_KEPT_1_5)/coruh_corr_p8lp_load)
+
+.PHONY: power-split power-split-p8 power-access power-keep-1-5
+
+# The study runs of power, each partition before its top: release 1.3 over the photon stream and
+# the code load, the spin over the whole run and the code load. The sign-off takes a partition's
+# power only from its own sign-off report, so a top study states each partition's figure, which
+# scripts/power_macro.py writes from the partition study of the same window.
+POWER_STUDY_PAIRS := corr_channel_p8_stream:coruh_corr_p8_stream corr_channel_p8_load:coruh_corr_p8_load \
+	corr_channel_p8lp_whole:coruh_corr_p8lp_whole corr_channel_p8lp_load:coruh_corr_p8lp_load
 POWER_PARTITION_STUDIES = $(foreach pair,$(POWER_STUDY_PAIRS),$(word 1,$(subst :, ,$(pair))))
 POWER_TOP_STUDIES = $(foreach pair,$(POWER_STUDY_PAIRS),$(word 2,$(subst :, ,$(pair))))
 power_study = signoff run signoff/$(1).toml --only power,ir -j $(THREADS) --out $(POWER_STREAM)/$(1)
@@ -1669,7 +1707,8 @@ check-power-macro:
 	$(call power_macro,check)
 
 # The check must fail on a partition report whose figure has changed, and the access reading on a
-# missing report and on an activity file with an unparsed line
+# missing report, on an activity file with an unparsed line and on reports of one release made
+# from different layouts
 POWER_FAULTS := $(BUILD)/power_faults
 
 power-faults:
@@ -1689,6 +1728,14 @@ power-faults:
 	! $(POWER_ACCESS) --name fault --level stream $(word 1,$(POWER_NEW_FOLDERS)) $(POWER_FAULTS)/unparsed corr_channel_p8lp \
 	  > $(POWER_FAULTS)/unparsed.log 2>&1
 	grep "^FAIL power_access: .*activity.tcl:100: unparsed line" $(POWER_FAULTS)/unparsed.log
+	mkdir -p $(POWER_FAULTS)/mixed/power $(POWER_FAULTS)/mixed/activity
+	partition=$(subst coruh_corr,corr_channel,$(word 1,$(POWER_NEW_FOLDERS))); \
+	  cp $$partition/power/instances.tsv $(POWER_FAULTS)/mixed/power/ && cp $$partition/activity/activity.tcl $(POWER_FAULTS)/mixed/activity/ && \
+	  sed '/final.def"/s/: "\(.\)/: "0\1/' $$partition/report.json > $(POWER_FAULTS)/mixed/report.json
+	! $(POWER_ACCESS) --name fault --level stream $(word 1,$(POWER_NEW_FOLDERS)) $(POWER_FAULTS)/mixed corr_channel_p8lp \
+	  --level whole $(word 2,$(POWER_NEW_FOLDERS)) $(subst coruh_corr,corr_channel,$(word 2,$(POWER_NEW_FOLDERS))) corr_channel_p8lp \
+	  > $(POWER_FAULTS)/mixed.log 2>&1
+	grep "^FAIL power_access: .* of release fault were made from different .*final.def" $(POWER_FAULTS)/mixed.log
 
 .PHONY: power-studies power-macro check-power-macro power-faults
 

@@ -65,13 +65,13 @@ def main():
     check_release(args.reference_name, args.reference, hashes)
     reference = block_power(*args.reference, libraries, args.reference_cell, copies)
 
+    check_release(args.name, [folder for _, top, partition, _ in args.level for folder in (top, partition)],
+                  read_hashes(args.hashes) if args.hashes != "-" else None)
     results = []
     for window, top, partition, cell in args.level:
         if window not in WINDOW_NAMES:
             fail(f"unknown window {window}")
         results.append((window, block_power(top, partition, libraries, cell, copies)))
-    check_release(args.name, [folder for _, top, partition, _ in args.level for folder in (top, partition)],
-                  read_hashes(args.hashes) if args.hashes != "-" else None)
     streams = [result for window, result in results if window == "stream"]
     for result in streams:
         if result["window"] != reference["window"]:
