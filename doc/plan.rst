@@ -1103,6 +1103,15 @@ closes or records. Reset, configuration and code load take the other 77.6%. The 
 from the project's own count in the simulator, and the sign-off's activity run ends at the same
 430,695.2 ns (run record "Power split of speed grade 8").
 
+The stopped power is reported over the code load, from the start of the run to the first sweep,
+``from_ns = 0`` and ``to_ns = 334256.25`` (``signoff/*_p8lp_load.toml``, and ``*_p8_load.toml`` for
+release 1.3). The window starts at 0 ns, not at bench cycle 0, so that it holds the reset as the
+whole run does, and it ends at the edge where the stream window begins, so the two never share a
+cycle. It takes in the wait before the RUN write and the 120 cycles from that write to the first
+sweep, in which the correlator is still stopped because ``STATUS.RUNNING`` rises only with the
+first sweep. The 176 ns of reset hardly count: release 1.3's partition reads 20.299 mW from 0 ns
+and 20.300 mW from 176.25 ns.
+
 Global route at several placer seeds
 ------------------------------------
 

@@ -778,3 +778,47 @@ patch has not changed since commit f68f503.
      - 0
      - 565,875
      - `New base of speed grade 8 <new_base_p8.rst>`_
+   * - power reporting, study configuration in the code-load window, --only power,ir
+     - 3715e89
+     - corr_channel_p8_load
+     - SIGNOFF PARTIAL, power and ir passed, 20.30 mW, drop 0.040%
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Power reporting of the spin <power_reporting_p8lp.rst>`_
+   * - power reporting, study configuration in the code-load window, --only power,ir
+     - 3715e89
+     - coruh_corr_p8_load
+     - SIGNOFF PARTIAL, power and ir passed, 103.48 mW with four partitions at 20.299 mW, drop 0.113%
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Power reporting of the spin <power_reporting_p8lp.rst>`_
+   * - power reporting, study configuration in the code-load window, --only power,ir
+     - 9097604
+     - corr_channel_p8lp_load
+     - SIGNOFF PARTIAL, power and ir passed, 20.85 mW, drop 0.031%
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Power reporting of the spin <power_reporting_p8lp.rst>`_
+   * - power reporting, study configuration in the code-load window, --only power,ir
+     - 9097604
+     - coruh_corr_p8lp_load
+     - SIGNOFF PARTIAL, power and ir passed, 104.84 mW with four partitions at 20.845 mW, drop 0.102%
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Power reporting of the spin <power_reporting_p8lp.rst>`_

@@ -377,7 +377,8 @@ the way each step calls them are listed in `tools/README.rst`; nothing outside `
 | `make signoff-p8lp` | release 1.5: both levels of the new base from a clean checkout, the sign-off of each, the route at several placer seeds, the project's checks (`make p8lp-checks`, with the spin's own runs, `make p8lp-bench`) and the proof against ECO 2's RTL (`make p8lp-equiv`) |
 | `make handoff-p8lp` | after `make signoff-p8lp`: release 1.5's views in `build/handoff_p8lp`, checked, with a manifest and the supply pin comparison |
 | `make check-release-1-4`, `check-release-1-5` | rebuild ECO 2's top, and release 1.5's two levels, and compare their DEF, netlist and GDS with `runs/release_1_4.sha256` and `runs/release_1_5.sha256` (and `check-release-1-2` for release 1.2) |
-| `make power-studies`, `power-split`, `hold-buffers` | the study runs of power, release 1.3's power split and the hold buffers of both grades' layouts, for their run records |
+| `make power-studies`, `power-split-p8`, `hold-buffers` | the study runs of power (each top's partition figure written by `make power-macro`, checked by `make check-power-macro`), release 1.3's power split and the hold buffers of both grades' layouts, for their run records |
+| `make power-access`, `power-split`, `power-keep-1-5` | the spin's power with the memories at their access counts against the goals, its split against releases 1.3 and 1.5 in the stream, the code load and the whole run, and the copy of release 1.5's reports that the split reads (run record "Power reporting of the spin"); `make power-faults` plants their bad inputs |
 | `make rc-fit`, `hold-spread` | the layer R and C fit and the hold spread on release 1.3's layouts (run record "Flow parasitics and hold margin") |
 | `make cases` | regenerates the testbench programs from the reference model |
 | `make pictures` | redraws the layout pictures in `doc/images` from the routed levels (needs ImageMagick's `convert`) |
