@@ -1659,7 +1659,7 @@ POWER_ACCESS = $(PYTHON) scripts/power_access.py $(POWER_RAM_LIBS) --reference-c
 	--reference $(POWER_STREAM)/coruh_corr_p8_stream $(POWER_STREAM)/corr_channel_p8_stream \
 	--reference-hashes runs/release_1_3.sha256
 # $(call power_access_levels,STREAM,WHOLE,LOAD) with the top's folders
-power_access_levels = $(foreach pair,stream:$(1) whole:$(2) load:$(3),--level $(firstword $(subst :, ,$(pair))) \
+power_access_levels = $(foreach pair,stream:$(strip $(1)) whole:$(strip $(2)) load:$(strip $(3)),--level $(firstword $(subst :, ,$(pair))) \
 	$(lastword $(subst :, ,$(pair))) $(subst coruh_corr,corr_channel,$(lastword $(subst :, ,$(pair)))) corr_channel_p8lp)
 
 power-access:
@@ -1671,12 +1671,14 @@ POWER_KEEP_FILES := report.json power/instances.tsv power/clocks.log activity/ac
 
 power-keep-1-5:
 	[ ! -e $(POWER_KEPT_1_5) ] || { echo "FAIL power-keep-1-5: $(POWER_KEPT_1_5) exists"; exit 1; }
+	rm -rf $(POWER_KEPT_1_5).new
 	for folder in $(POWER_NEW_FOLDERS) $(subst coruh_corr,corr_channel,$(POWER_NEW_FOLDERS)); do \
-	  kept=$(POWER_KEPT_1_5)/$$(basename $$folder); mkdir -p $$kept/power $$kept/activity $$kept/ir; \
+	  kept=$(POWER_KEPT_1_5).new/$$(basename $$folder); mkdir -p $$kept/power $$kept/activity $$kept/ir; \
 	  for file in $(POWER_KEEP_FILES); do cp -a $$folder/$$file $$kept/$$(dirname $$file)/ || exit 1; done; \
 	done
-	$(POWER_ACCESS) --name 1.5 --hashes runs/release_1_5.sha256 \
-	  $(call power_access_levels,$(POWER_KEPT_1_5)/coruh_corr_p8lp,$(POWER_KEPT_1_5)/coruh_corr_p8lp_whole,$(POWER_KEPT_1_5)/coruh_corr_p8lp_load)
+	$(POWER_ACCESS) --name 1.5 --hashes runs/release_1_5.sha256 $(call power_access_levels,$(POWER_KEPT_1_5).new/coruh_corr_p8lp,\
+	  $(POWER_KEPT_1_5).new/coruh_corr_p8lp_whole,$(POWER_KEPT_1_5).new/coruh_corr_p8lp_load)
+	mv $(POWER_KEPT_1_5).new $(POWER_KEPT_1_5)
 
 .PHONY: power-split power-split-p8 power-access power-keep-1-5
 
