@@ -1613,31 +1613,142 @@ supply-pins-fault: $(P8)/gds.done
 
 .PHONY: supply-pins supply-pins-fault
 
-# Power of speed grade 8 by unit and by kind, over the photon stream and the whole workload run.
-# The whole run is release 1.3's sign-off, the stream that of its study configurations
-# (signoff/*_p8_stream.toml, run with --only power,ir into POWER_STREAM).
+# Power of speed grade 8 by unit and by kind. A level's sign-off gives the window of its own
+# configuration (release 1.3 the whole workload run, the spin the photon stream), and the study
+# configurations the others (signoff/*_stream.toml, *_whole.toml and *_load.toml, run with
+# --only power,ir into POWER_STREAM).
 POWER_WHOLE ?= $(BUILD)/signoff
 POWER_STREAM ?= $(BUILD)/study
 POWER_CELL_LIB ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_RAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(1)_c2_bm_bist_typ_1p20V_25C.lib
+POWER_RAM_LIBS = --ram-liberty $(call POWER_RAM_LIB,1P_256x64) --ram-liberty $(call POWER_RAM_LIB,2P_256x32)
 
-power-split:
-	$(PYTHON) scripts/power_split.py --partition-cell corr_channel_p8 \
-	    --top-stream $(POWER_STREAM)/coruh_corr_p8_stream --top-whole $(POWER_WHOLE)/coruh_corr_p8 \
-	    --partition-stream $(POWER_STREAM)/corr_channel_p8_stream --partition-whole $(POWER_WHOLE)/corr_channel_p8 \
-	    --liberty $(POWER_CELL_LIB) --ram-liberty $(call POWER_RAM_LIB,1P_256x64) \
-	    --ram-liberty $(call POWER_RAM_LIB,2P_256x32) --out runs/power_split_p8_tables.rst
+# Report folders of a release: $(call power_reports,NAME,TOP STREAM,TOP WHOLE,TOP LOAD) for a top
+# and its partition in the same folder name with the top's level replaced
+power_reports = $(foreach pair,stream:$(strip $(2)) whole:$(strip $(3)) load:$(strip $(4)),\
+	--reports $(1) top $(firstword $(subst :, ,$(pair))) $(lastword $(subst :, ,$(pair))) \
+	--reports $(1) partition $(firstword $(subst :, ,$(pair))) $(subst coruh_corr,corr_channel,$(lastword $(subst :, ,$(pair)))))
 
-.PHONY: power-split
+POWER_1_3 = --release 1.3 corr_channel_p8 runs/release_1_3.sha256 $(call power_reports,1.3,\
+	$(POWER_STREAM)/coruh_corr_p8_stream,$(POWER_WHOLE)/coruh_corr_p8,$(POWER_STREAM)/coruh_corr_p8_load)
 
-# The study runs of power: release 1.3 over the photon stream and the spin over the whole run, each
-# partition before its top, since a top study takes the partition's figure as its own setting
-POWER_STUDIES := corr_channel_p8_stream coruh_corr_p8_stream corr_channel_p8lp_whole coruh_corr_p8lp_whole
+# Release 1.5's own reports, which make power-keep-1-5 copies out of the spin's folders before
+# release 1.6 takes its levels' names
+POWER_KEPT_1_5 ?= $(BUILD)/power_1_5
+POWER_1_5 = --release 1.5 corr_channel_p8lp runs/release_1_5.sha256 $(call power_reports,1.5,\
+	$(POWER_KEPT_1_5)/coruh_corr_p8lp,$(POWER_KEPT_1_5)/coruh_corr_p8lp_whole,$(POWER_KEPT_1_5)/coruh_corr_p8lp_load)
+
+# The spin's levels as built, release 1.6. Until its layouts exist, POWER_NEW=1.5-live with
+# POWER_NEW_HASHES=runs/release_1_5.sha256 and an output in the build folder test the tables on
+# release 1.5.
+POWER_NEW ?= 1.6
+POWER_NEW_HASHES ?= -
+POWER_NEW_FOLDERS = $(POWER_WHOLE)/coruh_corr_p8lp $(POWER_STREAM)/coruh_corr_p8lp_whole $(POWER_STREAM)/coruh_corr_p8lp_load
+POWER_NEW_REPORTS = --release $(POWER_NEW) corr_channel_p8lp $(POWER_NEW_HASHES) $(call power_reports,$(POWER_NEW),\
+	$(word 1,$(POWER_NEW_FOLDERS)),$(word 2,$(POWER_NEW_FOLDERS)),$(word 3,$(POWER_NEW_FOLDERS)))
+POWER_SPLIT_OUT ?= runs/power_split_p8lp_tables.rst
+
+# The spin's split against releases 1.3 and 1.5 in the stream, the code load and the whole run,
+# once the spin's sign-off and studies have run (make signoff-coruh_corr_p8lp power-studies)
+power-split: $(foreach folder,$(POWER_NEW_FOLDERS) $(subst coruh_corr,corr_channel,$(POWER_NEW_FOLDERS)),$(folder)/report.json)
+	$(PYTHON) scripts/power_split.py $(POWER_1_3) $(POWER_1_5) $(POWER_NEW_REPORTS) --plan doc/plan.rst \
+	    --liberty $(POWER_CELL_LIB) $(POWER_RAM_LIBS) --out $(POWER_SPLIT_OUT)
+
+# Release 1.3 alone, in the stream and the whole run (run record "Power split of speed grade 8")
+power-split-p8:
+	$(PYTHON) scripts/power_split.py --release 1.3 corr_channel_p8 runs/release_1_3.sha256 \
+	    --reports 1.3 top stream $(POWER_STREAM)/coruh_corr_p8_stream --reports 1.3 top whole $(POWER_WHOLE)/coruh_corr_p8 \
+	    --reports 1.3 partition stream $(POWER_STREAM)/corr_channel_p8_stream \
+	    --reports 1.3 partition whole $(POWER_WHOLE)/corr_channel_p8 \
+	    --liberty $(POWER_CELL_LIB) $(POWER_RAM_LIBS) --out runs/power_split_p8_tables.rst
+
+# The block and the partition with every RAM at its access counts, against 90% of release 1.3's
+# stream read the same way
+POWER_ACCESS = $(PYTHON) scripts/power_access.py $(POWER_RAM_LIBS) --reference-cell corr_channel_p8 \
+	--reference $(POWER_STREAM)/coruh_corr_p8_stream $(POWER_STREAM)/corr_channel_p8_stream \
+	--reference-hashes runs/release_1_3.sha256
+# $(call power_access_levels,STREAM,WHOLE,LOAD) with the top's folders
+power_access_levels = $(foreach pair,stream:$(strip $(1)) whole:$(strip $(2)) load:$(strip $(3)),--level $(firstword $(subst :, ,$(pair))) \
+	$(lastword $(subst :, ,$(pair))) $(subst coruh_corr,corr_channel,$(lastword $(subst :, ,$(pair)))) corr_channel_p8lp)
+
+power-access:
+	$(POWER_ACCESS) --name $(POWER_NEW) --hashes $(POWER_NEW_HASHES) \
+	  $(call power_access_levels,$(word 1,$(POWER_NEW_FOLDERS)),$(word 2,$(POWER_NEW_FOLDERS)),$(word 3,$(POWER_NEW_FOLDERS)))
+
+# Keeps what the split reads of release 1.5's six reports, and checks them against its hash list
+POWER_KEEP_FILES := report.json power/instances.tsv power/clocks.log activity/activity.tcl ir/*.log
+
+power-keep-1-5:
+	[ ! -e $(POWER_KEPT_1_5) ] || { echo "FAIL power-keep-1-5: $(POWER_KEPT_1_5) exists"; exit 1; }
+	rm -rf $(POWER_KEPT_1_5).new
+	for folder in $(POWER_NEW_FOLDERS) $(subst coruh_corr,corr_channel,$(POWER_NEW_FOLDERS)); do \
+	  kept=$(POWER_KEPT_1_5).new/$$(basename $$folder); mkdir -p $$kept/power $$kept/activity $$kept/ir; \
+	  for file in $(POWER_KEEP_FILES); do cp -a $$folder/$$file $$kept/$$(dirname $$file)/ || exit 1; done; \
+	done
+	$(POWER_ACCESS) --name 1.5 --hashes runs/release_1_5.sha256 $(call power_access_levels,$(POWER_KEPT_1_5).new/coruh_corr_p8lp,\
+	  $(POWER_KEPT_1_5).new/coruh_corr_p8lp_whole,$(POWER_KEPT_1_5).new/coruh_corr_p8lp_load)
+	mv $(POWER_KEPT_1_5).new $(POWER_KEPT_1_5)
+
+.PHONY: power-split power-split-p8 power-access power-keep-1-5
+
+# The study runs of power, each partition before its top: release 1.3 over the photon stream and
+# the code load, the spin over the whole run and the code load. The sign-off takes a partition's
+# power only from its own sign-off report, so a top study states each partition's figure, which
+# scripts/power_macro.py writes from the partition study of the same window.
+POWER_STUDY_PAIRS := corr_channel_p8_stream:coruh_corr_p8_stream corr_channel_p8_load:coruh_corr_p8_load \
+	corr_channel_p8lp_whole:coruh_corr_p8lp_whole corr_channel_p8lp_load:coruh_corr_p8lp_load
+POWER_PARTITION_STUDIES = $(foreach pair,$(POWER_STUDY_PAIRS),$(word 1,$(subst :, ,$(pair))))
+POWER_TOP_STUDIES = $(foreach pair,$(POWER_STUDY_PAIRS),$(word 2,$(subst :, ,$(pair))))
+power_study = signoff run signoff/$(1).toml --only power,ir -j $(THREADS) --out $(POWER_STREAM)/$(1)
+# $(call power_macro,write|check) for every pair
+power_macro = $(foreach pair,$(POWER_STUDY_PAIRS),\
+	$(PYTHON) scripts/power_macro.py $(1) signoff/$(word 2,$(subst :, ,$(pair))).toml \
+	signoff/$(word 1,$(subst :, ,$(pair))).toml $(POWER_STREAM)/$(word 1,$(subst :, ,$(pair)))/report.json &&) true
 
 power-studies: corr_channel_p8 coruh_corr_p8 corr_channel_p8lp coruh_corr_p8lp
-	for study in $(POWER_STUDIES); do \
-	  signoff run signoff/$$study.toml --only power,ir -j $(THREADS) --out $(POWER_STREAM)/$$study || exit 1; \
-	done
+	for study in $(POWER_PARTITION_STUDIES); do $(call power_study,$$study) || exit 1; done
+	$(call power_macro,write)
+	for study in $(POWER_TOP_STUDIES); do $(call power_study,$$study) || exit 1; done
+
+# The committed partition figures of the top studies, written again, or checked against the reports
+power-macro:
+	$(call power_macro,write)
+
+check-power-macro:
+	$(call power_macro,check)
+
+# The check must fail on a partition report whose figure has changed, and the access reading on a
+# missing report, on an activity file with an unparsed line and on reports of one release made
+# from different layouts
+POWER_FAULTS := $(BUILD)/power_faults
+
+power-faults:
+	rm -rf $(POWER_FAULTS) && mkdir -p $(POWER_FAULTS)/changed $(POWER_FAULTS)/unparsed/power $(POWER_FAULTS)/unparsed/activity
+	sed '0,/"power_mw": [0-9.]*/s//"power_mw": 29.5/' $(POWER_STREAM)/corr_channel_p8lp_whole/report.json \
+	  > $(POWER_FAULTS)/changed/report.json
+	! cmp -s $(POWER_FAULTS)/changed/report.json $(POWER_STREAM)/corr_channel_p8lp_whole/report.json
+	! $(PYTHON) scripts/power_macro.py check signoff/coruh_corr_p8lp_whole.toml signoff/corr_channel_p8lp_whole.toml \
+	  $(POWER_FAULTS)/changed/report.json > $(POWER_FAULTS)/changed.log 2>&1
+	grep "^FAIL power_macro: .* gives 29.500 mW" $(POWER_FAULTS)/changed.log
+	! $(POWER_ACCESS) --name fault --level stream $(word 1,$(POWER_NEW_FOLDERS)) $(POWER_FAULTS)/missing corr_channel_p8lp \
+	  > $(POWER_FAULTS)/missing.log 2>&1
+	grep "^FAIL power_access: missing $(POWER_FAULTS)/missing/" $(POWER_FAULTS)/missing.log
+	partition=$(subst coruh_corr,corr_channel,$(word 1,$(POWER_NEW_FOLDERS))); \
+	  cp $$partition/report.json $(POWER_FAULTS)/unparsed/ && cp $$partition/power/instances.tsv $(POWER_FAULTS)/unparsed/power/ && \
+	  sed '100s/ {/ (/' $$partition/activity/activity.tcl > $(POWER_FAULTS)/unparsed/activity/activity.tcl
+	! $(POWER_ACCESS) --name fault --level stream $(word 1,$(POWER_NEW_FOLDERS)) $(POWER_FAULTS)/unparsed corr_channel_p8lp \
+	  > $(POWER_FAULTS)/unparsed.log 2>&1
+	grep "^FAIL power_access: .*activity.tcl:100: unparsed line" $(POWER_FAULTS)/unparsed.log
+	mkdir -p $(POWER_FAULTS)/mixed/power $(POWER_FAULTS)/mixed/activity
+	partition=$(subst coruh_corr,corr_channel,$(word 1,$(POWER_NEW_FOLDERS))); \
+	  cp $$partition/power/instances.tsv $(POWER_FAULTS)/mixed/power/ && cp $$partition/activity/activity.tcl $(POWER_FAULTS)/mixed/activity/ && \
+	  sed '/final.def"/s/: "\(.\)/: "0\1/' $$partition/report.json > $(POWER_FAULTS)/mixed/report.json
+	! $(POWER_ACCESS) --name fault --level stream $(word 1,$(POWER_NEW_FOLDERS)) $(POWER_FAULTS)/mixed corr_channel_p8lp \
+	  --level whole $(word 2,$(POWER_NEW_FOLDERS)) $(subst coruh_corr,corr_channel,$(word 2,$(POWER_NEW_FOLDERS))) corr_channel_p8lp \
+	  > $(POWER_FAULTS)/mixed.log 2>&1
+	grep "^FAIL power_access: .* of release fault were made from different .*final.def" $(POWER_FAULTS)/mixed.log
+
+.PHONY: power-studies power-macro check-power-macro power-faults
 
 # Hold buffers of release 1.3 and of the spin at both levels, in both windows (make power-studies
 # and both sign-off runs first)
@@ -1656,7 +1767,7 @@ hold-buffers:
 	  eval $(PYTHON) scripts/hold_buffers.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	    $$levels --rst runs/new_base_p8_buffers.rst
 
-.PHONY: power-studies hold-buffers
+.PHONY: hold-buffers
 
 .PHONY: pictures-eco2 ci-eco2 eco2-src eco2-synth eco2 eco2-table signoff-coruh_corr_p8_eco2 eco2-checks signoff-eco2 handoff-eco2 eco1-src eco1-synth eco1 check-release-1-2 signoff-coruh_corr_eco1 eco1-checks ci-eco1 ci-p8 p8-checks p8-antenna \
 	signoff-corr_channel_p8 signoff-coruh_corr_p8 signoff-p8 handoff-p8-files handoff-p8 cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \

@@ -129,7 +129,8 @@ released.
 | `make signoff-p8lp` | the spin's two levels from a clean checkout, the sign-off of each, the route at several placer seeds, the project's checks (`make p8lp-checks`, with the spin's own runs, `make p8lp-bench`) and the proof against ECO 2's RTL (`make p8lp-equiv`) |
 | `make handoff-p8lp` | after `make signoff-p8lp`: the spin's views in `build/handoff_p8lp`, checked, with a manifest and the supply pin comparison |
 | `make check-release-1-2` to `check-release-1-5` | rebuild releases 1.2 to 1.5 and compare their DEF, netlist and GDS byte for byte with those of their release runs (`runs/release_1_*.sha256`) |
-| `make power-studies`, `power-split`, `hold-buffers` | the study runs of power, release 1.3's power split and the hold buffers of both grades' layouts, for their run records |
+| `make power-studies`, `power-split-p8`, `hold-buffers` | the study runs of power (each top's partition figure written by `make power-macro`, checked by `make check-power-macro`), release 1.3's power split and the hold buffers of both grades' layouts, for their run records |
+| `make power-access`, `power-split`, `power-keep-1-5` | the spin's power with the memories at their access counts against the goals, its split against releases 1.3 and 1.5 in the stream, the code load and the whole run, and the copy of release 1.5's reports that the split reads (run record "Power reporting of the spin"); `make power-faults` plants their bad inputs |
 | `make rc-fit`, `hold-spread` | the layer R and C fit and the hold spread on release 1.3's layouts (run record "Flow parasitics and hold margin") |
 | `make signoff-p8`, `p8-checks`, `handoff-p8` | release 1.3: both levels, their sign-off and the project's checks, and the hand-off in `build/handoff_p8` |
 | `make signoff-eco2`, `handoff-eco2` | release 1.4: release 1.3's two levels and ECO 2, their sign-off and checks, and the hand-off in `build/handoff_eco2` |
