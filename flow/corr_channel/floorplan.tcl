@@ -76,6 +76,16 @@ set core_height [expr {($free_area + $ram_area) / $core_width}]
 if {[info exists ::env(CHANNEL_CORE_HEIGHT)]} {
     set core_height $::env(CHANNEL_CORE_HEIGHT)
 }
+
+# A release whose outline is frozen keeps its die (CHANNEL_DIE_WIDTH and CHANNEL_DIE_HEIGHT)
+# whatever its cell area, with the margins below
+if {[info exists ::env(CHANNEL_DIE_WIDTH)]} {
+    lassign [kit_site] site_width row_height
+    set core_width [expr {$::env(CHANNEL_DIE_WIDTH) - 8 * $site_width - 0.001}]
+    set core_height [expr {$::env(CHANNEL_DIE_HEIGHT) - 2 * $row_height - 0.001}]
+    set doorway [expr {$core_width - 2 * $ram_width}]
+    puts [format "floorplan: die %.2f x %.2f um kept" $::env(CHANNEL_DIE_WIDTH) $::env(CHANNEL_DIE_HEIGHT)]
+}
 puts [format "floorplan: cell area %.0f um2 with scan, core %.1f x %.1f um" $cell_area $core_width $core_height]
 
 # Rows
