@@ -61,7 +61,37 @@ proc reset_gate {} {
     if {[llength $gates] != 1} {
         error "reset: u_rst_sync drives [llength $gates] gates besides the partitions' copies"
     }
-    return [list $stage [lindex $gates 0]]
+    set gate [lindex $gates 0]
+
+    # Synthesis may build the gate as its complement and an inverter, which is then the gate. The
+    # repairs may have put buffers between the two.
+    if {[regexp {^sg13g2_(nor|nand)2_} [[$gate getMaster] getName]]} {
+        set inverters {}
+        set nets [list [[reset_output $gate] getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {![$iterm isInputSignal] || [string match reset_copy_* [$inst getName]]} {
+                    continue
+                }
+                if {[string match sg13g2_buf_* $master]} {
+                    lappend nets [[$inst findITerm X] getNet]
+                } elseif {[string match sg13g2_inv_* $master]} {
+                    lappend inverters $inst
+                } else {
+                    error "reset: [$gate getName] drives [$inst getName] ($master)"
+                }
+            }
+        }
+        if {[llength $inverters] != 1} {
+            error "reset: [$gate getName] is inverting and drives [llength $inverters] inverters besides the copies"
+        }
+        set gate [lindex $inverters 0]
+    }
+    return [list $stage $gate]
 }
 
 proc reset_output {inst} {
