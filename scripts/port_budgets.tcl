@@ -27,21 +27,31 @@ proc path_figures {pin instance inward} {
     set capture_clock ""
     set edge ""
     set inside_seen 0
+    # The clock arrives at the launch and capture registers' own clock pins. A clock gate on the
+    # way shows its clock pin first, so the pins are picked by the registers' names.
+    if {![regexp -line {^Startpoint: (\S+)} $text -> start] || ![regexp -line {^Endpoint: (\S+)} $text -> end]} {
+        error "no startpoint or endpoint on the path through [get_full_name $pin]"
+    }
     foreach line $lines {
+        # The slack summary at the end repeats both times, the arrival negated, so each is taken once.
         if {[regexp {^\s*([-0-9.]+)\s+data arrival time} $line -> value]} {
-            set arrival $value
-            set section capture
+            if {$section eq "launch"} {
+                set arrival $value
+                set section capture
+            }
             continue
         }
         if {[regexp {^\s*([-0-9.]+)\s+data required time} $line -> value]} {
-            set required $value
+            if {![info exists required]} {
+                set required $value
+            }
             continue
         }
         if {![regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+[v^]\s+(\S+)} $line -> delay time name]} {
             continue
         }
         if {$section eq "launch"} {
-            if {$launch_clock eq "" && [regexp {/CLK$} $name]} {
+            if {$launch_clock eq "" && [string first "$start/" $name] == 0} {
                 set launch_clock $time
                 continue
             }
@@ -58,7 +68,7 @@ proc path_figures {pin instance inward} {
                     set edge $time
                 }
             }
-        } elseif {$capture_clock eq "" && [regexp {/CLK$} $name]} {
+        } elseif {$capture_clock eq "" && [string first "$end/" $name] == 0} {
             set capture_clock $time
         }
     }
@@ -106,6 +116,22 @@ puts [format "port_budgets: %d ports timed, mean clock arrival at their register
     [llength $rows] $mean $budget]
 if {[llength $untimed]} {
     puts "port_budgets: [llength $untimed] ports with no timed path (constants or unused in func): [lrange $untimed 0 9]"
+}
+
+# Worst path slack each way
+set worst {1 {} 0 {}}
+foreach row $rows {
+    lassign $row name inward launch_clock edge arrival capture_clock required
+    set slack [expr {$required - $arrival}]
+    if {[dict get $worst $inward] eq "" || $slack < [lindex [dict get $worst $inward] 0]} {
+        dict set worst $inward [list $slack $name]
+    }
+}
+if {[dict get $worst 1] eq "" || [dict get $worst 0] eq ""} {
+    result 0 "slack $run" "no timed path into or out of the partitions"
+} else {
+    puts [format "port_budgets: worst slack into the partition %+.3f ns at %s, out of it %+.3f ns at %s" \
+        {*}[dict get $worst 1] {*}[dict get $worst 0]]
 }
 
 # Margins of each side, worst first. On a path into a partition the top launches; on a path out
