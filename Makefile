@@ -1463,6 +1463,75 @@ handoff-p8lp: $(LP)/views.done $(LP)/gds.done $(CHLP)/views.done $(CHLP)/gds.don
 .PHONY: p8lp-checks p8lp-outline p8lp-scan-flop p8lp-supply-pins p8lp-spare-reach p8lp-antenna p8lp-seeds-partition \
 	p8lp-seeds-top p8lp-seeds signoff-p8lp handoff-p8lp
 
+# Clock report of the spin's routed levels: insertion delay and skew at both corners, the
+# clock-gate enables in both modes and at both corners, the doorway budgets and the TDC clock. The
+# levels' sessions run in OpenROAD, since the report gives OpenSTA's own worst skew, and the flat
+# checks run as in top-timing. The report reads the files where they stand and builds nothing, so
+# a missing file fails it. It must also fail on a session without its SPEF, on a cut table and on
+# a cut TDC log.
+CLOCK_REPORT := $(LP)/checks/clock_report
+CLOCK_REPORT_TITLE ?= $(notdir $(CHLP)) and $(notdir $(LP)) in $(LP_ROOT)
+CLOCK_REPORT_RST ?=
+CLOCK_VIEWS = EXTRA_LEFS="views/tdc_4ch.lef $(CHLP)/corr_channel_p8lp.lef" \
+	EXTRA_LIBS="views/tdc_4ch_CORNER.lib $(CHLP)/corr_channel_p8lp_CORNER.lib"
+# Sessions as LEVEL:MODULE:DIR, each in both modes at both corners
+CLOCK_LEVELS = corr_channel:corr_channel_p8lp:$(CHLP) coruh_corr:coruh_corr:$(LP)
+CLOCK_SESSIONS = $(foreach level,$(CLOCK_LEVELS),$(foreach mode,func shift,$(foreach corner,slow fast,\
+	--session $(word 2,$(subst :, ,$(level))) $(mode) $(corner) $(CLOCK_REPORT)/$(word 2,$(subst :, ,$(level)))/$(mode)_$(corner))))
+CLOCK_FLAT = $(CLOCK_REPORT)/flat
+CLOCK_SUMMARY = $(PYTHON) scripts/clock_report.py --port-budgets $(CLOCK_FLAT)/port_budgets.log \
+	--tdc slow $(CLOCK_FLAT)/tdc_slow.log --tdc fast $(CLOCK_FLAT)/tdc_fast.log --title "$(CLOCK_REPORT_TITLE)"
+
+clock-report:
+	rm -rf $(CLOCK_REPORT) && mkdir -p $(CLOCK_FLAT) $(CLOCK_REPORT)/faults
+	for level in $(CLOCK_LEVELS); do \
+	  set -- $$(echo $$level | tr : ' '); name=$$1; module=$$2; dir=$$3; views=; \
+	  [ $$name = coruh_corr ] && views='$(CLOCK_VIEWS)'; \
+	  for mode in func shift; do \
+	    for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	      corner=$${pair%%:*}; out=$(CLOCK_REPORT)/$$module/$${mode}_$$corner; mkdir -p $$out; \
+	      eval $$views REPORT_NETLIST=$$dir/final.v REPORT_MODULE=$$module REPORT_SPEF=$$dir/extract/parasitics/$${pair#*:}.spef \
+	        REPORT_SDC=\"constraints/$${name}_drive.sdc constraints/$${name}_$$mode.sdc\" REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+	        REPORT_OUT=$$out $(OPENROAD) -threads $(THREADS) scripts/clock_report.tcl > $$out/session.log 2>&1 \
+	        || grep "^FAIL" $$out/session.log; \
+	    done; \
+	  done; \
+	done
+	for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  CHECK_DIR=$(LP) CHECK_SPEF=$(LP)/extract/parasitics/$${pair#*:}.spef PARTITION_DIR=$(CHLP) PARTITION=corr_channel_p8lp \
+	    CHECK_CORNER=$${pair%%:*} $(LAYOUT) scripts/check_tdc_skew.tcl > $(CLOCK_FLAT)/tdc_$${pair%%:*}.log 2>&1 \
+	    || grep "^FAIL" $(CLOCK_FLAT)/tdc_$${pair%%:*}.log; \
+	done
+	LEVEL_DB=$(LP)/final.odb SPEF=$(LP)/extract/parasitics/slow_1p08V_125C.spef CORNER=slow MODE=func \
+	  EXTRA_LIBS="views/tdc_4ch_CORNER.lib $(CHLP)/corr_channel_p8lp_CORNER.lib" \
+	  SDC_FILES="constraints/coruh_corr_drive.sdc constraints/coruh_corr_func.sdc" WRITE_SDC=$(CLOCK_FLAT)/coruh_corr_func_slow.sdc \
+	  REPORT=$(CLOCK_FLAT)/coruh_corr_func_slow.rpt $(LAYOUT) scripts/write_handoff_sdc.tcl > $(CLOCK_FLAT)/sdc.log 2>&1 \
+	  || grep "^FAIL" $(CLOCK_FLAT)/sdc.log
+	TOP_DIR=$(LP) PARTITION_DIR=$(CHLP) PARTITION=corr_channel_p8lp TOP_SPEF=$(LP)/extract/parasitics/slow_1p08V_125C.spef \
+	  PARTITION_SPEF=$(CHLP)/extract/parasitics/slow_1p08V_125C.spef TOP_SDC=$(CLOCK_FLAT)/coruh_corr_func_slow.sdc \
+	  CHECK_MODE=func CHECK_CORNER=slow $(LAYOUT) scripts/port_budgets.tcl > $(CLOCK_FLAT)/port_budgets.log 2>&1 \
+	  || grep "^FAIL" $(CLOCK_FLAT)/port_budgets.log
+	$(CLOCK_SUMMARY) $(CLOCK_SESSIONS) --rst $(CLOCK_REPORT)/report.rst $(if $(CLOCK_REPORT_RST),--rst $(CLOCK_REPORT_RST))
+	# Planted faults: the partition's slow func session without its SPEF, and the summary on a copy
+	# of that session whose gate table is cut, and on a TDC log cut before its closing line
+	! REPORT_NETLIST=$(CHLP)/final.v REPORT_MODULE=corr_channel_p8lp REPORT_SPEF=$(CLOCK_REPORT)/faults/missing.spef \
+	    REPORT_SDC="constraints/corr_channel_drive.sdc constraints/corr_channel_func.sdc" REPORT_MODE=func REPORT_CORNER=slow \
+	    REPORT_OUT=$(CLOCK_REPORT)/faults/missing $(OPENROAD) -threads $(THREADS) scripts/clock_report.tcl \
+	    > $(CLOCK_REPORT)/faults/missing.log 2>&1
+	grep "^FAIL files corr_channel_p8lp func slow: missing: .*missing.spef" $(CLOCK_REPORT)/faults/missing.log
+	cp -r $(CLOCK_REPORT)/corr_channel_p8lp/func_slow $(CLOCK_REPORT)/faults/cut
+	head -n $$(( $$(wc -l < $(CLOCK_REPORT)/faults/cut/gates.tsv) / 2 )) $(CLOCK_REPORT)/corr_channel_p8lp/func_slow/gates.tsv \
+	  > $(CLOCK_REPORT)/faults/cut/gates.tsv
+	! $(CLOCK_SUMMARY) $(subst $(CLOCK_REPORT)/corr_channel_p8lp/func_slow,$(CLOCK_REPORT)/faults/cut,$(CLOCK_SESSIONS)) \
+	    --rst $(CLOCK_REPORT)/faults/cut.rst > $(CLOCK_REPORT)/faults/cut.log 2>&1
+	grep "^FAIL clock_report: .*cut/gates.tsv: no end line" $(CLOCK_REPORT)/faults/cut.log
+	sed '/^check_tdc_skew: /d' $(CLOCK_FLAT)/tdc_fast.log > $(CLOCK_REPORT)/faults/tdc_fast.log
+	! $(CLOCK_SUMMARY) $(CLOCK_SESSIONS) --tdc fast $(CLOCK_REPORT)/faults/tdc_fast.log \
+	    --rst $(CLOCK_REPORT)/faults/tdc.rst > $(CLOCK_REPORT)/faults/tdc.log 2>&1
+	grep "^FAIL clock_report: .*faults/tdc_fast.log: no closing line" $(CLOCK_REPORT)/faults/tdc.log
+
+.PHONY: clock-report
+
 # The spin's pictures
 $(LP)/final.png: export EXTRA_LEFS = views/tdc_4ch.lef $(CHLP)/corr_channel_p8lp.lef
 
