@@ -1530,7 +1530,31 @@ clock-report:
 	    --rst $(CLOCK_REPORT)/faults/tdc.rst > $(CLOCK_REPORT)/faults/tdc.log 2>&1
 	grep "^FAIL clock_report: .*faults/tdc_fast.log: no closing line" $(CLOCK_REPORT)/faults/tdc.log
 
-.PHONY: clock-report
+# The same report on copies of the spin's levels with a clock gate planted between each level's
+# clk port and its tree (scripts/plant_fault.py root_gate), where release 1.6 puts its root gates.
+# It must pass as on the levels themselves, with every register of both levels behind a gate.
+CLOCK_GATED := $(LP)/checks/clock_report_root_gates
+
+clock-report-root-gates:
+	rm -rf $(CLOCK_GATED)
+	for pair in corr_channel_p8lp:$(CHLP) coruh_corr_p8lp:$(LP); do \
+	  copy=$(CLOCK_GATED)/$${pair%%:*}; dir=$${pair#*:}; mkdir -p $$copy/extract/parasitics; \
+	  $(PYTHON) scripts/plant_fault.py root_gate $$dir/final.v $$copy/final.v || exit 1; \
+	  for spef in slow_1p08V_125C fast_1p32V_m40C; do \
+	    $(PYTHON) scripts/plant_fault.py root_gate $$dir/extract/parasitics/$$spef.spef $$copy/extract/parasitics/$$spef.spef \
+	      $$copy/final.v || exit 1; \
+	  done; \
+	done
+	ln -s $(abspath $(CHLP))/corr_channel_p8lp.lef $(abspath $(CHLP))/corr_channel_p8lp_slow.lib \
+	  $(abspath $(CHLP))/corr_channel_p8lp_fast.lib $(CLOCK_GATED)/corr_channel_p8lp/
+	ln -s $(abspath $(LP))/final.odb $(CLOCK_GATED)/coruh_corr_p8lp/
+	$(MAKE) clock-report LP_ROOT=$(CLOCK_GATED) > $(CLOCK_GATED)/clock_report.log 2>&1 \
+	  || { grep "^FAIL" $(CLOCK_GATED)/clock_report.log; exit 1; }
+	grep "^tree " $(CLOCK_GATED)/clock_report.log
+	[ $$(grep -c "^tree .*; no ungated;" $(CLOCK_GATED)/clock_report.log) -eq 4 ] \
+	  || { echo "FAIL clock-report-root-gates: a level has registers that the report does not see behind the root gate"; exit 1; }
+
+.PHONY: clock-report clock-report-root-gates
 
 # The spin's pictures
 $(LP)/final.png: export EXTRA_LEFS = views/tdc_4ch.lef $(CHLP)/corr_channel_p8lp.lef

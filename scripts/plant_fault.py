@@ -32,6 +32,14 @@ Netlists:
   tdc_clock       top: one capture flop clocked from the clk port, ahead of the whole tree
   unlinked        partition: its module renamed, so the top can't link it
   slow_cells      partition: each buffer named in the file CELLS made a delay cell
+  root_gate       either level: a clock gate (root_gate) between the clk port and the first cell
+                  of the tree, whose enable is the first scan flop's output and whose test enable
+                  is scan_en, so that every sink is behind a gate, as with release 1.6's root gates
+
+SPEF:
+  root_gate       the same change in the level's extraction, with the changed NETLIST: the gate
+                  takes the first cell's place on the clk wire, a short wire (root_clock) joins the
+                  two, and the gate's enables join the wires of the flop and of scan_en
 
 Top SDC, as written flat for the hand-off:
   partition_reference  every clk port delay counted from the first scan flop of u_channel0, taken
@@ -313,6 +321,65 @@ def slow_cells(text, names):
     return text, 1
 
 
+def root_gate(text):
+    """The netlist with a clock gate between the clk port and the tree's first cell."""
+    root = re.search(r"^(\s*)(sg13g2_(?:buf|inv)_\d+) (\S+) \(([^;]*?)\.A\(clk\)", text, flags=re.M | re.S)
+    flop = re.search(r"^\s*sg13g2_sdfrbpq?_\d+ \S+\s+\([^;]*?\.Q\(([^()]+)\)", text, flags=re.M | re.S)
+    if not root or not flop:
+        fail("no buffer on the clk port or no scan flop with a Q net")
+    text = text[:root.start()] + (f"{root.group(1)}sg13g2_slgcp_1 root_gate (.CLK(clk),\n    .GCLK(root_clock),\n"
+                                  f"    .GATE({flop.group(1)}),\n    .SCE(scan_en));\n") + \
+        text[root.start():root.end()].replace(".A(clk)", ".A(root_clock)") + text[root.end():]
+    text, count = re.subn(r"^(\s*wire [^;]*;\n)", r"\1 wire root_clock;\n", text, count=1, flags=re.M)
+    return text, count
+
+
+def spef_block(text, net):
+    """Start and end of the D_NET of a net given by its name-map index or name."""
+    start = re.search(rf"^\*D_NET {re.escape(net)} ", text, flags=re.M)
+    if not start:
+        fail(f"no D_NET {net}")
+    return start.start(), text.index("*END", start.start())
+
+
+def add_load(text, net, pin):
+    """A load pin joined to the net's driver by a wire of no size."""
+    start, end = spef_block(text, net)
+    block = text[start:end]
+    driver = re.search(r"^\*[PI] (\S+) [OI]\b", block, flags=re.M)
+    if not driver or "*RES" not in block:
+        fail(f"D_NET {net} has no connection or no resistors")
+    block = block.replace("*CONN\n", f"*CONN\n*I {pin} I *D sg13g2_slgcp_1\n", 1)
+    block = block.replace("*CAP\n", f"*CAP\n900001 {pin} 0\n", 1)
+    block = block.replace("*RES\n", f"*RES\n900001 {driver.group(1)} {pin} 0.001\n", 1)
+    return text[:start] + block + text[end:]
+
+
+def root_gate_spef(text, netlist):
+    """The parasitics of the same change: the gate takes the root cell's place on the clk wire, a short
+    new wire joins it to that cell, and its enables join the wires of the flop and of scan_en."""
+    root = re.search(r"^\s*sg13g2_(?:buf|inv)_\d+ (\S+) \([^;]*?\.A\(root_clock\)", netlist, flags=re.M | re.S)
+    gate = re.search(r"\.GATE\(([^()]+)\)", netlist[netlist.index("root_gate (.CLK"):])
+    if not root or not gate:
+        fail("the netlist has no root_gate")
+    names = {}
+    for match in re.finditer(r"^\*(\d+) (\S+)$", text[:text.index("*PORTS") if "*PORTS" in text else len(text)], flags=re.M):
+        names[match.group(2).replace("\\", "")] = f"*{match.group(1)}"
+    cell = names.get(root.group(1).lstrip("\\"))
+    clock, enable, test = names.get("clk"), names.get(gate.group(1).strip().lstrip("\\")), names.get("scan_en")
+    if not all((cell, clock, enable, test)):
+        fail("the root cell, clk, the enable or scan_en is not in the name map")
+    start, end = spef_block(text, clock)
+    block, count = re.subn(rf"{re.escape(cell)}:A\b", "root_gate:CLK", text[start:end])
+    block = re.sub(r"(\*I root_gate:CLK I \*D )\S+", r"\1sg13g2_slgcp_1", block)
+    text = text[:start] + block + text[end:]
+    text = add_load(text, enable, "root_gate:GATE")
+    text = add_load(text, test, "root_gate:SCE")
+    text += (f"\n*D_NET root_clock 0.001\n*CONN\n*I root_gate:GCLK O *D sg13g2_slgcp_1\n*I {cell}:A I\n"
+             f"*CAP\n1 root_gate:GCLK 0.0005\n2 {cell}:A 0.0005\n*RES\n1 root_gate:GCLK {cell}:A 1\n*END\n")
+    return text, int(count > 0)
+
+
 # Top SDC
 
 def partition_reference(text, netlist):
@@ -331,7 +398,7 @@ KINDS = {
     "no_rows": no_rows, "unrouted": unrouted, "truncated": truncated, "pin_shape": pin_shape,
     "pin_side": pin_side, "pin_layer": pin_layer, "top_metal": top_metal, "scan_break": scan_break,
     "utilization": utilization, "tdc_clock": tdc_clock, "unlinked": unlinked,
-    "supply_strips": supply_strips, "supply_moved": supply_moved,
+    "supply_strips": supply_strips, "supply_moved": supply_moved, "root_gate": root_gate,
 }
 
 
@@ -341,6 +408,9 @@ def main():
         kind, source, target, cells = arguments
         names = open(cells).read().split()
         text, count = slow_cells(open(source).read(), names)
+    elif len(arguments) == 4 and arguments[0] == "root_gate":
+        kind, source, target, netlist = arguments
+        text, count = root_gate_spef(open(source).read(), open(netlist).read())
     elif len(arguments) == 4 and arguments[0] == "partition_reference":
         kind, source, target, netlist = arguments
         text, count = partition_reference(open(source).read(), open(netlist).read())
