@@ -1623,25 +1623,43 @@ rc-fit: $(RC_FIT_CH)/extract.done $(RC_FIT_TOP)/extract.done
 	  --setrc $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl --tcl flow/common/layer_rc.tcl --rst runs/flow_parasitics_fit.rst
 
 # Fast-corner hold of the grade's two levels, the flow's two-corner session (with the kit's and with
-# the platform's extraction) against the sign-off's fast corner alone, and the hold buffers.
-# SPREAD_SIGNOFF holds the levels' sign-off runs (their report.json and power/instances.tsv).
+# the platform's extraction) against the sign-off's fast corner alone, in both modes, and the hold
+# buffers. Release 1.3's levels by default, the spin's with SPREAD_RELEASE=1.5 (LP_ROOT and
+# LP_RELEASE=1.5 pointing at them). SPREAD_SIGNOFF holds the levels' sign-off runs (their
+# report.json and power/instances.tsv).
 HOLD_SPREAD := $(BUILD)/hold_spread
+SPREAD_RELEASE ?= 1.3
+ifeq ($(SPREAD_RELEASE),1.5)
+SPREAD_CH ?= $(CHLP)
+SPREAD_TOP ?= $(LP)
+SPREAD_PARTITION := corr_channel_p8lp
+SPREAD_TOP_NAME := coruh_corr_p8lp
+SPREAD_RST ?= runs/flow_parasitics_spread_1_5.rst
+else
 SPREAD_CH ?= $(CH8)
 SPREAD_TOP ?= $(P8)
+SPREAD_PARTITION := corr_channel_p8
+SPREAD_TOP_NAME := coruh_corr_p8
+SPREAD_RST ?= runs/flow_parasitics_spread.rst
+endif
 SPREAD_SIGNOFF ?= $(BUILD)/signoff
+# The ECO stage's hold margin, which the spread must stay within
+SPREAD_MARGIN_PS ?= 10
 # Each session:parasitics:mode:order, where order eco reads the SDC ahead of the wires as the ECO
-# stage does, and around reads them before and after it as the sign-off does
+# stage did before release 1.5, and around reads them before and after it as the sign-off does
 SPREAD_SESSIONS := flow:kit:flow:eco flow:platform:flow:eco flow:kit:func:eco flow:platform:func:eco \
-	flow:kit:func:around flow:signoff:func:around signoff:none:func:around
+	flow:kit:func:around flow:signoff:func:around signoff:none:func:around \
+	flow:kit:shift:around signoff:none:shift:around
 # Sessions of one level: $(call hold_sessions,NAME,DIR,LEVEL,VIEWS)
 define hold_sessions
 	rm -rf $(HOLD_SPREAD)/$(1) && mkdir -p $(HOLD_SPREAD)/$(1) && cp $(2)/final.odb $(HOLD_SPREAD)/$(1)/final.odb
 	for run in $(SPREAD_SESSIONS); do \
 	  set -- $$(echo $$run | tr : ' '); session=$$1; parasitics=$$2; mode=$$3; order=$$4; \
-	  sdc="constraints/$(3)_flow.sdc"; [ $$mode = func ] && sdc="constraints/$(3)_drive.sdc constraints/$(3)_func.sdc"; \
+	  sdc="constraints/$(3)_flow.sdc"; [ $$mode = flow ] || sdc="constraints/$(3)_drive.sdc constraints/$(3)_$$mode.sdc"; \
 	  out=$(HOLD_SPREAD)/$(1)/$$session$$([ $$session = flow ] && echo _$$parasitics)_$$mode$$([ $$session$$order = flowaround ] && echo _around); \
 	  mkdir -p $$out; \
-	  $(4) HOLD_SESSION=$$session HOLD_PARASITICS=$$parasitics HOLD_ORDER=$$order HOLD_SDC="$$sdc" HOLD_DB=$(HOLD_SPREAD)/$(1)/final.odb \
+	  $(4) HOLD_SESSION=$$session HOLD_PARASITICS=$$parasitics HOLD_ORDER=$$order HOLD_SDC="$$sdc" HOLD_MODE=$$mode \
+	    HOLD_DB=$(HOLD_SPREAD)/$(1)/final.odb \
 	    HOLD_SPEF=$(2)/extract/parasitics/fast_1p32V_m40C.spef HOLD_SLOW_SPEF=$(2)/extract/parasitics/slow_1p08V_125C.spef \
 	    HOLD_OUT=$$out THREADS=$(THREADS) \
 	    $(LAYOUT) scripts/hold_spread.tcl > $$out/session.log 2>&1 || { tail -20 $$out/session.log; exit 1; }; \
@@ -1649,16 +1667,17 @@ define hold_sessions
 endef
 
 hold-spread: $(SPREAD_CH)/extract.done $(SPREAD_TOP)/extract.done
-	$(call hold_sessions,corr_channel_p8,$(SPREAD_CH),corr_channel,)
-	$(call hold_sessions,coruh_corr_p8,$(SPREAD_TOP),coruh_corr,EXTRA_LIBS="views/tdc_4ch_CORNER.lib $(SPREAD_CH)/corr_channel_p8_CORNER.lib")
+	$(call hold_sessions,$(SPREAD_PARTITION),$(SPREAD_CH),corr_channel,)
+	$(call hold_sessions,$(SPREAD_TOP_NAME),$(SPREAD_TOP),coruh_corr,EXTRA_LIBS="views/tdc_4ch_CORNER.lib $(SPREAD_CH)/$(SPREAD_PARTITION)_CORNER.lib")
 	$(PYTHON) scripts/hold_spread.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	  --level corr_channel_p8 $(HOLD_SPREAD)/corr_channel_p8 $(SPREAD_CH)/final.def \
+	  --release $(SPREAD_RELEASE) --margin-ps $(SPREAD_MARGIN_PS) \
+	  --level $(SPREAD_PARTITION) $(HOLD_SPREAD)/$(SPREAD_PARTITION) $(SPREAD_CH)/final.def \
 	    $(SPREAD_CH)/extract/parasitics/typ_1p20V_25C.spef \
-	    $(SPREAD_SIGNOFF)/corr_channel_p8/report.json $(SPREAD_SIGNOFF)/corr_channel_p8/power/instances.tsv \
-	  --level coruh_corr_p8 $(HOLD_SPREAD)/coruh_corr_p8 $(SPREAD_TOP)/final.def \
+	    $(SPREAD_SIGNOFF)/$(SPREAD_PARTITION)/report.json $(SPREAD_SIGNOFF)/$(SPREAD_PARTITION)/power/instances.tsv \
+	  --level $(SPREAD_TOP_NAME) $(HOLD_SPREAD)/$(SPREAD_TOP_NAME) $(SPREAD_TOP)/final.def \
 	    $(SPREAD_TOP)/extract/parasitics/typ_1p20V_25C.spef \
-	    $(SPREAD_SIGNOFF)/coruh_corr_p8/report.json $(SPREAD_SIGNOFF)/coruh_corr_p8/power/instances.tsv \
-	  --rst runs/flow_parasitics_spread.rst
+	    $(SPREAD_SIGNOFF)/$(SPREAD_TOP_NAME)/report.json $(SPREAD_SIGNOFF)/$(SPREAD_TOP_NAME)/power/instances.tsv \
+	  --rst $(SPREAD_RST)
 
 .PHONY: rc-fit hold-spread
 

@@ -3,7 +3,8 @@
 
 Each level's folder holds the sessions of scripts/hold_spread.tcl, one subfolder each:
 flow_kit_flow and flow_platform_flow (the ECO's constraints), flow_kit_func, flow_kit_func_around,
-flow_signoff_func_around, flow_platform_func and signoff_func (the functional mode of the sign-off).
+flow_signoff_func_around, flow_platform_func and signoff_func (the functional mode of the sign-off),
+and flow_kit_shift_around and signoff_shift (its scan shift mode).
 """
 
 import argparse
@@ -80,6 +81,24 @@ def spread(flow, signoff, cells):
     return result
 
 
+def endpoint_kinds(result, cells):
+    """The spread's endpoints by kind: registers and other cells, ports, partition pins, RAM pins."""
+    kinds = {}
+    for entry in result["logic"]:
+        pin = entry[2]
+        instance = pin.rsplit("/", 1)[0]
+        if "/" not in pin:
+            kind = "ports"
+        elif cells.get(instance, "").startswith("corr_channel"):
+            kind = "partition pins"
+        else:
+            kind = "registers and cells"
+        kinds.setdefault(kind, []).append(entry)
+    if result["ram"]:
+        kinds["RAM pins"] = result["ram"]
+    return kinds
+
+
 def summary(differences):
     if not differences:
         return None
@@ -105,6 +124,8 @@ def main():
                         help="a level: its sessions' folder, routed DEF, the sign-off's typical SPEF, report.json "
                              "and power/instances.tsv")
     parser.add_argument("--lef", action="append", required=True, help="cell LEF for the areas")
+    parser.add_argument("--release", required=True, help="release of the layouts, for the tables' titles")
+    parser.add_argument("--margin-ps", type=float, required=True, help="the ECO stage's hold margin")
     parser.add_argument("--rst", required=True, help="generated tables for the run record")
     args = parser.parse_args()
 
@@ -114,28 +135,31 @@ def main():
     buffer_rows = []
     extraction_rows = []
     margins = {}
+    coverage = []
     for name, sessions, def_path, spef_path, report_path, power_path in args.level:
         sessions = Path(sessions)
         cells = components(def_path)
         signed = json.load(open(report_path))["figures"]
 
         # Worst slack, flow sessions against the sign-off's own figures
-        reference = {
-            "slow": (signed["setup_slack_func_slow_1p08V_125C_ns"], signed["hold_slack_func_slow_1p08V_125C_ns"]),
-            "fast": (signed["setup_slack_func_fast_1p32V_m40C_ns"], signed["hold_slack_func_fast_1p32V_m40C_ns"]),
-        }
+        reference = {(mode, corner): (signed[f"setup_slack_{mode}_{corner}_ns"], signed[f"hold_slack_{mode}_{corner}_ns"])
+                     for mode in ("func", "shift") for corner in ("slow_1p08V_125C", "fast_1p32V_m40C")}
         for session, label in (("flow_platform_flow", "flow, platform rules, flow SDC"),
                                ("flow_kit_flow", "flow, kit rules, flow SDC"),
                                ("flow_platform_func", "flow, platform rules, func SDC"),
                                ("flow_kit_func", "flow, kit rules, func SDC"),
                                ("flow_kit_func_around", "flow, kit rules, func SDC read after the wires"),
                                ("flow_signoff_func_around", "flow, sign-off's SPEF, func SDC read after the wires"),
-                               ("signoff_func", "sign-off's SPEF, fast alone, func SDC")):
+                               ("signoff_func", "sign-off's SPEF, fast alone, func SDC"),
+                               ("flow_kit_shift_around", "flow, kit rules, shift SDC read after the wires"),
+                               ("signoff_shift", "sign-off's SPEF, fast alone, shift SDC")):
             worst = figures(sessions / session / "figures.tsv")
             slow = worst.get("slow", (None, None))
             fast = worst["fast"]
             timing_rows.append((name, label, slow[0], fast[1], slow[1]))
-        timing_rows.append((name, "sign-off report, func", reference["slow"][0], reference["fast"][1], reference["slow"][1]))
+        for mode in ("func", "shift"):
+            slow, fast = reference[(mode, "slow_1p08V_125C")], reference[(mode, "fast_1p32V_m40C")]
+            timing_rows.append((name, f"sign-off report, {mode}", slow[0], fast[1], slow[1]))
 
         # The flow's typical extraction against the sign-off's, net by net
         signed_nets = spef_nets(spef_path)
@@ -153,22 +177,32 @@ def main():
                                     sum(flow[1] for flow, _ in pairs) / sum(signed[1] for _, signed in pairs),
                                     resistance[len(resistance) // 2]))
 
-        # Per-endpoint spread at the fast corner
-        signoff = endpoints(sessions / "signoff_func" / "hold_fast.tsv")
-        for session, label in (("flow_kit_func", "kit rules"), ("flow_kit_func_around", "kit rules, SDC after the wires"),
-                               ("flow_platform_func", "platform rules")):
+        # Per-endpoint spread at the fast corner, each mode against the sign-off's session of that mode
+        for mode, session, label in (("func", "flow_kit_func", "kit rules"),
+                                     ("func", "flow_kit_func_around", "kit rules, SDC after the wires"),
+                                     ("func", "flow_platform_func", "platform rules"),
+                                     ("shift", "flow_kit_shift_around", "kit rules, SDC after the wires")):
+            signoff = endpoints(sessions / f"signoff_{mode}" / "hold_fast.tsv")
             result = spread(endpoints(sessions / session / "hold_fast.tsv"), signoff, cells)
             for kind in ("logic", "ram"):
                 figures_of = summary(result[kind])
                 if figures_of is None:
-                    spread_rows.append((name, label, kind, 0, None, None, None, "--"))
+                    spread_rows.append((name, mode, label, kind, 0, None, None, None, "--"))
                     continue
                 worst = figures_of["worst"]
-                spread_rows.append((name, label, kind, figures_of["count"], figures_of["min_ps"],
+                spread_rows.append((name, mode, label, kind, figures_of["count"], figures_of["min_ps"],
                                     figures_of["median_ps"], figures_of["max_ps"],
                                     f"{worst[2]} ({worst[1]}, flow {worst[3]:.4f}, sign-off {worst[4]:.4f})"))
                 if kind == "logic":
-                    margins[(name, label)] = margin_ps(worst[0])
+                    margins[(name, f"{mode}, {label}")] = margin_ps(worst[0])
+            if session.endswith("_around"):
+                # The ECO repairs with the kit's rules and the SDC after the wires. Its margin is
+                # held against each kind of endpoint apart, the RAM pins against their own 0.1 ns.
+                for kind, entries in endpoint_kinds(result, cells).items():
+                    worst = max(entries)
+                    allowed = 100.0 if kind == "RAM pins" else args.margin_ps
+                    over = sum(1 for entry in entries if entry[0] * 1e3 > allowed)
+                    coverage.append((name, mode, kind, len(entries), worst[0] * 1e3, worst[2], allowed, over))
 
         # Hold buffers
         power = {}
@@ -202,7 +236,7 @@ def main():
 
     with open(args.rst, "w") as rst:
         rst.write(".. Generated by scripts/hold_spread.py (make hold-spread); do not edit.\n\n")
-        table(rst, "Worst slack in ns on release 1.3's layouts",
+        table(rst, f"Worst slack in ns on release {args.release}'s layouts",
               ["level", "session", "setup, slow", "hold, fast", "hold, slow"],
               [[name, label, value(setup), value(fast), value(slow)] for name, label, setup, fast, slow in timing_rows])
         table(rst, "The flow's typical extraction over the sign-off's, net by net",
@@ -210,17 +244,25 @@ def main():
                "resistance, sum", "resistance, median net"],
               [[name, label, str(count)] + [f"{number:.3f}" for number in ratios]
                for name, label, count, *ratios in extraction_rows])
-        table(rst, f"Fast-corner hold, flow minus sign-off, endpoints under {NEAR_NS} ns (ps)",
-              ["level", "flow extraction", "pins", "endpoints", "least", "median", "most", "endpoint of the most"],
-              [[name, label, kind, str(count), value(low, 1), value(middle, 1), value(high, 1), worst]
-               for name, label, kind, count, low, middle, high, worst in spread_rows])
-        table(rst, "Hold buffers of release 1.3",
+        table(rst, f"Fast-corner hold on release {args.release}'s layouts, flow minus sign-off, endpoints under {NEAR_NS} ns (ps)",
+              ["level", "mode", "flow extraction", "pins", "endpoints", "least", "median", "most", "endpoint of the most"],
+              [[name, mode, label, kind, str(count), value(low, 1), value(middle, 1), value(high, 1), worst]
+               for name, mode, label, kind, count, low, middle, high, worst in spread_rows])
+        table(rst, f"The ECO's hold margin against the largest spread on release {args.release}'s layouts, kit rules and "
+                   f"SDC after the wires (ps)",
+              ["level", "mode", "endpoints", "count", "most", "endpoint of the most", "margin", "over the margin"],
+              [[name, mode, kind, str(count), f"{most:+.1f}", endpoint, f"{allowed:.0f}", str(over)]
+               for name, mode, kind, count, most, endpoint, allowed, over in coverage])
+        table(rst, f"Hold buffers of release {args.release}",
               ["level", "buffers", "cells", "area (um2)", "share of standard-cell area", "power (mW)", "share of power"],
               [[name, str(count), masters, f"{area:.1f}", f"{area / total_area:.2%}", f"{watts * 1e3:.3f}",
                 f"{watts / total_watts:.2%}"] for name, count, masters, area, total_area, watts, total_watts in buffer_rows])
     print(open(args.rst).read())
     for (name, label), value_ps in margins.items():
         print(f"hold_spread: {name}, {label}: margin {value_ps} ps", file=sys.stderr)
+    for name, mode, kind, count, most, endpoint, allowed, over in coverage:
+        print(f"hold_spread: {name}, {mode}, {count} {kind}: largest spread {most:+.1f} ps at {endpoint}; the {allowed:.0f} ps "
+              f"margin {'covers it' if over == 0 else f'does not cover {over} of them'}", file=sys.stderr)
 
 
 if __name__ == "__main__":
