@@ -1031,6 +1031,16 @@ The constraints set no limit on clock slew, so no check of ours measures it. Sig
 reports it as ``clock_slew_ps``. Density rules were not run on either GDS, and neither layout has
 metal fill.
 
+The spin's levels also get a clock report (``make clock-report``, run record "Clock and timing
+reports of release 1.5"). Each level is timed in OpenROAD from its routed netlist and the
+sign-off's extraction, in both modes at both corners: the clock arrival at every register and
+macro clock pin, split by whether a clock gate lies above it, OpenSTA's worst skew, and setup and
+hold at every gate's enable. The TDC clock and the port budgets run as in ``top-timing``. Every
+table ends with its row count and every log with its closing line, so the report fails on a
+missing file, a cut table or log, a failed session, a gate whose enable is not timed and a sink
+whose tree does not end at a clock port. ``make clock-report-root-gates`` runs it on copies with a
+gate planted between each ``clk`` port and its tree, where every register must read as gated.
+
 ``make p8-checks`` runs the same checks with the same planted faults on speed grade 8, with the
 same limits. The make variables ``CHECKED_CH`` and ``CHECKED_PARTITION`` point the checks at the
 grade's partition, ``CHECKED`` at its top and ``DESIGN_ROOT`` and ``DESIGN_FILE`` at its copy of
@@ -1176,6 +1186,18 @@ is the kind that ``plant_fault.py`` takes.
        ``rtl/peak_refine.sv``
      - refinement timing
      - ``FAIL refine_timing: window 10 record N range``
+   * - session without its SPEF
+     - the partition's func slow session pointed at a SPEF that does not exist
+     - clock report
+     - ``FAIL files corr_channel_p8lp func slow``
+   * - cut table
+     - a copy of that session's gate table cut to half its lines
+     - clock report
+     - ``FAIL clock_report: ... no end line``
+   * - cut TDC log
+     - the fast TDC check's log without its closing line
+     - clock report
+     - ``FAIL clock_report: ... no closing line of check_tdc_skew``
    * - diode joined by Metal2 alone
      - an inverter whose input ends in 500 um of Metal1, with its diode joined through Metal2
        alone (the kit's own deck passes it)

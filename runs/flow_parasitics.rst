@@ -148,8 +148,10 @@ their hold buffers and the flow's timing against the sign-off's on the same layo
 there reads its SDC at the start and again after the extraction, with the wires read once more
 after it, which puts the wires before the SDC's reference register as the order above does. The fit was
 made on release 1.3's two levels alone, at the typical corner, and its capacitance leaves the
-levels 5.6% high and 5.0% low. The spread was measured in func mode only, not in shift mode. The
-sessions ran in the router's timer; OpenSTA was not run. ``hold_spread.py`` refuses an endpoint
+levels 5.6% high and 5.0% low. The spread was first measured in func mode only. The shift rows of
+the tables above came later, with the sessions of the run record "Clock and timing reports of
+release 1.5", and they spread as func within 0.1 ps. The sessions ran in the router's timer;
+OpenSTA was not run. ``hold_spread.py`` refuses an endpoint
 near the limit without a partner in the other session, and it was seen to do so on a copy of the
 partition's sessions with ``scan_out[1]`` taken out of the sign-off's list. ``rc_fit.py`` and
 ``hold_spread.py`` are measurements, not checks, and have no planted fault in ``make``.

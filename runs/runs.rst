@@ -778,3 +778,25 @@ patch has not changed since commit f68f503.
      - 0
      - 565,875
      - `New base of speed grade 8 <new_base_p8.rst>`_
+   * - clock report and hold spread in shift mode, release 1.5 layouts
+     - 3a387dd (scripts), 2e761ef (layouts)
+     - corr_channel_p8lp
+     - routed layout timed: insertion 1.318 ns mean, spread 0.112 ns (slow); hold spread +6.9 ps in func and shift
+     - \-
+     - \-
+     - +0.553 (gate enables, fast)
+     - \-
+     - \-
+     - \-
+     - `Clock and timing reports of release 1.5 <clock_timing_1_5.rst>`_
+   * - clock report and hold spread in shift mode, release 1.5 layouts
+     - 3a387dd (scripts), 2e761ef (layouts)
+     - coruh_corr_p8lp
+     - routed layout timed: insertion 2.058 ns mean, spread 0.193 ns (slow); port budgets +0.145 ns top side, +1.093 ns partition side; hold spread +20.7 ps at one partition pin
+     - \-
+     - \-
+     - +0.348 (gate enables, fast)
+     - \-
+     - \-
+     - \-
+     - `Clock and timing reports of release 1.5 <clock_timing_1_5.rst>`_

@@ -341,9 +341,15 @@ elaboration at any other size.
   from it (4% more capacitance, a quarter of the resistance on the partition) and the top's ECO kept
   0.1 ns of hold for that; release 1.5 extracts as the sign-off does, and its flow reads slow
   setup up to 49 ps worse than the sign-off (run record "Flow parasitics and hold margin").
-- The hold margin of 10 ps rests on release 1.3's layouts in functional mode; shift mode was not
-  measured. On release 1.5 the top's flow reads fast hold 12 ps below the sign-off (on the safe
-  side).
+- The hold margin of 10 ps covers the flow-to-sign-off spread of every register and RAM pin on
+  release 1.3's and 1.5's layouts, in func and shift alike. On release 1.5's top the partition pin
+  `u_channel2/scan_in[0]` spreads by 20.7 ps (with 0.241 ns of hold at sign-off), and the output
+  ports by up to 16.3 ps against the router's own timing, which reads them 55 ps below the
+  sign-off (run record "Clock and timing reports of release 1.5").
+- Until commit 5d345f6 the port-budget check took every capture-side margin with the negated
+  arrival, and behind a clock gate the gate's clock pin for the register's, so the margins of
+  earlier run records are launch-side ones. On release 1.5 the top side keeps +0.145 ns
+  (`peak_left[2]` to `config_regs`).
 - `make signoff-p8` and `make signoff-eco2` were not run again for release 1.5; the rebuild checks
   show that releases 1.3 and 1.4 build the same files.
 - A few items of the project's checks have no planted fault of their own yet (verification plan),
@@ -378,7 +384,8 @@ the way each step calls them are listed in `tools/README.rst`; nothing outside `
 | `make handoff-p8lp` | after `make signoff-p8lp`: release 1.5's views in `build/handoff_p8lp`, checked, with a manifest and the supply pin comparison |
 | `make check-release-1-4`, `check-release-1-5` | rebuild ECO 2's top, and release 1.5's two levels, and compare their DEF, netlist and GDS with `runs/release_1_4.sha256` and `runs/release_1_5.sha256` (and `check-release-1-2` for release 1.2) |
 | `make power-studies`, `power-split`, `hold-buffers` | the study runs of power, release 1.3's power split and the hold buffers of both grades' layouts, for their run records |
-| `make rc-fit`, `hold-spread` | the layer R and C fit and the hold spread on release 1.3's layouts (run record "Flow parasitics and hold margin") |
+| `make rc-fit`, `hold-spread` | the layer R and C fit and the hold spread in both modes on release 1.3's layouts, or on release 1.5's with `SPREAD_RELEASE=1.5` (run records "Flow parasitics and hold margin" and "Clock and timing reports of release 1.5") |
+| `make clock-report`, `clock-report-root-gates` | the spin's clock tree, clock-gate enables, doorway budgets and TDC clock in `build/coruh_corr_p8lp/checks/clock_report`, and the same on copies with a gate planted at each clock root |
 | `make cases` | regenerates the testbench programs from the reference model |
 | `make pictures` | redraws the layout pictures in `doc/images` from the routed levels (needs ImageMagick's `convert`) |
 | `make congestion-pictures` | redraws the global-route congestion maps in `doc/images` |
