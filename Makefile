@@ -1378,8 +1378,8 @@ p8lp-equiv: $(LP)/synth.done $(ECO2)/src.done
 .PHONY: p8lp-equiv
 
 # The spin's project checks: the grade's checks on the spin's layouts, with the READ_CLEARS flop
-# required in a top chain, the supply pins against release 1.3's, the reach of the spare groups and
-# the strict antenna deck. The sub-make points the checks at the spin's files.
+# required in a top chain, the supply pins against release 1.3's, the reach of the spare groups,
+# the strict antenna deck and the clock report. The sub-make points the checks at the spin's files.
 LP_CHECKED = CHECKED_CH=$(CHLP) CHECKED_PARTITION=corr_channel_p8lp CH_CHECK_OUT=$(CHLP)/checks \
 	CH_PLACED_OUT=$(CHLP)/checks CHECKED=$(LP) CHECK_OUT=$(LP)/checks DESIGN_ROOT=$(LP_SRC) \
 	DESIGN_FILE=$(LP)/design.json
@@ -1388,7 +1388,7 @@ p8lp-checks: corr_channel_p8lp coruh_corr_p8lp $(LP)/extract.done
 	mkdir -p $(CHLP)/checks $(LP)/checks
 	$(MAKE) scan-shift clock-tree partition-checks check-floorplan $(LP_CHECKED)
 	$(MAKE) top-scan-shift top-checks four-state refine-timing $(LP_CHECKED) SCAN_REQUIRE=u_config_regs.read_clears
-	$(MAKE) p8lp-bench p8lp-outline p8lp-scan-flop p8lp-supply-pins p8lp-spare-reach p8lp-antenna
+	$(MAKE) p8lp-bench p8lp-outline p8lp-scan-flop p8lp-supply-pins p8lp-spare-reach p8lp-antenna clock-report
 
 # A spare flop is in no chain, so requiring one must fail before any simulation.
 p8lp-scan-flop: $(LP)/gds.done $(CHLP)/finish.done
