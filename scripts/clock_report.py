@@ -269,10 +269,12 @@ def main():
                  f"({out[1]}); margins top side {top[2]} ns ({top[0]}), partition side {partition[2]} ns ({partition[0]})")
     if budgets["failures"]:
         failures.append(f"port budgets: {budgets['failures']} FAIL lines in {args.port_budgets}")
+    flops = sorted({figures["flops"] for _, figures in tdcs})
+    lines.append(f"tdc: {'/'.join(map(str, flops))} capture flops within "
+                 + " and ".join(f"{figures['skew']:.3f} ns ({corner}, {figures['verdict']}, target {figures['aim']})"
+                                for corner, figures in tdcs)
+                 + f" of the TDC clock pin, limit {tdcs[0][1]['limit']:.2f} ns, target {tdcs[0][1]['target']:.2f} ns")
     for corner, figures in tdcs:
-        lines.append(f"tdc {corner}: {figures['flops']} capture flops within {figures['skew']:.3f} ns of the TDC clock pin "
-                     f"({figures['flop']}), limit {figures['limit']:.2f} ns {figures['verdict']}, target {figures['target']:.2f} ns "
-                     f"{figures['aim']}")
         if figures["failures"]:
             failures.append(f"TDC clock at {corner}: {figures['failures']} FAIL lines")
 
