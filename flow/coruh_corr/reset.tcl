@@ -4,6 +4,29 @@ proc reset_is_buffer {master} {
     return [regexp {^sg13g2_(buf|dlygate|inv)_\w+$} $master]
 }
 
+# An inverter whose output feeds only logic, no reset pin and no buffer, takes the reset as data
+# (a clock gate's enable that opens while reset is asserted). It is a load of the tree itself.
+proc reset_logic_inverter {inst} {
+    if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[reset_is_buffer [$master getName]] || ![string match sg13g2_* [$master getName]]
+            || [$iterm getMTerm] in [list [$master findMTerm RESET_B] [$master findMTerm SET_B]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Loads of a net through buffers and inverter pairs, as {ITERM DEPTH} with the cells in front of
 # it counted, and the cells passed
 proc reset_walk {net} {
@@ -22,7 +45,9 @@ proc reset_walk {net} {
             }
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[reset_is_buffer $master]} {
+            if {[reset_is_buffer $master] && [reset_logic_inverter $inst]} {
+                lappend loads [list $iterm $depth]
+            } elseif {[reset_is_buffer $master]} {
                 set inverter [string match sg13g2_inv_* $master]
                 lappend buffers $inst
                 lappend nets [list [[$inst findITerm [expr {$inverter ? "Y" : "X"}]] getNet] [expr {$depth + 1}] \
