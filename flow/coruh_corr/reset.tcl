@@ -4,27 +4,40 @@ proc reset_is_buffer {master} {
     return [regexp {^sg13g2_(buf|dlygate|inv)_\w+$} $master]
 }
 
-# An inverter whose output feeds only logic, no reset pin and no buffer, takes the reset as data
-# (a clock gate's enable that opens while reset is asserted). It is a load of the tree itself.
+# An inverter whose output feeds only logic, through buffers at most, and no reset pin takes the
+# reset as data (a clock gate's enable that opens while reset is asserted). It is a load of the
+# tree itself, and the buffers after it are left to the repairs.
 proc reset_logic_inverter {inst} {
     if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
         return 0
     }
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set master [[$iterm getInst] getMaster]
-        if {[reset_is_buffer [$master getName]] || ![string match sg13g2_* [$master getName]]
-            || [$iterm getMTerm] in [list [$master findMTerm RESET_B] [$master findMTerm SET_B]]} {
+    set nets [list [[$inst findITerm Y] getNet]]
+    set logic 0
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
             return 0
         }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            set master [$load getMaster]
+            set name [$master getName]
+            if {[regexp {^sg13g2_(buf|dlygate)_} $name]} {
+                lappend nets [[$load findITerm X] getNet]
+            } elseif {[string match sg13g2_inv_* $name] || ![string match sg13g2_* $name]
+                || [string match reset_copy_* [$load getName]]
+                || [$iterm getMTerm] in [list [$master findMTerm RESET_B] [$master findMTerm SET_B]]} {
+                return 0
+            } else {
+                incr logic
+            }
+        }
     }
-    return 1
+    return [expr {$logic > 0}]
 }
 
 # Loads of a net through buffers and inverter pairs, as {ITERM DEPTH} with the cells in front of
@@ -45,7 +58,7 @@ proc reset_walk {net} {
             }
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[reset_is_buffer $master] && [reset_logic_inverter $inst]} {
+            if {!$inverted && [reset_is_buffer $master] && [reset_logic_inverter $inst]} {
                 lappend loads [list $iterm $depth]
             } elseif {[reset_is_buffer $master]} {
                 set inverter [string match sg13g2_inv_* $master]
@@ -86,37 +99,7 @@ proc reset_gate {} {
     if {[llength $gates] != 1} {
         error "reset: u_rst_sync drives [llength $gates] gates besides the partitions' copies"
     }
-    set gate [lindex $gates 0]
-
-    # Synthesis may build the gate as its complement and an inverter, which is then the gate. The
-    # repairs may have put buffers between the two.
-    if {[regexp {^sg13g2_(nor|nand)2_} [[$gate getMaster] getName]]} {
-        set inverters {}
-        set nets [list [[reset_output $gate] getNet]]
-        while {[llength $nets]} {
-            set net [lindex $nets 0]
-            set nets [lrange $nets 1 end]
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                if {![$iterm isInputSignal] || [string match reset_copy_* [$inst getName]]} {
-                    continue
-                }
-                if {[string match sg13g2_buf_* $master]} {
-                    lappend nets [[$inst findITerm X] getNet]
-                } elseif {[string match sg13g2_inv_* $master]} {
-                    lappend inverters $inst
-                } else {
-                    error "reset: [$gate getName] drives [$inst getName] ($master)"
-                }
-            }
-        }
-        if {[llength $inverters] != 1} {
-            error "reset: [$gate getName] is inverting and drives [llength $inverters] inverters besides the copies"
-        }
-        set gate [lindex $inverters 0]
-    }
-    return [list $stage $gate]
+    return [list $stage [lindex $gates 0]]
 }
 
 proc reset_output {inst} {
