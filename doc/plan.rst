@@ -1445,6 +1445,11 @@ rows P6 to P10), and every gate of release 1.6 follows these rules:
    read-modify-write pipeline to that request's write. A sweep's last four writes fall in cycles 0 to
    3 of the next sweep, so a flag held for the sweep would drop or damage lags 992 to 1,023 wherever
    an empty sweep follows a full one or the other way round.
+9. Every gate is also open while its reset is asserted. The registers behind it reset
+   asynchronously in any case, but a simulation that starts with the reset already low sees no edge
+   on it and resets a register only at a clock edge. The core reset's gate in ``reset_sync`` is
+   the kit's OR cell, so that the reset tree keeps one non-inverting gate although the enables take
+   the reset as data.
 
 What the changes touch
 ----------------------
@@ -1463,27 +1468,28 @@ What the changes touch
        ``RUNNING`` pin, and its outline and pins are frozen, so the root gate is held open by the
        partition's own doorway state. The doorway registers of ``sweep_start``, ``code_valid`` and
        ``readback_enable``, which stay on the free-running clock, each restart a counter that holds
-       the gate open for a fixed tail of TBD cycles, longer than a sweep, its pipeline and the
-       record tail. The enable is the OR of those three registers and a counter that has not run
+       the gate open for a fixed tail of 160 cycles. The last sweep's last register changes 138
+       cycles after its ``sweep_start`` leaves the doorway (128 sweep cycles, 4 in the
+       read-modify-write pipeline, 4 in ``peak_pick`` and 2 records). The enable is the OR of those three registers and a counter that has not run
        out, which is the partition's copy of ``RUNNING`` or ``readback_enable``. Both are paths
        within one cycle into the gate.
      - None. The first ``sweep_start`` opens the gate in the cycle in which it leaves the doorway
        register, and every later one restarts the tail, so the gate stays open while sweeps run and
        closes only after the last sweep's records have left.
      - The gate's test enable is ``scan_en``, so the chains shift through it. The partition's flops
-       reset asynchronously with the gate closed, and the doorway registers and the counter reset
-       to 0, so the gate is closed when the reset ends.
+       reset asynchronously, the gate is open while the reset is asserted (Gate enables, rule 9),
+       and the doorway registers and the counter reset to 0, so the gate is closed when the reset
+       ends.
      - A correlogram read opens the gate through the doorway register of ``readback_enable``. That
        register is already counted in the 12-cycle wait of ``config_regs``, and the gate adds no
        cycle to it. The testbench's registers run reads the correlogram while stopped.
    * - 2
      - The enable is the OR of the last sweep's blocks still in the pipeline and a pending record
-       (Gate enables, rule 6), with ``readback_enable`` as the last column says, a path within one
-       cycle into the gate.
+       (Gate enables, rule 6), a path within one cycle into the gate.
      - None. The first block of a last sweep opens the gate in its own cycle.
-     - As change 1. The enable resets closed.
-     - The gate also opens with ``readback_enable``, because ``peak_center`` and ``peak_left`` carry
-       the readback word (row P2).
+     - As change 1.
+     - None. The readback word goes from the accumulator's read register through ``channel_ctrl``
+       to the peak port and never passes ``peak_pick``, so its gate needs no ``readback_enable``.
    * - 3
      - Each enable is the same-cycle OR of the unit's held state and the strobes that bring it
        work (Gate enables): a queued photon, a ``CODE`` request and the server's own pipeline, the
