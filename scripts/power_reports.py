@@ -340,6 +340,10 @@ def ram_liberty(path):
     return dict(cell=cells[0], clocks=clocks, pins=pins, leakage_w=float(leakage[0]) * scale)
 
 
+# Period of the clock of every RAM (clk)
+RAM_PERIOD_NS = 7.5
+
+
 def enable_states(duties):
     """Share of clock edges in each state of (MEN, WEN, REN), from the enables' duties.
 
@@ -384,6 +388,13 @@ def memory_reading(rows, activity, libraries, window_ns):
         for port, states in ram["clocks"].items():
             edges = pin_activity(f"{port}_CLK")[0] / 2
             duties = {enable: pin_activity(f"{port}_{enable}")[1] for enable in ENABLES}
+
+            # A RAM behind a clock gate sees edges only while the gate is open, and its enables,
+            # registered behind the same gate, are high only then. Their duties over the window
+            # are then shares of the open time.
+            running = edges * RAM_PERIOD_NS * 1e-9
+            if 0.0 < running < 0.999:
+                duties = {enable: min(1.0, duty / running) for enable, duty in duties.items()}
             shares = enable_states(duties)
             reads += shares[(True, False, True)] * edges * window_ns * 1e-9
             writes += shares[(True, True, False)] * edges * window_ns * 1e-9
