@@ -20,4 +20,4 @@ lib = { slow = "build/corr_channel_p8lp/corr_channel_p8lp_slow.lib", typical = "
 [power]
 from_ns = 0.0
 to_ns = 334256.25
-macro_mw.corr_channel_p8lp = 20.845   # generated from the study corr_channel_p8lp_load by scripts/power_macro.py
+macro_mw.corr_channel_p8lp = 1.721   # generated from the study corr_channel_p8lp_load by scripts/power_macro.py

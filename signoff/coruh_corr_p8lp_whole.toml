@@ -17,4 +17,4 @@ lib = { slow = "build/corr_channel_p8lp/corr_channel_p8lp_slow.lib", typical = "
 # Each partition at its own whole-run figure, from the study corr_channel_p8lp_whole of the same
 # layout, since a study's report is no sign-off and the top does not take power from it
 [power]
-macro_mw.corr_channel_p8lp = 28.757   # generated from the study corr_channel_p8lp_whole by scripts/power_macro.py
+macro_mw.corr_channel_p8lp = 9.705   # generated from the study corr_channel_p8lp_whole by scripts/power_macro.py
