@@ -1075,7 +1075,7 @@ units of both levels, and it skips the accumulator reads and writes of a middle 
 empty (Coruh-CORR correlator: specification, section Power recovery). Nothing that the pins or
 software see changes. The registers, the records, the window latency of 333 and 342 cycles and the
 cycles in which each counter counts are those of release 1.5. The figures in this section come from
-the release run of commit TBD (run record TBD).
+the release run of commit TBD (run record "Power recovery of speed grade 8").
 
 What differs from release 1.5's hand-off
 ----------------------------------------
@@ -1090,9 +1090,9 @@ partition macro           ``corr_channel_p8lp``             the same name, size 
                                                             figures and obstructions from the new
                                                             routing
 partition timing views    clock insertion of the tree       clock insertion with the root gate's
-                          alone                             delay: TBD ns slow, TBD ns typical, TBD
-                                                            ns fast
-clock arrival at the      TBD ns slow, TBD ns fast          TBD ns slow, TBD ns fast
+                          alone, mean 1.318 ns slow         delay, mean 1.534 ns slow and 0.649 ns
+                                                            fast
+clock arrival at the      mean 2.058 ns slow                mean 2.548 ns slow, 1.101 ns fast
 top's registers
 power view figure         photon stream                     photon stream, with the goals below
 hand-off folder           ``build/handoff_p8lp``            ``build/handoff_p8lp``, ``make
@@ -1108,12 +1108,12 @@ Timing views and clock insertion
 
 The partition's clock now passes a root gate before its tree. Its enable comes from three doorway
 registers (``sweep_start``, ``code_valid`` and ``readback_enable``), which stay on the free-running
-clock ahead of the gate, and from a counter that holds the gate open for a tail of TBD cycles after
+clock ahead of the gate, and from a counter that holds the gate open for a tail of 160 cycles after
 them, since the partition has no ``RUNNING`` pin. The partition's Liberty views carry the gate's
 delay in the clock insertion of every register behind it, so a top that times the partition by its
 views sees the later arrival without any change of constraints. The doorway paths absorb it within
-their port budgets of half the period a side, with TBD ns left on the top side and TBD ns on the
-partition side.
+their port budgets of half the period a side, with 0.199 ns left on the top side and 1.221 ns on
+the partition side (slow corner, functional mode).
 
 The top's clock tree is built again against those views, so the mean clock arrival at the top's
 registers, from which every port delay of the top counts, moves as the table shows. The chip's
@@ -1130,23 +1130,28 @@ reported beside them.
 ======================================= =========== ============= =============== ===========
 figure                                  release 1.6 release 1.5   release 1.3     goal, limit
 ======================================= =========== ============= =============== ===========
-block, photon stream                    TBD         352.21 mW     351.33 mW       316.19 mW
-partition, photon stream                TBD         80.72 mW      80.26 mW        72.23 mW
-block, stream, memories by accesses     TBD         not reported  352.1 mW        316.9 mW
-partition, stream, memories by accesses TBD         not reported  79.6 mW         71.7 mW
-block, code load                        TBD         not reported  103.48 mW
-partition, code load                    TBD         not reported  20.30 mW
-block, whole run                        TBD         137.49 mW     136.25 mW
-partition, whole run                    TBD         28.76 mW      28.23 mW
-drop, top grid, stream                  TBD         0.148%        0.160%          2%
-drop, partition, stream                 TBD         0.042%        0.043%          1%
-drop, ``VDD_TDC``                       TBD         not reported  0.056%          2%
+block, photon stream                    243.60 mW   352.21 mW     351.33 mW       316.19 mW
+partition, photon stream                55.83 mW    80.72 mW      80.26 mW        72.23 mW
+block, stream, memories by accesses     265.79 mW   355.79 mW     354.90 mW       319.41 mW
+partition, stream, memories by accesses 60.56 mW    80.79 mW      80.34 mW        72.30 mW
+block, code load                        16.45 mW    104.84 mW     103.48 mW       51.74 mW
+partition, code load                    1.72 mW     20.84 mW      20.30 mW
+block, whole run                        50.31 mW    137.49 mW     136.25 mW
+partition, whole run                    9.71 mW     28.76 mW      28.23 mW
+drop, top grid, stream, VDD and VSS     0.109%,     0.138%,       0.150%,         2%
+                                        0.118%      0.148%        0.160%
+drop, partition, stream, VDD and VSS    0.031%,     0.036%,       0.043%,         1%
+                                        0.032%      0.042%        0.038%
+drop, ``VDD_TDC``                       0%, no load not reported  0.056%          2%
+                                        in its view
 ======================================= =========== ============= =============== ===========
 
-Release 1.3's figures come from the run record "Power split of speed grade 8", and its drop of
-``VDD_TDC`` from the project's checks on speed grade 8. Release 1.5's come from its release run.
-We expect the code load to fall most, since the partitions' clocks stop once their last records
-have left, but the supply must still be sized for the stream.
+Release 1.3's and 1.5's figures come from the tables of ``make power-split`` (run record "Power
+recovery of speed grade 8"), release 1.3's drop of ``VDD_TDC`` from the project's checks on speed
+grade 8. The access-count reading is that of ``make power-access``, whose goals are 90% of release
+1.3 read the same way.
+The code load falls most, from 104.84 to 16.45 mW, since the partitions' clocks stop once their
+last records have left, but the supply must still be sized for the stream.
 
 What was not checked
 ====================

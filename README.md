@@ -18,43 +18,43 @@ Release 1.6 is the second step of the power-recovery spin. It keeps release 1.5'
 outline and pins, and cuts the power of the photon stream with clock gates that follow each unit's
 own work and by skipping the accumulator accesses of a middle sweep whose batch is empty
 (specification, section Power recovery). Its goals are 90% of release 1.3's stream power at both
-levels. The figures below come from release 1.6's release run (commit TBD, run record TBD), from the
+levels. The figures below come from release 1.6's release run (commit TBD, run record "Power recovery of speed grade 8"), from the
 check that the run column names.
 
 | target | specification or goal | release 1.6 | run |
 |---|---|---|---|
-| clock | 133.33 MHz (7.5 ns) | TBD | sign-off |
-| setup slack, slow corner | 0 ns or more | partition TBD, top TBD | sign-off |
-| setup slack, fast corner | 0 ns or more | partition TBD, top TBD | sign-off |
-| hold slack, slow corner | 0 ns or more | partition TBD, top TBD | sign-off |
-| hold slack, fast corner | 0 ns or more | partition TBD, top TBD | sign-off |
-| flat timing across both levels | 0 ns or more | setup TBD (slow), hold TBD (fast) | flat timing, `make p8lp-checks` |
-| power, photon stream, sign-off | 72.23 mW a partition, 316.19 mW block (goals) | partition TBD, block TBD | sign-off, power window |
-| power, photon stream, memories at their access counts | 90% of release 1.3's 79.6 and 352.1 mW | partition TBD, block TBD | sign-off's power tables, memories from their accesses |
-| power, code load | reported | partition TBD, block TBD | code-load window |
-| power, whole workload run | reported | partition TBD, block TBD | `signoff/*_p8lp_whole.toml` |
-| static drop at the top, photon stream | 2% of the core's 3% | `VDD` TBD, `VSS` TBD | sign-off |
-| static drop in the partition, photon stream | 1% of the core's 3% | `VDD` TBD, `VSS` TBD | sign-off |
-| static drop, `VDD_TDC` | 2% | TBD | `make p8lp-checks` |
-| partition area and utilization | 52% | TBD um2, TBD% | floorplan check, `make p8lp-checks` |
-| cells, synthesized | 16,000 a partition, 13,000 top (estimates) | partition TBD, top TBD, TBD in all | synthesis |
-| window latency | 384 cycles at most (333, and 342 for two closes in one sweep, as specified) | TBD, TBD | latency run |
-| sustained photon rate | 8.3 Mcounts/s a channel | TBD | workload run |
-| scan | full scan, 8 chains at the top | TBD | scan shift of the routed netlist |
-| coverage | 90% | lines TBD, branches TBD | sign-off |
-| mutants caught | | partition TBD, top TBD | sign-off |
-| global-route overflow | none at 3 partition and 5 top seeds | TBD | `make p8lp-seeds` |
+| clock | 133.33 MHz (7.5 ns) | met at both levels, 7.5 ns | sign-off |
+| setup slack, slow corner | 0 ns or more | partition +1.176 ns, top +1.030 ns | sign-off |
+| setup slack, fast corner | 0 ns or more | partition +2.590 ns, top +2.649 ns | sign-off |
+| hold slack, slow corner | 0 ns or more | partition +0.208 ns, top +0.305 ns | sign-off |
+| hold slack, fast corner | 0 ns or more | partition +0.066 ns, top +0.088 ns | sign-off |
+| flat timing across both levels | 0 ns or more | setup +1.030 ns (slow), hold +0.066 ns (fast) | flat timing, `make p8lp-checks` |
+| power, photon stream, sign-off | 72.23 mW a partition, 316.19 mW block (goals) | partition 55.83 mW, block 243.60 mW | sign-off, power window |
+| power, photon stream, memories at their access counts | 72.30 mW a partition, 319.41 mW block (90% of release 1.3 read the same way) | partition 60.56 mW, block 265.79 mW | `make power-access` |
+| power, code load | block at most half of release 1.3's 103.48 mW | partition 1.72 mW, block 16.45 mW | `signoff/*_p8lp_load.toml` |
+| power, whole workload run | reported | partition 9.71 mW, block 50.31 mW | `signoff/*_p8lp_whole.toml` |
+| static drop at the top, photon stream | 2% of the core's 3% | `VDD` 0.109%, `VSS` 0.118% | sign-off |
+| static drop in the partition, photon stream | 1% of the core's 3% | `VDD` 0.031%, `VSS` 0.032% | sign-off |
+| static drop, `VDD_TDC` | 2% | 0%, since the TDC's view carries no power (not a measurement) | sign-off |
+| partition area and utilization | 52% | 644,340 um2 of cells, 51.8% | floorplan check, `make p8lp-checks` |
+| cells, synthesized | 16,000 a partition, 13,000 top (estimates) | partition 22,221, top 18,106, 106,990 in all | synthesis |
+| window latency | 384 cycles at most (333, and 342 for two closes in one sweep, as specified) | 333, 342 cycles | latency run |
+| sustained photon rate | 8.3 Mcounts/s a channel | 8.333 Mcounts/s | workload run |
+| scan | full scan, 8 chains at the top | 8 chains of 3,990 to 4,083 flops through the partitions' 4 each, every clock gate open in shift | scan shift of the routed netlist |
+| coverage | 90% | partition 100% of lines, 99.3% of branches; top 99.5%, 98.8% | sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control logic | partition 28 and 15, top 29 and 16 | sign-off |
+| global-route overflow | none at 3 partition and 5 top seeds | none (0, 0, 0 and 0, 0, 0, 0, 0 tracks) | `make p8lp-seeds` |
 
-The memories' row counts each RAM at its reads and writes and the kit's access energies, since the
-sign-off's figure for a memory falls short of that wherever its enables are low for part of the
-time (run record "Power split of speed grade 8"). Release 1.3 draws 79.6 mW a partition and
-352.1 mW for the block that way, so the row's goals are 71.7 and 316.9 mW.
+The memories' row counts each RAM at its reads, writes and clock edges and the kit's energies,
+since the sign-off's figure for a memory falls short of that wherever its enables are low for part
+of the time (run record "Power reporting of the spin"). Release 1.3 draws 80.34 mW a partition and
+354.90 mW for the block that way, so the row's goals are 72.30 and 319.41 mW.
 
 ## Releases
 
 | release | commit | what it is | run record |
 |---|---|---|---|
-| 1.6 | TBD | power recovery: clock gates on each unit's own work, no accumulator access in an empty middle sweep | TBD |
+| 1.6 | TBD | power recovery: clock gates on each unit's own work, no accumulator access in an empty middle sweep | "Power recovery of speed grade 8", section Release run |
 | 1.5 | 2e761ef | new base of speed grade 8: release 1.4's function with `READ_CLEARS` scanned, both levels laid out again on release 1.3's floorplan, power and drop over the photon stream | "New base of speed grade 8", section Release run |
 | 1.4 | f965fab | ECO 2 on release 1.3: counter reads that clear, in metal and vias alone | "ECO 2", section Release run |
 | 1.3 | cb36fa8 | speed grade 8: release 1.2's function at eight photons a sweep | "Speed grade 8", section Release run |
