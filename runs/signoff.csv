@@ -31,18 +31,18 @@ corr_channel_p8,wire_length_um,1.81704e+06
 corr_channel_p8lp,bench_double_close_latency_cycles,342
 corr_channel_p8lp,bench_photon_rate_mcps,8.333
 corr_channel_p8lp,bench_window_latency_cycles,333
-corr_channel_p8lp,cell_area_um2,644010
+corr_channel_p8lp,cell_area_um2,644342
 corr_channel_p8lp,core_area_um2,1.66726e+06
 corr_channel_p8lp,die_area_um2,1.6845e+06
 corr_channel_p8lp,excepted_endpoints,0
 corr_channel_p8lp,exceptions,2
-corr_channel_p8lp,hold_slack_ns,0.064287
+corr_channel_p8lp,hold_slack_ns,0.065703
 corr_channel_p8lp,period_ns,7.5
-corr_channel_p8lp,power_mw,80.7205
-corr_channel_p8lp,setup_slack_ns,0.876261
-corr_channel_p8lp,synth_cells,21695
-corr_channel_p8lp,timed_endpoints,32068
-corr_channel_p8lp,wire_length_um,1.8425e+06
+corr_channel_p8lp,power_mw,55.8346
+corr_channel_p8lp,setup_slack_ns,1.17627
+corr_channel_p8lp,synth_cells,22221
+corr_channel_p8lp,timed_endpoints,32150
+corr_channel_p8lp,wire_length_um,1.82888e+06
 coruh_corr,bench_photon_rate_mcps,5.208
 coruh_corr,bench_window_latency_cycles,333
 coruh_corr,cell_area_um2,562528
@@ -110,16 +110,16 @@ coruh_corr_p8_eco2,wire_length_um,3.02324e+06
 coruh_corr_p8lp,bench_double_close_latency_cycles,342
 coruh_corr_p8lp,bench_photon_rate_mcps,8.333
 coruh_corr_p8lp,bench_window_latency_cycles,333
-coruh_corr_p8lp,cell_area_um2,565875
+coruh_corr_p8lp,cell_area_um2,569094
 coruh_corr_p8lp,core_area_um2,8.91779e+06
 coruh_corr_p8lp,die_area_um2,9.15594e+06
 coruh_corr_p8lp,excepted_endpoints,358
 coruh_corr_p8lp,exceptions,10
-coruh_corr_p8lp,hold_slack_ns,0.08967
+coruh_corr_p8lp,hold_slack_ns,0.087793
 coruh_corr_p8lp,max_delays_ns,7.5
 coruh_corr_p8lp,period_ns,7.5
-coruh_corr_p8lp,power_mw,352.213
-coruh_corr_p8lp,setup_slack_ns,1.35781
-coruh_corr_p8lp,synth_cells,18136
-coruh_corr_p8lp,timed_endpoints,26518
-coruh_corr_p8lp,wire_length_um,3.07105e+06
+coruh_corr_p8lp,power_mw,243.602
+coruh_corr_p8lp,setup_slack_ns,1.0304
+coruh_corr_p8lp,synth_cells,18106
+coruh_corr_p8lp,timed_endpoints,26573
+coruh_corr_p8lp,wire_length_um,3.1117e+06
