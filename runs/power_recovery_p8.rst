@@ -147,7 +147,7 @@ which its timing views carry, and the top's tree lands the partitions' registers
 ``u_channel2/peak_valid``) and +1.221 ns on the partition side, and the TDC's capture flops lie
 within 0.010 ns (slow) and 0.006 ns (fast) of its clock pin, against the 0.5 ns limit and the
 0.15 ns target. Port budgets now take the clock at the registers' own clock pins (run record
-"Clock and timing of release 1.5"), which on release 1.5 gave +0.145 ns on the top side, not the
+"Clock and timing reports of release 1.5"), which on release 1.5 gave +0.145 ns on the top side, not the
 +1.526 ns reported before.
 
 Hold in shift mode spreads between the flow and the sign-off as in functional mode, within 0.1 ps
