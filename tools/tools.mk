@@ -18,3 +18,7 @@ SIMULATE = $(SIMULATOR) sim
 
 # Equivalence of a netlist with the RTL: $(PROVE) LEVEL NETLIST STAGES WORK
 PROVE = THREADS=$(THREADS) EQUIV=$(EQUIV) SYNTH=$(SYNTH) python3 tools/eqcheck_job.py
+
+# Equivalence of a netlist with another release's RTL, or of a unit synthesized alone:
+# $(PROVE_RELEASE) WORK OPTIONS (tools/gate_equiv.py lists the options)
+PROVE_RELEASE = THREADS=$(THREADS) EQUIV=$(EQUIV) SYNTH=$(SYNTH) python3 tools/gate_equiv.py
