@@ -1386,6 +1386,86 @@ p8lp-equiv: $(LP)/synth.done $(ECO2)/src.done
 
 .PHONY: p8lp-equiv
 
+# Release 1.6 against release 1.5: both levels' synthesized netlists from reset with scan_en at 0,
+# and each unit that the power recovery changed, synthesized alone from release 1.6's RTL and first
+# proved equal to it. Memory pins are compared as the memory takes them (address and data only
+# while enabled), and the partitions' code bus only with their code_valid. A proof that the
+# equivalence checker leaves undecided fails, as does a difference where none is expected. Two
+# differences are expected: the accumulator RAM pins and channel_ctrl's read and write requests,
+# each in a middle sweep with an empty batch, which the skip leaves out. The planted fault, an
+# echo_out whose gate misses rec_push, must differ.
+GATE_EQUIV := $(BUILD)/gate_equiv
+GATE_NEW := $(LP_SRC)/rtl
+GATE_OLD := $(RELEASE_1_5_BUILD)/coruh_corr_p8lp/src/rtl
+GATE_CASES := tests/cases/gate_equiv
+GATE_LEVEL_BUDGET ?= 900
+GATE_UNIT_BUDGET ?= 600
+
+GATE_PARTITION = --top corr_channel_p8lp --netlist $(CHLP)/synth.v --stages $(CHLP)/stages --blackbox tdc_4ch \
+	--remove-port scan_out --const scan_en=0 --budget $(GATE_LEVEL_BUDGET)
+GATE_TOP = --top coruh_corr --netlist $(LP)/synth.v --stages $(LP)/stages --blackbox tdc_4ch \
+	--blackbox corr_channel_p8lp --remove-port scan_out --const scan_en=0 --reset rst_n=0 --reset reg_rst_n=0 \
+	--clock clk --clock reg_clk --budget $(GATE_LEVEL_BUDGET)
+GATE_UNIT = --reference $(GATE_OLD) --synthesize $(GATE_NEW) --reset rst_n=0 --budget $(GATE_UNIT_BUDGET)
+GATE_SCAN_UNIT = $(GATE_UNIT) --const scan_en=0
+
+# Partition
+GATE_JOB_partition_self = $(GATE_PARTITION) --reference $(GATE_NEW)
+GATE_JOB_partition_code_bus = $(GATE_PARTITION) --reference $(GATE_NEW) \
+	--mask-inputs code_slot,code_half,code_fraction,code_chips:code_valid
+GATE_JOB_partition_gates = $(GATE_PARTITION) --reference $(GATE_NEW) --open-gates $(GATE_OLD) --reset rst_n=0 --macro-pins
+GATE_JOB_partition_release = $(GATE_PARTITION) --reference $(GATE_OLD) --reset rst_n=0 --macro-pins \
+	--expect 'differ:u_acc_ram[0-3]\.u_macro\.(B_MEN|B_REN|B_ADDR\[[0-9]+\])' --witness 'u_channel_ctrl.skip_pipe[0]=1'
+GATE_JOB_channel_ctrl = $(GATE_UNIT) --top channel_ctrl --files channel_ctrl.sv --const batch_empty=0
+GATE_JOB_channel_ctrl_skip = $(GATE_UNIT) --top channel_ctrl --files channel_ctrl.sv --expect 'differ:(read|write)_request' \
+	--witness batch_empty=1 --witness sweep_first=0 --witness sweep_last=0
+GATE_JOB_channel_ctrl_rest = $(GATE_UNIT) --top channel_ctrl --files channel_ctrl.sv --remove-port read_request \
+	--remove-port write_request
+GATE_JOB_peak_path = $(GATE_SCAN_UNIT) --top peak_path --files channel_ctrl.sv peak_pick.sv peak_detect.sv clock_gate.sv \
+	--source $(GATE_CASES)/peak_path.sv --define GATED_UNITS
+
+# Top
+GATE_JOB_top_self = $(GATE_TOP) --reference $(GATE_NEW)
+GATE_JOB_top_release = $(GATE_TOP) --reference $(GATE_OLD) --macro-pins
+GATE_JOB_code_path = $(GATE_SCAN_UNIT) --top code_path --files code_server.sv code_ram.sv clock_gate.sv \
+	--source $(GATE_CASES)/code_path.sv --macro-pins
+GATE_JOB_config_regs = $(GATE_SCAN_UNIT) --top config_regs --files config_regs.sv clock_gate.sv
+# echo_out reads its 15-entry ring past the end at pointer 15, which the pointers never reach.
+# Its own proof shows that, so the reference's x there may take any value against release 1.5.
+GATE_JOB_echo_out = $(GATE_SCAN_UNIT) --top echo_out --files echo_out.sv clock_gate.sv --x-any
+GATE_JOB_peak_refine = $(GATE_SCAN_UNIT) --top peak_refine --files peak_refine.sv clock_gate.sv
+GATE_JOB_bus_repeater = $(GATE_SCAN_UNIT) --top bus_repeater_view --files bus_repeater.sv clock_gate.sv \
+	--source $(GATE_CASES)/bus_repeater_view.sv --define GATED_UNITS
+GATE_JOB_reset_sync = $(GATE_SCAN_UNIT) --top reset_sync --files reset_sync.sv
+
+# Planted fault
+GATE_JOB_echo_out_fault = $(GATE_SCAN_UNIT) --top echo_out --files echo_out.sv clock_gate.sv --x-any \
+	--fault 'echo_out.sv:assign unit_work = rec_push || :assign unit_work = ' \
+	--expect 'differ:(echo_valid|echo_data\[[0-9]+\]|free_count\[[0-9]+\])'
+
+GATE_JOBS := partition_self partition_code_bus partition_gates partition_release channel_ctrl channel_ctrl_skip \
+	channel_ctrl_rest peak_path top_self top_release code_path config_regs echo_out peak_refine bus_repeater reset_sync \
+	echo_out_fault
+
+define newline
+
+
+endef
+
+p8lp-gate-equiv: $(CHLP)/synth.done $(LP)/synth.done
+	$(MAKE) p8lp-src LP_RELEASE=1.5 LP_ROOT=$(RELEASE_1_5_BUILD)
+	rm -rf $(GATE_EQUIV) && mkdir -p $(GATE_EQUIV)
+	$(foreach job,$(GATE_JOBS),$(PROVE_RELEASE) $(GATE_EQUIV)/$(job) $(GATE_JOB_$(job)) > $(GATE_EQUIV)/$(job).log 2>&1; \
+	  tail -n 3 $(GATE_EQUIV)/$(job).log$(newline))
+	for job in $(GATE_JOBS); do \
+	  cat $(GATE_EQUIV)/$$job/verdict.txt 2>/dev/null || echo "FAIL $$job: no verdict, see $(GATE_EQUIV)/$$job.log"; \
+	done > $(GATE_EQUIV)/summary.txt
+	cat $(GATE_EQUIV)/summary.txt
+	! grep -q "^FAIL" $(GATE_EQUIV)/summary.txt \
+	  || { echo "p8lp-gate-equiv: $$(grep -c '^FAIL' $(GATE_EQUIV)/summary.txt) of $(words $(GATE_JOBS)) not passed"; exit 1; }
+
+.PHONY: p8lp-gate-equiv
+
 # The spin's project checks: the grade's checks on the spin's layouts, with the READ_CLEARS flop
 # required in a top chain, the supply pins against release 1.3's, the reach of the spare groups,
 # the strict antenna deck and the clock report. The sub-make points the checks at the spin's files.
