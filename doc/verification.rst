@@ -1214,3 +1214,184 @@ straps of TopMetal2's minimum width of 2 um, so the drop fault narrows them far 
 Some items have no fault of their own yet: the parasitics, hold and TDC capture items of flat
 timing, the clock tree's tree and sinks items, and the items of the partition's floorplan check
 other than utilization and the RAM orientation.
+
+Equivalence of release 1.6
+==========================
+
+Release 1.6 adds clock gates and the skip of empty middle sweeps, and neither may change what the
+ports show. ``make p8lp-gate-equiv`` proves as much of that as the equivalence checker can decide.
+It compares the synthesized netlist of each level with release 1.5's RTL, from both resets held
+for four cycles and with ``scan_en`` at 0, and each unit that the change touched, synthesized
+alone from release 1.6's RTL, with release 1.5's copy of the same unit. At the top the partitions
+and the TDC are black boxes, and the accumulator and code RAMs are compared at their pins. Each
+level's netlist and each unit's netlist is also proved equal to the RTL that it came from, so a
+unit's proof carries over to the level through the RTL, where the units are wired as before. A
+proof that the checker leaves undecided fails the target, and so does a difference where none is
+expected. The target therefore fails until the undecided proofs below are settled.
+
+How pins are compared
+---------------------
+
+A pin is compared by what it does. A RAM ignores its address, data and bit mask while ``MEN`` is
+low, and an edge with ``MEN`` low changes neither its words nor its output, so its address is
+compared masked with ``MEN`` and its data and mask with ``WEN`` as well. In release 1.6 the
+accumulator RAMs hang behind the partition's root gate. For the comparison they take the ungated
+clock, and the gate's enable joins their ``MEN``, which is the same thing for the kit's memory.
+
+A partition takes the code bus only in a cycle of its own ``code_valid``, because the doorway
+registers of the bus feed only ``batch_slots``, which writes a slot with ``code_valid_q``. The
+partitions' bus pins at the top are therefore compared masked with each partition's
+``code_valid``, and so are the west bus repeater's outputs in its unit proof. This rests on reading
+the partition's RTL, since its own proof (``partition_code_bus`` below) is undecided.
+
+Inputs that release 1.6 adds (``scan_en`` of ``peak_pick``, ``config_regs`` and
+``bus_repeater``, ``batch_empty`` of ``channel_ctrl``) are added to release 1.5's copy unread.
+
+Results
+-------
+
+The figures are from the run of commit 215afb6 at four threads (run record "Equivalence of
+release 1.6 with release 1.5"). The budget was 900 s a level and 600 s a unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 22 14
+
+   * - proof
+     - what is compared
+     - result
+     - time
+   * - ``partition_self``
+     - the partition's netlist with release 1.6's RTL, without reset, as the sign-off does
+     - equivalent
+     - 6 s
+   * - ``partition_release``
+     - the partition's netlist with release 1.5's RTL
+     - differs, as expected, at ``u_acc_ram0`` ``B_REN`` in frame 12, a read of a skipped sweep
+     - 24 s
+   * - ``partition_gates``
+     - the partition's netlist with release 1.6's RTL whose two new gates (``u_core_gate`` and
+       ``peak_pick``'s ``u_pick_gate``) pass the clock
+     - undecided
+     - 859 s
+   * - ``partition_code_bus``
+     - the partition's netlist with its code bus masked by ``code_valid``, with its own RTL
+     - undecided
+     - 371 s
+   * - ``channel_ctrl``
+     - with ``batch_empty`` held at 0
+     - equivalent
+     - under 1 s
+   * - ``channel_ctrl_skip``
+     - with ``batch_empty`` free
+     - differs, as expected, at ``read_request`` in frame 9, a middle sweep with an empty batch
+     - under 1 s
+   * - ``channel_ctrl_rest``
+     - every output but ``read_request`` and ``write_request``, ``batch_empty`` free
+     - equivalent
+     - under 1 s
+   * - ``peak_path``
+     - ``channel_ctrl`` and ``peak_pick`` together, block values and read values as inputs
+     - undecided
+     - 557 s
+   * - ``top_self``
+     - the top's netlist with release 1.6's RTL, from reset
+     - equivalent
+     - 23 s
+   * - ``top_release``
+     - the top's netlist with release 1.5's RTL
+     - undecided
+     - 664 s
+   * - ``code_path``
+     - ``code_server`` with both code RAMs
+     - undecided
+     - 450 s
+   * - ``config_regs``
+     -
+     - equivalent
+     - 44 s
+   * - ``echo_out``
+     - with the reference's x taken as any value (see below)
+     - equivalent
+     - 3 s
+   * - ``peak_refine``
+     -
+     - equivalent
+     - 2 s
+   * - ``bus_repeater``
+     - the west repeater, its code bus masked as above
+     - equivalent
+     - 1 s
+   * - ``reset_sync``
+     - the kit's OR cell in place of the OR
+     - equivalent
+     - under 1 s
+   * - ``echo_out_fault``
+     - planted fault: ``echo_out``'s enable without ``rec_push`` (review row P8)
+     - differs at ``free_count[0]`` in frame 10, as it must
+     - 2 s
+
+``echo_out`` reads its 15-entry ring at pointer 15, past the end, in a state that the pointers
+never reach. That read is x in the reference. The unit's own proof takes the x as free and passes,
+so the netlist does not depend on it, and the proof against release 1.5 lets it take any value.
+With the x free that proof was undecided.
+
+What differs
+------------
+
+The skip of an empty middle sweep is the only intended change that the pins show. Release 1.5
+reads and writes every accumulator word in such a sweep and adds zero, and release 1.6 leaves the
+RAMs alone. ``partition_release`` finds exactly that first: its waves show the read's skip flag
+(``skip_pipe[0]``) set at the differing pin. The checker stops at the first difference, so this
+proof alone does not show that nothing else differs. Within ``channel_ctrl`` that is shown:
+every other output is equivalent with ``batch_empty`` free, and all of them are with
+``batch_empty`` held at 0. That the accumulators hold the same words after a skipped sweep is
+outside a comparison at the pins. The spin's ``consecutive_closes`` run covers it with an empty
+middle sweep between two full ones and peaks among lags 992 to 1,023, whose writes fall in the next
+sweep, and the locked bench's workload run has empty middle sweeps in its stream.
+
+What is undecided
+-----------------
+
+Every undecided proof stops for the same reason. A gated register keeps an old value that release
+1.5 overwrites while the gate is closed, and that value is not read before the register is written
+again. The checker finds no relation between the two designs' registers in such a state. For the
+root gate this takes an argument on the tail count as well, which must outlast a sweep, its
+pipeline and both records (138 cycles against 160).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 42 38
+
+   * - gate
+     - registers that hold old values
+     - runs that cover it
+   * - partition root gate (``partition_gates``)
+     - ``acc_rmw``'s RAM pin, read and sum registers, which follow the readback address and the
+       RAM output in release 1.5. The checker also pairs none of the latches of ``batch_slots``'
+       own gates, which sit behind the root gate
+     - the spin's ``gated_resets``, ``stopped_readback`` and ``final_frame``, and the locked
+       bench's workload and registers runs (correlogram reads while stopped in the latter)
+   * - ``peak_pick`` (``partition_gates``, ``peak_path``)
+     - ``previous``, the records of the block before, which the first block of a sweep ignores
+     - the spin's ``consecutive_closes``, and the locked bench's peaks, saturation and windows runs
+   * - ``code_server`` (``top_release``, ``code_path``)
+     - the code-length constants and the RAM pin registers
+     - the spin's ``single_photons``, and the locked bench's workload run, whose code load is
+       1,024 ``CODE`` writes while stopped, short_code and registers runs
+   * - code bus doorway (``partition_code_bus``)
+     - ``code_slot_q`` and the other bus registers against a masked bus, which matter only with
+       ``code_valid_q``
+     - every run that loads photons
+
+At the top every changed unit but ``code_server`` is proved, and ``coruh_corr`` itself changes
+only by the ``scan_en`` connections of the new gates. The partition's changes are proved apart from
+its two gates: ``channel_ctrl`` as above, and ``peak_detect`` adds only the ``busy`` output that
+``peak_pick``'s enable reads.
+
+These are the proof's own weaknesses. A unit is proved as a netlist synthesized by itself, and the
+step to the level goes through the level's own proof and the RTL's wiring, not through one proof
+of the level against release 1.5. The bus masks rest on reading the partition's doorway. The
+``peak_path`` wrapper takes block and read values as free inputs, which is more than the partition
+feeds it, so a pass there would have been the stronger claim. The expected differences are checked
+by their first point and one value in their waves.

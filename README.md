@@ -72,6 +72,10 @@ run that decided something.
 
 - Design review rows P6 to P10, the hazards of release 1.6's gates and skip, stay open until their
   runs pass on the final netlist.
+- Release 1.6 is proved equal to release 1.5 only in part. The equivalence checker leaves the
+  partition's two gates, `code_server`'s gate, the top as a whole and the partition's code bus
+  doorway undecided, and the skip differs at the accumulator RAM pins by design, so those rest on
+  the bench runs that the verification plan names (section Equivalence of release 1.6).
 - The spin's own runs are a bench of their own (`make p8lp-bench`), since the sign-off takes at
   most twelve runs and ECO 2's bench has twelve, so the sign-off's gate-level runs, coverage and
   mutants do not count them. Six survivors of ECO 2's second mutant draw have reasons rather than
@@ -127,6 +131,7 @@ released.
 |---|---|
 | `make ci` | the landing checks: model self-test, generated cases, testbench with coverage and mutants, the patched testbenches of ECO 1, speed grade 8, ECO 2 and the spin (with the spin's own runs, short), partition flow through placement with its checks, equivalence, early sign-off of both levels |
 | `make signoff-p8lp` | the spin's two levels from a clean checkout, the sign-off of each, the route at several placer seeds, the project's checks (`make p8lp-checks`, with the spin's own runs, `make p8lp-bench`) and the proof against ECO 2's RTL (`make p8lp-equiv`) |
+| `make p8lp-gate-equiv` | release 1.6's synthesized levels and changed units against release 1.5's RTL in the equivalence checker; it fails while a proof is undecided, as five are (verification plan, section Equivalence of release 1.6) |
 | `make handoff-p8lp` | after `make signoff-p8lp`: the spin's views in `build/handoff_p8lp`, checked, with a manifest and the supply pin comparison |
 | `make check-release-1-2` to `check-release-1-5` | rebuild releases 1.2 to 1.5 and compare their DEF, netlist and GDS byte for byte with those of their release runs (`runs/release_1_*.sha256`) |
 | `make power-studies`, `power-split-p8`, `hold-buffers` | the study runs of power (each top's partition figure written by `make power-macro`, checked by `make check-power-macro`), release 1.3's power split and the hold buffers of both grades' layouts, for their run records |
