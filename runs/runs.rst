@@ -844,3 +844,25 @@ patch has not changed since commit f68f503.
      - \-
      - \-
      - `Clock and timing reports of release 1.5 <clock_timing_1_5.rst>`_
+   * - equivalence with release 1.5, release 1.6 synthesis
+     - 215afb6
+     - corr_channel_p8lp
+     - synthesis proved equal to its RTL; against release 1.5 the skip differs first, as expected; the two gates (859 s) and the code bus doorway (371 s) undecided; channel_ctrl proved, peak_path undecided
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Equivalence of release 1.6 with release 1.5 <gate_equiv_1_6.rst>`_
+   * - equivalence with release 1.5, release 1.6 synthesis
+     - 215afb6
+     - coruh_corr_p8lp
+     - synthesis proved equal to its RTL; against release 1.5 undecided (664 s); config_regs, echo_out, peak_refine, bus_repeater and reset_sync proved, code_path undecided; the planted echo_out fault differs
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Equivalence of release 1.6 with release 1.5 <gate_equiv_1_6.rst>`_
