@@ -941,7 +941,7 @@ gating, and nothing in this base gates a unit.
      - ``make supply-pins`` on the new base's top and ``make supply-pins-fault`` (a square moved
        4 um fails, with and without the strips)
 
-Rows P6 to P10 come from a review of the next step's gating (release 1.6). The reviewer read the
+Rows P6 to P10 come from a review of the next step's gating (release 1.6), which covered the
 requirements, the plan's power-recovery paragraph, the specification's sections on the sweep, the
 code server, the register reads, Power window and Power recovery, the interface specification, the
 power split and the RTL of the units to be gated, and worked cases at limits, errors and mode

@@ -1075,7 +1075,7 @@ units of both levels, and it skips the accumulator reads and writes of a middle 
 empty (Coruh-CORR correlator: specification, section Power recovery). Nothing that the pins or
 software see changes. The registers, the records, the window latency of 333 and 342 cycles and the
 cycles in which each counter counts are those of release 1.5. The figures in this section come from
-the release run of commit TBD (run record "Power recovery of speed grade 8").
+the release run of commit a9a81b2 (run record "Power recovery of speed grade 8").
 
 What differs from release 1.5's hand-off
 ----------------------------------------

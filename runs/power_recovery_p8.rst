@@ -1,6 +1,6 @@
-==============================
+===============================
 Power recovery of speed grade 8
-==============================
+===============================
 
 Release 1.6 is the second step of the grade's power recovery. It keeps release 1.5's function,
 die, outline and signal pins, and cuts the power of the photon stream at the causes that the split
@@ -9,7 +9,8 @@ has no work, and accumulator reads and writes in a middle sweep whose batch is e
 goals are 90% of release 1.3's stream power, 72.23 mW a partition and 316.19 mW for the block.
 Release 1.6 draws 55.83 mW and 243.60 mW, and 60.56 mW and 265.79 mW with every RAM at its access
 counts. The figures below come from the working build at commit 5673ebe, whose layouts the release
-run rebuilt byte for byte (section Release run), except where the text names another run.
+run rebuilt byte for byte and whose sign-off figures it recorded unchanged (section Release run),
+except where the text names another run.
 
 The changes
 ===========
@@ -180,6 +181,54 @@ P10     ``refused_access``                               ``access_error`` behind
 
 ``make p8lp-gate-faults`` plants each fault by exact text replacement in a copy of release 1.6's
 sources and requires its run to fail.
+
+Equivalence
+===========
+
+``make p8lp-gate-equiv`` proves release 1.6's netlists and its changed units against release 1.5's
+RTL from reset with ``scan_en`` at 0 (run record "Equivalence of release 1.6 with release 1.5"). Of
+its 17 proofs, 12 passed and 5 ended undecided, so the target fails, as it must. Both levels'
+netlists equal their own RTL, and ``config_regs``, ``echo_out``, ``peak_refine``, the bus repeater,
+``reset_sync`` and ``channel_ctrl`` with the skip held off equal release 1.5's. The partition
+against release 1.5 differs at the accumulator RAMs' read enable in a skipped sweep, as expected.
+The partition's two gates, its code-bus check, ``channel_ctrl`` with ``peak_pick`` together,
+``code_server`` with its code RAMs and the whole top are undecided, because a register behind a
+closed gate keeps a value that release 1.5 overwrites and that is never read before its next
+write, which the checker could not show. The bench runs named in that record cover them. A copy of
+``echo_out`` whose enable lacks ``rec_push`` fails the proof.
+
+Release run
+===========
+
+A clean clone at commit 5673ebe beside the locked limits, build folder empty, ``THREADS=8`` for the
+layouts:
+
+============================================ =================== ==========================================
+step                                         time from the start result
+============================================ =================== ==========================================
+``make check-release-1-2`` to ``-1-5``       0 to 409 s          every release rebuilt byte for byte, each
+                                                                 check failing on its planted byte; release
+                                                                 1.5 for the first time in a clean clone
+both levels to GDS, extraction, views        409 to 580 s        DEF, netlist and GDS of both levels equal
+                                                                 the working build's
+partition ``--record``                       580 to 1,754 s      SIGNOFF PASS, 29 checks, lock applied
+top ``--record``, studies beside it          1,754 to 3,289 s    SIGNOFF PASS, 31 checks (frozen 4 of 4,
+                                                                 goals 4 of 4); studies 9.71 / 50.31 mW
+                                                                 whole run, 1.72 / 16.45 mW code load
+``make p8lp-seeds``                          beside the records  0, 0, 0 and 0, 0, 0, 0, 0 tracks over
+============================================ =================== ==========================================
+
+The recorded figures were committed as a9a81b2, release 1.6. At that commit ``--release`` gave
+SIGNOFF PASS at both levels: the partition with 30 checks, record 17 of 17 and goals 1 of 1, and
+the top with 32 checks, record 18 of 18, frozen 4 of 4, levels 1 of 1 and goals 4 of 4 (28 minutes
+for both). ``make handoff-p8lp`` then built and checked ``build/handoff_p8lp``, the supply pins of
+its abstract included, and ``make p8lp-checks`` passed in the same clone with every planted fault
+(flat timing at both corners in both modes, port budgets, the TDC's clock and capture, the drop of
+both supplies, scan through every chain with ``READ_CLEARS`` required, four-state, floorplan and
+layout checks, the strict antenna deck at both levels, the clock report, and the spin's bench as
+it stood before its six new runs). ``make check-power-macro`` could not run there, because it also
+checks release 1.3's study pairs, whose studies the clone did not run. The two pairs of release 1.6
+were checked with ``scripts/power_macro.py check`` and agree (9.705 and 1.721 mW).
 
 What was not run
 ================

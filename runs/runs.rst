@@ -866,3 +866,47 @@ patch has not changed since commit f68f503.
      - \-
      - \-
      - `Equivalence of release 1.6 with release 1.5 <gate_equiv_1_6.rst>`_
+   * - release 1.6, recording run, clean clone
+     - 5673ebe
+     - corr_channel_p8lp
+     - SIGNOFF PASS, 29 checks, 55.83 mW in the stream (goal 72.23)
+     - +1.176
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 644,342
+     - `Power recovery of speed grade 8 <power_recovery_p8.rst>`_
+   * - release 1.6, recording run, clean clone
+     - 5673ebe
+     - coruh_corr_p8lp
+     - SIGNOFF PASS, 31 checks, 243.60 mW in the stream (goal 316.19)
+     - +1.030
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 569,090
+     - `Power recovery of speed grade 8 <power_recovery_p8.rst>`_
+   * - release 1.6, --release
+     - a9a81b2
+     - corr_channel_p8lp
+     - SIGNOFF PASS, 30 checks, record 17 of 17
+     - +1.176
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 644,342
+     - `Power recovery of speed grade 8 <power_recovery_p8.rst>`_
+   * - release 1.6, --release
+     - a9a81b2
+     - coruh_corr_p8lp
+     - SIGNOFF PASS, 32 checks, record 18 of 18, frozen 4 of 4, goals 4 of 4
+     - +1.030
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 569,090
+     - `Power recovery of speed grade 8 <power_recovery_p8.rst>`_

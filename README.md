@@ -18,7 +18,7 @@ Release 1.6 is the second step of the power-recovery spin. It keeps release 1.5'
 outline and pins, and cuts the power of the photon stream with clock gates that follow each unit's
 own work and by skipping the accumulator accesses of a middle sweep whose batch is empty
 (specification, section Power recovery). Its goals are 90% of release 1.3's stream power at both
-levels. The figures below come from release 1.6's release run (commit TBD, run record "Power recovery of speed grade 8"), from the
+levels. The figures below come from release 1.6's release run (commit a9a81b2, run record "Power recovery of speed grade 8"), from the
 check that the run column names.
 
 | target | specification or goal | release 1.6 | run |
@@ -54,7 +54,7 @@ of the time (run record "Power reporting of the spin"). Release 1.3 draws 80.34 
 
 | release | commit | what it is | run record |
 |---|---|---|---|
-| 1.6 | TBD | power recovery: clock gates on each unit's own work, no accumulator access in an empty middle sweep | "Power recovery of speed grade 8", section Release run |
+| 1.6 | a9a81b2 | power recovery: clock gates on each unit's own work, no accumulator access in an empty middle sweep | "Power recovery of speed grade 8", section Release run |
 | 1.5 | 2e761ef | new base of speed grade 8: release 1.4's function with `READ_CLEARS` scanned, both levels laid out again on release 1.3's floorplan, power and drop over the photon stream | "New base of speed grade 8", section Release run |
 | 1.4 | f965fab | ECO 2 on release 1.3: counter reads that clear, in metal and vias alone | "ECO 2", section Release run |
 | 1.3 | cb36fa8 | speed grade 8: release 1.2's function at eight photons a sweep | "Speed grade 8", section Release run |
