@@ -1260,6 +1260,10 @@ p8lp-bench: $(LP)/checks_src.done
 	signoff run signoff/coruh_corr_p8lp_checks.toml --only design,bench -D variant=$(LP_BENCH) -j $(THREADS) \
 	  --out $(BUILD)/signoff/p8lp_checks_$(LP_BENCH)
 
+# Faulty gate enables planted in copies of the bench sources, each of which its run must notice
+p8lp-gate-faults: $(LP)/checks_src.done
+	$(PYTHON) scripts/gate_faults.py --threads $(THREADS)
+
 $(CHLP)/synth.inputs: $(LP)/src.done FORCE
 	@scripts/stamp $@ $(LP)/src.inputs $(TDC_VIEWS) tools/synth.tcl $(wildcard constraints/corr_channel_*.sdc)
 
@@ -1402,7 +1406,7 @@ p8lp-checks: corr_channel_p8lp coruh_corr_p8lp $(LP)/extract.done
 	mkdir -p $(CHLP)/checks $(LP)/checks
 	$(MAKE) scan-shift clock-tree partition-checks check-floorplan $(LP_CHECKED)
 	$(MAKE) top-scan-shift top-checks four-state refine-timing $(LP_CHECKED) SCAN_REQUIRE=u_config_regs.read_clears
-	$(MAKE) p8lp-bench p8lp-outline p8lp-scan-flop p8lp-supply-pins p8lp-spare-reach p8lp-antenna
+	$(MAKE) p8lp-bench p8lp-gate-faults p8lp-outline p8lp-scan-flop p8lp-supply-pins p8lp-spare-reach p8lp-antenna
 
 # A spare flop is in no chain, so requiring one must fail before any simulation.
 p8lp-scan-flop: $(LP)/gds.done $(CHLP)/finish.done
@@ -1492,7 +1496,7 @@ ci-p8lp: $(LP)/src.done
 	signoff run signoff/coruh_corr_p8lp.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_p8lp
 	$(MAKE) p8lp-bench LP_BENCH=short
 
-.PHONY: p8lp-src p8lp-bench corr_channel_p8lp coruh_corr_p8lp signoff-corr_channel_p8lp signoff-coruh_corr_p8lp ci-p8lp
+.PHONY: p8lp-src p8lp-bench p8lp-gate-faults corr_channel_p8lp coruh_corr_p8lp signoff-corr_channel_p8lp signoff-coruh_corr_p8lp ci-p8lp
 
 # Checks of the placed partition, in CI
 
