@@ -1251,6 +1251,10 @@ $(LP)/checks_src.done: $(LP)/checks_src.inputs
 	  --run +test=wide_counters $(foreach run,$(LP_RUNS),--run $(run)) --run $(LP_RESET_RUN))
 	$(call LP_DESIGN,$(LP_CHECK_SRC)/design.json,$(LP)/checks_short.json,$(LP_CHECK_SRC),\
 	  --run '+test=wide_counters +short' $(foreach run,$(LP_RUNS),--run $(run)) --run $(LP_RESET_RUN))
+	$(call LP_DESIGN,designs/corr_channel.json,$(CHLP)/checks_full.json,$(LP_CHECK_SRC),\
+	  --run +test=wide_counters $(foreach run,$(LP_RUNS),--run $(run)) --run $(LP_RESET_RUN))
+	$(call LP_DESIGN,designs/corr_channel.json,$(CHLP)/checks_short.json,$(LP_CHECK_SRC),\
+	  --run '+test=wide_counters +short' $(foreach run,$(LP_RUNS),--run $(run)) --run $(LP_RESET_RUN))
 	touch $@
 
 # The spin's own runs in the sign-off's simulator: the full count in the release, the short one in CI
@@ -1259,6 +1263,22 @@ LP_BENCH ?= full
 p8lp-bench: $(LP)/checks_src.done
 	signoff run signoff/coruh_corr_p8lp_checks.toml --only design,bench -D variant=$(LP_BENCH) -j $(THREADS) \
 	  --out $(BUILD)/signoff/p8lp_checks_$(LP_BENCH)
+
+# The same runs on both levels' netlists, with mutants and coverage, from the layouts in the build
+# folder, which p8lp-checks makes first. The partition's run puts its netlists in all four places.
+LP_GATES ?= short
+LP_GATE_CHECKS := design,bench,gatesim,mutants,coverage
+
+p8lp-bench-gates: $(LP)/checks_src.done
+	for file in $(CHLP)/synth.v $(CHLP)/final.def $(LP)/synth.v $(LP)/final.def; do \
+	  [ -f $$file ] || { echo "FAIL p8lp-bench-gates: $$file is missing"; exit 1; }; \
+	done
+	status=0; \
+	signoff run signoff/corr_channel_p8lp_checks.toml --only $(LP_GATE_CHECKS) -D variant=$(LP_GATES) \
+	  -j $(THREADS) --out $(BUILD)/signoff/p8lp_gates_partition_$(LP_GATES) || status=1; \
+	signoff run signoff/coruh_corr_p8lp_checks.toml --only $(LP_GATE_CHECKS) -D variant=$(LP_GATES) \
+	  -j $(THREADS) --out $(BUILD)/signoff/p8lp_gates_top_$(LP_GATES) || status=1; \
+	exit $$status
 
 # Faulty gate enables planted in copies of the bench sources, each of which its run must notice
 p8lp-gate-faults: $(LP)/checks_src.done
@@ -1406,7 +1426,7 @@ p8lp-checks: corr_channel_p8lp coruh_corr_p8lp $(LP)/extract.done
 	mkdir -p $(CHLP)/checks $(LP)/checks
 	$(MAKE) scan-shift clock-tree partition-checks check-floorplan $(LP_CHECKED)
 	$(MAKE) top-scan-shift top-checks four-state refine-timing $(LP_CHECKED) SCAN_REQUIRE=u_config_regs.read_clears
-	$(MAKE) p8lp-bench p8lp-gate-faults p8lp-outline p8lp-scan-flop p8lp-supply-pins p8lp-spare-reach p8lp-antenna
+	$(MAKE) p8lp-bench p8lp-bench-gates p8lp-gate-faults p8lp-outline p8lp-scan-flop p8lp-supply-pins p8lp-spare-reach p8lp-antenna
 
 # A spare flop is in no chain, so requiring one must fail before any simulation.
 p8lp-scan-flop: $(LP)/gds.done $(CHLP)/finish.done
@@ -1496,7 +1516,7 @@ ci-p8lp: $(LP)/src.done
 	signoff run signoff/coruh_corr_p8lp.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_p8lp
 	$(MAKE) p8lp-bench LP_BENCH=short
 
-.PHONY: p8lp-src p8lp-bench p8lp-gate-faults corr_channel_p8lp coruh_corr_p8lp signoff-corr_channel_p8lp signoff-coruh_corr_p8lp ci-p8lp
+.PHONY: p8lp-src p8lp-bench p8lp-bench-gates p8lp-gate-faults corr_channel_p8lp coruh_corr_p8lp signoff-corr_channel_p8lp signoff-coruh_corr_p8lp ci-p8lp
 
 # Checks of the placed partition, in CI
 
