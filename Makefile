@@ -1416,8 +1416,8 @@ p8lp-equiv: $(LP)/synth.done $(ECO2)/src.done
 .PHONY: p8lp-equiv
 
 # The spin's project checks: the grade's checks on the spin's layouts, with the READ_CLEARS flop
-# required in a top chain, the supply pins against release 1.3's, the reach of the spare groups and
-# the strict antenna deck. The sub-make points the checks at the spin's files.
+# required in a top chain, the supply pins against release 1.3's, the reach of the spare groups,
+# the strict antenna deck and the clock report. The sub-make points the checks at the spin's files.
 LP_CHECKED = CHECKED_CH=$(CHLP) CHECKED_PARTITION=corr_channel_p8lp CH_CHECK_OUT=$(CHLP)/checks \
 	CH_PLACED_OUT=$(CHLP)/checks CHECKED=$(LP) CHECK_OUT=$(LP)/checks DESIGN_ROOT=$(LP_SRC) \
 	DESIGN_FILE=$(LP)/design.json
@@ -1426,7 +1426,8 @@ p8lp-checks: corr_channel_p8lp coruh_corr_p8lp $(LP)/extract.done
 	mkdir -p $(CHLP)/checks $(LP)/checks
 	$(MAKE) scan-shift clock-tree partition-checks check-floorplan $(LP_CHECKED)
 	$(MAKE) top-scan-shift top-checks four-state refine-timing $(LP_CHECKED) SCAN_REQUIRE=u_config_regs.read_clears
-	$(MAKE) p8lp-bench p8lp-bench-gates p8lp-gate-faults p8lp-outline p8lp-scan-flop p8lp-supply-pins p8lp-spare-reach p8lp-antenna
+	$(MAKE) p8lp-bench p8lp-bench-gates p8lp-gate-faults p8lp-outline p8lp-scan-flop p8lp-supply-pins p8lp-spare-reach \
+	  p8lp-antenna clock-report
 
 # A spare flop is in no chain, so requiring one must fail before any simulation.
 p8lp-scan-flop: $(LP)/gds.done $(CHLP)/finish.done
@@ -1501,6 +1502,99 @@ handoff-p8lp: $(LP)/views.done $(LP)/gds.done $(CHLP)/views.done $(CHLP)/gds.don
 .PHONY: p8lp-checks p8lp-outline p8lp-scan-flop p8lp-supply-pins p8lp-spare-reach p8lp-antenna p8lp-seeds-partition \
 	p8lp-seeds-top p8lp-seeds signoff-p8lp handoff-p8lp
 
+# Clock report of the spin's routed levels: insertion delay and skew at both corners, the
+# clock-gate enables in both modes and at both corners, the doorway budgets and the TDC clock. The
+# levels' sessions run in OpenROAD, since the report gives OpenSTA's own worst skew, and the flat
+# checks run as in top-timing. The report reads the files where they stand and builds nothing, so
+# a missing file fails it. It must also fail on a session without its SPEF, on a cut table and on
+# a cut TDC log.
+CLOCK_REPORT := $(LP)/checks/clock_report
+CLOCK_REPORT_TITLE ?= $(notdir $(CHLP)) and $(notdir $(LP)) in $(LP_ROOT)
+CLOCK_REPORT_RST ?=
+CLOCK_VIEWS = EXTRA_LEFS="views/tdc_4ch.lef $(CHLP)/corr_channel_p8lp.lef" \
+	EXTRA_LIBS="views/tdc_4ch_CORNER.lib $(CHLP)/corr_channel_p8lp_CORNER.lib"
+# Sessions as LEVEL:MODULE:DIR, each in both modes at both corners
+CLOCK_LEVELS = corr_channel:corr_channel_p8lp:$(CHLP) coruh_corr:coruh_corr:$(LP)
+CLOCK_SESSIONS = $(foreach level,$(CLOCK_LEVELS),$(foreach mode,func shift,$(foreach corner,slow fast,\
+	--session $(word 2,$(subst :, ,$(level))) $(mode) $(corner) $(CLOCK_REPORT)/$(word 2,$(subst :, ,$(level)))/$(mode)_$(corner))))
+CLOCK_FLAT = $(CLOCK_REPORT)/flat
+CLOCK_SUMMARY = $(PYTHON) scripts/clock_report.py --port-budgets $(CLOCK_FLAT)/port_budgets.log \
+	--tdc slow $(CLOCK_FLAT)/tdc_slow.log --tdc fast $(CLOCK_FLAT)/tdc_fast.log --title "$(CLOCK_REPORT_TITLE)"
+
+clock-report:
+	rm -rf $(CLOCK_REPORT) && mkdir -p $(CLOCK_FLAT) $(CLOCK_REPORT)/faults
+	for level in $(CLOCK_LEVELS); do \
+	  set -- $$(echo $$level | tr : ' '); name=$$1; module=$$2; dir=$$3; views=; \
+	  [ $$name = coruh_corr ] && views='$(CLOCK_VIEWS)'; \
+	  for mode in func shift; do \
+	    for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	      corner=$${pair%%:*}; out=$(CLOCK_REPORT)/$$module/$${mode}_$$corner; mkdir -p $$out; \
+	      eval $$views REPORT_NETLIST=$$dir/final.v REPORT_MODULE=$$module REPORT_SPEF=$$dir/extract/parasitics/$${pair#*:}.spef \
+	        REPORT_SDC=\"constraints/$${name}_drive.sdc constraints/$${name}_$$mode.sdc\" REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+	        REPORT_OUT=$$out $(OPENROAD) -threads $(THREADS) scripts/clock_report.tcl > $$out/session.log 2>&1 \
+	        || grep "^FAIL" $$out/session.log; \
+	    done; \
+	  done; \
+	done
+	for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  CHECK_DIR=$(LP) CHECK_SPEF=$(LP)/extract/parasitics/$${pair#*:}.spef PARTITION_DIR=$(CHLP) PARTITION=corr_channel_p8lp \
+	    CHECK_CORNER=$${pair%%:*} $(LAYOUT) scripts/check_tdc_skew.tcl > $(CLOCK_FLAT)/tdc_$${pair%%:*}.log 2>&1 \
+	    || grep "^FAIL" $(CLOCK_FLAT)/tdc_$${pair%%:*}.log; \
+	done
+	LEVEL_DB=$(LP)/final.odb SPEF=$(LP)/extract/parasitics/slow_1p08V_125C.spef CORNER=slow MODE=func \
+	  EXTRA_LIBS="views/tdc_4ch_CORNER.lib $(CHLP)/corr_channel_p8lp_CORNER.lib" \
+	  SDC_FILES="constraints/coruh_corr_drive.sdc constraints/coruh_corr_func.sdc" WRITE_SDC=$(CLOCK_FLAT)/coruh_corr_func_slow.sdc \
+	  REPORT=$(CLOCK_FLAT)/coruh_corr_func_slow.rpt $(LAYOUT) scripts/write_handoff_sdc.tcl > $(CLOCK_FLAT)/sdc.log 2>&1 \
+	  || grep "^FAIL" $(CLOCK_FLAT)/sdc.log
+	TOP_DIR=$(LP) PARTITION_DIR=$(CHLP) PARTITION=corr_channel_p8lp TOP_SPEF=$(LP)/extract/parasitics/slow_1p08V_125C.spef \
+	  PARTITION_SPEF=$(CHLP)/extract/parasitics/slow_1p08V_125C.spef TOP_SDC=$(CLOCK_FLAT)/coruh_corr_func_slow.sdc \
+	  CHECK_MODE=func CHECK_CORNER=slow $(LAYOUT) scripts/port_budgets.tcl > $(CLOCK_FLAT)/port_budgets.log 2>&1 \
+	  || grep "^FAIL" $(CLOCK_FLAT)/port_budgets.log
+	$(CLOCK_SUMMARY) $(CLOCK_SESSIONS) --rst $(CLOCK_REPORT)/report.rst $(if $(CLOCK_REPORT_RST),--rst $(CLOCK_REPORT_RST))
+	# Planted faults: the partition's slow func session without its SPEF, and the summary on a copy
+	# of that session whose gate table is cut, and on a TDC log cut before its closing line
+	! REPORT_NETLIST=$(CHLP)/final.v REPORT_MODULE=corr_channel_p8lp REPORT_SPEF=$(CLOCK_REPORT)/faults/missing.spef \
+	    REPORT_SDC="constraints/corr_channel_drive.sdc constraints/corr_channel_func.sdc" REPORT_MODE=func REPORT_CORNER=slow \
+	    REPORT_OUT=$(CLOCK_REPORT)/faults/missing $(OPENROAD) -threads $(THREADS) scripts/clock_report.tcl \
+	    > $(CLOCK_REPORT)/faults/missing.log 2>&1
+	grep "^FAIL files corr_channel_p8lp func slow: missing: .*missing.spef" $(CLOCK_REPORT)/faults/missing.log
+	cp -r $(CLOCK_REPORT)/corr_channel_p8lp/func_slow $(CLOCK_REPORT)/faults/cut
+	head -n $$(( $$(wc -l < $(CLOCK_REPORT)/faults/cut/gates.tsv) / 2 )) $(CLOCK_REPORT)/corr_channel_p8lp/func_slow/gates.tsv \
+	  > $(CLOCK_REPORT)/faults/cut/gates.tsv
+	! $(CLOCK_SUMMARY) $(subst $(CLOCK_REPORT)/corr_channel_p8lp/func_slow,$(CLOCK_REPORT)/faults/cut,$(CLOCK_SESSIONS)) \
+	    --rst $(CLOCK_REPORT)/faults/cut.rst > $(CLOCK_REPORT)/faults/cut.log 2>&1
+	grep "^FAIL clock_report: .*cut/gates.tsv: no end line" $(CLOCK_REPORT)/faults/cut.log
+	sed '/^check_tdc_skew: /d' $(CLOCK_FLAT)/tdc_fast.log > $(CLOCK_REPORT)/faults/tdc_fast.log
+	! $(CLOCK_SUMMARY) $(CLOCK_SESSIONS) --tdc fast $(CLOCK_REPORT)/faults/tdc_fast.log \
+	    --rst $(CLOCK_REPORT)/faults/tdc.rst > $(CLOCK_REPORT)/faults/tdc.log 2>&1
+	grep "^FAIL clock_report: .*faults/tdc_fast.log: no closing line" $(CLOCK_REPORT)/faults/tdc.log
+
+# The same report on copies of the spin's levels with a clock gate planted between each level's
+# clk port and its tree (scripts/plant_fault.py root_gate), where release 1.6 puts its root gates.
+# It must pass as on the levels themselves, with every register of both levels behind a gate.
+CLOCK_GATED := $(LP)/checks/clock_report_root_gates
+
+clock-report-root-gates:
+	rm -rf $(CLOCK_GATED)
+	for pair in corr_channel_p8lp:$(CHLP) coruh_corr_p8lp:$(LP); do \
+	  copy=$(CLOCK_GATED)/$${pair%%:*}; dir=$${pair#*:}; mkdir -p $$copy/extract/parasitics; \
+	  $(PYTHON) scripts/plant_fault.py root_gate $$dir/final.v $$copy/final.v || exit 1; \
+	  for spef in slow_1p08V_125C fast_1p32V_m40C; do \
+	    $(PYTHON) scripts/plant_fault.py root_gate $$dir/extract/parasitics/$$spef.spef $$copy/extract/parasitics/$$spef.spef \
+	      $$copy/final.v || exit 1; \
+	  done; \
+	done
+	ln -s $(abspath $(CHLP))/corr_channel_p8lp.lef $(abspath $(CHLP))/corr_channel_p8lp_slow.lib \
+	  $(abspath $(CHLP))/corr_channel_p8lp_fast.lib $(CLOCK_GATED)/corr_channel_p8lp/
+	ln -s $(abspath $(LP))/final.odb $(CLOCK_GATED)/coruh_corr_p8lp/
+	$(MAKE) clock-report LP_ROOT=$(CLOCK_GATED) > $(CLOCK_GATED)/clock_report.log 2>&1 \
+	  || { grep "^FAIL" $(CLOCK_GATED)/clock_report.log; exit 1; }
+	grep "^tree " $(CLOCK_GATED)/clock_report.log
+	[ $$(grep -c "^tree .*; no ungated;" $(CLOCK_GATED)/clock_report.log) -eq 4 ] \
+	  || { echo "FAIL clock-report-root-gates: a level has registers that the report does not see behind the root gate"; exit 1; }
+
+.PHONY: clock-report clock-report-root-gates
+
 # The spin's pictures
 $(LP)/final.png: export EXTRA_LEFS = views/tdc_4ch.lef $(CHLP)/corr_channel_p8lp.lef
 
@@ -1568,25 +1662,43 @@ rc-fit: $(RC_FIT_CH)/extract.done $(RC_FIT_TOP)/extract.done
 	  --setrc $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl --tcl flow/common/layer_rc.tcl --rst runs/flow_parasitics_fit.rst
 
 # Fast-corner hold of the grade's two levels, the flow's two-corner session (with the kit's and with
-# the platform's extraction) against the sign-off's fast corner alone, and the hold buffers.
-# SPREAD_SIGNOFF holds the levels' sign-off runs (their report.json and power/instances.tsv).
+# the platform's extraction) against the sign-off's fast corner alone, in both modes, and the hold
+# buffers. Release 1.3's levels by default, the spin's with SPREAD_RELEASE=1.5 (LP_ROOT and
+# LP_RELEASE=1.5 pointing at them). SPREAD_SIGNOFF holds the levels' sign-off runs (their
+# report.json and power/instances.tsv).
 HOLD_SPREAD := $(BUILD)/hold_spread
+SPREAD_RELEASE ?= 1.3
+ifeq ($(SPREAD_RELEASE),1.5)
+SPREAD_CH ?= $(CHLP)
+SPREAD_TOP ?= $(LP)
+SPREAD_PARTITION := corr_channel_p8lp
+SPREAD_TOP_NAME := coruh_corr_p8lp
+SPREAD_RST ?= runs/flow_parasitics_spread_1_5.rst
+else
 SPREAD_CH ?= $(CH8)
 SPREAD_TOP ?= $(P8)
+SPREAD_PARTITION := corr_channel_p8
+SPREAD_TOP_NAME := coruh_corr_p8
+SPREAD_RST ?= runs/flow_parasitics_spread.rst
+endif
 SPREAD_SIGNOFF ?= $(BUILD)/signoff
+# The ECO stage's hold margin, which the spread must stay within
+SPREAD_MARGIN_PS ?= 10
 # Each session:parasitics:mode:order, where order eco reads the SDC ahead of the wires as the ECO
-# stage does, and around reads them before and after it as the sign-off does
+# stage did before release 1.5, and around reads them before and after it as the sign-off does
 SPREAD_SESSIONS := flow:kit:flow:eco flow:platform:flow:eco flow:kit:func:eco flow:platform:func:eco \
-	flow:kit:func:around flow:signoff:func:around signoff:none:func:around
+	flow:kit:func:around flow:signoff:func:around signoff:none:func:around \
+	flow:kit:shift:around signoff:none:shift:around
 # Sessions of one level: $(call hold_sessions,NAME,DIR,LEVEL,VIEWS)
 define hold_sessions
 	rm -rf $(HOLD_SPREAD)/$(1) && mkdir -p $(HOLD_SPREAD)/$(1) && cp $(2)/final.odb $(HOLD_SPREAD)/$(1)/final.odb
 	for run in $(SPREAD_SESSIONS); do \
 	  set -- $$(echo $$run | tr : ' '); session=$$1; parasitics=$$2; mode=$$3; order=$$4; \
-	  sdc="constraints/$(3)_flow.sdc"; [ $$mode = func ] && sdc="constraints/$(3)_drive.sdc constraints/$(3)_func.sdc"; \
+	  sdc="constraints/$(3)_flow.sdc"; [ $$mode = flow ] || sdc="constraints/$(3)_drive.sdc constraints/$(3)_$$mode.sdc"; \
 	  out=$(HOLD_SPREAD)/$(1)/$$session$$([ $$session = flow ] && echo _$$parasitics)_$$mode$$([ $$session$$order = flowaround ] && echo _around); \
 	  mkdir -p $$out; \
-	  $(4) HOLD_SESSION=$$session HOLD_PARASITICS=$$parasitics HOLD_ORDER=$$order HOLD_SDC="$$sdc" HOLD_DB=$(HOLD_SPREAD)/$(1)/final.odb \
+	  $(4) HOLD_SESSION=$$session HOLD_PARASITICS=$$parasitics HOLD_ORDER=$$order HOLD_SDC="$$sdc" HOLD_MODE=$$mode \
+	    HOLD_DB=$(HOLD_SPREAD)/$(1)/final.odb \
 	    HOLD_SPEF=$(2)/extract/parasitics/fast_1p32V_m40C.spef HOLD_SLOW_SPEF=$(2)/extract/parasitics/slow_1p08V_125C.spef \
 	    HOLD_OUT=$$out THREADS=$(THREADS) \
 	    $(LAYOUT) scripts/hold_spread.tcl > $$out/session.log 2>&1 || { tail -20 $$out/session.log; exit 1; }; \
@@ -1594,16 +1706,17 @@ define hold_sessions
 endef
 
 hold-spread: $(SPREAD_CH)/extract.done $(SPREAD_TOP)/extract.done
-	$(call hold_sessions,corr_channel_p8,$(SPREAD_CH),corr_channel,)
-	$(call hold_sessions,coruh_corr_p8,$(SPREAD_TOP),coruh_corr,EXTRA_LIBS="views/tdc_4ch_CORNER.lib $(SPREAD_CH)/corr_channel_p8_CORNER.lib")
+	$(call hold_sessions,$(SPREAD_PARTITION),$(SPREAD_CH),corr_channel,)
+	$(call hold_sessions,$(SPREAD_TOP_NAME),$(SPREAD_TOP),coruh_corr,EXTRA_LIBS="views/tdc_4ch_CORNER.lib $(SPREAD_CH)/$(SPREAD_PARTITION)_CORNER.lib")
 	$(PYTHON) scripts/hold_spread.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	  --level corr_channel_p8 $(HOLD_SPREAD)/corr_channel_p8 $(SPREAD_CH)/final.def \
+	  --release $(SPREAD_RELEASE) --margin-ps $(SPREAD_MARGIN_PS) \
+	  --level $(SPREAD_PARTITION) $(HOLD_SPREAD)/$(SPREAD_PARTITION) $(SPREAD_CH)/final.def \
 	    $(SPREAD_CH)/extract/parasitics/typ_1p20V_25C.spef \
-	    $(SPREAD_SIGNOFF)/corr_channel_p8/report.json $(SPREAD_SIGNOFF)/corr_channel_p8/power/instances.tsv \
-	  --level coruh_corr_p8 $(HOLD_SPREAD)/coruh_corr_p8 $(SPREAD_TOP)/final.def \
+	    $(SPREAD_SIGNOFF)/$(SPREAD_PARTITION)/report.json $(SPREAD_SIGNOFF)/$(SPREAD_PARTITION)/power/instances.tsv \
+	  --level $(SPREAD_TOP_NAME) $(HOLD_SPREAD)/$(SPREAD_TOP_NAME) $(SPREAD_TOP)/final.def \
 	    $(SPREAD_TOP)/extract/parasitics/typ_1p20V_25C.spef \
-	    $(SPREAD_SIGNOFF)/coruh_corr_p8/report.json $(SPREAD_SIGNOFF)/coruh_corr_p8/power/instances.tsv \
-	  --rst runs/flow_parasitics_spread.rst
+	    $(SPREAD_SIGNOFF)/$(SPREAD_TOP_NAME)/report.json $(SPREAD_SIGNOFF)/$(SPREAD_TOP_NAME)/power/instances.tsv \
+	  --rst $(SPREAD_RST)
 
 .PHONY: rc-fit hold-spread
 
@@ -1642,31 +1755,142 @@ supply-pins-fault: $(P8)/gds.done
 
 .PHONY: supply-pins supply-pins-fault
 
-# Power of speed grade 8 by unit and by kind, over the photon stream and the whole workload run.
-# The whole run is release 1.3's sign-off, the stream that of its study configurations
-# (signoff/*_p8_stream.toml, run with --only power,ir into POWER_STREAM).
+# Power of speed grade 8 by unit and by kind. A level's sign-off gives the window of its own
+# configuration (release 1.3 the whole workload run, the spin the photon stream), and the study
+# configurations the others (signoff/*_stream.toml, *_whole.toml and *_load.toml, run with
+# --only power,ir into POWER_STREAM).
 POWER_WHOLE ?= $(BUILD)/signoff
 POWER_STREAM ?= $(BUILD)/study
 POWER_CELL_LIB ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_RAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(1)_c2_bm_bist_typ_1p20V_25C.lib
+POWER_RAM_LIBS = --ram-liberty $(call POWER_RAM_LIB,1P_256x64) --ram-liberty $(call POWER_RAM_LIB,2P_256x32)
 
-power-split:
-	$(PYTHON) scripts/power_split.py --partition-cell corr_channel_p8 \
-	    --top-stream $(POWER_STREAM)/coruh_corr_p8_stream --top-whole $(POWER_WHOLE)/coruh_corr_p8 \
-	    --partition-stream $(POWER_STREAM)/corr_channel_p8_stream --partition-whole $(POWER_WHOLE)/corr_channel_p8 \
-	    --liberty $(POWER_CELL_LIB) --ram-liberty $(call POWER_RAM_LIB,1P_256x64) \
-	    --ram-liberty $(call POWER_RAM_LIB,2P_256x32) --out runs/power_split_p8_tables.rst
+# Report folders of a release: $(call power_reports,NAME,TOP STREAM,TOP WHOLE,TOP LOAD) for a top
+# and its partition in the same folder name with the top's level replaced
+power_reports = $(foreach pair,stream:$(strip $(2)) whole:$(strip $(3)) load:$(strip $(4)),\
+	--reports $(1) top $(firstword $(subst :, ,$(pair))) $(lastword $(subst :, ,$(pair))) \
+	--reports $(1) partition $(firstword $(subst :, ,$(pair))) $(subst coruh_corr,corr_channel,$(lastword $(subst :, ,$(pair)))))
 
-.PHONY: power-split
+POWER_1_3 = --release 1.3 corr_channel_p8 runs/release_1_3.sha256 $(call power_reports,1.3,\
+	$(POWER_STREAM)/coruh_corr_p8_stream,$(POWER_WHOLE)/coruh_corr_p8,$(POWER_STREAM)/coruh_corr_p8_load)
 
-# The study runs of power: release 1.3 over the photon stream and the spin over the whole run, each
-# partition before its top, since a top study takes the partition's figure as its own setting
-POWER_STUDIES := corr_channel_p8_stream coruh_corr_p8_stream corr_channel_p8lp_whole coruh_corr_p8lp_whole
+# Release 1.5's own reports, which make power-keep-1-5 copies out of the spin's folders before
+# release 1.6 takes its levels' names
+POWER_KEPT_1_5 ?= $(BUILD)/power_1_5
+POWER_1_5 = --release 1.5 corr_channel_p8lp runs/release_1_5.sha256 $(call power_reports,1.5,\
+	$(POWER_KEPT_1_5)/coruh_corr_p8lp,$(POWER_KEPT_1_5)/coruh_corr_p8lp_whole,$(POWER_KEPT_1_5)/coruh_corr_p8lp_load)
+
+# The spin's levels as built, release 1.6. Until its layouts exist, POWER_NEW=1.5-live with
+# POWER_NEW_HASHES=runs/release_1_5.sha256 and an output in the build folder test the tables on
+# release 1.5.
+POWER_NEW ?= 1.6
+POWER_NEW_HASHES ?= -
+POWER_NEW_FOLDERS = $(POWER_WHOLE)/coruh_corr_p8lp $(POWER_STREAM)/coruh_corr_p8lp_whole $(POWER_STREAM)/coruh_corr_p8lp_load
+POWER_NEW_REPORTS = --release $(POWER_NEW) corr_channel_p8lp $(POWER_NEW_HASHES) $(call power_reports,$(POWER_NEW),\
+	$(word 1,$(POWER_NEW_FOLDERS)),$(word 2,$(POWER_NEW_FOLDERS)),$(word 3,$(POWER_NEW_FOLDERS)))
+POWER_SPLIT_OUT ?= runs/power_split_p8lp_tables.rst
+
+# The spin's split against releases 1.3 and 1.5 in the stream, the code load and the whole run,
+# once the spin's sign-off and studies have run (make signoff-coruh_corr_p8lp power-studies)
+power-split: $(foreach folder,$(POWER_NEW_FOLDERS) $(subst coruh_corr,corr_channel,$(POWER_NEW_FOLDERS)),$(folder)/report.json)
+	$(PYTHON) scripts/power_split.py $(POWER_1_3) $(POWER_1_5) $(POWER_NEW_REPORTS) --plan doc/plan.rst \
+	    --liberty $(POWER_CELL_LIB) $(POWER_RAM_LIBS) --out $(POWER_SPLIT_OUT)
+
+# Release 1.3 alone, in the stream and the whole run (run record "Power split of speed grade 8")
+power-split-p8:
+	$(PYTHON) scripts/power_split.py --release 1.3 corr_channel_p8 runs/release_1_3.sha256 \
+	    --reports 1.3 top stream $(POWER_STREAM)/coruh_corr_p8_stream --reports 1.3 top whole $(POWER_WHOLE)/coruh_corr_p8 \
+	    --reports 1.3 partition stream $(POWER_STREAM)/corr_channel_p8_stream \
+	    --reports 1.3 partition whole $(POWER_WHOLE)/corr_channel_p8 \
+	    --liberty $(POWER_CELL_LIB) $(POWER_RAM_LIBS) --out runs/power_split_p8_tables.rst
+
+# The block and the partition with every RAM at its access counts, against 90% of release 1.3's
+# stream read the same way
+POWER_ACCESS = $(PYTHON) scripts/power_access.py $(POWER_RAM_LIBS) --reference-cell corr_channel_p8 \
+	--reference $(POWER_STREAM)/coruh_corr_p8_stream $(POWER_STREAM)/corr_channel_p8_stream \
+	--reference-hashes runs/release_1_3.sha256
+# $(call power_access_levels,STREAM,WHOLE,LOAD) with the top's folders
+power_access_levels = $(foreach pair,stream:$(strip $(1)) whole:$(strip $(2)) load:$(strip $(3)),--level $(firstword $(subst :, ,$(pair))) \
+	$(lastword $(subst :, ,$(pair))) $(subst coruh_corr,corr_channel,$(lastword $(subst :, ,$(pair)))) corr_channel_p8lp)
+
+power-access:
+	$(POWER_ACCESS) --name $(POWER_NEW) --hashes $(POWER_NEW_HASHES) \
+	  $(call power_access_levels,$(word 1,$(POWER_NEW_FOLDERS)),$(word 2,$(POWER_NEW_FOLDERS)),$(word 3,$(POWER_NEW_FOLDERS)))
+
+# Keeps what the split reads of release 1.5's six reports, and checks them against its hash list
+POWER_KEEP_FILES := report.json power/instances.tsv power/clocks.log activity/activity.tcl ir/*.log
+
+power-keep-1-5:
+	[ ! -e $(POWER_KEPT_1_5) ] || { echo "FAIL power-keep-1-5: $(POWER_KEPT_1_5) exists"; exit 1; }
+	rm -rf $(POWER_KEPT_1_5).new
+	for folder in $(POWER_NEW_FOLDERS) $(subst coruh_corr,corr_channel,$(POWER_NEW_FOLDERS)); do \
+	  kept=$(POWER_KEPT_1_5).new/$$(basename $$folder); mkdir -p $$kept/power $$kept/activity $$kept/ir; \
+	  for file in $(POWER_KEEP_FILES); do cp -a $$folder/$$file $$kept/$$(dirname $$file)/ || exit 1; done; \
+	done
+	$(POWER_ACCESS) --name 1.5 --hashes runs/release_1_5.sha256 $(call power_access_levels,$(POWER_KEPT_1_5).new/coruh_corr_p8lp,\
+	  $(POWER_KEPT_1_5).new/coruh_corr_p8lp_whole,$(POWER_KEPT_1_5).new/coruh_corr_p8lp_load)
+	mv $(POWER_KEPT_1_5).new $(POWER_KEPT_1_5)
+
+.PHONY: power-split power-split-p8 power-access power-keep-1-5
+
+# The study runs of power, each partition before its top: release 1.3 over the photon stream and
+# the code load, the spin over the whole run and the code load. The sign-off takes a partition's
+# power only from its own sign-off report, so a top study states each partition's figure, which
+# scripts/power_macro.py writes from the partition study of the same window.
+POWER_STUDY_PAIRS := corr_channel_p8_stream:coruh_corr_p8_stream corr_channel_p8_load:coruh_corr_p8_load \
+	corr_channel_p8lp_whole:coruh_corr_p8lp_whole corr_channel_p8lp_load:coruh_corr_p8lp_load
+POWER_PARTITION_STUDIES = $(foreach pair,$(POWER_STUDY_PAIRS),$(word 1,$(subst :, ,$(pair))))
+POWER_TOP_STUDIES = $(foreach pair,$(POWER_STUDY_PAIRS),$(word 2,$(subst :, ,$(pair))))
+power_study = signoff run signoff/$(1).toml --only power,ir -j $(THREADS) --out $(POWER_STREAM)/$(1)
+# $(call power_macro,write|check) for every pair
+power_macro = $(foreach pair,$(POWER_STUDY_PAIRS),\
+	$(PYTHON) scripts/power_macro.py $(1) signoff/$(word 2,$(subst :, ,$(pair))).toml \
+	signoff/$(word 1,$(subst :, ,$(pair))).toml $(POWER_STREAM)/$(word 1,$(subst :, ,$(pair)))/report.json &&) true
 
 power-studies: corr_channel_p8 coruh_corr_p8 corr_channel_p8lp coruh_corr_p8lp
-	for study in $(POWER_STUDIES); do \
-	  signoff run signoff/$$study.toml --only power,ir -j $(THREADS) --out $(POWER_STREAM)/$$study || exit 1; \
-	done
+	for study in $(POWER_PARTITION_STUDIES); do $(call power_study,$$study) || exit 1; done
+	$(call power_macro,write)
+	for study in $(POWER_TOP_STUDIES); do $(call power_study,$$study) || exit 1; done
+
+# The committed partition figures of the top studies, written again, or checked against the reports
+power-macro:
+	$(call power_macro,write)
+
+check-power-macro:
+	$(call power_macro,check)
+
+# The check must fail on a partition report whose figure has changed, and the access reading on a
+# missing report, on an activity file with an unparsed line and on reports of one release made
+# from different layouts
+POWER_FAULTS := $(BUILD)/power_faults
+
+power-faults:
+	rm -rf $(POWER_FAULTS) && mkdir -p $(POWER_FAULTS)/changed $(POWER_FAULTS)/unparsed/power $(POWER_FAULTS)/unparsed/activity
+	sed '0,/"power_mw": [0-9.]*/s//"power_mw": 29.5/' $(POWER_STREAM)/corr_channel_p8lp_whole/report.json \
+	  > $(POWER_FAULTS)/changed/report.json
+	! cmp -s $(POWER_FAULTS)/changed/report.json $(POWER_STREAM)/corr_channel_p8lp_whole/report.json
+	! $(PYTHON) scripts/power_macro.py check signoff/coruh_corr_p8lp_whole.toml signoff/corr_channel_p8lp_whole.toml \
+	  $(POWER_FAULTS)/changed/report.json > $(POWER_FAULTS)/changed.log 2>&1
+	grep "^FAIL power_macro: .* gives 29.500 mW" $(POWER_FAULTS)/changed.log
+	! $(POWER_ACCESS) --name fault --level stream $(word 1,$(POWER_NEW_FOLDERS)) $(POWER_FAULTS)/missing corr_channel_p8lp \
+	  > $(POWER_FAULTS)/missing.log 2>&1
+	grep "^FAIL power_access: missing $(POWER_FAULTS)/missing/" $(POWER_FAULTS)/missing.log
+	partition=$(subst coruh_corr,corr_channel,$(word 1,$(POWER_NEW_FOLDERS))); \
+	  cp $$partition/report.json $(POWER_FAULTS)/unparsed/ && cp $$partition/power/instances.tsv $(POWER_FAULTS)/unparsed/power/ && \
+	  sed '100s/ {/ (/' $$partition/activity/activity.tcl > $(POWER_FAULTS)/unparsed/activity/activity.tcl
+	! $(POWER_ACCESS) --name fault --level stream $(word 1,$(POWER_NEW_FOLDERS)) $(POWER_FAULTS)/unparsed corr_channel_p8lp \
+	  > $(POWER_FAULTS)/unparsed.log 2>&1
+	grep "^FAIL power_access: .*activity.tcl:100: unparsed line" $(POWER_FAULTS)/unparsed.log
+	mkdir -p $(POWER_FAULTS)/mixed/power $(POWER_FAULTS)/mixed/activity
+	partition=$(subst coruh_corr,corr_channel,$(word 1,$(POWER_NEW_FOLDERS))); \
+	  cp $$partition/power/instances.tsv $(POWER_FAULTS)/mixed/power/ && cp $$partition/activity/activity.tcl $(POWER_FAULTS)/mixed/activity/ && \
+	  sed '/final.def"/s/: "\(.\)/: "0\1/' $$partition/report.json > $(POWER_FAULTS)/mixed/report.json
+	! $(POWER_ACCESS) --name fault --level stream $(word 1,$(POWER_NEW_FOLDERS)) $(POWER_FAULTS)/mixed corr_channel_p8lp \
+	  --level whole $(word 2,$(POWER_NEW_FOLDERS)) $(subst coruh_corr,corr_channel,$(word 2,$(POWER_NEW_FOLDERS))) corr_channel_p8lp \
+	  > $(POWER_FAULTS)/mixed.log 2>&1
+	grep "^FAIL power_access: .* of release fault were made from different .*final.def" $(POWER_FAULTS)/mixed.log
+
+.PHONY: power-studies power-macro check-power-macro power-faults
 
 # Hold buffers of release 1.3 and of the spin at both levels, in both windows (make power-studies
 # and both sign-off runs first)
@@ -1685,7 +1909,7 @@ hold-buffers:
 	  eval $(PYTHON) scripts/hold_buffers.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	    $$levels --rst runs/new_base_p8_buffers.rst
 
-.PHONY: power-studies hold-buffers
+.PHONY: hold-buffers
 
 .PHONY: pictures-eco2 ci-eco2 eco2-src eco2-synth eco2 eco2-table signoff-coruh_corr_p8_eco2 eco2-checks signoff-eco2 handoff-eco2 eco1-src eco1-synth eco1 check-release-1-2 signoff-coruh_corr_eco1 eco1-checks ci-eco1 ci-p8 p8-checks p8-antenna \
 	signoff-corr_channel_p8 signoff-coruh_corr_p8 signoff-p8 handoff-p8-files handoff-p8 cases check-cases test-model bench bench-sizes corr_channel ci-flow check-floorplan equiv-corr_channel early ci \

@@ -1103,6 +1103,15 @@ closes or records. Reset, configuration and code load take the other 77.6%. The 
 from the project's own count in the simulator, and the sign-off's activity run ends at the same
 430,695.2 ns (run record "Power split of speed grade 8").
 
+The stopped power is reported over the code load, from the start of the run to the first sweep,
+``from_ns = 0`` and ``to_ns = 334256.25`` (``signoff/*_p8lp_load.toml``, and ``*_p8_load.toml`` for
+release 1.3). The window starts at 0 ns, not at bench cycle 0, so that it holds the reset as the
+whole run does, and it ends at the edge where the stream window begins, so the two never share a
+cycle. It takes in the wait before the RUN write and the 120 cycles from that write to the first
+sweep, in which the correlator is still stopped because ``STATUS.RUNNING`` rises only with the
+first sweep. The 176 ns of reset hardly count: release 1.3's partition reads 20.299 mW from 0 ns
+and 20.300 mW from 176.25 ns.
+
 Global route at several placer seeds
 ------------------------------------
 
@@ -1436,6 +1445,11 @@ rows P6 to P10), and every gate of release 1.6 follows these rules:
    read-modify-write pipeline to that request's write. A sweep's last four writes fall in cycles 0 to
    3 of the next sweep, so a flag held for the sweep would drop or damage lags 992 to 1,023 wherever
    an empty sweep follows a full one or the other way round.
+9. Every gate is also open while its reset is asserted. The registers behind it reset
+   asynchronously in any case, but a simulation that starts with the reset already low sees no edge
+   on it and resets a register only at a clock edge. The core reset's gate in ``reset_sync`` is
+   the kit's OR cell, so that the reset tree keeps one non-inverting gate although the enables take
+   the reset as data.
 
 What the changes touch
 ----------------------
@@ -1454,27 +1468,28 @@ What the changes touch
        ``RUNNING`` pin, and its outline and pins are frozen, so the root gate is held open by the
        partition's own doorway state. The doorway registers of ``sweep_start``, ``code_valid`` and
        ``readback_enable``, which stay on the free-running clock, each restart a counter that holds
-       the gate open for a fixed tail of TBD cycles, longer than a sweep, its pipeline and the
-       record tail. The enable is the OR of those three registers and a counter that has not run
+       the gate open for a fixed tail of 160 cycles. The last sweep's last register changes 138
+       cycles after its ``sweep_start`` leaves the doorway (128 sweep cycles, 4 in the
+       read-modify-write pipeline, 4 in ``peak_pick`` and 2 records). The enable is the OR of those three registers and a counter that has not run
        out, which is the partition's copy of ``RUNNING`` or ``readback_enable``. Both are paths
        within one cycle into the gate.
      - None. The first ``sweep_start`` opens the gate in the cycle in which it leaves the doorway
        register, and every later one restarts the tail, so the gate stays open while sweeps run and
        closes only after the last sweep's records have left.
      - The gate's test enable is ``scan_en``, so the chains shift through it. The partition's flops
-       reset asynchronously with the gate closed, and the doorway registers and the counter reset
-       to 0, so the gate is closed when the reset ends.
+       reset asynchronously, the gate is open while the reset is asserted (Gate enables, rule 9),
+       and the doorway registers and the counter reset to 0, so the gate is closed when the reset
+       ends.
      - A correlogram read opens the gate through the doorway register of ``readback_enable``. That
        register is already counted in the 12-cycle wait of ``config_regs``, and the gate adds no
        cycle to it. The testbench's registers run reads the correlogram while stopped.
    * - 2
      - The enable is the OR of the last sweep's blocks still in the pipeline and a pending record
-       (Gate enables, rule 6), with ``readback_enable`` as the last column says, a path within one
-       cycle into the gate.
+       (Gate enables, rule 6), a path within one cycle into the gate.
      - None. The first block of a last sweep opens the gate in its own cycle.
-     - As change 1. The enable resets closed.
-     - The gate also opens with ``readback_enable``, because ``peak_center`` and ``peak_left`` carry
-       the readback word (row P2).
+     - As change 1.
+     - None. The readback word goes from the accumulator's read register through ``channel_ctrl``
+       to the peak port and never passes ``peak_pick``, so its gate needs no ``readback_enable``.
    * - 3
      - Each enable is the same-cycle OR of the unit's held state and the strobes that bring it
        work (Gate enables): a queued photon, a ``CODE`` request and the server's own pipeline, the

@@ -4,6 +4,42 @@ proc reset_is_buffer {master} {
     return [regexp {^sg13g2_(buf|dlygate|inv)_\w+$} $master]
 }
 
+# An inverter whose output feeds only logic, through buffers at most, and no reset pin takes the
+# reset as data (a clock gate's enable that opens while reset is asserted). It is a load of the
+# tree itself, and the buffers after it are left to the repairs.
+proc reset_logic_inverter {inst} {
+    if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set nets [list [[$inst findITerm Y] getNet]]
+    set logic 0
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            return 0
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            set master [$load getMaster]
+            set name [$master getName]
+            if {[regexp {^sg13g2_(buf|dlygate)_} $name]} {
+                lappend nets [[$load findITerm X] getNet]
+            } elseif {[string match sg13g2_inv_* $name] || ![string match sg13g2_* $name]
+                || [string match reset_copy_* [$load getName]]
+                || [$iterm getMTerm] in [list [$master findMTerm RESET_B] [$master findMTerm SET_B]]} {
+                return 0
+            } else {
+                incr logic
+            }
+        }
+    }
+    return [expr {$logic > 0}]
+}
+
 # Loads of a net through buffers and inverter pairs, as {ITERM DEPTH} with the cells in front of
 # it counted, and the cells passed
 proc reset_walk {net} {
@@ -22,7 +58,9 @@ proc reset_walk {net} {
             }
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[reset_is_buffer $master]} {
+            if {!$inverted && [reset_is_buffer $master] && [reset_logic_inverter $inst]} {
+                lappend loads [list $iterm $depth]
+            } elseif {[reset_is_buffer $master]} {
                 set inverter [string match sg13g2_inv_* $master]
                 lappend buffers $inst
                 lappend nets [list [[$inst findITerm [expr {$inverter ? "Y" : "X"}]] getNet] [expr {$depth + 1}] \
