@@ -1230,9 +1230,14 @@ p8lp-src: $(LP)/src.done
 
 # The spin's own checks: a second copy whose bench has p8lp/tb.patch, and its design files, full
 # and short, which list only the patch's runs. The sign-off takes twelve runs at most, and ECO 2's
-# bench has twelve, so these run in a bench of their own (study coruh_corr_p8lp_checks).
+# bench has twelve, so these run in a bench of their own (study coruh_corr_p8lp_checks). The runs
+# from stopped_readback on cover the gates of release 1.6, and gated_resets starts from a random
+# state.
 LP_CHECK_SRC := $(LP)/checks_src
-LP_RUNS = +test=final_frame +test=pin_timing +test=runstop_ready +test=peak_shapes
+LP_RUNS = +test=final_frame +test=pin_timing +test=runstop_ready +test=peak_shapes \
+	+test=stopped_readback +test=single_photons +test=dropped_windows +test=consecutive_closes \
+	+test=refused_access
+LP_RESET_RUN = '+test=gated_resets +verilator+rand+reset+2'
 
 $(LP)/checks_src.inputs: $(LP)/src.done FORCE
 	@scripts/stamp $@ $(LP)/src.inputs p8lp/tb.patch
@@ -1243,9 +1248,13 @@ $(LP)/checks_src.done: $(LP)/checks_src.inputs
 	patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(LP_CHECK_SRC) < p8lp/tb.patch \
 	  || { echo "FAIL p8lp-src: p8lp/tb.patch does not apply"; exit 1; }
 	$(call LP_DESIGN,$(LP_CHECK_SRC)/design.json,$(LP)/checks_full.json,$(LP_CHECK_SRC),\
-	  --run +test=wide_counters $(foreach run,$(LP_RUNS),--run $(run)))
+	  --run +test=wide_counters $(foreach run,$(LP_RUNS),--run $(run)) --run $(LP_RESET_RUN))
 	$(call LP_DESIGN,$(LP_CHECK_SRC)/design.json,$(LP)/checks_short.json,$(LP_CHECK_SRC),\
-	  --run '+test=wide_counters +short' $(foreach run,$(LP_RUNS),--run $(run)))
+	  --run '+test=wide_counters +short' $(foreach run,$(LP_RUNS),--run $(run)) --run $(LP_RESET_RUN))
+	$(call LP_DESIGN,designs/corr_channel.json,$(CHLP)/checks_full.json,$(LP_CHECK_SRC),\
+	  --run +test=wide_counters $(foreach run,$(LP_RUNS),--run $(run)) --run $(LP_RESET_RUN))
+	$(call LP_DESIGN,designs/corr_channel.json,$(CHLP)/checks_short.json,$(LP_CHECK_SRC),\
+	  --run '+test=wide_counters +short' $(foreach run,$(LP_RUNS),--run $(run)) --run $(LP_RESET_RUN))
 	touch $@
 
 # The spin's own runs in the sign-off's simulator: the full count in the release, the short one in CI
@@ -1254,6 +1263,26 @@ LP_BENCH ?= full
 p8lp-bench: $(LP)/checks_src.done
 	signoff run signoff/coruh_corr_p8lp_checks.toml --only design,bench -D variant=$(LP_BENCH) -j $(THREADS) \
 	  --out $(BUILD)/signoff/p8lp_checks_$(LP_BENCH)
+
+# The same runs on both levels' netlists, with mutants and coverage, from the layouts in the build
+# folder, which p8lp-checks makes first. The partition's run puts its netlists in all four places.
+LP_GATES ?= short
+LP_GATE_CHECKS := design,bench,gatesim,mutants,coverage
+
+p8lp-bench-gates: $(LP)/checks_src.done
+	for file in $(CHLP)/synth.v $(CHLP)/final.def $(LP)/synth.v $(LP)/final.def; do \
+	  [ -f $$file ] || { echo "FAIL p8lp-bench-gates: $$file is missing"; exit 1; }; \
+	done
+	status=0; \
+	signoff run signoff/corr_channel_p8lp_checks.toml --only $(LP_GATE_CHECKS) -D variant=$(LP_GATES) \
+	  -j $(THREADS) --out $(BUILD)/signoff/p8lp_gates_partition_$(LP_GATES) || status=1; \
+	signoff run signoff/coruh_corr_p8lp_checks.toml --only $(LP_GATE_CHECKS) -D variant=$(LP_GATES) \
+	  -j $(THREADS) --out $(BUILD)/signoff/p8lp_gates_top_$(LP_GATES) || status=1; \
+	exit $$status
+
+# Faulty gate enables planted in copies of the bench sources, each of which its run must notice
+p8lp-gate-faults: $(LP)/checks_src.done
+	$(PYTHON) scripts/gate_faults.py --threads $(THREADS)
 
 $(CHLP)/synth.inputs: $(LP)/src.done FORCE
 	@scripts/stamp $@ $(LP)/src.inputs $(TDC_VIEWS) tools/synth.tcl $(wildcard constraints/corr_channel_*.sdc)
@@ -1477,7 +1506,8 @@ p8lp-checks: corr_channel_p8lp coruh_corr_p8lp $(LP)/extract.done
 	mkdir -p $(CHLP)/checks $(LP)/checks
 	$(MAKE) scan-shift clock-tree partition-checks check-floorplan $(LP_CHECKED)
 	$(MAKE) top-scan-shift top-checks four-state refine-timing $(LP_CHECKED) SCAN_REQUIRE=u_config_regs.read_clears
-	$(MAKE) p8lp-bench p8lp-outline p8lp-scan-flop p8lp-supply-pins p8lp-spare-reach p8lp-antenna clock-report
+	$(MAKE) p8lp-bench p8lp-bench-gates p8lp-gate-faults p8lp-outline p8lp-scan-flop p8lp-supply-pins p8lp-spare-reach \
+	  p8lp-antenna clock-report
 
 # A spare flop is in no chain, so requiring one must fail before any simulation.
 p8lp-scan-flop: $(LP)/gds.done $(CHLP)/finish.done
@@ -1660,7 +1690,7 @@ ci-p8lp: $(LP)/src.done
 	signoff run signoff/coruh_corr_p8lp.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_p8lp
 	$(MAKE) p8lp-bench LP_BENCH=short
 
-.PHONY: p8lp-src p8lp-bench corr_channel_p8lp coruh_corr_p8lp signoff-corr_channel_p8lp signoff-coruh_corr_p8lp ci-p8lp
+.PHONY: p8lp-src p8lp-bench p8lp-bench-gates p8lp-gate-faults corr_channel_p8lp coruh_corr_p8lp signoff-corr_channel_p8lp signoff-coruh_corr_p8lp ci-p8lp
 
 # Checks of the placed partition, in CI
 
