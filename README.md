@@ -70,22 +70,40 @@ run that decided something.
 
 ## Open items
 
-- Design review rows P6 to P10, the hazards of release 1.6's gates and skip, stay open until their
-  runs pass on the final netlist.
-- Release 1.6 is proved equal to release 1.5 only in part. The equivalence checker leaves the
-  partition's two gates, `code_server`'s gate, the top as a whole and the partition's code bus
-  doorway undecided, and the skip differs at the accumulator RAM pins by design, so those rest on
-  the bench runs that the verification plan names (section Equivalence of release 1.6).
+- Design review rows P6 to P10 have their runs in the spin's own bench, each failing on its planted
+  enable (`make p8lp-gate-faults`), and the locked bench passes on both final netlists. The spin's
+  runs on the final netlists (`make p8lp-bench-gates`) are reported in the run record "Power
+  recovery of speed grade 8" as far as they ran.
+- Release 1.6 is proved equal to release 1.5 only in part: 12 of 17 proofs of `make
+  p8lp-gate-equiv` pass and 5 are undecided (the partition's two gates, its code-bus doorway,
+  `channel_ctrl` with `peak_pick`, `code_server` with its RAMs, and the top as a whole), so the
+  target fails. The skip differs at the accumulator RAM pins by design. Those rest on the bench
+  runs that the verification plan names (section Equivalence of release 1.6).
+- A stuck code-bus valid, left by a server enable without `code_valid`, passes every bench,
+  because the partitions rewrite the same slot with the same beat. The skip of an empty sweep shows
+  only at the RAM pins, so a mutant that disables it survives (partition survivor 108).
+- Every clock gate also opens while its reset is asserted, and the enables take the reset as data,
+  because the simulators start with the reset already low and would otherwise reset nothing behind
+  a closed gate. The core reset's gate is therefore a kit OR cell in the RTL.
+- The port-budget check read the first clock pin on a path and the slack summary's copy of the
+  arrival until release 1.6, so the margins reported for releases 1.0 to 1.5 are wrong (release
+  1.5's top side is +0.145 ns, not +1.526 ns; run record "Clock and timing reports of release 1.5").
+- The 10 ps hold margin does not cover 65 output ports and one partition scan input of release
+  1.5's top, whose flow-to-sign-off spread reaches 20.7 ps; the sign-off reads them with more slack
+  than the flow. Release 1.6's spread was not measured.
+- `make check-power-macro` also checks release 1.3's study pairs, so it did not run in release
+  1.6's release run, where only release 1.6's pairs were checked.
 - The spin's own runs are a bench of their own (`make p8lp-bench`), since the sign-off takes at
   most twelve runs and ECO 2's bench has twelve, so the sign-off's gate-level runs, coverage and
   mutants do not count them. Six survivors of ECO 2's second mutant draw have reasons rather than
   tests, and E14 is covered only as far as the pins allow (verification plan, section Checks of the
   new base).
 - The sign-off gives the code RAMs about half the power of their access counts in the stream, and a
-  quarter to a fifth over the whole run. The cause was inferred, not confirmed (run record "Power
-  split of speed grade 8").
-- The grade has about 105,000 synthesized cells (104,863 at release 1.3) against the requirements'
-  estimate of about 77,000.
+  quarter to a fifth over the whole run, and release 1.6's accumulator RAMs 82% of it in the stream.
+  The cause was inferred, not confirmed (run record "Power split of speed grade 8"). The access
+  reading itself infers joint enable states from each pin's duty.
+- The grade has 106,990 synthesized cells at release 1.6 against the requirements' estimate of
+  about 77,000.
 - The size parameter accepts 4 to 10 photons a sweep, not the 4 to 12 of the requirements, because
   the code server loads no more than 10 a channel in a sweep (specification, section Code-server
   budget and the size parameter).
