@@ -1231,16 +1231,17 @@ p8lp-src: $(LP)/src.done
 # The spin's own checks: a second copy whose bench has p8lp/tb.patch, and its design files, full
 # and short, which list only the patch's runs. The sign-off takes twelve runs at most, and ECO 2's
 # bench has twelve, so these run in a bench of their own (study coruh_corr_p8lp_checks). The runs
-# from stopped_readback on cover the gates of release 1.6, and gated_resets starts from a random
-# state.
+# from stopped_readback on cover the gates of release 1.6, and gated_resets runs from two random
+# start states, since a gate closed in reset shows only where the start gives the reset no edge.
 LP_CHECK_SRC := $(LP)/checks_src
 LP_RUNS = +test=final_frame +test=pin_timing +test=runstop_ready +test=peak_shapes \
 	+test=stopped_readback +test=single_photons +test=dropped_windows +test=consecutive_closes \
 	+test=refused_access
-LP_RESET_RUN = '+test=gated_resets +verilator+rand+reset+2'
+LP_RESET_RUNS = --run '+test=gated_resets +verilator+rand+reset+2' \
+	--run '+test=gated_resets +verilator+rand+reset+2 +verilator+seed+2'
 
 $(LP)/checks_src.inputs: $(LP)/src.done FORCE
-	@scripts/stamp $@ $(LP)/src.inputs p8lp/tb.patch
+	@scripts/stamp $@ $(LP)/src.inputs p8lp/tb.patch Makefile
 
 $(LP)/checks_src.done: $(LP)/checks_src.inputs
 	rm -rf $(LP_CHECK_SRC) && mkdir -p $(LP_CHECK_SRC)
@@ -1248,13 +1249,13 @@ $(LP)/checks_src.done: $(LP)/checks_src.inputs
 	patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(LP_CHECK_SRC) < p8lp/tb.patch \
 	  || { echo "FAIL p8lp-src: p8lp/tb.patch does not apply"; exit 1; }
 	$(call LP_DESIGN,$(LP_CHECK_SRC)/design.json,$(LP)/checks_full.json,$(LP_CHECK_SRC),\
-	  --run +test=wide_counters $(foreach run,$(LP_RUNS),--run $(run)) --run $(LP_RESET_RUN))
+	  --run +test=wide_counters $(foreach run,$(LP_RUNS),--run $(run)) $(LP_RESET_RUNS))
 	$(call LP_DESIGN,$(LP_CHECK_SRC)/design.json,$(LP)/checks_short.json,$(LP_CHECK_SRC),\
-	  --run '+test=wide_counters +short' $(foreach run,$(LP_RUNS),--run $(run)) --run $(LP_RESET_RUN))
+	  --run '+test=wide_counters +short' $(foreach run,$(LP_RUNS),--run $(run)) $(LP_RESET_RUNS))
 	$(call LP_DESIGN,designs/corr_channel.json,$(CHLP)/checks_full.json,$(LP_CHECK_SRC),\
-	  --run +test=wide_counters $(foreach run,$(LP_RUNS),--run $(run)) --run $(LP_RESET_RUN))
+	  --run +test=wide_counters $(foreach run,$(LP_RUNS),--run $(run)) $(LP_RESET_RUNS))
 	$(call LP_DESIGN,designs/corr_channel.json,$(CHLP)/checks_short.json,$(LP_CHECK_SRC),\
-	  --run '+test=wide_counters +short' $(foreach run,$(LP_RUNS),--run $(run)) --run $(LP_RESET_RUN))
+	  --run '+test=wide_counters +short' $(foreach run,$(LP_RUNS),--run $(run)) $(LP_RESET_RUNS))
 	touch $@
 
 # The spin's own runs in the sign-off's simulator: the full count in the release, the short one in CI
