@@ -35,13 +35,14 @@ cases:
 	$(PYTHON) model/gen_cases.py --eco2
 
 # The committed cases must be what the generator writes now, at five photons a sweep, at the
-# speed grade's eight (tests/cases/p8) and for ECO 2 on the grade (tests/cases/eco2).
+# speed grade's eight (tests/cases/p8) and for ECO 2 on the grade (tests/cases/eco2). The gate
+# faults and equivalence wrappers beside them are written by hand, for checks of their own.
 check-cases:
 	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
 	$(PYTHON) model/gen_cases.py --photons 8 --out $(BUILD)/cases/p8
 	$(PYTHON) model/gen_cases.py --eco2 --out $(BUILD)/cases/eco2
-	diff -r --exclude=README.rst tests/cases $(BUILD)/cases
+	diff -r --exclude=README.rst --exclude=gate_equiv --exclude=gate_faults tests/cases $(BUILD)/cases
 
 test-model:
 	$(PYTHON) -m pytest -q model

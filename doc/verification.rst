@@ -1395,3 +1395,42 @@ of the level against release 1.5. The bus masks rest on reading the partition's 
 ``peak_path`` wrapper takes block and read values as free inputs, which is more than the partition
 feeds it, so a pass there would have been the stronger claim. The expected differences are checked
 by their first point and one value in their waves.
+
+Checks of release 1.6
+=====================
+
+Release 1.6's gates and skip change no function, so the locked bench must pass unchanged at RTL and
+on both netlists of both levels, and it does in the sign-off's ``bench`` and ``gatesim`` checks.
+The review of the gating (design review, rows P6 to P10) named cases that the locked bench does not
+reach, and the spin's own bench (``p8lp/tb.patch``, ``make p8lp-bench``) has a run for each, checked
+against the bench's reference model as every other run is:
+
+======================= ======= ===================================================================
+run                     row     what it does
+======================= ======= ===================================================================
+``stopped_readback``    P6, P2  a window that changes every channel's peaks, a stop, then
+                                correlogram and peak reads while stopped
+``single_photons``      P7      single photons on one channel, one at each sweep cycle in turn,
+                                with closes where a lost slot clear would leave a photon stale;
+                                counter totals and records against the model
+``dropped_windows``     P8      records held back with ``echo_ready`` low until windows drop, then
+                                ``WINDOWS_DROPPED`` read with ``READ_CLEARS`` off and on
+``consecutive_closes``  P9      single-sweep windows back to back and a window followed by one,
+                                with an empty middle sweep between full ones and peaks among lags
+                                992 to 1,023, whose writes fall in the next sweep
+``refused_access``      P10     a correlogram read and a ``CODE`` write while running, then
+                                ``STATUS.ACCESS_ERROR`` read
+``gated_resets``        \-      ``rst_n`` alone, ``reg_rst_n`` alone and both, each in mid-traffic
+                                and released with the gates closed, from a random start
+======================= ======= ===================================================================
+
+``final_frame`` (``READ_CLEARS`` frames) covers P8's counters as well. ``make p8lp-gate-faults``
+plants each faulty enable that a row describes in a copy of release 1.6's sources
+(``tests/cases/gate_faults``, exact text replacement that must match once) and requires its run to
+fail. ``make p8lp-bench-gates`` runs the same bench through the sign-off's gate-level check on
+both levels' netlists, with the partition's netlist in all four places of the top's bench.
+
+What these runs cannot see: a stuck code-bus valid from a server enable without ``code_valid``,
+because the partitions rewrite the same slot with the same beat, and the skip itself, which shows
+only at the accumulator RAMs' pins. Section Equivalence of release 1.6 lists what the equivalence
+checker leaves undecided and the runs that stand for it.
