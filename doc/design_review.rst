@@ -905,8 +905,8 @@ gating, and nothing in this base gates a unit.
      - serious (next step)
      - the partition's gate opens while ``RUNNING`` or ``readback_enable`` is set, through a
        doorway register on the free-running clock (plan, section Power recovery)
-     - the runstop, registers and two-bank peaks runs on the next step's final netlist. Open until
-       that step
+     - the runstop, registers and two-bank peaks runs on release 1.6's final netlists (sign-off
+       ``gatesim``), and the spin's ``stopped_readback``
    * - P3
      - The 1,024 ``CODE`` writes pass through ``code_server`` with ``RUN`` at 0, so a server gated
        on the run state never acknowledges. With ``echo_ready`` low across a stop, the last
@@ -976,7 +976,7 @@ runs have passed.
        repeaters' bus data are gated, on ``code_valid`` (rule 4)
      - the workload, latency, windows and registers runs of the locked bench, and the spin's
        ``stopped_readback`` run (a correlogram read while stopped with every channel's
-       ``peak_center`` changed). Open
+       ``peak_center`` changed). Passes at RTL (``make p8lp-bench``) and on both levels' netlists in the sign-off's gate-level check (``make p8lp-bench-gates``), and fails on its planted enable (``make p8lp-gate-faults``); run record "Power recovery of speed grade 8"
    * - P7
      - ``code_server`` pops a queue in the cycle *t* in which it takes a photon. With an enable that
        opens a cycle after the work appears, the server's first edge is *t* + 2 and the photon is
@@ -990,7 +990,7 @@ runs have passed.
        pass and access stages, ``code_valid``, ``photon_loaded``, the ``CODE`` acknowledge), so it
        stays open until its last beat and pulse have fallen (rules 1 and 5)
      - the spin's ``single_photons`` run (single photons on one channel at every sweep cycle, the
-       counter totals against the model). Open
+       counter totals against the model). Passes at RTL (``make p8lp-bench``) and on both levels' netlists in the sign-off's gate-level check (``make p8lp-bench-gates``), and fails on its planted enable (``make p8lp-gate-faults``); run record "Power recovery of speed grade 8"
    * - P8
      - Enables that follow a unit's held state miss the one-cycle strobe that brings its work.
        ``echo_out`` holds no record in the cycle of ``rec_push``, so the edge that stores the record
@@ -1005,7 +1005,7 @@ runs have passed.
        clear) and stays open one edge past its last work. No cycle is added, so the latency (333
        and 342 cycles) and the counters' cycles stay as specified (rules 1 to 3)
      - the locked bench, the spin's ``final_frame`` run (``READ_CLEARS`` frames) and its
-       ``dropped_windows`` run, which reads ``WINDOWS_DROPPED``. Open
+       ``dropped_windows`` run, which reads ``WINDOWS_DROPPED``. Passes at RTL (``make p8lp-bench``) and on both levels' netlists in the sign-off's gate-level check (``make p8lp-bench-gates``), and fails on its planted enable (``make p8lp-gate-faults``); run record "Power recovery of speed grade 8"
    * - P9
      - Closes in two consecutive sweeps close windows X and X + 1, and X + 1 is a single-sweep
        window, both first and last. A ``peak_pick`` enable set by ``sweep_last`` and cleared when the
@@ -1017,7 +1017,7 @@ runs have passed.
        (``block_valid`` and its copies through ``peak_detect`` and the selection stage) and a record
        still pending, not one flag that the end of the transfer clears (rule 6)
      - the spin's ``consecutive_closes`` run (closes in consecutive sweeps, each window's records
-       against the model). Open
+       against the model). Passes at RTL (``make p8lp-bench``) and on both levels' netlists in the sign-off's gate-level check (``make p8lp-bench-gates``), and fails on its planted enable (``make p8lp-gate-faults``); run record "Power recovery of speed grade 8"
    * - P10
      - ``config_regs`` keeps its access state machine and read mux ungated, but ``access_error``
        (set by a refused correlogram read or ``CODE`` write while running) and the ``readback_word``
@@ -1028,11 +1028,12 @@ runs have passed.
      - ``access_error`` and the ``readback_word`` select stay on the ungated side with the access
        state machine (rule 7)
      - the spin's ``refused_access`` run (a refused access while running, then
-       ``STATUS.ACCESS_ERROR`` read), and ``stopped_readback`` for the correlogram read. Open
+       ``STATUS.ACCESS_ERROR`` read), and ``stopped_readback`` for the correlogram read. Passes at RTL (``make p8lp-bench``) and on both levels' netlists in the sign-off's gate-level check (``make p8lp-bench-gates``), and fails on its planted enable (``make p8lp-gate-faults``); run record "Power recovery of speed grade 8"
 
 The spin's ``gated_resets`` run releases each reset with the gates closed, as the specification
-asks of every gate (section Power recovery, What the changes touch). It too stays open until it has
-passed.
+asks of every gate (section Power recovery, What the changes touch), and passes as the rows' runs
+do. The spin's runs on the netlists ran from the bench as it stood at commit ea35f1c, before the
+last change to ``single_photons`` and ``gated_resets``.
 
 The review made three minor points, which the specification now carries:
 

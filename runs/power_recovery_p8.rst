@@ -180,7 +180,14 @@ P10     ``refused_access``                               ``access_error`` behind
 ======= ================================================ =============================================
 
 ``make p8lp-gate-faults`` plants each fault by exact text replacement in a copy of release 1.6's
-sources and requires its run to fail.
+sources and requires its run to fail. The spin's bench passed in full on release 1.6's RTL (11 runs,
+15 items). ``make p8lp-bench-gates`` ran it, short, through the sign-off's gate-level check in the
+release clone at commit ea35f1c, before the last change to ``single_photons`` and
+``gated_resets``: ``gatesim`` passed 22 of 22 items at both levels (each netlist from four starts),
+with the partition's netlist in all four places of the top's bench. Its mutants, drawn over the
+spin's runs alone, caught 20 of 30 and 13 of 20 in the partition, below the bars, since these runs
+aim at the gates and not at the peak logic (survivors in ``peak_detect``). The top's mutant draw was
+stopped unfinished to free the machine for the faults.
 
 Equivalence
 ===========
