@@ -180,7 +180,11 @@ P10     ``refused_access``                               ``access_error`` behind
 ======= ================================================ =============================================
 
 ``make p8lp-gate-faults`` plants each fault by exact text replacement in a copy of release 1.6's
-sources and requires its run to fail. The spin's bench passed in full on release 1.6's RTL (11 runs,
+sources and requires its run to fail. All 15 faults were caught at commit 9ec4477, with
+``scripts/gate_faults.py`` run in four parts side by side (the make target runs them in one), each
+by a failed check of its run: for example P6's sweep delay line gated with the server gives "0
+records after 1536 cycles, expected 16", and P8's drop pulse behind a closing gate reads
+``WINDOWS_DROPPED`` as 31 instead of 1. The spin's bench passed in full on release 1.6's RTL (11 runs,
 15 items). ``make p8lp-bench-gates`` ran it, short, through the sign-off's gate-level check in the
 release clone at commit ea35f1c, before the last change to ``single_photons`` and
 ``gated_resets``: ``gatesim`` passed 22 of 22 items at both levels (each netlist from four starts),
