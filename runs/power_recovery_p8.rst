@@ -152,9 +152,12 @@ within 0.010 ns (slow) and 0.006 ns (fast) of its clock pin, against the 0.5 ns 
 +1.526 ns reported before.
 
 Hold in shift mode spreads between the flow and the sign-off as in functional mode, within 0.1 ps
-on releases 1.3 and 1.5 (``make hold-spread``), so the 10 ps margin covers every register in both
-modes. It does not cover 65 output ports and one partition scan input of release 1.5's top (up to
-20.7 ps), which the sign-off reads with more slack than the flow.
+on releases 1.3 and 1.5 (``make hold-spread``). On release 1.6's layouts (``make hold-spread
+SPREAD_RELEASE=1.5``, which selects the spin's levels, in the release clone at 456adc4) the 10 ps
+margin covers every endpoint in both modes: at most +7.5 ps at the partition's registers, +6.1 ps
+at the top's, +3.1 ps at ports and +2.3 ps at the partitions' pins, and the RAM pins at most
++9.5 ps against their 0.1 ns. On release 1.5's top it did not cover 65 output ports and one
+partition scan input (up to 20.7 ps), which the sign-off reads with more slack than the flow.
 
 Function and the review rows
 ============================

@@ -90,7 +90,8 @@ run that decided something.
   1.5's top side is +0.145 ns, not +1.526 ns; run record "Clock and timing reports of release 1.5").
 - The 10 ps hold margin does not cover 65 output ports and one partition scan input of release
   1.5's top, whose flow-to-sign-off spread reaches 20.7 ps; the sign-off reads them with more slack
-  than the flow. Release 1.6's spread was not measured.
+  than the flow. On release 1.6 it covers every endpoint in both modes (at most +7.5 ps at
+  registers, +3.1 ps at ports, run record "Power recovery of speed grade 8").
 - `make check-power-macro` also checks release 1.3's study pairs, so it did not run in release
   1.6's release run, where only release 1.6's pairs were checked.
 - The spin's own runs are a bench of their own (`make p8lp-bench`), since the sign-off takes at
