@@ -703,7 +703,7 @@ The sign-off takes twelve runs at most, and ECO 2's bench lists twelve, so none 
 ECO 2's runs: a design file with a thirteenth run fails the design check ("bench/runs: 13 runs (at
 most 12)"). The new base's sign-off therefore runs ECO 2's bench as it stands, from a copy without
 the patch, and the patch's runs form a bench of their own. ``make p8lp-bench`` applies the patch to
-a second copy (``build/coruh_corr_p8lp/checks_src``), writes a design file that lists only the five
+a second copy (``build/coruh_corr_p8lp/checks_src``), writes a design file that lists only the patch's
 runs (``checks_full.json``, or ``checks_short.json`` with ``+short``), and runs it with the study
 configuration ``signoff/coruh_corr_p8lp_checks.toml`` and ``--only design,bench``. The full count
 runs in ``make p8lp-checks``, and the short one in CI (``make ci-p8lp``), where the five runs,
@@ -1421,7 +1421,7 @@ run                     row     what it does
 ``refused_access``      P10     a correlogram read and a ``CODE`` write while running, then
                                 ``STATUS.ACCESS_ERROR`` read
 ``gated_resets``        \-      ``rst_n`` alone, ``reg_rst_n`` alone and both, each in mid-traffic
-                                and released with the gates closed, from a random start
+                                and released with the gates closed, from random starts 1 and 2
 ======================= ======= ===================================================================
 
 ``final_frame`` (``READ_CLEARS`` frames) covers P8's counters as well. ``make p8lp-gate-faults``
@@ -1429,6 +1429,11 @@ plants each faulty enable that a row describes in a copy of release 1.6's source
 (``tests/cases/gate_faults``, exact text replacement that must match once) and requires its run to
 fail. ``make p8lp-bench-gates`` runs the same bench through the sign-off's gate-level check on
 both levels' netlists, with the partition's netlist in all four places of the top's bench.
+
+Start 2 of ``gated_resets`` was chosen after the fact: of starts 2 to 8 it is the only one that
+leaves the synchronized reset low from time zero, where every gate closed in reset shows at RTL.
+The top's gate-level run of the final twelve-run bench did not finish; the completed one used the
+earlier eleven runs (run record "Power recovery of speed grade 8").
 
 What these runs cannot see: a stuck code-bus valid from a server enable without ``code_valid``,
 because the partitions rewrite the same slot with the same beat, and the skip itself, which shows

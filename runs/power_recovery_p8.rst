@@ -164,7 +164,7 @@ Function and the review rows
 
 The locked bench passes at RTL and on both netlists of both levels (sign-off ``bench`` and
 ``gatesim``, 18 and 24 items), with the window latency at 333 and 342 cycles and the rate at
-8.333 Mcounts/s. Coverage and mutants pass at both levels. The spin's own bench has eleven runs,
+8.333 Mcounts/s. Coverage and mutants pass at both levels. The spin's own bench has twelve runs (``gated_resets`` from two random starts),
 six of them new for the review rows:
 
 ======= ================================================ =============================================
@@ -187,14 +187,16 @@ sources and requires its run to fail. All 15 faults were caught at commit 9ec447
 ``scripts/gate_faults.py`` run in four parts side by side (the make target runs them in one), each
 by a failed check of its run: for example P6's sweep delay line gated with the server gives "0
 records after 1536 cycles, expected 16", and P8's drop pulse behind a closing gate reads
-``WINDOWS_DROPPED`` as 31 instead of 1. The spin's bench passed in full on release 1.6's RTL (11 runs,
+``WINDOWS_DROPPED`` as 31 instead of 1. The spin's bench passed in full on release 1.6's RTL (12 runs,
 15 items). ``make p8lp-bench-gates`` ran it, short, through the sign-off's gate-level check in the
 release clone at commit ea35f1c, before the last change to ``single_photons`` and
 ``gated_resets``: ``gatesim`` passed 22 of 22 items at both levels (each netlist from four starts),
 with the partition's netlist in all four places of the top's bench. Its mutants, drawn over the
 spin's runs alone, caught 20 of 30 and 13 of 20 in the partition, below the bars, since these runs
 aim at the gates and not at the peak logic (survivors in ``peak_detect``). The top's mutant draw was
-stopped unfinished to free the machine for the faults.
+stopped unfinished to free the machine for the faults. A later gate-level run of the final
+twelve-run bench passed ``gatesim`` 24 of 24 on the partition (coverage 96.5% of lines and 95.1%
+of branches, mutants 20 of 30 and 13 of 20), and its top run did not finish.
 
 Equivalence
 ===========
