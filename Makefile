@@ -1193,21 +1193,25 @@ handoff-eco2: handoff-p8 $(ECO2)/views.done $(ECO2)/gds.done
 # so that its READ_CLEARS flop is scanned like every other. The copy is ECO 2's, with the partition
 # renamed corr_channel_p8lp, and its bench is ECO 2's as it stands.
 #
-# The levels build release 1.6 by default, which adds the power recovery (p8lp/power_partition.patch
-# and p8lp/power_top.patch, settings p8lp/*_1_6.env). LP_RELEASE=1.5 builds release 1.5 as it was
-# released, into the folder LP_ROOT (make check-release-1-5).
-LP_RELEASE ?= 1.6
+# The levels build release 1.7 by default: release 1.6's power recovery (p8lp/power_partition.patch
+# and p8lp/power_top.patch, settings p8lp/*_1_6.env) and the core-reset changes of
+# p8lp/core_reset.patch. LP_RELEASE=1.6 builds release 1.6's RTL, and LP_RELEASE=1.5 builds
+# release 1.5 as it was released, into the folder LP_ROOT (make check-release-1-5).
+LP_RELEASE ?= 1.7
 LP_ROOT ?= $(BUILD)
 LP := $(LP_ROOT)/coruh_corr_p8lp
 CHLP := $(LP_ROOT)/corr_channel_p8lp
 LP_SRC := $(LP)/src
 LP_PATCHES := p8lp/rtl.patch
-ifeq ($(LP_RELEASE),1.6)
+ifneq ($(filter 1.6 1.7,$(LP_RELEASE)),)
 LP_PATCHES += $(wildcard p8lp/power_partition.patch p8lp/power_top.patch)
 CHLP_RELEASE_SETTINGS := $(wildcard p8lp/corr_channel_1_6.env)
 TOPLP_RELEASE_SETTINGS := $(wildcard p8lp/coruh_corr_1_6.env)
 else ifneq ($(LP_RELEASE),1.5)
-$(error LP_RELEASE must be 1.5 or 1.6)
+$(error LP_RELEASE must be 1.5, 1.6 or 1.7)
+endif
+ifeq ($(LP_RELEASE),1.7)
+LP_PATCHES += $(wildcard p8lp/core_reset.patch)
 endif
 LP_DESIGN = $(PYTHON) scripts/derive_design.py $(1) $(2) --src $(3) --grade 8 --partition corr_channel_p8lp \
 	--extra-cases $(ECO2_CASES) $(4)
