@@ -534,7 +534,9 @@ reader who had no part in it. B2 to B7 are the faults found, and B8 the cases wo
        a clear 1, and a 32-bit read is taken in one cycle; ``rst_n`` with a clear held restarts the
        request's synchronizer, so the clear is performed once after the reset; a ``reg_rst_n`` of
        four ``reg_clk`` cycles lets the core see the request fall before the next one; a write
-       acknowledged before ``rst_n`` is not performed again; reads never change a count; the
+       whose ``reg_ack`` has fallen before ``rst_n`` is not performed again, and one whose
+       ``reg_ack`` is still high as ``rst_n`` asserts is performed again after the reset
+       (interface specification, section Conflicts and order); reads never change a count; the
        addresses 0x0007 to 0x0009 and 0x0014 to 0x0023 overlap no register; a counter write while
        running sets no ``ACCESS_ERROR``; every counter and its event source sit at the top, so the
        partition does not change
@@ -740,12 +742,15 @@ of that review that hold follow the table.
        that reads only counters. Its reads then clear nothing, and every later frame returns all
        the events since the reset
      - minor
-     - software reads ``CONTROL`` after each frame's counter reads. ``READ_CLEARS`` at 0 shows a
-       core reset (or a scan shift) since it was set, and software then discards the frame, writes every
-       setting again and writes ``CONTROL`` with both bits
+     - ``STATUS.NO_CORE_RESET`` (release 1.7), set by software before the settings and the frame
+       start and cleared only by ``rst_n``. Software reads ``STATUS`` after each frame's counter
+       reads, and the bit at 0 shows a core reset (or a scan shift) since it was set. Software then
+       discards the frame and repeats the start. ``READ_CLEARS`` at 0 is no sure sign, because a
+       ``CONTROL`` write held by the port through ``rst_n``, or computed from a read made before
+       it, sets it again. Releases 1.4 to 1.6 have only that sign
      - part ``read_clear_port_reset`` of the ``read_clears`` run and the ``scan_reset`` run
        (``READ_CLEARS`` set first, ``CONTROL`` reads 0 after ``rst_n``; the resets run never sets
-       it)
+       it). No run sets or reads ``STATUS.NO_CORE_RESET``, which stays open
    * - E9
      - Software can't tell an ECO 2 part from release 1.3, since ``ID`` is the same in both
      - minor

@@ -515,10 +515,17 @@ are released through ``reset_sync`` (two stages).
   ``CONTROL.RUN = 0``, counters and window number 0, queues and ``echo_out`` empty, ``echo_valid``
   low, registers at their reset values. The accumulator and code RAMs, the server's copy of
   chips 0 to 259 and the code bits of the batch slots keep their contents (the slots' valid bits
-  are cleared, so their old bits are never used). A register-port transfer in flight is held by the reg_clk
-  side and performed after the core leaves reset, so a write may be performed twice. That is
-  harmless for every register but a counter, whose second clear also removes the events counted
-  since the reset ended.
+  are cleared, so their old bits are never used). A write to a RAM or to the copy that ``rst_n``
+  cuts either does not happen or writes its own word, and no other word changes, because only the
+  enables are reset. The address, data and mask flops at the RAM pins and the code server's access
+  registers have no reset.
+* A register-port transfer is in flight from the ``reg_clk`` edge that samples ``reg_req`` high
+  until ``reg_ack`` falls. A transfer in flight is held by the reg_clk side and performed after the
+  core leaves reset, again if the core had already performed it, so a write may be performed twice.
+  If ``reg_ack`` is still high as ``rst_n`` asserts, the port drops it at once and performs the
+  transfer again. Once ``reg_ack`` has fallen the transfer is complete, and a later ``rst_n`` does
+  not repeat it. A second write is harmless for every register but a counter, whose second clear
+  also removes the events counted since the reset ended.
 * ``rst_n`` also resets, through a reset synchronizer of its own in the reg_clk domain, the
   reg_clk side's acknowledge, so that ``reg_ack`` falls as soon as the core reset asserts and
   read data of a core in reset is never delivered.
