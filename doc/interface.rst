@@ -202,10 +202,11 @@ address       name                    access     reset        function
 ============= ======================= ========== ============ ================================================
 
 The ``CODE`` registers write the code RAMs and the server's copy of chips 0 to 259, and read the RAMs.
-The RAM contents are undefined until written; the whole code is written after power-up. After a
-stop, the correlogram of the last closed window that had a sweep is in bank ``STATUS.LAST_BANK``.
-"Running" below means that ``CONTROL.RUN`` or ``STATUS.RUNNING`` is 1. A write to ``CORRELOGRAM``
-while stopped is ignored without an error.
+The RAM contents are undefined until written; the whole code is written after power-up (chips 0
+to ``L - 1``; the bits of later chips are never used). After a stop, the correlogram of the last
+closed window that had a sweep is in bank ``STATUS.LAST_BANK``. "Running" below means that
+``CONTROL.RUN`` or ``STATUS.RUNNING`` is 1. A write to ``CORRELOGRAM`` while stopped is ignored
+without an error.
 
 Both fields of ``CONTROL`` read back as written. They are separate bits of one register and are
 written together, so software that changes one reads ``CONTROL`` and writes it back with the other

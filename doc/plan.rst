@@ -95,7 +95,9 @@ Gate and tags
 
 1. While no sweeps run, photons are discarded and not counted. This includes the 24 cycles after
    the last sweep in which ``STATUS.RUNNING`` still reads 1, so that a restart never loads photons
-   of the abandoned window.
+   of the abandoned window. Photons captured from the edge that starts the first sweep up to, not
+   including, the edge that ends the last sweep are processed. A hit in cycle *m* is captured at
+   edge *m + 2*.
 2. A photon with ``c < NEAR_GATE`` is dropped and counted in ``NEAR_DROPS[ch]``.
 3. Otherwise it is tagged with the low three bits of the open window number and written to its
    channel's queue. A photon that finds the queue full is dropped and counted in
@@ -224,8 +226,10 @@ Sweep and accumulation
 
 The sweep timer runs from reset, whether or not the correlator is running. Its sweep cycle is 0 in
 the cycle that starts at the second rising edge of ``clk`` after ``rst_n`` goes high, and it counts
-to 127 and wraps, so a testbench knows the sweep phase from the reset alone. A window-close strobe
-sampled at edge *k* falls in the sweep that contains cycle *k*.
+to 127 and wraps, so a testbench knows the sweep phase from the reset alone. The chip count is 0 in
+that same cycle and counts from the third edge, and a code-start strobe sampled at the first or
+second edge after ``rst_n`` goes high is ignored. A window-close strobe sampled at edge *k* falls in
+the sweep that contains cycle *k*.
 
 While running, ``sweep_control`` starts a sweep every 128 cycles and sends ``sweep_start`` with
 ``sweep_first``, ``sweep_last`` and ``sweep_bank`` to all four partitions, which sweep in
@@ -264,8 +268,9 @@ Windows
 =======
 
 Let ``W`` be the open window number (16 bits, 0 after reset). Each accepted window-close strobe
-closes window ``W`` and opens ``W + 1``. Closes are accepted only while running, and at most two in
-one sweep; further closes in that sweep are ignored and counted in ``CLOSES_IGNORED``.
+closes window ``W`` and opens ``W + 1``. Closes are accepted only while sweeps run, so a close
+before the first sweep of a run is ignored and not counted. At most two are accepted in one sweep,
+and further closes in that sweep are ignored and counted in ``CLOSES_IGNORED``.
 
 Let ``F(n)`` be ``W`` at the start of sweep *n*. The batch loaded during sweep *n* belongs to window
 ``F(n)``, and sweep *n + 1* belongs to that window. So a close during sweep *n* makes sweep *n + 1*
