@@ -22,3 +22,6 @@ PROVE = THREADS=$(THREADS) EQUIV=$(EQUIV) SYNTH=$(SYNTH) python3 tools/eqcheck_j
 # Equivalence of a netlist with another release's RTL, or of a unit synthesized alone:
 # $(PROVE_RELEASE) WORK OPTIONS (tools/gate_equiv.py lists the options)
 PROVE_RELEASE = THREADS=$(THREADS) EQUIV=$(EQUIV) SYNTH=$(SYNTH) python3 tools/gate_equiv.py
+
+# Unit testbench of a few RTL files with the kit's cell models: $(SIMULATE_UNIT) -f FILES.f --top TOP
+SIMULATE_UNIT = $(SIMULATOR) sim --timescale 1ns/1ps --seed 1 --threads 1
