@@ -1290,6 +1290,12 @@ p8lp-bench-gates: $(LP)/checks_src.done
 p8lp-gate-faults: $(LP)/checks_src.done
 	$(PYTHON) scripts/gate_faults.py --threads $(THREADS)
 
+# Core reset placed between the RAM pin flops of code_server and acc_rmw, in unit benches of the
+# release's RTL. Release 1.6 (LP_RELEASE=1.6) fails the cases that meet a write edge with the
+# address or data flops already cleared.
+p8lp-reset-writes: $(LP)/src.done
+	SIMULATE="$(SIMULATE_UNIT)" scripts/reset_writes.sh $(LP_SRC)/rtl $(LP)/reset_writes
+
 $(CHLP)/synth.inputs: $(LP)/src.done FORCE
 	@scripts/stamp $@ $(LP)/src.inputs $(TDC_VIEWS) tools/synth.tcl $(wildcard constraints/corr_channel_*.sdc)
 
@@ -1696,7 +1702,7 @@ ci-p8lp: $(LP)/src.done
 	signoff run signoff/coruh_corr_p8lp.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_p8lp
 	$(MAKE) p8lp-bench LP_BENCH=short
 
-.PHONY: p8lp-src p8lp-bench p8lp-bench-gates p8lp-gate-faults corr_channel_p8lp coruh_corr_p8lp signoff-corr_channel_p8lp signoff-coruh_corr_p8lp ci-p8lp
+.PHONY: p8lp-src p8lp-bench p8lp-bench-gates p8lp-gate-faults p8lp-reset-writes corr_channel_p8lp coruh_corr_p8lp signoff-corr_channel_p8lp signoff-coruh_corr_p8lp ci-p8lp
 
 # Checks of the placed partition, in CI
 
