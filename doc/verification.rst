@@ -1439,3 +1439,52 @@ What these runs cannot see: a stuck code-bus valid from a server enable without 
 because the partitions rewrite the same slot with the same beat, and the skip itself, which shows
 only at the accumulator RAMs' pins. Section Equivalence of release 1.6 lists what the equivalence
 checker leaves undecided and the runs that stand for it.
+
+Core reset at a RAM write
+=========================
+
+Release 1.7 takes the reset off the flops that carry a RAM write's address, data and mask
+(``p8lp/core_reset.patch``), so that a core reset that meets a write edge can only cut the write.
+The reset net's skew decides which flops see the reset first, and neither a zero-delay RTL run nor
+the locked bench, which stays at the pins, can place it between them. ``make p8lp-reset-writes``
+therefore runs two unit testbenches on the release's RTL (``tests/reset_writes``). One holds
+``code_server`` alone, with no photons, a code RAM model on each RAM port and the register-port
+code request driven as ``config_regs`` drives it. The other holds ``acc_rmw`` alone, with a model of
+its accumulator RAM and read-modify-writes to words of both banks. Both first write known words and
+check them, and the ``code_server`` bench reads the head copy through a hierarchical reference.
+
+For each reset case the bench holds the flops that keep their reset in release 1.7 with ``force``
+in the cycle before the write edge: the RAM enables, write and read flops and ``request_pending``
+in ``code_server``, and ``ram_write_enable`` in ``acc_rmw``. It then asserts ``rst_n`` 1 ns
+before the edge, forces the held flops to their reset value after it and releases them, and keeps
+``rst_n`` low for four more cycles. This stands for a reset that reaches the enables after the edge
+and every other flop before it. In ``code_server`` this is done at the RAM's write edge and at the head copy's,
+which is one edge earlier. Release 1.6 already clears the mask flops and ``access_write`` before
+that edge, and its write then changes no bit, so each ``code_server`` case is run again with those
+flops held as well. Afterwards no word of either code RAM, of the accumulator RAM or of the nine
+copy groups may differ from its value before the case, except the access's own word, which may hold
+its old or its new value. In ``code_server`` a register-port read after each reset must return
+what the model holds.
+
+The table gives the results of ``make p8lp-reset-writes`` at commit d729f80, with
+``LP_RELEASE=1.6`` and without. Each run takes under a second.
+
+================================= ================================= ============================
+case                              release 1.6                       release 1.7
+================================= ================================= ============================
+``normal_writes``, ``rmw_normal`` pass                              pass
+RAM 0 or 1 edge, enables late     pass, no bit written              pass, own word new
+copy edge, enables late           pass, nothing written             pass, copy new, RAM word old
+RAM 0 edge, write side late       fail, half of RAM 0 row 0 cleared pass, own word new
+RAM 1 edge, write side late       fail, half of RAM 1 row 0 cleared pass, own word new
+copy edge, write side late        fail, copy group 0 cleared        pass, copy new, RAM word old
+``acc_rmw`` bank 1 row 37 edge    fail, bank 0 row 0 cleared        pass, own word new
+``acc_rmw`` bank 0 row 90 edge    fail, bank 0 row 0 cleared        pass, own word new
+================================= ================================= ============================
+
+In release 1.7 a reset at the copy's edge leaves the new word in the head copy and the old one in
+the RAM, because the RAM writes one edge later. The interface specification (section Conflicts and
+order) has the register port complete a transfer that ``rst_n`` cut once the core leaves reset,
+which writes both again, and these benches do not reach that far. They are RTL unit benches, in
+which ``force`` stands for the skew. No gate-level run with the reset net's extracted delays was
+made, so the order in which the routed reset tree reaches these flops is not checked.
