@@ -72,8 +72,10 @@ reason = "each reset asserts asynchronously and is released through a reset_sync
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "reg_rst_n"]
+to = ["u_rst_sync.stage1", "u_rst_sync.stage2", "u_reg_rst_sync.stage1", "u_reg_rst_sync.stage2",
+      "u_reg_port.u_core_reset_sync.stage1", "u_reg_port.u_core_reset_sync.stage2"]
 modes = ["shift"]
-reason = "in shift scan_en holds every synchronized reset inactive, so the reset inputs reach no register that shifts"
+reason = "the reset inputs clear only the two stages of the three reset synchronizers, which are scan flops of the chains, and both resets are held high through a shift (integration notes, section Scan), so these flops shift like every other"
 
 # Scan
 [[inserted]]
