@@ -1238,6 +1238,8 @@ p8lp-src: $(LP)/src.done
 # bench has twelve, so these run in a bench of their own (study coruh_corr_p8lp_checks). The runs
 # from stopped_readback on cover the gates of release 1.6, and gated_resets runs from two random
 # start states, since a gate closed in reset shows only where the start gives the reset no edge.
+# Full and short hold twelve runs each, so reset_frames (release 1.7's STATUS.NO_CORE_RESET) has
+# a third design file, checks_resets.json, which both variants of p8lp-bench run as well.
 LP_CHECK_SRC := $(LP)/checks_src
 LP_RUNS = +test=final_frame +test=pin_timing +test=runstop_ready +test=peak_shapes \
 	+test=stopped_readback +test=single_photons +test=dropped_windows +test=consecutive_closes \
@@ -1257,6 +1259,8 @@ $(LP)/checks_src.done: $(LP)/checks_src.inputs
 	  --run +test=wide_counters $(foreach run,$(LP_RUNS),--run $(run)) $(LP_RESET_RUNS))
 	$(call LP_DESIGN,$(LP_CHECK_SRC)/design.json,$(LP)/checks_short.json,$(LP_CHECK_SRC),\
 	  --run '+test=wide_counters +short' $(foreach run,$(LP_RUNS),--run $(run)) $(LP_RESET_RUNS))
+	$(call LP_DESIGN,$(LP_CHECK_SRC)/design.json,$(LP)/checks_resets.json,$(LP_CHECK_SRC),\
+	  --run +test=reset_frames)
 	$(call LP_DESIGN,designs/corr_channel.json,$(CHLP)/checks_full.json,$(LP_CHECK_SRC),\
 	  --run +test=wide_counters $(foreach run,$(LP_RUNS),--run $(run)) $(LP_RESET_RUNS))
 	$(call LP_DESIGN,designs/corr_channel.json,$(CHLP)/checks_short.json,$(LP_CHECK_SRC),\
@@ -1267,8 +1271,12 @@ $(LP)/checks_src.done: $(LP)/checks_src.inputs
 LP_BENCH ?= full
 
 p8lp-bench: $(LP)/checks_src.done
+	status=0; \
 	signoff run signoff/coruh_corr_p8lp_checks.toml --only design,bench -D variant=$(LP_BENCH) -j $(THREADS) \
-	  --out $(BUILD)/signoff/p8lp_checks_$(LP_BENCH)
+	  --out $(BUILD)/signoff/p8lp_checks_$(LP_BENCH) || status=1; \
+	signoff run signoff/coruh_corr_p8lp_checks.toml --only design,bench -D variant=resets -j $(THREADS) \
+	  --out $(BUILD)/signoff/p8lp_checks_resets || status=1; \
+	exit $$status
 
 # The same runs on both levels' netlists, with mutants and coverage, from the layouts in the build
 # folder, which p8lp-checks makes first. The partition's run puts its netlists in all four places.

@@ -1,6 +1,6 @@
 # The spin's own checks (p8lp/tb.patch) as a bench of their own, beside the sign-off's twelve runs;
-# variant full or short. Run with --only design,bench (make p8lp-bench), and with gatesim, mutants
-# and coverage as well on the netlists (make p8lp-bench-gates).
+# variant full, short or resets. Run with --only design,bench (make p8lp-bench), and with gatesim,
+# mutants and coverage as well on the netlists (make p8lp-bench-gates).
 include = ["signoff/coruh_corr_p8lp.limits.toml", "signoff/coruh_corr_common.toml"]
 design = "build/coruh_corr_p8lp/checks_$variant.json"
 
