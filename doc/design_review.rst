@@ -750,7 +750,8 @@ of that review that hold follow the table.
        it, sets it again. Releases 1.4 to 1.6 have only that sign
      - part ``read_clear_port_reset`` of the ``read_clears`` run and the ``scan_reset`` run
        (``READ_CLEARS`` set first, ``CONTROL`` reads 0 after ``rst_n``; the resets run never sets
-       it). No run sets or reads ``STATUS.NO_CORE_RESET``, which stays open
+       it). For ``NO_CORE_RESET``, the ``reset_frames`` run of the spin's bench (six frames cut by
+       ``rst_n`` at a ``RUN`` change, two without) and the ``registers`` case of release 1.7
    * - E9
      - Software can't tell an ECO 2 part from release 1.3, since ``ID`` is the same in both
      - minor
