@@ -40,6 +40,53 @@ proc extract {spef} {
     read_spef $spef
 }
 
+# Doorway budgets (DOORWAY_BUDGET_NS): a path out of a partition gets that much of the period from
+# the partition pin on, counted from the mean clock arrival at the top's registers, as the
+# port-budget check counts it. The whole path's slack can hide a top side that overruns its half,
+# so each output pin gets a maximum delay that holds its top side to the budget. The budget of a
+# path into a partition is left to the clock, since the top launches it at once.
+proc doorway_budgets {budget} {
+    set period [get_property [get_clocks clk] period]
+    set total 0.0
+    set registers 0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        # Registers on no clock (spare flops) arrive at minus infinity
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            continue
+        }
+        set total [expr {$total + $arrival}]
+        incr registers
+    }
+    set mean [expr {$total / $registers}]
+
+    set limited 0
+    foreach inst [get_cells -filter "ref_name == $::env(PARTITION)"] {
+        foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+            if {[string match *scan_out* [get_full_name $pin]]} {
+                continue
+            }
+            set rise [get_property $pin arrival_max_rise]
+            set fall [get_property $pin arrival_max_fall]
+            if {![string is double -strict $rise] || ![string is double -strict $fall]
+                || abs($rise) > 1e6 || abs($fall) > 1e6} {
+                continue
+            }
+            set edge [expr {max($rise, $fall)}]
+            set delay [expr {$period + $edge - $mean - $budget}]
+            if {$delay < $period} {
+                set_max_delay -through $pin $delay
+                incr limited
+            }
+        }
+    }
+    puts [format "eco: doorway budgets of %.3f ns from the mean register clock %.3f ns on %d partition outputs" \
+        $budget $mean $limited]
+}
+
 # Misses on extracted wires: setup under ECO_SETUP_MARGIN (0.2 ns by default) and hold under
 # ECO_HOLD_MARGIN (0.1 ns) at either corner, which the sign-off extraction needs in hand, and
 # any slew, capacitance or fanout violation
@@ -65,6 +112,9 @@ proc misses {setup_margin hold_margin} {
 }
 
 extract $build_dir/8_eco_before.spef
+if {[info exists ::env(DOORWAY_BUDGET_NS)]} {
+    doorway_budgets $::env(DOORWAY_BUDGET_NS)
+}
 report_stage_timing "eco: before"
 set found [misses $setup_margin $hold_margin]
 puts "eco: misses before: [expr {[llength $found] ? [join $found {, }] : {none}}]"
