@@ -1222,8 +1222,10 @@ endif
 LP_DESIGN = $(PYTHON) scripts/derive_design.py $(1) $(2) --src $(3) --grade 8 --partition corr_channel_p8lp \
 	--extra-cases $(LP_CASES) $(4)
 
+# The design files name the case folder, so its files are in the stamp.
 $(LP)/src.inputs: $(ECO2)/src.done FORCE
-	@scripts/stamp $@ $(ECO2)/src.inputs $(LP_PATCHES) designs/corr_channel.json scripts/derive_design.py
+	@scripts/stamp $@ $(ECO2)/src.inputs $(LP_PATCHES) designs/corr_channel.json scripts/derive_design.py \
+	  $(sort $(wildcard $(LP_CASES)/*))
 
 $(LP)/src.done: $(LP)/src.inputs
 	rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)
