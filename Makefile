@@ -1704,15 +1704,70 @@ pictures-p8lp: $(CHLP)/final.png $(LP)/final.png
 
 .PHONY: pictures-p8lp
 
-# The spin's copy: the lock and design file of both levels, and the top's testbench
+# The spin in CI
+
+# Lock, design file and testbench of each level, with mutants and coverage. The partition has no
+# testbench of its own and is tested where it stands, as the top's four partitions.
 ci-p8lp: $(LP)/src.done
-	signoff run signoff/corr_channel_p8lp.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/ci_p8lp_partition
-	signoff run signoff/coruh_corr_p8lp.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_p8lp
-	$(MAKE) p8lp-bench LP_BENCH=short
+	signoff run signoff/coruh_corr_p8lp.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	  --out $(BUILD)/signoff/ci_p8lp
 
-.PHONY: p8lp-src p8lp-bench p8lp-bench-gates p8lp-gate-faults p8lp-reset-writes corr_channel_p8lp coruh_corr_p8lp signoff-corr_channel_p8lp signoff-coruh_corr_p8lp ci-p8lp
+ci-p8lp-partition: $(LP)/src.done
+	signoff run signoff/corr_channel_p8lp.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	  --out $(BUILD)/signoff/ci_p8lp_partition
 
-# Checks of the placed partition, in CI
+# The partition is hardened at eight photons a sweep, so its bench elaborates at that size alone.
+# Sizes 4 and 10 must stop at the hardened-size check alone, and 3 and 11 at the range check.
+LP_SIZES := $(LP)/bench_sizes
+
+p8lp-bench-sizes: $(LP)/src.done
+	scripts/elaborate_size.sh 8 $(LP_SIZES)/p8 $(LP_SRC)
+	for size in 4 10; do \
+	  ! scripts/elaborate_size.sh $$size $(LP_SIZES)/p$$size $(LP_SRC) || exit 1; \
+	  grep -q "corr_channel_p8lp holds eight photon slots" $(LP_SIZES)/p$$size/elaborate.log || exit 1; \
+	  ! grep -q "PHOTONS_PER_SWEEP must be 4 to 10" $(LP_SIZES)/p$$size/elaborate.log || exit 1; \
+	done
+	for size in 3 11; do \
+	  ! scripts/elaborate_size.sh $$size $(LP_SIZES)/p$$size $(LP_SRC) || exit 1; \
+	  grep -q "PHOTONS_PER_SWEEP must be 4 to 10" $(LP_SIZES)/p$$size/elaborate.log || exit 1; \
+	done
+
+# Placed partition: legal placement and connected supplies
+ci-flow-p8lp: $(CHLP)/place.done
+	CHECK_DEF=$(CHLP)/4_place.def $(OPENROAD) scripts/check_placed.tcl
+
+# Floorplan and scan targets of the placed partition, with the planted RAM orientation
+check-floorplan-p8lp: $(CHLP)/place.done
+	mkdir -p $(CHLP)/checks
+	$(MAKE) check-floorplan CHECKED_CH=$(CHLP) CH_PLACED_OUT=$(CHLP)/checks
+
+# The placed netlist against the spin's RTL. The proof must also find a difference (exit 1) against
+# a copy of that RTL whose readback address is inverted at the doorway.
+CHLP_EQUIV := $(CHLP)/equiv
+CHLP_EQUIV_RUN = PARTITION=corr_channel_p8lp $(PROVE) corr_channel $(CHLP)/placed.v $(CHLP)/stages
+
+equiv-corr_channel_p8lp: $(CHLP)/place.done
+	RTL_DIR=$(LP_SRC)/rtl $(CHLP_EQUIV_RUN) $(CHLP_EQUIV)
+	rm -rf $(CHLP_EQUIV)_fault && mkdir -p $(CHLP_EQUIV)_fault/rtl
+	cp $(LP_SRC)/rtl/*.sv $(CHLP_EQUIV)_fault/rtl/
+	sed -i 's/readback_addr_q <= readback_addr;/readback_addr_q <= ~readback_addr;/' \
+	  $(CHLP_EQUIV)_fault/rtl/corr_channel_p8lp.sv
+	! cmp -s $(LP_SRC)/rtl/corr_channel_p8lp.sv $(CHLP_EQUIV)_fault/rtl/corr_channel_p8lp.sv
+	status=0; RTL_DIR=$(CHLP_EQUIV)_fault/rtl $(CHLP_EQUIV_RUN) $(CHLP_EQUIV)_fault/proof \
+	  > $(CHLP_EQUIV)_fault/proof.log 2>&1 || status=$$?; \
+	  [ $$status -eq 1 ] || { echo "equiv-corr_channel_p8lp: the faulty copy ended with $$status, not 1 (not equivalent)"; exit 1; }
+
+# Early sign-off of the placed partition and of the synthesized top. The top's synthesis reads the
+# partition's timing views, so the partition is laid out in full first.
+early-p8lp: $(CHLP)/place.done $(LP)/synth.done
+	signoff run signoff/corr_channel_p8lp.toml --early $(CHLP)/4_place.def -j $(THREADS) \
+	  --out $(BUILD)/signoff/early_corr_channel_p8lp
+	signoff run signoff/coruh_corr_p8lp.toml --early $(LP)/synth.v -j $(THREADS) --out $(BUILD)/signoff/early_coruh_corr_p8lp
+
+.PHONY: p8lp-src p8lp-bench p8lp-bench-gates p8lp-gate-faults p8lp-reset-writes corr_channel_p8lp coruh_corr_p8lp signoff-corr_channel_p8lp signoff-coruh_corr_p8lp ci-p8lp \
+	ci-p8lp-partition p8lp-bench-sizes ci-flow-p8lp check-floorplan-p8lp equiv-corr_channel_p8lp early-p8lp
+
+# Checks of release 1.2's placed partition
 
 ci-flow: $(CH)/place.done
 	CHECK_DEF=$(CH)/4_place.def $(OPENROAD) scripts/check_placed.tcl

@@ -1,15 +1,17 @@
 #!/bin/bash
-# Elaborates the testbench with the design at another size: elaborate_size.sh SIZE FOLDER
+# Elaborates the testbench with the design at another size: elaborate_size.sh SIZE FOLDER [SOURCES]
+# SOURCES holds rtl/ and tb/, the checkout's own by default.
 set -euo pipefail
 size=$1
 folder=$2
+sources=${3:-.}
 
 # RTL copy with every default of PHOTONS_PER_SWEEP set to the size
 rm -rf "$folder"
 mkdir -p "$folder/rtl"
 sized=0
-for file in rtl/*.sv; do
-  [ "$file" = rtl/tdc_4ch.sv ] && continue
+for file in "$sources"/rtl/*.sv; do
+  [ "$(basename "$file")" = tdc_4ch.sv ] && continue
   sed "s/\(parameter int PHOTONS_PER_SWEEP = \)[0-9]*$/\1$size/" "$file" > "$folder/rtl/$(basename "$file")"
   if grep -q "parameter int PHOTONS_PER_SWEEP" "$file"; then
     sized=$((sized + 1))
@@ -31,8 +33,8 @@ done
 models+=(-v "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" -v "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v")
 
 if verilator --lint-only --timing -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-ZERODLY \
-    --top-module tb_coruh_corr "${models[@]}" tb/tdc_4ch_model.sv "$folder"/rtl/*.sv \
-    tb/corr_ref_pkg.sv tb/tb_coruh_corr.sv > "$folder/elaborate.log" 2>&1; then
+    --top-module tb_coruh_corr "${models[@]}" "$sources/tb/tdc_4ch_model.sv" "$folder"/rtl/*.sv \
+    "$sources/tb/corr_ref_pkg.sv" "$sources/tb/tb_coruh_corr.sv" > "$folder/elaborate.log" 2>&1; then
   echo "PASS size $size elaborates"
 else
   grep "%Error\|%Warning" "$folder/elaborate.log" | head -20
