@@ -1,6 +1,10 @@
 # Coruh-CORR build: model, testbench, both levels from RTL to GDS, sign-off
 #
-# make ci        the checks of every landing
+# make ci        the checks of every landing, on the spin's two levels: model self-test, generated
+#                cases, elaboration at other sizes, the sign-off's testbench, mutants and
+#                coverage at each level, the spin's own runs (short), the partition through
+#                placement with its checks and the proof of its netlist, and the early sign-off
+#                of both levels
 # make signoff   every level from a clean checkout to GDS, the sign-off and the project's checks
 #
 # A stage runs again when the content of its inputs changes: each keeps a stamp of them
