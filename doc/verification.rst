@@ -706,7 +706,7 @@ the patch, and the patch's runs form a bench of their own. ``make p8lp-bench`` a
 a second copy (``build/coruh_corr_p8lp/checks_src``), writes a design file that lists only the patch's
 runs (``checks_full.json``, or ``checks_short.json`` with ``+short``), and runs it with the study
 configuration ``signoff/coruh_corr_p8lp_checks.toml`` and ``--only design,bench``. The full count
-runs in ``make p8lp-checks``, and the short one in CI (``make ci-p8lp``), where the five runs,
+runs in ``make p8lp-checks``, and the short one in CI (``make p8lp-bench LP_BENCH=short``), where the five runs,
 with compiling, took 116 s. The sign-off asks for all runs of one bench together to stay under
 40 seconds, because the gate-level runs and the mutants repeat them. A bench of its own keeps the
 sign-off's twelve runs at 13.6 s, but its mutants and coverage do not count the new runs. The

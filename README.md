@@ -148,7 +148,7 @@ released.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: model self-test, generated cases, testbench with coverage and mutants, the patched testbenches of ECO 1, speed grade 8, ECO 2 and the spin (with the spin's own runs, short), partition flow through placement with its checks, equivalence, early sign-off of both levels |
+| `make ci` | the landing checks, on the spin's two levels: model self-test, generated cases, the size checks on the spin's copy (`make p8lp-bench-sizes`), the sign-off's testbench with mutants and coverage at each level (`make ci-p8lp ci-p8lp-partition`), the spin's own runs, short (`make p8lp-bench LP_BENCH=short`), the partition through placement with its placement, floorplan and scan checks (`make ci-flow-p8lp check-floorplan-p8lp`), the proof of its placed netlist against the RTL (`make equiv-corr_channel_p8lp`), and the early sign-off of the placed partition and of the top's netlist, synthesized after the partition's full layout (`make early-p8lp`) |
 | `make signoff-p8lp` | the spin's two levels from a clean checkout, the sign-off of each, the route at several placer seeds, the project's checks (`make p8lp-checks`, with the spin's own runs, `make p8lp-bench`) and the proof against ECO 2's RTL (`make p8lp-equiv`) |
 | `make p8lp-gate-equiv` | release 1.6's synthesized levels and changed units against release 1.5's RTL in the equivalence checker; it fails while a proof is undecided, as five are (verification plan, section Equivalence of release 1.6) |
 | `make handoff-p8lp` | after `make signoff-p8lp`: the spin's views in `build/handoff_p8lp`, checked, with a manifest and the supply pin comparison |
@@ -162,6 +162,15 @@ released.
 | `make corr_channel`, `coruh_corr` | the five-photon partition and top from RTL to GDS |
 | `make cases` | regenerates the testbench programs from the reference model |
 | `make pictures-p8lp`, `pictures`, `congestion-pictures` | redraws the layout pictures of the spin and of release 1.2, and release 1.2's global-route congestion maps, in `doc/images` |
+
+CI runs the three benches beside the other steps. In a clean clone of commit 22aa547 with an empty
+home folder, `.ci/run` passed its 12 steps in 17 minutes 16 seconds, of which the top's bench with
+mutants and coverage took 17 minutes 1 second and the steps that do not run beside it 6 minutes 5
+seconds. The spin's partition is hardened at eight photons a sweep, so its copy elaborates at that
+size alone, and the size checks require sizes 4 and 10 to stop at that check and 3 and 11 at the
+range check. The elaboration at 4 and 10 is left to release 1.2's RTL (`make bench-sizes`). Release
+1.2's flow, equivalence, floorplan, early and bench steps and the benches of ECO 1, speed grade 8
+and ECO 2 last ran in CI at commit b1a58a3, where CI passed, and their make targets still run them.
 
 `build/` is the build folder, and a stage is redone when the content of its inputs changes.
 `SIGNOFF_JOBS` sets the sign-off's parallel jobs and `THREADS` each tool's threads, so that the
