@@ -37,18 +37,15 @@ cases:
 	$(PYTHON) model/gen_cases.py
 	$(PYTHON) model/gen_cases.py --photons 8
 	$(PYTHON) model/gen_cases.py --eco2
-	$(PYTHON) model/gen_cases.py --reset-flag
 
 # The committed cases must be what the generator writes now, at five photons a sweep, at the
-# speed grade's eight (tests/cases/p8), for ECO 2 on the grade (tests/cases/eco2) and for release
-# 1.7 (tests/cases/reset_flag). The gate faults and equivalence wrappers beside them are written by
-# hand, for checks of their own.
+# speed grade's eight (tests/cases/p8) and for ECO 2 on the grade (tests/cases/eco2). The gate
+# faults and equivalence wrappers beside them are written by hand, for checks of their own.
 check-cases:
 	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
 	$(PYTHON) model/gen_cases.py --photons 8 --out $(BUILD)/cases/p8
 	$(PYTHON) model/gen_cases.py --eco2 --out $(BUILD)/cases/eco2
-	$(PYTHON) model/gen_cases.py --reset-flag --out $(BUILD)/cases/reset_flag
 	diff -r --exclude=README.rst --exclude=gate_equiv --exclude=gate_faults tests/cases $(BUILD)/cases
 
 test-model:
@@ -1217,12 +1214,10 @@ TOPLP_RELEASE_SETTINGS := $(wildcard p8lp/coruh_corr_1_6.env)
 else ifneq ($(LP_RELEASE),1.5)
 $(error LP_RELEASE must be 1.5, 1.6 or 1.7)
 endif
-# Release 1.7's bench reads ECO 2's cases as its model gives them with STATUS.NO_CORE_RESET.
 LP_CASES := $(ECO2_CASES)
 ifeq ($(LP_RELEASE),1.7)
 LP_PATCHES += $(wildcard p8lp/core_reset.patch)
 TOPLP_RELEASE_SETTINGS += $(wildcard p8lp/coruh_corr_1_7.env)
-LP_CASES := tests/cases/reset_flag
 endif
 LP_DESIGN = $(PYTHON) scripts/derive_design.py $(1) $(2) --src $(3) --grade 8 --partition corr_channel_p8lp \
 	--extra-cases $(LP_CASES) $(4)

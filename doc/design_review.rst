@@ -742,16 +742,16 @@ of that review that hold follow the table.
        that reads only counters. Its reads then clear nothing, and every later frame returns all
        the events since the reset
      - minor
-     - ``STATUS.NO_CORE_RESET`` (release 1.7), set by software before the settings and the frame
-       start and cleared only by ``rst_n``. Software reads ``STATUS`` after each frame's counter
-       reads, and the bit at 0 shows a core reset (or a scan shift) since it was set. Software then
+     - ``NO_CORE_RESET`` (0x000C, release 1.7), set by software before the settings and the frame
+       start and cleared only by ``rst_n``. Software reads it after each frame's counter reads, and
+       0 there shows a core reset (or a scan shift) since it was set. Software then
        discards the frame and repeats the start. ``READ_CLEARS`` at 0 is no sure sign, because a
        ``CONTROL`` write held by the port through ``rst_n``, or computed from a read made before
        it, sets it again. Releases 1.4 to 1.6 have only that sign
      - part ``read_clear_port_reset`` of the ``read_clears`` run and the ``scan_reset`` run
        (``READ_CLEARS`` set first, ``CONTROL`` reads 0 after ``rst_n``; the resets run never sets
        it). For ``NO_CORE_RESET``, the ``reset_frames`` run of the spin's bench (six frames cut by
-       ``rst_n`` at a ``RUN`` change, two without) and the ``registers`` case of release 1.7
+       ``rst_n`` at a ``RUN`` change, two without)
    * - E9
      - Software can't tell an ECO 2 part from release 1.3, since ``ID`` is the same in both
      - minor

@@ -157,49 +157,49 @@ the start of a sweep, ``PHOTONS_LOADED`` a photon as the code server takes it, a
 ``WINDOWS_DROPPED`` a window as it is judged, about 19 cycles after the window's last sweep ends
 (later for an empty window, see Counter reads that clear).
 
-============= ======================= ========== ============ ================================================
-address       name                    access     reset        function
-============= ======================= ========== ============ ================================================
-0x0000        ``ID``                  R          0x434F5252   identifies the design
-0x0001        ``CONTROL``             RW         0            bit 0 ``RUN``: 1 runs the sweeps; bit 1
-                                                              ``READ_CLEARS`` (ECO 2): 1 makes a read of a
-                                                              counter clear it (RC)
-0x0002        ``STATUS``              R/W1C, W1S 0            bit 0 ``RUNNING`` (read only); bit 1
-                                                              ``ACCESS_ERROR``, set by a code or correlogram
-                                                              access or a ``CODE_LENGTH`` write while
-                                                              running, cleared by writing 1; bit 2
-                                                              ``LAST_BANK`` (read only), the bank of the
-                                                              last closed window that had a sweep; bit 3
-                                                              ``NO_CORE_RESET`` (release 1.7), set by
-                                                              writing 1 and cleared only by ``rst_n``
-                                                              (section Counter reads that clear)
-0x0003        ``CODE_LENGTH``         RW         1023         bits 14:0, code length L; a field value below
-                                                              260 is stored as 260. Written only while stopped
-0x0004        ``NEAR_GATE``           RW         0            bits 14:0, photons with a chip count below it
-                                                              are dropped (leave at 0 for gapless codes)
-0x0005        ``RANGE_OFFSET``        RW         0            bits 25:0, signed offset in mm added to every
-                                                              range; reads back sign-extended to 32 bits
-0x0006        ``WINDOW``              R          0            bits 15:0, open window number W
-0x0007        ``CODE_RESTARTS``       R/WC, RC   0            code-start strobes that came off the wrap
-0x0008        ``WINDOWS_DROPPED``     R/WC, RC   0            windows dropped for lack of room in echo_out
-0x0009        ``CLOSES_IGNORED``      R/WC, RC   0            closes beyond the second in one sweep
-0x000A        ``PEAK_MIN_LAG``        RW         0            bits 10:0, lags below it take no rank; a field
-                                                              value above 1024 is stored as 1024
-0x0010 + ch   ``PEAK_THRESHOLD[ch]``  RW         0            bits 15:0, signed peak threshold of channel ch;
-                                                              reads back sign-extended to 32 bits
-0x0014 + ch   ``NEAR_DROPS[ch]``      R/WC, RC   0            photons dropped by the near-range gate
-0x0018 + ch   ``QUEUE_DROPS[ch]``     R/WC, RC   0            photons dropped at a full queue
-0x001C + ch   ``STALE_DROPS[ch]``     R/WC, RC   0            photons dropped because their window had no
-                                                              sweep left
-0x0020 + ch   ``PHOTONS_LOADED[ch]``  R/WC, RC   0            32 bits, photons taken into a batch slot,
-                                                              wraps
-0x1000-0x13FF ``CODE``                RW         (none)       code word ``w`` half ``h`` at
-                                                              ``0x1000 + 2w + h``; bit b is chip
-                                                              ``64w + 32h + b``
-0x4000-0x5FFF ``CORRELOGRAM``         R          (none)       channel ch, bank b, lag j at
-                                                              ``0x4000 + 0x800 ch + 0x400 b + j``; the
-                                                              signed accumulator, sign-extended
-============= ======================= ========== ============ ================================================
+============= ======================= ======== ============ ================================================
+address       name                    access   reset        function
+============= ======================= ======== ============ ================================================
+0x0000        ``ID``                  R        0x434F5252   identifies the design
+0x0001        ``CONTROL``             RW       0            bit 0 ``RUN``: 1 runs the sweeps; bit 1
+                                                            ``READ_CLEARS`` (ECO 2): 1 makes a read of a
+                                                            counter clear it (RC)
+0x0002        ``STATUS``              R/W1C    0            bit 0 ``RUNNING`` (read only); bit 1
+                                                            ``ACCESS_ERROR``, set by a code or correlogram
+                                                            access or a ``CODE_LENGTH`` write while
+                                                            running, cleared by writing 1; bit 2
+                                                            ``LAST_BANK`` (read only), the bank of the
+                                                            last closed window that had a sweep
+0x0003        ``CODE_LENGTH``         RW       1023         bits 14:0, code length L; a field value below
+                                                            260 is stored as 260. Written only while stopped
+0x0004        ``NEAR_GATE``           RW       0            bits 14:0, photons with a chip count below it
+                                                            are dropped (leave at 0 for gapless codes)
+0x0005        ``RANGE_OFFSET``        RW       0            bits 25:0, signed offset in mm added to every
+                                                            range; reads back sign-extended to 32 bits
+0x0006        ``WINDOW``              R        0            bits 15:0, open window number W
+0x0007        ``CODE_RESTARTS``       R/WC, RC 0            code-start strobes that came off the wrap
+0x0008        ``WINDOWS_DROPPED``     R/WC, RC 0            windows dropped for lack of room in echo_out
+0x0009        ``CLOSES_IGNORED``      R/WC, RC 0            closes beyond the second in one sweep
+0x000A        ``PEAK_MIN_LAG``        RW       0            bits 10:0, lags below it take no rank; a field
+                                                            value above 1024 is stored as 1024
+0x000C        ``NO_CORE_RESET``       R/W1S    0            bit 0, set by writing 1 and cleared only by
+                                                            ``rst_n`` (release 1.7; section Counter reads
+                                                            that clear)
+0x0010 + ch   ``PEAK_THRESHOLD[ch]``  RW       0            bits 15:0, signed peak threshold of channel ch;
+                                                            reads back sign-extended to 32 bits
+0x0014 + ch   ``NEAR_DROPS[ch]``      R/WC, RC 0            photons dropped by the near-range gate
+0x0018 + ch   ``QUEUE_DROPS[ch]``     R/WC, RC 0            photons dropped at a full queue
+0x001C + ch   ``STALE_DROPS[ch]``     R/WC, RC 0            photons dropped because their window had no
+                                                            sweep left
+0x0020 + ch   ``PHOTONS_LOADED[ch]``  R/WC, RC 0            32 bits, photons taken into a batch slot,
+                                                            wraps
+0x1000-0x13FF ``CODE``                RW       (none)       code word ``w`` half ``h`` at
+                                                            ``0x1000 + 2w + h``; bit b is chip
+                                                            ``64w + 32h + b``
+0x4000-0x5FFF ``CORRELOGRAM``         R        (none)       channel ch, bank b, lag j at
+                                                            ``0x4000 + 0x800 ch + 0x400 b + j``; the
+                                                            signed accumulator, sign-extended
+============= ======================= ======== ============ ================================================
 
 The ``CODE`` registers write the code RAMs and the server's copy of chips 0 to 259, and read the RAMs.
 The RAM contents are undefined until written; the whole code is written after power-up (chips 0
@@ -267,24 +267,22 @@ whose value it throws away too. That counter's next frame starts at the recovery
 counters are not affected, because the reset cuts only the transfer in flight.
 
 ``rst_n`` clears every counter and ``READ_CLEARS`` with them, which the counts do not show. Reads
-after it clear nothing and return everything counted since the reset. ``STATUS.NO_CORE_RESET``
-shows such a reset to the frame reader. A ``STATUS`` write with bit 3 at 1 sets it, and one with
-bit 3 at 0 leaves it as it is. Only ``rst_n`` clears it, the ``rst_n`` that ends a scan shift
-included. At power-up and after a core reset, software writes 0x8 to ``STATUS`` first, then every
-setting, then 0x3 to ``CONTROL``, and the first clearing read of each counter after that starts its
-frame. After each frame's counter reads it reads ``STATUS``. ``NO_CORE_RESET`` at 0 there shows a
-core reset, or a scan shift, since the bit was set. Software then discards the frame and repeats
-the start. A reset that meets the ``STATUS`` write that sets the bit loses nothing, because that write
-comes before the settings and the frame start.
+after it clear nothing and return everything counted since the reset. ``NO_CORE_RESET`` (0x000C)
+shows such a reset to the frame reader. A write with bit 0 at 1 sets it, and one with bit 0 at 0
+leaves it as it is. Only ``rst_n`` clears it, the ``rst_n`` that ends a scan shift included. At
+power-up and after a core reset, software writes 1 to ``NO_CORE_RESET`` first, then every setting,
+then 0x3 to ``CONTROL``, and the first clearing read of each counter after that starts its frame.
+After each frame's counter reads it reads ``NO_CORE_RESET``, and 0 there shows a core reset, or a
+scan shift, since the register was set. Software then discards the frame and repeats the start. A
+reset that meets the write that sets the register loses nothing, because that write comes before
+the settings and the frame start.
 
 ``READ_CLEARS`` can't serve as that sign. A ``CONTROL`` write that the port holds through
 ``rst_n`` and performs after the core leaves reset, or one that software computed from a
-``CONTROL`` read made before the reset, sets it to 1 again (section Conflicts and order). A
-``STATUS`` write that returns a value read earlier, to clear ``ACCESS_ERROR`` for example, could set
-``NO_CORE_RESET`` again in the same way, so every ``STATUS`` write carries 1 only in the bits that
-it means to clear or set. Releases before 1.7 have no ``NO_CORE_RESET`` (bit 3 reads 0), and there
-``READ_CLEARS`` at 0 after the counter reads is the only sign of a core reset, one that such a
-``CONTROL`` write hides.
+``CONTROL`` read made before the reset, sets it to 1 again (section Conflicts and order).
+Software writes ``NO_CORE_RESET`` only at the start, never from a value that it read. Releases
+before 1.7 have no ``NO_CORE_RESET`` (0x000C is unlisted there), and ``READ_CLEARS`` at 0 after
+the counter reads is their only sign of a core reset, one that such a ``CONTROL`` write hides.
 
 Conflicts and order
 ===================
@@ -404,7 +402,7 @@ to 0x3 to start)                                     reset. With ``rst_n`` after
                                                      after the reset as issued. In all three cases ``CONTROL``
                                                      then reads the written value (``READ_CLEARS`` at 1), the
                                                      counters hold only what they counted after the reset, and
-                                                     ``STATUS.NO_CORE_RESET`` reads 0, so the frame reader
+                                                     ``NO_CORE_RESET`` reads 0, so the frame reader
                                                      discards the frame (section Counter reads that clear)
 ``reg_rst_n`` during a clearing read, ``reg_req``    the read is performed as a new one after the reset and
 still high when the reset ends                       clears again. If the abandoned read had been performed,

@@ -1444,22 +1444,16 @@ Core reset in a frame
 =====================
 
 Release 1.7 adds ``reset_frames``. It makes eight frames of ``CODE_RESTARTS`` as a frame reader
-does, with 0x8 written to ``STATUS`` at every start. Each frame holds 32 code starts and a change of
-``RUN`` by a read and a write of ``CONTROL``, and ends 80 cycles later with a clearing read and a
-read of ``STATUS``. In six frames ``rst_n`` is held low for five ``clk`` cycles during a stop or a
-start, placed from the pins after the ``reg_clk`` edge that samples the write's ``reg_req`` high,
-after the master has seen its ``reg_ack``, or between the read and the write. A frame without a
-reset must return exactly 32 with ``STATUS.NO_CORE_RESET`` at 1, and one with a reset must read
-``NO_CORE_RESET`` at 0. The run stands in a third design file, ``checks_resets.json``, which
-``make p8lp-bench`` runs with either variant. It fails on release 1.6 at its first frame with
-"frame 0, start with no rst_n: STATUS 0x1, NO_CORE_RESET at 0 without a core reset" and passes on
-release 1.7 (``make p8lp-bench LP_BENCH=short``, 0.17 s). The check of the reset frames was seen to
-fail on a copy of release 1.7 in which a ``CONTROL`` write also sets the bit.
-
-The locked bench reads ECO 2's cases as the model writes them for release 1.7
-(``tests/cases/reset_flag``). They differ only in the ``registers`` case, whose write of 0xFFFFFFFF
-to ``STATUS`` now sets ``NO_CORE_RESET``, so that every later full read of ``STATUS`` shows bit 3.
-With ECO 2's cases, release 1.7 failed that case at the first such read (word 79).
+does, with 1 written to ``NO_CORE_RESET`` (0x000C) at every start. Each frame holds 32 code starts
+and a change of ``RUN`` by a read and a write of ``CONTROL``, and ends 80 cycles later with a
+clearing read and a read of ``NO_CORE_RESET``. In six frames ``rst_n`` is held low for five ``clk``
+cycles during a stop or a start, placed from the pins after the ``reg_clk`` edge that samples the
+write's ``reg_req`` high, after the master has seen its ``reg_ack``, or between the read and the
+write. A frame without a reset must return exactly 32 with ``NO_CORE_RESET`` at 1, and one with a
+reset must read it at 0. The run stands in a third design file, ``checks_resets.json``, which
+``make p8lp-bench`` runs with either variant. It fails on release 1.6, which has no register at
+0x000C, at its first frame, and passes on release 1.7. The check of the reset frames was seen to
+fail on a copy of release 1.7 in which a ``CONTROL`` write also sets the register.
 
 Core reset at a RAM write
 =========================

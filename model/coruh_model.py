@@ -48,7 +48,6 @@ REG_CORRELOGRAM_WORDS = 0x2000
 STATUS_RUNNING = 0x1
 STATUS_ACCESS_ERROR = 0x2
 STATUS_LAST_BANK = 0x4
-STATUS_NO_CORE_RESET = 0x8
 
 CONTROL_RUN = 0x1
 CONTROL_READ_CLEARS = 0x2
@@ -366,8 +365,7 @@ def tdc_stamped(hits):
     return set(first.values())
 
 
-def simulate(timeline, timing=TIMINGS[0], photons_per_sweep=PHOTONS_PER_SWEEP, read_clears=False,
-             reset_flag=False):
+def simulate(timeline, timing=TIMINGS[0], photons_per_sweep=PHOTONS_PER_SWEEP, read_clears=False):
     """Run a stimulus timeline through the model, at photons_per_sweep slots a bank.
 
     timeline holds lists of events in bench cycles: hits (cycle, channel, fraction), starts and
@@ -376,8 +374,7 @@ def simulate(timeline, timing=TIMINGS[0], photons_per_sweep=PHOTONS_PER_SWEEP, r
     end (last cycle). It may also hold ranged, the numbers of counter reads whose count may be
     given as a range (low, high), and totals, entries (address, read numbers) whose reads must
     add up to an exact count. read_clears gives the design of ECO 2, in which a counter read
-    while CONTROL.READ_CLEARS is 1 clears that counter. reset_flag gives release 1.7, whose
-    STATUS.NO_CORE_RESET a STATUS write with bit 3 at 1 sets.
+    while CONTROL.READ_CLEARS is 1 clears that counter.
     """
     end = timeline["end"]
     photons = [Photon(index, cycle, channel, fraction)
@@ -394,12 +391,8 @@ def simulate(timeline, timing=TIMINGS[0], photons_per_sweep=PHOTONS_PER_SWEEP, r
     code_length = Track("CODE_LENGTH", CODE_LENGTH_RESET)
     access_error = Track("ACCESS_ERROR", 0)
     last_bank = Track("LAST_BANK", 0)
-    no_core_reset = Track("NO_CORE_RESET", 0)
     for lo, hi, address, data, sequence in timeline["writes"]:
-        if address == REG_STATUS:
-            if reset_flag and data & STATUS_NO_CORE_RESET:
-                no_core_reset.set(lo, hi, 1, sequence)
-        elif address == REG_CONTROL:
+        if address == REG_CONTROL:
             value = rw_readback(address, data, read_clears)
             control.set(lo, hi, value, sequence)
             run_field.set(lo, hi, value & CONTROL_RUN, sequence)
@@ -822,8 +815,6 @@ def simulate(timeline, timing=TIMINGS[0], photons_per_sweep=PHOTONS_PER_SWEEP, r
                 value |= access_error.over(lo, hi, sequence) << 1
             if mask & STATUS_LAST_BANK:
                 value |= last_bank.over(lo, hi) << 2
-            if mask & STATUS_NO_CORE_RESET:
-                value |= no_core_reset.over(lo, hi, sequence) << 3
             return value
         if address == REG_CODE_LENGTH:
             return code_length.over(lo, hi, sequence)
@@ -925,13 +916,12 @@ def simulate(timeline, timing=TIMINGS[0], photons_per_sweep=PHOTONS_PER_SWEEP, r
                 banks=banks, events=events, dropped=dropped_events)
 
 
-def simulate_all(timeline, timings=TIMINGS, photons_per_sweep=PHOTONS_PER_SWEEP, read_clears=False,
-                 reset_flag=False):
+def simulate_all(timeline, timings=TIMINGS, photons_per_sweep=PHOTONS_PER_SWEEP, read_clears=False):
     """Simulate under every allowed timing and check that the visible outcome is the same.
 
     A ranged read takes the widest range over the timings, and totals must agree.
     """
-    results = [simulate(timeline, timing, photons_per_sweep, read_clears, reset_flag) for timing in timings]
+    results = [simulate(timeline, timing, photons_per_sweep, read_clears) for timing in timings]
     reference = results[0]
     ranged = timeline.get("ranged", set())
     for timing, result in zip(timings[1:], results[1:]):

@@ -1018,7 +1018,7 @@ def backpressure(photons_per_sweep):
     return prog, check
 
 
-def registers(photons_per_sweep, read_clears=False, reset_flag=False):
+def registers(photons_per_sweep, read_clears=False):
     rng = np.random.default_rng(REGISTERS_SEED)
     length = model.CODE_LENGTH_RESET
     bits = rng.integers(0, 2, length)
@@ -1062,10 +1062,8 @@ def registers(photons_per_sweep, read_clears=False, reset_flag=False):
     for address, data in [(REG_ID, 0), (REG_WINDOW, 0xFFFF), (REG_CLOSES_IGNORED, 5),
                           (REG_PHOTONS_LOADED + 2, 7), (REG_STATUS, 0xFFFFFFFF)]:
         prog.write(address, data)
-    # Release 1.7's STATUS.NO_CORE_RESET takes the write's bit 3
-    status = model.STATUS_NO_CORE_RESET if reset_flag else 0
     for address, value in [(REG_ID, model.ID_VALUE), (REG_WINDOW, 0), (REG_CLOSES_IGNORED, 0),
-                           (REG_PHOTONS_LOADED + 2, 0), (REG_STATUS, status)]:
+                           (REG_PHOTONS_LOADED + 2, 0), (REG_STATUS, 0)]:
         prog.read(address, value)
     unlisted = [0x000B, 0x000F, 0x0024, 0x0FFF, 0x1400, 0x3FFF, 0x6000, 0x8001, 0x8003, 0xFFFF]
     for address in unlisted:
@@ -1125,25 +1123,25 @@ def registers(photons_per_sweep, read_clears=False, reset_flag=False):
     # accesses while running
     def running_accesses():
         prog.read(REG_CODE + 5, 0)
-        prog.read(REG_STATUS, STATUS_RUNNING | STATUS_ACCESS_ERROR | status)
+        prog.read(REG_STATUS, STATUS_RUNNING | STATUS_ACCESS_ERROR)
         prog.write(REG_STATUS, 0)
-        prog.read(REG_STATUS, STATUS_RUNNING | STATUS_ACCESS_ERROR | status)
+        prog.read(REG_STATUS, STATUS_RUNNING | STATUS_ACCESS_ERROR)
         prog.write(REG_STATUS, STATUS_ACCESS_ERROR)
-        prog.read(REG_STATUS, STATUS_RUNNING | status)
+        prog.read(REG_STATUS, STATUS_RUNNING)
         prog.read(REG_CORRELOGRAM + 0x10, 0)
         prog.read(REG_STATUS, STATUS_RUNNING | STATUS_ACCESS_ERROR, mask=STATUS_ACCESS_ERROR | 1)
         prog.write(REG_STATUS, STATUS_ACCESS_ERROR | STATUS_RUNNING)
         prog.write(REG_CODE + 3, 0x12345678)
-        prog.read(REG_STATUS, STATUS_RUNNING | STATUS_ACCESS_ERROR | status)
+        prog.read(REG_STATUS, STATUS_RUNNING | STATUS_ACCESS_ERROR)
         prog.write(REG_STATUS, STATUS_ACCESS_ERROR)
         prog.write(REG_CODE_LENGTH, 500)
         prog.read(REG_CODE_LENGTH, model.CODE_LENGTH_RESET)
-        prog.read(REG_STATUS, STATUS_RUNNING | STATUS_ACCESS_ERROR | status)
+        prog.read(REG_STATUS, STATUS_RUNNING | STATUS_ACCESS_ERROR)
         prog.write(REG_STATUS, STATUS_ACCESS_ERROR)
         prog.write(REG_CORRELOGRAM + 0x7FF, 5)
-        prog.read(REG_STATUS, STATUS_RUNNING | STATUS_ACCESS_ERROR | status)
+        prog.read(REG_STATUS, STATUS_RUNNING | STATUS_ACCESS_ERROR)
         prog.write(REG_STATUS, STATUS_ACCESS_ERROR)
-        prog.read(REG_STATUS, STATUS_RUNNING | status)
+        prog.read(REG_STATUS, STATUS_RUNNING)
 
     schedule.call(sweep_start(first + 2), running_accesses)
 
@@ -1178,7 +1176,7 @@ def registers(photons_per_sweep, read_clears=False, reset_flag=False):
     prog.read(REG_STATUS, STATUS_RUNNING, mask=STATUS_RUNNING)
     prog.poll(REG_STATUS, STATUS_RUNNING, 0, stop + RUNNING_TAIL, stop + RUNNING_TAIL)
     prog.records(24, stop + model.RECORDS_EARLIEST, stop + model.RECORDS_LATEST + 16)
-    prog.read(REG_STATUS, STATUS_LAST_BANK | status)
+    prog.read(REG_STATUS, STATUS_LAST_BANK)
 
     prog.note("stopped: correlogram read-back of windows 0 and 1")
     prog.at(prog.hi + 4)
@@ -1190,7 +1188,7 @@ def registers(photons_per_sweep, read_clears=False, reset_flag=False):
 
     # a correlogram write while stopped is ignored and sets no error
     prog.write(correlogram(2, 1, 700), 0x1234)
-    prog.read(REG_STATUS, STATUS_LAST_BANK | status)
+    prog.read(REG_STATUS, STATUS_LAST_BANK)
     prog.read(correlogram(2, 1, 700))
     prog.read(REG_WINDOW, 3)
     prog.read(REG_CODE + 3, image[3])
@@ -1239,7 +1237,7 @@ def registers(photons_per_sweep, read_clears=False, reset_flag=False):
     prog.at(stop + 2)
     prog.read(REG_CODE + 7, 0)
     prog.at(stop + 60)
-    prog.read(REG_STATUS, STATUS_ACCESS_ERROR | status)
+    prog.read(REG_STATUS, STATUS_ACCESS_ERROR)
     prog.write(REG_STATUS, STATUS_ACCESS_ERROR)
     last_end = sweep_start(close_3 + 2)
     prog.records(32, last_end + model.RECORDS_EARLIEST, last_end + model.RECORDS_LATEST + 16)
@@ -1253,7 +1251,7 @@ def registers(photons_per_sweep, read_clears=False, reset_flag=False):
     for data in (0xFFFFFFFF, 100, 259, 260, 261, 0x00018123, 0x8000):
         prog.write(REG_CODE_LENGTH, data)
         prog.read(REG_CODE_LENGTH, model.rw_readback(REG_CODE_LENGTH, data))
-    prog.read(REG_STATUS, 0 | status)
+    prog.read(REG_STATUS, 0)
     prog.end(drain=100)
 
     def check(result):
@@ -2084,17 +2082,11 @@ ECO2_SCENARIOS = {
     "control_fields": (control_fields, "RUN and READ_CLEARS written together"),
 }
 
-# Release 1.7: ECO 2's cases, with STATUS.NO_CORE_RESET
-RESET_FLAG_SCENARIOS = dict(ECO2_SCENARIOS)
-RESET_FLAG_SCENARIOS["registers"] = (lambda photons: registers(photons, read_clears=True, reset_flag=True),
-                                     "the registers case with READ_CLEARS and NO_CORE_RESET read back")
 
-
-def build(name, photons_per_sweep=model.PHOTONS_PER_SWEEP, eco2=False, reset_flag=False):
-    scenarios = RESET_FLAG_SCENARIOS if reset_flag else ECO2_SCENARIOS if eco2 else SCENARIOS
+def build(name, photons_per_sweep=model.PHOTONS_PER_SWEEP, eco2=False):
+    scenarios = ECO2_SCENARIOS if eco2 else SCENARIOS
     prog, check = scenarios[name][0](photons_per_sweep)
-    result = model.simulate_all(prog.timeline, photons_per_sweep=photons_per_sweep,
-                                read_clears=eco2 or reset_flag, reset_flag=reset_flag)
+    result = model.simulate_all(prog.timeline, photons_per_sweep=photons_per_sweep, read_clears=eco2)
     for channel, occupancy in enumerate(result["max_occupancy"]):
         if occupancy > prog.queue_limit:
             raise AssertionError(f"{name}: queue {channel} reaches {occupancy} photons")
@@ -2138,27 +2130,21 @@ def main():
                              f"default {model.PHOTONS_PER_SWEEP}, or {ECO2_PHOTONS} with --eco2")
     parser.add_argument("--eco2", action="store_true",
                         help="the cases of ECO 2 (CONTROL.READ_CLEARS), for the design with it")
-    parser.add_argument("--reset-flag", action="store_true",
-                        help="the cases of release 1.7 (ECO 2's, with STATUS.NO_CORE_RESET)")
     parser.add_argument("--out", type=Path,
                         help="folder of the cases, by default tests/cases at 5 photons a sweep, "
-                             "tests/cases/pP at any other size, tests/cases/eco2 with --eco2 and "
-                             "tests/cases/reset_flag with --reset-flag")
+                             "tests/cases/pP at any other size and tests/cases/eco2 with --eco2")
     args = parser.parse_args()
-    eco2 = args.eco2 or args.reset_flag
     photons = args.photons
     if photons is None:
-        photons = ECO2_PHOTONS if eco2 else model.PHOTONS_PER_SWEEP
-    names = args.names or list(ECO2_SCENARIOS if eco2 else SCENARIOS)
+        photons = ECO2_PHOTONS if args.eco2 else model.PHOTONS_PER_SWEEP
+    names = args.names or list(ECO2_SCENARIOS if args.eco2 else SCENARIOS)
     out = args.out
-    if out is None and args.reset_flag:
-        out = CASES / "reset_flag"
-    elif out is None and args.eco2:
+    if out is None and args.eco2:
         out = CASES / "eco2"
     elif out is None:
         out = CASES if photons == model.PHOTONS_PER_SWEEP else CASES / f"p{photons}"
     for name in names:
-        prog, records, result, info = build(name, photons, eco2, args.reset_flag)
+        prog, records, result, info = build(name, photons, args.eco2)
         write_case(prog, records, out)
         print(f"{name}: {prog.timeline['end']} cycles, {len(prog.timeline['hits'])} hits, "
               f"{len(records)} records, queue peak {max(result['max_occupancy'])}")
