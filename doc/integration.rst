@@ -1153,6 +1153,26 @@ grade 8. The access-count reading is that of ``make power-access``, whose goals 
 The code load falls most, from 104.84 to 16.45 mW, since the partitions' clocks stop once their
 last records have left, but the supply must still be sized for the stream.
 
+Release 1.7, core reset
+=======================
+
+Release 1.7 has release 1.6's data path, floorplan and pins. Two things change for software and for
+the chip's reset. The new register ``NO_CORE_RESET`` (0x000C) is set by writing 1 and cleared only
+by ``rst_n``. A frame reader writes 1 to it before the settings and reads it after each frame's
+counter reads, and 0 there means that the frame met a core reset (interface specification, section
+Counter reads that clear). ``READ_CLEARS`` at 0 is no sure sign, because a ``CONTROL`` write held by
+the port through ``rst_n``, or computed from a read made before it, sets it again. The flops at the
+RAMs' address, data and mask pins and the code server's access registers have no reset, so an
+``rst_n`` that meets a RAM write can only cut that write (Coruh-CORR correlator: specification,
+section Clocks, resets and modes).
+
+Every file of both levels is new, since both are synthesized, placed and routed again, and the files
+keep release 1.6's names. The top's ECO stage now holds the top's side of each path out of a
+partition to half the period, from the mean clock arrival at the top's registers. The worst top side
+is +0.386 ns and the worst partition side +0.911 ns (slow corner, functional mode), the block draws
+241.14 mW over the photon stream and a partition 55.15 mW, and the drop is 0.109% and 0.113% on the
+top's ``VDD`` and ``VSS`` (release run of commit bd65f60, run record "Core reset of release 1.7").
+
 What was not checked
 ====================
 

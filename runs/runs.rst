@@ -910,3 +910,58 @@ patch has not changed since commit f68f503.
      - 0
      - 569,090
      - `Power recovery of speed grade 8 <power_recovery_p8.rst>`_
+   * - release 1.7, first layout
+     - b4820e9
+     - corr_channel_p8lp
+     - sign-off: 29 checks pass, record not compared (working build)
+     - +0.669
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 642,755
+     - `Core reset of release 1.7 <core_reset_1_7.rst>`_
+   * - release 1.7, first layout
+     - b4820e9
+     - coruh_corr_p8lp
+     - sign-off passes; port budget, top side -0.082 ns (``make p8lp-checks``)
+     - +1.139
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 568,490
+     - `Core reset of release 1.7 <core_reset_1_7.rst>`_
+   * - release 1.7, doorway budgets
+     - a9ef0f2
+     - coruh_corr_p8lp
+     - sign-off: 31 checks pass, levels not met in the working build; port budget +0.373 ns
+     - +1.139
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 568,550
+     - `Core reset of release 1.7 <core_reset_1_7.rst>`_
+   * - release 1.7, --record
+     - 01df209
+     - corr_channel_p8lp
+     - SIGNOFF PASS, 29 checks, lock applied
+     - +0.669
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 642,755
+     - `Core reset of release 1.7 <core_reset_1_7.rst>`_
+   * - release 1.7, --record
+     - 01df209
+     - coruh_corr_p8lp
+     - SIGNOFF PASS, 31 checks, frozen 4 of 4, levels 1 of 1, goals 4 of 4
+     - +0.681
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 588,029
+     - `Core reset of release 1.7 <core_reset_1_7.rst>`_

@@ -12,48 +12,47 @@ its two code RAMs, the peak refinement and the register port.
 *The routed top, 3,703.68 x 2,472.12 um: four partitions around the spine, the TDC and its ring at
 the west end, the two code RAMs beside the central channel (`make pictures-p8lp`).*
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 is the second step of the power-recovery spin. It keeps release 1.5's function, die,
-outline and pins, and cuts the power of the photon stream with clock gates that follow each unit's
-own work and by skipping the accumulator accesses of a middle sweep whose batch is empty
-(specification, section Power recovery). Its goals are 90% of release 1.3's stream power at both
-levels. The figures below come from release 1.6's release run (commit a9a81b2, run record "Power recovery of speed grade 8"), from the
-check that the run column names.
+Release 1.7 keeps release 1.6's data path, die, outline and pins, and mends two faults at a core
+reset. The register `NO_CORE_RESET` (0x000C), set by software and cleared only by `rst_n`, now shows
+a core reset to a frame reader, since a `CONTROL` write held by the port through the reset, or
+computed from a read made before it, restores `READ_CLEARS` (interface specification, section
+Counter reads that clear). The flops that drive the RAMs' address, data and mask pins and the code
+server's access registers have no reset, so a reset that meets a write edge can only cut the write
+and never moves it to another word (specification, section Clocks, resets and modes). The sign-off
+figures come from release 1.7's release run (commit bd65f60), and the others from the working build
+at commit 01df209, whose layouts the release run rebuilt byte for byte (run record "Core reset of
+release 1.7").
 
-| target | specification or goal | release 1.6 | run |
+| target | specification or goal | release 1.7 | run |
 |---|---|---|---|
 | clock | 133.33 MHz (7.5 ns) | met at both levels, 7.5 ns | sign-off |
-| setup slack, slow corner | 0 ns or more | partition +1.176 ns, top +1.030 ns | sign-off |
-| setup slack, fast corner | 0 ns or more | partition +2.590 ns, top +2.649 ns | sign-off |
-| hold slack, slow corner | 0 ns or more | partition +0.208 ns, top +0.305 ns | sign-off |
-| hold slack, fast corner | 0 ns or more | partition +0.066 ns, top +0.088 ns | sign-off |
-| flat timing across both levels | 0 ns or more | setup +1.030 ns (slow), hold +0.066 ns (fast) | flat timing, `make p8lp-checks` |
-| power, photon stream, sign-off | 72.23 mW a partition, 316.19 mW block (goals) | partition 55.83 mW, block 243.60 mW | sign-off, power window |
-| power, photon stream, memories at their access counts | 72.30 mW a partition, 319.41 mW block (90% of release 1.3 read the same way) | partition 60.56 mW, block 265.79 mW | `make power-access` |
-| power, code load | block at most half of release 1.3's 103.48 mW | partition 1.72 mW, block 16.45 mW | `signoff/*_p8lp_load.toml` |
-| power, whole workload run | reported | partition 9.71 mW, block 50.31 mW | `signoff/*_p8lp_whole.toml` |
-| static drop at the top, photon stream | 2% of the core's 3% | `VDD` 0.109%, `VSS` 0.118% | sign-off |
-| static drop in the partition, photon stream | 1% of the core's 3% | `VDD` 0.031%, `VSS` 0.032% | sign-off |
+| setup slack, slow corner | 0 ns or more | partition +0.669 ns, top +0.681 ns | sign-off |
+| setup slack, fast corner | 0 ns or more | partition +2.413 ns, top +2.508 ns | sign-off |
+| hold slack, slow corner | 0 ns or more | partition +0.241 ns, top +0.227 ns | sign-off |
+| hold slack, fast corner | 0 ns or more | partition +0.070 ns, top +0.080 ns | sign-off |
+| flat timing across both levels | 0 ns or more | setup +0.680 ns (slow), hold +0.078 ns (fast) | flat timing, `make p8lp-checks` |
+| port budgets | half the period a side | top side +0.386 ns, partition side +0.911 ns | `make p8lp-checks` |
+| power, photon stream, sign-off | 72.23 mW a partition, 316.19 mW block (goals) | partition 55.15 mW, block 241.14 mW | sign-off, power window |
+| static drop at the top, photon stream | 2% of the core's 3% | `VDD` 0.109%, `VSS` 0.113% | sign-off |
+| static drop in the partition, photon stream | 1% of the core's 3% | `VDD` 0.031%, `VSS` 0.033% | sign-off |
 | static drop, `VDD_TDC` | 2% | 0%, since the TDC's view carries no power (not a measurement) | sign-off |
-| partition area and utilization | 52% | 644,340 um2 of cells, 51.8% | floorplan check, `make p8lp-checks` |
-| cells, synthesized | 16,000 a partition, 13,000 top (estimates) | partition 22,221, top 18,106, 106,990 in all | synthesis |
+| partition area and utilization | 52% | 642,755 um2 of cells, 51.7% | floorplan check, `make p8lp-checks` |
+| cells, synthesized | 16,000 a partition, 13,000 top (estimates) | partition 22,201, top 18,124, 106,928 in all | synthesis |
 | window latency | 384 cycles at most (333, and 342 for two closes in one sweep, as specified) | 333, 342 cycles | latency run |
 | sustained photon rate | 8.3 Mcounts/s a channel | 8.333 Mcounts/s | workload run |
-| scan | full scan, 8 chains at the top | 8 chains of 3,990 to 4,083 flops through the partitions' 4 each, every clock gate open in shift | scan shift of the routed netlist |
-| coverage | 90% | partition 100% of lines, 99.3% of branches; top 99.5%, 98.8% | sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control logic | partition 28 and 15, top 29 and 16 | sign-off |
-| global-route overflow | none at 3 partition and 5 top seeds | none (0, 0, 0 and 0, 0, 0, 0, 0 tracks) | `make p8lp-seeds` |
-
-The memories' row counts each RAM at its reads, writes and clock edges and the kit's energies,
-since the sign-off's figure for a memory falls short of that wherever its enables are low for part
-of the time (run record "Power reporting of the spin"). Release 1.3 draws 80.34 mW a partition and
-354.90 mW for the block that way, so the row's goals are 72.30 and 319.41 mW.
+| scan | full scan, 8 chains at the top | 8 chains of 3,990 to 4,083 flops through the partitions' 4 each | scan shift of the routed netlist |
+| coverage | 90% | partition 100% of lines, 99.3% of branches; top 99.3%, 98.3% | sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control logic | partition 28 and 15, top 29 and 15 | sign-off |
+| core reset in a frame, at a RAM write | no frame lost unseen, no other word written | `reset_frames` passes; 10 of 10 unit cases | `make p8lp-bench`, `make p8lp-reset-writes` |
+| global-route overflow | none at 3 partition and 5 top seeds | missed: partition 0, 1 and 0 tracks; top 0 at seeds 3 to 5, and the flow stops at seeds 1 and 2 in the reset planning (`signoff/pending`) | `make p8lp-seeds` |
 
 ## Releases
 
 | release | commit | what it is | run record |
 |---|---|---|---|
+| 1.7 | bd65f60 | core-reset mends: register `NO_CORE_RESET` for frame readers, no reset on the RAMs' address, data and mask flops | "Core reset of release 1.7", section Release run |
 | 1.6 | a9a81b2 | power recovery: clock gates on each unit's own work, no accumulator access in an empty middle sweep | "Power recovery of speed grade 8", section Release run |
 | 1.5 | 2e761ef | new base of speed grade 8: release 1.4's function with `READ_CLEARS` scanned, both levels laid out again on release 1.3's floorplan, power and drop over the photon stream | "New base of speed grade 8", section Release run |
 | 1.4 | f965fab | ECO 2 on release 1.3: counter reads that clear, in metal and vias alone | "ECO 2", section Release run |
@@ -70,6 +69,36 @@ run that decided something.
 
 ## Open items
 
+- A core reset is placed between the RAM pin flops only in RTL unit benches, with `force` standing
+  for the reset net's skew (`make p8lp-reset-writes`). No gate-level run with the routed reset
+  tree's delays was made. A reset at the head copy's write edge leaves the new word in the copy and
+  the old one in the RAM until the port performs the transfer again, which the benches do not
+  reach.
+- `reset_frames` fails on release 1.6 only because that release has no `NO_CORE_RESET`, and it runs
+  from one start, so one phase of `reg_clk` against `clk`. It is not in the gate-level runs or the
+  mutants of the spin's bench, and the sign-off's own bench neither sets nor reads the register.
+  Software that writes `NO_CORE_RESET` from a value that it read before a reset could hide that
+  reset, which the interface specification forbids rather than prevents.
+- The sign-off does not search scan shift for crossings ("mode shift only shifts scan chains, and
+  was not searched"). The shift entry of the reset inputs names its six synchronizer flops, and a
+  wrong name fails the check, but no other path from the reset inputs into a shifting flop is
+  looked for.
+- Global routing at other placer seeds misses its target (`signoff/pending`). The partition has one
+  track over its derated capacity at seed 2 of 3 (one Metal4 edge among `peak_pick`'s nets, with
+  free tracks), and the top's flow stops at seeds 1 and 2 of 5 in the clock stage's reset planning,
+  which does not recognize an inverter of the reset that feeds only logic there; seeds 3 to 5 route
+  clean. The delivered layouts route with no track over and no router violation. No fix was tried.
+- CI's clean clone has no locked limits beside it, so its lock check is not applicable there. The
+  release runs apply it.
+- ECO 1's and ECO 2's layout and metal-change scripts serve only releases 1.2 and 1.4, and the
+  delivered build and CI do not use them. `flow/coruh_corr/eco1.tcl`, `flow/coruh_corr/eco2.tcl`,
+  `scripts/eco2_cuts.py` and `scripts/eco_map.py` last ran in `make check-release-1-2` and
+  `check-release-1-4`, which rebuilt releases 1.2 and 1.4 byte for byte in a clean clone of commit
+  a13eb22 (run record "Core reset of release 1.7", section Release run). `scripts/mask_compare.py`
+  with `eco2/masks.txt` last ran in release 1.4's release run, in a clone of commit fb4e176 (run
+  record "ECO 2"). The RTL patches of `eco/`, `grade8/` and `eco2/` remain in the delivered sources.
+- The code-load and whole-run power studies, the memories' reading at their access counts and
+  `make p8lp-gate-equiv` were not run on release 1.7.
 - Design review rows P6 to P10 have their runs in the spin's own bench, each failing on its planted
   enable (`make p8lp-gate-faults`), and the locked bench passes on both final netlists. The spin's
   runs on the final netlists (`make p8lp-bench-gates`) are reported in the run record "Power
@@ -94,16 +123,17 @@ run that decided something.
   registers, +3.1 ps at ports, run record "Power recovery of speed grade 8").
 - `make check-power-macro` also checks release 1.3's study pairs, so it did not run in release
   1.6's release run, where only release 1.6's pairs were checked.
-- The spin's own runs are a bench of their own (`make p8lp-bench`), since the sign-off takes at
-  most twelve runs and ECO 2's bench has twelve, so the sign-off's gate-level runs, coverage and
-  mutants do not count them. Six survivors of ECO 2's second mutant draw have reasons rather than
+- The spin's own runs are a bench of their own (`make p8lp-bench`, two design files of twelve runs
+  and one), since the sign-off takes at most twelve runs and ECO 2's bench has twelve, so the
+  sign-off's gate-level runs, coverage and mutants do not count them. Its short runs take 48 s
+  together, over the sign-off's 40 s guide. Six survivors of ECO 2's second mutant draw have reasons rather than
   tests, and E14 is covered only as far as the pins allow (verification plan, section Checks of the
   new base).
 - The sign-off gives the code RAMs about half the power of their access counts in the stream, and a
   quarter to a fifth over the whole run, and release 1.6's accumulator RAMs 82% of it in the stream.
   The cause was inferred, not confirmed (run record "Power split of speed grade 8"). The access
   reading itself infers joint enable states from each pin's duty.
-- The grade has 106,990 synthesized cells at release 1.6 against the requirements' estimate of
+- The grade has 106,928 synthesized cells at release 1.7 against the requirements' estimate of
   about 77,000.
 - The size parameter accepts 4 to 10 photons a sweep, not the 4 to 12 of the requirements, because
   the code server loads no more than 10 a channel in a sweep (specification, section Code-server
@@ -143,14 +173,14 @@ pictures, and `signoff`, the project's sign-off command, which judges every resu
 layout, simulation and equivalence tools and the way each step calls them are listed in
 `tools/README.rst`, and nothing outside `tools/` names them.
 
-The spin's targets build release 1.6. With `LP_RELEASE=1.5` they build release 1.5 as it was
-released.
+The spin's targets build release 1.7. With `LP_RELEASE=1.6` they build release 1.6's sources,
+and with `LP_RELEASE=1.5` release 1.5 as it was released.
 
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks, on the spin's two levels: model self-test, generated cases, the size checks on the spin's copy (`make p8lp-bench-sizes`), the sign-off's testbench with mutants and coverage at each level (`make ci-p8lp ci-p8lp-partition`), the spin's own runs, short (`make p8lp-bench LP_BENCH=short`), the partition through placement with its placement, floorplan and scan checks (`make ci-flow-p8lp check-floorplan-p8lp`), the proof of its placed netlist against the RTL (`make equiv-corr_channel_p8lp`), and the early sign-off of the placed partition and of the top's netlist, synthesized after the partition's full layout (`make early-p8lp`) |
 | `make signoff-p8lp` | the spin's two levels from a clean checkout, the sign-off of each, the route at several placer seeds, the project's checks (`make p8lp-checks`, with the spin's own runs, `make p8lp-bench`) and the proof against ECO 2's RTL (`make p8lp-equiv`) |
-| `make p8lp-gate-equiv` | release 1.6's synthesized levels and changed units against release 1.5's RTL in the equivalence checker; it fails while a proof is undecided, as five are (verification plan, section Equivalence of release 1.6) |
+| `make p8lp-gate-equiv` | the spin's synthesized levels and changed units against release 1.5's RTL in the equivalence checker; it fails while a proof is undecided, as five were on release 1.6 (verification plan, section Equivalence of release 1.6); not run on release 1.7 |
 | `make handoff-p8lp` | after `make signoff-p8lp`: the spin's views in `build/handoff_p8lp`, checked, with a manifest and the supply pin comparison |
 | `make check-release-1-2` to `check-release-1-5` | rebuild releases 1.2 to 1.5 and compare their DEF, netlist and GDS byte for byte with those of their release runs (`runs/release_1_*.sha256`) |
 | `make power-studies`, `power-split-p8`, `hold-buffers` | the study runs of power (each top's partition figure written by `make power-macro`, checked by `make check-power-macro`), release 1.3's power split and the hold buffers of both grades' layouts, for their run records |
