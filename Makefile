@@ -1534,8 +1534,8 @@ p8lp-checks: corr_channel_p8lp coruh_corr_p8lp $(LP)/extract.done
 	mkdir -p $(CHLP)/checks $(LP)/checks
 	$(MAKE) scan-shift clock-tree partition-checks check-floorplan $(LP_CHECKED)
 	$(MAKE) top-scan-shift top-checks four-state refine-timing $(LP_CHECKED) SCAN_REQUIRE=u_config_regs.read_clears
-	$(MAKE) p8lp-bench p8lp-bench-gates p8lp-gate-faults p8lp-outline p8lp-scan-flop p8lp-supply-pins p8lp-spare-reach \
-	  p8lp-antenna clock-report
+	$(MAKE) p8lp-bench p8lp-bench-gates p8lp-gate-faults p8lp-reset-writes p8lp-outline p8lp-scan-flop \
+	  p8lp-supply-pins p8lp-spare-reach p8lp-antenna clock-report
 
 # A spare flop is in no chain, so requiring one must fail before any simulation.
 p8lp-scan-flop: $(LP)/gds.done $(CHLP)/finish.done

@@ -561,8 +561,9 @@ shift. Scan shift is left in this order:
 
 1. ``scan_en`` goes low.
 2. ``rst_n`` and ``reg_rst_n`` are asserted together, each for at least its minimum length, while
-   ``reg_req`` is held low. ``rst_n`` clears ``RUN`` (and ECO 2's ``READ_CLEARS``), and
-   ``reg_rst_n`` abandons any transfer that the shifted reg_clk side holds.
+   ``reg_req`` is held low. ``rst_n`` clears ``RUN`` (and ECO 2's ``READ_CLEARS`` and release
+   1.7's ``NO_CORE_RESET``), and ``reg_rst_n`` abandons any transfer that the shifted reg_clk side
+   holds.
 3. Every settings register and the code are written again. The code download must include the
    first nine ``CODE`` registers (0x1000 to 0x1008, chips 0 to 287), because only those writes
    rewrite the copy.

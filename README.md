@@ -178,7 +178,7 @@ and with `LP_RELEASE=1.5` release 1.5 as it was released.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, on the spin's two levels: model self-test, generated cases, the size checks on the spin's copy (`make p8lp-bench-sizes`), the sign-off's testbench with mutants and coverage at each level (`make ci-p8lp ci-p8lp-partition`), the spin's own runs, short (`make p8lp-bench LP_BENCH=short`), the partition through placement with its placement, floorplan and scan checks (`make ci-flow-p8lp check-floorplan-p8lp`), the proof of its placed netlist against the RTL (`make equiv-corr_channel_p8lp`), and the early sign-off of the placed partition and of the top's netlist, synthesized after the partition's full layout (`make early-p8lp`) |
+| `make ci` | the landing checks, on the spin's two levels: model self-test, generated cases, the size checks on the spin's copy (`make p8lp-bench-sizes`), the sign-off's testbench with mutants and coverage at each level (`make ci-p8lp ci-p8lp-partition`), the spin's own runs, short (`make p8lp-bench LP_BENCH=short`), the unit benches of a core reset at the RAM write edges (`make p8lp-reset-writes`), the partition through placement with its placement, floorplan and scan checks (`make ci-flow-p8lp check-floorplan-p8lp`), the proof of its placed netlist against the RTL (`make equiv-corr_channel_p8lp`), and the early sign-off of the placed partition and of the top's netlist, synthesized after the partition's full layout (`make early-p8lp`) |
 | `make signoff-p8lp` | the spin's two levels from a clean checkout, the sign-off of each, the route at several placer seeds, the project's checks (`make p8lp-checks`, with the spin's own runs, `make p8lp-bench`) and the proof against ECO 2's RTL (`make p8lp-equiv`) |
 | `make p8lp-gate-equiv` | the spin's synthesized levels and changed units against release 1.5's RTL in the equivalence checker; it fails while a proof is undecided, as five were on release 1.6 (verification plan, section Equivalence of release 1.6); not run on release 1.7 |
 | `make handoff-p8lp` | after `make signoff-p8lp`: the spin's views in `build/handoff_p8lp`, checked, with a manifest and the supply pin comparison |
