@@ -1534,8 +1534,18 @@ p8lp-checks: corr_channel_p8lp coruh_corr_p8lp $(LP)/extract.done
 	mkdir -p $(CHLP)/checks $(LP)/checks
 	$(MAKE) scan-shift clock-tree partition-checks check-floorplan $(LP_CHECKED)
 	$(MAKE) top-scan-shift top-checks four-state refine-timing $(LP_CHECKED) SCAN_REQUIRE=u_config_regs.read_clears
-	$(MAKE) p8lp-bench p8lp-bench-gates p8lp-gate-faults p8lp-reset-writes p8lp-outline p8lp-scan-flop \
-	  p8lp-supply-pins p8lp-spare-reach p8lp-antenna clock-report
+	$(MAKE) p8lp-bench p8lp-bench-gates p8lp-gate-faults p8lp-reset-writes p8lp-shift-resets p8lp-outline \
+	  p8lp-scan-flop p8lp-supply-pins p8lp-spare-reach p8lp-antenna clock-report
+
+# The reset inputs in scan shift, which the sign-off's crossing check does not search: they may
+# reach only the six synchronizer flops of the shift crossing entry, and a flop's reset pin moved
+# onto rst_n must fail the check.
+p8lp-shift-resets: $(LP)/gds.done
+	mkdir -p $(LP)/checks
+	CHECK_DB=$(LP)/final.odb $(LAYOUT) scripts/shift_resets.tcl
+	! PLANT_FLOP='u_config_regs.run$$_DFFE_PN0P_' CHECK_DB=$(LP)/final.odb $(LAYOUT) scripts/shift_resets.tcl \
+	  > $(LP)/checks/shift_resets_fault.log 2>&1
+	grep "^FAIL shift_resets: flops not in the crossing entry: {u_config_regs.run}" $(LP)/checks/shift_resets_fault.log
 
 # A spare flop is in no chain, so requiring one must fail before any simulation.
 p8lp-scan-flop: $(LP)/gds.done $(CHLP)/finish.done
@@ -1607,7 +1617,7 @@ handoff-p8lp: $(LP)/views.done $(LP)/gds.done $(CHLP)/views.done $(CHLP)/gds.don
 	  P8_FAULTS=$(BUILD)/handoff_p8lp_faults
 	$(PYTHON) scripts/supply_pins.py $(P8)/final.def $(LP)/final.def --lef $(P8)/coruh_corr.lef $(HANDOFF_LP)/coruh_corr.lef
 
-.PHONY: p8lp-checks p8lp-outline p8lp-scan-flop p8lp-supply-pins p8lp-spare-reach p8lp-antenna p8lp-seeds-partition \
+.PHONY: p8lp-checks p8lp-shift-resets p8lp-outline p8lp-scan-flop p8lp-supply-pins p8lp-spare-reach p8lp-antenna p8lp-seeds-partition \
 	p8lp-seeds-top p8lp-seeds signoff-p8lp handoff-p8lp
 
 # Clock report of the spin's routed levels: insertion delay and skew at both corners, the

@@ -82,7 +82,13 @@ The crossing entry was checked with a name of it planted wrong (``u_no_such.stag
 
 The sign-off notes that shift mode "only shifts scan chains, and was not searched". The entry's
 names must match crossings that the check finds, as the planted name shows, but no other path from
-the reset inputs into a shifting flop is searched for in shift.
+the reset inputs into a shifting flop is searched for in shift. ``make p8lp-shift-resets``
+(``scripts/shift_resets.tcl``) stands in for that search on the routed top: it walks from
+``rst_n`` and ``reg_rst_n`` through buffers and inverters, stops at an OR gate held by ``scan_en``,
+and finds the six flops alone. With ``u_config_regs.run``'s reset pin planted on ``rst_n`` it
+fails::
+
+    FAIL shift_resets: flops not in the crossing entry: {u_config_regs.run}; entry's flops not reached: {}; other loads: {}
 
 Doorway budgets at the top
 ==========================

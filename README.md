@@ -80,9 +80,11 @@ run that decided something.
   Software that writes `NO_CORE_RESET` from a value that it read before a reset could hide that
   reset, which the interface specification forbids rather than prevents.
 - The sign-off does not search scan shift for crossings ("mode shift only shifts scan chains, and
-  was not searched"). The shift entry of the reset inputs names its six synchronizer flops, and a
-  wrong name fails the check, but no other path from the reset inputs into a shifting flop is
-  looked for.
+  was not searched"), a `tool:` row in `signoff/pending`. The shift entry of the reset inputs names
+  its six synchronizer flops, and a wrong name fails the check, but the sign-off looks for no other
+  path from the reset inputs into a shifting flop. Our own `make p8lp-shift-resets` stands in: on
+  release 1.7's top the reset inputs reach those six flops alone, and a flop's reset pin planted on
+  `rst_n` fails it.
 - Global routing at other placer seeds misses its target (`signoff/pending`). The partition has one
   track over its derated capacity at seed 2 of 3 (one Metal4 edge among `peak_pick`'s nets, with
   free tracks), and the top's flow stops at seeds 1 and 2 of 5 in the clock stage's reset planning,
