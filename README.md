@@ -22,7 +22,7 @@ Counter reads that clear). The flops that drive the RAMs' address, data and mask
 server's access registers have no reset, so a reset that meets a write edge can only cut the write
 and never moves it to another word (specification, section Clocks, resets and modes). The sign-off
 figures come from release 1.7's release run (commit bd65f60), and the others from the working build
-at commit 01df209, whose layouts the release run rebuilt byte for byte (run record "Core reset of
+at commit 0617268, whose layouts the release run rebuilt byte for byte (run record "Core reset of
 release 1.7").
 
 | target | specification or goal | release 1.7 | run |
@@ -195,14 +195,15 @@ and with `LP_RELEASE=1.5` release 1.5 as it was released.
 | `make cases` | regenerates the testbench programs from the reference model |
 | `make pictures-p8lp`, `pictures`, `congestion-pictures` | redraws the layout pictures of the spin and of release 1.2, and release 1.2's global-route congestion maps, in `doc/images` |
 
-CI runs the three benches beside the other steps. In a clean clone of commit 22aa547 with an empty
-home folder, `.ci/run` passed its 12 steps in 17 minutes 16 seconds, of which the top's bench with
-mutants and coverage took 17 minutes 1 second and the steps that do not run beside it 6 minutes 5
-seconds. The spin's partition is hardened at eight photons a sweep, so its copy elaborates at that
-size alone, and the size checks require sizes 4 and 10 to stop at that check and 3 and 11 at the
-range check. The elaboration at 4 and 10 is left to release 1.2's RTL (`make bench-sizes`). Release
-1.2's flow, equivalence, floorplan, early and bench steps and the benches of ECO 1, speed grade 8
-and ECO 2 last ran in CI at commit b1a58a3, where CI passed, and their make targets still run them.
+CI runs the three benches beside the other steps. In a clean clone of commit a887ecb with an empty
+home folder, `.ci/run` passed its 13 steps in 18 minutes 56 seconds, while both levels' release
+sign-offs ran on the same machine. The top's bench with mutants and coverage took 18 minutes 39
+seconds of it, and the steps that do not run beside it 6 minutes 22 seconds. The spin's partition is
+hardened at eight photons a sweep, so its copy elaborates at that size alone, and the size checks
+require sizes 4 and 10 to stop at that check and 3 and 11 at the range check. The elaboration at 4
+and 10 is left to release 1.2's RTL (`make bench-sizes`). Release 1.2's flow, equivalence,
+floorplan, early and bench steps and the benches of ECO 1, speed grade 8 and ECO 2 last ran in CI at
+commit b1a58a3, where CI passed. Their make targets are kept and were not run since.
 
 `build/` is the build folder, and a stage is redone when the content of its inputs changes.
 `SIGNOFF_JOBS` sets the sign-off's parallel jobs and `THREADS` each tool's threads, so that the
