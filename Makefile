@@ -1611,7 +1611,7 @@ signoff-p8lp: signoff-corr_channel_p8lp signoff-coruh_corr_p8lp p8lp-seeds p8lp-
 # levels. Its abstract keeps release 1.3's signal pins (the frozen check) and supply pin places.
 HANDOFF_LP := $(BUILD)/handoff_p8lp
 
-handoff-p8lp: $(LP)/views.done $(LP)/gds.done $(CHLP)/views.done $(CHLP)/gds.done
+handoff-p8lp: $(LP)/views.done $(LP)/gds.done $(CHLP)/views.done $(CHLP)/gds.done $(P8)/views.done
 	$(MAKE) handoff-p8 P8_TOP=$(LP) P8_TOP_RUN=coruh_corr_p8lp P8_PART=corr_channel_p8lp P8_PART_DIR=$(CHLP) \
 	  P8_HANDOFF_TARGET=handoff-p8lp HANDOFF_P8=$(HANDOFF_LP) HANDOFF_P8_SDC=$(BUILD)/handoff_p8lp_sdc \
 	  P8_FAULTS=$(BUILD)/handoff_p8lp_faults

@@ -191,7 +191,16 @@ top ``--record``                             SIGNOFF PASS, 31 checks (frozen 4 o
                                              goals 4 of 4); 61 minutes from the clone
 ============================================ ========================================================
 
-The recorded figures were committed as bd65f60, release 1.7.
+The recorded figures were committed as bd65f60, release 1.7. At that commit ``--release`` gave
+SIGNOFF PASS at both levels, run side by side in 30 minutes: the partition with 30 checks, record
+17 of 17 and goals 1 of 1, and the top with 32 checks, record 18 of 18, frozen 4 of 4, levels 1 of
+1 and goals 4 of 4, lock applied at both. ``make handoff-p8lp`` then stopped at its supply pin
+comparison, which reads release 1.3's top abstract, since nothing in the clone had built it (its
+prerequisite is now listed). After ``make build/coruh_corr_p8/views.done`` it built and checked
+``build/handoff_p8lp`` (34 files with their manifest), every planted fault of the hand-off failing
+and the abstract's 238 supply pin places agreeing with release 1.3's. A clean clone of a887ecb ran
+CI (``.ci/run``, empty home folder) beside the two ``--release`` runs: 13 steps passed in 18
+minutes 56 seconds.
 
 What was not run
 ================

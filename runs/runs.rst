@@ -965,3 +965,25 @@ patch has not changed since commit f68f503.
      - 0
      - 588,029
      - `Core reset of release 1.7 <core_reset_1_7.rst>`_
+   * - release 1.7, --release
+     - bd65f60
+     - corr_channel_p8lp
+     - SIGNOFF PASS, 30 checks, record 17 of 17, goals 1 of 1
+     - +0.669
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 642,755
+     - `Core reset of release 1.7 <core_reset_1_7.rst>`_
+   * - release 1.7, --release
+     - bd65f60
+     - coruh_corr_p8lp
+     - SIGNOFF PASS, 32 checks, record 18 of 18, frozen 4 of 4, goals 4 of 4
+     - +0.681
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 588,029
+     - `Core reset of release 1.7 <core_reset_1_7.rst>`_
