@@ -99,8 +99,9 @@ run that decided something.
   a13eb22 (run record "Core reset of release 1.7", section Release run). `scripts/mask_compare.py`
   with `eco2/masks.txt` last ran in release 1.4's release run, in a clone of commit fb4e176 (run
   record "ECO 2"). The RTL patches of `eco/`, `grade8/` and `eco2/` remain in the delivered sources.
-- The code-load and whole-run power studies, the memories' reading at their access counts and
-  `make p8lp-gate-equiv` were not run on release 1.7.
+- The code-load and whole-run power studies, the memories' reading at their access counts, `make
+  p8lp-gate-equiv`, and the spin's gate-level runs and planted enables (`make p8lp-bench-gates`,
+  `p8lp-gate-faults`) were not run on release 1.7.
 - Design review rows P6 to P10 have their runs in the spin's own bench, each failing on its planted
   enable (`make p8lp-gate-faults`), and the locked bench passes on both final netlists. The spin's
   runs on the final netlists (`make p8lp-bench-gates`) are reported in the run record "Power
