@@ -1246,7 +1246,7 @@ p8lp-src: $(LP)/src.done
 # bench has twelve, so these run in a bench of their own (study coruh_corr_p8lp_checks). The runs
 # from stopped_readback on cover the gates of release 1.6, and gated_resets runs from two random
 # start states, since a gate closed in reset shows only where the start gives the reset no edge.
-# Full and short hold twelve runs each, so reset_frames (release 1.7's STATUS.NO_CORE_RESET) has
+# Full and short hold twelve runs each, so reset_frames (release 1.7's NO_CORE_RESET register) has
 # a third design file, checks_resets.json, which both variants of p8lp-bench run as well.
 LP_CHECK_SRC := $(LP)/checks_src
 LP_RUNS = +test=final_frame +test=pin_timing +test=runstop_ready +test=peak_shapes \
