@@ -200,7 +200,7 @@ prerequisite is now listed). After ``make build/coruh_corr_p8/views.done`` it bu
 ``build/handoff_p8lp`` (34 files with their manifest), every planted fault of the hand-off failing
 and the abstract's 238 supply pin places agreeing with release 1.3's. A clean clone of a887ecb ran
 CI (``.ci/run``, empty home folder) beside the two ``--release`` runs: 13 steps passed in 18
-minutes 56 seconds.
+minutes 56 seconds. A clean clone of 9607f74 alone passed them in 16 minutes 41 seconds.
 
 What was not run
 ================
