@@ -1534,8 +1534,8 @@ p8lp-checks: corr_channel_p8lp coruh_corr_p8lp $(LP)/extract.done
 	mkdir -p $(CHLP)/checks $(LP)/checks
 	$(MAKE) scan-shift clock-tree partition-checks check-floorplan $(LP_CHECKED)
 	$(MAKE) top-scan-shift top-checks four-state refine-timing $(LP_CHECKED) SCAN_REQUIRE=u_config_regs.read_clears
-	$(MAKE) p8lp-bench p8lp-bench-gates p8lp-gate-faults p8lp-reset-writes p8lp-shift-resets p8lp-outline \
-	  p8lp-scan-flop p8lp-supply-pins p8lp-spare-reach p8lp-antenna clock-report
+	$(MAKE) p8lp-bench p8lp-bench-gates p8lp-gate-faults p8lp-reset-writes p8lp-shift-resets p8lp-reset-planning \
+	  p8lp-outline p8lp-scan-flop p8lp-supply-pins p8lp-spare-reach p8lp-antenna clock-report
 
 # The reset inputs in scan shift, which the sign-off's crossing check does not search: they may
 # reach only the six synchronizer flops of the shift crossing entry, and a flop's reset pin moved
@@ -1546,6 +1546,24 @@ p8lp-shift-resets: $(LP)/gds.done
 	! PLANT_FLOP='u_config_regs.run$$_DFFE_PN0P_' CHECK_DB=$(LP)/final.odb $(LAYOUT) scripts/shift_resets.tcl \
 	  > $(LP)/checks/shift_resets_fault.log 2>&1
 	grep "^FAIL shift_resets: flops not in the crossing entry: {u_config_regs.run}" $(LP)/checks/shift_resets_fault.log
+
+# The top's core reset planning on a planted case: tests/reset_planning/inverter_pair.tcl puts a
+# repair inverter pair after each logic inverter of the core reset in the clock stage's database.
+# The flow's planning must walk that database to the same loads and buffers. The planning as it
+# stood at RESET_PLANNING_BEFORE, which carried the inversion on past such an inverter, must stop
+# on it.
+RESET_PLANNING_BEFORE := 446e7c8
+p8lp-reset-planning: $(LP)/cts.done
+	mkdir -p $(LP)/checks
+	RESET_TCL=flow/coruh_corr/reset.tcl CHECK_DB=$(LP)/5_cts.odb PLANTED_DB=$(LP)/checks/reset_planning.odb \
+	  $(LAYOUT) tests/reset_planning/inverter_pair.tcl > $(LP)/checks/reset_planning.log 2>&1 \
+	  || { tail -5 $(LP)/checks/reset_planning.log; exit 1; }
+	grep "^PASS reset_planning:" $(LP)/checks/reset_planning.log
+	git show $(RESET_PLANNING_BEFORE):flow/coruh_corr/reset.tcl > $(LP)/checks/reset_planning_before.tcl
+	! RESET_TCL=$(LP)/checks/reset_planning_before.tcl CHECK_DB=$(LP)/5_cts.odb \
+	  PLANTED_DB=$(LP)/checks/reset_planning_before.odb $(LAYOUT) tests/reset_planning/inverter_pair.tcl \
+	  > $(LP)/checks/reset_planning_before.log 2>&1
+	grep "reset: .* takes .* through an odd number of inverters" $(LP)/checks/reset_planning_before.log
 
 # A spare flop is in no chain, so requiring one must fail before any simulation.
 p8lp-scan-flop: $(LP)/gds.done $(CHLP)/finish.done
@@ -1617,8 +1635,8 @@ handoff-p8lp: $(LP)/views.done $(LP)/gds.done $(CHLP)/views.done $(CHLP)/gds.don
 	  P8_FAULTS=$(BUILD)/handoff_p8lp_faults
 	$(PYTHON) scripts/supply_pins.py $(P8)/final.def $(LP)/final.def --lef $(P8)/coruh_corr.lef $(HANDOFF_LP)/coruh_corr.lef
 
-.PHONY: p8lp-checks p8lp-shift-resets p8lp-outline p8lp-scan-flop p8lp-supply-pins p8lp-spare-reach p8lp-antenna p8lp-seeds-partition \
-	p8lp-seeds-top p8lp-seeds signoff-p8lp handoff-p8lp
+.PHONY: p8lp-checks p8lp-shift-resets p8lp-reset-planning p8lp-outline p8lp-scan-flop p8lp-supply-pins p8lp-spare-reach \
+	p8lp-antenna p8lp-seeds-partition p8lp-seeds-top p8lp-seeds signoff-p8lp handoff-p8lp
 
 # Clock report of the spin's routed levels: insertion delay and skew at both corners, the
 # clock-gate enables in both modes and at both corners, the doorway budgets and the TDC clock. The

@@ -4,9 +4,10 @@ proc reset_is_buffer {master} {
     return [regexp {^sg13g2_(buf|dlygate|inv)_\w+$} $master]
 }
 
-# An inverter whose output feeds only logic, through buffers at most, and no reset pin takes the
-# reset as data (a clock gate's enable that opens while reset is asserted). It is a load of the
-# tree itself, and the buffers after it are left to the repairs.
+# An inverter whose output feeds only logic, through buffers and inverters at most, and no reset
+# pin takes the reset as data (a clock gate's enable that opens while reset is asserted). It is a
+# load of the tree itself, and the buffers and inverter pairs that the repairs put after it are
+# theirs.
 proc reset_logic_inverter {inst} {
     if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
         return 0
@@ -28,7 +29,9 @@ proc reset_logic_inverter {inst} {
             set name [$master getName]
             if {[regexp {^sg13g2_(buf|dlygate)_} $name]} {
                 lappend nets [[$load findITerm X] getNet]
-            } elseif {[string match sg13g2_inv_* $name] || ![string match sg13g2_* $name]
+            } elseif {[string match sg13g2_inv_* $name]} {
+                lappend nets [[$load findITerm Y] getNet]
+            } elseif {![string match sg13g2_* $name]
                 || [string match reset_copy_* [$load getName]]
                 || [$iterm getMTerm] in [list [$master findMTerm RESET_B] [$master findMTerm SET_B]]} {
                 return 0
