@@ -1217,6 +1217,7 @@ endif
 LP_CASES := $(ECO2_CASES)
 ifeq ($(LP_RELEASE),1.7)
 LP_PATCHES += $(wildcard p8lp/core_reset.patch)
+CHLP_RELEASE_SETTINGS += $(wildcard p8lp/corr_channel_1_7.env)
 TOPLP_RELEASE_SETTINGS += $(wildcard p8lp/coruh_corr_1_7.env)
 endif
 LP_DESIGN = $(PYTHON) scripts/derive_design.py $(1) $(2) --src $(3) --grade 8 --partition corr_channel_p8lp \

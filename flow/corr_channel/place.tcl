@@ -23,11 +23,61 @@ if {[info exists ::env(SPARE_PITCH)]} {
     spare_cells $::env(SPARE_PITCH) $build_dir/spare_cells.tsv
 }
 
+# Registers whose names start with prefix, and the logic in front of them back to other registers,
+# macros and ports
+proc fanin_cone {prefix} {
+    set block [ord::get_db_block]
+    set cells {}
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[string match "${prefix}.*" [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+            lappend cells [$inst getName]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+                    lappend nets [$iterm getNet]
+                }
+            }
+        }
+    }
+    set seen [dict create]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {$net eq "NULL" || [dict exists $seen $net] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            set driver [$iterm getInst]
+            if {![$iterm isOutputSignal] || [[$driver getMaster] isBlock] || [$driver findITerm CLK] ne "NULL"
+                || [$driver isFixed]} {
+                continue
+            }
+            lappend cells [$driver getName]
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend nets [$input getNet]
+                }
+            }
+        }
+    }
+    return [lsort -unique $cells]
+}
+
 # First placement
 # PLACE_PADDING sites either side of every cell, where the speed grade asks for them: its
 # peak_pick comparators packed into one spot whose vertical wires overflowed the router's Metal4.
+# PLACE_CONE_PADDING sites either side of the registers named PLACE_CONE.* and of their fan-in
+# logic, where a release asks for more room round that unit alone.
 if {[info exists ::env(PLACE_PADDING)]} {
     set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+}
+if {[info exists ::env(PLACE_CONE)]} {
+    set prefix $::env(PLACE_CONE)
+    set sites $::env(PLACE_CONE_PADDING)
+    set cone [fanin_cone $prefix]
+    set_placement_padding -instances [get_cells $cone] -left $sites -right $sites
+    puts "place: $sites sites either side of the [llength $cone] cells of ${prefix}'s registers and their logic"
 }
 global_placement -timing_driven -density $density {*}[tool_options place]
 
