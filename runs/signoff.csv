@@ -31,18 +31,18 @@ corr_channel_p8,wire_length_um,1.81704e+06
 corr_channel_p8lp,bench_double_close_latency_cycles,342
 corr_channel_p8lp,bench_photon_rate_mcps,8.333
 corr_channel_p8lp,bench_window_latency_cycles,333
-corr_channel_p8lp,cell_area_um2,642755
+corr_channel_p8lp,cell_area_um2,649125
 corr_channel_p8lp,core_area_um2,1.66726e+06
 corr_channel_p8lp,die_area_um2,1.6845e+06
 corr_channel_p8lp,excepted_endpoints,0
 corr_channel_p8lp,exceptions,2
-corr_channel_p8lp,hold_slack_ns,0.070326
+corr_channel_p8lp,hold_slack_ns,0.085791
 corr_channel_p8lp,period_ns,7.5
-corr_channel_p8lp,power_mw,55.1533
-corr_channel_p8lp,setup_slack_ns,0.668983
+corr_channel_p8lp,power_mw,57.5905
+corr_channel_p8lp,setup_slack_ns,1.13825
 corr_channel_p8lp,synth_cells,22201
 corr_channel_p8lp,timed_endpoints,31830
-corr_channel_p8lp,wire_length_um,1.84027e+06
+corr_channel_p8lp,wire_length_um,1.86266e+06
 coruh_corr,bench_photon_rate_mcps,5.208
 coruh_corr,bench_window_latency_cycles,333
 coruh_corr,cell_area_um2,562528
@@ -110,16 +110,16 @@ coruh_corr_p8_eco2,wire_length_um,3.02324e+06
 coruh_corr_p8lp,bench_double_close_latency_cycles,342
 coruh_corr_p8lp,bench_photon_rate_mcps,8.333
 coruh_corr_p8lp,bench_window_latency_cycles,333
-coruh_corr_p8lp,cell_area_um2,588029
+coruh_corr_p8lp,cell_area_um2,575591
 coruh_corr_p8lp,core_area_um2,8.91779e+06
 coruh_corr_p8lp,die_area_um2,9.15594e+06
 coruh_corr_p8lp,excepted_endpoints,358
 coruh_corr_p8lp,exceptions,10
-coruh_corr_p8lp,hold_slack_ns,0.079952
+coruh_corr_p8lp,hold_slack_ns,0.087527
 coruh_corr_p8lp,max_delays_ns,7.5
 coruh_corr_p8lp,period_ns,7.5
-coruh_corr_p8lp,power_mw,241.142
-coruh_corr_p8lp,setup_slack_ns,0.680532
-coruh_corr_p8lp,synth_cells,18124
+coruh_corr_p8lp,power_mw,250.7
+coruh_corr_p8lp,setup_slack_ns,1.02119
+coruh_corr_p8lp,synth_cells,18119
 coruh_corr_p8lp,timed_endpoints,26517
-coruh_corr_p8lp,wire_length_um,3.17726e+06
+coruh_corr_p8lp,wire_length_um,3.12595e+06
