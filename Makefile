@@ -1197,10 +1197,11 @@ handoff-eco2: handoff-p8 $(ECO2)/views.done $(ECO2)/gds.done
 # so that its READ_CLEARS flop is scanned like every other. The copy is ECO 2's, with the partition
 # renamed corr_channel_p8lp, and its bench is ECO 2's as it stands.
 #
-# The levels build release 1.7 by default: release 1.6's power recovery (p8lp/power_partition.patch
-# and p8lp/power_top.patch, settings p8lp/*_1_6.env) and the core-reset changes of
-# p8lp/core_reset.patch. LP_RELEASE=1.6 builds release 1.6's RTL, and LP_RELEASE=1.5 builds
-# release 1.5 as it was released, into the folder LP_ROOT (make check-release-1-5).
+# The levels build release 1.7.1 by default (LP_RELEASE=1.7): release 1.6's power recovery
+# (p8lp/power_partition.patch and p8lp/power_top.patch, settings p8lp/*_1_6.env), release 1.7's
+# core-reset changes (p8lp/core_reset.patch) and the layout settings p8lp/*_1_7.env. LP_RELEASE=1.6
+# builds release 1.6's RTL, and LP_RELEASE=1.5 builds release 1.5 as it was released, into the
+# folder LP_ROOT (make check-release-1-5).
 LP_RELEASE ?= 1.7
 LP_ROOT ?= $(BUILD)
 LP := $(LP_ROOT)/coruh_corr_p8lp

@@ -1173,6 +1173,18 @@ is +0.386 ns and the worst partition side +0.911 ns (slow corner, functional mod
 241.14 mW over the photon stream and a partition 55.15 mW, and the drop is 0.109% and 0.113% on the
 top's ``VDD`` and ``VSS`` (release run of commit bd65f60, run record "Core reset of release 1.7").
 
+Release 1.7.1, placer seeds
+===========================
+
+Release 1.7.1 is release 1.7's RTL, registers, floorplan and pins, laid out again. The partition
+places ``peak_pick``'s registers and their logic with more room, and the top's clock stage plans its
+reset tree at every placer seed (run record "Placer seeds of release 1.7"). Every layout
+file and timing view of both levels is new, under release 1.7's names, and the partition's abstract
+keeps its outline and pins. The worst top side is +0.455 ns and the worst partition side +1.088 ns
+(slow corner, functional mode), the block draws 250.70 mW over the photon stream and a partition
+57.59 mW, and the drop is 0.106% and 0.111% on the top's ``VDD`` and ``VSS`` (release run of
+commit a99a3c0).
+
 What was not checked
 ====================
 

@@ -1144,6 +1144,14 @@ partition  1 to 3       0, 0, 0                   +1.101, +1.181, +1.051 ns
 top        1 to 5       0, 0, 0, 0, 0             +0.959, +0.965, +1.037, +1.199, +0.804 ns
 ========== ============ ========================= =======================================
 
+``make p8lp-seeds`` does the same for the spin's levels. With one site, the router's tightest
+area still reached 98% (release 1.6) and 93% (release 1.7) of what detailed routing can fill at
+placer seeds 1 to 9, and a Metal4 edge among ``peak_pick``'s nets went one track over at seed 5 of
+release 1.6 and seed 2 of release 1.7. Release 1.7's partition therefore places
+``peak_pick``'s registers and the logic in front of them, back to other registers, RAMs and ports,
+with two sites of padding a side (``PLACE_CONE`` and ``PLACE_CONE_PADDING``), and every other cell
+with one (run record "Placer seeds of release 1.7").
+
 What stays
 ----------
 

@@ -7,6 +7,109 @@ folder, signed off at every level with the release bars. This page keeps the ear
 newest first, with the figures that each was released with and the run that gave them. The current
 release and its figures are in the README.
 
+Release 1.7, core reset
+=======================
+
+Release 1.7 is commit bd65f60. It keeps release 1.6's data path, die, outline and pins, and mends
+two faults at a core reset. The register ``NO_CORE_RESET`` (0x000C), set by software and cleared
+only by ``rst_n``, shows a core reset to a frame reader, since a ``CONTROL`` write held by the port
+through the reset, or computed from a read made before it, restores ``READ_CLEARS`` (interface
+specification, section Counter reads that clear). The flops that drive the RAMs' address, data and
+mask pins and the code server's access registers have no reset, so a reset that meets a write edge
+can only cut the write and never moves it to another word (specification, section Clocks, resets
+and modes). The sign-off figures below come from release 1.7's release run (commit bd65f60), and
+the others from the working build at commit 0617268, whose layouts the release run rebuilt byte for
+byte (run record "Core reset of release 1.7"). Release 1.7 missed its global route at other placer
+seeds, which release 1.7.1 mends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification or goal
+     - release 1.7
+     - run
+   * - clock
+     - 133.33 MHz (7.5 ns)
+     - met at both levels, 7.5 ns
+     - sign-off
+   * - setup slack, slow corner
+     - 0 ns or more
+     - partition +0.669 ns, top +0.681 ns
+     - sign-off
+   * - setup slack, fast corner
+     - 0 ns or more
+     - partition +2.413 ns, top +2.508 ns
+     - sign-off
+   * - hold slack, slow corner
+     - 0 ns or more
+     - partition +0.241 ns, top +0.227 ns
+     - sign-off
+   * - hold slack, fast corner
+     - 0 ns or more
+     - partition +0.070 ns, top +0.080 ns
+     - sign-off
+   * - flat timing across both levels
+     - 0 ns or more
+     - setup +0.680 ns (slow), hold +0.078 ns (fast)
+     - flat timing, ``make p8lp-checks``
+   * - port budgets
+     - half the period a side
+     - top side +0.386 ns, partition side +0.911 ns
+     - ``make p8lp-checks``
+   * - power, photon stream, sign-off
+     - 72.23 mW a partition, 316.19 mW block (goals)
+     - partition 55.15 mW, block 241.14 mW
+     - sign-off, power window
+   * - static drop at the top, photon stream
+     - 2% of the core's 3%
+     - ``VDD`` 0.109%, ``VSS`` 0.113%
+     - sign-off
+   * - static drop in the partition, photon stream
+     - 1% of the core's 3%
+     - ``VDD`` 0.031%, ``VSS`` 0.033%
+     - sign-off
+   * - static drop, ``VDD_TDC``
+     - 2%
+     - 0%, since the TDC's view carries no power (not a measurement)
+     - sign-off
+   * - partition area and utilization
+     - 52%
+     - 642,755 um2 of cells, 51.7%
+     - floorplan check, ``make p8lp-checks``
+   * - cells, synthesized
+     - 16,000 a partition, 13,000 top (estimates)
+     - partition 22,201, top 18,124, 106,928 in all
+     - synthesis
+   * - window latency
+     - 384 cycles at most (333, and 342 for two closes in one sweep, as specified)
+     - 333, 342 cycles
+     - latency run
+   * - sustained photon rate
+     - 8.3 Mcounts/s a channel
+     - 8.333 Mcounts/s
+     - workload run
+   * - scan
+     - full scan, 8 chains at the top
+     - 8 chains of 3,990 to 4,083 flops through the partitions' 4 each
+     - scan shift of the routed netlist
+   * - coverage
+     - 90%
+     - partition 100% of lines, 99.3% of branches; top 99.3%, 98.3%
+     - sign-off
+   * - mutants caught
+     - 26 of 30, 14 of 20 in control logic
+     - partition 28 and 15, top 29 and 15
+     - sign-off
+   * - core reset in a frame, at a RAM write
+     - no frame lost unseen, no other word written
+     - ``reset_frames`` passes; 10 of 10 unit cases
+     - ``make p8lp-bench``, ``make p8lp-reset-writes``
+   * - global-route overflow
+     - none at 3 partition and 5 top seeds
+     - missed: partition 0, 1 and 0 tracks; top 0 at seeds 3 to 5, and the flow stops in the reset planning at seed 2, and at seed 1 too in the run of the run record (mended in release 1.7.1)
+     - ``make p8lp-seeds``
+
 Release 1.6, power recovery
 ===========================
 

@@ -1203,6 +1203,13 @@ is the kind that ``plant_fault.py`` takes.
        alone (the kit's own deck passes it)
      - strict antenna rules
      - ``FAIL Ant.b_Metal1``
+   * - repair inverter pair after a logic inverter of the core reset
+     - an ``sg13g2_inv_4`` and an ``sg13g2_inv_1`` put after each inverter of the core reset whose
+       loads are logic alone, in front of one of those loads, in a copy of the top's clock-stage
+       database (``tests/reset_planning/inverter_pair.tcl``); the flow's planning must walk it
+       to the same loads and buffers, and the planning of commit 446e7c8 must stop on it
+     - core reset planning (``make p8lp-reset-planning``)
+     - ``reset: ... takes ... through an odd number of inverters`` (commit 446e7c8's planning)
 
 Two of these faults are larger than a layout is likely to be wrong. Every doorway path has over
 2.1 ns of setup slack at the slow corner, and one delay cell in place of a buffer took at most

@@ -987,3 +987,80 @@ patch has not changed since commit f68f503.
      - 0
      - 588,029
      - `Core reset of release 1.7 <core_reset_1_7.rst>`_
+   * - release 1.7, placer seeds 1 to 9 and 1 to 18 of the partition
+     - f50c999
+     - corr_channel_p8lp
+     - global route
+     - \-
+     - \-
+     - \-
+     - 0 or 1 (1 at seeds 2, 6, 7 with one site; at seed 5 with two sites round ``peak_pick``)
+     - \-
+     - \-
+     - `Placer seeds of release 1.7 <placer_seeds_1_7.rst>`_
+   * - release 1.7.1, first layout
+     - 04c6f7e
+     - corr_channel_p8lp
+     - finish
+     - +1.146
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - \-
+     - `Placer seeds of release 1.7 <placer_seeds_1_7.rst>`_
+   * - release 1.7.1, first layout
+     - 04c6f7e
+     - coruh_corr_p8lp
+     - finish
+     - +1.035
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 575,591
+     - `Placer seeds of release 1.7 <placer_seeds_1_7.rst>`_
+   * - release 1.7.1, --record
+     - 04c6f7e
+     - corr_channel_p8lp
+     - SIGNOFF PASS, 29 checks
+     - +1.138
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 649,125
+     - `Placer seeds of release 1.7 <placer_seeds_1_7.rst>`_
+   * - release 1.7.1, --record
+     - 04c6f7e
+     - coruh_corr_p8lp
+     - SIGNOFF PASS, 31 checks
+     - +1.021
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 575,591
+     - `Placer seeds of release 1.7 <placer_seeds_1_7.rst>`_
+   * - release 1.7.1, --release
+     - a99a3c0
+     - corr_channel_p8lp
+     - SIGNOFF PASS, 30 checks, record 17 of 17, goals 1 of 1
+     - +1.138
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 649,125
+     - `Placer seeds of release 1.7 <placer_seeds_1_7.rst>`_
+   * - release 1.7.1, --release
+     - a99a3c0
+     - coruh_corr_p8lp
+     - SIGNOFF PASS, 32 checks, record 18 of 18, frozen 4 of 4, goals 4 of 4
+     - +1.021
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 575,591
+     - `Placer seeds of release 1.7 <placer_seeds_1_7.rst>`_

@@ -12,46 +12,50 @@ its two code RAMs, the peak refinement and the register port.
 *The routed top, 3,703.68 x 2,472.12 um: four partitions around the spine, the TDC and its ring at
 the west end, the two code RAMs beside the central channel (`make pictures-p8lp`).*
 
-## Release 1.7
+## Release 1.7.1
 
-Release 1.7 keeps release 1.6's data path, die, outline and pins, and mends two faults at a core
-reset. The register `NO_CORE_RESET` (0x000C), set by software and cleared only by `rst_n`, now shows
-a core reset to a frame reader, since a `CONTROL` write held by the port through the reset, or
-computed from a read made before it, restores `READ_CLEARS` (interface specification, section
-Counter reads that clear). The flops that drive the RAMs' address, data and mask pins and the code
-server's access registers have no reset, so a reset that meets a write edge can only cut the write
-and never moves it to another word (specification, section Clocks, resets and modes). The sign-off
-figures come from release 1.7's release run (commit bd65f60), and the others from the working build
-at commit 0617268, whose layouts the release run rebuilt byte for byte (run record "Core reset of
-release 1.7").
+Release 1.7.1 is release 1.7's RTL laid out again, so that both levels route at every placer seed
+of the check (run record "Placer seeds of release 1.7"). The partition places `peak_pick`'s
+registers and the logic in front of them with two sites of padding a side, and the top's clock
+stage plans its core reset tree past an inverter pair that the timing repair puts after a logic
+inverter of the reset. Release 1.7 keeps release 1.6's data path, die, outline and pins, and mends
+two faults at a core reset. The register `NO_CORE_RESET` (0x000C), set by software and cleared only
+by `rst_n`, shows a core reset to a frame reader, since a `CONTROL` write held by the port through
+the reset, or computed from a read made before it, restores `READ_CLEARS` (interface specification,
+section Counter reads that clear). The flops that drive the RAMs' address, data and mask pins and
+the code server's access registers have no reset, so a reset that meets a write edge can only cut
+the write and never moves it to another word (specification, section Clocks, resets and modes). The
+sign-off figures come from release 1.7.1's release run (commit a99a3c0), and the others from the
+checks of that run's clean clone, whose layouts equal the working build's byte for byte.
 
-| target | specification or goal | release 1.7 | run |
+| target | specification or goal | release 1.7.1 | run |
 |---|---|---|---|
 | clock | 133.33 MHz (7.5 ns) | met at both levels, 7.5 ns | sign-off |
-| setup slack, slow corner | 0 ns or more | partition +0.669 ns, top +0.681 ns | sign-off |
-| setup slack, fast corner | 0 ns or more | partition +2.413 ns, top +2.508 ns | sign-off |
-| hold slack, slow corner | 0 ns or more | partition +0.241 ns, top +0.227 ns | sign-off |
-| hold slack, fast corner | 0 ns or more | partition +0.070 ns, top +0.080 ns | sign-off |
-| flat timing across both levels | 0 ns or more | setup +0.680 ns (slow), hold +0.078 ns (fast) | flat timing, `make p8lp-checks` |
-| port budgets | half the period a side | top side +0.386 ns, partition side +0.911 ns | `make p8lp-checks` |
-| power, photon stream, sign-off | 72.23 mW a partition, 316.19 mW block (goals) | partition 55.15 mW, block 241.14 mW | sign-off, power window |
-| static drop at the top, photon stream | 2% of the core's 3% | `VDD` 0.109%, `VSS` 0.113% | sign-off |
-| static drop in the partition, photon stream | 1% of the core's 3% | `VDD` 0.031%, `VSS` 0.033% | sign-off |
+| setup slack, slow corner | 0 ns or more | partition +1.138 ns, top +1.021 ns | sign-off |
+| setup slack, fast corner | 0 ns or more | partition +2.541 ns, top +2.534 ns | sign-off |
+| hold slack, slow corner | 0 ns or more | partition +0.274 ns, top +0.275 ns | sign-off |
+| hold slack, fast corner | 0 ns or more | partition +0.086 ns, top +0.088 ns | sign-off |
+| flat timing across both levels | 0 ns or more | setup +1.019 ns (slow), hold +0.086 ns (fast) | flat timing, `make p8lp-checks` |
+| port budgets | half the period a side | top side +0.455 ns, partition side +1.088 ns | `make p8lp-checks` |
+| power, photon stream, sign-off | 72.23 mW a partition, 316.19 mW block (goals) | partition 57.59 mW, block 250.70 mW | sign-off, power window |
+| static drop at the top, photon stream | 2% of the core's 3% | `VDD` 0.106%, `VSS` 0.111% | sign-off |
+| static drop in the partition, photon stream | 1% of the core's 3% | `VDD` 0.035%, `VSS` 0.034% | sign-off |
 | static drop, `VDD_TDC` | 2% | 0%, since the TDC's view carries no power (not a measurement) | sign-off |
-| partition area and utilization | 52% | 642,755 um2 of cells, 51.7% | floorplan check, `make p8lp-checks` |
-| cells, synthesized | 16,000 a partition, 13,000 top (estimates) | partition 22,201, top 18,124, 106,928 in all | synthesis |
+| partition area and utilization | 52% | 649,125 um2 of cells, 52.2% | floorplan check, `make p8lp-checks` |
+| cells, synthesized | 16,000 a partition, 13,000 top (estimates) | partition 22,201, top 18,119, 106,923 in all | synthesis |
 | window latency | 384 cycles at most (333, and 342 for two closes in one sweep, as specified) | 333, 342 cycles | latency run |
 | sustained photon rate | 8.3 Mcounts/s a channel | 8.333 Mcounts/s | workload run |
 | scan | full scan, 8 chains at the top | 8 chains of 3,990 to 4,083 flops through the partitions' 4 each | scan shift of the routed netlist |
 | coverage | 90% | partition 100% of lines, 99.3% of branches; top 99.3%, 98.3% | sign-off |
 | mutants caught | 26 of 30, 14 of 20 in control logic | partition 28 and 15, top 29 and 15 | sign-off |
 | core reset in a frame, at a RAM write | no frame lost unseen, no other word written | `reset_frames` passes; 10 of 10 unit cases | `make p8lp-bench`, `make p8lp-reset-writes` |
-| global-route overflow | none at 3 partition and 5 top seeds | missed: partition 0, 1 and 0 tracks; top 0 at seeds 3 to 5, and the flow stops at seeds 1 and 2 in the reset planning (`signoff/pending`) | `make p8lp-seeds` |
+| global-route overflow | none at 3 partition and 5 top seeds | none: partition 0, 0 and 0 tracks at seeds 1 to 3; top 0, 0, 0, 0 and 0 at seeds 1 to 5 | `make p8lp-seeds` |
 
 ## Releases
 
 | release | commit | what it is | run record |
 |---|---|---|---|
+| 1.7.1 | a99a3c0 | release 1.7 laid out again: two sites of padding round `peak_pick`, the top's reset planning past repair inverter pairs; global route clean at every placer seed | "Placer seeds of release 1.7", section Release run |
 | 1.7 | bd65f60 | core-reset mends: register `NO_CORE_RESET` for frame readers, no reset on the RAMs' address, data and mask flops | "Core reset of release 1.7", section Release run |
 | 1.6 | a9a81b2 | power recovery: clock gates on each unit's own work, no accumulator access in an empty middle sweep | "Power recovery of speed grade 8", section Release run |
 | 1.5 | 2e761ef | new base of speed grade 8: release 1.4's function with `READ_CLEARS` scanned, both levels laid out again on release 1.3's floorplan, power and drop over the photon stream | "New base of speed grade 8", section Release run |
@@ -85,11 +89,16 @@ run that decided something.
   path from the reset inputs into a shifting flop. Our own `make p8lp-shift-resets` stands in: on
   release 1.7's top the reset inputs reach those six flops alone, and a flop's reset pin planted on
   `rst_n` fails it.
-- Global routing at other placer seeds misses its target (`signoff/pending`). The partition has one
-  track over its derated capacity at seed 2 of 3 (one Metal4 edge among `peak_pick`'s nets, with
-  free tracks), and the top's flow stops at seeds 1 and 2 of 5 in the clock stage's reset planning,
-  which does not recognize an inverter of the reset that feeds only logic there; seeds 3 to 5 route
-  clean. The delivered layouts route with no track over and no router violation. No fix was tried.
+- Beyond the three partition seeds of the check, the partition went one track over its derated
+  capacity at seed 5 of seeds 1 to 18, on a Metal4 edge at the doorway's west end beside
+  `acc_ram2`'s corner, where the padding round `peak_pick` does not act. No mend was tried (run
+  record "Placer seeds of release 1.7").
+- Release 1.7.1's partition draws 2.44 mW more than release 1.7's in the stream (57.59 against
+  55.15 mW), 2.34 mW of it in the clock tree: at the flow's seed the tree came out at 1,360
+  buffers and 311 mm of wire against 1,215 and 286 mm. Over placer seeds 1 to 9 the padded
+  partition's tree averaged 1,198 buffers against 1,243 without the padding, so the larger tree
+  seems to come with the seed's placement rather than with the padding; the power of other seeds
+  was not read. The goals hold.
 - CI's clean clone has no locked limits beside it, so its lock check is not applicable there. The
   release runs apply it.
 - ECO 1's and ECO 2's layout and metal-change scripts serve only releases 1.2 and 1.4, and the
@@ -176,8 +185,10 @@ pictures, and `signoff`, the project's sign-off command, which judges every resu
 layout, simulation and equivalence tools and the way each step calls them are listed in
 `tools/README.rst`, and nothing outside `tools/` names them.
 
-The spin's targets build release 1.7. With `LP_RELEASE=1.6` they build release 1.6's sources,
-and with `LP_RELEASE=1.5` release 1.5 as it was released.
+The spin's targets build release 1.7.1 (`LP_RELEASE=1.7`, release 1.7's RTL with release
+1.7.1's layout settings); release 1.7's own layout builds from its commit, bd65f60. With
+`LP_RELEASE=1.6` they build release 1.6's sources, and with `LP_RELEASE=1.5` release 1.5 as it was
+released.
 
 | command | what it does |
 |---|---|
