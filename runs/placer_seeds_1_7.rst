@@ -41,7 +41,8 @@ database of its own. Release 1.7's top has one such inverter::
     reset_planning: pair planted_pair_a_0, planted_pair_b_0 after _13113_ (_00580_) in front of _13117_/A
     PASS reset_planning: 1 logic inverters with a pair after each; the walk finds the same 2094 loads and 310 buffers
 
-The planning of commit 446e7c8, the last before the mend, stops on the planted database::
+On release 1.7.1's top, in the release run, the walk finds 2,095 loads and 313 buffers there. The
+planning of commit 446e7c8, the last before the mend, stops on the planted database::
 
     Error: inverter_pair.tcl, 87 reset: _13115_ takes _00580_ through an odd number of inverters
 
@@ -87,14 +88,12 @@ The mend gives that unit alone more room: the place stage pads the registers nam
 (``p8lp/corr_channel_1_7.env``) ask for two sites round ``u_peak_pick``, 6,099 cells of 51,444
 um2. Every other cell keeps its one site. Releases 1.5 and 1.6 read no new setting.
 
-============ ======================================== ===================================
-seeds        tracks over, two sites round peak_pick   tightest area
-============ ======================================== ===================================
-1.7, 1 to 9  0, 0, 0, 0, 1, 0, 0, 0, 0                82%, 89%, 78%, 83%, 80%, 83%, 81%, 83%,
-                                                      79%
-1.7, 10 to   0, 0, 0, 0, 0, 0, 0, 0, 0                82%, 82%, 83%, 83%, 79%, 82%, 76%, 89%,
-18                                                    83%
-============ ======================================== ===================================
+============= ======================================= ==========================================
+seeds         tracks over, two sites round peak_pick  tightest area
+============= ======================================= ==========================================
+1.7, 1 to 9   0, 0, 0, 0, 1, 0, 0, 0, 0               82%, 89%, 78%, 83%, 80%, 83%, 81%, 83%, 79%
+1.7, 10 to 18 0, 0, 0, 0, 0, 0, 0, 0, 0               82%, 82%, 83%, 83%, 79%, 82%, 76%, 89%, 83%
+============= ======================================= ==========================================
 
 The tightest area fell from 85% to 93% to 76% to 89%, and slow setup at global route rose from
 +0.619, +1.034 and +0.501 ns to +1.136, +1.101 and +1.125 ns at seeds 1 to 3. The one edge left,
@@ -187,4 +186,50 @@ top ``--record``                             SIGNOFF PASS, 31 checks (frozen 4 o
 The recorded figures were committed as a99a3c0, release 1.7.1. At that commit ``--release`` gave
 SIGNOFF PASS at both levels, run side by side: the partition with 30 checks, record 17 of 17 and
 goals 1 of 1, and the top with 32 checks, record 18 of 18, frozen 4 of 4, levels 1 of 1 and goals 4
-of 4, lock applied at both.
+of 4, lock applied at both. ``make handoff-p8lp`` then built and checked ``build/handoff_p8lp`` in
+the clone (34 files with their manifest, from a99a3c0), every planted fault of the hand-off failing
+and the abstract's 238 supply pin places agreeing with release 1.3's.
+
+The rest of ``make -k signoff-p8lp`` ran in the same clone. The spin's bench passed in full (twelve
+runs, and ``reset_frames``). Its partition gate-level run (``make p8lp-bench-gates``) then took 45
+minutes with CI running beside it, and the target was stopped as the top's began; its remaining
+steps were run side by side in the clone: the top's gate-level run by the target's own command,
+``make -k`` with the other checks of ``make p8lp-checks`` and ``make p8lp-equiv``, and ``make
+p8lp-gate-faults``.
+
+============================================ ========================================================
+check                                        result
+============================================ ========================================================
+flat timing                                  setup +1.019 ns (func, slow), hold +0.086 ns (fast)
+port budgets                                 top side +0.455 ns at ``u_channel0/peak_valid``,
+                                             partition side +1.088 ns at ``u_channel1/rst_n``
+scan shift                                   8 chains of 3,990 to 4,083 flops at the top, 4 of 1,659
+                                             and 1,660 in the partition
+floorplan                                    utilization 52.2% (51.5% to 52.5%)
+TDC, four-state, refinement timing, clock    pass, each with its planted faults failing
+report, supply pins, outline, spare reach,
+strict antenna at both levels
+``make p8lp-reset-writes``                   10 of 10
+``make p8lp-shift-resets``                   the six synchronizer flops alone; planted flop fails
+``make p8lp-reset-planning``                 pass (2,095 loads, 313 buffers); commit 446e7c8's
+                                             planning stops
+``make p8lp-bench`` (full, resets)           pass, 16 and 5 items
+``make p8lp-bench-gates``, partition         fail: ``gatesim`` 23 of 24 (``wide_counters``, short,
+                                             final netlist: no verdict after 20 minutes from three
+                                             starts, with CI beside it), mutants 20 of 30 and 13 of
+                                             20; coverage 96.4% of lines, 95.1% of branches
+partition ``gatesim`` again, alone           pass, 24 of 24 in 25 minutes (eight jobs)
+``make p8lp-bench-gates``, top               fail: ``gatesim`` 24 of 24, coverage 96.4% and 94.0%,
+                                             mutants 24 of 30 (bar 85%) and 15 of 20
+``make p8lp-gate-faults``                    all 15 planted enables caught, 74 minutes
+``make p8lp-equiv``                          fail, as it must on release 1.7's RTL: NOT-EQUIVALENT
+                                             at a code RAM's ``A_ADDR[7]`` in frame 1
+============================================ ========================================================
+
+``make signoff-p8lp`` therefore fails as a whole on ``make p8lp-bench-gates``, whose mutant bars the
+spin's runs do not reach at either level, and on ``make p8lp-equiv``, which compares with release
+1.4's RTL. ``make p8lp-equiv`` ended the same way on release 1.7 (working build of commit f50c999),
+and the partition's gate-level mutants caught the same 20 of 30 and 13 of 20 on release 1.6 (run
+record "Power recovery of speed grade 8"). The top's gate-level run had not finished on an earlier
+release. ``make p8lp-gate-faults`` also caught all 15 in a clone of f50c999 (release 1.7's sources,
+equal to release 1.7.1's).

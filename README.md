@@ -87,7 +87,7 @@ run that decided something.
   was not searched"), a `tool:` row in `signoff/pending`. The shift entry of the reset inputs names
   its six synchronizer flops, and a wrong name fails the check, but the sign-off looks for no other
   path from the reset inputs into a shifting flop. Our own `make p8lp-shift-resets` stands in: on
-  release 1.7's top the reset inputs reach those six flops alone, and a flop's reset pin planted on
+  release 1.7.1's top the reset inputs reach those six flops alone, and a flop's reset pin planted on
   `rst_n` fails it.
 - Beyond the three partition seeds of the check, the partition went one track over its derated
   capacity at seed 5 of seeds 1 to 18, on a Metal4 edge at the doorway's west end beside
@@ -108,13 +108,23 @@ run that decided something.
   a13eb22 (run record "Core reset of release 1.7", section Release run). `scripts/mask_compare.py`
   with `eco2/masks.txt` last ran in release 1.4's release run, in a clone of commit fb4e176 (run
   record "ECO 2"). The RTL patches of `eco/`, `grade8/` and `eco2/` remain in the delivered sources.
-- The code-load and whole-run power studies, the memories' reading at their access counts, `make
-  p8lp-gate-equiv`, and the spin's gate-level runs and planted enables (`make p8lp-bench-gates`,
-  `p8lp-gate-faults`) were not run on release 1.7.
+- `make signoff-p8lp` does not pass as a whole on release 1.7.1. In its release run both
+  sign-offs, the placer seeds and every project check passed but two (run record "Placer seeds of
+  release 1.7", section Release run):
+  - `make p8lp-bench-gates`: the spin's runs pass on the top's synthesized and final netlists
+    (`gatesim` 24 of 24), but they aim at the gates, not at the peak logic, and catch too few
+    mutants for the sign-off's bars of 85% and 70%: partition 20 of 30 and 13 of 20, top 24 of 30
+    and 15 of 20. In the partition's run `wide_counters` (short) on the final netlist gave no
+    verdict within the sign-off's 20 minutes from three of its four starts, with CI running beside
+    it (23 of 24); run again alone, the partition's `gatesim` passed 24 of 24.
+  - `make p8lp-equiv` proves the spin against release 1.4's RTL, from which release 1.7 differs by
+    design: the checker finds a difference at a code RAM's address pin in the first cycle after
+    reset, since that flop has no reset from release 1.7 on. The target last passed on release 1.5.
+- The code-load and whole-run power studies, the memories' reading at their access counts and `make
+  p8lp-gate-equiv` were not run on release 1.7 or 1.7.1.
 - Design review rows P6 to P10 have their runs in the spin's own bench, each failing on its planted
-  enable (`make p8lp-gate-faults`), and the locked bench passes on both final netlists. The spin's
-  runs on the final netlists (`make p8lp-bench-gates`) are reported in the run record "Power
-  recovery of speed grade 8" as far as they ran.
+  enable (`make p8lp-gate-faults`, all 15 caught in release 1.7.1's release run), and the locked
+  bench passes on both final netlists.
 - Release 1.6 is proved equal to release 1.5 only in part: 12 of 17 proofs of `make
   p8lp-gate-equiv` pass and 5 are undecided (the partition's two gates, its code-bus doorway,
   `channel_ctrl` with `peak_pick`, `code_server` with its RAMs, and the top as a whole), so the
@@ -145,7 +155,7 @@ run that decided something.
   quarter to a fifth over the whole run, and release 1.6's accumulator RAMs 82% of it in the stream.
   The cause was inferred, not confirmed (run record "Power split of speed grade 8"). The access
   reading itself infers joint enable states from each pin's duty.
-- The grade has 106,928 synthesized cells at release 1.7 against the requirements' estimate of
+- The grade has 106,923 synthesized cells at release 1.7.1 against the requirements' estimate of
   about 77,000.
 - The size parameter accepts 4 to 10 photons a sweep, not the 4 to 12 of the requirements, because
   the code server loads no more than 10 a channel in a sweep (specification, section Code-server
@@ -157,9 +167,9 @@ run that decided something.
 - The TDC figures, and the rule that it stamps the first hit of a cycle on each channel, rest on
   the views written from its data sheet (integration notes).
 - The spares' reach at the top is up to 973 um in the channels and corridor, which hold no group,
-  and 283 um in the repeater regions. In the partition it is 157 um (run record "New base of speed
-  grade 8"). No check looks at the doorway pin row, the corridor or the repeater regions beyond the
-  global route that they serve.
+  and 276 um in the repeater regions. In the partition it is 157 um (release 1.7.1's release run,
+  `make p8lp-spare-reach`). No check looks at the doorway pin row, the corridor or the repeater
+  regions beyond the global route that they serve.
 - The top of releases 1.1 and 1.2 overflows at two of five placer seeds (1 and 9 tracks at the west
   corner of `code_ram1`'s pin edge, `signoff/pending`), and the tops up to release 1.4 hold two
   shapes at each supply pin place (integration notes, section Supplies).
@@ -192,9 +202,9 @@ released.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, on the spin's two levels: model self-test, generated cases, the size checks on the spin's copy (`make p8lp-bench-sizes`), the sign-off's testbench with mutants and coverage at each level (`make ci-p8lp ci-p8lp-partition`), the spin's own runs, short (`make p8lp-bench LP_BENCH=short`), the unit benches of a core reset at the RAM write edges (`make p8lp-reset-writes`), the partition through placement with its placement, floorplan and scan checks (`make ci-flow-p8lp check-floorplan-p8lp`), the proof of its placed netlist against the RTL (`make equiv-corr_channel_p8lp`), and the early sign-off of the placed partition and of the top's netlist, synthesized after the partition's full layout (`make early-p8lp`) |
+| `make ci` | the landing checks, on the spin's two levels: model self-test, generated cases, the size checks on the spin's copy (`make p8lp-bench-sizes`), the sign-off's testbench with mutants and coverage at each level (`make ci-p8lp ci-p8lp-partition`), the spin's own runs, short (`make p8lp-bench LP_BENCH=short`), the unit benches of a core reset at the RAM write edges (`make p8lp-reset-writes`), the partition through placement with its placement, floorplan and scan checks (`make ci-flow-p8lp check-floorplan-p8lp`), the proof of its placed netlist against the RTL (`make equiv-corr_channel_p8lp`), the early sign-off of the placed partition and of the top's netlist, synthesized after the partition's full layout (`make early-p8lp`), and the top's reset planning on its planted case (`make p8lp-reset-planning`) |
 | `make signoff-p8lp` | the spin's two levels from a clean checkout, the sign-off of each, the route at several placer seeds, the project's checks (`make p8lp-checks`, with the spin's own runs, `make p8lp-bench`) and the proof against ECO 2's RTL (`make p8lp-equiv`) |
-| `make p8lp-gate-equiv` | the spin's synthesized levels and changed units against release 1.5's RTL in the equivalence checker; it fails while a proof is undecided, as five were on release 1.6 (verification plan, section Equivalence of release 1.6); not run on release 1.7 |
+| `make p8lp-gate-equiv` | the spin's synthesized levels and changed units against release 1.5's RTL in the equivalence checker; it fails while a proof is undecided, as five were on release 1.6 (verification plan, section Equivalence of release 1.6); not run on releases 1.7 and 1.7.1 |
 | `make handoff-p8lp` | after `make signoff-p8lp`: the spin's views in `build/handoff_p8lp`, checked, with a manifest and the supply pin comparison |
 | `make check-release-1-2` to `check-release-1-5` | rebuild releases 1.2 to 1.5 and compare their DEF, netlist and GDS byte for byte with those of their release runs (`runs/release_1_*.sha256`) |
 | `make power-studies`, `power-split-p8`, `hold-buffers` | the study runs of power (each top's partition figure written by `make power-macro`, checked by `make check-power-macro`), release 1.3's power split and the hold buffers of both grades' layouts, for their run records |
@@ -207,15 +217,15 @@ released.
 | `make cases` | regenerates the testbench programs from the reference model |
 | `make pictures-p8lp`, `pictures`, `congestion-pictures` | redraws the layout pictures of the spin and of release 1.2, and release 1.2's global-route congestion maps, in `doc/images` |
 
-CI runs the three benches beside the other steps. In a clean clone of commit 9607f74 with an empty
-home folder, `.ci/run` passed its 13 steps in 16 minutes 41 seconds. The top's bench with mutants
-and coverage took 16 minutes 26 seconds of it, and the steps that do not run beside it 4 minutes 48
-seconds. The spin's partition is hardened at eight photons a sweep, so its copy elaborates at that
-size alone, and the size checks require sizes 4 and 10 to stop at that check and 3 and 11 at the
-range check. The elaboration at 4 and 10 is left to release 1.2's RTL (`make bench-sizes`). Release
-1.2's flow, equivalence, floorplan, early and bench steps and the benches of ECO 1, speed grade 8
-and ECO 2 last ran in CI at commit b1a58a3, where CI passed. Their make targets are kept and were
-not run since.
+CI runs the three benches beside the other steps. In a clean clone of commit 496f92d with an empty
+home folder, `.ci/run` passed its 14 steps in 20 minutes 31 seconds, beside the release run's
+gate-level runs. The top's bench with mutants and coverage took 20 minutes 29 seconds of it, and the
+steps that do not run beside it 7 minutes 51 seconds. The spin's partition is hardened at eight
+photons a sweep, so its copy elaborates at that size alone, and the size checks require sizes 4 and
+10 to stop at that check and 3 and 11 at the range check. The elaboration at 4 and 10 is left to
+release 1.2's RTL (`make bench-sizes`). Release 1.2's flow, equivalence, floorplan, early and bench
+steps and the benches of ECO 1, speed grade 8 and ECO 2 last ran in CI at commit b1a58a3, where CI
+passed. Their make targets are kept and were not run since.
 
 `build/` is the build folder, and a stage is redone when the content of its inputs changes.
 `SIGNOFF_JOBS` sets the sign-off's parallel jobs and `THREADS` each tool's threads, so that the
