@@ -217,15 +217,15 @@ released.
 | `make cases` | regenerates the testbench programs from the reference model |
 | `make pictures-p8lp`, `pictures`, `congestion-pictures` | redraws the layout pictures of the spin and of release 1.2, and release 1.2's global-route congestion maps, in `doc/images` |
 
-CI runs the three benches beside the other steps. In a clean clone of commit 496f92d with an empty
-home folder, `.ci/run` passed its 14 steps in 20 minutes 31 seconds, beside the release run's
-gate-level runs. The top's bench with mutants and coverage took 20 minutes 29 seconds of it, and the
-steps that do not run beside it 7 minutes 51 seconds. The spin's partition is hardened at eight
-photons a sweep, so its copy elaborates at that size alone, and the size checks require sizes 4 and
-10 to stop at that check and 3 and 11 at the range check. The elaboration at 4 and 10 is left to
-release 1.2's RTL (`make bench-sizes`). Release 1.2's flow, equivalence, floorplan, early and bench
-steps and the benches of ECO 1, speed grade 8 and ECO 2 last ran in CI at commit b1a58a3, where CI
-passed. Their make targets are kept and were not run since.
+CI runs the three benches beside the other steps. In a clean clone of commit 48568d2 with an empty
+home folder, `.ci/run` passed its 14 steps in 18 minutes 9 seconds. The top's bench with mutants and
+coverage took 18 minutes 9 seconds of it, and the steps that do not run beside it 6 minutes 25
+seconds. The spin's partition is hardened at eight photons a sweep, so its copy elaborates at that
+size alone, and the size checks require sizes 4 and 10 to stop at that check and 3 and 11 at the
+range check. The elaboration at 4 and 10 is left to release 1.2's RTL (`make bench-sizes`). Release
+1.2's flow, equivalence, floorplan, early and bench steps and the benches of ECO 1, speed grade 8
+and ECO 2 last ran in CI at commit b1a58a3, where CI passed. Their make targets are kept and were
+not run since.
 
 `build/` is the build folder, and a stage is redone when the content of its inputs changes.
 `SIGNOFF_JOBS` sets the sign-off's parallel jobs and `THREADS` each tool's threads, so that the
