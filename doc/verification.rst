@@ -676,7 +676,10 @@ draw, and add a part of the run control with ``echo_ready`` low across a stop.
        which gives local maxima in pairs 1 and 2 of one block, the larger in pair 2. The bench's
        model must rank the groups so, and the records are exact. Before the windows every
        ``CODE`` address of the server's copy of chips 0 to 259 is read back with write data 0,
-       and the photons meet every chip count, so many segments wrap into the copy
+       and the photons meet every chip count, so many segments wrap into the copy. The run
+       starts with the peaks run's two programs (peaks and saturation), each from its own reset,
+       so that saturated runs and peaks at block edges also pass through the gated peak logic
+       of release 1.6
      - (mutant survivors)
      - 41,925, 1.1 s
    * - ``+test=base_checks``
