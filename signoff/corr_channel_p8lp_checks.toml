@@ -4,6 +4,10 @@
 include = "signoff/corr_channel_p8lp.limits.toml"
 design = "build/corr_channel_p8lp/checks_$variant.json"
 
+# The partition's final netlist stands in all four places of the top's bench, and wide_counters
+# (short) took 1,125 s of the 1,200 s time-out there on an idle machine, so time-outs are doubled.
+patience = 2
+
 [vars]
 variant = "full"
 
