@@ -1424,7 +1424,8 @@ signoff-coruh_corr_p8lp: coruh_corr_p8lp signoff-corr_channel_p8lp
 # The spin's RTL against release 1.4's: the spin's synthesized top, its partition named as in
 # release 1.4, proved equal to ECO 2's patched RTL with scan_en at 0, from reset. The proof must
 # also find a difference (exit 1) against a copy of that RTL in which READ_CLEARS takes bit 2 of
-# the write data.
+# the write data. Every partition and RAM pin counts in every cycle, so the gated code bus of
+# release 1.6 and the unreset RAM pin flops of release 1.7 fail it (signoff/pending, p8lp-equiv).
 LP_EQUIV := $(LP)/equiv_release_1_4
 # Both designs start from both resets, since the top's registers can't be related otherwise.
 LP_EQUIV_RUN = PARTITION=corr_channel_p8 EQUIV_RESET=rst_n=0,reg_rst_n=0
