@@ -1438,12 +1438,15 @@ run                     row     what it does
 plants each faulty enable that a row describes in a copy of release 1.6's sources
 (``tests/cases/gate_faults``, exact text replacement that must match once) and requires its run to
 fail. ``make p8lp-bench-gates`` runs the same bench through the sign-off's gate-level check on
-both levels' netlists, with the partition's netlist in all four places of the top's bench.
+both levels' netlists, with the partition's netlist in all four places of the top's bench, and
+through its coverage and mutant checks. The mutants are drawn over every module, so the
+peak_shapes run plays the peaks run's programs as well. On release 1.7.1 the runs catch 27 of 30
+and 15 of 20 in the partition and 28 of 30 and 15 of 20 at the top (run record "Sign-off misses of
+release 1.7.1"). The partition's study configuration doubles the sign-off's time-outs, since
+``wide_counters`` on its final netlist takes about 1,150 s of the 1,200 s limit.
 
 Start 2 of ``gated_resets`` was chosen after the fact: of starts 2 to 8 it is the only one that
 leaves the synchronized reset low from time zero, where every gate closed in reset shows at RTL.
-The top's gate-level run of the final twelve-run bench did not finish; the completed one used the
-earlier eleven runs (run record "Power recovery of speed grade 8").
 
 What these runs cannot see: a stuck code-bus valid from a server enable without ``code_valid``,
 because the partitions rewrite the same slot with the same beat, and the skip itself, which shows

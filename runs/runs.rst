@@ -1064,3 +1064,47 @@ patch has not changed since commit f68f503.
      - 0
      - 575,591
      - `Placer seeds of release 1.7 <placer_seeds_1_7.rst>`_
+   * - the spin's runs at gate level, with mutants and coverage (short)
+     - 6b4afe1
+     - corr_channel_p8lp
+     - mutants 27 of 30 and 15 of 20 (were 20 and 13); gatesim 23 of 24, ``wide_counters`` on the final netlist over the 20-minute limit; with doubled time-outs (4234f7b) 24 of 24
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Sign-off misses of release 1.7.1 <signoff_misses_1_7.rst>`_
+   * - the spin's runs at gate level, with mutants and coverage (short)
+     - 6b4afe1
+     - coruh_corr_p8lp
+     - mutants 28 of 30 and 15 of 20 (were 24 and 15); gatesim 24 of 24
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Sign-off misses of release 1.7.1 <signoff_misses_1_7.rst>`_
+   * - proof against release 1.4's RTL, release 1.7.1 synthesis, RAM and code-bus pins compared where taken
+     - 4f5e80a
+     - coruh_corr_p8lp
+     - undecided after 2,333 s, and after 2,357 s with unset registers chosen after reset
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Sign-off misses of release 1.7.1 <signoff_misses_1_7.rst>`_
+   * - ``make -k signoff-p8lp``, working build of release 1.7.1's layouts
+     - 5e518f0
+     - both
+     - both sign-offs SIGNOFF PASS (30 and 32 checks), seeds clean, every project check passed; failed on ``make p8lp-equiv`` alone, as listed
+     - +1.138 / +1.021
+     - 0
+     - +0.086 / +0.088
+     - 0
+     - 0
+     - 649,125 / 575,591
+     - `Sign-off misses of release 1.7.1 <signoff_misses_1_7.rst>`_

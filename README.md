@@ -28,6 +28,11 @@ the write and never moves it to another word (specification, section Clocks, res
 sign-off figures come from release 1.7.1's release run (commit a99a3c0), and the others from the
 checks of that run's clean clone, whose layouts equal the working build's byte for byte.
 
+Release 1.7.1 is not signed off. Both levels pass the sign-off, and every other target of `make
+signoff-p8lp` passes but one: the proof of the spin against release 1.4's RTL (`make p8lp-equiv`)
+fails, so `make signoff-p8lp` fails as a whole (open items, and row `p8lp-equiv` of
+`signoff/pending`).
+
 | target | specification or goal | release 1.7.1 | run |
 |---|---|---|---|
 | clock | 133.33 MHz (7.5 ns) | met at both levels, 7.5 ns | sign-off |
@@ -48,6 +53,7 @@ checks of that run's clean clone, whose layouts equal the working build's byte f
 | scan | full scan, 8 chains at the top | 8 chains of 3,990 to 4,083 flops through the partitions' 4 each | scan shift of the routed netlist |
 | coverage | 90% | partition 100% of lines, 99.3% of branches; top 99.3%, 98.3% | sign-off |
 | mutants caught | 26 of 30, 14 of 20 in control logic | partition 28 and 15, top 29 and 15 | sign-off |
+| mutants caught, the spin's own runs | 26 of 30, 14 of 20 in control logic | partition 27 and 15, top 28 and 15 | `make p8lp-bench-gates` |
 | core reset in a frame, at a RAM write | no frame lost unseen, no other word written | `reset_frames` passes; 10 of 10 unit cases | `make p8lp-bench`, `make p8lp-reset-writes` |
 | global-route overflow | none at 3 partition and 5 top seeds | none: partition 0, 0 and 0 tracks at seeds 1 to 3; top 0, 0, 0, 0 and 0 at seeds 1 to 5 | `make p8lp-seeds` |
 
@@ -108,18 +114,15 @@ run that decided something.
   a13eb22 (run record "Core reset of release 1.7", section Release run). `scripts/mask_compare.py`
   with `eco2/masks.txt` last ran in release 1.4's release run, in a clone of commit fb4e176 (run
   record "ECO 2"). The RTL patches of `eco/`, `grade8/` and `eco2/` remain in the delivered sources.
-- `make signoff-p8lp` does not pass as a whole on release 1.7.1. In its release run both
-  sign-offs, the placer seeds and every project check passed but two (run record "Placer seeds of
-  release 1.7", section Release run):
-  - `make p8lp-bench-gates`: the spin's runs pass on the top's synthesized and final netlists
-    (`gatesim` 24 of 24), but they aim at the gates, not at the peak logic, and catch too few
-    mutants for the sign-off's bars of 85% and 70%: partition 20 of 30 and 13 of 20, top 24 of 30
-    and 15 of 20. In the partition's run `wide_counters` (short) on the final netlist gave no
-    verdict within the sign-off's 20 minutes from three of its four starts, with CI running beside
-    it (23 of 24); run again alone, the partition's `gatesim` passed 24 of 24.
-  - `make p8lp-equiv` proves the spin against release 1.4's RTL, from which release 1.7 differs by
-    design: the checker finds a difference at a code RAM's address pin in the first cycle after
-    reset, since that flop has no reset from release 1.7 on. The target last passed on release 1.5.
+- The spin is not signed off, because `make signoff-p8lp` fails on `make p8lp-equiv`. That target
+  proves the spin's synthesized top against release 1.4's RTL with every partition and RAM pin
+  compared in every cycle, and two changes made on purpose break that comparison. From release 1.6
+  the code-bus repeaters hold their last beat between beats, and from release 1.7 the code RAMs'
+  address, data and mask flops have no reset, so release 1.7.1 differs at a code RAM's address pin
+  in the first cycle after reset. Compared only where the RAMs and partitions take those pins, the
+  proof gave no answer within 2,333 s, because registers behind release 1.6's clock gates keep
+  values that release 1.4 overwrites (run record "Sign-off misses of release 1.7.1"). The target
+  last passed on release 1.5.
 - The code-load and whole-run power studies, the memories' reading at their access counts and `make
   p8lp-gate-equiv` were not run on release 1.7 or 1.7.1.
 - Design review rows P6 to P10 have their runs in the spin's own bench, each failing on its planted
@@ -147,10 +150,13 @@ run that decided something.
   1.6's release run, where only release 1.6's pairs were checked.
 - The spin's own runs are a bench of their own (`make p8lp-bench`, two design files of twelve runs
   and one), since the sign-off takes at most twelve runs and ECO 2's bench has twelve, so the
-  sign-off's gate-level runs, coverage and mutants do not count them. Its short runs take 48 s
-  together, over the sign-off's 40 s guide. Six survivors of ECO 2's second mutant draw have reasons rather than
-  tests, and E14 is covered only as far as the pins allow (verification plan, section Checks of the
-  new base).
+  sign-off's gate-level runs, coverage and mutants do not count them. `make p8lp-bench-gates` puts
+  them through those checks in a study configuration of each level. Their short runs take 61 to
+  73 s together, over the sign-off's 40 s guide, and the partition's configuration doubles the
+  time-outs, since `wide_counters` on its final netlist, which stands in all four channels of the
+  top's bench, took 1,125 s of the 1,200 s limit on an idle machine. Six survivors of ECO 2's
+  second mutant draw have reasons rather than tests, and E14 is covered only as far as the pins
+  allow (verification plan, section Checks of the new base).
 - The sign-off gives the code RAMs about half the power of their access counts in the stream, and a
   quarter to a fifth over the whole run, and release 1.6's accumulator RAMs 82% of it in the stream.
   The cause was inferred, not confirmed (run record "Power split of speed grade 8"). The access
