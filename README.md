@@ -223,10 +223,13 @@ released.
 | `make cases` | regenerates the testbench programs from the reference model |
 | `make pictures-p8lp`, `pictures`, `congestion-pictures` | redraws the layout pictures of the spin and of release 1.2, and release 1.2's global-route congestion maps, in `doc/images` |
 
-CI runs the three benches beside the other steps. In a clean clone of commit 48568d2 with an empty
-home folder, `.ci/run` passed its 14 steps in 18 minutes 9 seconds. The top's bench with mutants and
-coverage took 18 minutes 9 seconds of it, and the steps that do not run beside it 6 minutes 25
-seconds. The spin's partition is hardened at eight photons a sweep, so its copy elaborates at that
+CI runs the three benches beside the other steps. In a clean clone of commit 5e518f0 with an empty
+home folder, `.ci/run` passed its 14 steps in 21 minutes 36 seconds, over the 20 minutes that CI
+aims at. The top's bench with mutants and coverage took 21 minutes 35 seconds of it, the spin's
+own runs 14 minutes 14 seconds, and the other steps 8 minutes 15 seconds together. At 48568d2 the
+top's bench took 18 minutes 9 seconds. Its runs did not change since, but the spin's peak_shapes
+run grew and a one-thread layout check ran beside the first 7 minutes, and which of the two cost
+the time was not measured. The spin's partition is hardened at eight photons a sweep, so its copy elaborates at that
 size alone, and the size checks require sizes 4 and 10 to stop at that check and 3 and 11 at the
 range check. The elaboration at 4 and 10 is left to release 1.2's RTL (`make bench-sizes`). Release
 1.2's flow, equivalence, floorplan, early and bench steps and the benches of ECO 1, speed grade 8
